@@ -1,0 +1,331 @@
+.. ============================================================================
+.. datapath.rst   Mayweed-STK arithmetic, strip order and unit streams
+.. ============================================================================
+
+===================================
+Mayweed-STK datapath specification
+===================================
+
+1. Conventions
+==============
+
+This document defines every result of the stroker bit for bit. The RTL and
+the reference model both follow it.
+
+- ``a >>> k`` is an arithmetic right shift, which rounds towards minus
+  infinity. ``a >> k`` is a logical right shift of an unsigned value.
+- ``sat16(v)`` limits v to the range -32768 to 32767.
+- Raw coordinate units are 1/16 pixel (S12.4). A normal component is S1.14,
+  so 16384 stands for 1.0.
+- Every intermediate is wide enough that no bit is lost before the stated
+  shift or saturation.
+
+2. Window writer
+================
+
+For consecutive vertices P = (x0, y0) and Q = (x1, y1) of a subpath:
+
+::
+
+    dx = x1 - x0            17-bit signed
+    dy = y1 - y0            17-bit signed
+
+A segment with dx = dy = 0 is dropped. Segments are issued to the direction
+unit at most once every two cycles, closing segments included.
+
+The vertex banks store each subpath's vertices at their index within the
+subpath. Index 256 and above wrap to 2 (entries 0 and 1 are kept). Even
+subpaths use VB0 and odd subpaths VB1. The attribute banks are addressed by
+{parity, segment index}, with the same wrap.
+
+Derived configuration values are computed by the window writer from its
+pending register copy and sent with the configuration token.
+
+::
+
+    thr      = floor(2^32 / miter_limit^2)          17 bits, U2.15
+    arc      = smallest c in 0..8 with half_width <= 16 * 2^c
+    dash_sum = sum of dash_entry[0 .. dash_count-1]  19 bits
+    solid    = (dash_count == 0) or (dash_sum == 0)
+
+3. Direction unit
+=================
+
+3.1 Squared length and normalization
+------------------------------------
+
+::
+
+    s   = dx*dx + dy*dy                    34-bit unsigned, 1 <= s < 2^34
+    lz  = leading zeros of s in 34 bits
+    k   = lz >> 1                          0 .. 16
+    m   = s << (2k)                        34 bits, m[33:32] != 0
+    mt  = m[33:18]                         16 bits, U2.14, in [1, 4)
+    dxs = (dx << k) >>> 2                  16-bit signed, S1.14
+    dys = (dy << k) >>> 2                  16-bit signed, S1.14
+
+3.2 Reciprocal square root
+--------------------------
+
+The seed table is indexed by ``idx = m[33:28]`` (16 to 63). For each index:
+
+::
+
+    y0[idx] = round(32768 / sqrt((idx + 0.5) / 16))      U0.15
+    c[idx]  = round(32768 * (y0[idx] / 32768)^3)         U0.15
+
+``round`` is round half up. One Newton step gives y1 in U0.15 (the value is at
+most 1):
+
+::
+
+    p   = mt * c[idx]                      U2.29
+    y1  = ((3 * y0[idx]) >> 1) - (p >> 15)
+
+3.3 Normal and length
+---------------------
+
+::
+
+    nx  = -((dys * y1) >>> 15)            S1.14
+    ny  =  ((dxs * y1) >>> 15)            S1.14
+    len = (mt * y1) >> (13 + k)           17 bits, U13.4
+
+The normal points to the left of the direction of travel. The unit direction
+is d = (ny, -nx). The direction unit writes {ny, nx} to AB0 at the segment's
+attribute address.
+
+4. Dash walker
+==============
+
+With ``solid`` set, every segment passes as one drawn piece with no split.
+Otherwise the walker keeps an entry index j, the distance r left in the
+current entry, and a drawn state ``on``.
+
+At the first segment of every subpath the walker sets j = 0, r =
+dash_entry[0] and on = 1, and then walks dash_offset without drawing. The
+walk through a segment of length len, starting at distance t = 0, repeats
+the following step once per cycle:
+
+::
+
+    if r > len - t:           the rest of the segment lies in this entry
+        emit [t, len] if on
+        r = r - (len - t)
+        next segment
+    else:                     an entry boundary at t + r
+        emit [t, t + r] if on and r > 0
+        t  = t + r
+        j  = (j + 1) mod dash_count
+        r  = dash_entry[j]
+        on = not on
+
+A boundary that falls exactly on the segment's end is taken before the next
+segment starts, so that segment begins in the new state. The point at
+distance t from P is
+
+::
+
+    point(t) = ( sat16(x0 + ((t * ny) >>> 14)), sat16(y0 + ((t * -nx) >>> 14)) )
+
+with point(0) = P and point(len) = Q exactly. An emitted sub-segment carries
+its own end points and the segment's normal. It starts a new piece when it
+begins at a boundary, or at the start of a subpath, or when the segment before
+it ended off. It ends its piece when it ends at a boundary.
+
+The walker writes {on at the segment's start, 14 zero bits, len} to AB1 at the
+segment's attribute address, as bits 31, 30:17 and 16:0.
+
+5. Join and cap generator
+=========================
+
+5.1 Offsets
+-----------
+
+For a sub-segment from P to Q with normal n, and half-width w (U8.4 raw):
+
+::
+
+    ox = (w * nx) >>> 14        oy = (w * ny) >>> 14
+    L0 = P + o    R0 = P - o    L1 = Q + o    R1 = Q - o
+
+Every vertex sum is formed in 18 bits and saturated with sat16.
+
+5.2 Body
+--------
+
+A sub-segment's body is the four vertices L0, R0, L1, R1 in that order.
+
+5.3 Turn classification
+-----------------------
+
+A join at Q lies between the sub-segment ending at Q (normal n) and the next
+one starting at Q (normal n'):
+
+::
+
+    dot   = nx*n'x + ny*n'y         S3.28
+    cross = nx*n'y - ny*n'x         S3.28
+    dots  = dot >>> 14              S1.14
+
+- Straight: cross = 0 and dots > 0. No join vertex is emitted.
+- Left turn: cross > 0. The outer side is the right side, s = -1, and arcs
+  turn counter-clockwise, dir = +1.
+- Right turn or reversal: cross <= 0. The outer side is the left side, s = +1,
+  and arcs turn clockwise, dir = -1.
+
+The outer corners are O1 = Q + s*o (end of the first sub-segment) and
+O0' = Q + s*o' (start of the next).
+
+5.4 Miter join
+--------------
+
+With a = 16384 + dots, the join is a miter when ``2*a >= thr``, and a bevel
+otherwise. The tip is
+
+::
+
+    z   = leading zeros of a in 16 bits          a > 0 here
+    an  = (a << z) mod 2^16                      an[15] = 1
+    ix  = an[14:9]
+    r0  = round(65536 / (1 + (ix + 0.5) / 64))   U0.16 seed table, 64 entries
+    e   = (an * r0) >> 16                        U1.15
+    r1  = (r0 * (65536 - e)) >> 15               U1.16
+    ux  = (w * (nx + n'x)) >>> 13                16-bit signed
+    uy  = (w * (ny + n'y)) >>> 13
+    tx  = (ux * r1) >>> (18 - z)                 the shift is a left shift by z-18 when z > 18
+    ty  = (uy * r1) >>> (18 - z)
+    T   = ( sat16(Qx + s*tx), sat16(Qy + s*ty) )
+
+The join emits the one vertex T.
+
+5.5 Bevel join
+--------------
+
+A bevel join emits no vertex. The strip triangles between the two bodies cover
+the bevel.
+
+5.6 Arc tables
+--------------
+
+For each width class c (0 to 8) the arc step is
+
+::
+
+    theta_c = 2 * acos(1 - 0.25 / 2^c)
+
+and the table holds, for k = 1 to 40:
+
+::
+
+    cos_c[k] = round(16384 * cos(k * theta_c))   when k * theta_c < pi
+    sin_c[k] = round(16384 * sin(k * theta_c))   when k * theta_c < pi
+    cos_c[k] = -16384, sin_c[k] = 0              otherwise
+
+``round`` is round half away from zero. The half-width selects the class
+``arc`` of section 2.
+
+5.7 Arc points
+--------------
+
+An arc around centre C starts at the offset vector v (raw units) and turns in
+direction dir. Its points are, for k = 1 to K,
+
+::
+
+    A_k.x = sat16(Cx + ((vx*cos_c[k] - dir*vy*sin_c[k]) >>> 14))
+    A_k.y = sat16(Cy + ((dir*vx*sin_c[k] + vy*cos_c[k]) >>> 14))
+
+For a join, K is the number of k with ``cos_c[k] > dots``. For a cap, K is the
+number of k with ``cos_c[k] > -16384``. A join or cap with K points takes
+ceil(K / ROTATORS) cycles of arc output.
+
+5.8 Round join
+--------------
+
+A round join at Q emits O1, then the pair (Q, A_k) for k = 1 to K, then Q and
+O0', where v = s*o and C = Q. That is 2K + 3 vertices.
+
+5.9 Caps
+--------
+
+The end cap follows the last body of an open subpath, at its last point Q with
+offset o. The deferred start cap is drawn at the subpath's end as a piece of
+its own, at the first point P0 with the first normal n0 and offset o0.
+
+========  ===================================================  =========================================
+Style     End cap (after L1, R1 of the last body)               Start cap piece (before doubling)
+========  ===================================================  =========================================
+butt      nothing                                              no piece
+square    Q + o + (oy, -ox), Q - o + (oy, -ox)                 P0 + o0 - (o0y, -o0x), P0 - o0 - (o0y, -o0x),
+                                                               P0 + o0, P0 - o0
+round     Q + o, (Q, A_k) for k = 1..K, Q, Q - o;              P0 + o0, (P0, A_k) for k = 1..K, P0, P0 - o0;
+          v = o, dir = -1                                      v = o0, dir = +1
+========  ===================================================  =========================================
+
+The end cap is drawn when the subpath is open and its last sub-segment ends
+at the subpath's end in the drawn state. The start cap piece is drawn when the
+subpath is open, cap_style is not butt, and the subpath starts in the drawn
+state (bit 31 of AB1 entry 0). Dash boundaries inside a subpath get no cap.
+
+5.10 Closing join
+-----------------
+
+A closed subpath whose closing sub-segment ends drawn at P0, and whose first
+sub-segment starts drawn, gets the join of section 5.3 between the closing
+sub-segment's normal and n0, followed by the two vertices P0 + o0 and
+P0 - o0.
+
+5.11 Read-back
+--------------
+
+At a subpath's end the generator reads entry 0 of the subpath's vertex bank
+(P0), of AB0 (n0) and of AB1 (the drawn state at the start). It then clears
+the parity's busy flag. A subpath without a segment clears its flag without a
+read.
+
+5.12 Piece order
+----------------
+
+The generator's vertex stream for one subpath is, in order:
+
+1. For each drawn sub-segment: the join before it (when it continues a
+   piece), then its body. A sub-segment that starts a piece emits its first
+   vertex twice.
+2. At a piece end inside the subpath: the last vertex again.
+3. At the subpath's end, for an open subpath: the end cap, the piece end
+   (last vertex again), then the start cap piece with its first and last
+   vertices doubled. For a closed subpath: the closing join and its two
+   vertices, then the piece end.
+4. At a path end: the packer pads the last word with copies of the last
+   vertex.
+
+6. Output packer and drain
+==========================
+
+The packer fills 128-bit words with vertices in stream order and writes each
+full word to the four output banks (vertex j of the word to OB j) at the ring's
+write address. At a path end it pads the word with copies of the last vertex
+and writes it. The ring holds 512 words.
+
+The drain reads words in order from port 1 of the banks and passes them to the
+eight-entry asynchronous FIFO, whose read side drives out_valid and out_data.
+
+7. Unit streams
+===============
+
+Units are joined by valid/ready streams with a skid register at each
+boundary. Each stream carries records of three kinds in stream order.
+
+====  ==========  ===============================================================
+Kind  Name        Fields
+====  ==========  ===============================================================
+0     segment     P, Q, parity, index, first, closing (and dx, dy, or the normal
+                  and length, or the piece flags, according to the stream)
+1     config      register address, value, derived value
+2     end         parity, closed, path_end, empty
+====  ==========  ===============================================================
+
+A configuration record reaches each unit after every segment of the subpath
+before it, and each unit loads its copy of the register when the record
+arrives.
