@@ -312,20 +312,72 @@ The drain reads words in order from port 1 of the banks and passes them to the
 eight-entry asynchronous FIFO, whose read side drives out_valid and out_data.
 
 7. Unit streams
-===============
+==============
 
-Units are joined by valid/ready streams with a skid register at each
-boundary. Each stream carries records of three kinds in stream order.
+Units are joined by valid/ready streams. A record moves on a rising edge where
+valid and ready are both high. Every boundary has a skid register, so ready
+can be registered without losing a record. Each stream carries records of
+three kinds in stream order, selected by the two-bit kind field.
 
-====  ==========  ===============================================================
-Kind  Name        Fields
-====  ==========  ===============================================================
-0     segment     P, Q, parity, index, first, closing (and dx, dy, or the normal
-                  and length, or the piece flags, according to the stream)
-1     config      register address, value, derived value
-2     end         parity, closed, path_end, empty
-====  ==========  ===============================================================
+====  ==========  ================================================================
+Kind  Name        Meaning
+====  ==========  ================================================================
+0     segment     one segment (or, after the dash walker, one drawn sub-segment)
+1     config      one configuration register update, applied at a subpath start
+2     end         the end of a subpath, sent even when it formed no segment
+====  ==========  ================================================================
 
-A configuration record reaches each unit after every segment of the subpath
-before it, and each unit loads its copy of the register when the record
-arrives.
+The fields of each stream are listed below. A field that a kind does not use
+is don't care.
+
+==================  ======  ===========  ====================================================
+Field               Width   Kinds        Meaning
+==================  ======  ===========  ====================================================
+x0, y0              16, 16  segment      start point P (S12.4)
+x1, y1              16, 16  segment      end point Q (S12.4)
+dx, dy              17, 17  segment      Q - P (window writer stream only)
+nx, ny              16, 16  segment      unit left normal, S1.14 (after the direction unit)
+length              17      segment      segment length, U13.4 (direction unit stream only)
+parity              1       seg., end    subpath parity (bank select)
+index               8       segment      segment index within the subpath, wrapped as in
+                                         the window writer section (attribute address)
+first               1       segment      first segment (sub-segment) of its subpath
+closing             1       segment      closing segment of a closed subpath
+piece_start         1       segment      sub-segment begins a new piece (walker stream)
+piece_end           1       segment      sub-segment ends its piece at a dash boundary
+addr                4       config       register address
+value               16      config       register value, already limited as in the
+                                         interface specification
+derived             20      config       thr (address 3), arc in bits 3:0 (address 0),
+                                         {solid, dash_sum} (addresses 4, 8 to 15)
+closed, path_end    1, 1    end          the subpath's bits 44 and 43
+empty               1       end          the subpath formed no segment
+==================  ======  ===========  ====================================================
+
+For the dash walker's stream, x0, y0, x1 and y1 are the sub-segment's own end
+points. The walker passes drawn sub-segments only, and first is set on the
+sub-segment that starts at the subpath's first point.
+
+The join and cap generator passes vertices to the packer as up to four
+vertices per record (count 0 to 4, vertex j in bits 32j+31 to 32j as {y, x}),
+with a path_end flag that makes the packer pad and write the current word
+after the record's vertices.
+
+7.1 Latency budget
+------------------
+
+The latency target allows 24 cycles from the input's acceptance of a beat
+(cycle 0) to the output bank write of the join's first vertex. The budget is
+shared out as follows. Each figure counts from the cycle in which a unit takes
+a record to the first cycle in which its result is valid at its output.
+
+=====================  ======  ===========================================
+Unit                   Cycles  Output valid in cycle
+=====================  ======  ===========================================
+Window writer          1       1
+Direction unit         9       10
+Dash walker            1       11
+Join and cap gen.      10      21
+Output packer          2       23 (write enable high in this cycle)
+Margin                 1
+=====================  ======  ===========================================

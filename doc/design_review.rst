@@ -1,0 +1,88 @@
+.. ============================================================================
+.. design_review.rst   Mayweed-STK plan review findings
+.. ============================================================================
+
+===============================
+Mayweed-STK design review table
+===============================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by reviewers with no part in
+it, who worked concrete cases through it. Each finding below was fixed in the
+plan before design work began. The last column names the test or run that
+covers it. Bench runs are the plusargs entries of the top-level testbench
+(``+test=NAME``), and flow checks are listed in the runs table.
+
+====  ==========================================  ========  ==========================================  ==========================================
+No.   Failing case                                Severity  Fix                                         Covered by
+====  ==========================================  ========  ==========================================  ==========================================
+1     Closed triangle (0,0), (10,0), (10,10),     High      The sign of the cross product selects the   model/check_geometry.py (outer side and
+      w = 2, miter: the tip lands on the inner              outer side for the tip, the bevel's outer   coverage); bench runs joins and mix
+      corner (8,2) and the outer corner                     vertices and the arcs
+      (12,-2) is not covered
+2     Open subpath with w = 2 and round caps,     High      Configuration travels as tokens in stream   bench run config
+      then a beat setting w = 6 and butt caps:              order and takes effect at the next
+      the first subpath's last join and caps                subpath's first vertex
+      are drawn with the new values
+3     Three two-vertex subpaths at one beat per   High      A busy flag per parity, set at a first      bench run short
+      cycle: the third overwrites VB0 entry 0               vertex and cleared after the read-back; a
+      before the first subpath's start cap                  first vertex of a busy parity waits
+      reads it back
+4     Stepping rotators give one arc point        High      Each rotator forms point k directly from    bench run caps (figure round_cycles_excess)
+      every two cycles, so w = 16 caps take                 the start offset and a per-width table of
+      twice their allowance                                 cos(k theta) and sin(k theta)
+5     No end-of-path mark: the last word of a     High      Bit 43 marks the path's last vertex; the    bench run pathend
+      frame waits in the packer while the                   packer pads and writes the word
+      tessellator idles
+6     A reset asserted asynchronously into the    High      Each reset is asynchronous only in its own  bench runs reset_stk, reset_ras and
+      running domain loses a vertex mid-                    domain; the other applies a synchronized    reset_both
+      handshake or changes out_data inside the              copy as a synchronous clear
+      rasterizer's capture window
+7     After a stroker-only reset the rasterizer   Medium    The ras_clk side first sends a word of      bench run reset_stk (zero-area check)
+      joins old and new vertices in one                     four copies of the last vertex sent; every
+      triangle                                              stream after a reset repeats its first
+                                                            vertex
+8     Dash count 2 with both entries zero: the    High      The pattern length is summed when the       bench run dashes
+      walker splits at distance 0 forever                   configuration is applied; a zero sum is
+                                                            drawn solid
+9     Read ports of OB0 and OB3 face a margin     High      A band of at least seven rows between       floorplan check (bands); sign-off
+      without rows, so dout1 wires carry 34 to              every macro and the core edge              electrical check (capacitance)
+      118 fF against the 27.56 fF limit
+10    SRAM address and mask pins carry a 0.04     High      The SDC holds SRAM input pins to 0.15 ns,   sign-off electrical check and
+      ns transition limit that no cell meets                and the pins are listed under               [[timing.macro_pin]]
+                                                            [[timing.macro_pin]]
+11    The SRAM read window was budgeted at 5.5    Medium    Budget 4.5 ns; every read lands in a flop   sign-off setup slack on macro read paths
+      ns; it is about 4.6 ns                                with no logic in front; slack marked as an  (an estimate)
+                                                            estimate
+====  ==========================================  ========  ==========================================  ==========================================
+
+2. Second review
+================
+
+A second reading of the plan found the cases below. Each held for the plan as
+it stood, and each was settled in the interface and datapath specifications.
+
+====  ==========================================  ========  ==========================================  ==========================================
+No.   Failing case                                Severity  Fix                                         Covered by
+====  ==========================================  ========  ==========================================  ==========================================
+12    A one-point subpath, or A, B, B with the    High      Every subpath sends an end record down the  bench run short
+      end on the second B, forms no segment                 pipeline, even without a segment; it
+      that carries the end, so the busy flag                clears the busy flag and carries the path
+      is never cleared and the input hangs                  end
+13    Two paths abut in one strip: the last       High      Every piece starts and ends with a doubled  bench runs pathend and mix; zero-area check
+      vertices of path A and the first of path              vertex, so every path begins and ends with  in the reset runs
+      B form triangles with area                            a repeat
+14    A beat inside a subpath changes the join    High      A configuration beat takes effect at the    bench run config
+      at the vertex before it, because the join             next subpath's first vertex
+      is computed after the token arrives
+15    At one beat per cycle the backlog grows     High      The window writer issues at most one        bench run workload (figure
+      and the join latency exceeds 24 cycles                segment every two cycles                    join_latency_cycles)
+16    In a capture cycle the path from a          High      scan_en is left free in the shift mode's    sign-off timing, shift mode, both corners
+      stk_clk-tree flop into a ras_clk-tree                 constraints, so capture paths between the
+      synchronizer is timed by no mode                      trees are checked for hold
+17    A start-up per round join halves the        Medium    The rotators run as a pipeline beside the   bench run caps (figure round_cycles_excess)
+      throughput of short curved joins                      miter path, and the throughput rule has no
+                                                            start-up allowance
+====  ==========================================  ========  ==========================================  ==========================================

@@ -1,0 +1,215 @@
+.. ============================================================================
+.. specification.rst   Mayweed-STK block datasheet
+.. ============================================================================
+
+=============================
+Mayweed-STK block datasheet
+=============================
+
+1. Design
+=========
+
+Mayweed-STK is the path stroker of the instrument-cluster vector GPU. It takes
+flattened path vertices from the tessellator and writes the triangle strips of
+their stroked outline to the rasterizer. The block is closed flat on sky130 HD
+cells (sky130_fd_sc_hd of the sky130A PDK) at 80 MHz, for automotive grade. It
+contains about 36,000 standard cells and eight sky130_sram_2kbyte_1rw1r_32x512_8
+macros (512 words of 32 bits, one read-write and one read port, 683.1 x 416.54
+um each).
+
+The level, the top module and the sign-off configuration are all named
+``stk``. The sizing parameter ``ROTATORS`` (1 to 3, planned 2) sets the number
+of arc rotators in the join and cap generator.
+
+The ports, beat formats, registers, output words and resets are specified in
+the "Mayweed-STK interface specification". Every arithmetic result and the
+strip vertex order are specified in the "Mayweed-STK datapath specification".
+
+2. Units and pipeline
+=====================
+
+The data flows through five units in stream order. Every unit boundary is a
+valid/ready stream with a skid register. The units and their memories are
+listed below.
+
+======================  ==================  ==========  ==================================================
+Unit                    Module              Memories    Function
+======================  ==================  ==========  ==================================================
+Window writer           stk_window_writer   VB0, VB1    decodes beats, holds the pending configuration,
+                                                        writes subpath vertices to the ping-pong vertex
+                                                        banks, forms segments, drops zero-length ones
+Direction unit          stk_direction       AB0         squared length, even normalization shift, rsqrt
+                                                        seed table and one Newton step, unit normal and
+                                                        length
+Dash walker             stk_dash_walker     AB1         walks the dash pattern, splits segments at dash
+                                                        boundaries, drops gaps
+Join and cap generator  stk_join_cap,                   turn classification, miter (bevel past the
+                        stk_rotator                     limit), bevel and round joins, butt, square and
+                                                        round caps, read-back of each subpath's start
+Output packer           stk_packer          OB0 to OB3  packs vertices into 128-bit words, writes the
+                                                        512-word output ring
+Drain and FIFO          stk_drain,                      reads the ring and passes words through an
+                        stk_async_fifo                  eight-entry asynchronous FIFO to ras_clk
+======================  ==================  ==========  ==================================================
+
+The SRAMs, clock gates, synchronizers and the test clock multiplexer sit
+behind their own wrappers (stk_sram_512x32, stk_clock_gate, stk_sync,
+stk_reset_sync and stk_clock_mux).
+
+2.1 Memories
+------------
+
+The use of each bank is given below. The vertex and attribute banks use port 0
+alone, with port 1 tied inactive.
+
+=========  ============  =================================  ========================================
+Bank       Port 0        Port 1                             Word
+=========  ============  =================================  ========================================
+VB0, VB1   write, read   unused                             {y, x} of vertex i of an even or odd
+                                                            subpath
+AB0        write, read   unused                             {ny, nx} of segment {parity, index}
+AB1        write, read   unused                             {drawn at start, 0, length}
+OB0..OB3   write         read by the drain                  vertex j of each 128-bit output word
+=========  ============  =================================  ========================================
+
+Every read lands in a capture flop with no logic in front of it, because the
+macros give read data after the falling edge.
+
+3. Performance
+==============
+
+3.1 Latency
+-----------
+
+The latency target is 24 cycles from the acceptance of the beat that completes
+segment i+1 to the output bank write of the word holding the first vertex of
+join i. The planned stages are listed below.
+
+======  ==============================================================
+Cycle   Stage
+======  ==============================================================
+0       beat accepted into the input register
+1       window writer: segment formed, dx and dy, vertex bank write
+2, 3    dx^2 + dy^2 in one carry-save tree
+4       leading-zero count and even shift, mantissa in [1, 4)
+5       seed table gives y0 and y0^3
+6, 7    y1 = 1.5 y0 - 0.5 m y0^3
+8, 9    normal (-dy, dx) y1 and length m y1
+10      normal in S1.14, attribute bank write
+11      dash walker, no split
+12, 13  dot and cross of adjacent normals, w (n_i + n_i+1) in parallel
+14      turn classified against the miter threshold, seed r0
+15, 16  e = (1 + dot) r0
+17, 18  r1 = r0 (2 - e)
+19, 20  tip offset w (n_i + n_i+1) r1
+21      tip = Q + offset, saturated
+22      packer places the tip
+23      output bank write
+======  ==============================================================
+
+The plan keeps one cycle of margin. The miter threshold 2 / limit^2 is computed
+when the miter limit is applied, off this path.
+
+3.2 Throughput
+--------------
+
+The window writer issues at most one segment every two cycles, so a backlog
+cannot build up in front of a join and the latency above holds at full input
+rate. A segment body is four vertices and a miter join adds one, so the packer
+writes at most 0.625 words per stk_clk cycle, or 50 Mwords/s against the 74.25
+Mwords/s that the rasterizer port can take. The eight-entry FIFO covers the
+synchronizer round trip at full ras_clk rate.
+
+A round join or cap adds ceil(K / ROTATORS) cycles for K arc points, with no
+start-up, because the rotators run as a pipeline beside the miter path. Each
+dash boundary adds one cycle.
+
+3.3 Timing
+----------
+
+The clocks and their constraints are listed below. Uncertainty is 3% of the
+period for setup and 50 ps for hold.
+
+======  =========  ===========  ========  ===================
+Mode    Clock      Source port  Period    Setup uncertainty
+======  =========  ===========  ========  ===================
+func    stk_clk    stk_clk      12.5 ns   0.375 ns
+func    ras_clk    ras_clk      13.468 ns 0.404 ns
+shift   test clock stk_clk      50 ns     1.5 ns
+======  =========  ===========  ========  ===================
+
+In shift mode test_mode is 1, and the ras_clk domain takes stk_clk through the
+test clock multiplexer. scan_en is left free in that mode, so the capture
+paths between the two clock trees are timed for hold as well as the shift
+paths. The derate script adds the aging figures to the 5% OCV: late 1.11 on
+every cell, early 0.92 on data cells and 0.95 on clock cells, and a further
+10% on the typical-only SRAM views.
+
+The macros give read data about 0.38 to 0.53 ns after the falling edge in their
+typical view. The read window is therefore 6.25 ns, less the derated read
+delay (about 0.64 ns), the setup uncertainty (0.375 ns), the capture flop's
+setup (about 0.47 ns) and the derate on the gated bank clock (about 0.16 ns),
+which leaves about 4.6 ns. The budget is 4.5 ns. Every slack on a macro path
+rests on the typical-only view and is an estimate.
+
+4. Area and outline
+===================
+
+The planned area is about 0.40 mm2 of standard cells (5,500 scan flops at 26
+um2 and 30,500 other cells at 8 um2) and 2.276 mm2 of macros (8 x 284,538
+um2). At 48% utilization the core is about 5.58 mm2, or 2890 x 1930 um at 3:2,
+and the die adds a 30 um margin on every side. The figures are corrected from
+the first synthesis and fixed at RTL freeze.
+
+5. Floorplan
+============
+
+The floorplan follows the data flow from west to east. Between each macro and
+the core edge lies a band of at least seven rows (19 um) that holds the cells
+driving or reading the pins on that face. Every macro keeps its met4 supply
+stripes vertical (R0, MX, MY or R180 only), so that the met5 straps cross them.
+The regions are listed below.
+
+===================  ==============================================================
+Region               Contents
+===================  ==============================================================
+West column          VB0 (top, MY), AB0 (R180), AB1 (MY), VB1 (bottom, R180), about
+                     75 um apart, one band in from the core's west edge
+Gap AB0 to AB1       the in_* bus from the west edge to the window writer
+Centre               window writer, direction unit, dash walker, join and cap
+                     generator with the rotators, packer beside the east column
+East column          OB0 (top, R0), OB1 (MX), OB2 (R0), OB3 (bottom, MX)
+East strip (136 um)  drain capture registers, FIFO, ras_clk side, out_* pins
+South edge           stk_clk, stk_rst_n and scan pins under the centre, ras_clk and
+                     ras_rst_n under the east strip
+===================  ==============================================================
+
+The channels between macros carry routing and the banks' own port registers,
+with soft placement blockages against other logic. Signals route on met1 to
+met4, clock trunks on met4 and met5 at twice minimum width, and the power grid
+uses met4 and met5.
+
+6. Clocks, test and power
+=========================
+
+6.1 Clocks and test
+-------------------
+
+Clock gates (sky130_fd_sc_hd__sdlclkp with its test enable on scan_en) sit on
+the configuration registers of the window writer, the dash walker and the join
+and cap generator, and on each bank group's clock (vertex banks, attribute
+banks, output write port, output read port). Every flop is a scan flop, in
+eight chains balanced within 5%, stitched by placement. No chain ends on a
+synchronizer's first stage. test_mode bypasses the reset synchronizers and
+selects stk_clk for the ras_clk domain.
+
+6.2 Power and IR drop
+---------------------
+
+The grid uses met1 followpin rails, met4 vertical straps and met5 horizontal
+straps, with met5 crossing every macro's met4 stripes. The supplies enter at
+both ends of every met5 strap, on the west and east edges. With about 60 mW of
+logic and 40 mW for the SRAMs (5 mW each, an estimate, since the macros have no
+characterized power), the supply current is about 56 mA at 1.8 V. Fed from both
+edges the static drop is estimated at well under 1% of the supply, against the
+specification's limit of 3% per rail.
