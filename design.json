@@ -28,7 +28,18 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+                 "+test=joins",
+                 "+test=caps",
+                 "+test=dashes",
+                 "+test=config",
+                 "+test=short",
+                 "+test=range",
+                 "+test=pathend",
+                 "+test=mix",
+                 "+test=reset_stk",
+                 "+test=reset_ras",
+                 "+test=reset_both"]
   },
   "spec": "doc/interface.rst",
   "model": "model/stk_model.py",

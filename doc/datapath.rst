@@ -67,11 +67,12 @@ pending register copy and sent with the configuration token.
 3.2 Reciprocal square root
 --------------------------
 
-The seed table is indexed by ``idx = m[33:28]`` (16 to 63). For each index:
+The seed table is indexed by ``idx = m[33:26]`` (64 to 255, 192 entries).
+For each index:
 
 ::
 
-    y0[idx] = round(32768 / sqrt((idx + 0.5) / 16))      U0.15
+    y0[idx] = round(32768 / sqrt((idx + 0.5) / 64))      U0.15
     c[idx]  = round(32768 * (y0[idx] / 32768)^3)         U0.15
 
 ``round`` is round half up. One Newton step gives y1 in U0.15 (the value is at
@@ -121,12 +122,17 @@ the following step once per cycle:
         on = not on
 
 A boundary that falls exactly on the segment's end is taken before the next
-segment starts, so that segment begins in the new state. The point at
+segment starts, so that segment begins in the new state, and the empty
+interval [len, len] is not emitted. At an open subpath's end such a boundary
+ends the piece, and no end cap is drawn. A segment shorter than about 1/16
+pixel has len = 0, and its interval [0, 0] draws the whole segment from P to
+Q. The offset walk takes one cycle for every entry boundary that it crosses,
+so dash_offset should stay below the pattern's total length. The point at
 distance t from P is
 
 ::
 
-    point(t) = ( sat16(x0 + ((t * ny) >>> 14)), sat16(y0 + ((t * -nx) >>> 14)) )
+    point(t) = ( sat16(x0 + ((t * ny + 8192) >>> 14)), sat16(y0 + ((t * -nx + 8192) >>> 14)) )
 
 with point(0) = P and point(len) = Q exactly. An emitted sub-segment carries
 its own end points and the segment's normal. It starts a new piece when it
@@ -146,7 +152,7 @@ For a sub-segment from P to Q with normal n, and half-width w (U8.4 raw):
 
 ::
 
-    ox = (w * nx) >>> 14        oy = (w * ny) >>> 14
+    ox = (w * nx + 8192) >>> 14        oy = (w * ny + 8192) >>> 14
     L0 = P + o    R0 = P - o    L1 = Q + o    R1 = Q - o
 
 Every vertex sum is formed in 18 bits and saturated with sat16.
@@ -212,9 +218,9 @@ For each width class c (0 to 8) the arc step is
 
 ::
 
-    theta_c = 2 * acos(1 - 0.25 / 2^c)
+    theta_c = 2 * acos(1 - 0.125 / 2^c)
 
-and the table holds, for k = 1 to 40:
+and the table holds, for k = 1 to 56:
 
 ::
 
@@ -222,8 +228,12 @@ and the table holds, for k = 1 to 40:
     sin_c[k] = round(16384 * sin(k * theta_c))   when k * theta_c < pi
     cos_c[k] = -16384, sin_c[k] = 0              otherwise
 
-``round`` is round half away from zero. The half-width selects the class
-``arc`` of section 2.
+``round`` is round half away from zero, applied to the double-precision
+result of exactly these expressions (the reference model's arc_table
+function generates the RTL's table). The half-width selects the class ``arc``
+of section 2. The step keeps half of the quarter-pixel chord error in reserve
+for the rounding of the normal, the offset and the arc point, so the polygon's
+chord error stays under a quarter pixel at the top of every class.
 
 5.7 Arc points
 --------------
@@ -233,8 +243,8 @@ direction dir. Its points are, for k = 1 to K,
 
 ::
 
-    A_k.x = sat16(Cx + ((vx*cos_c[k] - dir*vy*sin_c[k]) >>> 14))
-    A_k.y = sat16(Cy + ((dir*vx*sin_c[k] + vy*cos_c[k]) >>> 14))
+    A_k.x = sat16(Cx + ((vx*cos_c[k] - dir*vy*sin_c[k] + 8192) >>> 14))
+    A_k.y = sat16(Cy + ((dir*vx*sin_c[k] + vy*cos_c[k] + 8192) >>> 14))
 
 For a join, K is the number of k with ``cos_c[k] > dots``. For a cap, K is the
 number of k with ``cos_c[k] > -16384``. A join or cap with K points takes

@@ -126,7 +126,8 @@ Values outside the supported range are limited when the beat is accepted.
   0x1000 (16.0).
 - dash_count above 8 is taken as 8.
 - Only bits 1:0 of join_style and cap_style, and bits 3:0 of dash_count, are
-  stored.
+  stored. dash_count is limited after its bits 3:0 are taken, so 0x13 gives
+  3 and 0x0F gives 8.
 
 A dash pattern whose active entries sum to zero is drawn as a solid stroke.
 The dash pattern restarts at every subpath.

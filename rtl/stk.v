@@ -56,6 +56,8 @@ module stk #(
     // Scan chains are stitched in the layout
     assign scan_out = 8'd0;
 
+    wire unused_scan_in = &{1'b0, scan_in};
+
     // ------------------------------------------------------------------------
     // Unit streams
     // ------------------------------------------------------------------------
@@ -556,6 +558,8 @@ module stk #(
     assign rb_nx = ab0_rdata[15:0];
     assign rb_ny = ab0_rdata[31:16];
     assign rb_on = ab1_rdata[31];
+
+    wire unused_ab1_bits = &{1'b0, ab1_rdata[30:0]};
 
     // ------------------------------------------------------------------------
     // Output banks (port 0 write, port 1 read)

@@ -16,9 +16,164 @@ module stk_async_fifo (
     output wire [127:0]  out_data
 );
 
-    assign ring_clear = 1'b0;
-    assign fw_ready = 1'b0;
-    assign out_valid = 1'b0;
-    assign out_data = '0;
+    // ------------------------------------------------------------------------
+    // Write side (wclk)
+    // ------------------------------------------------------------------------
+
+    wire       ras_running;
+    wire [3:0] read_gray_w;
+    reg  [3:0] write_binary;
+    reg  [3:0] write_gray;
+    reg  [3:0] read_gray;
+
+    reg  [127:0] storage [0:7];
+
+    // Clear copy of the ras reset
+    stk_sync #(
+        .RESET_VALUE (1'b0)
+    ) u_ras_reset_sync (
+        .clk   (wclk),
+        .rst_n (wrst_n),
+        .d     (rrst_n),
+        .q     (ras_running)
+    );
+
+    assign ring_clear = ~ras_running;
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : g_read_sync
+            stk_sync u_sync (
+                .clk   (wclk),
+                .rst_n (wrst_n),
+                .d     (read_gray[bit_index]),
+                .q     (read_gray_w[bit_index])
+            );
+        end
+    endgenerate
+
+    wire full = write_gray == {~read_gray_w[3:2], read_gray_w[1:0]};
+
+    assign fw_ready = ~full & ~ring_clear;
+
+    wire       write = fw_valid & fw_ready;
+    wire [3:0] write_binary_next = write_binary + 4'd1;
+
+    always @(posedge wclk or negedge wrst_n) begin
+        if (!wrst_n) begin
+            write_binary <= 4'd0;
+            write_gray   <= 4'd0;
+        end else if (ring_clear) begin
+            write_binary <= 4'd0;
+            write_gray   <= 4'd0;
+        end else if (write) begin
+            write_binary <= write_binary_next;
+            write_gray   <= write_binary_next ^ {1'b0, write_binary_next[3:1]};
+        end
+    end
+
+    always @(posedge wclk) begin
+        if (write)
+            storage[write_binary[2:0]] <= fw_data;
+    end
+
+    // ------------------------------------------------------------------------
+    // Read side (rclk)
+    // ------------------------------------------------------------------------
+
+    wire         stk_running;
+    wire [3:0]   write_gray_r;
+    reg  [3:0]   write_gray_seen;
+    reg  [3:0]   read_binary;
+    reg          active;
+    reg          out_valid_q;
+    reg  [127:0] out_data_q;
+    reg          sent_any;
+    reg          repeat_pending;
+    reg  [31:0]  last_vertex;
+
+    // Clear copy of the stk reset
+    stk_sync #(
+        .RESET_VALUE (1'b1)
+    ) u_stk_reset_sync (
+        .clk   (rclk),
+        .rst_n (rrst_n),
+        .d     (wrst_n),
+        .q     (stk_running)
+    );
+
+    generate
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : g_write_sync
+            stk_sync u_sync (
+                .clk   (rclk),
+                .rst_n (rrst_n),
+                .d     (write_gray[bit_index]),
+                .q     (write_gray_r[bit_index])
+            );
+        end
+    endgenerate
+
+    // The write pointer takes one stage more than the stk reset copy. An
+    // asynchronous stk reset can make the pointer jump by several bits, and
+    // the extra stage makes sure the clear is seen before that value is used.
+    always @(posedge rclk or negedge rrst_n) begin
+        if (!rrst_n)
+            write_gray_seen <= 4'd0;
+        else
+            write_gray_seen <= write_gray_r;
+    end
+
+    wire       empty    = read_gray == write_gray_seen;
+    wire       transfer = out_valid_q & out_ready;
+    wire       load     = active & stk_running & (~out_valid_q | out_ready) & (repeat_pending | ~empty);
+    wire       load_fifo = load & ~repeat_pending;
+    wire [3:0] read_binary_next = read_binary + 4'd1;
+
+    assign out_valid = out_valid_q;
+    assign out_data  = out_data_q;
+
+    always @(posedge rclk or negedge rrst_n) begin
+        if (!rrst_n) begin
+            read_binary    <= 4'd0;
+            read_gray      <= 4'd0;
+            active         <= 1'b0;
+            out_valid_q    <= 1'b0;
+            sent_any       <= 1'b0;
+            repeat_pending <= 1'b0;
+        end else begin
+            active <= stk_running;
+
+            if (transfer)
+                sent_any <= 1'b1;
+
+            if (!stk_running) begin
+                read_binary    <= 4'd0;
+                read_gray      <= 4'd0;
+                out_valid_q    <= 1'b0;
+                repeat_pending <= sent_any | transfer;
+            end else begin
+                if (load)
+                    out_valid_q <= 1'b1;
+                else if (transfer)
+                    out_valid_q <= 1'b0;
+
+                if (load)
+                    repeat_pending <= 1'b0;
+
+                if (load_fifo) begin
+                    read_binary <= read_binary_next;
+                    read_gray   <= read_binary_next ^ {1'b0, read_binary_next[3:1]};
+                end
+            end
+        end
+    end
+
+    // Restart word after a stk reset repeats the last vertex sent
+    always @(posedge rclk) begin
+        if (transfer)
+            last_vertex <= out_data_q[127:96];
+        if (load)
+            out_data_q <= repeat_pending ? {4{last_vertex}} : storage[read_binary[2:0]];
+    end
 
 endmodule

@@ -52,29 +52,406 @@ module stk_dash_walker (
     output wire          kg_empty
 );
 
-    assign cfg_load = 1'b0;
-    assign dk_ready = 1'b0;
-    assign ab1_we = 1'b0;
-    assign ab1_addr = '0;
-    assign ab1_wdata = '0;
-    assign kg_valid = 1'b0;
-    assign kg_kind = '0;
-    assign kg_x0 = '0;
-    assign kg_y0 = '0;
-    assign kg_x1 = '0;
-    assign kg_y1 = '0;
-    assign kg_nx = '0;
-    assign kg_ny = '0;
-    assign kg_piece_start = 1'b0;
-    assign kg_piece_end = 1'b0;
-    assign kg_first = 1'b0;
-    assign kg_closing = 1'b0;
-    assign kg_parity = 1'b0;
-    assign kg_addr = '0;
-    assign kg_value = '0;
-    assign kg_derived = '0;
-    assign kg_closed = 1'b0;
-    assign kg_path_end = 1'b0;
-    assign kg_empty = 1'b0;
+    localparam [1:0] KIND_SEGMENT = 2'd0;
+    localparam [1:0] KIND_CONFIG  = 2'd1;
+    localparam [1:0] KIND_END     = 2'd2;
+
+    localparam [1:0] PHASE_IDLE   = 2'd0;
+    localparam [1:0] PHASE_OFFSET = 2'd1;
+    localparam [1:0] PHASE_START  = 2'd2;
+    localparam [1:0] PHASE_WALK   = 2'd3;
+
+    // ------------------------------------------------------------------------
+    // Stall control
+    // ------------------------------------------------------------------------
+
+    // Loop, split pipeline and output move together and stop only while the
+    // skid register is full.
+    reg  skid_valid;
+    wire advance = ~skid_valid;
+
+    reg  split_valid_1;
+    reg  split_valid_2;
+    wire split_empty = ~split_valid_1 & ~split_valid_2;
+
+    // ------------------------------------------------------------------------
+    // Dash configuration copy
+    // ------------------------------------------------------------------------
+
+    reg [3:0]   dash_count;
+    reg [15:0]  dash_offset;
+    reg [127:0] dash_entry;
+    reg         solid;
+
+    wire is_segment = dk_kind == KIND_SEGMENT;
+    wire dashed     = dk_valid & is_segment & ~solid;
+    wire bypass     = dk_valid & ~(is_segment & ~solid);
+    wire take       = advance & bypass & split_empty;
+
+    wire dash_register = (dk_addr == 4'd4) | (dk_addr == 4'd5) | dk_addr[3];
+
+    assign cfg_load = take & (dk_kind == KIND_CONFIG) & dash_register;
+
+    always @(posedge cfg_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dash_count <= 4'd0;
+            solid      <= 1'b1;
+        end else if ((dk_addr == 4'd4) | dk_addr[3]) begin
+            if (dk_addr == 4'd4) begin
+                dash_count <= dk_value[3:0];
+            end
+            solid <= dk_derived[19];
+        end
+    end
+
+    always @(posedge cfg_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dash_offset <= 16'd0;
+        end else if (dk_addr == 4'd5) begin
+            dash_offset <= dk_value;
+        end
+    end
+
+    always @(posedge cfg_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dash_entry <= 128'd0;
+        end else if (dk_addr[3]) begin
+            dash_entry[16*dk_addr[2:0] +: 16] <= dk_value;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Walk state
+    // ------------------------------------------------------------------------
+
+    reg [1:0]  phase;
+    reg [2:0]  entry_index;
+    reg [15:0] remaining;
+    reg        drawn;
+    reg [16:0] position;
+    reg        restart;
+
+    // A subpath's first segment starts the offset walk from entry 0, drawn
+    wire        fresh_first = (phase == PHASE_IDLE) & dk_first;
+    wire        in_offset   = fresh_first | (phase == PHASE_OFFSET);
+    wire [2:0]  step_index  = fresh_first ? 3'd0 : entry_index;
+    wire [15:0] step_left   = fresh_first ? dash_entry[15:0] : remaining;
+    wire        step_drawn  = fresh_first | drawn;
+
+    wire [16:0] distance    = in_offset ? {1'b0, dash_offset} : dk_length;
+    wire [16:0] rest        = distance - position;
+    wire        last        = {1'b0, step_left} > rest;
+    wire        exact       = {1'b0, step_left} == rest;
+    wire [16:0] boundary    = position + {1'b0, step_left};
+
+    wire [3:0]  index_plus  = {1'b0, step_index} + 4'd1;
+    wire [2:0]  next_index  = (index_plus == dash_count) ? 3'd0 : index_plus[2:0];
+
+    wire        step          = advance & dashed;
+    wire        segment_step  = step & ~in_offset;
+    wire        segment_begin = segment_step & (phase != PHASE_WALK);
+
+    assign dk_ready = advance & (bypass ? split_empty : (segment_step & last));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase       <= PHASE_IDLE;
+            entry_index <= 3'd0;
+            remaining   <= 16'd0;
+            drawn       <= 1'b0;
+            position    <= 17'd0;
+            restart     <= 1'b0;
+        end else if (step) begin
+            if (last) begin
+                entry_index <= step_index;
+                remaining   <= step_left - rest[15:0];
+                drawn       <= step_drawn;
+                position    <= 17'd0;
+                if (in_offset) begin
+                    phase <= PHASE_START;
+                end else begin
+                    // The next segment starts a piece if this one ended on a
+                    // boundary or ended off.
+                    phase   <= PHASE_IDLE;
+                    restart <= ((position == dk_length) & (position != 17'd0)) | ~step_drawn;
+                end
+            end else begin
+                entry_index <= next_index;
+                remaining   <= dash_entry[16*next_index +: 16];
+                drawn       <= ~step_drawn;
+                position    <= boundary;
+                phase       <= in_offset ? PHASE_OFFSET : PHASE_WALK;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // AB1 write
+    // ------------------------------------------------------------------------
+
+    assign ab1_we    = (take & is_segment) | segment_begin;
+    assign ab1_addr  = {dk_parity, dk_index};
+    assign ab1_wdata = {solid | step_drawn, 14'd0, dk_length};
+
+    // ------------------------------------------------------------------------
+    // Sub-segment of this step
+    // ------------------------------------------------------------------------
+
+    // After a boundary exactly at the segment end, the last step covers
+    // [len, len] and emits nothing.
+    wire [16:0] end_position = last ? dk_length : boundary;
+    wire        emit         = step_drawn & (last ? ((position != dk_length) | (position == 17'd0))
+                                                  : (step_left != 16'd0));
+    wire        piece_start  = (position != 17'd0) | dk_first | restart;
+    wire        start_at_p   = position == 17'd0;
+    wire        end_at_q     = last | exact;
+
+    // ------------------------------------------------------------------------
+    // Split pipeline, stage 1
+    // ------------------------------------------------------------------------
+
+    reg [16:0] split_position_1;
+    reg        split_emit_1;
+    reg        split_start_at_p_1;
+    reg        split_end_at_q_1;
+    reg        split_piece_start_1;
+    reg        split_piece_end_1;
+    reg        split_first_1;
+    reg        split_closing_1;
+    reg        split_parity_1;
+    reg [15:0] split_x0_1;
+    reg [15:0] split_y0_1;
+    reg [15:0] split_x1_1;
+    reg [15:0] split_y1_1;
+    reg [15:0] split_nx_1;
+    reg [15:0] split_ny_1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            split_valid_1 <= 1'b0;
+            split_valid_2 <= 1'b0;
+        end else if (advance) begin
+            split_valid_1 <= segment_step;
+            split_valid_2 <= split_valid_1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (advance) begin
+            split_position_1    <= end_position;
+            split_emit_1        <= emit;
+            split_start_at_p_1  <= start_at_p;
+            split_end_at_q_1    <= end_at_q;
+            split_piece_start_1 <= piece_start;
+            split_piece_end_1   <= ~last;
+            split_first_1       <= dk_first & start_at_p;
+            split_closing_1     <= dk_closing;
+            split_parity_1      <= dk_parity;
+            split_x0_1          <= dk_x0;
+            split_y0_1          <= dk_y0;
+            split_x1_1          <= dk_x1;
+            split_y1_1          <= dk_y1;
+            split_nx_1          <= dk_nx;
+            split_ny_1          <= dk_ny;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Split pipeline, stage 2: partial products
+    // ------------------------------------------------------------------------
+
+    wire signed [17:0] split_t      = {1'b0, split_position_1};
+    wire signed [8:0]  ny_low  = {1'b0, split_ny_1[7:0]};
+    wire signed [7:0]  ny_high = split_ny_1[15:8];
+    wire signed [8:0]  nx_low  = {1'b0, split_nx_1[7:0]};
+    wire signed [7:0]  nx_high = split_nx_1[15:8];
+
+    wire signed [25:0] step_x_low  = split_t * ny_low;
+    wire signed [23:0] step_x_high = split_t * ny_high;
+    wire signed [25:0] step_y_low  = split_t * nx_low;
+    wire signed [23:0] step_y_high = split_t * nx_high;
+
+    reg signed [25:0] step_x_low_2;
+    reg signed [23:0] step_x_high_2;
+    reg signed [25:0] step_y_low_2;
+    reg signed [23:0] step_y_high_2;
+    reg               split_emit_2;
+    reg               split_start_at_p_2;
+    reg               split_end_at_q_2;
+    reg               split_piece_start_2;
+    reg               split_piece_end_2;
+    reg               split_first_2;
+    reg               split_closing_2;
+    reg               split_parity_2;
+    reg [15:0]        split_x0_2;
+    reg [15:0]        split_y0_2;
+    reg [15:0]        split_x1_2;
+    reg [15:0]        split_y1_2;
+    reg [15:0]        split_nx_2;
+    reg [15:0]        split_ny_2;
+
+    always @(posedge clk) begin
+        if (advance) begin
+            step_x_low_2        <= step_x_low;
+            step_x_high_2       <= step_x_high;
+            step_y_low_2        <= step_y_low;
+            step_y_high_2       <= step_y_high;
+            split_emit_2        <= split_emit_1;
+            split_start_at_p_2  <= split_start_at_p_1;
+            split_end_at_q_2    <= split_end_at_q_1;
+            split_piece_start_2 <= split_piece_start_1;
+            split_piece_end_2   <= split_piece_end_1;
+            split_first_2       <= split_first_1;
+            split_closing_2     <= split_closing_1;
+            split_parity_2      <= split_parity_1;
+            split_x0_2          <= split_x0_1;
+            split_y0_2          <= split_y0_1;
+            split_x1_2          <= split_x1_1;
+            split_y1_2          <= split_y1_1;
+            split_nx_2          <= split_nx_1;
+            split_ny_2          <= split_ny_1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Split point
+    // ------------------------------------------------------------------------
+
+    // x0 + ((t * ny) >>> 14) and y0 + ((t * -nx) >>> 14) in 19 bits, with the
+    // start point added at bit 14 so that one carry chain remains. The nx
+    // products are subtracted rather than negating nx ahead of the multiply.
+    // t <= 92673 and |n| <= 16386 keep the high partial products within 24
+    // bits.
+    wire [18:0] point_x_wide;
+    wire [18:0] point_y_wide;
+    wire [13:0] point_x_fraction_unused;
+    wire [13:0] point_y_fraction_unused;
+
+    assign {point_x_wide, point_x_fraction_unused} = {step_x_high_2[23], step_x_high_2, 8'd0}
+                                                    + {{7{step_x_low_2[25]}}, step_x_low_2}
+                                                    + {{3{split_x0_2[15]}}, split_x0_2, 14'd0};
+    assign {point_y_wide, point_y_fraction_unused} = {{3{split_y0_2[15]}}, split_y0_2, 14'd0}
+                                                    - {step_y_high_2[23], step_y_high_2, 8'd0}
+                                                    - {{7{step_y_low_2[25]}}, step_y_low_2};
+
+    reg [15:0] point_x;
+    reg [15:0] point_y;
+
+    always @(*) begin
+        if (point_x_wide[18] & ~&point_x_wide[17:15]) begin
+            point_x = 16'h8000;
+        end else if (~point_x_wide[18] & |point_x_wide[17:15]) begin
+            point_x = 16'h7FFF;
+        end else begin
+            point_x = point_x_wide[15:0];
+        end
+        if (point_y_wide[18] & ~&point_y_wide[17:15]) begin
+            point_y = 16'h8000;
+        end else if (~point_y_wide[18] & |point_y_wide[17:15]) begin
+            point_y = 16'h7FFF;
+        end else begin
+            point_y = point_y_wide[15:0];
+        end
+    end
+
+    // The start of a split sub-segment is the end of the step before it
+    reg  [31:0] last_point;
+    wire [31:0] end_point   = split_end_at_q_2 ? {split_y1_2, split_x1_2} : {point_y, point_x};
+    wire [31:0] start_point = split_start_at_p_2 ? {split_y0_2, split_x0_2} : last_point;
+
+    always @(posedge clk) begin
+        if (advance & split_valid_2) begin
+            last_point <= end_point;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output and skid registers
+    // ------------------------------------------------------------------------
+
+    // {kind, parity, closing, first, piece_start, piece_end, payload, ny, nx}.
+    // Configuration and end fields share the coordinate bits.
+    localparam OUTPUT_BITS = 2 + 5 + 64 + 32;
+
+    reg [63:0] bypass_payload;
+
+    always @(*) begin
+        case (dk_kind)
+            KIND_CONFIG: bypass_payload = {dk_y1, dk_x1[7:0], dk_addr, dk_derived, dk_value};
+            KIND_END:    bypass_payload = {dk_y1, dk_x1, dk_y0, dk_x0[15:3], dk_empty, dk_path_end, dk_closed};
+            default:     bypass_payload = {dk_y1, dk_x1, dk_y0, dk_x0};
+        endcase
+    end
+
+    wire [OUTPUT_BITS-1:0] bypass_record = {dk_kind, dk_parity, dk_closing, dk_first, dk_first, 1'b0,
+                                            bypass_payload, dk_ny, dk_nx};
+    wire [OUTPUT_BITS-1:0] split_record  = {KIND_SEGMENT, split_parity_2, split_closing_2, split_first_2,
+                                            split_piece_start_2, split_piece_end_2,
+                                            end_point, start_point, split_ny_2, split_nx_2};
+
+    reg                    out_valid;
+    reg [OUTPUT_BITS-1:0]  out_data;
+    reg [OUTPUT_BITS-1:0]  skid_data;
+
+    wire                   split_push = split_valid_2 & split_emit_2;
+    wire                   push       = take | (advance & split_push);
+    wire [OUTPUT_BITS-1:0] result     = split_push ? split_record : bypass_record;
+    wire                   pop        = out_valid & kg_ready;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid  <= 1'b0;
+            skid_valid <= 1'b0;
+        end else begin
+            if (skid_valid) begin
+                if (pop) begin
+                    skid_valid <= 1'b0;
+                end
+            end else if (push) begin
+                if (!out_valid || pop) begin
+                    out_valid <= 1'b1;
+                end else begin
+                    skid_valid <= 1'b1;
+                end
+            end else if (pop) begin
+                out_valid <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (skid_valid) begin
+            if (pop) begin
+                out_data <= skid_data;
+            end
+        end else if (push) begin
+            if (!out_valid || pop) begin
+                out_data <= result;
+            end else begin
+                skid_data <= result;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output fields
+    // ------------------------------------------------------------------------
+
+    wire [63:0] out_payload;
+
+    assign {kg_kind, kg_parity, kg_closing, kg_first, kg_piece_start, kg_piece_end,
+            out_payload, kg_ny, kg_nx} = out_data;
+
+    assign kg_valid    = out_valid;
+    assign kg_x0       = out_payload[15:0];
+    assign kg_y0       = out_payload[31:16];
+    assign kg_x1       = out_payload[47:32];
+    assign kg_y1       = out_payload[63:48];
+    assign kg_value    = out_payload[15:0];
+    assign kg_derived  = out_payload[35:16];
+    assign kg_addr     = out_payload[39:36];
+    assign kg_closed   = out_payload[0];
+    assign kg_path_end = out_payload[1];
+    assign kg_empty    = out_payload[2];
 
 endmodule

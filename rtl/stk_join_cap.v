@@ -45,14 +45,1483 @@ module stk_join_cap #(
     output wire          gv_path_end
 );
 
-    assign cfg_load = 1'b0;
-    assign kg_ready = 1'b0;
-    assign rb_req = 1'b0;
-    assign rb_parity = 1'b0;
-    assign busy_clear = '0;
-    assign gv_valid = 1'b0;
-    assign gv_count = '0;
-    assign gv_vertices = '0;
-    assign gv_path_end = 1'b0;
+    // ------------------------------------------------------------------------
+    // Encodings
+    // ------------------------------------------------------------------------
+
+    localparam [1:0] KIND_SEGMENT = 2'd0;
+    localparam [1:0] KIND_CONFIG  = 2'd1;
+    localparam [1:0] KIND_END     = 2'd2;
+
+    localparam [1:0] JOIN_NONE  = 2'd0;
+    localparam [1:0] JOIN_MITER = 2'd1;
+    localparam [1:0] JOIN_ROUND = 2'd2;
+
+    // fixed vertices, as base point plus offset terms
+    localparam [3:0] V_TIP_A        = 4'd0;
+    localparam [3:0] V_TIP_B        = 4'd1;
+    localparam [3:0] V_A_PLUS_OB    = 4'd2;
+    localparam [3:0] V_A_MINUS_OB   = 4'd3;
+    localparam [3:0] V_B_PLUS_OB    = 4'd4;
+    localparam [3:0] V_B_MINUS_OB   = 4'd5;
+    localparam [3:0] V_END_LEFT     = 4'd6;
+    localparam [3:0] V_END_RIGHT    = 4'd7;
+    localparam [3:0] V_A_MINUS_OA   = 4'd8;
+    localparam [3:0] V_START_LEFT   = 4'd9;
+    localparam [3:0] V_START_RIGHT  = 4'd10;
+
+    // slot terms: base select, first term, second term
+    localparam [2:0] TERM_ZERO     = 3'd0;
+    localparam [2:0] TERM_PLUS_OA  = 3'd1;
+    localparam [2:0] TERM_MINUS_OA = 3'd2;
+    localparam [2:0] TERM_PLUS_OB  = 3'd3;
+    localparam [2:0] TERM_MINUS_OB = 3'd4;
+    localparam [2:0] TERM_TIP      = 3'd5;
+    localparam [2:0] TERM_ROTATED  = 3'd6;
+
+    localparam [1:0] SIDE_ZERO     = 2'd0;
+    localparam [1:0] SIDE_AHEAD_OA = 2'd1;
+    localparam [1:0] SIDE_BEHIND_OB = 2'd2;
+
+    localparam [1:0] VECTOR_OA       = 2'd0;
+    localparam [1:0] VECTOR_MINUS_OA = 2'd1;
+    localparam [1:0] VECTOR_OB       = 2'd2;
+
+    // A window of four vertices holds at most two arc points, each with its centre
+    localparam integer ARC_LANES = (ROTATORS >= 2) ? 2 : 1;
+    localparam [1:0]   LANE_LIMIT = (ROTATORS >= 2) ? 2'd2 : 2'd1;
+
+    // ------------------------------------------------------------------------
+    // Configuration registers
+    // ------------------------------------------------------------------------
+
+    reg [11:0] half_width;
+    reg [3:0]  arc_class;
+    reg [1:0]  join_style;
+    reg [1:0]  cap_style;
+    reg [16:0] thr;
+
+    assign cfg_load = kg_valid & (kg_kind == KIND_CONFIG);
+
+    always @(posedge cfg_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_width <= 12'h010;
+            arc_class  <= 4'd0;
+            join_style <= 2'd0;
+            cap_style  <= 2'd0;
+            thr        <= 17'd4096;
+        end else begin
+            case (kg_addr)
+                4'd0: begin
+                    half_width <= kg_value[11:0];
+                    arc_class  <= kg_derived[3:0];
+                end
+                4'd1: join_style <= kg_value[1:0];
+                4'd2: cap_style  <= kg_value[1:0];
+                4'd3: thr        <= kg_derived[16:0];
+                default: ;
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Pipeline control
+    // ------------------------------------------------------------------------
+
+    reg  skid_valid;
+    wire beat_move = ~skid_valid;
+
+    // Each front stage loads when it is empty or its record moves on, so
+    // bubbles between records close up behind a record that takes several
+    // windows in the sequencer.
+    reg  seq_valid;
+    wire seq_done;
+    reg  s1_valid;
+    reg  s2_valid;
+    reg  s3_valid;
+    reg  s4_valid;
+    reg  s5_valid;
+    wire seq_load = ~seq_valid | (beat_move & seq_done);
+    wire s5_load  = ~s5_valid | seq_load;
+    wire s4_load  = ~s4_valid | s5_load;
+    wire s3_load  = ~s3_valid | s4_load;
+    wire s2_load  = ~s2_valid | s3_load;
+    wire s1_load  = ~s1_valid | s2_load;
+
+    // ------------------------------------------------------------------------
+    // Read-back of the subpath start
+    // ------------------------------------------------------------------------
+
+    localparam [1:0] RB_IDLE  = 2'd0;
+    localparam [1:0] RB_WAIT1 = 2'd1;
+    localparam [1:0] RB_WAIT2 = 2'd2;
+    localparam [1:0] RB_HELD  = 2'd3;
+
+    reg [1:0]  rb_state;
+    reg [15:0] start_x;
+    reg [15:0] start_y;
+    reg [15:0] start_nx;
+    reg [15:0] start_ny;
+    reg        start_on;
+    reg [1:0]  busy_clear_q;
+
+    wire head_end    = kg_valid & (kg_kind == KIND_END);
+    wire head_config = kg_kind == KIND_CONFIG;
+    wire head_unused = kg_kind == 2'd3;
+
+    assign rb_req    = head_end & ~kg_empty & (rb_state == RB_IDLE);
+    assign rb_parity = kg_parity;
+
+    wire end_ready = kg_empty | (rb_state == RB_HELD);
+
+    assign kg_ready = head_config | head_unused |
+                      (s1_load & ((kg_kind == KIND_SEGMENT) | end_ready));
+
+    wire take       = kg_valid & kg_ready & ((kg_kind == KIND_SEGMENT) | (kg_kind == KIND_END));
+    wire take_end   = take & (kg_kind == KIND_END);
+    wire take_empty = take_end & kg_empty;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rb_state <= RB_IDLE;
+        end else begin
+            case (rb_state)
+                RB_IDLE:  rb_state <= (rb_req & rb_grant) ? RB_WAIT1 : RB_IDLE;
+                RB_WAIT1: rb_state <= RB_WAIT2;
+                RB_WAIT2: rb_state <= RB_HELD;
+                RB_HELD:  rb_state <= take_end ? RB_IDLE : RB_HELD;
+                default:  rb_state <= RB_IDLE;
+            endcase
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rb_state == RB_WAIT2) begin
+            start_x  <= rb_x0;
+            start_y  <= rb_y0;
+            start_nx <= rb_nx;
+            start_ny <= rb_ny;
+            start_on <= rb_on;
+        end
+    end
+
+    // The flag is cleared only after the read data has been captured
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy_clear_q <= 2'b00;
+        end else begin
+            busy_clear_q[0] <= ((rb_state == RB_WAIT2) | take_empty) & ~kg_parity;
+            busy_clear_q[1] <= ((rb_state == RB_WAIT2) | take_empty) & kg_parity;
+        end
+    end
+
+    assign busy_clear = busy_clear_q;
+
+    // ------------------------------------------------------------------------
+    // Previous sub-segment
+    // ------------------------------------------------------------------------
+
+    reg        piece_open;
+    reg [15:0] last_nx;
+    reg [15:0] last_ny;
+    reg [15:0] last_x;
+    reg [15:0] last_y;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            piece_open <= 1'b0;
+        end else if (take) begin
+            piece_open <= (kg_kind == KIND_SEGMENT) & ~kg_piece_end;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (take & (kg_kind == KIND_SEGMENT)) begin
+            last_nx <= kg_nx;
+            last_ny <= kg_ny;
+            last_x  <= kg_x1;
+            last_y  <= kg_y1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 1: products of the normals and the half-width
+    // ------------------------------------------------------------------------
+
+    wire is_segment = kg_kind == KIND_SEGMENT;
+
+    wire signed [15:0] na_x = last_nx;
+    wire signed [15:0] na_y = last_ny;
+    wire signed [15:0] nb_x = is_segment ? kg_nx : start_nx;
+    wire signed [15:0] nb_y = is_segment ? kg_ny : start_ny;
+    wire signed [12:0] width = {1'b0, half_width};
+
+    wire signed [7:0]  nb_x_high  = nb_x[15:8];
+    wire signed [8:0]  nb_x_low   = {1'b0, nb_x[7:0]};
+    wire signed [7:0]  nb_y_high  = nb_y[15:8];
+    wire signed [8:0]  nb_y_low   = {1'b0, nb_y[7:0]};
+
+    reg               s1_segment;
+    reg               s1_piece_start;
+    reg               s1_piece_end;
+    reg               s1_piece_open;
+    reg               s1_closed;
+    reg               s1_path_end;
+    reg               s1_empty;
+    reg               s1_on;
+    reg [15:0]        s1_ax;
+    reg [15:0]        s1_ay;
+    reg [15:0]        s1_bx;
+    reg [15:0]        s1_by;
+    reg [3:0]         s1_class;
+    reg [1:0]         s1_join;
+    reg [1:0]         s1_cap;
+    reg [16:0]        s1_thr;
+    reg signed [23:0] s1_xx_high;
+    reg signed [24:0] s1_xx_low;
+    reg signed [23:0] s1_yy_high;
+    reg signed [24:0] s1_yy_low;
+    reg signed [23:0] s1_xy_high;
+    reg signed [24:0] s1_xy_low;
+    reg signed [23:0] s1_yx_high;
+    reg signed [24:0] s1_yx_low;
+    reg signed [20:0] s1_ox_high;
+    reg signed [21:0] s1_ox_low;
+    reg signed [20:0] s1_oy_high;
+    reg signed [21:0] s1_oy_low;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s1_valid <= 1'b0;
+        end else if (s1_load) begin
+            s1_valid <= take;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (s1_load) begin
+            s1_segment     <= is_segment;
+            s1_piece_start <= kg_piece_start;
+            s1_piece_end   <= kg_piece_end;
+            s1_piece_open  <= piece_open;
+            s1_closed      <= kg_closed;
+            s1_path_end    <= kg_path_end & ~is_segment;
+            s1_empty       <= kg_empty;
+            s1_on          <= start_on;
+            s1_ax          <= is_segment ? kg_x0 : last_x;
+            s1_ay          <= is_segment ? kg_y0 : last_y;
+            s1_bx          <= is_segment ? kg_x1 : start_x;
+            s1_by          <= is_segment ? kg_y1 : start_y;
+            s1_class       <= arc_class;
+            s1_join        <= join_style;
+            s1_cap         <= cap_style;
+            s1_thr         <= thr;
+            s1_xx_high     <= na_x * nb_x_high;
+            s1_xx_low      <= na_x * nb_x_low;
+            s1_yy_high     <= na_y * nb_y_high;
+            s1_yy_low      <= na_y * nb_y_low;
+            s1_xy_high     <= na_x * nb_y_high;
+            s1_xy_low      <= na_x * nb_y_low;
+            s1_yx_high     <= na_y * nb_x_high;
+            s1_yx_low      <= na_y * nb_x_low;
+            s1_ox_high     <= width * nb_x_high;
+            s1_ox_low      <= width * nb_x_low;
+            s1_oy_high     <= width * nb_y_high;
+            s1_oy_low      <= width * nb_y_low;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 2: dot, cross and offset products
+    // ------------------------------------------------------------------------
+
+    wire [32:0] xx_full = {s1_xx_high[23], s1_xx_high, 8'd0} + {{8{s1_xx_low[24]}}, s1_xx_low};
+    wire [32:0] yy_full = {s1_yy_high[23], s1_yy_high, 8'd0} + {{8{s1_yy_low[24]}}, s1_yy_low};
+    wire [32:0] xy_full = {s1_xy_high[23], s1_xy_high, 8'd0} + {{8{s1_xy_low[24]}}, s1_xy_low};
+    wire [32:0] yx_full = {s1_yx_high[23], s1_yx_high, 8'd0} + {{8{s1_yx_low[24]}}, s1_yx_low};
+
+    wire [32:0] dot_full     = xx_full + yy_full;
+    wire [32:0] cross_full   = xy_full - yx_full;
+    wire [32:0] dot_plus_one = dot_full + 33'h010000000;
+
+    wire [28:0] wn_x_full = {s1_ox_high, 8'd0} + {{7{s1_ox_low[21]}}, s1_ox_low};
+    wire [28:0] wn_y_full = {s1_oy_high, 8'd0} + {{7{s1_oy_low[21]}}, s1_oy_low};
+
+    reg               s2_segment;
+    reg               s2_piece_start;
+    reg               s2_piece_end;
+    reg               s2_piece_open;
+    reg               s2_closed;
+    reg               s2_path_end;
+    reg               s2_empty;
+    reg               s2_on;
+    reg [15:0]        s2_ax;
+    reg [15:0]        s2_ay;
+    reg [15:0]        s2_bx;
+    reg [15:0]        s2_by;
+    reg [3:0]         s2_class;
+    reg [1:0]         s2_join;
+    reg [1:0]         s2_cap;
+    reg [16:0]        s2_thr;
+    reg signed [18:0] s2_dots;
+    reg signed [18:0] s2_a;
+    reg               s2_cross_positive;
+    reg               s2_cross_zero;
+    reg signed [28:0] s2_wn_x;
+    reg signed [28:0] s2_wn_y;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s2_valid <= 1'b0;
+        end else if (s2_load) begin
+            s2_valid <= s1_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (s2_load) begin
+            s2_segment        <= s1_segment;
+            s2_piece_start    <= s1_piece_start;
+            s2_piece_end      <= s1_piece_end;
+            s2_piece_open     <= s1_piece_open;
+            s2_closed         <= s1_closed;
+            s2_path_end       <= s1_path_end;
+            s2_empty          <= s1_empty;
+            s2_on             <= s1_on;
+            s2_ax             <= s1_ax;
+            s2_ay             <= s1_ay;
+            s2_bx             <= s1_bx;
+            s2_by             <= s1_by;
+            s2_class          <= s1_class;
+            s2_join           <= s1_join;
+            s2_cap            <= s1_cap;
+            s2_thr            <= s1_thr;
+            s2_dots           <= dot_full[32:14];
+            s2_a              <= dot_plus_one[32:14];
+            s2_cross_positive <= ~cross_full[32] & (cross_full != 33'd0);
+            s2_cross_zero     <= cross_full == 33'd0;
+            s2_wn_x           <= wn_x_full;
+            s2_wn_y           <= wn_y_full;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 3: turn classification, seed and bisector
+    // ------------------------------------------------------------------------
+
+    wire straight = s2_cross_zero & (s2_dots > 19'sd0);
+    wire miter_ok = $signed({s2_a, 1'b0}) >= $signed({3'b000, s2_thr});
+
+    reg [1:0] join_kind;
+
+    always @(*) begin
+        if (straight) begin
+            join_kind = JOIN_NONE;
+        end else if ((s2_join == 2'd0) & miter_ok) begin
+            join_kind = JOIN_MITER;
+        end else if (s2_join == 2'd2) begin
+            join_kind = JOIN_ROUND;
+        end else begin
+            join_kind = JOIN_NONE;
+        end
+    end
+
+    wire [15:0] a_low = s2_a[15:0];
+
+    reg [3:0] a_zeros;
+    integer bit_index;
+
+    always @(*) begin
+        a_zeros = 4'd15;
+        for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin
+            if (a_low[bit_index]) begin
+                a_zeros = 4'd15 - bit_index[3:0];
+            end
+        end
+    end
+
+    wire [15:0] a_normal = a_low << a_zeros;
+    wire [15:0] seed;
+
+    stk_recip_table u_recip_table (
+        .index (a_normal[14:9]),
+        .seed  (seed)
+    );
+
+    // w * n of the previous sub-segment is kept as it leaves stage 2. It
+    // gives that sub-segment's offset, and w * (n + n') is formed as the sum
+    // of the two products, which is the same integer.
+    reg [28:0] last_wn_x;
+    reg [28:0] last_wn_y;
+
+    always @(posedge clk) begin
+        if (s3_load & s2_valid & s2_segment) begin
+            last_wn_x <= s2_wn_x;
+            last_wn_y <= s2_wn_y;
+        end
+    end
+
+    wire [28:0] ux_full = last_wn_x + s2_wn_x;
+    wire [28:0] uy_full = last_wn_y + s2_wn_y;
+
+    reg               s3_segment;
+    reg               s3_piece_start;
+    reg               s3_piece_end;
+    reg               s3_piece_open;
+    reg               s3_closed;
+    reg               s3_path_end;
+    reg               s3_empty;
+    reg               s3_on;
+    reg [15:0]        s3_ax;
+    reg [15:0]        s3_ay;
+    reg [15:0]        s3_bx;
+    reg [15:0]        s3_by;
+    reg [3:0]         s3_class;
+    reg [1:0]         s3_cap;
+    reg [1:0]         s3_join_kind;
+    reg               s3_left;
+    reg signed [17:0] s3_dots;
+    reg [3:0]         s3_zeros;
+    reg [15:0]        s3_a_normal;
+    reg [15:0]        s3_seed;
+    reg signed [14:0] s3_oa_x;
+    reg signed [14:0] s3_oa_y;
+    reg signed [14:0] s3_ob_x;
+    reg signed [14:0] s3_ob_y;
+    reg signed [15:0] s3_ux;
+    reg signed [15:0] s3_uy;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s3_valid <= 1'b0;
+        end else if (s3_load) begin
+            s3_valid <= s2_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (s3_load) begin
+            s3_segment     <= s2_segment;
+            s3_piece_start <= s2_piece_start;
+            s3_piece_end   <= s2_piece_end;
+            s3_piece_open  <= s2_piece_open;
+            s3_closed      <= s2_closed;
+            s3_path_end    <= s2_path_end;
+            s3_empty       <= s2_empty;
+            s3_on          <= s2_on;
+            s3_ax          <= s2_ax;
+            s3_ay          <= s2_ay;
+            s3_bx          <= s2_bx;
+            s3_by          <= s2_by;
+            s3_class       <= s2_class;
+            s3_cap         <= s2_cap;
+            s3_join_kind   <= join_kind;
+            s3_left        <= s2_cross_positive;
+            s3_dots        <= s2_dots[17:0];
+            s3_zeros       <= a_zeros;
+            s3_a_normal    <= a_normal;
+            s3_seed        <= seed;
+            s3_oa_x        <= last_wn_x[28:14];
+            s3_oa_y        <= last_wn_y[28:14];
+            s3_ob_x        <= s2_wn_x[28:14];
+            s3_ob_y        <= s2_wn_y[28:14];
+            s3_ux          <= ux_full[28:13];
+            s3_uy          <= uy_full[28:13];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stages 4 and 5: e = (an * r0) >> 16
+    // ------------------------------------------------------------------------
+
+    reg               s4_segment;
+    reg               s4_piece_start;
+    reg               s4_piece_end;
+    reg               s4_piece_open;
+    reg               s4_closed;
+    reg               s4_path_end;
+    reg               s4_empty;
+    reg               s4_on;
+    reg [15:0]        s4_ax;
+    reg [15:0]        s4_ay;
+    reg [15:0]        s4_bx;
+    reg [15:0]        s4_by;
+    reg [3:0]         s4_class;
+    reg [1:0]         s4_cap;
+    reg [1:0]         s4_join_kind;
+    reg               s4_left;
+    reg signed [17:0] s4_dots;
+    reg [3:0]         s4_zeros;
+    reg [15:0]        s4_seed;
+    reg [23:0]        s4_e_high;
+    reg [23:0]        s4_e_low;
+    reg signed [14:0] s4_oa_x;
+    reg signed [14:0] s4_oa_y;
+    reg signed [14:0] s4_ob_x;
+    reg signed [14:0] s4_ob_y;
+    reg signed [15:0] s4_ux;
+    reg signed [15:0] s4_uy;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s4_valid <= 1'b0;
+        end else if (s4_load) begin
+            s4_valid <= s3_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (s4_load) begin
+            s4_segment     <= s3_segment;
+            s4_piece_start <= s3_piece_start;
+            s4_piece_end   <= s3_piece_end;
+            s4_piece_open  <= s3_piece_open;
+            s4_closed      <= s3_closed;
+            s4_path_end    <= s3_path_end;
+            s4_empty       <= s3_empty;
+            s4_on          <= s3_on;
+            s4_ax          <= s3_ax;
+            s4_ay          <= s3_ay;
+            s4_bx          <= s3_bx;
+            s4_by          <= s3_by;
+            s4_class       <= s3_class;
+            s4_cap         <= s3_cap;
+            s4_join_kind   <= s3_join_kind;
+            s4_left        <= s3_left;
+            s4_dots        <= s3_dots;
+            s4_zeros       <= s3_zeros;
+            s4_seed        <= s3_seed;
+            s4_e_high      <= s3_a_normal * s3_seed[15:8];
+            s4_e_low       <= s3_a_normal * s3_seed[7:0];
+            s4_oa_x        <= s3_oa_x;
+            s4_oa_y        <= s3_oa_y;
+            s4_ob_x        <= s3_ob_x;
+            s4_ob_y        <= s3_ob_y;
+            s4_ux          <= s3_ux;
+            s4_uy          <= s3_uy;
+        end
+    end
+
+    wire [31:0] e_full = {s4_e_high, 8'd0} + {8'd0, s4_e_low};
+
+    reg               s5_segment;
+    reg               s5_piece_start;
+    reg               s5_piece_end;
+    reg               s5_piece_open;
+    reg               s5_closed;
+    reg               s5_path_end;
+    reg               s5_empty;
+    reg               s5_on;
+    reg [15:0]        s5_ax;
+    reg [15:0]        s5_ay;
+    reg [15:0]        s5_bx;
+    reg [15:0]        s5_by;
+    reg [3:0]         s5_class;
+    reg [1:0]         s5_cap;
+    reg [1:0]         s5_join_kind;
+    reg               s5_left;
+    reg signed [17:0] s5_dots;
+    reg [3:0]         s5_zeros;
+    reg [15:0]        s5_seed;
+    reg [15:0]        s5_e;
+    reg signed [14:0] s5_oa_x;
+    reg signed [14:0] s5_oa_y;
+    reg signed [14:0] s5_ob_x;
+    reg signed [14:0] s5_ob_y;
+    reg signed [15:0] s5_ux;
+    reg signed [15:0] s5_uy;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s5_valid <= 1'b0;
+        end else if (s5_load) begin
+            s5_valid <= s4_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (s5_load) begin
+            s5_segment     <= s4_segment;
+            s5_piece_start <= s4_piece_start;
+            s5_piece_end   <= s4_piece_end;
+            s5_piece_open  <= s4_piece_open;
+            s5_closed      <= s4_closed;
+            s5_path_end    <= s4_path_end;
+            s5_empty       <= s4_empty;
+            s5_on          <= s4_on;
+            s5_ax          <= s4_ax;
+            s5_ay          <= s4_ay;
+            s5_bx          <= s4_bx;
+            s5_by          <= s4_by;
+            s5_class       <= s4_class;
+            s5_cap         <= s4_cap;
+            s5_join_kind   <= s4_join_kind;
+            s5_left        <= s4_left;
+            s5_dots        <= s4_dots;
+            s5_zeros       <= s4_zeros;
+            s5_seed        <= s4_seed;
+            s5_e           <= e_full[31:16];
+            s5_oa_x        <= s4_oa_x;
+            s5_oa_y        <= s4_oa_y;
+            s5_ob_x        <= s4_ob_x;
+            s5_ob_y        <= s4_ob_y;
+            s5_ux          <= s4_ux;
+            s5_uy          <= s4_uy;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Vertex program of the record
+    // ------------------------------------------------------------------------
+
+    reg [35:0] program_codes;
+    reg [3:0]  program_count;
+    reg [1:0]  arc_enable;
+    reg [7:0]  arc_position;
+    reg [1:0]  arc_base;
+    reg [3:0]  arc_vector;
+    reg [1:0]  arc_turn_negative;
+    reg [1:0]  arc_cap;
+    reg        arc_number;
+
+    wire cap_square = s5_cap == 2'd1;
+    wire cap_round  = s5_cap == 2'd2;
+
+    task append;
+        input [3:0] code;
+        begin
+            program_codes[4 * program_count +: 4] = code;
+            program_count = program_count + 4'd1;
+        end
+    endtask
+
+    task open_arc;
+        input       base;
+        input [1:0] vector;
+        input       turn_negative;
+        input       cap;
+        begin
+            arc_enable[arc_number]            = 1'b1;
+            arc_position[4 * arc_number +: 4] = program_count;
+            arc_base[arc_number]              = base;
+            arc_vector[2 * arc_number +: 2]   = vector;
+            arc_turn_negative[arc_number]     = turn_negative;
+            arc_cap[arc_number]               = cap;
+            arc_number                        = 1'b1;
+        end
+    endtask
+
+    always @(*) begin
+        program_codes     = 36'd0;
+        program_count     = 4'd0;
+        arc_enable        = 2'b00;
+        arc_position      = 8'd0;
+        arc_base          = 2'b00;
+        arc_vector        = 4'd0;
+        arc_turn_negative = 2'b00;
+        arc_cap           = 2'b00;
+        arc_number        = 1'b0;
+
+        if (s5_segment) begin
+
+            // join or doubled first vertex
+            if (s5_piece_start) begin
+                append(V_A_PLUS_OB);
+            end else if (s5_join_kind == JOIN_MITER) begin
+                append(V_TIP_A);
+            end else if (s5_join_kind == JOIN_ROUND) begin
+                open_arc(1'b0, s5_left ? VECTOR_MINUS_OA : VECTOR_OA, ~s5_left, 1'b0);
+                append(s5_left ? V_A_MINUS_OB : V_A_PLUS_OB);
+            end
+
+            // body
+            append(V_A_PLUS_OB);
+            append(V_A_MINUS_OB);
+            append(V_B_PLUS_OB);
+            append(V_B_MINUS_OB);
+            if (s5_piece_end) begin
+                append(V_B_MINUS_OB);
+            end
+
+        end else if (!s5_empty && s5_closed) begin
+
+            // closing join
+            if (s5_piece_open & s5_on) begin
+                if (s5_join_kind == JOIN_MITER) begin
+                    append(V_TIP_B);
+                end else if (s5_join_kind == JOIN_ROUND) begin
+                    open_arc(1'b1, s5_left ? VECTOR_MINUS_OA : VECTOR_OA, ~s5_left, 1'b0);
+                    append(s5_left ? V_B_MINUS_OB : V_B_PLUS_OB);
+                end
+                append(V_B_PLUS_OB);
+                append(V_B_MINUS_OB);
+                append(V_B_MINUS_OB);
+            end else if (s5_piece_open) begin
+                append(V_A_MINUS_OA);
+            end
+
+        end else if (!s5_empty) begin
+
+            // end cap and piece end
+            if (s5_piece_open) begin
+                if (cap_square) begin
+                    append(V_END_LEFT);
+                    append(V_END_RIGHT);
+                    append(V_END_RIGHT);
+                end else if (cap_round) begin
+                    open_arc(1'b0, VECTOR_OA, 1'b1, 1'b1);
+                    append(V_A_MINUS_OA);
+                    append(V_A_MINUS_OA);
+                end else begin
+                    append(V_A_MINUS_OA);
+                end
+            end
+
+            // deferred start cap piece
+            if (s5_on & cap_square) begin
+                append(V_START_LEFT);
+                append(V_START_LEFT);
+                append(V_START_RIGHT);
+                append(V_B_PLUS_OB);
+                append(V_B_MINUS_OB);
+                append(V_B_MINUS_OB);
+            end else if (s5_on & cap_round) begin
+                append(V_B_PLUS_OB);
+                open_arc(1'b1, VECTOR_OB, 1'b0, 1'b1);
+                append(V_B_MINUS_OB);
+                append(V_B_MINUS_OB);
+            end
+
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 6: window sequencer
+    // ------------------------------------------------------------------------
+
+    reg               seq_path_end;
+    reg [35:0]        seq_codes;
+    reg [3:0]         seq_count;
+    reg [1:0]         seq_arc_enable;
+    reg [7:0]         seq_arc_position;
+    reg [1:0]         seq_arc_base;
+    reg [3:0]         seq_arc_vector;
+    reg [1:0]         seq_arc_turn_negative;
+    reg [1:0]         seq_arc_cap;
+    reg [15:0]        seq_ax;
+    reg [15:0]        seq_ay;
+    reg [15:0]        seq_bx;
+    reg [15:0]        seq_by;
+    reg [3:0]         seq_class;
+    reg               seq_left;
+    reg signed [17:0] seq_dots;
+    reg [3:0]         seq_zeros;
+    reg [15:0]        seq_seed;
+    reg [23:0]        seq_re_high;
+    reg [23:0]        seq_re_low;
+    reg signed [14:0] seq_oa_x;
+    reg signed [14:0] seq_oa_y;
+    reg signed [14:0] seq_ob_x;
+    reg signed [14:0] seq_ob_y;
+    reg signed [15:0] seq_ux;
+    reg signed [15:0] seq_uy;
+
+    // sequencer state
+    reg [3:0]         seq_fixed;
+    reg               seq_in_arc;
+    reg [1:0]         seq_arc_index;
+    reg [6:0]         seq_place;
+
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seq_valid <= 1'b0;
+        end else if (seq_load) begin
+            seq_valid <= s5_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (seq_load) begin
+            seq_path_end          <= s5_path_end;
+            seq_codes             <= program_codes;
+            seq_count             <= program_count;
+            seq_arc_enable        <= arc_enable;
+            seq_arc_position      <= arc_position;
+            seq_arc_base          <= arc_base;
+            seq_arc_vector        <= arc_vector;
+            seq_arc_turn_negative <= arc_turn_negative;
+            seq_arc_cap           <= arc_cap;
+            seq_ax                <= s5_ax;
+            seq_ay                <= s5_ay;
+            seq_bx                <= s5_bx;
+            seq_by                <= s5_by;
+            seq_class             <= s5_class;
+            seq_left              <= s5_left;
+            seq_dots              <= s5_dots;
+            seq_zeros             <= s5_zeros;
+            seq_seed              <= s5_seed;
+            seq_re_high           <= s5_seed * s5_e[15:8];
+            seq_re_low            <= s5_seed * s5_e[7:0];
+            seq_oa_x              <= s5_oa_x;
+            seq_oa_y              <= s5_oa_y;
+            seq_ob_x              <= s5_ob_x;
+            seq_ob_y              <= s5_ob_y;
+            seq_ux                <= s5_ux;
+            seq_uy                <= s5_uy;
+        end
+    end
+
+    // r0 * (65536 - e) is formed as (r0 << 16) - r0 * e, which keeps the
+    // subtraction out of the partial product stage
+    wire [31:0] r1_full = {seq_seed, 16'd0} - ({seq_re_high, 8'd0} + {8'd0, seq_re_low});
+    wire [16:0] r1 = r1_full[31:15];
+
+    // An arc occupies the list places A0, C, A1, C, ... AK, C. Its first
+    // point A0 is C + v, which the vertex sums form without a rotator.
+    // Rotator 0 takes the first point k >= 1 of the window and rotator 1
+    // the second, both from the arc that is open or pending at the window
+    // start, so the lookups depend on registered state only.
+    wire       window_arc = seq_arc_index[0];
+    wire [6:0] place_step = (seq_place + 7'd1) >> 1;
+    wire [5:0] window_step = (seq_in_arc & (seq_place != 7'd0)) ? place_step[5:0] : 6'd1;
+    wire [1:0] window_vector = seq_arc_vector[2 * window_arc +: 2];
+
+    reg signed [14:0] window_vx;
+    reg signed [14:0] window_vy;
+
+    always @(*) begin
+        case (window_vector)
+            VECTOR_MINUS_OA: begin
+                window_vx = -seq_oa_x;
+                window_vy = -seq_oa_y;
+            end
+            VECTOR_OB: begin
+                window_vx = seq_ob_x;
+                window_vy = seq_ob_y;
+            end
+            default: begin
+                window_vx = seq_oa_x;
+                window_vy = seq_oa_y;
+            end
+        endcase
+    end
+
+    wire signed [17:0] arc_limit = seq_arc_cap[window_arc] ? -18'sd16384 : seq_dots;
+    wire signed [17:0] first_cos;
+    wire signed [17:0] second_cos;
+
+    wire [16*ROTATORS-1:0] lane_cos;
+    wire [18*ROTATORS-1:0] lane_dx;
+    wire [18*ROTATORS-1:0] lane_dy;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < ROTATORS; lane = lane + 1) begin : g_rotator
+            localparam [5:0] LANE_STEP = lane;
+
+            stk_rotator u_rotator (
+                .clk           (clk),
+                .enable        (beat_move),
+                .arc_class     (seq_class),
+                .step          (window_step + LANE_STEP),
+                .turn_negative (seq_arc_turn_negative[window_arc]),
+                .vector_x      (window_vx),
+                .vector_y      (window_vy),
+                .cos_now       (lane_cos[16 * lane +: 16]),
+                .delta_x       (lane_dx[18 * lane +: 18]),
+                .delta_y       (lane_dy[18 * lane +: 18])
+            );
+        end
+    endgenerate
+
+    assign first_cos  = {{2{lane_cos[15]}}, lane_cos[15:0]};
+    assign second_cos = {{2{lane_cos[16 * ARC_LANES - 1]}}, lane_cos[16 * (ARC_LANES - 1) +: 16]};
+
+    wire valid_first  = (window_step <= 6'd40) & (first_cos > arc_limit);
+    wire valid_second = (window_step <= 6'd39) & (second_cos > arc_limit);
+
+    // ------------------------------------------------------------------------
+    // Window composition
+    // ------------------------------------------------------------------------
+
+    localparam [6:0] EMPTY = 7'd0;
+
+    function [6:0] fixed_item;
+        input [3:0] code;
+        begin
+            case (code)
+                V_TIP_A:       fixed_item = {1'b1, 1'b0, TERM_TIP,      SIDE_ZERO};
+                V_TIP_B:       fixed_item = {1'b1, 1'b1, TERM_TIP,      SIDE_ZERO};
+                V_A_PLUS_OB:   fixed_item = {1'b1, 1'b0, TERM_PLUS_OB,  SIDE_ZERO};
+                V_A_MINUS_OB:  fixed_item = {1'b1, 1'b0, TERM_MINUS_OB, SIDE_ZERO};
+                V_B_PLUS_OB:   fixed_item = {1'b1, 1'b1, TERM_PLUS_OB,  SIDE_ZERO};
+                V_B_MINUS_OB:  fixed_item = {1'b1, 1'b1, TERM_MINUS_OB, SIDE_ZERO};
+                V_END_LEFT:    fixed_item = {1'b1, 1'b0, TERM_PLUS_OA,  SIDE_AHEAD_OA};
+                V_END_RIGHT:   fixed_item = {1'b1, 1'b0, TERM_MINUS_OA, SIDE_AHEAD_OA};
+                V_A_MINUS_OA:  fixed_item = {1'b1, 1'b0, TERM_MINUS_OA, SIDE_ZERO};
+                V_START_LEFT:  fixed_item = {1'b1, 1'b1, TERM_PLUS_OB,  SIDE_BEHIND_OB};
+                V_START_RIGHT: fixed_item = {1'b1, 1'b1, TERM_MINUS_OB, SIDE_BEHIND_OB};
+                default:       fixed_item = {1'b1, 1'b0, TERM_ZERO,     SIDE_ZERO};
+            endcase
+        end
+    endfunction
+
+    function [2:0] start_term;
+        input [1:0] vector;
+        begin
+            case (vector)
+                VECTOR_MINUS_OA: start_term = TERM_MINUS_OA;
+                VECTOR_OB:       start_term = TERM_PLUS_OB;
+                default:         start_term = TERM_PLUS_OA;
+            endcase
+        end
+    endfunction
+
+    // fixed items from the current list index on
+    wire [51:0] codes_padded = {16'd0, seq_codes};
+    wire [5:0]  code_base    = {seq_fixed, 2'b00};
+    wire [6:0]  fixed_0      = fixed_item(codes_padded[code_base +: 4]);
+    wire [6:0]  fixed_1      = fixed_item(codes_padded[code_base + 6'd4 +: 4]);
+    wire [6:0]  fixed_2      = fixed_item(codes_padded[code_base + 6'd8 +: 4]);
+    wire [6:0]  fixed_3      = fixed_item(codes_padded[code_base + 6'd12 +: 4]);
+
+    // the open or pending arc, and the one after it
+    wire       this_base    = seq_arc_base[window_arc];
+    wire       this_exists  = (seq_arc_index != 2'd2) & seq_arc_enable[window_arc];
+    wire [3:0] this_start   = seq_arc_position[4 * window_arc +: 4];
+    wire       later_exists = (seq_arc_index == 2'd0) & seq_arc_enable[1];
+    wire [3:0] later_start  = seq_arc_position[7:4];
+
+    wire [6:0] this_first  = {1'b1, this_base, start_term(seq_arc_vector[2 * window_arc +: 2]), SIDE_ZERO};
+    wire [6:0] later_first = {1'b1, seq_arc_base[1], start_term(seq_arc_vector[3:2]), SIDE_ZERO};
+    wire [6:0] centre      = {1'b1, this_base, TERM_ZERO, SIDE_ZERO};
+    wire [6:0] lane_first  = {1'b1, this_base, TERM_ROTATED, SIDE_ZERO};
+    wire [6:0] lane_second = {1'b1, this_base, TERM_ROTATED + 3'd1, SIDE_ZERO};
+
+    // fixed items that follow the open arc, then the next arc's first point
+    wire [3:0] after_end   = later_exists ? later_start : seq_count;
+    wire [3:0] after_count = after_end - seq_fixed;
+
+    function [6:0] after_item;
+        input [3:0] index;
+        input [3:0] available;
+        input       more;
+        input [6:0] item;
+        input [6:0] first;
+        begin
+            if (index < available) begin
+                after_item = item;
+            end else if ((index == available) & more) begin
+                after_item = first;
+            end else begin
+                after_item = EMPTY;
+            end
+        end
+    endfunction
+
+    wire [6:0] after_0 = after_item(4'd0, after_count, later_exists, fixed_0, later_first);
+    wire [6:0] after_1 = after_item(4'd1, after_count, later_exists, fixed_1, later_first);
+    wire [6:0] after_2 = after_item(4'd2, after_count, later_exists, fixed_2, later_first);
+    wire [6:0] after_3 = after_item(4'd3, after_count, later_exists, fixed_3, later_first);
+
+    // fixed items up to the pending arc, then its first places
+    wire [3:0] group_end   = this_exists ? this_start : seq_count;
+    wire [3:0] group_count = group_end - seq_fixed;
+
+    function [6:0] group_item;
+        input [3:0] index;
+        input [3:0] available;
+        input       more;
+        input       point_valid;
+        input [6:0] item;
+        input [6:0] first;
+        input [6:0] middle;
+        input [6:0] point;
+        begin
+            if (index < available) begin
+                group_item = item;
+            end else if (!more) begin
+                group_item = EMPTY;
+            end else if (index - available == 4'd0) begin
+                group_item = first;
+            end else if (index - available == 4'd1) begin
+                group_item = middle;
+            end else if (index - available == 4'd2) begin
+                group_item = point_valid ? point : EMPTY;
+            end else begin
+                group_item = point_valid ? middle : EMPTY;
+            end
+        end
+    endfunction
+
+    wire [6:0] group_0 = group_item(4'd0, group_count, this_exists, valid_first, fixed_0, this_first, centre, lane_first);
+    wire [6:0] group_1 = group_item(4'd1, group_count, this_exists, valid_first, fixed_1, this_first, centre, lane_first);
+    wire [6:0] group_2 = group_item(4'd2, group_count, this_exists, valid_first, fixed_2, this_first, centre, lane_first);
+    wire [6:0] group_3 = group_item(4'd3, group_count, this_exists, valid_first, fixed_3, this_first, centre, lane_first);
+
+    // A single rotator gives one arc point per window
+    wire second_lane = (LANE_LIMIT == 2'd2) & valid_second;
+    wire single_lane = LANE_LIMIT == 2'd1;
+    wire place_odd   = seq_place[0];
+    wire place_zero  = seq_place == 7'd0;
+
+    reg [27:0] window_items;
+    reg [3:0]  after_used;
+    reg        arc_ends;
+    reg [6:0]  arc_place;
+
+    always @(*) begin
+        after_used = 4'd0;
+        arc_ends   = 1'b0;
+        arc_place  = seq_place + 7'd4;
+
+        if (!seq_in_arc) begin
+            window_items = {group_3, group_2, group_1, group_0};
+        end else if (place_zero) begin
+            if (valid_first) begin
+                window_items = {centre, lane_first, centre, this_first};
+            end else begin
+                window_items = {after_1, after_0, centre, this_first};
+                after_used   = 4'd2;
+                arc_ends     = 1'b1;
+            end
+        end else if (!place_odd) begin
+            if (valid_first & second_lane) begin
+                window_items = {centre, lane_second, centre, lane_first};
+            end else if (valid_first & single_lane) begin
+                window_items = {EMPTY, EMPTY, centre, lane_first};
+                arc_place    = seq_place + 7'd2;
+            end else if (valid_first) begin
+                window_items = {after_1, after_0, centre, lane_first};
+                after_used   = 4'd2;
+                arc_ends     = 1'b1;
+            end else begin
+                window_items = {after_3, after_2, after_1, after_0};
+                after_used   = 4'd4;
+                arc_ends     = 1'b1;
+            end
+        end else begin
+            if (valid_first & second_lane) begin
+                window_items = {lane_second, centre, lane_first, centre};
+            end else if (valid_first & single_lane) begin
+                window_items = {EMPTY, centre, lane_first, centre};
+                arc_place    = seq_place + 7'd3;
+            end else if (valid_first) begin
+                window_items = {after_0, centre, lane_first, centre};
+                after_used   = 4'd1;
+                arc_ends     = 1'b1;
+            end else begin
+                window_items = {after_2, after_1, after_0, centre};
+                after_used   = 4'd3;
+                arc_ends     = 1'b1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sequencer next state
+    // ------------------------------------------------------------------------
+
+    reg [3:0] next_fixed;
+    reg       next_in_arc;
+    reg [1:0] next_arc_index;
+    reg [6:0] next_place;
+
+    wire [3:0] group_rest = 4'd4 - group_count;
+
+    always @(*) begin
+        next_fixed     = seq_fixed;
+        next_in_arc    = seq_in_arc;
+        next_arc_index = seq_arc_index;
+        next_place     = seq_place;
+
+        if (!seq_in_arc) begin
+            if (group_count > 4'd4) begin
+                next_fixed = seq_fixed + 4'd4;
+            end else begin
+                next_fixed = group_end;
+                if (this_exists) begin
+                    next_in_arc = 1'b1;
+                    if ((group_rest > 4'd2) & !valid_first) begin
+                        next_place = 7'd2;
+                    end else begin
+                        next_place = {3'd0, group_rest};
+                    end
+                end
+            end
+        end else if (!arc_ends) begin
+            next_place = arc_place;
+        end else begin
+            next_arc_index = seq_arc_index + 2'd1;
+            next_in_arc    = 1'b0;
+            if (after_used < after_count) begin
+                next_fixed = seq_fixed + after_used;
+            end else begin
+                next_fixed = after_end;
+                if (later_exists) begin
+                    next_in_arc = 1'b1;
+                    next_place  = (after_used == after_count) ? 7'd0 : 7'd1;
+                end
+            end
+        end
+    end
+
+    wire [23:0] slot_terms = {window_items[26:21], window_items[19:14],
+                              window_items[12:7], window_items[5:0]};
+    wire [3:0]  slot_valid = {window_items[27], window_items[20],
+                              window_items[13], window_items[6]};
+    wire        window_last = ~next_in_arc & (next_fixed >= seq_count);
+
+    assign seq_done = window_last;
+
+    // The first window starts in the arc when the list begins with one
+    wire load_in_arc = arc_enable[0] & (arc_position[3:0] == 4'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seq_fixed     <= 4'd0;
+            seq_in_arc    <= 1'b0;
+            seq_arc_index <= 2'd0;
+            seq_place     <= 7'd0;
+        end else if (seq_load) begin
+            seq_fixed     <= 4'd0;
+            seq_in_arc    <= load_in_arc;
+            seq_arc_index <= 2'd0;
+            seq_place     <= 7'd0;
+        end else if (beat_move) begin
+            seq_fixed     <= next_fixed;
+            seq_in_arc    <= next_in_arc;
+            seq_arc_index <= next_arc_index;
+            seq_place     <= next_place;
+        end
+    end
+
+    wire [2:0] window_count = {2'b00, slot_valid[0]} + {2'b00, slot_valid[1]} +
+                              {2'b00, slot_valid[2]} + {2'b00, slot_valid[3]};
+    wire       window_path_end = seq_path_end & window_last;
+    wire       window_valid = seq_valid & ((window_count != 3'd0) | window_path_end);
+
+    // ------------------------------------------------------------------------
+    // Beat stage 1: tip partial products
+    // ------------------------------------------------------------------------
+
+    reg               b1_valid;
+    reg [2:0]         b1_count;
+    reg               b1_path_end;
+    reg [23:0]        b1_terms;
+    reg [15:0]        b1_ax;
+    reg [15:0]        b1_ay;
+    reg [15:0]        b1_bx;
+    reg [15:0]        b1_by;
+    reg signed [14:0] b1_oa_x;
+    reg signed [14:0] b1_oa_y;
+    reg signed [14:0] b1_ob_x;
+    reg signed [14:0] b1_ob_y;
+    reg signed [15:0] b1_ux;
+    reg signed [15:0] b1_uy;
+    reg [16:0]        b1_r1;
+    reg [3:0]         b1_zeros;
+    reg               b1_left;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            b1_valid <= 1'b0;
+        end else if (beat_move) begin
+            b1_valid <= window_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (beat_move) begin
+            b1_count    <= window_count;
+            b1_path_end <= window_path_end;
+            b1_terms    <= slot_terms;
+            b1_ax       <= seq_ax;
+            b1_ay       <= seq_ay;
+            b1_bx       <= seq_bx;
+            b1_by       <= seq_by;
+            b1_oa_x     <= seq_oa_x;
+            b1_oa_y     <= seq_oa_y;
+            b1_ob_x     <= seq_ob_x;
+            b1_ob_y     <= seq_ob_y;
+            b1_ux       <= seq_ux;
+            b1_uy       <= seq_uy;
+            b1_r1       <= r1;
+            b1_zeros    <= seq_zeros;
+            b1_left     <= seq_left;
+        end
+    end
+
+    wire signed [9:0] r1_high = {1'b0, b1_r1[16:8]};
+    wire signed [8:0] r1_low  = {1'b0, b1_r1[7:0]};
+
+    reg               b2_valid;
+    reg [2:0]         b2_count;
+    reg               b2_path_end;
+    reg [23:0]        b2_terms;
+    reg [15:0]        b2_ax;
+    reg [15:0]        b2_ay;
+    reg [15:0]        b2_bx;
+    reg [15:0]        b2_by;
+    reg signed [14:0] b2_oa_x;
+    reg signed [14:0] b2_oa_y;
+    reg signed [14:0] b2_ob_x;
+    reg signed [14:0] b2_ob_y;
+    reg signed [25:0] b2_tx_high;
+    reg signed [24:0] b2_tx_low;
+    reg signed [25:0] b2_ty_high;
+    reg signed [24:0] b2_ty_low;
+    reg [3:0]         b2_zeros;
+    reg               b2_left;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            b2_valid <= 1'b0;
+        end else if (beat_move) begin
+            b2_valid <= b1_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (beat_move) begin
+            b2_count    <= b1_count;
+            b2_path_end <= b1_path_end;
+            b2_terms    <= b1_terms;
+            b2_ax       <= b1_ax;
+            b2_ay       <= b1_ay;
+            b2_bx       <= b1_bx;
+            b2_by       <= b1_by;
+            b2_oa_x     <= b1_oa_x;
+            b2_oa_y     <= b1_oa_y;
+            b2_ob_x     <= b1_ob_x;
+            b2_ob_y     <= b1_ob_y;
+            b2_tx_high  <= b1_ux * r1_high;
+            b2_tx_low   <= b1_ux * r1_low;
+            b2_ty_high  <= b1_uy * r1_high;
+            b2_ty_low   <= b1_uy * r1_low;
+            b2_zeros    <= b1_zeros;
+            b2_left     <= b1_left;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Beat stage 2: tip shift and side
+    // ------------------------------------------------------------------------
+
+    // z is at most 8 because the derived threshold is at least 256, so the
+    // shift 18 - z stays a right shift and the tip fits in 24 bits.
+    wire signed [33:0] tx_full = {b2_tx_high, 8'd0} + {{9{b2_tx_low[24]}}, b2_tx_low};
+    wire signed [33:0] ty_full = {b2_ty_high, 8'd0} + {{9{b2_ty_low[24]}}, b2_ty_low};
+    wire [4:0]         tip_shift = 5'd18 - {1'b0, b2_zeros};
+    wire signed [33:0] tx_shifted = tx_full >>> tip_shift;
+    wire signed [33:0] ty_shifted = ty_full >>> tip_shift;
+
+    reg               b3_valid;
+    reg [2:0]         b3_count;
+    reg               b3_path_end;
+    reg [23:0]        b3_terms;
+    reg [15:0]        b3_ax;
+    reg [15:0]        b3_ay;
+    reg [15:0]        b3_bx;
+    reg [15:0]        b3_by;
+    reg signed [14:0] b3_oa_x;
+    reg signed [14:0] b3_oa_y;
+    reg signed [14:0] b3_ob_x;
+    reg signed [14:0] b3_ob_y;
+    reg signed [14:0] b3_minus_oa_x;
+    reg signed [14:0] b3_minus_oa_y;
+    reg signed [14:0] b3_minus_ob_x;
+    reg signed [14:0] b3_minus_ob_y;
+    reg signed [23:0] b3_tip_x;
+    reg signed [23:0] b3_tip_y;
+    reg               b3_tip_carry;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            b3_valid <= 1'b0;
+        end else if (beat_move) begin
+            b3_valid <= b2_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (beat_move) begin
+            b3_count      <= b2_count;
+            b3_path_end   <= b2_path_end;
+            b3_terms      <= b2_terms;
+            b3_ax         <= b2_ax;
+            b3_ay         <= b2_ay;
+            b3_bx         <= b2_bx;
+            b3_by         <= b2_by;
+            b3_oa_x       <= b2_oa_x;
+            b3_oa_y       <= b2_oa_y;
+            b3_ob_x       <= b2_ob_x;
+            b3_ob_y       <= b2_ob_y;
+            b3_minus_oa_x <= -b2_oa_x;
+            b3_minus_oa_y <= -b2_oa_y;
+            b3_minus_ob_x <= -b2_ob_x;
+            b3_minus_ob_y <= -b2_ob_y;
+            b3_tip_x      <= b2_left ? ~tx_shifted[23:0] : tx_shifted[23:0];
+            b3_tip_y      <= b2_left ? ~ty_shifted[23:0] : ty_shifted[23:0];
+            b3_tip_carry  <= b2_left;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Beat stage 3: vertex sums and saturation
+    // ------------------------------------------------------------------------
+
+    wire signed [17:0] first_lane_x  = lane_dx[17:0];
+    wire signed [17:0] first_lane_y  = lane_dy[17:0];
+    wire signed [17:0] second_lane_x = lane_dx[18 * (ARC_LANES - 1) +: 18];
+    wire signed [17:0] second_lane_y = lane_dy[18 * (ARC_LANES - 1) +: 18];
+
+    reg        [127:0] vertices;
+    reg        [5:0]   term;
+    reg signed [24:0]  sum_x_slot;
+    reg signed [24:0]  sum_y_slot;
+    reg signed [23:0]  first_x;
+    reg signed [23:0]  first_y;
+    reg signed [14:0]  side_x;
+    reg signed [14:0]  side_y;
+    reg signed [15:0]  base_x;
+    reg signed [15:0]  base_y;
+    reg                carry;
+    integer            vertex;
+
+    function [15:0] sat16;
+        input signed [24:0] value;
+        begin
+            if (value > 25'sd32767) begin
+                sat16 = 16'h7FFF;
+            end else if (value < -25'sd32768) begin
+                sat16 = 16'h8000;
+            end else begin
+                sat16 = value[15:0];
+            end
+        end
+    endfunction
+
+    always @(*) begin
+        vertices = 128'd0;
+        for (vertex = 0; vertex < 4; vertex = vertex + 1) begin
+            term   = b3_terms[6 * vertex +: 6];
+            base_x = term[5] ? b3_bx : b3_ax;
+            base_y = term[5] ? b3_by : b3_ay;
+
+            case (term[4:2])
+                TERM_PLUS_OA: begin
+                    first_x = {{9{b3_oa_x[14]}}, b3_oa_x};
+                    first_y = {{9{b3_oa_y[14]}}, b3_oa_y};
+                end
+                TERM_MINUS_OA: begin
+                    first_x = {{9{b3_minus_oa_x[14]}}, b3_minus_oa_x};
+                    first_y = {{9{b3_minus_oa_y[14]}}, b3_minus_oa_y};
+                end
+                TERM_PLUS_OB: begin
+                    first_x = {{9{b3_ob_x[14]}}, b3_ob_x};
+                    first_y = {{9{b3_ob_y[14]}}, b3_ob_y};
+                end
+                TERM_MINUS_OB: begin
+                    first_x = {{9{b3_minus_ob_x[14]}}, b3_minus_ob_x};
+                    first_y = {{9{b3_minus_ob_y[14]}}, b3_minus_ob_y};
+                end
+                TERM_TIP: begin
+                    first_x = b3_tip_x;
+                    first_y = b3_tip_y;
+                end
+                3'd6: begin
+                    first_x = {{6{first_lane_x[17]}}, first_lane_x};
+                    first_y = {{6{first_lane_y[17]}}, first_lane_y};
+                end
+                3'd7: begin
+                    first_x = {{6{second_lane_x[17]}}, second_lane_x};
+                    first_y = {{6{second_lane_y[17]}}, second_lane_y};
+                end
+                default: begin
+                    first_x = 24'sd0;
+                    first_y = 24'sd0;
+                end
+            endcase
+
+            // (oy, -ox) points ahead of the end, (-oy, ox) behind the start
+            case (term[1:0])
+                SIDE_AHEAD_OA: begin
+                    side_x = b3_oa_y;
+                    side_y = b3_minus_oa_x;
+                end
+                SIDE_BEHIND_OB: begin
+                    side_x = b3_minus_ob_y;
+                    side_y = b3_ob_x;
+                end
+                default: begin
+                    side_x = 15'sd0;
+                    side_y = 15'sd0;
+                end
+            endcase
+
+            // a left-turn tip is held inverted and completed by this carry
+            carry = (term[4:2] == TERM_TIP) & b3_tip_carry;
+
+            sum_x_slot = {{9{base_x[15]}}, base_x} + {first_x[23], first_x} +
+                         {{10{side_x[14]}}, side_x} + {24'd0, carry};
+            sum_y_slot = {{9{base_y[15]}}, base_y} + {first_y[23], first_y} +
+                         {{10{side_y[14]}}, side_y} + {24'd0, carry};
+            vertices[32 * vertex +: 32] = {sat16(sum_y_slot), sat16(sum_x_slot)};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output register and skid
+    // ------------------------------------------------------------------------
+
+    reg         out_valid;
+    reg [2:0]   out_count;
+    reg [127:0] out_vertices;
+    reg         out_path_end;
+    reg [2:0]   skid_count;
+    reg [127:0] skid_vertices;
+    reg         skid_path_end;
+
+    wire out_free = ~out_valid | gv_ready;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid  <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (out_free) begin
+            out_valid  <= skid_valid | b3_valid;
+            skid_valid <= 1'b0;
+        end else if (beat_move & b3_valid) begin
+            skid_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (out_free) begin
+            out_count    <= skid_valid ? skid_count : b3_count;
+            out_vertices <= skid_valid ? skid_vertices : vertices;
+            out_path_end <= skid_valid ? skid_path_end : b3_path_end;
+        end
+        if (!out_free & beat_move & b3_valid) begin
+            skid_count    <= b3_count;
+            skid_vertices <= vertices;
+            skid_path_end <= b3_path_end;
+        end
+    end
+
+    // Unused input fields and the dropped low bits of the products
+    wire unused = &{1'b0, kg_first, kg_closing, kg_value[15:12], kg_derived[19:17],
+                    dot_full[13:0], dot_plus_one[13:0], cross_full[31:0],
+                    s2_wn_x[13:0], s2_wn_y[13:0], last_wn_x[13:0], last_wn_y[13:0],
+                    ux_full[12:0], uy_full[12:0], s2_a[18:16], e_full[15:0],
+                    r1_full[14:0], tx_shifted[33:24], ty_shifted[33:24],
+                    lane_cos, lane_dx, lane_dy, place_step[6]};
+
+    assign gv_valid    = out_valid;
+    assign gv_count    = out_count;
+    assign gv_vertices = out_vertices;
+    assign gv_path_end = out_path_end;
 
 endmodule

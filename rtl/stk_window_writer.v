@@ -36,29 +36,546 @@ module stk_window_writer (
     output wire          wd_empty
 );
 
-    assign cfg_load = 1'b0;
-    assign in_ready = 1'b0;
-    assign vb_we = 1'b0;
-    assign vb_sel = 1'b0;
-    assign vb_addr = '0;
-    assign vb_wdata = '0;
-    assign wd_valid = 1'b0;
-    assign wd_kind = '0;
-    assign wd_x0 = '0;
-    assign wd_y0 = '0;
-    assign wd_x1 = '0;
-    assign wd_y1 = '0;
-    assign wd_dx = '0;
-    assign wd_dy = '0;
-    assign wd_parity = 1'b0;
-    assign wd_index = '0;
-    assign wd_first = 1'b0;
-    assign wd_closing = 1'b0;
-    assign wd_addr = '0;
-    assign wd_value = '0;
-    assign wd_derived = '0;
-    assign wd_closed = 1'b0;
-    assign wd_path_end = 1'b0;
-    assign wd_empty = 1'b0;
+    // ------------------------------------------------------------------------
+    // Encodings
+    // ------------------------------------------------------------------------
+
+    localparam [1:0] KIND_SEGMENT = 2'd0;
+    localparam [1:0] KIND_CONFIG  = 2'd1;
+    localparam [1:0] KIND_END     = 2'd2;
+
+    localparam [2:0] S_IDLE     = 3'd0;
+    localparam [2:0] S_START    = 3'd1;
+    localparam [2:0] S_CONFIG   = 3'd2;
+    localparam [2:0] S_CLOSE    = 3'd3;
+    localparam [2:0] S_END      = 3'd4;
+    localparam [2:0] S_QUOTIENT = 3'd5;
+    localparam [2:0] S_THRESH   = 3'd6;
+
+    reg  [2:0]   state;
+    reg  [2:0]   state_next;
+    reg          in_ready_q;
+    reg          awake;
+    reg          open;
+    reg          parity;
+    reg  [1:0]   busy;
+    reg          any_segment;
+    reg  [7:0]   segment_index;
+    reg  [15:0]  first_x;
+    reg  [15:0]  first_y;
+    reg  [15:0]  prev_x;
+    reg  [15:0]  prev_y;
+    reg          start_last;
+    reg          end_closed;
+    reg          end_path_end;
+    reg          out_valid;
+
+    // ------------------------------------------------------------------------
+    // Beat decode
+    // ------------------------------------------------------------------------
+
+    wire         accept        = in_valid & in_ready_q;
+    wire         beat_config   = in_data[47];
+    wire         beat_first    = in_data[46];
+    wire         beat_last     = in_data[45];
+    wire         beat_closed   = in_data[44];
+    wire         beat_path_end = in_data[43];
+    wire [3:0]   beat_addr     = in_data[43:40];
+    wire [15:0]  beat_y        = in_data[31:16];
+    wire [15:0]  beat_x        = in_data[15:0];
+    wire [15:0]  beat_value    = in_data[15:0];
+
+    wire unused_beat_bits = &{1'b0, in_data[39:32]};
+
+    wire accept_config = accept & beat_config;
+    wire accept_vertex = accept & ~beat_config;
+    wire accept_start  = accept_vertex & (beat_first | ~open);
+    wire accept_next   = accept_vertex & ~beat_first & open;
+    wire accept_miter  = accept_config & (beat_addr == 4'd3);
+
+    wire reserved_addr = (beat_addr == 4'd6) | (beat_addr == 4'd7);
+
+    assign cfg_load = accept_config & ~reserved_addr;
+
+    // ------------------------------------------------------------------------
+    // Value limiting
+    // ------------------------------------------------------------------------
+
+    reg [11:0] limited_half_width;
+    reg [12:0] limited_miter_limit;
+    reg [3:0]  limited_dash_count;
+
+    always @(*) begin
+        if (beat_value[15:12] != 4'd0)
+            limited_half_width = 12'hfff;
+        else if (beat_value[11:0] == 12'd0)
+            limited_half_width = 12'h001;
+        else
+            limited_half_width = beat_value[11:0];
+
+        if (beat_value < 16'h0100)
+            limited_miter_limit = 13'h0100;
+        else if (beat_value > 16'h1000)
+            limited_miter_limit = 13'h1000;
+        else
+            limited_miter_limit = beat_value[12:0];
+
+        if (beat_value[3:0] > 4'd8)
+            limited_dash_count = 4'd8;
+        else
+            limited_dash_count = beat_value[3:0];
+    end
+
+    // ------------------------------------------------------------------------
+    // Pending register copy
+    // ------------------------------------------------------------------------
+
+    reg [11:0]  half_width;
+    reg [1:0]   join_style;
+    reg [1:0]   cap_style;
+    reg [12:0]  miter_limit;
+    reg [3:0]   dash_count;
+    reg [15:0]  dash_offset;
+    reg [127:0] dash_entries;
+
+    always @(posedge cfg_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_width   <= 12'h010;
+            join_style   <= 2'd0;
+            cap_style    <= 2'd0;
+            miter_limit  <= 13'h0400;
+            dash_count   <= 4'd0;
+            dash_offset  <= 16'd0;
+            dash_entries <= 128'd0;
+        end else if (beat_addr[3]) begin
+            dash_entries[16*beat_addr[2:0] +: 16] <= beat_value;
+        end else begin
+            case (beat_addr[2:0])
+                3'd0:    half_width  <= limited_half_width;
+                3'd1:    join_style  <= beat_value[1:0];
+                3'd2:    cap_style   <= beat_value[1:0];
+                3'd3:    miter_limit <= limited_miter_limit;
+                3'd4:    dash_count  <= limited_dash_count;
+                3'd5:    dash_offset <= beat_value;
+                default: ;
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Changed flags
+    // ------------------------------------------------------------------------
+
+    reg  [15:0] changed;
+    reg  [3:0]  config_addr;
+    wire        push_config;
+    integer     bit_index;
+
+    always @(*) begin
+        config_addr = 4'd0;
+        for (bit_index = 15; bit_index >= 0; bit_index = bit_index - 1)
+            if (changed[bit_index])
+                config_addr = bit_index[3:0];
+    end
+
+    wire [15:0] config_set   = cfg_load ? (16'd1 << beat_addr) : 16'd0;
+    wire [15:0] config_clear = push_config ? (16'd1 << config_addr) : 16'd0;
+    wire [15:0] changed_left = changed & ~config_clear;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            changed <= 16'd0;
+        else
+            changed <= changed_left | config_set;
+    end
+
+    // ------------------------------------------------------------------------
+    // Derived values
+    // ------------------------------------------------------------------------
+
+    reg [3:0] arc_class;
+
+    always @(*) begin
+        if (half_width > 12'd2048)
+            arc_class = 4'd8;
+        else if (half_width > 12'd1024)
+            arc_class = 4'd7;
+        else if (half_width > 12'd512)
+            arc_class = 4'd6;
+        else if (half_width > 12'd256)
+            arc_class = 4'd5;
+        else if (half_width > 12'd128)
+            arc_class = 4'd4;
+        else if (half_width > 12'd64)
+            arc_class = 4'd3;
+        else if (half_width > 12'd32)
+            arc_class = 4'd2;
+        else if (half_width > 12'd16)
+            arc_class = 4'd1;
+        else
+            arc_class = 4'd0;
+    end
+
+    // dash pattern sum as a balanced tree
+    wire [15:0] dash_term0 = (dash_count > 4'd0) ? dash_entries[15:0]    : 16'd0;
+    wire [15:0] dash_term1 = (dash_count > 4'd1) ? dash_entries[31:16]   : 16'd0;
+    wire [15:0] dash_term2 = (dash_count > 4'd2) ? dash_entries[47:32]   : 16'd0;
+    wire [15:0] dash_term3 = (dash_count > 4'd3) ? dash_entries[63:48]   : 16'd0;
+    wire [15:0] dash_term4 = (dash_count > 4'd4) ? dash_entries[79:64]   : 16'd0;
+    wire [15:0] dash_term5 = (dash_count > 4'd5) ? dash_entries[95:80]   : 16'd0;
+    wire [15:0] dash_term6 = (dash_count > 4'd6) ? dash_entries[111:96]  : 16'd0;
+    wire [15:0] dash_term7 = (dash_count > 4'd7) ? dash_entries[127:112] : 16'd0;
+
+    wire [16:0] dash_pair0 = {1'b0, dash_term0} + {1'b0, dash_term1};
+    wire [16:0] dash_pair1 = {1'b0, dash_term2} + {1'b0, dash_term3};
+    wire [16:0] dash_pair2 = {1'b0, dash_term4} + {1'b0, dash_term5};
+    wire [16:0] dash_pair3 = {1'b0, dash_term6} + {1'b0, dash_term7};
+    wire [17:0] dash_quad0 = {1'b0, dash_pair0} + {1'b0, dash_pair1};
+    wire [17:0] dash_quad1 = {1'b0, dash_pair2} + {1'b0, dash_pair3};
+    wire [18:0] dash_total = {1'b0, dash_quad0} + {1'b0, dash_quad1};
+
+    // The sum is registered to shorten the path. A record that carries it is
+    // pushed no earlier than the second cycle after the beat that changed it.
+    reg [18:0] dash_sum;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            dash_sum <= 19'd0;
+        else
+            dash_sum <= dash_total;
+    end
+
+    wire dash_solid = (dash_count == 4'd0) | (dash_sum == 19'd0);
+
+    // ------------------------------------------------------------------------
+    // Miter threshold divider
+    // ------------------------------------------------------------------------
+
+    // floor(2^32 / m^2) is taken as floor(floor(2^32 / m) / m), two
+    // restoring divisions by m at two quotient bits per cycle.
+    reg  [12:0] div_rem;
+    reg  [25:0] div_quot;
+    reg  [3:0]  div_count;
+    reg  [16:0] thr;
+
+    wire        div_second  = (state == S_THRESH);
+    wire        div_bit_hi  = div_second & div_quot[17];
+    wire        div_bit_lo  = div_second & div_quot[16];
+    wire [13:0] div_trial_a = {div_rem, div_bit_hi};
+    wire        div_ge_a    = div_trial_a >= {1'b0, miter_limit};
+    wire [13:0] div_rem_a   = div_ge_a ? div_trial_a - {1'b0, miter_limit} : div_trial_a;
+    wire [13:0] div_trial_b = {div_rem_a[12:0], div_bit_lo};
+    wire        div_ge_b    = div_trial_b >= {1'b0, miter_limit};
+    wire [13:0] div_rem_b   = div_ge_b ? div_trial_b - {1'b0, miter_limit} : div_trial_b;
+    wire [25:0] div_shifted = {div_quot[23:0], div_ge_a, div_ge_b};
+
+    wire unused_div_bits = &{1'b0, div_rem_a[13], div_rem_b[13], div_quot[25:24]};
+
+    wire div_first_done  = (state == S_QUOTIENT) & (div_count == 4'd12);
+    wire div_second_done = (state == S_THRESH) & (div_count == 4'd8);
+
+    always @(posedge clk) begin
+        if (accept_miter) begin
+            div_rem   <= 13'd64;
+            div_quot  <= 26'd0;
+            div_count <= 4'd0;
+        end else if (div_first_done) begin
+            div_rem   <= {6'd0, div_shifted[24:18]};
+            div_quot  <= div_shifted;
+            div_count <= 4'd0;
+        end else if ((state == S_QUOTIENT) | (state == S_THRESH)) begin
+            div_rem   <= div_rem_b[12:0];
+            div_quot  <= div_shifted;
+            div_count <= div_count + 4'd1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            thr <= 17'd4096;
+        else if (div_second_done)
+            thr <= div_shifted[16:0];
+    end
+
+    // ------------------------------------------------------------------------
+    // Record sources
+    // ------------------------------------------------------------------------
+
+    wire out_free = ~out_valid | wd_ready;
+
+    wire [16:0] segment_dx = {beat_x[15], beat_x} - {prev_x[15], prev_x};
+    wire [16:0] segment_dy = {beat_y[15], beat_y} - {prev_y[15], prev_y};
+    wire        segment_zero = (beat_x == prev_x) & (beat_y == prev_y);
+
+    wire [16:0] closing_dx = {first_x[15], first_x} - {prev_x[15], prev_x};
+    wire [16:0] closing_dy = {first_y[15], first_y} - {prev_y[15], prev_y};
+    wire        closing_zero = (first_x == prev_x) & (first_y == prev_y);
+
+    wire start_go = (state == S_START) & ~busy[~parity];
+
+    // Segments are loaded only into an empty output register, so two
+    // segments never leave on consecutive cycles.
+    wire push_segment = accept_next & ~segment_zero;
+    wire push_old_end = accept_start & open;
+    wire push_closing = (state == S_CLOSE) & ~closing_zero & ~out_valid;
+    wire closing_done = (state == S_CLOSE) & (closing_zero | ~out_valid);
+    wire push_end     = (state == S_END) & out_free;
+
+    assign push_config = (start_go | (state == S_CONFIG)) & (changed != 16'd0) & out_free;
+
+    wire push_any_segment = push_segment | push_closing;
+    wire push = push_any_segment | push_old_end | push_config | push_end;
+
+    wire [7:0] index_next = (segment_index == 8'd255) ? 8'd2 : segment_index + 8'd1;
+
+    // ------------------------------------------------------------------------
+    // Configuration record fields
+    // ------------------------------------------------------------------------
+
+    reg [15:0] config_value;
+    reg [19:0] config_derived;
+
+    always @(*) begin
+        config_value   = 16'd0;
+        config_derived = 20'd0;
+        case (config_addr)
+            4'd0: begin
+                config_value   = {4'd0, half_width};
+                config_derived = {16'd0, arc_class};
+            end
+            4'd1: config_value = {14'd0, join_style};
+            4'd2: config_value = {14'd0, cap_style};
+            4'd3: begin
+                config_value   = {3'd0, miter_limit};
+                config_derived = {3'd0, thr};
+            end
+            4'd4: begin
+                config_value   = {12'd0, dash_count};
+                config_derived = {dash_solid, dash_sum};
+            end
+            4'd5: config_value = dash_offset;
+            4'd8, 4'd9, 4'd10, 4'd11, 4'd12, 4'd13, 4'd14, 4'd15: begin
+                config_value   = dash_entries[16*config_addr[2:0] +: 16];
+                config_derived = {dash_solid, dash_sum};
+            end
+            default: ;
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Sequencer
+    // ------------------------------------------------------------------------
+
+    wire config_last = (changed_left == 16'd0);
+
+    always @(*) begin
+        state_next = state;
+        case (state)
+            S_IDLE: begin
+                if (accept_miter)
+                    state_next = S_QUOTIENT;
+                else if (accept_start)
+                    state_next = S_START;
+                else if (accept_next & beat_last)
+                    state_next = beat_closed ? S_CLOSE : S_END;
+            end
+            S_START: begin
+                if (start_go & (changed != 16'd0) & ~(push_config & config_last))
+                    state_next = S_CONFIG;
+                else if (start_go)
+                    state_next = start_last ? S_END : S_IDLE;
+            end
+            S_CONFIG: begin
+                if (push_config & config_last)
+                    state_next = start_last ? S_END : S_IDLE;
+            end
+            S_CLOSE: begin
+                if (closing_done)
+                    state_next = S_END;
+            end
+            S_END: begin
+                if (push_end)
+                    state_next = S_IDLE;
+            end
+            S_QUOTIENT: begin
+                if (div_first_done)
+                    state_next = S_THRESH;
+            end
+            S_THRESH: begin
+                if (div_second_done)
+                    state_next = S_IDLE;
+            end
+            default: state_next = S_IDLE;
+        endcase
+    end
+
+    wire open_next = start_go | (open & ~accept_start & ~push_end);
+    wire out_valid_next = push | (out_valid & ~wd_ready);
+
+    // A beat that finds the subpath closed never loads the output register,
+    // so in_ready need not wait for it to drain.
+    wire in_ready_next = awake & (state_next == S_IDLE) & (~out_valid_next | ~open_next);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state      <= S_IDLE;
+            awake      <= 1'b0;
+            in_ready_q <= 1'b0;
+            out_valid  <= 1'b0;
+            open       <= 1'b0;
+        end else begin
+            state      <= state_next;
+            awake      <= 1'b1;
+            in_ready_q <= in_ready_next;
+            out_valid  <= out_valid_next;
+            open       <= open_next;
+        end
+    end
+
+    assign in_ready = in_ready_q;
+
+    // ------------------------------------------------------------------------
+    // Subpath state
+    // ------------------------------------------------------------------------
+
+    // Parity resets to 1 so that the first subpath after reset is even
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            parity        <= 1'b1;
+            busy          <= 2'b00;
+            any_segment   <= 1'b0;
+            segment_index <= 8'd0;
+        end else begin
+            if (start_go)
+                parity <= ~parity;
+
+            busy <= (busy & ~busy_clear) | (start_go ? (parity ? 2'b01 : 2'b10) : 2'b00);
+
+            if (start_go) begin
+                any_segment   <= 1'b0;
+                segment_index <= 8'd0;
+            end else if (push_any_segment) begin
+                any_segment   <= 1'b1;
+                segment_index <= index_next;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (accept_start) begin
+            first_x <= beat_x;
+            first_y <= beat_y;
+        end
+
+        if (accept_start | push_segment) begin
+            prev_x <= beat_x;
+            prev_y <= beat_y;
+        end
+
+        if (accept_start)
+            start_last <= beat_last;
+
+        if (accept_vertex & beat_last) begin
+            end_closed   <= beat_closed;
+            end_path_end <= beat_path_end;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Vertex bank write
+    // ------------------------------------------------------------------------
+
+    reg        vb_we_q;
+    reg        vb_sel_q;
+    reg [7:0]  vb_index_q;
+    reg [31:0] vb_wdata_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            vb_we_q <= 1'b0;
+        else
+            vb_we_q <= start_go | push_segment;
+    end
+
+    always @(posedge clk) begin
+        if (start_go) begin
+            vb_sel_q   <= ~parity;
+            vb_index_q <= 8'd0;
+            vb_wdata_q <= {first_y, first_x};
+        end else if (push_segment) begin
+            vb_sel_q   <= parity;
+            vb_index_q <= index_next;
+            vb_wdata_q <= {beat_y, beat_x};
+        end
+    end
+
+    assign vb_we    = vb_we_q;
+    assign vb_sel   = vb_sel_q;
+    assign vb_addr  = {1'b0, vb_index_q};
+    assign vb_wdata = vb_wdata_q;
+
+    // ------------------------------------------------------------------------
+    // Output register
+    // ------------------------------------------------------------------------
+
+    reg [1:0]  out_kind;
+    reg [15:0] out_x0;
+    reg [15:0] out_y0;
+    reg [15:0] out_x1;
+    reg [15:0] out_y1;
+    reg [16:0] out_dx;
+    reg [16:0] out_dy;
+    reg        out_parity;
+    reg [7:0]  out_index;
+    reg        out_first;
+    reg        out_closing;
+    reg [3:0]  out_addr;
+    reg [15:0] out_value;
+    reg [19:0] out_derived;
+    reg        out_closed;
+    reg        out_path_end;
+    reg        out_empty;
+
+    always @(posedge clk) begin
+        if (push) begin
+            out_kind     <= push_any_segment ? KIND_SEGMENT :
+                            push_config      ? KIND_CONFIG  : KIND_END;
+            out_x0       <= prev_x;
+            out_y0       <= prev_y;
+            out_x1       <= push_closing ? first_x    : beat_x;
+            out_y1       <= push_closing ? first_y    : beat_y;
+            out_dx       <= push_closing ? closing_dx : segment_dx;
+            out_dy       <= push_closing ? closing_dy : segment_dy;
+            out_parity   <= parity;
+            out_index    <= segment_index;
+            out_first    <= ~any_segment;
+            out_closing  <= push_closing;
+            out_addr     <= config_addr;
+            out_value    <= config_value;
+            out_derived  <= config_derived;
+            out_closed   <= push_end & end_closed;
+            out_path_end <= push_end & end_path_end;
+            out_empty    <= ~any_segment;
+        end
+    end
+
+    assign wd_valid    = out_valid;
+    assign wd_kind     = out_kind;
+    assign wd_x0       = out_x0;
+    assign wd_y0       = out_y0;
+    assign wd_x1       = out_x1;
+    assign wd_y1       = out_y1;
+    assign wd_dx       = out_dx;
+    assign wd_dy       = out_dy;
+    assign wd_parity   = out_parity;
+    assign wd_index    = out_index;
+    assign wd_first    = out_first;
+    assign wd_closing  = out_closing;
+    assign wd_addr     = out_addr;
+    assign wd_value    = out_value;
+    assign wd_derived  = out_derived;
+    assign wd_closed   = out_closed;
+    assign wd_path_end = out_path_end;
+    assign wd_empty    = out_empty;
 
 endmodule

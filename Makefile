@@ -1,0 +1,121 @@
+# ============================================================================
+# Makefile   physical flow of the stk block
+# ============================================================================
+
+NETLIST      ?= build/synth/stk.v
+SDC          ?= constraints/stk_func.sdc
+DERATE       ?= constraints/derate.tcl
+ROTATORS     ?= 2
+
+BUILD_DIR    := build/flow
+STAMP_DIR    := $(BUILD_DIR)/stamps
+LOG_DIR      := $(BUILD_DIR)/logs
+REPORT_DIR   := $(BUILD_DIR)/reports
+SRAM_LIB_DIR := $(BUILD_DIR)/lib
+SRAM_MASTER  := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIB     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
+
+QT_QPA_PLATFORM ?= offscreen
+
+export NETLIST SDC DERATE SRAM_LIB_DIR STAMP_DIR LOG_DIR REPORT_DIR QT_QPA_PLATFORM
+
+STAGE        := scripts/run_stage
+OPENROAD     := openroad -no_init -exit
+SETTINGS     := flow/load.tcl flow/config/stk.tcl
+
+.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place ci-flow check-floorplan clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth:
+	$(STAGE) synth build/synth/stk.v flow/synth.tcl $(sort $(wildcard rtl/*.v)) -- \
+	    env OUT_DIR=build/synth ROTATORS=$(ROTATORS) yosys -c flow/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Run-time SRAM views
+# ----------------------------------------------------------------------------
+
+# The 0.04 ns max_transition on the SRAM inputs stops repair_design, so the
+# copies drop it. Each corner gets its own library name.
+lib:
+	$(STAGE) lib $(SRAM_LIB_DIR)/$(SRAM_MASTER)_fast.lib $(SRAM_LIB) -- \
+	    sh -c 'for corner in slow fast; do \
+	        sed -e "/max_transition *: *0.04 *;/d" \
+	            -e "1s/library *( *\([A-Za-z0-9_]*\) *)/library (\1_$$corner)/" \
+	            $(SRAM_LIB) > $(SRAM_LIB_DIR)/$(SRAM_MASTER)_$$corner.lib; done'
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+floorplan: pdn
+
+floorplan_db  := $(BUILD_DIR)/1_1_floorplan.odb
+macros_db     := $(BUILD_DIR)/1_2_macros.odb
+pins_db       := $(BUILD_DIR)/1_3_pins.odb
+taps_db       := $(BUILD_DIR)/2_1_taps.odb
+pdn_db        := $(BUILD_DIR)/2_2_pdn.odb
+global_db     := $(BUILD_DIR)/3_1_global.odb
+scan_db       := $(BUILD_DIR)/3_2_scan.odb
+place_db      := $(BUILD_DIR)/3_place.odb
+
+outline: lib $(if $(filter build/synth/stk.v,$(NETLIST)),synth)
+	$(STAGE) 1_1_floorplan $(floorplan_db) flow/floorplan.tcl $(SETTINGS) $(NETLIST) $(SDC) -- \
+	    env OUT_DB=$(floorplan_db) $(OPENROAD) flow/floorplan.tcl
+
+macros: outline
+	$(STAGE) 1_2_macros $(macros_db) flow/macros.tcl $(SETTINGS) $(floorplan_db) -- \
+	    env IN_DB=$(floorplan_db) OUT_DB=$(macros_db) $(OPENROAD) flow/macros.tcl
+
+pins: macros
+	$(STAGE) 1_3_pins $(pins_db) flow/pins.tcl $(SETTINGS) $(macros_db) -- \
+	    env IN_DB=$(macros_db) OUT_DB=$(pins_db) $(OPENROAD) flow/pins.tcl
+
+taps: pins
+	$(STAGE) 2_1_taps $(taps_db) flow/taps.tcl $(SETTINGS) $(pins_db) -- \
+	    env IN_DB=$(pins_db) OUT_DB=$(taps_db) $(OPENROAD) flow/taps.tcl
+
+pdn: taps
+	$(STAGE) 2_2_pdn $(pdn_db) flow/pdn.tcl $(SETTINGS) $(taps_db) -- \
+	    env IN_DB=$(taps_db) OUT_DB=$(pdn_db) $(OPENROAD) flow/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+global: pdn
+	$(STAGE) 3_1_global $(global_db) flow/global_place.tcl $(SETTINGS) $(SDC) $(DERATE) $(pdn_db) -- \
+	    env IN_DB=$(pdn_db) OUT_DB=$(global_db) $(OPENROAD) flow/global_place.tcl
+
+scan: global
+	$(STAGE) 3_2_scan $(scan_db) flow/scan.tcl $(SETTINGS) $(global_db) -- \
+	    env IN_DB=$(global_db) OUT_DB=$(scan_db) $(OPENROAD) flow/scan.tcl
+
+place: scan
+	$(STAGE) 3_place $(place_db) flow/place.tcl $(SETTINGS) $(SDC) $(DERATE) $(scan_db) -- \
+	    env IN_DB=$(scan_db) OUT_DB=$(place_db) $(OPENROAD) flow/place.tcl
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check-floorplan:
+	env CHECK_DB=$(place_db) CHECK_SETTINGS=flow/config/stk.tcl \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory place && \
+	env IN_DB=$(place_db) $(OPENROAD) flow/checks.tcl && \
+	signoff run signoff/stk.toml --early $(place_db) --out build/signoff-early && \
+	$(MAKE) --no-print-directory check-floorplan; \
+	status=$$?; \
+	echo "ci-flow: $$(( $$(date +%s) - start )) s, status $$status"; \
+	exit $$status
+
+clean:
+	rm -rf $(BUILD_DIR)

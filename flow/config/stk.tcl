@@ -1,0 +1,102 @@
+# ============================================================================
+# stk.tcl   flow settings for the stk block
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Session
+# ----------------------------------------------------------------------------
+
+set thread_count        6
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set slow_corner         ss_100C_1v60
+set fast_corner         ff_n40C_1v95
+set sram_master         sky130_sram_2kbyte_1rw1r_32x512_8
+set site_name           unithd
+set tie_master          sky130_fd_sc_hd__conb_1
+set buffer_master       sky130_fd_sc_hd__buf_2
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Utilization counts standard cells (after scan replacement) and macros over
+# the core, the same figure that sign-off reports, less the taps.
+set core_utilization    48.0
+set core_aspect         1.5
+set core_margin         30.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set macro_band_rows     7
+set macro_gap           75.0
+set east_strip          136.0
+set macro_halo          2.0
+set port_strip_rows     4
+
+# Macro top edges sit this far above a multiple of the grid, in um.
+set macro_top_grid      6.9
+set macro_top_offset    1.1
+set macro_top_window    {0.8 1.5}
+
+# Instance, column, order from the top, orientation
+set macro_plan {
+    u_vb0.u_macro        west  0  MY
+    u_ab0.u_macro        west  1  R180
+    u_ab1.u_macro        west  2  MY
+    u_vb1.u_macro        west  3  R180
+    g_ob[0].u_ob.u_macro east  0  R0
+    g_ob[1].u_ob.u_macro east  1  MX
+    g_ob[2].u_ob.u_macro east  2  R0
+    g_ob[3].u_ob.u_macro east  3  MX
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_hor_layer       met3
+set pin_ver_layer       met2
+set pin_corner_keepout  40.0
+set south_centre_span   600.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set power_net           VPWR
+set ground_net          VGND
+set rail_width          0.48
+set met4_strap_width    1.6
+set met4_strap_pitch    110.4
+set met5_strap_width    3.2
+set met5_strap_pitch    108.8
+
+# ----------------------------------------------------------------------------
+# Taps and scan
+# ----------------------------------------------------------------------------
+
+set tap_master          sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance        14
+set tap_row_min_width   14.0
+set scan_chains         8
+set scan_balance_pct    5.0
+set lockup_master       sky130_fd_sc_hd__dlxtn_1
+set sync_first_stage    {*stage1*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density       0.60
+set place_pad_left      1
+set place_pad_right     1
+set signal_min_layer    met1
+set signal_max_layer    met4
+set clock_min_layer     met3
+set clock_max_layer     met5

@@ -1,0 +1,516 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py   test vector generator for tests/cases
+# ============================================================================
+
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import stk_model as model
+
+CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+HALF_WIDTH = 0
+JOIN_STYLE = 1
+CAP_STYLE = 2
+MITER_LIMIT = 3
+DASH_COUNT = 4
+DASH_OFFSET = 5
+DASH_ENTRY = 8
+
+
+def raw(value):
+    return int(round(value * 16))
+
+
+# ----------------------------------------------------------------------------
+# Beat stream builder
+# ----------------------------------------------------------------------------
+
+class Stream:
+    def __init__(self):
+        self.beats = []
+
+    def config(self, address, value):
+        self.beats.append(model.config_beat(address, value))
+
+    def width(self, pixels):
+        self.config(HALF_WIDTH, raw(pixels))
+
+    def style(self, join=None, cap=None, limit=None):
+        if join is not None:
+            self.config(JOIN_STYLE, join)
+        if cap is not None:
+            self.config(CAP_STYLE, cap)
+        if limit is not None:
+            self.config(MITER_LIMIT, int(round(limit * 256)))
+
+    def dashes(self, entries, offset=0.0):
+        for j, length in enumerate(entries):
+            self.config(DASH_ENTRY + j, raw(length))
+        self.config(DASH_COUNT, len(entries))
+        self.config(DASH_OFFSET, raw(offset))
+
+    def solid(self):
+        self.config(DASH_COUNT, 0)
+
+    def vertex(self, x, y, **flags):
+        self.beats.append(model.vertex_beat(x, y, **flags))
+
+    def subpath(self, points, closed=False, path_end=False, pixels=True):
+        for j, (x, y) in enumerate(points):
+            if pixels:
+                x, y = raw(x), raw(y)
+            last = j == len(points) - 1
+            self.vertex(x, y, first=(j == 0), last=last,
+                        closed=closed and last, path_end=path_end and last)
+
+    def end_path(self):
+        # Ends the path with a one-point subpath when the stream has no open path end.
+        self.vertex(0, 0, first=True, last=True, path_end=True)
+
+
+def polyline(origin, headings, lengths):
+    x, y = origin
+    points = [(x, y)]
+    for heading, length in zip(headings, lengths):
+        x += length * math.cos(math.radians(heading))
+        y += length * math.sin(math.radians(heading))
+        points.append((x, y))
+    return points
+
+
+def turns_to_points(origin, heading, turns, length):
+    headings = [heading]
+    for turn in turns:
+        headings.append(headings[-1] + turn)
+    return polyline(origin, headings, [length] * len(headings))
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+def case_workload():
+    rng = random.Random(1001)
+    stream = Stream()
+    stream.style(cap=0)
+    stream.solid()
+    widths = [0.5, 1.0, 1.5, 2.0, 3.0, 4.5, 6.0, 8.0]
+    for number in range(30):
+        stream.width(rng.choice(widths))
+        stream.style(join=rng.choice([0, 0, 1]), limit=rng.choice([1.5, 2.0, 4.0, 10.0]))
+
+        count = rng.randint(40, 80)
+        x = rng.uniform(-1200, 1200)
+        y = rng.uniform(-1200, 1200)
+        heading = rng.uniform(0, 360)
+        points = [(x, y)]
+        while len(points) < count:
+            pick = rng.random()
+            if pick < 0.7:
+                turn = rng.uniform(-45, 45)
+            elif pick < 0.9:
+                turn = rng.choice([-1, 1]) * rng.uniform(45, 120)
+            else:
+                turn = rng.choice([-1, 1]) * rng.uniform(120, 175)
+            heading += turn
+            length = rng.uniform(4, 24)
+            nx = x + length * math.cos(math.radians(heading))
+            ny = y + length * math.sin(math.radians(heading))
+            if abs(nx) > 1900 or abs(ny) > 1900:
+                heading += 180
+                continue
+            if (raw(nx), raw(ny)) == (raw(x), raw(y)):
+                continue
+            x, y = nx, ny
+            points.append((x, y))
+        closed = number % 4 == 3
+        stream.subpath(points, closed=closed, path_end=(number % 5 == 4))
+    return stream
+
+
+def case_joins():
+    stream = Stream()
+    stream.style(cap=0, limit=4.0)
+    stream.solid()
+    turn_sets = [
+        [30, -30, 90, -90, 150, -150],
+        [5, -5, 1, -1, 0, 0],
+        [170, -170, 179, -179],
+        [60, 60, 60, 60, 60],
+        [-120, -120],
+    ]
+    origin_y = -600
+    for join in (0, 1, 2, 3):
+        for width in (0.5, 2.0, 7.5, 20.0):
+            stream.width(width)
+            stream.style(join=join)
+            for number, turns in enumerate(turn_sets):
+                length = max(4 * width, 6)
+                points = turns_to_points((-900 + 350 * number, origin_y), 10, turns, length)
+                stream.subpath(points, closed=(number == 3), path_end=False)
+            origin_y += 80 if width < 10 else 160
+
+            # reversal and straight continuation along the axes
+            x0 = 900
+            stream.subpath([(x0, origin_y), (x0 + 20, origin_y), (x0, origin_y),
+                            (x0 - 20, origin_y), (x0 - 40, origin_y)])
+            stream.subpath([(x0, origin_y + 30), (x0, origin_y + 60), (x0, origin_y + 90),
+                            (x0, origin_y + 60)], path_end=True)
+
+            # closed triangles, counter-clockwise then clockwise
+            size = max(10, 6 * width)
+            stream.subpath([(0, origin_y), (size, origin_y), (size, origin_y + size)],
+                           closed=True)
+            stream.subpath([(-200, origin_y), (-200 + size, origin_y),
+                            (-200 + size, origin_y - size)], closed=True, path_end=True)
+
+    stream.width(4.0)
+    for limit in (1.0, 1.5, 2.0, 16.0, 20.0):
+        stream.style(join=0, limit=limit)
+        points = turns_to_points((0, 1500), 0, [30, -60, 90, -120, 150, -170], 40)
+        stream.subpath(points, path_end=True)
+    return stream
+
+
+def case_caps():
+    stream = Stream()
+    stream.style(join=0, limit=4.0)
+    stream.solid()
+    widths = [0.5, 1.0, 1.5, 2.0, 3.0, 4.0, 6.0, 8.0, 12.0, 16.0, 24.0, 32.0, 48.0,
+              64.0, 100.0, 128.0, 200.0, 255.9375]
+    for cap in (0, 1, 2, 3):
+        stream.style(cap=cap)
+        for number, width in enumerate(widths):
+            stream.width(width)
+            angle = 17 * number + 40 * cap
+            length = 3 * width + 5
+            start = (-length / 2 * math.cos(math.radians(angle)),
+                     -length / 2 * math.sin(math.radians(angle)))
+            points = polyline(start, [angle, angle + 40], [length, length / 2])
+            stream.subpath(points, path_end=(number % 3 == 2))
+            stream.subpath(polyline((300, 300), [angle + 180], [length]), path_end=True)
+    return stream
+
+
+def case_dashes():
+    stream = Stream()
+    stream.style(join=0, cap=0, limit=4.0)
+    stream.width(2.0)
+    zigzag = turns_to_points((-1000, -1000), 0, [90, -90, 90, -90, 135, 135], 37.3)
+    patterns = [
+        ([10], 0),
+        ([10, 5], 0),
+        ([8, 3, 2], 1.5),
+        ([12, 4, 0, 4], 0),
+        ([6, 0, 6, 2, 1], 3.25),
+        ([5, 5, 5, 5, 5, 5], 17),
+        ([3, 2, 0, 0, 7, 1, 4], 2),
+        ([9, 3, 1, 3, 2, 2, 5, 1], 40.0625),
+        ([0, 0, 0], 0),
+        ([0, 7], 0),
+        ([7, 0], 5),
+        ([37.3], 0),
+        ([37.3, 37.3], 0),
+        ([18.65, 18.65], 0),
+    ]
+    for number, (entries, offset) in enumerate(patterns):
+        stream.dashes(entries, offset)
+        stream.style(join=number % 3, cap=(number // 3) % 3)
+        shifted = [(x + 60 * number, y) for x, y in zigzag]
+        stream.subpath(shifted, path_end=False)
+        ring = turns_to_points((60 * number - 1000, 0), 0, [72, 72, 72, 72], 30)[:-1]
+        stream.subpath(ring, closed=True, path_end=True)
+
+    # counts beyond the written entries and the dash_count limit
+    stream.dashes([4, 2, 6, 2, 3, 3, 1, 1])
+    stream.config(DASH_COUNT, 9)
+    stream.subpath([(0, 500), (100, 500), (100, 600)], path_end=True)
+    stream.config(DASH_COUNT, 5)
+    stream.subpath([(0, 700), (100, 700), (100, 800)], closed=True, path_end=True)
+    stream.solid()
+    stream.subpath([(0, 900), (100, 900)], path_end=True)
+    return stream
+
+
+def case_config():
+    stream = Stream()
+
+    # values that take effect at the next subpath
+    stream.subpath([(0, 0), (40, 0), (40, 40)], path_end=True)
+    stream.width(6.0)
+    stream.style(join=2, cap=2)
+    stream.subpath([(100, 0), (140, 0), (140, 40)], path_end=True)
+
+    # beats inside a subpath are held until it ends
+    stream.vertex(raw(200), raw(0), first=True)
+    stream.vertex(raw(240), raw(0))
+    stream.width(1.0)
+    stream.style(join=1, cap=1)
+    stream.dashes([5, 3], 1)
+    stream.vertex(raw(240), raw(40))
+    stream.vertex(raw(200), raw(80), last=True, path_end=True)
+    stream.subpath([(300, 0), (340, 0), (340, 40)], path_end=True)
+    stream.solid()
+
+    # limited values
+    limited = [
+        (HALF_WIDTH, 0x0000), (HALF_WIDTH, 0x1000), (HALF_WIDTH, 0xFFFF), (HALF_WIDTH, 0x0FFF),
+        (HALF_WIDTH, 0x8001),
+        (MITER_LIMIT, 0x0000), (MITER_LIMIT, 0x00FF), (MITER_LIMIT, 0x1001), (MITER_LIMIT, 0xFFFF),
+        (JOIN_STYLE, 0xFFFE), (CAP_STYLE, 0x0007), (JOIN_STYLE, 0x0003), (CAP_STYLE, 0x0003),
+        (DASH_COUNT, 0x0009), (DASH_COUNT, 0x000F), (DASH_COUNT, 0x0013), (DASH_COUNT, 0x0018),
+    ]
+    for number, (address, value) in enumerate(limited):
+        if address != HALF_WIDTH:
+            stream.width(3.0)
+        if address == DASH_COUNT:
+            stream.dashes([4, 2, 1, 2, 6, 1, 3, 2])
+            stream.config(DASH_COUNT, value)
+        else:
+            stream.solid()
+            stream.config(address, value)
+        x = -1800 + 200 * (number % 18)
+        points = [(x, -500), (x + 60, -500), (x + 20, -420), (x + 70, -300)]
+        stream.subpath(points, path_end=True)
+        stream.style(join=0, cap=0, limit=4.0)
+
+    # reserved registers and repeated writes
+    stream.width(2.0)
+    stream.config(6, 0x1234)
+    stream.config(7, 0xFFFF)
+    stream.width(5.0)
+    stream.width(2.5)
+    stream.subpath([(0, 500), (50, 500), (50, 550)], closed=True, path_end=True)
+
+    # every register changed at one subpath start
+    stream.width(4.0)
+    stream.style(join=2, cap=1, limit=2.5)
+    stream.dashes([9, 4, 2, 4, 1, 1, 3, 7], 6)
+    stream.subpath([(0, 800), (90, 800), (90, 880), (0, 900)], path_end=True)
+    return stream
+
+
+def case_short():
+    stream = Stream()
+    stream.width(2.0)
+    stream.style(join=0, cap=1, limit=4.0)
+    rng = random.Random(2002)
+
+    # back-to-back one- and two-segment subpaths
+    for number in range(24):
+        x = -1500 + 60 * number
+        y = -1500
+        if number % 2:
+            points = [(x, y), (x + 20, y + 7)]
+        else:
+            points = [(x, y), (x + 20, y + 7), (x + 5, y + 25)]
+        stream.subpath(points, closed=(number % 4 >= 2), path_end=(number % 6 == 5))
+    stream.end_path()
+
+    # one-point subpaths
+    stream.subpath([(10, 10)])
+    stream.subpath([(20, 10)], closed=True)
+    stream.subpath([(30, 10)], path_end=True)
+    stream.subpath([(40, 10), (70, 10)])
+    stream.subpath([(50, 10)], closed=True, path_end=True)
+
+    # repeated points
+    for cap in (0, 1, 2):
+        stream.style(cap=cap)
+        stream.subpath([(0, 100), (30, 100), (30, 100)], path_end=True)
+        stream.subpath([(0, 150), (0, 150), (30, 160), (30, 160), (30, 160), (60, 150)],
+                       path_end=True)
+        stream.subpath([(0, 200), (0, 200), (0, 200)], path_end=True)
+        stream.subpath([(0, 250), (0, 250)], closed=True, path_end=True)
+        stream.subpath([(0, 300), (30, 300), (30, 330), (0, 300)], closed=True, path_end=True)
+        stream.subpath([(0, 350), (30, 350), (0, 350)], closed=True, path_end=True)
+    stream.style(cap=1)
+
+    # first flag inside an open subpath
+    stream.vertex(raw(0), raw(400), first=True)
+    stream.vertex(raw(30), raw(400))
+    stream.vertex(raw(30), raw(430), first=True)
+    stream.vertex(raw(60), raw(430))
+    stream.vertex(raw(60), raw(460), last=True, path_end=True)
+
+    # vertex without first flag outside a subpath
+    stream.vertex(raw(0), raw(500))
+    stream.vertex(raw(30), raw(500))
+    stream.vertex(raw(30), raw(530), last=True, closed=True, path_end=True)
+    stream.vertex(raw(100), raw(500), last=True, path_end=True)
+    stream.vertex(raw(100), raw(550))
+    stream.vertex(raw(120), raw(550), last=True, path_end=True)
+
+    # flags without a last vertex
+    stream.vertex(raw(0), raw(600), first=True, closed=True, path_end=True)
+    stream.vertex(raw(30), raw(600), closed=True, path_end=True)
+    stream.vertex(raw(30), raw(630), last=True, path_end=True)
+
+    # very short segments
+    stream.subpath([(0, 700), (0.0625, 700), (0.0625, 700.0625), (0, 700.125)], path_end=True)
+    stream.subpath([(0, 720), (0.0625, 720)], closed=True, path_end=True)
+
+    # random short subpaths
+    for number in range(40):
+        x = rng.uniform(-1500, 1500)
+        y = rng.uniform(800, 1500)
+        count = rng.randint(1, 3)
+        points = [(x, y)]
+        for _ in range(count - 1):
+            points.append((points[-1][0] + rng.uniform(-30, 30), points[-1][1] + rng.uniform(-30, 30)))
+        stream.style(join=rng.randint(0, 3), cap=rng.randint(0, 3))
+        stream.subpath(points, closed=rng.random() < 0.3, path_end=rng.random() < 0.3)
+    stream.end_path()
+    return stream
+
+
+def case_range():
+    stream = Stream()
+    low = -32768
+    high = 32767
+    corners = [(low, low), (high, low), (high, high), (low, high)]
+    for width, join, cap in ((255.9375, 0, 1), (100.0, 2, 2), (16.0, 1, 0), (255.9375, 2, 1)):
+        stream.width(width)
+        stream.style(join=join, cap=cap, limit=16.0)
+        stream.subpath(corners, closed=True, path_end=True, pixels=False)
+        stream.subpath([(low, low), (high, high)], path_end=True, pixels=False)
+        stream.subpath([(high, low), (low, high), (low, low + 16)], path_end=True, pixels=False)
+        stream.subpath([(low, 0), (high, 0)], path_end=True, pixels=False)
+        stream.subpath([(0, high), (0, low), (32, high)], path_end=True, pixels=False)
+        stream.subpath([(high - 64, high - 16), (high, high), (high - 16, high - 64)],
+                       path_end=True, pixels=False)
+        stream.subpath([(low + 40, low + 10), (low, low), (low + 10, low + 40)],
+                       path_end=True, pixels=False)
+    stream.dashes([200, 100], 30)
+    stream.style(join=0, cap=2)
+    stream.subpath(corners, path_end=True, pixels=False)
+    stream.subpath(corners, closed=True, path_end=True, pixels=False)
+    return stream
+
+
+def count_vertices(beats):
+    return len(model.run(beats).vertices)
+
+
+def case_pathend():
+    rng = random.Random(3003)
+    stream = Stream()
+    stream.width(1.5)
+    stream.style(join=0, cap=0, limit=4.0)
+    for target in (1, 2, 3, 4, 1, 2, 3, 4):
+        while True:
+            trial = Stream()
+            trial.beats = list(stream.beats)
+            before = count_vertices(trial.beats)
+            trial.style(join=rng.randint(0, 2), cap=rng.randint(0, 2))
+            count = rng.randint(2, 5)
+            x = rng.uniform(-500, 500)
+            y = rng.uniform(-500, 500)
+            points = [(x, y)]
+            for _ in range(count - 1):
+                points.append((points[-1][0] + rng.uniform(-40, 40),
+                               points[-1][1] + rng.uniform(-40, 40)))
+            closed = rng.random() < 0.3
+            base = list(trial.beats)
+            trial.subpath(points, closed=closed)
+            added = count_vertices(trial.beats) - before
+            if added > 0 and (added - 1) % 4 + 1 == target:
+                trial.beats = base
+                trial.subpath(points, closed=closed, path_end=True)
+                stream = trial
+                break
+    return stream
+
+
+def case_mix():
+    rng = random.Random(4004)
+    stream = Stream()
+    while len(stream.beats) < 2000:
+        pick = rng.random()
+        if pick < 0.25:
+            stream.width(rng.choice([0.0625, 0.5, 1.0, 2.5, 7.0, 20.0, 70.0, 200.0]))
+        if pick < 0.5:
+            stream.style(join=rng.randint(0, 3), cap=rng.randint(0, 3),
+                         limit=rng.choice([1.0, 1.5, 4.0, 16.0]))
+        if rng.random() < 0.2:
+            count = rng.randint(0, 8)
+            entries = [rng.choice([0, 1, 3, 6, 10, 25]) for _ in range(max(count, 1))]
+            stream.dashes(entries[:count] if count else [], rng.choice([0, 2.5, 13]))
+            if count == 0:
+                stream.solid()
+
+        count = rng.choice([1, 2, 3, 5, 10, 30])
+        x = rng.uniform(-1800, 1800)
+        y = rng.uniform(-1800, 1800)
+        points = [(x, y)]
+        heading = rng.uniform(0, 360)
+        for _ in range(count - 1):
+            if rng.random() < 0.05:
+                points.append(points[-1])
+                continue
+            heading += rng.uniform(-170, 170)
+            length = rng.choice([0.0625, 1, 5, 20, 60])
+            px = max(-2048, min(2047.9375, points[-1][0] + length * math.cos(math.radians(heading))))
+            py = max(-2048, min(2047.9375, points[-1][1] + length * math.sin(math.radians(heading))))
+            points.append((px, py))
+        stream.subpath(points, closed=rng.random() < 0.3, path_end=rng.random() < 0.4)
+
+        # config beat inside the next subpath
+        if rng.random() < 0.1:
+            stream.vertex(raw(x), raw(y + 10), first=True)
+            stream.vertex(raw(x + 10), raw(y + 10))
+            stream.width(rng.choice([1.0, 3.0]))
+            stream.vertex(raw(x + 10), raw(y + 30), last=True)
+    stream.end_path()
+    return stream
+
+
+CASES = [
+    ("workload", case_workload),
+    ("joins", case_joins),
+    ("caps", case_caps),
+    ("dashes", case_dashes),
+    ("config", case_config),
+    ("short", case_short),
+    ("range", case_range),
+    ("pathend", case_pathend),
+    ("mix", case_mix),
+]
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+def write_case(directory, name, beats):
+    result = model.run(beats)
+    latency = model.latency_joins(result)
+    with open(os.path.join(directory, name + ".in"), "w") as handle:
+        for beat in beats:
+            handle.write("%012x\n" % beat)
+    with open(os.path.join(directory, name + ".out"), "w") as handle:
+        for word in result.words:
+            handle.write("%032x\n" % word)
+    with open(os.path.join(directory, name + ".lat"), "w") as handle:
+        for beat, vertex in latency:
+            handle.write("%06x%06x\n" % (beat, vertex))
+    with open(os.path.join(directory, name + ".cnt"), "w") as handle:
+        handle.write("%08x\n%08x\n%08x\n" % (len(beats), len(result.words), len(latency)))
+    return len(beats), len(result.words), len(latency)
+
+
+def main(argv):
+    directory = argv[1] if len(argv) > 1 else CASE_DIR
+    os.makedirs(directory, exist_ok=True)
+    for name, builder in CASES:
+        beats, words, joins = write_case(directory, name, builder().beats)
+        print("%-10s %6d beats %6d words %5d joins" % (name, beats, words, joins))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

@@ -1,0 +1,119 @@
+# ============================================================================
+# stk.toml   Mayweed-STK sign-off configuration
+# ============================================================================
+
+include  = "signoff/stk.limits.toml"
+design   = "design.json"
+patience = 2
+
+[files]
+synth = "build/synth/stk.v"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/stk_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/stk_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Ports beyond the specification's
+# ----------------------------------------------------------------------------
+
+# Clocks, resets and scan pins in functional mode
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 6.0]
+driver    = "sky130_fd_sc_hd__buf_2"
+load_ff   = 10
+
+# Functional pins in shift mode, driven and strobed by the tester
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "sky130_fd_sc_hd__buf_2"
+load_ff    = 10
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[timing.macro_pin]]
+name   = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
+reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, which no kit cell can drive, so these pins are held to the SDC limit"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched in the layout, and the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_data[32]", "in_data[33]", "in_data[34]", "in_data[35]",
+          "in_data[36]", "in_data[37]", "in_data[38]", "in_data[39]"]
+reason = "bits 39 to 32 are ignored in both beat formats of the interface specification"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["stk_rst_n", "ras_rst_n"]
+to     = ["u_stk_reset_sync.stage1", "u_stk_reset_sync.stage2",
+          "u_ras_reset_sync.stage1", "u_ras_reset_sync.stage2"]
+modes  = ["func"]
+reason = "each reset pin is asserted asynchronously and released through the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["stk_rst_n", "ras_rst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses both reset synchronizers, so the tester drives every reset pin in step with the test clock and the shift SDC times it against that clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_stk_reset_sync.stage2", "u_ras_reset_sync.stage2"]
+to     = ["u_async_fifo.u_stk_reset_sync.stage1", "u_async_fifo.u_ras_reset_sync.stage1"]
+reason = "the other domain sees each synchronized reset through a two-flop synchronizer and applies it as a synchronous clear, which is ring_clear on the stk_clk side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_async_fifo.write_gray", "u_async_fifo.read_gray"]
+reason = "FIFO pointers are Gray coded, so one bit changes per step"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_async_fifo.storage"]
+to     = ["u_async_fifo.out_data_q"]
+reason = "a FIFO word is read only after the synchronized write pointer shows it written, and it is not written again until the synchronized read pointer has passed it"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,1216 @@
+// ============================================================================
+// stk_tb.sv   self-checking top-level testbench for stk
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module stk_tb;
+
+  // ==========================================================================
+  // Sizes and limits
+  // ==========================================================================
+
+  localparam integer MAX_BEATS     = 1 << 18;
+  localparam integer MAX_WORDS     = 1 << 19;
+  localparam integer MAX_LATS      = 1 << 16;
+  localparam integer MAX_CAPTURE   = 1 << 16;
+  localparam integer MAX_SHOWN     = 20;
+  localparam integer LATENCY_LIMIT = 24;
+  localparam integer FILL_STUCK    = 256;
+  localparam integer QUIET_CYCLES  = 300;
+  localparam integer BACKLOG_BEATS = 16;
+  localparam real    RAS_PERIOD    = 13.468;
+  localparam real    RAS_PHASE     = 3.217;
+  localparam real    RESET_NS      = 216.0;
+  localparam real    WATCHDOG_NS   = 40000.0;
+  localparam real    DRIVE_NS      = 1.0;
+
+  // ==========================================================================
+  // Run options
+  // ==========================================================================
+
+  string  test_name;
+  string  case_dir;
+  string  case_name;
+  real    stk_period;
+  integer rotators;
+  integer seed;
+  integer in_stall_pct;
+  integer out_stall_pct;
+  integer reset_mode;
+  integer reset_iterations;
+  bit     idle_after_path;
+  bit     fill_ring;
+  bit     measure_latency;
+  bit     measure_rate;
+  bit     measure_round;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  reg          stk_clk   = 1'b0;
+  reg          ras_clk   = 1'b0;
+  reg          stk_rst_n = 1'b1;
+  reg          ras_rst_n = 1'b1;
+  reg          in_valid  = 1'b0;
+  reg  [47:0]  in_data   = 48'h0;
+  wire         in_ready;
+  wire         out_valid;
+  reg          out_ready = 1'b0;
+  wire [127:0] out_data;
+  wire [7:0]   scan_out;
+
+  stk dut (
+    .stk_clk   (stk_clk),
+    .ras_clk   (ras_clk),
+    .stk_rst_n (stk_rst_n),
+    .ras_rst_n (ras_rst_n),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .in_data   (in_data),
+    .out_valid (out_valid),
+    .out_ready (out_ready),
+    .out_data  (out_data),
+    .test_mode (1'b0),
+    .scan_en   (1'b0),
+    .scan_in   (8'h00),
+    .scan_out  (scan_out)
+  );
+
+  // ==========================================================================
+  // Errors and verdict
+  // ==========================================================================
+
+  integer error_count = 0;
+
+  function automatic void fail(input string message);
+    error_count = error_count + 1;
+    if (error_count <= MAX_SHOWN)
+      $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in test=%s", error_count, test_name);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Case vectors
+  // ==========================================================================
+
+  reg [47:0]  beats  [0:MAX_BEATS-1];
+  reg [127:0] words  [0:MAX_WORDS-1];
+  reg [47:0]  lats   [0:MAX_LATS-1];
+  reg [31:0]  counts [0:2];
+  integer     beat_count = 0;
+  integer     word_count = 0;
+  integer     lat_count  = 0;
+
+  function automatic bit readable(input string path);
+    integer fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name, output bit ok);
+    string base;
+    base = {case_dir, "/", name};
+    ok = 1'b1;
+    foreach (counts[i])
+      counts[i] = 32'hffff_ffff;
+
+    if (!readable({base, ".cnt"}) || !readable({base, ".in"}) ||
+        !readable({base, ".out"}) || !readable({base, ".lat"})) begin
+      fail($sformatf("case %s is incomplete: NAME.in, .out, .lat and .cnt are needed", base));
+      ok = 1'b0;
+      return;
+    end
+
+    $readmemh({base, ".cnt"}, counts);
+    beat_count = counts[0];
+    word_count = counts[1];
+    lat_count  = counts[2];
+    if (beat_count <= 0 || beat_count > MAX_BEATS || word_count < 0 || word_count > MAX_WORDS ||
+        lat_count < 0 || lat_count > MAX_LATS) begin
+      fail($sformatf("case %s has unusable counts %h %h %h", base, counts[0], counts[1], counts[2]));
+      ok = 1'b0;
+      return;
+    end
+
+    $readmemh({base, ".in"}, beats, 0, beat_count - 1);
+    if (word_count > 0)
+      $readmemh({base, ".out"}, words, 0, word_count - 1);
+    if (lat_count > 0)
+      $readmemh({base, ".lat"}, lats, 0, lat_count - 1);
+    $display("case %s: %0d beats, %0d words, %0d latency entries", base, beat_count, word_count, lat_count);
+  endtask
+
+  // ==========================================================================
+  // Beat fields
+  // ==========================================================================
+
+  function automatic bit is_config(input [47:0] beat);
+    return beat[47];
+  endfunction
+
+  function automatic bit is_path_end(input [47:0] beat);
+    return !beat[47] && beat[45] && beat[43];
+  endfunction
+
+  function automatic [47:0] config_beat(input [3:0] address, input [15:0] value);
+    return {1'b1, 3'b000, address, 24'h0, value};
+  endfunction
+
+  function automatic [47:0] vertex_beat(input bit first, input bit last, input bit closed,
+                                        input bit path_end, input [15:0] x, input [15:0] y);
+    return {1'b0, first, last, closed, path_end, 11'h0, y, x};
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  longint stk_cycles = 0;
+
+  always @(posedge stk_clk)
+    stk_cycles <= stk_cycles + 1;
+
+  task automatic run_clocks();
+    fork
+      forever #(stk_period / 2.0) stk_clk = ~stk_clk;
+      begin
+        #(RAS_PHASE);
+        forever #(RAS_PERIOD / 2.0) ras_clk = ~ras_clk;
+      end
+    join_none
+  endtask
+
+  // ==========================================================================
+  // Shared state of the monitors
+  // ==========================================================================
+
+  bit      armed           = 1'b0;
+  bit      reset_seen      = 1'b0;
+  real     stk_fall_time   = 0.0;
+  real     ras_fall_time   = 0.0;
+  integer  stk_free_edges  = 0;
+  integer  stk_low_edges   = 0;
+  integer  ras_free_edges  = 0;
+  integer  first_accept_min = 1 << 30;
+  integer  first_accept_max = 0;
+  bit      first_pending   = 1'b0;
+
+  real     last_progress   = 0.0;
+  integer  feed_index      = -1;
+  bit      watch_on        = 1'b1;
+  real     time_limit      = 5.0e6;
+
+  bit      compare_on      = 1'b0;
+  bit      capture_on      = 1'b0;
+  bit      extra_pending   = 1'b0;
+  reg [127:0] extra_word;
+  integer  expect_index    = 0;
+  integer  capture_count   = 0;
+  reg [127:0] capture [0:MAX_CAPTURE-1];
+  real     word_time [0:MAX_WORDS-1];
+  bit      word_queued [0:MAX_WORDS-1];
+  bit      valid_before    = 1'b0;
+  longint  words_taken     = 0;
+  reg [31:0] last_vertex   = 32'h0;
+  reg [31:0] prior_vertex  = 32'h0;
+  bit      sent_since_ras_reset = 1'b0;
+  bit      check_path_start = 1'b0;
+
+  bit      hold_output     = 1'b0;
+  integer  out_stall_left  = 0;
+
+  longint  accept_cycle [0:MAX_BEATS-1];
+  real     accept_time  [0:MAX_BEATS-1];
+  integer  accept_wait  [0:MAX_BEATS-1];
+  integer  last_wait       = 0;
+
+  // ==========================================================================
+  // Input side checks
+  // ==========================================================================
+
+  always @(posedge stk_clk) begin
+    if (stk_rst_n === 1'b0) begin
+      stk_free_edges = 0;
+    end else if (stk_free_edges < (1 << 20)) begin
+      stk_free_edges = stk_free_edges + 1;
+    end
+
+    if (armed) begin
+      if (stk_rst_n === 1'b0) begin
+        if ($realtime - stk_fall_time > 0.05 && in_ready !== 1'b0)
+          fail("in_ready is not low while stk_rst_n is low");
+      end else if (reset_seen && stk_free_edges <= 3) begin
+        if (in_ready !== 1'b0)
+          fail($sformatf("in_ready is high in cycle %0d after the stk_rst_n release", stk_free_edges));
+      end else if (in_ready !== 1'b0 && in_ready !== 1'b1) begin
+        fail("in_ready is unknown");
+      end
+
+      if (in_valid && in_ready === 1'b1 && stk_rst_n === 1'b1) begin
+        last_progress = $realtime;
+        if (first_pending) begin
+          first_pending = 1'b0;
+          if (stk_free_edges < first_accept_min)
+            first_accept_min = stk_free_edges;
+          if (stk_free_edges > first_accept_max)
+            first_accept_max = stk_free_edges;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Output side checks and scoreboard
+  // ==========================================================================
+
+  function automatic string vertices(input [127:0] word);
+    return $sformatf("%08h %08h %08h %08h", word[31:0], word[63:32], word[95:64], word[127:96]);
+  endfunction
+
+  function automatic void take_word(input [127:0] word);
+    prior_vertex = word[95:64];
+    last_vertex  = word[127:96];
+    sent_since_ras_reset = 1'b1;
+    words_taken = words_taken + 1;
+    last_progress = $realtime;
+
+    if (check_path_start) begin
+      check_path_start = 1'b0;
+      if (word[31:0] !== word[63:32])
+        fail($sformatf("word after an idle path end does not start with a repeated vertex: %s", vertices(word)));
+    end
+
+    if (capture_on) begin
+      if (capture_count < MAX_CAPTURE)
+        capture[capture_count] = word;
+      capture_count = capture_count + 1;
+    end
+
+    if (compare_on) begin
+      if (extra_pending) begin
+        extra_pending = 1'b0;
+        if (word !== extra_word)
+          fail($sformatf("first word after stk_rst_n is %s, expected four copies of %08h",
+                         vertices(word), extra_word[31:0]));
+      end else if (expect_index >= word_count) begin
+        fail($sformatf("extra word %0d beyond the %0d expected: %s", expect_index, word_count, vertices(word)));
+        expect_index = expect_index + 1;
+      end else begin
+        if (word !== words[expect_index])
+          fail($sformatf("word %0d of %s is %s, expected %s", expect_index, case_name,
+                         vertices(word), vertices(words[expect_index])));
+        word_time[expect_index] = $realtime;
+        word_queued[expect_index] = valid_before;
+        expect_index = expect_index + 1;
+      end
+    end
+  endfunction
+
+  bit         hold_seen = 1'b0;
+  reg [127:0] hold_data;
+
+  always @(posedge ras_clk) begin : output_monitor
+    bit acting;
+    bit must_idle;
+
+    if (stk_rst_n === 1'b0) begin
+      stk_low_edges = stk_low_edges + 1;
+    end else begin
+      stk_low_edges = 0;
+    end
+    if (stk_rst_n === 1'b1 && ras_rst_n === 1'b1) begin
+      if (ras_free_edges < (1 << 20))
+        ras_free_edges = ras_free_edges + 1;
+    end else begin
+      ras_free_edges = 0;
+    end
+
+    // The stk_clk domain reset reaches out_valid through a two-flop
+    // synchronizer and a synchronous clear, so out_valid may stay high
+    // for three ras_clk edges after stk_rst_n falls.
+    acting    = (ras_rst_n !== 1'b1) || (stk_rst_n !== 1'b1) || (reset_seen && ras_free_edges <= 3);
+    must_idle = (ras_rst_n === 1'b0 && $realtime - ras_fall_time > 0.05) ||
+                (stk_low_edges >= 4) ||
+                (reset_seen && ras_free_edges >= 1 && ras_free_edges <= 3);
+
+    if (armed) begin
+      if (must_idle && out_valid !== 1'b0)
+        fail("out_valid is not low while a reset acts");
+
+      if (!acting) begin
+        if (out_valid !== 1'b0 && out_valid !== 1'b1)
+          fail("out_valid is unknown");
+        else if (out_valid === 1'b1 && ^out_data === 1'bx)
+          fail($sformatf("out_data has unknown bits while out_valid is high: %h", out_data));
+        if (hold_seen) begin
+          if (out_valid !== 1'b1)
+            fail("out_valid fell before out_ready was seen");
+          else if (out_data !== hold_data)
+            fail($sformatf("out_data changed while waiting for out_ready: %s became %s",
+                           vertices(hold_data), vertices(out_data)));
+        end
+      end
+
+      hold_seen = !acting && out_valid === 1'b1 && out_ready !== 1'b1;
+      hold_data = out_data;
+
+      if (out_valid === 1'b1 && out_ready === 1'b1 && ras_rst_n === 1'b1)
+        take_word(out_data);
+    end
+    valid_before = out_valid === 1'b1;
+  end
+
+  // ==========================================================================
+  // Output ready pattern
+  // ==========================================================================
+
+  always @(posedge ras_clk) begin
+    if (hold_output) begin
+      out_ready <= #(DRIVE_NS) 1'b0;
+    end else if (out_stall_left > 0) begin
+      out_stall_left = out_stall_left - 1;
+      out_ready <= #(DRIVE_NS) 1'b0;
+    end else if (out_stall_pct > 0 && $urandom_range(99, 0) < out_stall_pct) begin
+      out_stall_left = $urandom_range(24, 0);
+      out_ready <= #(DRIVE_NS) 1'b0;
+    end else begin
+      out_ready <= #(DRIVE_NS) 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  task automatic run_watchdog();
+    fork
+      forever begin
+        #(1000.0);
+        if (watch_on && $realtime - last_progress > WATCHDOG_NS) begin
+          fail($sformatf("watchdog: no beat accepted and no word sent for %0.0f ns (%0d of %0d words, beat %0d %h %0s, in_ready %b)",
+                         $realtime - last_progress, expect_index, word_count, feed_index, in_data,
+                         in_valid ? "offered" : "not offered", in_ready));
+          finish_run();
+        end
+        if ($realtime > time_limit) begin
+          fail($sformatf("watchdog: run exceeded %0.0f ns", time_limit));
+          finish_run();
+        end
+      end
+    join_none
+  endtask
+
+  // ==========================================================================
+  // Input driver
+  // ==========================================================================
+
+  // Inputs change DRIVE_NS after the edge. Verilator can let the design's
+  // edge-triggered blocks see a bench nonblocking assignment made in the
+  // same time step, so the bench never drives on the edge itself.
+  task automatic send_beat(input [47:0] beat, input bit may_abort,
+                           output bit accepted, output longint cycle, output real when);
+    in_data  = beat;
+    in_valid = 1'b1;
+    accepted = 1'b0;
+    cycle    = 0;
+    when     = 0.0;
+    last_wait = 0;
+    forever begin
+      @(posedge stk_clk);
+      last_wait = last_wait + 1;
+      if (in_ready === 1'b1 && stk_rst_n === 1'b1) begin
+        accepted = 1'b1;
+        cycle    = stk_cycles;
+        when     = $realtime;
+        break;
+      end
+      if (may_abort && stk_rst_n === 1'b0)
+        break;
+    end
+    #(DRIVE_NS);
+  endtask
+
+  task automatic idle_input(input integer cycles);
+    in_valid = 1'b0;
+    repeat (cycles) @(posedge stk_clk);
+    #(DRIVE_NS);
+  endtask
+
+  task automatic random_stall(input integer percent);
+    if (percent > 0 && $urandom_range(99, 0) < percent)
+      idle_input($urandom_range(8, 1));
+  endtask
+
+  // Offer a beat until it is accepted or the ring is seen full.
+  task automatic offer_beat(input [47:0] beat, output bit accepted);
+    in_data  = beat;
+    in_valid = 1'b1;
+    accepted = 1'b0;
+    while (!accepted && !ring_filled) begin
+      @(posedge stk_clk);
+      accepted = in_ready === 1'b1 && stk_rst_n === 1'b1;
+    end
+    #(DRIVE_NS);
+  endtask
+
+  // Wait until no word has moved for QUIET_CYCLES ras_clk cycles.
+  task automatic wait_quiet();
+    longint seen;
+    bit     saved;
+    saved = watch_on;
+    watch_on = 1'b0;
+    do begin
+      seen = words_taken;
+      repeat (QUIET_CYCLES) @(posedge ras_clk);
+    end while (words_taken != seen && $realtime < time_limit);
+    watch_on = saved;
+    last_progress = $realtime;
+  endtask
+
+  task automatic wait_expected();
+    while (expect_index < word_count || extra_pending)
+      @(posedge ras_clk);
+  endtask
+
+  // ==========================================================================
+  // Stream analysis
+  // ==========================================================================
+
+  reg [1:0] beat_segments [0:MAX_BEATS-1];
+  integer   beat_budget   [0:MAX_BEATS-1];
+  integer   beat_rounds   [0:MAX_BEATS-1];
+  real      cos_table     [0:8][1:40];
+
+  function automatic real round_away(input real value);
+    if (value >= 0.0)
+      return $floor(value + 0.5);
+    return -$floor(-value + 0.5);
+  endfunction
+
+  task automatic build_arc_tables();
+    real pi;
+    real theta;
+    pi = 3.14159265358979323846;
+    for (integer c = 0; c <= 8; c++) begin
+      theta = 2.0 * $acos(1.0 - 0.25 / (2.0 ** c));
+      for (integer k = 1; k <= 40; k++) begin
+        if (k * theta < pi)
+          cos_table[c][k] = round_away(16384.0 * $cos(k * theta));
+        else
+          cos_table[c][k] = -16384.0;
+      end
+    end
+  endtask
+
+  function automatic integer arc_class(input integer half_width);
+    for (integer c = 0; c <= 8; c++)
+      if (half_width <= 16 * (1 << c))
+        return c;
+    return 8;
+  endfunction
+
+  function automatic integer arc_points(input integer c, input real limit);
+    integer points;
+    points = 0;
+    for (integer k = 1; k <= 40; k++)
+      if (cos_table[c][k] > limit)
+        points = points + 1;
+    return points;
+  endfunction
+
+  // The normals are taken in real arithmetic, so a point count can be one
+  // off where cos_c[k] lies within a unit of dots.
+  function automatic integer join_points(input integer c, input integer dx0, input integer dy0,
+                                         input integer dx1, input integer dy1);
+    real    l0, l1, dot;
+    longint turn;
+    l0 = $sqrt(1.0 * dx0 * dx0 + 1.0 * dy0 * dy0);
+    l1 = $sqrt(1.0 * dx1 * dx1 + 1.0 * dy1 * dy1);
+    dot = $floor(16384.0 * (1.0 * dx0 * dx1 + 1.0 * dy0 * dy1) / (l0 * l1));
+    turn = longint'(dx0) * dy1 - longint'(dy0) * dx1;
+    if (turn == 0 && dot > 0.0)
+      return 0;
+    return arc_points(c, dot);
+  endfunction
+
+  function automatic integer extra_cycles(input integer points);
+    return (points + rotators - 1) / rotators;
+  endfunction
+
+  // Segments, cycle allowance and round items of every beat, after the
+  // throughput table in section 6 of the Mayweed-STK interface specification.
+  task automatic analyse_case();
+    integer active [0:15];
+    integer pending [0:15];
+    bit     open;
+    integer first_x, first_y, last_x, last_y;
+    integer first_dx, first_dy, prev_dx, prev_dy;
+    integer segments;
+    integer changed;
+    integer x, y, dx, dy, address, value, sum, c, points;
+    bit     solid, round_join, round_cap;
+
+    for (integer a = 0; a < 16; a++)
+      active[a] = 0;
+    active[0] = 16'h0010;
+    active[3] = 16'h0400;
+    pending = active;
+    open = 1'b0;
+    segments = 0;
+    changed = 0;
+    first_x = 0; first_y = 0; last_x = 0; last_y = 0;
+    first_dx = 0; first_dy = 0; prev_dx = 0; prev_dy = 0;
+
+    for (integer i = 0; i < beat_count; i++) begin
+      beat_segments[i] = 0;
+      beat_rounds[i]   = 0;
+
+      // configuration beat
+      if (is_config(beats[i])) begin
+        address = beats[i][43:40];
+        value   = beats[i][15:0];
+        case (address)
+          0: value = (value > 16'h0fff) ? 16'h0fff : (value == 0 ? 1 : value);
+          1, 2: value = value & 3;
+          3: value = (value < 16'h0100) ? 16'h0100 : (value > 16'h1000 ? 16'h1000 : value);
+          4: value = ((value & 15) > 8) ? 8 : (value & 15);
+          default: ;
+        endcase
+        if (address != 6 && address != 7 && pending[address] != value) begin
+          pending[address] = value;
+          changed = changed + 1;
+        end
+        beat_budget[i] = 1;
+        continue;
+      end
+
+      beat_budget[i] = 2;
+      x = $signed(beats[i][15:0]);
+      y = $signed(beats[i][31:16]);
+
+      // subpath start
+      if (beats[i][46] || !open) begin
+        active = pending;
+        beat_budget[i] = beat_budget[i] + changed;
+        changed = 0;
+        open = 1'b1;
+        segments = 0;
+        first_x = x; first_y = y; last_x = x; last_y = y;
+      end else if (x != last_x || y != last_y) begin
+        dx = x - last_x;
+        dy = y - last_y;
+        beat_segments[i] = 1;
+        if (segments == 0) begin
+          first_dx = dx;
+          first_dy = dy;
+        end
+        segments = segments + 1;
+        last_x = x; last_y = y;
+      end
+
+      sum = 0;
+      for (integer e = 0; e < active[4]; e++)
+        sum = sum + active[8 + e];
+      solid = (active[4] == 0) || (sum == 0);
+      c = arc_class(active[0]);
+      round_join = solid && active[1] == 2;
+      round_cap  = solid && active[2] == 2;
+
+      // join ahead of the new segment
+      if (beat_segments[i] != 0 && segments > 1 && round_join) begin
+        points = join_points(c, prev_dx, prev_dy, dx, dy);
+        beat_budget[i] = beat_budget[i] + extra_cycles(points);
+        if (points > 0)
+          beat_rounds[i] = beat_rounds[i] + 1;
+      end
+      if (beat_segments[i] != 0) begin
+        prev_dx = dx;
+        prev_dy = dy;
+      end
+
+      // subpath end
+      if (beats[i][45]) begin
+        if (segments > 0 && beats[i][44]) begin
+          if (last_x != first_x || last_y != first_y) begin
+            dx = first_x - last_x;
+            dy = first_y - last_y;
+            beat_segments[i] = beat_segments[i] + 1;
+            beat_budget[i] = beat_budget[i] + 2;
+            if (round_join) begin
+              points = join_points(c, prev_dx, prev_dy, dx, dy);
+              beat_budget[i] = beat_budget[i] + extra_cycles(points);
+              beat_rounds[i] = beat_rounds[i] + (points > 0);
+            end
+            prev_dx = dx;
+            prev_dy = dy;
+          end
+          if (round_join) begin
+            points = join_points(c, prev_dx, prev_dy, first_dx, first_dy);
+            beat_budget[i] = beat_budget[i] + extra_cycles(points);
+            beat_rounds[i] = beat_rounds[i] + (points > 0);
+          end
+        end else if (segments > 0 && round_cap) begin
+          points = arc_points(c, -16384.0);
+          beat_budget[i] = beat_budget[i] + 2 * extra_cycles(points);
+          beat_rounds[i] = beat_rounds[i] + 2;
+        end
+        open = 1'b0;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Figures
+  // ==========================================================================
+
+  // A word sent right behind another may have waited in the ring or the
+  // FIFO, and a beat taken while in_ready pushes back may wait behind
+  // earlier work, so neither time bounds the join itself. Only joins whose
+  // word finds the output idle, and whose beat and the BACKLOG_BEATS beats
+  // before it were each taken within two cycles, are judged.
+  task automatic report_latency();
+    integer drain_cycles;
+    integer worst;
+    integer tight_worst;
+    integer queued;
+    integer queued_worst;
+    integer held;
+    integer cycles;
+    integer tight;
+    integer beat_index;
+    integer word_index;
+    real    elapsed;
+
+    drain_cycles = $rtoi($floor((5.0 * stk_period + 2.0 * RAS_PERIOD) / stk_period));
+    worst = 0;
+    tight_worst = 0;
+    queued = 0;
+    queued_worst = 0;
+    for (integer i = 0; i < lat_count; i++) begin
+      beat_index = lats[i][47:24];
+      word_index = lats[i][23:0] >> 2;
+      if (beat_index >= beat_count || word_index >= word_count) begin
+        fail($sformatf("latency entry %0d (%h) lies outside the case", i, lats[i]));
+        continue;
+      end
+      elapsed = word_time[word_index] - accept_time[beat_index];
+      if (elapsed <= 0.0) begin
+        fail($sformatf("join %0d: word %0d was sent before beat %0d was accepted", i, word_index, beat_index));
+        continue;
+      end
+      cycles = $rtoi($ceil(elapsed / stk_period - 1.0e-6)) - drain_cycles;
+      tight  = $rtoi($ceil((elapsed - 5.0 * stk_period - 2.0 * RAS_PERIOD) / stk_period - 1.0e-6));
+      held = 0;
+      for (integer b = beat_index; b >= 0 && b >= beat_index - BACKLOG_BEATS; b--)
+        if (accept_wait[b] > 2)
+          held = 1;
+      if (word_queued[word_index] || held) begin
+        queued = queued + 1;
+        if (cycles > queued_worst)
+          queued_worst = cycles;
+        continue;
+      end
+      if (cycles > worst)
+        worst = cycles;
+      if (tight > tight_worst)
+        tight_worst = tight;
+      if (cycles > LATENCY_LIMIT)
+        fail($sformatf("join %0d: latency bound %0d cycles from beat %0d to word %0d exceeds %0d",
+                       i, cycles, beat_index, word_index, LATENCY_LIMIT));
+    end
+    $display("join latency: %0d joins judged, bound %0d, %0d with the exact drain minimum; %0d queued or held joins up to %0d not judged",
+             lat_count - queued, worst, tight_worst, queued, queued_worst);
+    if (queued == lat_count && test_name == "workload")
+      fail("every join was queued or held, so no join latency was measured");
+    else if (queued == lat_count)
+      $display("note: every join was queued or held, join latency not measured");
+    else
+      $display("FIGURE join_latency_cycles %0d", worst);
+  endtask
+
+  task automatic report_rate();
+    integer forming [$];
+    integer first, last, segments;
+    longint cycles;
+    for (integer i = 0; i < beat_count; i++)
+      if (beat_segments[i] != 0)
+        forming.push_back(i);
+    if (forming.size() < 8) begin
+      fail($sformatf("only %0d segment-forming beats, too few for a steady window", forming.size()));
+      return;
+    end
+    first = forming[forming.size() / 4];
+    last  = forming[(3 * forming.size()) / 4];
+    segments = 0;
+    for (integer i = first + 1; i <= last; i++)
+      segments = segments + beat_segments[i];
+    cycles = accept_cycle[last] - accept_cycle[first];
+    $display("steady window: beats %0d to %0d, %0d cycles, %0d segments", first, last, cycles, segments);
+    $display("FIGURE cycles_per_segment %0.3f", real'(cycles) / segments);
+  endtask
+
+  task automatic report_round();
+    integer first, last, budget, items, excess;
+    longint cycles;
+    first = beat_count / 4;
+    last  = (3 * beat_count) / 4;
+    budget = 0;
+    items = 0;
+    for (integer i = first + 1; i <= last; i++) begin
+      budget = budget + beat_budget[i];
+      items  = items + beat_rounds[i];
+    end
+    if (items == 0) begin
+      $display("note: no round join or cap in the middle of %s, round_cycles_excess not measured", case_name);
+      return;
+    end
+    cycles = accept_cycle[last] - accept_cycle[first];
+    excess = cycles - budget;
+    $display("round window: beats %0d to %0d, %0d cycles against an allowance of %0d, %0d round items, excess %0d",
+             first, last, cycles, budget, items, excess);
+    $display("FIGURE round_cycles_excess %0d", excess > 0 ? (excess + items - 1) / items : 0);
+  endtask
+
+  // ==========================================================================
+  // Case run
+  // ==========================================================================
+
+  bit ring_filled  = 1'b0;
+  bit feed_done    = 1'b0;
+  bit fill_release = 1'b1;
+
+  // A full ring and FIFO must start to drain as soon as out_ready rises.
+  task automatic check_drain();
+    longint start;
+    start = words_taken;
+    repeat (64) @(posedge ras_clk);
+    if (words_taken - start < 8)
+      fail($sformatf("in_ready was low with out_ready low, but only %0d words came out in the 64 ras_clk cycles after out_ready rose",
+                     words_taken - start));
+  endtask
+
+  task automatic watch_fill();
+    fork
+      begin
+        integer stuck;
+        stuck = 0;
+        while (hold_output) begin
+          @(posedge stk_clk);
+          if (in_valid && in_ready !== 1'b1)
+            stuck = stuck + 1;
+          else
+            stuck = 0;
+          last_progress = $realtime;
+          if (stuck >= FILL_STUCK && !ring_filled) begin
+            ring_filled = 1'b1;
+            $display("in_ready held low for %0d cycles with out_ready low", stuck);
+            if (!fill_release)
+              break;
+            hold_output = 1'b0;
+            check_drain();
+          end else if (feed_done) begin
+            hold_output = 1'b0;
+          end
+        end
+      end
+    join_none
+  endtask
+
+  task automatic run_case();
+    bit ok;
+    bit accepted;
+    load_case(case_name, ok);
+    if (!ok)
+      return;
+    analyse_case();
+    time_limit = $realtime + 2.0e5 + 400.0 * beat_count + 60.0 * word_count;
+
+    compare_on = 1'b1;
+    expect_index = 0;
+    if (fill_ring) begin
+      hold_output = 1'b1;
+      watch_fill();
+    end
+
+    for (integer i = 0; i < beat_count; i++) begin
+      random_stall(in_stall_pct);
+      feed_index = i;
+      send_beat(beats[i], 1'b0, accepted, accept_cycle[i], accept_time[i]);
+      accept_wait[i] = last_wait;
+      if (idle_after_path && is_path_end(beats[i])) begin
+        in_valid = 1'b0;
+        wait_quiet();
+        if (expect_index > 0 && words[expect_index - 1][95:64] !== words[expect_index - 1][127:96])
+          fail($sformatf("word %0d, the last before an idle path end, does not end with a repeat", expect_index - 1));
+        check_path_start = 1'b1;
+      end
+    end
+    in_valid = 1'b0;
+    feed_done = 1'b1;
+
+    wait_expected();
+    check_path_start = 1'b0;
+    wait_quiet();
+
+    if (fill_ring && !ring_filled)
+      fail($sformatf("in_ready never stayed low with out_ready low: the %0d words of %s did not fill the ring and FIFO",
+                     word_count, case_name));
+    if (measure_latency) begin
+      if (lat_count > 0)
+        report_latency();
+      else if (test_name == "workload")
+        fail("the workload case has no latency entries");
+    end else if (lat_count > 0) begin
+      $display("note: join latency not measured in this run because out_ready stalls");
+    end
+    if (measure_rate)
+      report_rate();
+    if (measure_round)
+      report_round();
+  endtask
+
+  // ==========================================================================
+  // Reset runs
+  // ==========================================================================
+
+  bit         reset_started = 1'b0;
+  bit         reset_done    = 1'b0;
+  bit         copy_expected = 1'b0;
+  reg [31:0]  break_vertex [0:1];
+  integer     traffic_x = 0;
+  integer     traffic_y = 0;
+
+  function automatic [47:0] random_beat();
+    bit first, last;
+    if ($urandom_range(99, 0) < 8) begin
+      case ($urandom_range(5, 0))
+        0: return config_beat(4'd0, 16'($urandom_range(16'h1fff, 0)));
+        1: return config_beat(4'd1, 16'($urandom_range(3, 0)));
+        2: return config_beat(4'd2, 16'($urandom_range(3, 0)));
+        3: return config_beat(4'd3, 16'($urandom_range(16'hffff, 0)));
+        4: return config_beat(4'd4, 16'($urandom_range(15, 0)));
+        default: return config_beat(4'($urandom_range(15, 5)), 16'($urandom_range(2048, 128)));
+      endcase
+    end
+    first = $urandom_range(99, 0) < 12;
+    last  = $urandom_range(99, 0) < 12;
+    traffic_x = $urandom_range(2047, 0) - 1024;
+    traffic_y = $urandom_range(2047, 0) - 1024;
+    return vertex_beat(first, last, last && $urandom_range(1, 0), last && $urandom_range(2, 0) == 0,
+                       16'(traffic_x), 16'(traffic_y));
+  endfunction
+
+  function automatic [47:0] terminator();
+    return vertex_beat(1'b0, 1'b1, 1'b0, 1'b1, 16'(traffic_x + 37), 16'(traffic_y - 21));
+  endfunction
+
+  task automatic apply_reset(input real at_time, input integer mode);
+    real    gap;
+    integer order;
+
+    #(at_time - $realtime);
+    reset_seen = 1'b1;
+    compare_on = 1'b0;
+    capture_on = 1'b0;
+    extra_pending = 1'b0;
+    if (mode != 2) begin
+      stk_rst_n = 1'b0;
+      stk_fall_time = $realtime;
+    end
+    if (mode != 1) begin
+      ras_rst_n = 1'b0;
+      ras_fall_time = $realtime;
+      sent_since_ras_reset = 1'b0;
+    end
+    reset_started = 1'b1;
+
+    // release, in either order for both
+    order = (mode == 3) ? $urandom_range(2, 0) : 0;
+    gap = $urandom_range(8, 0) * stk_period + 0.37;
+    #(RESET_NS);
+    if (order == 0) begin
+      stk_rst_n = 1'b1;
+      ras_rst_n = 1'b1;
+    end else if (order == 1) begin
+      stk_rst_n = 1'b1;
+      #(gap);
+      ras_rst_n = 1'b1;
+    end else begin
+      ras_rst_n = 1'b1;
+      #(gap);
+      stk_rst_n = 1'b1;
+    end
+    hold_output = 1'b0;
+
+    // expectations after the release
+    break_vertex[0] = prior_vertex;
+    break_vertex[1] = last_vertex;
+    copy_expected = (mode == 1) && sent_since_ras_reset;
+    extra_word = {4{last_vertex}};
+    extra_pending = copy_expected;
+    expect_index = 0;
+    capture_count = 0;
+    capture_on = 1'b1;
+    compare_on = (mode != 2);
+    reset_done = 1'b1;
+  endtask
+
+  function automatic longint twice_area(input [31:0] a, input [31:0] b, input [31:0] c);
+    longint ax, ay, bx, by, cx, cy;
+    ax = $signed(a[15:0]);
+    ay = $signed(a[31:16]);
+    bx = $signed(b[15:0]);
+    by = $signed(b[31:16]);
+    cx = $signed(c[15:0]);
+    cy = $signed(c[31:16]);
+    return (bx - ax) * (cy - ay) - (by - ay) * (cx - ax);
+  endfunction
+
+  // Every triangle that holds a vertex sent before the reset or a vertex of
+  // the copy word must have no area, up to the second vertex of the new stream.
+  task automatic check_break(input integer iteration);
+    reg [31:0] strip [0:9];
+    if (!copy_expected || capture_count < 2)
+      return;
+    strip[0] = break_vertex[0];
+    strip[1] = break_vertex[1];
+    for (integer w = 0; w < 2; w++)
+      for (integer v = 0; v < 4; v++)
+        strip[2 + 4 * w + v] = capture[w][32 * v +: 32];
+    for (integer i = 0; i < 6; i++)
+      if (twice_area(strip[i], strip[i + 1], strip[i + 2]) != 0)
+        fail($sformatf("reset %0d: triangle %08h %08h %08h across the break has area",
+                       iteration, strip[i], strip[i + 1], strip[i + 2]));
+  endtask
+
+  task automatic check_tail(input integer iteration);
+    integer start;
+    if (capture_count > MAX_CAPTURE) begin
+      fail($sformatf("reset %0d: %0d words after the release overflow the capture", iteration, capture_count));
+      return;
+    end
+    if (capture_count < word_count) begin
+      fail($sformatf("reset %0d: %0d words after ras_rst_n, expected at least the %0d of %s",
+                     iteration, capture_count, word_count, case_name));
+      return;
+    end
+    start = capture_count - word_count;
+    for (integer i = 0; i < word_count; i++)
+      if (capture[start + i] !== words[i]) begin
+        fail($sformatf("reset %0d: word %0d of %s is %s, expected %s (after %0d tail words)",
+                       iteration, i, case_name, vertices(capture[start + i]), vertices(words[i]), start));
+        break;
+      end
+  endtask
+
+  task automatic restore_config();
+    bit     accepted;
+    longint cycle;
+    real    when;
+    for (integer a = 0; a < 16; a++) begin
+      if (a == 6 || a == 7)
+        continue;
+      send_beat(config_beat(4'(a), a == 0 ? 16'h0010 : (a == 3 ? 16'h0400 : 16'h0000)),
+                1'b0, accepted, cycle, when);
+    end
+  endtask
+
+  task automatic run_resets();
+    bit     ok;
+    bit     accepted;
+    longint cycle;
+    real    when;
+    real    anchor;
+    real    phase;
+    integer offset;
+    integer length;
+    bit     fill;
+    bit     stk_side;
+    bit     pending;
+    reg [47:0] pending_beat;
+
+    load_case(case_name, ok);
+    if (!ok)
+      return;
+    time_limit = $realtime + reset_iterations * (2.0e4 + 400.0 * beat_count + 60.0 * word_count);
+    stk_side = (reset_mode != 2);
+
+    for (integer iteration = 0; iteration < reset_iterations; iteration++) begin
+      // random start state
+      compare_on = 1'b0;
+      capture_on = 1'b0;
+      out_stall_pct = $urandom_range(2, 0) * 20;
+      fill = (reset_mode != 1) && (iteration % 8 == 3);
+      length = $urandom_range(48, 0);
+      feed_index = -1;
+      for (integer i = 0; i < length; i++) begin
+        random_stall(20);
+        send_beat(random_beat(), 1'b0, accepted, cycle, when);
+      end
+
+      pending = 1'b0;
+      if (fill) begin
+        ring_filled = 1'b0;
+        feed_done = 1'b0;
+        fill_release = 1'b0;
+        hold_output = 1'b1;
+        watch_fill();
+        for (integer i = 0; i < 6000 && !ring_filled; i++) begin
+          pending_beat = random_beat();
+          offer_beat(pending_beat, accepted);
+          pending = !accepted;
+        end
+        if (!ring_filled)
+          fail($sformatf("reset %0d: random traffic never filled the ring and FIFO", iteration));
+        anchor = $realtime;
+      end else begin
+        send_beat(terminator(), 1'b0, accepted, cycle, anchor);
+      end
+
+      // reset at a swept cycle after the anchor, mid-traffic
+      offset = iteration % 40;
+      phase = 0.1 + 0.8 * ((iteration * 0.618034) - $floor(iteration * 0.618034));
+      reset_started = 1'b0;
+      reset_done = 1'b0;
+      fork
+        apply_reset(anchor + (offset + phase) * stk_period, reset_mode);
+      join_none
+      while (!reset_started) begin
+        if (pending) begin
+          send_beat(pending_beat, stk_side, accepted, cycle, when);
+          pending = 1'b0;
+        end else if (fill)
+          idle_input(1);
+        else
+          send_beat(random_beat(), stk_side, accepted, cycle, when);
+      end
+
+      // first access right after the release
+      if (stk_side) begin
+        first_pending = 1'b1;
+      end else begin
+        wait (reset_done);
+        @(posedge stk_clk);
+        #(DRIVE_NS);
+        send_beat(terminator(), 1'b0, accepted, cycle, when);
+        restore_config();
+      end
+      for (integer i = 0; i < beat_count; i++) begin
+        if (i > 0)
+          random_stall(10);
+        feed_index = i;
+        send_beat(beats[i], 1'b0, accepted, cycle, when);
+      end
+      in_valid = 1'b0;
+      if (first_pending)
+        fail($sformatf("reset %0d: the first beat was never accepted", iteration));
+
+      // stream after the reset
+      if (stk_side) begin
+        wait_expected();
+        wait_quiet();
+        check_break(iteration);
+      end else begin
+        wait_quiet();
+        check_tail(iteration);
+      end
+      if (capture_count > 0 && capture[0][31:0] !== capture[0][63:32])
+        fail($sformatf("reset %0d: the stream after the reset starts with %s, not with a repeated vertex",
+                       iteration, vertices(capture[0])));
+      $display("reset %0d: offset %0d.%0d cycles, %0d words after the release, copy word %0s", iteration, offset,
+               $rtoi(phase * 10.0), capture_count, copy_expected ? "expected" : "not expected");
+    end
+    if (stk_side)
+      $display("first beat accepted %0d to %0d cycles after the stk_rst_n release", first_accept_min, first_accept_max);
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    bit known;
+
+    // options
+    if (!$value$plusargs("period_ns=%f", stk_period))
+      stk_period = 12.5;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_dir))
+      case_dir = "tests/cases";
+    if (!$value$plusargs("rotators=%d", rotators))
+      rotators = 2;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+
+    known = 1'b1;
+    case_name = test_name;
+    in_stall_pct = 0;
+    out_stall_pct = 0;
+    reset_mode = 0;
+    reset_iterations = 40;
+    idle_after_path = 1'b0;
+    fill_ring = 1'b0;
+    measure_latency = 1'b1;
+    measure_rate = 1'b0;
+    measure_round = 1'b0;
+    case (test_name)
+      "workload": measure_rate = 1'b1;
+      "joins":    measure_round = 1'b1;
+      "caps":     measure_round = 1'b1;
+      "dashes":   begin in_stall_pct = 20; out_stall_pct = 20; measure_latency = 1'b0; end
+      "config":   in_stall_pct = 25;
+      "short":    ;
+      "range":    begin in_stall_pct = 15; out_stall_pct = 30; measure_latency = 1'b0; end
+      "pathend":  idle_after_path = 1'b1;
+      "mix":      begin in_stall_pct = 10; out_stall_pct = 15; fill_ring = 1'b1; measure_latency = 1'b0; end
+      "reset_stk":  begin reset_mode = 1; case_name = "short"; end
+      "reset_ras":  begin reset_mode = 2; case_name = "short"; end
+      "reset_both": begin reset_mode = 3; case_name = "short"; end
+      default:    known = 1'b0;
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("iterations=%d", reset_iterations));
+    $display("test=%s case=%s period %0.3f ns, ras_clk %0.3f ns, seed %0d, ROTATORS %0d",
+             test_name, case_name, stk_period, RAS_PERIOD, seed, rotators);
+
+    build_arc_tables();
+    run_clocks();
+    run_watchdog();
+
+    // power-up reset, both domains
+    #(2.0);
+    armed = 1'b1;
+    reset_seen = 1'b1;
+    stk_rst_n = 1'b0;
+    ras_rst_n = 1'b0;
+    stk_fall_time = $realtime;
+    ras_fall_time = $realtime;
+    #(RESET_NS + 40.0);
+    stk_rst_n = 1'b1;
+    ras_rst_n = 1'b1;
+    last_progress = $realtime;
+
+    if (!known)
+      fail($sformatf("unknown test %s", test_name));
+    else if (reset_mode == 0)
+      run_case();
+    else
+      run_resets();
+    finish_run();
+  end
+
+endmodule
