@@ -230,7 +230,8 @@ and the table holds, for k = 1 to 56:
 
 ``round`` is round half away from zero, applied to the double-precision
 result of exactly these expressions (the reference model's arc_table
-function generates the RTL's table). The half-width selects the class ``arc``
+function generates the RTL's table). One entry falls exactly on a half:
+cos_5[1] = 16129. The half-width selects the class ``arc``
 of section 2. The step keeps half of the quarter-pixel chord error in reserve
 for the rounding of the normal, the offset and the arc point, so the polygon's
 chord error stays under a quarter pixel at the top of every class.

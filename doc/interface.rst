@@ -191,8 +191,10 @@ Sustained segments, miter or bevel  one every 2 stk_clk cycles
 Round join or cap                   ceil(points / ROTATORS) extra cycles
 Dash boundary                       1 extra cycle each
 Closing segment of a subpath        1 extra segment slot (2 cycles)
-Configuration beat                  1 cycle each, plus 1 cycle per changed
-                                    register at the next subpath's first vertex
+Configuration beat                  1 cycle each (23 cycles for miter_limit,
+                                    whose threshold is divided out), plus 1
+                                    cycle per changed register at the next
+                                    subpath's first vertex
 Join latency                        at most 24 stk_clk cycles
 ==================================  =============================================
 
@@ -251,11 +253,13 @@ Case                                        Outcome
 ==========================================  =========================================================
 Vertex bank write against the read-back     The write takes the cycle; the read-back waits. The two
 of the same bank                            parities never meet, because of the busy flags.
-Attribute bank write against the            The write takes the cycle and the read-back waits one
-read-back                                   cycle. Writes come at most every other cycle, so the
-                                            read-back waits at most one cycle.
-First vertex of a subpath whose parity is   in_ready is low until the join and cap generator has
-still busy                                  read back the earlier subpath of that parity.
+Attribute bank write against the            The write takes the cycle and the read-back waits for a
+read-back                                   cycle with no write to either attribute bank. AB0 and
+                                            AB1 are written from different stages, so the wait can
+                                            last a few cycles; it affects throughput only.
+First vertex of a subpath whose parity is   The beat is accepted and held, and in_ready stays low
+still busy                                  until the join and cap generator has read back the
+                                            earlier subpath of that parity.
 Output ring full                            The packer stops; the join and cap generator, the dash
                                             walker, the direction unit and the window writer stop in
                                             turn, and in_ready goes low.

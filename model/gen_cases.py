@@ -393,21 +393,29 @@ def case_range():
     return stream
 
 
-def count_vertices(beats):
-    return len(model.run(beats).vertices)
+def subpath_vertices(width, limit, join, cap, points, closed):
+    trial = Stream()
+    trial.width(width)
+    trial.style(join=join, cap=cap, limit=limit)
+    trial.subpath(points, closed=closed)
+    return len(model.run(trial.beats).vertices)
 
 
 def case_pathend():
     rng = random.Random(3003)
     stream = Stream()
-    stream.width(1.5)
-    stream.style(join=0, cap=0, limit=4.0)
+    width = 1.5
+    limit = 4.0
+    stream.width(width)
+    stream.style(join=0, cap=0, limit=limit)
+
+    # Each draw is stroked on its own, because a subpath's vertex count does not
+    # depend on the paths before it. The draw limit turns a target that no draw
+    # can meet into an error and not into a hang.
     for target in (1, 2, 3, 4, 1, 2, 3, 4):
-        while True:
-            trial = Stream()
-            trial.beats = list(stream.beats)
-            before = count_vertices(trial.beats)
-            trial.style(join=rng.randint(0, 2), cap=rng.randint(0, 2))
+        for _ in range(1000):
+            join = rng.randint(0, 2)
+            cap = rng.randint(0, 2)
             count = rng.randint(2, 5)
             x = rng.uniform(-500, 500)
             y = rng.uniform(-500, 500)
@@ -416,14 +424,13 @@ def case_pathend():
                 points.append((points[-1][0] + rng.uniform(-40, 40),
                                points[-1][1] + rng.uniform(-40, 40)))
             closed = rng.random() < 0.3
-            base = list(trial.beats)
-            trial.subpath(points, closed=closed)
-            added = count_vertices(trial.beats) - before
+            added = subpath_vertices(width, limit, join, cap, points, closed)
             if added > 0 and (added - 1) % 4 + 1 == target:
-                trial.beats = base
-                trial.subpath(points, closed=closed, path_end=True)
-                stream = trial
                 break
+        else:
+            raise RuntimeError("no path end subpath with %d vertices in its last word" % target)
+        stream.style(join=join, cap=cap)
+        stream.subpath(points, closed=closed, path_end=True)
     return stream
 
 

@@ -41,21 +41,32 @@ def round_half_away(value):
 # Reciprocal square root seeds
 # ----------------------------------------------------------------------------
 
+RSQRT_FIRST = 64
+RSQRT_LAST = 255
+
+
 def rsqrt_seed_entry(idx):
-    # y0 = round(131072 / sqrt(idx + 0.5)) with round half up, in integers:
-    # the largest n with (2n - 1)^2 * (2 idx + 1) <= 8 * 131072^2.
-    limit = 8 * 131072 * 131072
-    n = int(131072 / math.sqrt(idx + 0.5)) + 2
+    # y0 = round(32768 / sqrt((idx + 0.5) / 64)) with round half up, in integers:
+    # the largest n with (2n - 1)^2 * (2 idx + 1) <= 2^39.
+    limit = 1 << 39
+    n = int(32768 / math.sqrt((idx + 0.5) / 64)) + 2
     while (2 * n - 1) ** 2 * (2 * idx + 1) > limit:
         n -= 1
     return n
 
 
-RSQRT_SEED = [0] * 64
-RSQRT_CUBE = [0] * 64
-for _idx in range(16, 64):
-    RSQRT_SEED[_idx] = rsqrt_seed_entry(_idx)
-    RSQRT_CUBE[_idx] = round_half_up(RSQRT_SEED[_idx] ** 3, 1 << 30)
+def rsqrt_table():
+    """(y0, c) for idx = 64 to 255, entry j holding idx 64 + j."""
+    table = []
+    for idx in range(RSQRT_FIRST, RSQRT_LAST + 1):
+        seed = rsqrt_seed_entry(idx)
+        table.append((seed, round_half_up(seed ** 3, 1 << 30)))
+    return table
+
+
+RSQRT_TABLE = rsqrt_table()
+RSQRT_SEED = {idx: pair[0] for idx, pair in enumerate(RSQRT_TABLE, RSQRT_FIRST)}
+RSQRT_CUBE = {idx: pair[1] for idx, pair in enumerate(RSQRT_TABLE, RSQRT_FIRST)}
 
 # ----------------------------------------------------------------------------
 # Reciprocal seeds for the miter tip
@@ -67,40 +78,36 @@ RECIP_SEED = [round_half_up(65536 * 128, 129 + 2 * ix) for ix in range(64)]
 # Arc tables
 # ----------------------------------------------------------------------------
 
-ARC_STEPS = 40
+ARC_STEPS = 56
 ARC_CLASSES = 9
 
 
 def arc_theta(arc_class):
-    return 2.0 * math.acos(1.0 - 0.25 / 2 ** arc_class)
+    return 2 * math.acos(1 - 0.125 / 2 ** arc_class)
 
 
-def build_arc_tables():
-    cos_table = []
-    sin_table = []
+def arc_table():
+    """(cos, sin) for every class 0 to 8 and k = 1 to 56, entry k - 1 holding k."""
+    table = []
     for arc_class in range(ARC_CLASSES):
         theta = arc_theta(arc_class)
-
-        # cos(k theta) is a Chebyshev polynomial of the rational cos(theta),
-        # so it is rounded exactly to avoid half-way cases from float error.
-        base = 2 * (1 - Fraction(1, 4 << arc_class)) ** 2 - 1
-        previous, current = Fraction(1), base
-        cos_row = [16384]
-        sin_row = [0]
+        row = []
         for k in range(1, ARC_STEPS + 1):
             if k * theta < math.pi:
-                cos_row.append(round_half_away(16384 * current))
-                sin_row.append(round_half_away(Fraction(16384 * math.sin(k * theta))))
+                # Fraction takes the double exactly, so a half-way value is
+                # rounded away from zero and not by a second float rounding.
+                row.append((round_half_away(Fraction(16384 * math.cos(k * theta))),
+                            round_half_away(Fraction(16384 * math.sin(k * theta)))))
             else:
-                cos_row.append(-16384)
-                sin_row.append(0)
-            previous, current = current, 2 * base * current - previous
-        cos_table.append(cos_row)
-        sin_table.append(sin_row)
-    return cos_table, sin_table
+                row.append((-16384, 0))
+        table.append(row)
+    return table
 
 
-ARC_COS, ARC_SIN = build_arc_tables()
+# Rows are indexed by k, with the unused k = 0 entry holding (16384, 0).
+ARC_TABLE = arc_table()
+ARC_COS = [[16384] + [pair[0] for pair in row] for row in ARC_TABLE]
+ARC_SIN = [[0] + [pair[1] for pair in row] for row in ARC_TABLE]
 
 # ----------------------------------------------------------------------------
 # Configuration registers
@@ -213,7 +220,7 @@ def direction(dx, dy):
     dxs = signed((dx << k) >> 2, 16)
     dys = signed((dy << k) >> 2, 16)
 
-    idx = m >> 28
+    idx = m >> 26
     y0 = RSQRT_SEED[idx]
     c = RSQRT_CUBE[idx]
     p = mt * c
@@ -230,7 +237,7 @@ def direction(dx, dy):
 # ----------------------------------------------------------------------------
 
 def offset(half_width, normal):
-    return ((half_width * normal[0]) >> 14, (half_width * normal[1]) >> 14)
+    return ((half_width * normal[0] + 8192) >> 14, (half_width * normal[1] + 8192) >> 14)
 
 
 def add(point, *vectors):
@@ -306,8 +313,8 @@ def arc_points(centre, vector, turn, arc_class, count):
     for k in range(1, count + 1):
         cos_k = ARC_COS[arc_class][k]
         sin_k = ARC_SIN[arc_class][k]
-        x = sat16(cx + ((vx * cos_k - turn * vy * sin_k) >> 14))
-        y = sat16(cy + ((turn * vx * sin_k + vy * cos_k) >> 14))
+        x = sat16(cx + ((vx * cos_k - turn * vy * sin_k + 8192) >> 14))
+        y = sat16(cy + ((turn * vx * sin_k + vy * cos_k + 8192) >> 14))
         points.append((x, y))
     return points
 
@@ -425,7 +432,8 @@ def dash_point(start, end, normal, length, t):
     if t == length:
         return end
     nx, ny = normal
-    return (sat16(start[0] + ((t * ny) >> 14)), sat16(start[1] + ((t * -nx) >> 14)))
+    return (sat16(start[0] + ((t * ny + 8192) >> 14)),
+            sat16(start[1] + ((t * -nx + 8192) >> 14)))
 
 
 # ----------------------------------------------------------------------------
@@ -577,8 +585,11 @@ class Stroker:
 
         for t0, t1, boundary_end in intervals:
             piece_start = not subpath.piece_open
+
+            # A zero-length segment has the one interval [0, 0], and it is drawn
+            # from P to Q, so t1 = len is mapped to Q before t1 = 0 to P.
             p = dash_point(start, end, normal, length, t0)
-            q = dash_point(start, end, normal, length, t1)
+            q = end if t1 == length else dash_point(start, end, normal, length, t1)
             self.generate_subsegment(subpath, p, q, normal, piece_start, boundary_end,
                                      Segment(start, end, normal, length, closing,
                                              self.beat_index, index))

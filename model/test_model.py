@@ -35,13 +35,17 @@ class Tally:
 
 def test_tables(tally):
     bad = []
-    for idx in range(16, 64):
-        exact = 32768 / math.sqrt((idx + 0.5) / 16)
-        if model.RSQRT_SEED[idx] != math.floor(exact + 0.5):
+    table = model.rsqrt_table()
+    if len(table) != 192:
+        bad.append(("entries", len(table)))
+    for idx, (seed, cube) in zip(range(64, 256), table):
+        exact = 32768 / math.sqrt((idx + 0.5) / 64)
+        if seed != math.floor(exact + 0.5):
             bad.append(("y0", idx))
-        cube = 32768 * (model.RSQRT_SEED[idx] / 32768) ** 3
-        if model.RSQRT_CUBE[idx] != math.floor(cube + 0.5):
+        if cube != math.floor(32768 * (seed / 32768) ** 3 + 0.5):
             bad.append(("c", idx))
+        if (model.RSQRT_SEED[idx], model.RSQRT_CUBE[idx]) != (seed, cube):
+            bad.append(("model", idx))
     tally.check("rsqrt seed tables", not bad, str(bad[:4]))
 
     bad = []
@@ -53,9 +57,12 @@ def test_tables(tally):
 
     bad = []
     halfway = []
+    table = model.arc_table()
+    if len(table) != 9 or any(len(row) != 56 for row in table):
+        bad.append(("shape", len(table)))
     for arc_class in range(9):
-        theta = 2 * math.acos(1 - 0.25 / 2 ** arc_class)
-        for k in range(1, 41):
+        theta = 2 * math.acos(1 - 0.125 / 2 ** arc_class)
+        for k in range(1, 57):
             if k * theta < math.pi:
                 cos_value = 16384 * math.cos(k * theta)
                 sin_value = 16384 * math.sin(k * theta)
@@ -66,17 +73,20 @@ def test_tables(tally):
                         halfway.append((arc_class, k))
             else:
                 expected = (-16384, 0)
-            if (model.ARC_COS[arc_class][k], model.ARC_SIN[arc_class][k]) != expected:
+            if table[arc_class][k - 1] != expected:
                 bad.append((arc_class, k))
+            if (model.ARC_COS[arc_class][k], model.ARC_SIN[arc_class][k]) != expected:
+                bad.append(("model", arc_class, k))
     tally.check("arc tables", not bad, str(bad[:4]))
 
-    # cos_6[1] is exactly 16128.5, so it rounds away from zero to 16129. A
-    # table computed through acos and cos in float can land on either side.
-    tally.check("arc table half-way entry", halfway == [(6, 1)] and model.ARC_COS[6][1] == 16129,
+    # cos_5[1] = 16384 * (2 * (63/64)^2 - 1) is exactly 16128.5, and the double
+    # lands on it here, so it rounds away from zero to 16129. Another libm can
+    # land one ulp to either side and change the table.
+    tally.check("arc table half-way entry", halfway == [(5, 1)] and model.ARC_COS[5][1] == 16129,
                 str(halfway))
 
     counts = [model.cap_arc_count(arc_class) for arc_class in range(9)]
-    tally.check("cap arc counts", counts == [2, 3, 4, 6, 8, 12, 17, 25, 35], str(counts))
+    tally.check("cap arc counts", counts == [3, 4, 6, 8, 12, 17, 25, 35, 50], str(counts))
 
 
 # ----------------------------------------------------------------------------
@@ -107,11 +117,12 @@ def test_direction(tally):
     tally.check("direction length within 1 LSB + 2^-11", worst_length <= 1.0,
                 "worst excess %.2f LSB" % worst_length)
 
-    # Hand-worked 10 px segment along x
+    # Hand-worked 10 px segment along x: mt = 1.5625, y1 = 26214 against 26214.4
     result = model.direction(160, 0)
     tally.check("direction (160, 0)",
-                (result.k, result.idx, result.y0, result.y1, result.nx, result.ny, result.length)
-                == (9, 25, 25956, 26211, 0, 16381, 159), str(result))
+                (result.k, result.idx, result.y0, result.c, result.y1, result.nx, result.ny,
+                 result.length)
+                == (9, 100, 26149, 16652, 26214, 0, 16383, 159), str(result))
 
 
 # ----------------------------------------------------------------------------
@@ -153,10 +164,12 @@ def test_joins(tally):
     vertices, kind, _ = model.join_vertices(q, n0, n1, corner_config(1))
     tally.check("bevel join", (kind, vertices) == ("bevel", []), str(vertices))
 
-    # o = (0, 31), o' = (-32, 0), one arc point at theta_1 = 58 degrees
+    # o = (0, 32), o' = (-32, 0), two arc points at 40.7 and 81.5 degrees with
+    # cos_1 = 12416, 2434 and sin_1 = 10690, 16202
     vertices, kind, _ = model.join_vertices(q, n0, n1, corner_config(2))
     tally.check("round join", (kind, vertices) ==
-                ("round", [(160, -31), (160, 0), (186, -17), (160, 0), (192, 0)]), str(vertices))
+                ("round", [(160, -32), (160, 0), (181, -24), (160, 0), (192, -5), (160, 0),
+                           (192, 0)]), str(vertices))
 
     # miter limit 1.0 turns every corner into a bevel
     config = corner_config(0)
@@ -169,7 +182,7 @@ def test_joins(tally):
              model.vertex_beat(0, 0, first=True), model.vertex_beat(160, 0),
              model.vertex_beat(160, 160, last=True, path_end=True)]
     result = model.run(beats)
-    expected = [(0, 31), (0, 31), (0, -31), (160, 31), (160, -31), (192, -31),
+    expected = [(0, 32), (0, 32), (0, -32), (160, 32), (160, -32), (192, -31),
                 (128, 0), (192, 0), (128, 160), (192, 160), (192, 160), (192, 160)]
     tally.check("corner strip", result.vertices == expected, str(result.vertices))
     tally.check("corner latency line", model.latency_joins(result) == [(3, 5)],
@@ -203,12 +216,28 @@ def test_walk_and_packing(tally):
              model.vertex_beat(160, 0, last=True, path_end=True)]
     result = model.run(beats)
     tally.check("path end padding", len(result.words) == 2 and
-                result.vertices[-4:] == [(160, -15)] * 4, str(result.vertices))
-    tally.check("word layout", result.words[0] == 0x000f00a0fff10000000f0000000f0000,
+                result.vertices[-4:] == [(160, -16)] * 4, str(result.vertices))
+    tally.check("word layout", result.words[0] == 0x001000a0fff000000010000000100000,
                 "%032x" % result.words[0])
 
     beats = [model.vertex_beat(5, 5, first=True, last=True, path_end=True)]
     tally.check("one-point path writes nothing", model.run(beats).words == [])
+
+    # 1/16 px segment: y1 = 32767 gives len = 0, and the body still runs from P to Q
+    expected = [(0, 32), (0, 32), (0, -32), (1, 32), (1, -32), (1, -32), (1, -32), (1, -32)]
+    for dashed in (False, True):
+        beats = [model.config_beat(0, 32)]
+        if dashed:
+            beats += [model.config_beat(8, 80), model.config_beat(9, 48), model.config_beat(4, 2)]
+        beats += [model.vertex_beat(0, 0, first=True),
+                  model.vertex_beat(1, 0, last=True, path_end=True)]
+        result = model.run(beats)
+        tally.check("zero-length segment %s" % ("dashed" if dashed else "solid"),
+                    model.direction(1, 0).length == 0 and result.vertices == expected,
+                    str(result.vertices))
+
+    point = model.dash_point((0, 0), (160, 0), (0, 16383), 159, 1)
+    tally.check("dash point rounding", point == (1, 0), str(point))
 
 
 def main(argv):

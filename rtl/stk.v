@@ -171,6 +171,9 @@ module stk #(
     // Configuration clock gates
     // ------------------------------------------------------------------------
 
+    // The gated clocks run while reset acts, so every configuration flop
+    // sees its reset even when the reset never had an edge in simulation.
+
     wire ww_cfg_load;
     wire dk_cfg_load;
     wire jg_cfg_load;
@@ -180,21 +183,21 @@ module stk #(
 
     stk_clock_gate u_ww_cfg_gate (
         .clk         (stk_clk),
-        .enable      (ww_cfg_load),
+        .enable      (ww_cfg_load | ~stk_rst_sync_n),
         .test_enable (scan_en),
         .gclk        (ww_cfg_clk)
     );
 
     stk_clock_gate u_dk_cfg_gate (
         .clk         (stk_clk),
-        .enable      (dk_cfg_load),
+        .enable      (dk_cfg_load | ~stk_rst_sync_n),
         .test_enable (scan_en),
         .gclk        (dk_cfg_clk)
     );
 
     stk_clock_gate u_jg_cfg_gate (
         .clk         (stk_clk),
-        .enable      (jg_cfg_load),
+        .enable      (jg_cfg_load | ~stk_rst_sync_n),
         .test_enable (scan_en),
         .gclk        (jg_cfg_clk)
     );

@@ -17,16 +17,22 @@ module stk_async_fifo (
 );
 
     // ------------------------------------------------------------------------
+    // Storage and pointers
+    // ------------------------------------------------------------------------
+
+    reg  [127:0] storage [0:7];
+
+    reg  [3:0]   write_binary;
+    reg  [3:0]   write_gray;
+    reg  [3:0]   read_binary;
+    reg  [3:0]   read_gray;
+
+    // ------------------------------------------------------------------------
     // Write side (wclk)
     // ------------------------------------------------------------------------
 
     wire       ras_running;
     wire [3:0] read_gray_w;
-    reg  [3:0] write_binary;
-    reg  [3:0] write_gray;
-    reg  [3:0] read_gray;
-
-    reg  [127:0] storage [0:7];
 
     // Clear copy of the ras reset
     stk_sync #(
@@ -84,7 +90,6 @@ module stk_async_fifo (
     wire         stk_running;
     wire [3:0]   write_gray_r;
     reg  [3:0]   write_gray_seen;
-    reg  [3:0]   read_binary;
     reg          active;
     reg          out_valid_q;
     reg  [127:0] out_data_q;
@@ -92,7 +97,9 @@ module stk_async_fifo (
     reg          repeat_pending;
     reg  [31:0]  last_vertex;
 
-    // Clear copy of the stk reset
+    // Clear copy of the stk reset. It shows the stk side as running after a
+    // ras reset, which is safe because the FIFO is empty then and no restart
+    // word is pending.
     stk_sync #(
         .RESET_VALUE (1'b1)
     ) u_stk_reset_sync (
@@ -123,9 +130,9 @@ module stk_async_fifo (
             write_gray_seen <= write_gray_r;
     end
 
-    wire       empty    = read_gray == write_gray_seen;
-    wire       transfer = out_valid_q & out_ready;
-    wire       load     = active & stk_running & (~out_valid_q | out_ready) & (repeat_pending | ~empty);
+    wire       empty     = read_gray == write_gray_seen;
+    wire       transfer  = out_valid_q & out_ready;
+    wire       load      = active & stk_running & (~out_valid_q | out_ready) & (repeat_pending | ~empty);
     wire       load_fifo = load & ~repeat_pending;
     wire [3:0] read_binary_next = read_binary + 4'd1;
 
@@ -141,6 +148,9 @@ module stk_async_fifo (
             sent_any       <= 1'b0;
             repeat_pending <= 1'b0;
         end else begin
+            // Loads start one cycle after the stk reset copy is released. This
+            // keeps out_valid low for the specification's three ras_clk cycles
+            // when the stk reset synchronizer releases just before an edge.
             active <= stk_running;
 
             if (transfer)
@@ -168,7 +178,7 @@ module stk_async_fifo (
         end
     end
 
-    // Restart word after a stk reset repeats the last vertex sent
+    // Output word or restart word
     always @(posedge rclk) begin
         if (transfer)
             last_vertex <= out_data_q[127:96];

@@ -317,11 +317,11 @@ module stk_dash_walker (
     // Split point
     // ------------------------------------------------------------------------
 
-    // x0 + ((t * ny) >>> 14) and y0 + ((t * -nx) >>> 14) in 19 bits, with the
-    // start point added at bit 14 so that one carry chain remains. The nx
-    // products are subtracted rather than negating nx ahead of the multiply.
-    // t <= 92673 and |n| <= 16386 keep the high partial products within 24
-    // bits.
+    // x0 + ((t * ny + 8192) >>> 14) and y0 + ((t * -nx + 8192) >>> 14) in 19
+    // bits. The start point and the rounding bit enter the same sum so that one
+    // carry chain remains, and the nx products are subtracted rather than
+    // negating nx ahead of the multiply. t <= 92673 and |n| <= 16386 keep the
+    // high partial products within 24 bits.
     wire [18:0] point_x_wide;
     wire [18:0] point_y_wide;
     wire [13:0] point_x_fraction_unused;
@@ -329,8 +329,8 @@ module stk_dash_walker (
 
     assign {point_x_wide, point_x_fraction_unused} = {step_x_high_2[23], step_x_high_2, 8'd0}
                                                     + {{7{step_x_low_2[25]}}, step_x_low_2}
-                                                    + {{3{split_x0_2[15]}}, split_x0_2, 14'd0};
-    assign {point_y_wide, point_y_fraction_unused} = {{3{split_y0_2[15]}}, split_y0_2, 14'd0}
+                                                    + {{3{split_x0_2[15]}}, split_x0_2, 14'h2000};
+    assign {point_y_wide, point_y_fraction_unused} = {{3{split_y0_2[15]}}, split_y0_2, 14'h2000}
                                                     - {step_y_high_2[23], step_y_high_2, 8'd0}
                                                     - {{7{step_y_low_2[25]}}, step_y_low_2};
 

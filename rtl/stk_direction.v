@@ -254,7 +254,7 @@ module stk_direction (
     wire [14:0] seed_cube;
 
     stk_rsqrt_table u_rsqrt_table (
-        .index (mantissa_c5[15:10]),
+        .index (mantissa_c5[15:8]),
         .y0    (seed),
         .cube  (seed_cube)
     );

@@ -1268,6 +1268,10 @@ module stk_join_cap #(
     reg signed [14:0] b2_oa_y;
     reg signed [14:0] b2_ob_x;
     reg signed [14:0] b2_ob_y;
+    reg signed [14:0] b2_minus_oa_x;
+    reg signed [14:0] b2_minus_oa_y;
+    reg signed [14:0] b2_minus_ob_x;
+    reg signed [14:0] b2_minus_ob_y;
     reg signed [25:0] b2_tx_high;
     reg signed [24:0] b2_tx_low;
     reg signed [25:0] b2_ty_high;
@@ -1285,28 +1289,32 @@ module stk_join_cap #(
 
     always @(posedge clk) begin
         if (beat_move) begin
-            b2_count    <= b1_count;
-            b2_path_end <= b1_path_end;
-            b2_terms    <= b1_terms;
-            b2_ax       <= b1_ax;
-            b2_ay       <= b1_ay;
-            b2_bx       <= b1_bx;
-            b2_by       <= b1_by;
-            b2_oa_x     <= b1_oa_x;
-            b2_oa_y     <= b1_oa_y;
-            b2_ob_x     <= b1_ob_x;
-            b2_ob_y     <= b1_ob_y;
-            b2_tx_high  <= b1_ux * r1_high;
-            b2_tx_low   <= b1_ux * r1_low;
-            b2_ty_high  <= b1_uy * r1_high;
-            b2_ty_low   <= b1_uy * r1_low;
-            b2_zeros    <= b1_zeros;
-            b2_left     <= b1_left;
+            b2_count      <= b1_count;
+            b2_path_end   <= b1_path_end;
+            b2_terms      <= b1_terms;
+            b2_ax         <= b1_ax;
+            b2_ay         <= b1_ay;
+            b2_bx         <= b1_bx;
+            b2_by         <= b1_by;
+            b2_oa_x       <= b1_oa_x;
+            b2_oa_y       <= b1_oa_y;
+            b2_ob_x       <= b1_ob_x;
+            b2_ob_y       <= b1_ob_y;
+            b2_minus_oa_x <= -b1_oa_x;
+            b2_minus_oa_y <= -b1_oa_y;
+            b2_minus_ob_x <= -b1_ob_x;
+            b2_minus_ob_y <= -b1_ob_y;
+            b2_tx_high    <= b1_ux * r1_high;
+            b2_tx_low     <= b1_ux * r1_low;
+            b2_ty_high    <= b1_uy * r1_high;
+            b2_ty_low     <= b1_uy * r1_low;
+            b2_zeros      <= b1_zeros;
+            b2_left       <= b1_left;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Beat stage 2: tip shift and side
+    // Beat stage 2: tip shift and fixed vertex terms
     // ------------------------------------------------------------------------
 
     // z is at most 8 because the derived threshold is at least 256, so the
@@ -1317,22 +1325,98 @@ module stk_join_cap #(
     wire signed [33:0] tx_shifted = tx_full >>> tip_shift;
     wire signed [33:0] ty_shifted = ty_full >>> tip_shift;
 
+    // Every vertex is base + offset term + side term + late term. The late
+    // term (tip or rotator output) arrives in stage 3, so the rest is summed
+    // here to leave one addition for the last stage.
+    localparam [1:0] LATE_NONE   = 2'd0;
+    localparam [1:0] LATE_TIP    = 2'd1;
+    localparam [1:0] LATE_FIRST  = 2'd2;
+    localparam [1:0] LATE_SECOND = 2'd3;
+
+    reg        [71:0] partials_x;
+    reg        [71:0] partials_y;
+    reg        [7:0]  lates;
+    reg        [5:0]  term;
+    reg signed [15:0] base_x;
+    reg signed [15:0] base_y;
+    reg signed [14:0] offset_x;
+    reg signed [14:0] offset_y;
+    reg signed [14:0] side_x;
+    reg signed [14:0] side_y;
+    reg signed [17:0] partial_x;
+    reg signed [17:0] partial_y;
+    integer           vertex;
+
+    always @(*) begin
+        partials_x = 72'd0;
+        partials_y = 72'd0;
+        lates      = 8'd0;
+        for (vertex = 0; vertex < 4; vertex = vertex + 1) begin
+            term   = b2_terms[6 * vertex +: 6];
+            base_x = term[5] ? b2_bx : b2_ax;
+            base_y = term[5] ? b2_by : b2_ay;
+
+            case (term[4:2])
+                TERM_PLUS_OA: begin
+                    offset_x = b2_oa_x;
+                    offset_y = b2_oa_y;
+                end
+                TERM_MINUS_OA: begin
+                    offset_x = b2_minus_oa_x;
+                    offset_y = b2_minus_oa_y;
+                end
+                TERM_PLUS_OB: begin
+                    offset_x = b2_ob_x;
+                    offset_y = b2_ob_y;
+                end
+                TERM_MINUS_OB: begin
+                    offset_x = b2_minus_ob_x;
+                    offset_y = b2_minus_ob_y;
+                end
+                default: begin
+                    offset_x = 15'sd0;
+                    offset_y = 15'sd0;
+                end
+            endcase
+
+            // (oy, -ox) points ahead of the end, (-oy, ox) behind the start
+            case (term[1:0])
+                SIDE_AHEAD_OA: begin
+                    side_x = b2_oa_y;
+                    side_y = b2_minus_oa_x;
+                end
+                SIDE_BEHIND_OB: begin
+                    side_x = b2_minus_ob_y;
+                    side_y = b2_ob_x;
+                end
+                default: begin
+                    side_x = 15'sd0;
+                    side_y = 15'sd0;
+                end
+            endcase
+
+            case (term[4:2])
+                TERM_TIP:            lates[2 * vertex +: 2] = LATE_TIP;
+                TERM_ROTATED:        lates[2 * vertex +: 2] = LATE_FIRST;
+                TERM_ROTATED + 3'd1: lates[2 * vertex +: 2] = LATE_SECOND;
+                default:             lates[2 * vertex +: 2] = LATE_NONE;
+            endcase
+
+            partial_x = {{2{base_x[15]}}, base_x} + {{3{offset_x[14]}}, offset_x} +
+                        {{3{side_x[14]}}, side_x};
+            partial_y = {{2{base_y[15]}}, base_y} + {{3{offset_y[14]}}, offset_y} +
+                        {{3{side_y[14]}}, side_y};
+            partials_x[18 * vertex +: 18] = partial_x;
+            partials_y[18 * vertex +: 18] = partial_y;
+        end
+    end
+
     reg               b3_valid;
     reg [2:0]         b3_count;
     reg               b3_path_end;
-    reg [23:0]        b3_terms;
-    reg [15:0]        b3_ax;
-    reg [15:0]        b3_ay;
-    reg [15:0]        b3_bx;
-    reg [15:0]        b3_by;
-    reg signed [14:0] b3_oa_x;
-    reg signed [14:0] b3_oa_y;
-    reg signed [14:0] b3_ob_x;
-    reg signed [14:0] b3_ob_y;
-    reg signed [14:0] b3_minus_oa_x;
-    reg signed [14:0] b3_minus_oa_y;
-    reg signed [14:0] b3_minus_ob_x;
-    reg signed [14:0] b3_minus_ob_y;
+    reg [71:0]        b3_partials_x;
+    reg [71:0]        b3_partials_y;
+    reg [7:0]         b3_lates;
     reg signed [23:0] b3_tip_x;
     reg signed [23:0] b3_tip_y;
     reg               b3_tip_carry;
@@ -1349,19 +1433,9 @@ module stk_join_cap #(
         if (beat_move) begin
             b3_count      <= b2_count;
             b3_path_end   <= b2_path_end;
-            b3_terms      <= b2_terms;
-            b3_ax         <= b2_ax;
-            b3_ay         <= b2_ay;
-            b3_bx         <= b2_bx;
-            b3_by         <= b2_by;
-            b3_oa_x       <= b2_oa_x;
-            b3_oa_y       <= b2_oa_y;
-            b3_ob_x       <= b2_ob_x;
-            b3_ob_y       <= b2_ob_y;
-            b3_minus_oa_x <= -b2_oa_x;
-            b3_minus_oa_y <= -b2_oa_y;
-            b3_minus_ob_x <= -b2_ob_x;
-            b3_minus_ob_y <= -b2_ob_y;
+            b3_partials_x <= partials_x;
+            b3_partials_y <= partials_y;
+            b3_lates      <= lates;
             b3_tip_x      <= b2_left ? ~tx_shifted[23:0] : tx_shifted[23:0];
             b3_tip_y      <= b2_left ? ~ty_shifted[23:0] : ty_shifted[23:0];
             b3_tip_carry  <= b2_left;
@@ -1369,7 +1443,7 @@ module stk_join_cap #(
     end
 
     // ------------------------------------------------------------------------
-    // Beat stage 3: vertex sums and saturation
+    // Beat stage 3: late term and saturation
     // ------------------------------------------------------------------------
 
     wire signed [17:0] first_lane_x  = lane_dx[17:0];
@@ -1378,17 +1452,13 @@ module stk_join_cap #(
     wire signed [17:0] second_lane_y = lane_dy[18 * (ARC_LANES - 1) +: 18];
 
     reg        [127:0] vertices;
-    reg        [5:0]   term;
+    reg        [1:0]   late;
+    reg signed [23:0]  late_x;
+    reg signed [23:0]  late_y;
+    reg                carry;
     reg signed [24:0]  sum_x_slot;
     reg signed [24:0]  sum_y_slot;
-    reg signed [23:0]  first_x;
-    reg signed [23:0]  first_y;
-    reg signed [14:0]  side_x;
-    reg signed [14:0]  side_y;
-    reg signed [15:0]  base_x;
-    reg signed [15:0]  base_y;
-    reg                carry;
-    integer            vertex;
+    integer            slot;
 
     function [15:0] sat16;
         input signed [24:0] value;
@@ -1405,70 +1475,36 @@ module stk_join_cap #(
 
     always @(*) begin
         vertices = 128'd0;
-        for (vertex = 0; vertex < 4; vertex = vertex + 1) begin
-            term   = b3_terms[6 * vertex +: 6];
-            base_x = term[5] ? b3_bx : b3_ax;
-            base_y = term[5] ? b3_by : b3_ay;
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+            late = b3_lates[2 * slot +: 2];
 
-            case (term[4:2])
-                TERM_PLUS_OA: begin
-                    first_x = {{9{b3_oa_x[14]}}, b3_oa_x};
-                    first_y = {{9{b3_oa_y[14]}}, b3_oa_y};
+            case (late)
+                LATE_TIP: begin
+                    late_x = b3_tip_x;
+                    late_y = b3_tip_y;
                 end
-                TERM_MINUS_OA: begin
-                    first_x = {{9{b3_minus_oa_x[14]}}, b3_minus_oa_x};
-                    first_y = {{9{b3_minus_oa_y[14]}}, b3_minus_oa_y};
+                LATE_FIRST: begin
+                    late_x = {{6{first_lane_x[17]}}, first_lane_x};
+                    late_y = {{6{first_lane_y[17]}}, first_lane_y};
                 end
-                TERM_PLUS_OB: begin
-                    first_x = {{9{b3_ob_x[14]}}, b3_ob_x};
-                    first_y = {{9{b3_ob_y[14]}}, b3_ob_y};
-                end
-                TERM_MINUS_OB: begin
-                    first_x = {{9{b3_minus_ob_x[14]}}, b3_minus_ob_x};
-                    first_y = {{9{b3_minus_ob_y[14]}}, b3_minus_ob_y};
-                end
-                TERM_TIP: begin
-                    first_x = b3_tip_x;
-                    first_y = b3_tip_y;
-                end
-                3'd6: begin
-                    first_x = {{6{first_lane_x[17]}}, first_lane_x};
-                    first_y = {{6{first_lane_y[17]}}, first_lane_y};
-                end
-                3'd7: begin
-                    first_x = {{6{second_lane_x[17]}}, second_lane_x};
-                    first_y = {{6{second_lane_y[17]}}, second_lane_y};
+                LATE_SECOND: begin
+                    late_x = {{6{second_lane_x[17]}}, second_lane_x};
+                    late_y = {{6{second_lane_y[17]}}, second_lane_y};
                 end
                 default: begin
-                    first_x = 24'sd0;
-                    first_y = 24'sd0;
-                end
-            endcase
-
-            // (oy, -ox) points ahead of the end, (-oy, ox) behind the start
-            case (term[1:0])
-                SIDE_AHEAD_OA: begin
-                    side_x = b3_oa_y;
-                    side_y = b3_minus_oa_x;
-                end
-                SIDE_BEHIND_OB: begin
-                    side_x = b3_minus_ob_y;
-                    side_y = b3_ob_x;
-                end
-                default: begin
-                    side_x = 15'sd0;
-                    side_y = 15'sd0;
+                    late_x = 24'sd0;
+                    late_y = 24'sd0;
                 end
             endcase
 
             // a left-turn tip is held inverted and completed by this carry
-            carry = (term[4:2] == TERM_TIP) & b3_tip_carry;
+            carry = (late == LATE_TIP) & b3_tip_carry;
 
-            sum_x_slot = {{9{base_x[15]}}, base_x} + {first_x[23], first_x} +
-                         {{10{side_x[14]}}, side_x} + {24'd0, carry};
-            sum_y_slot = {{9{base_y[15]}}, base_y} + {first_y[23], first_y} +
-                         {{10{side_y[14]}}, side_y} + {24'd0, carry};
-            vertices[32 * vertex +: 32] = {sat16(sum_y_slot), sat16(sum_x_slot)};
+            sum_x_slot = {{7{b3_partials_x[18 * slot + 17]}}, b3_partials_x[18 * slot +: 18]} +
+                         {late_x[23], late_x} + {24'd0, carry};
+            sum_y_slot = {{7{b3_partials_y[18 * slot + 17]}}, b3_partials_y[18 * slot +: 18]} +
+                         {late_y[23], late_y} + {24'd0, carry};
+            vertices[32 * slot +: 32] = {sat16(sum_y_slot), sat16(sum_x_slot)};
         end
     end
 

@@ -77,7 +77,7 @@ module stk_packer (
     reg  [1:0]   index;
     integer      k;
 
-    // Slot k holds a held vertex, a record vertex or a pad copy of the last
+    // Held, record or pad vertex
     always @(*) begin
         for (k = 0; k < 8; k = k + 1) begin
             offset = k[3:0] - {2'd0, fill};

@@ -311,6 +311,9 @@ module stk_window_writer (
     wire [16:0] closing_dy = {first_y[15], first_y} - {prev_y[15], prev_y};
     wire        closing_zero = (first_x == prev_x) & (first_y == prev_y);
 
+    // A first vertex is taken before its parity is checked, so that in_ready
+    // stays a register. It waits here until the read-back of the earlier
+    // subpath of that parity has cleared the busy flag.
     wire start_go = (state == S_START) & ~busy[~parity];
 
     // Segments are loaded only into an empty output register, so two
