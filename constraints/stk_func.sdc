@@ -36,9 +36,9 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [get_ports {in_ready scan_out*}]
 set_load 0.020 [get_ports {out_valid out_data*}]
 
-# OpenSTA sets no slew limit on a pin, so the SRAM address and mask inputs,
-# whose Liberty asks for 0.04 ns, are held to the design limit here and are
-# listed as macro pins in the sign-off configuration.
+# OpenSTA takes no slew limit on a pin. The SRAM address and mask inputs,
+# whose Liberty asks for 0.04 ns, are therefore listed as macro pins in the
+# sign-off configuration, which holds them to the design limit below.
 set_max_transition 0.75 [current_design]
 set_max_transition 0.35 -clock_path [all_clocks]
 

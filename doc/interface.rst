@@ -204,7 +204,8 @@ vertex of join i is written to the output banks. For a miter join that vertex
 is the tip; for a bevel join it is the first vertex of segment i+1. The bound
 holds for joins without dash splits or round arcs. Closing joins and caps are
 excluded. The output bank write precedes the word's appearance at out_data by
-the drain latency, which is at least 5 stk_clk cycles plus 2 ras_clk cycles.
+the drain latency, which is at least 5 stk_clk cycles plus 3 ras_clk cycles
+(102.9 ns) and at most one ras_clk cycle more, while the FIFO is empty.
 
 7. Resets
 =========

@@ -260,7 +260,7 @@ module stk_dash_walker (
     // Split pipeline, stage 2: partial products
     // ------------------------------------------------------------------------
 
-    wire signed [17:0] split_t      = {1'b0, split_position_1};
+    wire signed [17:0] split_t = {1'b0, split_position_1};
     wire signed [8:0]  ny_low  = {1'b0, split_ny_1[7:0]};
     wire signed [7:0]  ny_high = split_ny_1[15:8];
     wire signed [8:0]  nx_low  = {1'b0, split_nx_1[7:0]};

@@ -58,19 +58,19 @@ module stk_join_cap #(
     localparam [1:0] JOIN_ROUND = 2'd2;
 
     // fixed vertices, as base point plus offset terms
-    localparam [3:0] V_TIP_A        = 4'd0;
-    localparam [3:0] V_TIP_B        = 4'd1;
-    localparam [3:0] V_A_PLUS_OB    = 4'd2;
-    localparam [3:0] V_A_MINUS_OB   = 4'd3;
-    localparam [3:0] V_B_PLUS_OB    = 4'd4;
-    localparam [3:0] V_B_MINUS_OB   = 4'd5;
-    localparam [3:0] V_END_LEFT     = 4'd6;
-    localparam [3:0] V_END_RIGHT    = 4'd7;
-    localparam [3:0] V_A_MINUS_OA   = 4'd8;
-    localparam [3:0] V_START_LEFT   = 4'd9;
-    localparam [3:0] V_START_RIGHT  = 4'd10;
+    localparam [3:0] V_TIP_A       = 4'd0;
+    localparam [3:0] V_TIP_B       = 4'd1;
+    localparam [3:0] V_A_PLUS_OB   = 4'd2;
+    localparam [3:0] V_A_MINUS_OB  = 4'd3;
+    localparam [3:0] V_B_PLUS_OB   = 4'd4;
+    localparam [3:0] V_B_MINUS_OB  = 4'd5;
+    localparam [3:0] V_END_LEFT    = 4'd6;
+    localparam [3:0] V_END_RIGHT   = 4'd7;
+    localparam [3:0] V_A_MINUS_OA  = 4'd8;
+    localparam [3:0] V_START_LEFT  = 4'd9;
+    localparam [3:0] V_START_RIGHT = 4'd10;
 
-    // slot terms: base select, first term, second term
+    // slot terms: base point, offset term, side term
     localparam [2:0] TERM_ZERO     = 3'd0;
     localparam [2:0] TERM_PLUS_OA  = 3'd1;
     localparam [2:0] TERM_MINUS_OA = 3'd2;
@@ -79,8 +79,8 @@ module stk_join_cap #(
     localparam [2:0] TERM_TIP      = 3'd5;
     localparam [2:0] TERM_ROTATED  = 3'd6;
 
-    localparam [1:0] SIDE_ZERO     = 2'd0;
-    localparam [1:0] SIDE_AHEAD_OA = 2'd1;
+    localparam [1:0] SIDE_ZERO      = 2'd0;
+    localparam [1:0] SIDE_AHEAD_OA  = 2'd1;
     localparam [1:0] SIDE_BEHIND_OB = 2'd2;
 
     localparam [1:0] VECTOR_OA       = 2'd0;
@@ -406,7 +406,7 @@ module stk_join_cap #(
     end
 
     // ------------------------------------------------------------------------
-    // Stage 3: turn classification, seed and bisector
+    // Stage 3: turn, seed, offsets and bisector
     // ------------------------------------------------------------------------
 
     wire straight = s2_cross_zero & (s2_dots > 19'sd0);
@@ -463,6 +463,12 @@ module stk_join_cap #(
 
     wire [28:0] ux_full = last_wn_x + s2_wn_x;
     wire [28:0] uy_full = last_wn_y + s2_wn_y;
+
+    // offsets round to nearest, the bisector does not
+    wire [28:0] oa_x_full = last_wn_x + 29'd8192;
+    wire [28:0] oa_y_full = last_wn_y + 29'd8192;
+    wire [28:0] ob_x_full = s2_wn_x + 29'd8192;
+    wire [28:0] ob_y_full = s2_wn_y + 29'd8192;
 
     reg               s3_segment;
     reg               s3_piece_start;
@@ -521,10 +527,10 @@ module stk_join_cap #(
             s3_zeros       <= a_zeros;
             s3_a_normal    <= a_normal;
             s3_seed        <= seed;
-            s3_oa_x        <= last_wn_x[28:14];
-            s3_oa_y        <= last_wn_y[28:14];
-            s3_ob_x        <= s2_wn_x[28:14];
-            s3_ob_y        <= s2_wn_y[28:14];
+            s3_oa_x        <= oa_x_full[28:14];
+            s3_oa_y        <= oa_y_full[28:14];
+            s3_ob_x        <= ob_x_full[28:14];
+            s3_ob_y        <= ob_y_full[28:14];
             s3_ux          <= ux_full[28:13];
             s3_uy          <= uy_full[28:13];
         end
@@ -938,8 +944,8 @@ module stk_join_cap #(
     assign first_cos  = {{2{lane_cos[15]}}, lane_cos[15:0]};
     assign second_cos = {{2{lane_cos[16 * ARC_LANES - 1]}}, lane_cos[16 * (ARC_LANES - 1) +: 16]};
 
-    wire valid_first  = (window_step <= 6'd40) & (first_cos > arc_limit);
-    wire valid_second = (window_step <= 6'd39) & (second_cos > arc_limit);
+    wire valid_first  = (window_step <= 6'd56) & (first_cos > arc_limit);
+    wire valid_second = (window_step <= 6'd55) & (second_cos > arc_limit);
 
     // ------------------------------------------------------------------------
     // Window composition
@@ -1550,7 +1556,7 @@ module stk_join_cap #(
     // Unused input fields and the dropped low bits of the products
     wire unused = &{1'b0, kg_first, kg_closing, kg_value[15:12], kg_derived[19:17],
                     dot_full[13:0], dot_plus_one[13:0], cross_full[31:0],
-                    s2_wn_x[13:0], s2_wn_y[13:0], last_wn_x[13:0], last_wn_y[13:0],
+                    oa_x_full[13:0], oa_y_full[13:0], ob_x_full[13:0], ob_y_full[13:0],
                     ux_full[12:0], uy_full[12:0], s2_a[18:16], e_full[15:0],
                     r1_full[14:0], tx_shifted[33:24], ty_shifted[33:24],
                     lane_cos, lane_dx, lane_dy, place_step[6]};

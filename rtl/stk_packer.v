@@ -67,10 +67,10 @@ module stk_packer (
     wire [3:0] padded       = gv_path_end ? (total_up & 4'b1100) : total;
     wire [1:0] words_out    = padded[3:2];
 
-    wire [1:0]  record_last = gv_count[1:0] - 2'd1;
+    wire [1:0]  record_last  = gv_count[1:0] - 2'd1;
     wire [1:0]  partial_last = fill - 2'd1;
-    wire [31:0] last_vertex = has_vertices ? gv_vertices[32*record_last +: 32]
-                                           : partial[32*partial_last +: 32];
+    wire [31:0] last_vertex  = has_vertices ? gv_vertices[32*record_last +: 32]
+                                            : partial[32*partial_last +: 32];
 
     reg  [255:0] slots;
     reg  [3:0]   offset;

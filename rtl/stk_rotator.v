@@ -79,15 +79,15 @@ module stk_rotator (
     end
 
     // ------------------------------------------------------------------------
-    // Sums and shift
+    // Sums, rounding and shift
     // ------------------------------------------------------------------------
 
     wire [31:0] xc_full = {xc_high[22], xc_high, 8'd0} + {{8{xc_low[23]}}, xc_low};
     wire [31:0] ys_full = {ys_high[22], ys_high, 8'd0} + {{8{ys_low[23]}}, ys_low};
     wire [31:0] xs_full = {xs_high[22], xs_high, 8'd0} + {{8{xs_low[23]}}, xs_low};
     wire [31:0] yc_full = {yc_high[22], yc_high, 8'd0} + {{8{yc_low[23]}}, yc_low};
-    wire [31:0] rotated_x = xc_full - ys_full;
-    wire [31:0] rotated_y = xs_full + yc_full;
+    wire [31:0] rotated_x = xc_full - ys_full + 32'd8192;
+    wire [31:0] rotated_y = xs_full + yc_full + 32'd8192;
     wire        unused = &{1'b0, rotated_x[13:0], rotated_y[13:0]};
 
     always @(posedge clk) begin

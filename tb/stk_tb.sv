@@ -16,6 +16,10 @@ module stk_tb;
   localparam integer MAX_CAPTURE   = 1 << 16;
   localparam integer MAX_SHOWN     = 20;
   localparam integer LATENCY_LIMIT = 24;
+
+  // Shortest drain from the output bank write to out_data
+  localparam integer DRAIN_STK_CYCLES = 5;
+  localparam integer DRAIN_RAS_CYCLES = 3;
   localparam integer FILL_STUCK    = 256;
   localparam integer QUIET_CYCLES  = 300;
   localparam integer BACKLOG_BEATS = 16;
@@ -681,7 +685,6 @@ module stk_tb;
   // word finds the output idle, and whose beat and the BACKLOG_BEATS beats
   // before it were each taken within two cycles, are judged.
   task automatic report_latency();
-    integer drain_cycles;
     integer worst;
     integer tight_worst;
     integer queued;
@@ -693,7 +696,6 @@ module stk_tb;
     integer word_index;
     real    elapsed;
 
-    drain_cycles = $rtoi($floor((5.0 * stk_period + 2.0 * RAS_PERIOD) / stk_period));
     worst = 0;
     tight_worst = 0;
     queued = 0;
@@ -710,8 +712,10 @@ module stk_tb;
         fail($sformatf("join %0d: word %0d was sent before beat %0d was accepted", i, word_index, beat_index));
         continue;
       end
-      cycles = $rtoi($ceil(elapsed / stk_period - 1.0e-6)) - drain_cycles;
-      tight  = $rtoi($ceil((elapsed - 5.0 * stk_period - 2.0 * RAS_PERIOD) / stk_period - 1.0e-6));
+      // The bank write and the acceptance both fall on stk_clk edges, so the
+      // whole number of cycles below the remaining time bounds the latency.
+      cycles = $rtoi($floor((elapsed - DRAIN_STK_CYCLES * stk_period - DRAIN_RAS_CYCLES * RAS_PERIOD) / stk_period + 1.0e-6));
+      tight  = cycles;
       held = 0;
       for (integer b = beat_index; b >= 0 && b >= beat_index - BACKLOG_BEATS; b--)
         if (accept_wait[b] > 2)

@@ -3,48 +3,19 @@
 # stk_join_tables.py   arc and miter reciprocal table generator
 # ============================================================================
 
-import math
 import os
-from fractions import Fraction
+import sys
 
-ARC_CLASSES = 9
-ARC_STEPS = 40
 ONE = 16384
 
-
-def round_half_away(value):
-    if value >= 0:
-        return math.floor(value + Fraction(1, 2))
-    return -math.floor(-value + Fraction(1, 2))
-
-
-def sqrt_round(square):
-    # round half away of sqrt(square) for a non-negative Fraction, exactly
-    root = math.isqrt(square.numerator // square.denominator) + 2
-    while (2 * root - 1) ** 2 * square.denominator > 4 * square.numerator:
-        root -= 1
-    return root
+# The arc table is defined by the reference model's arc_table function
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+import stk_model  # noqa: E402
 
 
 def arc_row(arc_class):
-    theta = 2.0 * math.acos(1.0 - 0.25 / 2 ** arc_class)
-
-    # cos(k theta) follows the Chebyshev recurrence from the rational cos(theta)
-    base = 2 * (1 - Fraction(1, 4 << arc_class)) ** 2 - 1
-    previous = Fraction(1)
-    current = base
-    row = [(ONE, 0)]
-    for k in range(1, ARC_STEPS + 1):
-        angle = k * theta
-        assert abs(angle - math.pi) > 1e-9
-        if angle < math.pi:
-            cos_value = round_half_away(ONE * current)
-            sin_value = sqrt_round(ONE * ONE * (1 - current * current))
-            row.append((cos_value, sin_value))
-        else:
-            row.append((-ONE, 0))
-        previous, current = current, 2 * base * current - previous
-    return row
+    return [(ONE, 0)] + stk_model.arc_table()[arc_class]
 
 
 def recip_seed(index):
@@ -83,7 +54,7 @@ def arc_table():
         "    always @(*) begin",
         "        case ({arc_class, step})",
     ]
-    for arc_class in range(ARC_CLASSES):
+    for arc_class in range(stk_model.ARC_CLASSES):
         for k, (cos_value, sin_value) in enumerate(arc_row(arc_class)):
             if cos_value == -ONE and sin_value == 0:
                 continue
@@ -114,6 +85,7 @@ def recip_table():
     for index in range(64):
         value = recip_seed(index)
         assert 32768 <= value < 65536
+        assert value == stk_model.RECIP_SEED[index]
         lines.append("            6'd%d:%sseed = 16'd%d;" % (index, " " * (4 - len(str(index))), value))
     lines += [
         "            default: seed = 16'd0;",
@@ -126,8 +98,7 @@ def recip_table():
 
 
 if __name__ == "__main__":
-    here = os.path.dirname(os.path.abspath(__file__))
-    with open(os.path.join(here, "..", "stk_arc_table.v"), "w") as handle:
+    with open(os.path.join(HERE, "..", "stk_arc_table.v"), "w") as handle:
         handle.write(arc_table())
-    with open(os.path.join(here, "..", "stk_recip_table.v"), "w") as handle:
+    with open(os.path.join(HERE, "..", "stk_recip_table.v"), "w") as handle:
         handle.write(recip_table())
