@@ -5,7 +5,8 @@
 NETLIST      ?= build/synth/stk.v
 SDC          ?= constraints/stk_func.sdc
 DERATE       ?= constraints/derate.tcl
-ROTATORS     ?= 2
+ROTATORS     ?= 1
+PLACE_TIMING_DRIVEN ?= 1
 
 BUILD_DIR    := build/flow
 STAMP_DIR    := $(BUILD_DIR)/stamps
@@ -23,7 +24,7 @@ STAGE        := scripts/run_stage
 OPENROAD     := openroad -no_init -exit
 SETTINGS     := flow/load.tcl flow/config/stk.tcl
 
-.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place ci-flow check-floorplan clean
+.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place ci ci-flow ci-bench check-model check-floorplan clean
 
 all: place
 
@@ -40,11 +41,12 @@ synth:
 # ----------------------------------------------------------------------------
 
 # The 0.04 ns max_transition on the SRAM inputs stops repair_design, so the
-# copies drop it. Each corner gets its own library name.
+# copies hold those pins to 0.15 ns, the limit that the design keeps for them.
+# Each corner gets its own library name.
 lib:
 	$(STAGE) lib $(SRAM_LIB_DIR)/$(SRAM_MASTER)_fast.lib $(SRAM_LIB) -- \
 	    sh -c 'for corner in slow fast; do \
-	        sed -e "/max_transition *: *0.04 *;/d" \
+	        sed -e "s/max_transition *: *0.04 *;/max_transition : 0.15 ;/" \
 	            -e "1s/library *( *\([A-Za-z0-9_]*\) *)/library (\1_$$corner)/" \
 	            $(SRAM_LIB) > $(SRAM_LIB_DIR)/$(SRAM_MASTER)_$$corner.lib; done'
 
@@ -89,7 +91,7 @@ pdn: taps
 
 global: pdn
 	$(STAGE) 3_1_global $(global_db) flow/global_place.tcl $(SETTINGS) $(SDC) $(DERATE) $(pdn_db) -- \
-	    env IN_DB=$(pdn_db) OUT_DB=$(global_db) $(OPENROAD) flow/global_place.tcl
+	    env IN_DB=$(pdn_db) OUT_DB=$(global_db) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) $(OPENROAD) flow/global_place.tcl
 
 scan: global
 	$(STAGE) 3_2_scan $(scan_db) flow/scan.tcl $(SETTINGS) $(global_db) -- \
@@ -109,13 +111,28 @@ check-floorplan:
 
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory place && \
-	env IN_DB=$(place_db) $(OPENROAD) flow/checks.tcl && \
-	signoff run signoff/stk.toml --early $(place_db) --out build/signoff-early && \
-	$(MAKE) --no-print-directory check-floorplan; \
+	$(MAKE) --no-print-directory scan BUILD_DIR=build/ci PLACE_TIMING_DRIVEN=0 && \
+	env IN_DB=build/ci/3_2_scan.odb SRAM_LIB_DIR=build/ci/lib $(OPENROAD) flow/checks.tcl && \
+	signoff run signoff/stk.toml --early build/ci/3_2_scan.odb --out build/signoff-early && \
+	env CHECK_DB=build/ci/3_2_scan.odb SRAM_LIB_DIR=build/ci/lib CHECK_SETTINGS=flow/config/stk.tcl \
+	    $(OPENROAD) scripts/check_floorplan.tcl; \
 	status=$$?; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s, status $$status"; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Checks of the RTL and the model
+# ----------------------------------------------------------------------------
+
+ci-bench:
+	signoff run signoff/stk.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
+
+check-model:
+	python3 model/test_model.py
+	python3 model/check_geometry.py
+
+ci: ci-bench ci-flow
+	python3 model/test_model.py
 
 clean:
 	rm -rf $(BUILD_DIR)

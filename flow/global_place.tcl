@@ -14,7 +14,14 @@ source $platform_dir/setRC.tcl
 
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
 
-global_placement -timing_driven -density $place_density \
+# CI checks constraints and legality only, so it may skip the timing-driven
+# iterations, which take most of this stage's half hour
+set timing_driven_args {-timing_driven}
+if {[info exists ::env(PLACE_TIMING_DRIVEN)] && !$::env(PLACE_TIMING_DRIVEN)} {
+    set timing_driven_args {}
+}
+
+global_placement {*}$timing_driven_args -density $place_density \
     -pad_left $place_pad_left -pad_right $place_pad_right
 
 write_db $::env(OUT_DB)

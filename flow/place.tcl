@@ -83,9 +83,7 @@ report_tns
 # Picture
 # ----------------------------------------------------------------------------
 
-gui::set_display_controls "Nets/Power"  visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 2.0 $report_dir/3_place.png
+save_image -resolution 2.0 -display_option {Layers/met1 false} -display_option {Layers/li1 false} \
+    $report_dir/3_place.png
 
 write_db $::env(OUT_DB)

@@ -12,7 +12,7 @@ if {[info exists ::env(OUT_DIR)]} {
 }
 file mkdir $out_dir
 
-set rotators 2
+set rotators 1
 if {[info exists ::env(ROTATORS)]} {
     set rotators $::env(ROTATORS)
 }

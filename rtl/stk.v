@@ -3,7 +3,7 @@
 // ============================================================================
 
 module stk #(
-    parameter ROTATORS = 2
+    parameter ROTATORS = 1
 ) (
     input  wire         stk_clk,
     input  wire         ras_clk,

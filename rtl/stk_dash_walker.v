@@ -66,13 +66,68 @@ module stk_dash_walker (
     // ------------------------------------------------------------------------
 
     // Loop, split pipeline and output move together and stop only while the
-    // skid register is full.
-    reg  skid_valid;
-    wire advance = ~skid_valid;
+    // output buffer is full.
+    reg  out_full;
+    wire advance = ~out_full;
 
     reg  split_valid_1;
     reg  split_valid_2;
     wire split_empty = ~split_valid_1 & ~split_valid_2;
+
+    // ------------------------------------------------------------------------
+    // Input hold register
+    // ------------------------------------------------------------------------
+
+    // A record that is not consumed in the cycle it arrives is parked here,
+    // so dk_ready is a flop and the walk compare stays out of the direction
+    // unit's output enables. The copy loads whenever it is empty.
+    localparam HOLD_BITS = 2 + 6 * 16 + 17 + 1 + 8 + 1 + 1 + 4 + 16 + 20 + 3;
+
+    reg                  hold_valid;
+    reg  [HOLD_BITS-1:0] hold_data;
+    wire                 consume;
+
+    wire [HOLD_BITS-1:0] port_data = {dk_kind, dk_x0, dk_y0, dk_x1, dk_y1, dk_nx, dk_ny, dk_length,
+                                      dk_parity, dk_index, dk_first, dk_closing, dk_addr, dk_value,
+                                      dk_derived, dk_closed, dk_path_end, dk_empty};
+
+    wire                 head_valid = hold_valid | dk_valid;
+    wire [1:0]           head_kind;
+    wire [15:0]          head_x0;
+    wire [15:0]          head_y0;
+    wire [15:0]          head_x1;
+    wire [15:0]          head_y1;
+    wire [15:0]          head_nx;
+    wire [15:0]          head_ny;
+    wire [16:0]          head_length;
+    wire                 head_parity;
+    wire [7:0]           head_index;
+    wire                 head_first;
+    wire                 head_closing;
+    wire [3:0]           head_addr;
+    wire [15:0]          head_value;
+    wire [19:0]          head_derived;
+    wire                 head_closed;
+    wire                 head_path_end;
+    wire                 head_empty;
+
+    assign {head_kind, head_x0, head_y0, head_x1, head_y1, head_nx, head_ny, head_length,
+            head_parity, head_index, head_first, head_closing, head_addr, head_value,
+            head_derived, head_closed, head_path_end, head_empty} = hold_valid ? hold_data : port_data;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            hold_valid <= 1'b0;
+        else
+            hold_valid <= head_valid & ~consume;
+    end
+
+    always @(posedge clk) begin
+        if (!hold_valid)
+            hold_data <= port_data;
+    end
+
+    assign dk_ready = ~hold_valid;
 
     // ------------------------------------------------------------------------
     // Dash configuration copy
@@ -83,40 +138,40 @@ module stk_dash_walker (
     reg [127:0] dash_entry;
     reg         solid;
 
-    wire is_segment = dk_kind == KIND_SEGMENT;
-    wire dashed     = dk_valid & is_segment & ~solid;
-    wire bypass     = dk_valid & ~(is_segment & ~solid);
+    wire is_segment = head_kind == KIND_SEGMENT;
+    wire dashed     = head_valid & is_segment & ~solid;
+    wire bypass     = head_valid & ~(is_segment & ~solid);
     wire take       = advance & bypass & split_empty;
 
-    wire dash_register = (dk_addr == 4'd4) | (dk_addr == 4'd5) | dk_addr[3];
+    wire dash_register = (head_addr == 4'd4) | (head_addr == 4'd5) | head_addr[3];
 
-    assign cfg_load = take & (dk_kind == KIND_CONFIG) & dash_register;
+    assign cfg_load = take & (head_kind == KIND_CONFIG) & dash_register;
 
     always @(posedge cfg_clk or negedge rst_n) begin
         if (!rst_n) begin
             dash_count <= 4'd0;
             solid      <= 1'b1;
-        end else if ((dk_addr == 4'd4) | dk_addr[3]) begin
-            if (dk_addr == 4'd4) begin
-                dash_count <= dk_value[3:0];
+        end else if ((head_addr == 4'd4) | head_addr[3]) begin
+            if (head_addr == 4'd4) begin
+                dash_count <= head_value[3:0];
             end
-            solid <= dk_derived[19];
+            solid <= head_derived[19];
         end
     end
 
     always @(posedge cfg_clk or negedge rst_n) begin
         if (!rst_n) begin
             dash_offset <= 16'd0;
-        end else if (dk_addr == 4'd5) begin
-            dash_offset <= dk_value;
+        end else if (head_addr == 4'd5) begin
+            dash_offset <= head_value;
         end
     end
 
     always @(posedge cfg_clk or negedge rst_n) begin
         if (!rst_n) begin
             dash_entry <= 128'd0;
-        end else if (dk_addr[3]) begin
-            dash_entry[16*dk_addr[2:0] +: 16] <= dk_value;
+        end else if (head_addr[3]) begin
+            dash_entry[16*head_addr[2:0] +: 16] <= head_value;
         end
     end
 
@@ -132,13 +187,13 @@ module stk_dash_walker (
     reg        restart;
 
     // A subpath's first segment starts the offset walk from entry 0, drawn
-    wire        fresh_first = (phase == PHASE_IDLE) & dk_first;
+    wire        fresh_first = (phase == PHASE_IDLE) & head_first;
     wire        in_offset   = fresh_first | (phase == PHASE_OFFSET);
     wire [2:0]  step_index  = fresh_first ? 3'd0 : entry_index;
     wire [15:0] step_left   = fresh_first ? dash_entry[15:0] : remaining;
     wire        step_drawn  = fresh_first | drawn;
 
-    wire [16:0] distance    = in_offset ? {1'b0, dash_offset} : dk_length;
+    wire [16:0] distance    = in_offset ? {1'b0, dash_offset} : head_length;
     wire [16:0] rest        = distance - position;
     wire        last        = {1'b0, step_left} > rest;
     wire        exact       = {1'b0, step_left} == rest;
@@ -151,7 +206,7 @@ module stk_dash_walker (
     wire        segment_step  = step & ~in_offset;
     wire        segment_begin = segment_step & (phase != PHASE_WALK);
 
-    assign dk_ready = advance & (bypass ? split_empty : (segment_step & last));
+    assign consume = advance & (bypass ? split_empty : (segment_step & last));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -173,7 +228,7 @@ module stk_dash_walker (
                     // The next segment starts a piece if this one ended on a
                     // boundary or ended off.
                     phase   <= PHASE_IDLE;
-                    restart <= ((position == dk_length) & (position != 17'd0)) | ~step_drawn;
+                    restart <= ((position == head_length) & (position != 17'd0)) | ~step_drawn;
                 end
             end else begin
                 entry_index <= next_index;
@@ -190,8 +245,8 @@ module stk_dash_walker (
     // ------------------------------------------------------------------------
 
     assign ab1_we    = (take & is_segment) | segment_begin;
-    assign ab1_addr  = {dk_parity, dk_index};
-    assign ab1_wdata = {solid | step_drawn, 14'd0, dk_length};
+    assign ab1_addr  = {head_parity, head_index};
+    assign ab1_wdata = {solid | step_drawn, 14'd0, head_length};
 
     // ------------------------------------------------------------------------
     // Sub-segment of this step
@@ -199,10 +254,10 @@ module stk_dash_walker (
 
     // After a boundary exactly at the segment end, the last step covers
     // [len, len] and emits nothing.
-    wire [16:0] end_position = last ? dk_length : boundary;
-    wire        emit         = step_drawn & (last ? ((position != dk_length) | (position == 17'd0))
+    wire [16:0] end_position = last ? head_length : boundary;
+    wire        emit         = step_drawn & (last ? ((position != head_length) | (position == 17'd0))
                                                   : (step_left != 16'd0));
-    wire        piece_start  = (position != 17'd0) | dk_first | restart;
+    wire        piece_start  = (position != 17'd0) | head_first | restart;
     wire        start_at_p   = position == 17'd0;
     wire        end_at_q     = last | exact;
 
@@ -244,15 +299,15 @@ module stk_dash_walker (
             split_end_at_q_1    <= end_at_q;
             split_piece_start_1 <= piece_start;
             split_piece_end_1   <= ~last;
-            split_first_1       <= dk_first & start_at_p;
-            split_closing_1     <= dk_closing;
-            split_parity_1      <= dk_parity;
-            split_x0_1          <= dk_x0;
-            split_y0_1          <= dk_y0;
-            split_x1_1          <= dk_x1;
-            split_y1_1          <= dk_y1;
-            split_nx_1          <= dk_nx;
-            split_ny_1          <= dk_ny;
+            split_first_1       <= head_first & start_at_p;
+            split_closing_1     <= head_closing;
+            split_parity_1      <= head_parity;
+            split_x0_1          <= head_x0;
+            split_y0_1          <= head_y0;
+            split_x1_1          <= head_x1;
+            split_y1_1          <= head_y1;
+            split_nx_1          <= head_nx;
+            split_ny_1          <= head_ny;
         end
     end
 
@@ -366,7 +421,7 @@ module stk_dash_walker (
     end
 
     // ------------------------------------------------------------------------
-    // Output and skid registers
+    // Output buffer
     // ------------------------------------------------------------------------
 
     // {kind, parity, closing, first, piece_start, piece_end, payload, ny, nx}.
@@ -376,22 +431,27 @@ module stk_dash_walker (
     reg [63:0] bypass_payload;
 
     always @(*) begin
-        case (dk_kind)
-            KIND_CONFIG: bypass_payload = {dk_y1, dk_x1[7:0], dk_addr, dk_derived, dk_value};
-            KIND_END:    bypass_payload = {dk_y1, dk_x1, dk_y0, dk_x0[15:3], dk_empty, dk_path_end, dk_closed};
-            default:     bypass_payload = {dk_y1, dk_x1, dk_y0, dk_x0};
+        case (head_kind)
+            KIND_CONFIG: bypass_payload = {head_y1, head_x1[7:0], head_addr, head_derived, head_value};
+            KIND_END:    bypass_payload = {head_y1, head_x1, head_y0, head_x0[15:3], head_empty, head_path_end, head_closed};
+            default:     bypass_payload = {head_y1, head_x1, head_y0, head_x0};
         endcase
     end
 
-    wire [OUTPUT_BITS-1:0] bypass_record = {dk_kind, dk_parity, dk_closing, dk_first, dk_first, 1'b0,
-                                            bypass_payload, dk_ny, dk_nx};
+    wire [OUTPUT_BITS-1:0] bypass_record = {head_kind, head_parity, head_closing, head_first, head_first, 1'b0,
+                                            bypass_payload, head_ny, head_nx};
     wire [OUTPUT_BITS-1:0] split_record  = {KIND_SEGMENT, split_parity_2, split_closing_2, split_first_2,
                                             split_piece_start_2, split_piece_end_2,
                                             end_point, start_point, split_ny_2, split_nx_2};
 
+    // Two entries written by pointer. kg_ready moves only the read pointer
+    // and the count flags, because it arrives late from the generator's
+    // sequencer and must not reach the data enables.
     reg                    out_valid;
-    reg [OUTPUT_BITS-1:0]  out_data;
-    reg [OUTPUT_BITS-1:0]  skid_data;
+    reg                    out_write;
+    reg                    out_read;
+    reg [OUTPUT_BITS-1:0]  out_entry_0;
+    reg [OUTPUT_BITS-1:0]  out_entry_1;
 
     wire                   split_push = split_valid_2 & split_emit_2;
     wire                   push       = take | (advance & split_push);
@@ -400,38 +460,33 @@ module stk_dash_walker (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_valid  <= 1'b0;
-            skid_valid <= 1'b0;
+            out_valid <= 1'b0;
+            out_full  <= 1'b0;
+            out_write <= 1'b0;
+            out_read  <= 1'b0;
         end else begin
-            if (skid_valid) begin
-                if (pop) begin
-                    skid_valid <= 1'b0;
-                end
-            end else if (push) begin
-                if (!out_valid || pop) begin
-                    out_valid <= 1'b1;
-                end else begin
-                    skid_valid <= 1'b1;
-                end
-            end else if (pop) begin
-                out_valid <= 1'b0;
+            if (push)
+                out_write <= ~out_write;
+            if (pop)
+                out_read <= ~out_read;
+            if (push & ~pop) begin
+                out_valid <= 1'b1;
+                out_full  <= out_valid;
+            end else if (pop & ~push) begin
+                out_valid <= out_full;
+                out_full  <= 1'b0;
             end
         end
     end
 
     always @(posedge clk) begin
-        if (skid_valid) begin
-            if (pop) begin
-                out_data <= skid_data;
-            end
-        end else if (push) begin
-            if (!out_valid || pop) begin
-                out_data <= result;
-            end else begin
-                skid_data <= result;
-            end
-        end
+        if (push & ~out_write)
+            out_entry_0 <= result;
+        if (push & out_write)
+            out_entry_1 <= result;
     end
+
+    wire [OUTPUT_BITS-1:0] out_data = out_read ? out_entry_1 : out_entry_0;
 
     // ------------------------------------------------------------------------
     // Output fields

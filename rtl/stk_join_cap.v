@@ -680,126 +680,137 @@ module stk_join_cap #(
     // Vertex program of the record
     // ------------------------------------------------------------------------
 
-    reg [35:0] program_codes;
-    reg [3:0]  program_count;
-    reg [1:0]  arc_enable;
-    reg [7:0]  arc_position;
-    reg [1:0]  arc_base;
-    reg [3:0]  arc_vector;
-    reg [1:0]  arc_turn_negative;
-    reg [1:0]  arc_cap;
-    reg        arc_number;
-
+    // The list is built as a head and a tail with fixed positions, and the
+    // tail is shifted up by the head length. Codes are never written through
+    // an index that changes inside the same block, because Yosys read_slang
+    // kept only the first such write.
     wire cap_square = s5_cap == 2'd1;
     wire cap_round  = s5_cap == 2'd2;
+    wire join_miter = s5_join_kind == JOIN_MITER;
+    wire join_round = s5_join_kind == JOIN_ROUND;
 
-    task append;
-        input [3:0] code;
-        begin
-            program_codes[4 * program_count +: 4] = code;
-            program_count = program_count + 4'd1;
-        end
-    endtask
+    wire [3:0] left_a_code = s5_left ? V_A_MINUS_OB : V_A_PLUS_OB;
+    wire [3:0] left_b_code = s5_left ? V_B_MINUS_OB : V_B_PLUS_OB;
+    wire [1:0] join_vector = s5_left ? VECTOR_MINUS_OA : VECTOR_OA;
 
-    task open_arc;
-        input       base;
-        input [1:0] vector;
-        input       turn_negative;
-        input       cap;
-        begin
-            arc_enable[arc_number]            = 1'b1;
-            arc_position[4 * arc_number +: 4] = program_count;
-            arc_base[arc_number]              = base;
-            arc_vector[2 * arc_number +: 2]   = vector;
-            arc_turn_negative[arc_number]     = turn_negative;
-            arc_cap[arc_number]               = cap;
-            arc_number                        = 1'b1;
-        end
-    endtask
+    reg [11:0] head_codes;
+    reg [1:0]  head_count;
+    reg        head_arc;
+    reg        head_arc_base;
+    reg [1:0]  head_arc_vector;
+    reg        head_arc_turn_negative;
+    reg        head_arc_cap;
+    reg [23:0] tail_codes;
+    reg [2:0]  tail_count;
+    reg        tail_arc;
 
     always @(*) begin
-        program_codes     = 36'd0;
-        program_count     = 4'd0;
-        arc_enable        = 2'b00;
-        arc_position      = 8'd0;
-        arc_base          = 2'b00;
-        arc_vector        = 4'd0;
-        arc_turn_negative = 2'b00;
-        arc_cap           = 2'b00;
-        arc_number        = 1'b0;
+        head_codes             = 12'd0;
+        head_count             = 2'd0;
+        head_arc               = 1'b0;
+        head_arc_base          = 1'b0;
+        head_arc_vector        = VECTOR_OA;
+        head_arc_turn_negative = 1'b0;
+        head_arc_cap           = 1'b0;
+        tail_codes             = 24'd0;
+        tail_count             = 3'd0;
+        tail_arc               = 1'b0;
 
         if (s5_segment) begin
 
             // join or doubled first vertex
             if (s5_piece_start) begin
-                append(V_A_PLUS_OB);
-            end else if (s5_join_kind == JOIN_MITER) begin
-                append(V_TIP_A);
-            end else if (s5_join_kind == JOIN_ROUND) begin
-                open_arc(1'b0, s5_left ? VECTOR_MINUS_OA : VECTOR_OA, ~s5_left, 1'b0);
-                append(s5_left ? V_A_MINUS_OB : V_A_PLUS_OB);
+                head_codes = {8'd0, V_A_PLUS_OB};
+                head_count = 2'd1;
+            end else if (join_miter) begin
+                head_codes = {8'd0, V_TIP_A};
+                head_count = 2'd1;
+            end else if (join_round) begin
+                head_codes             = {8'd0, left_a_code};
+                head_count             = 2'd1;
+                head_arc               = 1'b1;
+                head_arc_vector        = join_vector;
+                head_arc_turn_negative = ~s5_left;
             end
 
             // body
-            append(V_A_PLUS_OB);
-            append(V_A_MINUS_OB);
-            append(V_B_PLUS_OB);
-            append(V_B_MINUS_OB);
             if (s5_piece_end) begin
-                append(V_B_MINUS_OB);
+                tail_codes = {4'd0, V_B_MINUS_OB, V_B_MINUS_OB, V_B_PLUS_OB, V_A_MINUS_OB, V_A_PLUS_OB};
+                tail_count = 3'd5;
+            end else begin
+                tail_codes = {8'd0, V_B_MINUS_OB, V_B_PLUS_OB, V_A_MINUS_OB, V_A_PLUS_OB};
+                tail_count = 3'd4;
             end
 
         end else if (!s5_empty && s5_closed) begin
 
             // closing join
             if (s5_piece_open & s5_on) begin
-                if (s5_join_kind == JOIN_MITER) begin
-                    append(V_TIP_B);
-                end else if (s5_join_kind == JOIN_ROUND) begin
-                    open_arc(1'b1, s5_left ? VECTOR_MINUS_OA : VECTOR_OA, ~s5_left, 1'b0);
-                    append(s5_left ? V_B_MINUS_OB : V_B_PLUS_OB);
+                if (join_miter) begin
+                    head_codes = {8'd0, V_TIP_B};
+                    head_count = 2'd1;
+                end else if (join_round) begin
+                    head_codes             = {8'd0, left_b_code};
+                    head_count             = 2'd1;
+                    head_arc               = 1'b1;
+                    head_arc_base          = 1'b1;
+                    head_arc_vector        = join_vector;
+                    head_arc_turn_negative = ~s5_left;
                 end
-                append(V_B_PLUS_OB);
-                append(V_B_MINUS_OB);
-                append(V_B_MINUS_OB);
+                tail_codes = {12'd0, V_B_MINUS_OB, V_B_MINUS_OB, V_B_PLUS_OB};
+                tail_count = 3'd3;
             end else if (s5_piece_open) begin
-                append(V_A_MINUS_OA);
+                head_codes = {8'd0, V_A_MINUS_OA};
+                head_count = 2'd1;
             end
 
         end else if (!s5_empty) begin
 
             // end cap and piece end
-            if (s5_piece_open) begin
-                if (cap_square) begin
-                    append(V_END_LEFT);
-                    append(V_END_RIGHT);
-                    append(V_END_RIGHT);
-                end else if (cap_round) begin
-                    open_arc(1'b0, VECTOR_OA, 1'b1, 1'b1);
-                    append(V_A_MINUS_OA);
-                    append(V_A_MINUS_OA);
-                end else begin
-                    append(V_A_MINUS_OA);
-                end
+            if (s5_piece_open & cap_square) begin
+                head_codes = {V_END_RIGHT, V_END_RIGHT, V_END_LEFT};
+                head_count = 2'd3;
+            end else if (s5_piece_open & cap_round) begin
+                head_codes             = {4'd0, V_A_MINUS_OA, V_A_MINUS_OA};
+                head_count             = 2'd2;
+                head_arc               = 1'b1;
+                head_arc_turn_negative = 1'b1;
+                head_arc_cap           = 1'b1;
+            end else if (s5_piece_open) begin
+                head_codes = {8'd0, V_A_MINUS_OA};
+                head_count = 2'd1;
             end
 
             // deferred start cap piece
             if (s5_on & cap_square) begin
-                append(V_START_LEFT);
-                append(V_START_LEFT);
-                append(V_START_RIGHT);
-                append(V_B_PLUS_OB);
-                append(V_B_MINUS_OB);
-                append(V_B_MINUS_OB);
+                tail_codes = {V_B_MINUS_OB, V_B_MINUS_OB, V_B_PLUS_OB,
+                              V_START_RIGHT, V_START_LEFT, V_START_LEFT};
+                tail_count = 3'd6;
             end else if (s5_on & cap_round) begin
-                append(V_B_PLUS_OB);
-                open_arc(1'b1, VECTOR_OB, 1'b0, 1'b1);
-                append(V_B_MINUS_OB);
-                append(V_B_MINUS_OB);
+                tail_codes = {12'd0, V_B_MINUS_OB, V_B_MINUS_OB, V_B_PLUS_OB};
+                tail_count = 3'd3;
+                tail_arc   = 1'b1;
             end
 
         end
     end
+
+    wire [35:0] tail_wide     = {12'd0, tail_codes};
+    wire [35:0] program_codes = {24'd0, head_codes} | (tail_wide << {head_count, 2'b00});
+    wire [3:0]  program_count = {2'b00, head_count} + {1'b0, tail_count};
+
+    // The tail arc is the deferred round start cap, which opens on B with
+    // +ob and a left turn one place into the tail. Fields of an unused arc
+    // stay zero.
+    wire [3:0] tail_arc_position = tail_arc ? ({2'b00, head_count} + 4'd1) : 4'd0;
+    wire [1:0] tail_arc_vector   = tail_arc ? VECTOR_OB : VECTOR_OA;
+
+    wire [1:0] arc_enable        = head_arc ? {tail_arc, 1'b1} : {1'b0, tail_arc};
+    wire [7:0] arc_position      = head_arc ? {tail_arc_position, 4'd0} : {4'd0, tail_arc_position};
+    wire [1:0] arc_base          = head_arc ? {tail_arc, head_arc_base} : {1'b0, tail_arc};
+    wire [3:0] arc_vector        = head_arc ? {tail_arc_vector, head_arc_vector} : {2'b00, tail_arc_vector};
+    wire [1:0] arc_turn_negative = {1'b0, head_arc_turn_negative};
+    wire [1:0] arc_cap           = head_arc ? {tail_arc, head_arc_cap} : {1'b0, tail_arc};
 
     // ------------------------------------------------------------------------
     // Stage 6: window sequencer

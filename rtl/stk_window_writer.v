@@ -55,6 +55,7 @@ module stk_window_writer (
     reg  [2:0]   state;
     reg  [2:0]   state_next;
     reg          in_ready_q;
+    reg          take_ready;
     reg          awake;
     reg          open;
     reg          parity;
@@ -71,21 +72,47 @@ module stk_window_writer (
     reg          out_valid;
 
     // ------------------------------------------------------------------------
+    // Port register
+    // ------------------------------------------------------------------------
+
+    // The beat is loaded straight from the pins whenever in_ready is high, so
+    // no input port reaches more than a mux before a flop. Every later step
+    // reads the copy, one cycle after the pins.
+    reg  [39:0]  port_data;
+    reg          port_valid;
+    wire         accept;
+
+    always @(posedge clk) begin
+        if (in_ready_q)
+            port_data <= {in_data[47:40], in_data[31:0]};
+    end
+
+    wire port_valid_next = in_ready_q ? in_valid : (port_valid & ~accept);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            port_valid <= 1'b0;
+        else
+            port_valid <= port_valid_next;
+    end
+
+    wire unused_in_bits = &{1'b0, in_data[39:32]};
+
+    // ------------------------------------------------------------------------
     // Beat decode
     // ------------------------------------------------------------------------
 
-    wire         accept        = in_valid & in_ready_q;
-    wire         beat_config   = in_data[47];
-    wire         beat_first    = in_data[46];
-    wire         beat_last     = in_data[45];
-    wire         beat_closed   = in_data[44];
-    wire         beat_path_end = in_data[43];
-    wire [3:0]   beat_addr     = in_data[43:40];
-    wire [15:0]  beat_y        = in_data[31:16];
-    wire [15:0]  beat_x        = in_data[15:0];
-    wire [15:0]  beat_value    = in_data[15:0];
+    assign accept = port_valid & take_ready;
 
-    wire unused_beat_bits = &{1'b0, in_data[39:32]};
+    wire         beat_config   = port_data[39];
+    wire         beat_first    = port_data[38];
+    wire         beat_last     = port_data[37];
+    wire         beat_closed   = port_data[36];
+    wire         beat_path_end = port_data[35];
+    wire [3:0]   beat_addr     = port_data[35:32];
+    wire [15:0]  beat_y        = port_data[31:16];
+    wire [15:0]  beat_x        = port_data[15:0];
+    wire [15:0]  beat_value    = port_data[15:0];
 
     wire accept_config = accept & beat_config;
     wire accept_vertex = accept & ~beat_config;
@@ -416,19 +443,22 @@ module stk_window_writer (
     wire out_valid_next = push | (out_valid & ~wd_ready);
 
     // A beat that finds the subpath closed never loads the output register,
-    // so in_ready need not wait for it to drain.
-    wire in_ready_next = awake & (state_next == S_IDLE) & (~out_valid_next | ~open_next);
+    // so the port register need not wait for it to drain.
+    wire take_ready_next = awake & (state_next == S_IDLE) & (~out_valid_next | ~open_next);
+    wire in_ready_next   = awake & (take_ready_next | ~port_valid_next);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state      <= S_IDLE;
             awake      <= 1'b0;
+            take_ready <= 1'b0;
             in_ready_q <= 1'b0;
             out_valid  <= 1'b0;
             open       <= 1'b0;
         end else begin
             state      <= state_next;
             awake      <= 1'b1;
+            take_ready <= take_ready_next;
             in_ready_q <= in_ready_next;
             out_valid  <= out_valid_next;
             open       <= open_next;

@@ -282,6 +282,58 @@ proc first_stage {inst patterns} {
     return 0
 }
 
+# Repair buffers can sit anywhere on a chain, so the next SCD pin (or
+# lockup latch) is searched through buffer trees.
+proc is_buffer {inst} {
+    return [regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]
+}
+
+proc next_link {net out_net lockup_master} {
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq $out_net} {
+            return OUT
+        }
+        foreach iterm [$net getITerms] {
+            set pin  [[$iterm getMTerm] getName]
+            set inst [$iterm getInst]
+            if {$pin eq "SCD" || ($pin eq "D" && [[$inst getMaster] getName] eq $lockup_master)} {
+                return $iterm
+            }
+            if {$pin eq "A" && [is_buffer $inst]} {
+                lappend pending [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return NULL
+}
+
+# The clock domain of a flop is the net at the root of its clock, traced
+# back through clock buffers and clock gates.
+proc clock_root {net} {
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        if {[is_buffer $driver]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[string match *__sdlclkp* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            return $net
+        }
+    }
+    return $net
+}
+
 # Follow each chain from its scan_in port, through SCD pins, lockup latches
 # and repair buffers, to its scan_out port.
 set lengths {}
@@ -294,26 +346,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous_clock NULL
     set latched 0
     set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    while {$net ne "NULL" && $net ne $out_net} {
-        set next NULL
-        foreach iterm [$net getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            set inst [$iterm getInst]
-            set master_name [[$inst getMaster] getName]
-            if {$pin eq "SCD" || ($pin eq "D" && $master_name eq $lockup_master)
-                    || ($pin eq "A" && [regexp {__(buf|clkbuf|dlygate|dlymetal)} $master_name])} {
-                set next $iterm
-            }
+    while {$net ne "NULL"} {
+        set next [next_link $net $out_net $lockup_master]
+        if {$next eq "OUT"} {
+            break
         }
         if {$next eq "NULL"} {
             fail "scan chain $chain breaks at net [$net getName]"
             break
         }
         set inst [$next getInst]
-        set pin [[$next getMTerm] getName]
-        if {$pin eq "SCD"} {
+        if {[[$next getMTerm] getName] eq "SCD"} {
             incr length
-            set clock [[$inst findITerm CLK] getNet]
+            set clock [clock_root [[$inst findITerm CLK] getNet]]
             if {$previous_clock ne "NULL" && $clock ne $previous_clock && !$latched} {
                 incr clock_changes
             }
@@ -321,13 +366,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set latched 0
             set last $inst
             set visited([$inst getName]) 1
-            set net [[$inst findITerm Q] getNet]
-        } elseif {$pin eq "D"} {
-            set latched 1
-            set net [[$inst findITerm Q] getNet]
         } else {
-            set net [[$inst findITerm X] getNet]
+            set latched 1
         }
+        set net [[$inst findITerm Q] getNet]
         if {$length > [llength $scan_flops]} {
             fail "scan chain $chain loops"
             break

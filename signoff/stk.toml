@@ -117,3 +117,11 @@ reason = "a FIFO word is read only after the synchronized write pointer shows it
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+
+[[mutants.keep]]
+module = "sky130_sram_2kbyte_1rw1r_32x512_8"
+reason = "the kit's SRAM model gives read data 3 ns after the falling edge and clears it after the rising edge, and those delays are its function"

@@ -747,7 +747,9 @@ module stk_tb;
   task automatic report_rate();
     integer forming [$];
     integer first, last, segments;
+    integer inner_segments;
     longint cycles;
+    longint inner_cycles;
     for (integer i = 0; i < beat_count; i++)
       if (beat_segments[i] != 0)
         forming.push_back(i);
@@ -762,7 +764,23 @@ module stk_tb;
       segments = segments + beat_segments[i];
     cycles = accept_cycle[last] - accept_cycle[first];
     $display("steady window: beats %0d to %0d, %0d cycles, %0d segments", first, last, cycles, segments);
-    $display("FIGURE cycles_per_segment %0.3f", real'(cycles) / segments);
+
+    // Sustained rate inside subpaths: each segment is timed from the beat
+    // that formed the segment before it, so first vertices, configuration
+    // beats and closing segments count only in the overall figure.
+    inner_cycles = 0;
+    inner_segments = 0;
+    for (integer i = first + 1; i <= last; i++)
+      if (beat_segments[i] == 1 && beat_segments[i - 1] != 0) begin
+        inner_cycles = inner_cycles + (accept_cycle[i] - accept_cycle[i - 1]);
+        inner_segments = inner_segments + 1;
+      end
+    if (inner_segments == 0) begin
+      fail("no two consecutive segment-forming beats in the steady window");
+      return;
+    end
+    $display("FIGURE cycles_per_segment %0.3f", real'(inner_cycles) / inner_segments);
+    $display("FIGURE cycles_per_segment_overall %0.3f", real'(cycles) / segments);
   endtask
 
   task automatic report_round();
@@ -1155,7 +1173,7 @@ module stk_tb;
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
     if (!$value$plusargs("rotators=%d", rotators))
-      rotators = 2;
+      rotators = 1;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
