@@ -111,10 +111,10 @@ check-floorplan:
 
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory scan BUILD_DIR=build/ci PLACE_TIMING_DRIVEN=0 && \
-	env IN_DB=build/ci/3_2_scan.odb SRAM_LIB_DIR=build/ci/lib $(OPENROAD) flow/checks.tcl && \
-	signoff run signoff/stk.toml --early build/ci/3_2_scan.odb --out build/signoff-early && \
-	env CHECK_DB=build/ci/3_2_scan.odb SRAM_LIB_DIR=build/ci/lib CHECK_SETTINGS=flow/config/stk.tcl \
+	$(MAKE) --no-print-directory place BUILD_DIR=build/ci PLACE_TIMING_DRIVEN=0 && \
+	env IN_DB=build/ci/3_place.odb SRAM_LIB_DIR=build/ci/lib $(OPENROAD) flow/checks.tcl && \
+	signoff run signoff/stk.toml --early build/ci/3_place.odb --out build/signoff-early && \
+	env CHECK_DB=build/ci/3_place.odb SRAM_LIB_DIR=build/ci/lib CHECK_SETTINGS=flow/config/stk.tcl \
 	    $(OPENROAD) scripts/check_floorplan.tcl; \
 	status=$$?; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s, status $$status"; \

@@ -138,57 +138,72 @@ module stk_direction (
     end
 
     // ------------------------------------------------------------------------
-    // Cycle 1: input register
+    // Cycle 1: input register and magnitudes
     // ------------------------------------------------------------------------
+
+    // The magnitudes come from both differences of the end points in
+    // parallel, because wd_dx is itself a subtraction behind the window
+    // writer's register. They fit in 16 unsigned bits, so the squares need
+    // no sign handling.
+    wire [16:0] dx_forward  = {wd_x1[15], wd_x1} - {wd_x0[15], wd_x0};
+    wire [16:0] dx_backward = {wd_x0[15], wd_x0} - {wd_x1[15], wd_x1};
+    wire [16:0] dy_forward  = {wd_y1[15], wd_y1} - {wd_y0[15], wd_y0};
+    wire [16:0] dy_backward = {wd_y0[15], wd_y0} - {wd_y1[15], wd_y1};
 
     reg signed [16:0] dx_c2;
     reg signed [16:0] dy_c2;
+    reg [15:0]        dx_size_c2;
+    reg [15:0]        dy_size_c2;
 
     always @(posedge clk) begin
         if (advance) begin
-            dx_c2 <= wd_dx;
-            dy_c2 <= wd_dy;
+            dx_c2      <= wd_dx;
+            dy_c2      <= wd_dy;
+            dx_size_c2 <= dx_forward[16] ? dx_backward[15:0] : dx_forward[15:0];
+            dy_size_c2 <= dy_forward[16] ? dy_backward[15:0] : dy_forward[15:0];
         end
     end
+
+    wire unused_backward_bits = &{1'b0, dx_backward[16], dy_backward[16]};
 
     // ------------------------------------------------------------------------
     // Cycles 2 and 3: squared length
     // ------------------------------------------------------------------------
 
-    // dx * dx is split at bit 8 of the second operand
-    wire signed [8:0]  dx_low  = {1'b0, dx_c2[7:0]};
-    wire signed [8:0]  dy_low  = {1'b0, dy_c2[7:0]};
-    wire signed [8:0]  dx_high = dx_c2[16:8];
-    wire signed [8:0]  dy_high = dy_c2[16:8];
+    // a^2 = ah^2 * 2^16 + ah * al * 2^9 + al^2 for a = ah * 2^8 + al, so each
+    // square takes three 8x8 products
+    wire [7:0] dx_high = dx_size_c2[15:8];
+    wire [7:0] dx_low  = dx_size_c2[7:0];
+    wire [7:0] dy_high = dy_size_c2[15:8];
+    wire [7:0] dy_low  = dy_size_c2[7:0];
 
-    wire signed [25:0] square_x_low  = dx_c2 * dx_low;
-    wire signed [25:0] square_x_high = dx_c2 * dx_high;
-    wire signed [25:0] square_y_low  = dy_c2 * dy_low;
-    wire signed [25:0] square_y_high = dy_c2 * dy_high;
-
-    reg signed [25:0] square_x_low_c3;
-    reg signed [25:0] square_x_high_c3;
-    reg signed [25:0] square_y_low_c3;
-    reg signed [25:0] square_y_high_c3;
+    reg [15:0]        square_x_high_c3;
+    reg [15:0]        square_x_cross_c3;
+    reg [15:0]        square_x_low_c3;
+    reg [15:0]        square_y_high_c3;
+    reg [15:0]        square_y_cross_c3;
+    reg [15:0]        square_y_low_c3;
     reg signed [16:0] dx_c3;
     reg signed [16:0] dy_c3;
 
     always @(posedge clk) begin
         if (advance) begin
-            square_x_low_c3  <= square_x_low;
-            square_x_high_c3 <= square_x_high;
-            square_y_low_c3  <= square_y_low;
-            square_y_high_c3 <= square_y_high;
-            dx_c3            <= dx_c2;
-            dy_c3            <= dy_c2;
+            square_x_high_c3  <= dx_high * dx_high;
+            square_x_cross_c3 <= dx_high * dx_low;
+            square_x_low_c3   <= dx_low * dx_low;
+            square_y_high_c3  <= dy_high * dy_high;
+            square_y_cross_c3 <= dy_high * dy_low;
+            square_y_low_c3   <= dy_low * dy_low;
+            dx_c3             <= dx_c2;
+            dy_c3             <= dy_c2;
         end
     end
 
-    // The sum is taken modulo 2^34, which holds every dx^2 + dy^2
-    wire [33:0] length_squared = {square_x_high_c3, 8'd0}
-                                 + {square_y_high_c3, 8'd0}
-                                 + {{8{square_x_low_c3[25]}}, square_x_low_c3}
-                                 + {{8{square_y_low_c3[25]}}, square_y_low_c3};
+    // Every dx^2 + dy^2 is below 2^33
+    wire [33:0] length_squared = {2'b00, square_x_high_c3, square_x_low_c3}
+                                 + {2'b00, square_y_high_c3, square_y_low_c3}
+                                 + {9'd0, square_x_cross_c3, 9'd0}
+                                 + {9'd0, square_y_cross_c3, 9'd0};
 
     reg [33:0]        length_squared_c4;
     reg signed [16:0] dx_c4;

@@ -133,16 +133,18 @@ module stk_join_cap #(
 
     // Each front stage loads when it is empty or its record moves on, so
     // bubbles between records close up behind a record that takes several
-    // windows in the sequencer.
+    // windows in the sequencer. Stage 5 waits only on the hold register,
+    // which keeps the sequencer decision out of the front load chain.
     reg  seq_valid;
     wire seq_done;
+    reg  hold_valid;
     reg  s1_valid;
     reg  s2_valid;
     reg  s3_valid;
     reg  s4_valid;
     reg  s5_valid;
     wire seq_load = ~seq_valid | (beat_move & seq_done);
-    wire s5_load  = ~s5_valid | seq_load;
+    wire s5_load  = ~hold_valid;
     wire s4_load  = ~s4_valid | s5_load;
     wire s3_load  = ~s3_valid | s4_load;
     wire s2_load  = ~s2_valid | s3_load;
@@ -850,42 +852,107 @@ module stk_join_cap #(
     reg [6:0]         seq_place;
 
 
+    // ------------------------------------------------------------------------
+    // Hold register ahead of the sequencer
+    // ------------------------------------------------------------------------
+
+    // A stage 5 record that the sequencer cannot take is parked here, and
+    // stage 5 stalls only while this register is full.
+    localparam integer RECORD_BITS = 276;
+
+    wire [RECORD_BITS-1:0] s5_record = {
+        s5_path_end, program_codes, program_count, arc_enable, arc_position,
+        arc_base, arc_vector, arc_turn_negative, arc_cap,
+        s5_ax, s5_ay, s5_bx, s5_by, s5_class, s5_left, s5_dots, s5_zeros,
+        s5_seed, s5_e, s5_oa_x, s5_oa_y, s5_ob_x, s5_ob_y, s5_ux, s5_uy
+    };
+
+    reg [RECORD_BITS-1:0] hold_record;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_valid <= 1'b0;
+        end else begin
+            hold_valid <= ~seq_load & (hold_valid | s5_valid);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!hold_valid) begin
+            hold_record <= s5_record;
+        end
+    end
+
+    wire [RECORD_BITS-1:0] record = hold_valid ? hold_record : s5_record;
+    wire                   record_valid  = hold_valid | s5_valid;
+
+    wire               record_path_end;
+    wire [35:0]        record_codes;
+    wire [3:0]         record_count;
+    wire [1:0]         record_arc_enable;
+    wire [7:0]         record_arc_position;
+    wire [1:0]         record_arc_base;
+    wire [3:0]         record_arc_vector;
+    wire [1:0]         record_arc_turn_negative;
+    wire [1:0]         record_arc_cap;
+    wire [15:0]        record_ax;
+    wire [15:0]        record_ay;
+    wire [15:0]        record_bx;
+    wire [15:0]        record_by;
+    wire [3:0]         record_class;
+    wire               record_left;
+    wire signed [17:0] record_dots;
+    wire [3:0]         record_zeros;
+    wire [15:0]        record_seed;
+    wire [15:0]        record_e;
+    wire signed [14:0] record_oa_x;
+    wire signed [14:0] record_oa_y;
+    wire signed [14:0] record_ob_x;
+    wire signed [14:0] record_ob_y;
+    wire signed [15:0] record_ux;
+    wire signed [15:0] record_uy;
+
+    assign {record_path_end, record_codes, record_count, record_arc_enable, record_arc_position,
+            record_arc_base, record_arc_vector, record_arc_turn_negative, record_arc_cap,
+            record_ax, record_ay, record_bx, record_by, record_class, record_left, record_dots, record_zeros,
+            record_seed, record_e, record_oa_x, record_oa_y, record_ob_x, record_ob_y, record_ux, record_uy} = record;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             seq_valid <= 1'b0;
         end else if (seq_load) begin
-            seq_valid <= s5_valid;
+            seq_valid <= record_valid;
         end
     end
 
     always @(posedge clk) begin
         if (seq_load) begin
-            seq_path_end          <= s5_path_end;
-            seq_codes             <= program_codes;
-            seq_count             <= program_count;
-            seq_arc_enable        <= arc_enable;
-            seq_arc_position      <= arc_position;
-            seq_arc_base          <= arc_base;
-            seq_arc_vector        <= arc_vector;
-            seq_arc_turn_negative <= arc_turn_negative;
-            seq_arc_cap           <= arc_cap;
-            seq_ax                <= s5_ax;
-            seq_ay                <= s5_ay;
-            seq_bx                <= s5_bx;
-            seq_by                <= s5_by;
-            seq_class             <= s5_class;
-            seq_left              <= s5_left;
-            seq_dots              <= s5_dots;
-            seq_zeros             <= s5_zeros;
-            seq_seed              <= s5_seed;
-            seq_re_high           <= s5_seed * s5_e[15:8];
-            seq_re_low            <= s5_seed * s5_e[7:0];
-            seq_oa_x              <= s5_oa_x;
-            seq_oa_y              <= s5_oa_y;
-            seq_ob_x              <= s5_ob_x;
-            seq_ob_y              <= s5_ob_y;
-            seq_ux                <= s5_ux;
-            seq_uy                <= s5_uy;
+            seq_path_end          <= record_path_end;
+            seq_codes             <= record_codes;
+            seq_count             <= record_count;
+            seq_arc_enable        <= record_arc_enable;
+            seq_arc_position      <= record_arc_position;
+            seq_arc_base          <= record_arc_base;
+            seq_arc_vector        <= record_arc_vector;
+            seq_arc_turn_negative <= record_arc_turn_negative;
+            seq_arc_cap           <= record_arc_cap;
+            seq_ax                <= record_ax;
+            seq_ay                <= record_ay;
+            seq_bx                <= record_bx;
+            seq_by                <= record_by;
+            seq_class             <= record_class;
+            seq_left              <= record_left;
+            seq_dots              <= record_dots;
+            seq_zeros             <= record_zeros;
+            seq_seed              <= record_seed;
+            seq_re_high           <= record_seed * record_e[15:8];
+            seq_re_low            <= record_seed * record_e[7:0];
+            seq_oa_x              <= record_oa_x;
+            seq_oa_y              <= record_oa_y;
+            seq_ob_x              <= record_ob_x;
+            seq_ob_y              <= record_ob_y;
+            seq_ux                <= record_ux;
+            seq_uy                <= record_uy;
         end
     end
 
@@ -1193,7 +1260,7 @@ module stk_join_cap #(
     assign seq_done = window_last;
 
     // The first window starts in the arc when the list begins with one
-    wire load_in_arc = arc_enable[0] & (arc_position[3:0] == 4'd0);
+    wire load_in_arc = record_arc_enable[0] & (record_arc_position[3:0] == 4'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -55,7 +55,6 @@ module stk_window_writer (
     reg  [2:0]   state;
     reg  [2:0]   state_next;
     reg          in_ready_q;
-    reg          take_ready;
     reg          awake;
     reg          open;
     reg          parity;
@@ -72,47 +71,21 @@ module stk_window_writer (
     reg          out_valid;
 
     // ------------------------------------------------------------------------
-    // Port register
-    // ------------------------------------------------------------------------
-
-    // The beat is loaded straight from the pins whenever in_ready is high, so
-    // no input port reaches more than a mux before a flop. Every later step
-    // reads the copy, one cycle after the pins.
-    reg  [39:0]  port_data;
-    reg          port_valid;
-    wire         accept;
-
-    always @(posedge clk) begin
-        if (in_ready_q)
-            port_data <= {in_data[47:40], in_data[31:0]};
-    end
-
-    wire port_valid_next = in_ready_q ? in_valid : (port_valid & ~accept);
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            port_valid <= 1'b0;
-        else
-            port_valid <= port_valid_next;
-    end
-
-    wire unused_in_bits = &{1'b0, in_data[39:32]};
-
-    // ------------------------------------------------------------------------
     // Beat decode
     // ------------------------------------------------------------------------
 
-    assign accept = port_valid & take_ready;
+    wire         accept        = in_valid & in_ready_q;
+    wire         beat_config   = in_data[47];
+    wire         beat_first    = in_data[46];
+    wire         beat_last     = in_data[45];
+    wire         beat_closed   = in_data[44];
+    wire         beat_path_end = in_data[43];
+    wire [3:0]   beat_addr     = in_data[43:40];
+    wire [15:0]  beat_y        = in_data[31:16];
+    wire [15:0]  beat_x        = in_data[15:0];
+    wire [15:0]  beat_value    = in_data[15:0];
 
-    wire         beat_config   = port_data[39];
-    wire         beat_first    = port_data[38];
-    wire         beat_last     = port_data[37];
-    wire         beat_closed   = port_data[36];
-    wire         beat_path_end = port_data[35];
-    wire [3:0]   beat_addr     = port_data[35:32];
-    wire [15:0]  beat_y        = port_data[31:16];
-    wire [15:0]  beat_x        = port_data[15:0];
-    wire [15:0]  beat_value    = port_data[15:0];
+    wire unused_beat_bits = &{1'b0, in_data[39:32]};
 
     wire accept_config = accept & beat_config;
     wire accept_vertex = accept & ~beat_config;
@@ -330,13 +303,8 @@ module stk_window_writer (
 
     wire out_free = ~out_valid | wd_ready;
 
-    wire [16:0] segment_dx = {beat_x[15], beat_x} - {prev_x[15], prev_x};
-    wire [16:0] segment_dy = {beat_y[15], beat_y} - {prev_y[15], prev_y};
-    wire        segment_zero = (beat_x == prev_x) & (beat_y == prev_y);
-
-    wire [16:0] closing_dx = {first_x[15], first_x} - {prev_x[15], prev_x};
-    wire [16:0] closing_dy = {first_y[15], first_y} - {prev_y[15], prev_y};
-    wire        closing_zero = (first_x == prev_x) & (first_y == prev_y);
+    wire segment_zero = (beat_x == prev_x) & (beat_y == prev_y);
+    wire closing_zero = (first_x == prev_x) & (first_y == prev_y);
 
     // A first vertex is taken before its parity is checked, so that in_ready
     // stays a register. It waits here until the read-back of the earlier
@@ -443,22 +411,19 @@ module stk_window_writer (
     wire out_valid_next = push | (out_valid & ~wd_ready);
 
     // A beat that finds the subpath closed never loads the output register,
-    // so the port register need not wait for it to drain.
-    wire take_ready_next = awake & (state_next == S_IDLE) & (~out_valid_next | ~open_next);
-    wire in_ready_next   = awake & (take_ready_next | ~port_valid_next);
+    // so in_ready need not wait for it to drain.
+    wire in_ready_next = awake & (state_next == S_IDLE) & (~out_valid_next | ~open_next);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state      <= S_IDLE;
             awake      <= 1'b0;
-            take_ready <= 1'b0;
             in_ready_q <= 1'b0;
             out_valid  <= 1'b0;
             open       <= 1'b0;
         end else begin
             state      <= state_next;
             awake      <= 1'b1;
-            take_ready <= take_ready_next;
             in_ready_q <= in_ready_next;
             out_valid  <= out_valid_next;
             open       <= open_next;
@@ -500,7 +465,9 @@ module stk_window_writer (
             first_y <= beat_y;
         end
 
-        if (accept_start | push_segment) begin
+        // A zero-length segment reloads the same point, so every vertex
+        // beat loads and the segment compare stays off this enable.
+        if (accept_vertex) begin
             prev_x <= beat_x;
             prev_y <= beat_y;
         end
@@ -530,12 +497,14 @@ module stk_window_writer (
             vb_we_q <= start_go | push_segment;
     end
 
+    // The write fields load every cycle and vb_we_q qualifies them, so no
+    // input pin reaches an enable here.
     always @(posedge clk) begin
         if (start_go) begin
             vb_sel_q   <= ~parity;
             vb_index_q <= 8'd0;
             vb_wdata_q <= {first_y, first_x};
-        end else if (push_segment) begin
+        end else begin
             vb_sel_q   <= parity;
             vb_index_q <= index_next;
             vb_wdata_q <= {beat_y, beat_x};
@@ -556,8 +525,6 @@ module stk_window_writer (
     reg [15:0] out_y0;
     reg [15:0] out_x1;
     reg [15:0] out_y1;
-    reg [16:0] out_dx;
-    reg [16:0] out_dy;
     reg        out_parity;
     reg [7:0]  out_index;
     reg        out_first;
@@ -569,16 +536,28 @@ module stk_window_writer (
     reg        out_path_end;
     reg        out_empty;
 
+    // Every push finds the register free, so it loads whenever it is free
+    // and out_valid alone marks a record. The kind follows from the state,
+    // because in S_IDLE only a segment or the end of the open subpath is
+    // pushed. This keeps the segment compare off the register enables.
+    reg [1:0] record_kind;
+
+    always @(*) begin
+        case (state)
+            S_IDLE:  record_kind = beat_first ? KIND_END : KIND_SEGMENT;
+            S_CLOSE: record_kind = KIND_SEGMENT;
+            S_END:   record_kind = KIND_END;
+            default: record_kind = KIND_CONFIG;
+        endcase
+    end
+
     always @(posedge clk) begin
-        if (push) begin
-            out_kind     <= push_any_segment ? KIND_SEGMENT :
-                            push_config      ? KIND_CONFIG  : KIND_END;
+        if (out_free) begin
+            out_kind     <= record_kind;
             out_x0       <= prev_x;
             out_y0       <= prev_y;
             out_x1       <= push_closing ? first_x    : beat_x;
             out_y1       <= push_closing ? first_y    : beat_y;
-            out_dx       <= push_closing ? closing_dx : segment_dx;
-            out_dy       <= push_closing ? closing_dy : segment_dy;
             out_parity   <= parity;
             out_index    <= segment_index;
             out_first    <= ~any_segment;
@@ -598,8 +577,10 @@ module stk_window_writer (
     assign wd_y0       = out_y0;
     assign wd_x1       = out_x1;
     assign wd_y1       = out_y1;
-    assign wd_dx       = out_dx;
-    assign wd_dy       = out_dy;
+    // The difference is taken behind the register, because the pins arrive
+    // late. The first stage of the direction unit has room for it.
+    assign wd_dx       = {out_x1[15], out_x1} - {out_x0[15], out_x0};
+    assign wd_dy       = {out_y1[15], out_y1} - {out_y0[15], out_y0};
     assign wd_parity   = out_parity;
     assign wd_index    = out_index;
     assign wd_first    = out_first;
