@@ -135,7 +135,7 @@ module stk_dash_walker (
 
     reg [3:0]   dash_count;
     reg [15:0]  dash_offset;
-    reg [127:0] dash_entry;
+    wire [127:0] dash_entry;
     reg         solid;
 
     wire is_segment = head_kind == KIND_SEGMENT;
@@ -167,13 +167,23 @@ module stk_dash_walker (
         end
     end
 
-    always @(posedge cfg_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            dash_entry <= 128'd0;
-        end else if (head_addr[3]) begin
-            dash_entry[16*head_addr[2:0] +: 16] <= head_value;
+    // One register per entry, with a constant slice each, so that every
+    // synthesis front end reads the write the same way
+    genvar entry;
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : g_entry
+            reg [15:0] value;
+
+            always @(posedge cfg_clk or negedge rst_n) begin
+                if (!rst_n)
+                    value <= 16'd0;
+                else if (head_addr == 4'd8 + entry)
+                    value <= head_value;
+            end
+
+            assign dash_entry[16*entry +: 16] = value;
         end
-    end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Walk state

@@ -136,7 +136,7 @@ module stk_window_writer (
     reg [12:0]  miter_limit;
     reg [3:0]   dash_count;
     reg [15:0]  dash_offset;
-    reg [127:0] dash_entries;
+    wire [127:0] dash_entries;
 
     always @(posedge cfg_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -146,10 +146,7 @@ module stk_window_writer (
             miter_limit  <= 13'h0400;
             dash_count   <= 4'd0;
             dash_offset  <= 16'd0;
-            dash_entries <= 128'd0;
-        end else if (beat_addr[3]) begin
-            dash_entries[16*beat_addr[2:0] +: 16] <= beat_value;
-        end else begin
+        end else if (!beat_addr[3]) begin
             case (beat_addr[2:0])
                 3'd0:    half_width  <= limited_half_width;
                 3'd1:    join_style  <= beat_value[1:0];
@@ -161,6 +158,24 @@ module stk_window_writer (
             endcase
         end
     end
+
+    // One register per dash entry, with a constant slice each, so that every
+    // synthesis front end reads the write the same way
+    genvar entry;
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : g_entry
+            reg [15:0] value;
+
+            always @(posedge cfg_clk or negedge rst_n) begin
+                if (!rst_n)
+                    value <= 16'd0;
+                else if (beat_addr == 4'd8 + entry)
+                    value <= beat_value;
+            end
+
+            assign dash_entries[16*entry +: 16] = value;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Changed flags
