@@ -202,8 +202,11 @@ The join latency is counted from the cycle in which the input accepts the beat
 that completes segment i+1 to the cycle in which the word that holds the first
 vertex of join i is written to the output banks. For a miter join that vertex
 is the tip; for a bevel join it is the first vertex of segment i+1. The bound
-holds for joins without dash splits or round arcs. Closing joins and caps are
-excluded. The output bank write precedes the word's appearance at out_data by
+holds for joins without dash splits or round arcs, while the join and cap
+generator is not still writing an earlier subpath's caps, closing join or
+round arcs. Closing joins and caps are excluded. A join that waits behind such
+work is delayed by the cycles that the work takes (ceil(K / ROTATORS) per arc
+of K points, 1 to 3 cycles per cap or closing join). The output bank write precedes the word's appearance at out_data by
 the drain latency, which is at least 5 stk_clk cycles plus 3 ras_clk cycles
 (102.9 ns) and at most one ras_clk cycle more, while the FIFO is empty.
 

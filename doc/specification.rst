@@ -18,8 +18,10 @@ macros (512 words of 32 bits, one read-write and one read port, 683.1 x 416.54
 um each).
 
 The level, the top module and the sign-off configuration are all named
-``stk``. The sizing parameter ``ROTATORS`` (1 to 3, planned 2) sets the number
-of arc rotators in the join and cap generator.
+``stk``. The sizing parameter ``ROTATORS`` (1 to 3, planned 2, set to 1 after
+the first synthesis) sets the number of arc rotators in the join and cap
+generator. A third rotator adds no throughput, because a four-vertex word
+holds at most two arc points with their centres.
 
 The ports, beat formats, registers, output words and resets are specified in
 the "Mayweed-STK interface specification". Every arithmetic result and the
@@ -158,8 +160,25 @@ rests on the typical-only view and is an estimate.
 The planned area is about 0.40 mm2 of standard cells (5,500 scan flops at 26
 um2 and 30,500 other cells at 8 um2) and 2.276 mm2 of macros (8 x 284,538
 um2). At 48% utilization the core is about 5.58 mm2, or 2890 x 1930 um at 3:2,
-and the die adds a 30 um margin on every side. The figures are corrected from
-the first synthesis and fixed at RTL freeze.
+and the die adds a 30 um margin on every side.
+
+The first synthesis (run r01) corrected these figures. With ROTATORS = 1, the
+value nearest the planned cell count, the netlist holds 95,024 cells and about
+8,300 flops, and the outline sized from it at 48% is listed below. The outline
+is fixed at RTL freeze.
+
+==========================  ==============================
+Figure                      Value (run r02)
+==========================  ==============================
+Standard cells              95,024 (plan about 36,000)
+Core                        3011.16 x 2007.36 um, 6.044 mm2
+Die                         3071.88 x 2072.64 um
+Utilization after placement 51.0% (cells, taps and macros)
+==========================  ==============================
+
+The measured join latency is 22 cycles in the sustained workload, one cycle
+less than the plan's stage chart, because the packer writes a word in the
+cycle after it takes the record.
 
 5. Floorplan
 ============
