@@ -8,13 +8,17 @@ Mayweed-STK runs
 
 Every run that decided something is listed below. Slack is at ss_100C_1v60
 with the aging derate and uncertainty (setup) and at ff_n40C_1v95 (hold), in
-ns. Overflow and DRC count are given once the run reaches global and detailed
-routing.
+ns, with ideal clocks. Overflow and DRC count are given once a run reaches
+global and detailed routing.
 
-=====  ===========  ==================  ==========  ===========  ======  ========  =====  ================  ==================
-Run    Commit       Stage reached       WNS         TNS          Hold    Overflow  DRC    Area (core)       Record
-=====  ===========  ==================  ==========  ===========  ======  ========  =====  ================  ==================
-p0     b86f9b0      placement           -11.66      -21,764      +0.359  n/a       n/a    3027.7 x 2018.2   r02 (last section)
-r01    582fdf5      synthesis           n/a         n/a          n/a     n/a       n/a    95,024 cells      r01_synthesis.rst
-r02    582fdf5      placement           -6.992      -10,648      +0.306  n/a       n/a    3011.2 x 2007.4   r02_place.rst
-=====  ===========  ==================  ==========  ===========  ======  ========  =====  ================  ==================
+=====  ===========  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
+Run    Commit       Stage reached       WNS         TNS          Hold    Overflow  DRC    Core (um)           Record
+=====  ===========  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
+p0     b86f9b0      placement           -11.66      -21,764      +0.359  n/a       n/a    3027.7 x 2018.2     r02_place.rst
+r01    582fdf5      synthesis           n/a         n/a          n/a     n/a       n/a    95,024 cells        r01_synthesis.rst
+r02    582fdf5      placement           -6.992      -10,648      +0.306  n/a       n/a    3011.2 x 2007.4     r02_place.rst
+r03    170e2e2      placement           -4.067      -1,356       +0.324  n/a       n/a    3015.3 x 2010.1     r03_place.rst
+=====  ===========  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
+
+Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
+picture of the latest placement is r03_place.png.

@@ -8,10 +8,12 @@ sky130hd block (sky130A PDK, sky130_fd_sc_hd cells) with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, built by the project's own Yosys and
 OpenROAD scripts.
 
-![Placed layout, run r02](runs/r02_place.png)
+![Placed layout, run r03](runs/r03_place.png)
 
 The block is **not signed off**. It is placed but not yet routed, and placed
-setup timing misses its target (see below).
+setup timing misses its target (see below). The figures in this file come from
+the commits named in the table; the latest figures are from commit 170e2e2
+(placement) and 4c0b8db (testbench).
 
 ## Targets and measured results
 
@@ -20,14 +22,14 @@ ss_100C_1v60 with the aging derate, in ns.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup WNS, stk_clk (placed, ideal clocks) | >= 0 at sign-off, >= -0.63 at placement | -6.992 | r02, 582fdf5 |
-| Setup WNS, ras_clk (placed) | >= 0 | +2.615 | r02, 582fdf5 |
-| Hold WNS, fast corner (placed) | >= 0 | +0.306 | r02, 582fdf5 |
-| Sustained throughput | 2 cycles per segment | 2.000 (2.583 with subpath starts and configuration beats) | bench workload, 582fdf5 |
-| Join latency | <= 24 cycles | 22 measured inside the design, bench bound 23 | bench workload, 582fdf5 |
+| Setup WNS, stk_clk (placed, ideal clocks) | >= 0 at sign-off, >= -0.63 at placement | -4.067 | r03, 170e2e2 |
+| Setup WNS, ras_clk (placed) | >= 0 | +2.257 | r03, 170e2e2 |
+| Hold WNS, fast corner (placed) | >= 0 | +0.324 | r03, 170e2e2 |
+| Sustained throughput | 2 cycles per segment | 2.000 (2.583 with subpath starts and configuration beats) | bench workload, 4c0b8db |
+| Join latency | <= 24 cycles | 22 measured inside the design, bench bound 23 | bench workload, 4c0b8db |
 | Round arc chord error | < 0.25 px | 0.207 px (model) | model/check_geometry.py |
-| Standard cells | about 36,000 | 95,024 (ROTATORS = 1) | r01, 582fdf5 |
-| Core outline at 48% | about 3:2 | 3011.16 x 2007.36 um | r02, 582fdf5 |
+| Standard cells | about 36,000 | 94,637 (ROTATORS = 1) | r03, 170e2e2 |
+| Core outline at 48% | about 3:2 | 3015.30 x 2010.08 um | r03, 170e2e2 |
 | Trunk wire on met4/met5 at double width | 100% | not built yet | |
 | Static IR drop | <= 3% per rail | estimate 0.6% (not analysed) | |
 
@@ -38,19 +40,27 @@ Closed:
 - The specification documents in doc/ (datasheet, interface, datapath,
   integration notes, review table).
 - The bit-exact reference model with its vectors, and the RTL of every unit.
-- The top-level testbench: all twelve runs pass on the RTL, and line and branch
-  coverage pass (`signoff run signoff/stk.toml --only lock,design,bench,coverage`).
+- The top-level testbench: all twelve runs pass on the RTL, line and branch
+  coverage pass, and 50 of 50 drawn mutants are caught
+  (`signoff run signoff/stk.toml --only lock,design,bench,coverage,mutants`,
+  commit 4c0b8db).
 - Floorplan, macro and pin placement, power grid, taps, scan insertion (eight
   chains) and placement, by script.
 
 Open (each is listed in signoff/pending):
 
-- Placed setup timing: the join and cap generator's stall logic, the direction
-  unit's squares and the window writer's input path are too long (run r02).
-- Mutation testing: the sign-off command reads the join and cap generator
-  differently from Verilator, so the unmutated design fails there.
-- Size: the design is about 2.6 times the specification's 36,000 cells.
-- Clock trees, routing, extraction, GDS and the full sign-off run.
+- Placed setup timing: -4.067 ns on stk_clk (run r03). The join and cap
+  generator's sequencer still decides its next window in one cycle, and the
+  direction unit's normal products need one more split (runs/r03_place.rst).
+- The bench measures round joins and caps at up to 2 cycles over
+  ceil(points / ROTATORS) on average.
+- Size: the design is about 2.6 times the specification's 36,000 cells. The
+  locked limits plan 72,000 cells, twice the specification's figure, so the
+  sign-off size check does not show this miss.
+- Clock trees, routing, extraction, GDS, the hand-off views and the full
+  sign-off run. RTL freeze is not declared, so the outline is not fixed.
+- Shift-mode timing, including the hold of capture paths between the two
+  clock trees, has not been run (it needs the clock trees).
 - Two overdraw cases of the model's geometry check.
 
 ## Using the repository
