@@ -7,6 +7,7 @@ SDC          ?= constraints/stk_func.sdc
 DERATE       ?= constraints/derate.tcl
 ROTATORS     ?= 1
 PLACE_TIMING_DRIVEN ?= 1
+PLACE_REPAIR ?= 1
 
 BUILD_DIR    := build/flow
 STAMP_DIR    := $(BUILD_DIR)/stamps
@@ -99,7 +100,7 @@ scan: global
 
 place: scan
 	$(STAGE) 3_place $(place_db) flow/place.tcl $(SETTINGS) $(SDC) $(DERATE) $(scan_db) -- \
-	    env IN_DB=$(scan_db) OUT_DB=$(place_db) $(OPENROAD) flow/place.tcl
+	    env IN_DB=$(scan_db) OUT_DB=$(place_db) PLACE_REPAIR=$(PLACE_REPAIR) $(OPENROAD) flow/place.tcl
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -111,7 +112,7 @@ check-floorplan:
 
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory place BUILD_DIR=build/ci PLACE_TIMING_DRIVEN=0 && \
+	$(MAKE) --no-print-directory place BUILD_DIR=build/ci PLACE_TIMING_DRIVEN=0 PLACE_REPAIR=0 && \
 	env IN_DB=build/ci/3_place.odb SRAM_LIB_DIR=build/ci/lib $(OPENROAD) flow/checks.tcl && \
 	signoff run signoff/stk.toml --early build/ci/3_place.odb --out build/signoff-early && \
 	env CHECK_DB=build/ci/3_place.odb SRAM_LIB_DIR=build/ci/lib CHECK_SETTINGS=flow/config/stk.tcl \

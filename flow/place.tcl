@@ -19,7 +19,13 @@ file mkdir $report_dir
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+
+# CI places without timing-driven iterations, and repair_design on nets that
+# no one has buffered yet takes longer than CI's budget; CI judges only
+# constraints and legality
+if {![info exists ::env(PLACE_REPAIR)] || $::env(PLACE_REPAIR)} {
+    repair_design
+}
 repair_tie_fanout -separation 5 $tie_master/HI
 repair_tie_fanout -separation 5 $tie_master/LO
 
