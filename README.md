@@ -75,5 +75,7 @@ Yosys, OpenROAD, Verilator, Icarus Verilog and the sky130A PDK at $PDK_ROOT.
 | `make check-model` | the model's self-checks and its geometry check |
 | `signoff run signoff/stk.toml` | the whole sign-off (needs the routed layout) |
 
-build/ should be a link to a folder outside the checkout. Each flow stage
+`bash .ci/run` took 16.6 minutes in a fresh clone on this machine (commit
+78abaa9), and passed. build/ should be a link to a folder outside the
+checkout. Each flow stage
 reruns only when the content of one of its inputs changes.
