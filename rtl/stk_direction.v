@@ -351,47 +351,75 @@ module stk_direction (
     // Cycles 8 and 9: normal and length
     // ------------------------------------------------------------------------
 
-    wire signed [8:0]  rsqrt_low  = {1'b0, rsqrt_c8[7:0]};
-    wire signed [7:0]  rsqrt_high = {1'b0, rsqrt_c8[14:8]};
+    // Each product takes four 8x8 partial products, summed in cycle 9
+    wire signed [8:0] rsqrt_low  = {1'b0, rsqrt_c8[7:0]};
+    wire signed [8:0] rsqrt_high = {2'b00, rsqrt_c8[14:8]};
+    wire signed [7:0] dxs_high   = dxs_c8[15:8];
+    wire signed [7:0] dys_high   = dys_c8[15:8];
 
-    wire signed [23:0] normal_x_low  = dys_c8 * rsqrt_low;
-    wire signed [22:0] normal_x_high = dys_c8 * rsqrt_high;
-    wire signed [23:0] normal_y_low  = dxs_c8 * rsqrt_low;
-    wire signed [22:0] normal_y_high = dxs_c8 * rsqrt_high;
-    wire [23:0]        length_low    = mantissa_c8 * rsqrt_c8[7:0];
-    wire [22:0]        length_high   = mantissa_c8 * rsqrt_c8[14:8];
+    wire [15:0]        normal_x_low_low   = dys_c8[7:0] * rsqrt_c8[7:0];
+    wire [14:0]        normal_x_low_high  = dys_c8[7:0] * rsqrt_c8[14:8];
+    wire signed [15:0] normal_x_high_low  = dys_high * rsqrt_low;
+    wire signed [14:0] normal_x_high_high = dys_high * rsqrt_high;
+    wire [15:0]        normal_y_low_low   = dxs_c8[7:0] * rsqrt_c8[7:0];
+    wire [14:0]        normal_y_low_high  = dxs_c8[7:0] * rsqrt_c8[14:8];
+    wire signed [15:0] normal_y_high_low  = dxs_high * rsqrt_low;
+    wire signed [14:0] normal_y_high_high = dxs_high * rsqrt_high;
+    wire [15:0]        length_low_low     = mantissa_c8[7:0] * rsqrt_c8[7:0];
+    wire [14:0]        length_low_high    = mantissa_c8[7:0] * rsqrt_c8[14:8];
+    wire [15:0]        length_high_low    = mantissa_c8[15:8] * rsqrt_c8[7:0];
+    wire [14:0]        length_high_high   = mantissa_c8[15:8] * rsqrt_c8[14:8];
 
-    reg signed [23:0] normal_x_low_c9;
-    reg signed [22:0] normal_x_high_c9;
-    reg signed [23:0] normal_y_low_c9;
-    reg signed [22:0] normal_y_high_c9;
-    reg [23:0]        length_low_c9;
-    reg [22:0]        length_high_c9;
+    reg [15:0]        normal_x_low_low_c9;
+    reg [14:0]        normal_x_low_high_c9;
+    reg signed [15:0] normal_x_high_low_c9;
+    reg signed [14:0] normal_x_high_high_c9;
+    reg [15:0]        normal_y_low_low_c9;
+    reg [14:0]        normal_y_low_high_c9;
+    reg signed [15:0] normal_y_high_low_c9;
+    reg signed [14:0] normal_y_high_high_c9;
+    reg [15:0]        length_low_low_c9;
+    reg [14:0]        length_low_high_c9;
+    reg [15:0]        length_high_low_c9;
+    reg [14:0]        length_high_high_c9;
     reg [4:0]         shift_c9;
 
     always @(posedge clk) begin
         if (advance) begin
-            normal_x_low_c9  <= normal_x_low;
-            normal_x_high_c9 <= normal_x_high;
-            normal_y_low_c9  <= normal_y_low;
-            normal_y_high_c9 <= normal_y_high;
-            length_low_c9    <= length_low;
-            length_high_c9   <= length_high;
-            shift_c9         <= shift_c8;
+            normal_x_low_low_c9   <= normal_x_low_low;
+            normal_x_low_high_c9  <= normal_x_low_high;
+            normal_x_high_low_c9  <= normal_x_high_low;
+            normal_x_high_high_c9 <= normal_x_high_high;
+            normal_y_low_low_c9   <= normal_y_low_low;
+            normal_y_low_high_c9  <= normal_y_low_high;
+            normal_y_high_low_c9  <= normal_y_high_low;
+            normal_y_high_high_c9 <= normal_y_high_high;
+            length_low_low_c9     <= length_low_low;
+            length_low_high_c9    <= length_low_high;
+            length_high_low_c9    <= length_high_low;
+            length_high_high_c9   <= length_high_high;
+            shift_c9              <= shift_c8;
         end
     end
 
     // Products are S1.29 for the normal and U2.29 for the length
-    wire [15:0] normal_x_term;
-    wire [15:0] normal_y_term;
-    wire [17:0] length_term;
-    wire [14:0] normal_x_fraction_unused;
-    wire [14:0] normal_y_fraction_unused;
-    wire [12:0] length_fraction_unused;
+    wire [30:0] normal_x_full = {normal_x_high_high_c9, 16'd0}
+                                + {{7{normal_x_high_low_c9[15]}}, normal_x_high_low_c9, 8'd0}
+                                + {8'd0, normal_x_low_high_c9, 8'd0}
+                                + {15'd0, normal_x_low_low_c9};
+    wire [30:0] normal_y_full = {normal_y_high_high_c9, 16'd0}
+                                + {{7{normal_y_high_low_c9[15]}}, normal_y_high_low_c9, 8'd0}
+                                + {8'd0, normal_y_low_high_c9, 8'd0}
+                                + {15'd0, normal_y_low_low_c9};
+    wire [30:0] length_full   = {length_high_high_c9, 16'd0}
+                                + {7'd0, length_high_low_c9, 8'd0}
+                                + {8'd0, length_low_high_c9, 8'd0}
+                                + {15'd0, length_low_low_c9};
 
-    assign {normal_x_term, normal_x_fraction_unused} = {normal_x_high_c9, 8'd0} + {{7{normal_x_low_c9[23]}}, normal_x_low_c9};
-    assign {normal_y_term, normal_y_fraction_unused} = {normal_y_high_c9, 8'd0} + {{7{normal_y_low_c9[23]}}, normal_y_low_c9};
-    assign {length_term, length_fraction_unused}     = {length_high_c9, 8'd0} + {7'd0, length_low_c9};
+    wire [15:0] normal_x_term = normal_x_full[30:15];
+    wire [15:0] normal_y_term = normal_y_full[30:15];
+    wire [17:0] length_term   = length_full[30:13];
+    wire        unused_fraction = &{1'b0, normal_x_full[14:0], normal_y_full[14:0], length_full[12:0]};
 
     wire [15:0] normal_x = 16'd0 - normal_x_term;
     wire [15:0] normal_y = normal_y_term;

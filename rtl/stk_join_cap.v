@@ -858,13 +858,18 @@ module stk_join_cap #(
 
     // A stage 5 record that the sequencer cannot take is parked here, and
     // stage 5 stalls only while this register is full.
-    localparam integer RECORD_BITS = 276;
+    localparam integer RECORD_BITS = 308;
+
+    // The miter reciprocal operands are multiplied ahead of the hold mux to
+    // keep the multiplier out of the sequencer load path.
+    wire [23:0] s5_re_high = s5_seed * s5_e[15:8];
+    wire [23:0] s5_re_low  = s5_seed * s5_e[7:0];
 
     wire [RECORD_BITS-1:0] s5_record = {
         s5_path_end, program_codes, program_count, arc_enable, arc_position,
         arc_base, arc_vector, arc_turn_negative, arc_cap,
         s5_ax, s5_ay, s5_bx, s5_by, s5_class, s5_left, s5_dots, s5_zeros,
-        s5_seed, s5_e, s5_oa_x, s5_oa_y, s5_ob_x, s5_ob_y, s5_ux, s5_uy
+        s5_seed, s5_re_high, s5_re_low, s5_oa_x, s5_oa_y, s5_ob_x, s5_ob_y, s5_ux, s5_uy
     };
 
     reg [RECORD_BITS-1:0] hold_record;
@@ -904,7 +909,8 @@ module stk_join_cap #(
     wire signed [17:0] record_dots;
     wire [3:0]         record_zeros;
     wire [15:0]        record_seed;
-    wire [15:0]        record_e;
+    wire [23:0]        record_re_high;
+    wire [23:0]        record_re_low;
     wire signed [14:0] record_oa_x;
     wire signed [14:0] record_oa_y;
     wire signed [14:0] record_ob_x;
@@ -915,7 +921,7 @@ module stk_join_cap #(
     assign {record_path_end, record_codes, record_count, record_arc_enable, record_arc_position,
             record_arc_base, record_arc_vector, record_arc_turn_negative, record_arc_cap,
             record_ax, record_ay, record_bx, record_by, record_class, record_left, record_dots, record_zeros,
-            record_seed, record_e, record_oa_x, record_oa_y, record_ob_x, record_ob_y, record_ux, record_uy} = record;
+            record_seed, record_re_high, record_re_low, record_oa_x, record_oa_y, record_ob_x, record_ob_y, record_ux, record_uy} = record;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -945,8 +951,8 @@ module stk_join_cap #(
             seq_dots              <= record_dots;
             seq_zeros             <= record_zeros;
             seq_seed              <= record_seed;
-            seq_re_high           <= record_seed * record_e[15:8];
-            seq_re_low            <= record_seed * record_e[7:0];
+            seq_re_high           <= record_re_high;
+            seq_re_low            <= record_re_low;
             seq_oa_x              <= record_oa_x;
             seq_oa_y              <= record_oa_y;
             seq_ob_x              <= record_ob_x;
@@ -965,7 +971,7 @@ module stk_join_cap #(
     // point A0 is C + v, which the vertex sums form without a rotator.
     // Rotator 0 takes the first point k >= 1 of the window and rotator 1
     // the second, both from the arc that is open or pending at the window
-    // start, so the lookups depend on registered state only.
+    // start.
     wire       window_arc = seq_arc_index[0];
     wire [6:0] place_step = (seq_place + 7'd1) >> 1;
     wire [5:0] window_step = (seq_in_arc & (seq_place != 7'd0)) ? place_step[5:0] : 6'd1;
@@ -992,35 +998,32 @@ module stk_join_cap #(
     end
 
     wire signed [17:0] arc_limit = seq_arc_cap[window_arc] ? -18'sd16384 : seq_dots;
-    wire signed [17:0] first_cos;
-    wire signed [17:0] second_cos;
+    // table entries of the window
+    reg [16*ROTATORS-1:0] look_cos;
+    reg [16*ROTATORS-1:0] look_sin;
 
-    wire [16*ROTATORS-1:0] lane_cos;
     wire [18*ROTATORS-1:0] lane_dx;
     wire [18*ROTATORS-1:0] lane_dy;
 
     genvar lane;
     generate
         for (lane = 0; lane < ROTATORS; lane = lane + 1) begin : g_rotator
-            localparam [5:0] LANE_STEP = lane;
-
             stk_rotator u_rotator (
                 .clk           (clk),
                 .enable        (beat_move),
-                .arc_class     (seq_class),
-                .step          (window_step + LANE_STEP),
+                .table_cos     (look_cos[16 * lane +: 16]),
+                .table_sin     (look_sin[16 * lane +: 16]),
                 .turn_negative (seq_arc_turn_negative[window_arc]),
                 .vector_x      (window_vx),
                 .vector_y      (window_vy),
-                .cos_now       (lane_cos[16 * lane +: 16]),
                 .delta_x       (lane_dx[18 * lane +: 18]),
                 .delta_y       (lane_dy[18 * lane +: 18])
             );
         end
     endgenerate
 
-    assign first_cos  = {{2{lane_cos[15]}}, lane_cos[15:0]};
-    assign second_cos = {{2{lane_cos[16 * ARC_LANES - 1]}}, lane_cos[16 * (ARC_LANES - 1) +: 16]};
+    wire signed [17:0] first_cos  = {{2{look_cos[15]}}, look_cos[15:0]};
+    wire signed [17:0] second_cos = {{2{look_cos[16 * ARC_LANES - 1]}}, look_cos[16 * (ARC_LANES - 1) +: 16]};
 
     wire valid_first  = (window_step <= 6'd56) & (first_cos > arc_limit);
     wire valid_second = (window_step <= 6'd55) & (second_cos > arc_limit);
@@ -1255,9 +1258,114 @@ module stk_join_cap #(
                               window_items[12:7], window_items[5:0]};
     wire [3:0]  slot_valid = {window_items[27], window_items[20],
                               window_items[13], window_items[6]};
-    wire        window_last = ~next_in_arc & (next_fixed >= seq_count);
 
-    assign seq_done = window_last;
+    // ------------------------------------------------------------------------
+    // Arc-table lookahead
+    // ------------------------------------------------------------------------
+
+    // A window that stays in its arc moves the place on by a fixed amount.
+    // Every other next window starts at step 1 or 2. Its entries come from
+    // tables of constant step, and only the selection waits on the arc
+    // compare.
+    wire [6:0] stay_place = place_zero  ? 7'd4 :
+                            single_lane ? (place_odd ? seq_place + 7'd3 : seq_place + 7'd2) :
+                                          seq_place + 7'd4;
+    wire [6:0] stay_half  = (stay_place + 7'd1) >> 1;
+    wire [5:0] stay_step  = stay_half[5:0];
+
+    wire look_stay = seq_in_arc & ~arc_ends;
+    wire look_two  = next_in_arc & ((next_place == 7'd3) | (next_place == 7'd4));
+
+    wire [16*ROTATORS-1:0] load_cos;
+    wire [16*ROTATORS-1:0] load_sin;
+    wire [16*ROTATORS-1:0] stay_cos;
+    wire [16*ROTATORS-1:0] stay_sin;
+    wire [16*ROTATORS-1:0] one_cos;
+    wire [16*ROTATORS-1:0] one_sin;
+    wire [16*ROTATORS-1:0] two_cos;
+    wire [16*ROTATORS-1:0] two_sin;
+
+    generate
+        for (lane = 0; lane < ROTATORS; lane = lane + 1) begin : g_lookahead
+            localparam [5:0] LANE_STEP = lane;
+
+            stk_arc_table u_load_table (
+                .arc_class (record_class),
+                .step      (6'd1 + LANE_STEP),
+                .cos_value (load_cos[16 * lane +: 16]),
+                .sin_value (load_sin[16 * lane +: 16])
+            );
+
+            stk_arc_table u_stay_table (
+                .arc_class (seq_class),
+                .step      (stay_step + LANE_STEP),
+                .cos_value (stay_cos[16 * lane +: 16]),
+                .sin_value (stay_sin[16 * lane +: 16])
+            );
+
+            stk_arc_table u_one_table (
+                .arc_class (seq_class),
+                .step      (6'd1 + LANE_STEP),
+                .cos_value (one_cos[16 * lane +: 16]),
+                .sin_value (one_sin[16 * lane +: 16])
+            );
+
+            stk_arc_table u_two_table (
+                .arc_class (seq_class),
+                .step      (6'd2 + LANE_STEP),
+                .cos_value (two_cos[16 * lane +: 16]),
+                .sin_value (two_sin[16 * lane +: 16])
+            );
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (seq_load) begin
+            look_cos <= load_cos;
+            look_sin <= load_sin;
+        end else if (beat_move) begin
+            if (look_stay) begin
+                look_cos <= stay_cos;
+                look_sin <= stay_sin;
+            end else if (look_two) begin
+                look_cos <= two_cos;
+                look_sin <= two_sin;
+            end else begin
+                look_cos <= one_cos;
+                look_sin <= one_sin;
+            end
+        end
+    end
+
+    // The last-window decision is formed for each outcome of the arc
+    // compare and picked by valid_first and valid_second at the end, because
+    // seq_load fans out to every sequencer register and must not wait for
+    // the next-state logic behind the arc-table lookup.
+    function closes_after;
+        input [3:0] used;
+        begin
+            if ((used >= after_count) & later_exists) begin
+                closes_after = 1'b0;
+            end else if (used < after_count) begin
+                closes_after = (seq_fixed + used) >= seq_count;
+            end else begin
+                closes_after = after_end >= seq_count;
+            end
+        end
+    endfunction
+
+    wire [3:0] used_no_point  = place_zero ? 4'd2 : (place_odd ? 4'd3 : 4'd4);
+    wire [3:0] used_one_point = place_odd ? 4'd1 : 4'd2;
+
+    wire last_outside   = (group_count > 4'd4) ? ((seq_fixed + 4'd4) >= seq_count)
+                                               : (~this_exists & (group_end >= seq_count));
+    wire last_no_point  = closes_after(used_no_point);
+    wire last_one_point = ~place_zero & ~single_lane & closes_after(used_one_point);
+
+    assign seq_done = ~seq_in_arc  ? last_outside  :
+                      ~valid_first ? last_no_point :
+                      second_lane  ? 1'b0          :
+                                     last_one_point;
 
     // The first window starts in the arc when the list begins with one
     wire load_in_arc = record_arc_enable[0] & (record_arc_position[3:0] == 4'd0);
@@ -1283,7 +1391,7 @@ module stk_join_cap #(
 
     wire [2:0] window_count = {2'b00, slot_valid[0]} + {2'b00, slot_valid[1]} +
                               {2'b00, slot_valid[2]} + {2'b00, slot_valid[3]};
-    wire       window_path_end = seq_path_end & window_last;
+    wire       window_path_end = seq_path_end & seq_done;
     wire       window_valid = seq_valid & ((window_count != 3'd0) | window_path_end);
 
     // ------------------------------------------------------------------------
@@ -1637,7 +1745,7 @@ module stk_join_cap #(
                     oa_x_full[13:0], oa_y_full[13:0], ob_x_full[13:0], ob_y_full[13:0],
                     ux_full[12:0], uy_full[12:0], s2_a[18:16], e_full[15:0],
                     r1_full[14:0], tx_shifted[33:24], ty_shifted[33:24],
-                    lane_cos, lane_dx, lane_dy, place_step[6]};
+                    stay_half[6], lane_dx, lane_dy, place_step[6]};
 
     assign gv_valid    = out_valid;
     assign gv_count    = out_count;

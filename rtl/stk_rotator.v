@@ -5,31 +5,18 @@
 module stk_rotator (
     input  wire               clk,
     input  wire               enable,
-    input  wire [3:0]         arc_class,
-    input  wire [5:0]         step,
+    input  wire signed [15:0] table_cos,
+    input  wire signed [15:0] table_sin,
     input  wire               turn_negative,
     input  wire signed [14:0] vector_x,
     input  wire signed [14:0] vector_y,
-    output wire signed [15:0] cos_now,
     output reg  signed [17:0] delta_x,
     output reg  signed [17:0] delta_y
 );
 
     // ------------------------------------------------------------------------
-    // Table lookup
+    // Table entry and vector
     // ------------------------------------------------------------------------
-
-    wire signed [15:0] table_cos;
-    wire signed [15:0] table_sin;
-
-    stk_arc_table u_table (
-        .arc_class (arc_class),
-        .step      (step),
-        .cos_value (table_cos),
-        .sin_value (table_sin)
-    );
-
-    assign cos_now = table_cos;
 
     reg signed [15:0] cos_q;
     reg signed [15:0] sin_q;
