@@ -4,10 +4,12 @@
 
 NETLIST      ?= build/synth/stk.v
 SDC          ?= constraints/stk_func.sdc
+FLOW_SDC     ?= constraints/stk_flow.sdc
 DERATE       ?= constraints/derate.tcl
 ROTATORS     ?= 1
 PLACE_TIMING_DRIVEN ?= 1
 PLACE_REPAIR ?= 1
+CTS_REPAIR   ?= 1
 
 BUILD_DIR    := build/flow
 STAMP_DIR    := $(BUILD_DIR)/stamps
@@ -25,9 +27,9 @@ STAGE        := scripts/run_stage
 OPENROAD     := openroad -no_init -exit
 SETTINGS     := flow/load.tcl flow/config/stk.tcl
 
-.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place ci ci-flow ci-bench check-model check-floorplan clean
+.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts grt route eco final gds signoff own-checks check-scan-shift check-reset-x check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
 
-all: place
+all: gds
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -44,12 +46,19 @@ synth:
 # The 0.04 ns max_transition on the SRAM inputs stops repair_design, so the
 # copies hold those pins to 0.15 ns, the limit that the design keeps for them.
 # Each corner gets its own library name.
+#
+# The SRAM LEF states no antenna gate area, so the router would leave its
+# input nets unprotected. The copy gives every input pin 0.06 um2.
+SRAM_LEF     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_MASTER).lef
+
 lib:
-	$(STAGE) lib $(SRAM_LIB_DIR)/$(SRAM_MASTER)_fast.lib $(SRAM_LIB) -- \
+	$(STAGE) lib $(SRAM_LIB_DIR)/$(SRAM_MASTER).lef $(SRAM_LIB) $(SRAM_LEF) -- \
 	    sh -c 'for corner in slow fast; do \
 	        sed -e "s/max_transition *: *0.04 *;/max_transition : 0.15 ;/" \
 	            -e "1s/library *( *\([A-Za-z0-9_]*\) *)/library (\1_$$corner)/" \
-	            $(SRAM_LIB) > $(SRAM_LIB_DIR)/$(SRAM_MASTER)_$$corner.lib; done'
+	            $(SRAM_LIB) > $(SRAM_LIB_DIR)/$(SRAM_MASTER)_$$corner.lib; done; \
+	        sed -e "/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;" \
+	            $(SRAM_LEF) > $(SRAM_LIB_DIR)/$(SRAM_MASTER).lef'
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -65,9 +74,15 @@ pdn_db        := $(BUILD_DIR)/2_2_pdn.odb
 global_db     := $(BUILD_DIR)/3_1_global.odb
 scan_db       := $(BUILD_DIR)/3_2_scan.odb
 place_db      := $(BUILD_DIR)/3_place.odb
+cts_db        := $(BUILD_DIR)/4_cts.odb
+grt_db        := $(BUILD_DIR)/5_1_grt.odb
+route_db      := $(BUILD_DIR)/5_2_route.odb
+eco_db        := $(BUILD_DIR)/5_3_eco.odb
+final_db      := $(BUILD_DIR)/final.odb
+final_gds     := $(BUILD_DIR)/final.gds
 
 outline: lib $(if $(filter build/synth/stk.v,$(NETLIST)),synth)
-	$(STAGE) 1_1_floorplan $(floorplan_db) flow/floorplan.tcl $(SETTINGS) $(NETLIST) $(SDC) -- \
+	$(STAGE) 1_1_floorplan $(floorplan_db) flow/floorplan.tcl $(SETTINGS) $(NETLIST) $(SDC) $(SRAM_LIB_DIR)/$(SRAM_MASTER).lef -- \
 	    env OUT_DB=$(floorplan_db) $(OPENROAD) flow/floorplan.tcl
 
 macros: outline
@@ -101,6 +116,84 @@ scan: global
 place: scan
 	$(STAGE) 3_place $(place_db) flow/place.tcl $(SETTINGS) $(SDC) $(DERATE) $(scan_db) -- \
 	    env IN_DB=$(scan_db) OUT_DB=$(place_db) PLACE_REPAIR=$(PLACE_REPAIR) $(OPENROAD) flow/place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock trees and routing
+# ----------------------------------------------------------------------------
+
+cts: place
+	$(STAGE) 4_cts $(cts_db) flow/cts.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(place_db) -- \
+	    env SDC=$(FLOW_SDC) IN_DB=$(place_db) OUT_DB=$(cts_db) CTS_REPAIR=$(CTS_REPAIR) $(OPENROAD) flow/cts.tcl
+
+grt: cts
+	$(STAGE) 5_1_grt $(grt_db) flow/global_route.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(cts_db) -- \
+	    env SDC=$(FLOW_SDC) IN_DB=$(cts_db) OUT_DB=$(grt_db) $(OPENROAD) flow/global_route.tcl
+
+route: grt
+	$(STAGE) 5_2_route $(route_db) flow/detail_route.tcl $(SETTINGS) $(grt_db) -- \
+	    env IN_DB=$(grt_db) OUT_DB=$(route_db) $(OPENROAD) flow/detail_route.tcl
+
+# The ECO stage repairs what the extracted timing of the routed database still
+# misses, and passes the database on unchanged when nothing does.
+eco: route
+	$(STAGE) 5_3_eco $(eco_db) flow/eco.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(route_db) -- \
+	    env SDC=$(FLOW_SDC) IN_DB=$(route_db) OUT_DB=$(eco_db) $(OPENROAD) flow/eco.tcl
+
+final: eco
+	$(STAGE) 6_final $(final_db) flow/finish.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(eco_db) -- \
+	    env IN_DB=$(eco_db) OUT_DB=$(final_db) $(OPENROAD) flow/finish.tcl
+
+# KLayout finds the LEFs relative to the DEF's folder, so the technology file
+# is generated there.
+CELL_GDS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_MASTER).gds
+
+gds: final
+	$(STAGE) 6_gds $(final_gds) $(final_db) $(CELL_GDS) $(SRAM_GDS) -- \
+	    sh -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	            --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	            --output $(BUILD_DIR)/klayout.lyt \
+	            --lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	                $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	                $(SRAM_LIB_DIR)/$(SRAM_MASTER).lef \
+	            --reference-dir $(BUILD_DIR) && \
+	        klayout -zz -rd design_name=stk -rd in_def=$(BUILD_DIR)/final.def \
+	            -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file= \
+	            -rd out_file=$(final_gds) -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	            -r $(FLOW_HOME)/util/def2stream.py'
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff: gds
+	signoff run signoff/stk.toml --out build/signoff/stk; \
+	status=$$?; \
+	$(MAKE) -k --no-print-directory own-checks; \
+	own=$$?; \
+	test $$status -eq 0 -a $$own -eq 0
+
+# ----------------------------------------------------------------------------
+# Own checks of the laid-out design
+# ----------------------------------------------------------------------------
+
+CHECK_DB     ?= $(final_db)
+
+check-scan-shift:
+	python3 scripts/check_scan_shift.py $(CHECK_DB) --work build/own_sim/scan_shift
+
+check-reset-x:
+	python3 scripts/check_reset_x.py $(CHECK_DB) --work build/own_sim/reset_x
+
+# Each own check must fail on a bad input made from the good one.
+check-own-bad:
+	! python3 scripts/check_scan_shift.py $(CHECK_DB) --mutate cut   --work build/own_sim/bad_cut
+	! python3 scripts/check_scan_shift.py $(CHECK_DB) --mutate swap  --work build/own_sim/bad_swap
+	! python3 scripts/check_scan_shift.py $(CHECK_DB) --mutate clock --work build/own_sim/bad_clock
+	! python3 scripts/check_scan_shift.py --netlist tests/cases/scan_stage1_end.v --work build/own_sim/bad_stage1
+	! python3 scripts/check_reset_x.py $(CHECK_DB) --mutate --work build/own_sim/bad_reset
+
+own-checks: check-scan-shift check-reset-x
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -7,7 +7,7 @@ set_thread_count $thread_count
 
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set sram_lef     $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/${sram_master}.lef
+set sram_lef     $::env(SRAM_LIB_DIR)/${sram_master}.lef
 
 # ----------------------------------------------------------------------------
 # Corners

@@ -163,16 +163,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set constant_net $next_net
     }
 
-    set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $previous_net
-    [$buffer findITerm X] connect $out_net
+    # The last flop of a chain may have no reset, so scan_out is gated by
+    # scan_en and stays low in functional mode, as the RTL ties it.
+    set gate [odb::dbInst_create $block [$db findMaster $scan_out_master] "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect $scan_en_net
+    [$gate findITerm X] connect $out_net
     if {$previous ne "NULL"} {
-        $buffer setLocation {*}[$previous getLocation]
+        $gate setLocation {*}[$previous getLocation]
     } else {
         set pin_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
-        $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+        $gate setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
     }
-    $buffer setPlacementStatus PLACED
+    $gate setPlacementStatus PLACED
 
     puts [format "scan chain %d: %5d flops, ends on %s" $chain $length \
         [expr {$previous eq "NULL" ? "scan_in" : [$previous getName]}]]

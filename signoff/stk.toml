@@ -49,8 +49,11 @@ load_ff    = 10
 # Macros
 # ----------------------------------------------------------------------------
 
+# The layout reads a run-time copy of the kit's LEF that gives each input pin
+# an antenna gate area (Makefile, target lib).
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]

@@ -6,7 +6,7 @@
 # Session
 # ----------------------------------------------------------------------------
 
-set thread_count        6
+set thread_count        8
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -17,7 +17,7 @@ set fast_corner         ff_n40C_1v95
 set sram_master         sky130_sram_2kbyte_1rw1r_32x512_8
 set site_name           unithd
 set tie_master          sky130_fd_sc_hd__conb_1
-set buffer_master       sky130_fd_sc_hd__buf_2
+set scan_out_master     sky130_fd_sc_hd__and2_2
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -98,5 +98,30 @@ set place_pad_left      1
 set place_pad_right     1
 set signal_min_layer    met1
 set signal_max_layer    met4
-set clock_min_layer     met3
+set clock_min_layer     met4
 set clock_max_layer     met5
+
+# ----------------------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------------------
+
+set clock_ports             {stk_clk ras_clk}
+set clock_port_buffer       sky130_fd_sc_hd__clkbuf_16
+set clock_root_buffer       sky130_fd_sc_hd__clkbuf_16
+set clock_buffers           {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_cluster_size      20
+set clock_cluster_diameter  60
+set setup_margin            0.05
+set hold_margin             0.10
+set setup_passes            5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustment        {met1 0.45 met2 0.35 met3 0.15 met4 0.15 met5 0.10}
+set antenna_margin          30
+set antenna_iterations      5
+set route_end_iteration     64
+set fill_masters            {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set decap_masters           {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}

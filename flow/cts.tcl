@@ -1,0 +1,144 @@
+# ============================================================================
+# cts.tcl   clock trees, trunk rule and post-tree repair
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $::env(IN_DB)
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer met4
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
+
+set block [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# Each clock port drives one buffer beside its pin. The tree builder would
+# otherwise load the port with the long wire to its root, and the pin's
+# slew would pass the limit.
+set db [ord::get_db]
+set core [$block getCoreArea]
+foreach port $clock_ports {
+    set term [$block findBTerm $port]
+    set port_net [$term getNet]
+    set pin_box [$term getBBox]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_port_buffer] "${port}_port_buffer"]
+    set tree_net [odb::dbNet_create $block "${port}_port"]
+    $tree_net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        set load [$iterm getInst]
+        $iterm disconnect
+        [$load findITerm $pin_name] connect $tree_net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $tree_net
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+detailed_placement
+
+# The trunk rule is assigned below by net, so the tree builder adds none.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -balance_levels -repair_clock_nets -apply_ndr none
+
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Trunk rule
+# ----------------------------------------------------------------------------
+
+# A trunk net feeds only clock buffers and inverters. Every other clock net is
+# a leaf, since it reaches a register, latch, clock gate, clock mux or SRAM.
+# Trunks take twice the minimum width on met4 and met5, and global routing
+# keeps them on the clock layers (met4 and met5), which it applies to every
+# clock net that drives no register clock pin.
+create_ndr -name clock_trunk -width [list met4 *2 met5 *2]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+
+proc clock_buffer_input {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [regexp {^sky130_fd_sc_hd__clk(buf|inv)_} [$master getName]]
+}
+
+set trunk_count 0
+set leaf_count  0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set trunk 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        incr loads
+        if {![clock_buffer_input $iterm]} {
+            set trunk 0
+        }
+    }
+    if {$trunk && $loads > 0} {
+        $net setNonDefaultRule $trunk_rule
+        incr trunk_count
+    } else {
+        incr leaf_count
+    }
+}
+puts "clock nets: $trunk_count trunk, $leaf_count leaf"
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Port budgets follow the mean arrival of the built tree, so the constraints
+# are read again now that it stands.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+
+if {$::env(CTS_REPAIR)} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $setup_passes
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    detailed_placement
+    check_placement -verbose
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+source [file join [file dirname [info script]] report.tcl]
+write_timing_reports 4_cts
+report_clock_skew
+report_clock_min_period
+
+save_image -resolution 2.0 -display_option {Layers/met1 false} -display_option {Layers/li1 false} \
+    $report_dir/4_cts.png
+
+write_db $::env(OUT_DB)

@@ -1,0 +1,99 @@
+# ============================================================================
+# eco.tcl   timing repair on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack  [sta::worst_slack_cmd min]
+puts [format "eco: before, setup %.3f ns, hold %.3f ns" [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack]]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+proc cell_places {block} {
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+
+if {$setup_slack < 0 || $hold_slack < 0} {
+    set before [cell_places $block]
+
+    # Unchanged cells are locked, so that legalization moves only the new and
+    # resized ones.
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+
+    global_route -start_incremental
+    if {$hold_slack < 0} {
+        repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    }
+    if {$setup_slack < 0} {
+        repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $setup_passes
+    }
+    detailed_placement
+
+    # Nets on a new, resized or moved cell lose their wires and are routed
+    # again.
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set touched [$net getName] $net
+                }
+            }
+        }
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [dict size $touched] nets rerouted"
+    global_route -end_incremental
+
+    detailed_route -bottom_routing_layer $signal_min_layer -top_routing_layer $clock_max_layer \
+        -droute_end_iter $route_end_iteration -or_seed 42 -verbose 1 \
+        -output_drc $report_dir/5_3_eco_drc.rpt
+    global_connect
+
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    puts [format "eco: after, setup %.3f ns, hold %.3f ns" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+} else {
+    puts "eco: nothing to repair"
+}
+
+write_db $::env(OUT_DB)

@@ -1,0 +1,49 @@
+# ============================================================================
+# global_route.tcl   global routing, antenna repair and routed estimate
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer met4
+
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Trunk nets keep to the clock layers (met4 and met5); leaf nets and signals
+# stay on met1 to met4.
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
+foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $report_dir/5_1_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Routed estimate
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+source [file join [file dirname [info script]] report.tcl]
+write_timing_reports 5_1_grt
+
+write_db $::env(OUT_DB)

@@ -1,0 +1,69 @@
+// ============================================================================
+// stk_reset_x_sram.v   SRAM behavioural model for four-state simulation
+// ============================================================================
+
+// Follows the timing of the kit model (inputs registered on the rising edge,
+// read data unknown 1 ns later and valid 3 ns after the falling edge). The
+// kit model itself does not elaborate in Icarus, because it names its memory
+// before declaring it.
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+    input  wire        clk0,
+    input  wire        csb0,
+    input  wire        web0,
+    input  wire [3:0]  wmask0,
+    input  wire [8:0]  addr0,
+    input  wire [31:0] din0,
+    output reg  [31:0] dout0,
+    input  wire        clk1,
+    input  wire        csb1,
+    input  wire [8:0]  addr1,
+    output reg  [31:0] dout1
+);
+
+    reg [31:0] mem [0:511];
+    reg        csb0_reg;
+    reg        web0_reg;
+    reg [3:0]  wmask0_reg;
+    reg [8:0]  addr0_reg;
+    reg [31:0] din0_reg;
+    reg        csb1_reg;
+    reg [8:0]  addr1_reg;
+
+    // Port 0
+    always @(posedge clk0) begin
+        csb0_reg   = csb0;
+        web0_reg   = web0;
+        wmask0_reg = wmask0;
+        addr0_reg  = addr0;
+        din0_reg   = din0;
+        #1 dout0   = 32'bx;
+    end
+
+    always @(negedge clk0) begin
+        if (!csb0_reg && !web0_reg) begin
+            if (wmask0_reg[0])
+                mem[addr0_reg][7:0] = din0_reg[7:0];
+            if (wmask0_reg[1])
+                mem[addr0_reg][15:8] = din0_reg[15:8];
+            if (wmask0_reg[2])
+                mem[addr0_reg][23:16] = din0_reg[23:16];
+            if (wmask0_reg[3])
+                mem[addr0_reg][31:24] = din0_reg[31:24];
+        end
+        if (!csb0_reg && web0_reg)
+            dout0 <= #3 mem[addr0_reg];
+    end
+
+    // Port 1
+    always @(posedge clk1) begin
+        csb1_reg  = csb1;
+        addr1_reg = addr1;
+        #1 dout1  = 32'bx;
+    end
+
+    always @(negedge clk1) begin
+        if (!csb1_reg)
+            dout1 <= #3 mem[addr1_reg];
+    end
+
+endmodule
