@@ -18,7 +18,8 @@ p0     b86f9b0      placement           -11.66      -21,764      +0.359  n/a    
 r01    582fdf5      synthesis           n/a         n/a          n/a     n/a       n/a    95,024 cells        r01_synthesis.rst
 r02    582fdf5      placement           -6.992      -10,648      +0.306  n/a       n/a    3011.2 x 2007.4     r02_place.rst
 r03    170e2e2      placement           -4.067      -1,356       +0.324  n/a       n/a    3015.3 x 2010.1     r03_place.rst
+r04    2c0e2ca      placement           -0.340      -0.759       +0.169  n/a       n/a    3039.7 x 2026.4     r04_place.rst
 =====  ===========  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
-picture of the latest placement is r03_place.png.
+picture of the latest placement is r04_place.png.

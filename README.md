@@ -8,12 +8,13 @@ sky130hd block (sky130A PDK, sky130_fd_sc_hd cells) with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, built by the project's own Yosys and
 OpenROAD scripts.
 
-![Placed layout, run r03](runs/r03_place.png)
+![Placed layout, run r04](runs/r04_place.png)
 
-The block is **not signed off**. It is placed but not yet routed, and placed
-setup timing misses its target (see below). The figures in this file come from
-the commits named in the table; the latest figures are from commit 170e2e2
-(placement) and 4c0b8db (testbench).
+The block is **not signed off**. It is placed, and placed setup timing is
+within its placement target; clock trees, routing and the full sign-off are
+in progress. The figures in this file come from the commits named in the
+table; the latest figures are from commit 2c0e2ca (placement, run r04) and
+89666ba (testbench).
 
 ## Targets and measured results
 
@@ -22,14 +23,14 @@ ss_100C_1v60 with the aging derate, in ns.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup WNS, stk_clk (placed, ideal clocks) | >= 0 at sign-off, >= -0.63 at placement | -4.067 | r03, 170e2e2 |
-| Setup WNS, ras_clk (placed) | >= 0 | +2.257 | r03, 170e2e2 |
-| Hold WNS, fast corner (placed) | >= 0 | +0.324 | r03, 170e2e2 |
-| Sustained throughput | 2 cycles per segment | 2.000 (2.583 with subpath starts and configuration beats) | bench workload, 4c0b8db |
-| Join latency | <= 24 cycles | 22 measured inside the design, bench bound 23 | bench workload, 4c0b8db |
+| Setup WNS, stk_clk (placed, ideal clocks) | >= 0 at sign-off, >= -0.63 at placement | -0.340 | r04, 2c0e2ca |
+| Setup WNS, ras_clk (placed) | >= 0 | +2.245 | r04, 2c0e2ca |
+| Hold WNS, fast corner (placed) | >= 0 | +0.169 | r04, 2c0e2ca |
+| Sustained throughput | 2 cycles per segment | 2.000 (2.583 with subpath starts and configuration beats) | bench workload, 89666ba |
+| Join latency | <= 24 cycles | bench bound 23 | bench workload, 89666ba |
 | Round arc chord error | < 0.25 px | 0.207 px (model) | model/check_geometry.py |
-| Standard cells | about 36,000 | 94,637 (ROTATORS = 1) | r03, 170e2e2 |
-| Core outline at 48% | about 3:2 | 3015.30 x 2010.08 um | r03, 170e2e2 |
+| Standard cells | about 36,000 | 105,554 (ROTATORS = 1) | r04, 2c0e2ca |
+| Core outline at 48% | about 3:2 | 3039.68 x 2026.40 um | r04, 2c0e2ca |
 | Trunk wire on met4/met5 at double width | 100% | not built yet | |
 | Static IR drop | <= 3% per rail | estimate 0.6% (not analysed) | |
 
@@ -43,18 +44,16 @@ Closed:
 - The top-level testbench: all twelve runs pass on the RTL, line and branch
   coverage pass, and 50 of 50 drawn mutants are caught
   (`signoff run signoff/stk.toml --only lock,design,bench,coverage,mutants`,
-  commit 4c0b8db).
+  commit 89666ba).
 - Floorplan, macro and pin placement, power grid, taps, scan insertion (eight
-  chains) and placement, by script.
+  chains) and placement, by script. Placed stk_clk setup WNS is -0.340 ns
+  (run r04), within 5% of the period.
 
 Open (each is listed in signoff/pending):
 
-- Placed setup timing: -4.067 ns on stk_clk (run r03). The join and cap
-  generator's sequencer still decides its next window in one cycle, and the
-  direction unit's normal products need one more split (runs/r03_place.rst).
 - The bench measures round joins and caps at up to 2 cycles over
   ceil(points / ROTATORS) on average.
-- Size: the design is about 2.6 times the specification's 36,000 cells. The
+- Size: the design is about 2.9 times the specification's 36,000 cells. The
   locked limits plan 72,000 cells, twice the specification's figure, so the
   sign-off size check does not show this miss.
 - Clock trees, routing, extraction, GDS, the hand-off views and the full
