@@ -27,7 +27,7 @@ STAGE        := scripts/run_stage
 OPENROAD     := openroad -no_init -exit
 SETTINGS     := flow/load.tcl flow/config/stk.tcl
 
-.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts grt route eco final gds signoff own-checks check-scan-shift check-reset-x check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
+.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts grt route eco final gds signoff own-checks check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
 
 all: gds
 
@@ -193,7 +193,29 @@ check-own-bad:
 	! python3 scripts/check_scan_shift.py --netlist tests/cases/scan_stage1_end.v --work build/own_sim/bad_stage1
 	! python3 scripts/check_reset_x.py $(CHECK_DB) --mutate --work build/own_sim/bad_reset
 
-own-checks: check-scan-shift check-reset-x
+# Clock slew, insertion delay and skew, one session a mode and corner
+check-clock-tree:
+	@mkdir -p build/checks; status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        env CHECK_DB=$(CHECK_DB) CHECK_SETTINGS=flow/config/stk.tcl CHECK_SDC=constraints/stk_$$mode.sdc \
+	            CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_REPORT=build/checks/clock_tree_$${mode}_$${corner}.rpt \
+	            $(OPENROAD) scripts/check_clock_tree.tcl > build/checks/clock_tree_$${mode}_$${corner}.log 2>&1 \
+	            || status=1; \
+	        tail -n 1 build/checks/clock_tree_$${mode}_$${corner}.log; \
+	    done; \
+	done; \
+	exit $$status
+
+check-routing-layers:
+	env CHECK_DB=$(CHECK_DB) CHECK_REPORT=build/checks/routing_layers.rpt \
+	    $(OPENROAD) scripts/check_routing_layers.tcl
+
+check-final-floorplan:
+	env CHECK_DB=$(CHECK_DB) CHECK_SETTINGS=flow/config/stk.tcl \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+
+own-checks: check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan
 
 # ----------------------------------------------------------------------------
 # Checks

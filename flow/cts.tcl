@@ -15,6 +15,15 @@ set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
 # ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# Placement repaired the design with scan_en held at 0, which leaves its net
+# of every scan flop unbuffered. With scan_en free it is repaired now.
+estimate_parasitics -placement
+repair_design
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 

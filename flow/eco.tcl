@@ -48,6 +48,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
         }
     }
 
+    set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
     global_route -start_incremental
     if {$hold_slack < 0} {
         repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
@@ -84,8 +85,10 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     puts "eco: [dict size $touched] nets rerouted"
     global_route -end_incremental
 
-    detailed_route -bottom_routing_layer $signal_min_layer -top_routing_layer $clock_max_layer \
-        -droute_end_iter $route_end_iteration -or_seed 42 -verbose 1 \
+    # The router takes its layer range from the block, as in detailed routing.
+    set_routing_layers -signal $signal_min_layer-$clock_max_layer -clock $clock_min_layer-$clock_max_layer
+
+    detailed_route -droute_end_iter $route_end_iteration -or_seed 42 -verbose 1 \
         -output_drc $report_dir/5_3_eco_drc.rpt
     global_connect
 

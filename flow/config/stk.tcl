@@ -119,6 +119,8 @@ set setup_passes            5
 # Routing
 # ----------------------------------------------------------------------------
 
+# Detailed routing runs alone on the machine, so it takes more threads.
+set route_thread_count      14
 set route_adjustment        {met1 0.45 met2 0.35 met3 0.15 met4 0.15 met5 0.10}
 set antenna_margin          30
 set antenna_iterations      5
