@@ -283,7 +283,7 @@ proc first_stage {inst patterns} {
 }
 
 # Repair buffers can sit anywhere on a chain, so the next SCD pin (or
-# lockup latch) is searched through buffer trees.
+# lockup latch) is searched through buffer trees and the scan_out gates.
 proc is_buffer {inst} {
     return [regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]
 }
@@ -303,6 +303,9 @@ proc next_link {net out_net lockup_master} {
                 return $iterm
             }
             if {$pin eq "A" && [is_buffer $inst]} {
+                lappend pending [[$inst findITerm X] getNet]
+            }
+            if {$pin eq "A" && [string match scan_out_gate_* [$inst getName]]} {
                 lappend pending [[$inst findITerm X] getNet]
             }
         }
