@@ -131,7 +131,7 @@ report_worst_slack -min
 
 if {$::env(CTS_REPAIR)} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $setup_passes
-    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     check_placement -verbose
 }

@@ -51,7 +51,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
     global_route -start_incremental
     if {$hold_slack < 0} {
-        repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+        repair_timing -hold -hold_margin $hold_margin
     }
     if {$setup_slack < 0} {
         repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $setup_passes

@@ -27,14 +27,33 @@ foreach {layer adjustment} $route_adjustment {
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
 set_placement_padding -masters $tie_master -left 1 -right 1
 
-global_route -congestion_iterations 100 -verbose \
+# The router drops the trunk rule net by net where it overflows, and runs its
+# congestion iterations again after each drop, so the iterations are few.
+# Overflow left after them is reported and left to detailed routing.
+global_route -congestion_iterations 5 -allow_congestion -verbose \
     -congestion_report_file $report_dir/5_1_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
+# The trunk rule is taken off while the diodes' nets are rerouted and put back
+# after. With it on, every overflow left near a trunk starts the congestion
+# iterations again, and the incremental reroute ran for over half an hour.
+set block [ord::get_db_block]
+set trunk_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend trunk_nets [list $net $rule]
+        $net setNonDefaultRule NULL
+    }
+}
 repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+foreach entry $trunk_nets {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+}
 check_placement -verbose
 global_connect
 

@@ -121,7 +121,7 @@ set setup_passes            5
 
 # Detailed routing runs alone on the machine, so it takes more threads.
 set route_thread_count      14
-set route_adjustment        {met1 0.45 met2 0.35 met3 0.15 met4 0.15 met5 0.10}
+set route_adjustment        {met1 0.25 met2 0.20 met3 0.10 met4 0.10 met5 0.00}
 set antenna_margin          30
 set antenna_iterations      5
 set route_end_iteration     64
