@@ -323,7 +323,7 @@ The drain reads words in order from port 1 of the banks and passes them to the
 eight-entry asynchronous FIFO, whose read side drives out_valid and out_data.
 
 7. Unit streams
-==============
+===============
 
 Units are joined by valid/ready streams. A record moves on a rising edge where
 valid and ready are both high. Every boundary has a skid register, so ready

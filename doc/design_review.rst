@@ -15,9 +15,9 @@ plan before design work began. The last column names the test or run that
 covers it. Bench runs are the plusargs entries of the top-level testbench
 (``+test=NAME``), and flow checks are listed in the runs table.
 
-====  ==========================================  ========  ==========================================  ==========================================
+====  ==========================================  ========  ==========================================  ==============================================
 No.   Failing case                                Severity  Fix                                         Covered by
-====  ==========================================  ========  ==========================================  ==========================================
+====  ==========================================  ========  ==========================================  ==============================================
 1     Closed triangle (0,0), (10,0), (10,10),     High      The sign of the cross product selects the   model/check_geometry.py (outer side and
       w = 2, miter: the tip lands on the inner              outer side for the tip, the bevel's outer   coverage); bench runs joins and mix
       corner (8,2) and the outer corner                     vertices and the arcs
@@ -48,7 +48,7 @@ No.   Failing case                                Severity  Fix                 
       walker splits at distance 0 forever                   configuration is applied; a zero sum is
                                                             drawn solid
 9     Read ports of OB0 and OB3 face a margin     High      A band of at least seven rows between       floorplan check (bands); sign-off
-      without rows, so dout1 wires carry 34 to              every macro and the core edge              electrical check (capacitance)
+      without rows, so dout1 wires carry 34 to              every macro and the core edge               electrical check (capacitance)
       118 fF against the 27.56 fF limit
 10    SRAM address and mask pins carry a 0.04     High      The SDC holds SRAM input pins to 0.15 ns,   sign-off electrical check and
       ns transition limit that no cell meets                and the pins are listed under               [[timing.macro_pin]]
@@ -56,7 +56,7 @@ No.   Failing case                                Severity  Fix                 
 11    The SRAM read window was budgeted at 5.5    Medium    Budget 4.5 ns; every read lands in a flop   sign-off setup slack on macro read paths
       ns; it is about 4.6 ns                                with no logic in front; slack marked as an  (an estimate)
                                                             estimate
-====  ==========================================  ========  ==========================================  ==========================================
+====  ==========================================  ========  ==========================================  ==============================================
 
 2. Second review
 ================
@@ -64,9 +64,9 @@ No.   Failing case                                Severity  Fix                 
 A second reading of the plan found the cases below. Each held for the plan as
 it stood, and each was settled in the interface and datapath specifications.
 
-====  ==========================================  ========  ==========================================  ==========================================
+====  ==========================================  ========  ==========================================  ==============================================
 No.   Failing case                                Severity  Fix                                         Covered by
-====  ==========================================  ========  ==========================================  ==========================================
+====  ==========================================  ========  ==========================================  ==============================================
 12    A one-point subpath, or A, B, B with the    High      Every subpath sends an end record down the  bench run short
       end on the second B, forms no segment                 pipeline, even without a segment; it
       that carries the end, so the busy flag                clears the busy flag and carries the path
@@ -85,4 +85,4 @@ No.   Failing case                                Severity  Fix                 
 17    A start-up per round join halves the        Medium    The rotators run as a pipeline beside the   bench run caps (figure round_cycles_excess)
       throughput of short curved joins                      miter path, and the throughput rule has no
                                                             start-up allowance
-====  ==========================================  ========  ==========================================  ==========================================
+====  ==========================================  ========  ==========================================  ==============================================

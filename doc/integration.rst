@@ -41,13 +41,13 @@ edges, because the IR drop estimate assumes feeding from both sides.
 The clocks are listed below with the budgets that the block assumes at its
 ports. Port delays count from the mean clock arrival at the port registers.
 
-=========  =========  =============================  ===========================
-Clock      Period     Inputs                         Outputs
-=========  =========  =============================  ===========================
-stk_clk    12.5 ns    in_valid, in_data: 5.0 ns      in_ready: 6.0 ns
-ras_clk    13.468 ns  out_ready: 5.0 ns              out_valid, out_data: 6.0 ns
-test clock 50 ns      scan_in: 40% of the period     scan_out: 40% of the period
-=========  =========  =============================  ===========================
+==========  =========  =============================  ===========================
+Clock       Period     Inputs                         Outputs
+==========  =========  =============================  ===========================
+stk_clk     12.5 ns    in_valid, in_data: 5.0 ns      in_ready: 6.0 ns
+ras_clk     13.468 ns  out_ready: 5.0 ns              out_valid, out_data: 6.0 ns
+test clock  50 ns      scan_in: 40% of the period     scan_out: 40% of the period
+==========  =========  =============================  ===========================
 
 stk_clk and ras_clk are asynchronous, and the block holds every crossing
 inside it. Both resets are asynchronous, active low, and must be held low for

@@ -132,13 +132,13 @@ dash boundary adds one cycle.
 The clocks and their constraints are listed below. Uncertainty is 3% of the
 period for setup and 50 ps for hold.
 
-======  =========  ===========  ========  ===================
-Mode    Clock      Source port  Period    Setup uncertainty
-======  =========  ===========  ========  ===================
-func    stk_clk    stk_clk      12.5 ns   0.375 ns
-func    ras_clk    ras_clk      13.468 ns 0.404 ns
-shift   test clock stk_clk      50 ns     1.5 ns
-======  =========  ===========  ========  ===================
+======  ==========  ===========  =========  ===================
+Mode    Clock       Source port  Period     Setup uncertainty
+======  ==========  ===========  =========  ===================
+func    stk_clk     stk_clk      12.5 ns    0.375 ns
+func    ras_clk     ras_clk      13.468 ns  0.404 ns
+shift   test clock  stk_clk      50 ns      1.5 ns
+======  ==========  ===========  =========  ===================
 
 In shift mode test_mode is 1, and the ras_clk domain takes stk_clk through the
 test clock multiplexer. scan_en is left free in that mode, so the capture
@@ -167,14 +167,14 @@ value nearest the planned cell count, the netlist holds 95,024 cells and about
 8,300 flops, and the outline sized from it at 48% is listed below. The outline
 is fixed at RTL freeze.
 
-==========================  ==============================
-Figure                      Value (run r02)
-==========================  ==============================
-Standard cells              95,024 (plan about 36,000)
-Core                        3011.16 x 2007.36 um, 6.044 mm2
-Die                         3071.88 x 2072.64 um
-Utilization after placement 51.0% (cells, taps and macros)
-==========================  ==============================
+============================  ==============================
+Figure                        Value (run r02)
+============================  ==============================
+Standard cells                95,024 (plan about 36,000)
+Core                          3011.16 x 2007.36 um, 6.044 mm2
+Die                           3071.88 x 2072.64 um
+Utilization after placement   51.0% (cells, taps and macros)
+============================  ==============================
 
 The measured join latency is 22 cycles in the sustained workload, one cycle
 less than the plan's stage chart, because the packer writes a word in the
@@ -232,3 +232,57 @@ logic and 40 mW for the SRAMs (5 mW each, an estimate, since the macros have no
 characterized power), the supply current is about 56 mA at 1.8 V. Fed from both
 edges the static drop is estimated at well under 1% of the supply, against the
 specification's limit of 3% per rail.
+
+7. Implementation
+=================
+
+The block is built by the project's own Yosys and OpenROAD scripts under
+``flow/``, one script and one saved database per stage, driven by ``make``. A
+stage runs again only when the content of one of its inputs changes. The
+stages are listed below.
+
+=============  ====================  ==================================================
+Stage          Script                Work
+=============  ====================  ==================================================
+synth          synth.tcl             Yosys, delay mapping at ss_100C_1v60, units counted
+1_1 to 2_2     floorplan.tcl and on  scan flops, outline, macros, pins, taps, power grid
+3_1 to 3       global_place.tcl,     timing-driven global placement, chains stitched
+               scan.tcl, place.tcl   by placement, repair_design, detailed placement
+4_cts          cts.tcl               scan_en buffered, clock trees, trunk rule, setup
+                                     and hold repair against the built trees
+5_1_grt        global_route.tcl      global routing, antenna diodes
+5_2_route      detail_route.tcl      detailed routing
+5_3_eco        eco.tcl               repair on extracted parasitics, rerouting the
+                                     touched nets (passes the database on when clean)
+6_final        finish.tcl            filler and decap cells, final database, DEF,
+                                     netlist, extracted timing
+6_gds          Makefile              GDS streamed by KLayout with the kit's cell and
+                                     SRAM layouts
+=============  ====================  ==================================================
+
+The layout is timed in one session with both corners loaded, and the flow's
+constraints leave scan_en free (``constraints/stk_flow.sdc``), so that the
+shift paths between neighbouring scan flops get their hold repair. Sign-off
+reads the two mode files, one corner at a time. The design is flat, so the
+level's timing is the flat timing of the whole block.
+
+7.1 Clock trees
+---------------
+
+Each clock port drives one clkbuf_16 beside its pin, and the tree builder
+starts from that buffer's output. Trunk nets, those that feed only clock
+buffers, carry a non-default rule of twice the minimum width on met4 (0.60 um)
+and met5 (3.20 um), and global routing keeps them on met4 and met5. Leaf nets,
+which reach registers, clock gates, the clock multiplexer or the SRAMs, route
+on met1 to met4 like data signals. The port budgets are measured from the
+mean clock arrival of the built tree, so the constraints are read again once
+the tree stands and before timing repair.
+
+7.2 Routing
+-----------
+
+Data signals route on met1 to met4. The global router keeps a margin on the
+lower layers (25% on met1, 20% on met2, 10% on met3 and met4). Antenna
+violations are repaired with diodes after global routing, with a 30% ratio
+margin. The SRAM LEF states no antenna gate area, so the flow reads a copy
+that gives each SRAM input 0.06 um2.
