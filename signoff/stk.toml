@@ -79,6 +79,11 @@ names  = ["in_data[32]", "in_data[33]", "in_data[34]", "in_data[35]",
           "in_data[36]", "in_data[37]", "in_data[38]", "in_data[39]"]
 reason = "bits 39 to 32 are ignored in both beat formats of the interface specification"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "the scan stage puts a dlxtn lockup latch where a chain passes from the stk_clk tree to the ras_clk tree, so that the bit is held across the skew between the trees; it is transparent while the launching clock is low and never in the functional path"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
@@ -107,6 +112,11 @@ reason = "the other domain sees each synchronized reset through a two-flop synch
 scheme = "synchroniser"
 from   = ["u_async_fifo.write_gray", "u_async_fifo.read_gray"]
 reason = "FIFO pointers are Gray coded, so one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_async_fifo.read_binary[3]"]
+reason = "the top bit of a Gray count equals the top bit of its binary count, so synthesis keeps one register for both, and that register is read_gray[3] as the pointer synchronizer sees it"
 
 [[crossing]]
 scheme = "qualified"
