@@ -40,23 +40,32 @@ proc cell_places {block} {
 if {$setup_slack < 0 || $hold_slack < 0} {
     set before [cell_places $block]
 
-    # Unchanged cells are locked, so that legalization moves only the new and
-    # resized ones.
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-
     set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
     global_route -start_incremental
+    # Only new and resized cells are tracked below, so the repair may not
+    # remove buffers, swap pins or clone gates on the routed nets.
+    set eco_limits {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
     if {$hold_slack < 0} {
-        repair_timing -hold -hold_margin $hold_margin
+        repair_timing -hold -hold_margin $hold_margin {*}$eco_limits
     }
     if {$setup_slack < 0} {
-        repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $setup_passes
+        repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $setup_passes {*}$eco_limits
+    }
+    # Unchanged cells are locked, so that legalization moves only the new and
+    # resized ones.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq $now} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 
     # Nets on a new, resized or moved cell lose their wires and are routed
     # again.
@@ -71,9 +80,6 @@ if {$setup_slack < 0 || $hold_slack < 0} {
                     dict set touched [$net getName] $net
                 }
             }
-        }
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
         }
     }
     dict for {name net} $touched {

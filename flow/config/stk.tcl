@@ -123,7 +123,9 @@ set setup_passes            5
 set route_thread_count      14
 set route_adjustment        {met1 0.25 met2 0.20 met3 0.10 met4 0.10 met5 0.00}
 set antenna_margin          30
-set antenna_iterations      5
-set route_end_iteration     64
+set antenna_iterations      0
+# The router stalled near 300 violations from iteration 10 on (run r05), so
+# it stops at iteration 12 and the rest is left to the reports.
+set route_end_iteration     12
 set fill_masters            {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set decap_masters           {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
