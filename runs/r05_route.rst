@@ -73,4 +73,57 @@ place26537 at y = 1,507 um and _151979_ at y = 1,074 um) joined across a macro.
 4. Detailed routing
 ===================
 
-DRT_TEXT
+The first detailed route ran with up to 64 iterations. Its violations fell
+from 50,180 to 322 in ten iterations and then stayed between 285 and 312 for
+eleven more, at two to four minutes each, so it was stopped. The second run
+stops at iteration 12 (71 minutes on fourteen threads, 6.6 GB) and leaves 307
+violations, listed below.
+
+=====================  =====  =====  =====  =====  =====
+Violation              met1   met2   met3   met4   met5
+=====================  =====  =====  =====  =====  =====
+Short                  8      65     129    50     0
+Metal spacing          10     0      0      0      45
+=====================  =====  =====  =====  =====  =====
+
+Of the 307 markers, 159 are shorts with the SRAM u_ab1 and 81 with g_ob[3].
+They belong to nets that join cells in the channels on both sides of one
+macro, for example ``_025109_``, driven by _101988_ at y = 525 um (channel
+below u_ab1) and read by _151997_ at y = 1,012 um (channel above it). Global
+routing had already marked those nets with overflow at capacity 0, and the
+detailed router ran them across the macro. The 45 met5 spacing markers are
+against the VPWR straps. The picture (r05_route.png) shows the wires crossing
+u_ab1 and g_ob[3].
+
+::
+
+    violation type: Short
+        srcs: net:_025109_ inst:u_ab1.u_macro
+        bbox = (385.1800, 681.5150) - (385.3200, 688.6850) on Layer met2
+    [INFO ANT-0002] Found 405 net violations.
+    [INFO ANT-0001] Found 421 pin violations.
+
+With antenna repair off, check_antennas finds 405 nets over the ratio.
+
+5. Cause and next fix
+=====================
+
+The channels between the west and east SRAMs take logic from both sides of a
+macro, and the soft channel blockages do not keep repair buffers and port
+logic out of them. The next placement needs hard blockages in the channels
+outside the banks' port-register rows, or a region per channel for the
+logic that belongs to it, so that no net has to cross an SRAM. With that
+overflow gone, the antenna repair (diodes and the incremental reroute) can be
+switched on again.
+
+The global-route estimate misses setup by 1.32 ns (TNS -172.7) on paths
+from u_dash_walker.out_read to the generator's first stage. The ECO stage
+repairs on the extracted database; a path that it cannot close needs a
+register between the walker's output select and the generator's s1 inputs.
+
+6. Not checked
+==============
+
+At this record's commit the ECO stage, the final views, the GDS and the whole
+sign-off run were still running, so there is no extracted timing, no DRC or
+LVS from the decks, and no trunk figure yet.
