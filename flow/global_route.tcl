@@ -39,7 +39,9 @@ global_route -congestion_iterations 5 -allow_congestion -verbose \
 
 # The trunk rule is taken off while the diodes' nets are rerouted and put back
 # after. With it on, every overflow left near a trunk starts the congestion
-# iterations again, and the incremental reroute ran for over half an hour.
+# iterations again. The incremental reroute still did not end within half an
+# hour with the overflow left over the west macros, so the repair is off
+# (antenna_iterations 0) until that overflow is gone.
 set block [ord::get_db_block]
 set trunk_nets {}
 foreach net [$block getNets] {
@@ -49,7 +51,9 @@ foreach net [$block getNets] {
         $net setNonDefaultRule NULL
     }
 }
-repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+if {$antenna_iterations > 0} {
+    repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+}
 foreach entry $trunk_nets {
     lassign $entry net rule
     $net setNonDefaultRule $rule
