@@ -16,7 +16,7 @@ views, the GDS and the first whole sign-off run (`make signoff`) were still
 running at this commit. Detailed routing ends with 307 violations and 405
 antenna nets open, so the first sign-off report will not pass. The figures in
 this file come from the runs and commits named in the table; the latest are
-from run r05 (flow scripts of commit ba5d745 on the RTL of 89666ba).
+from run r05 (flow scripts of commit 575e8c6 on the RTL of 89666ba).
 
 ## Targets and measured results
 
@@ -33,8 +33,8 @@ ff_n40C_1v95.
 | Hold WNS (global-route parasitics) | >= 0 | +0.060 | r05 5_1_grt, 7cc10d9 |
 | Setup and hold, extracted, every mode and corner | >= 0 | not yet measured | |
 | Clock slew on every clock pin (placement parasitics) | <= 0.35 ns | 0 pins over, both modes and corners | r05 4_cts, own check |
-| Detailed routing violations | 0 | 307 (252 shorts, 55 spacing) | r05 5_2_route, ba5d745 |
-| Antenna violations | 0 | 405 nets (repair off) | r05 5_2_route, ba5d745 |
+| Detailed routing violations | 0 | 307 (252 shorts, 55 spacing) | r05 5_2_route, 575e8c6 |
+| Antenna violations | 0 | 405 nets (repair off) | r05 5_2_route, 575e8c6 |
 | Sustained throughput | 2 cycles per segment | 2.000 (2.583 with subpath starts and configuration beats) | bench workload, 89666ba |
 | Join latency | <= 24 cycles | bench bound 23 | bench workload, 89666ba |
 | Round arc chord error | < 0.25 px | 0.207 px (model) | model/check_geometry.py |
