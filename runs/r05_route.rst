@@ -10,7 +10,7 @@ Run r05: clock trees, routing and the first GDS
 ===============
 
 ``make gds`` on run r04's placed database (RTL of commit 89666ba), with the
-stages added in commits 2c0e2ca to 7cc10d9: clock trees with the trunk rule,
+stages added in commits 2c0e2ca to 575e8c6: clock trees with the trunk rule,
 post-tree repair, global routing, detailed routing, the ECO stage, filler
 cells and GDS. Eight threads, fourteen for detailed routing. Several stages
 were stopped and run again; each attempt is listed below with the reason.

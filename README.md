@@ -28,9 +28,9 @@ ff_n40C_1v95.
 |---|---|---|---|
 | Setup WNS, stk_clk (placed, ideal clocks) | >= -0.63 at placement | -0.340 | r04, 2c0e2ca |
 | Setup WNS, stk_clk (clock trees built, placement parasitics) | >= 0 | +0.073 | r05 4_cts, 7cc10d9 |
-| Setup WNS, stk_clk (global-route parasitics) | >= 0 | -1.321 (TNS -172.7) | r05 5_1_grt, 7cc10d9 |
-| Setup WNS, ras_clk (global-route parasitics) | >= 0 | +1.780 | r05 5_1_grt, 7cc10d9 |
-| Hold WNS (global-route parasitics) | >= 0 | +0.060 | r05 5_1_grt, 7cc10d9 |
+| Setup WNS, stk_clk (global-route parasitics) | >= 0 | -1.321 (TNS -172.7) | r05 5_1_grt, 575e8c6 |
+| Setup WNS, ras_clk (global-route parasitics) | >= 0 | +1.780 | r05 5_1_grt, 575e8c6 |
+| Hold WNS (global-route parasitics) | >= 0 | +0.060 | r05 5_1_grt, 575e8c6 |
 | Setup and hold, extracted, every mode and corner | >= 0 | not yet measured | |
 | Clock slew on every clock pin (placement parasitics) | <= 0.35 ns | 0 pins over, both modes and corners | r05 4_cts, own check |
 | Detailed routing violations | 0 | 307 (252 shorts, 55 spacing) | r05 5_2_route, 575e8c6 |
