@@ -27,7 +27,7 @@ STAGE        := scripts/run_stage
 OPENROAD     := openroad -no_init -exit
 SETTINGS     := flow/load.tcl flow/config/stk.tcl
 
-.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts grt route eco final gds signoff own-checks check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
+.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts grt route spef eco final gds signoff own-checks check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
 
 all: gds
 
@@ -135,9 +135,15 @@ route: grt
 
 # The ECO stage repairs what the extracted timing of the routed database still
 # misses, and passes the database on unchanged when nothing does.
-eco: route
-	$(STAGE) 5_3_eco $(eco_db) flow/eco.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(route_db) -- \
-	    env SDC=$(FLOW_SDC) IN_DB=$(route_db) OUT_DB=$(eco_db) $(OPENROAD) flow/eco.tcl
+route_spef    := $(BUILD_DIR)/5_2_route.spef
+
+spef: route
+	$(STAGE) 5_2_spef $(route_spef) flow/extract.tcl $(SETTINGS) $(route_db) -- \
+	    env IN_DB=$(route_db) OUT_SPEF=$(route_spef) $(OPENROAD) flow/extract.tcl
+
+eco: spef
+	$(STAGE) 5_3_eco $(eco_db) flow/eco.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(route_db) $(route_spef) -- \
+	    env SDC=$(FLOW_SDC) IN_DB=$(route_db) IN_SPEF=$(route_spef) OUT_DB=$(eco_db) $(OPENROAD) flow/eco.tcl
 
 final: eco
 	$(STAGE) 6_final $(final_db) flow/finish.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(eco_db) -- \

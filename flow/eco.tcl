@@ -18,8 +18,7 @@ file mkdir $report_dir
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_spef $::env(IN_SPEF)
 
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
@@ -97,10 +96,6 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     detailed_route -droute_end_iter $route_end_iteration -or_seed 42 -verbose 1 \
         -output_drc $report_dir/5_3_eco_drc.rpt
     global_connect
-
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    puts [format "eco: after, setup %.3f ns, hold %.3f ns" \
-        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 } else {
     puts "eco: nothing to repair"
 }

@@ -121,9 +121,27 @@ from u_dash_walker.out_read to the generator's first stage. The ECO stage
 repairs on the extracted database; a path that it cannot close needs a
 register between the walker's output select and the generator's s1 inputs.
 
-6. Not checked
+6. ECO stage
+============
+
+The first ECO stage read the routed database, extracted it with OpenRCX and
+measured setup WNS +2.042 ns and hold WNS -0.038 ns (178 endpoints, flow
+constraints with scan_en free). Hold repair added one buffer and marked 14
+nets for rerouting, and detailed routing then stopped:
+
+::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(0.46, 1060.46)
+        end=(34.5, 1061.82), layer met3 on net in_ready
+    Error: eco.tcl, 106 DRT-1010
+
+The 59 wires named are on nets that the ECO did not touch. Extraction in the
+same session had rewritten the router's patches, so extraction now runs in a
+stage of its own (5_2_spef) that saves only the SPEF, and the ECO reads it.
+
+7. Not checked
 ==============
 
-At this record's commit the ECO stage, the final views, the GDS and the whole
-sign-off run were still running, so there is no extracted timing, no DRC or
-LVS from the decks, and no trunk figure yet.
+At this record's commit the rerun ECO stage, the final views, the GDS and the
+whole sign-off run were still running, so there is no sign-off timing, no DRC
+or LVS from the decks, and no trunk figure yet.

@@ -11,9 +11,11 @@ OpenROAD scripts.
 ![Routed layout, run r05](runs/r05_route.png)
 
 The block is **not signed off**. The full-size design has been taken through
-clock trees, global and detailed routing (run r05); the ECO stage, the final
-views, the GDS and the first whole sign-off run (`make signoff`) were still
-running at this commit. Detailed routing ends with 307 violations and 405
+clock trees, global and detailed routing (run r05). The first ECO stage
+stopped in detailed routing (DRT-1010, non-orthogonal wires left by the
+extraction in the same session); with extraction moved to a stage of its own
+the ECO, the final views, the GDS and the first whole sign-off run (`make
+signoff`) were still running at this commit. Detailed routing ends with 307 violations and 405
 antenna nets open, so the first sign-off report will not pass. The figures in
 this file come from the runs and commits named in the table; the latest are
 from run r05 (flow scripts of commit 575e8c6 on the RTL of 89666ba).
@@ -31,7 +33,9 @@ ff_n40C_1v95.
 | Setup WNS, stk_clk (global-route parasitics) | >= 0 | -1.321 (TNS -172.7) | r05 5_1_grt, 575e8c6 |
 | Setup WNS, ras_clk (global-route parasitics) | >= 0 | +1.780 | r05 5_1_grt, 575e8c6 |
 | Hold WNS (global-route parasitics) | >= 0 | +0.060 | r05 5_1_grt, 575e8c6 |
-| Setup and hold, extracted, every mode and corner | >= 0 | not yet measured | |
+| Setup WNS, extracted (OpenRCX, flow SDC, routed database before the ECO) | >= 0 | +2.042 | r05 5_3_eco, 575e8c6 |
+| Hold WNS, extracted (same) | >= 0 | -0.038 (178 endpoints) | r05 5_3_eco, 575e8c6 |
+| Setup and hold in sign-off (every mode and corner) | >= 0 | not yet measured | |
 | Clock slew on every clock pin (placement parasitics) | <= 0.35 ns | 0 pins over, both modes and corners | r05 4_cts, own check |
 | Detailed routing violations | 0 | 307 (252 shorts, 55 spacing) | r05 5_2_route, 575e8c6 |
 | Antenna violations | 0 | 405 nets (repair off) | r05 5_2_route, 575e8c6 |
@@ -79,9 +83,10 @@ Open (each is listed in signoff/pending or below):
   hour with the overflow over the macros still there, so it is switched off.
 - Setup at global-route parasitics misses by 1.32 ns on the path from the
   dash walker's output select to the generator's first stage
-  (u_dash_walker.out_read to u_join_cap.s1_*). The ECO stage is meant to
-  repair it on the extracted database; if it cannot, the path needs one more
-  register in the RTL, and RTL freeze is not declared until then.
+  (u_dash_walker.out_read to u_join_cap.s1_*), but the extracted routed
+  database meets setup by 2.042 ns; it misses hold by 0.038 ns at 178
+  endpoints, which the ECO stage repairs. Sign-off timing has not run, so
+  RTL freeze is not declared.
 - The whole sign-off run, the trunk figure and the scan and reset
   simulations on the routed netlist.
 - The bench measures round joins and caps at up to 2 cycles over
