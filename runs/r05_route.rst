@@ -135,9 +135,10 @@ nets for rerouting, and detailed routing then stopped:
         end=(34.5, 1061.82), layer met3 on net in_ready
     Error: eco.tcl, 106 DRT-1010
 
-The 59 wires named are on nets that the ECO did not touch. Extraction in the
-same session had rewritten the router's patches, so extraction now runs in a
-stage of its own (5_2_spef) that saves only the SPEF, and the ECO reads it.
+The 59 wires named are on nets that the ECO did not touch. The likely cause
+is the extraction in the same session, which rewrites the router's patches
+(not proven). Extraction now runs in a stage of its own (5_2_spef) that saves
+only the SPEF, and the ECO reads it.
 
 7. Not checked
 ==============
