@@ -252,6 +252,7 @@ synth          synth.tcl             Yosys, delay mapping at ss_100C_1v60, units
                                      and hold repair against the built trees
 5_1_grt        global_route.tcl      global routing, antenna diodes
 5_2_route      detail_route.tcl      detailed routing
+5_2_spef       extract.tcl           OpenRCX extraction in a session of its own
 5_3_eco        eco.tcl               repair on extracted parasitics, rerouting the
                                      touched nets (passes the database on when clean)
 6_final        finish.tcl            filler and decap cells, final database, DEF,
