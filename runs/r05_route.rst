@@ -138,7 +138,11 @@ nets for rerouting, and detailed routing then stopped:
 The 59 wires named are on nets that the ECO did not touch. The likely cause
 is the extraction in the same session, which rewrites the router's patches
 (not proven). Extraction now runs in a stage of its own (5_2_spef) that saves
-only the SPEF, and the ECO reads it.
+only the SPEF, and the ECO reads it. With that SPEF the same database reads
+setup WNS -0.110 ns (13 endpoints, u_join_cap.s1_xy_high and look_cos) and
+hold WNS +0.014 ns. The ECO's setup repair resized 7 cells to +0.001 ns by
+its own estimate and marked 22 nets for rerouting. The two extractions
+disagree by 2.15 ns on setup; the cause was not found.
 
 7. Not checked
 ==============

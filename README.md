@@ -33,8 +33,8 @@ ff_n40C_1v95.
 | Setup WNS, stk_clk (global-route parasitics) | >= 0 | -1.321 (TNS -172.7) | r05 5_1_grt, 575e8c6 |
 | Setup WNS, ras_clk (global-route parasitics) | >= 0 | +1.780 | r05 5_1_grt, 575e8c6 |
 | Hold WNS (global-route parasitics) | >= 0 | +0.060 | r05 5_1_grt, 575e8c6 |
-| Setup WNS, extracted (OpenRCX, flow SDC, routed database before the ECO) | >= 0 | +2.042 | r05 5_3_eco, 575e8c6 |
-| Hold WNS, extracted (same) | >= 0 | -0.038 (178 endpoints) | r05 5_3_eco, 575e8c6 |
+| Setup WNS, extracted (OpenRCX SPEF, flow SDC, routed database before the ECO) | >= 0 | -0.110 (13 endpoints); +0.001 after the ECO's resizing, before its rerouting | r05 5_3_eco, 5c32354 |
+| Hold WNS, extracted (same) | >= 0 | +0.014 | r05 5_3_eco, 5c32354 |
 | Setup and hold in sign-off (every mode and corner) | >= 0 | not yet measured | |
 | Clock slew on every clock pin (placement parasitics) | <= 0.35 ns | 0 pins over, both modes and corners | r05 4_cts, own check |
 | Detailed routing violations | 0 | 307 (252 shorts, 55 spacing) | r05 5_2_route, 575e8c6 |
@@ -83,10 +83,13 @@ Open (each is listed in signoff/pending or below):
   hour with the overflow over the macros still there, so it is switched off.
 - Setup at global-route parasitics misses by 1.32 ns on the path from the
   dash walker's output select to the generator's first stage
-  (u_dash_walker.out_read to u_join_cap.s1_*), but the extracted routed
-  database meets setup by 2.042 ns; it misses hold by 0.038 ns at 178
-  endpoints, which the ECO stage repairs. Sign-off timing has not run, so
-  RTL freeze is not declared.
+  (u_dash_walker.out_read to u_join_cap.s1_*). On the extracted routed
+  database it misses by 0.110 ns at 13 endpoints, and the ECO stage's
+  resizing (7 cells) brings its own estimate to +0.001 ns before the
+  touched nets are rerouted. The first ECO attempt, which extracted in its
+  own session, had read +2.042 ns setup and -0.038 ns hold; the two
+  readings disagree and the cause was not found. Sign-off timing has not
+  run, so RTL freeze is not declared.
 - The whole sign-off run, the trunk figure and the scan and reset
   simulations on the routed netlist.
 - The bench measures round joins and caps at up to 2 cycles over
