@@ -150,7 +150,8 @@ final: eco
 	    env IN_DB=$(eco_db) OUT_DB=$(final_db) $(OPENROAD) flow/finish.tcl
 
 # KLayout finds the LEFs relative to the DEF's folder, so the technology file
-# is generated there.
+# is generated there. The streaming script exits 0 without writing anything
+# when one of its variables is missing, so the GDS is tested afterwards.
 CELL_GDS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_MASTER).gds
 
@@ -164,9 +165,10 @@ gds: final
 	                $(SRAM_LIB_DIR)/$(SRAM_MASTER).lef \
 	            --reference-dir $(BUILD_DIR) && \
 	        klayout -zz -rd design_name=stk -rd in_def=$(BUILD_DIR)/final.def \
-	            -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file= \
+	            -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file= -rd layer_map= \
 	            -rd out_file=$(final_gds) -rd tech_file=$(BUILD_DIR)/klayout.lyt \
-	            -r $(FLOW_HOME)/util/def2stream.py'
+	            -r $(FLOW_HOME)/util/def2stream.py && \
+	        test -s $(final_gds)'
 
 # ----------------------------------------------------------------------------
 # Sign-off

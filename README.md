@@ -11,11 +11,11 @@ OpenROAD scripts.
 ![Routed layout, run r05](runs/r05_route.png)
 
 The block is **not signed off**. The full-size design has been taken through
-clock trees, global and detailed routing (run r05). The first ECO stage
-stopped in detailed routing (DRT-1010, non-orthogonal wires left by the
-extraction in the same session); with extraction moved to a stage of its own
-the ECO, the final views, the GDS and the first whole sign-off run (`make
-signoff`) were still running at this commit. Detailed routing ends with 307 violations and 405
+clock trees, global and detailed routing, the ECO stage, filler cells and a
+GDS (run r05, build/flow/final.gds, 145 MB). The first whole sign-off run
+(`make signoff`) has **not** been run: the session ended first. The routed
+database carries 285 router violations and 405 antenna nets, so that run
+will not pass. Detailed routing ends with 307 violations and 405
 antenna nets open, so the first sign-off report will not pass. The figures in
 this file come from the runs and commits named in the table; the latest are
 from run r05 (flow scripts of commit 575e8c6 on the RTL of 89666ba).
@@ -44,7 +44,8 @@ ff_n40C_1v95.
 | Round arc chord error | < 0.25 px | 0.207 px (model) | model/check_geometry.py |
 | Standard cells | about 36,000 | 105,554 (ROTATORS = 1) | r04, 2c0e2ca |
 | Core outline at 48% | about 3:2 | 3039.68 x 2026.40 um (die 3100.40 x 2091.68) | r04, 2c0e2ca |
-| Trunk wire on met4/met5 at double width | 100% | not yet measured | |
+| Trunk wire on met4/met5 at double width | 100% | 72.15% (45,092 of 62,495 um; 142 trunk nets) | r05 final, own check |
+| Data signals no higher than met4 | none above | 15 nets with 228 shapes above met4 | r05 final, own check |
 | Static IR drop | <= 3% per rail | estimate 0.6% (not analysed) | |
 
 ## What is closed and what is open
@@ -90,8 +91,11 @@ Open (each is listed in signoff/pending or below):
   own session, had read +2.042 ns setup and -0.038 ns hold; the two
   readings disagree and the cause was not found. Sign-off timing has not
   run, so RTL freeze is not declared.
-- The whole sign-off run, the trunk figure and the scan and reset
-  simulations on the routed netlist.
+- The whole sign-off run (`make signoff`), and the scan, reset and
+  clock-tree checks on the routed netlist. Run r05's GDS was streamed, but
+  no DRC or LVS deck has read it.
+- Trunk wire on met4/met5 at double width is 72.15%, not 100%, and 15 data
+  nets reach met5 (own routing-layer check on run r05's final database).
 - The bench measures round joins and caps at up to 2 cycles over
   ceil(points / ROTATORS) on average.
 - Size: the design is about 2.9 times the specification's 36,000 cells. The
