@@ -144,9 +144,32 @@ hold WNS +0.014 ns. The ECO's setup repair resized 7 cells to +0.001 ns by
 its own estimate and marked 22 nets for rerouting. The two extractions
 disagree by 2.15 ns on setup; the cause was not found.
 
-7. Not checked
+7. Final views and own checks
+=============================
+
+The ECO's reroute ended with 285 router violations. The final stage placed
+350,272 filler and decap cells, and its in-session extraction reads stk_clk
+setup WNS +2.042 ns and hold WNS -0.038 ns (TNS -0.176), ras_clk +3.806 and
++0.039, the same figures as the first ECO attempt's in-session extraction and
+unlike the separate SPEF's. The first GDS stage wrote no file and still
+exited 0, because the streaming script quits quietly when its layer_map
+variable is missing; the stage now passes it and tests the output. The GDS
+is 145 MB.
+
+The own routing-layer check on the final database reads:
+
+::
+
+    trunk nets                                          142
+    trunk length on met4/met5 at 2x width, um       45091.5
+    trunk length elsewhere, um                      17403.4
+    trunk figure, %                                   72.15
+    FAIL  15 signal nets have 228 wires or vias above met4
+
+8. Not checked
 ==============
 
-At this record's commit the rerun ECO stage, the final views, the GDS and the
-whole sign-off run were still running, so there is no sign-off timing, no DRC
-or LVS from the decks, and no trunk figure yet.
+The whole sign-off run (``make signoff``) was not run on this database, so
+there is no sign-off timing, DRC, LVS, power or IR figure. The scan, reset
+and clock-tree checks were run on the scan and clock-tree databases, not on
+the routed one.

@@ -19,11 +19,11 @@ r01    582fdf5      synthesis           n/a         n/a          n/a     n/a    
 r02    582fdf5      placement           -6.992      -10,648      +0.306  n/a       n/a    3011.2 x 2007.4     r02_place.rst
 r03    170e2e2      placement           -4.067      -1,356       +0.324  n/a       n/a    3015.3 x 2010.1     r03_place.rst
 r04    2c0e2ca      placement           -0.340      -0.759       +0.169  n/a       n/a    3039.7 x 2026.4     r04_place.rst
-r05    575e8c6      detailed routing    -1.321 (1)  -172.7 (1)   +0.060  544       307    3039.7 x 2026.4     r05_route.rst
+r05    575e8c6      GDS                 -1.321 (1)  -172.7 (1)   +0.060  544       285    3039.7 x 2026.4     r05_route.rst
 =====  ===========  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
 picture of the latest placement is r04_place.png, and of the latest routing
 r05_route.png. Note (1): run r05's slack is from global-route parasitics with
 propagated clocks; its overflow is after global routing and its DRC count
-after detailed routing.
+is the router's after the ECO stage.
