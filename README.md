@@ -18,7 +18,7 @@ database carries 285 router violations and 405 antenna nets, so that run
 will not pass. Detailed routing ends with 307 violations and 405
 antenna nets open, so the first sign-off report will not pass. The figures in
 this file come from the runs and commits named in the table; the latest are
-from run r05 (flow scripts of commit 575e8c6 on the RTL of 89666ba).
+from run r05 (flow scripts of commits 575e8c6 to 9226a30 on the RTL of 89666ba).
 
 ## Targets and measured results
 
