@@ -27,9 +27,9 @@ STAGE        := scripts/run_stage
 OPENROAD     := openroad -no_init -exit
 SETTINGS     := flow/load.tcl flow/config/stk.tcl
 
-.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts grt route spef eco final gds signoff own-checks check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
+.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts grt route spef eco final report gds signoff own-checks check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
 
-all: gds
+all: gds report
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -110,11 +110,11 @@ global: pdn
 	    env IN_DB=$(pdn_db) OUT_DB=$(global_db) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) $(OPENROAD) flow/global_place.tcl
 
 scan: global
-	$(STAGE) 3_2_scan $(scan_db) flow/scan.tcl $(SETTINGS) $(global_db) -- \
+	$(STAGE) 3_2_scan $(scan_db) flow/scan.tcl flow/channels.tcl $(SETTINGS) $(global_db) -- \
 	    env IN_DB=$(global_db) OUT_DB=$(scan_db) $(OPENROAD) flow/scan.tcl
 
 place: scan
-	$(STAGE) 3_place $(place_db) flow/place.tcl $(SETTINGS) $(SDC) $(DERATE) $(scan_db) -- \
+	$(STAGE) 3_place $(place_db) flow/place.tcl flow/channels.tcl flow/fanout.tcl $(SETTINGS) $(SDC) $(DERATE) $(scan_db) -- \
 	    env IN_DB=$(scan_db) OUT_DB=$(place_db) PLACE_REPAIR=$(PLACE_REPAIR) $(OPENROAD) flow/place.tcl
 
 # ----------------------------------------------------------------------------
@@ -122,7 +122,7 @@ place: scan
 # ----------------------------------------------------------------------------
 
 cts: place
-	$(STAGE) 4_cts $(cts_db) flow/cts.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(place_db) -- \
+	$(STAGE) 4_cts $(cts_db) flow/cts.tcl flow/channels.tcl flow/fanout.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(place_db) -- \
 	    env SDC=$(FLOW_SDC) IN_DB=$(place_db) OUT_DB=$(cts_db) CTS_REPAIR=$(CTS_REPAIR) $(OPENROAD) flow/cts.tcl
 
 grt: cts
@@ -135,19 +135,38 @@ route: grt
 
 # The ECO stage repairs what the extracted timing of the routed database still
 # misses, and passes the database on unchanged when nothing does.
-route_spef    := $(BUILD_DIR)/5_2_route.spef
+route_spef    := $(BUILD_DIR)/5_2_route_slow.spef
+route_spef_fast := $(BUILD_DIR)/5_2_route_fast.spef
+final_spef    := $(BUILD_DIR)/6_final_slow.spef
+final_spef_fast := $(BUILD_DIR)/6_final_fast.spef
+RCX_DIR       := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RCX_MAX       := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+RCX_MIN       := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+
+# One extraction for each corner, each in a session of its own
+define extract_corners
+	sh -c 'env IN_DB=$(1) EXT_RULES=$(RCX_MAX) OUT_SPEF=$(2) $(OPENROAD) flow/extract.tcl && \
+	       env IN_DB=$(1) EXT_RULES=$(RCX_MIN) OUT_SPEF=$(3) $(OPENROAD) flow/extract.tcl'
+endef
 
 spef: route
-	$(STAGE) 5_2_spef $(route_spef) flow/extract.tcl $(SETTINGS) $(route_db) -- \
-	    env IN_DB=$(route_db) OUT_SPEF=$(route_spef) $(OPENROAD) flow/extract.tcl
+	$(STAGE) 5_2_spef $(route_spef) flow/extract.tcl $(SETTINGS) $(route_db) $(RCX_MAX) $(RCX_MIN) -- \
+	    $(call extract_corners,$(route_db),$(route_spef),$(route_spef_fast))
 
 eco: spef
-	$(STAGE) 5_3_eco $(eco_db) flow/eco.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(route_db) $(route_spef) -- \
-	    env SDC=$(FLOW_SDC) IN_DB=$(route_db) IN_SPEF=$(route_spef) OUT_DB=$(eco_db) $(OPENROAD) flow/eco.tcl
+	$(STAGE) 5_3_eco $(eco_db) flow/eco.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(route_db) $(route_spef) $(route_spef_fast) -- \
+	    env SDC=$(FLOW_SDC) IN_DB=$(route_db) IN_SPEF=$(route_spef) IN_SPEF_FAST=$(route_spef_fast) OUT_DB=$(eco_db) $(OPENROAD) flow/eco.tcl
 
 final: eco
-	$(STAGE) 6_final $(final_db) flow/finish.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(eco_db) -- \
+	$(STAGE) 6_final $(final_db) flow/finish.tcl $(SETTINGS) $(eco_db) -- \
 	    env IN_DB=$(eco_db) OUT_DB=$(final_db) $(OPENROAD) flow/finish.tcl
+
+# Timing of the final database, from its own extraction at each corner
+report: final
+	$(STAGE) 6_spef $(final_spef) flow/extract.tcl $(SETTINGS) $(final_db) $(RCX_MAX) $(RCX_MIN) -- \
+	    $(call extract_corners,$(final_db),$(final_spef),$(final_spef_fast))
+	$(STAGE) 6_report $(REPORT_DIR)/6_final_summary.rpt flow/final_report.tcl flow/report.tcl $(SETTINGS) $(SDC) $(DERATE) $(final_db) $(final_spef) $(final_spef_fast) -- \
+	    env IN_DB=$(final_db) IN_SPEF=$(final_spef) IN_SPEF_FAST=$(final_spef_fast) $(OPENROAD) flow/final_report.tcl
 
 # KLayout finds the LEFs relative to the DEF's folder, so the technology file
 # is generated there. The streaming script exits 0 without writing anything
@@ -174,7 +193,7 @@ gds: final
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff: gds
+signoff: gds report
 	signoff run signoff/stk.toml --out build/signoff/stk; \
 	status=$$?; \
 	$(MAKE) -k --no-print-directory own-checks; \

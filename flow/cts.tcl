@@ -29,6 +29,7 @@ repair_design
 
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
 set_placement_padding -masters $tie_master -left 1 -right 1
+source [file join [file dirname [info script]] channels.tcl]
 
 # Each clock port drives one buffer beside its pin. The tree builder would
 # otherwise load the port with the long wire to its root, and the pin's
@@ -55,15 +56,23 @@ foreach port $clock_ports {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 }
-detailed_placement
+legalize_clear_of_columns $column_clearance
 
 # The trunk rule is assigned below by net, so the tree builder adds none.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
+    -macro_clustering_size $clock_macro_cluster_size \
+    -macro_clustering_max_diameter $clock_macro_cluster_diameter \
     -balance_levels -repair_clock_nets -apply_ndr none
 
 set_propagated_clock [all_clocks]
+
+source [file join [file dirname [info script]] fanout.tcl]
+move_sinks_to_leaves $clock_pin_slew_limit
+# Long wires left on the clock nets (the SRAMs' and clock gates' tree
+# clusters sinks up to 1,366 um apart) get buffers.
+repair_clock_nets -max_wire_length $clock_max_wire_length
 
 # ----------------------------------------------------------------------------
 # Trunk rule
@@ -112,7 +121,7 @@ puts "clock nets: $trunk_count trunk, $leaf_count leaf"
 # Legalization
 # ----------------------------------------------------------------------------
 
-detailed_placement
+legalize_clear_of_columns $column_clearance
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
@@ -126,13 +135,18 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The test clock input of the ras_clk multiplexer moves up the stk_clk tree
+# (fanout.tcl), which changes no functional-mode path.
+tap_test_clock $test_clock_mux A1 A0 stk_clk ras_clk
+estimate_parasitics -placement
+
 report_worst_slack -max
 report_worst_slack -min
 
 if {$::env(CTS_REPAIR)} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $setup_passes
     repair_timing -hold -hold_margin $hold_margin
-    detailed_placement
+    legalize_clear_of_columns $column_clearance
     check_placement -verbose
 }
 global_connect

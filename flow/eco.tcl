@@ -18,11 +18,15 @@ file mkdir $report_dir
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-read_spef $::env(IN_SPEF)
+# Each corner reads its own extraction (extract.tcl).
+read_spef -corner slow $::env(IN_SPEF)
+read_spef -corner fast $::env(IN_SPEF_FAST)
 
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
 puts [format "eco: before, setup %.3f ns, hold %.3f ns" [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: before, $electrical slew or capacitance misses"
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -36,7 +40,7 @@ proc cell_places {block} {
     return $places
 }
 
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < [sta::time_ui_sta $eco_setup_margin] || $hold_slack < 0 || $electrical} {
     set before [cell_places $block]
 
     set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
@@ -44,12 +48,13 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     # Only new and resized cells are tracked below, so the repair may not
     # remove buffers, swap pins or clone gates on the routed nets.
     set eco_limits {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+    # Slew and capacitance first (run r05 in sign-off: 510 slew and 14
+    # capacitance misses, at SRAM data inputs and read-data outputs).
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     if {$hold_slack < 0} {
         repair_timing -hold -hold_margin $hold_margin {*}$eco_limits
     }
-    if {$setup_slack < 0} {
-        repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $setup_passes {*}$eco_limits
-    }
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $setup_passes {*}$eco_limits
     # Unchanged cells are locked, so that legalization moves only the new and
     # resized ones.
     set locked {}

@@ -40,8 +40,9 @@ global_route -congestion_iterations 5 -allow_congestion -verbose \
 # The trunk rule is taken off while the diodes' nets are rerouted and put back
 # after. With it on, every overflow left near a trunk starts the congestion
 # iterations again. The incremental reroute still did not end within half an
-# hour with the overflow left over the west macros, so the repair is off
-# (antenna_iterations 0) until that overflow is gone.
+# hour with the overflow left over the west macros (run r05), nor with the
+# overflow left in the macro channels (run r06), so the repair here is off
+# (grt_antenna_iterations 0) and runs after detailed routing instead.
 set block [ord::get_db_block]
 set trunk_nets {}
 foreach net [$block getNets] {
@@ -51,8 +52,8 @@ foreach net [$block getNets] {
         $net setNonDefaultRule NULL
     }
 }
-if {$antenna_iterations > 0} {
-    repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+if {$grt_antenna_iterations > 0} {
+    repair_antennas -iterations $grt_antenna_iterations -ratio_margin $antenna_margin
 }
 foreach entry $trunk_nets {
     lassign $entry net rule

@@ -21,6 +21,46 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A flop in a gap of a macro column takes the stitching location of the gap's
+# mouth (the column's inner edge, the gap's middle height) and a rank that
+# grows out along the gap's lower face and back along its upper face. The
+# chain then enters each gap from the open core, runs out and back, and never
+# crosses a macro (channels.tcl). Both sorts below are stable, so the flops of
+# one gap stay in rank order.
+source [file join [file dirname [info script]] channels.tcl]
+set columns [macro_columns]
+set core [$block getCoreArea]
+
+proc stitch_location {inst} {
+    global columns core
+    lassign [$inst getLocation] x y
+    set index 0
+    foreach column $columns {
+        set x0 [dict get $column x0]
+        set x1 [dict get $column x1]
+        if {$x > $x0 && $x < $x1} {
+            set gap [column_gap $column $y]
+            set macros [dict get $column macros]
+            set top [expr {$gap == 0 ? [$core yMax] : [[[lindex $macros [expr {$gap - 1}]] getBBox] yMin]}]
+            set bottom [expr {$gap == [llength $macros] ? [$core yMin] : [[[lindex $macros $gap] getBBox] yMax]}]
+            set middle [expr {($top + $bottom) / 2.0}]
+            set half [expr {($top - $bottom) / 2.0}]
+            # Fraction of the way from the inner edge into the gap
+            if {[dict get $column side] eq "west"} {
+                set depth [expr {double($x1 - $x) / ($x1 - $x0)}]
+                set edge $x1
+            } else {
+                set depth [expr {double($x - $x0) / ($x1 - $x0)}]
+                set edge $x0
+            }
+            set rank [expr {$y < $middle ? $depth : 2.0 - $depth}]
+            return [list $edge [expr {round($middle)}] $rank]
+        }
+        incr index
+    }
+    return [list $x $y 0.0]
+}
+
 set flops(stk) {}
 set flops(ras) {}
 foreach inst [$block getInsts] {
@@ -28,7 +68,8 @@ foreach inst [$block getInsts] {
         continue
     }
     set domain [expr {[[$inst findITerm CLK] getNet] eq $ras_clock_net ? "ras" : "stk"}]
-    lappend flops($domain) [concat [$inst getLocation] $inst]
+    lassign [stitch_location $inst] x y rank
+    lappend flops($domain) [list $x $y $inst $rank]
 }
 
 # Serpentine through vertical stripes, so that neighbours in a chain are
@@ -36,9 +77,9 @@ foreach inst [$block getInsts] {
 set order {}
 foreach domain {stk ras} {
     set stripe_size [expr {max(1, int(ceil([llength $flops($domain)] / (4.0 * $scan_chains))))}]
-    set by_x [lsort -integer -index 0 $flops($domain)]
+    set by_x [lsort -integer -index 0 [lsort -real -index 3 $flops($domain)]]
     for {set start 0} {$start < [llength $by_x]} {incr start $stripe_size} {
-        set stripe [lsort -integer -index 1 [lrange $by_x $start [expr {$start + $stripe_size - 1}]]]
+        set stripe [lsort -integer -index 1 [lsort -real -index 3 [lrange $by_x $start [expr {$start + $stripe_size - 1}]]]]
         if {($start / $stripe_size) % 2} {
             set stripe [lreverse $stripe]
         }

@@ -94,6 +94,18 @@ set sync_first_stage    {*stage1*}
 # ----------------------------------------------------------------------------
 
 set place_density       0.60
+# Cells moved out of a macro column's gaps go this far beside its inner edge
+# (channels.tcl).
+set column_clearance    5.0
+# Input port buffers, and buffer trees on the nets that placement holds by
+# case analysis (fanout.tcl)
+set port_buffer_master  sky130_fd_sc_hd__buf_4
+set tree_ports          {scan_en test_mode}
+set tree_buffer_master  sky130_fd_sc_hd__buf_4
+set tree_fanout         20
+# Repair margins, in percent of the slew and capacitance limits
+set repair_slew_margin  20
+set repair_cap_margin   20
 set place_pad_left      1
 set place_pad_right     1
 set signal_min_layer    met1
@@ -106,11 +118,20 @@ set clock_max_layer     met5
 # ----------------------------------------------------------------------------
 
 set clock_ports             {stk_clk ras_clk}
+set test_clock_mux          u_ras_clock_mux.u_mux
 set clock_port_buffer       sky130_fd_sc_hd__clkbuf_16
 set clock_root_buffer       sky130_fd_sc_hd__clkbuf_16
 set clock_buffers           {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size      20
 set clock_cluster_diameter  60
+# The SRAMs' and clock gates' tree: the builder's own diameter was 1,366 um
+set clock_macro_cluster_size      4
+set clock_macro_cluster_diameter  200
+# Clock wires longer than this, in um, get a buffer after the tree
+set clock_max_wire_length   400
+# Register clock pins over this slew at the slow corner, in ns, on nets that
+# also feed clock buffers, move to a leaf net (fanout.tcl)
+set clock_pin_slew_limit    0.20
 set setup_margin            0.05
 set hold_margin             0.10
 set setup_passes            5
@@ -123,9 +144,19 @@ set setup_passes            5
 set route_thread_count      14
 set route_adjustment        {met1 0.25 met2 0.20 met3 0.10 met4 0.10 met5 0.00}
 set antenna_margin          30
-set antenna_iterations      0
-# The router stalled near 300 violations from iteration 10 on (run r05), so
-# it stops at iteration 12 and the rest is left to the reports.
-set route_end_iteration     12
+# Antenna repair rounds after global routing (off, see global_route.tcl) and
+# after detailed routing, each round followed by a detailed reroute
+set grt_antenna_iterations  0
+set antenna_iterations      2
+# The router stalled near 300 violations from iteration 10 on in run r05,
+# where nets crossed the macros; with those gone it gets up to 20 iterations.
+set route_end_iteration     20
+# Resistance of one cut, in ohms, by via layer (the kit's extraction values)
+set via_resistance          {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+# The ECO repairs setup to this margin in ns, and slew and capacitance to
+# these margins in percent, on the extracted routed database
+set eco_setup_margin        0.05
+set eco_slew_margin         10
+set eco_cap_margin          10
 set fill_masters            {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set decap_masters           {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
