@@ -193,11 +193,22 @@ gds: final
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check
+# compares the run's main figures with.
+SIGNOFF_FLAGS ?=
+
+# The own checks run beside the sign-off run, which takes over an hour and
+# uses one core for most of it; their log follows the sign-off verdict.
 signoff: gds report
-	signoff run signoff/stk.toml --out build/signoff/stk; \
+	mkdir -p build/checks; \
+	( $(MAKE) -k --no-print-directory own-checks > build/checks/own-checks.log 2>&1; \
+	  echo $$? > build/checks/own-checks.status ) & \
+	signoff run signoff/stk.toml $(SIGNOFF_FLAGS) --out build/signoff/stk; \
 	status=$$?; \
-	$(MAKE) -k --no-print-directory own-checks; \
-	own=$$?; \
+	wait; \
+	cat build/checks/own-checks.log; \
+	own=$$(cat build/checks/own-checks.status); \
+	echo "signoff: sign-off status $$status, own checks status $$own"; \
 	test $$status -eq 0 -a $$own -eq 0
 
 # ----------------------------------------------------------------------------

@@ -247,16 +247,25 @@ Stage          Script                Work
 synth          synth.tcl             Yosys, delay mapping at ss_100C_1v60, units counted
 1_1 to 2_2     floorplan.tcl and on  scan flops, outline, macros, pins, taps, power grid
 3_1 to 3       global_place.tcl,     timing-driven global placement, chains stitched
-               scan.tcl, place.tcl   by placement, repair_design, detailed placement
-4_cts          cts.tcl               scan_en buffered, clock trees, trunk rule, setup
-                                     and hold repair against the built trees
-5_1_grt        global_route.tcl      global routing, antenna diodes
-5_2_route      detail_route.tcl      detailed routing
-5_2_spef       extract.tcl           OpenRCX extraction in a session of its own
-5_3_eco        eco.tcl               repair on extracted parasitics, rerouting the
-                                     touched nets (passes the database on when clean)
-6_final        finish.tcl            filler and decap cells, final database, DEF,
-                                     netlist, extracted timing
+               scan.tcl, place.tcl,  by placement, a buffer at every input port,
+               channels.tcl,         buffer trees on scan_en and test_mode,
+               fanout.tcl            repair_design, cells that join two gaps of a
+                                     macro column moved beside it, detailed placement
+4_cts          cts.tcl, fanout.tcl   clock trees, register clock pins moved off branch
+                                     nets, long clock wires buffered, test clock tap,
+                                     trunk rule, setup and hold repair against the
+                                     built trees
+5_1_grt        global_route.tcl      global routing
+5_2_route      detail_route.tcl      detailed routing, antenna diodes and rerouting
+5_2_spef       extract.tcl           OpenRCX extraction at each corner, each in a
+                                     session of its own
+5_3_eco        eco.tcl               slew, capacitance, hold and setup repair on the
+                                     extracted parasitics, rerouting the touched nets
+                                     (passes the database on when clean)
+6_final        finish.tcl            filler and decap cells, final database, DEF and
+                                     netlist
+6_spef,        extract.tcl,          extraction of the final database at each corner,
+6_report       final_report.tcl      and its timing with the flow's constraints
 6_gds          Makefile              GDS streamed by KLayout with the kit's cell and
                                      SRAM layouts
 =============  ====================  ==================================================
@@ -266,6 +275,18 @@ constraints leave scan_en free (``constraints/stk_flow.sdc``), so that the
 shift paths between neighbouring scan flops get their hold repair. Sign-off
 reads the two mode files, one corner at a time. The design is flat, so the
 level's timing is the flat timing of the whole block.
+
+Routed timing in the flow reads one extraction for each corner: the slow
+corner takes the kit's maximum OpenRCX rules and the fast corner its minimum
+rules, with the kit's via resistances, as sign-off's timing does. Each
+extraction runs in an OpenROAD session of its own, which saves only the
+SPEF: an extraction in the session that then reports timing annotated no
+driver with OpenROAD 26Q2, and an extraction followed by detailed routing in
+one session stopped the router on non-orthogonal wires (run r05).
+
+Repair (placement, tree, ECO) may not use the kit's probe cells, which carry
+metal on every layer, nor its lpflow cells, which serve separate supply
+domains.
 
 7.1 Clock trees
 ---------------
@@ -279,11 +300,53 @@ on met1 to met4 like data signals. The port budgets are measured from the
 mean clock arrival of the built tree, so the constraints are read again once
 the tree stands and before timing repair.
 
+The trees are built to 0.22 ns of clock slew at the slow corner, tighter than
+the specification's 0.35 ns, because sign-off also holds register clock pins
+to 150 ps at the typical corner. After the tree builder, every register
+clock pin that hangs on a net that also feeds clock buffers and sees more
+than 0.20 ns moves to the nearest leaf net of its own clock, and clock wires
+longer than 400 um get a buffer.
+
+In shift mode the test clock reaches the ras_clk registers through the test
+input of the clock multiplexer. The tree builder hangs that input on a leaf
+of the stk_clk tree, which would clock the ras_clk registers one whole
+ras_clk tree later than the stk_clk registers. The flow moves the input to
+the stk_clk tree net whose arrival, plus the multiplexer and the ras_clk tree
+below it, comes nearest the mean arrival at the stk_clk registers
+(``flow/fanout.tcl``). Functional-mode paths do not pass that input.
+
 7.2 Routing
 -----------
 
 Data signals route on met1 to met4. The global router keeps a margin on the
 lower layers (25% on met1, 20% on met2, 10% on met3 and met4). Antenna
-violations are repaired with diodes after global routing, with a 30% ratio
-margin. The SRAM LEF states no antenna gate area, so the flow reads a copy
-that gives each SRAM input 0.06 um2.
+violations are repaired with diodes after detailed routing, with a 30% ratio
+margin, and the router then mends the nets that the diodes touch (up to two
+rounds). Repair after global routing was tried in runs r05 and r06, and the
+incremental global reroute that follows it did not end. The SRAM LEF states
+no antenna gate area, so the flow reads a copy that gives each SRAM input
+0.06 um2.
+
+7.3 Macro channels
+------------------
+
+The SRAMs block met1 to met4, so the gaps between the macros of one column,
+and the bands above and below it, are joined only round the column's inner
+side. The global placer does not see a macro as a routing obstacle: in run
+r05 it put the vertex banks' read-data select in the west column's middle
+gap, half way between VB0 and VB1, and the router ran such nets across AB0
+and AB1 (240 shorts with the macros). The flow therefore keeps every net
+within one gap of a column (``flow/channels.tcl``):
+
+- Before each legalisation in placement and in the tree stage, every cell
+  on a net with pins in two gaps of one column leaves the column, to the
+  side nearer the pins that it reaches outside. A net that reaches a macro
+  pin keeps the gap of that pin; other nets keep the gap that holds most of
+  their pins. The moved cells are legalised with the gaps blocked, so that
+  the legaliser cannot put them back.
+- Scan stitching enters each gap from its mouth, runs out along one face and
+  back along the other.
+- Buffer trees on scan_en and test_mode group the loads of each gap apart.
+
+Nets between macro pins in two gaps, if any, can only run round the column;
+the stage logs count them.
