@@ -230,6 +230,8 @@ check-own-bad:
 	! python3 scripts/check_scan_shift.py $(CHECK_DB) --mutate clock --work build/own_sim/bad_clock
 	! python3 scripts/check_scan_shift.py --netlist tests/cases/scan_stage1_end.v --work build/own_sim/bad_stage1
 	! python3 scripts/check_reset_x.py $(CHECK_DB) --mutate --work build/own_sim/bad_reset
+	mkdir -p build/own_sim && env IN_DB=$(CHECK_DB) OUT_DB=build/own_sim/bad_sce.odb $(OPENROAD) tests/cases/bad_sce.tcl
+	! env CHECK_DB=build/own_sim/bad_sce.odb CHECK_SETTINGS=flow/config/stk.tcl $(OPENROAD) scripts/check_floorplan.tcl
 
 # Clock slew, insertion delay and skew, one session a mode and corner
 check-clock-tree:

@@ -251,7 +251,34 @@ foreach term [$block getBTerms] {
 # ----------------------------------------------------------------------------
 
 set scan_en_net [[$block findBTerm scan_en] getNet]
+
+# The flow drives scan_en through a port buffer and a buffer tree, so an SCE
+# pin counts as on scan_en when its net goes back to the port through
+# buffers only.
+proc driven_through_buffers {net target} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq $target} {
+            return 1
+        }
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {__(buf|clkbuf)_} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 set scan_flops {}
+set sce_nets [dict create]
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[regexp {^sky130_fd_sc_hd__e?df} $master_name]} {
@@ -259,8 +286,11 @@ foreach inst [$block getInsts] {
     }
     if {[$inst findITerm SCD] ne "NULL"} {
         lappend scan_flops $inst
-        set iterm [$inst findITerm SCE]
-        if {[$iterm getNet] ne $scan_en_net} {
+        set net [[$inst findITerm SCE] getNet]
+        if {![dict exists $sce_nets $net]} {
+            dict set sce_nets $net [driven_through_buffers $net $scan_en_net]
+        }
+        if {![dict get $sce_nets $net]} {
             fail "scan flop [$inst getName] has SCE off scan_en"
         }
     }
