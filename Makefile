@@ -27,7 +27,7 @@ STAGE        := scripts/run_stage
 OPENROAD     := openroad -no_init -exit
 SETTINGS     := flow/load.tcl flow/config/stk.tcl
 
-.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts grt route spef eco final report gds signoff own-checks check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
+.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts grt route antenna spef eco final report gds signoff own-checks check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
 
 all: gds report
 
@@ -133,6 +133,12 @@ route: grt
 	$(STAGE) 5_2_route $(route_db) flow/detail_route.tcl $(SETTINGS) $(grt_db) -- \
 	    env IN_DB=$(grt_db) OUT_DB=$(route_db) $(OPENROAD) flow/detail_route.tcl
 
+antenna_db    := $(BUILD_DIR)/5_2_antenna.odb
+
+antenna: route
+	$(STAGE) 5_2_antenna $(antenna_db) flow/antenna.tcl $(SETTINGS) $(route_db) -- \
+	    env IN_DB=$(route_db) OUT_DB=$(antenna_db) $(OPENROAD) flow/antenna.tcl
+
 # The ECO stage repairs what the extracted timing of the routed database still
 # misses, and passes the database on unchanged when nothing does.
 route_spef    := $(BUILD_DIR)/5_2_route_slow.spef
@@ -149,13 +155,13 @@ define extract_corners
 	       env IN_DB=$(1) EXT_RULES=$(RCX_MIN) OUT_SPEF=$(3) $(OPENROAD) flow/extract.tcl'
 endef
 
-spef: route
-	$(STAGE) 5_2_spef $(route_spef) flow/extract.tcl $(SETTINGS) $(route_db) $(RCX_MAX) $(RCX_MIN) -- \
-	    $(call extract_corners,$(route_db),$(route_spef),$(route_spef_fast))
+spef: antenna
+	$(STAGE) 5_2_spef $(route_spef) flow/extract.tcl $(SETTINGS) $(antenna_db) $(RCX_MAX) $(RCX_MIN) -- \
+	    $(call extract_corners,$(antenna_db),$(route_spef),$(route_spef_fast))
 
 eco: spef
-	$(STAGE) 5_3_eco $(eco_db) flow/eco.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(route_db) $(route_spef) $(route_spef_fast) -- \
-	    env SDC=$(FLOW_SDC) IN_DB=$(route_db) IN_SPEF=$(route_spef) IN_SPEF_FAST=$(route_spef_fast) OUT_DB=$(eco_db) $(OPENROAD) flow/eco.tcl
+	$(STAGE) 5_3_eco $(eco_db) flow/eco.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(antenna_db) $(route_spef) $(route_spef_fast) -- \
+	    env SDC=$(FLOW_SDC) IN_DB=$(antenna_db) IN_SPEF=$(route_spef) IN_SPEF_FAST=$(route_spef_fast) OUT_DB=$(eco_db) $(OPENROAD) flow/eco.tcl
 
 final: eco
 	$(STAGE) 6_final $(final_db) flow/finish.tcl $(SETTINGS) $(eco_db) -- \

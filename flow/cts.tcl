@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 read_db $::env(IN_DB)
+apply_dont_use
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer met4

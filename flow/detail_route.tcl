@@ -21,22 +21,8 @@ set_routing_layers -signal $signal_min_layer-$clock_max_layer -clock $clock_min_
 detailed_route -droute_end_iter $route_end_iteration -or_seed 42 -verbose 1 \
     -output_drc $report_dir/5_2_route_drc.rpt
 
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# Diodes go in after detailed routing, and the router then mends the nets
-# that they touch. Repair after global routing left overflow in the macro
-# channels, and the incremental global reroute that follows diode insertion
-# did not end (runs r05 and r06: stopped after 10 to 30 minutes).
-set round 0
-while {[check_antennas -report_file $report_dir/5_2_antenna_$round.rpt] && $round < $antenna_iterations} {
-    incr round
-    repair_antennas -ratio_margin $antenna_margin
-    check_placement -verbose
-    detailed_route -droute_end_iter $route_end_iteration -or_seed 42 -verbose 1 \
-        -output_drc $report_dir/5_2_route_drc_$round.rpt
-}
+# Antenna repair is a stage of its own (antenna.tcl), so that this database,
+# which takes over an hour, is kept whatever the repair does.
 check_antennas -report_file $report_dir/5_2_antenna.rpt
 
 write_db $::env(OUT_DB)

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 read_db $::env(IN_DB)
+apply_dont_use
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -20,3 +20,16 @@ read_liberty -corner slow $cell_lib_dir/sky130_fd_sc_hd__${slow_corner}.lib
 read_liberty -corner slow $::env(SRAM_LIB_DIR)/${sram_master}_slow.lib
 read_liberty -corner fast $cell_lib_dir/sky130_fd_sc_hd__${fast_corner}.lib
 read_liberty -corner fast $::env(SRAM_LIB_DIR)/${sram_master}_fast.lib
+
+# ----------------------------------------------------------------------------
+# Cells that repair may not use
+# ----------------------------------------------------------------------------
+
+# The probe cells carry metal shapes on every layer, and the lpflow cells are
+# for separate supply domains, so repair and the tree builder keep to the rest
+# (run r06's first repair put in 58 probe cells, some on the stk_clk root).
+# The command needs a linked design, so the stages that repair call this
+# after reading theirs.
+proc apply_dont_use {} {
+    set_dont_use $::dont_use_cells
+}

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 read_db $::env(IN_DB)
+apply_dont_use
 # The functional SDC sources the derate script itself.
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl

@@ -17,6 +17,7 @@ set fast_corner         ff_n40C_1v95
 set sram_master         sky130_sram_2kbyte_1rw1r_32x512_8
 set site_name           unithd
 set tie_master          sky130_fd_sc_hd__conb_1
+set dont_use_cells      {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 set scan_out_master     sky130_fd_sc_hd__and2_2
 
 # ----------------------------------------------------------------------------
