@@ -256,7 +256,8 @@ synth          synth.tcl             Yosys, delay mapping at ss_100C_1v60, units
                                      trunk rule, setup and hold repair against the
                                      built trees
 5_1_grt        global_route.tcl      global routing
-5_2_route      detail_route.tcl      detailed routing, antenna diodes and rerouting
+5_2_route      detail_route.tcl      detailed routing
+5_2_antenna    antenna.tcl           antenna diodes and rerouting
 5_2_spef       extract.tcl           OpenRCX extraction at each corner, each in a
                                      session of its own
 5_3_eco        eco.tcl               slew, capacitance, hold and setup repair on the
@@ -320,10 +321,13 @@ below it, comes nearest the mean arrival at the stk_clk registers
 
 Data signals route on met1 to met4. The global router keeps a margin on the
 lower layers (25% on met1, 20% on met2, 10% on met3 and met4). Antenna
-violations are repaired with diodes after detailed routing, with a 30% ratio
-margin, and the router then mends the nets that the diodes touch (up to two
-rounds). Repair after global routing was tried in runs r05 and r06, and the
-incremental global reroute that follows it did not end. The SRAM LEF states
+violations are repaired with diodes after detailed routing, in a stage of its
+own (5_2_antenna), with a 30% ratio margin, and the router then mends the
+nets that the diodes touch (up to two rounds). Repair after global routing
+was tried in runs r05 and r06, and the incremental global reroute that
+follows it did not end; the first round after detailed routing in run r06
+(2,288 diodes) did not converge in nine router iterations, so this stage is
+still open. The SRAM LEF states
 no antenna gate area, so the flow reads a copy that gives each SRAM input
 0.06 um2.
 
