@@ -21,11 +21,11 @@ r03    170e2e2      placement           -4.067      -1,356       +0.324  n/a    
 r04    2c0e2ca      placement           -0.340      -0.759       +0.169  n/a       n/a    3039.7 x 2026.4     r04_place.rst
 r05    575e8c6      GDS                 -1.321 (1)  -172.7 (1)   +0.060  544       285    3039.7 x 2026.4     r05_route.rst
 r05s   9226a30      sign-off of r05     -0.342 (2)  -5.15 (2)    -6.362  n/a       127    3039.7 x 2026.4     r05_signoff.rst
-r06    87029b1      detailed routing    -1.272 (1)  -137.9 (1)   +0.008  829       @R06DRC@     3039.7 x 2026.4     r06_route.rst
+r06    87029b1      detailed routing    -1.272 (1)  -137.9 (1)   +0.008  829       24     3039.7 x 2026.4     r06_route.rst
 =====  ===========  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
-picture of the latest placement is r04_place.png, and of the latest routing
+picture of the latest placement is r06_place.png, and of the latest routing
 r05_route.png. Note (1): run r05's slack is from global-route parasitics with
 propagated clocks; its overflow is after global routing and its DRC count
 is the router's after the ECO stage. Note (2): run r05s is the sign-off

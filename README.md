@@ -8,45 +8,62 @@ sky130hd block (sky130A PDK, sky130_fd_sc_hd cells) with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, built by the project's own Yosys and
 OpenROAD scripts.
 
-![Routed layout, run r05](runs/r05_route.png)
+![Placed layout, run r06](runs/r06_place.png)
 
-The block is **not signed off**. The full-size design has been taken through
-clock trees, global and detailed routing, the ECO stage, filler cells and a
-GDS (run r05, build/flow/final.gds, 145 MB). The first whole sign-off run
-(`make signoff`) has **not** been run: the session ended first. The routed
-database carries 285 router violations and 405 antenna nets, so that run
-will not pass. Detailed routing ends with 307 violations and 405
-antenna nets open, so the first sign-off report will not pass. The figures in
-this file come from the runs and commits named in the table; the latest are
-from run r05 (flow scripts of commits 575e8c6 to 9226a30 on the RTL of 89666ba).
+The latest routed picture is run r05's, runs/r05_route.png.
+
+The block is **not signed off**. The latest layout to pass through every stage is run r05's
+(build/flow/final.gds, 145 MB), and the first whole sign-off run, on that
+layout, failed routing, antenna, drc, lvs, parasitics, slack, clocks,
+electrical and record, and passed the other 21 checks
+(runs/r05_signoff.rst). Run r06 carries the fixes that its reports called
+for: no net joins two gaps of a macro column, buffered ports, a scan_en
+buffer tree, a test clock tap that aligns the trees in shift mode, clock-pin
+slew fixes, extraction with the kit's corner rules and slew and capacitance
+repair in the ECO. Its first detailed routing ended at 24 router violations
+(run r05: 307); that database was lost when the antenna round that followed
+in the same stage was stopped, and detailed routing is now a stage that saves
+its database before antenna repair. The antenna stage, the ECO,
+the final views and `make signoff` have not yet run on run r06. The figures below name the run and
+commit that gave them; the newest flow is commit 87029b1 and later.
+
+**RTL freeze** is declared at commit 89666ba (RTL of runs r04 to r06). The
+whole sign-off run called for no RTL change: each miss that it found was
+traced to the layout or its constraints (runs/r05_signoff.rst). The
+frozen outline, measured by run r06: die 3100.40 x 2091.68 um (6.485 mm2),
+core 3039.68 x 2026.40 um (6.160 mm2), utilization 50.9% after the clock trees (standard cells, taps and
+macros over the core; run r06, 4_cts). Later RTL changes need a reason
+from a report, a review or a failing test.
 
 ## Targets and measured results
 
-The figures below come from the runs named in the table. Slack is at
-ss_100C_1v60 with the aging derate and uncertainty, in ns; hold is at
-ff_n40C_1v95.
+Slack is at ss_100C_1v60 with the aging derate and uncertainty (setup) and at
+ff_n40C_1v95 (hold), in ns. Paths that touch the SRAMs rest on the
+typical-only SRAM views and are estimates. The design is flat, so the level's
+timing is the flat timing of the block.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup WNS, stk_clk (placed, ideal clocks) | >= -0.63 at placement | -0.340 | r04, 2c0e2ca |
-| Setup WNS, stk_clk (clock trees built, placement parasitics) | >= 0 | +0.073 | r05 4_cts, 7cc10d9 |
-| Setup WNS, stk_clk (global-route parasitics) | >= 0 | -1.321 (TNS -172.7) | r05 5_1_grt, 575e8c6 |
-| Setup WNS, ras_clk (global-route parasitics) | >= 0 | +1.780 | r05 5_1_grt, 575e8c6 |
-| Hold WNS (global-route parasitics) | >= 0 | +0.060 | r05 5_1_grt, 575e8c6 |
-| Setup WNS, extracted (OpenRCX SPEF, flow SDC, routed database before the ECO) | >= 0 | -0.110 (13 endpoints); +0.001 after the ECO's resizing, before its rerouting | r05 5_3_eco, 5c32354 |
-| Hold WNS, extracted (same) | >= 0 | +0.014 | r05 5_3_eco, 5c32354 |
-| Setup and hold in sign-off (every mode and corner) | >= 0 | not yet measured | |
-| Clock slew on every clock pin (placement parasitics) | <= 0.35 ns | 0 pins over, both modes and corners | r05 4_cts, own check |
-| Detailed routing violations | 0 | 307 (252 shorts, 55 spacing) | r05 5_2_route, 575e8c6 |
-| Antenna violations | 0 | 405 nets (repair off) | r05 5_2_route, 575e8c6 |
+| Setup WNS, stk_clk, placed (ideal clocks) | >= -0.63 at placement | -0.349 | r06 3_place, 2847701 |
+| Setup WNS, stk_clk, clock trees built (placement parasitics) | >= 0 | +0.082 | r06 4_cts, 87029b1 |
+| Hold WNS, clock trees built | >= 0 | +0.086 | r06 4_cts, 87029b1 |
+| Setup WNS, stk_clk, global-route parasitics | >= 0 | -1.272 (TNS -137.9) | r06 5_1_grt, 87029b1 |
+| Setup and hold, sign-off (every mode and corner) | >= 0 | func setup -0.342 (an estimate where SRAM paths count); shift setup -12.063, shift removal -6.362 | r05s (sign-off of r05), 9226a30 |
+| Clock slew, every clock pin | <= 0.35 ns (sign-off: 150 ps at typical) | 546 ps at typical, 37 pins over 150 ps | r05s, 9226a30 |
+| Global-route overflow | 0 | 829, in gcells straddling the SRAM faces | r06 5_1_grt, 87029b1 |
+| Detailed routing violations | 0 | 24 before antenna repair | r06 5_2_route, 87029b1 |
+| Nets with cells in two gaps of a macro column | 0 | 0 | r06 3_place and 4_cts, 87029b1 |
+| Antenna violations | 0 | 429 nets before repair | r06 5_2_route, 87029b1 |
+| Kit DRC deck | 0 markers | 127 | r05s, 9226a30 |
+| Static IR drop | <= 3% per rail | 0.69% (an estimate: SRAM power from Liberty only) | r05s, 9226a30 |
+| Power (typical) | not specified | 136.1 mW (an estimate) | r05s, 9226a30 |
 | Sustained throughput | 2 cycles per segment | 2.000 (2.583 with subpath starts and configuration beats) | bench workload, 89666ba |
-| Join latency | <= 24 cycles | bench bound 23 | bench workload, 89666ba |
+| Join latency | <= 24 cycles | 23 | bench workload, 89666ba |
 | Round arc chord error | < 0.25 px | 0.207 px (model) | model/check_geometry.py |
 | Standard cells | about 36,000 | 105,554 (ROTATORS = 1) | r04, 2c0e2ca |
-| Core outline at 48% | about 3:2 | 3039.68 x 2026.40 um (die 3100.40 x 2091.68) | r04, 2c0e2ca |
-| Trunk wire on met4/met5 at double width | 100% | 72.15% (45,092 of 62,495 um; 142 trunk nets) | r05 final, own check |
+| Core outline at 48% | about 3:2 | 3039.68 x 2026.40 um (die 3100.40 x 2091.68) | r04 to r06 |
+| Trunk wire on met4/met5 at double width | 100% | 72.15% | r05 final, own check |
 | Data signals no higher than met4 | none above | 15 nets with 228 shapes above met4 | r05 final, own check |
-| Static IR drop | <= 3% per rail | estimate 0.6% (not analysed) | |
 
 ## What is closed and what is open
 
@@ -54,48 +71,45 @@ Closed:
 
 - The specification documents in doc/ (datasheet, interface, datapath,
   integration notes, review table).
-- The bit-exact reference model with its vectors, and the RTL of every unit.
+- The bit-exact reference model with its vectors, and the RTL of every unit;
+  RTL freeze at 89666ba.
 - The top-level testbench: all twelve runs pass on the RTL, line and branch
-  coverage pass, and every drawn mutant is caught
+  coverage pass (98.7% and 98.1%), and every drawn mutant is caught
   (`signoff run signoff/stk.toml --only lock,design,bench,coverage,mutants`,
-  commit 89666ba, and in CI).
+  in CI). In the whole sign-off run the bench, coverage, mutants, structure,
+  equiv, rtl, crossings, gatesim, grid, corners, placement, macros, power,
+  ir, exceptions, constrained, sdc and goals checks passed on run r05's
+  layout.
 - Floorplan, macro and pin placement, power grid, taps, scan insertion (eight
-  chains of 1,073 or 1,074 flops) and placement, by script. Placed stk_clk
-  setup WNS is -0.340 ns (run r04), within 5% of the period.
-- Clock trees with a port buffer for each clock and a double-width rule on the
-  trunk nets; post-tree repair leaves no setup or hold miss at placement
-  parasitics (run r05).
+  chains of 1,073 or 1,074 flops, stitched gap by gap) and placement, by
+  script, within 5% of the period at the slow corner (run r06: -0.349 ns).
+- No net joins two gaps of a macro column after placement or the clock
+  trees (run r06), so no net has to cross an SRAM.
+- Clock trees with a port buffer for each clock, a double-width rule on the
+  trunk nets and the test clock tap; post-tree repair leaves no setup or hold
+  miss at placement parasitics (run r06).
 - Own checks written and seen to fail on bad inputs: scan shift simulation
   through all eight chains, four-state reset simulation, clock-tree slew,
-  skew and insertion delay, trunk and signal layers. The first two pass on
-  run r05's scan database, the clock-tree check passes on its clock-tree
-  database in both modes and at both corners.
-- Equivalence of the clock-tree netlist with the RTL (signoff equiv and rtl
-  checks, run on that database as a preview), structure and crossings.
+  skew and insertion delay, trunk and signal layers, and the floorplan and
+  scan check (`make check-own-bad`).
 
-Open (each is listed in signoff/pending or below):
+Open (each is listed in signoff/pending):
 
-- Routing: 240 of the 307 violations are shorts where nets between two
-  channels cross the SRAMs u_ab1 and g_ob[3]. The placer put repair and port
-  logic in the channels on both sides of those macros, and the soft channel
-  blockages did not keep it out (runs/r05_route.rst).
-- Antennas: diode insertion after global routing worked (842 faults, 2,502
-  diodes), but the incremental reroute after it did not end within half an
-  hour with the overflow over the macros still there, so it is switched off.
-- Setup at global-route parasitics misses by 1.32 ns on the path from the
-  dash walker's output select to the generator's first stage
-  (u_dash_walker.out_read to u_join_cap.s1_*). On the extracted routed
-  database it misses by 0.110 ns at 13 endpoints, and the ECO stage's
-  resizing (7 cells) brings its own estimate to +0.001 ns before the
-  touched nets are rerouted. The first ECO attempt, which extracted in its
-  own session, had read +2.042 ns setup and -0.038 ns hold; the two
-  readings disagree and the cause was not found. Sign-off timing has not
-  run, so RTL freeze is not declared.
-- The whole sign-off run (`make signoff`), and the scan, reset and
-  clock-tree checks on the routed netlist. Run r05's GDS was streamed, but
-  no DRC or LVS deck has read it.
-- Trunk wire on met4/met5 at double width is 72.15%, not 100%, and 15 data
-  nets reach met5 (own routing-layer check on run r05's final database).
+- Run r06 past detailed routing: antenna repair (429 nets; a first round of
+  2,288 diodes did not converge and was stopped), extraction, the ECO, the
+  final views and GDS, and `make signoff` with the own checks. Until then
+  the only whole sign-off report is the one on run r05's layout, started by
+  hand and without the own checks.
+- Every check that failed in that run (routing, antenna, drc, lvs,
+  parasitics, slack, clocks, electrical, record); run r06 holds a fix for
+  each cause read in its reports, not yet judged by sign-off.
+- Routed timing of run r06: at global-route parasitics setup misses by
+  1.272 ns on u_join_cap's rotator; in run r05 that estimate read 1.2 ns
+  worse than extraction.
+- 24 router violations at the north-east corner of u_ab1 and the faces of
+  g_ob[0] and g_ob[2]; 829 global-route overflow at the SRAM faces.
+- Trunk wire on met4/met5 at double width (72.15% in run r05) and data nets
+  above met4 (15 in run r05).
 - The bench measures round joins and caps at up to 2 cycles over
   ceil(points / ROTATORS) on average.
 - Size: the design is about 2.9 times the specification's 36,000 cells. The
@@ -106,18 +120,18 @@ Open (each is listed in signoff/pending or below):
 ## Using the repository
 
 The project needs the installed sign-off command `signoff`, together with
-Yosys, OpenROAD, Verilator, Icarus Verilog and the sky130A PDK at $PDK_ROOT.
+Yosys, OpenROAD, KLayout, Magic, Verilator, Icarus Verilog and the sky130A PDK
+at $PDK_ROOT.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, coverage and mutants through `signoff`, the flow through scan stitching on a quick global placement, `signoff run --early`, the floorplan and scan check, and the model's self-checks |
+| `bash .ci/run` | the test command: bench, coverage and mutants through `signoff`, the flow through detailed placement on a quick global placement, `signoff run --early`, the floorplan and scan check, and the model's self-checks |
 | `make place` | synthesis and the physical flow through detailed placement, into build/flow |
-| `make gds` | the flow on to clock trees, routing, the ECO stage, final views and GDS |
-| `make signoff` | everything to GDS, then `signoff run signoff/stk.toml` (every check, both modes, every corner) and the own checks (`make own-checks`) |
+| `make gds` | the flow on to clock trees, routing, extraction, the ECO stage, final views and GDS |
+| `make report` | extraction of the final database at each corner and its timing report |
+| `make signoff` | everything to GDS, then `signoff run signoff/stk.toml` (every check, both modes, every corner) with the own checks (`make own-checks`) beside it; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make check-model` | the model's self-checks and its geometry check |
 | `signoff run signoff/stk.toml` | the whole sign-off (needs the routed layout) |
 
-`bash .ci/run` took 23 minutes in a fresh clone on this machine (commit
-35e278f, run at low priority beside detailed routing), and passed. build/ should be a link to a folder outside the
-checkout. Each flow stage
+`bash .ci/run` took 34 minutes in a fresh clone on this machine (commit 4016e75, run at low priority beside detailed routing on a loaded machine; 19 minutes for the part before it was stopped and run again), and passed. build/ should be a link to a folder outside the checkout. Each flow stage
 reruns only when the content of one of its inputs changes.
