@@ -150,8 +150,39 @@ for part of that time). It was stopped, and the routing of the first pass was lo
 since the stage saved its database only at the end. Detailed routing now
 saves its own database and antenna repair is the stage 5_2_antenna.
 
-The stage was started again on the same global routing at 08:27 (UTC) and
-@RERUN@
+The stage was started again on the same global routing at 08:27 (UTC). A
+copy of it, left running by a make that had been stopped, shared the machine
+with it for the first 40 minutes and was then ended; the rerun followed the
+first pass iteration by iteration (52,388, 26,997, 25,003, 3,713, ... 547
+violations after iteration 7). It ended
+at 09:56 with the same 24 violations after 20 iterations (5,369 s), and its
+database is kept. Antenna repair was not started again in this run.
+
+The routed database, before antenna repair and the ECO, was extracted at
+each corner with the kit's rules (flow/extract.tcl) and timed with the
+functional constraints (flow/final_report.tcl), by hand outside the stages:
+
+=============================  ==========================================
+Figure                         Routed, extracted (kit rules)
+=============================  ==========================================
+stk_clk setup WNS, TNS         -0.831, -5.208 (ss_100C_1v60)
+stk_clk hold WNS, TNS          -0.199, -0.453 (ff_n40C_1v95)
+ras_clk setup, hold WNS        +1.827, +0.144
+Worst setup path               u_async_fifo.u_ras_reset_sync.stage2 to
+                               u_packer.space
+Drivers without parasitics     1,132, and 24 in part (not yet explained)
+=============================  ==========================================
+
+The own routing-layer check on the same database:
+
+::
+
+    trunk nets                                          188
+    trunk figure, %                                   47.00
+    FAIL  trunk figure 47.00%, 3671 shapes off met4/met5 or under 2x width beyond 2.0 um of a pin
+    FAIL  32 signal nets have 117 wires or vias above met4
+
+The picture r06_route.png shows the routed database.
 
 6. Extraction and ECO
 =====================

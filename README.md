@@ -8,9 +8,7 @@ sky130hd block (sky130A PDK, sky130_fd_sc_hd cells) with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, built by the project's own Yosys and
 OpenROAD scripts.
 
-![Placed layout, run r06](runs/r06_place.png)
-
-The latest routed picture is run r05's, runs/r05_route.png.
+![Routed layout, run r06 (before antenna repair)](runs/r06_route.png)
 
 The block is **not signed off**. The latest layout to pass through every stage is run r05's
 (build/flow/final.gds, 145 MB), and the first whole sign-off run, on that
@@ -23,8 +21,10 @@ slew fixes, extraction with the kit's corner rules and slew and capacitance
 repair in the ECO. Its first detailed routing ended at 24 router violations
 (run r05: 307); that database was lost when the antenna round that followed
 in the same stage was stopped, and detailed routing is now a stage that saves
-its database before antenna repair. The antenna stage, the ECO,
-the final views and `make signoff` have not yet run on run r06. The figures below name the run and
+its database before antenna repair. Run again, it ended at the same 24
+violations and is kept; extracted with the kit's rules it misses setup by
+0.831 ns and hold by 0.199 ns. The antenna stage, the ECO, the final views
+and `make signoff` have not yet run on run r06. The figures below name the run and
 commit that gave them; the newest flow is commit 87029b1 and later.
 
 **RTL freeze** is declared at commit 89666ba (RTL of runs r04 to r06). The
@@ -51,6 +51,7 @@ timing is the flat timing of the block.
 | Setup and hold, sign-off (every mode and corner) | >= 0 | func setup -0.342 (an estimate where SRAM paths count); shift setup -12.063, shift removal -6.362 | r05s (sign-off of r05), 9226a30 |
 | Clock slew, every clock pin | <= 0.35 ns (sign-off: 150 ps at typical) | 546 ps at typical, 37 pins over 150 ps | r05s, 9226a30 |
 | Global-route overflow | 0 | 829, in gcells straddling the SRAM faces | r06 5_1_grt, 87029b1 |
+| Setup and hold, routed and extracted (kit rules, before the ECO) | >= 0 | setup -0.831 (TNS -5.208), hold -0.199 | r06 5_2_route, 87029b1 |
 | Detailed routing violations | 0 | 24 before antenna repair | r06 5_2_route, 87029b1 |
 | Nets with cells in two gaps of a macro column | 0 | 0 | r06 3_place and 4_cts, 87029b1 |
 | Antenna violations | 0 | 429 nets before repair | r06 5_2_route, 87029b1 |
@@ -62,8 +63,8 @@ timing is the flat timing of the block.
 | Round arc chord error | < 0.25 px | 0.207 px (model) | model/check_geometry.py |
 | Standard cells | about 36,000 | 105,554 (ROTATORS = 1) | r04, 2c0e2ca |
 | Core outline at 48% | about 3:2 | 3039.68 x 2026.40 um (die 3100.40 x 2091.68) | r04 to r06 |
-| Trunk wire on met4/met5 at double width | 100% | 72.15% | r05 final, own check |
-| Data signals no higher than met4 | none above | 15 nets with 228 shapes above met4 | r05 final, own check |
+| Trunk wire on met4/met5 at double width | 100% | 47.00% (188 trunk nets) | r06 5_2_route, own check |
+| Data signals no higher than met4 | none above | 32 nets with 117 shapes above met4 | r06 5_2_route, own check |
 
 ## What is closed and what is open
 
@@ -103,13 +104,13 @@ Open (each is listed in signoff/pending):
 - Every check that failed in that run (routing, antenna, drc, lvs,
   parasitics, slack, clocks, electrical, record); run r06 holds a fix for
   each cause read in its reports, not yet judged by sign-off.
-- Routed timing of run r06: at global-route parasitics setup misses by
-  1.272 ns on u_join_cap's rotator; in run r05 that estimate read 1.2 ns
-  worse than extraction.
+- Routed timing of run r06 before the ECO: setup -0.831 ns, hold -0.199 ns
+  (extracted with the kit's rules); 1,132 drivers had no parasitics, not
+  yet explained.
 - 24 router violations at the north-east corner of u_ab1 and the faces of
   g_ob[0] and g_ob[2]; 829 global-route overflow at the SRAM faces.
-- Trunk wire on met4/met5 at double width (72.15% in run r05) and data nets
-  above met4 (15 in run r05).
+- Trunk wire on met4/met5 at double width (47.00% in run r06) and data nets
+  above met4 (32 in run r06).
 - The bench measures round joins and caps at up to 2 cycles over
   ceil(points / ROTATORS) on average.
 - Size: the design is about 2.9 times the specification's 36,000 cells. The
@@ -133,5 +134,5 @@ at $PDK_ROOT.
 | `make check-model` | the model's self-checks and its geometry check |
 | `signoff run signoff/stk.toml` | the whole sign-off (needs the routed layout) |
 
-`bash .ci/run` took 34 minutes in a fresh clone on this machine (commit 4016e75, run at low priority beside detailed routing on a loaded machine; 19 minutes for the part before it was stopped and run again), and passed. build/ should be a link to a folder outside the checkout. Each flow stage
+`bash .ci/run` took 34 minutes in a fresh clone on this machine (commit 4016e75, run at low priority beside detailed routing on a loaded machine), and passed. build/ should be a link to a folder outside the checkout. Each flow stage
 reruns only when the content of one of its inputs changes.
