@@ -10,6 +10,7 @@ ROTATORS     ?= 1
 PLACE_TIMING_DRIVEN ?= 1
 PLACE_REPAIR ?= 1
 CTS_REPAIR   ?= 1
+ECO_REPAIR   ?= 1
 
 BUILD_DIR    := build/flow
 STAMP_DIR    := $(BUILD_DIR)/stamps
@@ -140,7 +141,8 @@ antenna: route
 	    env IN_DB=$(route_db) OUT_DB=$(antenna_db) $(OPENROAD) flow/antenna.tcl
 
 # The ECO stage repairs what the extracted timing of the routed database still
-# misses, and passes the database on unchanged when nothing does.
+# misses, and passes the database on unchanged when nothing does, or when
+# ECO_REPAIR is 0.
 route_spef    := $(BUILD_DIR)/5_2_route_slow.spef
 route_spef_fast := $(BUILD_DIR)/5_2_route_fast.spef
 final_spef    := $(BUILD_DIR)/6_final_slow.spef
@@ -159,9 +161,27 @@ spef: antenna
 	$(STAGE) 5_2_spef $(route_spef) flow/extract.tcl $(SETTINGS) $(antenna_db) $(RCX_MAX) $(RCX_MIN) -- \
 	    $(call extract_corners,$(antenna_db),$(route_spef),$(route_spef_fast))
 
+# The repair runs in one session (eco.tcl). When it changes anything, it
+# writes eco_placed_db, and detailed routing follows in sessions of their own
+# (eco_route.tcl), each started from that database; an attempt that stops on
+# a pin without an access point exits with 3 and names its net for the next.
+eco_placed_db := $(BUILD_DIR)/5_3_eco_placed.odb
+eco_reroute   := $(BUILD_DIR)/5_3_eco_reroute.txt
+
 eco: spef
-	$(STAGE) 5_3_eco $(eco_db) flow/eco.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(antenna_db) $(route_spef) $(route_spef_fast) -- \
-	    env SDC=$(FLOW_SDC) IN_DB=$(antenna_db) IN_SPEF=$(route_spef) IN_SPEF_FAST=$(route_spef_fast) OUT_DB=$(eco_db) $(OPENROAD) flow/eco.tcl
+	$(STAGE) 5_3_eco $(eco_db) flow/eco.tcl flow/eco_route.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(antenna_db) $(route_spef) $(route_spef_fast) -- \
+	    sh -c 'rm -f $(eco_db) $(eco_placed_db) $(eco_reroute) && \
+	        env SDC=$(FLOW_SDC) IN_DB=$(antenna_db) IN_SPEF=$(route_spef) IN_SPEF_FAST=$(route_spef_fast) \
+	            OUT_DB=$(eco_db) PLACED_DB=$(eco_placed_db) ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl || exit 1; \
+	        attempt=1; \
+	        while [ ! -f $(eco_db) ]; do \
+	            env IN_DB=$(eco_placed_db) OUT_DB=$(eco_db) REROUTE_FILE=$(eco_reroute) ATTEMPT=$$attempt \
+	                $(OPENROAD) flow/eco_route.tcl; \
+	            status=$$?; \
+	            if [ $$status -eq 0 ]; then test -f $(eco_db); exit $$?; fi; \
+	            [ $$status -eq 3 ] || exit 1; \
+	            attempt=$$((attempt + 1)); \
+	        done'
 
 final: eco
 	$(STAGE) 6_final $(final_db) flow/finish.tcl $(SETTINGS) $(eco_db) -- \

@@ -10,6 +10,35 @@ set_thread_count $route_thread_count
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
+# Port buffers take their port's name (fanout.tcl), so a bus port gives names
+# with a bracket inside, such as scan_in[7]_port_buffer and scan_in[7]_buffered.
+# Written to SPEF, those names are escaped and not found again when it is
+# read: in the sign-off run of run r06 the 24 port nets of scan_in and
+# in_data[39:32] had no parasitics, and the power and ir checks stopped on
+# scan_in\[7\]_port_buffer. They are renamed here, before any extraction, with
+# the brackets as underscores (scan_in_7__port_buffer).
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(.+)\[([0-9]+)\]_port_buffer$} $name -> base bit]} {
+        if {![$inst rename "${base}_${bit}__port_buffer"]} {
+            utl::error FLW 41 "cannot rename instance $name"
+        }
+        incr renamed
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[regexp {^(.+)\[([0-9]+)\]_buffered$} $name -> base bit]} {
+        if {![$net rename "${base}_${bit}__buffered"]} {
+            utl::error FLW 42 "cannot rename net $name"
+        }
+        incr renamed
+    }
+}
+puts "antenna: $renamed port buffer instances and nets renamed"
+
 # The router takes its layer range from the block, as in detailed routing.
 set_routing_layers -signal $signal_min_layer-$clock_max_layer -clock $clock_min_layer-$clock_max_layer
 set_placement_padding -global -left $place_pad_left -right $place_pad_right

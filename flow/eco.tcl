@@ -41,7 +41,11 @@ proc cell_places {block} {
     return $places
 }
 
-if {$setup_slack < [sta::time_ui_sta $eco_setup_margin] || $hold_slack < 0 || $electrical} {
+set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+if {!$eco_repair} {
+    puts "eco: repair is off (ECO_REPAIR 0), the database passes unchanged"
+    write_db $::env(OUT_DB)
+} elseif {$setup_slack < [sta::time_ui_sta $eco_setup_margin] || $hold_slack < 0 || $electrical} {
     set before [cell_places $block]
 
     set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
@@ -67,6 +71,10 @@ if {$setup_slack < [sta::time_ui_sta $eco_setup_margin] || $hold_slack < 0 || $e
             lappend locked $inst
         }
     }
+    # The same padding as the other stages keeps new cells off their
+    # neighbours' pins.
+    set_placement_padding -global -left $place_pad_left -right $place_pad_right
+    set_placement_padding -masters $tie_master -left 1 -right 1
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
@@ -95,15 +103,12 @@ if {$setup_slack < [sta::time_ui_sta $eco_setup_margin] || $hold_slack < 0 || $e
     }
     puts "eco: [dict size $touched] nets rerouted"
     global_route -end_incremental
-
-    # The router takes its layer range from the block, as in detailed routing.
-    set_routing_layers -signal $signal_min_layer-$clock_max_layer -clock $clock_min_layer-$clock_max_layer
-
-    detailed_route -droute_end_iter $route_end_iteration -or_seed 42 -verbose 1 \
-        -output_drc $report_dir/5_3_eco_drc.rpt
     global_connect
+
+    # Detailed routing runs in sessions of its own (eco_route.tcl), which
+    # start from this database.
+    write_db $::env(PLACED_DB)
 } else {
     puts "eco: nothing to repair"
+    write_db $::env(OUT_DB)
 }
-
-write_db $::env(OUT_DB)

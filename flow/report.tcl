@@ -45,7 +45,9 @@ proc write_timing_reports {stage} {
     set cell_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] in {CORE_SPACER}} {
+        # Fill is of class CORE SPACER; the flow's merged LEF gives the
+        # decap cells class CORE, so they go by name.
+        if {[$master getType] in {CORE_SPACER} || [string match *__decap_* [$master getName]]} {
             continue
         }
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]

@@ -22,6 +22,7 @@ r04    2c0e2ca      placement           -0.340      -0.759       +0.169  n/a    
 r05    575e8c6      GDS                 -1.321 (1)  -172.7 (1)   +0.060  544       285    3039.7 x 2026.4     r05_route.rst
 r05s   9226a30      sign-off of r05     -0.342 (2)  -5.15 (2)    -6.362  n/a       127    3039.7 x 2026.4     r05_signoff.rst
 r06    87029b1      detailed routing    -1.272 (1)  -137.9 (1)   +0.008  829       24     3039.7 x 2026.4     r06_route.rst
+r06s   e61da98 (3)  sign-off of r06     -0.831 (2)  -5.615 (2)   -2.166  n/a       8      3039.7 x 2026.4     r06_signoff.rst
 =====  ===========  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -33,4 +34,7 @@ tool's own reading (functional setup at ss_100C_1v60; hold is the worst of
 hold and removal over both modes, a shift-mode removal miss), and its DRC
 count is the kit deck's markers (the router's checker found 297). Run r06
 stopped after detailed routing, before antenna repair; its slack is from
-global-route parasitics and its DRC count is the router's.
+global-route parasitics and its DRC count is the router's. Run r06s is
+``make signoff`` on run r06's layout with the antenna stage checking only
+and the ECO off; its figures are the sign-off tool's, as for r05s. Note (3):
+flow of commit e61da98 with the settings committed alongside its record.

@@ -308,6 +308,11 @@ set tap_area  0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    # The flow's merged LEF gives the kit's decap cells class CORE, so they
+    # go by name.
+    if {[string match *__decap_* [$master getName]]} {
+        continue
+    }
     switch -- [$master getType] {
         CORE_SPACER {}
         CORE_WELLTAP {

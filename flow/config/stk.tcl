@@ -146,9 +146,11 @@ set route_thread_count      14
 set route_adjustment        {met1 0.25 met2 0.20 met3 0.10 met4 0.10 met5 0.00}
 set antenna_margin          30
 # Antenna repair rounds after global routing (off, see global_route.tcl) and
-# after detailed routing, each round followed by a detailed reroute
+# after detailed routing, each round followed by a detailed reroute. Run r06's
+# round after detailed routing (2,288 diodes) left about 2,300 router
+# violations after nine iterations, so that stage only checks for now.
 set grt_antenna_iterations  0
-set antenna_iterations      2
+set antenna_iterations      0
 # The router stalled near 300 violations from iteration 10 on in run r05,
 # where nets crossed the macros; with those gone it gets up to 20 iterations.
 set route_end_iteration     20
@@ -159,5 +161,7 @@ set via_resistance          {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set eco_setup_margin        0.05
 set eco_slew_margin         10
 set eco_cap_margin          10
+# Detailed routing attempts in the ECO after a pin without an access point
+set eco_route_attempts      4
 set fill_masters            {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set decap_masters           {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}

@@ -10,22 +10,21 @@ OpenROAD scripts.
 
 ![Routed layout, run r06 (before antenna repair)](runs/r06_route.png)
 
-The block is **not signed off**. The latest layout to pass through every stage is run r05's
-(build/flow/final.gds, 145 MB), and the first whole sign-off run, on that
-layout, failed routing, antenna, drc, lvs, parasitics, slack, clocks,
-electrical and record, and passed the other 21 checks
-(runs/r05_signoff.rst). Run r06 carries the fixes that its reports called
-for: no net joins two gaps of a macro column, buffered ports, a scan_en
-buffer tree, a test clock tap that aligns the trees in shift mode, clock-pin
-slew fixes, extraction with the kit's corner rules and slew and capacitance
-repair in the ECO. Its first detailed routing ended at 24 router violations
-(run r05: 307); that database was lost when the antenna round that followed
-in the same stage was stopped, and detailed routing is now a stage that saves
-its database before antenna repair. Run again, it ended at the same 24
-violations and is kept; extracted with the kit's rules it misses setup by
-0.831 ns and hold by 0.199 ns. The antenna stage, the ECO, the final views
-and `make signoff` have not yet run on run r06. The figures below name the run and
-commit that gave them; the newest flow is commit 87029b1 and later.
+The block is **not signed off**. `make signoff` has run once, on run r06's
+layout with the antenna stage checking only and the ECO stage off
+(runs/r06_signoff.rst): it built the final views and GDS
+(build/flow/final.gds) and ran the whole sign-off with the own checks beside
+it. The verdict was SIGNOFF FAIL: 19 checks passed; power, ir and record
+failed; routing, antenna, drc, lvs, parasitics, slack, clocks and electrical
+stayed open (listed in signoff/pending). Against the first sign-off run (run
+r05) the deck's DRC markers fell from 127 to 8, LVS from 188 wires and 3
+opens to 2 shorts, and the shift-mode setup miss of 12 ns is gone; the
+remaining shorts are the 24 router violations at the corner of u_ab1 and two
+met5 stubs. The ECO was off because its router stopped on a pin without an
+access point (DRT-1231); it now routes in sessions of its own. Run r07
+(antenna repair after global routing, port buffer names that survive the
+SPEF round trip, the ECO's new routing) is the next layout. The figures
+below name the run and commit that gave them.
 
 **RTL freeze** is declared at commit 89666ba (RTL of runs r04 to r06). The
 whole sign-off run called for no RTL change: each miss that it found was
@@ -48,23 +47,24 @@ timing is the flat timing of the block.
 | Setup WNS, stk_clk, clock trees built (placement parasitics) | >= 0 | +0.082 | r06 4_cts, 87029b1 |
 | Hold WNS, clock trees built | >= 0 | +0.086 | r06 4_cts, 87029b1 |
 | Setup WNS, stk_clk, global-route parasitics | >= 0 | -1.272 (TNS -137.9) | r06 5_1_grt, 87029b1 |
-| Setup and hold, sign-off (every mode and corner) | >= 0 | func setup -0.342 (an estimate where SRAM paths count); shift setup -12.063, shift removal -6.362 | r05s (sign-off of r05), 9226a30 |
-| Clock slew, every clock pin | <= 0.35 ns (sign-off: 150 ps at typical) | 546 ps at typical, 37 pins over 150 ps | r05s, 9226a30 |
+| Setup and hold, sign-off (every mode and corner) | >= 0 | func setup -0.831, func hold -0.376 (estimates where SRAM paths count); shift setup met, shift removal -2.166 | r06s (sign-off of r06, ECO off), e61da98 |
+| Clock slew, every clock pin | <= 0.35 ns (sign-off: 150 ps at typical) | 187 ps at typical, 26 register pins over 150 ps (sign-off); 0.487 ns at the slow corner, 355 network pins over 0.35 ns (own check) | r06s, e61da98 |
 | Global-route overflow | 0 | 829, in gcells straddling the SRAM faces | r06 5_1_grt, 87029b1 |
 | Setup and hold, routed and extracted (kit rules, before the ECO) | >= 0 | setup -0.831 (TNS -5.208), hold -0.199 | r06 5_2_route, 87029b1 |
 | Detailed routing violations | 0 | 24 before antenna repair | r06 5_2_route, 87029b1 |
 | Nets with cells in two gaps of a macro column | 0 | 0 | r06 3_place and 4_cts, 87029b1 |
-| Antenna violations | 0 | 429 nets before repair | r06 5_2_route, 87029b1 |
-| Kit DRC deck | 0 markers | 127 | r05s, 9226a30 |
-| Static IR drop | <= 3% per rail | 0.69% (an estimate: SRAM power from Liberty only) | r05s, 9226a30 |
+| Antenna violations | 0 | 429 nets, no repair | r06s, e61da98 |
+| Kit DRC deck | 0 markers | 8 (m1.2 3, m1.7 1, m5.2 3, npc.2 1) | r06s, e61da98 |
+| LVS | clean | 2 shorts (the routing shorts) | r06s, e61da98 |
+| Static IR drop | <= 3% per rail | 0.69% (an estimate: SRAM power from Liberty only; in r06s the check stopped on the port buffer names) | r05s, 9226a30 |
 | Power (typical) | not specified | 136.1 mW (an estimate) | r05s, 9226a30 |
 | Sustained throughput | 2 cycles per segment | 2.000 (2.583 with subpath starts and configuration beats) | bench workload, 89666ba |
 | Join latency | <= 24 cycles | 23 | bench workload, 89666ba |
 | Round arc chord error | < 0.25 px | 0.207 px (model) | model/check_geometry.py |
 | Standard cells | about 36,000 | 105,554 (ROTATORS = 1) | r04, 2c0e2ca |
 | Core outline at 48% | about 3:2 | 3039.68 x 2026.40 um (die 3100.40 x 2091.68) | r04 to r06 |
-| Trunk wire on met4/met5 at double width | 100% | 47.00% (188 trunk nets) | r06 5_2_route, own check |
-| Data signals no higher than met4 | none above | 32 nets with 117 shapes above met4 | r06 5_2_route, own check |
+| Trunk wire on met4/met5 at double width | 100% | 47.00% (188 trunk nets) | r06s final database, own check |
+| Data signals no higher than met4 | none above | 32 nets with 117 shapes above met4 | r06s final database, own check |
 
 ## What is closed and what is open
 
@@ -89,6 +89,8 @@ Closed:
 - Clock trees with a port buffer for each clock, a double-width rule on the
   trunk nets and the test clock tap; post-tree repair leaves no setup or hold
   miss at placement parasitics (run r06).
+- `make signoff` builds the final views and GDS and runs the whole sign-off
+  with the own checks beside it (run r06s, 73 minutes of sign-off).
 - Own checks written and seen to fail on bad inputs: scan shift simulation
   through all eight chains, four-state reset simulation, clock-tree slew,
   skew and insertion delay, trunk and signal layers, and the floorplan and
@@ -96,21 +98,20 @@ Closed:
 
 Open (each is listed in signoff/pending):
 
-- Run r06 past detailed routing: antenna repair (429 nets; a first round of
-  2,288 diodes did not converge and was stopped), extraction, the ECO, the
-  final views and GDS, and `make signoff` with the own checks. Until then
-  the only whole sign-off report is the one on run r05's layout, started by
-  hand and without the own checks.
-- Every check that failed in that run (routing, antenna, drc, lvs,
-  parasitics, slack, clocks, electrical, record); run r06 holds a fix for
-  each cause read in its reports, not yet judged by sign-off.
-- Routed timing of run r06 before the ECO: setup -0.831 ns, hold -0.199 ns
-  (extracted with the kit's rules); 1,132 drivers had no parasitics, not
-  yet explained.
+- Every check that run r06s failed or left open: routing, drc and lvs (the
+  shorts at the corner of u_ab1 and two met5 stubs), antenna (429 nets, no
+  repair), parasitics, power and ir (port buffer names with brackets),
+  slack and electrical (the ECO was off), clocks (stk_clk port skew
+  0.820 ns, 26 register clock pins over 150 ps at the typical corner).
+- Run r07: antenna repair after global routing, the renamed port buffers
+  and the ECO with its router in sessions of its own, to be judged by
+  sign-off.
+- Clock slew at the slow corner: 355 clock network pins over 0.35 ns,
+  worst 0.487 ns, and stk_clk skew 1.913 ns (own check, run r06s).
 - 24 router violations at the north-east corner of u_ab1 and the faces of
   g_ob[0] and g_ob[2]; 829 global-route overflow at the SRAM faces.
-- Trunk wire on met4/met5 at double width (47.00% in run r06) and data nets
-  above met4 (32 in run r06).
+- Trunk wire on met4/met5 at double width (47.00%) and data nets above met4
+  (32), run r06s.
 - The bench measures round joins and caps at up to 2 cycles over
   ceil(points / ROTATORS) on average.
 - Size: the design is about 2.9 times the specification's 36,000 cells. The
