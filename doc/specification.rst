@@ -255,14 +255,17 @@ synth          synth.tcl             Yosys, delay mapping at ss_100C_1v60, units
                                      nets, long clock wires buffered, test clock tap,
                                      trunk rule, setup and hold repair against the
                                      built trees
-5_1_grt        global_route.tcl      global routing
+5_1_grt        global_route.tcl      global routing, antenna diodes and incremental
+                                     reroute
 5_2_route      detail_route.tcl      detailed routing
-5_2_antenna    antenna.tcl           antenna diodes and rerouting
+5_2_antenna    antenna.tcl           port buffer names without brackets, antenna check
+                                     (and, when set, diodes and rerouting)
 5_2_spef       extract.tcl           OpenRCX extraction at each corner, each in a
                                      session of its own
-5_3_eco        eco.tcl               slew, capacitance, hold and setup repair on the
-                                     extracted parasitics, rerouting the touched nets
-                                     (passes the database on when clean)
+5_3_eco        eco.tcl,              slew, capacitance, hold and setup repair on the
+               eco_route.tcl         extracted parasitics, then detailed routing of the
+                                     touched nets in sessions of their own (passes the
+                                     database on when clean, or with ECO_REPAIR=0)
 6_final        finish.tcl            filler and decap cells, final database, DEF and
                                      netlist
 6_spef,        extract.tcl,          extraction of the final database at each corner,
@@ -321,15 +324,29 @@ below it, comes nearest the mean arrival at the stk_clk registers
 
 Data signals route on met1 to met4. The global router keeps a margin on the
 lower layers (25% on met1, 20% on met2, 10% on met3 and met4). Antenna
-violations are repaired with diodes after detailed routing, in a stage of its
-own (5_2_antenna), with a 30% ratio margin, and the router then mends the
-nets that the diodes touch (up to two rounds). Repair after global routing
-was tried in runs r05 and r06, and the incremental global reroute that
-follows it did not end; the first round after detailed routing in run r06
-(2,288 diodes) did not converge in nine router iterations, so this stage is
-still open. The SRAM LEF states
-no antenna gate area, so the flow reads a copy that gives each SRAM input
-0.06 um2.
+violations are repaired with diodes after global routing, three rounds with
+a 30% ratio margin, each followed by an incremental global reroute that may
+leave overflow (-allow_congestion); without that option the reroute worked
+on the overflow at the SRAM faces and did not end (runs r05 and r06). A
+round after detailed routing in run r06 (2,288 diodes) left about 2,300
+router violations after nine iterations, so the stage after detailed
+routing (5_2_antenna) only checks, unless antenna_iterations asks for
+rounds there. The SRAM LEF states no antenna gate area, so the flow reads
+a copy that gives each SRAM input 0.06 um2.
+
+Port buffers take their port's name, so bus ports give names such as
+scan_in[7]_port_buffer. Written to SPEF, the brackets are escaped and the
+names are not found again when the file is read: in run r06's sign-off the
+24 port nets had no parasitics and the power and ir checks stopped. The
+antenna stage renames them (scan_in_7__port_buffer) before any extraction.
+
+The ECO stage repairs in one session and writes the repaired database; the
+router then runs in a session of its own started from it. In run r06 the
+router stopped with DRT-1231 (a pin without an access point) on a flop that
+the repair had not touched, and a second attempt in the same session
+diverged; an attempt that stops so names the pin's net, and the next
+session removes that net's wire before routing (up to eco_route_attempts
+attempts).
 
 7.3 Macro channels
 ------------------

@@ -49,7 +49,9 @@ if {!$eco_repair} {
     set before [cell_places $block]
 
     set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
-    global_route -start_incremental
+    # The reroute may leave overflow: without -allow_congestion it stopped
+    # with GRT-0232 on the overflow left at the SRAM faces (run r07).
+    global_route -start_incremental -allow_congestion
     # Only new and resized cells are tracked below, so the repair may not
     # remove buffers, swap pins or clone gates on the routed nets.
     set eco_limits {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
@@ -102,7 +104,7 @@ if {!$eco_repair} {
         }
     }
     puts "eco: [dict size $touched] nets rerouted"
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     global_connect
 
     # Detailed routing runs in sessions of its own (eco_route.tcl), which

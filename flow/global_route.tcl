@@ -39,10 +39,12 @@ global_route -congestion_iterations 5 -allow_congestion -verbose \
 
 # The trunk rule is taken off while the diodes' nets are rerouted and put back
 # after. With it on, every overflow left near a trunk starts the congestion
-# iterations again. The incremental reroute still did not end within half an
-# hour with the overflow left over the west macros (run r05), nor with the
-# overflow left in the macro channels (run r06), so the repair here is off
-# (grt_antenna_iterations 0) and runs after detailed routing instead.
+# iterations again. Without -allow_congestion the incremental reroute after
+# the diodes did not end within half an hour (runs r05 and r06), since it
+# works on the overflow left at the SRAM faces; with it, three rounds (2,157
+# diodes) left 5 nets over the ratio, in ten minutes on four threads (a trial
+# on run r06's clock-tree database). Repair after detailed routing (antenna.tcl)
+# takes what the router leaves.
 set block [ord::get_db_block]
 set trunk_nets {}
 foreach net [$block getNets] {
@@ -53,7 +55,7 @@ foreach net [$block getNets] {
     }
 }
 if {$grt_antenna_iterations > 0} {
-    repair_antennas -iterations $grt_antenna_iterations -ratio_margin $antenna_margin
+    repair_antennas -iterations $grt_antenna_iterations -ratio_margin $antenna_margin -allow_congestion
 }
 foreach entry $trunk_nets {
     lassign $entry net rule

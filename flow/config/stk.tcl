@@ -141,15 +141,16 @@ set setup_passes            5
 # Routing
 # ----------------------------------------------------------------------------
 
-# Detailed routing runs alone on the machine, so it takes more threads.
-set route_thread_count      14
+# Detailed routing leaves cores for a sign-off run beside it.
+set route_thread_count      12
 set route_adjustment        {met1 0.25 met2 0.20 met3 0.10 met4 0.10 met5 0.00}
 set antenna_margin          30
-# Antenna repair rounds after global routing (off, see global_route.tcl) and
-# after detailed routing, each round followed by a detailed reroute. Run r06's
-# round after detailed routing (2,288 diodes) left about 2,300 router
-# violations after nine iterations, so that stage only checks for now.
-set grt_antenna_iterations  0
+# Antenna repair rounds after global routing, and after detailed routing,
+# each of the latter followed by a detailed reroute. In run r06 a round after
+# detailed routing with 2,288 diodes left about 2,300 router violations after
+# nine iterations, so the repair comes before detailed routing; the stage
+# after it only checks (run r07).
+set grt_antenna_iterations  3
 set antenna_iterations      0
 # The router stalled near 300 violations from iteration 10 on in run r05,
 # where nets crossed the macros; with those gone it gets up to 20 iterations.

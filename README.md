@@ -135,5 +135,5 @@ at $PDK_ROOT.
 | `make check-model` | the model's self-checks and its geometry check |
 | `signoff run signoff/stk.toml` | the whole sign-off (needs the routed layout) |
 
-`bash .ci/run` took 34 minutes in a fresh clone on this machine (commit 4016e75, run at low priority beside detailed routing on a loaded machine), and passed. build/ should be a link to a folder outside the checkout. Each flow stage
+`bash .ci/run` took 20 minutes in a fresh clone on this machine (commit 0ef06e6), and passed. build/ should be a link to a folder outside the checkout. Each flow stage
 reruns only when the content of one of its inputs changes.
