@@ -108,3 +108,79 @@ extraction, is the next step.
 The renaming left 6 drivers partly without parasitics in the flow's
 reading, against 24 in run r06 (the other 1,132 unannotated drivers are
 outputs without a net, as in run r06).
+
+6. Sign-off (run r07s)
+======================
+
+``make signoff SIGNOFF_FLAGS=--record`` on run r07's final database and GDS
+(flow of commit 51affbf; the stages were built in a scratch checkout of the
+same files and their results moved into build/, where every stage was up to
+date before the sign-off began). Sign-off took 73 minutes; the DRC deck ended last, at 4,383 s.
+
+::
+
+    SIGNOFF FAIL stk (not signed off): 19 passed; failed: power, ir; open:
+    routing, antenna, drc, lvs, parasitics, slack, clocks, electrical; not
+    applicable: frozen, rebuilt, levels, faults, record
+
+Against run r06s (runs/r06_signoff.rst):
+
+=======================================  ===================  ===================
+Figure                                   r06s (ECO off)       r07s
+=======================================  ===================  ===================
+Setup slack, func, ss_100C_1v60          -0.831 ns            -3.244 ns (39 endpoints)
+Hold slack, func (worst corner)          -0.376 ns            met
+Removal slack, shift (worst)             -2.166 ns            -2.204 ns (ras_rst_n)
+Antenna nets                             429                  137
+Kit DRC deck markers                     8                    22
+LVS                                      2 shorts             6 opens, 2 shorts
+Slew misses, ss_100C_1v60                160 (1.618 ns)       165 (8.789 ns)
+Capacitance misses, ss_100C_1v60         10                   18 (497.7 fF)
+Nets without parasitics                  24 port nets         6 open trunk nets
+power, ir                                stopped on names     pass (see below)
+=======================================  ===================  ===================
+
+power and ir failed only on their pending rows, written for run r06s
+(nothing failed under them); their own items passed: 137.6 mW at the
+typical corner and a static drop of 0.71% (VPWR) and 0.68% (VGND), both
+estimates since the SRAM power is Liberty's only. The deck's 22 markers:
+m4.4a 4 and m5.1 6 and m5.4 6 on the open trunk nets' met4 and met5
+pieces, m5.2 5 at the met5 shorts and spacing markers by u_ab1 and
+g_ob[1], and npc.2 1 at (1904.94, 422.80), as in run r06s. The own checks
+ran beside it: scan shift and reset passed, the floorplan check passed,
+clock slew at the slow corner failed (362 pins over 0.35 ns, worst
+0.484 ns) and the routing-layer check failed (trunk 47.43%, 30 data nets
+above met4; utilization 51.02% with taps, now without the decaps).
+
+What the run shows:
+
+- The renamed port buffers cleared the power and ir checks and the 24
+  port nets' parasitics.
+- Six clock nets that carry the trunk rule are open (net30079, net30071,
+  net30056, net30069, ab_clk, clknet_6_1__leaf_stk_clk_port_regs), with
+  min-area and min-width markers on their met4 and met5 pieces. The same
+  nets were whole in run r06, whose global routing rerouted nothing after
+  the trunk rule was taken off. In run r07 the antenna repair reroutes
+  nets with the rule off and puts it back afterwards, so the detailed
+  router may get guides sized for a single-width wire; this is the likely
+  cause, not yet shown. With -allow_congestion the reroute no longer
+  loops, so the next run keeps the rule on during the repair.
+- The ECO's incremental reroute, allowed to leave overflow, sent some of
+  the nets that it rerouted round the congested north-east corner of
+  u_ab1: _101175_ and _152010_ carry about 500 fF, and setup fell from the
+  ECO's estimate of +0.051 ns to -3.244 ns. The ECO timed those nets with
+  no parasitics.
+- Shift-mode removal and hold from ras_rst_n are unchanged: the ECO times
+  the flow's constraints, which leave shift mode out.
+
+7. A second ECO round (trial)
+=============================
+
+A trial ran the ECO stage's scripts again on run r07's ECO database, timed
+with the final extraction (setup -3.212 ns, 232 slew or capacitance
+misses; 247 nets to reroute). Its router stopped after three iterations::
+
+    [ERROR DRT-0206] checkConnectivity error.
+
+listing pins of ab_clk, clknet_6_1__leaf_stk_clk_port_regs, net30069 and
+net30079, the open trunk nets that sign-off found.

@@ -23,6 +23,8 @@ r05    575e8c6      GDS                 -1.321 (1)  -172.7 (1)   +0.060  544    
 r05s   9226a30      sign-off of r05     -0.342 (2)  -5.15 (2)    -6.362  n/a       127    3039.7 x 2026.4     r05_signoff.rst
 r06    87029b1      detailed routing    -1.272 (1)  -137.9 (1)   +0.008  829       24     3039.7 x 2026.4     r06_route.rst
 r06s   e61da98 (3)  sign-off of r06     -0.831 (2)  -5.615 (2)   -2.166  n/a       8      3039.7 x 2026.4     r06_signoff.rst
+r07    51affbf      GDS                 -3.212 (4)  -60.78 (4)   +0.056  829       14     3039.7 x 2026.4     r07_route.rst
+r07s   51affbf      sign-off of r07     -3.244 (2)  -61.86 (2)   -2.204  n/a       22     3039.7 x 2026.4     r07_route.rst
 =====  ===========  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -38,3 +40,7 @@ global-route parasitics and its DRC count is the router's. Run r06s is
 ``make signoff`` on run r06's layout with the antenna stage checking only
 and the ECO off; its figures are the sign-off tool's, as for r05s. Note (3):
 flow of commit e61da98 with the settings committed alongside its record.
+Note (4): run r07's slack is the flow's reading of its final database,
+extracted at each corner (6_report); its overflow is before antenna repair
+and its DRC count the router's after the ECO. The layout picture of run
+r07's final database is r07_final.png.
