@@ -5,11 +5,13 @@
 NETLIST      ?= build/synth/stk.v
 SDC          ?= constraints/stk_func.sdc
 FLOW_SDC     ?= constraints/stk_flow.sdc
+SHIFT_SDC    ?= constraints/stk_shift.sdc
 DERATE       ?= constraints/derate.tcl
 ROTATORS     ?= 1
 PLACE_TIMING_DRIVEN ?= 1
 PLACE_REPAIR ?= 1
 CTS_REPAIR   ?= 1
+GRT_REPAIR   ?= 1
 ECO_REPAIR   ?= 1
 
 BUILD_DIR    := build/flow
@@ -28,9 +30,9 @@ STAGE        := scripts/run_stage
 OPENROAD     := openroad -no_init -exit
 SETTINGS     := flow/load.tcl flow/config/stk.tcl
 
-.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts grt route antenna spef eco final report gds signoff own-checks check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
+.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts shift grt route antenna spef eco final report gds views signoff own-checks check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
 
-all: gds report
+all: gds report views
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -126,9 +128,17 @@ cts: place
 	$(STAGE) 4_cts $(cts_db) flow/cts.tcl flow/channels.tcl flow/fanout.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(place_db) -- \
 	    env SDC=$(FLOW_SDC) IN_DB=$(place_db) OUT_DB=$(cts_db) CTS_REPAIR=$(CTS_REPAIR) $(OPENROAD) flow/cts.tcl
 
-grt: cts
-	$(STAGE) 5_1_grt $(grt_db) flow/global_route.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(cts_db) -- \
-	    env SDC=$(FLOW_SDC) IN_DB=$(cts_db) OUT_DB=$(grt_db) $(OPENROAD) flow/global_route.tcl
+# Hold and removal in shift mode, repaired after the trees in a session of
+# their own (shift_hold.tcl)
+shift_db      := $(BUILD_DIR)/4_shift.odb
+
+shift: cts
+	$(STAGE) 4_shift $(shift_db) flow/shift_hold.tcl flow/channels.tcl $(SETTINGS) $(SHIFT_SDC) $(DERATE) $(cts_db) -- \
+	    env SHIFT_SDC=$(SHIFT_SDC) IN_DB=$(cts_db) OUT_DB=$(shift_db) $(OPENROAD) flow/shift_hold.tcl
+
+grt: shift
+	$(STAGE) 5_1_grt $(grt_db) flow/global_route.tcl flow/channels.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(shift_db) -- \
+	    env SDC=$(FLOW_SDC) IN_DB=$(shift_db) OUT_DB=$(grt_db) GRT_REPAIR=$(GRT_REPAIR) $(OPENROAD) flow/global_route.tcl
 
 route: grt
 	$(STAGE) 5_2_route $(route_db) flow/detail_route.tcl $(SETTINGS) $(grt_db) -- \
@@ -194,6 +204,22 @@ report: final
 	$(STAGE) 6_report $(REPORT_DIR)/6_final_summary.rpt flow/final_report.tcl flow/report.tcl $(SETTINGS) $(SDC) $(DERATE) $(final_db) $(final_spef) $(final_spef_fast) -- \
 	    env IN_DB=$(final_db) IN_SPEF=$(final_spef) IN_SPEF_FAST=$(final_spef_fast) $(OPENROAD) flow/final_report.tcl
 
+# Hand-off views in build/flow/views: the Liberty timing model at each corner,
+# each written in a session of its own (views.tcl), the abstract LEF, the
+# functional constraints written out resolved, and copies of the netlist,
+# parasitics and GDS.
+VIEW_DIR     := $(BUILD_DIR)/views
+
+views: report gds
+	$(STAGE) 6_views $(VIEW_DIR)/stk.lef flow/views.tcl flow/config/stk.tcl $(SDC) $(DERATE) $(final_db) $(final_spef) $(final_spef_fast) $(final_gds) -- \
+	    sh -c 'rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR) && \
+	        env VIEW_CORNER=slow IN_DB=$(final_db) SDC=$(SDC) IN_SPEF=$(final_spef) VIEW_DIR=$(VIEW_DIR) $(OPENROAD) flow/views.tcl && \
+	        env VIEW_CORNER=fast IN_DB=$(final_db) SDC=$(SDC) IN_SPEF=$(final_spef_fast) VIEW_DIR=$(VIEW_DIR) $(OPENROAD) flow/views.tcl && \
+	        cp $(BUILD_DIR)/final.v $(VIEW_DIR)/stk.v && \
+	        cp $(final_spef) $(VIEW_DIR)/stk_slow.spef && cp $(final_spef_fast) $(VIEW_DIR)/stk_fast.spef && \
+	        cp $(final_gds) $(VIEW_DIR)/stk.gds && \
+	        test -s $(VIEW_DIR)/stk.lef -a -s $(VIEW_DIR)/stk.sdc -a -s $(VIEW_DIR)/stk_ss_100C_1v60.lib -a -s $(VIEW_DIR)/stk_ff_n40C_1v95.lib'
+
 # KLayout finds the LEFs relative to the DEF's folder, so the technology file
 # is generated there. The streaming script exits 0 without writing anything
 # when one of its variables is missing, so the GDS is tested afterwards.
@@ -225,7 +251,7 @@ SIGNOFF_FLAGS ?=
 
 # The own checks run beside the sign-off run, which takes over an hour and
 # uses one core for most of it; their log follows the sign-off verdict.
-signoff: gds report
+signoff: gds report views
 	mkdir -p build/checks; \
 	( $(MAKE) -k --no-print-directory own-checks > build/checks/own-checks.log 2>&1; \
 	  echo $$? > build/checks/own-checks.status ) & \

@@ -14,6 +14,26 @@ views, netlist, parasitics and layout come from the project's own flow
 (``make``), and its constraints are the committed SDC files of both modes.
 The block is timed flat, so the level's timing is the block's whole timing.
 
+``make views`` writes the hand-off views to ``build/flow/views``:
+
+=============================  ===============================================
+File                           Content
+=============================  ===============================================
+stk.gds                        layout, with the kit's cell and SRAM layouts
+stk.lef                        abstract LEF of the final database
+stk_ss_100C_1v60.lib           Liberty timing model at the slow corner
+stk_ff_n40C_1v95.lib           Liberty timing model at the fast corner
+stk.sdc                        functional constraints, written out resolved
+stk.v                          netlist of the final database
+stk_slow.spef, stk_fast.spef   parasitics extracted at each corner
+=============================  ===============================================
+
+Each timing model is written in an OpenROAD session that loads only its own
+corner, since with both loaded the fast model would take the slow corner's
+delays and hide hold misses at the chip level. The models rest on the SRAMs'
+typical-only Liberty views, so their SRAM paths are estimates. The shift-mode
+constraints stand in ``constraints/stk_shift.sdc``.
+
 2. Pins and neighbours
 ======================
 

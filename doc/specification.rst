@@ -255,8 +255,11 @@ synth          synth.tcl             Yosys, delay mapping at ss_100C_1v60, units
                                      nets, long clock wires buffered, test clock tap,
                                      trunk rule, setup and hold repair against the
                                      built trees
-5_1_grt        global_route.tcl      global routing, antenna diodes and incremental
-                                     reroute
+4_shift        shift_hold.tcl        hold and removal repair in shift mode, in a
+                                     session of its own
+5_1_grt        global_route.tcl      global routing; slew, capacitance, setup and hold
+                                     repair on the global routes; antenna diodes; each
+                                     followed by an incremental reroute
 5_2_route      detail_route.tcl      detailed routing
 5_2_antenna    antenna.tcl           port buffer names without brackets, antenna check
                                      (and, when set, diodes and rerouting)
@@ -272,12 +275,21 @@ synth          synth.tcl             Yosys, delay mapping at ss_100C_1v60, units
 6_report       final_report.tcl      and its timing with the flow's constraints
 6_gds          Makefile              GDS streamed by KLayout with the kit's cell and
                                      SRAM layouts
+6_views        views.tcl             hand-off views: Liberty timing model at each
+                                     corner (a session each), abstract LEF, resolved
+                                     functional constraints, netlist, SPEF and GDS
 =============  ====================  ==================================================
 
 The layout is timed in one session with both corners loaded, and the flow's
 constraints leave scan_en free (``constraints/stk_flow.sdc``), so that the
-shift paths between neighbouring scan flops get their hold repair. Sign-off
-reads the two mode files, one corner at a time. The design is flat, so the
+shift paths between neighbouring scan flops get their hold repair. Shift mode
+itself is timed once, after the clock trees (4_shift), in a session that
+reads only ``constraints/stk_shift.sdc``: in shift mode the ras_clk registers
+are clocked through the multiplexer and the ras_clk tree, later than the mean
+test clock arrival that the tester's budgets follow, and run r07's sign-off
+read removal of -2.204 ns at the ras_clk reset synchronizer, which the
+functional constraints do not show. Sign-off reads the two mode files, one
+corner at a time. The design is flat, so the
 level's timing is the flat timing of the whole block.
 
 Routed timing in the flow reads one extraction for each corner: the slow
@@ -306,7 +318,13 @@ the tree stands and before timing repair.
 
 The trees are built to 0.22 ns of clock slew at the slow corner, tighter than
 the specification's 0.35 ns, because sign-off also holds register clock pins
-to 150 ps at the typical corner. After the tree builder, every register
+to 150 ps at the typical corner. Each cluster of up to 20 registers within
+60 um has a clkbuf_8 of its own, and the builder adds no dummy loads. Run
+r07's trees, with the builder's own clkbuf_16 at each cluster and 689 dummy
+loads, read 0.484 ns at the inputs of the cluster buffers once extracted
+(0.299 ns on the placement estimate): the nets above the clusters carried up
+to 23 clkbuf_16 inputs of 7.5 fF each. A trial of the present settings on
+run r07's placement read 0.218 ns worst on the placement estimate. After the tree builder, every register
 clock pin that hangs on a net that also feeds clock buffers and sees more
 than 0.20 ns moves to the nearest leaf net of its own clock, and clock wires
 longer than 400 um get a buffer.
@@ -323,11 +341,17 @@ below it, comes nearest the mean arrival at the stk_clk registers
 -----------
 
 Data signals route on met1 to met4. The global router keeps a margin on the
-lower layers (25% on met1, 20% on met2, 10% on met3 and met4). Antenna
+lower layers (25% on met1, 20% on met2, 10% on met3 and met4). Slew,
+capacitance, setup and hold are repaired on the global routes' parasitics
+before detailed routing: run r07 went from +0.08 ns after the clock trees to
+-1.27 ns on the global routes and -1.208 ns extracted after detailed
+routing, which left the ECO 247 nets to reroute. Antenna
 violations are repaired with diodes after global routing, three rounds with
 a 30% ratio margin, each followed by an incremental global reroute that may
 leave overflow (-allow_congestion); without that option the reroute worked
-on the overflow at the SRAM faces and did not end (runs r05 and r06). A
+on the overflow at the SRAM faces and did not end (runs r05 and r06). The
+trunk rule stays on during these reroutes: run r07 took it off and put it
+back after, and six trunk nets were left open after detailed routing. A
 round after detailed routing in run r06 (2,288 diodes) left about 2,300
 router violations after nine iterations, so the stage after detailed
 routing (5_2_antenna) only checks, unless antenna_iterations asks for

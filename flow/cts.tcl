@@ -59,13 +59,27 @@ foreach port $clock_ports {
 }
 legalize_clear_of_columns $column_clearance
 
+# The sink cluster buffer. The builder's own choice, clkbuf_16 (7.5 fF at its
+# input), loaded the nets above the clusters to 0.48 ns of slew at the slow
+# corner in run r07; clkbuf_8 (3.9 fF) drives a cluster of 20 flops within
+# 60 um. A trial on run r07's placement, with the dummy loads left out too,
+# read 0.218 ns worst on the placement estimate, against 0.299 ns for run
+# r07's trees. (Set here rather than in the settings file, which every stage
+# from the floorplan on depends on.)
+set clock_sink_buffer sky130_fd_sc_hd__clkbuf_8
+
 # The trunk rule is assigned below by net, so the tree builder adds none.
+# The builder adds no dummy loads: run r07's trees had 689, which balanced
+# little (stk_clk skew 1.58 ns on the placement estimate, 1.48 ns without
+# them in a trial) and loaded the nets above the clusters, whose slew was the
+# worst of the trees.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
+    -sink_clustering_buffer $clock_sink_buffer \
     -macro_clustering_size $clock_macro_cluster_size \
     -macro_clustering_max_diameter $clock_macro_cluster_diameter \
-    -balance_levels -repair_clock_nets -apply_ndr none
+    -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 set_propagated_clock [all_clocks]
 

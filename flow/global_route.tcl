@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 read_db $::env(IN_DB)
+source [file join [file dirname [info script]] channels.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -34,32 +35,48 @@ global_route -congestion_iterations 5 -allow_congestion -verbose \
     -congestion_report_file $report_dir/5_1_congestion.rpt
 
 # ----------------------------------------------------------------------------
+# Repair on the routed estimate
+# ----------------------------------------------------------------------------
+
+# Run r07 went from +0.08 ns after the clock trees to -1.27 ns on this
+# estimate and -1.208 ns extracted after detailed routing, which left the
+# ECO 247 nets to reroute. Slew, capacitance, setup and hold are repaired
+# here on the global routes, before detailed routing. The cells that change
+# are legalized clear of the macro columns and their nets routed again.
+apply_dont_use
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+if {$::env(GRT_REPAIR)} {
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    global_route -start_incremental -allow_congestion
+    legalize_clear_of_columns $column_clearance
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $setup_passes
+    repair_timing -hold -hold_margin $hold_margin
+    global_route -start_incremental -allow_congestion
+    legalize_clear_of_columns $column_clearance
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+}
+
+# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
-# The trunk rule is taken off while the diodes' nets are rerouted and put back
-# after. With it on, every overflow left near a trunk starts the congestion
-# iterations again. Without -allow_congestion the incremental reroute after
-# the diodes did not end within half an hour (runs r05 and r06), since it
-# works on the overflow left at the SRAM faces; with it, three rounds (2,157
-# diodes) left 5 nets over the ratio, in ten minutes on four threads (a trial
-# on run r06's clock-tree database). Repair after detailed routing (antenna.tcl)
-# takes what the router leaves.
-set block [ord::get_db_block]
-set trunk_nets {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend trunk_nets [list $net $rule]
-        $net setNonDefaultRule NULL
-    }
-}
+# Repair after global routing (run r07: three rounds, 2,157 diodes, 5 nets
+# left). The trunk rule stays on while the diodes' nets are rerouted: run r07
+# took it off and put it back after, and detailed routing then left six trunk
+# nets open on guides sized for one width. With -allow_congestion the
+# reroute ends (without it, it did not end within half an hour in runs r05
+# and r06, working on the overflow left at the SRAM faces). The stage after
+# detailed routing (antenna.tcl) only checks.
 if {$grt_antenna_iterations > 0} {
     repair_antennas -iterations $grt_antenna_iterations -ratio_margin $antenna_margin -allow_congestion
-}
-foreach entry $trunk_nets {
-    lassign $entry net rule
-    $net setNonDefaultRule $rule
 }
 check_placement -verbose
 global_connect
