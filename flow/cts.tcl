@@ -68,6 +68,16 @@ legalize_clear_of_columns $column_clearance
 # from the floorplan on depends on.)
 set clock_sink_buffer sky130_fd_sc_hd__clkbuf_8
 
+# Buffers every 300 um along the tree's long branches, placed by the tree
+# builder, which balances them. Run r08's first trees left long wires to a
+# post-tree repair_clock_nets, whose buffers (0.28 ns each at the slow
+# corner) fell three to seven to a branch and spread stk_clk's insertion
+# delay from 2.52 to 4.01 ns; with the builder's own buffers and no post-tree
+# repair, a trial on the same placement read 2.03 to 2.76 ns at the registers
+# (1.58 ns at the earliest SRAM), no clock pin over 0.35 ns, and setup +0.06
+# ns after the tree's repair, against -0.358 ns (runs/r08_route.rst).
+set clock_buffer_distance 300
+
 # The trunk rule is assigned below by net, so the tree builder adds none.
 # The builder adds no dummy loads: run r07's trees had 689, which balanced
 # little (stk_clk skew 1.58 ns on the placement estimate, 1.48 ns without
@@ -79,15 +89,15 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_buffer $clock_sink_buffer \
     -macro_clustering_size $clock_macro_cluster_size \
     -macro_clustering_max_diameter $clock_macro_cluster_diameter \
-    -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+    -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
+    -distance_between_buffers $clock_buffer_distance
 
 set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] fanout.tcl]
 move_sinks_to_leaves $clock_pin_slew_limit
-# Long wires left on the clock nets (the SRAMs' and clock gates' tree
-# clusters sinks up to 1,366 um apart) get buffers.
-repair_clock_nets -max_wire_length $clock_max_wire_length
+# No repair_clock_nets after the tree: the builder buffers the long
+# branches itself (clock_buffer_distance above).
 
 # ----------------------------------------------------------------------------
 # Trunk rule
