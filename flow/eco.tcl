@@ -33,6 +33,71 @@ puts "eco: before, $electrical slew or capacitance misses"
 # Repair
 # ----------------------------------------------------------------------------
 
+# Drivers of the pins over their slew or capacitance limit get the next
+# drive strength of their own cell that is at least twice as strong (or
+# the strongest there is), for ROUNDS rounds. Drivers that are not
+# standard cells (SRAM outputs, ports) stay as they are, and a pin name that
+# the report gives but STA does not find is named in the log. Returns the
+# number of cells resized.
+proc upsize_electrical_drivers {report rounds} {
+    set resized 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        report_check_types -max_slew -max_capacitance -violators > $report
+        set handle [open $report]
+        set text [read $handle]
+        close $handle
+        set drivers {}
+        foreach line [split $text "\n"] {
+            if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+                continue
+            }
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                puts "eco: sizing round $round, pin $name of the report not found"
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+        set count 0
+        foreach inst_name [dict keys $drivers] {
+            set inst [get_cells $inst_name]
+            set master [get_property [get_lib_cells -of_objects $inst] name]
+            if {![regexp {^(sky130_fd_sc_hd__.+)_(\d+)$} $master -> family size]} {
+                continue
+            }
+            set sizes {}
+            foreach cell [get_lib_cells -quiet */${family}_*] {
+                if {[regexp "^${family}_(\\d+)\$" [get_property $cell name] -> candidate] && $candidate > $size} {
+                    lappend sizes $candidate
+                }
+            }
+            set best ""
+            foreach candidate [lsort -integer -unique $sizes] {
+                set best ${family}_$candidate
+                if {$candidate >= 2 * $size} {
+                    break
+                }
+            }
+            if {$best ne ""} {
+                replace_cell $inst $best
+                incr count
+            }
+        }
+        puts "eco: sizing round $round, [dict size $drivers] drivers over a limit, $count resized"
+        incr resized $count
+        if {$count == 0} {
+            break
+        }
+    }
+    return $resized
+}
+
 proc cell_places {block} {
     set places {}
     foreach inst [$block getInsts] {
@@ -55,9 +120,19 @@ if {!$eco_repair} {
     # Only new and resized cells are tracked below, so the repair may not
     # remove buffers, swap pins or clone gates on the routed nets.
     set eco_limits {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
-    # Slew and capacitance first (run r05 in sign-off: 510 slew and 14
-    # capacitance misses, at SRAM data inputs and read-data outputs).
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    # Slew and capacitance first, by sizing up the drivers only (run r05 in
+    # sign-off: 510 slew and 14 capacitance misses, at SRAM data inputs and
+    # read-data outputs). repair_design buffers the nets, and the nets that
+    # it makes have no parasitics in this session: in run r08 it put a
+    # clkbuf_1 420 um from its loads in the band between u_ab1 and u_ab0,
+    # which drove 209 fF once routed (3.82 ns of slew in sign-off, against
+    # 1.26 ns at worst before the ECO). Sizing keeps every net's wires. A
+    # trial on run r08's routed database resized 64 drivers in two rounds
+    # and left two SRAM address pins over their 0.15 ns (runs/r08_route.rst).
+    # (Set here rather than in the settings file, which every stage depends
+    # on.)
+    set eco_upsize_rounds 3
+    upsize_electrical_drivers $report_dir/5_3_eco_electrical.rpt $eco_upsize_rounds
     if {$hold_slack < 0} {
         repair_timing -hold -hold_margin $hold_margin {*}$eco_limits
     }
