@@ -324,10 +324,17 @@ r07's trees, with the builder's own clkbuf_16 at each cluster and 689 dummy
 loads, read 0.484 ns at the inputs of the cluster buffers once extracted
 (0.299 ns on the placement estimate): the nets above the clusters carried up
 to 23 clkbuf_16 inputs of 7.5 fF each. A trial of the present settings on
-run r07's placement read 0.218 ns worst on the placement estimate. After the tree builder, every register
-clock pin that hangs on a net that also feeds clock buffers and sees more
-than 0.20 ns moves to the nearest leaf net of its own clock, and clock wires
-longer than 400 um get a buffer.
+run r07's placement read 0.218 ns worst on the placement estimate. The
+builder puts a buffer every 300 um along the long branches and balances
+them; no buffer is added inside the tree after it. Run r08's first tree
+left those wires to a later repair (``repair_clock_nets``, a buffer every
+400 um), whose buffers it had not balanced, and stk_clk's insertion delay
+spread from 2.52 to 4.01 ns at the slow corner; the builder's own buffers
+gave 2.03 to 2.76 ns at the registers on the same placement (run r08,
+placement estimate). The ``clock_max_wire_length`` setting that the later
+repair read is no longer used. After the tree builder, every register clock
+pin that hangs on a net that also feeds clock buffers and sees more than
+0.20 ns moves to the nearest leaf net of its own clock.
 
 In shift mode the test clock reaches the ras_clk registers through the test
 input of the clock multiplexer. The tree builder hangs that input on a leaf

@@ -25,6 +25,8 @@ r06    87029b1      detailed routing    -1.272 (1)  -137.9 (1)   +0.008  829    
 r06s   e61da98 (3)  sign-off of r06     -0.831 (2)  -5.615 (2)   -2.166  n/a       8      3039.7 x 2026.4     r06_signoff.rst
 r07    51affbf      GDS                 -3.212 (4)  -60.78 (4)   +0.056  829       14     3039.7 x 2026.4     r07_route.rst
 r07s   51affbf      sign-off of r07     -3.244 (2)  -61.86 (2)   -2.204  n/a       22     3039.7 x 2026.4     r07_route.rst
+r08    def92d1      GDS                 +0.146 (4)  0 (4)        +0.005  703       4      3039.7 x 2026.4     r08_route.rst
+r08s   def92d1      sign-off of r08     +0.159 (2)  0 (2)        +0.005  n/a       16     3039.7 x 2026.4     r08_route.rst
 =====  ===========  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -43,4 +45,5 @@ flow of commit e61da98 with the settings committed alongside its record.
 Note (4): run r07's slack is the flow's reading of its final database,
 extracted at each corner (6_report); its overflow is before antenna repair
 and its DRC count the router's after the ECO. The layout picture of run
-r07's final database is r07_final.png.
+r07's final database is r07_final.png. Run r08's figures are read as run
+r07's (note 4), and its layout picture is r08_final.png.
