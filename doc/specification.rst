@@ -350,15 +350,16 @@ below it, comes nearest the mean arrival at the stk_clk registers
 Data signals route on met1 to met4. The global router keeps a margin on the
 lower layers (25% on met1, 20% on met2, 10% on met3 and met4). Slew,
 capacitance, setup and hold are repaired on the global routes' parasitics
-before detailed routing: run r07 went from +0.08 ns after the clock trees to
--1.27 ns on the global routes and -1.208 ns extracted after detailed
-routing, which left the ECO 247 nets to reroute. Antenna
+before detailed routing: run r07, without that repair, went from +0.08 ns
+after the clock trees to -1.27 ns on the global routes and -1.208 ns
+extracted after detailed routing, which left the ECO 247 nets to reroute;
+run r08, with it, read -0.727 ns on the global routes after the repair and
+-0.370 ns extracted after detailed routing. Antenna
 violations are repaired with diodes after global routing, three rounds with
 a 30% ratio margin, each followed by an incremental global reroute that may
 leave overflow (-allow_congestion); without that option the reroute worked
 on the overflow at the SRAM faces and did not end (runs r05 and r06). The
-trunk rule stays on during these reroutes: run r07 took it off and put it
-back after, and six trunk nets were left open after detailed routing. A
+trunk rule stays on during these reroutes. A
 round after detailed routing in run r06 (2,288 diodes) left about 2,300
 router violations after nine iterations, so the stage after detailed
 routing (5_2_antenna) only checks, unless antenna_iterations asks for
@@ -378,6 +379,17 @@ the repair had not touched, and a second attempt in the same session
 diverged; an attempt that stops so names the pin's net, and the next
 session removes that net's wire before routing (up to eco_route_attempts
 attempts).
+
+The ECO mends slew and capacitance misses by sizing up the drivers of the
+pins over their limits, up to three rounds, and leaves the nets' wires as
+they are. repair_design, which it ran before, buffers the nets, and the
+nets that it makes have no parasitics in the ECO's session: in run r08 it
+put a clkbuf_1 420 um from its loads, which drove 209 fF once routed. The
+ECO's router routes every trunk net afresh: rerouting round the nets that
+it routed, it rewrote pieces of the double-width trunk wires and left six
+trunk nets open in runs r07 and r08, though all were whole before the ECO;
+a trial that routed the trunk nets afresh left none open (run r08,
+section 9 of its record).
 
 7.3 Macro channels
 ------------------
