@@ -27,6 +27,8 @@ r07    51affbf      GDS                 -3.212 (4)  -60.78 (4)   +0.056  829    
 r07s   51affbf      sign-off of r07     -3.244 (2)  -61.86 (2)   -2.204  n/a       22     3039.7 x 2026.4     r07_route.rst
 r08    def92d1      GDS                 +0.146 (4)  0 (4)        +0.005  703       4      3039.7 x 2026.4     r08_route.rst
 r08s   def92d1      sign-off of r08     +0.159 (2)  0 (2)        +0.005  n/a       16     3039.7 x 2026.4     r08_route.rst
+r09    921e520      GDS                 +0.122 (4)  0 (4)        +0.041  703 (5)   4      3039.7 x 2026.4     r09_eco.rst
+r09s   921e520      sign-off of r09     +0.149 (2)  0 (2)        +0.030  n/a       1      3039.7 x 2026.4     r09_eco.rst
 =====  ===========  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -46,4 +48,6 @@ Note (4): run r07's slack is the flow's reading of its final database,
 extracted at each corner (6_report); its overflow is before antenna repair
 and its DRC count the router's after the ECO. The layout picture of run
 r07's final database is r07_final.png. Run r08's figures are read as run
-r07's (note 4), and its layout picture is r08_final.png.
+r07's (note 4), and its layout picture is r08_final.png. Note (5): run
+r09 reran the ECO and the stages after it on run r08's routed database,
+so its overflow is run r08's; its layout picture is r09_final.png.

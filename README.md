@@ -8,22 +8,21 @@ sky130hd block (sky130A PDK, sky130_fd_sc_hd cells) with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, built by the project's own Yosys and
 OpenROAD scripts.
 
-![Final layout, run r08](runs/r08_final.png)
+![Final layout, run r09](runs/r09_final.png)
 
-The block is **not signed off**. The last whole sign-off, run r08s
-(`make signoff` on run r08's layout, flow of commit def92d1;
-runs/r08_route.rst, section 8), read SIGNOFF FAIL with 21 checks passed:
-setup (+0.159 ns) and hold (+0.005 ns) are met in every mode and corner,
-and the clocks check passes its own items; slack and clocks failed only on
-pending rows written for the run before, which the rows of signoff/pending
-no longer hold. Routing, lvs, parasitics and drc stay open on six trunk
-nets that the ECO's router left open, one short and three met5 spacing
-markers at the SRAM faces; antenna on 121 nets; electrical on 31 slew and
-6 capacitance misses, most on nets that the ECO's repair_design made.
-The ECO of commit 921e520 sizes drivers instead and routes the trunk nets
-afresh; its run (r09) had not been signed off when this was written. The
-GDS in build/flow is from the last flow run that `make` completed; the
-figures below name the run and commit that gave them.
+The block is **not signed off**. The last whole sign-off, run r09s
+(`make signoff` on run r09's layout, flow of commit 921e520;
+runs/r09_eco.rst, section 5), read SIGNOFF OPEN with 24 checks passed and
+every miss under a pending row: setup (+0.149 ns) and hold (+0.030 ns) are
+met in every mode and corner, and the clocks and parasitics checks pass.
+Five checks stay open: routing and lvs on one met5 short of VPWR with a
+trunk net by g_ob[2] and a met4 short of one net with u_ab1 at its top
+face, drc on one met5 spacing marker there, antenna on 121 nets, and
+electrical on one net at 0.841 ns of slew and two SRAM read-data outputs
+2 fF over their limit. Run r08s, before the ECO was changed, read SIGNOFF
+FAIL with 21 passed (runs/r08_route.rst). The GDS and hand-off views in
+build/flow are run r09's; the figures below name the run and commit that
+gave them.
 
 **RTL freeze** is declared at commit 89666ba (RTL of runs r04 to r07). The
 whole sign-off runs (r05s, r06s, r07s) called for no RTL change: each miss
@@ -47,26 +46,26 @@ timing is the flat timing of the block.
 | Hold WNS, clock trees built | >= 0 | +0.100 | r08 4_cts, def92d1 |
 | Setup WNS, stk_clk, global-route parasitics, after repair | >= 0 | -0.727 (TNS -5.485; -1.58 before repair) | r08 5_1_grt, def92d1 |
 | Setup and hold, routed and extracted (kit rules, before the ECO) | >= 0 | setup -0.370, hold +0.036 | r08 5_2_spef, def92d1 |
-| Setup and hold, flow's reading of the final database | >= 0 | setup +0.146, hold +0.005 | r08 6_report, def92d1 |
-| Setup and hold, sign-off (every mode and corner) | >= 0 | setup +0.159 (func, ss_100C_1v60), hold +0.005 (ff_n40C_1v95); shift setup +1.479, shift hold +0.005; an estimate where SRAM paths count | r08s, def92d1 |
-| Clock slew, every clock pin | <= 0.35 ns (sign-off: 150 ps at typical) | 137 ps at typical (sign-off, passes); 0.525 ns at the slow corner, 161 network pins over 0.35 ns (own check) | r08s, def92d1 |
-| Clock skew, stk_clk | not specified | 0.989 ns (sign-off's figure); insertion 3.038 to 4.367 ns at the slow corner (own check) | r08s, def92d1 |
+| Setup and hold, flow's reading of the final database | >= 0 | setup +0.122, hold +0.041 | r09 6_report, 921e520 |
+| Setup and hold, sign-off (every mode and corner) | >= 0 | setup +0.149 (func, ss_100C_1v60), hold +0.030 (ff_n40C_1v95); shift setup +1.480, shift hold +0.030; an estimate where SRAM paths count | r09s, 921e520 |
+| Clock slew, every clock pin | <= 0.35 ns (sign-off: 150 ps at typical) | 136 ps at typical (sign-off, passes); 0.523 ns at the slow corner, 182 network pins over 0.35 ns (own check) | r09s, 921e520 |
+| Clock skew, stk_clk | not specified | 1.010 ns (sign-off's figure); insertion 3.052 to 4.428 ns at the slow corner (own check) | r09s, 921e520 |
 | Global-route overflow | 0 | 703, in gcells straddling the SRAM faces | r08 5_1_grt, def92d1 |
-| Detailed routing violations | 0 | 4 after detailed routing and after the ECO (sign-off's checker: 18) | r08 5_2_route, 5_3_eco, def92d1 |
+| Detailed routing violations | 0 | 4 after detailed routing and after the ECO (sign-off's checker: 3) | r08 5_2_route, r09 5_3_eco and r09s, 921e520 |
 | Nets with cells in two gaps of a macro column | 0 | 0 | r08 3_place and 4_cts, def92d1 |
-| Antenna violations | 0 | 121 nets | r08s, def92d1 |
-| Kit DRC deck | 0 markers | 16 (m4.4a 9, m5.1 2, m5.4 2 on the open trunk nets; m5.2 3) | r08s, def92d1 |
-| LVS | clean | 6 opens (trunk nets), 1 short | r08s, def92d1 |
-| Slew and capacitance, ss_100C_1v60 | none over | 31 slew, 6 capacitance misses | r08s, def92d1 |
-| Static IR drop | <= 3% per rail | 0.63% at worst, 11.4 mV (an estimate: SRAM power from Liberty only) | r08s, def92d1 |
-| Power (typical) | not specified | 126.2 mW (an estimate) | r08s, def92d1 |
-| Sustained throughput | 2 cycles per segment | 2.000 (2.583 with subpath starts and configuration beats) | bench workload, 89666ba; r08s |
-| Join latency | <= 24 cycles | 23 | bench workload, 89666ba; r08s |
+| Antenna violations | 0 | 121 nets | r09s, 921e520 |
+| Kit DRC deck | 0 markers | 1 (m5.2 above u_ab1's top face); 16 in r08s | r09s, 921e520 |
+| LVS | clean | 1 short (VPWR with a trunk net by g_ob[2]); r08s: 6 opens, 1 short | r09s, 921e520 |
+| Slew and capacitance, ss_100C_1v60 | none over | 2 slew pins (one net, 0.841 ns), 2 SRAM outputs at 29.6 and 29.1 fF against 27.56 fF; r08s: 31 slew, 6 capacitance | r09s, 921e520 |
+| Static IR drop | <= 3% per rail | 0.63% at worst, 11.4 mV (an estimate: SRAM power from Liberty only) | r09s, 921e520 |
+| Power (typical) | not specified | 126.3 mW (an estimate) | r09s, 921e520 |
+| Sustained throughput | 2 cycles per segment | 2.000 (2.583 with subpath starts and configuration beats) | bench workload, 89666ba; r09s |
+| Join latency | <= 24 cycles | 23 | bench workload, 89666ba; r09s |
 | Round arc chord error | < 0.25 px | 0.207 px (model) | model/check_geometry.py |
-| Standard cells | about 36,000 | 105,546 synthesized (ROTATORS = 1) | r08s, def92d1 |
+| Standard cells | about 36,000 | 105,546 synthesized (ROTATORS = 1) | r09s, 921e520 |
 | Core outline at 48% | about 3:2 | 3039.68 x 2026.40 um (die 3100.40 x 2091.68) | r04 to r08 |
-| Trunk wire on met4/met5 at double width | 100% | 78.73% (132 trunk nets) | r08 final database, own check |
-| Data signals no higher than met4 | none above | 40 nets with 163 shapes above met4 | r08 final database, own check |
+| Trunk wire on met4/met5 at double width | 100% | 80.36% (132 trunk nets) | r09 final database, own check |
+| Data signals no higher than met4 | none above | 33 nets with 132 shapes above met4 | r09 final database, own check |
 
 ## What is closed and what is open
 
@@ -80,13 +79,15 @@ Closed:
   coverage pass (98.7% and 98.1%), and every drawn mutant is caught
   (`signoff run signoff/stk.toml --only lock,design,bench,coverage,mutants`,
   in CI).
-- In the whole sign-off run r08s, 21 checks pass: lock, design, bench, size,
-  coverage, structure, mutants, equiv, crossings, grid, gatesim, macros,
-  corners, placement, exceptions, constrained, sdc, power, rtl, ir and
-  goals; slack and clocks pass every item of their own.
+- In the whole sign-off run r09s, 24 checks pass: lock, design, bench,
+  size, coverage, structure, mutants, equiv, crossings, grid, placement,
+  gatesim, parasitics, slack, corners, macros, exceptions, constrained,
+  clocks, sdc, power, rtl, ir and goals.
 - Timing: setup and hold met in both modes at every corner in sign-off
-  (run r08s: setup +0.159 ns, hold +0.005 ns; an estimate where SRAM paths
+  (run r09s: setup +0.149 ns, hold +0.030 ns; an estimate where SRAM paths
   count), and register clock pins within 150 ps at the typical corner.
+- Every net routed whole with full parasitics (run r09s), since the ECO's
+  router routes the trunk nets afresh.
 - Floorplan, macro and pin placement, power grid, taps, scan insertion (eight
   chains of 1,073 or 1,074 flops, stitched gap by gap) and placement, by
   script, within 5% of the period at the slow corner (run r08: -0.349 ns).
@@ -97,8 +98,8 @@ Closed:
   the test clock tap; shift-mode hold and removal repaired after the trees
   (4_shift); repair on the global routes before detailed routing.
 - `make signoff` builds the final views and GDS and runs the whole sign-off
-  with the own checks beside it (runs r06s, r07s and r08s; 42 minutes of
-  sign-off in run r08s); runs/signoff.csv holds run r08s's figures.
+  with the own checks beside it (runs r06s to r09s; 44 minutes of
+  sign-off in run r09s); runs/signoff.csv holds run r09s's figures.
 - Hand-off views (`make views`): Liberty at ss_100C_1v60 and ff_n40C_1v95,
   each written in a session of its own, abstract LEF, the functional
   constraints written out resolved, netlist, parasitics and GDS
@@ -110,24 +111,20 @@ Closed:
 
 Open (each is listed in signoff/pending):
 
-- routing, lvs, parasitics and drc (run r08s): six trunk nets that the ECO's
-  router left open (whole before the ECO), with min-area and min-width
-  markers on their stubs; one short of VPWR with a trunk net by g_ob[2];
-  net2273 against u_ab1 at its top face; three met5 spacing markers.
-- antenna (run r08s): 121 nets; repair after global routing leaves 28.
-- electrical (run r08s): 31 slew and 6 capacitance misses at the slow
-  corner, the worst (3.82 ns, 209 fF) on nets that the ECO's repair_design
-  made without parasitics.
-- The ECO of commit 921e520 (driver sizing in place of repair_design, trunk
-  nets routed afresh by the ECO's router) is the fix for the two items
-  above it; its run is recorded in runs/runs.rst when it has one.
-- Clock slew at the slow corner: 161 clock network pins over 0.35 ns, worst
-  0.525 ns at the ras_clk multiplexer output, and stk_clk insertion 3.04 to
-  4.37 ns (own check, run r08).
-- Router violations (4 in run r08) and 703 global-route overflow at the
-  SRAM faces.
-- Trunk wire on met4/met5 at double width (78.73%) and data nets above met4
-  (40), run r08.
+- routing and lvs (run r09s): one met5 short of VPWR with the trunk net
+  clknet_6_57_0 by g_ob[2]'s top face, and net2273 against u_ab1 on met4
+  at its top face; drc: one m5.2 marker there. They are the router's last
+  violations, at the top faces of g_ob[2] and u_ab1.
+- antenna (run r09s): 121 nets; repair after global routing leaves 28.
+- electrical (run r09s): one net at 0.841 ns of slew (against 0.75 ns) and
+  two SRAM read-data outputs about 2 fF over their 27.56 fF.
+- Clock slew at the slow corner: 182 clock network pins over 0.35 ns, worst
+  0.523 ns at the ras_clk multiplexer output, and stk_clk insertion 3.05 to
+  4.43 ns (own check, run r09).
+- Router violations (4 in runs r08 and r09) and 703 global-route overflow
+  at the SRAM faces (run r08).
+- Trunk wire on met4/met5 at double width (80.36%) and data nets above met4
+  (33), run r09.
 - The bench measures round joins and caps at up to 2 cycles over
   ceil(points / ROTATORS) on average.
 - Size: the design is about 2.9 times the specification's 36,000 cells. The
@@ -153,5 +150,5 @@ at $PDK_ROOT.
 | `make check-model` | the model's self-checks and its geometry check |
 | `signoff run signoff/stk.toml` | the whole sign-off (needs the routed layout) |
 
-`bash .ci/run` took 18 minutes in a fresh clone on this machine (commit 6411698), and passed. build/ should be a link to a folder outside the checkout. Each flow stage
+`bash .ci/run` took 14 minutes in a fresh clone on this machine (commit ffb2f64), and passed. build/ should be a link to a folder outside the checkout. Each flow stage
 reruns only when the content of one of its inputs changes.
