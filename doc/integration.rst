@@ -34,6 +34,15 @@ delays and hide hold misses at the chip level. The models rest on the SRAMs'
 typical-only Liberty views, so their SRAM paths are estimates. The shift-mode
 constraints stand in ``constraints/stk_shift.sdc``.
 
+The block's clock trees start at its clock pins. The timing models are
+written with the clocks propagated through the built trees
+(``flow/views.tcl``). In run r09's final database
+(scripts/check_clock_tree.tcl, extracted, functional mode, ss_100C_1v60,
+late arrival with the derates of the functional constraints) stk_clk
+reaches its registers and SRAMs 3.05 to 4.43 ns after its pin, and ras_clk
+2.63 to 2.71 ns after its pin. The views in build/flow are not committed: ``make
+views`` rebuilds them from the committed files.
+
 2. Pins and neighbours
 ======================
 
