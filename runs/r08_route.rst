@@ -168,7 +168,8 @@ against -1.208 ns, -0.074 ns and 282 misses in run r07. The repair
 resized 40 cells and added 63 buffers for 117 slew and 4 capacitance
 misses (with the ECO's margins), and resized 3 cells for the one setup
 endpoint left (u_packer.space; +0.131 ns on the ECO's estimate); hold
-needed nothing. Legalization moved 106 cells (at most 82.7 um), and 251
+needed nothing. Legalization placed 106 cells (the new and resized ones), moving them
+at most 82.7 um, and 251
 nets were routed again. The router ran in one session without a DRT-1231
 stop and ended at the same four violations as detailed routing. The stage
 took 991 s.

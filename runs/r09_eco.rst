@@ -27,8 +27,9 @@ slew or capacitance misses at the flow's limits)::
     eco: sizing round 3, 3 drivers over a limit, 0 resized
 
 The setup repair resized 3 cells (one endpoint, u_packer.space, +0.131 ns
-on the ECO's estimate); hold needed nothing. Legalization moved 63 cells,
-at most 36.4 um (82.7 um in run r08), and 137 nets were routed again (251
+on the ECO's estimate); hold needed nothing. Legalization placed 63 cells
+(the new and resized ones), moving them at most 36.4 um (82.7 um in run
+r08), and 137 nets were routed again (251
 in run r08). The router's session removed the wires of the 129 trunk nets
 before routing.
 
