@@ -30,7 +30,7 @@ STAGE        := scripts/run_stage
 OPENROAD     := openroad -no_init -exit
 SETTINGS     := flow/load.tcl flow/config/stk.tcl
 
-.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts shift grt route antenna spef eco final report gds views signoff own-checks check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
+.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts shift grt route antenna spef eco eco-spef fix final report gds views signoff own-checks check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
 
 all: gds report views
 
@@ -137,7 +137,7 @@ shift: cts
 	    env SHIFT_SDC=$(SHIFT_SDC) IN_DB=$(cts_db) OUT_DB=$(shift_db) $(OPENROAD) flow/shift_hold.tcl
 
 grt: shift
-	$(STAGE) 5_1_grt $(grt_db) flow/global_route.tcl flow/channels.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(shift_db) -- \
+	$(STAGE) 5_1_grt $(grt_db) flow/global_route.tcl flow/channels.tcl flow/covers.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(shift_db) -- \
 	    env SDC=$(FLOW_SDC) IN_DB=$(shift_db) OUT_DB=$(grt_db) GRT_REPAIR=$(GRT_REPAIR) $(OPENROAD) flow/global_route.tcl
 
 route: grt
@@ -180,7 +180,7 @@ eco_reroute   := $(BUILD_DIR)/5_3_eco_reroute.txt
 
 eco: spef
 	$(STAGE) 5_3_eco $(eco_db) flow/eco.tcl flow/eco_route.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(antenna_db) $(route_spef) $(route_spef_fast) -- \
-	    sh -c 'rm -f $(eco_db) $(eco_placed_db) $(eco_reroute) && \
+	    sh -c 'rm -f $(eco_db) $(eco_placed_db) $(eco_reroute) $(REPORT_DIR)/5_3_eco_drc.rpt && \
 	        env SDC=$(FLOW_SDC) IN_DB=$(antenna_db) IN_SPEF=$(route_spef) IN_SPEF_FAST=$(route_spef_fast) \
 	            OUT_DB=$(eco_db) PLACED_DB=$(eco_placed_db) ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl || exit 1; \
 	        attempt=1; \
@@ -193,9 +193,41 @@ eco: spef
 	            attempt=$$((attempt + 1)); \
 	        done'
 
-final: eco
-	$(STAGE) 6_final $(final_db) flow/finish.tcl $(SETTINGS) $(eco_db) -- \
-	    env IN_DB=$(eco_db) OUT_DB=$(final_db) $(OPENROAD) flow/finish.tcl
+# The fix stage reads the extraction of the ECO's database, mends electrical
+# limits, antennas and the nets that the ECO's router left in a violation
+# (fix.tcl), and routes them in sessions of their own as the ECO does. The
+# router's report of the ECO names those nets; when the ECO changed nothing,
+# detailed routing's report does.
+eco_spef      := $(BUILD_DIR)/5_3_eco_slow.spef
+eco_spef_fast := $(BUILD_DIR)/5_3_eco_fast.spef
+fix_db        := $(BUILD_DIR)/5_4_fix.odb
+fix_placed_db := $(BUILD_DIR)/5_4_fix_placed.odb
+fix_reroute   := $(BUILD_DIR)/5_4_fix_reroute.txt
+fix_reports   := $(REPORT_DIR)/5_4_fix
+
+eco-spef: eco
+	$(STAGE) 5_3_spef $(eco_spef) flow/extract.tcl $(SETTINGS) $(eco_db) $(RCX_MAX) $(RCX_MIN) -- \
+	    $(call extract_corners,$(eco_db),$(eco_spef),$(eco_spef_fast))
+
+fix: eco-spef
+	$(STAGE) 5_4_fix $(fix_db) flow/fix.tcl flow/eco_route.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(eco_db) $(eco_spef) $(eco_spef_fast) $(REPORT_DIR)/5_3_eco_drc.rpt $(REPORT_DIR)/5_2_route_drc.rpt -- \
+	    sh -c 'rm -f $(fix_db) $(fix_placed_db) $(fix_reroute) && mkdir -p $(fix_reports) && \
+	        drc=$(REPORT_DIR)/5_3_eco_drc.rpt; [ -f $$drc ] || drc=$(REPORT_DIR)/5_2_route_drc.rpt; \
+	        env SDC=$(FLOW_SDC) IN_DB=$(eco_db) IN_SPEF=$(eco_spef) IN_SPEF_FAST=$(eco_spef_fast) IN_DRC=$$drc \
+	            REPORT_DIR=$(fix_reports) OUT_DB=$(fix_db) PLACED_DB=$(fix_placed_db) $(OPENROAD) flow/fix.tcl || exit 1; \
+	        attempt=1; \
+	        while [ ! -f $(fix_db) ]; do \
+	            env IN_DB=$(fix_placed_db) OUT_DB=$(fix_db) REROUTE_FILE=$(fix_reroute) ATTEMPT=$$attempt \
+	                REPORT_DIR=$(fix_reports) ROUTE_TAG=5_4_fix $(OPENROAD) flow/eco_route.tcl; \
+	            status=$$?; \
+	            if [ $$status -eq 0 ]; then test -f $(fix_db); exit $$?; fi; \
+	            [ $$status -eq 3 ] || exit 1; \
+	            attempt=$$((attempt + 1)); \
+	        done'
+
+final: fix
+	$(STAGE) 6_final $(final_db) flow/finish.tcl flow/covers.tcl $(SETTINGS) $(fix_db) -- \
+	    env IN_DB=$(fix_db) OUT_DB=$(final_db) $(OPENROAD) flow/finish.tcl
 
 # Timing of the final database, from its own extraction at each corner
 report: final

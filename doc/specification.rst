@@ -269,6 +269,12 @@ synth          synth.tcl             Yosys, delay mapping at ss_100C_1v60, units
                eco_route.tcl         extracted parasitics, then detailed routing of the
                                      touched nets in sessions of their own (passes the
                                      database on when clean, or with ECO_REPAIR=0)
+5_3_spef       extract.tcl           extraction of the ECO's database at each corner
+5_4_fix        fix.tcl,              on that extraction: drivers within 10% of a slew
+               eco_route.tcl         or capacitance limit sized up, SRAM outputs within
+                                     10% of theirs buffered, antenna diodes on the
+                                     routed wires, the ECO router's violating nets
+                                     ripped; then detailed routing as in the ECO
 6_final        finish.tcl            filler and decap cells, final database, DEF and
                                      netlist
 6_spef,        extract.tcl,          extraction of the final database at each corner,
@@ -316,25 +322,40 @@ on met1 to met4 like data signals. The port budgets are measured from the
 mean clock arrival of the built tree, so the constraints are read again once
 the tree stands and before timing repair.
 
-The trees are built to 0.22 ns of clock slew at the slow corner, tighter than
+The trees aim at 0.22 ns of clock slew at the slow corner, tighter than
 the specification's 0.35 ns, because sign-off also holds register clock pins
-to 150 ps at the typical corner. Each cluster of up to 20 registers within
-60 um has a clkbuf_8 of its own, and the builder adds no dummy loads. Run
-r07's trees, with the builder's own clkbuf_16 at each cluster and 689 dummy
-loads, read 0.484 ns at the inputs of the cluster buffers once extracted
-(0.299 ns on the placement estimate): the nets above the clusters carried up
-to 23 clkbuf_16 inputs of 7.5 fF each. A trial of the present settings on
-run r07's placement read 0.218 ns worst on the placement estimate. The
+to 150 ps at the typical corner; the built trees do not meet either figure
+at the slow corner (below). Each cluster of up to 20 registers within 60 um
+has a clkbuf_8 of its own, and the builder adds no dummy loads. Run r07's
+trees, with the builder's own clkbuf_16 at each cluster and 689 dummy loads,
+read 0.484 ns at the inputs of the cluster buffers once extracted: the nets
+above the clusters carried up to 23 clkbuf_16 inputs of 7.5 fF each. The
 builder puts a buffer every 300 um along the long branches and balances
 them; no buffer is added inside the tree after it. Run r08's first tree
 left those wires to a later repair (``repair_clock_nets``, a buffer every
-400 um), whose buffers it had not balanced, and stk_clk's insertion delay
-spread from 2.52 to 4.01 ns at the slow corner; the builder's own buffers
-gave 2.03 to 2.76 ns at the registers on the same placement (run r08,
-placement estimate). The ``clock_max_wire_length`` setting that the later
-repair read is no longer used. After the tree builder, every register clock
-pin that hangs on a net that also feeds clock buffers and sees more than
-0.20 ns moves to the nearest leaf net of its own clock.
+400 um), whose buffers it had not balanced, and its setup slack after the
+tree's repair was -0.358 ns against +0.060 ns with the builder's own buffers
+(run r08). The ``clock_max_wire_length`` setting that the later repair read
+is no longer used. After the tree builder, every register clock pin that
+hangs on a net that also feeds clock buffers and sees more than 0.20 ns
+moves to the nearest leaf net of its own clock.
+
+The insertion delays and slews that runs r07 and r08 gave for their trials
+on the placement estimate (0.218 ns worst slew, 1.58 to 2.76 ns of stk_clk
+insertion, no pin over 0.35 ns) are void: the project's clock check then
+estimated the parasitics before it propagated the clocks, and the estimate
+leaves out the nets of ideal clocks, so the trees had no wires. With the
+check mended, run r08's 4_cts database reads 3.80 to 5.36 ns of stk_clk
+insertion and 327 clock pins over 0.35 ns on the placement estimate (met3's
+wire values), and run r09's final database 3.05 to 4.43 ns and 182 pins
+once extracted. The stk_clk tree has about ten levels of clkbuf_16 at 0.33
+to 0.46 ns each at the slow corner, and the nets that break the limit are
+the ras_clk multiplexer's output (a mux2_4 driving the root wire), the
+gated SRAM clock nets (up to 42 loads on one clkbuf_16) and the last trunk
+level (up to 26 cluster buffers on one clkbuf_16). A trial on run r08's
+placement with clusters of 12 within 50 um and a buffer every 200 um read
+89 pins over 0.35 ns, but 4.93 to 6.48 ns of insertion (scratch trial,
+placement estimate, not yet used by the flow).
 
 In shift mode the test clock reaches the ras_clk registers through the test
 input of the clock multiplexer. The tree builder hangs that input on a leaf

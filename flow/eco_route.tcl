@@ -1,6 +1,9 @@
 # ============================================================================
 # eco_route.tcl   detailed routing of the ECO's changes, one attempt a session
 # ============================================================================
+#
+# Serves the ECO stage (eco.tcl) and the fix stage after it (fix.tcl); the
+# stage's name (ROUTE_TAG, 5_3_eco by default) prefixes its reports.
 
 source [file join [file dirname [info script]] load.tcl]
 
@@ -12,6 +15,7 @@ set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 set attempt $::env(ATTEMPT)
 set reroute_file $::env(REROUTE_FILE)
+set tag [expr {[info exists ::env(ROUTE_TAG)] ? $::env(ROUTE_TAG) : "5_3_eco"}]
 
 # The router can stop with DRT-1231 (a pin without an access point) on a cell
 # that the repair did not touch (run r06: u_window_writer.g_entry[1].value[0]
@@ -61,10 +65,13 @@ puts "eco_route: $trunk_nets trunk nets lose their wires"
 # The router takes its layer range from the block, as in detailed routing.
 set_routing_layers -signal $signal_min_layer-$clock_max_layer -clock $clock_min_layer-$clock_max_layer
 
+# The routing blockages over the SRAMs on met5 (covers.tcl) are in the
+# database from global routing on.
+
 # tee runs its command as a list, without substitution.
-set log $report_dir/5_3_eco_route_$attempt.log
+set log $report_dir/${tag}_route_$attempt.log
 set command [list detailed_route -droute_end_iter $route_end_iteration -or_seed 42 -verbose 1 \
-    -output_drc $report_dir/5_3_eco_drc.rpt]
+    -output_drc $report_dir/${tag}_drc.rpt]
 if {[catch {tee -file $log $command} message]} {
     if {![string match *DRT-1231* $message]} {
         error "eco_route: attempt $attempt: $message"

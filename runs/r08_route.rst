@@ -28,7 +28,12 @@ The first clock-tree stage of this run, with the flow of commit 6411698
 read setup -0.358 ns after its repair. Two trials on the same placement
 (four threads each, in a scratch folder, with the tree's repair on) changed
 only the tree. The project's clock-tree check (scripts/check_clock_tree.tcl,
-func mode, ss_100C_1v60, placement estimate) read:
+func mode, ss_100C_1v60, placement estimate) read the table below. Its
+insertion and slew rows are void: the check then estimated the parasitics
+before it propagated the clocks, so the clock nets had no wires in the
+estimate (found and mended in run r10; with the check mended, trial 2's tree,
+which is run r08's 4_cts database, reads 3.80 to 5.36 ns and 327 pins over
+0.35 ns). The setup and hold rows come from the flow and stand.
 
 ===========================================  ==========  ==========  ==========
 Figure                                       first tree  trial 1     trial 2

@@ -65,6 +65,13 @@ foreach net [$block getNets] {
     }
 }
 
+# Clocks are propagated before the parasitics are estimated: the estimate
+# leaves out the nets of ideal clocks, and with the clocks propagated only
+# afterwards, the trees of run r09's 4_cts database read 1.58 to 2.76 ns of
+# stk_clk insertion and no pin over 0.35 ns, against a single path of 4.08
+# ns at one register once the tree's wires were estimated.
+set_propagated_clock [all_clocks]
+
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 source $platform_dir/setRC.tcl
 if {$routed} {
@@ -79,8 +86,6 @@ if {$routed} {
     estimate_parasitics -placement
     set parasitics "estimated (estimate_parasitics -placement)"
 }
-
-set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Clock network
