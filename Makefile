@@ -137,7 +137,7 @@ shift: cts
 	    env SHIFT_SDC=$(SHIFT_SDC) IN_DB=$(cts_db) OUT_DB=$(shift_db) $(OPENROAD) flow/shift_hold.tcl
 
 grt: shift
-	$(STAGE) 5_1_grt $(grt_db) flow/global_route.tcl flow/channels.tcl flow/covers.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(shift_db) -- \
+	$(STAGE) 5_1_grt $(grt_db) flow/global_route.tcl flow/channels.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(shift_db) -- \
 	    env SDC=$(FLOW_SDC) IN_DB=$(shift_db) OUT_DB=$(grt_db) GRT_REPAIR=$(GRT_REPAIR) $(OPENROAD) flow/global_route.tcl
 
 route: grt
@@ -226,7 +226,7 @@ fix: eco-spef
 	        done'
 
 final: fix
-	$(STAGE) 6_final $(final_db) flow/finish.tcl flow/covers.tcl $(SETTINGS) $(fix_db) -- \
+	$(STAGE) 6_final $(final_db) flow/finish.tcl $(SETTINGS) $(fix_db) -- \
 	    env IN_DB=$(fix_db) OUT_DB=$(final_db) $(OPENROAD) flow/finish.tcl
 
 # Timing of the final database, from its own extraction at each corner

@@ -65,9 +65,6 @@ puts "eco_route: $trunk_nets trunk nets lose their wires"
 # The router takes its layer range from the block, as in detailed routing.
 set_routing_layers -signal $signal_min_layer-$clock_max_layer -clock $clock_min_layer-$clock_max_layer
 
-# The routing blockages over the SRAMs on met5 (covers.tcl) are in the
-# database from global routing on.
-
 # tee runs its command as a list, without substitution.
 set log $report_dir/${tag}_route_$attempt.log
 set command [list detailed_route -droute_end_iter $route_end_iteration -or_seed 42 -verbose 1 \

@@ -6,12 +6,6 @@ source [file join [file dirname [info script]] load.tcl]
 
 read_db $::env(IN_DB)
 
-# The routing blockages over the SRAMs (covers.tcl) served the routers only.
-source [file join [file dirname [info script]] covers.tcl]
-if {[uncover_macros] == 0} {
-    error "finish: the database has no routing blockage over the SRAMs"
-}
-
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 

@@ -182,7 +182,9 @@ foreach inst [$block getInsts] {
         }
         set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
         set sta_net [get_nets -of_objects [get_pins $pin_name]]
-        set text [report_net -digits 6 [get_full_name $sta_net]]
+        # report_net prints its report and returns nothing, so tee keeps it.
+        set text ""
+        tee -quiet -variable text [list report_net -digits 6 [get_full_name $sta_net]]
         if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
             error "fix: no total capacitance for [get_full_name $sta_net]: $text"
         }

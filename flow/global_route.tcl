@@ -28,11 +28,6 @@ foreach {layer adjustment} $route_adjustment {
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
 set_placement_padding -masters $tie_master -left 1 -right 1
 
-# No net crosses an SRAM on met5 (covers.tcl); the blockages stay in the
-# database until the final stage.
-source [file join [file dirname [info script]] covers.tcl]
-cover_macros
-
 # The router drops the trunk rule net by net where it overflows, and runs its
 # congestion iterations again after each drop, so the iterations are few.
 # Overflow left after them is reported and left to detailed routing.
