@@ -412,6 +412,28 @@ trunk nets open in runs r07 and r08, though all were whole before the ECO;
 a trial that routed the trunk nets afresh left none open (run r08,
 section 9 of its record).
 
+The fix stage (5_4_fix) works on the extraction of the ECO's routed
+database. It sizes up the drivers of pins within 10% of their slew or
+capacitance limit (clock nets excepted), puts a buf_4 beside each SRAM
+output within 10% of its 27.56 fF, puts antenna diodes on the nets over the
+ratio judged on the routed wires (repair_antennas, 30% margin), and removes
+the wires of the nets that the ECO's router left in a violation; the
+changed nets are then routed as in the ECO. In run r10 it brought the
+antenna nets from 121 to 40 (28 of them SRAM inputs that one round of
+diodes did not bring down), but it repairs no setup, and its changes took
+0.22 ns from one path (setup -0.098 ns in the flow's reading, +0.122 ns in
+run r09), and 8 slew pins remained. The router's three violations at the
+SRAM faces came back.
+
+Those three are vias from met5 down to met4 at an SRAM face. One met5
+strap of the power grid runs 1.1 to 2.0 um outside the top or bottom face
+of each SRAM, too near for a via between the two, so a net that crosses an
+SRAM on met5 towards that face comes down onto the SRAM's met4 blockage.
+Routing blockages on met5 over the SRAMs did not cure it: put in for the
+ECO's router only, it stalled at 215 violations, and put in before global
+routing, the nets that had crossed on met5 were guided across the SRAMs on
+met1 and met2 and detailed routing ended at 224 violations (run r10a).
+
 7.3 Macro channels
 ------------------
 

@@ -29,6 +29,8 @@ r08    def92d1      GDS                 +0.146 (4)  0 (4)        +0.005  703    
 r08s   def92d1      sign-off of r08     +0.159 (2)  0 (2)        +0.005  n/a       16     3039.7 x 2026.4     r08_route.rst
 r09    921e520      GDS                 +0.122 (4)  0 (4)        +0.041  703 (5)   4      3039.7 x 2026.4     r09_eco.rst
 r09s   921e520      sign-off of r09     +0.149 (2)  0 (2)        +0.030  n/a       1      3039.7 x 2026.4     r09_eco.rst
+r10a   0e332d4      detailed routing    -0.727 (6)  -5.485 (6)   +0.080  703       224    3039.7 x 2026.4     r10_fix.rst
+r10    9205b03      GDS                 -0.098 (4)  -0.098 (4)   +0.025  703 (7)   5      3039.7 x 2026.4     r10_fix.rst
 =====  ===========  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -50,4 +52,10 @@ and its DRC count the router's after the ECO. The layout picture of run
 r07's final database is r07_final.png. Run r08's figures are read as run
 r07's (note 4), and its layout picture is r08_final.png. Note (5): run
 r09 reran the ECO and the stages after it on run r08's routed database,
-so its overflow is run r08's; its layout picture is r09_final.png.
+so its overflow is run r08's; its layout picture is r09_final.png. Note (6):
+run r10a put routing blockages on met5 over the SRAMs from global routing
+on and was dropped after detailed routing; its slack is from global-route
+parasitics after the repair there, and its DRC count is the router's. Note
+(7): run r10 is the fix stage on run r09's ECO database and the stages
+after it, so its overflow is run r08's; its DRC count is the fix stage's
+router's, and its layout picture is r10_final.png.
