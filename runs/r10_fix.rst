@@ -12,8 +12,9 @@ Run r10: a fix stage after the ECO, and blockages over the SRAMs tried
 Three things, in this order, on run r09's build folder:
 
 - r10a: routing blockages on met5 over the eight SRAMs, first in the ECO's
-  router only, then from global routing on (``make``, flow of commit
-  0e332d4). Both attempts were stopped or dropped; sections 3 and 4.
+  router only (``make``, a working copy that was not committed), then from
+  global routing on (``make``, flow of commit 0e332d4). Both attempts were
+  stopped or dropped; sections 3 and 4.
 - Scratch trials of the fix stage and of a rip-up of the router's last
   violating nets on run r09's ECO database (section 5), and of four clock
   tree settings on run r08's placement (section 2).
@@ -28,9 +29,12 @@ its 351,883 filler and decap cells, which the final stage alone adds. The
 fix stage then ran by hand with the Makefile's commands and run r09's
 extraction of its final database (the same nets); the later stages ran by
 ``make -o fix gds report views``, which takes the fix stage's database as
-it stands. With the blockages taken out again, the committed flow makes
-the same databases up to the ECO as runs r08 and r09, and then this fix
-stage; that rebuild was not run.
+it stands. The ECO router's report that names the nets to rip up had been
+removed by the r10a attempt, so the stage read a copy written from run
+r09's record of its four violations (runs/r09_eco.rst, section 3). With
+the blockages taken out again, the committed flow's scripts up to the ECO
+are those of runs r08 and r09, followed by this fix stage; a rebuild by
+make from a clean folder was not run.
 
 2. The clock check left the tree's wires out
 ============================================
@@ -41,7 +45,7 @@ estimate leaves out the nets of ideal clocks. Its placement-estimate
 figures in runs r07 and r08 (no pin over 0.35 ns, 1.58 to 2.76 ns of
 stk_clk insertion) were therefore those of trees without wires; a single
 path read 4.08 ns at one register on run r08's 5_1_grt database with the
-wires estimated. With the clocks propagated first (this commit), the check
+wires estimated. With the clocks propagated first (commit 0e332d4), the check
 reads on run r08's 4_cts database::
 
     stk_clk      8598   8411     923       0     7     1    3.796    5.360    1.563     3.31
