@@ -33,11 +33,58 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 # leaves room between straps for the double-width clock trunks.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
 
+# The met5 straps keep clear of the SRAMs' top and bottom faces. With the
+# offset of half a pitch, one strap ran 1.1 to 2.0 um outside a face of every
+# SRAM (runs r08 to r10): the vias from a met5 wire down to met4 beside that
+# face no longer fit between the strap and the SRAM, and detailed routing put
+# them on the SRAM's met4 blockage (the three violations that stayed open in
+# runs r08, r09 and r10). The offset is chosen from the placed SRAMs: of the
+# offsets on a 0.1 um grid, the one whose straps (both nets, every half
+# pitch) stand farthest from every face, the one nearest half a pitch among
+# equals.
+proc met5_strap_offset {block pitch width} {
+    set dbu  [$block getDbUnitsPerMicron]
+    set base [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+    set step [expr {$pitch / 2.0}]
+    set faces {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend faces [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+        }
+    }
+    if {$faces eq ""} {
+        error "pdn: no macro found for the met5 strap offset"
+    }
+    set best_offset {}
+    set best_clearance -1.0
+    for {set tenths [expr {int(ceil($width * 5))}]} {$tenths <= int(floor(($width / 2.0 + $step) * 10))} {incr tenths} {
+        set offset [expr {$tenths / 10.0}]
+        set clearance 1e9
+        foreach face $faces {
+            set phase [expr {fmod($face - $base - $offset, $step)}]
+            if {$phase < 0} {
+                set phase [expr {$phase + $step}]
+            }
+            set distance [expr {min($phase, $step - $phase) - $width / 2.0}]
+            set clearance [expr {min($clearance, $distance)}]
+        }
+        if {$clearance > $best_clearance + 1e-6
+                || (abs($clearance - $best_clearance) <= 1e-6 && abs($offset - $step) < abs($best_offset - $step))} {
+            set best_offset $offset
+            set best_clearance $clearance
+        }
+    }
+    puts [format "pdn: met5 strap offset %.1f um, nearest strap edge %.2f um from an SRAM face" $best_offset $best_clearance]
+    return $best_offset
+}
+set met5_strap_offset [met5_strap_offset [ord::get_db_block] $met5_strap_pitch $met5_strap_width]
+
 add_pdn_stripe -grid core_grid -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer met4 -width $met4_strap_width \
     -pitch $met4_strap_pitch -offset [expr {$met4_strap_pitch / 2.0}]
 add_pdn_stripe -grid core_grid -layer met5 -width $met5_strap_width \
-    -pitch $met5_strap_pitch -offset [expr {$met5_strap_pitch / 2.0}] -extend_to_boundary
+    -pitch $met5_strap_pitch -offset $met5_strap_offset -extend_to_boundary
 
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
