@@ -227,7 +227,13 @@ selects stk_clk for the ras_clk domain.
 
 The grid uses met1 followpin rails, met4 vertical straps and met5 horizontal
 straps, with met5 crossing every macro's met4 stripes. The supplies enter at
-both ends of every met5 strap, on the west and east edges. With about 60 mW of
+both ends of every met5 strap, on the west and east edges. The met5 straps
+keep the pitch of 108.8 um (VPWR and VGND alternate every 54.4 um), and
+their offset is chosen from the placed SRAMs, so that no strap runs just
+outside an SRAM's top or bottom face, where the routers need room for vias
+from met5 down to met4 (section 7.2): in run r11's grid the offset is
+33.3 um from the core's lower edge, and the nearest strap edge stands
+15.78 um from a face (flow/pdn.tcl prints both). With about 60 mW of
 logic and 40 mW for the SRAMs (5 mW each, an estimate, since the macros have no
 characterized power), the supply current is about 56 mA at 1.8 V. Fed from both
 edges the static drop is estimated at well under 1% of the supply, against the
@@ -413,26 +419,49 @@ a trial that routed the trunk nets afresh left none open (run r08,
 section 9 of its record).
 
 The fix stage (5_4_fix) works on the extraction of the ECO's routed
-database. It sizes up the drivers of pins within 10% of their slew or
-capacitance limit (clock nets excepted), puts a buf_4 beside each SRAM
-output within 10% of its 27.56 fF, puts antenna diodes on the nets over the
-ratio judged on the routed wires (repair_antennas, 30% margin), and removes
-the wires of the nets that the ECO's router left in a violation; the
-changed nets are then routed as in the ECO. In run r10 it brought the
-antenna nets from 121 to 40 (28 of them SRAM inputs that one round of
-diodes did not bring down), but it repairs no setup, and its changes took
-0.22 ns from one path (setup -0.098 ns in the flow's reading, +0.122 ns in
-run r09), and 8 slew pins remained. The router's three violations at the
-SRAM faces came back.
+database, in one session, and its router then runs as the ECO's does. In
+order, it:
 
-Those three are vias from met5 down to met4 at an SRAM face. One met5
-strap of the power grid runs 1.1 to 2.0 um outside the top or bottom face
-of each SRAM, too near for a via between the two, so a net that crosses an
-SRAM on met5 towards that face comes down onto the SRAM's met4 blockage.
-Routing blockages on met5 over the SRAMs did not cure it: put in for the
-ECO's router only, it stalled at 215 violations, and put in before global
-routing, the nets that had crossed on met5 were guided across the SRAMs on
-met1 and met2 and detailed routing ended at 224 violations (run r10a).
+- puts antenna diodes on the nets over the ratio judged on the routed
+  wires (repair_antennas, 30% margin), and a buffer 5 um outside the SRAM
+  beside each SRAM input that the check names (buf_4, 0.2475 um2 of gate
+  area against the 0.06 um2 of the SRAM LEF's copy; clkbuf_4 on a clock
+  pin), so that the long wire ends on the buffer's input and the SRAM pin
+  keeps a short net;
+- buffers the SRAM inputs within 10% of their slew limit the same way,
+  and sizes up the drivers of the other pins within 10% of their slew or
+  capacitance limit (clock nets excepted); SRAM outputs within 10% of their
+  27.56 fF get a buf_4 beside the pin;
+- repairs setup to 0.1 ns (twice the ECO's margin) and hold where it
+  misses, without removing buffers, swapping pins or cloning gates, and
+  moves each new hold cell to the centre of its loads;
+- removes the wires of the nets that the ECO's router left in a violation.
+
+Run r10's first form of the stage had only the diodes, sizing, SRAM output
+buffers and rip-up: antenna nets fell from 121 to 40, 28 of them SRAM
+inputs that one diode did not bring under the ratio, and one path lost
+0.25 ns to the stage's changes and reroute (setup -0.098 ns, +0.122 ns in
+the ECO's reading), with 8 slew pins left. On the same ECO database, a
+scratch trial with the SRAM input buffers and the timing repair (run r11's
+record, section 3) ended at setup +0.097 ns, hold +0.087 ns and 5 antenna
+nets, none on an SRAM input that it had buffered; its hold repair left one
+delay cell driving two loads 280 um away at 1.15 ns, which the move to the
+loads' centre answers. The session sees wires only on the nets of the
+extraction: new nets have none (EST-0027), so repair_design there, on wire
+load models, found 200 slew misses and took setup from +0.122 to -0.041 ns
+in a trial, and is not used.
+
+The router's three violations at the SRAM faces in runs r08 to r10 were
+vias from met5 down to met4. One met5 strap of the power grid ran 1.1 to
+2.0 um outside the top or bottom face of each SRAM, too near for a via
+between the two, so a net that crossed an SRAM on met5 towards that face
+came down onto the SRAM's met4 blockage. Routing blockages on met5 over
+the SRAMs did not cure it: put in for the ECO's router only, it stalled at
+215 violations, and put in before global routing, the nets that had
+crossed on met5 were guided across the SRAMs on met1 and met2 and detailed
+routing ended at 224 violations (run r10a). From run r11 the met5 straps'
+offset keeps every strap at least 15.78 um from any SRAM face (section
+6.2).
 
 7.3 Macro channels
 ------------------

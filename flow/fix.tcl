@@ -11,17 +11,27 @@
 # nets over the antenna ratio (the router leaves them; repair after global
 # routing cannot see its wires), and the router's last violations. This stage
 # reads the extraction of the ECO's database and mends those in one round:
-#   1. drivers of pins within eco_slew_margin or eco_cap_margin percent of
-#      their limit get a stronger size of their own cell; SRAM outputs
-#      within eco_cap_margin of their limit get a buffer beside the pin;
-#   2. repair_antennas puts diodes on the nets over the antenna ratio, judged
-#      on the routed wires;
-#   3. the signal nets that the ECO's router left in a violation lose their
+#   1. repair_antennas puts diodes on the nets over the antenna ratio, judged
+#      on the routed wires; an SRAM input over the ratio gets a buffer beside
+#      its pin as well, since one diode did not bring such a pin under the
+#      ratio in run r10 (28 of its 40 antenna nets);
+#   2. SRAM inputs within eco_slew_margin percent of their slew limit get a
+#      buffer beside the pin; drivers of the other pins within
+#      eco_slew_margin or eco_cap_margin percent of their limit get a
+#      stronger size of their own cell; SRAM outputs within eco_cap_margin
+#      of their limit get a buffer beside the pin;
+#   3. setup is repaired to a margin, and hold where it misses, with the
+#      diodes, buffers and sizes of 1 and 2 in place (in run r10, whose fix
+#      stage repaired no timing, one path lost 0.25 ns to them and to the
+#      reroute: +0.149 ns in run r09s, -0.098 ns in run r10s); new hold
+#      cells move to the centre of their loads;
+#   4. the signal nets that the ECO's router left in a violation lose their
 #      wires.
 # Unchanged cells are locked while the new and resized ones are legalized,
 # the nets of those cells lose their wires, and detailed routing follows in
-# sessions of its own (eco_route.tcl), as in the ECO. Clock nets are left as
-# they are: a change there moves the trees' arrivals.
+# sessions of its own (eco_route.tcl), as in the ECO. Clock drivers are not
+# sized; the diodes and the buffers at SRAM clock pins are the only changes
+# on clock nets, and the timing repair sees them.
 
 source [file join [file dirname [info script]] load.tcl]
 
@@ -52,18 +62,6 @@ proc cell_places {block} {
     return $places
 }
 set before [cell_places $block]
-
-# ----------------------------------------------------------------------------
-# 1. Electrical limits, with margin
-# ----------------------------------------------------------------------------
-
-# The data slew limit of the constraints (0.75 ns) is tightened by the margin
-# in this session only, so that the violator report names the pins within
-# the margin as well. The clock limit stays, since clock nets are not
-# changed here.
-set data_slew_limit 0.75
-set_max_transition [expr {$data_slew_limit * (1 - $eco_slew_margin / 100.0)}] [current_design]
-report_check_types -max_slew -max_capacitance -violators > $report_dir/5_4_fix_electrical_margin.rpt
 
 # Standard-cell drivers of the named pins get the next drive strength of
 # their own cell that is at least twice as strong (or the strongest there
@@ -116,6 +114,164 @@ proc stronger_cell {master} {
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
 global_route -start_incremental -allow_congestion
 
+# ----------------------------------------------------------------------------
+# 1. Antenna diodes on the routed wires, and buffers at SRAM inputs
+# ----------------------------------------------------------------------------
+
+check_antennas -report_file $report_dir/5_4_fix_antenna_before.rpt
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
+set_placement_padding -masters $tie_master -left 1 -right 1
+repair_antennas -ratio_margin $antenna_margin
+set diodes 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [string match *diode* [[$inst getMaster] getName]]} {
+        incr diodes
+    }
+}
+puts "fix: $diodes diodes"
+
+# A buffer (or a new cell of any kind) goes beside a macro pin, outside the
+# macro across its nearest face; the legalizer then places it on the
+# nearest free sites. Returns the location in database units.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set macro_buffer_offset 5.0
+proc beside_macro_pin {iterm} {
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        error "fix: pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
+    }
+    set to_west  [expr {$x - [$box xMin]}]
+    set to_east  [expr {[$box xMax] - $x}]
+    set to_south [expr {$y - [$box yMin]}]
+    set to_north [expr {[$box yMax] - $y}]
+    set nearest [tcl::mathfunc::min $to_west $to_east $to_south $to_north]
+    set offset [expr {round($::macro_buffer_offset * $::dbu)}]
+    if {$nearest == $to_north} {
+        set y [expr {[$box yMax] + $offset}]
+    } elseif {$nearest == $to_south} {
+        set y [expr {[$box yMin] - $offset}]
+    } elseif {$nearest == $to_west} {
+        set x [expr {[$box xMin] - $offset}]
+    } else {
+        set x [expr {[$box xMax] + $offset}]
+    }
+    return [list $x $y]
+}
+
+# The SRAM LEF's copy gives each input pin 0.06 um2 of gate area, so the
+# wire that reaches such a pin may be short: in run r10 the met4 wire at
+# u_vb0.u_macro/din0[4] had 1.5 times the side-area ratio that a diode
+# allows, and the worst (g_ob[2] din0[31]) 3.4 times. A buffer 5 um from the
+# pin takes the long wire onto its own input (buf_4, 0.2475 um2, four times
+# the area), and leaves the SRAM pin a short net. The pins are read from the
+# check's report above; the diodes that the repair put on the same nets
+# stay, on the buffer's input net.
+proc sram_antenna_pins {report block} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set pins {}
+    set pin ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*Net:\s} $line]} {
+            set pin ""
+        } elseif {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> name master]} {
+            set pin ""
+            set lib_master [[ord::get_db] findMaster $master]
+            if {$lib_master eq "NULL"} {
+                error "fix: master $master of pin $name in $report not found"
+            }
+            if {[$lib_master isBlock]} {
+                set pin $name
+            }
+        } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
+            dict set pins $pin 1
+            set pin ""
+        }
+    }
+    return [dict keys $pins]
+}
+# A clock pin (clk0, clk1) gets a clock buffer of the same strength, which
+# moves the SRAM's clock arrival by one buffer's delay; the timing repair
+# below sees it.
+set sram_input_buffer_master sky130_fd_sc_hd__buf_4
+set sram_clock_buffer_master sky130_fd_sc_hd__clkbuf_4
+set input_buffered {}
+proc buffer_sram_input {pin_name reason} {
+    if {[dict exists $::input_buffered $pin_name]} {
+        return
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        error "fix: SRAM pin $pin_name not found"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![$iterm isInputSignal]} {
+        return
+    }
+    set master $::sram_input_buffer_master
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+        set master $::sram_clock_buffer_master
+    }
+    lassign [beside_macro_pin $iterm] x y
+    set name fix_sram_input_buffer_[dict size $::input_buffered]
+    insert_buffer -buffer_cell $master -load_pins $pin \
+        -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+        -buffer_name $name -net_name ${name}_net
+    puts [format "fix: %s %s, %s %s at (%.2f, %.2f)" $pin_name $reason $master $name \
+        [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+    dict set ::input_buffered $pin_name $name
+}
+foreach pin_name [sram_antenna_pins $report_dir/5_4_fix_antenna_before.rpt $block] {
+    buffer_sram_input $pin_name "over the antenna ratio"
+}
+puts "fix: [dict size $input_buffered] SRAM inputs buffered for the antenna ratio"
+
+# ----------------------------------------------------------------------------
+# 2. Electrical limits, with margin
+# ----------------------------------------------------------------------------
+
+# The data slew limit of the constraints (0.75 ns) is tightened by the margin
+# in this session only, so that the violator report names the pins within
+# the margin as well. The clock limit stays, since clock nets are not
+# changed here.
+set data_slew_limit 0.75
+set_max_transition [expr {$data_slew_limit * (1 - $eco_slew_margin / 100.0)}] [current_design]
+report_check_types -max_slew -max_capacitance -violators > $report_dir/5_4_fix_electrical_margin.rpt
+
+# An SRAM input over its slew limit (0.15 ns on the address and mask pins,
+# the SDC's elsewhere) with margin gets a buffer beside its pin as above:
+# run r10 ended with two address pins at 0.19 and 0.23 ns whose wires,
+# not their drivers, made the slew. Its driver is not sized.
+proc violator_sram_inputs {report} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            error "fix: pin $name of $report not found"
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
+set slew_buffered 0
+foreach pin_name [violator_sram_inputs $report_dir/5_4_fix_electrical_margin.rpt] {
+    set count [dict size $input_buffered]
+    buffer_sram_input $pin_name "over its slew limit with margin"
+    incr slew_buffered [expr {[dict size $input_buffered] - $count}]
+}
+puts "fix: $slew_buffered SRAM inputs buffered for slew"
+
 set resized 0
 set skipped {}
 dict for {driver net_name} [violator_drivers $report_dir/5_4_fix_electrical_margin.rpt] {
@@ -127,6 +283,10 @@ dict for {driver net_name} [violator_drivers $report_dir/5_4_fix_electrical_marg
     }
     if {[[$inst getMaster] getType] eq "BLOCK"} {
         # SRAM outputs are buffered below.
+        continue
+    }
+    if {[string match fix_sram_input_buffer_* [$inst getName]]} {
+        # The buffer of an SRAM input, put in above
         continue
     }
     set master [[$inst getMaster] getName]
@@ -164,17 +324,13 @@ set sram_cap_limit [liberty_min_value $::env(SRAM_LIB_DIR)/${sram_master}_slow.l
 set sram_cap_bound [expr {$sram_cap_limit * (1 - $eco_cap_margin / 100.0)}]
 puts [format "fix: SRAM output limit %.2f fF, buffered above %.2f fF" [expr {$sram_cap_limit * 1000}] [expr {$sram_cap_bound * 1000}]]
 
-# The buffer goes beside the pin, outside the macro across its nearest face;
-# the legalizer then places it on the nearest free sites.
+# The buffer goes beside the pin (beside_macro_pin above).
 set sram_buffer_master sky130_fd_sc_hd__buf_4
-set sram_buffer_offset 5.0
 set buffered 0
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} {
         continue
     }
-    set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isOutputSignal]} {
@@ -192,25 +348,7 @@ foreach inst [$block getInsts] {
         if {$cap <= $sram_cap_bound} {
             continue
         }
-        lassign [$iterm getAvgXY] ok x y
-        if {!$ok} {
-            error "fix: pin $pin_name has no shape"
-        }
-        set to_west  [expr {$x - [$box xMin]}]
-        set to_east  [expr {[$box xMax] - $x}]
-        set to_south [expr {$y - [$box yMin]}]
-        set to_north [expr {[$box yMax] - $y}]
-        set nearest [tcl::mathfunc::min $to_west $to_east $to_south $to_north]
-        set offset [expr {round($sram_buffer_offset * $dbu)}]
-        if {$nearest == $to_north} {
-            set y [expr {[$box yMax] + $offset}]
-        } elseif {$nearest == $to_south} {
-            set y [expr {[$box yMin] - $offset}]
-        } elseif {$nearest == $to_west} {
-            set x [expr {[$box xMin] - $offset}]
-        } else {
-            set x [expr {[$box xMax] + $offset}]
-        }
+        lassign [beside_macro_pin $iterm] x y
         set name fix_sram_buffer_$buffered
         insert_buffer -buffer_cell $sram_buffer_master -net $sta_net \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -223,23 +361,68 @@ foreach inst [$block getInsts] {
 puts "fix: $buffered SRAM outputs buffered"
 
 # ----------------------------------------------------------------------------
-# 2. Antenna diodes on the routed wires
+# 3. Timing
 # ----------------------------------------------------------------------------
 
-check_antennas -report_file $report_dir/5_4_fix_antenna_before.rpt
-set_placement_padding -global -left $place_pad_left -right $place_pad_right
-set_placement_padding -masters $tie_master -left 1 -right 1
-repair_antennas -ratio_margin $antenna_margin
-set diodes 0
+# Setup to a margin twice the ECO's, since the reroute that follows moves
+# more than the ECO's does (the trunk nets are routed afresh, and every
+# net of a diode); hold where it misses, with the ECO's margin. The repair
+# may not remove buffers, swap pins or clone gates on the routed nets, as in
+# the ECO. (Set here rather than in the settings file, which every stage
+# depends on.)
+set fix_setup_margin [expr {2 * $eco_setup_margin}]
+set fix_limits {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "fix: after the edits, setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+repair_timing -setup -setup_margin $fix_setup_margin -repair_tns 100 -max_passes $setup_passes {*}$fix_limits
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$hold_slack < 0} {
+    repair_timing -hold -hold_margin $hold_margin {*}$fix_limits
+}
+# The hold repair puts its delay cells beside the driver, and it sees no
+# wire on the nets that it makes (EST-0027: this session has the
+# extraction's parasitics, and wire load models for new nets). In a trial of
+# this stage on run r10's ECO database, one dlygate4sd3_1 (a single weak
+# size) drove two loads 280 um away at 1.15 ns once routed. Each new hold
+# cell therefore moves to the centre of its loads, so that the long wire
+# stays with the driver that drove it before. (repair_design in its place,
+# on the wire load models, found 200 slew misses, sized 147 cells and took
+# setup from +0.122 to -0.041 ns in the same trial.)
+set hold_cells 0
 foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]] && [string match *diode* [[$inst getMaster] getName]]} {
-        incr diodes
+    if {[dict exists $before [$inst getName]] || ![string match hold* [$inst getName]]} {
+        continue
+    }
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lassign [[$load getInst] getLocation] load_x load_y
+                incr x $load_x
+                incr y $load_y
+                incr loads
+            }
+        }
+    }
+    if {$loads > 0} {
+        $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+        incr hold_cells
     }
 }
-puts "fix: $diodes diodes"
+puts "fix: $hold_cells new hold cells moved to the centre of their loads"
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "fix: after the repair, setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+report_check_types -max_slew -max_capacitance -violators > $report_dir/5_4_fix_electrical_after.rpt
 
 # ----------------------------------------------------------------------------
-# 3. Nets that the ECO's router left in a violation
+# 4. Nets that the ECO's router left in a violation
 # ----------------------------------------------------------------------------
 
 set rip {}
