@@ -461,7 +461,14 @@ the SRAMs did not cure it: put in for the ECO's router only, it stalled at
 crossed on met5 were guided across the SRAMs on met1 and met2 and detailed
 routing ended at 224 violations (run r10a). From run r11 the met5 straps'
 offset keeps every strap at least 15.78 um from any SRAM face (section
-6.2).
+6.2), and no router violation lies at an SRAM face. Run r11's fix stage
+left one met5 short of two trunk nets over g_ob[1], which its router
+brought back after the ECO's router had cleared it; a second round of the
+same router cleared it in a scratch trial (run r11's record, section 6).
+In sign-off (run r11s) setup was met (+0.041 ns), 16 nets stayed over the
+antenna ratio, 16 pins a mode over the slew limit (up to 0.78 ns, nets
+loaded by the stage's diodes and one delay cell), and a data net on met5
+beside a trunk gave three m5.2 deck markers.
 
 7.3 Macro channels
 ------------------

@@ -31,6 +31,8 @@ r09    921e520      GDS                 +0.122 (4)  0 (4)        +0.041  703 (5)
 r09s   921e520      sign-off of r09     +0.149 (2)  0 (2)        +0.030  n/a       1      3039.7 x 2026.4     r09_eco.rst
 r10a   0e332d4      detailed routing    -0.727 (6)  -5.485 (6)   +0.080  703       224    3039.7 x 2026.4     r10_fix.rst
 r10    9205b03      GDS                 -0.098 (4)  -0.098 (4)   +0.025  703 (7)   5      3039.7 x 2026.4     r10_fix.rst
+r11    0ae165e      GDS                 +0.041 (4)  0 (4)        +0.058  703       1      3039.7 x 2026.4     r11_route.rst
+r11s   0ae165e      sign-off of r11     +0.041 (2)  0 (2)        +0.025  n/a       3      3039.7 x 2026.4     r11_route.rst
 =====  ===========  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -58,4 +60,8 @@ on and was dropped after detailed routing; its slack is from global-route
 parasitics after the repair there, and its DRC count is the router's. Note
 (7): run r10 is the fix stage on run r09's ECO database and the stages
 after it, so its overflow is run r08's; its DRC count is the fix stage's
-router's, and its layout picture is r10_final.png.
+router's, and its layout picture is r10_final.png. Run r11 rebuilt the flow
+from the power grid on (met5 straps clear of the SRAM faces, the fix stage
+with SRAM input buffers and timing repair); its figures are read as run
+r07's (note 4), its DRC count is the fix stage's router's, and its layout
+picture is r11_final.png.

@@ -8,30 +8,28 @@ sky130hd block (sky130A PDK, sky130_fd_sc_hd cells) with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, built by the project's own Yosys and
 OpenROAD scripts.
 
-![Final layout, run r10](runs/r10_final.png)
+![Final layout, run r11](runs/r11_final.png)
 
-The block is **not signed off**. The last whole sign-off, run r10s
-(`make signoff` on run r10's layout, flow of commit 9205b03;
-runs/r10_fix.rst, section 9), read SIGNOFF OPEN with 23 checks passed and
-every miss under a pending row. Run r10 added a fix stage after the ECO
-(sizing with margin, buffers at SRAM outputs, antenna diodes on the routed
-wires, rip-up of the router's violating nets): antenna nets fell from 121
-to 40 and the SRAM capacitance misses went, but one path lost its setup
-margin (-0.098 ns, +0.149 ns in run r09s), six slew pins a mode remain,
-and the router left five violations (three in run r09). Six checks stay
-open: routing, lvs and drc on the router's violations at the faces of
-u_ab1, g_ob[2] and u_ab0, antenna on 40 nets, slack on that one path, and
-electrical on the six slew pins. The run before, r09s (flow of commit
-921e520), read SIGNOFF OPEN with 24 passed (runs/r09_eco.rst). The GDS and
-hand-off views in build/flow are run r10's; the figures below name the
-run and commit that gave them.
-
-Run r10's fix stage ran by hand with the Makefile's commands on run r09's
-ECO database, taken back from run r09's final database by deleting its
-filler and decap cells, because a dropped attempt (run r10a, routing
-blockages over the SRAMs) had overwritten the build folder's routes; `make`
-with the committed flow rebuilds the stages up to the ECO as in runs r08
-and r09, then this stage (not yet run that way).
+The block is **not signed off**. The last whole sign-off, run r11s
+(`make signoff` on run r11's layout, flow of commit 0ae165e;
+runs/r11_route.rst, section 5), read SIGNOFF FAIL with 24 checks passed:
+drc failed outside a pending row (three m5.2 markers where a data net runs
+on met5 beside a trunk net over g_ob[1]; the row had been taken out
+because the flow's router checker reported no spacing miss, and is back
+now), and routing, antenna, lvs and electrical stood open under their
+rows. Run r11 rebuilt the flow from the power grid on, with the met5
+straps moved clear of the SRAM faces and a fix stage that buffers SRAM
+inputs and repairs timing: setup is met in sign-off (+0.041 ns; -0.098 ns
+in run r10s), the router's three violations at the SRAM faces are gone,
+and antenna nets fell from 40 to 16. Open: routing and lvs on one met5
+short between two trunk nets (a second routing round cleared it in a
+scratch trial, section 6 of the record), drc and routing on the three
+met5 spacing misses, antenna on 16 nets, and electrical on 16 slew pins a
+mode up to 0.78 ns. The run before, r10s (flow of commit 9205b03), read
+SIGNOFF OPEN with 23 passed (runs/r10_fix.rst). The GDS and hand-off views
+in build/flow are run r11's, and every stage of run r11 ran through `make`
+from committed files; the figures below name the run and commit that gave
+them.
 
 The own clock check estimated unrouted clock trees without their wires
 until commit 0e332d4, so its placement-estimate figures in runs r07 and
@@ -60,26 +58,26 @@ timing is the flat timing of the block.
 | Hold WNS, clock trees built | >= 0 | +0.100 | r08 4_cts, def92d1 |
 | Setup WNS, stk_clk, global-route parasitics, after repair | >= 0 | -0.727 (TNS -5.485; -1.58 before repair) | r08 5_1_grt, def92d1 |
 | Setup and hold, routed and extracted (kit rules, before the ECO) | >= 0 | setup -0.370, hold +0.036 | r08 5_2_spef, def92d1 |
-| Setup and hold, flow's reading of the final database | >= 0 | setup -0.098 (1 endpoint), hold +0.025; r09: +0.122, +0.041 | r10 6_report, 9205b03 |
-| Setup and hold, sign-off (every mode and corner) | >= 0 | setup -0.098 (func, ss_100C_1v60, u_packer.space), hold +0.023 (shift, ff_n40C_1v95); shift setup +1.490; an estimate where SRAM paths count; r09s: +0.149, +0.030 | r10s, 9205b03 |
-| Clock slew, every clock pin | <= 0.35 ns (sign-off: 150 ps at typical) | 136 ps at typical (sign-off, passes); 0.563 ns at the slow corner, 229 network pins over 0.35 ns (own check; 182 in r09) | r10s, 9205b03 |
-| Clock skew, stk_clk | not specified | 1.008 ns (sign-off's figure); insertion 3.056 to 4.460 ns at the slow corner (own check) | r10s, 9205b03 |
-| Global-route overflow | 0 | 703, in gcells straddling the SRAM faces | r08 5_1_grt, def92d1 |
-| Detailed routing violations | 0 | 5 after the fix stage (sign-off's checker: 5); 4 after detailed routing and the ECO in r08 and r09 | r10 5_4_fix and r10s, 9205b03 |
+| Setup and hold, flow's reading of the final database | >= 0 | setup +0.041, hold +0.058; r10: -0.098, +0.025 | r11 6_report, 0ae165e |
+| Setup and hold, sign-off (every mode and corner) | >= 0 | setup +0.041, hold +0.025; an estimate where SRAM paths count; r10s: -0.098, +0.023 | r11s, 0ae165e |
+| Clock slew, every clock pin | <= 0.35 ns (sign-off: 150 ps at typical) | sign-off's clocks and electrical checks pass; 0.527 ns at the slow corner, 212 network pins over 0.35 ns (own check; 229 in r10) | r11s, 0ae165e |
+| Clock skew, stk_clk | not specified | sink arrivals 3.310 to 4.339 ns at ss_100C_1v60 in sign-off's timing facts (r10s: skew 1.008 ns); insertion 3.110 to 4.853 ns (own check) | r11s, 0ae165e |
+| Global-route overflow | 0 | 703, in gcells straddling the SRAM faces | r11 5_1_grt, cb7bb31 (as r08) |
+| Detailed routing violations | 0 | 1 after the fix stage (a met5 trunk short; sign-off's checker: 4, with 3 met5 spacing misses); 28 after detailed routing, 0 after the ECO | r11 and r11s, 0ae165e |
 | Nets with cells in two gaps of a macro column | 0 | 0 | r08 3_place and 4_cts, def92d1 |
-| Antenna violations | 0 | 40 nets (121 in r09s) | r10s, 9205b03 |
-| Kit DRC deck | 0 markers | 2 (m5.2 above u_ab1's top face); 1 in r09s | r10s, 9205b03 |
-| LVS | clean | 2 shorts (VPWR with a trunk net by g_ob[2], two signal nets by u_ab0); r09s: 1 short | r10s, 9205b03 |
-| Slew and capacitance, ss_100C_1v60 | none over | 6 slew pins a mode (worst 0.856 ns at an SRAM data input), no capacitance miss; r09s: 2 slew pins, 2 SRAM outputs | r10s, 9205b03 |
-| Static IR drop | <= 3% per rail | 0.63% at worst, 11.4 mV (an estimate: SRAM power from Liberty only) | r10s, 9205b03 |
-| Power (typical) | not specified | 126.3 mW (an estimate) | r10s, 9205b03 |
-| Sustained throughput | 2 cycles per segment | 2.000 (2.583 with subpath starts and configuration beats) | bench workload, 89666ba; r10s |
-| Join latency | <= 24 cycles | 23 | bench workload, 89666ba; r10s |
+| Antenna violations | 0 | 16 nets (40 in r10s) | r11s, 0ae165e |
+| Kit DRC deck | 0 markers | 3 (m5.2, a data net beside a trunk net on met5 over g_ob[1]); 2 in r10s | r11s, 0ae165e |
+| LVS | clean | 1 short (two trunk nets on met5 over g_ob[1]); r10s: 2 shorts | r11s, 0ae165e |
+| Slew and capacitance, ss_100C_1v60 | none over | 16 slew pins a mode (worst 0.7765 ns, on two nets), no capacitance miss; r10s: 6 slew pins a mode (0.856 ns) | r11s, 0ae165e |
+| Static IR drop | <= 3% per rail | 0.64% at worst, 11.6 mV (an estimate: SRAM power from Liberty only) | r11s, 0ae165e |
+| Power (typical) | not specified | 126.4 mW (an estimate) | r11s, 0ae165e |
+| Sustained throughput | 2 cycles per segment | 2.000 (2.583 with subpath starts and configuration beats) | bench workload, 89666ba; r11s |
+| Join latency | <= 24 cycles | 23 | bench workload, 89666ba; r11s |
 | Round arc chord error | < 0.25 px | 0.207 px (model) | model/check_geometry.py |
-| Standard cells | about 36,000 | 105,546 synthesized (ROTATORS = 1) | r10s, 9205b03 |
+| Standard cells | about 36,000 | 105,546 synthesized (ROTATORS = 1) | r11s, 0ae165e |
 | Core outline at 48% | about 3:2 | 3039.68 x 2026.40 um (die 3100.40 x 2091.68) | r04 to r08 |
-| Trunk wire on met4/met5 at double width | 100% | 81.00% (132 trunk nets) | r10 final database, own check |
-| Data signals no higher than met4 | none above | 45 nets with 191 shapes above met4 | r10 final database, own check |
+| Trunk wire on met4/met5 at double width | 100% | 76.00% (135 trunk nets); r10: 81.00% | r11 final database, own check |
+| Data signals no higher than met4 | none above | 48 nets with 230 shapes above met4; r10: 45 and 191 | r11 final database, own check |
 
 ## What is closed and what is open
 
@@ -93,17 +91,18 @@ Closed:
   coverage pass (98.7% and 98.1%), and every drawn mutant is caught
   (`signoff run signoff/stk.toml --only lock,design,bench,coverage,mutants`,
   in CI).
-- In the whole sign-off run r10s, 23 checks pass: lock, design, bench,
-  size, coverage, structure, mutants, equiv, crossings, grid, placement,
-  gatesim, parasitics, corners, macros, exceptions, constrained, clocks,
-  sdc, power, rtl, ir and goals (run r09s also passed slack).
-- Hold met in both modes at every corner in sign-off (run r10s: +0.023 ns;
-  an estimate where SRAM paths count), and register clock pins within 150
-  ps at the typical corner.
-- Every net routed whole with full parasitics (runs r09s and r10s), since
+- In the whole sign-off run r11s, 24 checks pass: lock, design, bench,
+  size, coverage, structure, mutants, equiv, crossings, gatesim,
+  placement, grid, macros, parasitics, slack, corners, power,
+  constrained, clocks, exceptions, sdc, rtl, ir and goals.
+- Setup and hold met in both modes at every corner in sign-off (run r11s:
+  +0.041 ns and +0.025 ns; an estimate where SRAM paths count).
+- Every net routed whole with full parasitics (runs r09s to r11s), since
   the ECO's and the fix stage's routers route the trunk nets afresh.
-- No capacitance miss (run r10s): SRAM outputs near their limit are
-  buffered by the fix stage.
+- No capacitance miss (runs r10s and r11s): SRAM outputs near their limit
+  are buffered by the fix stage.
+- No router violation at an SRAM face (run r11): the met5 straps stand
+  15.78 um or more from every face.
 - Floorplan, macro and pin placement, power grid, taps, scan insertion (eight
   chains of 1,073 or 1,074 flops, stitched gap by gap) and placement, by
   script, within 5% of the period at the slow corner (run r08: -0.349 ns).
@@ -114,8 +113,8 @@ Closed:
   the test clock tap; shift-mode hold and removal repaired after the trees
   (4_shift); repair on the global routes before detailed routing.
 - `make signoff` builds the final views and GDS and runs the whole sign-off
-  with the own checks beside it (runs r06s to r10s; 44 minutes of
-  sign-off in run r10s); runs/signoff.csv holds run r10s's figures.
+  with the own checks beside it (runs r06s to r11s; 52 minutes of
+  sign-off in run r11s); runs/signoff.csv holds run r11s's figures.
 - Hand-off views (`make views`): Liberty at ss_100C_1v60 and ff_n40C_1v95,
   each written in a session of its own, abstract LEF, the functional
   constraints written out resolved, netlist, parasitics and GDS
@@ -127,27 +126,27 @@ Closed:
 
 Open (each is listed in signoff/pending):
 
-- slack (run r10s): setup -0.098 ns on one path, u_async_fifo's ras_clk
-  reset synchronizer to u_packer.space, which run r09s met; the fix stage
-  repairs no setup.
-- routing, lvs and drc (run r10s): net2273 against u_ab1 on met4 at its
-  top face and its met5 spacing to VPWR (2 m5.2 deck markers), VPWR with
-  the trunk clknet_6_57_0 on met5 by g_ob[2], and a met2 short of two
-  signal nets by u_ab0 (2 LVS shorts). The first three are vias from met5
-  onto an SRAM's met4 blockage where a met5 power strap runs 1.74 um
-  outside the face; routing blockages over the SRAMs made routing worse
-  (run r10a).
-- antenna (run r10s): 40 nets, 28 of them SRAM inputs; a second round of
-  the fix stage left 20 in a scratch trial (runs/r10_fix.rst, section 10).
-- electrical (run r10s): 6 slew pins a mode over 0.75 ns, worst 0.856 ns.
-- Clock slew at the slow corner: 229 clock network pins over 0.35 ns, worst
-  0.563 ns at u_vb0's SRAM clock pin, and stk_clk insertion 3.06 to 4.46
-  ns (own check, run r10). The tree settings were chosen on the check's
-  void placement estimates; a scratch tree with smaller clusters read 97
-  pins over instead of 327 (runs/r10_fix.rst, section 2).
-- 703 global-route overflow at the SRAM faces (runs r08 and r10a).
-- Trunk wire on met4/met5 at double width (81.00%) and data nets above met4
-  (45), run r10.
+- drc, routing and lvs (run r11s): one met5 short of the trunk nets
+  clknet_6_55_0 and clknet_6_54_0 over g_ob[1], which the fix stage's
+  router left after the ECO's router had cleared it (a second round of
+  the router cleared it in a scratch trial; the flow runs one round), and
+  three met5 spacing misses (three m5.2 deck markers) of clknet_6_55_0 with
+  the data net net28950. The drc row was missing in run r11s, which
+  therefore read SIGNOFF FAIL.
+- antenna (run r11s): 16 nets, among them one SRAM input buffer's input
+  and two SRAM inputs that the check had not named before the fix stage's
+  reroute; the stage runs one round.
+- electrical (run r11s): 16 slew pins a mode over 0.75 ns, worst 0.7765
+  ns, on a net that carries nine of the fix stage's diodes and on one
+  delay cell's net.
+- Clock slew at the slow corner: 212 clock network pins over 0.35 ns, worst
+  0.527 ns at the ras_clk mux output, and stk_clk insertion 3.11 to 4.85
+  ns (own check, run r11): long leaf wires of the macro and gated trees.
+  repair_clock_nets after the tree read 97 to 173 pins over but 5.4 to
+  11.4 ns of insertion in scratch trials (runs/r11_route.rst, section 2).
+- 703 global-route overflow at the SRAM faces (runs r08 and r11).
+- Trunk wire on met4/met5 at double width (76.00%) and data nets above met4
+  (48), run r11.
 - The bench measures round joins and caps at up to 2 cycles over
   ceil(points / ROTATORS) on average.
 - Size: the design is about 2.9 times the specification's 36,000 cells. The
@@ -173,5 +172,5 @@ at $PDK_ROOT.
 | `make check-model` | the model's self-checks and its geometry check |
 | `signoff run signoff/stk.toml` | the whole sign-off (needs the routed layout) |
 
-`bash .ci/run` took 14 minutes in a fresh clone on this machine (commit 2b5c535), and passed. build/ should be a link to a folder outside the checkout. Each flow stage
+`bash .ci/run` took 17 minutes in a fresh clone on this machine (commit 0ae165e, beside a sign-off run), and passed. build/ should be a link to a folder outside the checkout. Each flow stage
 reruns only when the content of one of its inputs changes.
