@@ -33,7 +33,7 @@ run r11s on its result.
   (the same 703 overflow, the same nine nets whose trunk rule global
   routing dropped, the same -0.727 ns after its repair).
 
-- Fix stage (flow/fix.tcl), from the readings of run r10 and three scratch
+- Fix stage (flow/fix.tcl), from the readings of run r10 and four scratch
   trials on run r10's ECO database (section 3).
 
 2. Clock tree trials (scratch, not adopted)
@@ -53,8 +53,9 @@ repair, 300 um wires       109 in 51 nets      173              5.41 to 8.00 ns
 repair, 200 um wires       288 in 107 nets     97               6.89 to 11.43 ns
 =========================  ==================  ===============  ==================
 
-The repair buffers the long wires one buffer after another and adds 2 to 6
-ns of insertion, with skew of 2.6 and 4.5 ns; not adopted. The worst pins
+The repair cut the pins over the limit but added 1.6 to 6.1 ns of
+insertion, and the spread of the register arrivals grew to 2.59 and
+4.54 ns (1.56 ns for the flow's tree); not adopted. The worst pins
 of the routed trees in run r10 are the SRAM clock pins, on nets such as
 clknet_1_0_0_u_vb0.clk0, whose clkbuf_16 in the band between u_ab1 and
 u_ab0 drives u_vb1's clk0 pin about 800 um away (189 fF of wire, 0.577 ns
