@@ -172,5 +172,5 @@ at $PDK_ROOT.
 | `make check-model` | the model's self-checks and its geometry check |
 | `signoff run signoff/stk.toml` | the whole sign-off (needs the routed layout) |
 
-`bash .ci/run` took 17 minutes in a fresh clone on this machine (commit 0ae165e, beside a sign-off run), and passed. build/ should be a link to a folder outside the checkout. Each flow stage
+`bash .ci/run` took 12 minutes in a fresh clone on this machine (commit a1fca94), and passed. build/ should be a link to a folder outside the checkout. Each flow stage
 reruns only when the content of one of its inputs changes.
