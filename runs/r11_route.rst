@@ -248,3 +248,25 @@ extraction: setup +0.039 ns, hold +0.056 ns, 16 antenna nets and 16 slew
 pins, as run r11's final database. A second round after a router that
 ends with violations would have closed run r11's routing and LVS; the flow
 does not run one yet.
+
+7. Sign-off again (run r11b)
+============================
+
+``make signoff SIGNOFF_FLAGS=--record`` once more on run r11's final
+database and GDS, at commit 7f16a4c (flow of commit 0ae165e; every stage
+up to date, nothing rebuilt), with the drc row back in the pending file.
+Sign-off took 47 minutes::
+
+    SIGNOFF OPEN stk (not signed off): 24 passed; open: routing, antenna,
+    drc, lvs, electrical; not applicable: frozen, rebuilt, levels, faults,
+    record
+
+Every figure equalled run r11s's (runs/signoff.csv unchanged by
+--record): routing open on the met5 short of clknet_6_54_0 and
+clknet_6_55_0 and the three met5 spacing misses with net28950; lvs on the
+same short; antenna on 16 nets; drc on the three m5.2 markers; electrical
+on 16 slew pins a mode (worst 0.7765 ns at ANTENNA_2345/DIODE and
+ANTENNA_2343/DIODE). Each stood under its pending row, so no check failed.
+The own checks read as in run r11s: scan shift, reset and floorplan
+passed; clock slew at the slow corner and the routing-layer check
+failed.

@@ -33,6 +33,7 @@ r10a   0e332d4      detailed routing    -0.727 (6)  -5.485 (6)   +0.080  703    
 r10    9205b03      GDS                 -0.098 (4)  -0.098 (4)   +0.025  703 (7)   5      3039.7 x 2026.4     r10_fix.rst
 r11    0ae165e      GDS                 +0.041 (4)  0 (4)        +0.058  703       1      3039.7 x 2026.4     r11_route.rst
 r11s   0ae165e      sign-off of r11     +0.041 (2)  0 (2)        +0.025  n/a       3      3039.7 x 2026.4     r11_route.rst
+r11b   7f16a4c (8)  sign-off of r11     +0.041 (2)  0 (2)        +0.025  n/a       3      3039.7 x 2026.4     r11_route.rst
 =====  ===========  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -65,3 +66,7 @@ from the power grid on (met5 straps clear of the SRAM faces, the fix stage
 with SRAM input buffers and timing repair); its figures are read as run
 r07's (note 4), its DRC count is the fix stage's router's, and its layout
 picture is r11_final.png.
+Note (8): run r11b is ``make signoff`` once more on run r11's layout, flow
+of commit 0ae165e, at commit 7f16a4c with the drc row back in the pending
+file; it read SIGNOFF OPEN, every miss under its pending row, with the
+figures of run r11s.

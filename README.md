@@ -10,26 +10,26 @@ OpenROAD scripts.
 
 ![Final layout, run r11](runs/r11_final.png)
 
-The block is **not signed off**. The last whole sign-off, run r11s
-(`make signoff` on run r11's layout, flow of commit 0ae165e;
-runs/r11_route.rst, section 5), read SIGNOFF FAIL with 24 checks passed:
-drc failed outside a pending row (three m5.2 markers where a data net runs
-on met5 beside a trunk net over g_ob[1]; the row had been taken out
-because the flow's router checker reported no spacing miss, and is back
-now), and routing, antenna, lvs and electrical stood open under their
-rows. Run r11 rebuilt the flow from the power grid on, with the met5
-straps moved clear of the SRAM faces and a fix stage that buffers SRAM
-inputs and repairs timing: setup is met in sign-off (+0.041 ns; -0.098 ns
-in run r10s), the router's three violations at the SRAM faces are gone,
-and antenna nets fell from 40 to 16. Open: routing and lvs on one met5
-short between two trunk nets (a second routing round cleared it in a
-scratch trial, section 6 of the record), drc and routing on the three
-met5 spacing misses, antenna on 16 nets, and electrical on 16 slew pins a
-mode up to 0.78 ns. The run before, r10s (flow of commit 9205b03), read
-SIGNOFF OPEN with 23 passed (runs/r10_fix.rst). The GDS and hand-off views
-in build/flow are run r11's, and every stage of run r11 ran through `make`
-from committed files; the figures below name the run and commit that gave
-them.
+The block is **not signed off**. The last whole sign-off, run r11b
+(`make signoff` on run r11's layout at commit 7f16a4c, flow of commit
+0ae165e; runs/r11_route.rst, section 7), read SIGNOFF OPEN with 24 checks
+passed and every miss under its row in signoff/pending: routing, lvs, drc,
+antenna and electrical. Its figures equal those of run r11s, the first
+sign-off of the same layout, which read SIGNOFF FAIL only because the drc
+row had been taken out (three m5.2 markers where a data net runs on met5
+beside a trunk net over g_ob[1]). Run r11 rebuilt the flow from the power
+grid on, with the met5 straps moved clear of the SRAM faces and a fix
+stage that buffers SRAM inputs and repairs timing: setup is met in
+sign-off (+0.041 ns; -0.098 ns in run r10s), the router's three violations
+at the SRAM faces are gone, and antenna nets fell from 40 to 16. Open:
+routing and lvs on one met5 short between two trunk nets (a second routing
+round cleared it in a scratch trial, section 6 of the record), drc and
+routing on the three met5 spacing misses, antenna on 16 nets, and
+electrical on 16 slew pins a mode up to 0.78 ns. The run before, r10s
+(flow of commit 9205b03), read SIGNOFF OPEN with 23 passed
+(runs/r10_fix.rst). The GDS and hand-off views in build/flow are run
+r11's, and every stage of run r11 ran through `make` from committed files;
+the figures below name the run and commit that gave them.
 
 The own clock check estimated unrouted clock trees without their wires
 until commit 0e332d4, so its placement-estimate figures in runs r07 and
@@ -91,7 +91,7 @@ Closed:
   coverage pass (98.7% and 98.1%), and every drawn mutant is caught
   (`signoff run signoff/stk.toml --only lock,design,bench,coverage,mutants`,
   in CI).
-- In the whole sign-off run r11s, 24 checks pass: lock, design, bench,
+- In the whole sign-off runs r11s and r11b, 24 checks pass: lock, design, bench,
   size, coverage, structure, mutants, equiv, crossings, gatesim,
   placement, grid, macros, parasitics, slack, corners, power,
   constrained, clocks, exceptions, sdc, rtl, ir and goals.
@@ -113,8 +113,9 @@ Closed:
   the test clock tap; shift-mode hold and removal repaired after the trees
   (4_shift); repair on the global routes before detailed routing.
 - `make signoff` builds the final views and GDS and runs the whole sign-off
-  with the own checks beside it (runs r06s to r11s; 52 minutes of
-  sign-off in run r11s); runs/signoff.csv holds run r11s's figures.
+  with the own checks beside it (runs r06s to r11b; 52 minutes of
+  sign-off in run r11s); runs/signoff.csv holds run r11s's figures, which
+  run r11b read again.
 - Hand-off views (`make views`): Liberty at ss_100C_1v60 and ff_n40C_1v95,
   each written in a session of its own, abstract LEF, the functional
   constraints written out resolved, netlist, parasitics and GDS
@@ -126,13 +127,13 @@ Closed:
 
 Open (each is listed in signoff/pending):
 
-- drc, routing and lvs (run r11s): one met5 short of the trunk nets
+- drc, routing and lvs (runs r11s and r11b): one met5 short of the trunk nets
   clknet_6_55_0 and clknet_6_54_0 over g_ob[1], which the fix stage's
   router left after the ECO's router had cleared it (a second round of
   the router cleared it in a scratch trial; the flow runs one round), and
   three met5 spacing misses (three m5.2 deck markers) of clknet_6_55_0 with
   the data net net28950. The drc row was missing in run r11s, which
-  therefore read SIGNOFF FAIL.
+  therefore read SIGNOFF FAIL; run r11b, with the row, read SIGNOFF OPEN.
 - antenna (run r11s): 16 nets, among them one SRAM input buffer's input
   and two SRAM inputs that the check had not named before the fix stage's
   reroute; the stage runs one round.
