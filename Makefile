@@ -30,7 +30,7 @@ STAGE        := scripts/run_stage
 OPENROAD     := openroad -no_init -exit
 SETTINGS     := flow/load.tcl flow/config/stk.tcl
 
-.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts shift grt route antenna spef eco eco-spef fix final report gds views signoff own-checks check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
+.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts shift grt route antenna spef eco eco-spef fix fix-spef fix2 final report gds views signoff own-checks check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
 
 all: gds report views
 
@@ -195,39 +195,54 @@ eco: spef
 
 # The fix stage reads the extraction of the ECO's database, mends electrical
 # limits, antennas and the nets that the ECO's router left in a violation
-# (fix.tcl), and routes them in sessions of their own as the ECO does. The
-# router's report of the ECO names those nets; when the ECO changed nothing,
-# detailed routing's report does.
+# (fix.tcl), and routes them in sessions of their own as the ECO does, in up
+# to FIX_ROUTE_ROUNDS routing rounds (scripts/fix_route). The router's report
+# of the ECO names those nets; when the ECO changed nothing, detailed
+# routing's report does. The stage runs a second time (5_5_fix) on the
+# extraction of the first round's database, with the first round's router
+# report.
+FIX_ROUTE_ROUNDS ?= 2
 eco_spef      := $(BUILD_DIR)/5_3_eco_slow.spef
 eco_spef_fast := $(BUILD_DIR)/5_3_eco_fast.spef
 fix_db        := $(BUILD_DIR)/5_4_fix.odb
 fix_placed_db := $(BUILD_DIR)/5_4_fix_placed.odb
 fix_reroute   := $(BUILD_DIR)/5_4_fix_reroute.txt
 fix_reports   := $(REPORT_DIR)/5_4_fix
+fix_spef      := $(BUILD_DIR)/5_4_fix_slow.spef
+fix_spef_fast := $(BUILD_DIR)/5_4_fix_fast.spef
+fix2_db       := $(BUILD_DIR)/5_5_fix.odb
+fix2_placed_db := $(BUILD_DIR)/5_5_fix_placed.odb
+fix2_reroute  := $(BUILD_DIR)/5_5_fix_reroute.txt
+fix2_reports  := $(REPORT_DIR)/5_5_fix
 
 eco-spef: eco
 	$(STAGE) 5_3_spef $(eco_spef) flow/extract.tcl $(SETTINGS) $(eco_db) $(RCX_MAX) $(RCX_MIN) -- \
 	    $(call extract_corners,$(eco_db),$(eco_spef),$(eco_spef_fast))
 
 fix: eco-spef
-	$(STAGE) 5_4_fix $(fix_db) flow/fix.tcl flow/eco_route.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(eco_db) $(eco_spef) $(eco_spef_fast) $(REPORT_DIR)/5_3_eco_drc.rpt $(REPORT_DIR)/5_2_route_drc.rpt -- \
-	    sh -c 'rm -f $(fix_db) $(fix_placed_db) $(fix_reroute) && mkdir -p $(fix_reports) && \
+	$(STAGE) 5_4_fix $(fix_db) flow/fix.tcl flow/eco_route.tcl scripts/fix_route $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(eco_db) $(eco_spef) $(eco_spef_fast) $(REPORT_DIR)/5_3_eco_drc.rpt $(REPORT_DIR)/5_2_route_drc.rpt -- \
+	    sh -c 'rm -f $(fix_db) $(fix_placed_db) $(fix_reroute) && rm -rf $(fix_reports) && mkdir -p $(fix_reports) && \
 	        drc=$(REPORT_DIR)/5_3_eco_drc.rpt; [ -f $$drc ] || drc=$(REPORT_DIR)/5_2_route_drc.rpt; \
 	        env SDC=$(FLOW_SDC) IN_DB=$(eco_db) IN_SPEF=$(eco_spef) IN_SPEF_FAST=$(eco_spef_fast) IN_DRC=$$drc \
+	            FIX_TAG=5_4_fix FIX_PREFIX=fix \
 	            REPORT_DIR=$(fix_reports) OUT_DB=$(fix_db) PLACED_DB=$(fix_placed_db) $(OPENROAD) flow/fix.tcl || exit 1; \
-	        attempt=1; \
-	        while [ ! -f $(fix_db) ]; do \
-	            env IN_DB=$(fix_placed_db) OUT_DB=$(fix_db) REROUTE_FILE=$(fix_reroute) ATTEMPT=$$attempt \
-	                REPORT_DIR=$(fix_reports) ROUTE_TAG=5_4_fix $(OPENROAD) flow/eco_route.tcl; \
-	            status=$$?; \
-	            if [ $$status -eq 0 ]; then test -f $(fix_db); exit $$?; fi; \
-	            [ $$status -eq 3 ] || exit 1; \
-	            attempt=$$((attempt + 1)); \
-	        done'
+	        [ -f $(fix_db) ] || scripts/fix_route 5_4_fix $(fix_placed_db) $(fix_db) $(fix_reroute) $(fix_reports) $(FIX_ROUTE_ROUNDS) $(OPENROAD)'
 
-final: fix
-	$(STAGE) 6_final $(final_db) flow/finish.tcl $(SETTINGS) $(fix_db) -- \
-	    env IN_DB=$(fix_db) OUT_DB=$(final_db) $(OPENROAD) flow/finish.tcl
+fix-spef: fix
+	$(STAGE) 5_4_spef $(fix_spef) flow/extract.tcl $(SETTINGS) $(fix_db) $(RCX_MAX) $(RCX_MIN) -- \
+	    $(call extract_corners,$(fix_db),$(fix_spef),$(fix_spef_fast))
+
+fix2: fix-spef
+	$(STAGE) 5_5_fix $(fix2_db) flow/fix.tcl flow/eco_route.tcl scripts/fix_route $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(fix_db) $(fix_spef) $(fix_spef_fast) $(fix_reports)/5_4_fix_drc.rpt -- \
+	    sh -c 'rm -f $(fix2_db) $(fix2_placed_db) $(fix2_reroute) && rm -rf $(fix2_reports) && mkdir -p $(fix2_reports) && \
+	        env SDC=$(FLOW_SDC) IN_DB=$(fix_db) IN_SPEF=$(fix_spef) IN_SPEF_FAST=$(fix_spef_fast) IN_DRC=$(fix_reports)/5_4_fix_drc.rpt \
+	            FIX_TAG=5_5_fix FIX_PREFIX=fix2 \
+	            REPORT_DIR=$(fix2_reports) OUT_DB=$(fix2_db) PLACED_DB=$(fix2_placed_db) $(OPENROAD) flow/fix.tcl || exit 1; \
+	        [ -f $(fix2_db) ] || scripts/fix_route 5_5_fix $(fix2_placed_db) $(fix2_db) $(fix2_reroute) $(fix2_reports) $(FIX_ROUTE_ROUNDS) $(OPENROAD)'
+
+final: fix2
+	$(STAGE) 6_final $(final_db) flow/finish.tcl $(SETTINGS) $(fix2_db) -- \
+	    env IN_DB=$(fix2_db) OUT_DB=$(final_db) $(OPENROAD) flow/finish.tcl
 
 # Timing of the final database, from its own extraction at each corner
 report: final

@@ -10,16 +10,18 @@
 # outputs over their capacitance limit (SRAM drivers cannot be sized), 121
 # nets over the antenna ratio (the router leaves them; repair after global
 # routing cannot see its wires), and the router's last violations. This stage
-# reads the extraction of the ECO's database and mends those in one round:
+# reads the extraction of the routed database before it and mends those:
 #   1. repair_antennas puts diodes on the nets over the antenna ratio, judged
 #      on the routed wires; an SRAM input over the ratio gets a buffer beside
 #      its pin as well, since one diode did not bring such a pin under the
-#      ratio in run r10 (28 of its 40 antenna nets);
+#      ratio in run r10 (28 of its 40 antenna nets); the driver of a net
+#      that got four diodes or more gets a stronger size;
 #   2. SRAM inputs within eco_slew_margin percent of their slew limit get a
 #      buffer beside the pin; drivers of the other pins within
 #      eco_slew_margin or eco_cap_margin percent of their limit get a
-#      stronger size of their own cell; SRAM outputs within eco_cap_margin
-#      of their limit get a buffer beside the pin;
+#      stronger size of their own cell, or a buffer beside them where the
+#      cell has no stronger size; SRAM outputs within eco_cap_margin of
+#      their limit get a buffer beside the pin;
 #   3. setup is repaired to a margin, and hold where it misses, with the
 #      diodes, buffers and sizes of 1 and 2 in place (in run r10, whose fix
 #      stage repaired no timing, one path lost 0.25 ns to them and to the
@@ -27,9 +29,16 @@
 #      cells move to the centre of their loads;
 #   4. the signal nets that the ECO's router left in a violation lose their
 #      wires.
+# The stage runs twice: the second round (5_5_fix) reads the extraction of
+# the first round's routed database, so that it judges the wires that the
+# first round's router drew (run r11, which ran one round, ended with 16
+# antenna nets and 16 slew pins that the rerouted wires made, and one short
+# that its router left).
 # Unchanged cells are locked while the new and resized ones are legalized,
 # the nets of those cells lose their wires, and detailed routing follows in
-# sessions of its own (eco_route.tcl), as in the ECO. Clock drivers are not
+# sessions of its own (eco_route.tcl), as in the ECO, with one more routing
+# round when the router ends with violations (scripts/fix_route; run r11's
+# short went in such a round in a scratch trial). Clock drivers are not
 # sized; the diodes and the buffers at SRAM clock pins are the only changes
 # on clock nets, and the timing repair sees them.
 
@@ -45,6 +54,11 @@ source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
+# The stage runs twice (5_4_fix on the ECO's database, 5_5_fix on the first
+# round's): FIX_TAG prefixes the reports, and the new cells' names begin
+# with FIX_PREFIX, so that the second round's names do not meet the first's.
+set fix_tag    [expr {[info exists ::env(FIX_TAG)] ? $::env(FIX_TAG) : "5_4_fix"}]
+set fix_prefix [expr {[info exists ::env(FIX_PREFIX)] ? $::env(FIX_PREFIX) : "fix"}]
 
 read_spef -corner slow $::env(IN_SPEF)
 read_spef -corner fast $::env(IN_SPEF_FAST)
@@ -52,7 +66,7 @@ read_spef -corner fast $::env(IN_SPEF_FAST)
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "fix: before, setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
-report_check_types -max_slew -max_capacitance -violators > $report_dir/5_4_fix_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${fix_tag}_electrical_before.rpt
 
 proc cell_places {block} {
     set places {}
@@ -118,7 +132,7 @@ global_route -start_incremental -allow_congestion
 # 1. Antenna diodes on the routed wires, and buffers at SRAM inputs
 # ----------------------------------------------------------------------------
 
-check_antennas -report_file $report_dir/5_4_fix_antenna_before.rpt
+check_antennas -report_file $report_dir/${fix_tag}_antenna_before.rpt
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
 set_placement_padding -masters $tie_master -left 1 -right 1
 repair_antennas -ratio_margin $antenna_margin
@@ -129,6 +143,55 @@ foreach inst [$block getInsts] {
     }
 }
 puts "fix: $diodes diodes"
+
+# Drivers of nets that got fix_diode_net_count diodes or more get a stronger
+# size of their own cell. Such a net is routed again to reach its diodes, and
+# this session cannot see the new wire: in run r11 the net _097340_, with
+# nine of this stage's diodes, read 0.7765 ns at ss_100C_1v60 in sign-off,
+# though it was not within the margin of its slew limit before the repair.
+# Clock nets, and drivers that are not standard cells, are left.
+set fix_diode_net_count 4
+set diode_nets {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || ![string match *diode* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict incr diode_nets [$net getName]
+        }
+    }
+}
+set diode_sized 0
+dict for {net_name count} $diode_nets {
+    if {$count < $fix_diode_net_count} {
+        continue
+    }
+    set net [$block findNet $net_name]
+    if {[$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        set stronger [stronger_cell $master]
+        if {$stronger eq ""} {
+            puts "fix: not sized: [$inst getName] on $net_name with $count diodes ($master has no stronger size)"
+            continue
+        }
+        replace_cell [get_cells [$inst getName]] $stronger
+        puts "fix: [$inst getName] $master -> $stronger, $count diodes on $net_name"
+        incr diode_sized
+    }
+}
+puts "fix: $diode_sized drivers of nets with $fix_diode_net_count diodes or more resized"
 
 # A buffer (or a new cell of any kind) goes beside a macro pin, outside the
 # macro across its nearest face; the legalizer then places it on the
@@ -215,7 +278,7 @@ proc buffer_sram_input {pin_name reason} {
         set master $::sram_clock_buffer_master
     }
     lassign [beside_macro_pin $iterm] x y
-    set name fix_sram_input_buffer_[dict size $::input_buffered]
+    set name ${::fix_prefix}_sram_input_buffer_[dict size $::input_buffered]
     insert_buffer -buffer_cell $master -load_pins $pin \
         -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
         -buffer_name $name -net_name ${name}_net
@@ -223,7 +286,7 @@ proc buffer_sram_input {pin_name reason} {
         [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
     dict set ::input_buffered $pin_name $name
 }
-foreach pin_name [sram_antenna_pins $report_dir/5_4_fix_antenna_before.rpt $block] {
+foreach pin_name [sram_antenna_pins $report_dir/${fix_tag}_antenna_before.rpt $block] {
     buffer_sram_input $pin_name "over the antenna ratio"
 }
 puts "fix: [dict size $input_buffered] SRAM inputs buffered for the antenna ratio"
@@ -238,7 +301,7 @@ puts "fix: [dict size $input_buffered] SRAM inputs buffered for the antenna rati
 # changed here.
 set data_slew_limit 0.75
 set_max_transition [expr {$data_slew_limit * (1 - $eco_slew_margin / 100.0)}] [current_design]
-report_check_types -max_slew -max_capacitance -violators > $report_dir/5_4_fix_electrical_margin.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${fix_tag}_electrical_margin.rpt
 
 # An SRAM input over its slew limit (0.15 ns on the address and mask pins,
 # the SDC's elsewhere) with margin gets a buffer beside its pin as above:
@@ -265,7 +328,7 @@ proc violator_sram_inputs {report} {
     return $pins
 }
 set slew_buffered 0
-foreach pin_name [violator_sram_inputs $report_dir/5_4_fix_electrical_margin.rpt] {
+foreach pin_name [violator_sram_inputs $report_dir/${fix_tag}_electrical_margin.rpt] {
     set count [dict size $input_buffered]
     buffer_sram_input $pin_name "over its slew limit with margin"
     incr slew_buffered [expr {[dict size $input_buffered] - $count}]
@@ -274,7 +337,9 @@ puts "fix: $slew_buffered SRAM inputs buffered for slew"
 
 set resized 0
 set skipped {}
-dict for {driver net_name} [violator_drivers $report_dir/5_4_fix_electrical_margin.rpt] {
+set slew_buffers 0
+set slew_buffer_master sky130_fd_sc_hd__buf_8
+dict for {driver net_name} [violator_drivers $report_dir/${fix_tag}_electrical_margin.rpt] {
     set iterm [sta::sta_to_db_pin [get_pins $driver]]
     set inst [$iterm getInst]
     if {[[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -285,21 +350,38 @@ dict for {driver net_name} [violator_drivers $report_dir/5_4_fix_electrical_marg
         # SRAM outputs are buffered below.
         continue
     }
-    if {[string match fix_sram_input_buffer_* [$inst getName]]} {
+    if {[string match fix*_sram_input_buffer_* [$inst getName]]} {
         # The buffer of an SRAM input, put in above
         continue
     }
     set master [[$inst getMaster] getName]
     set stronger [stronger_cell $master]
-    if {$stronger eq ""} {
+    if {$stronger eq "" && [regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_} $master]} {
+        # A buffer or inverter of the strongest size: another buffer
+        # beside it would drive the net no harder.
         lappend skipped "$driver ($master has no stronger size)"
+        continue
+    }
+    if {$stronger eq ""} {
+        # A logic or delay cell without a stronger size (run r11:
+        # hold30131, a dlygate4sd3_1 of an earlier hold repair, drove
+        # place28220/A at 0.76 ns in sign-off) gets a buf_8 on its output
+        # beside it, which takes the net's wire and loads; the cell keeps
+        # its delay.
+        lassign [$inst getLocation] x y
+        set name ${fix_prefix}_slew_buffer_$slew_buffers
+        insert_buffer -buffer_cell $slew_buffer_master -net [get_nets -of_objects [get_pins $driver]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $name -net_name ${name}_net
+        puts "fix: $driver ($master has no stronger size), buffer $name on $net_name"
+        incr slew_buffers
         continue
     }
     replace_cell [get_cells -of_objects [get_pins $driver]] $stronger
     puts "fix: $driver $master -> $stronger"
     incr resized
 }
-puts "fix: $resized drivers resized"
+puts "fix: $resized drivers resized, $slew_buffers drivers buffered"
 foreach item $skipped {
     puts "fix: not sized: $item"
 }
@@ -349,7 +431,7 @@ foreach inst [$block getInsts] {
             continue
         }
         lassign [beside_macro_pin $iterm] x y
-        set name fix_sram_buffer_$buffered
+        set name ${fix_prefix}_sram_buffer_$buffered
         insert_buffer -buffer_cell $sram_buffer_master -net $sta_net \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name $name -net_name ${name}_net
@@ -419,7 +501,7 @@ puts "fix: $hold_cells new hold cells moved to the centre of their loads"
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "fix: after the repair, setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
-report_check_types -max_slew -max_capacitance -violators > $report_dir/5_4_fix_electrical_after.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${fix_tag}_electrical_after.rpt
 
 # ----------------------------------------------------------------------------
 # 4. Nets that the ECO's router left in a violation
