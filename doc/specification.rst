@@ -277,10 +277,16 @@ synth          synth.tcl             Yosys, delay mapping at ss_100C_1v60, units
                                      database on when clean, or with ECO_REPAIR=0)
 5_3_spef       extract.tcl           extraction of the ECO's database at each corner
 5_4_fix        fix.tcl,              on that extraction: drivers within 10% of a slew
-               eco_route.tcl         or capacitance limit sized up, SRAM outputs within
-                                     10% of theirs buffered, antenna diodes on the
+               eco_route.tcl,        or capacitance limit sized up, SRAM outputs within
+               fix_route             10% of theirs buffered, antenna diodes on the
                                      routed wires, the ECO router's violating nets
-                                     ripped; then detailed routing as in the ECO
+                                     ripped; then detailed routing as in the ECO, in
+                                     up to two routing rounds
+5_4_spef       extract.tcl           extraction of the first fix round's database at
+                                     each corner
+5_5_fix        fix.tcl,              the fix stage once more, on that extraction and
+               eco_route.tcl,        with the first round's router report
+               fix_route
 6_final        finish.tcl            filler and decap cells, final database, DEF and
                                      netlist
 6_spef,        extract.tcl,          extraction of the final database at each corner,
@@ -419,8 +425,10 @@ a trial that routed the trunk nets afresh left none open (run r08,
 section 9 of its record).
 
 The fix stage (5_4_fix) works on the extraction of the ECO's routed
-database, in one session, and its router then runs as the ECO's does. In
-order, it:
+database, in one session, and its router then runs as the ECO's does. It
+runs twice: the second round (5_5_fix) works on the extraction of the
+first round's routed database, so that it judges the wires that the first
+round's router drew. In order, each round:
 
 - puts antenna diodes on the nets over the ratio judged on the routed
   wires (repair_antennas, 30% margin), and a buffer 5 um outside the SRAM
@@ -428,14 +436,25 @@ order, it:
   area against the 0.06 um2 of the SRAM LEF's copy; clkbuf_4 on a clock
   pin), so that the long wire ends on the buffer's input and the SRAM pin
   keeps a short net;
+- sizes up the driver of each net that got four diodes or more, since
+  that net is routed again to reach them and the session cannot see its
+  new wire (in run r11, one round, a net with nine of the stage's diodes
+  read 0.7765 ns in sign-off);
 - buffers the SRAM inputs within 10% of their slew limit the same way,
   and sizes up the drivers of the other pins within 10% of their slew or
-  capacitance limit (clock nets excepted); SRAM outputs within 10% of their
-  27.56 fF get a buf_4 beside the pin;
+  capacitance limit (clock nets excepted); a logic or delay cell without a
+  stronger size gets a buf_8 beside it on its output instead (a
+  dlygate4sd3_1 read 0.76 ns in run r11s), while a buffer or inverter of
+  the strongest size is left; SRAM outputs within 10% of their 27.56 fF
+  get a buf_4 beside the pin;
 - repairs setup to 0.1 ns (twice the ECO's margin) and hold where it
   misses, without removing buffers, swapping pins or cloning gates, and
   moves each new hold cell to the centre of its loads;
-- removes the wires of the nets that the ECO's router left in a violation.
+- removes the wires of the nets that the ECO's router (or the first
+  round's) left in a violation;
+- routes in up to two routing rounds (``scripts/fix_route``): when the
+  router ends with violations, a second round starts from its routed
+  database, with every trunk net routed afresh again.
 
 Run r10's first form of the stage had only the diodes, sizing, SRAM output
 buffers and rip-up: antenna nets fell from 121 to 40, 28 of them SRAM
@@ -468,7 +487,14 @@ same router cleared it in a scratch trial (run r11's record, section 6).
 In sign-off (run r11s) setup was met (+0.041 ns), 16 nets stayed over the
 antenna ratio, 16 pins a mode over the slew limit (up to 0.78 ns, nets
 loaded by the stage's diodes and one delay cell), and a data net on met5
-beside a trunk gave three m5.2 deck markers.
+beside a trunk gave three m5.2 deck markers. Run r12 ran the stage in two
+rounds on the same ECO database: the first put in 765 diodes, sized 39
+drivers of diode-laden nets and 36 others, buffered 47 SRAM inputs, 3
+SRAM outputs and 3 single-size cells, added 71 hold cells, and its router
+ended clean in one round (15 iterations); the second put in 76 diodes,
+buffered one SRAM input and sized 13 drivers, and its router ended clean
+too. The flow read setup +0.121 ns, hold +0.058 ns, one antenna net and
+no slew or capacitance miss on the final database (run r12's record).
 
 7.3 Macro channels
 ------------------

@@ -34,6 +34,8 @@ r10    9205b03      GDS                 -0.098 (4)  -0.098 (4)   +0.025  703 (7)
 r11    0ae165e      GDS                 +0.041 (4)  0 (4)        +0.058  703       1      3039.7 x 2026.4     r11_route.rst
 r11s   0ae165e      sign-off of r11     +0.041 (2)  0 (2)        +0.025  n/a       3      3039.7 x 2026.4     r11_route.rst
 r11b   7f16a4c (8)  sign-off of r11     +0.041 (2)  0 (2)        +0.025  n/a       3      3039.7 x 2026.4     r11_route.rst
+r12    681ec18      GDS                 +0.121 (4)  0 (4)        +0.058  703 (9)   0      3039.7 x 2026.4     r12_fix.rst
+r12s   681ec18      sign-off of r12     +0.121 (2)  0 (2)        +0.024  n/a       0      3039.7 x 2026.4     r12_fix.rst
 =====  ===========  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -70,3 +72,7 @@ Note (8): run r11b is ``make signoff`` once more on run r11's layout, flow
 of commit 0ae165e, at commit 7f16a4c with the drc row back in the pending
 file; it read SIGNOFF OPEN, every miss under its pending row, with the
 figures of run r11s.
+Note (9): run r12 reran the fix stage, now in two rounds, and the stages
+after it on run r11's ECO database, so its overflow is run r11's; its
+figures are read as run r07's (note 4), its DRC count is the second fix
+round's router's, and its layout picture is r12_final.png.

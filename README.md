@@ -8,28 +8,28 @@ sky130hd block (sky130A PDK, sky130_fd_sc_hd cells) with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, built by the project's own Yosys and
 OpenROAD scripts.
 
-![Final layout, run r11](runs/r11_final.png)
+![Final layout, run r12](runs/r12_final.png)
 
-The block is **not signed off**. The last whole sign-off, run r11b
-(`make signoff` on run r11's layout at commit 7f16a4c, flow of commit
-0ae165e; runs/r11_route.rst, section 7), read SIGNOFF OPEN with 24 checks
-passed and every miss under its row in signoff/pending: routing, lvs, drc,
-antenna and electrical. Its figures equal those of run r11s, the first
-sign-off of the same layout, which read SIGNOFF FAIL only because the drc
-row had been taken out (three m5.2 markers where a data net runs on met5
-beside a trunk net over g_ob[1]). Run r11 rebuilt the flow from the power
-grid on, with the met5 straps moved clear of the SRAM faces and a fix
-stage that buffers SRAM inputs and repairs timing: setup is met in
-sign-off (+0.041 ns; -0.098 ns in run r10s), the router's three violations
-at the SRAM faces are gone, and antenna nets fell from 40 to 16. Open:
-routing and lvs on one met5 short between two trunk nets (a second routing
-round cleared it in a scratch trial, section 6 of the record), drc and
-routing on the three met5 spacing misses, antenna on 16 nets, and
-electrical on 16 slew pins a mode up to 0.78 ns. The run before, r10s
-(flow of commit 9205b03), read SIGNOFF OPEN with 23 passed
-(runs/r10_fix.rst). The GDS and hand-off views in build/flow are run
-r11's, and every stage of run r11 ran through `make` from committed files;
-the figures below name the run and commit that gave them.
+The block is **not signed off**: one antenna net is open. The last whole
+sign-off, run r12s (`make signoff` on run r12's layout at commit 681ec18;
+runs/r12_fix.rst, section 3), read SIGNOFF OPEN with 28 checks passed and
+one open under its row in signoff/pending: antenna, on the net
+ab0_rdata[21] (met1 side-area ratio 420.17 against 400 at _144084_/A).
+Routing, lvs, drc and electrical, open in runs r11s and r11b, pass. Run
+r12 reran the fix stage and the stages after it on run r11's ECO
+database, with the fix stage in two rounds (the second on the first
+round's extraction), up to two routing rounds each, and stronger drivers
+on nets loaded by its diodes: the router ended clean in both rounds,
+sign-off read setup +0.121 ns (+0.041 ns in run r11s) and hold +0.024 ns,
+no slew or capacitance miss (16 slew pins a mode in run r11s), one
+antenna net (16), no DRC marker (3) and LVS clean (1 short). The runs
+before it, r11s and r11b (flow of commit 0ae165e, runs/r11_route.rst),
+read SIGNOFF FAIL with 24 passed (the drc row taken out) and SIGNOFF OPEN
+with 24 passed. The GDS and hand-off views in build/flow are run r12's,
+and every stage of run r12 ran through `make` from committed files; the
+figures below name the run and commit that gave them. The own checks'
+misses (clock slew at the slow corner, trunk layers, data nets on met5)
+stand as in run r11.
 
 The own clock check estimated unrouted clock trees without their wires
 until commit 0e332d4, so its placement-estimate figures in runs r07 and
@@ -58,26 +58,26 @@ timing is the flat timing of the block.
 | Hold WNS, clock trees built | >= 0 | +0.100 | r08 4_cts, def92d1 |
 | Setup WNS, stk_clk, global-route parasitics, after repair | >= 0 | -0.727 (TNS -5.485; -1.58 before repair) | r08 5_1_grt, def92d1 |
 | Setup and hold, routed and extracted (kit rules, before the ECO) | >= 0 | setup -0.370, hold +0.036 | r08 5_2_spef, def92d1 |
-| Setup and hold, flow's reading of the final database | >= 0 | setup +0.041, hold +0.058; r10: -0.098, +0.025 | r11 6_report, 0ae165e |
-| Setup and hold, sign-off (every mode and corner) | >= 0 | setup +0.041, hold +0.025; an estimate where SRAM paths count; r10s: -0.098, +0.023 | r11s, 0ae165e |
-| Clock slew, every clock pin | <= 0.35 ns (sign-off: 150 ps at typical) | sign-off's clocks and electrical checks pass; 0.527 ns at the slow corner, 212 network pins over 0.35 ns (own check; 229 in r10) | r11s, 0ae165e |
-| Clock skew, stk_clk | not specified | sink arrivals 3.310 to 4.339 ns at ss_100C_1v60 in sign-off's timing facts (r10s: skew 1.008 ns); insertion 3.110 to 4.853 ns (own check) | r11s, 0ae165e |
+| Setup and hold, flow's reading of the final database | >= 0 | setup +0.121, hold +0.058; r11: +0.041, +0.058 | r12 6_report, 681ec18 |
+| Setup and hold, sign-off (every mode and corner) | >= 0 | setup +0.121, hold +0.024; an estimate where SRAM paths count; r11s: +0.041, +0.025 | r12s, 681ec18 |
+| Clock slew, every clock pin | <= 0.35 ns (sign-off: 150 ps at typical) | sign-off's clocks and electrical checks pass (136 ps at typical); 0.527 ns at the slow corner, 212 network pins over 0.35 ns (own check; as in r11) | r12s, 681ec18 |
+| Clock skew, stk_clk | not specified | 1.024 ns in sign-off's figures (r10s: 1.008 ns); insertion 3.108 to 4.843 ns at ss_100C_1v60 (own check) | r12s, 681ec18 |
 | Global-route overflow | 0 | 703, in gcells straddling the SRAM faces | r11 5_1_grt, cb7bb31 (as r08) |
-| Detailed routing violations | 0 | 1 after the fix stage (a met5 trunk short; sign-off's checker: 4, with 3 met5 spacing misses); 28 after detailed routing, 0 after the ECO | r11 and r11s, 0ae165e |
+| Detailed routing violations | 0 | 0 after both fix rounds, and 0 in sign-off's checker; r11: 1 after the fix stage (4 in sign-off's checker) | r12 and r12s, 681ec18 |
 | Nets with cells in two gaps of a macro column | 0 | 0 | r08 3_place and 4_cts, def92d1 |
-| Antenna violations | 0 | 16 nets (40 in r10s) | r11s, 0ae165e |
-| Kit DRC deck | 0 markers | 3 (m5.2, a data net beside a trunk net on met5 over g_ob[1]); 2 in r10s | r11s, 0ae165e |
-| LVS | clean | 1 short (two trunk nets on met5 over g_ob[1]); r10s: 2 shorts | r11s, 0ae165e |
-| Slew and capacitance, ss_100C_1v60 | none over | 16 slew pins a mode (worst 0.7765 ns, on two nets), no capacitance miss; r10s: 6 slew pins a mode (0.856 ns) | r11s, 0ae165e |
-| Static IR drop | <= 3% per rail | 0.64% at worst, 11.6 mV (an estimate: SRAM power from Liberty only) | r11s, 0ae165e |
-| Power (typical) | not specified | 126.4 mW (an estimate) | r11s, 0ae165e |
-| Sustained throughput | 2 cycles per segment | 2.000 (2.583 with subpath starts and configuration beats) | bench workload, 89666ba; r11s |
-| Join latency | <= 24 cycles | 23 | bench workload, 89666ba; r11s |
+| Antenna violations | 0 | 1 net, ab0_rdata[21] (16 in r11s, 40 in r10s) | r12s, 681ec18 |
+| Kit DRC deck | 0 markers | 0 (3 m5.2 markers in r11s) | r12s, 681ec18 |
+| LVS | clean | clean (1 short in r11s) | r12s, 681ec18 |
+| Slew and capacitance, ss_100C_1v60 | none over | none (r11s: 16 slew pins a mode, worst 0.7765 ns) | r12s, 681ec18 |
+| Static IR drop | <= 3% per rail | 0.64% at worst, 11.6 mV (an estimate: SRAM power from Liberty only) | r12s, 681ec18 |
+| Power (typical) | not specified | 126.5 mW (an estimate) | r12s, 681ec18 |
+| Sustained throughput | 2 cycles per segment | 2.000 (2.583 with subpath starts and configuration beats) | bench workload, 89666ba; r12s |
+| Join latency | <= 24 cycles | 23 | bench workload, 89666ba; r12s |
 | Round arc chord error | < 0.25 px | 0.207 px (model) | model/check_geometry.py |
-| Standard cells | about 36,000 | 105,546 synthesized (ROTATORS = 1) | r11s, 0ae165e |
+| Standard cells | about 36,000 | 105,546 synthesized (ROTATORS = 1) | r12s, 681ec18 |
 | Core outline at 48% | about 3:2 | 3039.68 x 2026.40 um (die 3100.40 x 2091.68) | r04 to r08 |
-| Trunk wire on met4/met5 at double width | 100% | 76.00% (135 trunk nets); r10: 81.00% | r11 final database, own check |
-| Data signals no higher than met4 | none above | 48 nets with 230 shapes above met4; r10: 45 and 191 | r11 final database, own check |
+| Trunk wire on met4/met5 at double width | 100% | 76.29% (135 trunk nets); r11: 76.00% | r12 final database, own check |
+| Data signals no higher than met4 | none above | 45 nets with 199 shapes above met4; r11: 48 and 230 | r12 final database, own check |
 
 ## What is closed and what is open
 
@@ -91,18 +91,23 @@ Closed:
   coverage pass (98.7% and 98.1%), and every drawn mutant is caught
   (`signoff run signoff/stk.toml --only lock,design,bench,coverage,mutants`,
   in CI).
-- In the whole sign-off runs r11s and r11b, 24 checks pass: lock, design, bench,
+- In the whole sign-off run r12s, 28 checks pass: lock, design, bench,
   size, coverage, structure, mutants, equiv, crossings, gatesim,
-  placement, grid, macros, parasitics, slack, corners, power,
-  constrained, clocks, exceptions, sdc, rtl, ir and goals.
-- Setup and hold met in both modes at every corner in sign-off (run r11s:
-  +0.041 ns and +0.025 ns; an estimate where SRAM paths count).
-- Every net routed whole with full parasitics (runs r09s to r11s), since
+  placement, grid, macros, parasitics, electrical, slack, corners, power,
+  constrained, clocks, exceptions, sdc, rtl, routing, ir, lvs, drc and
+  goals.
+- Setup and hold met in both modes at every corner in sign-off (run r12s:
+  +0.121 ns and +0.024 ns; an estimate where SRAM paths count).
+- Routing, LVS and the kit's DRC deck clean (run r12s): the fix stage's
+  two rounds each ended with a clean router, and no data net runs on met5
+  within the spacing rule of another net.
+- No slew or capacitance miss (run r12s): drivers of nets loaded by the
+  fix stage's diodes are sized up, single-size cells over the limit get a
+  buffer, and SRAM outputs near their limit are buffered.
+- Every net routed whole with full parasitics (runs r09s to r12s), since
   the ECO's and the fix stage's routers route the trunk nets afresh.
-- No capacitance miss (runs r10s and r11s): SRAM outputs near their limit
-  are buffered by the fix stage.
-- No router violation at an SRAM face (run r11): the met5 straps stand
-  15.78 um or more from every face.
+- No router violation at an SRAM face (runs r11 and r12): the met5 straps
+  stand 15.78 um or more from every face.
 - Floorplan, macro and pin placement, power grid, taps, scan insertion (eight
   chains of 1,073 or 1,074 flops, stitched gap by gap) and placement, by
   script, within 5% of the period at the slow corner (run r08: -0.349 ns).
@@ -113,9 +118,8 @@ Closed:
   the test clock tap; shift-mode hold and removal repaired after the trees
   (4_shift); repair on the global routes before detailed routing.
 - `make signoff` builds the final views and GDS and runs the whole sign-off
-  with the own checks beside it (runs r06s to r11b; 52 minutes of
-  sign-off in run r11s); runs/signoff.csv holds run r11s's figures, which
-  run r11b read again.
+  with the own checks beside it (runs r06s to r12s; 50 minutes of
+  sign-off in run r12s); runs/signoff.csv holds run r12s's figures.
 - Hand-off views (`make views`): Liberty at ss_100C_1v60 and ff_n40C_1v95,
   each written in a session of its own, abstract LEF, the functional
   constraints written out resolved, netlist, parasitics and GDS
@@ -127,27 +131,19 @@ Closed:
 
 Open (each is listed in signoff/pending):
 
-- drc, routing and lvs (runs r11s and r11b): one met5 short of the trunk nets
-  clknet_6_55_0 and clknet_6_54_0 over g_ob[1], which the fix stage's
-  router left after the ECO's router had cleared it (a second round of
-  the router cleared it in a scratch trial; the flow runs one round), and
-  three met5 spacing misses (three m5.2 deck markers) of clknet_6_55_0 with
-  the data net net28950. The drc row was missing in run r11s, which
-  therefore read SIGNOFF FAIL; run r11b, with the row, read SIGNOFF OPEN.
-- antenna (run r11s): 16 nets, among them one SRAM input buffer's input
-  and two SRAM inputs that the check had not named before the fix stage's
-  reroute; the stage runs one round.
-- electrical (run r11s): 16 slew pins a mode over 0.75 ns, worst 0.7765
-  ns, on a net that carries nine of the fix stage's diodes and on one
-  delay cell's net.
+- antenna (run r12s): 1 net, ab0_rdata[21], on met1 at _144084_/A
+  (side-area ratio 420.17 against 400). It arose in the first fix round's
+  reroute, and the diode that the second round put on it left the met1
+  wire at the pin over the ratio (why was not found); 16 nets in run r11s.
 - Clock slew at the slow corner: 212 clock network pins over 0.35 ns, worst
   0.527 ns at the ras_clk mux output, and stk_clk insertion 3.11 to 4.85
-  ns (own check, run r11): long leaf wires of the macro and gated trees.
+  ns (own check, runs r11 and r12): long leaf wires of the macro and gated trees.
   repair_clock_nets after the tree read 97 to 173 pins over but 5.4 to
   11.4 ns of insertion in scratch trials (runs/r11_route.rst, section 2).
-- 703 global-route overflow at the SRAM faces (runs r08 and r11).
-- Trunk wire on met4/met5 at double width (76.00%) and data nets above met4
-  (48), run r11.
+- 703 global-route overflow at the SRAM faces (runs r08 and r11; run r12
+  kept run r11's global routes).
+- Trunk wire on met4/met5 at double width (76.29%) and data nets above met4
+  (45), run r12.
 - The bench measures round joins and caps at up to 2 cycles over
   ceil(points / ROTATORS) on average.
 - Size: the design is about 2.9 times the specification's 36,000 cells. The
@@ -173,5 +169,5 @@ at $PDK_ROOT.
 | `make check-model` | the model's self-checks and its geometry check |
 | `signoff run signoff/stk.toml` | the whole sign-off (needs the routed layout) |
 
-`bash .ci/run` took 12 minutes in a fresh clone on this machine (commit a1fca94), and passed. build/ should be a link to a folder outside the checkout. Each flow stage
+`bash .ci/run` took 11 minutes in a fresh clone on this machine (commit 681ec18), and passed. build/ should be a link to a folder outside the checkout. Each flow stage
 reruns only when the content of one of its inputs changes.
