@@ -494,7 +494,9 @@ SRAM outputs and 3 single-size cells, added 71 hold cells, and its router
 ended clean in one round (15 iterations); the second put in 76 diodes,
 buffered one SRAM input and sized 13 drivers, and its router ended clean
 too. The flow read setup +0.121 ns, hold +0.058 ns, one antenna net and
-no slew or capacitance miss on the final database (run r12's record).
+no slew or capacitance miss on the final database, and its sign-off (run
+r12s) read SIGNOFF OPEN with 28 checks passed and only antenna open, on
+one net (run r12's record, section 3).
 
 7.3 Macro channels
 ------------------
