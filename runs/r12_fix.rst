@@ -153,3 +153,91 @@ What the next run needs, from these readings:
 - Clock trees without long leaf wires on the macro and gated branches
   (runs/r11_route.rst, section 2), and the trunk rule kept through global
   routing; data nets kept off met5.
+
+4. Run r13: sizing for the antenna ratio in both fix rounds (not adopted)
+========================================================================
+
+A trial of the first item above, through ``make`` in a scratch checkout
+of commit 681ec18 with one change to ``flow/fix.tcl`` (not committed): in
+each fix round, a standard cell with an input named by the antenna check
+got, besides the diodes, the smallest stronger size of its own cell with
+at least 1.5 times the gate area on that pin (cell LEF ANTENNAGATEAREA;
+cells on a clock net and scan flops, whose D pin has 0.159 um2 at every
+size, kept theirs). A first start sized eleven clkbuf_8 leaf buffers of
+stk_clk to clkbuf_16, which would have loaded the trunk nets that drive
+them, and was stopped in its first routing minutes; clock-net cells were
+then left out.
+
+==============================  ===================  ===================
+Figure                          r12                  r13 (trial)
+==============================  ===================  ===================
+First round: cells sized        none                 65 (116 nets named)
+First round: router             0 in 15 iterations   0 in 17 iterations
+Second round: nets named        14                   9
+Second round: cells sized       none                 8 (_144084_ among them)
+Second round: router            0 in 16 iterations   0 in 16 iterations
+Setup, hold (flow, final)       +0.121, +0.058 ns    +0.104, +0.082 ns
+Antenna nets (flow, final)      1                    2
+Slew misses (flow, final)       none                 1 pin, 0.8136 ns
+Met5 pairs under 1.6 um         0                    0
+==============================  ===================  ===================
+
+The second round's reroute made both of run r13's antenna nets
+(u_vb0.p0_rdata[8] and net26526) and its slew miss (place26523/A, on
+u_vb0.p0_rdata[8] with a diode of that round), which no later round
+judges: the sizing brought _144084_ under the ratio, but the round's
+other changes moved the misses elsewhere. Not adopted, and not taken to
+sign-off. The flow instead keeps run r12's two rounds and adds a last,
+narrow step that only sizes the cells still over the ratio and reroutes
+only their nets (section 5).
+
+5. Run r14: a last, narrow antenna step after the fix stage (not adopted)
+========================================================================
+
+Trials of a stage after the second fix round (5_6_antenna, script
+``flow/antenna_eco.tcl``, not committed), each through ``make`` in a
+scratch checkout of commit 681ec18 on run r12's 5_5_fix database: the
+routed database is checked, each standard cell off the clock network with
+an input over the ratio gets the smallest stronger size with 1.5 times
+the gate area on that pin, other pins get diodes, and the changed nets are
+routed again. In every form the step sized _144084_ (nand2_1 to nand2_2,
+0.2475 to 0.495 um2), which cleared ab0_rdata[21].
+
+================================  ==========  ===========  ==========  =======================
+Form                              Antenna     Setup, hold  Slew, cap   Met5 pairs under 1.6 um
+================================  ==========  ===========  ==========  =======================
+r12 (no such step)                1 net       +0.121,      none        0
+                                              +0.058
+a: one pass, only the changed     1 net (1)   not read     not read    not read
+nets routed, trunks kept
+b: up to three passes, diodes     0           +0.16,       not read    not read
+for the rest, as in a                         -0.025 (2)
+c: one pass, routed with every    0           +0.120,      none        2 places (3)
+trunk net afresh (fix_route)                  +0.061
+================================  ==========  ===========  ==========  =======================
+
+(1) The router, mending round the resized cell (29 violations to 0),
+redrew a met5 piece of the trunk net clknet_6_49_0, which then read a
+side-area ratio of 418.29 at seven clkbuf_8 leaf inputs. (2) The diode
+passes put diodes on clknet_6_49_0 and then clknet_3_7_0 and rerouted
+each of those trunk nets alone, which moved stk_clk hold to -0.025 ns
+(u_async_fifo.storage[5][91] to u_drain.skid0[94], flow's final
+reading). (3) The data net net28950 ran on met5 1.0 um from the trunk net
+clknet_6_54_0 at (2,248.26, 1,295.50) and (2,323.70, 1,275.10) um, the
+kind of pair that gave run r11s its three m5.2 markers, with no violation
+in the router's report; form c was run once with the trunk rule's spacing
+as made (0) and once with it set to each layer's minimum, with the same
+two pairs both times. Sign-off would have read routing and drc open on
+them, so no form was taken to sign-off, and run r12 stays the flow's
+result.
+
+The trunk rule (clock_trunk, cts.tcl) has a spacing of 0 on every layer.
+In a scratch session on form c's first database, the router run with that
+spacing set to each layer's minimum found 27 violations in its first
+iteration, ended clean after five, and left no pair of nets on met5 under
+1.6 um; routed afresh in the stage with the same setting, the trunks again
+ended with the pair. Why the router passes such a pair was not found. The
+next run needs, besides the remedy for the last antenna net: the trunk
+rule made with explicit spacing from the clock tree stage on, and a check
+of met5 pairs (as the scratch scan above) that sends a data net in such a
+pair back to the router, or data nets kept off met5 altogether.

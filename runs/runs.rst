@@ -36,6 +36,8 @@ r11s   0ae165e      sign-off of r11     +0.041 (2)  0 (2)        +0.025  n/a    
 r11b   7f16a4c (8)  sign-off of r11     +0.041 (2)  0 (2)        +0.025  n/a       3      3039.7 x 2026.4     r11_route.rst
 r12    681ec18      GDS                 +0.121 (4)  0 (4)        +0.058  703 (9)   0      3039.7 x 2026.4     r12_fix.rst
 r12s   681ec18      sign-off of r12     +0.121 (2)  0 (2)        +0.024  n/a       0      3039.7 x 2026.4     r12_fix.rst
+r13    681ec18 (10) GDS (trial)         +0.104 (4)  0 (4)        +0.082  703 (9)   0      3039.7 x 2026.4     r12_fix.rst
+r14    681ec18 (10) GDS (trial)         +0.120 (4)  0 (4)        +0.061  703 (9)   0      3039.7 x 2026.4     r12_fix.rst
 =====  ===========  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -76,3 +78,10 @@ Note (9): run r12 reran the fix stage, now in two rounds, and the stages
 after it on run r11's ECO database, so its overflow is run r11's; its
 figures are read as run r07's (note 4), its DRC count is the second fix
 round's router's, and its layout picture is r12_final.png.
+Note (10): runs r13 and r14 are trials with uncommitted changes to the fix
+stage (r13: sizing for the antenna ratio in both fix rounds) and an
+uncommitted stage after it (r14, form c: one antenna pass and a reroute
+with the trunk nets afresh), run through ``make`` in a scratch checkout of
+commit 681ec18; neither was adopted (run r12's record, sections 4 and 5).
+Run r13 ended with 2 antenna nets and a slew miss, run r14 with 0
+antenna nets and two met5 spacing pairs.
