@@ -135,6 +135,14 @@ Open (each is listed in signoff/pending):
   (side-area ratio 420.17 against 400). It arose in the first fix round's
   reroute, and the diode that the second round put on it left the met1
   wire at the pin over the ratio (why was not found); 16 nets in run r11s.
+  Two trials that gave the cell a stronger size with twice the gate area
+  (runs r13 and r14, runs/r12_fix.rst, sections 4 and 5; flow changes not
+  committed) cleared that net, but their reroutes left other misses: two
+  antenna nets and a slew pin (r13), or a trunk antenna net, a hold miss
+  of -0.025 ns, or two met5 spacing pairs of a data net with a trunk
+  (r14's three forms). The router does not report a data wire on met5 1.0
+  um from a double-width trunk wire (the rule is 1.6 um); why was not
+  found, and run r12 has no such pair only by its routing.
 - Clock slew at the slow corner: 212 clock network pins over 0.35 ns, worst
   0.527 ns at the ras_clk mux output, and stk_clk insertion 3.11 to 4.85
   ns (own check, runs r11 and r12): long leaf wires of the macro and gated trees.
