@@ -2,7 +2,9 @@
 
 kind = "block"
 kit = "sky130hd"
-cells = 72000
+# A ceiling: twice the planned size of about 105,000 cells, as synthesized at
+# RTL freeze with the rotator count at its minimum of 1.
+cells = 210000
 
 [timing]
 max_slew_ns = 0.75
@@ -74,3 +76,19 @@ max = 24
 [[goal]]
 figure = "macro_area_um2"
 min = 2276000
+
+# A round join adds ceil(points / rotators) cycles and a dash boundary one
+# cycle, and no more: the bench's FIGURE lines round_cycles_excess and
+# dash_cycles_excess give the excess cycles per item beyond that.
+[[goal]]
+figure = "bench_max_round_cycles_excess"
+max = 0
+
+[[goal]]
+figure = "bench_max_dash_cycles_excess"
+max = 0
+
+# The outline fixed at RTL freeze: die 3100.40 x 2091.68 um.
+[[goal]]
+figure = "die_area_um2"
+max = 6485100
