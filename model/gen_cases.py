@@ -21,6 +21,12 @@ DASH_COUNT = 4
 DASH_OFFSET = 5
 DASH_ENTRY = 8
 
+# Beat marks for the throughput windows of the testbench
+MARK_NONE = 0
+MARK_STEADY = 1
+MARK_ROUND = 2
+MARK_DASH = 3
+
 
 def raw(value):
     return int(round(value * 16))
@@ -33,9 +39,15 @@ def raw(value):
 class Stream:
     def __init__(self):
         self.beats = []
+        self.marks = []
+        self.mark = MARK_NONE
+
+    def add(self, beat):
+        self.beats.append(beat)
+        self.marks.append(self.mark)
 
     def config(self, address, value):
-        self.beats.append(model.config_beat(address, value))
+        self.add(model.config_beat(address, value))
 
     def width(self, pixels):
         self.config(HALF_WIDTH, raw(pixels))
@@ -58,7 +70,7 @@ class Stream:
         self.config(DASH_COUNT, 0)
 
     def vertex(self, x, y, **flags):
-        self.beats.append(model.vertex_beat(x, y, **flags))
+        self.add(model.vertex_beat(x, y, **flags))
 
     def subpath(self, points, closed=False, path_end=False, pixels=True):
         for j, (x, y) in enumerate(points):
@@ -88,6 +100,33 @@ def turns_to_points(origin, heading, turns, length):
     for turn in turns:
         headings.append(headings[-1] + turn)
     return polyline(origin, headings, [length] * len(headings))
+
+
+# A steady stretch repeats one period of subpaths four times. Each copy is
+# moved by whole pixels, so every segment keeps its raw dx and dy. The
+# middle two periods are measured. Both ends of that window fall on the same
+# phase, so the backlog in the pipeline is the same at each, and the periods
+# on either side keep the pipeline filled and free of stalls. Settings change
+# only between runs of subpaths, because configuration cycles would hide an
+# excess.
+STEADY_PERIODS = 4
+STEADY_WIDTHS = [0.5, 1.5, 3.0, 6.0, 12.0, 24.0, 48.0]
+
+
+def steady_stretch(stream, period, mark, subpath):
+    count = STEADY_PERIODS * period
+    for number in range(count):
+        stream.mark = mark if period <= number < count - period else MARK_STEADY
+        subpath(number % period, number // period, number == count - 1)
+    stream.mark = MARK_NONE
+
+
+def placed(points, origin):
+    moved = [(raw(x) + 16 * origin[0], raw(y) + 16 * origin[1]) for x, y in points]
+    for x, y in moved:
+        if not (-32768 <= x < 32768 and -32768 <= y < 32768):
+            raise ValueError("point (%d, %d) outside the coordinate range" % (x, y))
+    return moved
 
 
 # ----------------------------------------------------------------------------
@@ -174,6 +213,23 @@ def case_joins():
         stream.style(join=0, limit=limit)
         points = turns_to_points((0, 1500), 0, [30, -60, 90, -120, 150, -170], 40)
         stream.subpath(points, path_end=True)
+
+    # steady round joins and caps at seven widths, every third subpath closed
+    turns = [40, -75, 120, -160, 90, -30, 150, -110]
+    stream.style(join=2, cap=2)
+
+    def subpath(phase, copy, last):
+        width = STEADY_WIDTHS[phase // 2]
+        if phase % 2 == 0:
+            stream.width(width)
+        shift = phase % len(turns)
+        points = turns_to_points((0, 0), 15 * phase, (turns[shift:] + turns[:shift])[:5],
+                                 3 * width + 8)
+        origin = (-1100 + 700 * (phase % 3), -1100 + 60 * (phase // 3) + 500 * copy)
+        stream.subpath(placed(points, origin), closed=(phase % 3 == 2), path_end=last,
+                       pixels=False)
+
+    steady_stretch(stream, 14, MARK_ROUND, subpath)
     return stream
 
 
@@ -194,6 +250,22 @@ def case_caps():
             points = polyline(start, [angle, angle + 40], [length, length / 2])
             stream.subpath(points, path_end=(number % 3 == 2))
             stream.subpath(polyline((300, 300), [angle + 180], [length]), path_end=True)
+
+    # steady round caps at seven widths on one- and two-segment subpaths
+    stream.style(join=2, cap=2)
+
+    def subpath(phase, copy, last):
+        width = STEADY_WIDTHS[phase // 2]
+        if phase % 2 == 0:
+            stream.width(width)
+        angle = 23 * phase
+        length = 3 * width + 8
+        headings = [angle, angle + 50] if phase % 2 else [angle]
+        points = polyline((0, 0), headings, [length, length])
+        origin = (-900 + 600 * (phase % 4), -900 + 100 * (phase // 4) + 450 * copy)
+        stream.subpath(placed(points, origin), path_end=last, pixels=False)
+
+    steady_stretch(stream, 14, MARK_ROUND, subpath)
     return stream
 
 
@@ -234,6 +306,22 @@ def case_dashes():
     stream.subpath([(0, 700), (100, 700), (100, 800)], closed=True, path_end=True)
     stream.solid()
     stream.subpath([(0, 900), (100, 900)], path_end=True)
+
+    # steady dashes across vertices, miter and bevel joins, every fourth
+    # subpath closed
+    patterns = [([6, 4], 0), ([3, 2, 1, 2], 1), ([8, 2, 2, 2], 5), ([5, 5], 2.5)]
+    zigzag = turns_to_points((0, 0), 0, [60, -60, 60, -60, 60], 45)
+
+    def subpath(phase, copy, last):
+        if phase % 4 == 0:
+            entries, offset = patterns[phase // 4]
+            stream.dashes(entries, offset)
+            stream.style(join=(phase // 4) % 2)
+        origin = (-1800 + 250 * (phase % 8), 900 + 80 * (phase // 8) + 200 * copy)
+        stream.subpath(placed(zigzag, origin), closed=(phase % 4 == 3), path_end=last,
+                       pixels=False)
+
+    steady_stretch(stream, 16, MARK_DASH, subpath)
     return stream
 
 
@@ -493,9 +581,54 @@ CASES = [
 # Files
 # ----------------------------------------------------------------------------
 
-def write_case(directory, name, beats):
+# Cycles of every beat after the throughput table of the interface
+# specification, with one per dash boundary. Round arcs are left to the
+# testbench, which knows ROTATORS.
+VERTEX_CYCLES = 2
+CLOSING_CYCLES = 2
+CONFIG_CYCLES = 1
+MITER_LIMIT_CYCLES = 23
+RESERVED = (6, 7)
+
+
+def beat_cycles(beats, result):
+    """Cycle allowance, segments and dash boundaries of every beat."""
+    cycles = []
+    written = set()
+    open_subpath = False
+    for beat in beats:
+        fields = model.decode_beat(beat)
+        if fields.config:
+            cycles.append(MITER_LIMIT_CYCLES if fields.address == MITER_LIMIT else CONFIG_CYCLES)
+            if fields.address not in RESERVED:
+                written.add(fields.address)
+            continue
+
+        # Every register written since the last subpath start costs a cycle
+        # at the next one, even when the value did not change.
+        own = VERTEX_CYCLES
+        if fields.first or not open_subpath:
+            own += len(written)
+            written = set()
+        open_subpath = not fields.last
+        cycles.append(own)
+
+    segments = [0] * len(beats)
+    boundaries = [0] * len(beats)
+    for record in result.segments:
+        segments[record.beat] += 1
+        boundaries[record.beat] += record.boundaries
+        cycles[record.beat] += record.boundaries
+        if record.closing:
+            cycles[record.beat] += CLOSING_CYCLES
+    return cycles, segments, boundaries
+
+
+def write_case(directory, name, stream):
+    beats = stream.beats
     result = model.run(beats)
     latency = model.latency_joins(result)
+    cycles, segments, boundaries = beat_cycles(beats, result)
     with open(os.path.join(directory, name + ".in"), "w") as handle:
         for beat in beats:
             handle.write("%012x\n" % beat)
@@ -505,17 +638,27 @@ def write_case(directory, name, beats):
     with open(os.path.join(directory, name + ".lat"), "w") as handle:
         for beat, vertex in latency:
             handle.write("%06x%06x\n" % (beat, vertex))
+    with open(os.path.join(directory, name + ".cyc"), "w") as handle:
+        for row in zip(stream.marks, segments, boundaries, cycles):
+            if row[2] > 0xFFFF or row[3] > 0xFFFF:
+                raise ValueError("beat fields of %s out of range: %r" % (name, row))
+            handle.write("%01x%01x%04x%04x\n" % row)
+    with open(os.path.join(directory, name + ".arc"), "w") as handle:
+        for arc in result.arcs:
+            handle.write("%06x%02x\n" % (arc.beat, arc.points))
     with open(os.path.join(directory, name + ".cnt"), "w") as handle:
-        handle.write("%08x\n%08x\n%08x\n" % (len(beats), len(result.words), len(latency)))
-    return len(beats), len(result.words), len(latency)
+        handle.write("%08x\n%08x\n%08x\n%08x\n" % (len(beats), len(result.words), len(latency),
+                                                  len(result.arcs)))
+    return len(beats), len(result.words), len(latency), len(result.arcs), sum(boundaries)
 
 
 def main(argv):
     directory = argv[1] if len(argv) > 1 else CASE_DIR
     os.makedirs(directory, exist_ok=True)
     for name, builder in CASES:
-        beats, words, joins = write_case(directory, name, builder().beats)
-        print("%-10s %6d beats %6d words %5d joins" % (name, beats, words, joins))
+        beats, words, joins, arcs, boundaries = write_case(directory, name, builder())
+        print("%-10s %6d beats %6d words %5d joins %5d arcs %6d dash boundaries"
+              % (name, beats, words, joins, arcs, boundaries))
     return 0
 
 

@@ -397,8 +397,10 @@ class DashState:
         self.index = 0
         self.remaining = self.entries[0]
         self.on = True
+        self.crossed = 0
 
     def advance(self):
+        self.crossed += 1
         self.index = (self.index + 1) % self.count
         self.remaining = self.entries[self.index]
         self.on = not self.on
@@ -471,6 +473,8 @@ def pack_vertex(vertex):
 
 Segment = namedtuple("Segment", "start end normal length closing beat index")
 JoinRecord = namedtuple("JoinRecord", "beat vertex kind closing solid style")
+SegmentRecord = namedtuple("SegmentRecord", "beat closing boundaries")
+ArcRecord = namedtuple("ArcRecord", "beat kind points")
 
 
 class Subpath:
@@ -495,6 +499,8 @@ class Stroker:
         self.words = []
         self.word_vertices = []
         self.joins = []
+        self.segments = []
+        self.arcs = []
         self.paths = []
         self.path_start = 0
         self.beat_index = -1
@@ -580,8 +586,12 @@ class Stroker:
 
         if config.solid:
             intervals = [(0, length, False)]
+            boundaries = 0
         else:
             intervals = dash_walk(subpath.dash, length)
+            boundaries = subpath.dash.crossed
+            subpath.dash.crossed = 0
+        self.segments.append(SegmentRecord(self.beat_index, closing, boundaries))
 
         for t0, t1, boundary_end in intervals:
             piece_start = not subpath.piece_open
@@ -603,10 +613,13 @@ class Stroker:
         if piece_start:
             self.emit(body[0])
         else:
-            join, kind, _ = join_vertices(p, subpath.piece_normal, normal, config)
+            join, kind, turn = join_vertices(p, subpath.piece_normal, normal, config)
             first_vertex = len(self.vertices)
             self.emit(*join)
-            if kind != "round":
+            if kind == "round":
+                self.arcs.append(ArcRecord(segment.beat, "join",
+                                           join_arc_count(config.arc, turn.dots)))
+            else:
                 self.joins.append(JoinRecord(segment.beat, first_vertex, kind, segment.closing,
                                              config.solid, config.join_kind))
         self.emit(*body)
@@ -629,8 +642,11 @@ class Stroker:
         if closed:
             if subpath.piece_open:
                 if subpath.start_on:
-                    join, _, _ = join_vertices(subpath.first_point, subpath.piece_normal,
-                                               subpath.first_normal, config)
+                    join, kind, turn = join_vertices(subpath.first_point, subpath.piece_normal,
+                                                     subpath.first_normal, config)
+                    if kind == "round":
+                        self.arcs.append(ArcRecord(self.beat_index, "closing",
+                                                   join_arc_count(config.arc, turn.dots)))
                     o = offset(config.half_width, subpath.first_normal)
                     self.emit(*join)
                     self.emit(add(subpath.first_point, o),
@@ -640,10 +656,15 @@ class Stroker:
 
         # A dash boundary exactly at the subpath end has already closed the
         # piece, so that piece gets no end cap.
+        round_cap = config.cap_kind == CAP_ROUND
         if subpath.piece_open:
+            if round_cap:
+                self.arcs.append(ArcRecord(self.beat_index, "end cap", cap_arc_count(config.arc)))
             self.emit(*end_cap_vertices(subpath.piece_end_point, subpath.piece_normal, config))
             self.emit(self.vertices[-1])
         if config.cap_kind != CAP_BUTT and subpath.start_on:
+            if round_cap:
+                self.arcs.append(ArcRecord(self.beat_index, "start cap", cap_arc_count(config.arc)))
             cap = start_cap_vertices(subpath.first_point, subpath.first_normal, config)
             self.emit(cap[0], *cap)
             self.emit(cap[-1])
@@ -653,14 +674,15 @@ class Stroker:
 # Whole streams
 # ----------------------------------------------------------------------------
 
-Result = namedtuple("Result", "words vertices paths joins")
+Result = namedtuple("Result", "words vertices paths joins segments arcs")
 
 
 def run(beats):
     stroker = Stroker()
     for beat in beats:
         stroker.feed(beat)
-    return Result(stroker.words, stroker.vertices, stroker.paths, stroker.joins)
+    return Result(stroker.words, stroker.vertices, stroker.paths, stroker.joins,
+                  stroker.segments, stroker.arcs)
 
 
 def latency_joins(result):

@@ -68,7 +68,7 @@ module stk_reset_x_tb;
     integer    word_count;
     reg [47:0]  beats [0:255];
     reg [127:0] words [0:255];
-    reg [31:0]  counts [0:2];
+    reg [31:0]  counts [0:3];
     reg [1023:0] case_name;
     reg [1023:0] unknown_name;
     integer    unknown_file;

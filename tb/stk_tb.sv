@@ -13,6 +13,7 @@ module stk_tb;
   localparam integer MAX_BEATS     = 1 << 18;
   localparam integer MAX_WORDS     = 1 << 19;
   localparam integer MAX_LATS      = 1 << 16;
+  localparam integer MAX_ARCS      = 1 << 16;
   localparam integer MAX_CAPTURE   = 1 << 16;
   localparam integer MAX_SHOWN     = 20;
   localparam integer LATENCY_LIMIT = 24;
@@ -48,6 +49,7 @@ module stk_tb;
   bit     measure_latency;
   bit     measure_rate;
   bit     measure_round;
+  bit     measure_dash;
 
   // ==========================================================================
   // Design under test
@@ -109,10 +111,13 @@ module stk_tb;
   reg [47:0]  beats  [0:MAX_BEATS-1];
   reg [127:0] words  [0:MAX_WORDS-1];
   reg [47:0]  lats   [0:MAX_LATS-1];
-  reg [31:0]  counts [0:2];
+  reg [39:0]  rows   [0:MAX_BEATS-1];
+  reg [31:0]  arcs   [0:MAX_ARCS-1];
+  reg [31:0]  counts [0:3];
   integer     beat_count = 0;
   integer     word_count = 0;
   integer     lat_count  = 0;
+  integer     arc_count  = 0;
 
   function automatic bit readable(input string path);
     integer fd;
@@ -130,9 +135,9 @@ module stk_tb;
     foreach (counts[i])
       counts[i] = 32'hffff_ffff;
 
-    if (!readable({base, ".cnt"}) || !readable({base, ".in"}) ||
-        !readable({base, ".out"}) || !readable({base, ".lat"})) begin
-      fail($sformatf("case %s is incomplete: NAME.in, .out, .lat and .cnt are needed", base));
+    if (!readable({base, ".cnt"}) || !readable({base, ".in"}) || !readable({base, ".out"}) ||
+        !readable({base, ".lat"}) || !readable({base, ".cyc"}) || !readable({base, ".arc"})) begin
+      fail($sformatf("case %s is incomplete: NAME.in, .out, .lat, .cyc, .arc and .cnt are needed", base));
       ok = 1'b0;
       return;
     end
@@ -141,19 +146,24 @@ module stk_tb;
     beat_count = counts[0];
     word_count = counts[1];
     lat_count  = counts[2];
+    arc_count  = counts[3];
     if (beat_count <= 0 || beat_count > MAX_BEATS || word_count < 0 || word_count > MAX_WORDS ||
-        lat_count < 0 || lat_count > MAX_LATS) begin
-      fail($sformatf("case %s has unusable counts %h %h %h", base, counts[0], counts[1], counts[2]));
+        lat_count < 0 || lat_count > MAX_LATS || arc_count < 0 || arc_count > MAX_ARCS) begin
+      fail($sformatf("case %s has unusable counts %h %h %h %h", base, counts[0], counts[1], counts[2], counts[3]));
       ok = 1'b0;
       return;
     end
 
     $readmemh({base, ".in"}, beats, 0, beat_count - 1);
+    $readmemh({base, ".cyc"}, rows, 0, beat_count - 1);
     if (word_count > 0)
       $readmemh({base, ".out"}, words, 0, word_count - 1);
     if (lat_count > 0)
       $readmemh({base, ".lat"}, lats, 0, lat_count - 1);
-    $display("case %s: %0d beats, %0d words, %0d latency entries", base, beat_count, word_count, lat_count);
+    if (arc_count > 0)
+      $readmemh({base, ".arc"}, arcs, 0, arc_count - 1);
+    $display("case %s: %0d beats, %0d words, %0d latency entries, %0d round joins and caps",
+             base, beat_count, word_count, lat_count, arc_count);
   endtask
 
   // ==========================================================================
@@ -233,11 +243,16 @@ module stk_tb;
   bit      check_path_start = 1'b0;
 
   bit      hold_output     = 1'b0;
+  bit      calm            = 1'b0;
   integer  out_stall_left  = 0;
+  integer  idle_edges      = 0;
+  integer  held_edges      = 0;
 
   longint  accept_cycle [0:MAX_BEATS-1];
   real     accept_time  [0:MAX_BEATS-1];
   integer  accept_wait  [0:MAX_BEATS-1];
+  integer  accept_idle  [0:MAX_BEATS-1];
+  integer  accept_held  [0:MAX_BEATS-1];
   integer  last_wait       = 0;
 
   // ==========================================================================
@@ -252,6 +267,8 @@ module stk_tb;
     end
 
     if (armed) begin
+      if (!in_valid)
+        idle_edges = idle_edges + 1;
       if (stk_rst_n === 1'b0) begin
         if ($realtime - stk_fall_time > 0.05 && in_ready !== 1'b0)
           fail("in_ready is not low while stk_rst_n is low");
@@ -369,6 +386,8 @@ module stk_tb;
 
       hold_seen = !acting && out_valid === 1'b1 && out_ready !== 1'b1;
       hold_data = out_data;
+      if (out_ready !== 1'b1)
+        held_edges = held_edges + 1;
 
       if (out_valid === 1'b1 && out_ready === 1'b1 && ras_rst_n === 1'b1)
         take_word(out_data);
@@ -380,9 +399,13 @@ module stk_tb;
   // Output ready pattern
   // ==========================================================================
 
+  // Steady stretches of a case run with out_ready held high
   always @(posedge ras_clk) begin
     if (hold_output) begin
       out_ready <= #(DRIVE_NS) 1'b0;
+    end else if (calm) begin
+      out_stall_left = 0;
+      out_ready <= #(DRIVE_NS) 1'b1;
     end else if (out_stall_left > 0) begin
       out_stall_left = out_stall_left - 1;
       out_ready <= #(DRIVE_NS) 1'b0;
@@ -492,186 +515,44 @@ module stk_tb;
   // Stream analysis
   // ==========================================================================
 
-  reg [1:0] beat_segments [0:MAX_BEATS-1];
-  integer   beat_budget   [0:MAX_BEATS-1];
-  integer   beat_rounds   [0:MAX_BEATS-1];
-  real      cos_table     [0:8][1:40];
+  localparam integer MARK_NONE   = 0;
+  localparam integer MARK_STEADY = 1;
+  localparam integer MARK_ROUND  = 2;
+  localparam integer MARK_DASH   = 3;
 
-  function automatic real round_away(input real value);
-    if (value >= 0.0)
-      return $floor(value + 0.5);
-    return -$floor(-value + 0.5);
-  endfunction
-
-  task automatic build_arc_tables();
-    real pi;
-    real theta;
-    pi = 3.14159265358979323846;
-    for (integer c = 0; c <= 8; c++) begin
-      theta = 2.0 * $acos(1.0 - 0.25 / (2.0 ** c));
-      for (integer k = 1; k <= 40; k++) begin
-        if (k * theta < pi)
-          cos_table[c][k] = round_away(16384.0 * $cos(k * theta));
-        else
-          cos_table[c][k] = -16384.0;
-      end
-    end
-  endtask
-
-  function automatic integer arc_class(input integer half_width);
-    for (integer c = 0; c <= 8; c++)
-      if (half_width <= 16 * (1 << c))
-        return c;
-    return 8;
-  endfunction
-
-  function automatic integer arc_points(input integer c, input real limit);
-    integer points;
-    points = 0;
-    for (integer k = 1; k <= 40; k++)
-      if (cos_table[c][k] > limit)
-        points = points + 1;
-    return points;
-  endfunction
-
-  // The normals are taken in real arithmetic, so a point count can be one
-  // off where cos_c[k] lies within a unit of dots.
-  function automatic integer join_points(input integer c, input integer dx0, input integer dy0,
-                                         input integer dx1, input integer dy1);
-    real    l0, l1, dot;
-    longint turn;
-    l0 = $sqrt(1.0 * dx0 * dx0 + 1.0 * dy0 * dy0);
-    l1 = $sqrt(1.0 * dx1 * dx1 + 1.0 * dy1 * dy1);
-    dot = $floor(16384.0 * (1.0 * dx0 * dx1 + 1.0 * dy0 * dy1) / (l0 * l1));
-    turn = longint'(dx0) * dy1 - longint'(dy0) * dx1;
-    if (turn == 0 && dot > 0.0)
-      return 0;
-    return arc_points(c, dot);
-  endfunction
+  reg [3:0] beat_mark      [0:MAX_BEATS-1];
+  reg [1:0] beat_segments  [0:MAX_BEATS-1];
+  integer   beat_budget    [0:MAX_BEATS-1];
+  integer   beat_rounds    [0:MAX_BEATS-1];
+  integer   beat_crossings [0:MAX_BEATS-1];
 
   function automatic integer extra_cycles(input integer points);
     return (points + rotators - 1) / rotators;
   endfunction
 
-  // Segments, cycle allowance and round items of every beat, after the
-  // throughput table in section 6 of the Mayweed-STK interface specification.
+  // The case rows hold the cycle allowance, segments and dash boundaries of
+  // each beat, and the arc list the points of each round join and cap, all
+  // from the reference model. Arcs are divided here, because their cycles
+  // depend on ROTATORS.
   task automatic analyse_case();
-    integer active [0:15];
-    integer pending [0:15];
-    bit     open;
-    integer first_x, first_y, last_x, last_y;
-    integer first_dx, first_dy, prev_dx, prev_dy;
-    integer segments;
-    integer changed;
-    integer x, y, dx, dy, address, value, sum, c, points;
-    bit     solid, round_join, round_cap;
-
-    for (integer a = 0; a < 16; a++)
-      active[a] = 0;
-    active[0] = 16'h0010;
-    active[3] = 16'h0400;
-    pending = active;
-    open = 1'b0;
-    segments = 0;
-    changed = 0;
-    first_x = 0; first_y = 0; last_x = 0; last_y = 0;
-    first_dx = 0; first_dy = 0; prev_dx = 0; prev_dy = 0;
-
+    integer beat;
     for (integer i = 0; i < beat_count; i++) begin
-      beat_segments[i] = 0;
-      beat_rounds[i]   = 0;
-
-      // configuration beat
-      if (is_config(beats[i])) begin
-        address = beats[i][43:40];
-        value   = beats[i][15:0];
-        case (address)
-          0: value = (value > 16'h0fff) ? 16'h0fff : (value == 0 ? 1 : value);
-          1, 2: value = value & 3;
-          3: value = (value < 16'h0100) ? 16'h0100 : (value > 16'h1000 ? 16'h1000 : value);
-          4: value = ((value & 15) > 8) ? 8 : (value & 15);
-          default: ;
-        endcase
-        if (address != 6 && address != 7 && pending[address] != value) begin
-          pending[address] = value;
-          changed = changed + 1;
-        end
-        beat_budget[i] = 1;
+      beat_mark[i]      = rows[i][39:36];
+      beat_segments[i]  = rows[i][33:32];
+      beat_crossings[i] = rows[i][31:16];
+      beat_budget[i]    = rows[i][15:0];
+      beat_rounds[i]    = 0;
+      if (^rows[i] === 1'bx || rows[i][35:34] != 2'b00)
+        fail($sformatf("row %0d of %s is unusable: %h", i, case_name, rows[i]));
+    end
+    for (integer a = 0; a < arc_count; a++) begin
+      beat = arcs[a][31:8];
+      if (^arcs[a] === 1'bx || beat >= beat_count) begin
+        fail($sformatf("arc %0d of %s lies outside the case: %h", a, case_name, arcs[a]));
         continue;
       end
-
-      beat_budget[i] = 2;
-      x = $signed(beats[i][15:0]);
-      y = $signed(beats[i][31:16]);
-
-      // subpath start
-      if (beats[i][46] || !open) begin
-        active = pending;
-        beat_budget[i] = beat_budget[i] + changed;
-        changed = 0;
-        open = 1'b1;
-        segments = 0;
-        first_x = x; first_y = y; last_x = x; last_y = y;
-      end else if (x != last_x || y != last_y) begin
-        dx = x - last_x;
-        dy = y - last_y;
-        beat_segments[i] = 1;
-        if (segments == 0) begin
-          first_dx = dx;
-          first_dy = dy;
-        end
-        segments = segments + 1;
-        last_x = x; last_y = y;
-      end
-
-      sum = 0;
-      for (integer e = 0; e < active[4]; e++)
-        sum = sum + active[8 + e];
-      solid = (active[4] == 0) || (sum == 0);
-      c = arc_class(active[0]);
-      round_join = solid && active[1] == 2;
-      round_cap  = solid && active[2] == 2;
-
-      // join ahead of the new segment
-      if (beat_segments[i] != 0 && segments > 1 && round_join) begin
-        points = join_points(c, prev_dx, prev_dy, dx, dy);
-        beat_budget[i] = beat_budget[i] + extra_cycles(points);
-        if (points > 0)
-          beat_rounds[i] = beat_rounds[i] + 1;
-      end
-      if (beat_segments[i] != 0) begin
-        prev_dx = dx;
-        prev_dy = dy;
-      end
-
-      // subpath end
-      if (beats[i][45]) begin
-        if (segments > 0 && beats[i][44]) begin
-          if (last_x != first_x || last_y != first_y) begin
-            dx = first_x - last_x;
-            dy = first_y - last_y;
-            beat_segments[i] = beat_segments[i] + 1;
-            beat_budget[i] = beat_budget[i] + 2;
-            if (round_join) begin
-              points = join_points(c, prev_dx, prev_dy, dx, dy);
-              beat_budget[i] = beat_budget[i] + extra_cycles(points);
-              beat_rounds[i] = beat_rounds[i] + (points > 0);
-            end
-            prev_dx = dx;
-            prev_dy = dy;
-          end
-          if (round_join) begin
-            points = join_points(c, prev_dx, prev_dy, first_dx, first_dy);
-            beat_budget[i] = beat_budget[i] + extra_cycles(points);
-            beat_rounds[i] = beat_rounds[i] + (points > 0);
-          end
-        end else if (segments > 0 && round_cap) begin
-          points = arc_points(c, -16384.0);
-          beat_budget[i] = beat_budget[i] + 2 * extra_cycles(points);
-          beat_rounds[i] = beat_rounds[i] + 2;
-        end
-        open = 1'b0;
-      end
+      beat_budget[beat] = beat_budget[beat] + extra_cycles(arcs[a][7:0]);
+      beat_rounds[beat] = beat_rounds[beat] + 1;
     end
   endtask
 
@@ -783,26 +664,56 @@ module stk_tb;
     $display("FIGURE cycles_per_segment_overall %0.3f", real'(cycles) / segments);
   endtask
 
-  task automatic report_round();
-    integer first, last, budget, items, excess;
+  // The window is the run of beats that the case marks, timed from the
+  // acceptance of the steady beat before it. Its excess over the allowance
+  // is shared out over the window's round items or dash boundaries.
+  task automatic report_window(input integer mark, input string figure, input string unit);
+    integer first, last, budget, items, rounds, crossings;
     longint cycles;
-    first = beat_count / 4;
-    last  = (3 * beat_count) / 4;
-    budget = 0;
-    items = 0;
-    for (integer i = first + 1; i <= last; i++) begin
-      budget = budget + beat_budget[i];
-      items  = items + beat_rounds[i];
-    end
-    if (items == 0) begin
-      $display("note: no round join or cap in the middle of %s, round_cycles_excess not measured", case_name);
+    real    excess;
+
+    first = -1;
+    last  = -1;
+    for (integer i = 0; i < beat_count; i++)
+      if (beat_mark[i] == mark) begin
+        if (first < 0)
+          first = i;
+        last = i;
+      end
+    if (first < 1 || beat_mark[first - 1] != MARK_STEADY) begin
+      fail($sformatf("%s has no %s window behind a steady beat, so %s is not measured", case_name, unit, figure));
       return;
     end
-    cycles = accept_cycle[last] - accept_cycle[first];
-    excess = cycles - budget;
-    $display("round window: beats %0d to %0d, %0d cycles against an allowance of %0d, %0d round items, excess %0d",
-             first, last, cycles, budget, items, excess);
-    $display("FIGURE round_cycles_excess %0d", excess > 0 ? (excess + items - 1) / items : 0);
+
+    budget = 0;
+    rounds = 0;
+    crossings = 0;
+    for (integer i = first; i <= last; i++) begin
+      if (beat_mark[i] != mark) begin
+        fail($sformatf("the %s window of %s is broken at beat %0d, so %s is not measured", unit, case_name, i, figure));
+        return;
+      end
+      budget = budget + beat_budget[i];
+      rounds = rounds + beat_rounds[i];
+      crossings = crossings + beat_crossings[i];
+    end
+    items = (mark == MARK_ROUND) ? rounds : crossings;
+    if (items == 0) begin
+      fail($sformatf("the window of %s holds no %s, so %s is not measured", case_name, unit, figure));
+      return;
+    end
+    if (accept_idle[last] != accept_idle[first - 1] || accept_held[last] != accept_held[first - 1]) begin
+      fail($sformatf("the %s window of %s saw %0d idle input cycles and %0d output stall cycles, so %s is not measured",
+                     unit, case_name, accept_idle[last] - accept_idle[first - 1],
+                     accept_held[last] - accept_held[first - 1], figure));
+      return;
+    end
+
+    cycles = accept_cycle[last] - accept_cycle[first - 1];
+    excess = real'(cycles - budget) / items;
+    $display("%s window: beats %0d to %0d, %0d cycles against an allowance of %0d (ROTATORS %0d), %0d round items, %0d dash boundaries",
+             unit, first, last, cycles, budget, rotators, rounds, crossings);
+    $display("FIGURE %s %0.3f", figure, excess);
   endtask
 
   // ==========================================================================
@@ -867,10 +778,14 @@ module stk_tb;
     end
 
     for (integer i = 0; i < beat_count; i++) begin
-      random_stall(in_stall_pct);
+      calm = beat_mark[i] != MARK_NONE;
+      if (!calm)
+        random_stall(in_stall_pct);
       feed_index = i;
       send_beat(beats[i], 1'b0, accepted, accept_cycle[i], accept_time[i]);
       accept_wait[i] = last_wait;
+      accept_idle[i] = idle_edges;
+      accept_held[i] = held_edges;
       if (idle_after_path && is_path_end(beats[i])) begin
         in_valid = 1'b0;
         wait_quiet();
@@ -880,6 +795,7 @@ module stk_tb;
       end
     end
     in_valid = 1'b0;
+    calm = 1'b0;
     feed_done = 1'b1;
 
     wait_expected();
@@ -900,7 +816,9 @@ module stk_tb;
     if (measure_rate)
       report_rate();
     if (measure_round)
-      report_round();
+      report_window(MARK_ROUND, "round_cycles_excess", "round item");
+    if (measure_dash)
+      report_window(MARK_DASH, "dash_cycles_excess", "dash boundary");
   endtask
 
   // ==========================================================================
@@ -1189,11 +1107,12 @@ module stk_tb;
     measure_latency = 1'b1;
     measure_rate = 1'b0;
     measure_round = 1'b0;
+    measure_dash = 1'b0;
     case (test_name)
       "workload": measure_rate = 1'b1;
       "joins":    measure_round = 1'b1;
       "caps":     measure_round = 1'b1;
-      "dashes":   begin in_stall_pct = 20; out_stall_pct = 20; measure_latency = 1'b0; end
+      "dashes":   begin in_stall_pct = 20; out_stall_pct = 20; measure_latency = 1'b0; measure_dash = 1'b1; end
       "config":   in_stall_pct = 25;
       "short":    ;
       "range":    begin in_stall_pct = 15; out_stall_pct = 30; measure_latency = 1'b0; end
@@ -1209,7 +1128,6 @@ module stk_tb;
     $display("test=%s case=%s period %0.3f ns, ras_clk %0.3f ns, seed %0d, ROTATORS %0d",
              test_name, case_name, stk_period, RAS_PERIOD, seed, rotators);
 
-    build_arc_tables();
     run_clocks();
     run_watchdog();
 

@@ -73,6 +73,8 @@ timing is the flat timing of the block.
 | Power (typical) | not specified | 126.5 mW (an estimate) | r12s, 681ec18 |
 | Sustained throughput | 2 cycles per segment | 2.000 (2.583 with subpath starts and configuration beats) | bench workload, 89666ba; r12s |
 | Join latency | <= 24 cycles | 23 | bench workload, 89666ba; r12s |
+| Round join or cap | ceil(points / ROTATORS) extra cycles | -0.184 cycles per item over that (ROTATORS = 1); -0.400 on short subpaths | bench joins and caps |
+| Dash boundary | 1 extra cycle | -0.051 cycles per boundary over that | bench dashes |
 | Round arc chord error | < 0.25 px | 0.207 px (model) | model/check_geometry.py |
 | Standard cells | about 36,000 | 105,546 synthesized (ROTATORS = 1) | r12s, 681ec18 |
 | Core outline at 48% | about 3:2 | 3039.68 x 2026.40 um (die 3100.40 x 2091.68) | r04 to r08 |
@@ -152,8 +154,6 @@ Open (each is listed in signoff/pending):
   kept run r11's global routes).
 - Trunk wire on met4/met5 at double width (76.29%) and data nets above met4
   (45), run r12.
-- The bench measures round joins and caps at up to 2 cycles over
-  ceil(points / ROTATORS) on average.
 - Size: about 105,000 cells (105,554 synthesized at RTL freeze, run r04,
   with the rotator count at its minimum of 1), against the specification's
   estimate of 36,000. The locked limits now plan this size and set the
