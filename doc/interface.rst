@@ -198,6 +198,22 @@ Configuration beat                  1 cycle each (23 cycles for miter_limit,
 Join latency                        at most 24 stk_clk cycles
 ==================================  =============================================
 
+A round join or cap adds exactly ceil(K / ROTATORS) cycles, where K is its
+number of arc points as defined in section 5.7 of the "Mayweed-STK datapath
+specification". The two round caps of an open subpath are two such items, and
+the other vertices of that subpath end are written within the two cycles of
+the next subpath's first vertex, as they are with butt caps. A dash boundary
+adds one cycle whether it falls inside a segment or in the walk of
+dash_offset, and a dashed subpath adds no other cycle.
+
+The figures leave out the read-back of a subpath's start (section 8). The
+join and cap generator takes the end of a subpath that formed a segment two
+cycles after the read-back is granted, and the grant waits for a cycle with no
+attribute bank write. This wait is hidden while the generator still has
+earlier work. A first vertex that waits for the read-back of the subpath two
+before it is not covered either, so runs of short subpaths are accepted at a
+lower rate.
+
 The join latency is counted from the cycle in which the input accepts the beat
 that completes segment i+1 to the cycle in which the word that holds the first
 vertex of join i is written to the output banks. For a miter join that vertex

@@ -58,8 +58,7 @@ module stk_dash_walker (
 
     localparam [1:0] PHASE_IDLE   = 2'd0;
     localparam [1:0] PHASE_OFFSET = 2'd1;
-    localparam [1:0] PHASE_START  = 2'd2;
-    localparam [1:0] PHASE_WALK   = 2'd3;
+    localparam [1:0] PHASE_WALK   = 2'd2;
 
     // ------------------------------------------------------------------------
     // Stall control
@@ -141,7 +140,7 @@ module stk_dash_walker (
     wire is_segment = head_kind == KIND_SEGMENT;
     wire dashed     = head_valid & is_segment & ~solid;
     wire bypass     = head_valid & ~(is_segment & ~solid);
-    wire take       = advance & bypass & split_empty;
+    wire take       = advance & bypass;
 
     wire dash_register = (head_addr == 4'd4) | (head_addr == 4'd5) | head_addr[3];
 
@@ -203,20 +202,30 @@ module stk_dash_walker (
     wire [15:0] step_left   = fresh_first ? dash_entry[15:0] : remaining;
     wire        step_drawn  = fresh_first | drawn;
 
-    wire [16:0] distance    = in_offset ? {1'b0, dash_offset} : head_length;
-    wire [16:0] rest        = distance - position;
-    wire        last        = {1'b0, step_left} > rest;
-    wire        exact       = {1'b0, step_left} == rest;
-    wire [16:0] boundary    = position + {1'b0, step_left};
+    // Boundaries inside the offset
+    wire [16:0] offset_rest = {1'b0, dash_offset} - position;
+    wire        offset_ends = {1'b0, step_left} > offset_rest;
+
+    // The step that ends the offset is also the first step of the segment,
+    // which starts offset_rest into the current entry. The offset walk then
+    // costs one cycle per boundary that it crosses and no more.
+    wire [16:0] segment_position = in_offset ? 17'd0 : position;
+    wire [17:0] rest             = in_offset ? {2'b00, dash_offset} + {1'b0, head_length} - {1'b0, position}
+                                             : {1'b0, head_length} - {1'b0, position};
+    wire        last             = {2'b00, step_left} > rest;
+    wire        exact            = {2'b00, step_left} == rest;
+    wire [16:0] walk_boundary    = position + {1'b0, step_left};
+    wire [16:0] boundary         = in_offset ? {1'b0, step_left} - offset_rest : walk_boundary;
 
     wire [3:0]  index_plus  = {1'b0, step_index} + 4'd1;
     wire [2:0]  next_index  = (index_plus == dash_count) ? 3'd0 : index_plus[2:0];
 
     wire        step          = advance & dashed;
-    wire        segment_step  = step & ~in_offset;
+    wire        offset_step   = step & in_offset & ~offset_ends;
+    wire        segment_step  = step & ~offset_step;
     wire        segment_begin = segment_step & (phase != PHASE_WALK);
 
-    assign consume = advance & (bypass ? split_empty : (segment_step & last));
+    assign consume = advance & (bypass | (segment_step & last));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -226,27 +235,21 @@ module stk_dash_walker (
             drawn       <= 1'b0;
             position    <= 17'd0;
             restart     <= 1'b0;
+        end else if (segment_step & last) begin
+            // The next segment starts a piece if this one ended on a
+            // boundary or ended off.
+            entry_index <= step_index;
+            remaining   <= step_left - rest[15:0];
+            drawn       <= step_drawn;
+            position    <= 17'd0;
+            phase       <= PHASE_IDLE;
+            restart     <= ((segment_position == head_length) & (segment_position != 17'd0)) | ~step_drawn;
         end else if (step) begin
-            if (last) begin
-                entry_index <= step_index;
-                remaining   <= step_left - rest[15:0];
-                drawn       <= step_drawn;
-                position    <= 17'd0;
-                if (in_offset) begin
-                    phase <= PHASE_START;
-                end else begin
-                    // The next segment starts a piece if this one ended on a
-                    // boundary or ended off.
-                    phase   <= PHASE_IDLE;
-                    restart <= ((position == head_length) & (position != 17'd0)) | ~step_drawn;
-                end
-            end else begin
-                entry_index <= next_index;
-                remaining   <= dash_entry[16*next_index +: 16];
-                drawn       <= ~step_drawn;
-                position    <= boundary;
-                phase       <= in_offset ? PHASE_OFFSET : PHASE_WALK;
-            end
+            entry_index <= next_index;
+            remaining   <= dash_entry[16*next_index +: 16];
+            drawn       <= ~step_drawn;
+            position    <= offset_step ? walk_boundary : boundary;
+            phase       <= offset_step ? PHASE_OFFSET : PHASE_WALK;
         end
     end
 
@@ -265,16 +268,32 @@ module stk_dash_walker (
     // After a boundary exactly at the segment end, the last step covers
     // [len, len] and emits nothing.
     wire [16:0] end_position = last ? head_length : boundary;
-    wire        emit         = step_drawn & (last ? ((position != head_length) | (position == 17'd0))
-                                                  : (step_left != 16'd0));
-    wire        piece_start  = (position != 17'd0) | head_first | restart;
-    wire        start_at_p   = position == 17'd0;
+    wire        emit         = step_drawn & (last ? ((segment_position != head_length) | (segment_position == 17'd0))
+                                                  : (in_offset | (step_left != 16'd0)));
+    wire        piece_start  = (segment_position != 17'd0) | head_first | restart;
+    wire        start_at_p   = segment_position == 17'd0;
     wire        end_at_q     = last | exact;
+
+    // ------------------------------------------------------------------------
+    // Record payload
+    // ------------------------------------------------------------------------
+
+    // Configuration and end fields share the coordinate bits
+    reg [63:0] bypass_payload;
+
+    always @(*) begin
+        case (head_kind)
+            KIND_CONFIG: bypass_payload = {head_y1, head_x1[7:0], head_addr, head_derived, head_value};
+            KIND_END:    bypass_payload = {head_y1, head_x1, head_y0, head_x0[15:3], head_empty, head_path_end, head_closed};
+            default:     bypass_payload = {head_y1, head_x1, head_y0, head_x0};
+        endcase
+    end
 
     // ------------------------------------------------------------------------
     // Split pipeline, stage 1
     // ------------------------------------------------------------------------
 
+    reg [1:0]  split_kind_1;
     reg [16:0] split_position_1;
     reg        split_emit_1;
     reg        split_start_at_p_1;
@@ -291,31 +310,37 @@ module stk_dash_walker (
     reg [15:0] split_nx_1;
     reg [15:0] split_ny_1;
 
+    // A record that bypasses the walk while sub-segments are in flight
+    // follows them through both stages, so the walker need not wait for
+    // the stages to drain. Its fields then pass unchanged.
+    wire take_behind = take & ~split_empty;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             split_valid_1 <= 1'b0;
             split_valid_2 <= 1'b0;
         end else if (advance) begin
-            split_valid_1 <= segment_step;
+            split_valid_1 <= segment_step | take_behind;
             split_valid_2 <= split_valid_1;
         end
     end
 
     always @(posedge clk) begin
         if (advance) begin
+            split_kind_1        <= head_kind;
             split_position_1    <= end_position;
-            split_emit_1        <= emit;
+            split_emit_1        <= emit | bypass;
             split_start_at_p_1  <= start_at_p;
-            split_end_at_q_1    <= end_at_q;
-            split_piece_start_1 <= piece_start;
-            split_piece_end_1   <= ~last;
+            split_end_at_q_1    <= end_at_q | bypass;
+            split_piece_start_1 <= bypass ? head_first : piece_start;
+            split_piece_end_1   <= ~last & ~bypass;
             split_first_1       <= head_first & start_at_p;
             split_closing_1     <= head_closing;
             split_parity_1      <= head_parity;
-            split_x0_1          <= head_x0;
-            split_y0_1          <= head_y0;
-            split_x1_1          <= head_x1;
-            split_y1_1          <= head_y1;
+            split_x0_1          <= bypass_payload[15:0];
+            split_y0_1          <= bypass_payload[31:16];
+            split_x1_1          <= bypass_payload[47:32];
+            split_y1_1          <= bypass_payload[63:48];
             split_nx_1          <= head_nx;
             split_ny_1          <= head_ny;
         end
@@ -340,6 +365,7 @@ module stk_dash_walker (
     reg signed [23:0] step_x_high_2;
     reg signed [25:0] step_y_low_2;
     reg signed [23:0] step_y_high_2;
+    reg [1:0]         split_kind_2;
     reg               split_emit_2;
     reg               split_start_at_p_2;
     reg               split_end_at_q_2;
@@ -361,6 +387,7 @@ module stk_dash_walker (
             step_x_high_2       <= step_x_high;
             step_y_low_2        <= step_y_low;
             step_y_high_2       <= step_y_high;
+            split_kind_2        <= split_kind_1;
             split_emit_2        <= split_emit_1;
             split_start_at_p_2  <= split_start_at_p_1;
             split_end_at_q_2    <= split_end_at_q_1;
@@ -434,23 +461,12 @@ module stk_dash_walker (
     // Output buffer
     // ------------------------------------------------------------------------
 
-    // {kind, parity, closing, first, piece_start, piece_end, payload, ny, nx}.
-    // Configuration and end fields share the coordinate bits.
+    // {kind, parity, closing, first, piece_start, piece_end, payload, ny, nx}
     localparam OUTPUT_BITS = 2 + 5 + 64 + 32;
-
-    reg [63:0] bypass_payload;
-
-    always @(*) begin
-        case (head_kind)
-            KIND_CONFIG: bypass_payload = {head_y1, head_x1[7:0], head_addr, head_derived, head_value};
-            KIND_END:    bypass_payload = {head_y1, head_x1, head_y0, head_x0[15:3], head_empty, head_path_end, head_closed};
-            default:     bypass_payload = {head_y1, head_x1, head_y0, head_x0};
-        endcase
-    end
 
     wire [OUTPUT_BITS-1:0] bypass_record = {head_kind, head_parity, head_closing, head_first, head_first, 1'b0,
                                             bypass_payload, head_ny, head_nx};
-    wire [OUTPUT_BITS-1:0] split_record  = {KIND_SEGMENT, split_parity_2, split_closing_2, split_first_2,
+    wire [OUTPUT_BITS-1:0] split_record  = {split_kind_2, split_parity_2, split_closing_2, split_first_2,
                                             split_piece_start_2, split_piece_end_2,
                                             end_point, start_point, split_ny_2, split_nx_2};
 
@@ -464,7 +480,7 @@ module stk_dash_walker (
     reg [OUTPUT_BITS-1:0]  out_entry_1;
 
     wire                   split_push = split_valid_2 & split_emit_2;
-    wire                   push       = take | (advance & split_push);
+    wire                   push       = (take & split_empty) | (advance & split_push);
     wire [OUTPUT_BITS-1:0] result     = split_push ? split_record : bypass_record;
     wire                   pop        = out_valid & kg_ready;
 

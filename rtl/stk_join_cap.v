@@ -160,11 +160,6 @@ module stk_join_cap #(
     localparam [1:0] RB_HELD  = 2'd3;
 
     reg [1:0]  rb_state;
-    reg [15:0] start_x;
-    reg [15:0] start_y;
-    reg [15:0] start_nx;
-    reg [15:0] start_ny;
-    reg        start_on;
     reg [1:0]  busy_clear_q;
 
     wire head_end    = kg_valid & (kg_kind == KIND_END);
@@ -174,7 +169,11 @@ module stk_join_cap #(
     assign rb_req    = head_end & ~kg_empty & (rb_state == RB_IDLE);
     assign rb_parity = kg_parity;
 
-    wire end_ready = kg_empty | (rb_state == RB_HELD);
+    wire rb_start = rb_req & rb_grant;
+
+    // Read data stay on rb_x0 to rb_on until the next grant, so an end
+    // record is taken from them directly, two cycles after its grant.
+    wire end_ready = kg_empty | (rb_state == RB_WAIT2) | (rb_state == RB_HELD);
 
     assign kg_ready = head_config | head_unused |
                       (s1_load & ((kg_kind == KIND_SEGMENT) | end_ready));
@@ -188,32 +187,24 @@ module stk_join_cap #(
             rb_state <= RB_IDLE;
         end else begin
             case (rb_state)
-                RB_IDLE:  rb_state <= (rb_req & rb_grant) ? RB_WAIT1 : RB_IDLE;
+                RB_IDLE:  rb_state <= rb_start ? RB_WAIT1 : RB_IDLE;
                 RB_WAIT1: rb_state <= RB_WAIT2;
-                RB_WAIT2: rb_state <= RB_HELD;
+                RB_WAIT2: rb_state <= take_end ? RB_IDLE : RB_HELD;
                 RB_HELD:  rb_state <= take_end ? RB_IDLE : RB_HELD;
                 default:  rb_state <= RB_IDLE;
             endcase
         end
     end
 
-    always @(posedge clk) begin
-        if (rb_state == RB_WAIT2) begin
-            start_x  <= rb_x0;
-            start_y  <= rb_y0;
-            start_nx <= rb_nx;
-            start_ny <= rb_ny;
-            start_on <= rb_on;
-        end
-    end
-
-    // The flag is cleared only after the read data has been captured
+    // The flag is cleared in the cycle after the grant, because the banks
+    // are read on that edge. The next subpath of the parity writes its first
+    // vertex two cycles after the read data have been captured.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy_clear_q <= 2'b00;
         end else begin
-            busy_clear_q[0] <= ((rb_state == RB_WAIT2) | take_empty) & ~kg_parity;
-            busy_clear_q[1] <= ((rb_state == RB_WAIT2) | take_empty) & kg_parity;
+            busy_clear_q[0] <= (rb_start | take_empty) & ~kg_parity;
+            busy_clear_q[1] <= (rb_start | take_empty) & kg_parity;
         end
     end
 
@@ -254,8 +245,8 @@ module stk_join_cap #(
 
     wire signed [15:0] na_x = last_nx;
     wire signed [15:0] na_y = last_ny;
-    wire signed [15:0] nb_x = is_segment ? kg_nx : start_nx;
-    wire signed [15:0] nb_y = is_segment ? kg_ny : start_ny;
+    wire signed [15:0] nb_x = is_segment ? kg_nx : rb_nx;
+    wire signed [15:0] nb_y = is_segment ? kg_ny : rb_ny;
     wire signed [12:0] width = {1'b0, half_width};
 
     wire signed [7:0]  nb_x_high  = nb_x[15:8];
@@ -309,11 +300,11 @@ module stk_join_cap #(
             s1_closed      <= kg_closed;
             s1_path_end    <= kg_path_end & ~is_segment;
             s1_empty       <= kg_empty;
-            s1_on          <= start_on;
+            s1_on          <= rb_on;
             s1_ax          <= is_segment ? kg_x0 : last_x;
             s1_ay          <= is_segment ? kg_y0 : last_y;
-            s1_bx          <= is_segment ? kg_x1 : start_x;
-            s1_by          <= is_segment ? kg_y1 : start_y;
+            s1_bx          <= is_segment ? kg_x1 : rb_x0;
+            s1_by          <= is_segment ? kg_y1 : rb_y0;
             s1_class       <= arc_class;
             s1_join        <= join_style;
             s1_cap         <= cap_style;
