@@ -203,15 +203,55 @@ otherwise. The tip is
     ty  = (uy * r1) >>> (18 - z)
     T   = ( sat16(Qx + s*tx), sat16(Qy + s*ty) )
 
-The join emits the one vertex T.
+The join emits the one vertex T, unless section 5.6 draws it as a fan.
 
 5.5 Bevel join
 --------------
 
 A bevel join emits no vertex. The strip triangles between the two bodies cover
-the bevel.
+the bevel, unless section 5.6 draws it as a fan.
 
-5.6 Arc tables
+5.6 Joins beside short sub-segments
+-----------------------------------
+
+The triangles of a miter or bevel join reach past Q to the inner corners
+Q - s*o and Q - s*o'. Each inner corner lies w times the sine of the turn past
+Q along the other sub-segment, so the join stays inside the stroke only where
+that sub-segment is at least as long. A shorter sub-segment, such as a dash
+piece cut just past a vertex, would leave part of a triangle outside the
+stroke, and the join is then drawn as a fan around Q. The inner reach h, and
+the test of a sub-segment from (x0, y0) to (x1, y1), are
+
+::
+
+    h     = (w * |cross >>> 14|) >> 14              U12.4
+    short = (x1 - x0)^2 + (y1 - y0)^2 < h^2
+
+A miter join leans on both sub-segments and becomes a fan when either of them
+is short. A bevel join leans on the sub-segment before it for a left turn and
+on the one after it for a right turn, and becomes a fan when that one is
+short. A straight continuation has h = 0 and never becomes a fan.
+
+The fan takes the place of the join's vertices as listed below.
+
+=====  ==================  ==============
+Turn   Miter               Bevel
+=====  ==================  ==============
+Left   Q, T, Q, O0'        Q, O0'
+Right  O1, Q, T, O0'       O1, Q, O0'
+=====  ==================  ==============
+
+For a left turn O1 is R1, the last vertex of the body before the join. The
+strip then holds the triangles (Q, O1, T) and (Q, T, O0') of a miter, or
+(Q, O1, O0') of a bevel. Every other triangle of the join has no area,
+because Q lies on the line from L1 to R1 and on the line from L0' to R0'.
+
+The generator passes at most four vertices per cycle. A fan and the body after
+it fit in the two cycles of a segment slot, except for a sub-segment that also
+ends its piece at a dash boundary, which takes a third cycle. A closing join
+drawn as a fan takes two cycles.
+
+5.7 Arc tables
 --------------
 
 For each width class c (0 to 8) the arc step is
@@ -236,7 +276,7 @@ of section 2. The step keeps half of the quarter-pixel chord error in reserve
 for the rounding of the normal, the offset and the arc point, so the polygon's
 chord error stays under a quarter pixel at the top of every class.
 
-5.7 Arc points
+5.8 Arc points
 --------------
 
 An arc around centre C starts at the offset vector v (raw units) and turns in
@@ -251,14 +291,14 @@ For a join, K is the number of k with ``cos_c[k] > dots``. For a cap, K is the
 number of k with ``cos_c[k] > -16384``. A join or cap with K points takes
 ceil(K / ROTATORS) cycles of arc output.
 
-5.8 Round join
+5.9 Round join
 --------------
 
 A round join at Q emits O1, then the pair (Q, A_k) for k = 1 to K, then Q and
 O0', where v = s*o and C = Q. That is 2K + 3 vertices.
 
-5.9 Caps
---------
+5.10 Caps
+---------
 
 The end cap follows the last body of an open subpath, at its last point Q with
 offset o. The deferred start cap is drawn at the subpath's end as a piece of
@@ -279,15 +319,16 @@ at the subpath's end in the drawn state. The start cap piece is drawn when the
 subpath is open, cap_style is not butt, and the subpath starts in the drawn
 state (bit 31 of AB1 entry 0). Dash boundaries inside a subpath get no cap.
 
-5.10 Closing join
------------------
+5.11 Closing join
+------------------
 
 A closed subpath whose closing sub-segment ends drawn at P0, and whose first
 sub-segment starts drawn, gets the join of section 5.3 between the closing
 sub-segment's normal and n0, followed by the two vertices P0 + o0 and
-P0 - o0.
+P0 - o0. The join is drawn as a fan under the rule of section 5.6, with the
+first sub-segment as the one after it.
 
-5.11 Read-back
+5.12 Read-back
 --------------
 
 At a subpath's end the generator reads entry 0 of the subpath's vertex bank
@@ -295,7 +336,7 @@ At a subpath's end the generator reads entry 0 of the subpath's vertex bank
 the parity's busy flag. A subpath without a segment clears its flag without a
 read.
 
-5.12 Piece order
+5.13 Piece order
 ----------------
 
 The generator's vertex stream for one subpath is, in order:

@@ -168,6 +168,10 @@ datapath specification. The stream obeys these rules.
   It is written as soon as the path end is processed, without waiting for
   more input.
 - A path that draws nothing writes no word.
+- Every triangle lies inside the union of the bodies, joins and caps of its
+  own piece, up to the rounding of the vertices. The triangles of a join lean
+  only on its own two sub-segments, also where one of them is shorter than the
+  half-width.
 
 5.3 Path end
 ------------

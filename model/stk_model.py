@@ -327,18 +327,53 @@ def fan(centre, points):
     return vertices
 
 
-def join_vertices(point, normal, next_normal, config):
-    """Join vertices at point, and the kind of join that was drawn."""
+def squared_length(start, end):
+    return (end[0] - start[0]) ** 2 + (end[1] - start[1]) ** 2
+
+
+def inner_reach(half_width, cross):
+    return (half_width * abs(cross >> 14)) >> 14
+
+
+def fan_join(point, normal, next_normal, half_width, side, tip):
+    """Miter or bevel drawn around point, for a join beside a short sub-segment."""
+    outer_end = add(point, scale(side, offset(half_width, normal)))
+    outer_start = add(point, scale(side, offset(half_width, next_normal)))
+    if side < 0:
+        # R1 is the outer corner already, and Q before O0' makes the step to
+        # the next body's L0' a triangle of zero area.
+        middle = [point, tip, point] if tip is not None else [point]
+        return middle + [outer_start]
+    middle = [point, tip] if tip is not None else [point]
+    return [outer_end] + middle + [outer_start]
+
+
+def join_vertices(point, normal, next_normal, config, before=None, after=None):
+    """Join vertices at point, and the kind of join that was drawn.
+
+    before and after are the squared lengths of the sub-segments that end and
+    start at point. A length that is not given counts as long.
+    """
     w = config.half_width
     turn = classify(normal, next_normal)
     if turn.kind == "straight":
         return [], "straight", turn
 
+    reach = inner_reach(w, turn.cross)
+    short_before = before is not None and before < reach * reach
+    short_after = after is not None and after < reach * reach
+
     style = config.join_kind
     if style == JOIN_MITER and is_miter(turn.dots, config.thr):
         tip = miter_tip(point, normal, next_normal, w, turn.side, turn.dots)
+        if short_before or short_after:
+            return fan_join(point, normal, next_normal, w, turn.side, (tip.x, tip.y)), "miter", turn
         return [(tip.x, tip.y)], "miter", turn
     if style != JOIN_ROUND:
+        # A bevel's triangles lean on one sub-segment, set by the turn
+        leaned_on_short = short_before if turn.side < 0 else short_after
+        if leaned_on_short:
+            return fan_join(point, normal, next_normal, w, turn.side, None), "bevel", turn
         return [], "bevel", turn
 
     o = offset(w, normal)
@@ -489,6 +524,8 @@ class Subpath:
         self.piece_open = False
         self.piece_normal = None
         self.piece_end_point = None
+        self.piece_squared_length = None
+        self.first_squared_length = None
 
 
 class Stroker:
@@ -600,6 +637,8 @@ class Stroker:
             # from P to Q, so t1 = len is mapped to Q before t1 = 0 to P.
             p = dash_point(start, end, normal, length, t0)
             q = end if t1 == length else dash_point(start, end, normal, length, t1)
+            if index == 0 and t0 == 0:
+                subpath.first_squared_length = squared_length(p, q)
             self.generate_subsegment(subpath, p, q, normal, piece_start, boundary_end,
                                      Segment(start, end, normal, length, closing,
                                              self.beat_index, index))
@@ -609,11 +648,13 @@ class Stroker:
     def generate_subsegment(self, subpath, p, q, normal, piece_start, piece_end, segment):
         config = subpath.config
         body = body_vertices(p, q, normal, config.half_width)
+        span = squared_length(p, q)
 
         if piece_start:
             self.emit(body[0])
         else:
-            join, kind, turn = join_vertices(p, subpath.piece_normal, normal, config)
+            join, kind, turn = join_vertices(p, subpath.piece_normal, normal, config,
+                                             subpath.piece_squared_length, span)
             first_vertex = len(self.vertices)
             self.emit(*join)
             if kind == "round":
@@ -631,6 +672,7 @@ class Stroker:
             subpath.piece_open = True
             subpath.piece_normal = normal
             subpath.piece_end_point = q
+            subpath.piece_squared_length = span
 
     def generate_end(self, subpath, closed):
         config = subpath.config
@@ -643,7 +685,9 @@ class Stroker:
             if subpath.piece_open:
                 if subpath.start_on:
                     join, kind, turn = join_vertices(subpath.first_point, subpath.piece_normal,
-                                                     subpath.first_normal, config)
+                                                     subpath.first_normal, config,
+                                                     subpath.piece_squared_length,
+                                                     subpath.first_squared_length)
                     if kind == "round":
                         self.arcs.append(ArcRecord(self.beat_index, "closing",
                                                    join_arc_count(config.arc, turn.dots)))

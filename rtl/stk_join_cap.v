@@ -69,6 +69,10 @@ module stk_join_cap #(
     localparam [3:0] V_A_MINUS_OA  = 4'd8;
     localparam [3:0] V_START_LEFT  = 4'd9;
     localparam [3:0] V_START_RIGHT = 4'd10;
+    localparam [3:0] V_A_POINT     = 4'd11;
+    localparam [3:0] V_B_POINT     = 4'd12;
+    localparam [3:0] V_A_PLUS_OA   = 4'd13;
+    localparam [3:0] V_B_PLUS_OA   = 4'd14;
 
     // slot terms: base point, offset term, side term
     localparam [2:0] TERM_ZERO     = 3'd0;
@@ -254,6 +258,13 @@ module stk_join_cap #(
     wire signed [7:0]  nb_y_high  = nb_y[15:8];
     wire signed [8:0]  nb_y_low   = {1'b0, nb_y[7:0]};
 
+    // Each axis of the sub-segment is held to 8191. The inner reach stays
+    // below 4100, so a longer axis is never short.
+    wire signed [16:0] extent_x     = $signed({kg_x1[15], kg_x1}) - $signed({kg_x0[15], kg_x0});
+    wire signed [16:0] extent_y     = $signed({kg_y1[15], kg_y1}) - $signed({kg_y0[15], kg_y0});
+    wire        [16:0] extent_x_abs = extent_x[16] ? -extent_x : extent_x;
+    wire        [16:0] extent_y_abs = extent_y[16] ? -extent_y : extent_y;
+
     reg               s1_segment;
     reg               s1_piece_start;
     reg               s1_piece_end;
@@ -262,6 +273,10 @@ module stk_join_cap #(
     reg               s1_path_end;
     reg               s1_empty;
     reg               s1_on;
+    reg               s1_first;
+    reg [11:0]        s1_width;
+    reg [12:0]        s1_extent_x;
+    reg [12:0]        s1_extent_y;
     reg [15:0]        s1_ax;
     reg [15:0]        s1_ay;
     reg [15:0]        s1_bx;
@@ -301,6 +316,10 @@ module stk_join_cap #(
             s1_path_end    <= kg_path_end & ~is_segment;
             s1_empty       <= kg_empty;
             s1_on          <= rb_on;
+            s1_first       <= kg_first;
+            s1_width       <= half_width;
+            s1_extent_x    <= (extent_x_abs > 17'd8191) ? 13'd8191 : extent_x_abs[12:0];
+            s1_extent_y    <= (extent_y_abs > 17'd8191) ? 13'd8191 : extent_y_abs[12:0];
             s1_ax          <= is_segment ? kg_x0 : last_x;
             s1_ay          <= is_segment ? kg_y0 : last_y;
             s1_bx          <= is_segment ? kg_x1 : rb_x0;
@@ -340,6 +359,16 @@ module stk_join_cap #(
     wire [28:0] wn_x_full = {s1_ox_high, 8'd0} + {{7{s1_ox_low[21]}}, s1_ox_low};
     wire [28:0] wn_y_full = {s1_oy_high, 8'd0} + {{7{s1_oy_low[21]}}, s1_oy_low};
 
+    // squared sub-segment length, the first sub-segment's for an end record
+    wire [26:0] span = s1_extent_x * s1_extent_x + s1_extent_y * s1_extent_y;
+    reg  [26:0] first_span;
+
+    always @(posedge clk) begin
+        if (s2_load & s1_valid & s1_segment & s1_first) begin
+            first_span <= span;
+        end
+    end
+
     reg               s2_segment;
     reg               s2_piece_start;
     reg               s2_piece_end;
@@ -348,6 +377,9 @@ module stk_join_cap #(
     reg               s2_path_end;
     reg               s2_empty;
     reg               s2_on;
+    reg [11:0]        s2_width;
+    reg signed [18:0] s2_cross;
+    reg [26:0]        s2_span;
     reg [15:0]        s2_ax;
     reg [15:0]        s2_ay;
     reg [15:0]        s2_bx;
@@ -381,6 +413,9 @@ module stk_join_cap #(
             s2_path_end       <= s1_path_end;
             s2_empty          <= s1_empty;
             s2_on             <= s1_on;
+            s2_width          <= s1_width;
+            s2_cross          <= cross_full[32:14];
+            s2_span           <= s1_segment ? span : first_span;
             s2_ax             <= s1_ax;
             s2_ay             <= s1_ay;
             s2_bx             <= s1_bx;
@@ -457,6 +492,10 @@ module stk_join_cap #(
     wire [28:0] ux_full = last_wn_x + s2_wn_x;
     wire [28:0] uy_full = last_wn_y + s2_wn_y;
 
+    // inner reach h = (w * |cross >>> 14|) >> 14
+    wire [18:0] sine       = s2_cross[18] ? -s2_cross : s2_cross;
+    wire [27:0] reach_full = s2_width * sine[15:0];
+
     // offsets round to nearest, the bisector does not
     wire [28:0] oa_x_full = last_wn_x + 29'd8192;
     wire [28:0] oa_y_full = last_wn_y + 29'd8192;
@@ -471,6 +510,8 @@ module stk_join_cap #(
     reg               s3_path_end;
     reg               s3_empty;
     reg               s3_on;
+    reg [13:0]        s3_reach;
+    reg [26:0]        s3_span;
     reg [15:0]        s3_ax;
     reg [15:0]        s3_ay;
     reg [15:0]        s3_bx;
@@ -508,6 +549,8 @@ module stk_join_cap #(
             s3_path_end    <= s2_path_end;
             s3_empty       <= s2_empty;
             s3_on          <= s2_on;
+            s3_reach       <= reach_full[27:14];
+            s3_span        <= s2_span;
             s3_ax          <= s2_ax;
             s3_ay          <= s2_ay;
             s3_bx          <= s2_bx;
@@ -541,6 +584,8 @@ module stk_join_cap #(
     reg               s4_path_end;
     reg               s4_empty;
     reg               s4_on;
+    reg [27:0]        s4_reach_squared;
+    reg [26:0]        s4_span;
     reg [15:0]        s4_ax;
     reg [15:0]        s4_ay;
     reg [15:0]        s4_bx;
@@ -579,6 +624,8 @@ module stk_join_cap #(
             s4_path_end    <= s3_path_end;
             s4_empty       <= s3_empty;
             s4_on          <= s3_on;
+            s4_reach_squared <= s3_reach * s3_reach;
+            s4_span        <= s3_span;
             s4_ax          <= s3_ax;
             s4_ay          <= s3_ay;
             s4_bx          <= s3_bx;
@@ -603,6 +650,23 @@ module stk_join_cap #(
 
     wire [31:0] e_full = {s4_e_high, 8'd0} + {8'd0, s4_e_low};
 
+    // A join whose triangles lean on a sub-segment shorter than the inner
+    // reach is drawn as a fan around its point. A miter leans on both
+    // sub-segments, a bevel on the one before it for a left turn and on the
+    // one after it for a right turn. A straight join has h = 0.
+    reg  [26:0] last_span;
+
+    always @(posedge clk) begin
+        if (s5_load & s4_valid & s4_segment) begin
+            last_span <= s4_span;
+        end
+    end
+
+    wire short_before = {1'b0, last_span} < s4_reach_squared;
+    wire short_after  = {1'b0, s4_span} < s4_reach_squared;
+    wire fan_join     = (s4_join_kind == JOIN_MITER) ? (short_before | short_after) :
+                        (s4_join_kind == JOIN_NONE) & (s4_left ? short_before : short_after);
+
     reg               s5_segment;
     reg               s5_piece_start;
     reg               s5_piece_end;
@@ -611,6 +675,7 @@ module stk_join_cap #(
     reg               s5_path_end;
     reg               s5_empty;
     reg               s5_on;
+    reg               s5_fan;
     reg [15:0]        s5_ax;
     reg [15:0]        s5_ay;
     reg [15:0]        s5_bx;
@@ -648,6 +713,7 @@ module stk_join_cap #(
             s5_path_end    <= s4_path_end;
             s5_empty       <= s4_empty;
             s5_on          <= s4_on;
+            s5_fan         <= fan_join;
             s5_ax          <= s4_ax;
             s5_ay          <= s4_ay;
             s5_bx          <= s4_bx;
@@ -686,6 +752,21 @@ module stk_join_cap #(
     wire [3:0] left_b_code = s5_left ? V_B_MINUS_OB : V_B_PLUS_OB;
     wire [1:0] join_vector = s5_left ? VECTOR_MINUS_OA : VECTOR_OA;
 
+    // Fan join: O1, Q, T, O0' for a right turn. A left turn drops O1, which
+    // is R1 already, and repeats Q ahead of O0' so that the step to L0' has
+    // no area. A bevel has no T. O0' opens the tail, which keeps the head to
+    // three codes.
+    wire [3:0]  fan_point = s5_segment ? V_A_POINT : V_B_POINT;
+    wire [3:0]  fan_tip   = s5_segment ? V_TIP_A : V_TIP_B;
+    wire [3:0]  fan_end   = s5_segment ? V_A_PLUS_OA : V_B_PLUS_OA;
+    wire [3:0]  fan_start = s5_segment ? left_a_code : left_b_code;
+
+    wire [11:0] fan_codes = join_miter ? (s5_left ? {fan_point, fan_tip, fan_point}
+                                                  : {fan_tip, fan_point, fan_end}) :
+                                         (s5_left ? {8'd0, fan_point}
+                                                  : {4'd0, fan_point, fan_end});
+    wire [1:0]  fan_count = join_miter ? 2'd3 : (s5_left ? 2'd1 : 2'd2);
+
     reg [11:0] head_codes;
     reg [1:0]  head_count;
     reg        head_arc;
@@ -715,6 +796,9 @@ module stk_join_cap #(
             if (s5_piece_start) begin
                 head_codes = {8'd0, V_A_PLUS_OB};
                 head_count = 2'd1;
+            end else if (s5_fan) begin
+                head_codes = fan_codes;
+                head_count = fan_count;
             end else if (join_miter) begin
                 head_codes = {8'd0, V_TIP_A};
                 head_count = 2'd1;
@@ -734,12 +818,19 @@ module stk_join_cap #(
                 tail_codes = {8'd0, V_B_MINUS_OB, V_B_PLUS_OB, V_A_MINUS_OB, V_A_PLUS_OB};
                 tail_count = 3'd4;
             end
+            if (!s5_piece_start & s5_fan) begin
+                tail_codes = {tail_codes[19:0], fan_start};
+                tail_count = tail_count + 3'd1;
+            end
 
         end else if (!s5_empty && s5_closed) begin
 
             // closing join
             if (s5_piece_open & s5_on) begin
-                if (join_miter) begin
+                if (s5_fan) begin
+                    head_codes = fan_codes;
+                    head_count = fan_count;
+                end else if (join_miter) begin
                     head_codes = {8'd0, V_TIP_B};
                     head_count = 2'd1;
                 end else if (join_round) begin
@@ -750,8 +841,13 @@ module stk_join_cap #(
                     head_arc_vector        = join_vector;
                     head_arc_turn_negative = ~s5_left;
                 end
-                tail_codes = {12'd0, V_B_MINUS_OB, V_B_MINUS_OB, V_B_PLUS_OB};
-                tail_count = 3'd3;
+                if (s5_fan) begin
+                    tail_codes = {8'd0, V_B_MINUS_OB, V_B_MINUS_OB, V_B_PLUS_OB, fan_start};
+                    tail_count = 3'd4;
+                end else begin
+                    tail_codes = {12'd0, V_B_MINUS_OB, V_B_MINUS_OB, V_B_PLUS_OB};
+                    tail_count = 3'd3;
+                end
             end else if (s5_piece_open) begin
                 head_codes = {8'd0, V_A_MINUS_OA};
                 head_count = 2'd1;
@@ -1040,6 +1136,10 @@ module stk_join_cap #(
                 V_A_MINUS_OA:  fixed_item = {1'b1, 1'b0, TERM_MINUS_OA, SIDE_ZERO};
                 V_START_LEFT:  fixed_item = {1'b1, 1'b1, TERM_PLUS_OB,  SIDE_BEHIND_OB};
                 V_START_RIGHT: fixed_item = {1'b1, 1'b1, TERM_MINUS_OB, SIDE_BEHIND_OB};
+                V_A_POINT:     fixed_item = {1'b1, 1'b0, TERM_ZERO,     SIDE_ZERO};
+                V_B_POINT:     fixed_item = {1'b1, 1'b1, TERM_ZERO,     SIDE_ZERO};
+                V_A_PLUS_OA:   fixed_item = {1'b1, 1'b0, TERM_PLUS_OA,  SIDE_ZERO};
+                V_B_PLUS_OA:   fixed_item = {1'b1, 1'b1, TERM_PLUS_OA,  SIDE_ZERO};
                 default:       fixed_item = {1'b1, 1'b0, TERM_ZERO,     SIDE_ZERO};
             endcase
         end
@@ -1731,8 +1831,9 @@ module stk_join_cap #(
     end
 
     // Unused input fields and the dropped low bits of the products
-    wire unused = &{1'b0, kg_first, kg_closing, kg_value[15:12], kg_derived[19:17],
-                    dot_full[13:0], dot_plus_one[13:0], cross_full[31:0],
+    wire unused = &{1'b0, kg_closing, kg_value[15:12], kg_derived[19:17],
+                    dot_full[13:0], dot_plus_one[13:0], cross_full[13:0],
+                    sine[18:16], reach_full[13:0],
                     oa_x_full[13:0], oa_y_full[13:0], ob_x_full[13:0], ob_y_full[13:0],
                     ux_full[12:0], uy_full[12:0], s2_a[18:16], e_full[15:0],
                     r1_full[14:0], tx_shifted[33:24], ty_shifted[33:24],

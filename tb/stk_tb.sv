@@ -935,6 +935,27 @@ module stk_tb;
                        iteration, strip[i], strip[i + 1], strip[i + 2]));
   endtask
 
+  // With nothing left to pack, the restart repeats the case's first vertex,
+  // which shifts the case's first path by one vertex up to its padding.
+  function automatic bit restart_on_first();
+    reg [31:0] expected_vertex;
+    bit        ok;
+    for (integer m = 1; m <= word_count; m++) begin
+      ok = 1'b1;
+      for (integer i = m; i < word_count && ok; i++)
+        if (capture[i] !== words[i])
+          ok = 1'b0;
+      for (integer k = 0; k < 4 * m && ok; k++) begin
+        expected_vertex = (k == 0) ? words[0][31:0] : words[(k - 1) / 4][32 * ((k - 1) % 4) +: 32];
+        if (capture[k / 4][32 * (k % 4) +: 32] !== expected_vertex)
+          ok = 1'b0;
+      end
+      if (ok)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic check_tail(input integer iteration);
     integer start;
     if (capture_count > MAX_CAPTURE) begin
@@ -947,6 +968,8 @@ module stk_tb;
       return;
     end
     start = capture_count - word_count;
+    if (start == 0 && restart_on_first())
+      return;
     for (integer i = 0; i < word_count; i++)
       if (capture[start + i] !== words[i]) begin
         fail($sformatf("reset %0d: word %0d of %s is %s, expected %s (after %0d tail words)",

@@ -159,7 +159,6 @@ Open (each is listed in signoff/pending):
   estimate of 36,000. The locked limits now plan this size and set the
   ceiling at 210,000 cells; doc/specification.rst, section 4.4, gives the
   size by unit.
-- Two overdraw cases of the model's geometry check.
 
 ## Using the repository
 
