@@ -30,7 +30,7 @@ STAGE        := scripts/run_stage
 OPENROAD     := openroad -no_init -exit
 SETTINGS     := flow/load.tcl flow/config/stk.tcl
 
-.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts shift grt route antenna spef eco eco-spef fix fix-spef fix2 final report gds views signoff own-checks check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
+.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts shift trunks grt route antenna spef eco eco-spef fix fix-spef fix2 final report gds views signoff own-checks check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
 
 all: gds report views
 
@@ -125,7 +125,7 @@ place: scan
 # ----------------------------------------------------------------------------
 
 cts: place
-	$(STAGE) 4_cts $(cts_db) flow/cts.tcl flow/channels.tcl flow/fanout.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(place_db) -- \
+	$(STAGE) 4_cts $(cts_db) flow/cts.tcl flow/clock_tree.tcl flow/channels.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(place_db) -- \
 	    env SDC=$(FLOW_SDC) IN_DB=$(place_db) OUT_DB=$(cts_db) CTS_REPAIR=$(CTS_REPAIR) $(OPENROAD) flow/cts.tcl
 
 # Hold and removal in shift mode, repaired after the trees in a session of
@@ -136,9 +136,16 @@ shift: cts
 	$(STAGE) 4_shift $(shift_db) flow/shift_hold.tcl flow/channels.tcl $(SETTINGS) $(SHIFT_SDC) $(DERATE) $(cts_db) -- \
 	    env SHIFT_SDC=$(SHIFT_SDC) IN_DB=$(cts_db) OUT_DB=$(shift_db) $(OPENROAD) flow/shift_hold.tcl
 
-grt: shift
-	$(STAGE) 5_1_grt $(grt_db) flow/global_route.tcl flow/channels.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(shift_db) -- \
-	    env SDC=$(FLOW_SDC) IN_DB=$(shift_db) OUT_DB=$(grt_db) GRT_REPAIR=$(GRT_REPAIR) $(OPENROAD) flow/global_route.tcl
+# Clock trunks routed alone, before any signal net, and kept from then on
+trunks_db     := $(BUILD_DIR)/5_0_trunks.odb
+
+trunks: shift
+	$(STAGE) 5_0_trunks $(trunks_db) flow/route_trunks.tcl $(SETTINGS) $(shift_db) -- \
+	    env IN_DB=$(shift_db) OUT_DB=$(trunks_db) $(OPENROAD) flow/route_trunks.tcl
+
+grt: trunks
+	$(STAGE) 5_1_grt $(grt_db) flow/global_route.tcl flow/grid.tcl flow/channels.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(trunks_db) -- \
+	    env SDC=$(FLOW_SDC) IN_DB=$(trunks_db) OUT_DB=$(grt_db) GRT_REPAIR=$(GRT_REPAIR) $(OPENROAD) flow/global_route.tcl
 
 route: grt
 	$(STAGE) 5_2_route $(route_db) flow/detail_route.tcl $(SETTINGS) $(grt_db) -- \
@@ -179,7 +186,7 @@ eco_placed_db := $(BUILD_DIR)/5_3_eco_placed.odb
 eco_reroute   := $(BUILD_DIR)/5_3_eco_reroute.txt
 
 eco: spef
-	$(STAGE) 5_3_eco $(eco_db) flow/eco.tcl flow/eco_route.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(antenna_db) $(route_spef) $(route_spef_fast) -- \
+	$(STAGE) 5_3_eco $(eco_db) flow/eco.tcl flow/eco_route.tcl flow/grid.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(antenna_db) $(route_spef) $(route_spef_fast) -- \
 	    sh -c 'rm -f $(eco_db) $(eco_placed_db) $(eco_reroute) $(REPORT_DIR)/5_3_eco_drc.rpt && \
 	        env SDC=$(FLOW_SDC) IN_DB=$(antenna_db) IN_SPEF=$(route_spef) IN_SPEF_FAST=$(route_spef_fast) \
 	            OUT_DB=$(eco_db) PLACED_DB=$(eco_placed_db) ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl || exit 1; \
@@ -220,7 +227,7 @@ eco-spef: eco
 	    $(call extract_corners,$(eco_db),$(eco_spef),$(eco_spef_fast))
 
 fix: eco-spef
-	$(STAGE) 5_4_fix $(fix_db) flow/fix.tcl flow/eco_route.tcl scripts/fix_route $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(eco_db) $(eco_spef) $(eco_spef_fast) $(REPORT_DIR)/5_3_eco_drc.rpt $(REPORT_DIR)/5_2_route_drc.rpt -- \
+	$(STAGE) 5_4_fix $(fix_db) flow/fix.tcl flow/grid.tcl flow/eco_route.tcl scripts/fix_route $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(eco_db) $(eco_spef) $(eco_spef_fast) $(REPORT_DIR)/5_3_eco_drc.rpt $(REPORT_DIR)/5_2_route_drc.rpt -- \
 	    sh -c 'rm -f $(fix_db) $(fix_placed_db) $(fix_reroute) && rm -rf $(fix_reports) && mkdir -p $(fix_reports) && \
 	        drc=$(REPORT_DIR)/5_3_eco_drc.rpt; [ -f $$drc ] || drc=$(REPORT_DIR)/5_2_route_drc.rpt; \
 	        env SDC=$(FLOW_SDC) IN_DB=$(eco_db) IN_SPEF=$(eco_spef) IN_SPEF_FAST=$(eco_spef_fast) IN_DRC=$$drc \
@@ -233,7 +240,7 @@ fix-spef: fix
 	    $(call extract_corners,$(fix_db),$(fix_spef),$(fix_spef_fast))
 
 fix2: fix-spef
-	$(STAGE) 5_5_fix $(fix2_db) flow/fix.tcl flow/eco_route.tcl scripts/fix_route $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(fix_db) $(fix_spef) $(fix_spef_fast) $(fix_reports)/5_4_fix_drc.rpt -- \
+	$(STAGE) 5_5_fix $(fix2_db) flow/fix.tcl flow/grid.tcl flow/eco_route.tcl scripts/fix_route $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(fix_db) $(fix_spef) $(fix_spef_fast) $(fix_reports)/5_4_fix_drc.rpt -- \
 	    sh -c 'rm -f $(fix2_db) $(fix2_placed_db) $(fix2_reroute) && rm -rf $(fix2_reports) && mkdir -p $(fix2_reports) && \
 	        env SDC=$(FLOW_SDC) IN_DB=$(fix_db) IN_SPEF=$(fix_spef) IN_SPEF_FAST=$(fix_spef_fast) IN_DRC=$(fix_reports)/5_4_fix_drc.rpt \
 	            FIX_TAG=5_5_fix FIX_PREFIX=fix2 \

@@ -86,3 +86,41 @@ No.   Failing case                                Severity  Fix                 
       throughput of short curved joins                      miter path, and the throughput rule has no
                                                             start-up allowance
 ====  ==========================================  ========  ==========================================  ==============================================
+
+3. Implementation review
+========================
+
+The first full layout and its sign-off (runs r11 to r12s) were read against
+the specification's targets. The cases below were found, each with the fix
+that answers it and the run that closes it or, where it is still open, the
+run that measured it last.
+
+====  ==========================================  ========  ==========================================  ==============================================
+No.   Failing case                                Severity  Fix                                         Closed by
+====  ==========================================  ========  ==========================================  ==============================================
+18    The bench put round joins and caps 2        Medium    Arc points and dash boundaries counted by   bench runs joins, caps and dashes
+      cycles over ceil(points / ROTATORS)                   the bit-exact model for each case; the      (round_cycles_excess -0.184,
+      from an outdated arc table and real                   excess printed per item in a steady         dash_cycles_excess -0.060)
+      normals; dash boundaries had no figure                window
+19    Subpath ends waited two cycles for the      Low       Busy flag cleared at the grant, end record  bench runs joins and short (two 2-vertex
+      read-back, and a dash offset walk took a              taken a cycle earlier; the offset walk      subpaths in 15 cycles, not 17)
+      cycle that is no boundary                             ends on the segment's first step
+20    A dash piece shorter than the half-width    Medium    A join beside a short sub-segment is drawn  model/check_geometry.py (139 of 139)
+      is overdrawn by up to 0.47 px beside a                as a fan round the join point (datapath
+      miter; solid short segments by up to                  section 5.6)
+      83.6 px
+21    212 clock pins over 0.35 ns at the slow     High      The project's own clock trees: leaf groups  run r15 (open: 8 pins at 0.359 ns on the
+      corner; the tree builder's last branches              and star levels with one buffer a child,    placement estimate, run r15a)
+      drive 10 to 23 cluster buffers over up to             gates at their loads' centre, SRAM clock
+      1,300 um                                              pins driven beside the face
+22    Trunk wire on met4 and met5 at double       High      Trunks routed first and alone with met1 to  run r15 (trunk figure 97.72% in run r15a's
+      width 76.29%; 45 data nets on met5                    met3 blocked away from their pins, kept     trunk routing, with 1.5 um pin windows)
+                                                            without guides; signals on met1 to met4
+23    703 overflow at the SRAM top faces          High      Macro top edges on the gcell grid           run r15 (a trial left 4 of 171)
+                                                            (-grid_origin had no effect)
+24    Every ECO and fix round rerouted every      Medium    Trunks keep their wires; the routers find   run r15
+      trunk and could bring back a cleared                  them without guides
+      violation
+25    One antenna net left by the fix stage       High      Diode rounds with rerouting in the antenna  run r15
+      (111 nets after detailed routing)                     stage after detailed routing
+====  ==========================================  ========  ==========================================  ==============================================

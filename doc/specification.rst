@@ -257,18 +257,22 @@ synth          synth.tcl             Yosys, delay mapping at ss_100C_1v60, units
                channels.tcl,         buffer trees on scan_en and test_mode,
                fanout.tcl            repair_design, cells that join two gaps of a
                                      macro column moved beside it, detailed placement
-4_cts          cts.tcl, fanout.tcl   clock trees, register clock pins moved off branch
-                                     nets, long clock wires buffered, test clock tap,
+4_cts          cts.tcl,              clock gates and the multiplexer at their loads'
+               clock_tree.tcl        centre, the project's clock trees, test clock tap,
                                      trunk rule, setup and hold repair against the
                                      built trees
 4_shift        shift_hold.tcl        hold and removal repair in shift mode, in a
                                      session of its own
-5_1_grt        global_route.tcl      global routing; slew, capacitance, setup and hold
-                                     repair on the global routes; antenna diodes; each
-                                     followed by an incremental reroute
-5_2_route      detail_route.tcl      detailed routing
-5_2_antenna    antenna.tcl           port buffer names without brackets, antenna check
-                                     (and, when set, diodes and rerouting)
+5_0_trunks     route_trunks.tcl      clock trunks routed alone on met4 and met5, then
+                                     kept without guides
+5_1_grt        global_route.tcl,     global routing of every other net on met1 to
+               grid.tcl              met4, stopping on overflow; slew, capacitance,
+                                     setup and hold repair on the global routes;
+                                     antenna diodes; each followed by an incremental
+                                     reroute
+5_2_route      detail_route.tcl      detailed routing on met1 to met4
+5_2_antenna    antenna.tcl           port buffer names without brackets, antenna check,
+                                     up to three rounds of diodes and rerouting
 5_2_spef       extract.tcl           OpenRCX extraction at each corner, each in a
                                      session of its own
 5_3_eco        eco.tcl,              slew, capacitance, hold and setup repair on the
@@ -325,79 +329,126 @@ domains.
 7.1 Clock trees
 ---------------
 
-Each clock port drives one clkbuf_16 beside its pin, and the tree builder
-starts from that buffer's output. Trunk nets, those that feed only clock
-buffers, carry a non-default rule of twice the minimum width on met4 (0.60 um)
-and met5 (3.20 um), and global routing keeps them on met4 and met5. Leaf nets,
-which reach registers, clock gates, the clock multiplexer or the SRAMs, route
-on met1 to met4 like data signals. The port budgets are measured from the
-mean clock arrival of the built tree, so the constraints are read again once
-the tree stands and before timing repair.
+The trees are built by the project's own builder (``flow/clock_tree.tcl``),
+planned as follows before run r15. Each clock port drives one clkbuf_16
+beside its pin. Registers are grouped by recursive halving into leaf groups
+of at most 20 within 120 um, each driven by a clkbuf_8 at the group's
+centre. An SRAM clock pin is a leaf group of its own, so that its buffer is
+placed beside the macro's face and the leaf wire is a few micrometres long.
+The leaf buffers are split by halving the longer side of their box, two
+halvings a level, until no region holds more than twelve of them; a
+clkbuf_16 at each region's centre drives them. Above the regions, every node
+of the split drives each of its children from a clkbuf_16 of its own placed
+at the node's centre (its hub), so that each such buffer drives a single
+wire to a single child. A level whose wires run over 900 um gets a repeater
+half way on every wire of the level. Every register of a tree therefore
+passes the same number of stages. The planned structure is listed below.
 
-The trees aim at 0.22 ns of clock slew at the slow corner, tighter than
-the specification's 0.35 ns, because sign-off also holds register clock pins
-to 150 ps at the typical corner; the built trees do not meet either figure
-at the slow corner (below). Each cluster of up to 20 registers within 60 um
-has a clkbuf_8 of its own, and the builder adds no dummy loads. Run r07's
-trees, with the builder's own clkbuf_16 at each cluster and 689 dummy loads,
-read 0.484 ns at the inputs of the cluster buffers once extracted: the nets
-above the clusters carried up to 23 clkbuf_16 inputs of 7.5 fF each. The
-builder puts a buffer every 300 um along the long branches and balances
-them; no buffer is added inside the tree after it. Run r08's first tree
-left those wires to a later repair (``repair_clock_nets``, a buffer every
-400 um), whose buffers it had not balanced, and its setup slack after the
-tree's repair was -0.358 ns against +0.060 ns with the builder's own buffers
-(run r08). The ``clock_max_wire_length`` setting that the later repair read
-is no longer used. After the tree builder, every register clock pin that
-hangs on a net that also feeds clock buffers and sees more than 0.20 ns
-moves to the nearest leaf net of its own clock.
+=================  ===========================================  ==========
+Tree               Levels below the port buffer                 Stages
+=================  ===========================================  ==========
+stk_clk            root repeater, four star levels, region,     8
+                   leaf
+ras_clk            multiplexer, star level, region, leaf         4 and mux
+gated (each gate)  gate, star level, region, leaf                3 or 4
+=================  ===========================================  ==========
 
-The insertion delays and slews that runs r07 and r08 gave for their trials
-on the placement estimate (0.218 ns worst slew, 1.58 to 2.76 ns of stk_clk
-insertion, no pin over 0.35 ns) are void: the project's clock check then
-estimated the parasitics before it propagated the clocks, and the estimate
-leaves out the nets of ideal clocks, so the trees had no wires. With the
-check mended, run r08's 4_cts database reads 3.80 to 5.36 ns of stk_clk
-insertion and 327 clock pins over 0.35 ns on the placement estimate (met3's
-wire values), and run r09's final database 3.05 to 4.43 ns and 182 pins
-once extracted. The stk_clk tree has about ten levels of clkbuf_16 at 0.33
-to 0.46 ns each at the slow corner, and the nets that break the limit are
-the ras_clk multiplexer's output (a mux2_4 driving the root wire), the
-gated SRAM clock nets (up to 42 loads on one clkbuf_16) and the last trunk
-level (up to 26 cluster buffers on one clkbuf_16). A trial on run r08's
-placement with clusters of 12 within 50 um and a buffer every 200 um read
-89 pins over 0.35 ns, but 4.93 to 6.48 ns of insertion (scratch trial,
-placement estimate, not yet used by the flow).
+Each clock gate sits at the centre of its loads, and the ras_clk multiplexer
+at the centre of the ras_clk registers in the east strip, before the trees
+are built. A gate's own tree is built first, and the gate then joins the
+stk_clk tree on the nearest net that has as many stages below it as the gate
+and its tree have, within 300 um; where no such net is within reach, a net
+higher up with buffers in series beside the gate, or else the nearest net of
+its own height. The SRAM gates' trees reach macros up to 1,900 um apart, so
+their regions are held to 500 um and their star wires run up to 950 um
+without a repeater. The trees' buffers move 2 um clear of the met4 straps
+before they are legalized, so that every via stack from a buffer pin up to
+the trunk layers has room.
+
+Trunk nets, traced from the clock ports through buffers, gates and the
+multiplexer down to the nets that feed the leaf buffers, carry a
+non-default rule of twice the minimum width on met4 (0.60 um) and met5 (3.20
+um). The leaf nets, which reach registers, gates' clock pins and SRAM clock
+pins, route on met1 to met4. The port budgets are measured from the mean
+clock arrival of the built tree, so the constraints are read again once the
+tree stands and before timing repair.
+
+The aims, at ss_100C_1v60 with the derates, are no clock pin over 0.35 ns,
+stk_clk insertion under 4.5 ns and skew under 0.5 ns. Insertion near 2 ns is
+not reachable here. A clkbuf_16 stage at that corner takes 0.29 ns unloaded
+and 0.45 to 0.59 ns at 0.1 to 0.2 pF, and reaching 8,600 registers spread
+over 3.0 by 2.0 mm with no net over about 0.17 pF takes eight stages below
+the port buffer. Run r15's trees read the figures below on the placement
+estimate (runs/r15_clock.rst, where trials on run r12's placement compare
+this builder with the kit flow's tree builder, whose last branches each
+drove 10 to 23 cluster buffers over up to 1,300 um).
+
+=================================  ===============================
+Figure (run r15, 4_cts, slow)      Value
+=================================  ===============================
+Clock pins over 0.35 ns            8 (worst 0.359 ns)
+stk_clk insertion                  3.25 to 4.18 ns
+stk_clk skew                       0.93 ns
+ras_clk insertion                  2.43 to 2.64 ns
+Setup and hold after the repair    -0.23 and +0.10 ns
+=================================  ===============================
 
 In shift mode the test clock reaches the ras_clk registers through the test
-input of the clock multiplexer. The tree builder hangs that input on a leaf
-of the stk_clk tree, which would clock the ras_clk registers one whole
-ras_clk tree later than the stk_clk registers. The flow moves the input to
-the stk_clk tree net whose arrival, plus the multiplexer and the ras_clk tree
-below it, comes nearest the mean arrival at the stk_clk registers
-(``flow/fanout.tcl``). Functional-mode paths do not pass that input.
+input of the clock multiplexer. The flow moves that input to the stk_clk
+tree net, among those whose driver lies within 400 um of the multiplexer,
+whose arrival, plus the multiplexer and the ras_clk tree below it, comes
+nearest the mean arrival at the stk_clk registers
+(``flow/clock_tree.tcl``). Functional-mode paths do not pass that input.
 
 7.2 Routing
 -----------
 
-Data signals route on met1 to met4. The global router keeps a margin on the
-lower layers (25% on met1, 20% on met2, 10% on met3 and met4). Slew,
-capacitance, setup and hold are repaired on the global routes' parasitics
-before detailed routing: run r07, without that repair, went from +0.08 ns
+The clock trunks are routed first and alone (5_0_trunks,
+``flow/route_trunks.tcl``), on a layout that holds no other wire, so that
+congestion never takes their rule or their layers away. While they route,
+met1 to met3 are blocked everywhere except a window of 1.0 um round each
+trunk pin, so that each trunk rises from its pins by a via stack and runs on
+met4 and met5 at double width; without the blockage the router ran 24% of
+the trunk length on met1 to met3 in a trial, where a hop on met3 saves two
+via stacks. The trunks then lose their global routing guides and are marked
+do-not-touch. Global routing of every other net leaves them out, and the
+detailed routers of the later stages find them without guides, so they keep
+their wires as drawn and route round them; a trial on run r12's placement
+routed 9,233 signal nets round the trunks with no violation between a
+signal and a trunk. Signal nets, leaf clock nets included, route on met1 to
+met4 in every stage, so met5 carries only the trunks and the supply. The
+ECO's and the fix stage's routers, which until run r12 removed every
+trunk's wires and routed it afresh (19 to 37 minutes a round), no longer
+touch them.
+
+Global routing must end without overflow: the stage stops otherwise. The
+macro top edges lie on the gcell grid (6.9 um, 15 met2 tracks from the
+die's origin). With the edges 1.1 um above it, as until run r15a, the gcell
+row across each top face held the SRAM's met1 and met2 blockage along the
+macro's whole width, the router counted no vertical capacity there, and the
+nets leaving the cells in the first rows above the face overflowed (703 in
+runs r08 and r11, 207 in run r15a with 171 of them in those rows). The
+router's -grid_origin option, tried first, moved nothing in OpenROAD 26Q2;
+a trial with the macros 1.1 um lower left 4 of the 171. The global router
+keeps a margin on the lower layers (25% on met1, 20% on met2, 10% on met3
+and met4). Slew, capacitance, setup and hold are repaired on the global
+routes' parasitics before detailed routing, and antenna diodes go in after
+global routing, three rounds with a 30% ratio margin, each followed by an
+incremental reroute. After detailed routing, the antenna stage (5_2_antenna)
+checks the routed wires and runs up to three rounds of diodes and detailed
+rerouting, so that the fix stage has little left.
+
+Until run r12 the trunks were routed together with the signals, with the
+router's range reaching met5 so that they could reach it; global routing
+dropped the rule on congested trunks and detailed routing ran 24% of the
+trunk wire off met4 and met5 (trunk figure 76.29% in run r12), and 45 data
+nets took wires on met5 (runs r11 and r12). Data signals route on met1 to
+met4. Run r07, without repair on the global routes, went from +0.08 ns
 after the clock trees to -1.27 ns on the global routes and -1.208 ns
 extracted after detailed routing, which left the ECO 247 nets to reroute;
 run r08, with it, read -0.727 ns on the global routes after the repair and
--0.370 ns extracted after detailed routing. Antenna
-violations are repaired with diodes after global routing, three rounds with
-a 30% ratio margin, each followed by an incremental global reroute that may
-leave overflow (-allow_congestion); without that option the reroute worked
-on the overflow at the SRAM faces and did not end (runs r05 and r06). The
-trunk rule stays on during these reroutes. A
-round after detailed routing in run r06 (2,288 diodes) left about 2,300
-router violations after nine iterations, so the stage after detailed
-routing (5_2_antenna) only checks, unless antenna_iterations asks for
-rounds there. The SRAM LEF states no antenna gate area, so the flow reads
-a copy that gives each SRAM input 0.06 um2.
+-0.370 ns extracted after detailed routing. The SRAM LEF states no antenna
+gate area, so the flow reads a copy that gives each SRAM input 0.06 um2.
 
 Port buffers take their port's name, so bus ports give names such as
 scan_in[7]_port_buffer. Written to SPEF, the brackets are escaped and the
@@ -418,11 +469,10 @@ pins over their limits, up to three rounds, and leaves the nets' wires as
 they are. repair_design, which it ran before, buffers the nets, and the
 nets that it makes have no parasitics in the ECO's session: in run r08 it
 put a clkbuf_1 420 um from its loads, which drove 209 fF once routed. The
-ECO's router routes every trunk net afresh: rerouting round the nets that
-it routed, it rewrote pieces of the double-width trunk wires and left six
-trunk nets open in runs r07 and r08, though all were whole before the ECO;
-a trial that routed the trunk nets afresh left none open (run r08,
-section 9 of its record).
+ECO's router, routing trunks with their guides, rewrote pieces of the
+double-width trunk wires and left six trunk nets open in runs r07 and r08,
+so until run r12 it routed every trunk net afresh; from run r15 the trunks
+have no guides and keep their wires.
 
 The fix stage (5_4_fix) works on the extraction of the ECO's routed
 database, in one session, and its router then runs as the ECO's does. It
@@ -454,7 +504,7 @@ round's router drew. In order, each round:
   round's) left in a violation;
 - routes in up to two routing rounds (``scripts/fix_route``): when the
   router ends with violations, a second round starts from its routed
-  database, with every trunk net routed afresh again.
+  database.
 
 Run r10's first form of the stage had only the diodes, sizing, SRAM output
 buffers and rip-up: antenna nets fell from 121 to 40, 28 of them SRAM

@@ -39,17 +39,18 @@ foreach net [$block getNets] {
 }
 puts "antenna: $renamed port buffer instances and nets renamed"
 
-# The router takes its layer range from the block, as in detailed routing.
-set_routing_layers -signal $signal_min_layer-$clock_max_layer -clock $clock_min_layer-$clock_max_layer
+# Signals on met1 to met4, the trunks kept, as in detailed routing
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $signal_min_layer-$signal_max_layer
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
 set_placement_padding -masters $tie_master -left 1 -right 1
 
 # Diodes go in after detailed routing, and the router then mends the nets
-# that they touch. Repair after global routing left overflow in the macro
-# channels, and the incremental global reroute that follows diode insertion
-# did not end (runs r05 and r06). In run r06 a first round after detailed
-# routing (429 nets, 2,288 diodes) left the router at about 2,300 violations
-# after nine iterations; it was stopped.
+# that they touch. In run r06 a first round (429 nets, 2,288 diodes) left
+# the router at about 2,300 violations after nine iterations, on a layout
+# with overflow at the SRAM faces and trunks that every reroute redrew. With
+# global routing free of overflow and the trunks kept, the repair runs here
+# in up to three rounds, so that the fix stage has little left.
+set antenna_iterations 3
 set round 0
 while {[check_antennas -report_file $report_dir/5_2_antenna_$round.rpt] && $round < $antenna_iterations} {
     incr round

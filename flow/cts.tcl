@@ -57,83 +57,215 @@ foreach port $clock_ports {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 }
+
+# Each clock gate and the ras_clk multiplexer is placed at the centre of the
+# loads on its output, so that the tree below it starts among them. Placement
+# puts a gate next to its enable logic, which left the gated trees with leaf
+# wires of up to 800 um (run r12).
+proc load_centre {net} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+    }
+    if {$count == 0} {
+        return {}
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {__sdlclkp_} [$master getName]]} {
+        set output GCLK
+    } elseif {[$inst getName] eq $test_clock_mux} {
+        set output X
+    } else {
+        continue
+    }
+    set centre [load_centre [[$inst findITerm $output] getNet]]
+    if {$centre eq ""} {
+        continue
+    }
+    lassign $centre x y
+    set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "clock cell %s at (%.1f, %.1f)" [$inst getName] [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+}
+
 legalize_clear_of_columns $column_clearance
 
-# The sink cluster buffer. The builder's own choice, clkbuf_16 (7.5 fF at its
-# input), loaded the nets above the clusters to 0.48 ns of slew at the slow
-# corner in run r07; clkbuf_8 (3.9 fF) drives a cluster of 20 flops within
-# 60 um. A trial on run r07's placement, with the dummy loads left out too,
-# read 0.218 ns worst on the placement estimate, against 0.299 ns for run
-# r07's trees. (Set here rather than in the settings file, which every stage
-# from the floorplan on depends on.)
-set clock_sink_buffer sky130_fd_sc_hd__clkbuf_8
+source [file join [file dirname [info script]] clock_tree.tcl]
 
-# Buffers every 300 um along the tree's long branches, placed by the tree
-# builder, which balances them. Run r08's first trees left long wires to a
-# post-tree repair_clock_nets, whose buffers (0.28 ns each at the slow
-# corner) fell three to seven to a branch and spread stk_clk's insertion
-# delay from 2.52 to 4.01 ns; with the builder's own buffers and no post-tree
-# repair, a trial on the same placement read 2.03 to 2.76 ns at the registers
-# (1.58 ns at the earliest SRAM), no clock pin over 0.35 ns, and setup +0.06
-# ns after the tree's repair, against -0.358 ns (runs/r08_route.rst).
-set clock_buffer_distance 300
+# Tree settings (clock_tree.tcl). A leaf group is a cluster of registers in
+# a few neighbouring rows, or one macro clock pin. A region holds at most
+# twelve leaf buffers. Star wires longer than 900 um get a repeater half way.
+# A clock gate joins a net within 300 um of it.
+# With these, every net stays under about 0.17 pF on the placement
+# estimate, where a clkbuf_16 gives about 0.3 ns of slew at the slow corner.
+set clock_settings [dict create \
+    leaf         sky130_fd_sc_hd__clkbuf_8 \
+    leaf_count   20 \
+    leaf_span    120 \
+    region       sky130_fd_sc_hd__clkbuf_16 \
+    region_count 12 \
+    star         sky130_fd_sc_hd__clkbuf_16 \
+    repeat_over  900 \
+    gate_reach   300]
 
-# The trunk rule is assigned below by net, so the tree builder adds none.
-# The builder adds no dummy loads: run r07's trees had 689, which balanced
-# little (stk_clk skew 1.58 ns on the placement estimate, 1.48 ns without
-# them in a trial) and loaded the nets above the clusters, whose slew was the
-# worst of the trees.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter \
-    -sink_clustering_buffer $clock_sink_buffer \
-    -macro_clustering_size $clock_macro_cluster_size \
-    -macro_clustering_max_diameter $clock_macro_cluster_diameter \
-    -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
-    -distance_between_buffers $clock_buffer_distance
+# The gated trees of the SRAM clock pins reach macros up to 1,900 um apart,
+# so their regions are held to 500 um as well. Their star wires, from the
+# gate in the middle of a column to a macro at either end, run up to 950 um
+# without a repeater, so that the gate joins the stk_clk tree where it has
+# nets near it.
+set gated_settings [dict replace $clock_settings region_span 500 repeat_over 1000]
+
+# Gated trees first, so that each gate joins the tree above it at the
+# height that gives its registers the stage count of the ungated ones
+set heights [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set stages [build_clock_tree $gated_net $gated_settings {} "clk_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]"]
+    dict set heights [$inst getName] [expr {$stages + 1}]
+}
+set mux [$block findInst $test_clock_mux]
+build_clock_tree [[$mux findITerm X] getNet] $clock_settings {} clk_ras
+build_clock_tree [[[$block findInst stk_clk_port_buffer] findITerm X] getNet] $clock_settings $heights clk_stk
+
+# A trunk buffer under or beside a met4 strap has no room for the via stack
+# from its pin up to the trunk layers: routing the trunks of a trial on run
+# r12's placement left eight met4 spacing violations to the straps there. The
+# buffers of the trees move clear of the straps, by 2 um, before they are
+# legalized.
+set strap_clearance [expr {int(2.0 * [$block getDbUnitsPerMicron])}]
+set straps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "met4" && [$box getDY] > [$box getDX]} {
+                lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match clk_* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach strap $straps {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {[$box yMax] < $sy0 || [$box yMin] > $sy1} {
+            continue
+        }
+        if {[$box xMax] <= $sx0 - $strap_clearance || [$box xMin] >= $sx1 + $strap_clearance} {
+            continue
+        }
+        set left  [expr {[$box xMax] - ($sx0 - $strap_clearance)}]
+        set right [expr {($sx1 + $strap_clearance) - [$box xMin]}]
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$left <= $right ? $x - $left : $x + $right}] $y
+        incr moved
+        break
+    }
+}
+utl::report "Clock buffers moved clear of the met4 straps: $moved"
+legalize_clear_of_columns $column_clearance
 
 set_propagated_clock [all_clocks]
-
-source [file join [file dirname [info script]] fanout.tcl]
-move_sinks_to_leaves $clock_pin_slew_limit
-# No repair_clock_nets after the tree: the builder buffers the long
-# branches itself (clock_buffer_distance above).
 
 # ----------------------------------------------------------------------------
 # Trunk rule
 # ----------------------------------------------------------------------------
 
-# A trunk net feeds only clock buffers and inverters. Every other clock net is
-# a leaf, since it reaches a register, latch, clock gate, clock mux or SRAM.
-# Trunks take twice the minimum width on met4 and met5, and global routing
-# keeps them on the clock layers (met4 and met5), which it applies to every
-# clock net that drives no register clock pin.
+# A clock net is a leaf net when a load is a register or latch clock pin, a
+# clock gate's CLK pin or an SRAM clock pin, and a trunk net otherwise, as
+# scripts/check_routing_layers.tcl counts them. Trunks take twice the minimum
+# width on met4 and met5.
 create_ndr -name clock_trunk -width [list met4 *2 met5 *2]
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 
-proc clock_buffer_input {iterm} {
+proc leaf_load {iterm} {
     set master [[$iterm getInst] getMaster]
-    return [regexp {^sky130_fd_sc_hd__clk(buf|inv)_} [$master getName]]
+    set pin [[$iterm getMTerm] getName]
+    if {[$master isBlock]} {
+        return [expr {$pin in {clk0 clk1}}]
+    }
+    if {$pin in {CLK CLK_N}} {
+        return 1
+    }
+    return [expr {$pin in {GATE GATE_N} && [regexp {__dl} [$master getName]] && ![regexp {clkp} [$master getName]]}]
 }
 
+# The clock network is traced from the clock ports through buffers,
+# inverters, clock gates (CLK to GCLK) and multiplexers (A0 or A1 to X), so
+# that the port nets, the gates' outputs and the multiplexer's output count
+# too, whatever signal type synthesis gave them.
+proc clock_output {iterm} {
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "A" && [regexp {__(clkbuf|clkinv|buf|inv)_} $cell]} {
+        foreach output {X Y} {
+            if {[$inst findITerm $output] ne "NULL"} {
+                return [$inst findITerm $output]
+            }
+        }
+    }
+    if {$pin eq "CLK" && [regexp {__s?dlclkp_} $cell]} {
+        return [$inst findITerm GCLK]
+    }
+    if {$pin in {A0 A1} && [regexp {__mux2_} $cell]} {
+        return [$inst findITerm X]
+    }
+    return NULL
+}
+
+set pending {}
+foreach port $clock_ports {
+    lappend pending [[$block findBTerm $port] getNet]
+}
 set trunk_count 0
 set leaf_count  0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+array unset visited
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[info exists visited([$net getName])]} {
         continue
     }
+    set visited([$net getName]) 1
+    $net setSigType CLOCK
     set trunk 1
-    set loads 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
         }
-        incr loads
-        if {![clock_buffer_input $iterm]} {
+        if {[leaf_load $iterm]} {
             set trunk 0
         }
+        set output [clock_output $iterm]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+        }
     }
-    if {$trunk && $loads > 0} {
+    if {$trunk} {
         $net setNonDefaultRule $trunk_rule
         incr trunk_count
     } else {
@@ -161,7 +293,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # The test clock input of the ras_clk multiplexer moves up the stk_clk tree
-# (fanout.tcl), which changes no functional-mode path.
+# (clock_tree.tcl), which changes no functional-mode path.
 tap_test_clock $test_clock_mux A1 A0 stk_clk ras_clk
 estimate_parasitics -placement
 

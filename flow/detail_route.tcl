@@ -14,10 +14,10 @@ file mkdir $report_dir
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# The router takes its layer range from the block and stops on a guide
-# outside it, so the range reaches met5. Only the clock trunks have guides
-# there.
-set_routing_layers -signal $signal_min_layer-$clock_max_layer -clock $clock_min_layer-$clock_max_layer
+# Signals route on met1 to met4. The clock trunks, routed before the signals
+# (route_trunks.tcl), have no guides, so the router keeps their wires on met4
+# and met5 as they are and routes round them.
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $signal_min_layer-$signal_max_layer
 detailed_route -droute_end_iter $route_end_iteration -or_seed 42 -verbose 1 \
     -output_drc $report_dir/5_2_route_drc.rpt
 

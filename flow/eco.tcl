@@ -113,10 +113,11 @@ if {!$eco_repair} {
 } elseif {$setup_slack < [sta::time_ui_sta $eco_setup_margin] || $hold_slack < 0 || $electrical} {
     set before [cell_places $block]
 
-    set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
+    source [file join [file dirname [info script]] grid.tcl]
+    set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $signal_min_layer-$signal_max_layer
     # The reroute may leave overflow: without -allow_congestion it stopped
     # with GRT-0232 on the overflow left at the SRAM faces (run r07).
-    global_route -start_incremental -allow_congestion
+    global_route -start_incremental -allow_congestion -grid_origin [routing_grid_origin]
     # Only new and resized cells are tracked below, so the repair may not
     # remove buffers, swap pins or clone gates on the routed nets.
     set eco_limits {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
@@ -180,6 +181,11 @@ if {!$eco_repair} {
     }
     puts "eco: [dict size $touched] nets rerouted"
     global_route -end_incremental -allow_congestion
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net clearGuides
+        }
+    }
     global_connect
 
     # Detailed routing runs in sessions of its own (eco_route.tcl), which

@@ -43,27 +43,11 @@ foreach name $reroute {
 }
 puts "eco_route: attempt $attempt, [llength $reroute] nets named by earlier attempts lose their wires"
 
-# The trunk nets lose their wires too and are routed afresh. Routed again by
-# the ECO's router around the wires that it had to mend, six of them came
-# out open in run r08 (and in run r07), though every trunk net had been whole
-# after detailed routing (no partial parasitics in 5_2_spef): pieces of their
-# double-width wires were dropped, leaving via stacks that end on met4 and
-# met5 stubs (sign-off's opens, min-area and min-width markers).
-set trunk_nets 0
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr trunk_nets
-        }
-    }
-}
-puts "eco_route: $trunk_nets trunk nets lose their wires"
-
-# The router takes its layer range from the block, as in detailed routing.
-set_routing_layers -signal $signal_min_layer-$clock_max_layer -clock $clock_min_layer-$clock_max_layer
+# Signals on met1 to met4; the trunks have no guides and keep their wires
+# (route_trunks.tcl). Until run r12 every trunk lost its wires here and was
+# routed afresh, after run r08's ECO left six trunks open; each round then
+# took 19 to 37 minutes and could bring back a violation cleared before.
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $signal_min_layer-$signal_max_layer
 
 # tee runs its command as a list, without substitution.
 set log $report_dir/${tag}_route_$attempt.log

@@ -125,8 +125,9 @@ proc stronger_cell {master} {
     return $best
 }
 
-set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
-global_route -start_incremental -allow_congestion
+source [file join [file dirname [info script]] grid.tcl]
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $signal_min_layer-$signal_max_layer
+global_route -start_incremental -allow_congestion -grid_origin [routing_grid_origin]
 
 # ----------------------------------------------------------------------------
 # 1. Antenna diodes on the routed wires, and buffers at SRAM inputs
@@ -447,8 +448,8 @@ puts "fix: $buffered SRAM outputs buffered"
 # ----------------------------------------------------------------------------
 
 # Setup to a margin twice the ECO's, since the reroute that follows moves
-# more than the ECO's does (the trunk nets are routed afresh, and every
-# net of a diode); hold where it misses, with the ECO's margin. The repair
+# more than the ECO's does (every net of a diode); hold where it misses,
+# with the ECO's margin. The repair
 # may not remove buffers, swap pins or clone gates on the routed nets, as in
 # the ECO. (Set here rather than in the settings file, which every stage
 # depends on.)
@@ -570,6 +571,11 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental -allow_congestion
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net clearGuides
+    }
+}
 global_connect
 
 write_db $::env(PLACED_DB)

@@ -19,19 +19,31 @@ file mkdir $report_dir
 # Global routing
 # ----------------------------------------------------------------------------
 
-# Trunk nets keep to the clock layers (met4 and met5); leaf nets and signals
-# stay on met1 to met4.
-set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$clock_max_layer
+# The clock trunks were routed in the stage before and keep their wires
+# (route_trunks.tcl). Every other net routes on met1 to met4, leaf clock
+# nets included, so met5 carries only the trunks and the supply.
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $signal_min_layer-$signal_max_layer
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
 set_placement_padding -masters $tie_master -left 1 -right 1
 
-# The router drops the trunk rule net by net where it overflows, and runs its
-# congestion iterations again after each drop, so the iterations are few.
-# Overflow left after them is reported and left to detailed routing.
-global_route -congestion_iterations 5 -allow_congestion -verbose \
+set routed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    grt::add_net_to_route $net
+    incr routed
+}
+utl::report "Global routing of $routed nets, clock trunks left out"
+
+# Overflow left here stops the stage, since detailed routing on it left
+# shorts and antenna nets that later stages could not mend (runs r08 to r12).
+source [file join [file dirname [info script]] grid.tcl]
+global_route -congestion_iterations 30 -verbose -grid_origin [routing_grid_origin] \
     -congestion_report_file $report_dir/5_1_congestion.rpt
 
 # ----------------------------------------------------------------------------
@@ -50,13 +62,13 @@ report_worst_slack -max
 report_worst_slack -min
 if {$::env(GRT_REPAIR)} {
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-    global_route -start_incremental -allow_congestion
+    global_route -start_incremental -allow_congestion -grid_origin [routing_grid_origin]
     legalize_clear_of_columns $column_clearance
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $setup_passes
     repair_timing -hold -hold_margin $hold_margin
-    global_route -start_incremental -allow_congestion
+    global_route -start_incremental -allow_congestion -grid_origin [routing_grid_origin]
     legalize_clear_of_columns $column_clearance
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
@@ -80,6 +92,13 @@ if {$grt_antenna_iterations > 0} {
 }
 check_placement -verbose
 global_connect
+
+# The trunks keep no guide, so that detailed routing leaves their wires.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net clearGuides
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Routed estimate

@@ -92,7 +92,7 @@ foreach {name side order orient} $macro_plan {
         }
     }
     set top [um [$b yMax]]
-    set offset [expr {$top - floor($top / $macro_top_grid) * $macro_top_grid}]
+    set offset [expr {$top - round($top / $macro_top_grid) * $macro_top_grid}]
     if {$offset < [lindex $macro_top_window 0] - 0.001 || $offset > [lindex $macro_top_window 1] + 0.001} {
         fail [format "macro %s top edge %.3f is %.3f um above the %.1f um grid" $name $top $offset $macro_top_grid]
     }

@@ -40,10 +40,14 @@ set east_strip          136.0
 set macro_halo          2.0
 set port_strip_rows     4
 
-# Macro top edges sit this far above a multiple of the grid, in um.
+# Macro top edges sit on a multiple of the global routing gcell (15 met2
+# tracks). With the edges 1.1 um above it, the gcell row across each top face
+# held the SRAM's met1 and met2 blockage along the macro's whole width, the
+# router counted no vertical capacity there, and 171 of run r15's first 207
+# overflows sat in those rows; a trial with the macros 1.1 um lower left 4.
 set macro_top_grid      6.9
-set macro_top_offset    1.1
-set macro_top_window    {0.8 1.5}
+set macro_top_offset    0.0
+set macro_top_window    {0.0 0.0}
 
 # Instance, column, order from the top, orientation
 set macro_plan {

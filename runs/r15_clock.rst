@@ -1,0 +1,144 @@
+.. ============================================================================
+.. r15_clock.rst   clock tree trials and run r15's trees
+.. ============================================================================
+
+=====================================
+Run r15: clock trees built by levels
+=====================================
+
+1. Cause
+========
+
+Run r12's final database had 212 clock network pins over the
+specification's 0.35 ns at ss_100C_1v60, stk_clk insertion from 3.11 to
+4.84 ns and a skew of 1.02 ns (scripts/check_clock_tree.tcl). Reading its
+trees on the placement estimate showed why. The tree builder's H-tree stops
+when a branch holds fewer than 15 sink clusters, so each last branch drove
+10 to 23 cluster buffers spread over 400 to 1,300 um (0.27 pF, 0.52 ns of
+slew):
+
+::
+
+    [INFO CTS-0032]  Stop criterion found. Max number of sinks is 15.
+    9 clkbuf_16  clknet_6_10_0_stk_clk_port_regs  loads 20  hpwl  790.1  worst_slew 0.525
+    9 clkbuf_16  clknet_6_52_0_stk_clk_port_regs  loads 12  hpwl  993.8  worst_slew 0.478
+
+The gated SRAM clocks had one buffer driving two macros 800 to 950 um apart,
+the gates' own tree ("for macros") ran a 1,298 um root wire with three
+delay buffers to match the register tree, and a register reached its clock
+through nine to eleven clkbuf_16 stages of 0.33 to 0.59 ns each. No setting
+of the builder gives its last branches fewer loads.
+
+2. Trials on run r12's placement
+================================
+
+Each trial below rebuilt the trees on run r12's placed database in a scratch
+checkout (``make cts``) and was read by scripts/check_clock_tree.tcl in
+functional mode at the slow corner on the placement estimate. Trials 1 and
+2 kept the tree builder (clock_tree_synthesis); trials 3 to 10 used the
+project's own builder, flow/clock_tree.tcl, in the forms given.
+
+=====  ==========================================================  ======  ======  ===========
+Trial  Change                                                      Pins    Worst   Insertion
+                                                                   > 0.35  (ns)    (ns)
+=====  ==========================================================  ======  ======  ===========
+1      builder; gates and multiplexer at their loads' centre;      323     0.525   4.03 - 5.61
+       macro clusters of one
+2      as 1, two levels of sink clusters, 0.25 ns build slew       229     0.556   4.07 - 5.18
+3      own builder, groups by level from the leaves up             48      0.737   3.85 - 5.48
+4      as 3, spans growing by half above the listed levels         43      0.765   4.75 - 6.57
+5      star tree by quadrant (medians, region span limit)          17      0.601   3.19 - 4.25
+6      as 5, repeaters on star wires over 700 um                   8       0.449   3.60 - 4.61
+7      regions by count only, root repeater                        70      0.636   3.09 - 4.18
+8      gated trees with a span limit, series buffers at gates      44      0.599   3.07 - 5.21
+9      geometric quadrants, test clock tapped within 400 um        0       0.350   3.31 - 4.63
+10     gates join at their own height or above                     6       0.360   3.31 - 4.04
+=====  ==========================================================  ======  ======  ===========
+
+Trial 9 met the limit at every pin but left the gated registers 0.5 to 0.8
+ns late: a gate joining a net below its own height got buffers in series
+the wrong way round. Trial 10 corrected that, and its trees after the
+stage's timing repair read setup +0.04 ns and hold +0.10 ns, against -0.72
+ns and +0.10 ns for trial 6. The form of trial 10 went into the flow, with
+two changes taken from the reading of its worst pins: the SRAM gates'
+trees take star wires of up to 950 um without a repeater, and a gate joins
+a net within 300 um.
+
+3. The trees as built
+=====================
+
+flow/clock_tree.tcl builds each tree from the leaves up. Registers are
+grouped by recursive halving into leaf groups of at most 20 within 120 um,
+each driven by a clkbuf_8 at its centre; an SRAM clock pin is a leaf group
+of its own, so its buffer sits beside the macro's face. The leaf buffers
+are split by halving the longer side of their box, two halvings a level,
+until no region holds more than twelve; a clkbuf_16 at each region's centre
+drives its leaf buffers. Above the regions, each node of the split drives
+each of its children from a clkbuf_16 of its own placed at the node's
+centre, so that every such buffer drives one wire to one child. A level
+whose wires run over 900 um gets a repeater half way on every wire of the
+level. Every register of a tree therefore sees the same number of stages.
+A clock gate's own tree is built first, and the gate joins the stk_clk tree
+on a net with as many stages below it as the gate and its tree have.
+
+4. Run r15's trees
+==================
+
+Run r15 is the rebuild from synthesis on the RTL of commit 79c19f5 (section
+5 of the closure work in runs/runs.rst). Its 4_cts stage read:
+
+::
+
+    clk_stk: 744 leaf buffers, 227 regions at depth 4, 8 stages
+    clk_ras: 23 leaf buffers, 4 regions at depth 1, 4 stages
+    clk_stk: u_ob_read_gate.u_icg joins at height 4 for 4, 67 um from the net's nearer end
+    Clock buffers moved clear of the met4 straps: 308
+
+scripts/check_clock_tree.tcl on its 4_cts database, functional mode, slow
+corner, placement estimate:
+
+::
+
+    clock       sinks  timed buffers dummies gates muxes  min ins  max ins     skew
+    stk_clk      8785   8598    1415       0     7     1    3.247    4.177    0.930
+    ras_clk       187    187      36       0     0     1    2.432    2.636    0.204
+    clock network pins checked 11636, over 0.35 ns 8
+        0.359 ns  u_vb_gate.u_icg/CLK
+
+=====================================  =============  =============
+Figure                                 Run r12        Run r15
+=====================================  =============  =============
+Clock pins over 0.35 ns (slow)         212 (routed)   8 (placed)
+Worst clock pin slew (ns)              0.527          0.359
+stk_clk insertion (ns)                 3.11 - 4.84    3.25 - 4.18
+stk_clk skew (ns)                      1.02           0.93
+ras_clk insertion (ns)                 n/a            2.43 - 2.64
+Setup after the tree's repair (ns)     +0.060 (r08)   -0.23
+Hold after the tree's repair (ns)      +0.100 (r08)   +0.10
+=====================================  =============  =============
+
+Run r12's figures are from its routed and extracted database and run
+r15's from the placement estimate, so they are not yet like for like; the
+routed figures follow in the run's record. The eight pins over the limit
+sit on three gates that join a net 206 to 375 um from its nearer end and on
+the net that they join.
+
+5. What limits insertion and skew
+=================================
+
+A clkbuf_16 stage at ss_100C_1v60 with the 1.11 late derate takes 0.29 ns
+unloaded and 0.45 to 0.59 ns at 0.1 to 0.2 pF. Distributing the clock to
+8,600 sinks over the 3.0 by 2.0 mm of registers with no net over about 0.17
+pF takes eight stages below the port buffer (leaf, region, four star levels,
+the root repeater), so insertion near 2 ns is not reachable with these
+cells at that corner; the trees come to 3.2 to 4.2 ns. The skew comes from
+the different wire loads of the region and star nets (0.05 to 0.17 pF), not
+from the stage count, which is equal for every register.
+
+6. Not checked
+==============
+
+The shift mode and the fast corner were not read on the trials, only on the
+run's final database. The slews and insertion above rest on the placement
+estimate, with clock wires valued as met4; the trunks route on met4 and met5
+at double width.
