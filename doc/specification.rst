@@ -176,6 +176,35 @@ Die                           3071.88 x 2072.64 um
 Utilization after placement   51.0% (cells, taps and macros)
 ============================  ==============================
 
+The block's size is therefore about 105,000 cells, not the specification's
+estimate of 36,000, and the sign-off limits plan that size. The rotator
+count is at its minimum of one, and no function is cut or padded. Most of
+the cells are in the join and cap generator, whose sixteen or so 16x16
+multipliers (each split by a register, section 3.3) and the pipeline
+registers that carry whole join records through its stages make up more
+than half of the block, and in the direction unit's Newton chain. The
+synthesis of run r15 (RTL of commit 79c19f5) gives the counts below, by
+unit, counted before the design is flattened and optimized as a whole, so
+they add up to 118,936; the flat netlist holds 107,008 cells, 8,772 of
+them flops.
+
+=====================  =================  ==========
+Unit                   Module             Cells
+=====================  =================  ==========
+Join and cap           stk_join_cap       61,273
+Direction              stk_direction      22,638
+Dash walker            stk_dash_walker    13,130
+Asynchronous FIFO      stk_async_fifo     7,927
+Packer                 stk_packer         5,051
+Window writer          stk_window_writer  4,832
+SRAM wrappers (8)      stk_sram_512x32    2,232
+Drain                  stk_drain          1,697
+Top, gates, resets     (others)           156
+=====================  =================  ==========
+
+Area recovery (area mapping off the critical paths, the FIFO's 7,900
+cells) is left to a later release.
+
 The measured join latency is 22 cycles in the sustained workload, one cycle
 less than the plan's stage chart, because the packer writes a word in the
 cycle after it takes the record.
