@@ -30,7 +30,7 @@ STAGE        := scripts/run_stage
 OPENROAD     := openroad -no_init -exit
 SETTINGS     := flow/load.tcl flow/config/stk.tcl
 
-.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts shift trunks grt route antenna spef eco eco-spef fix fix-spef fix2 final report gds views signoff own-checks check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
+.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts shift trunks grt route antenna spef eco eco-spef fix fix-spef fix2 final report gds views update-views signoff own-checks check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-context check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
 
 all: gds report views
 
@@ -258,21 +258,36 @@ report: final
 	$(STAGE) 6_report $(REPORT_DIR)/6_final_summary.rpt flow/final_report.tcl flow/report.tcl $(SETTINGS) $(SDC) $(DERATE) $(final_db) $(final_spef) $(final_spef_fast) -- \
 	    env IN_DB=$(final_db) IN_SPEF=$(final_spef) IN_SPEF_FAST=$(final_spef_fast) $(OPENROAD) flow/final_report.tcl
 
-# Hand-off views in build/flow/views: the Liberty timing model at each corner,
-# each written in a session of its own (views.tcl), the abstract LEF, the
-# functional constraints written out resolved, and copies of the netlist,
-# parasitics and GDS.
+# Hand-off views in build/flow/views, from the final database: a Liberty
+# timing model for late and for early paths at each corner, each corner in a
+# session of its own (views.tcl), the abstract LEF and the netlist with and
+# without supply pins (in the slow corner's session), and the constraints of
+# each mode written out resolved (views_sdc.tcl). The typical corner gets an
+# extraction of its own with the kit's nominal rules. update-views copies
+# the views that are committed into views/.
 VIEW_DIR     := $(BUILD_DIR)/views
+final_spef_typ := $(BUILD_DIR)/6_final_typ.spef
+RCX_NOM      := $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+COMMITTED_VIEWS := stk.lef stk_func.sdc stk_shift.sdc \
+                $(foreach corner,$(VIEW_CORNERS),stk_$(corner).lib stk_$(corner)_early.lib)
+VIEW_ENV     := IN_DB=$(final_db) VIEW_DIR=$(VIEW_DIR) SRAM_TYP_LIB=$(SRAM_LIB)
+SPEF_ENV     := IN_SPEF=$(final_spef) IN_SPEF_TYP=$(final_spef_typ) IN_SPEF_FAST=$(final_spef_fast)
 
 views: report gds
-	$(STAGE) 6_views $(VIEW_DIR)/stk.lef flow/views.tcl flow/config/stk.tcl $(SDC) $(DERATE) $(final_db) $(final_spef) $(final_spef_fast) $(final_gds) -- \
+	$(STAGE) 6_spef_typ $(final_spef_typ) flow/extract.tcl $(SETTINGS) $(final_db) $(RCX_NOM) -- \
+	    env IN_DB=$(final_db) EXT_RULES=$(RCX_NOM) OUT_SPEF=$(final_spef_typ) $(OPENROAD) flow/extract.tcl
+	$(STAGE) 6_views $(VIEW_DIR)/stk.lef flow/views.tcl flow/views_sdc.tcl flow/view_edits.tcl flow/config/stk.tcl $(SDC) $(SHIFT_SDC) $(DERATE) $(final_db) $(final_spef) $(final_spef_typ) $(final_spef_fast) $(SRAM_LIB) -- \
 	    sh -c 'rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR) && \
-	        env VIEW_CORNER=slow IN_DB=$(final_db) SDC=$(SDC) IN_SPEF=$(final_spef) VIEW_DIR=$(VIEW_DIR) $(OPENROAD) flow/views.tcl && \
-	        env VIEW_CORNER=fast IN_DB=$(final_db) SDC=$(SDC) IN_SPEF=$(final_spef_fast) VIEW_DIR=$(VIEW_DIR) $(OPENROAD) flow/views.tcl && \
-	        cp $(BUILD_DIR)/final.v $(VIEW_DIR)/stk.v && \
-	        cp $(final_spef) $(VIEW_DIR)/stk_slow.spef && cp $(final_spef_fast) $(VIEW_DIR)/stk_fast.spef && \
-	        cp $(final_gds) $(VIEW_DIR)/stk.gds && \
-	        test -s $(VIEW_DIR)/stk.lef -a -s $(VIEW_DIR)/stk.sdc -a -s $(VIEW_DIR)/stk_ss_100C_1v60.lib -a -s $(VIEW_DIR)/stk_ff_n40C_1v95.lib'
+	        env $(VIEW_ENV) SDC=$(SDC) VIEW_CORNER=slow IN_SPEF=$(final_spef) $(OPENROAD) flow/views.tcl && \
+	        env $(VIEW_ENV) SDC=$(SDC) VIEW_CORNER=typ IN_SPEF=$(final_spef_typ) $(OPENROAD) flow/views.tcl && \
+	        env $(VIEW_ENV) SDC=$(SDC) VIEW_CORNER=fast IN_SPEF=$(final_spef_fast) $(OPENROAD) flow/views.tcl && \
+	        env $(VIEW_ENV) $(SPEF_ENV) SDC=$(SDC) VIEW_MODE=func $(OPENROAD) flow/views_sdc.tcl && \
+	        env $(VIEW_ENV) $(SPEF_ENV) SDC=$(SHIFT_SDC) VIEW_MODE=shift $(OPENROAD) flow/views_sdc.tcl && \
+	        cd $(VIEW_DIR) && test -s stk_pg.v && for file in $(COMMITTED_VIEWS); do test -s $$file || exit 1; done'
+
+update-views: views
+	mkdir -p views && cd $(VIEW_DIR) && cp $(COMMITTED_VIEWS) $(CURDIR)/views/
 
 # KLayout finds the LEFs relative to the DEF's folder, so the technology file
 # is generated there. The streaming script exits 0 without writing anything
@@ -338,6 +353,12 @@ check-own-bad:
 	! python3 scripts/check_reset_x.py $(CHECK_DB) --mutate --work build/own_sim/bad_reset
 	mkdir -p build/own_sim && env IN_DB=$(CHECK_DB) OUT_DB=build/own_sim/bad_sce.odb $(OPENROAD) tests/cases/bad_sce.tcl
 	! env CHECK_DB=build/own_sim/bad_sce.odb CHECK_SETTINGS=flow/config/stk.tcl $(OPENROAD) scripts/check_floorplan.tcl
+	mkdir -p build/own_sim/bad_context && env $(CONTEXT_ENV) CHECK_STEP=flat CHECK_CORNER=slow CHECK_SPEF=$(final_spef) \
+	    CHECK_RESULTS=build/own_sim/bad_context $(OPENROAD) scripts/check_context.tcl
+	env $(CONTEXT_ENV) CHECK_STEP=parent CHECK_CORNER=slow CHECK_RESULTS=build/own_sim/bad_context $(OPENROAD) scripts/check_context.tcl
+	env IN_VIEWS=$(CHECK_VIEWS) OUT_VIEWS=build/own_sim/bad_views $(OPENROAD) tests/cases/bad_model_arc.tcl
+	! env $(CONTEXT_ENV) CHECK_VIEWS=build/own_sim/bad_views CHECK_STEP=parent CHECK_CORNER=slow \
+	    CHECK_RESULTS=build/own_sim/bad_context $(OPENROAD) scripts/check_context.tcl
 
 # Clock slew, insertion delay and skew, one session a mode and corner
 check-clock-tree:
@@ -361,7 +382,26 @@ check-final-floorplan:
 	env CHECK_DB=$(CHECK_DB) CHECK_SETTINGS=flow/config/stk.tcl \
 	    $(OPENROAD) scripts/check_floorplan.tcl
 
-own-checks: check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan
+# The committed timing views and LEF of the block in a parent design, with
+# every port driven and loaded as specified, against the flat timing of the
+# final database at each corner (check_context.tcl): every port's slack must
+# agree within 20 ps.
+CONTEXT_DIR  := build/checks/context
+CHECK_VIEWS  ?= views
+CONTEXT_ENV  := CHECK_SETTINGS=flow/config/stk.tcl CHECK_DB=$(CHECK_DB) CHECK_SDC=$(SDC) \
+                CHECK_VIEWS=$(CHECK_VIEWS) SRAM_TYP_LIB=$(SRAM_LIB)
+
+check-context:
+	@rm -rf $(CONTEXT_DIR) && mkdir -p $(CONTEXT_DIR); \
+	for corner in slow typ fast; do \
+	    env $(CONTEXT_ENV) CHECK_STEP=flat CHECK_CORNER=$$corner CHECK_SPEF=$(BUILD_DIR)/6_final_$$corner.spef \
+	        CHECK_RESULTS=$(CONTEXT_DIR) $(OPENROAD) scripts/check_context.tcl > $(CONTEXT_DIR)/flat_$$corner.log 2>&1; \
+	    env $(CONTEXT_ENV) CHECK_STEP=parent CHECK_CORNER=$$corner \
+	        CHECK_RESULTS=$(CONTEXT_DIR) $(OPENROAD) scripts/check_context.tcl > $(CONTEXT_DIR)/parent_$$corner.log 2>&1; \
+	done; \
+	env $(CONTEXT_ENV) CHECK_STEP=verdict CHECK_RESULTS=$(CONTEXT_DIR) $(OPENROAD) scripts/check_context.tcl
+
+own-checks: check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-context
 
 # ----------------------------------------------------------------------------
 # Checks

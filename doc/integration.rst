@@ -9,92 +9,342 @@ Mayweed-STK integration notes
 1. Block
 ========
 
-Mayweed-STK is delivered as one flat hard block named ``stk``. Its timing
-views, netlist, parasitics and layout come from the project's own flow
-(``make``), and its constraints are the committed SDC files of both modes.
-The block is timed flat, so the level's timing is the block's whole timing.
+Mayweed-STK is delivered as one flat hard block named ``stk``, 3100.40 x
+2091.68 um, built on sky130_fd_sc_hd cells with eight
+sky130_sram_2kbyte_1rw1r_32x512_8 macros. It takes path vertices from the
+tessellator on stk_clk (80 MHz) at its west edge and sends triangle-strip
+words to the rasterizer on ras_clk (74.25 MHz) at its east edge. The two
+clocks are asynchronous, and every crossing between them lies inside the
+block. Every figure below is read from run r12's final database
+(``build/flow/final.odb``, sha256 8dc8ab887d609441), unless another run is
+named.
 
-``make views`` writes the hand-off views to ``build/flow/views``:
+The hand-off views are written by ``make views`` from that database and
+copied into ``views/`` by ``make update-views``. Each view names its
+generator and the database's hash in its header, and sign-off compares the
+committed views with the ones just built. The views are listed below.
 
-=============================  ===============================================
-File                           Content
-=============================  ===============================================
-stk.gds                        layout, with the kit's cell and SRAM layouts
-stk.lef                        abstract LEF of the final database
-stk_ss_100C_1v60.lib           Liberty timing model at the slow corner
-stk_ff_n40C_1v95.lib           Liberty timing model at the fast corner
-stk.sdc                        functional constraints, written out resolved
-stk.v                          netlist of the final database
-stk_slow.spef, stk_fast.spef   parasitics extracted at each corner
-=============================  ===============================================
+=====================================  =============================================================
+File                                   Content
+=====================================  =============================================================
+views/stk.lef                          abstract: pins, obstructions per layer, antenna areas
+views/stk_ss_100C_1v60.lib             timing model, late paths (setup, latest clock to output)
+views/stk_ss_100C_1v60_early.lib       timing model, early paths (hold, earliest clock to output)
+views/stk_tt_025C_1v80.lib             timing model at the typical corner, late paths
+views/stk_tt_025C_1v80_early.lib       timing model at the typical corner, early paths
+views/stk_ff_n40C_1v95.lib             timing model at the fast corner, late paths
+views/stk_ff_n40C_1v95_early.lib       timing model at the fast corner, early paths
+views/stk_func.sdc                     functional mode constraints, written out resolved
+views/stk_shift.sdc                    scan shift mode constraints, written out resolved
+build/flow/views/stk.v                 netlist without supply pins and without fill, decap and tap
+                                       cells (14.1 MB)
+build/flow/views/stk_pg.v              netlist with supply pins and every cell (64 MB)
+build/flow/final.gds                   layout with the kit's cell and SRAM layouts
+build/flow/6_final_slow.spef           parasitics of the final database at the slow corner
+build/flow/6_final_typ.spef            parasitics at the typical corner
+build/flow/6_final_fast.spef           parasitics at the fast corner
+=====================================  =============================================================
 
-Each timing model is written in an OpenROAD session that loads only its own
-corner, since with both loaded the fast model would take the slow corner's
-delays and hide hold misses at the chip level. The models rest on the SRAMs'
-typical-only Liberty views, so their SRAM paths are estimates. The shift-mode
-constraints stand in ``constraints/stk_shift.sdc``.
+The netlists, GDS, DEF and SPEF files stay in the build folder and are not
+committed, as the specification asks; they are handed off from the build
+folder of the release run, and the release notes give each one's SHA-256.
 
-The block's clock trees start at its clock pins. The timing models are
-written with the clocks propagated through the built trees
-(``flow/views.tcl``). In run r09's final database
-(scripts/check_clock_tree.tcl, extracted, functional mode, ss_100C_1v60,
-late arrival with the derates of the functional constraints) stk_clk
-reaches its registers and SRAMs 3.05 to 4.43 ns after its pin, and ras_clk
-2.63 to 2.71 ns after its pin. The views in build/flow are not committed: ``make
-views`` rebuilds them from the committed files.
+1.1 Timing models
+-----------------
 
-2. Pins and neighbours
-======================
+Each corner has two Liberty models of one cell ``stk``. The late model
+holds setup constraints and the latest clock-to-output delays, the early
+model hold constraints and the earliest clock-to-output delays. Both hold
+every setup and hold constraint, so a parent that reads only the late model
+still times its inputs correctly. A parent reads them as maximum and minimum
+libraries of one corner (``read_liberty -max`` and ``-min`` in OpenSTA).
 
-The pins are placed to suit the neighbours of the block. Their edges are given
-below.
+The models are written in functional mode from the functional constraints,
+with the derates of the "Mayweed-STK block datasheet", section 3.3
+(Timing): late 1.11 on cells,
+early 0.92 on data cells and 0.95 on clock cells, 1.05 and 0.95 on nets, and
+a further 10% on the SRAMs. The clocks are propagated through the built
+trees. Each corner has its own parasitics, listed below.
 
-=========  ========================================================================
-Edge       Pins
-=========  ========================================================================
-West       in_valid, in_ready and in_data, between the two attribute banks, facing
-           the tessellator
-East       out_valid, out_ready and out_data, bits 31:0 at the top, facing the
-           rasterizer across a channel
-South      stk_clk, stk_rst_n, test_mode, scan_en, scan_in and scan_out under the
-           centre; ras_clk and ras_rst_n under the east strip
-=========  ========================================================================
+==============  =======================  ==================================================
+Corner          Parasitics               Extraction
+==============  =======================  ==================================================
+ss_100C_1v60    6_final_slow.spef        OpenRCX with the kit's maximum rules
+tt_025C_1v80    6_final_typ.spef         OpenRCX with the kit's nominal rules, written by
+                                         ``make views`` for the typical models
+ff_n40C_1v95    6_final_fast.spef        OpenRCX with the kit's minimum rules
+==============  =======================  ==================================================
 
-The supplies VPWR and VGND enter as block pins at both ends of every met5
-strap, on the west and east edges. The chip grid must reach them on both
-edges, because the IR drop estimate assumes feeding from both sides.
+The flow's own stages extract only the slow and fast corners. The typical
+extraction uses the same via resistances and session setup as theirs.
 
-3. Clocks and resets
-====================
+The models leave the parent's side to the parent. Every input is modelled
+with the slew that the specified driver (sky130_fd_sc_hd__buf_2) gives at
+its pin, but without that driver's delay, and every output pin carries the
+capacitance of its net inside the block, on top of which the delay tables
+take the parent's load. Another driver gives another slew at the pin, and
+the first stage inside changes with it, which the models do not follow.
 
-The clocks are listed below with the budgets that the block assumes at its
-ports. Port delays count from the mean clock arrival at the port registers.
+The reset pins are constrained by a bound of 12.5 ns from the pin that
+leaves the clock latency out. Their arcs are therefore written as the delay
+from the pin to the reset synchronizer plus its recovery time, without the
+clock insertion delay, and the parent must apply the same bound to the pin
+(``set_max_delay 12.5 -ignore_clock_latency`` and no hold check). Used as an
+ordinary setup check, the arc is pessimistic by the synchronizer's insertion
+delay.
 
-==========  =========  =============================  ===========================
-Clock       Period     Inputs                         Outputs
-==========  =========  =============================  ===========================
-stk_clk     12.5 ns    in_valid, in_data: 5.0 ns      in_ready: 6.0 ns
-ras_clk     13.468 ns  out_ready: 5.0 ns              out_valid, out_data: 6.0 ns
-test clock  50 ns      scan_in: 40% of the period     scan_out: 40% of the period
-==========  =========  =============================  ===========================
+Scan shift mode has no model. It is timed flat, with the resolved shift
+constraints, on the netlist and parasitics above.
 
-stk_clk and ras_clk are asynchronous, and the block holds every crossing
-inside it. Both resets are asynchronous, active low, and must be held low for
-at least 16 cycles of each clock (216 ns). The interface specification states
-what each reset does alone and together.
+The models are checked by ``make check-context``. It places the block as
+one instance in a parent design, reads the committed models and LEF, drives
+and loads every port as specified, and compares each port's setup and hold
+slack with the flat timing of the final database at every corner. The
+largest difference in run r12 is 18 ps (in_data[19], hold, ss_100C_1v60),
+against the check's limit of 20 ps. It comes from the parent's driver, which
+sees the pin's net as one capacitance where the flat timing sees its
+resistance.
 
-4. Test
+2. Floorplan and pins
+=====================
+
+The block is placed in R0, as its abstract declares no symmetry, with its
+west edge facing the tessellator and its east edge facing the rasterizer.
+Inside, four SRAMs stand in a column one band in from the west edge and
+four in a column against the east strip. The regions are given in the
+"Mayweed-STK block datasheet", section 5 (Floorplan).
+
+The pins sit on three edges. Every signal pin is a minimum-width shape at
+the die edge, on met3 at the west and east edges and on met2 at the south
+edge. The groups are listed below, and the full map follows in section
+2.4.
+
+=====  =========================================  =====  =================================
+Edge   Pins                                       Layer  Centres (um)
+=====  =========================================  =====  =================================
+West   in_data[47:0], in_valid, in_ready          met3   y 1014.22 to 1080.86 at 1.36
+                                                         pitch, between AB0 and AB1
+East   out_data in four groups of 32              met3   y 462.06 to 1613.98, 1.36 pitch
+                                                         within each group
+East   out_valid, out_ready                       met3   y 1045.50 and 1046.86
+South  scan_in[7:0]                               met2   x 1192.09 to 1198.53
+South  stk_rst_n, stk_clk, test_mode, scan_en,    met2   x 1545.37 to 1555.49
+       scan_out[7:0]
+South  ras_rst_n, ras_clk                         met2   x 2934.57 and 2935.49
+=====  =========================================  =====  =================================
+
+2.1 Channel to the rasterizer
+-----------------------------
+
+The rasterizer port leaves the east edge on met3 in four groups of 32 data
+pins, one group per strip vertex, each level with the output bank that
+holds that vertex (vertex 3, bits 127:96, lowest, beside OB3). out_valid
+and out_ready lie in the gap between OB2 and OB1. The east strip (136 um)
+between the banks and the edge holds the drain, the FIFO and the output
+registers. The pins sit on every second met3 track (1.36 um pitch), so each
+group can cross the channel straight on met3. Every output is registered
+and leaves through a buffer at the pin, and out_ready is the port's one
+input, so the channel has only to meet the budgets of section 5 with the
+parent's wire and load.
+
+2.2 Keep-outs
+-------------
+
+The abstract obstructs li1 to met5 over the whole block except a notch of
+one spacing round each pin shape, so nothing of the parent may route over
+the block. The top 32.40 um of the block (y above 2059.28 um) carries no
+shape on any layer and is not obstructed. The core lies 30.36 um inside the
+west and east edges and 32.64 um inside the south and north edges, so no
+cell of the block is nearer the edge than that. The parent
+should keep its own cells and straps off the pin notches on met2 and met3,
+and give the pin rows of the west, east and south edges room for a route to
+each pin.
+
+2.3 Metal use inside the block
+------------------------------
+
+Signals route on met1 to met4. met5 carries the horizontal supply straps
+and clock trunks, and met4 the vertical supply straps, clock trunks and
+signals. Clock trunks are drawn at twice the minimum width (0.60 um on met4,
+3.20 um on met5). In run r12, 45 data nets still have 199 wire or via
+shapes above met4, because detailed routing takes met1 to met5 so that the
+trunks reach met5. None of them lies within the met5 spacing of another
+net.
+
+2.4 Pin map
+-----------
+
+.. include:: integration_pins.rst
+
+3. Supplies and power
+=====================
+
+The block has one supply pair, VPWR at 1.8 V nominal and VGND. The grid
+inside uses met1 rails, met4 vertical straps (1.6 um at 110.4 um pitch) and
+met5 horizontal straps (3.2 um at 108.8 um pitch, VPWR and VGND alternating
+every 54.4 um). Each met5 strap ends in a supply pin at the west and the
+east edge, 1.6 um deep and 3.2 um tall, 19 for VGND and 18 for VPWR at each
+edge (section 2.4). The chip grid must reach both ends of every strap,
+because the drop figures below assume the block fed from both sides.
+
+The power and drop figures of run r12's sign-off (r12s) are listed below,
+from the record "Run r12: the fix stage in two rounds, with routing
+rounds", section 3. Both are estimates, because the SRAMs have no
+characterized power (5 mW each is assumed) and their typical-only views
+set their timing.
+
+==========================================  ==================  ============================
+Figure                                      Value               Source
+==========================================  ==================  ============================
+Power, typical corner, bench workload       126.5 mW            run r12s (estimate)
+Supply current at 1.8 V                     about 70 mA         from the power
+Worst static IR drop, either rail           0.64% (11.6 mV)     run r12s (estimate)
+Limit of the specification                  3% per rail         datasheet, section 6.2 (Power
+                                                                and IR drop)
+==========================================  ==================  ============================
+
+4. Clocks
+=========
+
+Each clock enters on one pin and drives one clkbuf_16 beside it, from which
+the block's own tree starts. The parent's tree must bring its registers
+that talk to the block to the block's mean arrival, because the port
+budgets of section 5 count from the mean clock arrival at the block's port
+registers. The reference register is the one nearest that mean. Its
+insertion delay from the clock pin, and the earliest and latest arrival at
+any register or SRAM clock pin of the clock, are listed below for the
+rising edge, with the derates (early and late) and each corner's own
+parasitics.
+
+========  ============  ===================  ===================  ===================
+Clock     Corner        Reference register,  Earliest register,   Latest register,
+                        early / late (ns)    early (ns)           late (ns)
+========  ============  ===================  ===================  ===================
+stk_clk   ss_100C_1v60  3.438 / 4.013        2.727                5.037
+stk_clk   tt_025C_1v80  2.069 / 2.413        1.511                2.792
+stk_clk   ff_n40C_1v95  1.401 / 1.634        1.002                1.852
+ras_clk   ss_100C_1v60  2.359 / 2.756        2.287                2.765
+ras_clk   tt_025C_1v80  1.314 / 1.534        1.268                1.539
+ras_clk   ff_n40C_1v95  0.878 / 1.024        0.845                1.028
+========  ============  ===================  ===================  ===================
+
+The reference figures come from ``make check-context`` (its flat timing,
+one corner a session, as sign-off times the layout); the earliest and latest
+are the models' clock tree arcs. The reference register of stk_clk is
+u_join_cap.s1_ax[0] at ss_100C_1v60, g_ob[3].u_ob.p1_rdata[30] at
+tt_025C_1v80 and g_ob[3].u_ob.p1_rdata[13] at ff_n40C_1v95; that of ras_clk
+is u_async_fifo.last_vertex[24] at every corner. The resolved constraints
+name one register for all three corners. In shift mode the ras_clk
+registers take stk_clk through the test clock multiplexer.
+
+5. Port budgets
+===============
+
+The block assumes the budgets below at its ports, counted from the mean
+clock arrival at its port registers (section 4). Every input and output is
+driven by a sky130_fd_sc_hd__buf_2 or loaded by the capacitance given. The
+slack is the block's own at its ports in the flat timing of run r12's
+final database, at ss_100C_1v60 for setup and ff_n40C_1v95 for hold.
+
+=============  =======  ==============  ======  ==================================  =======  =======
+Port           Clock    Budget outside  Load    Register in the block               Setup    Hold
+=============  =======  ==============  ======  ==================================  =======  =======
+in_valid,      stk_clk  5.0 ns max,     \-      u_window_writer input registers,    +0.372   +0.166
+in_data                 0.0 ns min              through the beat decode (worst
+                                                path ends at in_ready_q)
+in_ready       stk_clk  6.0 ns max,     10 fF   u_window_writer.in_ready_q, a       +4.297   +0.355
+                        0.0 ns min              buf_6 at the pin
+out_ready      ras_clk  5.0 ns max,     \-      u_async_fifo output register load   +0.587   +0.527
+                        0.0 ns min              logic (out_data_q, out_valid_q)
+out_valid,     ras_clk  6.0 ns max,     20 fF   u_async_fifo.out_valid_q and        +5.066   +0.209
+out_data                0.0 ns min              out_data_q, a buf_4 at each pin
+scan_in        stk_clk  5.0 ns max,     \-      first flop of each chain (SCD)      +3.863   +0.182
+                        0.0 ns min
+scan_out       stk_clk  6.0 ns max,     10 fF   last flop of each chain, through    \-       \-
+                        0.0 ns min              an and2 with scan_en
+=============  =======  ==============  ======  ==================================  =======  =======
+
+scan_out is held low by scan_en in functional mode, so it has no timed path
+there. In shift mode every pin but the clocks and test_mode is driven and
+strobed by the tester at 40% of the 50 ns test period. The reset pins are
+bounded to 12.5 ns from the pin to their synchronizers (section 6), with
++10.144 ns of slack at ss_100C_1v60.
+
+6. Resets
+=========
+
+stk_rst_n and ras_rst_n are active low. Each is asserted asynchronously in
+its own domain and released through a two-flop reset synchronizer, and the
+other domain sees it through a further two-flop synchronizer as a
+synchronous clear. A release must reach its synchronizer within 12.5 ns of
+the pin, so the parent's reset network must leave the block its share of
+that bound (section 5). The minimum low times are listed below.
+
+=============  ==========================================  ==================================
+Reset          Minimum low time                            Block ready again
+=============  ==========================================  ==================================
+stk_rst_n      16 stk_clk and 16 ras_clk cycles (216 ns    in_ready from the fourth stk_clk
+               at the specification's periods)             cycle after the release
+ras_rst_n      16 stk_clk and 16 ras_clk cycles            out_valid from the fourth ras_clk
+                                                           cycle after both are released
+=============  ==========================================  ==================================
+
+Both clocks must run while a reset is low, because each reset reaches the
+other domain through a synchronizer. The two resets may be released in
+either order. What each reset clears, and the stream that follows it, are
+given in the "Mayweed-STK interface specification", section 7 (Resets).
+
+7. Test
 =======
 
-In every test mode test_mode is 1. The ras_clk domain then runs on stk_clk,
-both reset synchronizers are bypassed, and the eight scan chains (scan_in[i]
-to scan_out[i]) shift while scan_en is 1. The chains are stitched by
-placement, so their order is given in the layout's scan report and not in the
-RTL.
+Scan runs with test_mode at 1 for the whole test. test_mode selects
+stk_clk for the ras_clk domain at the test clock multiplexer and bypasses
+both reset synchronizers, so the tester drives the reset pins in step with
+the test clock. Every chain shifts while scan_en is 1, and the flops
+capture while it is 0.
+The test clock on stk_clk runs at 20 MHz (50 ns), with inputs driven and
+outputs strobed at 40% of the period.
 
-5. Memories
+The eight chains run from scan_in[i] to scan_out[i]. Chain 0 holds 1,074
+flops and chains 1 to 7 hold 1,073 each (8,585 flops). The chains are
+stitched by placement, so their order is given by the layout's scan report
+and not by the RTL. Where a chain passes from the stk_clk tree to the
+ras_clk tree, a lockup latch (scan_lockup_0, a dlxtn_1, open while the
+launching clock is low) holds the bit across the skew between the trees.
+No chain ends on a synchronizer's first stage. scan_out[i] is the last flop
+of its chain gated by scan_en, so it is 0 in functional mode. test_mode and
+scan_en each feed a buffer tree inside the block and must be 0 in
+functional mode.
+
+8. Memories
 ===========
 
-The eight sky130_sram_2kbyte_1rw1r_32x512_8 macros have typical Liberty views
-only. Every slack that a macro path takes part in is therefore an estimate,
-and the macros' power (5 mW each) is an assumption.
+The eight SRAMs have a typical Liberty view only (TT, 1.8 V, 25 C). The
+flow reads that view at every corner with a further 10% derate each way,
+so every figure in which an SRAM path or the SRAMs' power takes part is an
+estimate: the slack of the block's internal SRAM paths, the models'
+clock tree arcs, which include the SRAM clock pins, the power of section 3
+(5 mW per macro assumed) and the IR drop that follows from it.
+
+9. Known limits
+===============
+
+The limits below stand in run r12 and its sign-off r12s. They are listed
+under the sign-off's pending items.
+
+- The block is not signed off. One antenna violation is open, on the
+  internal net ab0_rdata[21] (met1 side-area ratio 420.17 against 400 at
+  _144084_/A). It does not touch a pin.
+- Clock slew at the slow corner: 212 clock network pins exceed 0.35 ns,
+  worst 0.527 ns at the ras_clk multiplexer's output, on long leaf wires of
+  the SRAM and gated trees. The typical corner meets the sign-off limit of
+  150 ps at register clock pins.
+- Trunk wire on met4 and met5 at double width is 76.29% of the trunk
+  length, not 100%, and 45 data nets have shapes on met5 (section 2.3).
+- Global routing ends with 703 overflow at the SRAM faces, though detailed
+  routing and the kit's DRC deck are clean.
+- The block holds about 105,000 cells against the datasheet's plan of
+  36,000, and the measured round joins and caps take up to 2 cycles more
+  than the datasheet states.
+- The reference model's geometry check finds two overdraw cases, in a
+  closed dashed triangle with dash pieces shorter than the half-width.

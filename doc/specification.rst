@@ -326,9 +326,12 @@ synth          synth.tcl             Yosys, delay mapping at ss_100C_1v60, units
 6_report       final_report.tcl      and its timing with the flow's constraints
 6_gds          Makefile              GDS streamed by KLayout with the kit's cell and
                                      SRAM layouts
-6_views        views.tcl             hand-off views: Liberty timing model at each
-                                     corner (a session each), abstract LEF, resolved
-                                     functional constraints, netlist, SPEF and GDS
+6_spef_typ,    extract.tcl,          extraction at the typical corner with the
+6_views        views.tcl,            nominal rules, then the hand-off views: Liberty
+               views_sdc.tcl         models for late and early paths at each corner
+                                     (a session each) with the derates, abstract LEF
+                                     with antenna areas, netlists, and both modes'
+                                     constraints resolved
 =============  ====================  ==================================================
 
 The layout is timed in one session with both corners loaded, and the flow's

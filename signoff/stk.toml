@@ -125,6 +125,48 @@ to     = ["u_async_fifo.out_data_q"]
 reason = "a FIFO word is read only after the synchronized write pointer shows it written, and it is not written again until the synchronized read pointer has passed it"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The committed views equal the ones that make views writes from the final
+# database (make update-views copies them).
+[[rebuilt]]
+committed = "views/stk.lef"
+built     = "build/flow/views/stk.lef"
+
+[[rebuilt]]
+committed = "views/stk_func.sdc"
+built     = "build/flow/views/stk_func.sdc"
+
+[[rebuilt]]
+committed = "views/stk_shift.sdc"
+built     = "build/flow/views/stk_shift.sdc"
+
+[[rebuilt]]
+committed = "views/stk_ss_100C_1v60.lib"
+built     = "build/flow/views/stk_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "views/stk_ss_100C_1v60_early.lib"
+built     = "build/flow/views/stk_ss_100C_1v60_early.lib"
+
+[[rebuilt]]
+committed = "views/stk_tt_025C_1v80.lib"
+built     = "build/flow/views/stk_tt_025C_1v80.lib"
+
+[[rebuilt]]
+committed = "views/stk_tt_025C_1v80_early.lib"
+built     = "build/flow/views/stk_tt_025C_1v80_early.lib"
+
+[[rebuilt]]
+committed = "views/stk_ff_n40C_1v95.lib"
+built     = "build/flow/views/stk_ff_n40C_1v95.lib"
+
+[[rebuilt]]
+committed = "views/stk_ff_n40C_1v95_early.lib"
+built     = "build/flow/views/stk_ff_n40C_1v95_early.lib"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,162 @@
+# ============================================================================
+# integration_pins.tcl   pin map tables of the integration notes
+# ============================================================================
+
+set database [expr {[info exists ::env(IN_DB)] ? $::env(IN_DB) : "build/flow/final.odb"}]
+set out_file [file join [file dirname [info script]] integration_pins.rst]
+
+read_db $database
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set width [expr {double([$die xMax]) / $dbu}]
+set height [expr {double([$die yMax]) / $dbu}]
+set hash  [string range [lindex [exec sha256sum $database] 0] 0 15]
+
+proc um {value} {
+    return [format %.2f [expr {double($value) / $::dbu}]]
+}
+
+proc edge_of {x0 y0 x1 y1} {
+    if {$x0 == 0} {
+        return west
+    } elseif {$x1 >= $::width - 0.001} {
+        return east
+    } elseif {$y0 == 0} {
+        return south
+    } elseif {$y1 >= $::height - 0.001} {
+        return north
+    }
+    return inside
+}
+
+# ----------------------------------------------------------------------------
+# Pin shapes
+# ----------------------------------------------------------------------------
+
+set signals {}
+set supplies {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set x0 [um [$box xMin]]
+            set y0 [um [$box yMin]]
+            set x1 [um [$box xMax]]
+            set y1 [um [$box yMax]]
+            set edge [edge_of $x0 $y0 $x1 $y1]
+            set along [expr {$edge in {west east} ? ($y0 + $y1) / 2.0 : ($x0 + $x1) / 2.0}]
+            set row [list $name [string tolower [$bterm getIoType]] [[$box getTechLayer] getName] \
+                $edge $along [format %.3f [expr {($x0 + $x1) / 2.0}]] [format %.3f [expr {($y0 + $y1) / 2.0}]] \
+                [format "%.2f x %.2f" [expr {$x1 - $x0}] [expr {$y1 - $y0}]] $y0 $y1]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                lappend supplies $row
+            } else {
+                lappend signals $row
+            }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Tables
+# ----------------------------------------------------------------------------
+
+proc table {columns rows} {
+    set widths {}
+    foreach column $columns {
+        lappend widths [string length $column]
+    }
+    foreach row $rows {
+        set index 0
+        foreach cell $row {
+            lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
+            incr index
+        }
+    }
+    set rule [join [lmap width $widths {string repeat = $width}] "  "]
+    set lines [list $rule [string trimright [join [lmap column $columns width $widths {format %-*s $width $column}] "  "]] $rule]
+    foreach row $rows {
+        lappend lines [string trimright [join [lmap cell $row width $widths {format %-*s $width $cell}] "  "]]
+    }
+    lappend lines $rule
+    return [join $lines "\n"]
+}
+
+set edge_order {south west east north inside}
+set signals [lsort -real -index 4 $signals]
+set by_edge {}
+foreach row $signals {
+    dict lappend by_edge [lindex $row 3] $row
+}
+
+# Groups of pins by edge, layer and bus
+set groups {}
+foreach edge $edge_order {
+    if {![dict exists $by_edge $edge]} {
+        continue
+    }
+    foreach row [dict get $by_edge $edge] {
+        lassign $row name direction layer - along
+        regsub {\[\d+\]$} $name {} base
+        set key [list $edge $base $layer $direction]
+        if {![dict exists $groups $key]} {
+            dict set groups $key [list 0 $along $along]
+        }
+        lassign [dict get $groups $key] count low high
+        dict set groups $key [list [incr count] [expr {min($low, $along)}] [expr {max($high, $along)}]]
+    }
+}
+set group_rows {}
+dict for {key value} $groups {
+    lassign $key edge base layer direction
+    lassign $value count low high
+    set axis [expr {$edge in {west east} ? "y" : "x"}]
+    set span [expr {$count > 1 ? [format "%s %.2f to %.2f" $axis $low $high] : [format "%s %.2f" $axis $low]}]
+    lappend group_rows [list $edge $base $direction $count $layer $span]
+}
+
+set pin_rows {}
+foreach edge $edge_order {
+    if {[dict exists $by_edge $edge]} {
+        foreach row [dict get $by_edge $edge] {
+            lassign $row name direction layer edge - x y size
+            lappend pin_rows [list $name $edge $direction $layer $x $y $size]
+        }
+    }
+}
+
+set supply_rows {}
+foreach row [lsort -real -index 8 [lsort -index 0 $supplies]] {
+    lassign $row name - layer edge - - - size y0 y1
+    lappend supply_rows [list $name $edge $layer [format "%.2f to %.2f" $y0 $y1] $size]
+}
+
+set text [join [list \
+    ".. ============================================================================" \
+    ".. integration_pins.rst   stk pin map, generated" \
+    ".. ============================================================================" \
+    ".. Generated by doc/integration_pins.tcl from $database (sha256 $hash)." \
+    ".. Run again with openroad -no_init -exit doc/integration_pins.tcl after a new" \
+    ".. layout; this file is not edited by hand." \
+    "" \
+    "The signal pins are grouped by edge, port and layer below. Coordinates are" \
+    [format "the pin centres in um from the block's lower left corner (die %.2f x %.2f um)." $width $height] \
+    "" \
+    [table {Edge Port Direction Pins Layer Centres} $group_rows] \
+    "" \
+    "Every signal pin is listed below, edge by edge, in order along the edge. The" \
+    "size is the pin shape's width by its height in um." \
+    "" \
+    [table {Pin Edge Direction Layer {x (um)} {y (um)} Size} $pin_rows] \
+    "" \
+    "The supply pins are the ends of the met5 straps, one pin shape at each end" \
+    "of every strap, listed below from the bottom of the block." \
+    "" \
+    [table {Net Edge Layer {y (um)} Size} $supply_rows] \
+    ""] "\n"]
+
+set channel [open $out_file w]
+puts -nonewline $channel $text
+close $channel
+puts "integration_pins: [llength $pin_rows] signal pin shapes, [llength $supply_rows] supply pin shapes in $out_file"

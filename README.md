@@ -122,14 +122,22 @@ Closed:
 - `make signoff` builds the final views and GDS and runs the whole sign-off
   with the own checks beside it (runs r06s to r12s; 50 minutes of
   sign-off in run r12s); runs/signoff.csv holds run r12s's figures.
-- Hand-off views (`make views`): Liberty at ss_100C_1v60 and ff_n40C_1v95,
-  each written in a session of its own, abstract LEF, the functional
-  constraints written out resolved, netlist, parasitics and GDS
-  (doc/integration.rst).
+- Hand-off views of run r12's final database, committed in views/ and
+  compared with the built ones by sign-off's rebuilt check: Liberty models
+  for late and early paths at ss_100C_1v60, tt_025C_1v80 (own nominal
+  extraction) and ff_n40C_1v95 with the derates, the abstract LEF with
+  antenna areas, and both modes' constraints written out resolved. The
+  netlists, with and without supply pins, stay in build/flow/views with
+  the GDS and parasitics, since netlists are not committed. The
+  integration notes describe them.
+- The block's models in a parent design agree with the flat timing at
+  every port within 20 ps at every corner (`make check-context`; 18 ps at
+  worst, run r12).
 - Own checks written and seen to fail on bad inputs: scan shift simulation
   through all eight chains, four-state reset simulation, clock-tree slew,
-  skew and insertion delay, trunk and signal layers, and the floorplan and
-  scan check (`make check-own-bad`).
+  skew and insertion delay, trunk and signal layers, the floorplan and
+  scan check, and the block's models in a parent design
+  (`make check-own-bad`).
 
 Open (each is listed in signoff/pending):
 
@@ -172,7 +180,9 @@ at $PDK_ROOT.
 | `make place` | synthesis and the physical flow through detailed placement, into build/flow |
 | `make gds` | the flow on to clock trees, routing, extraction, the ECO and fix stages, final views and GDS |
 | `make report` | extraction of the final database at each corner and its timing report |
-| `make views` | the hand-off views in build/flow/views (Liberty for each corner, abstract LEF, resolved constraints, netlist, parasitics, GDS) |
+| `make views` | the hand-off views in build/flow/views (Liberty for late and early paths at each corner, abstract LEF, resolved constraints of both modes, netlists), after a typical-corner extraction |
+| `make update-views` | `make views`, then the committed views copied into views/ |
+| `make check-context` | the committed models and LEF in a parent design against the flat timing at each corner |
 | `make all` | everything above: GDS, final report and hand-off views |
 | `make signoff` | everything to GDS, then `signoff run signoff/stk.toml` (every check, both modes, every corner) with the own checks (`make own-checks`) beside it; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make check-model` | the model's self-checks and its geometry check |
