@@ -362,7 +362,7 @@ domains.
 ---------------
 
 The trees are built by the project's own builder (``flow/clock_tree.tcl``),
-planned as follows before run r15. Each clock port drives one clkbuf_16
+planned as follows before run r15a. Each clock port drives one clkbuf_16
 beside its pin. Registers are grouped by recursive halving into leaf groups
 of at most 20 within 120 um, each driven by a clkbuf_8 at the group's
 centre. An SRAM clock pin is a leaf group of its own, so that its buffer is
@@ -410,13 +410,13 @@ stk_clk insertion under 4.5 ns and skew under 0.5 ns. Insertion near 2 ns is
 not reachable here. A clkbuf_16 stage at that corner takes 0.29 ns unloaded
 and 0.45 to 0.59 ns at 0.1 to 0.2 pF, and reaching 8,600 registers spread
 over 3.0 by 2.0 mm with no net over about 0.17 pF takes eight stages below
-the port buffer. Run r15's trees read the figures below on the placement
-estimate (runs/r15_clock.rst, where trials on run r12's placement compare
+the port buffer. Run r15a's trees read the figures below on the placement
+estimate (runs/r15_clock.rst, where trial t15 on run r12's placement compares
 this builder with the kit flow's tree builder, whose last branches each
 drove 10 to 23 cluster buffers over up to 1,300 um).
 
 =================================  ===============================
-Figure (run r15, 4_cts, slow)      Value
+Figure (run r15a, 4_cts, slow)     Value
 =================================  ===============================
 Clock pins over 0.35 ns            8 (worst 0.359 ns)
 stk_clk insertion                  3.25 to 4.18 ns
@@ -459,7 +459,8 @@ die's origin). With the edges 1.1 um above it, as until run r15a, the gcell
 row across each top face held the SRAM's met1 and met2 blockage along the
 macro's whole width, the router counted no vertical capacity there, and the
 nets leaving the cells in the first rows above the face overflowed (703 in
-runs r08 and r11, 207 in run r15a with 171 of them in those rows). The
+runs r08 and r11; 207 in trial t15 on run r12's placement, 171 of them in
+those rows). The
 router's -grid_origin option, tried first, moved nothing in OpenROAD 26Q2;
 a trial with the macros 1.1 um lower left 4 of the 171. The global router
 keeps a margin on the lower layers (25% on met1, 20% on met2, 10% on met3

@@ -143,10 +143,23 @@ foreach obstruction $obstructions {
 # ----------------------------------------------------------------------------
 
 # Without guides the later routers leave a trunk's wires as they are, and the
-# resizer leaves its buffers' nets alone.
+# resizer leaves its buffers' nets alone. Every cell with a pin on a trunk is
+# locked and marked do-not-touch, since a move or a new size would part it
+# from the trunk's wire; the incremental global router also stopped on a
+# signal 11 when the legalizer moved a cell of a net that it does not route.
+set locked 0
 foreach net $trunks {
     $net clearGuides
     $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        $inst setDoNotTouch 1
+        if {![$inst isFixed]} {
+            $inst setPlacementStatus LOCKED
+            incr locked
+        }
+    }
 }
+utl::report "Cells on the trunks locked: $locked"
 
 write_db $::env(OUT_DB)

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. r15_clock.rst   clock tree trials and run r15's trees
+.. r15_clock.rst   trial t15 and run r15a: clock trees, trunks, overflow
 .. ============================================================================
 
-=====================================
-Run r15: clock trees built by levels
-=====================================
+======================================================
+Trial t15 and run r15a: clock trees, trunks, overflow
+======================================================
 
 1. Cause
 ========
@@ -29,11 +29,12 @@ delay buffers to match the register tree, and a register reached its clock
 through nine to eleven clkbuf_16 stages of 0.33 to 0.59 ns each. No setting
 of the builder gives its last branches fewer loads.
 
-2. Trials on run r12's placement
-================================
+2. Trial t15: trees on run r12's placement
+==========================================
 
-Each trial below rebuilt the trees on run r12's placed database in a scratch
-checkout (``make cts``) and was read by scripts/check_clock_tree.tcl in
+Each step of trial t15 below rebuilt the trees on run r12's placed database
+in a scratch checkout (``make cts``) and was read by
+scripts/check_clock_tree.tcl in
 functional mode at the slow corner on the placement estimate. Trials 1 and
 2 kept the tree builder (clock_tree_synthesis); trials 3 to 10 used the
 project's own builder, flow/clock_tree.tcl, in the forms given.
@@ -81,11 +82,13 @@ level. Every register of a tree therefore sees the same number of stages.
 A clock gate's own tree is built first, and the gate joins the stk_clk tree
 on a net with as many stages below it as the gate and its tree have.
 
-4. Run r15's trees
-==================
+4. Run r15a's trees
+===================
 
-Run r15 is the rebuild from synthesis on the RTL of commit 79c19f5 (section
-5 of the closure work in runs/runs.rst). Its 4_cts stage read:
+Run r15a is the first pass of the rebuild from synthesis on the RTL of
+commit 79c19f5, with the macros still 1.1 um above the gcell grid (section
+6); it stopped after the trunk routing, and run r15 started again from the
+floorplan. Its 4_cts stage read:
 
 ::
 
@@ -106,7 +109,7 @@ corner, placement estimate:
         0.359 ns  u_vb_gate.u_icg/CLK
 
 =====================================  =============  =============
-Figure                                 Run r12        Run r15
+Figure                                 Run r12        Run r15a
 =====================================  =============  =============
 Clock pins over 0.35 ns (slow)         212 (routed)   8 (placed)
 Worst clock pin slew (ns)              0.527          0.359
@@ -118,8 +121,7 @@ Hold after the tree's repair (ns)      +0.100 (r08)   +0.10
 =====================================  =============  =============
 
 Run r12's figures are from its routed and extracted database and run
-r15's from the placement estimate, so they are not yet like for like; the
-routed figures follow in the run's record. The eight pins over the limit
+r15a's from the placement estimate, so they are not yet like for like. The eight pins over the limit
 sit on three gates that join a net 206 to 375 um from its nearer end and on
 the net that they join.
 
@@ -135,7 +137,57 @@ cells at that corner; the trees come to 3.2 to 4.2 ns. The skew comes from
 the different wire loads of the region and star nets (0.05 to 0.17 pF), not
 from the stage count, which is equal for every register.
 
-6. Not checked
+6. Trunks routed first, and the overflow at the SRAM faces
+==========================================================
+
+Trial t15 went on from its trees (step 10) to the trunk routing of
+flow/route_trunks.tcl and the global routing of the signals.
+
+The trunks alone, with the router free on met1 to met5, ran 13.5 mm of
+their 68 mm on met3 and 3.2 mm on met2 (trunk figure 73.63%), where a hop
+on met3 saved two via stacks. With met1 to met3 blocked except a window
+round each trunk pin the figure rose to 99.45%, and the router left 17
+violations (10 iterations). On the step 10 trees (601 trunk nets) 8 met4
+spacing violations stayed, each where a region driver's via stack stood
+beside a met4 strap; run r15a, whose tree buffers move 2 um clear of the
+straps, routed its 590 trunk nets with none:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    5_0_trunks: 87.21 s, 3756928 KB peak
+
+scripts/check_routing_layers.tcl on run r15a's trunks read 97.72%: the
+rest were hops of up to 14 um on met1 to met3 through the windows of
+neighbouring pins, which merged at 1.5 um, and nine trunk nets (the port
+nets, the gates' and the multiplexer's outputs) had no rule, since the tree
+stage gave it only to nets typed as clock. Run r15 traces the trunks from
+the ports and uses 1.0 um windows.
+
+With the trunks routed and their guides removed, 9,233 signal nets of one
+area were routed round them in a scratch session: the router ended with 65
+violations, every one within a trunk net itself (the trunk routing's own),
+none between a signal and a trunk, and the trunks' wires unchanged.
+
+Global routing of the signals then ended with 207 overflow:
+
+::
+
+    met2            993309        236636           23.82%             0 /  3 / 181
+    Total          3258243        582082           17.86%             2 /  6 / 207
+
+171 of the congested gcells lay in four rows, y = 517.5, 1007.4, 1497.3 and
+1987.2 um, each across the top faces of the SRAMs (518.6, 1008.5, 1498.4
+and 1988.3 um), with 0 or 1 of vertical capacity. The top faces sat 1.1 um
+above a gcell boundary (macro_top_offset), so each of those rows held the
+SRAM's met1 and met2 blockage, which ends 0.62 um inside the face, along
+the macro's whole width. ``global_route -grid_origin {0 1100}`` was tried
+first and moved nothing: the same nets in one trial with and without it
+gave the same congestion report. A trial with the macros 1.1 um lower,
+their top faces on the grid, left 4 congested gcells of the 171. Run r15
+puts the macro top edges on the gcell grid (flow/config/stk.tcl).
+
+7. Not checked
 ==============
 
 The shift mode and the fast corner were not read on the trials, only on the
