@@ -410,19 +410,22 @@ stk_clk insertion under 4.5 ns and skew under 0.5 ns. Insertion near 2 ns is
 not reachable here. A clkbuf_16 stage at that corner takes 0.29 ns unloaded
 and 0.45 to 0.59 ns at 0.1 to 0.2 pF, and reaching 8,600 registers spread
 over 3.0 by 2.0 mm with no net over about 0.17 pF takes eight stages below
-the port buffer. Run r15a's trees read the figures below on the placement
+the port buffer. Run r15's trees read the figures below on the placement
 estimate (runs/r15_clock.rst, where trial t15 on run r12's placement compares
 this builder with the kit flow's tree builder, whose last branches each
-drove 10 to 23 cluster buffers over up to 1,300 um).
+drove 10 to 23 cluster buffers over up to 1,300 um). The skew comes from
+the different wire loads of the region and star nets, not from the stage
+count, which is the same for every register; the aim of 0.5 ns is not met.
+Sizing the region and star buffers to their loads is the next step for it.
 
 =================================  ===============================
-Figure (run r15a, 4_cts, slow)     Value
+Figure (run r15, 4_cts, slow)      Value
 =================================  ===============================
-Clock pins over 0.35 ns            8 (worst 0.359 ns)
-stk_clk insertion                  3.25 to 4.18 ns
-stk_clk skew                       0.93 ns
-ras_clk insertion                  2.43 to 2.64 ns
-Setup and hold after the repair    -0.23 and +0.10 ns
+Clock pins over 0.35 ns            0
+stk_clk insertion                  3.25 to 4.26 ns
+stk_clk skew                       1.02 ns
+ras_clk insertion                  2.80 to 3.16 ns
+Setup and hold after the repair    -0.09 and +0.10 ns
 =================================  ===============================
 
 In shift mode the test clock reaches the ras_clk registers through the test

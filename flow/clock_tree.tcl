@@ -114,11 +114,23 @@ proc place_clock_buffer {master name point} {
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     lassign $point x y
-    set x [expr {min(max($x - [$cell getWidth] / 2, [$core xMin]), [$core xMax] - [$cell getWidth])}]
-    set y [expr {min(max($y - [$cell getHeight] / 2, [$core yMin]), [$core yMax] - [$cell getHeight])}]
+    set x [expr {round(min(max($x - [$cell getWidth] / 2, [$core xMin]), [$core xMax] - [$cell getWidth]))}]
+    set y [expr {round(min(max($y - [$cell getHeight] / 2, [$core yMin]), [$core yMax] - [$cell getHeight]))}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     return $buffer
+}
+
+# Place of the SLOT-th of COUNT buffers of MASTER at one hub: side by side
+# in a row centred on the hub, 3 um apart, so that the pin windows of the
+# trunk routing (route_trunks.tcl) do not merge between them. In run r15a,
+# where the buffers abutted, the router ran hops of up to 14 um on met1 to
+# met3 from one buffer's input to the next through the merged windows.
+proc hub_slot {hub slot count master} {
+    set block [ord::get_db_block]
+    set pitch [expr {[[[ord::get_db] findMaster $master] getWidth] + 3 * [$block getDbUnitsPerMicron]}]
+    lassign $hub x y
+    return [list [expr {$x + ($slot - ($count - 1) / 2.0) * $pitch}] $y]
 }
 
 proc move_load {iterm net} {
@@ -250,9 +262,13 @@ proc build_clock_tree {source_net settings heights prefix} {
                 lassign $node id parent points
                 set hub [centre_of $points]
                 set pins {}
-                foreach child [dict get $children $id] {
+                set children_here [dict get $children $id]
+                set slot 0
+                foreach child $children_here {
                     lassign [dict get $inputs $child] child_hub child_pins
-                    set buffer [place_clock_buffer [dict get $settings star] "${prefix}_s${level}_$index" $hub]
+                    set buffer [place_clock_buffer [dict get $settings star] "${prefix}_s${level}_$index" \
+                        [hub_slot $hub $slot [llength $children_here] [dict get $settings star]]]
+                    incr slot
                     incr index
                     set net [[$buffer findITerm X] getNet]
                     if {$long} {

@@ -159,7 +159,7 @@ if {!$eco_repair} {
     }
 
     # Nets on a new, resized or moved cell lose their wires and are routed
-    # again.
+    # again, the clock trunks aside, which no later router draws again.
     set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -167,7 +167,7 @@ if {!$eco_repair} {
         if {![dict exists $before $name] || [dict get $before $name] ne $now} {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getNonDefaultRule] eq "NULL"} {
                     dict set touched [$net getName] $net
                 }
             }

@@ -36,6 +36,9 @@ foreach name $reroute {
     if {$net eq "NULL"} {
         error "eco_route: net $name from $reroute_file is not in the block"
     }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        error "eco_route: trunk net $name has a pin without an access point; no stage after the trunk routing routes a trunk"
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire

@@ -516,7 +516,9 @@ foreach {match names} [regexp -all -inline {srcs:([^\n]*)} [read $handle]] {
         if {$net eq "NULL"} {
             error "fix: net $net_name of $::env(IN_DRC) is not in the block"
         }
-        if {[$net getSigType] ni {POWER GROUND}} {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            utl::warn FLW 51 "fix: trunk net $net_name in the router's violations is not routed again"
+        } elseif {[$net getSigType] ni {POWER GROUND}} {
             dict set rip $net_name $net
         }
     }
@@ -552,7 +554,7 @@ foreach inst [$block getInsts] {
         incr changed
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getNonDefaultRule] eq "NULL"} {
                 dict set touched [$net getName] $net
             }
         }

@@ -82,48 +82,51 @@ level. Every register of a tree therefore sees the same number of stages.
 A clock gate's own tree is built first, and the gate joins the stk_clk tree
 on a net with as many stages below it as the gate and its tree have.
 
-4. Run r15a's trees
-===================
+4. Runs r15a and r15: the trees as built
+========================================
 
 Run r15a is the first pass of the rebuild from synthesis on the RTL of
 commit 79c19f5, with the macros still 1.1 um above the gcell grid (section
 6); it stopped after the trunk routing, and run r15 started again from the
-floorplan. Its 4_cts stage read:
+floorplan, with the macros on the grid, the trunk nets traced from the
+ports and the buffers of a hub 3 um apart. Run r15's 4_cts stage read:
 
 ::
 
-    clk_stk: 744 leaf buffers, 227 regions at depth 4, 8 stages
-    clk_ras: 23 leaf buffers, 4 regions at depth 1, 4 stages
-    clk_stk: u_ob_read_gate.u_icg joins at height 4 for 4, 67 um from the net's nearer end
-    Clock buffers moved clear of the met4 straps: 308
+    clk_stk: 767 leaf buffers, 224 regions at depth 4, 8 stages
+    clk_ras: 24 leaf buffers, 12 regions at depth 2, 5 stages
+    clk_stk: u_ob_read_gate.u_icg joins at height 4 for 4, 65 um from the net's nearer end, 0 buffers in series
+    Clock buffers moved clear of the met4 straps: 356
 
-scripts/check_clock_tree.tcl on its 4_cts database, functional mode, slow
-corner, placement estimate:
+scripts/check_clock_tree.tcl on run r15's 4_cts database, functional mode,
+slow corner, placement estimate:
 
 ::
 
     clock       sinks  timed buffers dummies gates muxes  min ins  max ins     skew
-    stk_clk      8785   8598    1415       0     7     1    3.247    4.177    0.930
-    ras_clk       187    187      36       0     0     1    2.432    2.636    0.204
-    clock network pins checked 11636, over 0.35 ns 8
-        0.359 ns  u_vb_gate.u_icg/CLK
+    stk_clk      8785   8598    1445       0     7     1    3.247    4.262    1.015
+    ras_clk       187    187      57       0     0     1    2.796    3.160    0.364
+    clock network pins checked 11696, over 0.35 ns 0
 
-=====================================  =============  =============
-Figure                                 Run r12        Run r15a
-=====================================  =============  =============
-Clock pins over 0.35 ns (slow)         212 (routed)   8 (placed)
-Worst clock pin slew (ns)              0.527          0.359
-stk_clk insertion (ns)                 3.11 - 4.84    3.25 - 4.18
-stk_clk skew (ns)                      1.02           0.93
-ras_clk insertion (ns)                 n/a            2.43 - 2.64
-Setup after the tree's repair (ns)     +0.060 (r08)   -0.23
-Hold after the tree's repair (ns)      +0.100 (r08)   +0.10
-=====================================  =============  =============
+The table compares the runs.
 
-Run r12's figures are from its routed and extracted database and run
-r15a's from the placement estimate, so they are not yet like for like. The eight pins over the limit
-sit on three gates that join a net 206 to 375 um from its nearer end and on
-the net that they join.
+=====================================  =============  =============  =============
+Figure                                 Run r12        Run r15a       Run r15
+=====================================  =============  =============  =============
+Clock pins over 0.35 ns (slow)         212 (routed)   8              0
+Worst clock pin slew (ns)              0.527          0.359          0.350 or less
+stk_clk insertion (ns)                 3.11 - 4.84    3.25 - 4.18    3.25 - 4.26
+stk_clk skew (ns)                      1.02           0.93           1.02
+ras_clk insertion (ns)                 n/a            2.43 - 2.64    2.80 - 3.16
+Setup before and after the repair      n/a            -1.81, -0.23   -0.96, -0.09
+Hold after the repair (ns)             +0.100 (r08)   +0.10          +0.10
+=====================================  =============  =============  =============
+
+Run r12's figures are from its routed and extracted database and runs
+r15a's and r15's from the placement estimate, so they are not like for
+like. In run r15a the eight pins over the limit sat on three gates that
+joined a net 206 to 375 um from its nearer end and on the net that they
+joined.
 
 5. What limits insertion and skew
 =================================
