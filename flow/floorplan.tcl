@@ -87,6 +87,14 @@ if {$core_height < $column_height} {
 }
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width  [expr {ceil($core_aspect * $core_height / $site_width) * $site_width}]
+puts [format "core at %.0f%% utilization: %.2f x %.2f um" $core_utilization $core_width $core_height]
+
+# The outline was fixed at RTL freeze and is kept, so that a later netlist
+# changes the utilization and not the die.
+lassign $frozen_core core_width core_height
+if {$core_height < $column_height} {
+    utl::error FLW 3 [format "frozen core height %.2f um is below the macro column, %.2f um" $core_height $column_height]
+}
 
 # The core origin snaps to the site grid, so the margins are rounded up to it.
 set margin_x   [expr {ceil($core_margin / $site_width) * $site_width}]

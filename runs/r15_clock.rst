@@ -190,7 +190,31 @@ gave the same congestion report. A trial with the macros 1.1 um lower,
 their top faces on the grid, left 4 congested gcells of the 171. Run r15
 puts the macro top edges on the gcell grid (flow/config/stk.tcl).
 
-7. Not checked
+7. Why run r12's last antenna net kept its ratio
+================================================
+
+check_antennas on run r12's final database, for the net ab0_rdata[21]
+alone, gives the gate pin _144084_/A (nand2_1) these figures:
+
+::
+
+    Layer: met1
+      Partial area ratio:  420.17
+      Required ratio:  400.00 (Side area) (VIOLATED)
+    Layer: met2
+      Partial area ratio:   38.10
+      Required ratio: 3125.96 (Side area)
+
+The net has two diodes (ANTENNA_2435 and ANTENNA_3107, 12 to 19 um from
+the gate), and they are credited from met2 on (a required ratio of 3,126
+there) but not on met1: the router reached the diodes from the gate's long
+met1 wire only through met2, so while met1 is etched the gate sees that
+wire with no diode on it. A diode helps a met1 ratio only when it joins the
+gate's met1 island on met1 or below, which the fix stage did not ask of the
+router. Run r15 repairs antennas in the antenna stage after detailed
+routing, where the diodes' nets are routed again with the gate's wire.
+
+8. Not checked
 ==============
 
 The shift mode and the fast corner were not read on the trials, only on the

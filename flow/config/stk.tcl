@@ -29,6 +29,10 @@ set scan_out_master     sky130_fd_sc_hd__and2_2
 set core_utilization    48.0
 set core_aspect         1.5
 set core_margin         30.0
+# The outline fixed at RTL freeze (run r06), in um. The floorplan keeps it
+# whatever the netlist's area: sized anew at 48% from run r15's netlist, the
+# die grew to 3108.68 x 2097.12 um, over the specification's frozen outline.
+set frozen_core         {3039.68 2026.40}
 
 # ----------------------------------------------------------------------------
 # Macros
