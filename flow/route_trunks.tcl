@@ -138,11 +138,11 @@ proc block_lower_layers {trunks halo} {
 
 # The trunks are never routed again, so their antennas are answered here, by
 # construction. A long met4 run to a single gate broke the side-area ratio on
-# nine trunks of run r15 (590 to 960 against 400) and five of run r15a (up
+# nine trunks of run r15b (590 to 960 against 400) and five of run r15a (up
 # to 2,924, on the ras_clk port net). Mending them after the routing failed
 # both ways it was tried: repair_antennas stopped on a signal 11 in this
 # session, where the global router knows only the trunks, and diodes added
-# to the routed trunks and routed again left 35 violations (run r15). So every
+# to the routed trunks and routed again left 35 violations (run r15b). So every
 # load pin of a trunk net that spans more than 300 um gets a diode beside the
 # side of its cell nearer the pin before the trunks are routed, and the
 # router joins it to the pin inside the pin's window, on met1.
@@ -209,6 +209,9 @@ proc route_trunk_nets {trunks} {
 }
 
 route_trunk_nets $trunks
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # A trunk that the router or the antenna check leaves in a violation stays
 # so, since no later stage routes it; the counts are printed and the reports

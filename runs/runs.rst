@@ -38,6 +38,9 @@ r12    681ec18      GDS                 +0.121 (4)  0 (4)        +0.058  703 (9)
 r12s   681ec18      sign-off of r12     +0.121 (2)  0 (2)        +0.024  n/a       0      3039.7 x 2026.4     r12_fix.rst
 r13    681ec18 (10) GDS (trial)         +0.104 (4)  0 (4)        +0.082  703 (9)   0      3039.7 x 2026.4     r12_fix.rst
 r14    681ec18 (10) GDS (trial)         +0.120 (4)  0 (4)        +0.061  703 (9)   0      3039.7 x 2026.4     r12_fix.rst
+t15    ba517ce (11) global routing      +0.04 (12)  n/a          +0.10   207       n/a    3039.7 x 2026.4     r15_clock.rst
+r15a   ba517ce (13) trunk routing       -0.23 (12)  n/a          +0.10   n/a       0      3047.9 x 2031.8     r15_clock.rst
+r15b   5aff454 (14) global routing      -0.09 (12)  n/a          +0.10   n/a       1      3047.9 x 2031.8     r15_clock.rst
 =====  ===========  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -85,3 +88,18 @@ with the trunk nets afresh), run through ``make`` in a scratch checkout of
 commit 681ec18; neither was adopted (run r12's record, sections 4 and 5).
 Run r13 ended with 2 antenna nets and a slew miss, run r14 with 0
 antenna nets and two met5 spacing pairs.
+Note (11): trial t15 rebuilt the clock trees, routed the trunks and ran
+global routing on run r12's placed database in a scratch checkout, with the
+forms of the flow given in runs/r15_clock.rst, section 2; its slack is after
+the tree stage's repair of step 10, and its overflow is the global routing
+of the signals with the macros 1.1 um above the gcell grid. Note (12): slack
+after the tree stage's repair, on the placement estimate. Note (13): run
+r15a is the rebuild from synthesis on the RTL of commit 79c19f5 with the
+flow then uncommitted, before the macros moved onto the gcell grid; its
+floorplan sized the core from the netlist (3047.96 x 2031.84 um, over the
+frozen outline), and it stopped after the trunk routing, whose DRC count is
+given. Note (14): run r15b started again from the floorplan with the macros
+on the grid and the flow of commit 5aff454 with its trunk stage as then
+edited; it still sized the core from the netlist, and it was stopped in
+global routing once the outline was seen; its DRC count is its trunk
+routing's (one met4 spacing violation, three trunk antenna nets).
