@@ -139,9 +139,16 @@ shift: cts
 # Clock trunks routed alone, before any signal net, and kept from then on
 trunks_db     := $(BUILD_DIR)/5_0_trunks.odb
 
+# A session that leaves gate pins over the antenna ratio writes them out and
+# exits 3; the next session starts again from the tree stage's database with
+# diodes at those pins (route_trunks.tcl).
+trunks_pins   := $(BUILD_DIR)/5_0_trunks_antenna_pins.txt
+
 trunks: shift
 	$(STAGE) 5_0_trunks $(trunks_db) flow/route_trunks.tcl $(SETTINGS) $(shift_db) -- \
-	    env IN_DB=$(shift_db) OUT_DB=$(trunks_db) $(OPENROAD) flow/route_trunks.tcl
+	    sh -c 'rm -f $(trunks_pins); for session in 1 2 3; do \
+	        env IN_DB=$(shift_db) OUT_DB=$(trunks_db) TRUNK_ANTENNA_PINS=$(trunks_pins) TRUNK_SESSION=$$session \
+	            $(OPENROAD) flow/route_trunks.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; done; exit 1'
 
 grt: trunks
 	$(STAGE) 5_1_grt $(grt_db) flow/global_route.tcl flow/grid.tcl flow/channels.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(trunks_db) -- \

@@ -145,7 +145,30 @@ proc block_lower_layers {trunks halo} {
 # to the routed trunks and routed again left 35 violations (run r15b). So every
 # load pin of a trunk net that spans more than 300 um gets a diode beside the
 # side of its cell nearer the pin before the trunks are routed, and the
-# router joins it to the pin inside the pin's window, on met1.
+# router joins it to the pin inside the pin's window, on met1. Pins still
+# over the ratio after the routing get diodes in a new session (below).
+# Gate pins over the antenna ratio in a check_antennas report, each with the
+# largest partial ratio over its limit
+proc antenna_pins {report} {
+    set pins {}
+    set handle [open $report]
+    set pin ""
+    set ratio 0
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {Partial area ratio:\s+([0-9.]+)} $line -> value]} {
+            set ratio $value
+        } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+            if {![dict exists $pins $pin] || [dict get $pins $pin] < $ratio} {
+                dict set pins $pin $ratio
+            }
+        }
+    }
+    close $handle
+    return $pins
+}
+
 set antenna_diode sky130_fd_sc_hd__diode_2
 set diode_span 300
 set diode_master [[ord::get_db] findMaster $antenna_diode]
@@ -184,8 +207,36 @@ foreach net $trunks {
         incr added
     }
 }
+
+# Gate pins that an earlier session of this stage found over the ratio get
+# one diode more than their ratio calls for, at 2,000 a diode.
+set pins_file $::env(TRUNK_ANTENNA_PINS)
+if {[file exists $pins_file]} {
+    set handle [open $pins_file]
+    foreach {pin ratio} [read $handle] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {\\ {}} $pin]]
+        }
+        if {$iterm eq "NULL"} {
+            utl::error FLW 52 "$pins_file names pin $pin, which is not in the block"
+        }
+        set box [[$iterm getInst] getBBox]
+        set pin_box [$iterm getBBox]
+        set left [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 < ([$box xMin] + [$box xMax]) / 2}]
+        for {set count 0} {$count <= int(ceil($ratio / 2000.0))} {incr count} {
+            set diode [odb::dbInst_create $block $diode_master "trunk_antenna_$added"]
+            [$diode findITerm DIODE] connect [$iterm getNet]
+            set x [expr {$left ? [$box xMin] - ($count + 1) * [$diode_master getWidth] : [$box xMax] + $count * [$diode_master getWidth]}]
+            $diode setLocation $x [$box yMin]
+            $diode setPlacementStatus PLACED
+            incr added
+        }
+    }
+    close $handle
+}
 detailed_placement
-utl::report "Trunk antenna diodes: $added, at the loads of trunk nets over $diode_span um"
+utl::report "Trunk antenna diodes: $added, at the loads of trunk nets over $diode_span um and at the pins of $pins_file"
 
 set window [expr {int($trunk_pin_window * $dbu)}]
 set obstructions [block_lower_layers $trunks $window]
@@ -221,6 +272,20 @@ set violations [regexp -all {violation type} [read $handle]]
 close $handle
 set antenna_nets [check_antennas -report_file $report_dir/5_0_trunks_antenna.rpt]
 utl::report "Trunk routing: $violations router violations, $antenna_nets antenna nets"
+
+# Diodes cannot be wired into trunks once routed in this session (section
+# above), so the pins over the ratio are written out and the stage starts a
+# new session from the tree stage's database, which puts diodes at them and
+# routes the trunks again (the Makefile runs up to three sessions).
+if {$antenna_nets > 0 && $::env(TRUNK_SESSION) < 3} {
+    set handle [open $pins_file a]
+    dict for {pin ratio} [antenna_pins $report_dir/5_0_trunks_antenna.rpt] {
+        puts $handle "$pin $ratio"
+    }
+    close $handle
+    utl::report "Trunk session $::env(TRUNK_SESSION): antenna pins written to $pins_file, routing again"
+    exit 3
+}
 
 # ----------------------------------------------------------------------------
 # Trunks kept
