@@ -102,9 +102,33 @@ foreach inst [$block getInsts] {
     puts [format "clock cell %s at (%.1f, %.1f)" [$inst getName] [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
 }
 
-legalize_clear_of_columns $column_clearance
-
 source [file join [file dirname [info script]] clock_tree.tcl]
+
+# The ras_clk port buffer sits at its pin on the south edge and the
+# multiplexer in the middle of the east strip, some 840 um up. That one
+# wire to the multiplexer's input broke the met4 antenna ratio 14 times over
+# in run r15b, beyond what diodes can answer, so it gets a repeater every
+# 250 um or less.
+set mux [$block findInst $test_clock_mux]
+set mux_input [$mux findITerm A0]
+set port_net [$mux_input getNet]
+set driver [$port_net getFirstOutput]
+lassign [instance_centre [$driver getInst]] dx dy
+lassign [instance_centre $mux] mx my
+set length [expr {abs($mx - $dx) + abs($my - $dy)}]
+set pieces [expr {int(ceil($length / (250.0 * [$block getDbUnitsPerMicron])))}]
+set net $port_net
+for {set piece 1} {$piece < $pieces} {incr piece} {
+    set point [list [expr {$dx + ($mx - $dx) * $piece / $pieces}] [expr {$dy + ($my - $dy) * $piece / $pieces}]]
+    set repeater [place_clock_buffer $clock_root_buffer "ras_clk_repeater_$piece" $point]
+    [$repeater findITerm A] connect $net
+    set net [[$repeater findITerm X] getNet]
+}
+if {$net ne $port_net} {
+    move_load $mux_input $net
+}
+utl::report [format "ras_clk port to multiplexer: %.0f um, %d repeaters" [expr {double($length) / [$block getDbUnitsPerMicron]}] [expr {$pieces - 1}]]
+legalize_clear_of_columns $column_clearance
 
 # Tree settings (clock_tree.tcl). A leaf group is a cluster of registers in
 # a few neighbouring rows, or one macro clock pin. A region holds at most
