@@ -109,8 +109,8 @@ No.   Failing case                                Severity  Fix                 
       is overdrawn by up to 0.47 px beside a                as a fan round the join point (datapath
       miter; solid short segments by up to                  section 5.6)
       83.6 px
-21    212 clock pins over 0.35 ns at the slow     High      The project's own clock trees: leaf groups  run r15 (0 pins over on the placement
-      corner; the tree builder's last branches              and star levels with one buffer a child,    estimate; routed figures still open)
+21    212 clock pins over 0.35 ns at the slow     High      The project's own clock trees: leaf groups  run r15 (5 pins at 0.355 ns on the
+      corner; the tree builder's last branches              and star levels with one buffer a child,    placement estimate; routed figures open)
       drive 10 to 23 cluster buffers over up to             gates at their loads' centre, SRAM clock
       1,300 um                                              pins driven beside the face
 22    Trunk wire on met4 and met5 at double       High      Trunks routed first and alone with met1 to  run r15 (trunk figure 97.72% in run r15a's

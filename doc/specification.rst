@@ -421,12 +421,17 @@ Sizing the region and star buffers to their loads is the next step for it.
 =================================  ===============================
 Figure (run r15, 4_cts, slow)      Value
 =================================  ===============================
-Clock pins over 0.35 ns            0
-stk_clk insertion                  3.25 to 4.26 ns
-stk_clk skew                       1.02 ns
-ras_clk insertion                  2.80 to 3.16 ns
-Setup and hold after the repair    -0.09 and +0.10 ns
+Clock pins over 0.35 ns            5 (worst 0.355 ns)
+stk_clk insertion                  3.27 to 4.11 ns
+stk_clk skew                       0.84 ns
+ras_clk insertion                  3.54 to 3.87 ns
+Setup and hold after the repair    -0.32 and +0.10 ns
 =================================  ===============================
+
+The ras_clk port buffer sits at its pin on the south edge and the
+multiplexer in the middle of the east strip, about 940 um up; that wire gets
+a repeater every 250 um, since as one wire it broke the met4 antenna ratio
+of the multiplexer's input 14 times over (run r15b).
 
 In shift mode the test clock reaches the ras_clk registers through the test
 input of the clock multiplexer. The flow moves that input to the stk_clk

@@ -82,21 +82,26 @@ level. Every register of a tree therefore sees the same number of stages.
 A clock gate's own tree is built first, and the gate joins the stk_clk tree
 on a net with as many stages below it as the gate and its tree have.
 
-4. Runs r15a and r15: the trees as built
-========================================
+4. Runs r15a, r15b and r15: the trees as built
+==============================================
 
 Run r15a is the first pass of the rebuild from synthesis on the RTL of
 commit 79c19f5, with the macros still 1.1 um above the gcell grid (section
-6); it stopped after the trunk routing, and run r15 started again from the
-floorplan, with the macros on the grid, the trunk nets traced from the
-ports and the buffers of a hub 3 um apart. Run r15's 4_cts stage read:
+6); it stopped after the trunk routing. Run r15b started again from the
+floorplan with the macros on the grid, the trunk nets traced from the ports
+and the buffers of a hub 3 um apart; it was stopped in global routing once
+it showed that both passes had sized the core from the netlist, over the
+frozen outline. Run r15 started again with the frozen outline and a
+repeater every 250 um on the ras_clk port wire (section 6). Its 4_cts stage
+read:
 
 ::
 
-    clk_stk: 767 leaf buffers, 224 regions at depth 4, 8 stages
-    clk_ras: 24 leaf buffers, 12 regions at depth 2, 5 stages
-    clk_stk: u_ob_read_gate.u_icg joins at height 4 for 4, 65 um from the net's nearer end, 0 buffers in series
-    Clock buffers moved clear of the met4 straps: 356
+    ras_clk port to multiplexer: 942 um, 3 repeaters
+    clk_stk: 766 leaf buffers, 232 regions at depth 4, 8 stages
+    clk_ras: 28 leaf buffers, 11 regions at depth 2, 5 stages
+    clk_stk: u_ob_read_gate.u_icg joins at height 4 for 4, 39 um from the net's nearer end, 0 buffers in series
+    Clock buffers moved clear of the met4 straps: 307
 
 scripts/check_clock_tree.tcl on run r15's 4_cts database, functional mode,
 slow corner, placement estimate:
@@ -104,29 +109,30 @@ slow corner, placement estimate:
 ::
 
     clock       sinks  timed buffers dummies gates muxes  min ins  max ins     skew
-    stk_clk      8785   8598    1445       0     7     1    3.247    4.262    1.015
-    ras_clk       187    187      57       0     0     1    2.796    3.160    0.364
-    clock network pins checked 11696, over 0.35 ns 0
+    stk_clk      8785   8598    1467       0     7     1    3.271    4.107    0.836
+    ras_clk       187    187      62       0     0     1    3.542    3.867    0.325
+    clock network pins checked 11746, over 0.35 ns 5
+        0.355 ns  clk_stk_s2_11/A
 
 The table compares the runs.
 
-=====================================  =============  =============  =============
-Figure                                 Run r12        Run r15a       Run r15
-=====================================  =============  =============  =============
-Clock pins over 0.35 ns (slow)         212 (routed)   8              0
-Worst clock pin slew (ns)              0.527          0.359          0.350 or less
-stk_clk insertion (ns)                 3.11 - 4.84    3.25 - 4.18    3.25 - 4.26
-stk_clk skew (ns)                      1.02           0.93           1.02
-ras_clk insertion (ns)                 n/a            2.43 - 2.64    2.80 - 3.16
-Setup before and after the repair      n/a            -1.81, -0.23   -0.96, -0.09
-Hold after the repair (ns)             +0.100 (r08)   +0.10          +0.10
-=====================================  =============  =============  =============
+=====================================  ===========  ===========  ===========  ===========
+Figure                                 Run r12      Run r15a     Run r15b     Run r15
+=====================================  ===========  ===========  ===========  ===========
+Clock pins over 0.35 ns (slow)         212 (rout.)  8            0            5
+Worst clock pin slew (ns)              0.527        0.359        0.350        0.355
+stk_clk insertion (ns)                 3.11 - 4.84  3.25 - 4.18  3.25 - 4.26  3.27 - 4.11
+stk_clk skew (ns)                      1.02         0.93         1.02         0.84
+ras_clk insertion (ns)                 n/a          2.43 - 2.64  2.80 - 3.16  3.54 - 3.87
+Setup before and after the repair      n/a          -1.81, -0.23 -0.96, -0.09 -1.17, -0.32
+Hold after the repair (ns)             +0.100 (r08) +0.10        +0.10        +0.098
+=====================================  ===========  ===========  ===========  ===========
 
-Run r12's figures are from its routed and extracted database and runs
-r15a's and r15's from the placement estimate, so they are not like for
-like. In run r15a the eight pins over the limit sat on three gates that
-joined a net 206 to 375 um from its nearer end and on the net that they
-joined.
+Run r12's figures are from its routed and extracted database and the
+others from the placement estimate, so they are not like for like. The five
+pins over the limit in run r15 are the inputs of four star buffers at one
+hub and the output that drives them, 5 ps over. The ras_clk tree is three
+stages later than in run r15b because of the port wire's repeaters.
 
 5. What limits insertion and skew
 =================================
@@ -166,6 +172,22 @@ neighbouring pins, which merged at 1.5 um, and nine trunk nets (the port
 nets, the gates' and the multiplexer's outputs) had no rule, since the tree
 stage gave it only to nets typed as clock. Run r15 traces the trunks from
 the ports and uses 1.0 um windows.
+
+Run r15b traced the trunks from the ports (612 nets) and kept the buffers
+of a hub 3 um apart; its trunk routing put a diode beside each load pin of
+the 97 trunk nets spanning over 300 um and ended with one met4 spacing
+violation to a strap and three antenna nets, the worst the ras_clk port
+net at 5,559 against 400 on met4 (one 940 um wire from the port buffer to
+the multiplexer's input). A second session with diodes at the pins over
+the ratio brought it to one net, the same, at 5,546: no number of diodes
+answers that ratio, so run r15 puts a repeater every 250 um on that wire.
+scripts/check_routing_layers.tcl read 96.89% on run r15b's trunks; the
+2,495 um off met4 and met5 are hops of under 30 um on met1 to met3 near
+pins, 934 shapes on 221 nets. Two ways of mending trunk antennas after the
+routing failed in the same session: repair_antennas stopped on a signal 11
+(the global router there knows only the trunks), and a second global
+routing stopped on a signal 11 too; the stage therefore runs up to three
+sessions, each from the tree stage's database.
 
 With the trunks routed and their guides removed, 9,233 signal nets of one
 area were routed round them in a scratch session: the router ended with 65
