@@ -292,17 +292,18 @@ if {$antenna_nets > 0 && $::env(TRUNK_SESSION) < 3} {
 # ----------------------------------------------------------------------------
 
 # Without guides the later routers leave a trunk's wires as they are, and the
-# resizer leaves its buffers' nets alone. Every cell with a pin on a trunk is
-# locked and marked do-not-touch, since a move or a new size would part it
-# from the trunk's wire; the incremental global router also stopped on a
-# signal 11 when the legalizer moved a cell of a net that it does not route.
+# resizer leaves its nets alone. Every cell with a pin on a trunk is locked,
+# since a move would part it from the trunk's wire; the incremental global
+# router also stopped on a signal 11 when the legalizer moved a cell of a
+# net that it does not route. The cells themselves are not marked
+# do-not-touch: repair_design then stopped (RSZ-3006) on the enable net of a
+# clock gate, which it could not buffer (run r15's first global routing).
 set locked 0
 foreach net $trunks {
     $net clearGuides
     $net setDoNotTouch 1
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        $inst setDoNotTouch 1
         if {![$inst isFixed]} {
             $inst setPlacementStatus LOCKED
             incr locked
