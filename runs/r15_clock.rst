@@ -236,7 +236,53 @@ gate's met1 island on met1 or below, which the fix stage did not ask of the
 router. Run r15 repairs antennas in the antenna stage after detailed
 routing, where the diodes' nets are routed again with the gate's wire.
 
-8. Not checked
+8. Run r15's trunks and global routing
+======================================
+
+Run r15 routed its 631 trunk nets in two sessions: the first, with a diode
+beside each load of the 100 trunk nets over 300 um, left the test clock
+multiplexer's two inputs over the ratio (1,077 and 819 against 400); the
+second, with diodes at those pins too, left none:
+
+::
+
+    Trunk routing: 1 router violations, 2 antenna nets
+    Trunk session 1: antenna pins written to build/flow/5_0_trunks_antenna_pins.txt, routing again
+    Trunk antenna diodes: 104, at the loads of trunk nets over 300 um and at the pins of build/flow/5_0_trunks_antenna_pins.txt
+    Trunk routing: 1 router violations, 0 antenna nets
+
+The one violation left is a met4 spacing of 0.28 um between a region net
+and a VGND strap at x = 748.76 um. scripts/check_routing_layers.tcl reads
+96.75% (77,893 um on met4 and met5 at double width, 2,614 um elsewhere, in
+986 shapes). Sampled, the shapes off the trunk layers are via stacks and
+short runs on met1 to met3 that stand 2 to 9 um from their own net's nearest
+pin, inside the window of a neighbouring cell's trunk pin: the windows
+block the lower layers for all trunks together, so one net can rise in
+another's window. Routing the trunks in groups whose windows lie apart, a
+session each, would close that; it is not yet done.
+
+Global routing of the 119,888 other nets, with the macro top faces on the
+gcell grid, ended without overflow after 20 of its 30 extra iterations:
+
+::
+
+    met1            961061        284552           29.61%             0 /  0 /  0
+    met2           1002315        233717           23.32%             0 /  0 /  0
+    met3            772278         68042            8.81%             0 /  0 /  0
+    met4            533735         24549            4.60%             0 /  0 /  0
+    Total          3269389        610860           18.68%             0 /  0 /  0
+
+The repair that follows stopped on the clock gate u_ab_gate, which the
+trunk stage had marked do-not-touch:
+
+::
+
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net u_ab_gate.enable
+
+The trunk stage now locks the trunks' cells without marking them, and the
+run went on from the trunk stage.
+
+9. Not checked
 ==============
 
 The shift mode and the fast corner were not read on the trials, only on the
