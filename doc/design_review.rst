@@ -122,5 +122,16 @@ No.   Failing case                                Severity  Fix                 
       trunk and could bring back a cleared                  them without guides
       violation
 25    One antenna net left by the fix stage       High      Diode rounds with rerouting in the antenna  run r15
-      (111 nets after detailed routing)                     stage after detailed routing
-====  ==========================================  ========  ==========================================  ==============================================
+      (111 nets after detailed routing); its                stage after detailed routing
+      diodes reached the gate's met1 wire only
+      through met2
+26    The floorplan sized the core anew from      High      The frozen core is a setting, and the       run r15 floorplan (die 3100.40 x 2091.68 um)
+      each netlist: with the changed RTL the                floorplan keeps it
+      die grew to 3108.68 x 2097.12 um, over
+      the frozen outline (runs r15a and r15b)
+27    Trunks with a long met4 run to one gate     High      Diodes beside the loads of trunks over 300  run r15 trunk routing (0 antenna nets)
+      break the antenna ratio, up to 5,559                  um before routing, a new session with
+      against 400 on the 940 um ras_clk port                diodes at any pin still over, and a
+      wire, and no later stage may reroute a                repeater every 250 um on the ras_clk port
+      trunk                                                 wire
+====  ==========================================  ========  ==============================================
