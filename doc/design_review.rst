@@ -134,4 +134,4 @@ No.   Failing case                                Severity  Fix                 
       against 400 on the 940 um ras_clk port                diodes at any pin still over, and a
       wire, and no later stage may reroute a                repeater every 250 um on the ras_clk port
       trunk                                                 wire
-====  ==========================================  ========  ==============================================
+====  ==========================================  ========  ==========================================  ==============================================
