@@ -116,17 +116,17 @@ slow corner, placement estimate:
 
 The table compares the runs.
 
-=====================================  ===========  ===========  ===========  ===========
-Figure                                 Run r12      Run r15a     Run r15b     Run r15
-=====================================  ===========  ===========  ===========  ===========
-Clock pins over 0.35 ns (slow)         212 (rout.)  8            0            5
-Worst clock pin slew (ns)              0.527        0.359        0.350        0.355
-stk_clk insertion (ns)                 3.11 - 4.84  3.25 - 4.18  3.25 - 4.26  3.27 - 4.11
-stk_clk skew (ns)                      1.02         0.93         1.02         0.84
-ras_clk insertion (ns)                 n/a          2.43 - 2.64  2.80 - 3.16  3.54 - 3.87
-Setup before and after the repair      n/a          -1.81, -0.23 -0.96, -0.09 -1.17, -0.32
-Hold after the repair (ns)             +0.100 (r08) +0.10        +0.10        +0.098
-=====================================  ===========  ===========  ===========  ===========
+=====================================  =============  =============  =============  =============
+Figure                                 Run r12        Run r15a       Run r15b       Run r15
+=====================================  =============  =============  =============  =============
+Clock pins over 0.35 ns (slow)         212 (rout.)    8              0              5
+Worst clock pin slew (ns)              0.527          0.359          0.350          0.355
+stk_clk insertion (ns)                 3.11 - 4.84    3.25 - 4.18    3.25 - 4.26    3.27 - 4.11
+stk_clk skew (ns)                      1.02           0.93           1.02           0.84
+ras_clk insertion (ns)                 n/a            2.43 - 2.64    2.80 - 3.16    3.54 - 3.87
+Setup before and after the repair      n/a            -1.81, -0.23   -0.96, -0.09   -1.17, -0.32
+Hold after the repair (ns)             +0.100 (r08)   +0.10          +0.10          +0.098
+=====================================  =============  =============  =============  =============
 
 Run r12's figures are from its routed and extracted database and the
 others from the placement estimate, so they are not like for like. The five

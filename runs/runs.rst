@@ -11,37 +11,37 @@ with the aging derate and uncertainty (setup) and at ff_n40C_1v95 (hold), in
 ns, with ideal clocks. Overflow and DRC count are given once a run reaches
 global and detailed routing.
 
-=====  ===========  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
-Run    Commit       Stage reached       WNS         TNS          Hold    Overflow  DRC    Core (um)           Record
-=====  ===========  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
-p0     b86f9b0      placement           -11.66      -21,764      +0.359  n/a       n/a    3027.7 x 2018.2     r02_place.rst
-r01    582fdf5      synthesis           n/a         n/a          n/a     n/a       n/a    95,024 cells        r01_synthesis.rst
-r02    582fdf5      placement           -6.992      -10,648      +0.306  n/a       n/a    3011.2 x 2007.4     r02_place.rst
-r03    170e2e2      placement           -4.067      -1,356       +0.324  n/a       n/a    3015.3 x 2010.1     r03_place.rst
-r04    2c0e2ca      placement           -0.340      -0.759       +0.169  n/a       n/a    3039.7 x 2026.4     r04_place.rst
-r05    575e8c6      GDS                 -1.321 (1)  -172.7 (1)   +0.060  544       285    3039.7 x 2026.4     r05_route.rst
-r05s   9226a30      sign-off of r05     -0.342 (2)  -5.15 (2)    -6.362  n/a       127    3039.7 x 2026.4     r05_signoff.rst
-r06    87029b1      detailed routing    -1.272 (1)  -137.9 (1)   +0.008  829       24     3039.7 x 2026.4     r06_route.rst
-r06s   e61da98 (3)  sign-off of r06     -0.831 (2)  -5.615 (2)   -2.166  n/a       8      3039.7 x 2026.4     r06_signoff.rst
-r07    51affbf      GDS                 -3.212 (4)  -60.78 (4)   +0.056  829       14     3039.7 x 2026.4     r07_route.rst
-r07s   51affbf      sign-off of r07     -3.244 (2)  -61.86 (2)   -2.204  n/a       22     3039.7 x 2026.4     r07_route.rst
-r08    def92d1      GDS                 +0.146 (4)  0 (4)        +0.005  703       4      3039.7 x 2026.4     r08_route.rst
-r08s   def92d1      sign-off of r08     +0.159 (2)  0 (2)        +0.005  n/a       16     3039.7 x 2026.4     r08_route.rst
-r09    921e520      GDS                 +0.122 (4)  0 (4)        +0.041  703 (5)   4      3039.7 x 2026.4     r09_eco.rst
-r09s   921e520      sign-off of r09     +0.149 (2)  0 (2)        +0.030  n/a       1      3039.7 x 2026.4     r09_eco.rst
-r10a   0e332d4      detailed routing    -0.727 (6)  -5.485 (6)   +0.080  703       224    3039.7 x 2026.4     r10_fix.rst
-r10    9205b03      GDS                 -0.098 (4)  -0.098 (4)   +0.025  703 (7)   5      3039.7 x 2026.4     r10_fix.rst
-r11    0ae165e      GDS                 +0.041 (4)  0 (4)        +0.058  703       1      3039.7 x 2026.4     r11_route.rst
-r11s   0ae165e      sign-off of r11     +0.041 (2)  0 (2)        +0.025  n/a       3      3039.7 x 2026.4     r11_route.rst
-r11b   7f16a4c (8)  sign-off of r11     +0.041 (2)  0 (2)        +0.025  n/a       3      3039.7 x 2026.4     r11_route.rst
-r12    681ec18      GDS                 +0.121 (4)  0 (4)        +0.058  703 (9)   0      3039.7 x 2026.4     r12_fix.rst
-r12s   681ec18      sign-off of r12     +0.121 (2)  0 (2)        +0.024  n/a       0      3039.7 x 2026.4     r12_fix.rst
-r13    681ec18 (10) GDS (trial)         +0.104 (4)  0 (4)        +0.082  703 (9)   0      3039.7 x 2026.4     r12_fix.rst
-r14    681ec18 (10) GDS (trial)         +0.120 (4)  0 (4)        +0.061  703 (9)   0      3039.7 x 2026.4     r12_fix.rst
-t15    ba517ce (11) global routing      +0.04 (12)  n/a          +0.10   207       n/a    3039.7 x 2026.4     r15_clock.rst
-r15a   ba517ce (13) trunk routing       -0.23 (12)  n/a          +0.10   n/a       0      3047.9 x 2031.8     r15_clock.rst
-r15b   5aff454 (14) global routing      -0.09 (12)  n/a          +0.10   n/a       1      3047.9 x 2031.8     r15_clock.rst
-=====  ===========  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
+=====  ============  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
+Run    Commit        Stage reached       WNS         TNS          Hold    Overflow  DRC    Core (um)           Record
+=====  ============  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
+p0     b86f9b0       placement           -11.66      -21,764      +0.359  n/a       n/a    3027.7 x 2018.2     r02_place.rst
+r01    582fdf5       synthesis           n/a         n/a          n/a     n/a       n/a    95,024 cells        r01_synthesis.rst
+r02    582fdf5       placement           -6.992      -10,648      +0.306  n/a       n/a    3011.2 x 2007.4     r02_place.rst
+r03    170e2e2       placement           -4.067      -1,356       +0.324  n/a       n/a    3015.3 x 2010.1     r03_place.rst
+r04    2c0e2ca       placement           -0.340      -0.759       +0.169  n/a       n/a    3039.7 x 2026.4     r04_place.rst
+r05    575e8c6       GDS                 -1.321 (1)  -172.7 (1)   +0.060  544       285    3039.7 x 2026.4     r05_route.rst
+r05s   9226a30       sign-off of r05     -0.342 (2)  -5.15 (2)    -6.362  n/a       127    3039.7 x 2026.4     r05_signoff.rst
+r06    87029b1       detailed routing    -1.272 (1)  -137.9 (1)   +0.008  829       24     3039.7 x 2026.4     r06_route.rst
+r06s   e61da98 (3)   sign-off of r06     -0.831 (2)  -5.615 (2)   -2.166  n/a       8      3039.7 x 2026.4     r06_signoff.rst
+r07    51affbf       GDS                 -3.212 (4)  -60.78 (4)   +0.056  829       14     3039.7 x 2026.4     r07_route.rst
+r07s   51affbf       sign-off of r07     -3.244 (2)  -61.86 (2)   -2.204  n/a       22     3039.7 x 2026.4     r07_route.rst
+r08    def92d1       GDS                 +0.146 (4)  0 (4)        +0.005  703       4      3039.7 x 2026.4     r08_route.rst
+r08s   def92d1       sign-off of r08     +0.159 (2)  0 (2)        +0.005  n/a       16     3039.7 x 2026.4     r08_route.rst
+r09    921e520       GDS                 +0.122 (4)  0 (4)        +0.041  703 (5)   4      3039.7 x 2026.4     r09_eco.rst
+r09s   921e520       sign-off of r09     +0.149 (2)  0 (2)        +0.030  n/a       1      3039.7 x 2026.4     r09_eco.rst
+r10a   0e332d4       detailed routing    -0.727 (6)  -5.485 (6)   +0.080  703       224    3039.7 x 2026.4     r10_fix.rst
+r10    9205b03       GDS                 -0.098 (4)  -0.098 (4)   +0.025  703 (7)   5      3039.7 x 2026.4     r10_fix.rst
+r11    0ae165e       GDS                 +0.041 (4)  0 (4)        +0.058  703       1      3039.7 x 2026.4     r11_route.rst
+r11s   0ae165e       sign-off of r11     +0.041 (2)  0 (2)        +0.025  n/a       3      3039.7 x 2026.4     r11_route.rst
+r11b   7f16a4c (8)   sign-off of r11     +0.041 (2)  0 (2)        +0.025  n/a       3      3039.7 x 2026.4     r11_route.rst
+r12    681ec18       GDS                 +0.121 (4)  0 (4)        +0.058  703 (9)   0      3039.7 x 2026.4     r12_fix.rst
+r12s   681ec18       sign-off of r12     +0.121 (2)  0 (2)        +0.024  n/a       0      3039.7 x 2026.4     r12_fix.rst
+r13    681ec18 (10)  GDS (trial)         +0.104 (4)  0 (4)        +0.082  703 (9)   0      3039.7 x 2026.4     r12_fix.rst
+r14    681ec18 (10)  GDS (trial)         +0.120 (4)  0 (4)        +0.061  703 (9)   0      3039.7 x 2026.4     r12_fix.rst
+t15    ba517ce (11)  global routing      +0.04 (12)  n/a          +0.10   207       n/a    3039.7 x 2026.4     r15_clock.rst
+r15a   ba517ce (13)  trunk routing       -0.23 (12)  n/a          +0.10   n/a       0      3047.9 x 2031.8     r15_clock.rst
+r15b   5aff454 (14)  global routing      -0.09 (12)  n/a          +0.10   n/a       1      3047.9 x 2031.8     r15_clock.rst
+=====  ============  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
 picture of the latest placement is r06_place.png, and of the latest routing
