@@ -282,8 +282,34 @@ trunk stage had marked do-not-touch:
 The trunk stage now locks the trunks' cells without marking them, and the
 run went on from the trunk stage.
 
-9. Not checked
-==============
+9. Worst placed paths before and after the RTL changes
+======================================================
+
+The RTL changes of commits c8ff521 and 79c19f5 (the read-back grant, the
+dash walker's offset walk, the fans beside short sub-segments) were timed
+alone at the slow corner before they went in: stk_join_cap's worst slack
+went from +4.477 to +4.501 ns with the first change and to +3.518 ns with
+the second (a path from half_width that the earlier mapping had at +4.845
+ns), and stk_dash_walker's from +5.345 to +5.422 ns (12.5 ns clock, 0.375 ns
+uncertainty, 1.11 late derate, ss_100C_1v60). After detailed placement, with
+ideal clocks, the worst stk_clk paths read as below.
+
+============  =========================================================================  =======
+Run           Worst path (start to end)                                                  Slack
+============  =========================================================================  =======
+r12 (before)  u_dash_walker.out_read to u_join_cap.s1_xy_high[21]                          -0.35
+r12 (before)  u_dash_walker.out_read to u_join_cap.s1_xy_high[13]                          -0.20
+r15 (after)   u_join_cap.g_rotator[0].u_rotator.vx_q[3] to ...u_rotator.xs_high[13]         -0.56
+r15 (after)   u_join_cap.g_rotator[0].u_rotator.vx_q[3] to ...u_rotator.xs_high[17]         -0.51
+============  =========================================================================  =======
+
+The rotator path is in logic that the RTL changes did not touch; its slack
+moves with the placement (run r15b's placement read -0.164 ns, and run
+r15a's -1.522 ns on a path of the direction unit). The tree stage's repair
+took run r15 to -0.324 ns.
+
+10. Not checked
+===============
 
 The shift mode and the fast corner were not read on the trials, only on the
 run's final database. The slews and insertion above rest on the placement
