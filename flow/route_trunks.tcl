@@ -235,7 +235,12 @@ if {[file exists $pins_file]} {
     }
     close $handle
 }
+# The diodes are legalized with the padding that the later stages check
+# (run r15's first global routing stopped on 98 cells that abutted them).
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
+set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
+check_placement -verbose
 utl::report "Trunk antenna diodes: $added, at the loads of trunk nets over $diode_span um and at the pins of $pins_file"
 
 set window [expr {int($trunk_pin_window * $dbu)}]
