@@ -292,8 +292,9 @@ synth          synth.tcl             Yosys, delay mapping at ss_100C_1v60, units
                                      built trees
 4_shift        shift_hold.tcl        hold and removal repair in shift mode, in a
                                      session of its own
-5_0_trunks     route_trunks.tcl      clock trunks routed alone on met4 and met5, then
-                                     kept without guides
+5_0_trunks     route_trunks.tcl      clock trunks routed alone on met4 and met5 with
+                                     diodes at long trunks' loads, in up to three
+                                     sessions, then kept without guides
 5_1_grt        global_route.tcl,     global routing of every other net on met1 to
                grid.tcl              met4, stopping on overflow; slew, capacitance,
                                      setup and hold repair on the global routes;
@@ -450,8 +451,15 @@ met1 to met3 are blocked everywhere except a window of 1.0 um round each
 trunk pin, so that each trunk rises from its pins by a via stack and runs on
 met4 and met5 at double width; without the blockage the router ran 24% of
 the trunk length on met1 to met3 in a trial, where a hop on met3 saves two
-via stacks. The trunks then lose their global routing guides and are marked
-do-not-touch. Global routing of every other net leaves them out, and the
+via stacks. The trunks are never routed again, so their antennas are
+answered in this stage: every load pin of a trunk net that spans more than
+300 um gets a diode beside it before the trunks are routed, the ras_clk port
+wire to the test clock multiplexer has a repeater every 250 um (section
+7.1), and a session that still leaves pins over the ratio writes them out,
+so that the next session, from the tree stage's database, puts diodes there
+too (up to three sessions; run r15 needed two). The trunks then lose their
+global routing guides and are marked do-not-touch, and their cells are
+locked. Global routing of every other net leaves them out, and the
 detailed routers of the later stages find them without guides, so they keep
 their wires as drawn and route round them; a trial on run r12's placement
 routed 9,233 signal nets round the trunks with no violation between a
