@@ -253,8 +253,8 @@ second, with diodes at those pins too, left none:
 
 The one violation left is a met4 spacing of 0.28 um between a region net
 and a VGND strap at x = 748.76 um. scripts/check_routing_layers.tcl reads
-96.75% (77,893 um on met4 and met5 at double width, 2,614 um elsewhere, in
-986 shapes). Sampled, the shapes off the trunk layers are via stacks and
+96.76% (2,602 um off met4 and met5 at double width, in 959 shapes; 96.75%
+before the padding change below). Sampled, the shapes off the trunk layers are via stacks and
 short runs on met1 to met3 that stand 2 to 9 um from their own net's nearest
 pin, inside the window of a neighbouring cell's trunk pin: the windows
 block the lower layers for all trunks together, so one net can rise in
@@ -280,7 +280,25 @@ trunk stage had marked do-not-touch:
     [ERROR RSZ-3006] Failed to insert buffer before loads for net u_ab_gate.enable
 
 The trunk stage now locks the trunks' cells without marking them, and the
-run went on from the trunk stage.
+run went on from the trunk stage. That pass's global routing ended without
+overflow too, and check_placement then stopped it on 98 cells that abutted
+the trunk diodes, which the trunk stage had legalized without the flow's
+placement padding; the trunk stage now legalizes them with it. The third
+pass (commit 52de33c) ended its global routing without overflow again,
+after 20 extra iterations, and its repair read:
+
+::
+
+    worst slack max -14.22
+    final |  11 | 1134 | 101 | 15 | 186 | +0.2% | -2.523 | -51.8 | -28.1 | 181 | u_direction.normal_x_low_high_c9\[13\]$_DFFE_PN_/D
+    stk_clk    setup wns   -2.523  tns    -33.705  endpoints  18147  hold wns 0.1  tns 0.000
+
+The worst path runs through the direction unit's multiplier from
+rsqrt_c8[10] to normal_x_low_high_c9[13], 14 ns of data path; the previous
+pass, on nearly the same placement, read -0.598 ns after the repair, on a
+rotator path. Why the global routes of this pass cost the multiplier path
+some 2 ns was not found before the run went on to detailed routing; the 20
+extra iterations that removed the overflow may have detoured its nets.
 
 9. Worst placed paths before and after the RTL changes
 ======================================================

@@ -41,6 +41,7 @@ r14    681ec18 (10)  GDS (trial)         +0.120 (4)  0 (4)        +0.061  703 (9
 t15    ba517ce (11)  global routing      +0.04 (12)  n/a          +0.10   207       n/a    3039.7 x 2026.4     r15_clock.rst
 r15a   ba517ce (13)  trunk routing       -0.23 (12)  n/a          +0.10   n/a       0      3047.9 x 2031.8     r15_clock.rst
 r15b   5aff454 (14)  global routing      -0.09 (12)  n/a          +0.10   n/a       1      3047.9 x 2031.8     r15_clock.rst
+r15    52de33c (15)  detailed routing    -2.52 (16)  -33.71 (16)  +0.100  0         1      3039.7 x 2026.4     r15_clock.rst
 =====  ============  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -103,3 +104,9 @@ on the grid and the flow of commit 5aff454 with its trunk stage as then
 edited; it still sized the core from the netlist, and it was stopped in
 global routing once the outline was seen; its DRC count is its trunk
 routing's (one met4 spacing violation, three trunk antenna nets).
+Note (15): run r15 is the rebuild from synthesis on the RTL of commit
+79c19f5 with the frozen outline; its stages to the tree stage ran on the
+flow of commit 272a4b3 and its trunk and global routing on that of commit
+52de33c. Its DRC count is its trunk routing's (one met4 spacing violation
+to a strap); it was in detailed routing at the landing of commit
+R15_COMMIT. Note (16): slack on the global routes after the repair there.
