@@ -620,3 +620,37 @@ within one gap of a column (``flow/channels.tcl``):
 
 Nets between macro pins in two gaps, if any, can only run round the column;
 the stage logs count them.
+
+8. Analyses
+===========
+
+The analyses that the specification asks for are listed below with the run
+that gave each figure. Run r12s is the sign-off of the last complete layout
+(commit 681ec18); run r15, the rebuild on the RTL of commit 79c19f5, had
+reached detailed routing when this table was last written, so its figures
+come from earlier stages. Figures that rest on the typical-only SRAM views
+are estimates.
+
+=================================  =============================================  ======================
+Analysis                           Figure                                         Run, commit
+=================================  =============================================  ======================
+Derates (constraints/derate.tcl)   cells late 1.11, early 0.92 on data and 0.95   every run since r05
+                                   on clocks; nets 1.05 and 0.95; SRAM views
+                                   1.21 and 0.82; each only tightens the kit's
+                                   own timing, which carries no derate
+Maximum transition, data           no pin over 0.75 ns                            r12s, 681ec18
+Maximum transition, clock          5 pins at 0.355 ns on the placed trees         r15 4_cts, 272a4b3
+                                   (routed: 212 pins, up to 0.527 ns, r12)
+Trunk wire at double width         96.76% (76.29% in r12)                         r15 5_0_trunks, 52de33c
+Global-route overflow              0 (703 in r11)                                 r15 5_1_grt, 52de33c
+Static IR drop, worst rail         0.64%, 11.6 mV (estimate)                      r12s, 681ec18
+Power, workload activity           126.5 mW (estimate)                            r12s, 681ec18
+Scan chains                        eight chains of 1,096 or 1,097 flops           r15 3_2_scan, 272a4b3
+Capture-cycle hold across the      hold +0.024 ns over both modes and corners     r12s, 681ec18
+two clock trees (review case 16)
+Join latency                       23 cycles (at most 24)                         bench, 79c19f5
+Sustained throughput               2.000 cycles per segment                       bench, 79c19f5
+Round joins and caps               -0.184 cycles per item over                    bench, 79c19f5
+                                   ceil(points / ROTATORS)
+Dash boundaries                    -0.060 cycles per boundary over one            bench, 79c19f5
+=================================  =============================================  ======================
