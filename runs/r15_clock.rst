@@ -296,9 +296,22 @@ after 20 extra iterations, and its repair read:
 The worst path runs through the direction unit's multiplier from
 rsqrt_c8[10] to normal_x_low_high_c9[13], 14 ns of data path; the previous
 pass, on nearly the same placement, read -0.598 ns after the repair, on a
-rotator path. Why the global routes of this pass cost the multiplier path
-some 2 ns was not found before the run went on to detailed routing; the 20
-extra iterations that removed the overflow may have detoured its nets.
+rotator path. The path's timing report (5_1_grt_timing.rpt) ends in a chain
+of eleven buffers that repair_design put on one long wire (wire38190 to
+wire38200, 3.4 ns), from the multiplier's last gate to the capture flop:
+
+::
+
+    0.15   13.12 v _125603_/Y (sky130_fd_sc_hd__a21oi_4)
+    0.37   13.49 v wire38200/X (sky130_fd_sc_hd__buf_4)
+    ...
+    0.35   16.50 v wire38190/X (sky130_fd_sc_hd__buf_4)
+
+At placement that net was short (the path was not among the worst), so its
+global route is a long detour; the 20 extra iterations that removed the
+last overflow are the likely cause. Giving the router more room where it
+detours (the 20 to 25% capacity held back on met1 and met2) is the next
+step; it was not tried before the run went on to detailed routing.
 
 9. Worst placed paths before and after the RTL changes
 ======================================================

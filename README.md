@@ -118,9 +118,9 @@ Open (each is listed in signoff/pending):
 - Run r15 has not reached sign-off: at this commit it was in detailed
   routing (5_2_route); the figures above name the stage that gave them.
   Its setup slack on the global routes after the repair there is -2.52 ns,
-  on a direction unit multiplier path (-0.60 ns in the pass before, on
-  nearly the same placement); why was not found yet. The ECO and fix
-  stages follow.
+  on a direction unit multiplier path whose last net the router detoured
+  (a chain of eleven wire buffers, 3.4 ns; -0.60 ns in the pass before).
+  The ECO and fix stages follow.
 - antenna (run r12s): 1 net, ab0_rdata[21]; its diodes reach the gate's
   met1 wire only through met2 (runs/r15_clock.rst, section 7).
 - Clock transition at the slow corner: 5 pins at 0.355 ns on run r15's
