@@ -339,7 +339,32 @@ moves with the placement (run r15b's placement read -0.164 ns, and run
 r15a's -1.522 ns on a path of the direction unit). The tree stage's repair
 took run r15 to -0.324 ns.
 
-10. Not checked
+10. Run r15's detailed routing stops on pins without access
+============================================================
+
+Detailed routing of the signals (5_2_route, met1 to met4, the trunks kept
+as drawn) stopped after 230 s, in its first iteration with no violation
+yet, on 16 pins for which the router found no access point:
+
+::
+
+    [ERROR DRT-1231] Pin _180977_/B does not have access point
+    [ERROR DRT-1231] Pin clk_stk_leaf_43/X does not have access point
+    5_2_route: failed
+
+Seven of them are the outputs of leaf clock buffers, whose input is a trunk
+pin with the trunk's via stack (and, on long trunks, a diode) beside it;
+the nine others are data pins of cells next to trunk cells. The trunk
+routing reaches its pins with via stacks that no other net yet competes
+for, and a stack can cover the only access point of a neighbouring pin,
+which the later router then cannot reach. The log also grew to 103 MB of
+"marker bloat" warnings on met1 markers beside such cells. Not yet tried:
+keeping the access points of the trunk cells' other pins free while the
+trunks route (as blockages, or by routing those pins' first via with the
+trunks), or leaving a site free beside each trunk pin. The run stopped
+here at the landing of this record.
+
+11. Not checked
 ===============
 
 The shift mode and the fast corner were not read on the trials, only on the

@@ -108,5 +108,6 @@ Note (15): run r15 is the rebuild from synthesis on the RTL of commit
 79c19f5 with the frozen outline; its stages to the tree stage ran on the
 flow of commit 272a4b3 and its trunk and global routing on that of commit
 52de33c. Its DRC count is its trunk routing's (one met4 spacing violation
-to a strap); it was in detailed routing at the landing of commit
-R15_COMMIT. Note (16): slack on the global routes after the repair there.
+to a strap); its detailed routing stopped on 16 pins without an access
+point (DRT-1231), beside the trunks' via stacks (runs/r15_clock.rst,
+section 10). Note (16): slack on the global routes after the repair there.
