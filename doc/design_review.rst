@@ -113,16 +113,16 @@ No.   Failing case                                Severity  Fix                 
       corner; the tree builder's last branches              and star levels with one buffer a child,    placement estimate; routed figures open)
       drive 10 to 23 cluster buffers over up to             gates at their loads' centre, SRAM clock
       1,300 um                                              pins driven beside the face
-22    Trunk wire on met4 and met5 at double       High      Trunks routed first and alone with met1 to  run r15 (trunk figure 97.72% in run r15a's
-      width 76.29%; 45 data nets on met5                    met3 blocked away from their pins, kept     trunk routing, with 1.5 um pin windows)
+22    Trunk wire on met4 and met5 at double       High      Trunks routed first and alone with met1 to  open (trunk figure 96.76% in run r15's
+      width 76.29%; 45 data nets on met5                    met3 blocked away from their pins, kept     trunk routing; pin windows shared)
                                                             without guides; signals on met1 to met4
-23    703 overflow at the SRAM top faces          High      Macro top edges on the gcell grid           run r15 (a trial left 4 of 171)
+23    703 overflow at the SRAM top faces          High      Macro top edges on the gcell grid           run r15 (0 overflow)
                                                             (-grid_origin had no effect)
-24    Every ECO and fix round rerouted every      Medium    Trunks keep their wires; the routers find   run r15
+24    Every ECO and fix round rerouted every      Medium    Trunks keep their wires; the routers find   open (run r15 stopped before its ECO)
       trunk and could bring back a cleared                  them without guides
       violation
-25    One antenna net left by the fix stage       High      Diode rounds with rerouting in the antenna  run r15
-      (111 nets after detailed routing); its                stage after detailed routing
+25    One antenna net left by the fix stage       High      Diode rounds with rerouting in the antenna  open (run r15 stopped before its antenna
+      (111 nets after detailed routing); its                stage after detailed routing                stage)
       diodes reached the gate's met1 wire only
       through met2
 26    The floorplan sized the core anew from      High      The frozen core is a setting, and the       run r15 floorplan (die 3100.40 x 2091.68 um)
