@@ -129,6 +129,64 @@ proc block_lower_layers {trunks halo} {
         }
     }
     utl::report "Trunk pin windows: [llength $windows], [llength $pieces] blocked pieces a layer on met1 to met3"
+
+    # Inside the windows, the pins of other nets are blocked on met1 and
+    # met2 too, grown by the room of a via, so that no trunk wire covers
+    # the access point that the signal router needs later: run r15's
+    # detailed routing stopped on 16 pins without one (DRT-1231), leaf
+    # buffer outputs beside their trunk input and pins of neighbouring
+    # cells.
+    set dbu [$block getDbUnitsPerMicron]
+    set room [expr {int(0.3 * $dbu)}]
+    set bucket [expr {10 * $dbu}]
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+            for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+                dict lappend cells "$bx $by" $inst
+            }
+        }
+    }
+    set trunk_names [dict create]
+    foreach net $trunks {
+        dict set trunk_names [$net getName] 1
+    }
+    set guarded [dict create]
+    foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+            for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+                if {![dict exists $cells "$bx $by"]} {
+                    continue
+                }
+                foreach inst [dict get $cells "$bx $by"] {
+                    foreach iterm [$inst getITerms] {
+                        set net [$iterm getNet]
+                        if {$net eq "NULL" || [$net isSpecial] || [dict exists $trunk_names [$net getName]]} {
+                            continue
+                        }
+                        set box [$iterm getBBox]
+                        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+                            continue
+                        }
+                        dict set guarded "[$inst getName]/[[$iterm getMTerm] getName]" \
+                            [list [expr {[$box xMin] - $room}] [expr {[$box yMin] - $room}] \
+                                  [expr {[$box xMax] + $room}] [expr {[$box yMax] + $room}]]
+                    }
+                }
+            }
+        }
+    }
+    dict for {name box} $guarded {
+        foreach layer {met1 met2} {
+            lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
+        }
+    }
+    utl::report "Other nets' pins guarded inside the windows: [dict size $guarded]"
     return $obstructions
 }
 

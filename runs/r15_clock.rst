@@ -362,7 +362,26 @@ which the later router then cannot reach. The log also grew to 103 MB of
 keeping the access points of the trunk cells' other pins free while the
 trunks route (as blockages, or by routing those pins' first via with the
 trunks), or leaving a site free beside each trunk pin. The run stopped
-here at the landing of this record.
+here.
+
+A first attempt at it (run r15c, the trunk stage of this commit) blocks,
+while the trunks route, the pins of other nets inside the trunk windows on
+met1 and met2, grown by 0.3 um (8,148 pins). The trunk routing then left 6
+violations instead of 1 (two with straps, four with those blockages, on
+clk_stk_s2_57_net and ras_clk_repeater_3_net) and no antenna net. Global
+routing again ended without overflow (worst slack -2.34 ns before the
+repair, -0.642 ns after it), but the incremental reroute after the repair
+stopped inside the router:
+
+::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (88, 146) usage=65535 limit=3000
+
+Gcell (88, 146) lies at x = 607 um, y = 1007.4 um, on the row that now
+starts at u_ab1's top face; a usage of 65,535 is a count that went below
+zero. Why was not found, and whether the blockages cure the missing access
+points was not seen: the run stopped before detailed routing at the
+landing of this record.
 
 11. Not checked
 ===============
