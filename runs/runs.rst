@@ -42,6 +42,7 @@ t15    ba517ce (11)  global routing      +0.04 (12)  n/a          +0.10   207   
 r15a   ba517ce (13)  trunk routing       -0.23 (12)  n/a          +0.10   n/a       0      3047.9 x 2031.8     r15_clock.rst
 r15b   5aff454 (14)  global routing      -0.09 (12)  n/a          +0.10   n/a       1      3047.9 x 2031.8     r15_clock.rst
 r15    52de33c (15)  detailed routing    -2.52 (16)  -33.71 (16)  +0.100  0         1      3039.7 x 2026.4     r15_clock.rst
+r15c   53b71c1 (17)  global routing      -0.64 (16)  -25.9 (16)   +0.101  0         6      3039.7 x 2026.4     r15_clock.rst
 =====  ============  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -111,3 +112,9 @@ flow of commit 272a4b3 and its trunk and global routing on that of commit
 to a strap); its detailed routing stopped on 16 pins without an access
 point (DRT-1231), beside the trunks' via stacks (runs/r15_clock.rst,
 section 10). Note (16): slack on the global routes after the repair there.
+Note (17): run r15c went on from run r15's tree stage with the trunk stage
+of its commit, which blocks the pins of other nets inside the trunk pin
+windows; its DRC count is its trunk routing's, and its global routing
+stage stopped in the incremental reroute after the repair (GRT-0228, a
+gcell usage below zero), before detailed routing (runs/r15_clock.rst,
+section 10).

@@ -21,7 +21,8 @@ met5), and its global routing had 703 overflow.
 
 Since then the RTL and the flow have changed, and run r15, the rebuild
 from synthesis, reached detailed routing, which stopped on 16 pins left
-without an access point beside the clock trunks' via stacks
+without an access point beside the clock trunks' via stacks; a first
+attempt at that (run r15c) stopped earlier, in global routing
 (runs/r15_clock.rst, section 10).
 The RTL changes (commits c8ff521 and 79c19f5) shorten the read-back at
 subpath ends and the dash walker's offset walk, and draw a join beside a
@@ -52,7 +53,7 @@ ff_n40C_1v95 (hold), in ns. Paths that touch the SRAMs rest on the
 typical-only SRAM views and are estimates. The design is flat, so the level's
 timing is the flat timing of the block. Run r12 (commit 681ec18) is the last
 complete layout and run r12s its sign-off; run r15 (RTL of commit 79c19f5,
-flow of commits 272a4b3 and 52de33c) is the rebuild, stopped in detailed routing.
+flow of commits 272a4b3 and 52de33c) is the rebuild, stopped in detailed routing; run r15c (commit 53b71c1) went on from its tree stage.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -121,8 +122,12 @@ Open (each is listed in signoff/pending):
   stopped on 16 pins without an access point (DRT-1231), seven of them
   leaf clock buffer outputs beside their trunk input's via stack, nine
   data pins of cells beside trunk cells; the trunk routing must keep its
-  neighbours' access points free. The figures above name the stage that
-  gave them.
+  neighbours' access points free. The trunk stage at this commit blocks
+  those pins while the trunks route (run r15c); its trunk routing left 6
+  violations, and its global routing stopped in the incremental reroute
+  after the repair on a router error (GRT-0228, a gcell usage below
+  zero), so whether the blockage cures the stop was not seen. The
+  figures above name the stage that gave them.
   Its setup slack on the global routes after the repair there is -2.52 ns,
   on a direction unit multiplier path whose last net the router detoured
   (a chain of eleven wire buffers, 3.4 ns; -0.60 ns in the pass before).
