@@ -167,5 +167,5 @@ at $PDK_ROOT.
 | `make check-model` | the model's self-checks and its geometry check |
 | `signoff run signoff/stk.toml` | the whole sign-off (needs the routed layout) |
 
-`bash .ci/run` took 14 minutes in a fresh clone on this machine while a run was going (commit e1845b3), and passed. build/ should be a link to a folder outside the checkout. Each flow stage
+`bash .ci/run` took 15 minutes in a fresh clone on this machine (commit 7a08f44), and passed. build/ should be a link to a folder outside the checkout. Each flow stage
 reruns only when the content of one of its inputs changes.
