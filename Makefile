@@ -30,7 +30,7 @@ STAGE        := scripts/run_stage
 OPENROAD     := openroad -no_init -exit
 SETTINGS     := flow/load.tcl flow/config/stk.tcl
 
-.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts shift trunks grt route antenna spef eco eco-spef fix fix-spef fix2 final report gds views update-views signoff own-checks check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-context check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
+.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts shift trunks grt-repair grt route antenna spef eco eco-spef fix fix-spef fix2 final report gds views update-views signoff own-checks check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-context check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
 
 all: gds report views
 
@@ -150,9 +150,17 @@ trunks: shift
 	        env IN_DB=$(shift_db) OUT_DB=$(trunks_db) TRUNK_ANTENNA_PINS=$(trunks_pins) TRUNK_SESSION=$$session \
 	            $(OPENROAD) flow/route_trunks.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; done; exit 1'
 
-grt: trunks
-	$(STAGE) 5_1_grt $(grt_db) flow/global_route.tcl flow/grid.tcl flow/channels.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(trunks_db) -- \
-	    env SDC=$(FLOW_SDC) IN_DB=$(trunks_db) OUT_DB=$(grt_db) GRT_REPAIR=$(GRT_REPAIR) $(OPENROAD) flow/global_route.tcl
+# Global routing in two sessions: repair on the routed estimate, then the
+# final routing of the repaired placement (global_route.tcl)
+grt_repair_db := $(BUILD_DIR)/5_1_repair.odb
+
+grt-repair: trunks
+	$(STAGE) 5_1_repair $(grt_repair_db) flow/global_route.tcl flow/grid.tcl flow/channels.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(trunks_db) -- \
+	    env SDC=$(FLOW_SDC) IN_DB=$(trunks_db) OUT_DB=$(grt_repair_db) GRT_PHASE=repair GRT_REPAIR=$(GRT_REPAIR) $(OPENROAD) flow/global_route.tcl
+
+grt: grt-repair
+	$(STAGE) 5_1_grt $(grt_db) flow/global_route.tcl flow/grid.tcl flow/channels.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(grt_repair_db) -- \
+	    env SDC=$(FLOW_SDC) IN_DB=$(grt_repair_db) OUT_DB=$(grt_db) GRT_PHASE=route GRT_REPAIR=$(GRT_REPAIR) $(OPENROAD) flow/global_route.tcl
 
 route: grt
 	$(STAGE) 5_2_route $(route_db) flow/detail_route.tcl $(SETTINGS) $(grt_db) -- \

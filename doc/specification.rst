@@ -293,13 +293,15 @@ synth          synth.tcl             Yosys, delay mapping at ss_100C_1v60, units
 4_shift        shift_hold.tcl        hold and removal repair in shift mode, in a
                                      session of its own
 5_0_trunks     route_trunks.tcl      clock trunks routed alone on met4 and met5 with
-                                     diodes at long trunks' loads, in up to three
+                                     diodes at long trunks' loads and their cells
+                                     clear of the met4 straps, in up to three
                                      sessions, then kept without guides
-5_1_grt        global_route.tcl,     global routing of every other net on met1 to
+5_1_repair     global_route.tcl,     global routing of every other net on met1 to
                grid.tcl              met4, stopping on overflow; slew, capacitance,
-                                     setup and hold repair on the global routes;
-                                     antenna diodes; each followed by an incremental
-                                     reroute
+                                     setup and hold repair on the global routes
+5_1_grt        global_route.tcl,     the repaired placement routed again in a session
+               grid.tcl              of its own, stopping on overflow; antenna diodes,
+                                     then the antenna check's wires removed
 5_2_route      detail_route.tcl      detailed routing on met1 to met4
 5_2_antenna    antenna.tcl           port buffer names without brackets, antenna check,
                                      up to three rounds of diodes and rerouting
@@ -447,11 +449,17 @@ nearest the mean arrival at the stk_clk registers
 The clock trunks are routed first and alone (5_0_trunks,
 ``flow/route_trunks.tcl``), on a layout that holds no other wire, so that
 congestion never takes their rule or their layers away. While they route,
-met1 to met3 are blocked everywhere except a window of 1.0 um round each
+met1 to met3 are blocked everywhere except a window of 1.5 um round each
 trunk pin, so that each trunk rises from its pins by a via stack and runs on
 met4 and met5 at double width; without the blockage the router ran 24% of
 the trunk length on met1 to met3 in a trial, where a hop on met3 saves two
-via stacks. The trunks are never routed again, so their antennas are
+via stacks. Inside the windows, the shapes of other nets' pins are blocked
+on met1 and met2 too, grown by 0.2 um (the met1 landing's overhang of an
+li1 pin and met1's spacing), so that no trunk wire takes a later access
+point. Every movable cell with a trunk pin is first moved 2 um clear of
+the met4 straps, since a via stack from a pin under or beside a strap has
+no room to reach met4 (run r15c: two met4 spacing violations to the
+straps). The trunks are never routed again, so their antennas are
 answered in this stage: every load pin of a trunk net that spans more than
 300 um gets a diode beside it before the trunks are routed, the ras_clk port
 wire to the test clock multiplexer has a repeater every 250 um (section
@@ -481,9 +489,18 @@ router's -grid_origin option, tried first, moved nothing in OpenROAD 26Q2;
 a trial with the macros 1.1 um lower left 4 of the 171. The global router
 keeps a margin on the lower layers (25% on met1, 20% on met2, 10% on met3
 and met4). Slew, capacitance, setup and hold are repaired on the global
-routes' parasitics before detailed routing, and antenna diodes go in after
-global routing, three rounds with a 30% ratio margin, each followed by an
-incremental reroute. After detailed routing, the antenna stage (5_2_antenna)
+routes' parasitics before detailed routing (5_1_repair), and the repaired
+placement is routed again in a session of its own (5_1_grt): run r15c's
+single session stopped in the incremental reroute after the repair on a
+gcell edge whose usage went below zero (GRT-0228), and a second full
+global routing in one session crashes. Antenna diodes go in after that
+routing, three rounds with a 30% ratio margin, each followed by an
+incremental reroute. Once the trunks have wires, the antenna repair takes
+the routing for detailed routing (GRT-0121) and leaves on every signal net
+the wires that it builds from the global routes for its check; they are
+removed before detailed routing, since their vias on pins left runs r15
+and r15c's detailed routing with 16 pins without an access point
+(DRT-1231). After detailed routing, the antenna stage (5_2_antenna)
 checks the routed wires and runs up to three rounds of diodes and detailed
 rerouting, so that the fix stage has little left.
 

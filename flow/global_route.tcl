@@ -2,6 +2,18 @@
 # global_route.tcl   global routing, antenna repair and routed estimate
 # ============================================================================
 
+# Two sessions (GRT_PHASE): "repair" routes, repairs on the routed estimate
+# and writes the repaired placement; "route" routes that placement afresh,
+# repairs antennas and writes the guides for detailed routing. Run r15c's
+# single session stopped in the second incremental reroute after the
+# repair (GRT-0228, a gcell edge usage that went below zero); a second
+# full global_route in one session crashes, so the final routing has a
+# session of its own.
+set phase $::env(GRT_PHASE)
+if {$phase ni {repair route}} {
+    utl::error FLW 1 "GRT_PHASE must be repair or route, not $phase"
+}
+
 source [file join [file dirname [info script]] load.tcl]
 
 read_db $::env(IN_DB)
@@ -44,7 +56,7 @@ utl::report "Global routing of $routed nets, clock trunks left out"
 # shorts and antenna nets that later stages could not mend (runs r08 to r12).
 source [file join [file dirname [info script]] grid.tcl]
 global_route -congestion_iterations 30 -verbose -grid_origin [routing_grid_origin] \
-    -congestion_report_file $report_dir/5_1_congestion.rpt
+    -congestion_report_file $report_dir/5_1_congestion_$phase.rpt
 
 # ----------------------------------------------------------------------------
 # Repair on the routed estimate
@@ -54,13 +66,14 @@ global_route -congestion_iterations 30 -verbose -grid_origin [routing_grid_origi
 # estimate and -1.208 ns extracted after detailed routing, which left the
 # ECO 247 nets to reroute. Slew, capacitance, setup and hold are repaired
 # here on the global routes, before detailed routing. The cells that change
-# are legalized clear of the macro columns and their nets routed again.
+# are legalized clear of the macro columns and their nets routed in the
+# next session.
 apply_dont_use
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-if {$::env(GRT_REPAIR)} {
+if {$phase eq "repair" && $::env(GRT_REPAIR)} {
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     global_route -start_incremental -allow_congestion -grid_origin [routing_grid_origin]
     legalize_clear_of_columns $column_clearance
@@ -68,12 +81,13 @@ if {$::env(GRT_REPAIR)} {
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $setup_passes
     repair_timing -hold -hold_margin $hold_margin
-    global_route -start_incremental -allow_congestion -grid_origin [routing_grid_origin]
     legalize_clear_of_columns $column_clearance
-    global_route -end_incremental -allow_congestion
-    estimate_parasitics -global_routing
-    report_worst_slack -max
-    report_worst_slack -min
+}
+if {$phase eq "repair"} {
+    # The cells that the repair changed route in the next session.
+    check_placement -verbose
+    write_db $::env(OUT_DB)
+    exit 0
 }
 
 # ----------------------------------------------------------------------------
@@ -90,6 +104,23 @@ if {$::env(GRT_REPAIR)} {
 if {$grt_antenna_iterations > 0} {
     repair_antennas -iterations $grt_antenna_iterations -ratio_margin $antenna_margin -allow_congestion
 }
+
+# Once any net has wires (the trunks), repair_antennas takes the routing for
+# detailed routing (GRT-0121) and leaves on every signal net the wires that
+# it builds from the global routes for its check. Run r15c's database held
+# such wires on 99,257 nets before detailed routing, with vias dropped on
+# pins, and detailed routing stopped on 16 pins without an access point
+# (DRT-1231), as run r15 had. Those wires are removed here; the trunks keep
+# theirs, and the diodes stay.
+set removed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+}
+utl::report "Wires built by the antenna check removed from $removed signal nets"
 check_placement -verbose
 global_connect
 

@@ -115,6 +115,41 @@ proc blocked_area {die windows} {
     return $merged
 }
 
+# The shapes of an instance pin in the block's coordinates, each as
+# {layer x0 y0 x1 y1}; rows hold cells in R0, MX, MY and R180 only
+proc pin_shapes {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set w [$master getWidth]
+    set h [$master getHeight]
+    set bbox [$inst getBBox]
+    set x0 [$bbox xMin]
+    set y0 [$bbox yMin]
+    set orient [$inst getOrient]
+    set shapes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL"} {
+                continue
+            }
+            set px0 [$box xMin]
+            set py0 [$box yMin]
+            set px1 [$box xMax]
+            set py1 [$box yMax]
+            switch $orient {
+                R0   { set rect [list [expr {$x0 + $px0}] [expr {$y0 + $py0}] [expr {$x0 + $px1}] [expr {$y0 + $py1}]] }
+                MX   { set rect [list [expr {$x0 + $px0}] [expr {$y0 + $h - $py1}] [expr {$x0 + $px1}] [expr {$y0 + $h - $py0}]] }
+                MY   { set rect [list [expr {$x0 + $w - $px1}] [expr {$y0 + $py0}] [expr {$x0 + $w - $px0}] [expr {$y0 + $py1}]] }
+                R180 { set rect [list [expr {$x0 + $w - $px1}] [expr {$y0 + $h - $py1}] [expr {$x0 + $w - $px0}] [expr {$y0 + $h - $py0}]] }
+                default { utl::error FLW 53 "[$inst getName] has orientation $orient" }
+            }
+            lappend shapes [list [$layer getName] {*}$rect]
+        }
+    }
+    return $shapes
+}
+
 # Obstructions on met1 to met3 over the die less the windows
 proc block_lower_layers {trunks halo} {
     set block [ord::get_db_block]
@@ -135,9 +170,13 @@ proc block_lower_layers {trunks halo} {
     # the access point that the signal router needs later: run r15's
     # detailed routing stopped on 16 pins without one (DRT-1231), leaf
     # buffer outputs beside their trunk input and pins of neighbouring
-    # cells.
+    # cells. Each shape of a pin is blocked, not the box round the pin:
+    # in run r15c the box of the ras_clk multiplexer's select pin, which
+    # wraps round its two data pins, covered both trunk pins (4 of its 6
+    # trunk violations). The room, 0.2 um, is the met1 landing's overhang
+    # of an li1 pin (0.06 um) and met1's spacing (0.14 um).
     set dbu [$block getDbUnitsPerMicron]
-    set room [expr {int(0.3 * $dbu)}]
+    set room [expr {int(0.2 * $dbu)}]
     set bucket [expr {10 * $dbu}]
     set cells [dict create]
     foreach inst [$block getInsts] {
@@ -173,20 +212,28 @@ proc block_lower_layers {trunks halo} {
                         if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
                             continue
                         }
-                        dict set guarded "[$inst getName]/[[$iterm getMTerm] getName]" \
-                            [list [expr {[$box xMin] - $room}] [expr {[$box yMin] - $room}] \
-                                  [expr {[$box xMax] + $room}] [expr {[$box yMax] + $room}]]
+                        set boxes {}
+                        foreach shape [pin_shapes $iterm] {
+                            lassign $shape layer sx0 sy0 sx1 sy1
+                            lappend boxes [list [expr {$sx0 - $room}] [expr {$sy0 - $room}] \
+                                                [expr {$sx1 + $room}] [expr {$sy1 + $room}]]
+                        }
+                        dict set guarded "[$inst getName]/[[$iterm getMTerm] getName]" $boxes
                     }
                 }
             }
         }
     }
-    dict for {name box} $guarded {
-        foreach layer {met1 met2} {
-            lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
+    set shapes 0
+    dict for {name boxes} $guarded {
+        foreach box $boxes {
+            foreach layer {met1 met2} {
+                lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
+            }
+            incr shapes
         }
     }
-    utl::report "Other nets' pins guarded inside the windows: [dict size $guarded]"
+    utl::report "Other nets' pins guarded inside the windows: [dict size $guarded], $shapes pin shapes"
     return $obstructions
 }
 
@@ -298,6 +345,174 @@ if {[file exists $pins_file]} {
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Trunk cells clear of the met4 straps
+# ----------------------------------------------------------------------------
+
+# A via stack from a pin under or beside a met4 strap has no room to reach
+# the trunk layers. The tree stage moves its buffers 2 um clear of the
+# straps (cts.tcl), but its repair legalizes them again: in run r15c a leaf
+# buffer stood under a VGND strap and a diode of this stage beside a VPWR
+# strap, the two met4 spacing violations that its trunk routing left. Every
+# movable cell with a pin on a trunk is moved clear here, to the nearer
+# side where the sites are free of fixed cells, and held while the
+# neighbours are legalized round it.
+set strap_clearance [expr {int(2.0 * $dbu)}]
+
+proc met4_straps {} {
+    set straps {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "met4" && [$box getDY] > [$box getDX]} {
+                    lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    return $straps
+}
+
+# Whether box {x0 y0 x1 y1} lies within CLEARANCE of a strap
+proc near_strap {box straps clearance} {
+    lassign $box x0 y0 x1 y1
+    foreach strap $straps {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$y1 > $sy0 && $y0 < $sy1 && $x1 > $sx0 - $clearance && $x0 < $sx1 + $clearance} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc clear_trunk_cells_of_straps {trunks clearance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set straps [met4_straps]
+    set bucket [expr {10 * $dbu}]
+    global place_pad_left place_pad_right
+    # Row pieces by their bottom edge (rows are cut at the macros)
+    set rows [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+    }
+    # Cells that do not move: fixed, locked and macros
+    set held [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+            for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+                dict lappend held "$bx $by" $rect
+            }
+        }
+    }
+    set moved {}
+    set seen [dict create]
+    foreach net $trunks {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[dict exists $seen [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+                continue
+            }
+            dict set seen [$inst getName] 1
+            set box [$inst getBBox]
+            set y0 [$box yMin]
+            set y1 [$box yMax]
+            set width [expr {[$box xMax] - [$box xMin]}]
+            if {![near_strap [list [$box xMin] $y0 [$box xMax] $y1] $straps $clearance] || ![dict exists $rows $y0]} {
+                continue
+            }
+            set piece ""
+            foreach candidate [dict get $rows $y0] {
+                if {[lindex $candidate 0] <= [$box xMin] && [lindex $candidate 1] >= [$box xMax]} {
+                    set piece $candidate
+                }
+            }
+            if {$piece eq ""} {
+                continue
+            }
+            lassign $piece row_x0 row_x1 site
+            # The placement padding is kept to the held cells on both sides
+            set pad [expr {($place_pad_left + $place_pad_right) * $site}]
+            # Candidate left edges, nearest first, stepping a site at a time
+            # away from the cell's place on either side
+            set candidates {}
+            for {set step 1} {$step <= 200} {incr step} {
+                foreach sign {-1 1} {
+                    set x [expr {$row_x0 + (([$box xMin] - $row_x0) / $site + $sign * $step) * $site}]
+                    lappend candidates $x
+                }
+            }
+            set target ""
+            foreach x $candidates {
+                set rect [list $x $y0 [expr {$x + $width}] $y1]
+                if {$x - $pad < $row_x0 || $x + $width + $pad > $row_x1 || [near_strap $rect $straps $clearance]} {
+                    continue
+                }
+                set clash 0
+                for {set bx [expr {($x - $pad) / $bucket}]} {$bx <= ($x + $width + $pad) / $bucket && !$clash} {incr bx} {
+                    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket && !$clash} {incr by} {
+                        if {![dict exists $held "$bx $by"]} {
+                            continue
+                        }
+                        foreach other [dict get $held "$bx $by"] {
+                            lassign $other ox0 oy0 ox1 oy1
+                            if {$x - $pad < $ox1 && $x + $width + $pad > $ox0 && $y0 < $oy1 && $y1 > $oy0} {
+                                set clash 1
+                                break
+                            }
+                        }
+                    }
+                }
+                if {!$clash} {
+                    set target $x
+                    break
+                }
+            }
+            if {$target eq ""} {
+                utl::warn FLW 54 "[$inst getName] stays within [expr {double($clearance) / $dbu}] um of a met4 strap: no free sites within 200 of it"
+                continue
+            }
+            lassign [$inst getLocation] lx ly
+            $inst setLocation [expr {$lx + $target - [$box xMin]}] $ly
+            $inst setPlacementStatus LOCKED
+            lappend moved $inst
+            set rect [list $target $y0 [expr {$target + $width}] $y1]
+            for {set bx [expr {$target / $bucket}]} {$bx <= ($target + $width) / $bucket} {incr bx} {
+                for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+                    dict lappend held "$bx $by" $rect
+                }
+            }
+        }
+    }
+    return $moved
+}
+
+set moved [clear_trunk_cells_of_straps $trunks $strap_clearance]
+detailed_placement
+foreach inst $moved {
+    $inst setPlacementStatus PLACED
+}
+set near 0
+set straps [met4_straps]
+foreach net $trunks {
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        if {![[[$iterm getInst] getMaster] isBlock] && [near_strap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $straps $strap_clearance]} {
+            incr near
+        }
+    }
+}
+utl::report "Trunk cells moved clear of the met4 straps: [llength $moved]; trunk pins still within [expr {double($strap_clearance) / $dbu}] um of one: $near"
 check_placement -verbose
 utl::report "Trunk antenna diodes: $added, at the loads of trunk nets over $diode_span um and at the pins of $pins_file"
 
@@ -330,11 +545,25 @@ foreach obstruction $obstructions {
 # A trunk that the router or the antenna check leaves in a violation stays
 # so, since no later stage routes it; the counts are printed and the reports
 # kept for the run's record.
+# Violations against the blockages of this stage alone (the lower layers
+# outside the windows, other nets' pins) are counted apart: the blockages
+# are gone once the trunks are routed, and a guard's room is more than the
+# spacing that the pin under it needs.
 set handle [open $report_dir/5_0_trunks_drc.rpt]
-set violations [regexp -all {violation type} [read $handle]]
+set violations 0
+set against_blockages 0
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        incr violations
+        set others [regsub -all {obstruction:\s*} $sources ""]
+        if {[string match *obstruction* $sources] && [llength [regexp -all -inline {net:\S+} $others]] == 1} {
+            incr against_blockages
+        }
+    }
+}
 close $handle
 set antenna_nets [check_antennas -report_file $report_dir/5_0_trunks_antenna.rpt]
-utl::report "Trunk routing: $violations router violations, $antenna_nets antenna nets"
+utl::report "Trunk routing: $violations router violations ($against_blockages of them against this stage's blockages only), $antenna_nets antenna nets"
 
 # Diodes cannot be wired into trunks once routed in this session (section
 # above), so the pins over the ratio are written out and the stage starts a

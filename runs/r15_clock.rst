@@ -352,6 +352,10 @@ yet, on 16 pins for which the router found no access point:
     [ERROR DRT-1231] Pin clk_stk_leaf_43/X does not have access point
     5_2_route: failed
 
+(Correction, runs/r16_route.rst, section 2: the cause given in the rest of
+this paragraph was wrong. The antenna repair of global routing had left
+wires built from the global routes on 98,626 signal nets, and their vias
+took the access points; the trunks were not the cause.)
 Seven of them are the outputs of leaf clock buffers, whose input is a trunk
 pin with the trunk's via stack (and, on long trunks, a diode) beside it;
 the nine others are data pins of cells next to trunk cells. The trunk

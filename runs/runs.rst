@@ -43,6 +43,9 @@ r15a   ba517ce (13)  trunk routing       -0.23 (12)  n/a          +0.10   n/a   
 r15b   5aff454 (14)  global routing      -0.09 (12)  n/a          +0.10   n/a       1      3047.9 x 2031.8     r15_clock.rst
 r15    52de33c (15)  detailed routing    -2.52 (16)  -33.71 (16)  +0.100  0         1      3039.7 x 2026.4     r15_clock.rst
 r15c   53b71c1 (17)  global routing      -0.64 (16)  -25.9 (16)   +0.101  0         6      3039.7 x 2026.4     r15_clock.rst
+r15d   (18)          detailed routing    -0.78 (19)  -34.05 (19)  +0.101  0         6      3039.7 x 2026.4     r16_route.rst
+t16a   (18)          trunk routing       n/a         n/a          n/a     n/a       2      3039.7 x 2026.4     r16_route.rst
+t16b   (18)          detailed routing    n/a         n/a          n/a     0         n/a    3039.7 x 2026.4     r16_route.rst
 =====  ============  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -118,3 +121,12 @@ windows; its DRC count is its trunk routing's, and its global routing
 stage stopped in the incremental reroute after the repair (GRT-0228, a
 gcell usage below zero), before detailed routing (runs/r15_clock.rst,
 section 10).
+Note (18): run r15d and trials t16a and t16b used the flow of the commit
+that added runs/r16_route.rst, as then edited; r15d is global routing in
+two sessions and detailed routing on run r15c's trunk database, t16a the
+changed trunk stage (6 threads, in a scratch checkout) on run r15c's tree
+database, and t16b one iteration of detailed routing on run r15d's global
+routing database with the antenna check's wires removed, stopped at 70%
+of it with no pin short of an access point. Run r15d's DRC count is its
+trunk routing's (run r15c's), t16a's its trunk routing's. Note (19): slack
+on the second session's global routes, after the repair in the first.
