@@ -113,7 +113,7 @@ No.   Failing case                                Severity  Fix                 
       corner; the tree builder's last branches              and star levels with one buffer a child,    placement estimate; routed figures open)
       drive 10 to 23 cluster buffers over up to             gates at their loads' centre, SRAM clock
       1,300 um                                              pins driven beside the face
-22    Trunk wire on met4 and met5 at double       High      Trunks routed first and alone with met1 to  open (trunk figure 96.76% in run r15's
+22    Trunk wire on met4 and met5 at double       High      Trunks routed first and alone with met1 to  open (trunk figure 96.74% in run r16's
       width 76.29%; 45 data nets on met5                    met3 blocked away from their pins, kept     trunk routing; pin windows shared)
                                                             without guides; signals on met1 to met4
 23    703 overflow at the SRAM top faces          High      Macro top edges on the gcell grid           run r15 (0 overflow)
@@ -134,4 +134,17 @@ No.   Failing case                                Severity  Fix                 
       against 400 on the 940 um ras_clk port                diodes at any pin still over, and a
       wire, and no later stage may reroute a                repeater every 250 um on the ras_clk port
       trunk                                                 wire
+28    Detailed routing stopped on 16 pins         High      The wires that the antenna repair leaves    run r16 (no pin without access; detailed
+      without an access point (DRT-1231, runs               on the signal nets once the trunks have     routing stopped at 2,258 violations in
+      r15 and r15d)                                         wires are removed before detailed routing   its twelfth iteration, open)
+29    The incremental reroute after the repair    Medium    Repair and final global routing in          run r16 (5_1_repair and 5_1_grt)
+      on the global routes stopped on a gcell               sessions of their own
+      usage below zero (GRT-0228, run r15c)
+30    Trunk pins under or beside a met4 strap     Medium    Trunk cells moved 2 um clear of the         run r16 trunk routing (2 violations, both
+      left met4 spacing violations, and a                   straps; guards drawn over pin shapes        against the stage's own guards)
+      guard over a pin's box covered the
+      ras_clk multiplexer's trunk pins
+31    Detailed routing stalled with 94.5% of its  High      Placement blockages at the six channel      open (run r17 builds on it)
+      violations at the channel mouths on the               mouths, 50 um deep, clear of the SRAM
+      SRAM columns' inner edges (run r16)                   clock pins on the inner edge
 ====  ==========================================  ========  ==========================================  ==============================================

@@ -101,4 +101,53 @@ foreach side {west east} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Channel mouths
+# ----------------------------------------------------------------------------
+
+# Distance from a macro's top or bottom face to its nearest clock pin on the
+# inner edge (DBU), or a large value when none lies there
+proc clock_pin_reach {inst side face} {
+    set box [$inst getBBox]
+    set edge [expr {$side eq "west" ? [$box xMax] : [$box xMin]}]
+    set reach 1000000000
+    foreach pin {clk0 clk1} {
+        set pin_box [[$inst findITerm $pin] getBBox]
+        if {abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - $edge) > 2000} {
+            continue
+        }
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set distance [expr {$face eq "top" ? [$box yMax] - $y : $y - [$box yMin]}]
+        set reach [expr {min($reach, $distance)}]
+    }
+    return $reach
+}
+
+set depth  [expr {round($mouth_depth * $dbu)}]
+set margin [expr {round($mouth_margin * $dbu)}]
+set clear  [expr {round(10.0 * $dbu)}]
+foreach side {west east} {
+    for {set k 0} {$k < 3} {incr k} {
+        set upper [lindex $column($side) $k]
+        set lower [lindex $column($side) [expr {$k + 1}]]
+        set below [expr {min($margin, [clock_pin_reach $lower $side top] - $clear)}]
+        set above [expr {min($margin, [clock_pin_reach $upper $side bottom] - $clear)}]
+        set upper_box [$upper getBBox]
+        set lower_box [$lower getBBox]
+        if {$side eq "west"} {
+            set x0 [expr {[$upper_box xMax] + $halo}]
+            set x1 [expr {$x0 + $depth}]
+        } else {
+            set x1 [expr {[$upper_box xMin] - $halo}]
+            set x0 [expr {$x1 - $depth}]
+        }
+        set y0 [expr {[$lower_box yMax] - $below}]
+        set y1 [expr {[$upper_box yMin] + $above}]
+        odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+        puts [format "mouth %-5s %9.3f %9.3f %9.3f %9.3f" $side \
+            [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+            [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+    }
+}
+
 write_db $::env(OUT_DB)

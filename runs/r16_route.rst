@@ -119,7 +119,119 @@ violations apart from those against any wire.
 4. Run r16
 ==========
 
-Run r16 goes on from run r15's tree stage with the flow of this record's
-commit: trunk stage as in trial t16a, global routing in two sessions, the
-antenna check's wires removed before detailed routing. Its results follow
-in this record as its stages end.
+Run r16 goes on from run r15's tree stage with the flow of commit da6c205:
+trunk stage as in trial t16a, global routing in two sessions, the antenna
+check's wires removed before detailed routing. The stages up to detailed
+routing gave these figures:
+
+=====================  =======  ===============================================
+Stage                  Time     Result
+=====================  =======  ===============================================
+5_0_trunks             450 s    341 cells moved clear of the straps; 2 router
+                                violations, both against the stage's own
+                                guards; 2 antenna nets after the first
+                                session, 0 after the second; trunk figure
+                                96.74% (1,061 shapes off met4 and met5)
+5_1_repair             631 s    worst slack -3.42 ns before the repair,
+                                -0.625 ns after it (TNS -28.2 ns), hold
+                                +0.100 ns
+5_1_grt                240 s    overflow 0; worst slack -0.697 ns (TNS -49.1
+                                ns), hold +0.100 ns; 900, 42 and 14 antenna
+                                violations at the start of the three rounds,
+                                2,829 diodes; the antenna check's wires
+                                removed from 98,768 nets
+=====================  =======  ===============================================
+
+Detailed routing then ran without a pin short of an access point. Its
+violation count fell more slowly than run r12's:
+
+=========  ==========  ==========  ===============
+Iteration  Run r12     Run r16     Run r16 (time)
+=========  ==========  ==========  ===============
+0          52,213      72,399      9 min
+1          28,675      39,921      12 min
+2          26,735      32,737      10 min
+3          3,895       9,815       12 min
+4          1,501       5,977       10 min
+5          1,105       5,230       8 min
+6          935         4,791       8 min
+7                      4,649       6 min
+8                      4,217       8 min
+9                      3,562       19 min
+10                     2,492       13 min
+11                     2,258       12 min
+=========  ==========  ==========  ===============
+
+After iteration 11, run r16's violations lay mostly on met1 (965 shorts,
+319 spacing) and met2 (592 shorts, 222 spacing), with 12 spacing
+violations on met5, where only the trunks and the supply run, that no
+iteration changed. The twelfth iteration was still running after 31
+minutes, so the remaining eight would not have ended within the session,
+and the run was stopped there (the router writes nothing before its last
+iteration). Run r12's later iterations are not listed; it reached 935 in
+its seventh.
+
+5. Trial t16c: larger global-route adjustments
+===============================================
+
+Detailed routing spent most of its iterations on met1 and met2, and global
+routing had put 2.14 million um of wire on met1 and 1.69 million um on
+met2 against 0.39 million um on met3, with the margins of the lower layers
+at 25% (met1), 20% (met2) and 10% (met3 and met4). Trial t16c reran the
+first global routing session on run r16's trunk database with 45%, 35%,
+15% and 10%, so that more wire would go to met3. Demand on met3 rose from
+68,638 to 117,939 gcell tracks, but 84 overflow was left after the 30
+extra iterations, and the stage stopped there::
+
+    met1            679303        255875           37.67%             2 /  0 / 27
+    met2            763803        245961           32.20%             0 /  3 / 19
+    met3            696453        117939           16.93%             3 /  0 / 31
+    met4            533764         49016            9.18%             0 /  1 /  7
+
+The overflowing gcells lie beside and inside the side edges of the SRAM
+columns (x = 724 to 738 um and 2,235 to 2,270 um), where the nets reach the
+SRAM pins; with the larger margins several of them keep no capacity at all
+("capacity:0 usage:1"). Larger margins would need the SRAM pin gcells kept
+at the present ones, which was not tried.
+
+6. Where run r16's detailed routing stalls
+===========================================
+
+The router writes its report only after its last iteration, so trial t16d
+ran run r16's global routing database again (8 threads, four iterations,
+a report after each). Its counts equalled run r16's (72,399, 39,921,
+32,737, 9,815, 5,977). The violations of each report were sorted by place:
+
+===========================================  ===========  ===========
+Zone                                         Iteration 1  Iteration 4
+===========================================  ===========  ===========
+West column inner edge, x 700 to 830 um      2,939        3,480
+East column inner edge, x 2,150 to 2,280 um  1,660        2,168
+Elsewhere                                    15,469       329
+Total in the report                          20,068       5,977
+===========================================  ===========  ===========
+
+After four iterations, 94.5% lie within about 50 um of the inner edges of
+the two SRAM columns (x 720 to 780 um and 2,210 to 2,260 um), beside the
+three channels between the SRAMs of each column: y 940 to 1,100 um round
+the channel from 1,007.4 to 1,080.8 um, 1,460 to 1,600 um round the one
+from 1,497.3 to 1,577.6 um, and 560 to 620 um round the one from 517.5 to
+590.9 um. Those channels hold the SRAMs' top and bottom pin rows (70 to 144
+pins each), and every net of a channel leaves it through its mouth at the
+inner edge, where the placer had put logic up to the macro halo (2 um).
+Global routing counted no overflow there with margins of 25% and 20% on
+met1 and met2, and overflowed there with 45% and 35% (trial t16c), so the
+mouths are full. The fix (flow of the commit that adds this section): a
+placement blockage at each mouth, 50 um deep from the halo and 60 um above
+and below the channel, stopping 10 um short of an SRAM clock pin on the
+inner edge, whose driver sits beside it (clk0 lies 42 um from the channel
+on four macros of each column).
+
+7. Not checked
+==============
+
+Run r16's detailed routing did not end, so its violations after twenty
+iterations, its antenna stage and everything after it were not seen; the
+12 met5 spacing violations were not read. The grouped trunk routing
+(pending row trunk_share) and the clock skew aim were not taken up in
+this run.

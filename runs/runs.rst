@@ -46,6 +46,9 @@ r15c   53b71c1 (17)  global routing      -0.64 (16)  -25.9 (16)   +0.101  0     
 r15d   (18)          detailed routing    -0.78 (19)  -34.05 (19)  +0.101  0         6      3039.7 x 2026.4     r16_route.rst
 t16a   (18)          trunk routing       n/a         n/a          n/a     n/a       2      3039.7 x 2026.4     r16_route.rst
 t16b   (18)          detailed routing    n/a         n/a          n/a     0         n/a    3039.7 x 2026.4     r16_route.rst
+r16    da6c205 (20)  detailed routing    -0.70 (19)  -49.09 (19)  +0.100  0         2,258  3039.7 x 2026.4     r16_route.rst
+t16c   (21)          global routing      n/a         n/a          n/a     84        n/a    3039.7 x 2026.4     r16_route.rst
+t16d   (21)          detailed routing    n/a         n/a          n/a     0         5,977  3039.7 x 2026.4     r16_route.rst
 =====  ============  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -130,3 +133,10 @@ routing database with the antenna check's wires removed, stopped at 70%
 of it with no pin short of an access point. Run r15d's DRC count is its
 trunk routing's (run r15c's), t16a's its trunk routing's. Note (19): slack
 on the second session's global routes, after the repair in the first.
+Note (20): run r16 went on from run r15's tree stage; its DRC count is its
+detailed router's after the twelfth of twenty iterations, when it was
+stopped (runs/r16_route.rst, section 4). Note (21): trials t16c and t16d
+ran on run r16's databases in scratch checkouts: t16c the first global
+routing session with larger margins on met1 to met3, t16d four iterations
+of detailed routing with a report after each (runs/r16_route.rst,
+sections 5 and 6); t16d's DRC count is its fourth iteration's.

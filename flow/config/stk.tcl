@@ -44,6 +44,15 @@ set east_strip          136.0
 set macro_halo          2.0
 set port_strip_rows     4
 
+# Every net of a channel leaves it at the column's inner edge. Run r16's
+# detailed routing still had 94% of its violations there after four
+# iterations, within 50 um of the edge and up to 67 um above and below the
+# channels, so no cell is placed there (macros.tcl). Each mouth stops 10 um
+# short of the SRAM clock pins on the inner edge, whose drivers sit beside
+# them.
+set mouth_depth         50.0
+set mouth_margin        60.0
+
 # Macro top edges sit on a multiple of the global routing gcell (15 met2
 # tracks). With the edges 1.1 um above it, the gcell row across each top face
 # held the SRAM's met1 and met2 blockage along the macro's whole width, the

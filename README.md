@@ -19,11 +19,26 @@ Run r12's own checks missed the clock slew limit at the slow corner (212
 pins), the trunk layer rule (76.29%) and the signal layers (45 data nets on
 met5), and its global routing had 703 overflow.
 
-Since then the RTL and the flow have changed, and run r15, the rebuild
-from synthesis, reached detailed routing, which stopped on 16 pins left
-without an access point beside the clock trunks' via stacks; a first
-attempt at that (run r15c) stopped earlier, in global routing
-(runs/r15_clock.rst, section 10).
+Since then the RTL and the flow have changed. Run r15, the rebuild from
+synthesis, stopped in detailed routing on 16 pins without an access point
+(DRT-1231). The cause was found in run r15d (runs/r16_route.rst, section
+2): once the trunks have wires, the antenna repair after global routing
+left wires built from the global routes on 98,626 signal nets, whose vias
+took those pins' access points. The flow of commit da6c205 removes them,
+runs the repair on the global routes and the final global routing in
+sessions of their own (run r15c had stopped on GRT-0228 between them),
+and keeps every trunk cell 2 um clear of the met4 straps. Run r16 on that
+flow went from run r15's tree stage through trunk routing (2 violations,
+both against the stage's own guards) and global routing (no overflow) into
+detailed routing with no pin short of an access point, but the router
+converged slowly (2,258 violations after its twelfth iteration, against
+935 after run r12's seventh), and the run was stopped there, since its
+remaining iterations would not have ended within the session. The
+violations gather where the nets leave the channels between the SRAMs at
+the columns' inner edges (runs/r16_route.rst, section 6). Run r17 starts
+again from the macro placement with placement blockages at those channel
+mouths (commit 1b0e1d0 and on); it had not reached detailed routing at
+this landing, so it is not judged here.
 The RTL changes (commits c8ff521 and 79c19f5) shorten the read-back at
 subpath ends and the dash walker's offset walk, and draw a join beside a
 sub-segment shorter than the half-width as a fan, so that no piece is drawn
@@ -53,20 +68,22 @@ ff_n40C_1v95 (hold), in ns. Paths that touch the SRAMs rest on the
 typical-only SRAM views and are estimates. The design is flat, so the level's
 timing is the flat timing of the block. Run r12 (commit 681ec18) is the last
 complete layout and run r12s its sign-off; run r15 (RTL of commit 79c19f5,
-flow of commits 272a4b3 and 52de33c) is the rebuild, stopped in detailed routing; run r15c (commit 53b71c1) went on from its tree stage.
+flow of commits 272a4b3 and 52de33c) is the rebuild, stopped in detailed
+routing; run r16 (flow of commit da6c205) went on from its tree stage and
+was stopped in detailed routing.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Setup WNS, stk_clk, placed (ideal clocks) | >= -0.63 at placement | -0.560 (r12's placement: -0.349) | r15 3_place, 272a4b3 |
 | Setup and hold, clock trees built (placement parasitics) | >= 0 | setup -0.324, hold +0.098 | r15 4_cts, 272a4b3 |
-| Setup and hold, global-route parasitics, after repair | >= 0 | setup -2.523 (TNS -33.7), hold +0.100 | r15 5_1_grt, 52de33c |
+| Setup and hold, global-route parasitics, after repair | >= 0 | setup -0.697 (TNS -49.1), hold +0.100, on the final global routing after the repair in the session before (-0.625 there) | r16 5_1_grt, da6c205 |
 | Setup and hold, sign-off (every mode and corner) | >= 0 | setup +0.121, hold +0.024; an estimate where SRAM paths count | r12s, 681ec18 |
 | Clock transition, every clock network pin, slow corner | <= 0.35 ns | 5 pins at 0.355 ns on the placement estimate (run r12, routed: 212 pins, worst 0.527 ns) | r15 4_cts, 272a4b3; own check |
 | Clock insertion and skew, stk_clk, slow corner | not specified (aims: skew < 0.5 ns) | insertion 3.27 to 4.11 ns, skew 0.84 ns, placement estimate (r12 routed: 3.11 to 4.84, 1.02) | r15 4_cts, 272a4b3; own check |
-| Trunk wire on met4/met5 at double width | 100% | 96.76% after the trunk routing; 76.29% in run r12's final database | r15 5_0_trunks, 52de33c; own check |
+| Trunk wire on met4/met5 at double width | 100% | 96.74% after the trunk routing; 76.29% in run r12's final database | r16 5_0_trunks, da6c205; own check |
 | Data signals no higher than met4 | none above | every router from run r15 on takes met1 to met4 only; run r12: 45 nets | r12 final database, own check |
-| Global-route overflow before detailed routing | 0 | 0 (207 in trial t15 with the macros off the gcell grid; 703 in run r11) | r15 5_1_grt, 52de33c; runs/r15_clock.rst |
-| Detailed routing violations | 0 | 0 after both fix rounds | r12 and r12s, 681ec18 |
+| Global-route overflow before detailed routing | 0 | 0 (207 in trial t15 with the macros off the gcell grid; 703 in run r11) | r16 5_1_grt, da6c205; runs/r16_route.rst |
+| Detailed routing violations | 0 | 0 after both fix rounds (run r16's router: 2,258 after 12 of its 20 iterations, stopped) | r12 and r12s, 681ec18 |
 | Antenna violations | 0 | 1 net, ab0_rdata[21] (16 in r11s) | r12s, 681ec18 |
 | Kit DRC deck | 0 markers | 0 | r12s, 681ec18 |
 | LVS | clean | clean | r12s, 681ec18 |
@@ -118,31 +135,29 @@ Closed:
 
 Open (each is listed in signoff/pending):
 
-- Run r15 has not reached sign-off: its detailed routing (5_2_route)
-  stopped on 16 pins without an access point (DRT-1231), seven of them
-  leaf clock buffer outputs beside their trunk input's via stack, nine
-  data pins of cells beside trunk cells; the trunk routing must keep its
-  neighbours' access points free. The trunk stage at this commit blocks
-  those pins while the trunks route (run r15c); its trunk routing left 6
-  violations, and its global routing stopped in the incremental reroute
-  after the repair on a router error (GRT-0228, a gcell usage below
-  zero), so whether the blockage cures the stop was not seen. The
-  figures above name the stage that gave them.
-  Its setup slack on the global routes after the repair there is -2.52 ns,
-  on a direction unit multiplier path whose last net the router detoured
-  (a chain of eleven wire buffers, 3.4 ns; -0.60 ns in the pass before).
-  The ECO and fix stages follow.
+- No run since r12 has reached sign-off. Run r16's detailed routing ran
+  without a pin short of an access point but converged slowly (2,258
+  violations after 12 iterations, 965 met1 and 592 met2 shorts among
+  them, and 12 met5 spacing violations that no iteration changed); it
+  was stopped there. The violations gather where the nets leave the
+  channels between the SRAMs at the columns' inner edges
+  (runs/r16_route.rst, section 6); larger global-route margins on met1
+  to met3 overflowed at the same edges (trial t16c). Its setup slack on
+  the global routes after the repair is -0.697 ns, on join unit paths
+  behind the dash walker's read strobe (u_dash_walker.out_read), whose
+  fanout tree of four buffers takes 1.28 ns. The antenna, ECO and fix stages
+  follow.
 - antenna (run r12s): 1 net, ab0_rdata[21]; its diodes reach the gate's
   met1 wire only through met2 (runs/r15_clock.rst, section 7).
 - Clock transition at the slow corner: 5 pins at 0.355 ns on run r15's
   placed trees; routed figures not yet measured. stk_clk skew 0.84 ns
   against an aim of 0.5 ns.
-- Trunk wire at double width on met4/met5: 96.76% in run r15, the rest
+- Trunk wire at double width on met4/met5: 96.74% in run r16, the rest
   via stacks and short runs on met1 to met3 that rise in a neighbouring
   trunk pin's window; routing the trunks in groups with windows apart is
   the planned fix.
-- Global-route overflow is 0 in run r15, whose global routing stops on
-  any; the row stays until detailed routing has run on it.
+- Global-route overflow is 0 in runs r15 to r16, whose global routing
+  stops on any; the row stays until a complete layout rests on it.
 - A weakness found by the bench: runs of subpaths under about six vertices
   stay slower than the two-cycle segment rate (the parity busy loop), which
   no figure of the specification measures.
