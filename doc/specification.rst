@@ -642,9 +642,11 @@ Every net of a channel leaves it through its mouth at the column's inner
 edge. With logic placed up to the macro halo there, run r16's detailed
 routing still held 94.5% of its violations within about 50 um of the inner
 edges round the channels after four iterations (runs/r16_route.rst, section
-6). Each mouth therefore carries a placement blockage 50 um deep from the
-halo, reaching 60 um above and below the channel, or to 10 um short of an
-SRAM clock pin on the inner edge where one lies nearer (``mouth_depth`` and
+6). Each mouth therefore carries a soft placement blockage, which keeps
+the global placer's logic out, 50 um deep from the halo and reaching 60 um
+above and below the channel, or to 10 um short of an SRAM clock pin on the
+inner edge where one lies nearer. It is soft because the rows there hold
+well taps, which a hard blockage fails in the placement check (``mouth_depth`` and
 ``mouth_margin``, ``flow/macros.tcl``). The six mouths take 0.047 mm2 of
 the core.
 

@@ -143,7 +143,8 @@ foreach side {west east} {
         }
         set y0 [expr {[$lower_box yMax] - $below}]
         set y1 [expr {[$upper_box yMin] + $above}]
-        odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+        set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+        $blockage setSoft
         puts [format "mouth %-5s %9.3f %9.3f %9.3f %9.3f" $side \
             [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
             [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]

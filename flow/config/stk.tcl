@@ -47,7 +47,8 @@ set port_strip_rows     4
 # Every net of a channel leaves it at the column's inner edge. Run r16's
 # detailed routing still had 94% of its violations there after four
 # iterations, within 50 um of the edge and up to 67 um above and below the
-# channels, so no cell is placed there (macros.tcl). Each mouth stops 10 um
+# channels, so the global placer keeps logic out of it (macros.tcl; a soft
+# blockage, since the rows there hold well taps). Each mouth stops 10 um
 # short of the SRAM clock pins on the inner edge, whose drivers sit beside
 # them.
 set mouth_depth         50.0

@@ -37,7 +37,7 @@ remaining iterations would not have ended within the session. The
 violations gather where the nets leave the channels between the SRAMs at
 the columns' inner edges (runs/r16_route.rst, section 6). Run r17 starts
 again from the macro placement with placement blockages at those channel
-mouths (commit 1b0e1d0 and on); it had not reached detailed routing at
+mouths (flow of commit 68076e1); it had not reached detailed routing at
 this landing, so it is not judged here.
 The RTL changes (commits c8ff521 and 79c19f5) shorten the read-back at
 subpath ends and the dash walker's offset walk, and draw a join beside a
