@@ -227,7 +227,30 @@ and below the channel, stopping 10 um short of an SRAM clock pin on the
 inner edge, whose driver sits beside it (clk0 lies 42 um from the channel
 on four macros of each column).
 
-7. Not checked
+7. Run r17
+==========
+
+Run r17 starts again from the macro placement with the mouth blockages of
+commit 5c996a0 (soft, since with hard blockages the quick flow of CI failed
+the placement check on 550 well taps that stand in the mouths' rows). After
+its global placement the six mouths held few cells, where run r16's
+global routing database had many (counted inside the same rectangles):
+
+=====================================  =====================  =====================
+Mouth (corner, um)                     Run r16, 5_1_grt       Run r17, 3_1_global
+=====================================  =====================  =====================
+West, 734.8 x 1,465.6 (7,180 um2)      429 cells, 4,840 um2   4 cells, 19 um2
+West, 734.8 x 947.4 (9,668 um2)        567 cells, 6,232 um2   6 cells, 50 um2
+West, 734.8 x 485.8 (6,835 um2)        149 cells, 1,861 um2   4 cells, 23 um2
+East, 2,198.8 x 1,465.6 (7,180 um2)    46 cells, 900 um2      0 cells
+East, 2,198.8 x 947.4 (9,668 um2)      671 cells, 5,329 um2   9 cells, 44 um2
+East, 2,198.8 x 485.8 (6,835 um2)      347 cells, 3,308 um2   7 cells, 68 um2
+=====================================  =====================  =====================
+
+The run had not reached detailed routing when this record was written, so
+its routing is not judged here.
+
+8. Not checked
 ==============
 
 Run r16's detailed routing did not end, so its violations after twenty

@@ -37,7 +37,7 @@ remaining iterations would not have ended within the session. The
 violations gather where the nets leave the channels between the SRAMs at
 the columns' inner edges (runs/r16_route.rst, section 6). Run r17 starts
 again from the macro placement with placement blockages at those channel
-mouths (flow of commit 68076e1); it had not reached detailed routing at
+mouths (flow of commit 5c996a0); it had not reached detailed routing at
 this landing, so it is not judged here.
 The RTL changes (commits c8ff521 and 79c19f5) shorten the read-back at
 subpath ends and the dash walker's offset walk, and draw a join beside a
@@ -182,5 +182,5 @@ at $PDK_ROOT.
 | `make check-model` | the model's self-checks and its geometry check |
 | `signoff run signoff/stk.toml` | the whole sign-off (needs the routed layout) |
 
-`bash .ci/run` took 15 minutes in a fresh clone on this machine (commit 7a08f44), and passed. build/ should be a link to a folder outside the checkout. Each flow stage
+`bash .ci/run` took 17 minutes in a fresh clone on this machine (commit 5c996a0), and passed. build/ should be a link to a folder outside the checkout. Each flow stage
 reruns only when the content of one of its inputs changes.
