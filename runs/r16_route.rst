@@ -247,8 +247,11 @@ East, 2,198.8 x 947.4 (9,668 um2)      671 cells, 5,329 um2   9 cells, 44 um2
 East, 2,198.8 x 485.8 (6,835 um2)      347 cells, 3,308 um2   7 cells, 68 um2
 =====================================  =====================  =====================
 
-The run had not reached detailed routing when this record was written, so
-its routing is not judged here.
+Its placement and tree stages read, at ss_100C_1v60 on the placement
+estimate, setup -0.257 ns after placement (run r15: -0.560 ns) and +0.02 ns
+after the tree stage's repair (run r15: -0.324 ns), hold +0.10 ns. The run
+had reached the trunk routing, and not detailed routing, when this record
+was written, so its routing is not judged here.
 
 8. Not checked
 ==============
