@@ -37,8 +37,10 @@ remaining iterations would not have ended within the session. The
 violations gather where the nets leave the channels between the SRAMs at
 the columns' inner edges (runs/r16_route.rst, section 6). Run r17 starts
 again from the macro placement with placement blockages at those channel
-mouths (flow of commit 5c996a0); it had not reached detailed routing at
-this landing, so it is not judged here.
+mouths (flow of commit 5c996a0). Its setup slack on the placement
+estimate was -0.257 ns after placement and +0.02 ns after the tree stage
+(run r15: -0.560 and -0.324 ns); it had not reached detailed routing at
+this landing, so its routing is not judged here.
 The RTL changes (commits c8ff521 and 79c19f5) shorten the read-back at
 subpath ends and the dash walker's offset walk, and draw a join beside a
 sub-segment shorter than the half-width as a fan, so that no piece is drawn
