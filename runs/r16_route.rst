@@ -249,9 +249,13 @@ East, 2,198.8 x 485.8 (6,835 um2)      347 cells, 3,308 um2   7 cells, 68 um2
 
 Its placement and tree stages read, at ss_100C_1v60 on the placement
 estimate, setup -0.257 ns after placement (run r15: -0.560 ns) and +0.02 ns
-after the tree stage's repair (run r15: -0.324 ns), hold +0.10 ns. The run
-had reached the trunk routing, and not detailed routing, when this record
-was written, so its routing is not judged here.
+after the tree stage's repair (run r15: -0.324 ns), hold +0.10 ns. Its trunk
+stage (428 s) moved 390 cells clear of the straps, with 2 trunk pins still
+within 2 um of one on cells that the stage does not move (it warned of no
+cell without free sites; which cells was not read), and left 2 router
+violations, both against its own guards, and no antenna net after two
+sessions. The run was in global routing, and had not reached detailed
+routing, when this record was written, so its routing is not judged here.
 
 8. Not checked
 ==============
