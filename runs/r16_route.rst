@@ -254,8 +254,7 @@ stage (428 s) moved 390 cells clear of the straps, with 2 trunk pins still
 within 2 um of one on cells that the stage does not move (it warned of no
 cell without free sites; which cells was not read), and left 2 router
 violations, both against its own guards, and no antenna net after two
-sessions. The run was in global routing, and had not reached detailed
-routing, when this record was written, so its routing is not judged here.
+sessions. Its routing is recorded in runs/r17_route.rst.
 
 8. Not checked
 ==============

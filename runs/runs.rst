@@ -49,7 +49,7 @@ t16b   (18)          detailed routing    n/a         n/a          n/a     0     
 r16    da6c205 (20)  detailed routing    -0.70 (19)  -49.09 (19)  +0.100  0         2,258  3039.7 x 2026.4     r16_route.rst
 t16c   (21)          global routing      n/a         n/a          n/a     84        n/a    3039.7 x 2026.4     r16_route.rst
 t16d   (21)          detailed routing    n/a         n/a          n/a     0         5,977  3039.7 x 2026.4     r16_route.rst
-r17    5c996a0 (22)  clock trees         +0.02 (12)  0 (12)       +0.10   n/a       n/a    3039.7 x 2026.4     r16_route.rst
+r17    5c996a0 (22)  detailed routing    -0.76 (19)  -40.08 (19)  +0.102  0         5      3039.7 x 2026.4     r17_route.rst
 =====  ============  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -143,4 +143,5 @@ of detailed routing with a report after each (runs/r16_route.rst,
 sections 5 and 6); t16d's DRC count is its fourth iteration's.
 Note (22): run r17 starts from the macro placement with the channel mouth
 blockages; the stage given is the last that had ended when its record was
-written (runs/r16_route.rst, section 7).
+written, and its DRC count is the detailed router's after its last
+iteration (runs/r17_route.rst).
