@@ -163,13 +163,13 @@ grt: grt-repair
 	    env SDC=$(FLOW_SDC) IN_DB=$(grt_repair_db) OUT_DB=$(grt_db) GRT_PHASE=route GRT_REPAIR=$(GRT_REPAIR) $(OPENROAD) flow/global_route.tcl
 
 route: grt
-	$(STAGE) 5_2_route $(route_db) flow/detail_route.tcl $(SETTINGS) $(grt_db) -- \
+	$(STAGE) 5_2_route $(route_db) flow/detail_route.tcl flow/trunk_wires.tcl $(SETTINGS) $(grt_db) -- \
 	    env IN_DB=$(grt_db) OUT_DB=$(route_db) $(OPENROAD) flow/detail_route.tcl
 
 antenna_db    := $(BUILD_DIR)/5_2_antenna.odb
 
 antenna: route
-	$(STAGE) 5_2_antenna $(antenna_db) flow/antenna.tcl $(SETTINGS) $(route_db) -- \
+	$(STAGE) 5_2_antenna $(antenna_db) flow/antenna.tcl flow/trunk_wires.tcl $(SETTINGS) $(route_db) -- \
 	    env IN_DB=$(route_db) OUT_DB=$(antenna_db) $(OPENROAD) flow/antenna.tcl
 
 # The ECO stage repairs what the extracted timing of the routed database still
@@ -201,7 +201,7 @@ eco_placed_db := $(BUILD_DIR)/5_3_eco_placed.odb
 eco_reroute   := $(BUILD_DIR)/5_3_eco_reroute.txt
 
 eco: spef
-	$(STAGE) 5_3_eco $(eco_db) flow/eco.tcl flow/eco_route.tcl flow/grid.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(antenna_db) $(route_spef) $(route_spef_fast) -- \
+	$(STAGE) 5_3_eco $(eco_db) flow/eco.tcl flow/eco_route.tcl flow/trunk_wires.tcl flow/grid.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(antenna_db) $(route_spef) $(route_spef_fast) -- \
 	    sh -c 'rm -f $(eco_db) $(eco_placed_db) $(eco_reroute) $(REPORT_DIR)/5_3_eco_drc.rpt && \
 	        env SDC=$(FLOW_SDC) IN_DB=$(antenna_db) IN_SPEF=$(route_spef) IN_SPEF_FAST=$(route_spef_fast) \
 	            OUT_DB=$(eco_db) PLACED_DB=$(eco_placed_db) ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl || exit 1; \
@@ -242,7 +242,7 @@ eco-spef: eco
 	    $(call extract_corners,$(eco_db),$(eco_spef),$(eco_spef_fast))
 
 fix: eco-spef
-	$(STAGE) 5_4_fix $(fix_db) flow/fix.tcl flow/grid.tcl flow/eco_route.tcl scripts/fix_route $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(eco_db) $(eco_spef) $(eco_spef_fast) $(REPORT_DIR)/5_3_eco_drc.rpt $(REPORT_DIR)/5_2_route_drc.rpt -- \
+	$(STAGE) 5_4_fix $(fix_db) flow/fix.tcl flow/grid.tcl flow/eco_route.tcl flow/trunk_wires.tcl scripts/fix_route $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(eco_db) $(eco_spef) $(eco_spef_fast) $(REPORT_DIR)/5_3_eco_drc.rpt $(REPORT_DIR)/5_2_route_drc.rpt -- \
 	    sh -c 'rm -f $(fix_db) $(fix_placed_db) $(fix_reroute) && rm -rf $(fix_reports) && mkdir -p $(fix_reports) && \
 	        drc=$(REPORT_DIR)/5_3_eco_drc.rpt; [ -f $$drc ] || drc=$(REPORT_DIR)/5_2_route_drc.rpt; \
 	        env SDC=$(FLOW_SDC) IN_DB=$(eco_db) IN_SPEF=$(eco_spef) IN_SPEF_FAST=$(eco_spef_fast) IN_DRC=$$drc \
@@ -255,7 +255,7 @@ fix-spef: fix
 	    $(call extract_corners,$(fix_db),$(fix_spef),$(fix_spef_fast))
 
 fix2: fix-spef
-	$(STAGE) 5_5_fix $(fix2_db) flow/fix.tcl flow/grid.tcl flow/eco_route.tcl scripts/fix_route $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(fix_db) $(fix_spef) $(fix_spef_fast) $(fix_reports)/5_4_fix_drc.rpt -- \
+	$(STAGE) 5_5_fix $(fix2_db) flow/fix.tcl flow/grid.tcl flow/eco_route.tcl flow/trunk_wires.tcl scripts/fix_route $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(fix_db) $(fix_spef) $(fix_spef_fast) $(fix_reports)/5_4_fix_drc.rpt -- \
 	    sh -c 'rm -f $(fix2_db) $(fix2_placed_db) $(fix2_reroute) && rm -rf $(fix2_reports) && mkdir -p $(fix2_reports) && \
 	        env SDC=$(FLOW_SDC) IN_DB=$(fix_db) IN_SPEF=$(fix_spef) IN_SPEF_FAST=$(fix_spef_fast) IN_DRC=$(fix_reports)/5_4_fix_drc.rpt \
 	            FIX_TAG=5_5_fix FIX_PREFIX=fix2 \

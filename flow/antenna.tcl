@@ -50,14 +50,18 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # with overflow at the SRAM faces and trunks that every reroute redrew. With
 # global routing free of overflow and the trunks kept, the repair runs here
 # in up to three rounds, so that the fix stage has little left.
+source [file join [file dirname [info script]] trunk_wires.tcl]
+set trunks [trunk_wire_nets]
 set antenna_iterations 3
 set round 0
 while {[check_antennas -report_file $report_dir/5_2_antenna_$round.rpt] && $round < $antenna_iterations} {
     incr round
     repair_antennas -ratio_margin $antenna_margin
     check_placement -verbose
+    set_trunk_wire_type $trunks FIXED
     detailed_route -droute_end_iter $route_end_iteration -or_seed 42 -verbose 1 \
         -output_drc $report_dir/5_2_antenna_drc_$round.rpt
+    set_trunk_wire_type $trunks ROUTED
 }
 check_antennas -report_file $report_dir/5_2_antenna_final.rpt
 

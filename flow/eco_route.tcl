@@ -46,10 +46,13 @@ foreach name $reroute {
 }
 puts "eco_route: attempt $attempt, [llength $reroute] nets named by earlier attempts lose their wires"
 
-# Signals on met1 to met4; the trunks have no guides and keep their wires
-# (route_trunks.tcl). Until run r12 every trunk lost its wires here and was
-# routed afresh, after run r08's ECO left six trunks open; each round then
-# took 19 to 37 minutes and could bring back a violation cleared before.
+# Signals on met1 to met4; the trunks keep their wires (trunk_wires.tcl).
+# Until run r12 every trunk lost its wires here and was routed afresh, after
+# run r08's ECO left six trunks open; each round then took 19 to 37 minutes
+# and could bring back a violation cleared before.
+source [file join [file dirname [info script]] trunk_wires.tcl]
+set trunks [trunk_wire_nets]
+set_trunk_wire_type $trunks FIXED
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $signal_min_layer-$signal_max_layer
 
 # tee runs its command as a list, without substitution.
@@ -87,6 +90,7 @@ if {[catch {tee -file $log $command} message]} {
     puts "eco_route: attempt $attempt stopped on DRT-1231 on [join $names]; the next attempt reroutes them"
     exit 3
 }
+set_trunk_wire_type $trunks ROUTED
 global_connect
 
 write_db $::env(OUT_DB)
