@@ -77,3 +77,41 @@ clk_stk_region_138_net at 2,026.5 x 699.5 um, a via4 cut spacing on
 clk_stk_s2_15_net at 1,718.5 x 841.1 um), and one is a met1 short between
 two signal nets at 732.5 x 1,007.2 um, beside the west column. The fix
 stage reads that report and routes the nets it names again.
+
+3. The antenna stage: trunks redrawn and left open
+==================================================
+
+The routing-layer check on the routed database found no data net above met4,
+the first routed figure of the trunks-first flow (run r12: 45 nets with 199
+wires or vias there), but a trunk figure below the trunk stage's::
+
+    trunk length on met4/met5 at 2x width, um       77683.9
+    trunk figure, %                                   95.73
+    FAIL  trunk figure 95.73%, 1094 shapes off met4/met5 or under 2x width beyond 2.0 um of a pin
+    signal nets above met4                                0
+
+The trunk stage had left 79,034 um at double width on met4 and met5
+(96.86%, 983 shapes off them), so detailed routing had redrawn trunk wire,
+although the trunks carry no guides. The antenna stage then found 111 nets
+over the ratio (none a trunk), placed 439 diodes and ran detailed routing
+again. That routing fell to 32 violations after 15 iterations and stopped
+in its post-processing::
+
+    Error: clk_stk_region_51_net 4 pin not visited #guides = 40
+    Error: checkConnectivity break, net clk_stk_s2_15_net
+    [ERROR DRT-0206] checkConnectivity error.
+
+Five trunks were left open (clk_stk_s2_15_net, clk_stk_s3_51_net,
+clk_stk_region_117_net, clk_stk_region_80_net, clk_stk_region_51_net). The
+antenna repair had given them guides, and the router rips up and redraws a
+net that takes part in a violation along its guides, or without any. The
+first of the five was one of the four trunks in detailed routing's last
+violations.
+
+The fix (commit dea2ceb, flow/trunk_wires.tcl): every path of every trunk
+wire is written with wire type FIXED before each detailed routing after the
+trunk stage (detailed routing, the antenna rounds, the ECO and the fix
+rounds) and ROUTED again after it, and the stage fails if a wire so written
+decodes to anything but its old steps. The router should leave FIXED paths
+alone; run r18, which goes on from detailed routing with the fix, shows
+whether it does.

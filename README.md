@@ -39,8 +39,13 @@ the columns' inner edges (runs/r16_route.rst, section 6). Run r17 starts
 again from the macro placement with placement blockages at those channel
 mouths (flow of commit 5c996a0). Its setup slack on the placement
 estimate was -0.257 ns after placement and +0.02 ns after the tree stage
-(run r15: -0.560 and -0.324 ns); it had not reached detailed routing at
-this landing, so its routing is not judged here.
+(run r15: -0.560 and -0.324 ns). Its detailed routing converged to 5
+violations in 59 minutes, with no data wire above met4, but the router
+had redrawn trunk wire in violations (trunk figure 95.73%), and the
+antenna stage's routing round left five trunks open (DRT-0206;
+runs/r17_route.rst). From commit dea2ceb every trunk wire is held FIXED
+through each detailed routing after the trunk stage, and run r18 routes
+again from run r17's global routing with it.
 The RTL changes (commits c8ff521 and 79c19f5) shorten the read-back at
 subpath ends and the dash walker's offset walk, and draw a join beside a
 sub-segment shorter than the half-width as a fan, so that no piece is drawn
