@@ -374,6 +374,8 @@ check-own-bad:
 	env IN_VIEWS=$(CHECK_VIEWS) OUT_VIEWS=build/own_sim/bad_views $(OPENROAD) tests/cases/bad_model_arc.tcl
 	! env $(CONTEXT_ENV) CHECK_VIEWS=build/own_sim/bad_views CHECK_STEP=parent CHECK_CORNER=slow \
 	    CHECK_RESULTS=build/own_sim/bad_context $(OPENROAD) scripts/check_context.tcl
+	! env IN_DB=$(CHECK_DB) $(OPENROAD) tests/cases/bad_trunk_wire.tcl > build/own_sim/bad_trunk_wire.log 2>&1
+	grep -q FLW-0070 build/own_sim/bad_trunk_wire.log
 
 # Clock slew, insertion delay and skew, one session a mode and corner
 check-clock-tree:
