@@ -467,11 +467,15 @@ wire to the test clock multiplexer has a repeater every 250 um (section
 so that the next session, from the tree stage's database, puts diodes there
 too (up to three sessions; run r15 needed two). The trunks then lose their
 global routing guides and are marked do-not-touch, and their cells are
-locked. Global routing of every other net leaves them out, and the
-detailed routers of the later stages find them without guides, so they keep
-their wires as drawn and route round them; a trial on run r12's placement
-routed 9,233 signal nets round the trunks with no violation between a
-signal and a trunk. Signal nets, leaf clock nets included, route on met1 to
+locked. Global routing of every other net leaves them out. Every path of
+every trunk wire is written with wire type FIXED before each later
+detailed routing and ROUTED again after it (``flow/trunk_wires.tcl``),
+since the router rips up and redraws a net that takes part in a violation,
+guides or none: in run r17 detailed routing so took 1,350 um of
+double-width trunk wire away, and the antenna stage's routing round, after
+the antenna repair had given the trunks guides, left five of them open
+(DRT-0206). A trial on run r12's placement routed 9,233 signal nets round
+the trunks with no violation between a signal and a trunk. Signal nets, leaf clock nets included, route on met1 to
 met4 in every stage, so met5 carries only the trunks and the supply. The
 ECO's and the fix stage's routers, which until run r12 removed every
 trunk's wires and routed it afresh (19 to 37 minutes a round), no longer
