@@ -58,6 +58,11 @@ while {[check_antennas -report_file $report_dir/5_2_antenna_$round.rpt] && $roun
     incr round
     repair_antennas -ratio_margin $antenna_margin
     check_placement -verbose
+
+    # The repair guides every net, the trunks too (run r17)
+    foreach net $trunks {
+        $net clearGuides
+    }
     set_trunk_wire_type $trunks FIXED
     detailed_route -droute_end_iter $route_end_iteration -or_seed 42 -verbose 1 \
         -output_drc $report_dir/5_2_antenna_drc_$round.rpt
