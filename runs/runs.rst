@@ -50,6 +50,7 @@ r16    da6c205 (20)  detailed routing    -0.70 (19)  -49.09 (19)  +0.100  0     
 t16c   (21)          global routing      n/a         n/a          n/a     84        n/a    3039.7 x 2026.4     r16_route.rst
 t16d   (21)          detailed routing    n/a         n/a          n/a     0         5,977  3039.7 x 2026.4     r16_route.rst
 r17    5c996a0 (22)  detailed routing    -0.76 (19)  -40.08 (19)  +0.102  0         5      3039.7 x 2026.4     r17_route.rst
+r18    dea2ceb (23)  detailed routing    -0.76 (19)  -40.08 (19)  +0.102  0         0      3039.7 x 2026.4     r18_route.rst
 =====  ============  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -144,4 +145,6 @@ sections 5 and 6); t16d's DRC count is its fourth iteration's.
 Note (22): run r17 starts from the macro placement with the channel mouth
 blockages; the stage given is the last that had ended when its record was
 written, and its DRC count is the detailed router's after its last
-iteration (runs/r17_route.rst).
+iteration (runs/r17_route.rst). Note (23): run r18 goes on from run r17's
+global routing with the trunk wires held fixed through detailed routing;
+its slack and overflow are run r17's, on the same global routes.

@@ -44,8 +44,10 @@ violations in 59 minutes, with no data wire above met4, but the router
 had redrawn trunk wire in violations (trunk figure 95.73%), and the
 antenna stage's routing round left five trunks open (DRT-0206;
 runs/r17_route.rst). From commit dea2ceb every trunk wire is held FIXED
-through each detailed routing after the trunk stage, and run r18 routes
-again from run r17's global routing with it.
+through each detailed routing after the trunk stage, and run r18, from
+run r17's global routing with it, ended detailed routing clean (0
+violations in 67 minutes), with the trunk figure of its trunk stage
+(96.86%) and no data wire above met4 (runs/r18_route.rst).
 The RTL changes (commits c8ff521 and 79c19f5) shorten the read-back at
 subpath ends and the dash walker's offset walk, and draw a join beside a
 sub-segment shorter than the half-width as a fan, so that no piece is drawn
