@@ -55,3 +55,28 @@ drawn again, and no data net above met4::
 The trunk figure stays below the specification's 100% for the cause given
 in signoff/pending (trunk_share): the pin windows of neighbouring trunks
 are open together while the trunks route.
+
+2. Antenna stage
+================
+
+The antenna stage (5_2_antenna, 46 minutes) ran its three rounds of diodes
+and detailed rerouting with the trunk wires fixed. Every round's router
+ended clean, and no trunk was left open:
+
+=====  ======================  ======  ==============================
+Round  Nets over the ratio     Diodes  Router
+=====  ======================  ======  ==============================
+1      113                     440     2,736 after iteration 0, 0
+                                       after iteration 6
+2      24                      239     535 after iteration 0, 0
+                                       after iteration 3
+3      14                      173     0 at the end
+After  10                      n/a     n/a
+=====  ======================  ======  ==============================
+
+The ten nets left all end on an SRAM data input (din0) on met4, for
+example ``g_ob[1].u_ob.u_macro/din0[16]`` at a side-area ratio of 21,000
+against 13,580. One diode at such a pin does not answer the ratio (the
+SRAM LEF's copy gives each input 0.06 um2 of gate area), and the fix stage
+buffers each SRAM input that the check names, 5 um outside the macro
+(datasheet, section 7.2).
