@@ -200,11 +200,24 @@ spef: antenna
 eco_placed_db := $(BUILD_DIR)/5_3_eco_placed.odb
 eco_reroute   := $(BUILD_DIR)/5_3_eco_reroute.txt
 
+# A repair session that stops on a net whose global route it cannot read
+# (RSZ-0074) names it in eco_skip and exits 4; the next session keeps that
+# net and its cells out of the repair (eco.tcl).
+eco_skip      := $(BUILD_DIR)/5_3_eco_skip.txt
+ECO_REPAIR_SESSIONS ?= 8
+
 eco: spef
 	$(STAGE) 5_3_eco $(eco_db) flow/eco.tcl flow/eco_route.tcl flow/trunk_wires.tcl flow/grid.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(antenna_db) $(route_spef) $(route_spef_fast) -- \
-	    sh -c 'rm -f $(eco_db) $(eco_placed_db) $(eco_reroute) $(REPORT_DIR)/5_3_eco_drc.rpt && \
-	        env SDC=$(FLOW_SDC) IN_DB=$(antenna_db) IN_SPEF=$(route_spef) IN_SPEF_FAST=$(route_spef_fast) \
-	            OUT_DB=$(eco_db) PLACED_DB=$(eco_placed_db) ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl || exit 1; \
+	    sh -c 'rm -f $(eco_db) $(eco_placed_db) $(eco_reroute) $(eco_skip) $(REPORT_DIR)/5_3_eco_drc.rpt && \
+	        session=1; \
+	        while true; do \
+	            env SDC=$(FLOW_SDC) IN_DB=$(antenna_db) IN_SPEF=$(route_spef) IN_SPEF_FAST=$(route_spef_fast) SKIP_FILE=$(eco_skip) \
+	                OUT_DB=$(eco_db) PLACED_DB=$(eco_placed_db) ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD) flow/eco.tcl; \
+	            status=$$?; \
+	            [ $$status -eq 0 ] && break; \
+	            [ $$status -eq 4 ] && [ $$session -lt $(ECO_REPAIR_SESSIONS) ] || exit 1; \
+	            session=$$((session + 1)); \
+	        done; \
 	        attempt=1; \
 	        while [ ! -f $(eco_db) ]; do \
 	            env IN_DB=$(eco_placed_db) OUT_DB=$(eco_db) REROUTE_FILE=$(eco_reroute) ATTEMPT=$$attempt \

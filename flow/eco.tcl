@@ -134,10 +134,59 @@ if {!$eco_repair} {
     # on.)
     set eco_upsize_rounds 3
     upsize_electrical_drivers $report_dir/5_3_eco_electrical.rpt $eco_upsize_rounds
-    if {$hold_slack < 0} {
-        repair_timing -hold -hold_margin $hold_margin {*}$eco_limits
+
+    # Nets whose global route the repair cannot read
+    # The repair estimates a changed net from its incremental global route,
+    # and stops on a net whose route it cannot follow to every pin (run r18:
+    # RSZ-0074 on _011449_, three pins in two gcells). Such a net, its driver
+    # and its loads are kept out of the repair: the session writes the net's
+    # name to SKIP_FILE and exits 4, and the next session, started afresh,
+    # marks them do-not-touch.
+    set skip_file $::env(SKIP_FILE)
+    set skipped {}
+    if {[file exists $skip_file]} {
+        set handle [open $skip_file]
+        set skipped [split [string trim [read $handle]] "\n"]
+        close $handle
     }
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $setup_passes {*}$eco_limits
+    foreach net_name $skipped {
+        set net [get_nets $net_name]
+        set_dont_touch $net
+        foreach pin [get_pins -of_objects $net] {
+            set_dont_touch [get_cells -of_objects $pin]
+        }
+    }
+    puts "eco: [llength $skipped] nets kept out of the repair: $skipped"
+    set repairs {}
+    if {$hold_slack < 0} {
+        lappend repairs [list repair_timing -hold -hold_margin $hold_margin {*}$eco_limits]
+    }
+    lappend repairs [list repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+        -max_passes $setup_passes {*}$eco_limits]
+    set repair_log $report_dir/5_3_eco_repair.log
+    set status 0
+    foreach command $repairs {
+        if {[set status [catch {tee -file $repair_log $command} message]]} {
+            break
+        }
+    }
+    if {$status} {
+        if {![string match *RSZ-0074* $message]} {
+            error "eco: $message"
+        }
+        set handle [open $repair_log]
+        set text [read $handle]
+        close $handle
+        if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']+' and net '([^']+)'} $text -> net_name]
+            || $net_name in $skipped} {
+            error "eco: repair stopped on RSZ-0074 and names no new net"
+        }
+        set handle [open $skip_file w]
+        puts $handle [join [concat $skipped [list $net_name]] "\n"]
+        close $handle
+        puts "eco: repair stopped on net $net_name (RSZ-0074), kept out in the next session"
+        exit 4
+    }
     # Unchanged cells are locked, so that legalization moves only the new and
     # resized ones.
     set locked {}
