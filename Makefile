@@ -202,7 +202,8 @@ eco_reroute   := $(BUILD_DIR)/5_3_eco_reroute.txt
 
 # A repair session that stops on a net whose global route it cannot read
 # (RSZ-0074) names it in eco_skip and exits 4; the next session keeps that
-# net and its cells out of the repair (eco.tcl).
+# net and its cells out of the repair (eco.tcl). The fix stage does the same
+# (fix.tcl), with a file of its own for each round.
 eco_skip      := $(BUILD_DIR)/5_3_eco_skip.txt
 ECO_REPAIR_SESSIONS ?= 8
 
@@ -258,9 +259,16 @@ fix: eco-spef
 	$(STAGE) 5_4_fix $(fix_db) flow/fix.tcl flow/grid.tcl flow/eco_route.tcl flow/trunk_wires.tcl scripts/fix_route $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(eco_db) $(eco_spef) $(eco_spef_fast) $(REPORT_DIR)/5_3_eco_drc.rpt $(REPORT_DIR)/5_2_route_drc.rpt -- \
 	    sh -c 'rm -f $(fix_db) $(fix_placed_db) $(fix_reroute) && rm -rf $(fix_reports) && mkdir -p $(fix_reports) && \
 	        drc=$(REPORT_DIR)/5_3_eco_drc.rpt; [ -f $$drc ] || drc=$(REPORT_DIR)/5_2_route_drc.rpt; \
-	        env SDC=$(FLOW_SDC) IN_DB=$(eco_db) IN_SPEF=$(eco_spef) IN_SPEF_FAST=$(eco_spef_fast) IN_DRC=$$drc \
-	            FIX_TAG=5_4_fix FIX_PREFIX=fix \
-	            REPORT_DIR=$(fix_reports) OUT_DB=$(fix_db) PLACED_DB=$(fix_placed_db) $(OPENROAD) flow/fix.tcl || exit 1; \
+	        rm -f $(BUILD_DIR)/5_4_fix_skip.txt; session=1; \
+	        while true; do \
+	            env SDC=$(FLOW_SDC) IN_DB=$(eco_db) IN_SPEF=$(eco_spef) IN_SPEF_FAST=$(eco_spef_fast) IN_DRC=$$drc \
+	                FIX_TAG=5_4_fix FIX_PREFIX=fix SKIP_FILE=$(BUILD_DIR)/5_4_fix_skip.txt \
+	                REPORT_DIR=$(fix_reports) OUT_DB=$(fix_db) PLACED_DB=$(fix_placed_db) $(OPENROAD) flow/fix.tcl; \
+	            status=$$?; \
+	            [ $$status -eq 0 ] && break; \
+	            [ $$status -eq 4 ] && [ $$session -lt $(ECO_REPAIR_SESSIONS) ] || exit 1; \
+	            session=$$((session + 1)); \
+	        done; \
 	        [ -f $(fix_db) ] || scripts/fix_route 5_4_fix $(fix_placed_db) $(fix_db) $(fix_reroute) $(fix_reports) $(FIX_ROUTE_ROUNDS) $(OPENROAD)'
 
 fix-spef: fix
@@ -270,9 +278,16 @@ fix-spef: fix
 fix2: fix-spef
 	$(STAGE) 5_5_fix $(fix2_db) flow/fix.tcl flow/grid.tcl flow/eco_route.tcl flow/trunk_wires.tcl scripts/fix_route $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(fix_db) $(fix_spef) $(fix_spef_fast) $(fix_reports)/5_4_fix_drc.rpt -- \
 	    sh -c 'rm -f $(fix2_db) $(fix2_placed_db) $(fix2_reroute) && rm -rf $(fix2_reports) && mkdir -p $(fix2_reports) && \
-	        env SDC=$(FLOW_SDC) IN_DB=$(fix_db) IN_SPEF=$(fix_spef) IN_SPEF_FAST=$(fix_spef_fast) IN_DRC=$(fix_reports)/5_4_fix_drc.rpt \
-	            FIX_TAG=5_5_fix FIX_PREFIX=fix2 \
-	            REPORT_DIR=$(fix2_reports) OUT_DB=$(fix2_db) PLACED_DB=$(fix2_placed_db) $(OPENROAD) flow/fix.tcl || exit 1; \
+	        rm -f $(BUILD_DIR)/5_5_fix_skip.txt; session=1; \
+	        while true; do \
+	            env SDC=$(FLOW_SDC) IN_DB=$(fix_db) IN_SPEF=$(fix_spef) IN_SPEF_FAST=$(fix_spef_fast) IN_DRC=$(fix_reports)/5_4_fix_drc.rpt \
+	                FIX_TAG=5_5_fix FIX_PREFIX=fix2 SKIP_FILE=$(BUILD_DIR)/5_5_fix_skip.txt \
+	                REPORT_DIR=$(fix2_reports) OUT_DB=$(fix2_db) PLACED_DB=$(fix2_placed_db) $(OPENROAD) flow/fix.tcl; \
+	            status=$$?; \
+	            [ $$status -eq 0 ] && break; \
+	            [ $$status -eq 4 ] && [ $$session -lt $(ECO_REPAIR_SESSIONS) ] || exit 1; \
+	            session=$$((session + 1)); \
+	        done; \
 	        [ -f $(fix2_db) ] || scripts/fix_route 5_5_fix $(fix2_placed_db) $(fix2_db) $(fix2_reroute) $(fix2_reports) $(FIX_ROUTE_ROUNDS) $(OPENROAD)'
 
 final: fix2

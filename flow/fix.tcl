@@ -458,10 +458,54 @@ set fix_limits {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "fix: after the edits, setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
-repair_timing -setup -setup_margin $fix_setup_margin -repair_tns 100 -max_passes $setup_passes {*}$fix_limits
+
+# Nets whose global route the repair cannot read
+# As in the ECO (eco.tcl), a net on which the repair stops with RSZ-0074 is
+# written to SKIP_FILE, the session exits 4, and the next session keeps the
+# net and its cells out of the repair.
+set skip_file $::env(SKIP_FILE)
+set skipped {}
+if {[file exists $skip_file]} {
+    set handle [open $skip_file]
+    set skipped [split [string trim [read $handle]] "\n"]
+    close $handle
+}
+foreach net_name $skipped {
+    set net [get_nets $net_name]
+    set_dont_touch $net
+    foreach pin [get_pins -of_objects $net] {
+        set_dont_touch [get_cells -of_objects $pin]
+    }
+}
+puts "fix: [llength $skipped] nets kept out of the repair: $skipped"
+
+proc run_repair {command log skip_file skipped} {
+    if {![catch {tee -file $log $command} message]} {
+        return
+    }
+    if {![string match *RSZ-0074* $message]} {
+        error "fix: $message"
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']+' and net '([^']+)'} $text -> net_name]
+        || $net_name in $skipped} {
+        error "fix: repair stopped on RSZ-0074 and names no new net"
+    }
+    set handle [open $skip_file w]
+    puts $handle [join [concat $skipped [list $net_name]] "\n"]
+    close $handle
+    puts "fix: repair stopped on net $net_name (RSZ-0074), kept out in the next session"
+    exit 4
+}
+
+set repair_log $report_dir/${fix_tag}_repair.log
+run_repair [list repair_timing -setup -setup_margin $fix_setup_margin -repair_tns 100 \
+    -max_passes $setup_passes {*}$fix_limits] $repair_log $skip_file $skipped
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$hold_slack < 0} {
-    repair_timing -hold -hold_margin $hold_margin {*}$fix_limits
+    run_repair [list repair_timing -hold -hold_margin $hold_margin {*}$fix_limits] $repair_log $skip_file $skipped
 }
 # The hold repair puts its delay cells beside the driver, and it sees no
 # wire on the nets that it makes (EST-0027: this session has the
