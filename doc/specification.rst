@@ -475,8 +475,9 @@ guides or none: in run r17 detailed routing so took 1,350 um of
 double-width trunk wire away, and the antenna stage's routing round, after
 the antenna repair had given the trunks guides, left five of them open
 (DRT-0206). A trial on run r12's placement routed 9,233 signal nets round
-the trunks with no violation between a signal and a trunk. Signal nets, leaf clock nets included, route on met1 to
-met4 in every stage, so met5 carries only the trunks and the supply. The
+the trunks with no violation between a signal and a trunk. Signal nets,
+leaf clock nets included, route on met1 to met4 in every stage, so met5
+carries only the trunks and the supply. The
 ECO's and the fix stage's routers, which until run r12 removed every
 trunk's wires and routed it afresh (19 to 37 minutes a round), no longer
 touch them.
