@@ -80,3 +80,48 @@ against 13,580. One diode at such a pin does not answer the ratio (the
 SRAM LEF's copy gives each input 0.06 um2 of gate area), and the fix stage
 buffers each SRAM input that the check names, 5 um outside the macro
 (datasheet, section 7.2).
+
+3. Trial t18: trunks routed in groups
+=====================================
+
+The trunk figure stays below 100% because all pin windows are open while
+the trunks route, and at a hub one trunk rises through a neighbour's window.
+Trial t18 (scratch checkout, 6 threads) routed run r17's trunks in groups,
+one OpenROAD session a group, with only that group's windows open, two
+trunks sharing a group only when their windows stand a gcell apart, the
+earlier groups' wires written FIXED, the pins of later groups guarded, and
+a last session that draws again any trunk left in a violation with another
+trunk. The change is held on the branch grouped-trunks (commit c38df0c),
+not on the main line, since it reruns every stage from the trunks.
+
+=====================================  ===================  ===================
+Figure                                 Run r17              Trial t18
+=====================================  ===================  ===================
+Groups                                 1                    7 (245, 183, 126,
+                                                            58, 18, 6 and 1
+                                                            trunks)
+Trunk stage time                       428 s (12 threads)   3,381 s (6
+                                                            threads, two
+                                                            rounds of eight
+                                                            sessions)
+Trunk figure after the trunk stage     96.86%               100.00%
+Router violations                      2, against the       5, against the
+                                       stage's blockages    stage's blockages
+Antenna nets after the trunk stage     0                    0
+Global-route overflow                  0                    0
+Setup after 5_1_grt (stk_clk)          -0.76 ns             -0.716 ns
+Detailed routing, iteration 0          64,740               65,017
+=====================================  ===================  ===================
+
+The trial's first attempt ended with one met4 short between two trunks: a
+trunk of the second group had run round three sides of a third-group input
+pin under a met5 strap, and the guard of a fourth-group pin closed the
+fourth side. Guards of 1.0 um round later groups' pins, tried first, left
+the first group with six shorts to the straps and 42 violations against
+the guards; the cleanup session cleared the short. Its global routing first
+stopped on ODB-0373 (a diode on a do-not-touch trunk), since two trunk pins
+at 308 and 326 against a ratio of 400 lay inside the antenna repair's 30%
+margin; the trunk stage now gives such pins diodes too. The trial's
+detailed routing ran without the trunk wires held fixed and was stopped in
+its second iteration, so the trunk figure after detailed routing with
+groups is not measured.
