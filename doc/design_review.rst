@@ -113,9 +113,10 @@ No.   Failing case                                Severity  Fix                 
       corner; the tree builder's last branches              and star levels with one buffer a child,    placement estimate; routed figures open)
       drive 10 to 23 cluster buffers over up to             gates at their loads' centre, SRAM clock
       1,300 um                                              pins driven beside the face
-22    Trunk wire on met4 and met5 at double       High      Trunks routed first and alone with met1 to  open (trunk figure 96.74% in run r16's
-      width 76.29%; 45 data nets on met5                    met3 blocked away from their pins, kept     trunk routing; pin windows shared)
-                                                            without guides; signals on met1 to met4
+22    Trunk wire on met4 and met5 at double       High      Trunks routed first and alone with met1 to  open (96.86% in run r18's detailed
+      width 76.29%; 45 data nets on met5                    met3 blocked away from their pins, kept     routing, no data net above met4; 100.00%
+                                                            fixed; signals on met1 to met4; trunks in   after trial t18's grouped trunk stage)
+                                                            groups with windows apart (trial t18)
 23    703 overflow at the SRAM top faces          High      Macro top edges on the gcell grid           run r15 (0 overflow)
                                                             (-grid_origin had no effect)
 24    Every ECO and fix round rerouted every      Medium    Trunks keep their wires; the routers find   open (run r15 stopped before its ECO)
@@ -144,7 +145,14 @@ No.   Failing case                                Severity  Fix                 
       left met4 spacing violations, and a                   straps; guards drawn over pin shapes        against the stage's own guards)
       guard over a pin's box covered the
       ras_clk multiplexer's trunk pins
-31    Detailed routing stalled with 94.5% of its  High      Placement blockages at the six channel      open (run r17 builds on it)
-      violations at the channel mouths on the               mouths, 50 um deep, clear of the SRAM
+31    Detailed routing stalled with 94.5% of its  High      Placement blockages at the six channel      run r17 (5 violations after 21
+      violations at the channel mouths on the               mouths, 50 um deep, clear of the SRAM       iterations in 59 minutes)
       SRAM columns' inner edges (run r16)                   clock pins on the inner edge
+32    Detailed routing redrew trunk wire in       High      Every trunk wire written FIXED before each  run r18 (detailed routing clean, trunk
+      violations (trunk figure 96.86% to                    detailed routing after the trunk stage,     figure unchanged; antenna stage's three
+      95.73%), and the antenna stage's routing              ROUTED after it; trunk guides cleared       rounds clean, no trunk open)
+      left five trunks open (DRT-0206, run r17)             after each antenna repair
+33    The ECO's repair stopped on a net whose     Medium    The net is named and kept out of the        run r18 ECO (setup -0.435 to +0.039 ns in
+      global route it could not read (RSZ-0074,             repair with its cells in a new session;     the repair's reading, one net kept out)
+      run r18)                                              the fix stage does the same
 ====  ==========================================  ========  ==========================================  ==============================================
