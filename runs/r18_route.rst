@@ -125,3 +125,30 @@ margin; the trunk stage now gives such pins diodes too. The trial's
 detailed routing ran without the trunk wires held fixed and was stopped in
 its second iteration, so the trunk figure after detailed routing with
 groups is not measured.
+
+4. ECO
+======
+
+The ECO stage read setup -0.434 ns and hold +0.011 ns on the extraction
+of the antenna stage's database, with 93 slew or capacitance misses. Its
+repair stopped in the first session::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_183028_/X' and net '_011449_' at grid (1590450, 1493850): found route to 1 pins, expected 2
+
+The repair estimates each net that it changes from its incremental global
+route, and could not follow this one, a net of three pins in two gcells,
+to every pin. A full global routing in the session before the repair
+stopped at the same net, and estimating the changed nets on the placement
+while the rest kept the extraction ended in EST-0104 (inconsistent
+parasitics state), both in scratch trials. The stage now names such a net,
+exits, and keeps the net, its driver and its loads out of the repair in a
+new session (commit 0195cf2); the fix stage does the same (commit 87ef34d).
+The second session sized up 67 drivers over a slew or capacitance limit,
+and its timing repair resized 43 cells and put in one buffer::
+
+    final |       0 |      43 |        1 |      0 |     0 |    +0.0% |    0.039 |        0.0 |        0.0 |      1 | u_join_cap.s3_reach\[10\]$_DFFE_P
+
+Its router rerouted 239 nets in one attempt and ended clean after nine
+iterations (39 minutes; 1,634 violations after the first), with the trunk
+wires held fixed. Its fifth and sixth iterations took 13 and 11 minutes on a few
+tiles. The stage took 2,636 s in all.
