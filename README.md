@@ -19,35 +19,27 @@ Run r12's own checks missed the clock slew limit at the slow corner (212
 pins), the trunk layer rule (76.29%) and the signal layers (45 data nets on
 met5), and its global routing had 703 overflow.
 
-Since then the RTL and the flow have changed. Run r15, the rebuild from
-synthesis, stopped in detailed routing on 16 pins without an access point
-(DRT-1231). The cause was found in run r15d (runs/r16_route.rst, section
-2): once the trunks have wires, the antenna repair after global routing
-left wires built from the global routes on 98,626 signal nets, whose vias
-took those pins' access points. The flow of commit da6c205 removes them,
-runs the repair on the global routes and the final global routing in
-sessions of their own (run r15c had stopped on GRT-0228 between them),
-and keeps every trunk cell 2 um clear of the met4 straps. Run r16 on that
-flow went from run r15's tree stage through trunk routing (2 violations,
-both against the stage's own guards) and global routing (no overflow) into
-detailed routing with no pin short of an access point, but the router
-converged slowly (2,258 violations after its twelfth iteration, against
-935 after run r12's seventh), and the run was stopped there, since its
-remaining iterations would not have ended within the session. The
-violations gather where the nets leave the channels between the SRAMs at
-the columns' inner edges (runs/r16_route.rst, section 6). Run r17 starts
-again from the macro placement with placement blockages at those channel
-mouths (flow of commit 5c996a0). Its setup slack on the placement
-estimate was -0.257 ns after placement and +0.02 ns after the tree stage
-(run r15: -0.560 and -0.324 ns). Its detailed routing converged to 5
-violations in 59 minutes, with no data wire above met4, but the router
-had redrawn trunk wire in violations (trunk figure 95.73%), and the
-antenna stage's routing round left five trunks open (DRT-0206;
-runs/r17_route.rst). From commit dea2ceb every trunk wire is held FIXED
-through each detailed routing after the trunk stage, and run r18, from
-run r17's global routing with it, ended detailed routing clean (0
-violations in 67 minutes), with the trunk figure of its trunk stage
-(96.86%) and no data wire above met4 (runs/r18_route.rst).
+Since then the RTL and the flow have changed, and no later run has yet
+reached sign-off. Run r15, the rebuild from synthesis, and runs r15c to
+r16 after it stopped in detailed routing (pins without an access point,
+then slow convergence at the channel mouths between the SRAMs); each cause
+was found and fixed (runs/r16_route.rst). Run r17 (flow of commit 5c996a0,
+channel mouths kept free of cells) routed in 59 minutes to 5 violations,
+but its router redrew trunk wire in violations and its antenna stage left
+five trunks open (runs/r17_route.rst). Run r18 (from commit dea2ceb) holds
+every trunk wire FIXED through each detailed routing after the trunk
+stage: its detailed routing ended clean with the trunk figure of its trunk
+stage (96.86%) and no data wire above met4, its antenna stage's three
+rounds took the antenna nets from 113 to 10 (all SRAM data inputs, which
+the fix stage buffers), and its ECO, once a net whose global route the
+repair could not read was kept out (RSZ-0074), took setup from -0.434 to
++0.039 ns in the repair's reading and ended with a clean router
+(runs/r18_route.rst). The extraction after the ECO read -0.191 ns. At this
+landing run r18 was in its fix stage, and its stages so far are kept in
+the build folder for the next session. Trial t18 routed the trunks in
+groups with windows apart and reached a trunk figure of 100.00% after the
+trunk stage (branch grouped-trunks); run r19 runs that branch from run
+r17's trees and was in global routing at this landing.
 The RTL changes (commits c8ff521 and 79c19f5) shorten the read-back at
 subpath ends and the dash walker's offset walk, and draw a join beside a
 sub-segment shorter than the half-width as a fan, so that no piece is drawn
@@ -78,21 +70,23 @@ typical-only SRAM views and are estimates. The design is flat, so the level's
 timing is the flat timing of the block. Run r12 (commit 681ec18) is the last
 complete layout and run r12s its sign-off; run r15 (RTL of commit 79c19f5,
 flow of commits 272a4b3 and 52de33c) is the rebuild, stopped in detailed
-routing; run r16 (flow of commit da6c205) went on from its tree stage and
-was stopped in detailed routing.
+routing; run r17 (flow of commit 5c996a0) started again from the macro
+placement, and run r18 (from commit dea2ceb) goes on from its global
+routing.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Setup WNS, stk_clk, placed (ideal clocks) | >= -0.63 at placement | -0.560 (r12's placement: -0.349) | r15 3_place, 272a4b3 |
 | Setup and hold, clock trees built (placement parasitics) | >= 0 | setup -0.324, hold +0.098 | r15 4_cts, 272a4b3 |
-| Setup and hold, global-route parasitics, after repair | >= 0 | setup -0.697 (TNS -49.1), hold +0.100, on the final global routing after the repair in the session before (-0.625 there) | r16 5_1_grt, da6c205 |
+| Setup and hold, global-route parasitics, after repair | >= 0 | setup -0.76 (TNS -40.08), hold +0.102, on the final global routing after the repair in the session before | r17 5_1_grt, 5c996a0 |
+| Setup and hold, extraction of the ECO's routed database | >= 0 | setup -0.191, hold +0.013 (the ECO repair's own reading: +0.039); the fix stage's repair read +0.013 before its reroute | r18 5_3_eco and 5_4_fix, 87ef34d |
 | Setup and hold, sign-off (every mode and corner) | >= 0 | setup +0.121, hold +0.024; an estimate where SRAM paths count | r12s, 681ec18 |
 | Clock transition, every clock network pin, slow corner | <= 0.35 ns | 5 pins at 0.355 ns on the placement estimate (run r12, routed: 212 pins, worst 0.527 ns) | r15 4_cts, 272a4b3; own check |
 | Clock insertion and skew, stk_clk, slow corner | not specified (aims: skew < 0.5 ns) | insertion 3.27 to 4.11 ns, skew 0.84 ns, placement estimate (r12 routed: 3.11 to 4.84, 1.02) | r15 4_cts, 272a4b3; own check |
-| Trunk wire on met4/met5 at double width | 100% | 96.74% after the trunk routing; 76.29% in run r12's final database | r16 5_0_trunks, da6c205; own check |
-| Data signals no higher than met4 | none above | every router from run r15 on takes met1 to met4 only; run r12: 45 nets | r12 final database, own check |
-| Global-route overflow before detailed routing | 0 | 0 (207 in trial t15 with the macros off the gcell grid; 703 in run r11) | r16 5_1_grt, da6c205; runs/r16_route.rst |
-| Detailed routing violations | 0 | 0 after both fix rounds (run r16's router: 2,258 after 12 of its 20 iterations, stopped) | r12 and r12s, 681ec18 |
+| Trunk wire on met4/met5 at double width | 100% | 96.86% after detailed routing, as the trunk stage left it (run r17 without the trunks held fixed: 95.73%); 100.00% after trial t18's grouped trunk stage; 76.29% in run r12's final database | r18 5_2_route, dea2ceb; t18, c38df0c; own check |
+| Data signals no higher than met4 | none above | 0 data nets above met4 after detailed routing (run r12's final database: 45 nets) | r18 5_2_route, dea2ceb; own check |
+| Global-route overflow before detailed routing | 0 | 0 (207 in trial t15 with the macros off the gcell grid; 703 in run r11) | r17 5_1_grt, 5c996a0; runs/r17_route.rst |
+| Detailed routing violations | 0 | 0 after detailed routing, the antenna stage's three rounds and the ECO (final database not yet built); 0 after both fix rounds in run r12 | r18, dea2ceb to 87ef34d; r12s, 681ec18 |
 | Antenna violations | 0 | 1 net, ab0_rdata[21] (16 in r11s) | r12s, 681ec18 |
 | Kit DRC deck | 0 markers | 0 | r12s, 681ec18 |
 | LVS | clean | clean | r12s, 681ec18 |
@@ -144,28 +138,24 @@ Closed:
 
 Open (each is listed in signoff/pending):
 
-- No run since r12 has reached sign-off. Run r16's detailed routing ran
-  without a pin short of an access point but converged slowly (2,258
-  violations after 12 iterations, 965 met1 and 592 met2 shorts among
-  them, and 12 met5 spacing violations that no iteration changed); it
-  was stopped there. The violations gather where the nets leave the
-  channels between the SRAMs at the columns' inner edges
-  (runs/r16_route.rst, section 6); larger global-route margins on met1
-  to met3 overflowed at the same edges (trial t16c). Its setup slack on
-  the global routes after the repair is -0.697 ns, on join unit paths
-  behind the dash walker's read strobe (u_dash_walker.out_read), whose
-  fanout tree of four buffers takes 1.28 ns. The antenna, ECO and fix stages
-  follow.
+- No run since r12 has reached sign-off. Run r18 was in its fix stage at
+  this landing (runs/r18_route.rst); the fix stages, the final database,
+  its views and `make signoff` follow. Setup on the extraction after the
+  ECO is -0.191 ns, on join unit paths (u_join_cap), which the fix stage's
+  repair read as +0.013 ns before its reroute. One net (_011449_) and its
+  three cells are kept out of the ECO's repair, since the repair cannot
+  read its global route (RSZ-0074).
 - antenna (run r12s): 1 net, ab0_rdata[21]; its diodes reach the gate's
   met1 wire only through met2 (runs/r15_clock.rst, section 7).
 - Clock transition at the slow corner: 5 pins at 0.355 ns on run r15's
   placed trees; routed figures not yet measured. stk_clk skew 0.84 ns
   against an aim of 0.5 ns.
-- Trunk wire at double width on met4/met5: 96.74% in run r16, the rest
-  via stacks and short runs on met1 to met3 that rise in a neighbouring
-  trunk pin's window; routing the trunks in groups with windows apart is
-  the planned fix.
-- Global-route overflow is 0 in runs r15 to r16, whose global routing
+- Trunk wire at double width on met4/met5: 96.86% in run r18's detailed
+  routing, the rest via stacks and short runs on met1 to met3 that rise in
+  a neighbouring trunk pin's window. Trial t18 routed the trunks in groups
+  with windows apart and read 100.00% after the trunk stage (branch
+  grouped-trunks, not merged); run r19 takes it through routing.
+- Global-route overflow is 0 in runs r15 to r18, whose global routing
   stops on any; the row stays until a complete layout rests on it.
 - A weakness found by the bench: runs of subpaths under about six vertices
   stay slower than the two-cycle segment rate (the parity busy loop), which
