@@ -152,3 +152,17 @@ Its router rerouted 239 nets in one attempt and ended clean after nine
 iterations (39 minutes; 1,634 violations after the first), with the trunk
 wires held fixed. Its fifth and sixth iterations took 13 and 11 minutes on a few
 tiles. The stage took 2,636 s in all.
+
+5. Fix stage
+============
+
+The fix stage's first round (5_4_fix, 1,076 s, commit 87ef34d) read setup
+-0.191 ns and hold +0.013 ns on the extraction of the ECO's database, with
+the worst path ending at ``u_join_cap.s1_xy_low[24]``. It put in 186
+diodes, sized up ten drivers of nets with four diodes or more (buf_12 to
+buf_16 on the SRAM data input nets of section 2), buffered 12 SRAM inputs
+for the antenna ratio and 26 for slew, sized 24 other drivers, buffered 2
+more and 2 SRAM outputs, and its timing repair, with no net to keep out,
+resized 23 cells and put in one buffer (setup +0.013 ns in its reading).
+Its router rerouted 250 nets and ended clean in one round of eight
+iterations (1,824 violations after the first).
