@@ -126,6 +126,21 @@ detailed routing ran without the trunk wires held fixed and was stopped in
 its second iteration, so the trunk figure after detailed routing with
 groups is not measured.
 
+Run r19 runs the branch's flow (commit c38df0c, with the trunk wires held
+fixed in every later detailed routing) from run r17's tree stage, in a
+build folder of its own. Its trunk stage repeated the trial's figures
+(2,400 s at 8 threads, two rounds, 5 router violations, all against the
+stage's own blockages, no antenna net), and the routing-layer check on its
+database passed::
+
+    trunk figure, %                                  100.00
+    signal nets above met4                                0
+    check_routing_layers: PASS
+
+Its global routing ended without overflow, with setup -0.716 ns (TNS
+-32.22 ns) and hold +0.102 ns on the final global routes. It was in
+detailed routing at this record's commit.
+
 4. ECO
 ======
 

@@ -52,6 +52,7 @@ t16d   (21)          detailed routing    n/a         n/a          n/a     0     
 r17    5c996a0 (22)  detailed routing    -0.76 (19)  -40.08 (19)  +0.102  0         5      3039.7 x 2026.4     r17_route.rst
 r18    dea2ceb (23)  detailed routing    -0.76 (19)  -40.08 (19)  +0.102  0         0      3039.7 x 2026.4     r18_route.rst
 t18    c38df0c (24)  trunk routing       -0.72 (19)  -32.22 (19)  +0.102  0         5      3039.7 x 2026.4     r18_route.rst
+r19    c38df0c (25)  global routing      -0.72 (19)  -32.22 (19)  +0.102  0         5      3039.7 x 2026.4     r18_route.rst
 =====  ============  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -152,4 +153,6 @@ its slack and overflow are run r17's, on the same global routes.
 Note (24): trial t18 routed run r17's trunks in groups (branch
 grouped-trunks); its slack and overflow are those of its own global
 routing, and its DRC count is its trunk stage's, all against the stage's
-own blockages (runs/r18_route.rst, section 3).
+own blockages (runs/r18_route.rst, section 3). Note (25): run r19 runs
+the grouped trunk flow from run r17's tree stage; its DRC count is its
+trunk stage's, all against the stage's own blockages.
