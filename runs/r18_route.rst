@@ -181,3 +181,12 @@ more and 2 SRAM outputs, and its timing repair, with no net to keep out,
 resized 23 cells and put in one buffer (setup +0.013 ns in its reading).
 Its router rerouted 250 nets and ended clean in one round of eight
 iterations (1,824 violations after the first).
+
+The second round (5_5_fix, 810 s) read setup -1.003 ns on the extraction
+of the first round's database: the first round's reroute had left more
+nets over the antenna ratio, and its diodes loaded them. It put in 151
+diodes, sized eight drivers of nets with four diodes or more (seven more
+already at buf_16 were left), buffered two SRAM inputs for slew and sized
+four drivers, which brought setup to -0.437 ns; its timing repair resized
+23 cells (+0.106 ns in its reading). Its router rerouted 112 nets and
+ended clean after seven iterations.
