@@ -183,8 +183,7 @@ Its router rerouted 250 nets and ended clean in one round of eight
 iterations (1,824 violations after the first).
 
 The second round (5_5_fix, 810 s) read setup -1.003 ns on the extraction
-of the first round's database: the first round's reroute had left more
-nets over the antenna ratio, and its diodes loaded them. It put in 151
+of the first round's database (that path was not read). It put in 151
 diodes, sized eight drivers of nets with four diodes or more (seven more
 already at buf_16 were left), buffered two SRAM inputs for slew and sized
 four drivers, which brought setup to -0.437 ns; its timing repair resized
