@@ -148,14 +148,8 @@ proc time_ports {} {
         set name [get_full_name $port]
         foreach rf {rise fall} {
             foreach min_max {max min} {
-                # Each capturing clock on its own: an input read in both
-                # domains has a model arc to each.
-                set path_ends {}
-                foreach capture [all_clocks] {
-                    lappend path_ends {*}[find_timing_paths -${rf}_from $port -to $capture -path_delay $min_max \
-                                              -group_path_count 1 -endpoint_path_count 1]
-                }
-                foreach path_end $path_ends {
+                foreach path_end [find_timing_paths -${rf}_from $port -path_delay $min_max \
+                                      -group_path_count 1 -endpoint_path_count 1] {
                     set clock [clock_name [get_property $path_end endpoint_clock]]
                     set slack [get_property $path_end slack]
                     if {[dict exists $found input $name $clock $min_max $rf slack]
@@ -181,12 +175,8 @@ proc time_ports {} {
         set name [get_full_name $port]
         foreach rf {rise fall} {
             foreach min_max {max min} {
-                set path_ends {}
-                foreach launch [all_clocks] {
-                    lappend path_ends {*}[find_timing_paths -from $launch -${rf}_to $port -path_delay $min_max \
-                                              -group_path_count 1 -endpoint_path_count 1]
-                }
-                foreach path_end $path_ends {
+                foreach path_end [find_timing_paths -${rf}_to $port -path_delay $min_max \
+                                      -group_path_count 1 -endpoint_path_count 1] {
                     set clock [clock_name [get_property $path_end startpoint_clock]]
                     set points [get_property $path_end points]
                     set arrival [get_property [lindex $points end] arrival]
