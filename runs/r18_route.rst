@@ -189,3 +189,52 @@ already at buf_16 were left), buffered two SRAM inputs for slew and sized
 four drivers, which brought setup to -0.437 ns; its timing repair resized
 23 cells (+0.106 ns in its reading). Its router rerouted 112 nets and
 ended clean after seven iterations.
+
+6. Final database and partial sign-off
+======================================
+
+The final stage, extraction and report ran on the second fix round's
+database. The flow's reading of the final extraction at ss_100C_1v60
+(setup) and ff_n40C_1v95 (hold)::
+
+    stk_clk    setup wns    0.108  tns      0.000  endpoints  18139  hold wns 0.02  tns 0.000
+    ras_clk    setup wns    0.108  tns      0.000  endpoints    657  hold wns 0.125  tns 0.000
+
+The views stage stopped in its slow-corner session (``key "ras_clk" not
+known in dictionary``): the port timing keeps, for each input, the worst
+path of all capturing clocks, and the timing model has an arc of an input
+to ras_clk that this worst path does not give. Timing each clock on its
+own (find_timing_paths to the clock) crashed the session (signal 11) and
+was reverted, so run r18 has no views, and the whole sign-off, which
+needs them, was not started. Parts of sign-off ran on the final database
+instead, each with its own output folder:
+
+===========  ========  ========================================================
+Check        Verdict   Items
+===========  ========  ========================================================
+placement    PASS      4 of 4
+macros       PASS      7 of 7
+grid         PASS      7 of 7
+routing      FAIL      5 of 7: 61 met4 spacing violations between a trunk and
+                       a signal net, 2 met5 spacing violations between two
+                       trunks
+antenna      OPEN      2 nets: g_ob[0].u_ob.p0_wdata[31] on met3 at
+                       place33248/A (725.52 against 400), net33302 on met4
+                       at an SRAM data input (24,044.67 against 9,589.76)
+slack        PASS      48 of 48, both modes, every corner
+corners      PASS      12 of 12
+parasitics   PASS      3 of 3
+electrical   FAIL      11 of 19: 51 pins over the 0.75 ns slew limit at
+                       ss_100C_1v60 (worst place33248/A, 2.028 ns), 3 at the
+                       other corners; u_packer.head_word[31]'s flop drives
+                       452.4 fF against 341.5 fF
+===========  ========  ========================================================
+
+The sign-off's routing check reads the layout with its own checker and
+holds the trunks to the LEF's spacing; the flow's router, which held the
+trunk wires fixed, reported none of the 61 met4 violations. Their cause
+was not read in this run. The worst slew is at place33248/A, on the
+write-data net g_ob[0].u_ob.p0_wdata[31], which also misses the antenna
+ratio; the fix stage sized place33248 up to buf_16 for the nine diodes on
+its output net. The drivers of these nets were not read. The layout
+picture is r18_final.png.
