@@ -50,7 +50,8 @@ r16    da6c205 (20)  detailed routing    -0.70 (19)  -49.09 (19)  +0.100  0     
 t16c   (21)          global routing      n/a         n/a          n/a     84        n/a    3039.7 x 2026.4     r16_route.rst
 t16d   (21)          detailed routing    n/a         n/a          n/a     0         5,977  3039.7 x 2026.4     r16_route.rst
 r17    5c996a0 (22)  detailed routing    -0.76 (19)  -40.08 (19)  +0.102  0         5      3039.7 x 2026.4     r17_route.rst
-r18    dea2ceb (23)  detailed routing    -0.76 (19)  -40.08 (19)  +0.102  0         0      3039.7 x 2026.4     r18_route.rst
+r18    87ef34d (23)  final database      +0.108 (4)  0 (4)        +0.020  0         0      3039.7 x 2026.4     r18_route.rst
+r18p   87ef34d (26)  sign-off, in parts  PASS (2)    PASS (2)     PASS    n/a       63     3039.7 x 2026.4     r18_route.rst
 t18    c38df0c (24)  trunk routing       -0.72 (19)  -32.22 (19)  +0.102  0         5      3039.7 x 2026.4     r18_route.rst
 r19    c38df0c (25)  global routing      -0.72 (19)  -32.22 (19)  +0.102  0         5      3039.7 x 2026.4     r18_route.rst
 =====  ============  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
@@ -149,7 +150,12 @@ blockages; the stage given is the last that had ended when its record was
 written, and its DRC count is the detailed router's after its last
 iteration (runs/r17_route.rst). Note (23): run r18 goes on from run r17's
 global routing with the trunk wires held fixed through detailed routing;
-its slack and overflow are run r17's, on the same global routes.
+its global routing is run r17's; from commit dea2ceb to 87ef34d the ECO
+and fix stages changed, and its slack is the flow's reading of the final
+database. Note (26): run r18p is sign-off run in parts on run r18's final
+database (placement, macros, grid, routing, antenna, slack, corners,
+parasitics, electrical), since its views stage stopped; its DRC count is
+the sign-off routing check's (runs/r18_route.rst, section 6).
 Note (24): trial t18 routed run r17's trunks in groups (branch
 grouped-trunks); its slack and overflow are those of its own global
 routing, and its DRC count is its trunk stage's, all against the stage's
