@@ -8,7 +8,7 @@ sky130hd block (sky130A PDK, sky130_fd_sc_hd cells) with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, built by the project's own Yosys and
 OpenROAD scripts.
 
-![Final layout, run r12](runs/r12_final.png)
+![Final layout, run r18](runs/r18_final.png)
 
 The block is **not signed off**. The last whole sign-off, run r12s (`make
 signoff` on run r12's layout at commit 681ec18; runs/r12_fix.rst, section
@@ -34,12 +34,19 @@ rounds took the antenna nets from 113 to 10 (all SRAM data inputs, which
 the fix stage buffers), and its ECO, once a net whose global route the
 repair could not read was kept out (RSZ-0074), took setup from -0.434 to
 +0.039 ns in the repair's reading and ended with a clean router
-(runs/r18_route.rst). The extraction after the ECO read -0.191 ns. At this
-landing run r18 was in its fix stage, and its stages so far are kept in
-the build folder for the next session. Trial t18 routed the trunks in
-groups with windows apart and reached a trunk figure of 100.00% after the
-trunk stage (branch grouped-trunks); run r19 runs that branch from run
-r17's trees and was in global routing at this landing.
+(runs/r18_route.rst). Its two fix rounds ended with clean routers, and
+the flow read setup +0.108 ns and hold +0.020 ns on the final database
+(commit 87ef34d). Its views stage stopped on a port arc to ras_clk, so the
+whole sign-off was not run; sign-off run in parts on the final database
+passed placement, macros, grid, slack (48 of 48, both modes, every
+corner), corners and parasitics, and missed routing (61 met4 spacing
+violations between trunks and signals, 2 met5 between trunks, which the
+flow's router did not report), antenna (2 nets) and electrical (51 pins
+over the slew limit at the slow corner, on SRAM write-data nets). Trial
+t18 routed the trunks in groups with windows apart and reached a trunk
+figure of 100.00% after the trunk stage (branch grouped-trunks); run r19
+runs that branch from run r17's trees and was in detailed routing at this
+landing.
 The RTL changes (commits c8ff521 and 79c19f5) shorten the read-back at
 subpath ends and the dash walker's offset walk, and draw a join beside a
 sub-segment shorter than the half-width as a fan, so that no piece is drawn
@@ -52,8 +59,9 @@ trunks first and alone on met4 and met5 and keeps them, routes every
 signal on met1 to met4, puts the SRAM top faces on the global routing grid
 (run r15's global routing ended without overflow, against 703 in run r11)
 and keeps the frozen outline whatever the netlist's area. Run r12's layout
-stays the last complete one: the GDS and the committed hand-off views
-(views/) are its. The figures below name the run and commit that gave them.
+stays the last one with a whole sign-off, and the committed hand-off views
+(views/) are its; run r18's final database (GDS built, views not) is the
+latest layout. The figures below name the run and commit that gave them.
 
 **RTL freeze** was declared at commit 89666ba; the RTL changed after it at
 commits c8ff521 and 79c19f5, each for a failing figure or check (the
@@ -80,17 +88,17 @@ routing.
 | Setup and hold, clock trees built (placement parasitics) | >= 0 | setup -0.324, hold +0.098 | r15 4_cts, 272a4b3 |
 | Setup and hold, global-route parasitics, after repair | >= 0 | setup -0.76 (TNS -40.08), hold +0.102, on the final global routing after the repair in the session before | r17 5_1_grt, 5c996a0 |
 | Setup and hold, extraction of the ECO's routed database | >= 0 | setup -0.191, hold +0.013 (the ECO repair's own reading: +0.039); the fix stage's repair read +0.013 before its reroute | r18 5_3_eco and 5_4_fix, 87ef34d |
-| Setup and hold, sign-off (every mode and corner) | >= 0 | setup +0.121, hold +0.024; an estimate where SRAM paths count | r12s, 681ec18 |
+| Setup and hold, sign-off (every mode and corner) | >= 0 | slack check passes, 48 of 48 items, both modes, every corner (run r18, sign-off in parts; the flow's reading: setup +0.108, hold +0.020); run r12s: setup +0.121, hold +0.024; an estimate where SRAM paths count | r18p, 87ef34d; r12s, 681ec18 |
 | Clock transition, every clock network pin, slow corner | <= 0.35 ns | 5 pins at 0.355 ns on the placement estimate (run r12, routed: 212 pins, worst 0.527 ns) | r15 4_cts, 272a4b3; own check |
 | Clock insertion and skew, stk_clk, slow corner | not specified (aims: skew < 0.5 ns) | insertion 3.27 to 4.11 ns, skew 0.84 ns, placement estimate (r12 routed: 3.11 to 4.84, 1.02) | r15 4_cts, 272a4b3; own check |
 | Trunk wire on met4/met5 at double width | 100% | 96.86% after detailed routing, as the trunk stage left it (run r17 without the trunks held fixed: 95.73%); 100.00% after trial t18's grouped trunk stage; 76.29% in run r12's final database | r18 5_2_route, dea2ceb; t18, c38df0c; own check |
 | Data signals no higher than met4 | none above | 0 data nets above met4 after detailed routing (run r12's final database: 45 nets) | r18 5_2_route, dea2ceb; own check |
 | Global-route overflow before detailed routing | 0 | 0 (207 in trial t15 with the macros off the gcell grid; 703 in run r11) | r17 5_1_grt, 5c996a0; runs/r17_route.rst |
-| Detailed routing violations | 0 | 0 after detailed routing, the antenna stage's three rounds and the ECO (final database not yet built); 0 after both fix rounds in run r12 | r18, dea2ceb to 87ef34d; r12s, 681ec18 |
-| Antenna violations | 0 | 1 net, ab0_rdata[21] (16 in r11s) | r12s, 681ec18 |
+| Detailed routing violations | 0 | 0 in the flow's routers through both fix rounds; sign-off's routing check on the final database: 61 met4 spacing violations between trunks and signals, 2 met5 between trunks | r18 and r18p, 87ef34d |
+| Antenna violations | 0 | 2 nets (an SRAM write-data net at a buffer input, 725.52 against 400; an SRAM data input); run r12s: 1 net | r18p, 87ef34d; r12s, 681ec18 |
 | Kit DRC deck | 0 markers | 0 | r12s, 681ec18 |
 | LVS | clean | clean | r12s, 681ec18 |
-| Slew and capacitance, ss_100C_1v60 | none over | none | r12s, 681ec18 |
+| Slew and capacitance, ss_100C_1v60 | none over | 51 pins over the slew limit (worst 2.028 ns at place33248/A), 1 flop output at 452.4 fF against 341.5 fF; run r12s: none | r18p, 87ef34d; r12s, 681ec18 |
 | Static IR drop | <= 3% per rail | 0.64% at worst, 11.6 mV (an estimate: SRAM power from Liberty only) | r12s, 681ec18 |
 | Power (typical) | not specified | 126.5 mW (an estimate) | r12s, 681ec18 |
 | Sustained throughput | 2 cycles per segment | 2.000 (2.583 with subpath starts and configuration beats) | bench workload, 79c19f5 |
@@ -138,13 +146,18 @@ Closed:
 
 Open (each is listed in signoff/pending):
 
-- No run since r12 has reached sign-off. Run r18 was in its fix stage at
-  this landing (runs/r18_route.rst); the fix stages, the final database,
-  its views and `make signoff` follow. Setup on the extraction after the
-  ECO is -0.191 ns, on join unit paths (u_join_cap), which the fix stage's
-  repair read as +0.013 ns before its reroute. One net (_011449_) and its
-  three cells are kept out of the ECO's repair, since the repair cannot
-  read its global route (RSZ-0074).
+- No run since r12 has a whole sign-off. Run r18's views stage stopped on
+  a port arc to ras_clk (a fix that timed each clock on its own crashed
+  the session and was reverted), so its views and whole sign-off are
+  missing. Sign-off in parts on its final database missed routing (61
+  met4 spacing violations between trunks and signals and 2 met5 between
+  trunks, not reported by the flow's router), antenna (2 nets) and
+  electrical (51 slew pins at the slow corner on SRAM write-data nets,
+  one flop output over its capacitance limit). The kit's DRC deck and LVS
+  were running on it at this landing and had not ended, and the function,
+  logic and project groups were not run on it. One net (_011449_) and its
+  three cells are kept out of the ECO's and fix stage's repair, which
+  cannot read its global route (RSZ-0074).
 - antenna (run r12s): 1 net, ab0_rdata[21]; its diodes reach the gate's
   met1 wire only through met2 (runs/r15_clock.rst, section 7).
 - Clock transition at the slow corner: 5 pins at 0.355 ns on run r15's
