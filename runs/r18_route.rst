@@ -232,8 +232,10 @@ electrical   FAIL      11 of 19: 51 pins over the 0.75 ns slew limit at
 
 The sign-off's routing check reads the layout with its own checker and
 holds the trunks to the LEF's spacing; the flow's router, which held the
-trunk wires fixed, reported none of the 61 met4 violations. Their cause
-was not read in this run. The worst slew is at place33248/A, on the
+trunk wires fixed, reported none of the 61 met4 violations. 54 of the 63
+lie at x 700 to 800 um, 2,200 to 2,300 um and 2,900 to 3,100 um, beside
+the SRAM columns' edges and the east ports, where signal nets reach fixed
+pins; their cause was not read in this run. The worst slew is at place33248/A, on the
 write-data net g_ob[0].u_ob.p0_wdata[31], which also misses the antenna
 ratio; the fix stage sized place33248 up to buf_16 for the nine diodes on
 its output net. The drivers of these nets were not read. The layout
