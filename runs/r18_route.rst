@@ -235,20 +235,20 @@ holds the trunks to the LEF's spacing; the flow's router, which held the
 trunk wires fixed, reported none of the 61 met4 violations. 54 of the 63
 lie at x 700 to 800 um, 2,200 to 2,300 um and 2,900 to 3,100 um, beside
 the SRAM columns' edges and the east ports. Two of them were read in the
-DEF that the check wrote. The trunk wires are default-width paths (0.3 um)
-widened to 0.6 um by a rectangle patch on each segment::
+DEF that the check wrote. Each trunk segment is 0.6 um wide, by the
+net's rule and by a rectangle patch of the same width::
 
     - clk_ras_s0_1_net + NONDEFAULTRULE clock_trunk + ROUTED ...
     NEW met4 ( 2241580 77860 300 ) ( 2241580 525300 300 )
     NEW met4 ( 2241580 77860 ) RECT ( -300 -300 300 447740 )
 
 The signal wire of g_ob[3].u_ob.p1_rdata[10] runs on met4 at x = 2,242.27
-um, 0.24 um from the patch's edge (2,241.88 um) and 0.39 um from the
-default-width path's. The other, _026596_, ends on met4 0.21 um above the
-patch of clk_stk_region_10_net and 0.36 um above its path. So the router
-kept its spacing to the trunk paths and not to their patches. Keeping the
-signals clear of the patches, for example by blockages over them during
-each later detailed routing, is the fix to try. The worst slew is at place33248/A, on the
+um, 0.24 um from the trunk's edge (2,241.88 um), where a 0.3 um wide
+trunk would have left 0.39 um. The other, _026596_, ends on met4 0.21 um
+above the edge of clk_stk_region_10_net, 0.36 um from a 0.3 um wire's.
+So the router took the fixed trunk wires at the layer's default width.
+Blockages over the trunk shapes during each later detailed routing, as
+the trunk stage uses for its own windows, are the fix to try. The worst slew is at place33248/A, on the
 write-data net g_ob[0].u_ob.p0_wdata[31], which also misses the antenna
 ratio; the fix stage sized place33248 up to buf_16 for the nine diodes on
 its output net. The drivers of these nets were not read. The layout
