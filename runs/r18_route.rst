@@ -246,7 +246,7 @@ The signal wire of g_ob[3].u_ob.p1_rdata[10] runs on met4 at x = 2,242.27
 um, 0.24 um from the trunk's edge (2,241.88 um), where a 0.3 um wide
 trunk would have left 0.39 um. The other, _026596_, ends on met4 0.21 um
 above the edge of clk_stk_region_10_net, 0.36 um from a 0.3 um wire's.
-So the router took the fixed trunk wires at the layer's default width.
+Both point to the router taking the fixed trunk wires at the default width.
 Blockages over the trunk shapes during each later detailed routing, as
 the trunk stage uses for its own windows, are the fix to try. The worst slew is at place33248/A, on the
 write-data net g_ob[0].u_ob.p0_wdata[31], which also misses the antenna
