@@ -205,8 +205,13 @@ known in dictionary``): the port timing keeps, for each input, the worst
 path of all capturing clocks, and the timing model has an arc of an input
 to ras_clk that this worst path does not give. Timing each clock on its
 own (find_timing_paths to the clock) crashed the session (signal 11) and
-was reverted, so run r18 has no views, and the whole sign-off, which
-needs them, was not started. Parts of sign-off ran on the final database
+was reverted. A copy of the script that printed each missing arc, run on
+the same database, named the two reset inputs: the timing model has
+setup arcs from ras_rst_n to ras_clk and from stk_rst_n to stk_clk, while
+the port timing found no path at all from either port (their only
+constraint is a maximum delay of 12.5 ns with clock latency ignored).
+Run r18 has no views, and the whole sign-off, which needs them, was not
+started. Parts of sign-off ran on the final database
 instead, each with its own output folder:
 
 ===========  ========  ========================================================
