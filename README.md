@@ -146,10 +146,11 @@ Closed:
 
 Open (each is listed in signoff/pending):
 
-- No run since r12 has a whole sign-off. Run r18's views stage stopped on
-  a port arc to ras_clk (a fix that timed each clock on its own crashed
-  the session and was reverted), so its views and whole sign-off are
-  missing. Sign-off in parts on its final database missed routing (61
+- No run since r12 has a whole sign-off. Run r18's views stage stopped,
+  since the timing model has setup arcs from the reset inputs that the
+  port timing finds no path for (a fix that timed each clock on its own
+  crashed the session and was reverted), so its views and whole sign-off
+  are missing. Sign-off in parts on its final database missed routing (61
   met4 spacing violations between trunks and signals and 2 met5 between
   trunks, not reported by the flow's router), antenna (2 nets) and
   electrical (51 slew pins at the slow corner on SRAM write-data nets,
