@@ -155,4 +155,11 @@ No.   Failing case                                Severity  Fix                 
 33    The ECO's repair stopped on a net whose     Medium    The net is named and kept out of the        run r18 ECO (setup -0.435 to +0.039 ns in
       global route it could not read (RSZ-0074,             repair with its cells in a new session;     the repair's reading, one net kept out)
       run r18)                                              the fix stage does the same
+34    Sign-off's routing check found 61 met4      High      Blockages over the trunk shapes during      open (run r18 sign-off in parts)
+      spacing violations between trunks and                 each later detailed routing (to be tried)
+      signals that the router did not report;
+      it took the fixed trunks at default width
+35    The views stage found no port timing for    Medium    Not yet chosen; timing each clock on its    open (run r18)
+      the reset inputs' setup arcs in the                   own crashed the session
+      timing model (run r18)
 ====  ==========================================  ========  ==========================================  ==============================================
