@@ -226,9 +226,11 @@ routing      FAIL      5 of 7: 61 met4 spacing violations between a trunk and
 antenna      OPEN      2 nets: g_ob[0].u_ob.p0_wdata[31] on met3 at
                        place33248/A (725.52 against 400), net33302 on met4
                        at an SRAM data input (24,044.67 against 9,589.76)
-slack        PASS      48 of 48, both modes, every corner
+slack        PASS      48 of 48, both modes, every corner (setup +0.108 ns,
+                       hold +0.020 ns)
 corners      PASS      12 of 12
 parasitics   PASS      3 of 3
+clocks       PASS      13 of 13
 electrical   FAIL      11 of 19: 51 pins over the 0.75 ns slew limit at
                        ss_100C_1v60 (worst place33248/A, 2.028 ns), 3 at the
                        other corners; u_packer.head_word[31]'s flop drives
