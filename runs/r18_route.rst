@@ -231,6 +231,7 @@ slack        PASS      48 of 48, both modes, every corner (setup +0.108 ns,
 corners      PASS      12 of 12
 parasitics   PASS      3 of 3
 clocks       PASS      13 of 13
+lvs          PASS      10 of 10 (the SRAMs black boxes, the kit's)
 electrical   FAIL      11 of 19: 51 pins over the 0.75 ns slew limit at
                        ss_100C_1v60 (worst place33248/A, 2.028 ns), 3 at the
                        other corners; u_packer.head_word[31]'s flop drives
@@ -260,3 +261,16 @@ write-data net g_ob[0].u_ob.p0_wdata[31], which also misses the antenna
 ratio; the fix stage sized place33248 up to buf_16 for the nine diodes on
 its output net. The drivers of these nets were not read. The layout
 picture is r18_final.png.
+
+The project's own checks were run on the final database beside these.
+The routing-layer check read the trunk figure of the trunk stage (96.86%,
+983 shapes off met4 and met5) and no data net above met4. The clock-tree
+check (scripts/check_clock_tree.tcl, each mode at each corner) passed at
+ff_n40C_1v95 and missed at ss_100C_1v60 in both modes by 3 pins, the
+clock inputs of three clock gates at 0.353 to 0.354 ns against 0.35 ns
+(u_vb_gate, u_ab_gate, u_ww_cfg_gate). On the routed trees stk_clk has
+8,785 sinks, insertion 3.010 to 3.754 ns and skew 0.745 ns, and ras_clk
+187 sinks, insertion 3.204 to 3.593 ns and skew 0.388 ns (functional
+mode, slow corner); run r12's routed trees had 212 pins over, up to
+0.527 ns, and stk_clk skew 1.02 ns. The kit's DRC deck was still running
+when this record was written.
