@@ -89,15 +89,15 @@ routing.
 | Setup and hold, global-route parasitics, after repair | >= 0 | setup -0.76 (TNS -40.08), hold +0.102, on the final global routing after the repair in the session before | r17 5_1_grt, 5c996a0 |
 | Setup and hold, extraction of the ECO's routed database | >= 0 | setup -0.191, hold +0.013 (the ECO repair's own reading: +0.039); the fix stage's repair read +0.013 before its reroute | r18 5_3_eco and 5_4_fix, 87ef34d |
 | Setup and hold, sign-off (every mode and corner) | >= 0 | slack check passes, 48 of 48 items, both modes, every corner (run r18, sign-off in parts; the flow's reading: setup +0.108, hold +0.020); run r12s: setup +0.121, hold +0.024; an estimate where SRAM paths count | r18p, 87ef34d; r12s, 681ec18 |
-| Clock transition, every clock network pin, slow corner | <= 0.35 ns | 5 pins at 0.355 ns on the placement estimate (run r12, routed: 212 pins, worst 0.527 ns) | r15 4_cts, 272a4b3; own check |
-| Clock insertion and skew, stk_clk, slow corner | not specified (aims: skew < 0.5 ns) | insertion 3.27 to 4.11 ns, skew 0.84 ns, placement estimate (r12 routed: 3.11 to 4.84, 1.02) | r15 4_cts, 272a4b3; own check |
-| Trunk wire on met4/met5 at double width | 100% | 96.86% after detailed routing, as the trunk stage left it (run r17 without the trunks held fixed: 95.73%); 100.00% after trial t18's grouped trunk stage; 76.29% in run r12's final database | r18 5_2_route, dea2ceb; t18, c38df0c; own check |
-| Data signals no higher than met4 | none above | 0 data nets above met4 after detailed routing (run r12's final database: 45 nets) | r18 5_2_route, dea2ceb; own check |
+| Clock transition, every clock network pin, slow corner | <= 0.35 ns | 3 pins at 0.353 to 0.354 ns (clock gate inputs) at ss_100C_1v60 in both modes on the routed trees; ff_n40C_1v95 passes (run r12, routed: 212 pins, worst 0.527 ns) | r18 final database, 87ef34d; own check |
+| Clock insertion and skew, stk_clk, slow corner | not specified (aims: skew < 0.5 ns) | insertion 3.010 to 3.754 ns, skew 0.745 ns on the routed trees; ras_clk 3.204 to 3.593 ns, skew 0.388 ns (r12 routed: 3.11 to 4.84, 1.02) | r18 final database, 87ef34d; own check |
+| Trunk wire on met4/met5 at double width | 100% | 96.86% on the final database, as the trunk stage left it (run r17 without the trunks held fixed: 95.73%); 100.00% after trial t18's and run r19's grouped trunk stage; 76.29% in run r12's final database | r18 final database, 87ef34d; r19 5_0_trunks, c38df0c; own check |
+| Data signals no higher than met4 | none above | 0 data nets above met4 on the final database (run r12's: 45 nets) | r18 final database, 87ef34d; own check |
 | Global-route overflow before detailed routing | 0 | 0 (207 in trial t15 with the macros off the gcell grid; 703 in run r11) | r17 5_1_grt, 5c996a0; runs/r17_route.rst |
 | Detailed routing violations | 0 | 0 in the flow's routers through both fix rounds; sign-off's routing check on the final database: 61 met4 spacing violations between trunks and signals, 2 met5 between trunks | r18 and r18p, 87ef34d |
 | Antenna violations | 0 | 2 nets (an SRAM write-data net at a buffer input, 725.52 against 400; an SRAM data input); run r12s: 1 net | r18p, 87ef34d; r12s, 681ec18 |
-| Kit DRC deck | 0 markers | 0 | r12s, 681ec18 |
-| LVS | clean | clean | r12s, 681ec18 |
+| Kit DRC deck | 0 markers | 0 in run r12s; run r18's was still running at this landing | r12s, 681ec18 |
+| LVS | clean | clean (10 of 10, the SRAMs black boxes) | r18p, 87ef34d; r12s, 681ec18 |
 | Slew and capacitance, ss_100C_1v60 | none over | 51 pins over the slew limit (worst 2.028 ns at place33248/A), 1 flop output at 452.4 fF against 341.5 fF; run r12s: none | r18p, 87ef34d; r12s, 681ec18 |
 | Static IR drop | <= 3% per rail | 0.64% at worst, 11.6 mV (an estimate: SRAM power from Liberty only) | r12s, 681ec18 |
 | Power (typical) | not specified | 126.5 mW (an estimate) | r12s, 681ec18 |
@@ -154,16 +154,16 @@ Open (each is listed in signoff/pending):
   met4 spacing violations between trunks and signals and 2 met5 between
   trunks, not reported by the flow's router), antenna (2 nets) and
   electrical (51 slew pins at the slow corner on SRAM write-data nets,
-  one flop output over its capacitance limit). The kit's DRC deck and LVS
-  were running on it at this landing and had not ended, and the function,
+  one flop output over its capacitance limit). LVS passed; the kit's DRC
+  deck was running at this landing and had not ended, and the function,
   logic and project groups were not run on it. One net (_011449_) and its
   three cells are kept out of the ECO's and fix stage's repair, which
   cannot read its global route (RSZ-0074).
 - antenna (run r12s): 1 net, ab0_rdata[21]; its diodes reach the gate's
   met1 wire only through met2 (runs/r15_clock.rst, section 7).
-- Clock transition at the slow corner: 5 pins at 0.355 ns on run r15's
-  placed trees; routed figures not yet measured. stk_clk skew 0.84 ns
-  against an aim of 0.5 ns.
+- Clock transition at the slow corner: 3 clock gate inputs at 0.353 to
+  0.354 ns on run r18's routed trees (the fast corner passes). stk_clk
+  skew 0.745 ns against an aim of 0.5 ns.
 - Trunk wire at double width on met4/met5: 96.86% in run r18's detailed
   routing, the rest via stacks and short runs on met1 to met3 that rise in
   a neighbouring trunk pin's window. Trial t18 routed the trunks in groups
