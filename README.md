@@ -39,7 +39,7 @@ the flow read setup +0.108 ns and hold +0.020 ns on the final database
 (commit 87ef34d). Its views stage stopped on a port arc to ras_clk, so the
 whole sign-off was not run; sign-off run in parts on the final database
 passed placement, macros, grid, slack (48 of 48, both modes, every
-corner), corners and parasitics, and missed routing (61 met4 spacing
+corner), corners, parasitics, clocks and LVS, and missed routing (61 met4 spacing
 violations between trunks and signals, 2 met5 between trunks, which the
 flow's router did not report), antenna (2 nets) and electrical (51 pins
 over the slew limit at the slow corner, on SRAM write-data nets). Trial
