@@ -154,7 +154,8 @@ its global routing is run r17's; from commit dea2ceb to 87ef34d the ECO
 and fix stages changed, and its slack is the flow's reading of the final
 database. Note (26): run r18p is sign-off run in parts on run r18's final
 database (placement, macros, grid, routing, antenna, slack, corners,
-parasitics, electrical), since its views stage stopped; its DRC count is
+parasitics, clocks, electrical, LVS and the kit's DRC deck), since its
+views stage stopped; its DRC count is
 the sign-off routing check's (runs/r18_route.rst, section 6).
 Note (24): trial t18 routed run r17's trunks in groups (branch
 grouped-trunks); its slack and overflow are those of its own global
