@@ -259,8 +259,12 @@ Blockages over the trunk shapes during each later detailed routing, as
 the trunk stage uses for its own windows, are the fix to try. The worst slew is at place33248/A, on the
 write-data net g_ob[0].u_ob.p0_wdata[31], which also misses the antenna
 ratio; the fix stage sized place33248 up to buf_16 for the nine diodes on
-its output net. The drivers of these nets were not read. The layout
-picture is r18_final.png.
+its output net. In the final database that output net (net33248) holds
+20 diodes and one load, an SRAM input buffer, and net33302, the other
+antenna miss, holds 32 diodes and one SRAM data input: the diodes of the
+antenna stage and both fix rounds pile up on the same long SRAM input
+nets, whose ratio they do not bring under the limit, and load their
+drivers. The layout picture is r18_final.png.
 
 The project's own checks were run on the final database beside these.
 The routing-layer check read the trunk figure of the trunk stage (96.86%,
