@@ -138,8 +138,12 @@ database passed::
     check_routing_layers: PASS
 
 Its global routing ended without overflow, with setup -0.716 ns (TNS
--32.22 ns) and hold +0.102 ns on the final global routes. It was in
-detailed routing at this record's commit.
+-32.22 ns) and hold +0.102 ns on the final global routes. Its detailed
+routing, with the trunk wires held fixed, counted 64,974, 34,867, 26,961,
+3,652 and 1,146 violations after iterations 0 to 4, 89 after iteration
+16, and 468, 133 and 61 after iterations 17 to 19 (run r18: 9, 1 and 0);
+it was stopped in its last iteration at landing, so nothing of it is
+written.
 
 4. ECO
 ======
