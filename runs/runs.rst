@@ -53,7 +53,7 @@ r17    5c996a0 (22)  detailed routing    -0.76 (19)  -40.08 (19)  +0.102  0     
 r18    87ef34d (23)  final database      +0.108 (4)  0 (4)        +0.020  0         0      3039.7 x 2026.4     r18_route.rst
 r18p   87ef34d (26)  sign-off, in parts  PASS (2)    PASS (2)     PASS    n/a       63     3039.7 x 2026.4     r18_route.rst
 t18    c38df0c (24)  trunk routing       -0.72 (19)  -32.22 (19)  +0.102  0         5      3039.7 x 2026.4     r18_route.rst
-r19    c38df0c (25)  global routing      -0.72 (19)  -32.22 (19)  +0.102  0         5      3039.7 x 2026.4     r18_route.rst
+r19    c38df0c (25)  detailed routing    -0.72 (19)  -32.22 (19)  +0.102  0         61     3039.7 x 2026.4     r18_route.rst
 =====  ============  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -162,4 +162,5 @@ grouped-trunks); its slack and overflow are those of its own global
 routing, and its DRC count is its trunk stage's, all against the stage's
 own blockages (runs/r18_route.rst, section 3). Note (25): run r19 runs
 the grouped trunk flow from run r17's tree stage; its DRC count is its
-trunk stage's, all against the stage's own blockages.
+detailed router's after iteration 19 of 20, when it was stopped at a
+landing.
