@@ -63,8 +63,83 @@ proc wire_steps {wire} {
     return $steps
 }
 
-# Every path of each net's wire written again with wire type TYPE
+# The router reads a fixed trunk wire at the layer's default width, not at
+# the double width drawn: in run r18's final database the sign-off routing
+# check found 61 signal wires on met4 that keep the spacing to a 0.3 um wide
+# trunk but not to the 0.6 um wide one (runs/r18_route.rst, section 6).
+# While the trunk wires are fixed, each of their shapes on met4 and met5,
+# wire and via metal alike, is therefore also an obstruction, which the
+# router keeps its spacing to at the size drawn; the obstructions go again
+# when the wires are written ROUTED, so that no later stage or view sees them.
+set ::trunk_obstructions {}
+
+proc trunk_layer_shapes {nets} {
+    set layers {met4 met5}
+    set boxes {}
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net $nets {
+        $itr begin [$net getWire]
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                set box [$shape getBox]
+                if {![$shape isVia]} {
+                    set layer [$shape getTechLayer]
+                    if {[lsearch -exact $layers [$layer getName]] >= 0} {
+                        lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                    continue
+                }
+                # A via's layer shapes, moved to where the via stands
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set via_boxes [$via getBoxes]
+                set x_min [lindex [lsort -integer [lmap b $via_boxes {$b xMin}]] 0]
+                set y_min [lindex [lsort -integer [lmap b $via_boxes {$b yMin}]] 0]
+                set dx [expr {[$box xMin] - $x_min}]
+                set dy [expr {[$box yMin] - $y_min}]
+                foreach via_box $via_boxes {
+                    set layer [$via_box getTechLayer]
+                    if {[$layer getType] eq "ROUTING" && [lsearch -exact $layers [$layer getName]] >= 0} {
+                        lappend boxes [list $layer [expr {[$via_box xMin] + $dx}] [expr {[$via_box yMin] + $dy}] \
+                            [expr {[$via_box xMax] + $dx}] [expr {[$via_box yMax] + $dy}]]
+                    }
+                }
+            }
+        }
+    }
+    return $boxes
+}
+
+proc create_trunk_obstructions {nets} {
+    if {[llength $::trunk_obstructions] > 0} {
+        utl::error FLW 74 "trunk obstructions exist already"
+    }
+    set block [ord::get_db_block]
+    foreach shape [trunk_layer_shapes $nets] {
+        lappend ::trunk_obstructions [odb::dbObstruction_create $block {*}$shape]
+    }
+    puts "trunk_wires: [llength $::trunk_obstructions] obstructions over the trunk shapes on met4 and met5"
+}
+
+proc destroy_trunk_obstructions {} {
+    foreach obstruction $::trunk_obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    puts "trunk_wires: [llength $::trunk_obstructions] trunk obstructions removed"
+    set ::trunk_obstructions {}
+}
+
+# Every path of each net's wire written again with wire type TYPE; FIXED
+# also puts the obstructions over the trunk shapes, ROUTED takes them away.
 proc set_trunk_wire_type {nets type} {
+    if {$type ne "FIXED"} {
+        destroy_trunk_obstructions
+    }
     foreach net $nets {
         set wire [$net getWire]
         set steps [wire_steps $wire]
@@ -99,4 +174,7 @@ proc set_trunk_wire_type {nets type} {
         }
     }
     puts "trunk_wires: [llength $nets] trunk wires written $type"
+    if {$type eq "FIXED"} {
+        create_trunk_obstructions $nets
+    }
 }
