@@ -140,7 +140,9 @@ proc clock_latency {vertex clock rf min_max} {
 
 # Worst path of each clock from every input, and to every output, and the
 # earliest and latest clock arrival at the registers
+set unclocked_path_count 200
 proc time_ports {} {
+    global unclocked_path_count
     # Full arrivals, which the clock pins' path iterators read
     sta::worst_slack_cmd max
     set found {}
@@ -148,8 +150,22 @@ proc time_ports {} {
         set name [get_full_name $port]
         foreach rf {rise fall} {
             foreach min_max {max min} {
-                foreach path_end [find_timing_paths -${rf}_from $port -path_delay $min_max \
-                                      -group_path_count 1 -endpoint_path_count 1] {
+                set path_ends [find_timing_paths -${rf}_from $port -path_delay $min_max \
+                                   -group_path_count 1 -endpoint_path_count 1]
+                # A reset pin's path delay also ends at pins that no clock
+                # captures, and run r18's were its worst: the test-mode
+                # bypass multiplexer's input, blocked by case analysis, and
+                # antenna diodes on the pin's net. The synchronizer's
+                # recovery paths behind them, which the model's arcs give,
+                # are then read from the pin's worst paths to each endpoint.
+                if {[llength $path_ends] > 0 && [get_property [lindex $path_ends 0] endpoint_clock] eq "NULL"} {
+                    set path_ends [find_timing_paths -${rf}_from $port -path_delay $min_max \
+                                       -group_path_count $unclocked_path_count -endpoint_path_count 1]
+                    if {[llength $path_ends] >= $unclocked_path_count} {
+                        error "$name has $unclocked_path_count or more unclocked path endpoints"
+                    }
+                }
+                foreach path_end $path_ends {
                     set clock [clock_name [get_property $path_end endpoint_clock]]
                     set slack [get_property $path_end slack]
                     if {[dict exists $found input $name $clock $min_max $rf slack]
