@@ -68,13 +68,109 @@ global_route -congestion_iterations 30 -verbose -grid_origin [routing_grid_origi
 # here on the global routes, before detailed routing. The cells that change
 # are legalized clear of the macro columns and their nets routed in the
 # next session.
+#
+# Long nets and SRAM inputs. Run r18's final database held signal nets of
+# over 1,000 um with no repeater, such as an SRAM write-data net from a
+# buf_16 at (2,226, 658) to g_ob[0]'s din0[0] at (2,251, 1,578), 902 um of
+# it on met4; sign-off found it over the antenna ratio with 32 diodes piled
+# up on it over the antenna and fix rounds, and 51 pins over the slew limit
+# at ss_100C_1v60 on such nets (runs/r18_route.rst, section 6). 284 of the
+# 460 SRAM data, address and control inputs had their driver more than
+# 20 um away (median 224 um), and 485 nets spanned more than 500 um. So,
+# before the repair: each SRAM input whose driver is farther than
+# sram_input_buffer_distance gets a buffer beside its pin, which takes the
+# long wire onto its own input (buf_4, four times the SRAM pin's 0.06 um2 of
+# gate area in the LEF's run-time copy) and leaves the SRAM pin a short net;
+# and the repair puts repeaters on wires longer than repair_max_wire_length.
+# (Set here rather than in the settings file, which every stage depends on.)
+set sram_input_buffer_distance 20.0
+set sram_input_buffer_master   sky130_fd_sc_hd__buf_4
+set sram_input_buffer_offset   5.0
+set repair_max_wire_length     500.0
+
+# Location beside a macro pin, outside the macro across its nearest face
+# (DBU); the legalizer then takes the nearest free sites.
+proc beside_macro_pin {iterm offset} {
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        utl::error FLW 80 "pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
+    }
+    set to_west  [expr {$x - [$box xMin]}]
+    set to_east  [expr {[$box xMax] - $x}]
+    set to_south [expr {$y - [$box yMin]}]
+    set to_north [expr {[$box yMax] - $y}]
+    set nearest [tcl::mathfunc::min $to_west $to_east $to_south $to_north]
+    if {$nearest == $to_north} {
+        set y [expr {[$box yMax] + $offset}]
+    } elseif {$nearest == $to_south} {
+        set y [expr {[$box yMin] - $offset}]
+    } elseif {$nearest == $to_west} {
+        set x [expr {[$box xMin] - $offset}]
+    } else {
+        set x [expr {[$box xMax] + $offset}]
+    }
+    return [list $x $y]
+}
+
+# Buffers at the SRAM inputs whose driver is farther than DISTANCE um
+# (Manhattan, pin to pin). Clock pins and tied inputs are left.
+proc buffer_far_sram_inputs {distance master offset_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set offset [expr {round($offset_um * $dbu)}]
+    set limit [expr {$distance * $dbu}]
+    set count 0
+    set checked 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+                continue
+            }
+            incr checked
+            set drivers [lsearch -all -inline -not [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? $other : ""}}] ""]
+            if {[llength $drivers] != 1} {
+                continue
+            }
+            set driver [lindex $drivers 0]
+            if {[[[$driver getInst] getMaster] getName] eq $::tie_master} {
+                continue
+            }
+            lassign [$iterm getAvgXY] ok x y
+            lassign [$driver getAvgXY] ok_driver driver_x driver_y
+            if {!$ok || !$ok_driver} {
+                utl::error FLW 81 "[$net getName] has a pin without a shape"
+            }
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} {
+                continue
+            }
+            lassign [beside_macro_pin $iterm $offset] buffer_x buffer_y
+            set name sram_input_buffer_$count
+            insert_buffer -buffer_cell $master \
+                -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+                -location [list [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]] \
+                -buffer_name $name -net_name ${name}_net
+            incr count
+        }
+    }
+    utl::report "SRAM inputs buffered beside their pins: $count of $checked, driver farther than $distance um"
+    return $count
+}
+
 apply_dont_use
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 if {$phase eq "repair" && $::env(GRT_REPAIR)} {
-    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    buffer_far_sram_inputs $sram_input_buffer_distance $sram_input_buffer_master $sram_input_buffer_offset
+    estimate_parasitics -global_routing
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+        -max_wire_length $repair_max_wire_length
     global_route -start_incremental -allow_congestion -grid_origin [routing_grid_origin]
     legalize_clear_of_columns $column_clearance
     global_route -end_incremental -allow_congestion
