@@ -106,11 +106,85 @@ proc cell_places {block} {
     return $places
 }
 
+# Clock pins on long leaf nets. In run r18's final database three clock
+# gates' clock inputs read 0.353 to 0.354 ns at ss_100C_1v60 in the clock
+# tree check (the specification's limit is 0.35 ns), all on one leaf net of
+# the tree, clk_stk_s1_4_net, whose clkbuf_16 stands about 770 um from
+# them; the flow's own extraction read 0.40 ns there, and no other clock
+# pin above 0.33 ns. The clock pins of registers, gates and SRAMs above
+# clock_leaf_slew_limit (in this session's reading) on a net that is not a
+# trunk get a clock buffer, one for each net, halfway between the driver
+# and the centre of those pins, so that each of the two wires is half as
+# long. Trunks keep their wires, and the timing repair below sees the
+# buffers. (Set here rather than in the settings file, which every stage
+# depends on.)
+set clock_leaf_slew_limit 0.30
+set clock_leaf_buffer_master sky130_fd_sc_hd__clkbuf_8
+proc clock_leaf_pins_over {limit} {
+    set over {}
+    foreach pin [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hierarchical */clk0] \
+                     [get_pins -quiet -hierarchical */clk1]] {
+        if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= $limit} {
+            continue
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            puts [format "eco: clock pin %s at %.3f ns is on trunk %s, left" [get_full_name $pin] $slew [$net getName]]
+            continue
+        }
+        puts [format "eco: clock pin %s at %.3f ns on %s" [get_full_name $pin] $slew [$net getName]]
+        dict lappend over [$net getName] $pin
+    }
+    return $over
+}
+proc buffer_clock_leaf_pins {over master} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    dict for {net_name pins} $over {
+        set net [$block findNet $net_name]
+        set drivers [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : ""}}] ""]
+        if {[llength $drivers] != 1} {
+            utl::error FLW 82 "clock net $net_name has [llength $drivers] cell drivers"
+        }
+        lassign [[lindex $drivers 0] getAvgXY] ok driver_x driver_y
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {($driver_x + $sum_x / [llength $pins]) / 2.0 / $dbu}]
+        set y [expr {($driver_y + $sum_y / [llength $pins]) / 2.0 / $dbu}]
+        set name eco_clock_leaf_buffer_$count
+        insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
+            -buffer_name $name -net_name ${name}_net
+        # insert_buffer appends a number to the names given, so the new
+        # net is found from a load pin
+        set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+        if {[$new_net getName] eq $net_name} {
+            utl::error FLW 83 "clock pins of $net_name not moved to a new net by insert_buffer"
+        }
+        $new_net setSigType CLOCK
+        puts [format "eco: %s on %s at (%.1f, %.1f) drives %d clock pins on %s" $name $net_name $x $y [llength $pins] [$new_net getName]]
+        incr count
+    }
+    return $count
+}
+set clock_leaf_over [clock_leaf_pins_over $clock_leaf_slew_limit]
+puts "eco: before, [dict size $clock_leaf_over] clock leaf nets with pins over $clock_leaf_slew_limit ns"
+
 set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 if {!$eco_repair} {
     puts "eco: repair is off (ECO_REPAIR 0), the database passes unchanged"
     write_db $::env(OUT_DB)
-} elseif {$setup_slack < [sta::time_ui_sta $eco_setup_margin] || $hold_slack < 0 || $electrical} {
+} elseif {$setup_slack < [sta::time_ui_sta $eco_setup_margin] || $hold_slack < 0 || $electrical
+          || [dict size $clock_leaf_over] > 0} {
     set before [cell_places $block]
 
     source [file join [file dirname [info script]] grid.tcl]
@@ -134,6 +208,7 @@ if {!$eco_repair} {
     # on.)
     set eco_upsize_rounds 3
     upsize_electrical_drivers $report_dir/5_3_eco_electrical.rpt $eco_upsize_rounds
+    buffer_clock_leaf_pins $clock_leaf_over $clock_leaf_buffer_master
 
     # Nets whose global route the repair cannot read
     # The repair estimates a changed net from its incremental global route,
