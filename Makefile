@@ -139,16 +139,24 @@ shift: cts
 # Clock trunks routed alone, before any signal net, and kept from then on
 trunks_db     := $(BUILD_DIR)/5_0_trunks.odb
 
-# A session that leaves gate pins over the antenna ratio writes them out and
-# exits 3; the next session starts again from the tree stage's database with
-# diodes at those pins (route_trunks.tcl).
+# The trunks route in groups, one session a group, in rounds of at most
+# three (route_trunks.tcl). A session that exits 3 wants the script run
+# again, and its state file says what for: the next group, or the trunks
+# that a group left in a violation with another trunk, from the database
+# that it wrote, or a new round from the tree stage's database with diodes
+# at the gate pins that it left over the antenna ratio. Exit 0 ends the
+# stage and any other status fails it.
 trunks_pins   := $(BUILD_DIR)/5_0_trunks_antenna_pins.txt
+trunks_state  := $(BUILD_DIR)/5_0_trunks_state.txt
+trunks_group_db := $(BUILD_DIR)/5_0_trunks_group.odb
 
 trunks: shift
 	$(STAGE) 5_0_trunks $(trunks_db) flow/route_trunks.tcl $(SETTINGS) $(shift_db) -- \
-	    sh -c 'rm -f $(trunks_pins); for session in 1 2 3; do \
-	        env IN_DB=$(shift_db) OUT_DB=$(trunks_db) TRUNK_ANTENNA_PINS=$(trunks_pins) TRUNK_SESSION=$$session \
-	            $(OPENROAD) flow/route_trunks.tcl; status=$$?; [ $$status -eq 3 ] || exit $$status; done; exit 1'
+	    sh -c 'rm -f $(trunks_db) $(trunks_pins) $(trunks_state) $(trunks_group_db); status=3; \
+	        while [ $$status -eq 3 ]; do \
+	        env IN_DB=$(shift_db) OUT_DB=$(trunks_db) TRUNK_ANTENNA_PINS=$(trunks_pins) \
+	            TRUNK_STATE=$(trunks_state) TRUNK_GROUP_DB=$(trunks_group_db) \
+	            $(OPENROAD) flow/route_trunks.tcl; status=$$?; done; exit $$status'
 
 # Global routing in two sessions: repair on the routed estimate, then the
 # final routing of the repaired placement (global_route.tcl)

@@ -294,8 +294,9 @@ synth          synth.tcl             Yosys, delay mapping at ss_100C_1v60, units
                                      session of its own
 5_0_trunks     route_trunks.tcl      clock trunks routed alone on met4 and met5 with
                                      diodes at long trunks' loads and their cells
-                                     clear of the met4 straps, in up to three
-                                     sessions, then kept without guides
+                                     clear of the met4 straps, in groups, a
+                                     session each, and up to three rounds, then
+                                     kept without guides
 5_1_repair     global_route.tcl,     global routing of every other net on met1 to
                grid.tcl              met4, stopping on overflow; slew, capacitance,
                                      setup and hold repair on the global routes
@@ -456,16 +457,69 @@ the trunk length on met1 to met3 in a trial, where a hop on met3 saves two
 via stacks. Inside the windows, the shapes of other nets' pins are blocked
 on met1 and met2 too, grown by 0.2 um (the met1 landing's overhang of an
 li1 pin and met1's spacing), so that no trunk wire takes a later access
-point. Every movable cell with a trunk pin is first moved 2 um clear of
+point. Two pins of one trunk 2 to 3 um apart (hub buffer inputs in
+neighbouring rows, or a diode and its gate) have overlapping windows, and
+the router joined them on met2 or met3 more than 2.0 um from either pin.
+The windows of two pins of one trunk that stand more than 1.5 um apart are
+therefore cut apart by a blocked strip of 0.3 um halfway between the pins,
+so that each pin rises on its own and the two meet on met4.
+
+The windows of the trunks that meet at a hub touch, and with every window
+open a trunk rose through its neighbour's window more than 2.0 um from its
+own pins (1,061 such shapes in a trial, trunk figure 96.74%). The trunks
+are therefore routed in groups, with only the windows of one group open.
+Two trunks share a group only when every window of one stands at least one
+gcell (6.9 um) from every window of the other in x or in y, so that no
+gcell holds the windows of two trunks of a group. The groups are a greedy
+colouring of these conflicts, the trunks with the most conflicts first.
+Each group routes in an OpenROAD session of its own, because a second
+global routing in one session crashes and a second detailed routing
+multiplied its violations. The first session of a round places the diodes
+and moves the cells (below), and every later session reads the database
+of the group before. The detailed router rips up and redraws a net that
+has wires but no guides when it takes part in a violation, so the wires of
+the earlier groups are written as FIXED while a group routes, and as
+ROUTED again after it. The blockage leaves room round their shapes on met1
+to met3, including the router's minimum-area patches, of the wide-metal
+spacing (0.28 um on met1 and met2, 0.40 um on met3), since the router
+treats a blockage as wide metal. The pins of the trunks of later groups
+are guarded too, inside the open windows as those of signal nets are, and
+on met3 and met4 wherever they stand, so that their via stacks keep room:
+in a trial, a trunk of the first group ran its met4 over the input pin of
+its own driver, and the trunk on that pin was left with three met4 spacing
+violations.
+
+A trunk that a group leaves in a violation with another trunk is drawn
+again after the last group, in a session of its own, with every other trunk
+fixed. No trunk pin is guarded in that session, because every other trunk
+already stands on its pins. In a trial on run r17's trees, a trunk of the
+second group (clk_stk_region_35_net) ran its met4 round three sides of an
+input pin of the third group, which lies under a met5 strap, and the guard
+of the same buffer's output pin, whose trunk routes in the fourth group,
+closed the fourth side. The trunk of the input pin (clk_stk_s2_10_net) was
+left with a met4 short. Guards of 1.0 um on met3 and met4 round the pins of
+later groups, room enough for a via up to met5, were tried instead and left
+the first group with six shorts to the met4 straps and 42 violations
+against the guards. In the same trial, the 637 trunks fell into seven
+groups (245, 183, 126, 58, 18, 6 and 1 trunks in the first round), the
+stage took two rounds of eight sessions, and the trunk figure rose from
+96.86% to 100%. The five router violations left were all against the
+stage's own blockages.
+
+Every movable cell with a trunk pin is first moved 2 um clear of
 the met4 straps, since a via stack from a pin under or beside a strap has
 no room to reach met4 (run r15c: two met4 spacing violations to the
 straps). The trunks are never routed again, so their antennas are
 answered in this stage: every load pin of a trunk net that spans more than
 300 um gets a diode beside it before the trunks are routed, the ras_clk port
 wire to the test clock multiplexer has a repeater every 250 um (section
-7.1), and a session that still leaves pins over the ratio writes them out,
-so that the next session, from the tree stage's database, puts diodes there
-too (up to three sessions; run r15 needed two). The trunks then lose their
+7.1), and a round that still leaves pins over the ratio, or within the
+margin that the antenna repair of global routing keeps (30%), writes them
+out, so that the next round, from the tree stage's database, puts diodes
+there too (up to three rounds; run r15 needed two). That repair stops when
+it would put a diode on a trunk, which is do-not-touch by then. In the
+trial on run r17's trees, two trunk input pins at 308 and 326 against a
+side-area ratio of 400 stopped it. The trunks then lose their
 global routing guides and are marked do-not-touch, and their cells are
 locked. Global routing of every other net leaves them out. Every path of
 every trunk wire is written with wire type FIXED before each later
@@ -475,8 +529,9 @@ guides or none: in run r17 detailed routing so took 1,350 um of
 double-width trunk wire away, and the antenna stage's routing round, after
 the antenna repair had given the trunks guides, left five of them open
 (DRT-0206). A trial on run r12's placement routed 9,233 signal nets round
-the trunks with no violation between a signal and a trunk. Signal nets, leaf clock nets included, route on met1 to
-met4 in every stage, so met5 carries only the trunks and the supply. The
+the trunks with no violation between a signal and a trunk. Signal nets,
+leaf clock nets included, route on met1 to met4 in every stage, so met5
+carries only the trunks and the supply. The
 ECO's and the fix stage's routers, which until run r12 removed every
 trunk's wires and routed it afresh (19 to 37 minutes a round), no longer
 touch them.

@@ -4,7 +4,40 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $::env(IN_DB)
+# ----------------------------------------------------------------------------
+# Session
+# ----------------------------------------------------------------------------
+
+# The trunks route in groups, a session each, because a second global or
+# detailed routing in one session is unreliable here: a second global_route
+# stopped on a signal 11, and a second detailed_route multiplied its
+# violations. The state file holds the round, the group that this session
+# routes and the groups' nets. The first session of a round starts from the
+# tree stage's database, and every later one from the previous group's.
+set state_file $::env(TRUNK_STATE)
+set group_db   $::env(TRUNK_GROUP_DB)
+set pins_file  $::env(TRUNK_ANTENNA_PINS)
+if {[file exists $state_file]} {
+    set handle [open $state_file]
+    set state [read $handle]
+    close $handle
+} else {
+    set state {round 1 group 1}
+}
+set round [dict get $state round]
+set group [dict get $state group]
+
+proc save_state {state} {
+    set handle [open $::state_file w]
+    puts $handle $state
+    close $handle
+}
+
+if {$group == 1} {
+    read_db $::env(IN_DB)
+} else {
+    read_db $group_db
+}
 set_thread_count $route_thread_count
 
 set block [ord::get_db_block]
@@ -21,7 +54,7 @@ file mkdir $report_dir
 # are routed here on an empty layout, so that congestion never takes their
 # rule or their layers away, and they keep their wires from here on: later
 # global routing leaves them out and detailed routing finds them without
-# guides, so no later stage reroutes them.
+# guides, so no later stage reroutes them unless a violation involves them.
 set trunks {}
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
@@ -64,24 +97,86 @@ proc trunk_windows {trunks halo} {
     return $windows
 }
 
+# Two pins of one trunk 2 to 3 um apart (two hub buffer inputs in
+# neighbouring rows, or a diode and its gate) have windows that overlap, and
+# the router joined them on met2 or met3 by a wire that ran more than 2.0 um
+# past either pin, off the trunk layers for the routing layer check. The
+# windows of pins more than 1.5 um apart are therefore cut apart halfway
+# between the pins, so that each pin rises on its own and they meet on met4.
+set window_split_distance 1.5
+set window_split_strip    0.3
+
+# Windows of NETS grown by HALO, with the windows of two pins of one net
+# that stand more than APART from each other cut apart by a blocked STRIP
+# halfway between them, all in DBU
+proc split_windows {nets halo apart strip} {
+    set windows {}
+    foreach net $nets {
+        set pins [trunk_windows [list $net] 0]
+        set boxes [trunk_windows [list $net] $halo]
+        for {set i 0} {$i < [llength $pins]} {incr i} {
+            lassign [lindex $pins $i] ax0 ay0 ax1 ay1
+            for {set j [expr {$i + 1}]} {$j < [llength $pins]} {incr j} {
+                lassign [lindex $pins $j] bx0 by0 bx1 by1
+                set dx [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+                set dy [expr {max($by0 - $ay1, $ay0 - $by1)}]
+                if {max($dx, $dy) <= $apart || max($dx, $dy) >= 2 * $halo} {
+                    continue
+                }
+                # Cut across the axis on which the pins stand further apart
+                if {$dx >= $dy} {
+                    set low 0
+                    set high 2
+                } else {
+                    set low 1
+                    set high 3
+                }
+                if {[lindex $pins $i $high] <= [lindex $pins $j $low]} {
+                    set first $i
+                    set second $j
+                } else {
+                    set first $j
+                    set second $i
+                }
+                set cut [expr {([lindex $pins $first $high] + [lindex $pins $second $low]) / 2}]
+                lset boxes $first $high [expr {min([lindex $boxes $first $high], $cut - $strip / 2)}]
+                lset boxes $second $low [expr {max([lindex $boxes $second $low], $cut + $strip / 2)}]
+            }
+        }
+        lappend windows {*}$boxes
+    }
+    return $windows
+}
+
 # The die less the windows, as vertical slabs between window edges, with
 # equal neighbouring pieces merged
 proc blocked_area {die windows} {
     lassign $die x0 y0 x1 y1
     set xs [list $x0 $x1]
+    set starts [dict create]
     foreach box $windows {
         lappend xs [lindex $box 0] [lindex $box 2]
+        dict lappend starts [lindex $box 0] $box
     }
     set xs [lsort -integer -unique $xs]
     set pieces {}
+    set active {}
     for {set i 0} {$i < [llength $xs] - 1} {incr i} {
         set left [lindex $xs $i]
         set right [lindex $xs [expr {$i + 1}]]
-        set spans {}
-        foreach box $windows {
-            if {[lindex $box 0] < $right && [lindex $box 2] > $left} {
-                lappend spans [list [lindex $box 1] [lindex $box 3]]
+        set kept {}
+        foreach box $active {
+            if {[lindex $box 2] > $left} {
+                lappend kept $box
             }
+        }
+        set active $kept
+        if {[dict exists $starts $left]} {
+            lappend active {*}[dict get $starts $left]
+        }
+        set spans {}
+        foreach box $active {
+            lappend spans [list [lindex $box 1] [lindex $box 3]]
         }
         set y $y0
         foreach span [lsort -integer -index 0 $spans] {
@@ -150,20 +245,183 @@ proc pin_shapes {iterm} {
     return $shapes
 }
 
-# Obstructions on met1 to met3 over the die less the windows
-proc block_lower_layers {trunks halo} {
+# The steps of a wire as the decoder gives them, each a list that starts with
+# path, rule, point, via, techvia or rect. The patches that the router adds
+# for the minimum area of a via's landing (rect) hang on the last point. The
+# decoder cannot hand their offsets to Tcl, so they are read from the four
+# operands that follow each patch's opcode (14) in the wire itself.
+proc wire_steps {wire} {
+    set offsets {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        if {([$wire getOpcode $index] & 31) == 14} {
+            set offset {}
+            for {set operand $index} {$operand < $index + 4} {incr operand} {
+                lappend offset [$wire getData $operand]
+            }
+            lappend offsets $offset
+        }
+    }
+    set steps {}
+    set patches 0
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $::odb::dbWireDecoder_PATH} {
+            lappend steps [list path [$decoder getLayer]]
+        } elseif {$opcode == $::odb::dbWireDecoder_RULE} {
+            lappend steps [list rule [$decoder getRule]]
+        } elseif {$opcode == $::odb::dbWireDecoder_POINT} {
+            lappend steps [list point {*}[$decoder getPoint]]
+        } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+            lappend steps [list point {*}[$decoder getPoint_ext]]
+        } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+            lappend steps [list via [$decoder getVia]]
+        } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+            lappend steps [list techvia [$decoder getTechVia]]
+        } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+            lappend steps [list rect [$decoder getLayer] {*}[lindex $offsets $patches]]
+            incr patches
+        } else {
+            utl::error FLW 60 "[[$wire getNet] getName] has wire opcode $opcode, which the trunk stage does not read"
+        }
+    }
+    if {$patches != [llength $offsets]} {
+        utl::error FLW 61 "[[$wire getNet] getName] has [llength $offsets] patch opcodes but $patches decoded patches"
+    }
+    return $steps
+}
+
+# The wires of NETS written again with every path of wire type TYPE
+proc set_path_type {nets type} {
+    foreach net $nets {
+        set wire [$net getWire]
+        set steps [wire_steps $wire]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        set layer ""
+        foreach step $steps {
+            set kind [lindex $step 0]
+            if {$kind eq "rule"} {
+                if {$layer eq ""} {
+                    utl::error FLW 62 "[$net getName] has a wire rule that starts no path"
+                }
+                $encoder newPath $layer $type [lindex $step 1]
+                set layer ""
+                continue
+            }
+            if {$layer ne ""} {
+                $encoder newPath $layer $type
+                set layer ""
+            }
+            switch $kind {
+                path    { set layer [lindex $step 1] }
+                point   { $encoder addPoint {*}[lrange $step 1 end] }
+                via     { $encoder addVia [lindex $step 1] }
+                techvia { $encoder addTechVia [lindex $step 1] }
+                rect    { $encoder addRect {*}[lrange $step 2 end] }
+            }
+        }
+        $encoder end
+    }
+}
+
+# Shapes on met1 to met3 of the wires and pins of NETS, by layer, each grown
+# by the spacing that the router keeps to a blockage
+proc wire_holes {nets} {
+    set tech [[ord::get_db] getTech]
+    set wide [[ord::get_db_block] getDieArea]
+    set wide [expr {max([$wide dx], [$wide dy])}]
+    set holes [dict create met1 {} met2 {} met3 {}]
+    set shapes {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            lappend shapes {*}[pin_shapes $iterm]
+        }
+        foreach term [$net getBTerms] {
+            foreach pin [$term getBPins] {
+                foreach box [$pin getBoxes] {
+                    lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set iterator [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set piece [odb::dbWirePathShape]
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $piece]} {
+                set shape [odb::dbWirePathShape_shape_get $piece]
+                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    lappend shapes [list [[$via getBottomLayer] getName] {*}$box] [list [[$via getTopLayer] getName] {*}$box]
+                } else {
+                    lappend shapes [list [[$shape getTechLayer] getName] {*}$box]
+                }
+            }
+        }
+
+        # Minimum-area patches
+        foreach step [wire_steps $wire] {
+            switch [lindex $step 0] {
+                point {
+                    lassign $step kind x y
+                }
+                rect {
+                    lassign $step kind layer dx0 dy0 dx1 dy1
+                    lappend shapes [list [$layer getName] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+                }
+            }
+        }
+    }
+    foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        if {[dict exists $holes $layer]} {
+            set room [[$tech findLayer $layer] getSpacing $wide $wide]
+            dict lappend holes $layer [list [expr {$x0 - $room}] [expr {$y0 - $room}] [expr {$x1 + $room}] [expr {$y1 + $room}]]
+        }
+    }
+    return $holes
+}
+
+# Obstructions on met1 to met3 over the die less the windows of NETS and the
+# wires of ROUTED, over the pins of other nets inside the windows, and over
+# the pins of LATER on met3 and met4
+proc block_lower_layers {nets routed later halo} {
+    global window_split_distance window_split_strip
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
+    set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
-    set windows [trunk_windows $trunks $halo]
-    set pieces [blocked_area [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $windows]
+    set windows [split_windows $nets $halo [expr {int($window_split_distance * $dbu)}] [expr {int($window_split_strip * $dbu)}]]
+
+    # The trunks of earlier groups keep their wires in what were their
+    # windows, and the blockage leaves room round those wires, since the
+    # router cannot mend a wire that it does not route (8,400 violations
+    # against them in a trial with their windows blocked whole). The room
+    # is the wide-metal spacing (0.28 um on met1 and met2, 0.40 um on met3),
+    # because the router takes a blockage for wide metal, and it covers the
+    # router's minimum-area patches too. After the first iteration, 2,059
+    # violations against the blockage were left with the minimum spacing,
+    # and 376 with the patches left out.
+    set holes [wire_holes $routed]
     set obstructions {}
+    set counts {}
     foreach layer {met1 met2 met3} {
+        set pieces [blocked_area [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] [concat $windows [dict get $holes $layer]]]
         foreach piece $pieces {
             lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$piece]
         }
+        lappend counts [llength $pieces]
     }
-    utl::report "Trunk pin windows: [llength $windows], [llength $pieces] blocked pieces a layer on met1 to met3"
+    utl::report "Trunk pin windows: [llength $windows], [join $counts {, }] blocked pieces on met1, met2 and met3, [llength [concat {*}[dict values $holes]]] shapes of earlier groups left clear"
 
     # Inside the windows, the pins of other nets are blocked on met1 and
     # met2 too, grown by the room of a via, so that no trunk wire covers
@@ -174,8 +432,13 @@ proc block_lower_layers {trunks halo} {
     # in run r15c the box of the ras_clk multiplexer's select pin, which
     # wraps round its two data pins, covered both trunk pins (4 of its 6
     # trunk violations). The room, 0.2 um, is the met1 landing's overhang
-    # of an li1 pin (0.06 um) and met1's spacing (0.14 um).
-    set dbu [$block getDbUnitsPerMicron]
+    # of an li1 pin (0.06 um) and met1's spacing (0.14 um). The pins of
+    # trunks that a later group routes are guarded too, and on met3 and
+    # met4 wherever they stand, so that their via stacks have room: in a
+    # trial a trunk of the first group ran its met4 over the input pin of
+    # its own driver, and the trunk on that pin was left with three met4
+    # spacing violations. The pins of earlier groups are not guarded,
+    # since their wires already stand on them.
     set room [expr {int(0.2 * $dbu)}]
     set bucket [expr {10 * $dbu}]
     set cells [dict create]
@@ -190,9 +453,9 @@ proc block_lower_layers {trunks halo} {
             }
         }
     }
-    set trunk_names [dict create]
-    foreach net $trunks {
-        dict set trunk_names [$net getName] 1
+    set free_names [dict create]
+    foreach net [concat $nets $routed] {
+        dict set free_names [$net getName] 1
     }
     set guarded [dict create]
     foreach window $windows {
@@ -205,7 +468,7 @@ proc block_lower_layers {trunks halo} {
                 foreach inst [dict get $cells "$bx $by"] {
                     foreach iterm [$inst getITerms] {
                         set net [$iterm getNet]
-                        if {$net eq "NULL" || [$net isSpecial] || [dict exists $trunk_names [$net getName]]} {
+                        if {$net eq "NULL" || [$net isSpecial] || [dict exists $free_names [$net getName]]} {
                             continue
                         }
                         set box [$iterm getBBox]
@@ -218,22 +481,39 @@ proc block_lower_layers {trunks halo} {
                             lappend boxes [list [expr {$sx0 - $room}] [expr {$sy0 - $room}] \
                                                 [expr {$sx1 + $room}] [expr {$sy1 + $room}]]
                         }
-                        dict set guarded "[$inst getName]/[[$iterm getMTerm] getName]" $boxes
+                        dict set guarded "[$inst getName]/[[$iterm getMTerm] getName]" [list {met1 met2} $boxes]
                     }
                 }
             }
         }
     }
     set shapes 0
-    dict for {name boxes} $guarded {
+    foreach net $later {
+        foreach iterm [$net getITerms] {
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set boxes {}
+            foreach shape [pin_shapes $iterm] {
+                lassign $shape layer sx0 sy0 sx1 sy1
+                lappend boxes [list [expr {$sx0 - $room}] [expr {$sy0 - $room}] \
+                                    [expr {$sx1 + $room}] [expr {$sy1 + $room}]]
+            }
+            set layers {met3 met4}
+            if {[dict exists $guarded $name]} {
+                set layers {met1 met2 met3 met4}
+            }
+            dict set guarded $name [list $layers $boxes]
+        }
+    }
+    dict for {name guard} $guarded {
+        lassign $guard layers boxes
         foreach box $boxes {
-            foreach layer {met1 met2} {
+            foreach layer $layers {
                 lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
             }
             incr shapes
         }
     }
-    utl::report "Other nets' pins guarded inside the windows: [dict size $guarded], $shapes pin shapes"
+    utl::report "Pins guarded, of other nets inside the windows and of later groups: [dict size $guarded], $shapes pin shapes"
     return $obstructions
 }
 
@@ -251,100 +531,106 @@ proc block_lower_layers {trunks halo} {
 # load pin of a trunk net that spans more than 300 um gets a diode beside the
 # side of its cell nearer the pin before the trunks are routed, and the
 # router joins it to the pin inside the pin's window, on met1. Pins still
-# over the ratio after the routing get diodes in a new session (below).
-# Gate pins over the antenna ratio in a check_antennas report, each with the
-# largest partial ratio over its limit
-proc antenna_pins {report} {
+# over the ratio after the routing get diodes in a new round (below).
+# Gate pins within MARGIN (%) of an antenna ratio in a verbose check_antennas
+# report, each with its largest ratio over that mark
+proc antenna_pins {report margin} {
     set pins {}
     set handle [open $report]
     set pin ""
-    set ratio 0
+    set ratio ""
     foreach line [split [read $handle] "\n"] {
         if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
             set pin $name
-        } elseif {[regexp {Partial area ratio:\s+([0-9.]+)} $line -> value]} {
+        } elseif {[regexp {(Partial|Cumulative) area ratio:\s+([0-9.]+)} $line -> kind value]} {
             set ratio $value
-        } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
-            if {![dict exists $pins $pin] || [dict get $pins $pin] < $ratio} {
-                dict set pins $pin $ratio
+        } elseif {[regexp {Required ratio:\s+([0-9.]+)} $line -> limit] && $pin ne "" && $ratio ne ""} {
+            if {$limit > 0 && $ratio > $limit * (1 - $margin / 100.0)} {
+                if {![dict exists $pins $pin] || [dict get $pins $pin] < $ratio} {
+                    dict set pins $pin $ratio
+                }
             }
+            set ratio ""
         }
     }
     close $handle
     return $pins
 }
 
-set antenna_diode sky130_fd_sc_hd__diode_2
-set diode_span 300
-set diode_master [[ord::get_db] findMaster $antenna_diode]
-set added 0
-foreach net $trunks {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
-    }
-    foreach term [$net getBTerms] {
-        foreach pin [$term getBPins] {
-            set box [$pin getBBox]
+# Diodes and cell moves are made in the first session of a round, and the
+# later sessions find them in the previous group's database.
+if {$group == 1} {
+    set antenna_diode sky130_fd_sc_hd__diode_2
+    set diode_span 300
+    set diode_master [[ord::get_db] findMaster $antenna_diode]
+    set added 0
+    foreach net $trunks {
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
             lappend xs [$box xMin] [$box xMax]
             lappend ys [$box yMin] [$box yMax]
         }
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= $diode_span * $dbu} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
+        foreach term [$net getBTerms] {
+            foreach pin [$term getBPins] {
+                set box [$pin getBBox]
+                lappend xs [$box xMin] [$box xMax]
+                lappend ys [$box yMin] [$box yMax]
+            }
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= $diode_span * $dbu} {
             continue
         }
-        set box [[$iterm getInst] getBBox]
-        set pin_box [$iterm getBBox]
-        set left [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 < ([$box xMin] + [$box xMax]) / 2}]
-        set diode [odb::dbInst_create $block $diode_master "trunk_antenna_$added"]
-        [$diode findITerm DIODE] connect $net
-        $diode setLocation [expr {$left ? [$box xMin] - [$diode_master getWidth] : [$box xMax]}] [$box yMin]
-        $diode setPlacementStatus PLACED
-        incr added
-    }
-}
-
-# Gate pins that an earlier session of this stage found over the ratio get
-# one diode more than their ratio calls for, at 2,000 a diode.
-set pins_file $::env(TRUNK_ANTENNA_PINS)
-if {[file exists $pins_file]} {
-    set handle [open $pins_file]
-    foreach {pin ratio} [read $handle] {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-            set iterm [$block findITerm [string map {\\ {}} $pin]]
-        }
-        if {$iterm eq "NULL"} {
-            utl::error FLW 52 "$pins_file names pin $pin, which is not in the block"
-        }
-        set box [[$iterm getInst] getBBox]
-        set pin_box [$iterm getBBox]
-        set left [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 < ([$box xMin] + [$box xMax]) / 2}]
-        for {set count 0} {$count <= int(ceil($ratio / 2000.0))} {incr count} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set box [[$iterm getInst] getBBox]
+            set pin_box [$iterm getBBox]
+            set left [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 < ([$box xMin] + [$box xMax]) / 2}]
             set diode [odb::dbInst_create $block $diode_master "trunk_antenna_$added"]
-            [$diode findITerm DIODE] connect [$iterm getNet]
-            set x [expr {$left ? [$box xMin] - ($count + 1) * [$diode_master getWidth] : [$box xMax] + $count * [$diode_master getWidth]}]
-            $diode setLocation $x [$box yMin]
+            [$diode findITerm DIODE] connect $net
+            $diode setLocation [expr {$left ? [$box xMin] - [$diode_master getWidth] : [$box xMax]}] [$box yMin]
             $diode setPlacementStatus PLACED
             incr added
         }
     }
-    close $handle
+
+    # Gate pins that an earlier round of this stage found over the ratio get
+    # one diode more than their ratio calls for, at 2,000 a diode.
+    if {[file exists $pins_file]} {
+        set handle [open $pins_file]
+        foreach {pin ratio} [read $handle] {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} {
+                set iterm [$block findITerm [string map {\\ {}} $pin]]
+            }
+            if {$iterm eq "NULL"} {
+                utl::error FLW 52 "$pins_file names pin $pin, which is not in the block"
+            }
+            set box [[$iterm getInst] getBBox]
+            set pin_box [$iterm getBBox]
+            set left [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 < ([$box xMin] + [$box xMax]) / 2}]
+            for {set count 0} {$count <= int(ceil($ratio / 2000.0))} {incr count} {
+                set diode [odb::dbInst_create $block $diode_master "trunk_antenna_$added"]
+                [$diode findITerm DIODE] connect [$iterm getNet]
+                set x [expr {$left ? [$box xMin] - ($count + 1) * [$diode_master getWidth] : [$box xMax] + $count * [$diode_master getWidth]}]
+                $diode setLocation $x [$box yMin]
+                $diode setPlacementStatus PLACED
+                incr added
+            }
+        }
+        close $handle
+    }
+    # The diodes are legalized with the padding that the later stages check
+    # (run r15's first global routing stopped on 98 cells that abutted them).
+    set_placement_padding -global -left $place_pad_left -right $place_pad_right
+    set_placement_padding -masters $tie_master -left 1 -right 1
+    detailed_placement
 }
-# The diodes are legalized with the padding that the later stages check
-# (run r15's first global routing stopped on 98 cells that abutted them).
-set_placement_padding -global -left $place_pad_left -right $place_pad_right
-set_placement_padding -masters $tie_master -left 1 -right 1
-detailed_placement
 
 # ----------------------------------------------------------------------------
 # Trunk cells clear of the met4 straps
@@ -497,50 +783,206 @@ proc clear_trunk_cells_of_straps {trunks clearance} {
     return $moved
 }
 
-set moved [clear_trunk_cells_of_straps $trunks $strap_clearance]
-detailed_placement
-foreach inst $moved {
-    $inst setPlacementStatus PLACED
+if {$group == 1} {
+    set moved [clear_trunk_cells_of_straps $trunks $strap_clearance]
+    detailed_placement
+    foreach inst $moved {
+        $inst setPlacementStatus PLACED
+    }
+    set near 0
+    set straps [met4_straps]
+    foreach net $trunks {
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            if {![[[$iterm getInst] getMaster] isBlock] && [near_strap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $straps $strap_clearance]} {
+                incr near
+            }
+        }
+    }
+    utl::report "Trunk cells moved clear of the met4 straps: [llength $moved]; trunk pins still within [expr {double($strap_clearance) / $dbu}] um of one: $near"
+    check_placement -verbose
+    utl::report "Trunk antenna diodes: $added, at the loads of trunk nets over $diode_span um and at the pins of $pins_file"
 }
-set near 0
-set straps [met4_straps]
-foreach net $trunks {
-    foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
-        if {![[[$iterm getInst] getMaster] isBlock] && [near_strap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $straps $strap_clearance]} {
-            incr near
+
+# ----------------------------------------------------------------------------
+# Trunk groups
+# ----------------------------------------------------------------------------
+
+# With every window open at once, a trunk at a hub rose through the window
+# of a neighbouring trunk's pin, beyond the reach that the routing layer
+# check allows a pin's stub (1,061 such shapes in a trial, trunk figure
+# 96.74%). The trunks are therefore routed in groups, with only the windows
+# of the group in hand open. Two trunks share a group only when each window
+# of one stands a global routing cell (6.9 um) or more from each window of
+# the other, in x or in y, so that no gcell holds windows of two trunks of
+# a group. The groups are a greedy colouring of the conflicts, the most
+# conflicted trunks first.
+set trunk_group_distance 6.9
+
+# Names of the trunk nets in groups, the windows (grown by HALO) of any two
+# nets of a group at least DISTANCE apart, both in DBU
+proc trunk_groups {trunks halo distance} {
+    set bucket [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set cells [dict create]
+    set conflicts [dict create]
+    foreach net $trunks {
+        set name [$net getName]
+        dict set conflicts $name {}
+        foreach box [trunk_windows [list $net] $halo] {
+            lassign $box x0 y0 x1 y1
+            for {set bx [expr {($x0 - $distance) / $bucket}]} {$bx <= ($x1 + $distance) / $bucket} {incr bx} {
+                for {set by [expr {($y0 - $distance) / $bucket}]} {$by <= ($y1 + $distance) / $bucket} {incr by} {
+                    dict lappend cells "$bx $by" [list $name $box]
+                }
+            }
+        }
+    }
+    dict for {key entries} $cells {
+        set count [llength $entries]
+        for {set i 0} {$i < $count} {incr i} {
+            lassign [lindex $entries $i] name box
+            lassign $box ax0 ay0 ax1 ay1
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                lassign [lindex $entries $j] other other_box
+                lassign $other_box bx0 by0 bx1 by1
+                if {$other ne $name && max($bx0 - $ax1, $ax0 - $bx1) < $distance && max($by0 - $ay1, $ay0 - $by1) < $distance} {
+                    dict lappend conflicts $name $other
+                    dict lappend conflicts $other $name
+                }
+            }
+        }
+    }
+    set order {}
+    dict for {name others} $conflicts {
+        dict set conflicts $name [lsort -unique $others]
+        lappend order [list $name [llength [dict get $conflicts $name]]]
+    }
+    set colours [dict create]
+    set groups {}
+    foreach entry [lsort -integer -decreasing -index 1 [lsort -index 0 $order]] {
+        set name [lindex $entry 0]
+        set taken {}
+        foreach other [dict get $conflicts $name] {
+            if {[dict exists $colours $other]} {
+                lappend taken [dict get $colours $other]
+            }
+        }
+        set colour 0
+        while {$colour in $taken} {
+            incr colour
+        }
+        dict set colours $name $colour
+        if {$colour == [llength $groups]} {
+            lappend groups {}
+        }
+        lset groups $colour end+1 $name
+    }
+    return $groups
+}
+
+set window [expr {int($trunk_pin_window * $dbu)}]
+if {$group == 1} {
+    set groups [trunk_groups $trunks $window [expr {int($trunk_group_distance * $dbu)}]]
+    dict set state groups $groups
+    dict set state violations {}
+    dict set state redraw {}
+    set sizes {}
+    foreach nets $groups {
+        lappend sizes [llength $nets]
+    }
+    utl::report "Trunk groups, round $round: [llength $groups], of [join $sizes {, }] nets"
+} else {
+    # The database must hold exactly the wires of the earlier groups. The
+    # session after the last group, if any, draws trunks again (below).
+    set groups [dict get $state groups]
+    set last [expr {[llength $groups] + ([llength [dict get $state redraw]] > 0)}]
+    if {$group > $last || [llength [concat {*}$groups]] != [llength $trunks]} {
+        utl::error FLW 55 "$state_file does not fit the database: group $group, [llength [concat {*}$groups]] of [llength $trunks] trunks in its groups"
+    }
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        foreach name [lindex $groups $index] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} {
+                utl::error FLW 56 "$state_file names $name, which is not a trunk of $group_db"
+            }
+            if {([$net getWire] ne "NULL") != ($index < $group - 1)} {
+                utl::error FLW 57 "Trunk $name of group [expr {$index + 1}] is [expr {[$net getWire] eq "NULL" ? "not routed" : "routed"}] in $group_db before group $group"
+            }
         }
     }
 }
-utl::report "Trunk cells moved clear of the met4 straps: [llength $moved]; trunk pins still within [expr {double($strap_clearance) / $dbu}] um of one: $near"
-check_placement -verbose
-utl::report "Trunk antenna diodes: $added, at the loads of trunk nets over $diode_span um and at the pins of $pins_file"
-
-set window [expr {int($trunk_pin_window * $dbu)}]
-set obstructions [block_lower_layers $trunks $window]
 
 # ----------------------------------------------------------------------------
-# Global and detailed routing of the trunks
+# Global and detailed routing of the group
 # ----------------------------------------------------------------------------
+
+# A trunk that a group leaves in a violation with another trunk is drawn
+# again after the last group, in a session of its own, with every other
+# trunk fixed. No trunk pin is guarded then, since every other trunk
+# already stands on its pins. In a trial on run r17's trees, a trunk of
+# the second group ran its met4 round three sides of an input pin of the
+# third group, under a met5 strap, and the guard of the buffer's output pin
+# (fourth group) closed the fourth side, so the trunk of the input pin was
+# left with a met4 short. Larger guards on met3 and met4 (1.0 um round the
+# later groups' pins) left the first group with six shorts to the met4
+# straps and 42 violations against the guards instead.
+set redraw [dict get $state redraw]
+if {$group <= [llength $groups]} {
+    set group_names [lindex $groups [expr {$group - 1}]]
+    set routed_names [concat {*}[lrange $groups 0 [expr {$group - 2}]]]
+    set later_names [concat {*}[lrange $groups $group end]]
+} else {
+    set group_names $redraw
+    set routed_names {}
+    foreach name [concat {*}$groups] {
+        if {$name ni $redraw} {
+            lappend routed_names $name
+        }
+    }
+    set later_names {}
+}
+set group_nets {}
+foreach name $group_names {
+    set net [$block findNet $name]
+    if {$group > [llength $groups]} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend group_nets $net
+}
+set window_count [llength [trunk_windows $group_nets $window]]
+
+# The detailed router rips up and redraws a net without guides that takes
+# part in a violation. In a trial, trunks of the first group redrawn so in
+# the second group's session ran through that group's open windows, and one
+# was left open (DRT-0206 in the third session). The router leaves FIXED
+# wires alone, so the earlier groups' wires are FIXED while a group routes.
+# Marking the nets do-not-touch, or FIXED as whole nets, did not hold them.
+set routed_nets {}
+foreach name $routed_names {
+    lappend routed_nets [$block findNet $name]
+}
+set_path_type $routed_nets FIXED
+set later_nets {}
+foreach name $later_names {
+    lappend later_nets [$block findNet $name]
+}
+set obstructions [block_lower_layers $group_nets $routed_nets $later_nets $window]
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_min_layer-$clock_max_layer -clock $clock_min_layer-$clock_max_layer
-
-proc route_trunk_nets {trunks} {
-    global report_dir route_end_iteration
-    foreach net $trunks {
-        grt::add_net_to_route $net
-    }
-    global_route -congestion_iterations 20 -allow_congestion -verbose \
-        -congestion_report_file $report_dir/5_0_trunks_congestion.rpt
-    detailed_route -droute_end_iter $route_end_iteration -or_seed 42 -verbose 1 \
-        -output_drc $report_dir/5_0_trunks_drc.rpt
+foreach net $group_nets {
+    grt::add_net_to_route $net
 }
-
-route_trunk_nets $trunks
+set drc_report $report_dir/5_0_trunks_group${group}_drc.rpt
+file delete $drc_report
+global_route -congestion_iterations 20 -allow_congestion -verbose \
+    -congestion_report_file $report_dir/5_0_trunks_group${group}_congestion.rpt
+detailed_route -droute_end_iter $route_end_iteration -or_seed 42 -verbose 1 \
+    -output_drc $drc_report
 foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
 }
+set_path_type $routed_nets ROUTED
 
 # A trunk that the router or the antenna check leaves in a violation stays
 # so, since no later stage routes it; the counts are printed and the reports
@@ -548,48 +990,141 @@ foreach obstruction $obstructions {
 # Violations against the blockages of this stage alone (the lower layers
 # outside the windows, other nets' pins) are counted apart: the blockages
 # are gone once the trunks are routed, and a guard's room is more than the
-# spacing that the pin under it needs.
-set handle [open $report_dir/5_0_trunks_drc.rpt]
-set violations 0
-set against_blockages 0
+# spacing that the pin under it needs. The violations of a trunk that is
+# drawn again are counted in that session instead.
+if {![file exists $drc_report]} {
+    utl::error FLW 58 "Detailed routing of trunk group $group wrote no report $drc_report"
+}
+set found {}
+set handle [open $drc_report]
 foreach line [split [read $handle] "\n"] {
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        incr violations
-        set others [regsub -all {obstruction:\s*} $sources ""]
-        if {[string match *obstruction* $sources] && [llength [regexp -all -inline {net:\S+} $others]] == 1} {
-            incr against_blockages
+        set names [lsort -unique [regsub -all {net:} [regexp -all -inline {net:\S+} $sources] ""]]
+        set trunk_names {}
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+                lappend trunk_names $name
+            }
         }
+        set count [llength [regexp -all -inline {net:\S+} $sources]]
+        set blockage [expr {[string match *obstruction* $sources] && $count == 1}]
+        lappend found [list $names $trunk_names $blockage]
     }
 }
 close $handle
-set antenna_nets [check_antennas -report_file $report_dir/5_0_trunks_antenna.rpt]
-utl::report "Trunk routing: $violations router violations ($against_blockages of them against this stage's blockages only), $antenna_nets antenna nets"
 
-# Diodes cannot be wired into trunks once routed in this session (section
-# above), so the pins over the ratio are written out and the stage starts a
-# new session from the tree stage's database, which puts diodes at them and
-# routes the trunks again (the Makefile runs up to three sessions).
-if {$antenna_nets > 0 && $::env(TRUNK_SESSION) < 3} {
+set violations 0
+set against_blockages 0
+set between_trunks {}
+foreach violation $found {
+    lassign $violation names trunk_names blockage
+    incr violations
+    incr against_blockages $blockage
+    if {[llength $trunk_names] > 1} {
+        foreach name $trunk_names {
+            if {$name in $group_names} {
+                lappend between_trunks $name
+            }
+        }
+    }
+}
+set between_trunks [lsort -unique $between_trunks]
+if {$group <= [llength $groups]} {
+    utl::report "Trunk group $group of [llength $groups], round $round: [llength $group_nets] nets, $window_count windows, $violations router violations ($against_blockages of them against this stage's blockages only)"
+} else {
+    utl::report "Trunks drawn again, round $round: [llength $group_nets] nets, $window_count windows, $violations router violations ($against_blockages of them against this stage's blockages only)"
+}
+if {[llength $between_trunks] && $group <= [llength $groups]} {
+    utl::report "Trunks in a violation with another trunk, drawn again after the last group: [join $between_trunks {, }]"
+    dict set state redraw [concat [dict get $state redraw] $between_trunks]
+    set kept [list 0 0]
+    foreach violation $found {
+        lassign $violation names trunk_names blockage
+        set drawn 0
+        foreach name $names {
+            if {$name in $between_trunks} {
+                set drawn 1
+            }
+        }
+        if {!$drawn} {
+            lset kept 0 [expr {[lindex $kept 0] + 1}]
+            lset kept 1 [expr {[lindex $kept 1] + $blockage}]
+        }
+    }
+    dict lappend state violations $kept
+} else {
+    if {[llength $between_trunks]} {
+        utl::warn FLW 63 "Trunks still in a violation with another trunk after being drawn again: [join $between_trunks {, }]"
+    }
+    dict lappend state violations [list $violations $against_blockages]
+}
+
+# Routed groups keep no guides, and the later sessions hold their wires
+foreach net $group_nets {
+    $net clearGuides
+}
+if {$group < [llength $groups] || ($group == [llength $groups] && [llength [dict get $state redraw]])} {
+    write_db $group_db
+    dict set state group [expr {$group + 1}]
+    save_state $state
+    exit 3
+}
+
+# ----------------------------------------------------------------------------
+# Antenna check
+# ----------------------------------------------------------------------------
+
+set violations 0
+set against_blockages 0
+foreach counts [dict get $state violations] {
+    incr violations [lindex $counts 0]
+    incr against_blockages [lindex $counts 1]
+}
+set antenna_nets [check_antennas -verbose -report_file $report_dir/5_0_trunks_antenna.rpt]
+
+# The antenna repair of global routing (global_route.tcl) keeps a margin
+# below every ratio, and it stops (ODB-0373) when it would connect a diode
+# to a trunk, which is do-not-touch by then. The pins within that margin
+# therefore get diodes here too. In a trial on run r17's trees, two trunk
+# input pins stood at 308 and 326 against a side-area ratio of 400, and
+# global routing stopped on the first.
+set pins [antenna_pins $report_dir/5_0_trunks_antenna.rpt $antenna_margin]
+if {$antenna_nets > 0 && ![dict size $pins]} {
+    utl::error FLW 59 "check_antennas found $antenna_nets antenna nets, but no pin over the ratio was read from its report"
+}
+utl::report "Trunk routing, round $round: $violations router violations ($against_blockages of them against this stage's blockages only), $antenna_nets antenna nets, [dict size $pins] gate pins within $antenna_margin% of a ratio"
+
+# Diodes cannot be wired into trunks once routed (antenna diodes, above),
+# so those pins are written out and a new round starts from the tree
+# stage's database, which puts diodes at them and routes every group again
+# (up to three rounds).
+if {[dict size $pins] && $round < 3} {
     set handle [open $pins_file a]
-    dict for {pin ratio} [antenna_pins $report_dir/5_0_trunks_antenna.rpt] {
+    dict for {pin ratio} $pins {
         puts $handle "$pin $ratio"
     }
     close $handle
-    utl::report "Trunk session $::env(TRUNK_SESSION): antenna pins written to $pins_file, routing again"
+    save_state [list round [expr {$round + 1}] group 1]
+    utl::report "Trunk round $round: antenna pins written to $pins_file, routing again"
     exit 3
+}
+if {[dict size $pins]} {
+    utl::warn FLW 64 "Trunk gate pins within $antenna_margin% of an antenna ratio after the last round, where global routing's antenna repair stops: [join [dict keys $pins] {, }]"
 }
 
 # ----------------------------------------------------------------------------
 # Trunks kept
 # ----------------------------------------------------------------------------
 
-# Without guides the later routers leave a trunk's wires as they are, and the
-# resizer leaves its nets alone. Every cell with a pin on a trunk is locked,
-# since a move would part it from the trunk's wire; the incremental global
-# router also stopped on a signal 11 when the legalizer moved a cell of a
-# net that it does not route. The cells themselves are not marked
-# do-not-touch: repair_design then stopped (RSZ-3006) on the enable net of a
-# clock gate, which it could not buffer (run r15's first global routing).
+# Without guides the later routers leave a trunk's wires as they are unless
+# a violation involves them (see the groups above), and the resizer leaves
+# its nets alone. Every cell with a pin on a trunk is locked, since a move
+# would part it from the trunk's wire; the incremental global router also
+# stopped on a signal 11 when the legalizer moved a cell of a net that it
+# does not route. The cells themselves are not marked do-not-touch:
+# repair_design then stopped (RSZ-3006) on the enable net of a clock gate,
+# which it could not buffer (run r15's first global routing).
 set locked 0
 foreach net $trunks {
     $net clearGuides
@@ -605,3 +1140,4 @@ foreach net $trunks {
 utl::report "Cells on the trunks locked: $locked"
 
 write_db $::env(OUT_DB)
+file delete $state_file $group_db
