@@ -167,6 +167,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 if {$phase eq "repair" && $::env(GRT_REPAIR)} {
+    # insert_buffer legalizes each buffer, and stops on a floating-point
+    # exception (signal 8, in the legalizer's macro test) until the
+    # legalizer has run once in the session; the placement is legal, so
+    # this run moves nothing.
+    detailed_placement
     buffer_far_sram_inputs $sram_input_buffer_distance $sram_input_buffer_master $sram_input_buffer_offset
     estimate_parasitics -global_routing
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
