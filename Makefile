@@ -150,13 +150,17 @@ trunks_pins   := $(BUILD_DIR)/5_0_trunks_antenna_pins.txt
 trunks_state  := $(BUILD_DIR)/5_0_trunks_state.txt
 trunks_group_db := $(BUILD_DIR)/5_0_trunks_group.odb
 
+# At most three rounds of every group and a session that draws trunks again
+TRUNK_SESSIONS ?= 30
+
 trunks: shift
 	$(STAGE) 5_0_trunks $(trunks_db) flow/route_trunks.tcl $(SETTINGS) $(shift_db) -- \
-	    sh -c 'rm -f $(trunks_db) $(trunks_pins) $(trunks_state) $(trunks_group_db); status=3; \
-	        while [ $$status -eq 3 ]; do \
+	    sh -c 'rm -f $(trunks_db) $(trunks_pins) $(trunks_state) $(trunks_group_db); status=3; sessions=0; \
+	        while [ $$status -eq 3 ] && [ $$sessions -lt $(TRUNK_SESSIONS) ]; do sessions=$$((sessions + 1)); \
 	        env IN_DB=$(shift_db) OUT_DB=$(trunks_db) TRUNK_ANTENNA_PINS=$(trunks_pins) \
 	            TRUNK_STATE=$(trunks_state) TRUNK_GROUP_DB=$(trunks_group_db) \
-	            $(OPENROAD) flow/route_trunks.tcl; status=$$?; done; exit $$status'
+	            $(OPENROAD) flow/route_trunks.tcl; status=$$?; done; \
+	        if [ $$status -eq 3 ]; then echo "5_0_trunks: still unfinished after $(TRUNK_SESSIONS) sessions"; exit 1; fi; exit $$status'
 
 # Global routing in two sessions: repair on the routed estimate, then the
 # final routing of the repaired placement (global_route.tcl)
@@ -412,6 +416,8 @@ check-own-bad:
 	    CHECK_RESULTS=build/own_sim/bad_context $(OPENROAD) scripts/check_context.tcl
 	! env IN_DB=$(CHECK_DB) $(OPENROAD) tests/cases/bad_trunk_wire.tcl > build/own_sim/bad_trunk_wire.log 2>&1
 	grep -q FLW-0070 build/own_sim/bad_trunk_wire.log
+	env IN_DB=$(CHECK_DB) $(OPENROAD) tests/cases/bad_trunk_spacing.tcl > build/own_sim/bad_trunk_spacing.log 2>&1
+	grep -q "^bad_trunk_spacing: 1 pairs" build/own_sim/bad_trunk_spacing.log
 
 # Clock slew, insertion delay and skew, one session a mode and corner
 check-clock-tree:

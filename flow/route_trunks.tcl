@@ -245,85 +245,10 @@ proc pin_shapes {iterm} {
     return $shapes
 }
 
-# The steps of a wire as the decoder gives them, each a list that starts with
-# path, rule, point, via, techvia or rect. The patches that the router adds
-# for the minimum area of a via's landing (rect) hang on the last point. The
-# decoder cannot hand their offsets to Tcl, so they are read from the four
-# operands that follow each patch's opcode (14) in the wire itself.
-proc wire_steps {wire} {
-    set offsets {}
-    for {set index 0} {$index < [$wire length]} {incr index} {
-        if {([$wire getOpcode $index] & 31) == 14} {
-            set offset {}
-            for {set operand $index} {$operand < $index + 4} {incr operand} {
-                lappend offset [$wire getData $operand]
-            }
-            lappend offsets $offset
-        }
-    }
-    set steps {}
-    set patches 0
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-        if {$opcode == $::odb::dbWireDecoder_PATH} {
-            lappend steps [list path [$decoder getLayer]]
-        } elseif {$opcode == $::odb::dbWireDecoder_RULE} {
-            lappend steps [list rule [$decoder getRule]]
-        } elseif {$opcode == $::odb::dbWireDecoder_POINT} {
-            lappend steps [list point {*}[$decoder getPoint]]
-        } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
-            lappend steps [list point {*}[$decoder getPoint_ext]]
-        } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
-            lappend steps [list via [$decoder getVia]]
-        } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
-            lappend steps [list techvia [$decoder getTechVia]]
-        } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
-            lappend steps [list rect [$decoder getLayer] {*}[lindex $offsets $patches]]
-            incr patches
-        } else {
-            utl::error FLW 60 "[[$wire getNet] getName] has wire opcode $opcode, which the trunk stage does not read"
-        }
-    }
-    if {$patches != [llength $offsets]} {
-        utl::error FLW 61 "[[$wire getNet] getName] has [llength $offsets] patch opcodes but $patches decoded patches"
-    }
-    return $steps
-}
-
-# The wires of NETS written again with every path of wire type TYPE
-proc set_path_type {nets type} {
-    foreach net $nets {
-        set wire [$net getWire]
-        set steps [wire_steps $wire]
-        set encoder [odb::dbWireEncoder]
-        $encoder begin $wire
-        set layer ""
-        foreach step $steps {
-            set kind [lindex $step 0]
-            if {$kind eq "rule"} {
-                if {$layer eq ""} {
-                    utl::error FLW 62 "[$net getName] has a wire rule that starts no path"
-                }
-                $encoder newPath $layer $type [lindex $step 1]
-                set layer ""
-                continue
-            }
-            if {$layer ne ""} {
-                $encoder newPath $layer $type
-                set layer ""
-            }
-            switch $kind {
-                path    { set layer [lindex $step 1] }
-                point   { $encoder addPoint {*}[lrange $step 1 end] }
-                via     { $encoder addVia [lindex $step 1] }
-                techvia { $encoder addTechVia [lindex $step 1] }
-                rect    { $encoder addRect {*}[lrange $step 2 end] }
-            }
-        }
-        $encoder end
-    }
-}
+# The steps of a wire (wire_steps) and the wire types of the trunks
+# (set_trunk_wire_type), with obstructions over the fixed trunks' shapes on
+# met4 and met5, are those of the later routers.
+source [file join [file dirname [info script]] trunk_wires.tcl]
 
 # Shapes on met1 to met3 of the wires and pins of NETS, by layer, each grown
 # by the spacing that the router keeps to a blockage
@@ -961,7 +886,7 @@ set routed_nets {}
 foreach name $routed_names {
     lappend routed_nets [$block findNet $name]
 }
-set_path_type $routed_nets FIXED
+set_trunk_wire_type $routed_nets FIXED
 set later_nets {}
 foreach name $later_names {
     lappend later_nets [$block findNet $name]
@@ -982,7 +907,7 @@ detailed_route -droute_end_iter $route_end_iteration -or_seed 42 -verbose 1 \
 foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
 }
-set_path_type $routed_nets ROUTED
+set_trunk_wire_type $routed_nets ROUTED
 
 # A trunk that the router or the antenna check leaves in a violation stays
 # so, since no later stage routes it; the counts are printed and the reports
@@ -1029,6 +954,21 @@ foreach violation $found {
         }
     }
 }
+# The router's report leaves out spacing between two trunks that it read
+# back rather than drew (trunk_wires.tcl): run r19's trunk stage ended with
+# 34 pairs of trunks closer than the met5 spacing, by their shapes as
+# drawn, between groups, and run r18's single session with one. Such pairs
+# are found on the drawn shapes, and the group's trunks among them are
+# drawn again too.
+set spacing_pairs [trunk_spacing_violations [concat $routed_nets $group_nets]]
+foreach pair [dict keys $spacing_pairs] {
+    foreach name $pair {
+        if {$name in $group_names} {
+            lappend between_trunks $name
+        }
+    }
+}
+utl::report "Trunk pairs closer than their layer's spacing by the shapes drawn, this group's and the earlier: [dict size $spacing_pairs]"
 set between_trunks [lsort -unique $between_trunks]
 if {$group <= [llength $groups]} {
     utl::report "Trunk group $group of [llength $groups], round $round: [llength $group_nets] nets, $window_count windows, $violations router violations ($against_blockages of them against this stage's blockages only)"
@@ -1082,6 +1022,16 @@ foreach counts [dict get $state violations] {
     incr against_blockages [lindex $counts 1]
 }
 set antenna_nets [check_antennas -verbose -report_file $report_dir/5_0_trunks_antenna.rpt]
+
+# Trunk spacing over every trunk, written out for the run's record
+set spacing_pairs [trunk_spacing_violations $trunks]
+set handle [open $report_dir/5_0_trunks_spacing.rpt w]
+puts $handle "trunk pairs closer than their layer's spacing, by the shapes drawn: [dict size $spacing_pairs]"
+dict for {pair where} $spacing_pairs {
+    puts $handle "$pair $where"
+}
+close $handle
+utl::report "Trunk pairs closer than their layer's spacing after the last group: [dict size $spacing_pairs]"
 
 # The antenna repair of global routing (global_route.tcl) keeps a margin
 # below every ratio, and it stops (ODB-0373) when it would connect a diode

@@ -134,6 +134,70 @@ proc destroy_trunk_obstructions {} {
     set ::trunk_obstructions {}
 }
 
+# Pairs of trunks whose shapes on met4 or met5, as drawn, stand closer than
+# the layer's spacing for the wider of the two shapes (the LEF's spacing
+# tables have a single parallel run length). The router keeps that spacing
+# to a wire that it draws, but not between trunks that it reads back: run
+# r18's trunk stage left clk_stk_region_117_net's met5 jog 1.0 um from
+# clk_stk_s2_31_net's met5, where 1.6 um is needed, and reported nothing,
+# while the sign-off routing check found it (runs/r18_route.rst, section
+# 6). Returns a dict from each pair of names, sorted, to the layer and the
+# box between the two shapes (DBU).
+set trunk_spacing_bin 50000
+proc trunk_spacing_violations {nets} {
+    set tech [ord::get_db_tech]
+    set boxes {}
+    foreach net $nets {
+        foreach shape [trunk_layer_shapes [list $net]] {
+            lassign $shape layer x0 y0 x1 y1
+            lappend boxes [list [$layer getName] $x0 $y0 $x1 $y1 [$net getName]]
+        }
+    }
+    # Boxes in square bins, each grown by the layer's largest spacing
+    set bins {}
+    set index 0
+    foreach box $boxes {
+        lassign $box layer_name x0 y0 x1 y1
+        set reach [[$tech findLayer $layer_name] getSpacing 100000000 100000000]
+        for {set bx [expr {($x0 - $reach) / $::trunk_spacing_bin}]} {$bx <= ($x1 + $reach) / $::trunk_spacing_bin} {incr bx} {
+            for {set by [expr {($y0 - $reach) / $::trunk_spacing_bin}]} {$by <= ($y1 + $reach) / $::trunk_spacing_bin} {incr by} {
+                dict lappend bins "$layer_name $bx $by" $index
+            }
+        }
+        incr index
+    }
+    set pairs {}
+    set seen {}
+    dict for {key members} $bins {
+        set layer [$tech findLayer [lindex $key 0]]
+        set count [llength $members]
+        for {set i 0} {$i < $count} {incr i} {
+            set a [lindex $members $i]
+            lassign [lindex $boxes $a] - ax0 ay0 ax1 ay1 a_name
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                set b [lindex $members $j]
+                lassign [lindex $boxes $b] - bx0 by0 bx1 by1 b_name
+                if {$a_name eq $b_name || [dict exists $seen "$a $b"]} {
+                    continue
+                }
+                dict set seen "$a $b" 1
+                set dx [expr {max(0, $bx0 - $ax1, $ax0 - $bx1)}]
+                set dy [expr {max(0, $by0 - $ay1, $ay0 - $by1)}]
+                set width [expr {max(min($ax1 - $ax0, $ay1 - $ay0), min($bx1 - $bx0, $by1 - $by0))}]
+                set spacing [$layer getSpacing $width 0]
+                if {$dx * $dx + $dy * $dy >= $spacing * $spacing} {
+                    continue
+                }
+                set pair [lsort [list $a_name $b_name]]
+                set xs [lsort -integer [list [expr {min($ax1, $bx1)}] [expr {max($ax0, $bx0)}]]]
+                set ys [lsort -integer [list [expr {min($ay1, $by1)}] [expr {max($ay0, $by0)}]]]
+                dict set pairs $pair [list [$layer getName] [lindex $xs 0] [lindex $ys 0] [lindex $xs 1] [lindex $ys 1]]
+            }
+        }
+    }
+    return $pairs
+}
+
 # Every path of each net's wire written again with wire type TYPE; FIXED
 # also puts the obstructions over the trunk shapes, ROUTED takes them away.
 proc set_trunk_wire_type {nets type} {
