@@ -475,7 +475,17 @@ guides or none: in run r17 detailed routing so took 1,350 um of
 double-width trunk wire away, and the antenna stage's routing round, after
 the antenna repair had given the trunks guides, left five of them open
 (DRT-0206). A trial on run r12's placement routed 9,233 signal nets round
-the trunks with no violation between a signal and a trunk. Signal nets,
+the trunks with no violation between a signal and a trunk. The router reads
+a fixed trunk wire at the layer's default width, not at the double width
+drawn: run r18's final database held 61 signal wires on met4 that kept the
+spacing to a 0.3 um wide trunk but not to the 0.6 um one, which its router
+never reported and the sign-off routing check found. So while the trunk
+wires are FIXED, each of their shapes on met4 and met5, wire and via metal,
+is also an obstruction at the size drawn, which the router keeps its
+spacing to; the obstructions go again when the wires are written ROUTED,
+so no later stage or view sees them (from commit 4d9662f). A routing pass
+with them on run r18's final database went from 106 violations after its
+first iteration to none in 8 minutes. Signal nets,
 leaf clock nets included, route on met1 to met4 in every stage, so met5
 carries only the trunks and the supply. The
 ECO's and the fix stage's routers, which until run r12 removed every
@@ -495,7 +505,17 @@ a trial with the macros 1.1 um lower left 4 of the 171. The global router
 keeps a margin on the lower layers (25% on met1, 20% on met2, 10% on met3
 and met4). Slew, capacitance, setup and hold are repaired on the global
 routes' parasitics before detailed routing (5_1_repair), and the repaired
-placement is routed again in a session of its own (5_1_grt): run r15c's
+placement is routed again in a session of its own (5_1_grt). Before that
+repair, every SRAM data, address and control input whose driver stands
+more than 20 um away gets a buffer 5 um outside the SRAM beside its pin
+(buf_4), so that the long wire ends on the buffer's input and the SRAM pin
+keeps a short net, and the repair puts repeaters on any wire longer than
+500 um (from commit 550e313): run r18's final database held signal nets of
+over 1,000 um with no repeater, such as 902 um of met4 from a buf_16 to
+g_ob[0]'s din0[0], which sign-off found over the antenna ratio with 32
+diodes piled up on it, and 51 pins over the slew limit at ss_100C_1v60 on
+such nets; 284 of the 460 SRAM inputs had their driver more than 20 um
+away (median 224 um). Run r15c's
 single session stopped in the incremental reroute after the repair on a
 gcell edge whose usage went below zero (GRT-0228), and a second full
 global routing in one session crashes. Antenna diodes go in after that
@@ -544,6 +564,17 @@ ECO's router, routing trunks with their guides, rewrote pieces of the
 double-width trunk wires and left six trunk nets open in runs r07 and r08,
 so until run r12 it routed every trunk net afresh; from run r15 the trunks
 have no guides and keep their wires.
+
+The ECO also buffers clock pins on long leaf nets (from commit bfe3563):
+each register, gate or SRAM clock pin over 0.30 ns in its reading (the
+flow's extraction reads these pins about 0.05 ns above the clock tree
+check) on a net that is not a trunk gets a clkbuf_8, one for each net,
+halfway between the net's driver and the centre of those pins, so that
+each of the two wires is half as long, and the timing repair after it sees
+the buffers. In run r18's final database three clock gates' clock inputs
+read 0.353 to 0.354 ns in the clock tree check against the specification's
+0.35 ns, all on one leaf net whose clkbuf_16 stood about 770 um away; a
+trial on that database buffered them and a fourth gate at 0.32 ns.
 
 The fix stage (5_4_fix) works on the extraction of the ECO's routed
 database, in one session, and its router then runs as the ECO's does. It

@@ -282,3 +282,49 @@ clock inputs of three clock gates at 0.353 to 0.354 ns against 0.35 ns
 mode, slow corner); run r12's routed trees had 212 pins over, up to
 0.527 ns, and stk_clk skew 1.02 ns. The kit's DRC deck was still running
 when this record was written.
+
+7. Trials on the final database
+===============================
+
+Three trials ran on run r18's final database after its record above, in
+scratch sessions, with the flow of this section's commits.
+
+Obstructions over the fixed trunks. With every trunk wire written FIXED
+and an obstruction over each of the trunks' met4 and met5 shapes at the
+size drawn (7,970 obstructions over 637 trunks; commit 4d9662f), the
+kit's router, run on the whole database as the ECO's router runs
+(12 threads), counted 106 violations after its first iteration and none
+after its seventh, in 4 minutes 39 seconds of routing. Its own check of
+the same database in a scratch session (drt::check_drc) lists each trunk
+wire as a short with its own obstruction, at the default width (a 0.3 um
+wide box inside the 0.6 um trunk), which confirms how the router reads
+the fixed trunks; in routing those fixed-against-fixed pairs are not
+counted. The trial's database was not taken further.
+
+Views. The views stage with the reset pins timed behind their unclocked
+endpoints (commit 9c1cb2a) wrote the models of all three corners, the
+abstract, the netlists and both modes' constraints from the final
+database in 548 s (THREADS=2). At each corner the constant between the
+model's arcs and the port timing agreed to within 1 ps over 98 stk_clk
+and 2 ras_clk constraint arcs, as the stage requires. The worst path from stk_rst_n ends at the test-mode
+bypass multiplexer's input _195411_/A1 (slack 10.96 ns), and the worst
+from ras_rst_n at three antenna diodes on its net and that multiplexer's
+input (8.25 ns, after 4.25 ns of route); the synchronizers' recovery
+paths read 11.49 and 9.02 ns.
+
+Trunk spacing by the drawn shapes. A check of every pair of trunk shapes
+on met4 and met5 against the layer's spacing for the wider shape (branch
+grouped-trunks-2, ``trunk_spacing_violations`` in flow/trunk_wires.tcl)
+found one pair in this database, clk_stk_region_117_net and
+clk_stk_s2_31_net on met5, the pair that the sign-off routing check
+names; the trunk stage's router had reported nothing there. Run r19's
+grouped trunk stage held 34 such met5 pairs, between groups, where each
+later group's router read the earlier groups' fixed wires at the default
+width.
+
+Clock leaf pins. The ECO's clock leaf buffering (commit bfe3563), run on
+this database in a scratch session, read u_vb_gate, u_ab_gate and
+u_ww_cfg_gate's clock inputs at 0.403 to 0.405 ns on the flow's
+extraction (without derates) and u_dk_cfg_gate's at 0.323 ns, and put a
+clkbuf_8 halfway between each of the two leaf nets' drivers and those
+pins.
