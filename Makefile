@@ -290,9 +290,39 @@ fix2: fix-spef
 	        done; \
 	        [ -f $(fix2_db) ] || scripts/fix_route 5_5_fix $(fix2_placed_db) $(fix2_db) $(fix2_reroute) $(fix2_reports) $(FIX_ROUTE_ROUNDS) $(OPENROAD)'
 
-final: fix2
-	$(STAGE) 6_final $(final_db) flow/finish.tcl $(SETTINGS) $(fix2_db) -- \
-	    env IN_DB=$(fix2_db) OUT_DB=$(final_db) $(OPENROAD) flow/finish.tcl
+# A third round (5_6_fix) on the extraction of the second's database: run
+# r20's second round read setup +0.058 ns in its repair and -0.047 ns on the
+# final extraction, on one path of u_join_cap's first multiply stage, which
+# the reroute of the changed nets had slowed.
+fix2_spef      := $(BUILD_DIR)/5_5_fix_slow.spef
+fix2_spef_fast := $(BUILD_DIR)/5_5_fix_fast.spef
+fix3_db        := $(BUILD_DIR)/5_6_fix.odb
+fix3_placed_db := $(BUILD_DIR)/5_6_fix_placed.odb
+fix3_reroute   := $(BUILD_DIR)/5_6_fix_reroute.txt
+fix3_reports   := $(REPORT_DIR)/5_6_fix
+
+fix2-spef: fix2
+	$(STAGE) 5_5_spef $(fix2_spef) flow/extract.tcl $(SETTINGS) $(fix2_db) $(RCX_MAX) $(RCX_MIN) -- \
+	    $(call extract_corners,$(fix2_db),$(fix2_spef),$(fix2_spef_fast))
+
+fix3: fix2-spef
+	$(STAGE) 5_6_fix $(fix3_db) flow/fix.tcl flow/grid.tcl flow/eco_route.tcl flow/trunk_wires.tcl scripts/fix_route $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(fix2_db) $(fix2_spef) $(fix2_spef_fast) $(fix2_reports)/5_5_fix_drc.rpt -- \
+	    sh -c 'rm -f $(fix3_db) $(fix3_placed_db) $(fix3_reroute) && rm -rf $(fix3_reports) && mkdir -p $(fix3_reports) && \
+	        rm -f $(BUILD_DIR)/5_6_fix_skip.txt; session=1; \
+	        while true; do \
+	            env SDC=$(FLOW_SDC) IN_DB=$(fix2_db) IN_SPEF=$(fix2_spef) IN_SPEF_FAST=$(fix2_spef_fast) IN_DRC=$(fix2_reports)/5_5_fix_drc.rpt \
+	                FIX_TAG=5_6_fix FIX_PREFIX=fix3 SKIP_FILE=$(BUILD_DIR)/5_6_fix_skip.txt \
+	                REPORT_DIR=$(fix3_reports) OUT_DB=$(fix3_db) PLACED_DB=$(fix3_placed_db) $(OPENROAD) flow/fix.tcl; \
+	            status=$$?; \
+	            [ $$status -eq 0 ] && break; \
+	            [ $$status -eq 4 ] && [ $$session -lt $(ECO_REPAIR_SESSIONS) ] || exit 1; \
+	            session=$$((session + 1)); \
+	        done; \
+	        [ -f $(fix3_db) ] || scripts/fix_route 5_6_fix $(fix3_placed_db) $(fix3_db) $(fix3_reroute) $(fix3_reports) $(FIX_ROUTE_ROUNDS) $(OPENROAD)'
+
+final: fix3
+	$(STAGE) 6_final $(final_db) flow/finish.tcl $(SETTINGS) $(fix3_db) -- \
+	    env IN_DB=$(fix3_db) OUT_DB=$(final_db) $(OPENROAD) flow/finish.tcl
 
 # Timing of the final database, from its own extraction at each corner
 report: final
