@@ -218,10 +218,15 @@ set_propagated_clock [all_clocks]
 # Trunk rule
 # ----------------------------------------------------------------------------
 
-# A clock net is a leaf net when a load is a register or latch clock pin, a
-# clock gate's CLK pin or an SRAM clock pin, and a trunk net otherwise, as
+# A clock net is a leaf net when a load is a register or latch clock pin or
+# an SRAM clock pin, and a trunk net otherwise, as
 # scripts/check_routing_layers.tcl counts them. Trunks take twice the minimum
-# width on met4 and met5.
+# width on met4 and met5. A clock gate stands above its flops, so a net that
+# reaches a gate's CLK pin is a trunk: until this was so, the nets of the
+# tree's upper levels that also feed a gate were leaf nets, routed as
+# signals, and in run r18 three gates' clock inputs read 0.354 ns at the end
+# of 770 um of such a net (clk_stk_s1_4_net), against the specification's
+# 0.35 ns.
 create_ndr -name clock_trunk -width [list met4 *2 met5 *2]
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 
@@ -230,6 +235,9 @@ proc leaf_load {iterm} {
     set pin [[$iterm getMTerm] getName]
     if {[$master isBlock]} {
         return [expr {$pin in {clk0 clk1}}]
+    }
+    if {$pin eq "CLK" && [regexp {__s?dlclkp_} [$master getName]]} {
+        return 0
     }
     if {$pin in {CLK CLK_N}} {
         return 1

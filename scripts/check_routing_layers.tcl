@@ -47,9 +47,14 @@ foreach layer $trunk_layers {
 # The clock network is traced from the clock ports through buffers,
 # inverters, clock gates (CLK to GCLK) and clock muxes (A0 or A1 to X). A
 # clock net is a leaf net when any of its loads is a register clock pin, a
-# latch enable, a clock gate CLK pin or an SRAM clk0 or clk1 pin. Every
-# other clock net, from the port down to the nets that feed the last buffer
-# level, is a trunk net.
+# latch enable or an SRAM clk0 or clk1 pin. Every other clock net, from the
+# port down to the nets that feed the last buffer level, is a trunk net: the
+# specification's trunks run from the root to the last buffer level above
+# the flops, and a clock gate stands above its flops, so a net that reaches
+# a gate's CLK pin is a trunk net too. (Until the grouped trunk flow a
+# gate's CLK pin made its net a leaf net, which left nets of the tree's
+# upper levels that also feed a gate, such as run r18's clk_stk_s1_4_net,
+# out of the figure, though they ran up to 770 um on the signal layers.)
 proc clock_output {iterm} {
     set cell [[[$iterm getInst] getMaster] getName]
     set pin  [[$iterm getMTerm] getName]
@@ -75,6 +80,9 @@ proc is_leaf_load {iterm} {
     set pin    [[$iterm getMTerm] getName]
     if {[$master isBlock]} {
         return [expr {$pin in {clk0 clk1}}]
+    }
+    if {$pin eq "CLK" && [regexp {__s?dlclkp_} [$master getName]]} {
+        return 0
     }
     if {$pin in {CLK CLK_N}} {
         return 1
