@@ -155,11 +155,22 @@ No.   Failing case                                Severity  Fix                 
 33    The ECO's repair stopped on a net whose     Medium    The net is named and kept out of the        run r18 ECO (setup -0.435 to +0.039 ns in
       global route it could not read (RSZ-0074,             repair with its cells in a new session;     the repair's reading, one net kept out)
       run r18)                                              the fix stage does the same
-34    Sign-off's routing check found 61 met4      High      Blockages over the trunk shapes during      open (run r18 sign-off in parts)
-      spacing violations between trunks and                 each later detailed routing (to be tried)
-      signals that the router did not report;
-      it took the fixed trunks at default width
-35    The views stage found no port timing for    Medium    Not yet chosen; timing each clock on its    open (run r18)
-      the reset inputs' setup arcs in the                   own crashed the session
-      timing model (run r18)
+34    Sign-off's routing check found 61 met4      High      Obstructions over the fixed trunks' met4    run r20 (see its record); a trial on run
+      spacing violations between trunks and                 and met5 shapes at their drawn size during  r18's final database went from 106
+      signals that the router did not report;               each later detailed routing (commit         violations to 0
+      it took the fixed trunks at default width             4d9662f)
+35    The views stage found no port timing for    Medium    Reset pins timed to their synchronizers'    run r18's final database (all three
+      the reset inputs' setup arcs in the                   recovery paths behind the unclocked         corners' views written)
+      timing model (run r18)                                endpoints (commit 9c1cb2a)
+36    Two trunks 1.0 um apart on met5, where      High      Trunk pairs found on the drawn shapes and   open (branch grouped-trunks-2; run r19's
+      1.6 um is needed (run r18); 34 such pairs             drawn again in the trunk stage; earlier     trunk stage had 34 pairs, run r18's 1)
+      between groups in run r19's grouped                   groups under obstructions of their shapes
+      trunk stage; the router reported none
+37    SRAM inputs 224 um from their drivers at    High      A buffer beside each SRAM input whose       run r20 (see its record)
+      the median, up to 1,213 um; diodes piled              driver is over 20 um away, and repeaters
+      up on such nets (32 on one) and 51 slew               on wires over 500 um, before the repair on
+      misses (run r18)                                      the global routes (commit 550e313)
+38    Three clock gates' inputs at 0.354 ns on    Medium    A clkbuf_8 halfway to clock pins over       run r20 (see its record)
+      one leaf net 770 um from its driver (run              0.30 ns on a leaf net, in the ECO (commit
+      r18)                                                  bfe3563)
 ====  ==========================================  ========  ==========================================  ==============================================

@@ -54,6 +54,8 @@ r18    87ef34d (23)  final database      +0.108 (4)  0 (4)        +0.020  0     
 r18p   87ef34d (26)  sign-off, in parts  PASS (2)    PASS (2)     PASS    n/a       63     3039.7 x 2026.4     r18_route.rst
 t18    c38df0c (24)  trunk routing       -0.72 (19)  -32.22 (19)  +0.102  0         5      3039.7 x 2026.4     r18_route.rst
 r19    c38df0c (25)  detailed routing    -0.72 (19)  -32.22 (19)  +0.102  0         61     3039.7 x 2026.4     r18_route.rst
+p20    4d9662f (27)  routing trial       n/a         n/a          n/a     n/a       0      3039.7 x 2026.4     r18_route.rst
+r20    14c2ecc (28)  final database      +0.080 (4)  0 (4)        +0.100  0         0      3039.7 x 2026.4     r20_route.rst
 =====  ============  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -164,3 +166,12 @@ own blockages (runs/r18_route.rst, section 3). Note (25): run r19 runs
 the grouped trunk flow from run r17's tree stage; its DRC count is its
 detailed router's after iteration 19 of 20, when it was stopped at a
 landing.
+Note (27): trial p20 ran detailed routing on run r18's final database with
+obstructions over the fixed trunks' met4 and met5 shapes (commit 4d9662f),
+in a scratch session whose database was not taken further; its DRC count
+is its router's last (106 after the first iteration). The same section
+records the views of run r18's final database (commit 9c1cb2a).
+Note (28): run r20 goes on from run r17's trunk stage database with the
+flow of commits 4d9662f to 14c2ecc (runs/r20_route.rst); its slack is the
+flow's reading of the final database, and its DRC count its last
+router's.
