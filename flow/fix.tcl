@@ -292,6 +292,56 @@ foreach pin_name [sram_antenna_pins $report_dir/${fix_tag}_antenna_before.rpt $b
 }
 puts "fix: [dict size $input_buffered] SRAM inputs buffered for the antenna ratio"
 
+# A standard-cell input over the ratio gets the next stronger size of its
+# own cell, whose larger gate area lowers the ratio, besides the diode that
+# the repair gives it. A diode helps only on the layers that reach it: run
+# r20's sign-off found place28976/A (buf_2) at 502.81 against 400 on a met1
+# wire, with the diodes of three fix rounds reached through met2 only, as
+# run r12s found ab0_rdata[21] (runs/r20_route.rst, section 6).
+proc cell_antenna_pins {report} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set pins {}
+    set pin ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*Net:\s} $line]} {
+            set pin ""
+        } elseif {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> name master]} {
+            set pin ""
+            set lib_master [[ord::get_db] findMaster $master]
+            if {$lib_master eq "NULL"} {
+                error "fix: master $master of pin $name in $report not found"
+            }
+            if {![$lib_master isBlock]} {
+                set pin $name
+            }
+        } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
+            dict set pins $pin 1
+            set pin ""
+        }
+    }
+    return [dict keys $pins]
+}
+set gate_sized 0
+foreach pin_name [cell_antenna_pins $report_dir/${fix_tag}_antenna_before.rpt] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        error "fix: antenna pin $pin_name not found"
+    }
+    set inst [get_cells -of_objects $pin]
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    set stronger [stronger_cell $master]
+    if {$stronger eq ""} {
+        puts "fix: antenna pin $pin_name not sized ($master has no stronger size)"
+        continue
+    }
+    replace_cell $inst $stronger
+    puts "fix: antenna pin $pin_name, $master -> $stronger"
+    incr gate_sized
+}
+puts "fix: $gate_sized cells with an input over the antenna ratio sized up"
+
 # ----------------------------------------------------------------------------
 # 2. Electrical limits, with margin
 # ----------------------------------------------------------------------------
