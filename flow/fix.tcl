@@ -386,6 +386,29 @@ foreach pin_name [violator_sram_inputs $report_dir/${fix_tag}_electrical_margin.
 }
 puts "fix: $slew_buffered SRAM inputs buffered for slew"
 
+# The standard-cell input pins of net NET_NAME that the report names
+proc violator_loads {report net_name} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set loads {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock] || [get_full_name [get_nets -of_objects $pin]] ne $net_name} {
+            continue
+        }
+        lappend loads $pin
+    }
+    return $loads
+}
+
 set resized 0
 set skipped {}
 set slew_buffers 0
@@ -409,8 +432,33 @@ dict for {driver net_name} [violator_drivers $report_dir/${fix_tag}_electrical_m
     set stronger [stronger_cell $master]
     if {$stronger eq "" && [regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_} $master]} {
         # A buffer or inverter of the strongest size: another buffer
-        # beside it would drive the net no harder.
-        lappend skipped "$driver ($master has no stronger size)"
+        # beside it would drive the net no harder, so the wire is split
+        # instead, by a buf_8 halfway between the driver and the centre of
+        # the loads over the limit, which then drives those loads. Run
+        # r20's sign-off found the ras_clk multiplexer's select pin at
+        # 0.7997 ns against 0.75, 1,850 um from its buf_16 (wire36443),
+        # which the fix rounds had left as the strongest size.
+        set loads [violator_loads $report_dir/${fix_tag}_electrical_margin.rpt $net_name]
+        if {![llength $loads]} {
+            lappend skipped "$driver ($master has no stronger size, and no load of $net_name is over)"
+            continue
+        }
+        lassign [$iterm getAvgXY] ok driver_x driver_y
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $loads {
+            lassign [[sta::sta_to_db_pin $load] getAvgXY] ok x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $dbu}]
+        set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+        set name ${fix_prefix}_split_buffer_$slew_buffers
+        insert_buffer -buffer_cell $slew_buffer_master -load_pins $loads -location [list $x $y] \
+            -buffer_name $name -net_name ${name}_net
+        puts [format "fix: %s (%s has no stronger size), buffer %s at (%.1f, %.1f) for %d loads of %s" \
+            $driver $master $name $x $y [llength $loads] $net_name]
+        incr slew_buffers
         continue
     }
     if {$stronger eq ""} {

@@ -82,11 +82,17 @@ global_route -congestion_iterations 30 -verbose -grid_origin [routing_grid_origi
 # long wire onto its own input (buf_4, four times the SRAM pin's 0.06 um2 of
 # gate area in the LEF's run-time copy) and leaves the SRAM pin a short net;
 # and the repair puts repeaters on wires longer than repair_max_wire_length.
-# (Set here rather than in the settings file, which every stage depends on.)
+# Run r20 set that at 500 um: the resizer then warned that wires under
+# 3,160 um lengthen wire delay (RSZ-0065), and in shift mode the path from
+# scan_en to scan_out[7], through two of those repeaters among some 25
+# buffers across the die, missed its budget by 0.232 ns in sign-off
+# (runs/r20_route.rst, section 6). 1,500 um keeps repeaters on the longest
+# wires only. (Set here rather than in the settings file, which every stage
+# depends on.)
 set sram_input_buffer_distance 20.0
 set sram_input_buffer_master   sky130_fd_sc_hd__buf_4
 set sram_input_buffer_offset   5.0
-set repair_max_wire_length     500.0
+set repair_max_wire_length     1500.0
 
 # Location beside a macro pin, outside the macro across its nearest face
 # (DBU); the legalizer then takes the nearest free sites.
