@@ -958,14 +958,22 @@ foreach violation $found {
 # back rather than drew (trunk_wires.tcl): run r19's trunk stage ended with
 # 34 pairs of trunks closer than the met5 spacing, by their shapes as
 # drawn, between groups, and run r18's single session with one. Such pairs
-# are found on the drawn shapes, and the group's trunks among them are
-# drawn again too.
+# are found on the drawn shapes, and both trunks of a pair that takes in
+# one of this group's are drawn again, in the same session: in run r21 the
+# group's trunk alone (u_vb0.clk0) was drawn again beside the other, fixed,
+# one and came back 1.4 um from it on met5 (FLW-0063), whereas trunks that
+# one session draws together keep their rule's spacing (no pair within any
+# group of runs r19 and r21).
 set spacing_pairs [trunk_spacing_violations [concat $routed_nets $group_nets]]
 foreach pair [dict keys $spacing_pairs] {
+    set ours 0
     foreach name $pair {
         if {$name in $group_names} {
-            lappend between_trunks $name
+            set ours 1
         }
+    }
+    if {$ours} {
+        lappend between_trunks {*}$pair
     }
 }
 utl::report "Trunk pairs closer than their layer's spacing by the shapes drawn, this group's and the earlier: [dict size $spacing_pairs]"
@@ -977,7 +985,7 @@ if {$group <= [llength $groups]} {
 }
 if {[llength $between_trunks] && $group <= [llength $groups]} {
     utl::report "Trunks in a violation with another trunk, drawn again after the last group: [join $between_trunks {, }]"
-    dict set state redraw [concat [dict get $state redraw] $between_trunks]
+    dict set state redraw [lsort -unique [concat [dict get $state redraw] $between_trunks]]
     set kept [list 0 0]
     foreach violation $found {
         lassign $violation names trunk_names blockage
