@@ -155,22 +155,22 @@ No.   Failing case                                Severity  Fix                 
 33    The ECO's repair stopped on a net whose     Medium    The net is named and kept out of the        run r18 ECO (setup -0.435 to +0.039 ns in
       global route it could not read (RSZ-0074,             repair with its cells in a new session;     the repair's reading, one net kept out)
       run r18)                                              the fix stage does the same
-34    Sign-off's routing check found 61 met4      High      Obstructions over the fixed trunks' met4    run r20 (see its record); a trial on run
-      spacing violations between trunks and                 and met5 shapes at their drawn size during  r18's final database went from 106
-      signals that the router did not report;               each later detailed routing (commit         violations to 0
+34    Sign-off's routing check found 61 met4      High      Obstructions over the fixed trunks' met4    run r20s (no trunk-to-signal violation;
+      spacing violations between trunks and                 and met5 shapes at their drawn size during  a trial on run r18's final database went
+      signals that the router did not report;               each later detailed routing (commit         from 106 violations to 0)
       it took the fixed trunks at default width             4d9662f)
-35    The views stage found no port timing for    Medium    Reset pins timed to their synchronizers'    run r18's final database (all three
-      the reset inputs' setup arcs in the                   recovery paths behind the unclocked         corners' views written)
-      timing model (run r18)                                endpoints (commit 9c1cb2a)
-36    Two trunks 1.0 um apart on met5, where      High      Trunk pairs found on the drawn shapes and   open (branch grouped-trunks-2; run r19's
-      1.6 um is needed (run r18); 34 such pairs             drawn again in the trunk stage; earlier     trunk stage had 34 pairs, run r18's 1)
-      between groups in run r19's grouped                   groups under obstructions of their shapes
+35    The views stage found no port timing for    Medium    Reset pins timed to their synchronizers'    run r20 (views committed; the context
+      the reset inputs' setup arcs in the                   recovery paths behind the unclocked         check's reset groups still differ by up
+      timing model (run r18)                                endpoints (commit 9c1cb2a)                  to 0.502 ns, open)
+36    Two trunks 1.0 um apart on met5, where      High      Trunk pairs found on the drawn shapes and   open (run r21's trunk stage: 1 pair;
+      1.6 um is needed (run r18); 34 such pairs             drawn again in the trunk stage; earlier     run r19's: 34; run r18's: 1, in run
+      between groups in run r19's grouped                   groups under obstructions of their shapes   r20s too)
       trunk stage; the router reported none
-37    SRAM inputs 224 um from their drivers at    High      A buffer beside each SRAM input whose       run r20 (see its record)
-      the median, up to 1,213 um; diodes piled              driver is over 20 um away, and repeaters
-      up on such nets (32 on one) and 51 slew               on wires over 500 um, before the repair on
-      misses (run r18)                                      the global routes (commit 550e313)
-38    Three clock gates' inputs at 0.354 ns on    Medium    A clkbuf_8 halfway to clock pins over       run r20 (see its record)
-      one leaf net 770 um from its driver (run              0.30 ns on a leaf net, in the ECO (commit
-      r18)                                                  bfe3563)
+37    SRAM inputs 224 um from their drivers at    High      A buffer beside each SRAM input whose       run r20s (no SRAM input over the antenna
+      the median, up to 1,213 um; diodes piled              driver is over 20 um away, and repeaters    ratio or slew limit; the repeaters cost
+      up on such nets (32 on one) and 51 slew               on wires over 1,500 um (500 in run r20),    a shift-mode path 0.232 ns, open)
+      misses (run r18)                                      before the repair on the global routes
+38    Three clock gates' inputs at 0.354 ns on    Medium    A net that reaches a gate is a trunk, with  open (run r20's ECO buffers met 0.35 ns
+      one leaf net 770 um from its driver (run              the trunk rule (commit 0a47097, run r21);   at every pin but broke port skew and the
+      r18)                                                  run r20 tried ECO clock buffers instead     typical-corner slew; run r21 in progress)
 ====  ==========================================  ========  ==========================================  ==============================================

@@ -56,6 +56,8 @@ t18    c38df0c (24)  trunk routing       -0.72 (19)  -32.22 (19)  +0.102  0     
 r19    c38df0c (25)  detailed routing    -0.72 (19)  -32.22 (19)  +0.102  0         61     3039.7 x 2026.4     r18_route.rst
 p20    4d9662f (27)  routing trial       n/a         n/a          n/a     n/a       0      3039.7 x 2026.4     r18_route.rst
 r20    14c2ecc (28)  final database      +0.080 (4)  0 (4)        +0.100  0         0      3039.7 x 2026.4     r20_route.rst
+r20s   01a85fa (29)  sign-off of r20     -0.232 (2)  -0.332 (2)   +0.054  n/a       2      3039.7 x 2026.4     r20_route.rst
+r21    dfe3523 (30)  global routing      -0.77 (19)  -41.05 (19)  +0.112  0         6      3039.7 x 2026.4     r20_route.rst
 =====  ============  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -175,3 +177,12 @@ Note (28): run r20 goes on from run r17's trunk stage database with the
 flow of commits 4d9662f to 14c2ecc (runs/r20_route.rst); its slack is the
 flow's reading of the final database, and its DRC count its last
 router's.
+Note (29): run r20s is make signoff on run r20's final database with its
+views committed (runs/r20_route.rst, section 6); its slack is the shift
+mode's output path from scan_en to scan_out[7] (functional mode passes at
+every corner), and its DRC count the sign-off routing check's.
+Note (30): run r21 runs branch grouped-trunks-2 (grouped trunks on the
+current flow, gates on trunk nets) from the tree stage in its own build
+folder; the stage given is the last that had ended at this record, and its
+DRC count is its trunk stage's (five of them against the stage's own
+blockages) (runs/r20_route.rst, section 7).
