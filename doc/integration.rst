@@ -17,10 +17,14 @@ words to the rasterizer on ras_clk (74.25 MHz) at its east edge. The two
 clocks are asynchronous, and every crossing between them lies inside the
 block. Every figure below is read from run r12's final database
 (``build/flow/final.odb``, sha256 8dc8ab887d609441), unless another run is
-named.
+named. The committed views and the generated pin map (integration_pins.rst)
+are run r20's (final database sha256 f528654f30e79aa1), whose layout has not
+passed sign-off (run r20s, runs/r20_route.rst, section 6): its power is
+138.25 mW and its worst static drop 0.67% (12.0 mV), both estimates, and
+the other figures of this document have not yet been read again from it.
 
-The hand-off views are written by ``make views`` from that database and
-copied into ``views/`` by ``make update-views``. Each view names its
+The hand-off views are written by ``make views`` from the final database
+and copied into ``views/`` by ``make update-views``. Each view names its
 generator and the database's hash in its header, and sign-off compares the
 committed views with the ones just built. The views are listed below.
 
