@@ -110,15 +110,6 @@ proc instance_of {pin_name} {
     return [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
 }
 
-proc register_clock_pin {instance} {
-    foreach pin [get_pins -of_objects $instance] {
-        if {[sta::is_clock $pin] && [get_property $pin direction] eq "input"} {
-            return $pin
-        }
-    }
-    error "no clock pin on [get_full_name $instance]"
-}
-
 # Earliest or latest arrival of one clock's edges at a register clock pin,
 # from the clock's own edge. A register can see two clocks through the test
 # clock multiplexer, so the arrivals are told apart by their tags.
@@ -177,11 +168,8 @@ proc time_ports {} {
                     set record [dict create slack $slack \
                         start [get_property [lindex $points 0] arrival] \
                         end [get_property [lindex $points end] arrival] \
-                        launch [clock_name [get_property $path_end startpoint_clock]] latency 0.0]
-                    if {[dict get $record launch] eq "" && $clock ne ""} {
-                        set clock_pin [register_clock_pin [[get_property [lindex $points end] pin] instance]]
-                        dict set record latency [clock_latency [lindex [$clock_pin vertices] 0] $clock rise min]
-                    }
+                        margin [expr {[$path_end margin] * 1e9}] \
+                        launch [clock_name [get_property $path_end startpoint_clock]]]
                     dict set found input $name $clock $min_max $rf $record
                 }
             }
@@ -289,8 +277,11 @@ set figures [model_figures $raw_model]
 # over the arcs, which shows that the model and the timing here describe the
 # same paths. Reset pins are bounded by a path delay from the pin that leaves
 # the clock latency out: their arcs take the delay to the synchronizer and
-# its recovery time, without the latency that write_timing_model subtracts,
-# so that the parent can apply that bound to the pin.
+# its recovery time from the flat path itself. The model's own figure
+# subtracts a clock latency, and taken back out with the worst path's
+# register latency it read 0.185 ns late on ras_rst_n at ss_100C_1v60 (run
+# r20's views against the flat timing), since it need not come from the same
+# synchronizer register.
 set arcs {}
 set constants {}
 set rf_of {rise_constraint rise fall_constraint fall cell_rise rise cell_fall fall}
@@ -333,8 +324,7 @@ dict for {pin by_related} $figures {
                 set base [dict get $nominal input $pin $clock $min_max $rf]
                 set model [lindex $values 0]
                 if {[dict get $base launch] eq ""} {
-                    set recovery [expr {$model - [dict get $base end] + [dict get $base start] + [dict get $base latency]}]
-                    set value [expr {[dict get $timed end] - [dict get $timed start] + $recovery}]
+                    set value [expr {[dict get $timed end] - [dict get $timed start] + [dict get $timed margin]}]
                 } else {
                     set constant [expr {$model + [dict get $base slack] + $sign * [dict get $base start]}]
                     dict lappend constants "$clock $type" $constant

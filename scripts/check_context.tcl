@@ -48,15 +48,37 @@ proc corner_libraries {corner} {
 }
 
 # Worst setup and hold slack of the paths from or to each port, or "none"
-# where no path is timed
+# where no path is timed.
+# Only paths that a clock captures (a register check or an output's delay)
+# count, on the flat and the block side alike. A reset pin's max_delay also
+# ends at pins that no clock captures, the test-mode bypass multiplexer's
+# input that case analysis blocks among them, and run r20's flat reading
+# took such an end as the pin's worst (7.892 ns at ss_100C_1v60, against the
+# synchronizer's recovery path in the block's model, 8.238 ns). The block's
+# model has no arc to a pin that nothing captures (views.tcl reads the same
+# way), so such ends are skipped and the pin's clocked paths are read
+# behind them; 200 or more unclocked ends stop the check.
+set unclocked_path_count 200
 proc port_slacks {direction ports} {
+    global unclocked_path_count
     set slacks {}
     set side [expr {$direction eq "input" ? "-from" : "-to"}]
     foreach port [get_ports $ports] {
         foreach {check min_max} {setup max hold min} {
             set worst none
-            foreach path_end [find_timing_paths $side $port -path_delay $min_max \
-                                  -group_path_count 1 -endpoint_path_count 1] {
+            set path_ends [find_timing_paths $side $port -path_delay $min_max \
+                               -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $path_ends] > 0 && [get_property [lindex $path_ends 0] endpoint_clock] eq "NULL"} {
+                set path_ends [find_timing_paths $side $port -path_delay $min_max \
+                                   -group_path_count $unclocked_path_count -endpoint_path_count 1]
+                if {[llength $path_ends] >= $unclocked_path_count} {
+                    error "[get_full_name $port] has $unclocked_path_count or more path ends that no clock captures"
+                }
+            }
+            foreach path_end $path_ends {
+                if {[get_property $path_end endpoint_clock] eq "NULL"} {
+                    continue
+                }
                 set slack [get_property $path_end slack]
                 if {$worst eq "none" || $slack < $worst} {
                     set worst $slack
@@ -258,6 +280,8 @@ if {$step eq "parent"} {
                     continue
                 }
                 set difference [expr {$block_slack - $flat_slack}]
+                puts [format "%-5s %-10s %-5s %-14s flat %7.3f block %7.3f diff %+7.3f" \
+                          $corner $group $check $port $flat_slack $block_slack $difference]
                 if {$largest_port eq "" || abs($difference) > abs($largest)} {
                     set largest $difference
                     set largest_port $port
