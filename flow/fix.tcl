@@ -332,12 +332,19 @@ foreach pin_name [cell_antenna_pins $report_dir/${fix_tag}_antenna_before.rpt] {
     set inst [get_cells -of_objects $pin]
     set master [get_property [get_lib_cells -of_objects $inst] name]
 
-    # A cell on a trunk is locked, and its trunk pins are wires that the
-    # incremental global router does not know: run r21's second fix round
-    # sized the ras_clk multiplexer (select pin over the ratio) and stopped
-    # in the router (an assertion in removeWireUsage).
-    if {[[sta::sta_to_db_inst $inst] getPlacementStatus] eq "LOCKED"} {
-        puts "fix: antenna pin $pin_name not sized ([get_full_name $inst] stands on a trunk)"
+    # A cell with a pin on a trunk keeps its size, since the trunk's wires
+    # are unknown to the incremental global router: run r21's second fix
+    # round sized the ras_clk multiplexer (select pin over the ratio) and
+    # stopped in the router (an assertion in removeWireUsage).
+    set on_trunk 0
+    foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+            set on_trunk 1
+        }
+    }
+    if {$on_trunk} {
+        puts "fix: antenna pin $pin_name not sized ([get_full_name $inst] has a pin on a trunk)"
         continue
     }
     set stronger [stronger_cell $master]
