@@ -429,6 +429,36 @@ proc block_lower_layers {nets routed later halo} {
             dict set guarded $name [list $layers $boxes]
         }
     }
+    # SRAM pins of other nets are guarded on met4 by 2.0 um, the room of a
+    # via3 landing below the pin and the trunk rule's spacing. In run r21 a
+    # met4 trunk (clk_stk_s1_11_net) ran beside the din0[18] pin of an
+    # output-buffer macro, and the signal router was left with four met4
+    # spacing violations there through the ECO.
+    set macro_room [expr {int(2.0 * $dbu)}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [dict exists $free_names [$net getName]]} {
+                continue
+            }
+            set boxes {}
+            foreach shape [pin_shapes $iterm] {
+                lassign $shape layer sx0 sy0 sx1 sy1
+                if {$layer eq "met4"} {
+                    lappend boxes [list [expr {$sx0 - $macro_room}] [expr {$sy0 - $macro_room}] \
+                                        [expr {$sx1 + $macro_room}] [expr {$sy1 + $macro_room}]]
+                }
+            }
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[llength $boxes] && ![dict exists $guarded $name]} {
+                dict set guarded $name [list met4 $boxes]
+            }
+        }
+    }
+
     dict for {name guard} $guarded {
         lassign $guard layers boxes
         foreach box $boxes {
