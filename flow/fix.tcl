@@ -469,11 +469,31 @@ dict for {driver net_name} [violator_drivers $report_dir/${fix_tag}_electrical_m
         }
         set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $dbu}]
         set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+
+        # A diode within 20 um of a moved load goes with it. In run r22
+        # the ras_clk multiplexer's select moved to the split buffer and
+        # its diode, left on the buf_16's net 500 um from it, read 0.977 ns
+        # in sign-off.
+        set moved {}
+        foreach net_pin [get_pins -of_objects [get_nets $net_name]] {
+            if {[get_property $net_pin direction] ne "input" || ![string match *diode* [get_property [get_cells -of_objects $net_pin] ref_name]]} {
+                continue
+            }
+            lassign [[sta::sta_to_db_pin $net_pin] getAvgXY] ok diode_x diode_y
+            foreach load $loads {
+                lassign [[sta::sta_to_db_pin $load] getAvgXY] ok load_x load_y
+                if {abs($diode_x - $load_x) + abs($diode_y - $load_y) < 20 * $dbu} {
+                    lappend moved $net_pin
+                    break
+                }
+            }
+        }
+        lappend loads {*}$moved
         set name ${fix_prefix}_split_buffer_$slew_buffers
         insert_buffer -buffer_cell $slew_buffer_master -load_pins $loads -location [list $x $y] \
             -buffer_name $name -net_name ${name}_net
-        puts [format "fix: %s (%s has no stronger size), buffer %s at (%.1f, %.1f) for %d loads of %s" \
-            $driver $master $name $x $y [llength $loads] $net_name]
+        puts [format "fix: %s (%s has no stronger size), buffer %s at (%.1f, %.1f) for %d loads of %s, %d diodes among them" \
+            $driver $master $name $x $y [llength $loads] $net_name [llength $moved]]
         incr slew_buffers
         continue
     }
