@@ -976,7 +976,17 @@ foreach violation $found {
     lassign $violation names trunk_names blockage
     incr violations
     incr against_blockages $blockage
-    if {[llength $trunk_names] > 1} {
+    # A trunk in a short or spacing violation with a supply strap is drawn
+    # again as well: run r22's third group left clk_u_ob_read_gate_u_icg_s0_0_net
+    # shorted to a VPWR strap on met4, and no later router mends a trunk.
+    set supply 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+            set supply 1
+        }
+    }
+    if {[llength $trunk_names] > 1 || ($supply && [llength $trunk_names] == 1)} {
         foreach name $trunk_names {
             if {$name in $group_names} {
                 lappend between_trunks $name
