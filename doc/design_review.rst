@@ -159,18 +159,37 @@ No.   Failing case                                Severity  Fix                 
       spacing violations between trunks and                 and met5 shapes at their drawn size during  a trial on run r18's final database went
       signals that the router did not report;               each later detailed routing (commit         from 106 violations to 0)
       it took the fixed trunks at default width             4d9662f)
-35    The views stage found no port timing for    Medium    Reset pins timed to their synchronizers'    run r20 (views committed; the context
-      the reset inputs' setup arcs in the                   recovery paths behind the unclocked         check's reset groups still differ by up
-      timing model (run r18)                                endpoints (commit 9c1cb2a)                  to 0.502 ns, open)
-36    Two trunks 1.0 um apart on met5, where      High      Trunk pairs found on the drawn shapes and   open (run r21's trunk stage: 1 pair;
-      1.6 um is needed (run r18); 34 such pairs             drawn again in the trunk stage; earlier     run r19's: 34; run r18's: 1, in run
-      between groups in run r19's grouped                   groups under obstructions of their shapes   r20s too)
+35    The views stage found no port timing for    Medium    Reset pins timed to their synchronizers'    run r22s (views committed; the reset
+      the reset inputs' setup arcs in the                   recovery paths behind the unclocked         groups agree to 0 ps at every corner,
+      timing model (run r18)                                endpoints (commit 9c1cb2a)                  row 43)
+36    Two trunks 1.0 um apart on met5, where      High      Trunk pairs found on the drawn shapes and   run r22s (no trunk pair too close; run
+      1.6 um is needed (run r18); 34 such pairs             drawn again in the trunk stage; earlier     r21: 1 pair; run r19: 34)
+      between groups in run r19's grouped                   groups under obstructions of their shapes
       trunk stage; the router reported none
-37    SRAM inputs 224 um from their drivers at    High      A buffer beside each SRAM input whose       run r20s (no SRAM input over the antenna
-      the median, up to 1,213 um; diodes piled              driver is over 20 um away, and repeaters    ratio or slew limit; the repeaters cost
-      up on such nets (32 on one) and 51 slew               on wires over 1,500 um (500 in run r20),    a shift-mode path 0.232 ns, open)
+37    SRAM inputs 224 um from their drivers at    High      A buffer beside each SRAM input whose       run r22s (no SRAM input over the antenna
+      the median, up to 1,213 um; diodes piled              driver is over 20 um away, and repeaters    ratio or slew limit; the shift-mode path
+      up on such nets (32 on one) and 51 slew               on wires over 1,500 um (500 in run r20),    of run r20s at +1.258 ns)
       misses (run r18)                                      before the repair on the global routes
-38    Three clock gates' inputs at 0.354 ns on    Medium    A net that reaches a gate is a trunk, with  open (run r20's ECO buffers met 0.35 ns
-      one leaf net 770 um from its driver (run              the trunk rule (commit 0a47097, run r21);   at every pin but broke port skew and the
-      r18)                                                  run r20 tried ECO clock buffers instead     typical-corner slew; run r21 in progress)
+38    Three clock gates' inputs at 0.354 ns on    Medium    A net that reaches a gate is a trunk, with  run r22s (port skew passes; gate inputs
+      one leaf net 770 um from its driver (run              the trunk rule (commit 0a47097, run r21);   0.361 ns in the ECO's estimate, row 42;
+      r18)                                                  run r20 tried ECO clock buffers instead     every pin at most 0.35 ns routed)
+39    A trunk drawn again alone came back 1.4     High      Both trunks of such a pair drawn again in   run r22s (no trunk pair too close; run
+      um from the fixed trunk beside it on met5             one session (commit f8f287c)                r20s: 2 markers; other routing misses
+      (run r21)                                                                                         open, runs/r22_route.rst section 6)
+40    The second fix round sized the ras_clk      High      No cell with a pin on a trunk is sized for  run r22 (three fix rounds through)
+      multiplexer for its select pin's antenna              an antenna pin (commit eeb0ca5)
+      ratio, and the incremental global router
+      stopped on an assertion (run r21)
+41    A met4 trunk beside an SRAM data input      High      SRAM met4 pins of other nets guarded by     open (not yet in a layout)
+      left six markers that no later router                 2.0 um while the trunks route (commit
+      could clear (runs r21 and r22)                        bcdf6a0)
+42    The ECO leaves three gate clock pins at     Medium    The tree builder to join the gates nearer   open (run r22: insertion 3.028 to 3.716
+      0.361 ns on one trunk, 600 um from its                their loads, or balanced by arrival (trial  ns, skew 0.688 ns; trial t22 0.284 ns on
+      clkbuf_16 (run r22)                                   t22)                                        the placement, setup -0.54 ns)
+43    The context check's reset group compared    Medium    Clocked path ends only, on both sides; the  runs r20 and r22 (reset group 0 ps at
+      a path to a blocked multiplexer input                 views take the flat path's recovery margin  every corner; in_data[17] 22 ps in run
+      with the model's recovery arc                         (commit d314afa)                            r22s, open)
+44    A fourth fix round lost 0.69 ns on the      Medium    Not adopted; the flow keeps three rounds    open (trial p22)
+      reroute of a load split behind a clkbuf_2
+      (trial p22)
 ====  ==========================================  ========  ==========================================  ==============================================

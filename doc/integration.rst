@@ -18,10 +18,14 @@ clocks are asynchronous, and every crossing between them lies inside the
 block. Every figure below is read from run r12's final database
 (``build/flow/final.odb``, sha256 8dc8ab887d609441), unless another run is
 named. The committed views and the generated pin map (integration_pins.rst)
-are run r20's (final database sha256 f528654f30e79aa1), whose layout has not
-passed sign-off (run r20s, runs/r20_route.rst, section 6): its power is
-138.25 mW and its worst static drop 0.67% (12.0 mV), both estimates, and
-the other figures of this document have not yet been read again from it.
+are run r22's (final database sha256 81220e215ef07304), whose layout has not
+passed sign-off (run r22s, runs/r22_route.rst, section 6): its power is
+137.65 mW and its worst static drop 0.67% (12.0 mV), both estimates, its
+stk_clk insertion 3.028 to 3.716 ns at ss_100C_1v60, and the other figures
+of this document have not yet been read again from it. The views' reset
+arcs carry the flat path's recovery margin (run r22's context check agrees
+to 0 ps on the reset pins), and the context check leaves one input,
+in_data[17], 22 ps from the flat timing at ss_100C_1v60.
 
 The hand-off views are written by ``make views`` from the final database
 and copied into ``views/`` by ``make update-views``. Each view names its

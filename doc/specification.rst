@@ -432,6 +432,18 @@ ras_clk insertion                  3.54 to 3.87 ns
 Setup and hold after the repair    -0.32 and +0.10 ns
 =================================  ===============================
 
+Since run r21 a net that reaches a clock gate carries the trunk rule too,
+so the trunks run to the last buffer level above the flops. Run r22's
+routed trees read every clock network pin at most 0.35 ns at both corners
+and in both modes, stk_clk insertion 3.028 to 3.716 ns and skew 0.688 ns at
+ss_100C_1v60, and ras_clk 3.207 to 3.587 ns (scripts/check_clock_tree.tcl
+on run r22's final database). The spread lies between leaf nets of unequal
+load and at the gates, which join the tree in place of a star buffer and
+are slower than one. Trial t22 (runs/r22_route.rst, section 7) balances
+the trees by arrival, with clkbuf_2 stages in front of early branches, to
+0.284 ns on the placement estimate, at a cost of 0.54 ns of setup at the
+SRAM gates' enables; it is not in the flow.
+
 The ras_clk port buffer sits at its pin on the south edge and the
 multiplexer in the middle of the east strip, about 940 um up; that wire gets
 a repeater every 250 um, since as one wire it broke the met4 antenna ratio
@@ -744,11 +756,11 @@ the core.
 ===========
 
 The analyses that the specification asks for are listed below with the run
-that gave each figure. Run r12s is the sign-off of the last complete layout
-(commit 681ec18); run r15, the rebuild on the RTL of commit 79c19f5, had
-reached detailed routing when this table was last written, so its figures
-come from earlier stages. Figures that rest on the typical-only SRAM views
-are estimates.
+that gave each figure. Run r22s is the sign-off of the last complete layout
+(run r22, flow of commit eeb0ca5, views of commit bf92c38), which has not
+passed sign-off; its misses are in signoff/pending. The RTL is that of
+commit 79c19f5 in every run since r15. Figures that rest on the
+typical-only SRAM views are estimates.
 
 =================================  =============================================  ======================
 Analysis                           Figure                                         Run, commit
@@ -757,16 +769,20 @@ Derates (constraints/derate.tcl)   cells late 1.11, early 0.92 on data and 0.95 
                                    on clocks; nets 1.05 and 0.95; SRAM views
                                    1.21 and 0.82; each only tightens the kit's
                                    own timing, which carries no derate
-Maximum transition, data           no pin over 0.75 ns                            r12s, 681ec18
-Maximum transition, clock          5 pins at 0.355 ns on the placed trees         r15 4_cts, 272a4b3
-                                   (routed: 212 pins, up to 0.527 ns, r12)
-Trunk wire at double width         96.76% (76.29% in r12)                         r15 5_0_trunks, 52de33c
-Global-route overflow              0 (703 in r11)                                 r15 5_1_grt, 52de33c
-Static IR drop, worst rail         0.64%, 11.6 mV (estimate)                      r12s, 681ec18
-Power, workload activity           126.5 mW (estimate)                            r12s, 681ec18
+Maximum transition, data           3 pins over 0.75 ns at ss_100C_1v60, worst     r22s, eeb0ca5
+                                   1.303 ns (run r20s: 1 pin, 0.7997 ns)
+Maximum transition, clock          every clock network pin at most 0.35 ns at     r22 final database,
+                                   ss_100C_1v60 and ff_n40C_1v95, both modes;     eeb0ca5; r22s
+                                   19 register clock pins at up to 150.68 ps
+                                   at tt_025C_1v80 against sign-off's 150 ps
+Trunk wire at double width         99.97% (95.70% in r20, 76.29% in r12)          r22 final database,
+                                                                                  eeb0ca5
+Global-route overflow              0 (703 in r11)                                 r22 5_1_grt, f8f287c
+Static IR drop, worst rail         0.67%, 12.0 mV (estimate)                      r22s, eeb0ca5
+Power, workload activity           137.65 mW (estimate)                           r22s, eeb0ca5
 Scan chains                        eight chains of 1,096 or 1,097 flops           r15 3_2_scan, 272a4b3
-Capture-cycle hold across the      hold +0.024 ns over both modes and corners     r12s, 681ec18
-two clock trees (review case 16)
+Capture-cycle hold across the      hold +0.001 ns over both modes and corners     r22s, eeb0ca5
+two clock trees (review case 16)   (estimate where SRAM paths count)
 Join latency                       23 cycles (at most 24)                         bench, 79c19f5
 Sustained throughput               2.000 cycles per segment                       bench, 79c19f5
 Round joins and caps               -0.184 cycles per item over                    bench, 79c19f5

@@ -57,7 +57,11 @@ r19    c38df0c (25)  detailed routing    -0.72 (19)  -32.22 (19)  +0.102  0     
 p20    4d9662f (27)  routing trial       n/a         n/a          n/a     n/a       0      3039.7 x 2026.4     r18_route.rst
 r20    14c2ecc (28)  final database      +0.080 (4)  0 (4)        +0.100  0         0      3039.7 x 2026.4     r20_route.rst
 r20s   01a85fa (29)  sign-off of r20     -0.232 (2)  -0.332 (2)   +0.054  n/a       2      3039.7 x 2026.4     r20_route.rst
-r21    dfe3523 (30)  global routing      -0.77 (19)  -41.05 (19)  +0.112  0         6      3039.7 x 2026.4     r20_route.rst
+r21    b82d76e (30)  final database      -0.234 (4)  -0.930 (4)   +0.000  0         6      3039.7 x 2026.4     r22_route.rst
+r22    eeb0ca5 (31)  final database      -0.065 (4)  -0.065 (4)   +0.001  0         6      3039.7 x 2026.4     r22_route.rst
+p22    eeb0ca5 (32)  fourth fix round    -0.753 (4)  -7.878 (4)   +0.001  0         6      3039.7 x 2026.4     r22_route.rst
+t22    6c5039d (33)  tree stage          -0.54       -1.16        +0.10   n/a       n/a    3039.7 x 2026.4     r22_route.rst
+r22s   bf92c38 (34)  sign-off of r22     -0.065 (2)  -0.065 (2)   +0.001  n/a       7      3039.7 x 2026.4     r22_route.rst
 =====  ============  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -185,4 +189,19 @@ Note (30): run r21 runs branch grouped-trunks-2 (grouped trunks on the
 current flow, gates on trunk nets) from the tree stage in its own build
 folder; the stage given is the last that had ended at this record, and its
 DRC count is its trunk stage's (five of them against the stage's own
-blockages) (runs/r20_route.rst, section 7).
+blockages) (runs/r20_route.rst, section 7). It was taken on to a final
+database with the fix stage of commit b82d76e (runs/r22_route.rst); its
+slack is the flow's reading of that database and its DRC count the last
+fix round's router.
+Note (31): run r22 runs branch grouped-trunks-3 from the trunk stage on
+run r21's trees, in a build folder of its own (runs/r22_route.rst); its
+slack is the flow's reading of the final database and its DRC count the
+last fix round's router. Note (32): trial p22 is a fourth fix round on run
+r22's third (Makefile change not committed); its slack is the final
+extraction's, and run r22's final database was written again from the third
+round. Note (33): trial t22 is the tree stage alone on run r22's placement
+with the trees balanced by arrival (branch clock-balance); its slack is the
+stage's placement estimate.
+Note (34): run r22s is make signoff with --record on run r22's final
+database with its views committed (runs/r22_route.rst, section 6); its
+slack is sign-off's, and its DRC count the sign-off routing check's.

@@ -8,55 +8,50 @@ sky130hd block (sky130A PDK, sky130_fd_sc_hd cells) with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, built by the project's own Yosys and
 OpenROAD scripts.
 
-![Final layout, run r20](runs/r20_final.png)
+![Final layout, run r22](runs/r22_final.png)
 
-The block is **not signed off**. The last whole sign-off, run r20s (`make
-signoff` on run r20's layout, flow of commit 14c2ecc, views committed at
-01a85fa; runs/r20_route.rst, section 6), reads SIGNOFF FAIL with 24 checks
-passed, and each miss is under its row in signoff/pending:
+The block is **not signed off**. The last whole sign-off, run r22s (`make
+signoff SIGNOFF_FLAGS=--record` on run r22's layout, flow of commit
+eeb0ca5, views committed at bf92c38; runs/r22_route.rst, section 6), reads
+SIGNOFF FAIL with 22 checks passed. Its antenna and record checks failed
+only on pending rows that had nothing left under them (0 antenna nets; the
+record is now run r22s's), and the rows are gone. The misses, each under
+its row in signoff/pending:
 
-- routing and drc: 2 met5 spacing markers between two clock trunks (1.0
-  um apart where 1.6 um is needed), left by the trunk stage of run r17
-  that runs r18 and r20 reuse; no violation between a trunk and a signal
-  (run r18: 61), since fixed trunks are now obstructions at their drawn
-  size while later routers run;
-- slack: one shift-mode output path, scan_en to scan_out[7], -0.232 ns at
-  ss_100C_1v60 through the 500 um repeaters of the global-route repair;
-  functional mode meets setup and hold at every corner (flow's reading
-  setup +0.080 ns, hold +0.100 ns; sign-off's worst hold +0.054 ns);
-- clocks: stk_clk port-register skew 0.646 ns against 0.5 and a
-  typical-corner clock slew of 153.5 ps against 150 ps at 38 pins, both
-  from the ECO's clock buffers that brought every clock pin under 0.35 ns;
-- electrical: the ras_clk multiplexer's select pin at 0.7997 ns against
-  0.75 (run r18: 51 pins);
-- antenna: one net on a buf_2 input, on met1 (run r18: 2);
-- record: runs/signoff.csv still holds run r12s's figures (the release run
-  writes it).
+- lvs and routing: a met4 short between VPWR and one clock trunk, left by
+  the trunk stage's router; three markers where a trunk runs beside an
+  SRAM's met4 data pins and leaves no pin access; three met5 spacing
+  markers that no router reported (two trunks beside supply straps, one
+  within a trunk). No trunk pair is too close any more (run r20s: 2).
+- drc: the same met4 and met5 places (1 m4.2, 3 m5.2).
+- slack: one functional path, -0.065 ns at ss_100C_1v60, which loses 0.53
+  ns to clock skew; shift mode now passes (run r20s: -0.232 ns), and
+  sign-off's worst hold is +0.001 ns.
+- clocks: 19 register clock pins at up to 150.68 ps at tt_025C_1v80
+  against 150 ps; the port-register skew now passes.
+- electrical: 3 pins over 0.75 ns, on the nets of two split buffers of the
+  fix rounds.
 
-LVS, power (138.25 mW, an estimate), IR drop (0.67%), gate-level
-simulation, equivalence, RTL match, crossings, mutants, the goals and the
-rebuilt views pass. The own checks pass for scan shift, reset X, the clock
-tree (every clock network pin at most 0.35 ns, both corners and modes) and
-the floorplan; the routing layer check reads no data net above met4 but a
-trunk figure of 95.70%, and the context check misses on the reset pins
-(the models hold only the synchronizer's recovery path) and by 1 ps on one
-hold figure.
+LVS was clean in run r20s and is not now, because of the short. Power
+137.65 mW and IR drop 0.67% are estimates. Gate-level simulation,
+equivalence, the RTL match, crossings, mutants, goals and the rebuilt views
+pass. Of the own checks, scan shift, reset X, the clock tree (every clock
+network pin at most 0.35 ns at both corners and in both modes) and the
+floorplan pass. The routing layer check reads 0 data nets above met4 but a
+trunk figure of 99.97% (run r20: 95.70%). The context check agrees to 0 ps
+on the reset pins and misses by 2 ps on one input.
 
-The flow changes of this round (commits 4d9662f to f898dae): obstructions
-over the fixed trunks while later routers run; reset pins' recovery arcs
-in the views; a buffer beside each SRAM input with a far driver, so that
-no SRAM input stays over the antenna ratio; ECO clock buffers on long leaf
-nets; a third fix round; and, for the next run, cells with an input over
-the antenna ratio sized up, long nets from a strongest buffer split, and
-repeaters from 1,500 um. Run r21 runs branch grouped-trunks-2 (trunks
-routed in groups, each later group round the earlier ones' obstructions,
-trunk pairs too close drawn again, and a net that reaches a clock gate
-given the trunk rule, as the specification's trunks run to the last buffer
-level above the flops) from the tree stage: its trunk stage ended with one
-met5 pair too close (run r19's with 34) and its global routing without
-overflow at setup -0.772 ns; its detailed routing stops at this landing
-(runs/r20_route.rst, section 7). The figures below name the run and commit
-that gave them.
+Run r22 (branch grouped-trunks-3, now merged) routes the trunks in groups.
+A net that reaches a clock gate carries the trunk rule, and both trunks of
+a pair that came too close are drawn again. The fix stage leaves cells on
+trunks at their size, since sizing one stopped the incremental router in
+run r21. Fixes for r22s's misses are committed but no layout has them yet:
+SRAM met4 pins guarded in the trunk stage (bcdf6a0), trunks in a violation
+with a supply strap drawn again (1fb816b), and diodes moving with split
+loads (f112d3a). A tree balanced by arrival (trial t22, branch
+clock-balance) halves the skew on the placement estimate, but it costs
+0.54 ns of setup and is not in the flow. The figures below name the run
+and commit that gave them.
 
 **RTL freeze** was declared at commit 89666ba; the RTL changed after it at
 commits c8ff521 and 79c19f5, each for a failing figure or check (the
@@ -70,36 +65,36 @@ floorplan with run r15's netlist.
 Slack is at ss_100C_1v60 with the aging derate and uncertainty (setup) and at
 ff_n40C_1v95 (hold), in ns. Paths that touch the SRAMs rest on the
 typical-only SRAM views and are estimates. The design is flat, so the level's
-timing is the flat timing of the block. Run r20 (flow of commit 14c2ecc, from
-run r17's trunk stage) is the latest complete layout and run r20s its whole
-sign-off; run r12s (commit 681ec18) is the earlier one.
+timing is the flat timing of the block. Run r22 (flow of commit eeb0ca5, from
+run r21's tree stage) is the latest complete layout and run r22s its whole
+sign-off; run r20s (commit 01a85fa) is the one before.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Setup WNS, stk_clk, placed (ideal clocks) | >= -0.63 at placement | -0.560 (r12's placement: -0.349) | r15 3_place, 272a4b3 |
 | Setup and hold, clock trees built (placement parasitics) | >= 0 | setup -0.324, hold +0.098 | r15 4_cts, 272a4b3 |
-| Setup and hold, global-route parasitics, after repair | >= 0 | setup -0.909 (TNS -60.77), hold +0.102; run r21 -0.772 with repeaters from 1,500 um | r20 5_1_grt, 14c2ecc; r21, dfe3523 |
-| Setup and hold, sign-off (every mode and corner) | >= 0 | 47 of 48 items: shift-mode output path scan_en to scan_out[7] -0.232; functional mode passes at every corner (flow's reading setup +0.080, hold +0.100; sign-off's worst hold +0.054); an estimate where SRAM paths count | r20s, 01a85fa |
-| Clock transition, every clock network pin, slow corner | <= 0.35 ns | every pin at most 0.35 ns at both corners in both modes (run r18: 3 gate inputs at 0.354 ns); sign-off's typical-corner clock slew: 38 pins at up to 153.5 ps against 150 ps | r20 final database, 14c2ecc; own check; r20s |
-| Clock insertion and skew, stk_clk, slow corner | not specified (aims: skew < 0.5 ns) | insertion 3.007 to 4.060 ns, skew 1.053 ns (run r18: 3.010 to 3.754, 0.745); port-register skew in sign-off 0.646 ns against 0.5; ras_clk 3.212 to 3.542 ns, skew 0.330 ns | r20 final database, 14c2ecc; own check; r20s |
-| Trunk wire on met4/met5 at double width | 100% | 95.70% on the final database (the trunk wires equal run r18's, 96.86%; two upper-level nets that fed clock gates now count as trunks routed as signals); 100.00% after trial t18's grouped trunk stage; 76.29% in run r12 | r20 final database, 14c2ecc; own check |
-| Data signals no higher than met4 | none above | 0 data nets above met4 (run r12's: 45 nets) | r20 final database, 14c2ecc; own check |
-| Global-route overflow before detailed routing | 0 | 0 (207 in trial t15 with the macros off the gcell grid; 703 in run r11) | r20 and r21 5_1_grt |
-| Detailed routing violations | 0 | 0 in every router of the flow; sign-off's routing check: 2 met5 spacing markers between two trunks, none between a trunk and a signal (run r18: 61) | r20 and r20s |
-| Antenna violations | 0 | 1 net (place28976/A on met1, 502.81 against 400); no SRAM input (run r18: 2 nets) | r20s, 01a85fa |
-| Kit DRC deck | 0 markers | 2 (m5.2, the same two trunk places) | r20s, 01a85fa |
-| LVS | clean | clean (10 of 10, the SRAMs black boxes) | r20s, 01a85fa |
-| Slew and capacitance, ss_100C_1v60 | none over | 1 pin (the ras_clk multiplexer's select, 0.7997 ns against 0.75); run r18: 51 pins and one flop output | r20s, 01a85fa |
-| Static IR drop | <= 3% per rail | 0.67% at worst, 12.0 mV (an estimate: SRAM power from Liberty only) | r20s, 01a85fa |
-| Power (typical) | not specified | 138.25 mW (an estimate) | r20s, 01a85fa |
+| Setup and hold, global-route parasitics, after repair | >= 0 | setup -0.77 (TNS -40.90), hold +0.11, with repeaters from 1,500 um (run r20: -0.909 with repeaters from 500 um) | r22 5_1_grt, f8f287c |
+| Setup and hold, sign-off (every mode and corner) | >= 0 | 47 of 48 items: functional setup at ss_100C_1v60 -0.065 on one path (u_dash_walker to u_join_cap, 0.53 ns of clock skew against it); shift mode passes (run r20s: -0.232); worst hold +0.001; an estimate where SRAM paths count | r22s, eeb0ca5 |
+| Clock transition, every clock network pin, slow corner | <= 0.35 ns | every pin at most 0.35 ns at both corners in both modes; sign-off's typical-corner clock slew: 19 pins at up to 150.68 ps against 150 ps (run r20s: 38 pins, 153.5 ps) | r22 final database, eeb0ca5; own check; r22s |
+| Clock insertion and skew, stk_clk, slow corner | not specified (aims: skew < 0.5 ns) | insertion 3.028 to 3.716 ns, skew 0.688 ns (run r20: 3.007 to 4.060, 1.053); port-register skew passes in sign-off; ras_clk 3.207 to 3.587 ns, skew 0.381 ns; trial t22 0.284 ns on the placement estimate, setup -0.54 | r22 final database, eeb0ca5; own check; r22s; t22 |
+| Trunk wire on met4/met5 at double width | 100% | 99.97% on the final database, 26.4 um off the rule on three redrawn or shorted trunks (run r20: 95.70%; run r12: 76.29%) | r22 final database, eeb0ca5; own check |
+| Data signals no higher than met4 | none above | 0 data nets above met4 (run r12's: 45 nets) | r22 final database, eeb0ca5; own check |
+| Global-route overflow before detailed routing | 0 | 0 (207 in trial t15 with the macros off the gcell grid; 703 in run r11) | r20 to r22 5_1_grt |
+| Detailed routing violations | 0 | 6 after the ECO and every fix round (a trunk beside an SRAM's met4 pins); sign-off's routing check: 7 markers, among them 1 short of a trunk to VPWR and 3 met5 markers no router reported (run r20s: 2) | r22 and r22s |
+| Antenna violations | 0 | 0 nets (run r20s: 1) | r22s, eeb0ca5 |
+| Kit DRC deck | 0 markers | 4 (1 m4.2 and 3 m5.2, at the routing markers) | r22s, eeb0ca5 |
+| LVS | clean | 9 of 10: the trunk short to VPWR (run r20s: clean; the SRAMs black boxes) | r22s, eeb0ca5 |
+| Slew and capacitance, ss_100C_1v60 | none over | 3 pins, worst 1.303 ns, on the nets of two split buffers of the fix rounds (run r20s: 1 pin) | r22s, eeb0ca5 |
+| Static IR drop | <= 3% per rail | 0.67% at worst, 12.0 mV (an estimate: SRAM power from Liberty only) | r22s, eeb0ca5 |
+| Power (typical) | not specified | 137.65 mW (an estimate) | r22s, eeb0ca5 |
 | Sustained throughput | 2 cycles per segment | 2.000 (2.583 with subpath starts and configuration beats) | bench workload, 79c19f5 |
 | Join latency | <= 24 cycles | 23 | bench workload, 79c19f5 |
 | Round join or cap | ceil(points / ROTATORS) extra cycles, no more | -0.184 cycles per item over that in the joins run, -0.400 in the caps run (ROTATORS = 1) | bench, 79c19f5 |
 | Dash boundary | 1 extra cycle, no more | -0.060 cycles per boundary over that | bench dashes, 79c19f5 |
 | Geometry of the strips | inside the exact stroke | 139 of 139 cases (2 overdraws before commit 79c19f5) | model/check_geometry.py, 79c19f5 |
 | Round arc chord error | < 0.25 px | 0.207 px (model) | model/check_geometry.py |
-| Standard cells | about 36,000 (the locked plan: about 105,000, at most 210,000) | 107,000 synthesized, 102,449 logic cells, 8,772 flops (ROTATORS = 1) | r20s, 01a85fa |
-| Die area | at most 6,485,100 um2 (frozen outline) | 3100.40 x 2091.68 um = 6,485,045 um2 | r20s, 01a85fa |
+| Standard cells | about 36,000 (the locked plan: about 105,000, at most 210,000) | 107,000 synthesized, 102,449 logic cells, 8,772 flops (ROTATORS = 1) | r22s, eeb0ca5 |
+| Die area | at most 6,485,100 um2 (frozen outline) | 3100.40 x 2091.68 um = 6,485,045 um2 | r22s, eeb0ca5 |
 
 ## What is closed and what is open
 
@@ -113,48 +108,51 @@ Closed:
   coverage pass, and every drawn mutant is caught (`signoff run
   signoff/stk.toml --only lock,design,bench,coverage,mutants`); the round
   and dash cycle goals are met with exact figures. Gate-level simulation,
-  equivalence and the RTL match pass on run r20's netlist (r20s).
+  equivalence and the RTL match pass on run r22's netlist (r22s).
 - The model's geometry check passes every case.
-- Clock transition: every clock network pin of run r20's routed trees at
+- Clock transition: every clock network pin of run r22's routed trees at
   most 0.35 ns at both corners in both modes (own check).
 - No data wire above met4, and global routing without overflow (runs r15 to
-  r21).
-- No spacing violation between a trunk and a signal in sign-off, and no
-  SRAM input over the antenna ratio or the slew limit (run r20s).
-- Hand-off views of run r20's final database in views/ (Liberty for late
+  r22).
+- No antenna net, no SRAM input over the antenna ratio or the slew limit,
+  no trunk pair too close and no spacing violation between a trunk and an
+  ordinary signal away from the SRAM pins (run r22s).
+- Hand-off views of run r22's final database in views/ (Liberty for late
   and early paths at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with the
-  derates, the reset pins' recovery arcs included; abstract LEF with
-  antenna areas; resolved constraints of both modes), equal to the rebuilt
-  ones by sign-off's rebuilt check; netlists, GDS and parasitics stay build
-  products.
+  derates, the reset pins' recovery arcs from the flat paths; abstract LEF
+  with antenna areas; resolved constraints of both modes), equal to the
+  rebuilt ones by sign-off's rebuilt check; netlists, GDS and parasitics
+  stay build products. runs/signoff.csv holds run r22s's figures.
 - Own checks written and seen to fail on bad inputs: scan shift simulation
   through all eight chains, four-state reset simulation, clock-tree slew,
   skew and insertion delay, trunk and signal layers, the floorplan and
-  scan check, the block's models in a parent design, and the trunk wire
-  rewrite (`make check-own-bad`; branch grouped-trunks-2 adds the trunk
-  spacing check's bad input).
+  scan check, the block's models in a parent design, the trunk wire
+  rewrite and the trunk spacing check (`make check-own-bad`).
 
 Open (each is listed in signoff/pending):
 
-- Sign-off of run r20 (r20s): routing and drc (2 met5 markers between two
-  trunks), slack (one shift-mode output path, -0.232 ns), clocks (port
-  skew 0.646 ns, typical-corner clock slew 153.5 ps), electrical (one
-  select pin at 0.7997 ns), antenna (one net on met1) and record. The
-  fixes for the next run are committed (commits 1e9b478 and f898dae on
-  main; the grouped trunk stage and the trunk rule on gate nets on branch
-  grouped-trunks-2, commits f12fa9e and 0a47097) but no layout has them
-  yet; run r21 stops in detailed routing at this landing.
-- Trunk figure 95.70% on run r20's final database against 100%: the
-  grouped trunk stage, not yet merged into main, takes it on in run r21.
-- stk_clk skew 1.053 ns on run r20's trees (0.745 ns before its ECO's clock
-  buffers), against an aim of 0.5 ns: the tree builder's equal stage count
-  leaves the leaf nets 0.7 ns apart; not yet addressed.
-- The context check: the reset pins' setup in the parent reads up to
-  0.502 ns above the flat timing's, whose worst path ends at an unclocked
-  multiplexer input, and one hold figure differs by 21 ps against 20.
+- Sign-off of run r22 (r22s): lvs and routing (a trunk shorted to VPWR,
+  a trunk beside an SRAM's met4 pins, three met5 markers), drc, slack (one
+  functional path at -0.065 ns), clocks (typical-corner clock slew at 19
+  pins) and electrical (3 pins). The trunk stage's fixes (bcdf6a0,
+  1fb816b) and the fix stage's diode fix (f112d3a) are committed and no
+  layout has them yet; they need a run from the trunk stage, and the
+  three unreported met5 markers are not yet explained.
+- Trunk figure 99.97% on run r22's final database against 100%.
+- stk_clk skew 0.688 ns on run r22's trees against an aim of 0.5 ns, and
+  insertion 3.0 to 3.7 ns against an aim near 2 ns (datasheet section
+  7.1). Trial t22 balances the trees to 0.284 ns on the placement but
+  costs 0.54 ns of setup at the SRAM gates' enables.
+- The context check: in_data[17] at ss_100C_1v60 differs by 22 ps in
+  setup and 21 ps in hold against 20 ps; its pin net runs 283 um to the
+  first buffer, which the model holds as a lumped capacitance.
+- The fix rounds repair on estimated parasitics and can lose more on the
+  reroute than they gain: a fourth round (trial p22) went from -0.065 to
+  -0.753 ns through a load split behind a clkbuf_2.
 - A weakness found by the bench: runs of subpaths under about six vertices
   stay slower than the two-cycle segment rate (the parity busy loop), which
   no figure of the specification measures.
+- Release 1.0 waits for a closed layout, rebuilt from a clean checkout.
 
 ## Using the repository
 
@@ -176,5 +174,5 @@ at $PDK_ROOT.
 | `make check-model` | the model's self-checks and its geometry check |
 | `signoff run signoff/stk.toml` | the whole sign-off (needs the routed layout) |
 
-`bash .ci/run` took 16 minutes in a fresh clone on this machine (commit f898dae), and passed. build/ should be a link to a folder outside the checkout. Each flow stage
+`bash .ci/run` took 8 minutes in a fresh clone on this machine (commit f112d3a), and passed. build/ should be a link to a folder outside the checkout. Each flow stage
 reruns only when the content of one of its inputs changes.
