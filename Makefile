@@ -154,7 +154,7 @@ trunks_group_db := $(BUILD_DIR)/5_0_trunks_group.odb
 TRUNK_SESSIONS ?= 30
 
 trunks: shift
-	$(STAGE) 5_0_trunks $(trunks_db) flow/route_trunks.tcl $(SETTINGS) $(shift_db) -- \
+	$(STAGE) 5_0_trunks $(trunks_db) flow/route_trunks.tcl flow/trunk_wires.tcl $(SETTINGS) $(shift_db) -- \
 	    sh -c 'rm -f $(trunks_db) $(trunks_pins) $(trunks_state) $(trunks_group_db); status=3; sessions=0; \
 	        while [ $$status -eq 3 ] && [ $$sessions -lt $(TRUNK_SESSIONS) ]; do sessions=$$((sessions + 1)); \
 	        env IN_DB=$(shift_db) OUT_DB=$(trunks_db) TRUNK_ANTENNA_PINS=$(trunks_pins) \
@@ -448,6 +448,8 @@ check-own-bad:
 	grep -q FLW-0070 build/own_sim/bad_trunk_wire.log
 	env IN_DB=$(CHECK_DB) $(OPENROAD) tests/cases/bad_trunk_spacing.tcl > build/own_sim/bad_trunk_spacing.log 2>&1
 	grep -q "^bad_trunk_spacing: 1 pairs" build/own_sim/bad_trunk_spacing.log
+	env IN_DB=$(CHECK_DB) $(OPENROAD) tests/cases/bad_trunk_notch.tcl > build/own_sim/bad_trunk_notch.log 2>&1
+	grep -q "^bad_trunk_notch: notch before 0, after 1" build/own_sim/bad_trunk_notch.log
 
 # Clock slew, insertion delay and skew, one session a mode and corner
 check-clock-tree:

@@ -1004,7 +1004,7 @@ foreach violation $found {
 # one and came back 1.4 um from it on met5 (FLW-0063), whereas trunks that
 # one session draws together keep their rule's spacing (no pair within any
 # group of runs r19 and r21).
-set spacing_pairs [trunk_spacing_violations [concat $routed_nets $group_nets]]
+set spacing_pairs [trunk_spacing_violations [concat $routed_nets $group_nets] 1]
 foreach pair [dict keys $spacing_pairs] {
     set ours 0
     foreach name $pair {
@@ -1012,11 +1012,16 @@ foreach pair [dict keys $spacing_pairs] {
             set ours 1
         }
     }
-    if {$ours} {
-        lappend between_trunks {*}$pair
+    if {!$ours} {
+        continue
+    }
+    foreach name [lsort -unique $pair] {
+        if {[[$block findNet $name] getNonDefaultRule] ne "NULL"} {
+            lappend between_trunks $name
+        }
     }
 }
-utl::report "Trunk pairs closer than their layer's spacing by the shapes drawn, this group's and the earlier: [dict size $spacing_pairs]"
+utl::report "Trunk pairs closer than their layer's spacing by the shapes drawn, this group's and the earlier, with the supply straps and notches: [dict size $spacing_pairs]"
 set between_trunks [lsort -unique $between_trunks]
 if {$group <= [llength $groups]} {
     utl::report "Trunk group $group of [llength $groups], round $round: [llength $group_nets] nets, $window_count windows, $violations router violations ($against_blockages of them against this stage's blockages only)"
@@ -1071,8 +1076,9 @@ foreach counts [dict get $state violations] {
 }
 set antenna_nets [check_antennas -verbose -report_file $report_dir/5_0_trunks_antenna.rpt]
 
-# Trunk spacing over every trunk, written out for the run's record
-set spacing_pairs [trunk_spacing_violations $trunks]
+# Trunk spacing over every trunk, against the supply straps too, written
+# out for the run's record
+set spacing_pairs [trunk_spacing_violations $trunks 1]
 set handle [open $report_dir/5_0_trunks_spacing.rpt w]
 puts $handle "trunk pairs closer than their layer's spacing, by the shapes drawn: [dict size $spacing_pairs]"
 dict for {pair where} $spacing_pairs {

@@ -143,8 +143,58 @@ proc destroy_trunk_obstructions {} {
 # while the sign-off routing check found it (runs/r18_route.rst, section
 # 6). Returns a dict from each pair of names, sorted, to the layer and the
 # box between the two shapes (DBU).
+#
+# With SUPPLY set, the supply straps' met4 and met5 shapes take part too,
+# against trunks only, and two shapes of one trunk that do not touch count
+# as well (a notch). Run r22's sign-off found three met5 markers that no
+# router had reported: two trunks beside a VGND and a VPWR strap, and a
+# met5 jog of clk_stk_s2_43_net whose two runs stood 1.3 um apart.
 set trunk_spacing_bin 50000
-proc trunk_spacing_violations {nets} {
+
+# Whether the gap between boxes A and B of one net (indices into BOXES) is
+# filled by the net's other shapes (indices in NET_BOXES), tried on a grid
+# of 7 by 7 points
+proc gap_covered {boxes net_boxes a b} {
+    lassign [lindex $boxes $a] layer ax0 ay0 ax1 ay1 name
+    lassign [lindex $boxes $b] - bx0 by0 bx1 by1
+    set gx0 [expr {min($ax1, $bx1)}]
+    set gx1 [expr {max($ax0, $bx0)}]
+    set gy0 [expr {min($ay1, $by1)}]
+    set gy1 [expr {max($ay0, $by0)}]
+    if {$gx0 > $gx1} {
+        lassign [list $gx1 $gx0] gx0 gx1
+    }
+    if {$gy0 > $gy1} {
+        lassign [list $gy1 $gy0] gy0 gy1
+    }
+    set others {}
+    foreach index $net_boxes {
+        lassign [lindex $boxes $index] box_layer x0 y0 x1 y1
+        if {$box_layer eq $layer && $x1 >= $gx0 && $x0 <= $gx1 && $y1 >= $gy0 && $y0 <= $gy1} {
+            lappend others [list $x0 $y0 $x1 $y1]
+        }
+    }
+    for {set i 0} {$i < 7} {incr i} {
+        set x [expr {$gx0 + ($gx1 - $gx0) * (2 * $i + 1) / 14.0}]
+        for {set j 0} {$j < 7} {incr j} {
+            set y [expr {$gy0 + ($gy1 - $gy0) * (2 * $j + 1) / 14.0}]
+            set inside 0
+            foreach box $others {
+                lassign $box x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+proc trunk_spacing_violations {nets {supply 0}} {
     set tech [ord::get_db_tech]
     set boxes {}
     foreach net $nets {
@@ -153,10 +203,32 @@ proc trunk_spacing_violations {nets} {
             lappend boxes [list [$layer getName] $x0 $y0 $x1 $y1 [$net getName]]
         }
     }
+    set supply_names {}
+    if {$supply} {
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getSigType] ni {POWER GROUND}} {
+                continue
+            }
+            dict set supply_names [$net getName] 1
+            foreach swire [$net getSWires] {
+                foreach sbox [$swire getWires] {
+                    if {[$sbox isVia]} {
+                        continue
+                    }
+                    set layer_name [[$sbox getTechLayer] getName]
+                    if {$layer_name in {met4 met5}} {
+                        lappend boxes [list $layer_name [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] [$net getName]]
+                    }
+                }
+            }
+        }
+    }
     # Boxes in square bins, each grown by the layer's largest spacing
     set bins {}
+    set by_net {}
     set index 0
     foreach box $boxes {
+        dict lappend by_net [lindex $box 5] $index
         lassign $box layer_name x0 y0 x1 y1
         set reach [[$tech findLayer $layer_name] getSpacing 100000000 100000000]
         for {set bx [expr {($x0 - $reach) / $::trunk_spacing_bin}]} {$bx <= ($x1 + $reach) / $::trunk_spacing_bin} {incr bx} {
@@ -177,12 +249,21 @@ proc trunk_spacing_violations {nets} {
             for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
                 set b [lindex $members $j]
                 lassign [lindex $boxes $b] - bx0 by0 bx1 by1 b_name
-                if {$a_name eq $b_name || [dict exists $seen "$a $b"]} {
+                if {[dict exists $seen "$a $b"]} {
+                    continue
+                }
+                if {[dict exists $supply_names $a_name] && [dict exists $supply_names $b_name]} {
+                    continue
+                }
+                if {$a_name eq $b_name && !$supply} {
                     continue
                 }
                 dict set seen "$a $b" 1
                 set dx [expr {max(0, $bx0 - $ax1, $ax0 - $bx1)}]
                 set dy [expr {max(0, $by0 - $ay1, $ay0 - $by1)}]
+                if {$a_name eq $b_name && ($dx == 0 && $dy == 0 || [gap_covered $boxes [dict get $by_net $a_name] $a $b])} {
+                    continue
+                }
                 set width [expr {max(min($ax1 - $ax0, $ay1 - $ay0), min($bx1 - $bx0, $by1 - $by0))}]
                 set spacing [$layer getSpacing $width 0]
                 if {$dx * $dx + $dy * $dy >= $spacing * $spacing} {
