@@ -192,4 +192,11 @@ No.   Failing case                                Severity  Fix                 
 44    A fourth fix round lost 0.69 ns on the      Medium    Not adopted; the flow keeps three rounds    open (trial p22)
       reroute of a load split behind a clkbuf_2
       (trial p22)
+45    A trunk shorted to a VPWR strap on met4     High      A trunk in a router violation with a        open (not yet in a layout)
+      in its trunk group, left by the trunk                 supply strap drawn again after the last
+      stage and found by LVS (run r22s)                     group (commit 1fb816b)
+46    Three met5 markers that no router           High      Trunk spacing to the supply straps and      open (run r22's final database: the
+      reported: two trunks beside supply                    within one trunk (a notch the net does not  search finds all three and the short,
+      straps, a 1.3 um notch in one trunk                   fill) searched on the drawn shapes, and     with three notches sign-off did not mark)
+      (run r22s)                                            such trunks drawn again (commit a34a24f)
 ====  ==========================================  ========  ==========================================  ==============================================

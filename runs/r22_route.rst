@@ -194,6 +194,21 @@ trunk stage's router reported in its third group and left, and three met5
 spacing markers that no router reported: two between trunks and supply
 straps and one within clk_stk_s2_43_net. From commit 1fb816b a trunk left
 in a violation with a supply strap is drawn again after the last group.
+The notch is a met5 jog whose two runs, 3.2 um wide, stand 1.3 um apart
+over 4.6 um that the net's vertical run does not fill:
+
+.. code-block:: text
+
+   NEW met5 ( 2960100 510600 1600 ) ( 2965620 510600 1600 )
+   NEW met5 ( 2961020 511700 1600 ) ( 2961020 515100 1600 )
+   NEW met5 ( 2961020 515100 1600 ) ( 2971140 515100 1600 )
+
+From commit a34a24f the trunk stage also searches the drawn shapes for a
+trunk too close to a supply strap and for such notches, and draws those
+trunks again. On run r22's final database the search finds the three met5
+markers and the VPWR short, and three more notches of 0.2 um by 1.4 um
+that sign-off did not mark; why the router reported none of them is not
+known.
 
 The electrical misses are new. _172808_/A2 (1.303 ns) is the only load of
 fix3_split_buffer_0, a buf_8 that the third fix round put halfway on a long
@@ -280,7 +295,9 @@ every corner.
 
 The trunk stage's SRAM pin guard (commit bcdf6a0) ran through two groups
 of a trunk stage in a scratch build folder, which was then stopped; the
-supply-strap redraw (commit 1fb816b) and the fix stage's diode move
-(commit f112d3a) have not run. The three met5 markers that no router
-reported were not traced to their session. Run r21 had no sign-off of
-its own.
+supply-strap redraw (commit 1fb816b), the strap and notch search (commit
+a34a24f) and the fix stage's diode move (commit f112d3a) have not run
+through a layout. Run r23 takes run r22's trees through the trunk stage
+of commit a34a24f in the checkout's own build folder. The three met5
+markers that no router reported were not traced to their session. Run
+r21 had no sign-off of its own.

@@ -47,8 +47,8 @@ a pair that came too close are drawn again. The fix stage leaves cells on
 trunks at their size, since sizing one stopped the incremental router in
 run r21. Fixes for r22s's misses are committed but no layout has them yet:
 SRAM met4 pins guarded in the trunk stage (bcdf6a0), trunks in a violation
-with a supply strap drawn again (1fb816b), and diodes moving with split
-loads (f112d3a). A tree balanced by arrival (trial t22, branch
+with a supply strap, too close to one or with a notch drawn again (1fb816b,
+a34a24f), and diodes moving with split loads (f112d3a). A tree balanced by arrival (trial t22, branch
 clock-balance) halves the skew on the placement estimate, but it costs
 0.54 ns of setup and is not in the flow. The figures below name the run
 and commit that gave them.
@@ -127,17 +127,20 @@ Closed:
   through all eight chains, four-state reset simulation, clock-tree slew,
   skew and insertion delay, trunk and signal layers, the floorplan and
   scan check, the block's models in a parent design, the trunk wire
-  rewrite and the trunk spacing check (`make check-own-bad`).
+  rewrite, the trunk spacing check and its notch search (`make
+  check-own-bad`).
 
 Open (each is listed in signoff/pending):
 
 - Sign-off of run r22 (r22s): lvs and routing (a trunk shorted to VPWR,
   a trunk beside an SRAM's met4 pins, three met5 markers), drc, slack (one
   functional path at -0.065 ns), clocks (typical-corner clock slew at 19
-  pins) and electrical (3 pins). The trunk stage's fixes (bcdf6a0,
-  1fb816b) and the fix stage's diode fix (f112d3a) are committed and no
-  layout has them yet; they need a run from the trunk stage, and the
-  three unreported met5 markers are not yet explained.
+  pins) and electrical (3 pins). The trunk stage's fixes (SRAM pins
+  guarded, bcdf6a0; trunks in a violation with a supply strap, too close
+  to one or with a notch drawn again, 1fb816b and a34a24f) and the fix
+  stage's diode fix (f112d3a) are committed and no layout has them yet.
+  Run r23 takes run r22's trees through that trunk stage; why the router
+  reported none of the three met5 markers is not known.
 - Trunk figure 99.97% on run r22's final database against 100%.
 - stk_clk skew 0.688 ns on run r22's trees against an aim of 0.5 ns, and
   insertion 3.0 to 3.7 ns against an aim near 2 ns (datasheet section
