@@ -213,7 +213,12 @@ known.
 The electrical misses are new. _172808_/A2 (1.303 ns) is the only load of
 fix3_split_buffer_0, a buf_8 that the third fix round put halfway on a long
 net; the extraction gives its route 0.346 pF and 3.4 kOhm over a 370 um
-span, so the route wanders, which was not analysed further. The diode of
+span. The route (from the routing check's DEF) leaves the buffer at
+(740, 1,247) north to y = 1,541 um, runs west on met1 to x = 47 um at the
+block's west edge, south on met2 to y = 1,045 um and east again to the load
+at (592, 1,022), about 2.1 mm in all. Why the fix round's reroute took that
+path (its global route or the detailed router's) was not traced; no stage
+compares a rerouted net's length with its span. The diode of
 the ras_clk multiplexer's select (ANTENNA_2588, 0.977 ns) stayed on the
 buf_16's net, 500 um from the multiplexer, when the first round moved the
 select to a split buffer; from commit f112d3a a diode within 20 um of a
