@@ -295,8 +295,43 @@ in setup and 21 ps in hold against 20 ps; its pin net runs 283 um to its
 first buffer (a clkbuf_8). Every other port group agrees within 20 ps at
 every corner.
 
-9. Not checked
-==============
+9. Run r23: the trunk stage with the strap and notch search
+===========================================================
+
+Run r23 takes run r22's tree stage database (copied into the checkout's
+own build folder) through the trunk stage of commit a34a24f, with the SRAM
+pins guarded on met4. In its first round the search named, group by group,
+the trunks that run r22s marked (clk_stk_s2_52_net beside VGND after the
+first group; clk_stk_s2_43_net's notch after the second;
+clk_u_ob_read_gate_u_icg_s0_0_net's short to VPWR after the third;
+clk_stk_s3_40_net beside VPWR after the fourth) and a few more, 14 trunks
+in all. Drawn again together after the last group, 11 came clear and 3
+did not:
+
+.. code-block:: text
+
+   Trunks drawn again, round 1: 14 nets, 62 windows, 1 router violations (0 of them against this stage's blockages only)
+   [WARNING FLW-0063] Trunks still in a violation with another trunk after being drawn again: clk_stk_s2_43_net, clk_stk_s3_40_net, clk_u_ob_read_gate_u_icg_s0_0_net
+
+The three come back in the same shape, since nothing round them changes.
+Both met5 cases are short jogs of a 3.2 um wide wire: clk_stk_s3_40_net
+ends in a 0.68 um met5 stub whose end, extended by half the width (1.6 um),
+stands 1.56 um from a VPWR strap. The router's own check would pass that
+stub with the default width's extension (0.8 um), which would explain why
+it reported nothing; that is likely but not verified. Keeping double-width
+met5 free of short jogs, or guarding the straps by the extra 0.8 um while
+trunks route, are the next steps.
+
+The second round (with diodes at the pins of the first round's antenna
+check) ended the same way, in 1,507 s for the whole stage on otherwise
+idle cores (run r22: 2,938 s beside another run). Its spacing report
+keeps three entries: clk_stk_s2_43_net's notch, clk_stk_s3_40_net beside
+VPWR, and clk_u_ob_read_gate_u_icg_s0_0_net now 1.56 um from a VGND strap
+on met5 instead of shorted to VPWR on met4. Run r23 went on into the repair
+on the global routes; it was stopped at the landing.
+
+10. Not checked
+===============
 
 The trunk stage's SRAM pin guard (commit bcdf6a0) ran through two groups
 of a trunk stage in a scratch build folder, which was then stopped; the

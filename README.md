@@ -139,8 +139,10 @@ Open (each is listed in signoff/pending):
   guarded, bcdf6a0; trunks in a violation with a supply strap, too close
   to one or with a notch drawn again, 1fb816b and a34a24f) and the fix
   stage's diode fix (f112d3a) are committed and no layout has them yet.
-  Run r23 takes run r22's trees through that trunk stage; why the router
-  reported none of the three met5 markers is not known.
+  Run r23 took run r22's trees through that trunk stage: 11 of the 14
+  trunks it named came clear when drawn again, and three stay within a
+  layer spacing of a strap or of themselves (short jogs of double-width
+  met5, runs/r22_route.rst, section 9).
 - Trunk figure 99.97% on run r22's final database against 100%.
 - stk_clk skew 0.688 ns on run r22's trees against an aim of 0.5 ns, and
   insertion 3.0 to 3.7 ns against an aim near 2 ns (datasheet section
