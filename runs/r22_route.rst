@@ -327,8 +327,11 @@ check) ended the same way, in 1,507 s for the whole stage on otherwise
 idle cores (run r22: 2,938 s beside another run). Its spacing report
 keeps three entries: clk_stk_s2_43_net's notch, clk_stk_s3_40_net beside
 VPWR, and clk_u_ob_read_gate_u_icg_s0_0_net now 1.56 um from a VGND strap
-on met5 instead of shorted to VPWR on met4. Run r23 went on into the repair
-on the global routes; it was stopped at the landing.
+on met5 instead of shorted to VPWR on met4. Run r23 went on through the
+repair (52 long wires, 298 SRAM inputs buffered) and global routing, which
+ended with no overflow, setup -0.63 ns (TNS -39.55 ns) and hold +0.11 ns
+(run r22: -0.77 ns, TNS -40.90 ns). Its detailed routing was stopped at the
+landing.
 
 10. Not checked
 ===============

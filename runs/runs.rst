@@ -62,7 +62,7 @@ r22    eeb0ca5 (31)  final database      -0.065 (4)  -0.065 (4)   +0.001  0     
 p22    eeb0ca5 (32)  fourth fix round    -0.753 (4)  -7.878 (4)   +0.001  0         6      3039.7 x 2026.4     r22_route.rst
 t22    6c5039d (33)  tree stage          -0.54       -1.16        +0.10   n/a       n/a    3039.7 x 2026.4     r22_route.rst
 r22s   bf92c38 (34)  sign-off of r22     -0.065 (2)  -0.065 (2)   +0.001  n/a       7      3039.7 x 2026.4     r22_route.rst
-r23    a34a24f (35)  trunk routing       n/a         n/a          n/a     n/a       6      3039.7 x 2026.4     r22_route.rst
+r23    a34a24f (35)  global routing      -0.63 (19)  -39.55 (19)  +0.11   0         6      3039.7 x 2026.4     r22_route.rst
 =====  ============  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -207,7 +207,8 @@ Note (34): run r22s is make signoff with --record on run r22's final
 database with its views committed (runs/r22_route.rst, section 6); its
 slack is sign-off's, and its DRC count the sign-off routing check's.
 Note (35): run r23 runs the trunk stage of commit a34a24f on run r22's
-trees in the checkout's build folder; its DRC count is its trunk stage's
+trees in the checkout's build folder, and on through global routing,
+where its slack is read; its DRC count is its trunk stage's
 (five against the stage's own blockages), and it leaves three trunks
 within a layer spacing of a strap or of themselves (runs/r22_route.rst,
 section 9).
