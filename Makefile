@@ -451,12 +451,14 @@ check-own-bad:
 	env IN_DB=$(CHECK_DB) $(OPENROAD) tests/cases/bad_trunk_notch.tcl > build/own_sim/bad_trunk_notch.log 2>&1
 	grep -q "^bad_trunk_notch: notch before 0, after 1" build/own_sim/bad_trunk_notch.log
 
-# Clock slew, insertion delay and skew, one session a mode and corner
+# Clock slew, insertion delay and skew, one session a mode and corner, on
+# the flow's extraction of the final database at that corner (6_spef)
 check-clock-tree:
 	@mkdir -p build/checks; status=0; \
 	for mode in func shift; do \
 	    for corner in slow fast; do \
 	        env CHECK_DB=$(CHECK_DB) CHECK_SETTINGS=flow/config/stk.tcl CHECK_SDC=constraints/stk_$$mode.sdc \
+	            CHECK_SPEF=$(BUILD_DIR)/6_final_$$corner.spef \
 	            CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_REPORT=build/checks/clock_tree_$${mode}_$${corner}.rpt \
 	            $(OPENROAD) scripts/check_clock_tree.tcl > build/checks/clock_tree_$${mode}_$${corner}.log 2>&1 \
 	            || status=1; \

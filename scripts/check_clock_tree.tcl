@@ -74,7 +74,19 @@ set_propagated_clock [all_clocks]
 
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 source $platform_dir/setRC.tcl
-if {$routed} {
+# A routed database is read with the flow's extraction of its corner
+# (CHECK_SPEF, flow/extract.tcl with the kit's rules of that corner) when
+# one is given. The check's own extraction uses the generic rules of the
+# flow's platform, and read lower: on run r22's final database it passed
+# every clock pin, where sign-off's extraction at ss_100C_1v60 gives the
+# clock pins of u_ab_gate, u_vb_gate and u_ww_cfg_gate 0.36 ns.
+if {$routed && [info exists ::env(CHECK_SPEF)]} {
+    if {![file exists $::env(CHECK_SPEF)]} {
+        error "CHECK_SPEF $::env(CHECK_SPEF) does not exist"
+    }
+    read_spef $::env(CHECK_SPEF)
+    set parasitics "read from $::env(CHECK_SPEF)"
+} elseif {$routed} {
     set spef [file rootname $report_file].spef
     file mkdir [file dirname $spef]
     define_process_corner -ext_model_index 0 X
