@@ -450,6 +450,8 @@ check-own-bad:
 	grep -q "^bad_trunk_spacing: 1 pairs" build/own_sim/bad_trunk_spacing.log
 	env IN_DB=$(CHECK_DB) $(OPENROAD) tests/cases/bad_trunk_notch.tcl > build/own_sim/bad_trunk_notch.log 2>&1
 	grep -q "^bad_trunk_notch: notch before 0, after 1" build/own_sim/bad_trunk_notch.log
+	env IN_DB=$(CHECK_DB) OUT_DB=build/own_sim/bad_detour.odb $(OPENROAD) tests/cases/bad_detour.tcl
+	! env CHECK_DB=build/own_sim/bad_detour.odb $(OPENROAD) scripts/report_detours.tcl
 
 # Clock slew, insertion delay and skew, one session a mode and corner, on
 # the flow's extraction of the final database at that corner (6_spef)
@@ -466,6 +468,11 @@ check-clock-tree:
 	    done; \
 	done; \
 	exit $$status
+
+# Signal nets routed far longer than their span (fix-stage reroutes)
+check-detours:
+	env CHECK_DB=$(CHECK_DB) CHECK_REPORT=build/checks/detours.rpt \
+	    $(OPENROAD) scripts/report_detours.tcl
 
 check-routing-layers:
 	env CHECK_DB=$(CHECK_DB) CHECK_REPORT=build/checks/routing_layers.rpt \
@@ -494,7 +501,7 @@ check-context:
 	done; \
 	env $(CONTEXT_ENV) CHECK_STEP=verdict CHECK_RESULTS=$(CONTEXT_DIR) $(OPENROAD) scripts/check_context.tcl
 
-own-checks: check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-context
+own-checks: check-scan-shift check-reset-x check-clock-tree check-routing-layers check-detours check-final-floorplan check-context
 
 # ----------------------------------------------------------------------------
 # Checks
