@@ -450,6 +450,7 @@ check-own-bad:
 	grep -q "^bad_trunk_spacing: 1 pairs" build/own_sim/bad_trunk_spacing.log
 	env IN_DB=$(CHECK_DB) $(OPENROAD) tests/cases/bad_trunk_notch.tcl > build/own_sim/bad_trunk_notch.log 2>&1
 	grep -q "^bad_trunk_notch: notch before 0, after 1" build/own_sim/bad_trunk_notch.log
+	grep -q "^bad_trunk_notch: filled 1, after the fill 0" build/own_sim/bad_trunk_notch.log
 
 # Clock slew, insertion delay and skew, one session a mode and corner
 check-clock-tree:

@@ -459,6 +459,37 @@ proc block_lower_layers {nets routed later halo} {
         }
     }
 
+    # The met5 supply straps are guarded by 0.8 um, half the difference
+    # between the trunk rule's width (3.2 um) and the layer's default
+    # (1.6 um). Beside a strap the router placed a trunk's short met5 runs
+    # as if they were drawn at the default width: in run r23's trunk stage
+    # clk_u_ob_read_gate_u_icg_s0_0_net ran 3.9 um of met5 1.56 um from a
+    # VGND strap, and clk_stk_s3_40_net ended a 0.7 um met5 stub, whose end
+    # reaches out by the rule's half-width, 1.56 um from a VPWR strap,
+    # where the layer's spacing is 1.6 um; both came back in the same place
+    # when drawn again (runs/r23_trunks.rst). A wire at the default width
+    # that keeps the spacing to the guard keeps it to the strap at the
+    # trunk rule's width.
+    set strap_room [expr {int(0.8 * $dbu)}]
+    set straps 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "met5"} {
+                    continue
+                }
+                lappend obstructions [odb::dbObstruction_create $block [$sbox getTechLayer] \
+                    [expr {[$sbox xMin] - $strap_room}] [expr {[$sbox yMin] - $strap_room}] \
+                    [expr {[$sbox xMax] + $strap_room}] [expr {[$sbox yMax] + $strap_room}]]
+                incr straps
+            }
+        }
+    }
+    utl::report "Supply straps on met5 guarded by [expr {$strap_room / double($dbu)}] um: $straps"
+
     dict for {name guard} $guarded {
         lassign $guard layers boxes
         foreach box $boxes {
@@ -1005,6 +1036,12 @@ foreach violation $found {
 # one session draws together keep their rule's spacing (no pair within any
 # group of runs r19 and r21).
 set spacing_pairs [trunk_spacing_violations [concat $routed_nets $group_nets] 1]
+# A notch of this group's trunks is filled rather than drawn again (see
+# fill_trunk_notches), and the search is made again
+if {[set filled [fill_trunk_notches $spacing_pairs $group_names]]} {
+    utl::report "Trunk notches filled: $filled"
+    set spacing_pairs [trunk_spacing_violations [concat $routed_nets $group_nets] 1]
+}
 foreach pair [dict keys $spacing_pairs] {
     set ours 0
     foreach name $pair {

@@ -111,6 +111,23 @@ proc trunk_layer_shapes {nets} {
                 }
             }
         }
+        # Patches (a point's rectangle, such as a filled notch below), which
+        # the path iterator leaves out
+        set x 0
+        set y 0
+        foreach step [wire_steps [$net getWire]] {
+            switch [lindex $step 0] {
+                point {
+                    lassign $step kind x y
+                }
+                rect {
+                    lassign $step kind layer dx0 dy0 dx1 dy1
+                    if {[lsearch -exact $layers [$layer getName]] >= 0} {
+                        lappend boxes [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+                    }
+                }
+            }
+        }
     }
     return $boxes
 }
@@ -198,9 +215,29 @@ proc trunk_spacing_violations {nets {supply 0}} {
     set tech [ord::get_db_tech]
     set boxes {}
     foreach net $nets {
+        # A shape that lies inside another of the net on its layer adds no
+        # metal and is left out: the router's minimum-area patches on met5
+        # lie inside the trunk's own wire, and would otherwise count as a
+        # notch against the net's other shapes
+        set shapes {}
         foreach shape [trunk_layer_shapes [list $net]] {
             lassign $shape layer x0 y0 x1 y1
-            lappend boxes [list [$layer getName] $x0 $y0 $x1 $y1 [$net getName]]
+            lappend shapes [list [$layer getName] $x0 $y0 $x1 $y1]
+        }
+        set count [llength $shapes]
+        for {set i 0} {$i < $count} {incr i} {
+            lassign [lindex $shapes $i] layer_name x0 y0 x1 y1
+            set inside 0
+            for {set j 0} {$j < $count && !$inside} {incr j} {
+                lassign [lindex $shapes $j] other ox0 oy0 ox1 oy1
+                if {$j != $i && $other eq $layer_name && $ox0 <= $x0 && $oy0 <= $y0 && $ox1 >= $x1 && $oy1 >= $y1
+                    && ([lindex $shapes $j] ne [lindex $shapes $i] || $j < $i)} {
+                    set inside 1
+                }
+            }
+            if {!$inside} {
+                lappend boxes [list $layer_name $x0 $y0 $x1 $y1 [$net getName]]
+            }
         }
     }
     set supply_names {}
@@ -322,4 +359,57 @@ proc set_trunk_wire_type {nets type} {
     if {$type eq "FIXED"} {
         create_trunk_obstructions $nets
     }
+}
+
+# Notches filled: for each pair of PAIRS (trunk_spacing_violations) that is
+# one trunk of NAMES against itself, with the two shapes facing each other
+# across the gap (their spans overlap along the gap), the gap is drawn full
+# as a patch of the net on that layer, anchored at the gap's centre. The
+# router draws a trunk's runs apart by its tracks, not by the trunk rule's
+# width, and does not treat two runs of one net as a notch: run r23's trunk
+# stage drew clk_stk_s2_43_net's two met5 runs 1.3 um apart, where the
+# layer's spacing is 1.6 um, three times, one redraw after the other. The
+# patch lies between two shapes of the net, so a shape of another net that
+# it comes too close to is found by the next search. Returns the count.
+proc fill_trunk_notches {pairs names} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set filled 0
+    dict for {pair where} $pairs {
+        lassign $pair a b
+        if {$a ne $b || $a ni $names} {
+            continue
+        }
+        lassign $where layer_name x0 y0 x1 y1
+        set net [$block findNet $a]
+        # Both shapes must face each other across the gap: the gap box then
+        # touches a shape of the net on two opposite sides, inside its span
+        set facing 0
+        foreach shape [trunk_layer_shapes [list $net]] {
+            lassign $shape layer sx0 sy0 sx1 sy1
+            if {[$layer getName] ne $layer_name} {
+                continue
+            }
+            if {($sy1 == $y0 || $sy0 == $y1) && $sx0 <= $x0 && $sx1 >= $x1} {
+                incr facing
+            } elseif {($sx1 == $x0 || $sx0 == $x1) && $sy0 <= $y0 && $sy1 >= $y1} {
+                incr facing
+            }
+        }
+        if {$facing < 2 || $x0 >= $x1 || $y0 >= $y1} {
+            puts "trunk_wires: notch of $a on $layer_name at [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] um not filled, its shapes do not face each other"
+            continue
+        }
+        set cx [expr {($x0 + $x1) / 2}]
+        set cy [expr {($y0 + $y1) / 2}]
+        set encoder [odb::dbWireEncoder]
+        $encoder append [$net getWire]
+        $encoder newPath [$tech findLayer $layer_name] ROUTED
+        $encoder addPoint $cx $cy
+        $encoder addRect [expr {$x0 - $cx}] [expr {$y0 - $cy}] [expr {$x1 - $cx}] [expr {$y1 - $cy}]
+        $encoder end
+        puts "trunk_wires: notch of $a on $layer_name filled, [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] to [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] um"
+        incr filled
+    }
+    return $filled
 }

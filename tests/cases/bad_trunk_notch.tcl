@@ -6,6 +6,8 @@
 # takes the first trunk with a horizontal met5 shape over 20 um long, and
 # gives the same trunk a met5 wire of the default width 1.0 um above it,
 # which touches nothing of the net, where the layer's spacing is 1.6 um.
+# The notch must be found, and fill_trunk_notches must then fill it so that
+# the search finds it no more.
 
 source flow/trunk_wires.tcl
 read_db $::env(IN_DB)
@@ -40,3 +42,6 @@ set pairs [trunk_spacing_violations [list $first] 1]
 set after [dict exists $pairs [list $name $name]]
 puts "bad_trunk_notch: $name drawn again on met5 1.0 um above itself at y [expr {$y1 / 1000.0}] um"
 puts "bad_trunk_notch: notch before $before, after $after"
+set filled [fill_trunk_notches $pairs [list $name]]
+set left [dict exists [trunk_spacing_violations [list $first] 1] [list $name $name]]
+puts "bad_trunk_notch: filled $filled, after the fill $left"
