@@ -490,6 +490,23 @@ proc block_lower_layers {nets routed later halo} {
     }
     utl::report "Supply straps on met5 guarded by [expr {$strap_room / double($dbu)}] um: $straps"
 
+    # The met5 shapes of the trunks routed already are guarded by the same
+    # 0.8 um, for the same reason: in run r21 a trunk drawn again beside a
+    # fixed one came back 1.4 um from it on met5, where 1.6 um is needed
+    # (FLW-0063). They are obstructions at their drawn size already
+    # (set_trunk_wire_type).
+    set guarded_shapes 0
+    foreach shape [trunk_layer_shapes $routed] {
+        lassign $shape layer sx0 sy0 sx1 sy1
+        if {[$layer getName] ne "met5"} {
+            continue
+        }
+        lappend obstructions [odb::dbObstruction_create $block $layer \
+            [expr {$sx0 - $strap_room}] [expr {$sy0 - $strap_room}] [expr {$sx1 + $strap_room}] [expr {$sy1 + $strap_room}]]
+        incr guarded_shapes
+    }
+    utl::report "Met5 shapes of the trunks routed already guarded by [expr {$strap_room / double($dbu)}] um: $guarded_shapes"
+
     dict for {name guard} $guarded {
         lassign $guard layers boxes
         foreach box $boxes {
@@ -872,6 +889,8 @@ if {$group == 1} {
     dict set state groups $groups
     dict set state violations {}
     dict set state redraw {}
+    dict set state redraw_groups {}
+    set redraw_groups {}
     set sizes {}
     foreach nets $groups {
         lappend sizes [llength $nets]
@@ -881,7 +900,11 @@ if {$group == 1} {
     # The database must hold exactly the wires of the earlier groups. The
     # session after the last group, if any, draws trunks again (below).
     set groups [dict get $state groups]
-    set last [expr {[llength $groups] + ([llength [dict get $state redraw]] > 0)}]
+    set redraw_groups {}
+    if {[dict exists $state redraw_groups]} {
+        set redraw_groups [dict get $state redraw_groups]
+    }
+    set last [expr {[llength $groups] + [llength $redraw_groups]}]
     if {$group > $last || [llength [concat {*}$groups]] != [llength $trunks]} {
         utl::error FLW 55 "$state_file does not fit the database: group $group, [llength [concat {*}$groups]] of [llength $trunks] trunks in its groups"
     }
@@ -891,7 +914,13 @@ if {$group == 1} {
             if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} {
                 utl::error FLW 56 "$state_file names $name, which is not a trunk of $group_db"
             }
-            if {([$net getWire] ne "NULL") != ($index < $group - 1)} {
+            # In the sessions that draw trunks again, every trunk is routed
+            # but those drawn again in this and later sessions of them
+            set routed [expr {$index < $group - 1}]
+            if {$group > [llength $groups] + 1 && $name in [concat {*}$redraw_groups]} {
+                set routed [expr {$name in [concat {*}[lrange $redraw_groups 0 [expr {$group - [llength $groups] - 2}]]]}]
+            }
+            if {([$net getWire] ne "NULL") != $routed} {
                 utl::error FLW 57 "Trunk $name of group [expr {$index + 1}] is [expr {[$net getWire] eq "NULL" ? "not routed" : "routed"}] in $group_db before group $group"
             }
         }
@@ -912,28 +941,39 @@ if {$group == 1} {
 # left with a met4 short. Larger guards on met3 and met4 (1.0 um round the
 # later groups' pins) left the first group with six shorts to the met4
 # straps and 42 violations against the guards instead.
+#
+# The trunks drawn again are drawn in groups of their own, a session each,
+# as the first drawing is: in run r23 the 14 trunks drawn again in one
+# session rose through each other's pin windows, and left 15 shapes on met1
+# to met3 beyond 2.0 um of their own pins (trunk figure 99.96%), all on
+# trunks drawn again (clk_stk_s0_5_net rose through the window of the
+# output pin of its load clk_stk_s1_9). The first of these sessions takes
+# away the wires of all of them.
 set redraw [dict get $state redraw]
 if {$group <= [llength $groups]} {
     set group_names [lindex $groups [expr {$group - 1}]]
     set routed_names [concat {*}[lrange $groups 0 [expr {$group - 2}]]]
     set later_names [concat {*}[lrange $groups $group end]]
 } else {
-    set group_names $redraw
+    set redraw_index [expr {$group - [llength $groups] - 1}]
+    set group_names [lindex $redraw_groups $redraw_index]
     set routed_names {}
     foreach name [concat {*}$groups] {
         if {$name ni $redraw} {
             lappend routed_names $name
         }
     }
-    set later_names {}
+    lappend routed_names {*}[concat {*}[lrange $redraw_groups 0 [expr {$redraw_index - 1}]]]
+    set later_names [concat {*}[lrange $redraw_groups [expr {$redraw_index + 1}] end]]
+    if {$redraw_index == 0} {
+        foreach name $redraw {
+            odb::dbWire_destroy [[$block findNet $name] getWire]
+        }
+    }
 }
 set group_nets {}
 foreach name $group_names {
-    set net [$block findNet $name]
-    if {$group > [llength $groups]} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    lappend group_nets $net
+    lappend group_nets [$block findNet $name]
 }
 set window_count [llength [trunk_windows $group_nets $window]]
 
@@ -1063,7 +1103,7 @@ set between_trunks [lsort -unique $between_trunks]
 if {$group <= [llength $groups]} {
     utl::report "Trunk group $group of [llength $groups], round $round: [llength $group_nets] nets, $window_count windows, $violations router violations ($against_blockages of them against this stage's blockages only)"
 } else {
-    utl::report "Trunks drawn again, round $round: [llength $group_nets] nets, $window_count windows, $violations router violations ($against_blockages of them against this stage's blockages only)"
+    utl::report "Trunks drawn again, group [expr {$redraw_index + 1}] of [llength $redraw_groups], round $round: [llength $group_nets] nets, $window_count windows, $violations router violations ($against_blockages of them against this stage's blockages only)"
 }
 if {[llength $between_trunks] && $group <= [llength $groups]} {
     utl::report "Trunks in a violation with another trunk, drawn again after the last group: [join $between_trunks {, }]"
@@ -1094,7 +1134,20 @@ if {[llength $between_trunks] && $group <= [llength $groups]} {
 foreach net $group_nets {
     $net clearGuides
 }
-if {$group < [llength $groups] || ($group == [llength $groups] && [llength [dict get $state redraw]])} {
+if {$group == [llength $groups] && [llength [dict get $state redraw]]} {
+    set redraw_nets {}
+    foreach name [dict get $state redraw] {
+        lappend redraw_nets [$block findNet $name]
+    }
+    set redraw_groups [trunk_groups $redraw_nets $window [expr {int($trunk_group_distance * $dbu)}]]
+    dict set state redraw_groups $redraw_groups
+    set sizes {}
+    foreach nets $redraw_groups {
+        lappend sizes [llength $nets]
+    }
+    utl::report "Trunks to draw again, round $round: [llength [dict get $state redraw]], in [llength $redraw_groups] groups of [join $sizes {, }] nets"
+}
+if {$group < [llength $groups] + [llength $redraw_groups]} {
     write_db $group_db
     dict set state group [expr {$group + 1}]
     save_state $state
