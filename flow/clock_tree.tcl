@@ -347,7 +347,8 @@ proc build_clock_tree {source_net settings heights prefix} {
                 set distance [expr {min(abs([lindex $start 0] - $x) + abs([lindex $start 1] - $y), \
                                         abs([lindex $end 0] - $x) + abs([lindex $end 1] - $y))}]
                 if {$nearest eq "" || $distance < [lindex $nearest 1]} {
-                    set nearest [list $net $distance $level]
+                    set point [expr {abs([lindex $start 0] - $x) + abs([lindex $start 1] - $y) <= $distance ? $start : $end}]
+                    set nearest [list $net $distance $level $point]
                 }
             }
             if {$nearest ne "" && [lindex $nearest 1] <= $reach} {
@@ -356,8 +357,24 @@ proc build_clock_tree {source_net settings heights prefix} {
                 set fallback $nearest
             }
         }
+        set repeated 0
         if {$best eq ""} {
             set best $fallback
+            # Beyond reach of every net, the gate's wire gets a repeater
+            # half way from the net's nearer end: in run r22 u_ab_gate and
+            # u_vb_gate joined clk_stk_s1_4_net 394 and 390 um from its
+            # nearer end, and their clock pins read 0.36 ns at
+            # ss_100C_1v60 on sign-off's extraction (0.23 ns at
+            # tt_025C_1v80), over the specification's 0.35 ns.
+            lassign $best net distance level
+            if {$distance > $reach} {
+                set point [lindex $best 3]
+                set middle [list [expr {([lindex $point 0] + $x) / 2}] [expr {([lindex $point 1] + $y) / 2}]]
+                set buffer [place_clock_buffer [dict get $settings star] "${prefix}_gate_repeater_[regsub -all {[^A-Za-z0-9]} $name _]" $middle]
+                [$buffer findITerm A] connect $net
+                lset best 0 [[$buffer findITerm X] getNet]
+                set repeated 1
+            }
         }
         lassign $best net distance level
         for {set extra 0} {$extra < $level - $height} {incr extra} {
@@ -366,8 +383,9 @@ proc build_clock_tree {source_net settings heights prefix} {
             set net [[$buffer findITerm X] getNet]
         }
         move_load $iterm $net
-        utl::report [format "%s: %s joins at height %d for %d, %.0f um from the net's nearer end, %d buffers in series" \
-            $prefix $name $level $height [expr {double($distance) / $dbu}] [expr {$level - $height}]]
+        utl::report [format "%s: %s joins at height %d for %d, %.0f um from the net's nearer end, %d buffers in series%s" \
+            $prefix $name $level $height [expr {double($distance) / $dbu}] [expr {$level - $height}] \
+            [expr {$repeated ? ", through a repeater half way" : ""}]]
     }
     return $stages
 }

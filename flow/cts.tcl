@@ -136,8 +136,12 @@ legalize_clear_of_columns $column_clearance
 # A clock gate joins a net within 300 um of it.
 # With these, every net stays under about 0.17 pF on the placement
 # estimate, where a clkbuf_16 gives about 0.3 ns of slew at the slow corner.
+# The leaf buffers are clkbuf_16 as well: with clkbuf_8, run r22s read
+# 150.68 ps at tt_025C_1v80 on the 19 register clock pins of one leaf of
+# 0.08 pF (0.240 ns at ss_100C_1v60), against sign-off's 150 ps there, and
+# about 130 register clock pins stood above 130 ps.
 set clock_settings [dict create \
-    leaf         sky130_fd_sc_hd__clkbuf_8 \
+    leaf         sky130_fd_sc_hd__clkbuf_16 \
     leaf_count   20 \
     leaf_span    120 \
     region       sky130_fd_sc_hd__clkbuf_16 \

@@ -118,7 +118,10 @@ proc cell_places {block} {
 # long. Trunks keep their wires, and the timing repair below sees the
 # buffers. (Set here rather than in the settings file, which every stage
 # depends on.)
-set clock_leaf_slew_limit 0.30
+# The limit is 0.23 ns, not the specification's 0.35 ns: sign-off also
+# holds register clock pins to 150 ps at tt_025C_1v80, and run r22s's
+# worst leaf read 0.240 ns at ss_100C_1v60 for 150.68 ps there.
+set clock_leaf_slew_limit 0.23
 set clock_leaf_buffer_master sky130_fd_sc_hd__clkbuf_8
 proc clock_leaf_pins_over {limit} {
     set over {}
