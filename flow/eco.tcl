@@ -179,6 +179,65 @@ proc buffer_clock_leaf_pins {over master} {
     }
     return $count
 }
+# Input ports whose net runs more than input_pin_reach um from the pin to
+# a load get a buffer beside the pin, which then drives the net's loads.
+# In run r22 in_data[17] ran 283 um across the channel between u_ab1 and
+# u_ab0 to its first buffer, a repeater of the placement's long-wire repair
+# (0.057 pF of wire), and the block's timing model, which holds that net as
+# a lumped pin capacitance, read its port slack 22 ps off the flat timing's
+# at ss_100C_1v60 (the context check allows 20 ps). A diode on the net goes
+# with the loads. (Set here rather than in the settings file, which every
+# stage depends on.)
+set input_pin_reach 50
+proc far_input_ports {reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set far {}
+    foreach term [$block getBTerms] {
+        if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set net [$term getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set box [$term getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance 0
+        foreach iterm [$net getITerms] {
+            if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] ok x y
+            set distance [expr {max($distance, abs($x - $px) + abs($y - $py))}]
+        }
+        if {$distance > $reach * $dbu} {
+            dict set far [$term getName] [list $px $py [expr {double($distance) / $dbu}]]
+        }
+    }
+    return $far
+}
+proc buffer_input_pins {far master} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    set height [[[ord::get_db] findMaster $master] getHeight]
+    dict for {port place} $far {
+        lassign $place px py distance
+        set x [expr {double(min(max($px, [$core xMin]), [$core xMax] - $width)) / $dbu}]
+        set y [expr {double(min(max($py, [$core yMin]), [$core yMax] - $height)) / $dbu}]
+        set name [regsub -all {[^A-Za-z0-9]} $port _]_pin_buffer
+        insert_buffer -buffer_cell $master -net [get_nets [[[$block findBTerm $port] getNet] getName]] -location [list $x $y] \
+            -buffer_name $name -net_name ${name}_net
+        puts [format "eco: %s ran %.0f um to a load, buffer %s at (%.1f, %.1f)" $port $distance $name $x $y]
+    }
+    return [dict size $far]
+}
+set far_ports [far_input_ports $input_pin_reach]
+puts "eco: before, [dict size $far_ports] input ports with a load over $input_pin_reach um from the pin: [dict keys $far_ports]"
+
 set clock_leaf_over [clock_leaf_pins_over $clock_leaf_slew_limit]
 puts "eco: before, [dict size $clock_leaf_over] clock leaf nets with pins over $clock_leaf_slew_limit ns"
 
@@ -187,7 +246,7 @@ if {!$eco_repair} {
     puts "eco: repair is off (ECO_REPAIR 0), the database passes unchanged"
     write_db $::env(OUT_DB)
 } elseif {$setup_slack < [sta::time_ui_sta $eco_setup_margin] || $hold_slack < 0 || $electrical
-          || [dict size $clock_leaf_over] > 0} {
+          || [dict size $clock_leaf_over] > 0 || [dict size $far_ports] > 0} {
     set before [cell_places $block]
 
     source [file join [file dirname [info script]] grid.tcl]
@@ -212,6 +271,7 @@ if {!$eco_repair} {
     set eco_upsize_rounds 3
     upsize_electrical_drivers $report_dir/5_3_eco_electrical.rpt $eco_upsize_rounds
     buffer_clock_leaf_pins $clock_leaf_over $clock_leaf_buffer_master
+    buffer_input_pins $far_ports $port_buffer_master
 
     # Nets whose global route the repair cannot read
     # The repair estimates a changed net from its incremental global route,
