@@ -5,7 +5,8 @@
 # usage: env CHECK_DB=DB [CHECK_REPORT=FILE] [DETOUR_RATIO=3] [DETOUR_MIN=300]
 #            openroad -no_init -exit scripts/report_detours.tcl
 #
-# A net of at most DETOUR_PINS pins (8) is a detour when its routed length
+# A net of at most DETOUR_PINS pins (8, antenna diodes not counted, since
+# run r26's detour carried seven) is a detour when its routed length
 # is more than DETOUR_RATIO times the half perimeter of its pins' box and
 # longer than that half perimeter by more than DETOUR_MIN um. Nets of more
 # pins are left out, since the half perimeter understates their tree (on
@@ -55,7 +56,11 @@ foreach net [$block getNets] {
     }
     set xs {}
     set ys {}
+    set pins 0
     foreach iterm [$net getITerms] {
+        if {![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+            incr pins
+        }
         lassign [$iterm getAvgXY] ok x y
         if {!$ok} {
             set box [$iterm getBBox]
@@ -66,11 +71,12 @@ foreach net [$block getNets] {
         lappend ys $y
     }
     foreach term [$net getBTerms] {
+        incr pins
         set box [$term getBBox]
         lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
         lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    if {[llength $xs] < 2 || [llength $xs] > $max_pins} {
+    if {[llength $xs] < 2 || $pins > $max_pins} {
         continue
     }
     set xs [lsort -integer $xs]
@@ -78,7 +84,7 @@ foreach net [$block getNets] {
     set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
     set um [expr {double($length) / $dbu}]
     if {$um > $ratio * $span && $um - $span > $excess} {
-        lappend detours [list [$net getName] $um $span [llength [$net getITerms]]]
+        lappend detours [list [$net getName] $um $span $pins]
     }
 }
 
