@@ -180,23 +180,48 @@ No.   Failing case                                Severity  Fix                 
       multiplexer for its select pin's antenna              an antenna pin (commit eeb0ca5)
       ratio, and the incremental global router
       stopped on an assertion (run r21)
-41    A met4 trunk beside an SRAM data input      High      SRAM met4 pins of other nets guarded by     open (not yet in a layout)
+41    A met4 trunk beside an SRAM data input      High      SRAM met4 pins of other nets guarded by     runs r25s and r26s (no marker at an SRAM pin)
       left six markers that no later router                 2.0 um while the trunks route (commit
       could clear (runs r21 and r22)                        bcdf6a0)
-42    The ECO leaves three gate clock pins at     Medium    The tree builder to join the gates nearer   open (run r22: insertion 3.028 to 3.716
-      0.361 ns on one trunk, 600 um from its                their loads, or balanced by arrival (trial  ns, skew 0.688 ns; trial t22 0.284 ns on
-      clkbuf_16 (run r22)                                   t22)                                        the placement, setup -0.54 ns)
-43    The context check's reset group compared    Medium    Clocked path ends only, on both sides; the  runs r20 and r22 (reset group 0 ps at
-      a path to a blocked multiplexer input                 views take the flat path's recovery margin  every corner; in_data[17] 22 ps in run
-      with the model's recovery arc                         (commit d314afa)                            r22s, open)
+42    The ECO leaves three gate clock pins at     Medium    The tree builder to join the gates nearer   run r26 (gate clock pins at most 0.31 ns in
+      0.361 ns on one trunk, 600 um from its                their loads, or balanced by arrival (trial  the ECO's reading, every clock pin at most
+      clkbuf_16 (run r22)                                   t22)                                        0.35 ns routed; skew 0.833 ns, open)
+43    The context check's reset group compared    Medium    Clocked path ends only, on both sides; the  runs r20 and r22 (reset group 0 ps at every
+      a path to a blocked multiplexer input                 views take the flat path's recovery margin  corner); run r26s (input group within 4 ps,
+      with the model's recovery arc                         (commit d314afa)                            row 51)
 44    A fourth fix round lost 0.69 ns on the      Medium    Not adopted; the flow keeps three rounds    open (trial p22)
       reroute of a load split behind a clkbuf_2
       (trial p22)
-45    A trunk shorted to a VPWR strap on met4     High      A trunk in a router violation with a        open (not yet in a layout)
-      in its trunk group, left by the trunk                 supply strap drawn again after the last
-      stage and found by LVS (run r22s)                     group (commit 1fb816b)
-46    Three met5 markers that no router           High      Trunk spacing to the supply straps and      open (run r22's final database: the
-      reported: two trunks beside supply                    within one trunk (a notch the net does not  search finds all three and the short,
-      straps, a 1.3 um notch in one trunk                   fill) searched on the drawn shapes, and     with three notches sign-off did not mark)
+45    A trunk shorted to a VPWR strap on met4     High      A trunk in a router violation with a        run r25s (LVS clean); open in run r26s
+      in its trunk group, left by the trunk                 supply strap drawn again after the last     (clk_u_ob_read_gate_u_icg_s0_1_net on met1,
+      stage and found by LVS (run r22s)                     group (commit 1fb816b)                      drawn again and left, row 48)
+46    Three met5 markers that no router           High      Trunk spacing to the supply straps and      runs r25s and r26s (no met5 marker)
+      reported: two trunks beside supply                    within one trunk (a notch the net does not
+      straps, a 1.3 um notch in one trunk                   fill) searched on the drawn shapes, and
       (run r22s)                                            such trunks drawn again (commit a34a24f)
+47    Trunks drawn again in one session ran       High      Trunks drawn again are grouped by their     run r25 (trunk figure 100.00%, no shape off
+      through each other's pin windows: 15                  pin windows, a session each, as in the      the rule); run r26: 1 shape, row 48
+      shapes on met1 to met3 beyond 2.0 um of               first drawing (commit a4e9bad)
+      their pins (run r23), 9 in run r22
+48    Short met5 runs of a trunk 1.56 um from a   High      Met5 straps and the met5 of trunks routed   runs r25 and r25s (no strap, notch or trunk
+      supply strap, as if drawn at the default              already guarded by 0.8 um while trunks      pair case); open in run r26s (a met4 pair 0.03
+      width; a 1.3 um notch within one trunk;               route; a notch filled by a patch of the     um apart and a met1 short to VPWR, both on
+      each came back when drawn again (run r23)             net (commits 2b4bd38, a4e9bad)              redrawn trunks)
+49    Register clock pins at up to 151.85 ps at   High      Leaf buffers clkbuf_16; the ECO buffers     run r26s (clocks pass)
+      tt_025C_1v80 against sign-off's 150 ps on             leaf pins over 0.23 ns at ss_100C_1v60
+      clkbuf_8 leaves (runs r22s, r25s)                     (commit 989bc5a)
+50    Gate clock pins on clk_stk_s1_4_net at      High      A repeater half way for a gate beyond       run r26 (every clock pin at most 0.35 ns on
+      0.36 ns on sign-off's extraction, where               reach of every net (commit 989bc5a); the    the flow's extraction; run r25: 15 pins at
+      the own check read under 0.35 ns with its             own check reads the flow's extraction of    0.356 ns)
+      own extraction (run r22)                              each corner (commit 9119926)
+51    Input pin nets up to 344 um long to their   Medium    The ECO puts a buf_4 beside each input pin  run r26s (context check: input group within 4
+      first load; the views' port slack 22 ps               whose net runs more than 50 um (commit      ps)
+      off the flat timing's (run r22s)                      e24059e)
+52    Fix-round split buffers legalized on an     High      Own detour check                            open (run r26s: 1 net, 16 pins over 0.75 ns)
+      SRAM face, their nets routed round the                (scripts/report_detours.tcl, commits
+      macro: 2,122 and 1,975 um for about 370 um            2a1d527 and 78ec811); the split point is
+      (run r22s), 1,990 um for 482 um (run r26s)            not yet kept out of the macros
+53    The detour check counted antenna diodes as  Medium    Diodes do not count toward the limit        run r26's final database (the check finds the
+      pins and left run r26's detour, seven                 (commit 78ec811)                            net)
+      diodes on it, out of its 8-pin limit
 ====  ==========================================  ========  ==========================================  ==============================================

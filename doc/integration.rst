@@ -18,14 +18,17 @@ clocks are asynchronous, and every crossing between them lies inside the
 block. Every figure below is read from run r12's final database
 (``build/flow/final.odb``, sha256 8dc8ab887d609441), unless another run is
 named. The committed views and the generated pin map (integration_pins.rst)
-are run r22's (final database sha256 81220e215ef07304), whose layout has not
-passed sign-off (run r22s, runs/r22_route.rst, section 6): its power is
-137.65 mW and its worst static drop 0.67% (12.0 mV), both estimates, its
-stk_clk insertion 3.028 to 3.716 ns at ss_100C_1v60, and the other figures
-of this document have not yet been read again from it. The views' reset
-arcs carry the flat path's recovery margin (run r22's context check agrees
-to 0 ps on the reset pins), and the context check leaves one input,
-in_data[17], 22 ps from the flat timing at ss_100C_1v60.
+are run r26's (final database sha256 b188cc9012ade4b6), whose layout has not
+passed sign-off (run r26s, runs/r26_route.rst, section 4): its power is
+144.0 mW and its worst static drop 0.71% (12.7 mV), both estimates, its
+stk_clk insertion 3.106 to 3.939 ns at ss_100C_1v60 and 1.199 to 1.476 ns
+at ff_n40C_1v95, and the other figures of this document have not yet been
+read again from it. The views' reset arcs carry the flat path's recovery
+margin, and run r26's context check agrees within 20 ps at every corner
+on every port group (the inputs within 4 ps). From run r25 on, each
+in_data input whose pin faces the channel between u_ab1 and u_ab0 meets a
+buf_4 beside its pin (33 pins), so the parent sees one buffer's input on
+those pins rather than a net of up to 344 um.
 
 The hand-off views are written by ``make views`` from the final database
 and copied into ``views/`` by ``make update-views``. Each view names its

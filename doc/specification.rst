@@ -369,7 +369,7 @@ The trees are built by the project's own builder (``flow/clock_tree.tcl``),
 planned as follows before run r15a. Each clock port drives one clkbuf_16
 beside its pin. Registers are grouped by recursive halving into leaf groups
 of at most 20 within 120 um, each driven by a clkbuf_8 at the group's
-centre. An SRAM clock pin is a leaf group of its own, so that its buffer is
+centre (a clkbuf_16 from commit 989bc5a, below). An SRAM clock pin is a leaf group of its own, so that its buffer is
 placed beside the macro's face and the leaf wire is a few micrometres long.
 The leaf buffers are split by halving the longer side of their box, two
 halvings a level, until no region holds more than twelve of them; a
@@ -432,6 +432,15 @@ ras_clk insertion                  3.54 to 3.87 ns
 Setup and hold after the repair    -0.32 and +0.10 ns
 =================================  ===============================
 
+From commit 989bc5a (run r26) the leaf buffers are clkbuf_16: with
+clkbuf_8, run r22s read 150.68 ps at tt_025C_1v80 on the 19 register clock
+pins of one leaf of 0.08 pF (0.240 ns at ss_100C_1v60), against sign-off's
+150 ps there, and run r25s 151.85 ps at 56 pins. A gate that no net of its
+height passes within reach gets a clkbuf_16 repeater half way from the
+nearer end of the net it joins: u_ab_gate and u_vb_gate joined
+clk_stk_s1_4_net 394 and 390 um from it, and their clock pins read 0.36
+ns at ss_100C_1v60 on sign-off's extraction of run r22.
+
 Since run r21 a net that reaches a clock gate carries the trunk rule too,
 so the trunks run to the last buffer level above the flops. Run r22's
 routed trees read every clock network pin at most 0.35 ns at both corners
@@ -439,7 +448,15 @@ and in both modes, stk_clk insertion 3.028 to 3.716 ns and skew 0.688 ns at
 ss_100C_1v60, and ras_clk 3.207 to 3.587 ns (scripts/check_clock_tree.tcl
 on run r22's final database). The spread lies between leaf nets of unequal
 load and at the gates, which join the tree in place of a star buffer and
-are slower than one. Trial t22 (runs/r22_route.rst, section 7) balances
+are slower than one. From commit 9119926 the clock tree check reads the
+flow's extraction of each corner (6_final_slow.spef, 6_final_fast.spef)
+rather than its own with the platform's generic rules, which read lower:
+on that extraction run r22's database reads 15 pins of clk_stk_s1_4_net
+at 0.363 ns, insertion 3.142 to 3.881 ns and skew 0.740 ns. Run r26's
+trees read every clock network pin at most 0.35 ns at both corners in
+both modes, stk_clk insertion 3.106 to 3.939 ns and skew 0.833 ns at
+ss_100C_1v60, 1.199 to 1.476 ns at ff_n40C_1v95, and ras_clk 3.308 to
+3.730 ns (runs/r26_route.rst, section 5). Trial t22 (runs/r22_route.rst, section 7) balances
 the trees by arrival, with clkbuf_2 stages in front of early branches, to
 0.284 ns on the placement estimate, at a cost of 0.54 ns of setup at the
 SRAM gates' enables; it is not in the flow.
@@ -517,6 +534,24 @@ groups (245, 183, 126, 58, 18, 6 and 1 trunks in the first round), the
 stage took two rounds of eight sessions, and the trunk figure rose from
 96.86% to 100%. The five router violations left were all against the
 stage's own blockages.
+
+From commits 2b4bd38 and a4e9bad (runs r25 and r26), three more rules
+hold. The trunks drawn again are themselves drawn in groups by their pin
+windows, a session each, since run r23's single session left 15 shapes
+where its trunks rose through each other's windows (runs/r23_trunks.rst).
+While trunks route, each met5 supply strap and the met5 of every trunk
+routed already is guarded by 0.8 um, half the difference between the trunk
+rule's width and met5's default, since the router placed short met5 runs
+of a trunk 1.56 um from a strap as if they were drawn at the default width.
+A notch within one trunk (two facing runs closer than the spacing, with
+nothing of the net between them) is filled by a patch of the net, because
+the router keeps no spacing between runs of one net. The spacing search
+that finds these reads the patches too, and leaves out a shape that lies
+inside another of its net. Run r25's stage ended with no trunk pair,
+strap or notch case and a trunk figure of 100% with no shape off the
+rule; run r26's, on its own trees, left a met4 pair 0.03 um apart and a
+met1 wire on the VPWR rail, both on trunks drawn again
+(runs/r26_route.rst, section 2).
 
 Every movable cell with a trunk pin is first moved 2 um clear of
 the met4 straps, since a via stack from a pin under or beside a strap has
@@ -632,7 +667,8 @@ so until run r12 it routed every trunk net afresh; from run r15 the trunks
 have no guides and keep their wires.
 
 The ECO also buffers clock pins on long leaf nets (from commit bfe3563):
-each register, gate or SRAM clock pin over 0.30 ns in its reading (the
+each register, gate or SRAM clock pin over 0.30 ns in its reading (0.23
+ns from commit 989bc5a, for sign-off's 150 ps at tt_025C_1v80; the
 flow's extraction reads these pins about 0.05 ns above the clock tree
 check) on a net that is not a trunk gets a clkbuf_8, one for each net,
 halfway between the net's driver and the centre of those pins, so that
@@ -641,6 +677,15 @@ the buffers. In run r18's final database three clock gates' clock inputs
 read 0.353 to 0.354 ns in the clock tree check against the specification's
 0.35 ns, all on one leaf net whose clkbuf_16 stood about 770 um away; a
 trial on that database buffered them and a fourth gate at 0.32 ns.
+
+From commit e24059e the ECO also puts a buf_4 beside each input pin whose
+net runs more than 50 um from the pin to a load; the buffer takes the
+net's loads and diodes. The in_data pins face the channel between u_ab1
+and u_ab0, and in run r22 their nets ran up to 344 um across it to a
+repeater of the placement's long-wire repair; the views' port slack of
+in_data[17] then read 22 ps off the flat timing's. Runs r25 and r26
+buffered the 33 in_data pins so placed, and run r26's context check agrees
+within 4 ps on the input group.
 
 The fix stage (5_4_fix) works on the extraction of the ECO's routed
 database, in one session, and its router then runs as the ECO's does. It
@@ -756,8 +801,8 @@ the core.
 ===========
 
 The analyses that the specification asks for are listed below with the run
-that gave each figure. Run r22s is the sign-off of the last complete layout
-(run r22, flow of commit eeb0ca5, views of commit bf92c38), which has not
+that gave each figure. Run r26s is the sign-off of the last complete layout
+(run r26, flow of commit 9a451a4, views of commit 09e03d6), which has not
 passed sign-off; its misses are in signoff/pending. The RTL is that of
 commit 79c19f5 in every run since r15. Figures that rest on the
 typical-only SRAM views are estimates.
@@ -769,19 +814,21 @@ Derates (constraints/derate.tcl)   cells late 1.11, early 0.92 on data and 0.95 
                                    on clocks; nets 1.05 and 0.95; SRAM views
                                    1.21 and 0.82; each only tightens the kit's
                                    own timing, which carries no derate
-Maximum transition, data           3 pins over 0.75 ns at ss_100C_1v60, worst     r22s, eeb0ca5
-                                   1.303 ns (run r20s: 1 pin, 0.7997 ns)
-Maximum transition, clock          every clock network pin at most 0.35 ns at     r22 final database,
-                                   ss_100C_1v60 and ff_n40C_1v95, both modes;     eeb0ca5; r22s
-                                   19 register clock pins at up to 150.68 ps
-                                   at tt_025C_1v80 against sign-off's 150 ps
-Trunk wire at double width         99.97% (95.70% in r20, 76.29% in r12)          r22 final database,
-                                                                                  eeb0ca5
-Global-route overflow              0 (703 in r11)                                 r22 5_1_grt, f8f287c
-Static IR drop, worst rail         0.67%, 12.0 mV (estimate)                      r22s, eeb0ca5
-Power, workload activity           137.65 mW (estimate)                           r22s, eeb0ca5
+Maximum transition, data           16 pins over 0.75 ns at ss_100C_1v60 on two    r26s, 9a451a4
+                                   nets, worst 1.144 ns (run r25s: none; run
+                                   r22s: 3 pins, 1.303 ns)
+Maximum transition, clock          every clock network pin at most 0.35 ns at     r26 final database,
+                                   ss_100C_1v60 and ff_n40C_1v95, both modes,     9a451a4; r26s
+                                   on the flow's extraction; sign-off's
+                                   typical-corner clock slew passes (run
+                                   r25s: 56 pins at up to 151.85 ps)
+Trunk wire at double width         100.00% by length, one met1 shape off the      r26 final database,
+                                   rule (run r25: 100%, none; r22: 99.97%)        9a451a4
+Global-route overflow              0 (703 in r11)                                 r26 5_1_grt, 9a451a4
+Static IR drop, worst rail         0.71%, 12.7 mV (estimate)                      r26s, 9a451a4
+Power, workload activity           144.0 mW, clock tree 34.2 mW (estimate)        r26s, 9a451a4
 Scan chains                        eight chains of 1,096 or 1,097 flops           r15 3_2_scan, 272a4b3
-Capture-cycle hold across the      hold +0.001 ns over both modes and corners     r22s, eeb0ca5
+Capture-cycle hold across the      hold +0.055 ns over both modes and corners     r26s, 9a451a4
 two clock trees (review case 16)   (estimate where SRAM paths count)
 Join latency                       23 cycles (at most 24)                         bench, 79c19f5
 Sustained throughput               2.000 cycles per segment                       bench, 79c19f5

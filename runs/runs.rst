@@ -62,7 +62,12 @@ r22    eeb0ca5 (31)  final database      -0.065 (4)  -0.065 (4)   +0.001  0     
 p22    eeb0ca5 (32)  fourth fix round    -0.753 (4)  -7.878 (4)   +0.001  0         6      3039.7 x 2026.4     r22_route.rst
 t22    6c5039d (33)  tree stage          -0.54       -1.16        +0.10   n/a       n/a    3039.7 x 2026.4     r22_route.rst
 r22s   bf92c38 (34)  sign-off of r22     -0.065 (2)  -0.065 (2)   +0.001  n/a       7      3039.7 x 2026.4     r22_route.rst
-r23    a34a24f (35)  global routing      -0.63 (19)  -39.55 (19)  +0.11   0         6      3039.7 x 2026.4     r22_route.rst
+r23    a34a24f (35)  detailed routing    -0.63 (19)  -39.55 (19)  +0.11   0         6      3039.7 x 2026.4     r23_trunks.rst
+r24    2b4bd38 (36)  trunk routing       n/a         n/a          n/a     n/a       0      3039.7 x 2026.4     r23_trunks.rst
+r25    e24059e (37)  final database      +0.101 (4)  0 (4)        +0.040  0         0      3039.7 x 2026.4     r26_route.rst
+r25s   e24059e (38)  sign-off of r25     PASS (2)    PASS (2)     PASS    n/a       0      3039.7 x 2026.4     r26_route.rst
+r26    9a451a4 (39)  final database      +0.083 (4)  0 (4)        +0.100  0         0      3039.7 x 2026.4     r26_route.rst
+r26s   09e03d6 (40)  sign-off of r26     PASS (2)    PASS (2)     PASS    n/a       2      3039.7 x 2026.4     r26_route.rst
 =====  ============  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -212,3 +217,20 @@ where its slack is read; its DRC count is its trunk stage's
 (five against the stage's own blockages), and it leaves three trunks
 within a layer spacing of a strap or of themselves (runs/r22_route.rst,
 section 9).
+Its detailed routing was stopped in the first iteration (runs/r23_trunks.rst).
+Note (36): run r24 is the trunk stage of commit 2b4bd38 on run r22's trees,
+stopped in its first group (0 pairs, 0 router violations there) when
+commit a4e9bad was ready. Note (37): run r25 runs branch
+trunk-redraw-groups (commits 2b4bd38, a4e9bad, e24059e) from run r22's
+tree stage database to the views, in its own build folder; its slack is
+the flow's reading of the final database and its DRC count the last fix
+round's router (runs/r26_route.rst). Note (38): run r25s is make signoff on
+run r25's final database in the branch's checkout, with its views there
+(lock N/A); its DRC count is the sign-off routing check's; it misses only
+the typical-corner clock slew (runs/r26_route.rst, section 4). Note (39):
+run r26 runs branch tree-slew (run r25's flow and commit 989bc5a, merged
+at 9a451a4) from run r22's placement, with the trees built again; slack
+and DRC count as for run r25. Note (40): run r26s is make signoff with
+--record on run r26's final database from the main checkout with its
+views committed (09e03d6); its DRC count is the sign-off routing check's
+(a met1 short to VPWR and a met4 spacing marker, both on trunks).

@@ -4,16 +4,16 @@ stk,bench_cycles_per_segment_overall,2.583
 stk,bench_dash_cycles_excess,-0.06
 stk,bench_join_latency_cycles,23
 stk,bench_round_cycles_excess,-0.184
-stk,cell_area_um2,841965
+stk,cell_area_um2,852893
 stk,core_area_um2,6.15961e+06
 stk,die_area_um2,6.48504e+06
 stk,excepted_endpoints,296
 stk,exceptions,9
-stk,hold_slack_ns,0.000665
+stk,hold_slack_ns,0.054642
 stk,max_delays_ns,12.5
 stk,period_ns,12.5
-stk,power_mw,137.655
-stk,setup_slack_ns,-0.064956
+stk,power_mw,143.997
+stk,setup_slack_ns,0.072376
 stk,synth_cells,107000
 stk,timed_endpoints,46128
-stk,wire_length_um,4.28494e+06
+stk,wire_length_um,4.28812e+06
