@@ -69,6 +69,13 @@ macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
 figure = "bench_cycles_per_segment"
 max = 2.0
 
+# The sustained workload of the specification, one segment per two cycles,
+# timed over the whole workload run: subpath starts and configuration
+# packets take their share of the cycles.
+[[goal]]
+figure = "bench_cycles_per_segment_overall"
+max = 2.0
+
 [[goal]]
 figure = "bench_max_join_latency_cycles"
 max = 24
