@@ -425,6 +425,61 @@ proc violator_loads {report net_name} {
     return $loads
 }
 
+# The point for a split buffer, halfway between the driver and the centre of
+# the loads, in um. A halfway point on an SRAM is moved out past the
+# nearest of its four edges from which the driver and the loads are reached
+# with the least Manhattan length. In run r26 the point of
+# fix3_split_buffer_0 fell inside u_ab1, the legalizer put the buffer on
+# the far side, and its net ran 1,990 um for a 482 um span.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set split_clearance [expr {10.0 * $dbu}]
+
+proc on_macro {x y} {
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - $::split_clearance && $x < $x1 + $::split_clearance
+                && $y > $y0 - $::split_clearance && $y < $y1 + $::split_clearance} {
+            return $box
+        }
+    }
+    return ""
+}
+
+proc split_point {driver_x driver_y load_x load_y} {
+    set x [expr {($driver_x + $load_x) / 2.0}]
+    set y [expr {($driver_y + $load_y) / 2.0}]
+    set box [on_macro $x $y]
+    if {$box ne ""} {
+        lassign $box x0 y0 x1 y1
+        set margin [expr {$::split_clearance + 1}]
+        set best ""
+        foreach candidate [list [list [expr {$x0 - $margin}] $y] [list [expr {$x1 + $margin}] $y] \
+                               [list $x [expr {$y0 - $margin}]] [list $x [expr {$y1 + $margin}]]] {
+            lassign $candidate cx cy
+            if {[on_macro $cx $cy] ne ""} {
+                continue
+            }
+            set length [expr {abs($cx - $driver_x) + abs($cy - $driver_y) + abs($cx - $load_x) + abs($cy - $load_y)}]
+            if {$best eq "" || $length < [lindex $best 0]} {
+                set best [list $length $cx $cy]
+            }
+        }
+        if {$best eq ""} {
+            puts [format "fix: no split point off the SRAMs near (%.1f, %.1f), halfway kept" [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+            return [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+        }
+        lassign $best length x y
+        puts [format "fix: split point moved off an SRAM to (%.1f, %.1f)" [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+    }
+    return [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+}
+
 set resized 0
 set skipped {}
 set slew_buffers 0
@@ -467,8 +522,9 @@ dict for {driver net_name} [violator_drivers $report_dir/${fix_tag}_electrical_m
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
         }
-        set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $dbu}]
-        set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+        set load_x [expr {$sum_x / [llength $loads]}]
+        set load_y [expr {$sum_y / [llength $loads]}]
+        lassign [split_point $driver_x $driver_y $load_x $load_y] x y
 
         # A diode within 20 um of a moved load goes with it. In run r22
         # the ras_clk multiplexer's select moved to the split buffer and
