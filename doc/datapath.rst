@@ -288,8 +288,9 @@ direction dir. Its points are, for k = 1 to K,
     A_k.y = sat16(Cy + ((dir*vx*sin_c[k] + vy*cos_c[k] + 8192) >>> 14))
 
 For a join, K is the number of k with ``cos_c[k] > dots``. For a cap, K is the
-number of k with ``cos_c[k] > -16384``. A join or cap with K points takes
-ceil(K / ROTATORS) cycles of arc output.
+number of k with ``cos_c[k] > -16384``. The cycles that the arc output of a
+join or cap takes are given in the "Mayweed-STK interface specification",
+section 6 (Throughput and latency).
 
 5.9 Round join
 --------------

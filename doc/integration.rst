@@ -15,20 +15,10 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros. It takes path vertices from the
 tessellator on stk_clk (80 MHz) at its west edge and sends triangle-strip
 words to the rasterizer on ras_clk (74.25 MHz) at its east edge. The two
 clocks are asynchronous, and every crossing between them lies inside the
-block. Every figure below is read from run r12's final database
-(``build/flow/final.odb``, sha256 8dc8ab887d609441), unless another run is
-named. The committed views and the generated pin map (integration_pins.rst)
-are run r26's (final database sha256 b188cc9012ade4b6), whose layout has not
-passed sign-off (run r26s, runs/r26_route.rst, section 4): its power is
-144.0 mW and its worst static drop 0.71% (12.7 mV), both estimates, its
-stk_clk insertion 3.106 to 3.939 ns at ss_100C_1v60 and 1.199 to 1.476 ns
-at ff_n40C_1v95, and the other figures of this document have not yet been
-read again from it. The views' reset arcs carry the flat path's recovery
-margin, and run r26's context check agrees within 20 ps at every corner
-on every port group (the inputs within 4 ps). From run r25 on, each
-in_data input whose pin faces the channel between u_ab1 and u_ab0 meets a
-buf_4 beside its pin (33 pins), so the parent sees one buffer's input on
-those pins rather than a net of up to 344 um.
+block. The committed views and the pin map of section 2.4 are read from
+run r26's final database (sha256 b188cc9012ade4b6). That layout has not
+passed sign-off, and its measured figures are given in the "Mayweed-STK
+block datasheet", section 8 (Analyses).
 
 The hand-off views are written by ``make views`` from the final database
 and copied into ``views/`` by ``make update-views``. Each view names its
@@ -48,8 +38,8 @@ views/stk_ff_n40C_1v95_early.lib       timing model at the fast corner, early pa
 views/stk_func.sdc                     functional mode constraints, written out resolved
 views/stk_shift.sdc                    scan shift mode constraints, written out resolved
 build/flow/views/stk.v                 netlist without supply pins and without fill, decap and tap
-                                       cells (14.1 MB)
-build/flow/views/stk_pg.v              netlist with supply pins and every cell (64 MB)
+                                       cells
+build/flow/views/stk_pg.v              netlist with supply pins and every cell
 build/flow/final.gds                   layout with the kit's cell and SRAM layouts
 build/flow/6_final_slow.spef           parasitics of the final database at the slow corner
 build/flow/6_final_typ.spef            parasitics at the typical corner
@@ -110,11 +100,12 @@ constraints, on the netlist and parasitics above.
 The models are checked by ``make check-context``. It places the block as
 one instance in a parent design, reads the committed models and LEF, drives
 and loads every port as specified, and compares each port's setup and hold
-slack with the flat timing of the final database at every corner. The
-largest difference in run r12 is 18 ps (in_data[19], hold, ss_100C_1v60),
-against the check's limit of 20 ps. It comes from the parent's driver, which
-sees the pin's net as one capacitance where the flat timing sees its
-resistance.
+slack with the flat timing of the final database at every corner, with a
+limit of 20 ps. Run r26's models agree within it on every port group, and
+the inputs within 4 ps. Each in_data input whose pin faces the channel
+between u_ab1 and u_ab0 drives a buf_4 beside the pin (33 pins). Without it
+the parent's driver would see a net of up to 344 um as one capacitance,
+where the flat timing sees its resistance.
 
 2. Floorplan and pins
 =====================
@@ -127,21 +118,19 @@ four in a column against the east strip. The regions are given in the
 
 The pins sit on three edges. Every signal pin is a minimum-width shape at
 the die edge, on met3 at the west and east edges and on met2 at the south
-edge. The groups are listed below, and the full map follows in section
-2.4.
+edge. The groups are listed below, and the centre of every pin is given in
+the map of section 2.4.
 
 =====  =========================================  =====  =================================
-Edge   Pins                                       Layer  Centres (um)
+Edge   Pins                                       Layer  Place
 =====  =========================================  =====  =================================
-West   in_data[47:0], in_valid, in_ready          met3   y 1014.22 to 1080.86 at 1.36
-                                                         pitch, between AB0 and AB1
-East   out_data in four groups of 32              met3   y 462.06 to 1613.98, 1.36 pitch
-                                                         within each group
-East   out_valid, out_ready                       met3   y 1045.50 and 1046.86
-South  scan_in[7:0]                               met2   x 1192.09 to 1198.53
-South  stk_rst_n, stk_clk, test_mode, scan_en,    met2   x 1545.37 to 1555.49
+West   in_data[47:0], in_valid, in_ready          met3   between AB0 and AB1
+East   out_data in four groups of 32              met3   level with OB3 to OB0
+East   out_valid, out_ready                       met3   between OB2 and OB1
+South  scan_in[7:0]                               met2   under the centre
+South  stk_rst_n, stk_clk, test_mode, scan_en,    met2   under the centre
        scan_out[7:0]
-South  ras_rst_n, ras_clk                         met2   x 2934.57 and 2935.49
+South  ras_rst_n, ras_clk                         met2   under the east strip
 =====  =========================================  =====  =================================
 
 2.1 Channel to the rasterizer
@@ -177,10 +166,7 @@ each pin.
 Signals route on met1 to met4. met5 carries the horizontal supply straps
 and clock trunks, and met4 the vertical supply straps, clock trunks and
 signals. Clock trunks are drawn at twice the minimum width (0.60 um on met4,
-3.20 um on met5). In run r12, 45 data nets still have 199 wire or via
-shapes above met4, because detailed routing takes met1 to met5 so that the
-trunks reach met5. None of them lies within the met5 spacing of another
-net.
+3.20 um on met5).
 
 2.4 Pin map
 -----------
@@ -196,23 +182,12 @@ met5 horizontal straps (3.2 um at 108.8 um pitch, VPWR and VGND alternating
 every 54.4 um). Each met5 strap ends in a supply pin at the west and the
 east edge, 1.6 um deep and 3.2 um tall, 19 for VGND and 18 for VPWR at each
 edge (section 2.4). The chip grid must reach both ends of every strap,
-because the drop figures below assume the block fed from both sides.
+because the drop figures assume the block fed from both sides.
 
-The power and drop figures of run r12's sign-off (r12s) are listed below,
-from the record "Run r12: the fix stage in two rounds, with routing
-rounds", section 3. Both are estimates, because the SRAMs have no
-characterized power (5 mW each is assumed) and their typical-only views
-set their timing.
-
-==========================================  ==================  ============================
-Figure                                      Value               Source
-==========================================  ==================  ============================
-Power, typical corner, bench workload       126.5 mW            run r12s (estimate)
-Supply current at 1.8 V                     about 70 mA         from the power
-Worst static IR drop, either rail           0.64% (11.6 mV)     run r12s (estimate)
-Limit of the specification                  3% per rail         datasheet, section 6.2 (Power
-                                                                and IR drop)
-==========================================  ==================  ============================
+The power and the worst static drop of the latest layout are given in the
+"Mayweed-STK block datasheet", section 8 (Analyses), and the specification's
+drop limit in its section 6.2 (Power and IR drop). Both figures are
+estimates (section 8).
 
 4. Clocks
 =========
@@ -221,32 +196,15 @@ Each clock enters on one pin and drives one clkbuf_16 beside it, from which
 the block's own tree starts. The parent's tree must bring its registers
 that talk to the block to the block's mean arrival, because the port
 budgets of section 5 count from the mean clock arrival at the block's port
-registers. The reference register is the one nearest that mean. Its
-insertion delay from the clock pin, and the earliest and latest arrival at
-any register or SRAM clock pin of the clock, are listed below for the
-rising edge, with the derates (early and late) and each corner's own
-parasitics.
-
-========  ============  ===================  ===================  ===================
-Clock     Corner        Reference register,  Earliest register,   Latest register,
-                        early / late (ns)    early (ns)           late (ns)
-========  ============  ===================  ===================  ===================
-stk_clk   ss_100C_1v60  3.438 / 4.013        2.727                5.037
-stk_clk   tt_025C_1v80  2.069 / 2.413        1.511                2.792
-stk_clk   ff_n40C_1v95  1.401 / 1.634        1.002                1.852
-ras_clk   ss_100C_1v60  2.359 / 2.756        2.287                2.765
-ras_clk   tt_025C_1v80  1.314 / 1.534        1.268                1.539
-ras_clk   ff_n40C_1v95  0.878 / 1.024        0.845                1.028
-========  ============  ===================  ===================  ===================
-
-The reference figures come from ``make check-context`` (its flat timing,
-one corner a session, as sign-off times the layout); the earliest and latest
-are the models' clock tree arcs. The reference register of stk_clk is
-u_join_cap.s1_ax[0] at ss_100C_1v60, g_ob[3].u_ob.p1_rdata[30] at
-tt_025C_1v80 and g_ob[3].u_ob.p1_rdata[13] at ff_n40C_1v95; that of ras_clk
-is u_async_fifo.last_vertex[24] at every corner. The resolved constraints
-name one register for all three corners. In shift mode the ras_clk
-registers take stk_clk through the test clock multiplexer.
+registers. The reference register is the one nearest that mean, and the
+resolved functional constraints (views/stk_func.sdc) name it as the
+reference pin of every port budget, one register per clock for all three
+corners. The earliest and latest arrival at any register or SRAM clock pin
+are the models' clock tree arcs, with the derates and each corner's own
+parasitics. The insertion delay and skew of the latest layout's trees are
+given in the "Mayweed-STK block datasheet", section 7.1 (Clock trees). In
+shift mode the ras_clk registers take stk_clk through the test clock
+multiplexer.
 
 5. Port budgets
 ===============
@@ -254,32 +212,30 @@ registers take stk_clk through the test clock multiplexer.
 The block assumes the budgets below at its ports, counted from the mean
 clock arrival at its port registers (section 4). Every input and output is
 driven by a sky130_fd_sc_hd__buf_2 or loaded by the capacitance given. The
-slack is the block's own at its ports in the flat timing of run r12's
-final database, at ss_100C_1v60 for setup and ff_n40C_1v95 for hold.
+sign-off slack, which covers these paths in every mode and corner, is given
+in the README, section "Targets and measured results".
 
-=============  =======  ==============  ======  ==================================  =======  =======
-Port           Clock    Budget outside  Load    Register in the block               Setup    Hold
-=============  =======  ==============  ======  ==================================  =======  =======
-in_valid,      stk_clk  5.0 ns max,     \-      u_window_writer input registers,    +0.372   +0.166
-in_data                 0.0 ns min              through the beat decode (worst
-                                                path ends at in_ready_q)
-in_ready       stk_clk  6.0 ns max,     10 fF   u_window_writer.in_ready_q, a       +4.297   +0.355
+=============  =======  ==============  ======  ==================================
+Port           Clock    Budget outside  Load    Register in the block
+=============  =======  ==============  ======  ==================================
+in_valid,      stk_clk  5.0 ns max,     \-      u_window_writer input registers,
+in_data                 0.0 ns min              through the beat decode
+in_ready       stk_clk  6.0 ns max,     10 fF   u_window_writer.in_ready_q, a
                         0.0 ns min              buf_6 at the pin
-out_ready      ras_clk  5.0 ns max,     \-      u_async_fifo output register load   +0.587   +0.527
+out_ready      ras_clk  5.0 ns max,     \-      u_async_fifo output register load
                         0.0 ns min              logic (out_data_q, out_valid_q)
-out_valid,     ras_clk  6.0 ns max,     20 fF   u_async_fifo.out_valid_q and        +5.066   +0.209
+out_valid,     ras_clk  6.0 ns max,     20 fF   u_async_fifo.out_valid_q and
 out_data                0.0 ns min              out_data_q, a buf_4 at each pin
-scan_in        stk_clk  5.0 ns max,     \-      first flop of each chain (SCD)      +3.863   +0.182
+scan_in        stk_clk  5.0 ns max,     \-      first flop of each chain (SCD)
                         0.0 ns min
-scan_out       stk_clk  6.0 ns max,     10 fF   last flop of each chain, through    \-       \-
+scan_out       stk_clk  6.0 ns max,     10 fF   last flop of each chain, through
                         0.0 ns min              an and2 with scan_en
-=============  =======  ==============  ======  ==================================  =======  =======
+=============  =======  ==============  ======  ==================================
 
 scan_out is held low by scan_en in functional mode, so it has no timed path
 there. In shift mode every pin but the clocks and test_mode is driven and
 strobed by the tester at 40% of the 50 ns test period. The reset pins are
-bounded to 12.5 ns from the pin to their synchronizers (section 6), with
-+10.144 ns of slack at ss_100C_1v60.
+bounded to 12.5 ns from the pin to their synchronizers (section 6).
 
 6. Resets
 =========
@@ -291,19 +247,23 @@ synchronous clear. A release must reach its synchronizer within 12.5 ns of
 the pin, so the parent's reset network must leave the block its share of
 that bound (section 5). The minimum low times are listed below.
 
-=============  ==========================================  ==================================
+=============  ==========================================  ===========================================
 Reset          Minimum low time                            Block ready again
-=============  ==========================================  ==================================
-stk_rst_n      16 stk_clk and 16 ras_clk cycles (216 ns    in_ready from the fourth stk_clk
-               at the specification's periods)             cycle after the release
-ras_rst_n      16 stk_clk and 16 ras_clk cycles            out_valid from the fourth ras_clk
-                                                           cycle after both are released
-=============  ==========================================  ==================================
+=============  ==========================================  ===========================================
+stk_rst_n      16 stk_clk and 16 ras_clk cycles (216 ns    in_ready low at the first four rising edges
+               at the specification's periods)             of stk_clk after stk_rst_n rises, first
+                                                           beat taken at the fifth
+ras_rst_n      16 stk_clk and 16 ras_clk cycles            out_valid low at the first four rising
+                                                           edges of ras_clk after the later of the
+                                                           two releases
+=============  ==========================================  ===========================================
 
 Both clocks must run while a reset is low, because each reset reaches the
 other domain through a synchronizer. The two resets may be released in
 either order. What each reset clears, and the stream that follows it, are
 given in the "Mayweed-STK interface specification", section 7 (Resets).
+After ras_rst_n alone the stream goes on without a fence word, so ras_rst_n
+must also restart the rasterizer's strip.
 
 7. Test
 =======
@@ -316,10 +276,10 @@ capture while it is 0.
 The test clock on stk_clk runs at 20 MHz (50 ns), with inputs driven and
 outputs strobed at 40% of the period.
 
-The eight chains run from scan_in[i] to scan_out[i]. Chain 0 holds 1,074
-flops and chains 1 to 7 hold 1,073 each (8,585 flops). The chains are
-stitched by placement, so their order is given by the layout's scan report
-and not by the RTL. Where a chain passes from the stk_clk tree to the
+The eight chains run from scan_in[i] to scan_out[i]. Their lengths are
+given in the "Mayweed-STK block datasheet", section 8 (Analyses). The
+chains are stitched by placement, so their order is given by the layout's
+scan report and not by the RTL. Where a chain passes from the stk_clk tree to the
 ras_clk tree, a lockup latch (scan_lockup_0, a dlxtn_1, open while the
 launching clock is low) holds the bit across the skew between the trees.
 No chain ends on a synchronizer's first stage. scan_out[i] is the last flop
@@ -334,28 +294,15 @@ The eight SRAMs have a typical Liberty view only (TT, 1.8 V, 25 C). The
 flow reads that view at every corner with a further 10% derate each way,
 so every figure in which an SRAM path or the SRAMs' power takes part is an
 estimate: the slack of the block's internal SRAM paths, the models'
-clock tree arcs, which include the SRAM clock pins, the power of section 3
-(5 mW per macro assumed) and the IR drop that follows from it.
+clock tree arcs, which include the SRAM clock pins, the power (5 mW per
+macro assumed) and the IR drop that follows from it.
 
 9. Known limits
 ===============
 
-The limits below stand in run r12 and its sign-off r12s. They are listed
-under the sign-off's pending items.
-
-- The block is not signed off. One antenna violation is open, on the
-  internal net ab0_rdata[21] (met1 side-area ratio 420.17 against 400 at
-  _144084_/A). It does not touch a pin.
-- Clock slew at the slow corner: 212 clock network pins exceed 0.35 ns,
-  worst 0.527 ns at the ras_clk multiplexer's output, on long leaf wires of
-  the SRAM and gated trees. The typical corner meets the sign-off limit of
-  150 ps at register clock pins.
-- Trunk wire on met4 and met5 at double width is 76.29% of the trunk
-  length, not 100%, and 45 data nets have shapes on met5 (section 2.3).
-- Global routing ends with 703 overflow at the SRAM faces, though detailed
-  routing and the kit's DRC deck are clean.
-- The block holds about 105,000 cells against the datasheet's plan of
-  36,000, and the measured round joins and caps take up to 2 cycles more
-  than the datasheet states.
-- The reference model's geometry check finds two overdraw cases, in a
-  closed dashed triangle with dash pieces shorter than the half-width.
+The block is not signed off. The misses of its last sign-off are listed
+under the sign-off's pending items. The figures of the latest layout are
+given in the "Mayweed-STK block datasheet", section 8 (Analyses), and each
+figure against its target in the README, section "Targets and measured
+results". The block also holds far more cells than first estimated, as
+given in the datasheet, section 4 (Area and outline).

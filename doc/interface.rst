@@ -43,7 +43,8 @@ scan_out       out    8      stk_clk    scan chain outputs
 
 A transfer takes place on a rising edge where valid and ready are both high.
 The tessellator must hold in_data stable while in_valid is high and in_ready
-is low. out_valid, once raised, stays high with out_data unchanged until
+is low. in_valid may fall before a transfer, and the beat is then not taken.
+out_valid, once raised, stays high with out_data unchanged until
 out_ready is seen, except while a reset acts (section 7).
 
 test_mode and scan_en must be 0 in functional mode. In test mode the ras_clk
@@ -91,7 +92,9 @@ Streams that break these rules are handled as follows.
 Each pair of consecutive vertices of a subpath forms a segment. A segment of
 zero length (two equal vertices) is dropped, and the vertex that follows it
 forms its segment with the earlier point. A closed subpath adds a closing
-segment from its last vertex to its first, unless the two are equal.
+segment from its last vertex to its first, unless the two are equal. The
+last segment then ends at the first vertex and takes the closing segment's
+place in the closing join.
 
 A subpath without a segment of non-zero length draws nothing. Its bits 45 to
 43 still act, so the path end of section 5.3 is written.
@@ -185,14 +188,14 @@ any further input.
 
 The block accepts one vertex beat every two stk_clk cycles in steady state.
 in_ready can be low in any cycle, and the tessellator must wait. The
-guaranteed figures are listed below; they hold while the rasterizer takes one
+guaranteed figures are listed below. They hold while the rasterizer takes one
 word per ras_clk cycle.
 
 ==================================  =============================================
 Figure                              Value
 ==================================  =============================================
 Sustained segments, miter or bevel  one every 2 stk_clk cycles
-Round join or cap                   ceil(points / ROTATORS) extra cycles
+Round join or cap of K arc points   ceil(K / min(ROTATORS, 2)) extra cycles
 Dash boundary                       1 extra cycle each
 Closing segment of a subpath        1 extra segment slot (2 cycles)
 Configuration beat                  1 cycle each (23 cycles for miter_limit,
@@ -202,13 +205,19 @@ Configuration beat                  1 cycle each (23 cycles for miter_limit,
 Join latency                        at most 24 stk_clk cycles
 ==================================  =============================================
 
-A round join or cap adds exactly ceil(K / ROTATORS) cycles, where K is its
-number of arc points as defined in section 5.7 of the "Mayweed-STK datapath
+A round join or cap adds exactly the cycles in the table, where K is its
+number of arc points as defined in section 5.8 of the "Mayweed-STK datapath
 specification". The two round caps of an open subpath are two such items, and
 the other vertices of that subpath end are written within the two cycles of
-the next subpath's first vertex, as they are with butt caps. A dash boundary
-adds one cycle whether it falls inside a segment or in the walk of
-dash_offset, and a dashed subpath adds no other cycle.
+the next subpath's first vertex, as they are with butt caps. With ROTATORS of
+2 or 3 they can take one cycle more. A dash boundary adds one cycle whether it
+falls inside a segment or in the walk of dash_offset, and a dashed subpath
+adds no other cycle.
+
+Joins drawn as fans write two words per segment, and round arcs with ROTATORS
+of 2 or 3 write up to one word per cycle, more than the rasterizer port takes.
+The 512-word output ring absorbs such runs. Once it is full they go at one
+word per ras_clk cycle.
 
 The figures leave out the read-back of a subpath's start (section 8). The
 join and cap generator takes the end of a subpath that formed a segment two
@@ -225,10 +234,11 @@ is the tip; for a bevel join it is the first vertex of segment i+1. The bound
 holds for joins without dash splits or round arcs, while the join and cap
 generator is not still writing an earlier subpath's caps, closing join or
 round arcs. Closing joins and caps are excluded. A join that waits behind such
-work is delayed by the cycles that the work takes (ceil(K / ROTATORS) per arc
-of K points, 1 to 3 cycles per cap or closing join). The output bank write precedes the word's appearance at out_data by
-the drain latency, which is at least 5 stk_clk cycles plus 3 ras_clk cycles
-(102.9 ns) and at most one ras_clk cycle more, while the FIFO is empty.
+work is delayed by the cycles that the work takes (the round join or cap
+figure above per arc, 1 to 3 cycles per cap or closing join). The output bank
+write precedes the word's appearance at out_data by the drain latency, which
+is at least 5 stk_clk cycles plus 3 ras_clk cycles (102.9 ns) and at most one
+ras_clk cycle more, while the FIFO is empty.
 
 7. Resets
 =========
@@ -251,18 +261,24 @@ both           16 cycles of each clock       everything above
 
 The detailed behaviour is as follows.
 
-- While stk_rst_n is low, and for 3 stk_clk cycles after it rises, in_ready is
-  low. The first beat can be accepted in the fourth cycle after the release.
-- While either reset is low, and for 3 ras_clk cycles after both have risen,
-  out_valid is low. A word that was valid but not taken is lost.
-- After stk_rst_n alone, the ras_clk side first sends one word made of four
-  copies of the last vertex that it sent before the reset, if it has sent any
-  vertex since its own last reset. The new stream then starts, and begins by
-  repeating its first vertex, so no triangle joins old and new vertices.
+- in_ready is low while stk_rst_n is low and at the first four rising edges
+  of stk_clk after stk_rst_n rises. The first beat can be taken at the fifth.
+- out_valid is low while either reset is low and at the first four rising
+  edges of ras_clk after the later of the two releases. A word that was valid
+  but not taken is lost.
+- After stk_rst_n alone, the ras_clk side first sends a fence word, made of
+  four copies of the last vertex that it sent before the reset, if it has
+  sent any vertex since its own last reset. The new stream then starts, and
+  begins by repeating its first vertex, so no triangle joins old and new
+  vertices.
 - After ras_rst_n alone, the stk_clk side discards the output ring and the
   words held in the FIFO. The stroker pipeline keeps its state, and the
   vertex stream restarts with the next vertex that the packer takes, which is
-  sent twice. Vertices of a path that were already packed are lost.
+  sent twice. Vertices of a path that were already packed are lost. While
+  ras_rst_n is low the packer takes no vertex, so the stroker stalls and
+  in_ready falls once its stages are full.
+- After both resets the new stream starts as after stk_rst_n alone, with its
+  first vertex twice and without a fence word.
 - Words that are discarded are never sent later.
 - The configuration registers return to their reset values only on stk_rst_n.
 

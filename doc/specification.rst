@@ -117,14 +117,17 @@ when the miter limit is applied, off this path.
 
 The window writer issues at most one segment every two cycles, so a backlog
 cannot build up in front of a join and the latency above holds at full input
-rate. A segment body is four vertices and a miter join adds one, so the packer
-writes at most 0.625 words per stk_clk cycle, or 50 Mwords/s against the 74.25
-Mwords/s that the rasterizer port can take. The eight-entry FIFO covers the
-synchronizer round trip at full ras_clk rate.
+rate. A segment body is four vertices and a miter join adds one, so segments
+with miter or bevel joins write at most 0.625 words per stk_clk cycle, or 50
+Mwords/s against the 74.25 Mwords/s that the rasterizer port can take. Joins
+drawn as fans, and round arcs with two or three rotators, can write faster
+than the port takes, and the output ring absorbs such runs as given in the
+"Mayweed-STK interface specification", section 6 (Throughput and latency).
+The eight-entry FIFO covers the synchronizer round trip at full ras_clk rate.
 
-A round join or cap adds ceil(K / ROTATORS) cycles for K arc points, with no
-start-up, because the rotators run as a pipeline beside the miter path. Each
-dash boundary adds one cycle.
+A round join or cap adds the cycles given in that section, with no start-up,
+because the rotators run as a pipeline beside the miter path. Each dash
+boundary adds one cycle.
 
 3.3 Timing
 ----------
@@ -832,7 +835,7 @@ Capture-cycle hold across the      hold +0.055 ns over both modes and corners   
 two clock trees (review case 16)   (estimate where SRAM paths count)
 Join latency                       23 cycles (at most 24)                         bench, 79c19f5
 Sustained throughput               2.000 cycles per segment                       bench, 79c19f5
-Round joins and caps               -0.184 cycles per item over                    bench, 79c19f5
-                                   ceil(points / ROTATORS)
+Round joins and caps               -0.184 cycles per item over the figure of      bench, 79c19f5
+                                   the interface specification, section 6
 Dash boundaries                    -0.060 cycles per boundary over one            bench, 79c19f5
 =================================  =============================================  ======================
