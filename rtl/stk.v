@@ -419,8 +419,10 @@ module stk #(
     stk_async_fifo u_async_fifo (
         .wclk       (stk_clk),
         .wrst_n     (stk_rst_sync_n),
+        .wrst_pin_n (stk_rst_n),
         .rclk       (ras_clk_int),
         .rrst_n     (ras_rst_sync_n),
+        .test_mode  (test_mode),
         .ring_clear (ring_clear),
         .fw_valid   (fw_valid),
         .fw_ready   (fw_ready),

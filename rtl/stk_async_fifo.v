@@ -5,8 +5,10 @@
 module stk_async_fifo (
     input  wire          wclk,
     input  wire          wrst_n,
+    input  wire          wrst_pin_n,
     input  wire          rclk,
     input  wire          rrst_n,
+    input  wire          test_mode,
     output wire          ring_clear,
     input  wire          fw_valid,
     output wire          fw_ready,
@@ -88,26 +90,27 @@ module stk_async_fifo (
     // ------------------------------------------------------------------------
 
     wire         stk_running;
+    wire         read_rst_n;
     wire [3:0]   write_gray_r;
     reg  [3:0]   write_gray_seen;
     reg          active;
+    reg          restarting;
     reg          out_valid_q;
     reg  [127:0] out_data_q;
     reg          sent_any;
-    reg          repeat_pending;
     reg  [31:0]  last_vertex;
 
-    // Clear copy of the stk reset. It shows the stk side as running after a
-    // ras reset, which is safe because the FIFO is empty then and no restart
-    // word is pending.
-    stk_sync #(
-        .RESET_VALUE (1'b1)
-    ) u_stk_reset_sync (
-        .clk   (rclk),
-        .rst_n (rrst_n),
-        .d     (wrst_n),
-        .q     (stk_running)
+    // The stk reset pin clears the read side directly and is released by a
+    // reset synchronizer on rclk. The write side can corrupt an unread entry
+    // while that reset spreads, so no word may be offered until the release.
+    stk_reset_sync u_stk_reset_sync (
+        .clk       (rclk),
+        .rst_in_n  (wrst_pin_n),
+        .test_mode (test_mode),
+        .rst_out_n (stk_running)
     );
+
+    assign read_rst_n = rrst_n & stk_running;
 
     generate
         for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : g_write_sync
@@ -120,9 +123,7 @@ module stk_async_fifo (
         end
     endgenerate
 
-    // The write pointer takes one stage more than the stk reset copy. An
-    // asynchronous stk reset can make the pointer jump by several bits, and
-    // the extra stage makes sure the clear is seen before that value is used.
+    // Third pointer stage, counted in the drain latency
     always @(posedge rclk or negedge rrst_n) begin
         if (!rrst_n)
             write_gray_seen <= 4'd0;
@@ -130,52 +131,51 @@ module stk_async_fifo (
             write_gray_seen <= write_gray_r;
     end
 
-    wire       empty     = read_gray == write_gray_seen;
-    wire       transfer  = out_valid_q & out_ready;
-    wire       load      = active & stk_running & (~out_valid_q | out_ready) & (repeat_pending | ~empty);
-    wire       load_fifo = load & ~repeat_pending;
+    wire       empty          = read_gray == write_gray_seen;
+    wire       transfer       = out_valid_q & out_ready;
+    wire       repeat_pending = restarting & sent_any;
+    wire       load           = active & (~out_valid_q | out_ready) & (repeat_pending | ~empty);
+    wire       load_fifo      = load & ~repeat_pending;
     wire [3:0] read_binary_next = read_binary + 4'd1;
 
     assign out_valid = out_valid_q;
     assign out_data  = out_data_q;
 
-    always @(posedge rclk or negedge rrst_n) begin
-        if (!rrst_n) begin
-            read_binary    <= 4'd0;
-            read_gray      <= 4'd0;
-            active         <= 1'b0;
-            out_valid_q    <= 1'b0;
-            sent_any       <= 1'b0;
-            repeat_pending <= 1'b0;
+    // Loads start one cycle after the release. This keeps out_valid low for
+    // the specification's three ras_clk cycles when a reset pin rises just
+    // before an rclk edge.
+    always @(posedge rclk or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            read_binary <= 4'd0;
+            read_gray   <= 4'd0;
+            active      <= 1'b0;
+            restarting  <= 1'b1;
+            out_valid_q <= 1'b0;
         end else begin
-            // Loads start one cycle after the stk reset copy is released. This
-            // keeps out_valid low for the specification's three ras_clk cycles
-            // when the stk reset synchronizer releases just before an edge.
-            active <= stk_running;
+            active <= 1'b1;
 
-            if (transfer)
-                sent_any <= 1'b1;
+            if (load)
+                out_valid_q <= 1'b1;
+            else if (transfer)
+                out_valid_q <= 1'b0;
 
-            if (!stk_running) begin
-                read_binary    <= 4'd0;
-                read_gray      <= 4'd0;
-                out_valid_q    <= 1'b0;
-                repeat_pending <= sent_any | transfer;
-            end else begin
-                if (load)
-                    out_valid_q <= 1'b1;
-                else if (transfer)
-                    out_valid_q <= 1'b0;
+            if (load)
+                restarting <= 1'b0;
 
-                if (load)
-                    repeat_pending <= 1'b0;
-
-                if (load_fifo) begin
-                    read_binary <= read_binary_next;
-                    read_gray   <= read_binary_next ^ {1'b0, read_binary_next[3:1]};
-                end
+            if (load_fifo) begin
+                read_binary <= read_binary_next;
+                read_gray   <= read_binary_next ^ {1'b0, read_binary_next[3:1]};
             end
         end
+    end
+
+    // The restart word state is cleared by the ras reset alone and outlives
+    // an stk reset.
+    always @(posedge rclk or negedge rrst_n) begin
+        if (!rrst_n)
+            sent_any <= 1'b0;
+        else if (transfer)
+            sent_any <= 1'b1;
     end
 
     // Output word or restart word

@@ -92,21 +92,22 @@ reason = "the scan stage puts a dlxtn lockup latch where a chain passes from the
 scheme = "reset"
 from   = ["stk_rst_n", "ras_rst_n"]
 to     = ["u_stk_reset_sync.stage1", "u_stk_reset_sync.stage2",
-          "u_ras_reset_sync.stage1", "u_ras_reset_sync.stage2"]
+          "u_ras_reset_sync.stage1", "u_ras_reset_sync.stage2",
+          "u_async_fifo.u_stk_reset_sync.stage1", "u_async_fifo.u_stk_reset_sync.stage2"]
 modes  = ["func"]
-reason = "each reset pin is asserted asynchronously and released through the two-flop reset synchronizer of its own domain"
+reason = "each reset pin is asserted asynchronously and released through the two-flop reset synchronizer of its own domain, and stk_rst_n also through one on ras_clk that clears the FIFO read side at once, so no word written while the stk reset spreads is offered"
 
 [[crossing]]
 scheme = "other"
 from   = ["stk_rst_n", "ras_rst_n"]
 modes  = ["shift"]
-reason = "test mode bypasses both reset synchronizers, so the tester drives every reset pin in step with the test clock and the shift SDC times it against that clock"
+reason = "test mode bypasses every reset synchronizer, so the tester drives every reset pin in step with the test clock and the shift SDC times it against that clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_stk_reset_sync.stage2", "u_ras_reset_sync.stage2"]
-to     = ["u_async_fifo.u_stk_reset_sync.stage1", "u_async_fifo.u_ras_reset_sync.stage1"]
-reason = "the other domain sees each synchronized reset through a two-flop synchronizer and applies it as a synchronous clear, which is ring_clear on the stk_clk side"
+from   = ["u_ras_reset_sync.stage2"]
+to     = ["u_async_fifo.u_ras_reset_sync.stage1"]
+reason = "the stk_clk side sees the synchronized ras reset through a two-flop synchronizer and applies it as a synchronous clear, ring_clear"
 
 [[crossing]]
 scheme = "synchroniser"
