@@ -27,6 +27,8 @@ module stk_tb;
   localparam real    RAS_PERIOD    = 13.468;
   localparam real    RAS_PHASE     = 3.217;
   localparam real    RESET_NS      = 216.0;
+  localparam integer PORT_PHASES   = 5;
+  localparam integer WAIT_CYCLES   = 150;
   localparam real    WATCHDOG_NS   = 40000.0;
   localparam real    DRIVE_NS      = 1.0;
 
@@ -215,7 +217,6 @@ module stk_tb;
   real     stk_fall_time   = 0.0;
   real     ras_fall_time   = 0.0;
   integer  stk_free_edges  = 0;
-  integer  stk_low_edges   = 0;
   integer  ras_free_edges  = 0;
   integer  first_accept_min = 1 << 30;
   integer  first_accept_max = 0;
@@ -346,11 +347,6 @@ module stk_tb;
     bit acting;
     bit must_idle;
 
-    if (stk_rst_n === 1'b0) begin
-      stk_low_edges = stk_low_edges + 1;
-    end else begin
-      stk_low_edges = 0;
-    end
     if (stk_rst_n === 1'b1 && ras_rst_n === 1'b1) begin
       if (ras_free_edges < (1 << 20))
         ras_free_edges = ras_free_edges + 1;
@@ -358,17 +354,16 @@ module stk_tb;
       ras_free_edges = 0;
     end
 
-    // The stk_clk domain reset reaches out_valid through a two-flop
-    // synchronizer and a synchronous clear, so out_valid may stay high
-    // for three ras_clk edges after stk_rst_n falls.
     acting    = (ras_rst_n !== 1'b1) || (stk_rst_n !== 1'b1) || (reset_seen && ras_free_edges <= 3);
     must_idle = (ras_rst_n === 1'b0 && $realtime - ras_fall_time > 0.05) ||
-                (stk_low_edges >= 4) ||
+                (stk_rst_n === 1'b0 && $realtime - stk_fall_time > 0.05) ||
                 (reset_seen && ras_free_edges >= 1 && ras_free_edges <= 3);
 
     if (armed) begin
-      if (must_idle && out_valid !== 1'b0)
-        fail("out_valid is not low while a reset acts");
+      if (must_idle && out_valid !== 1'b0 && out_ready === 1'b1)
+        fail($sformatf("a word was taken while a reset acts (stk_rst_n %b, ras_rst_n %b)", stk_rst_n, ras_rst_n));
+      else if (must_idle && out_valid !== 1'b0)
+        fail($sformatf("out_valid is not low while a reset acts (stk_rst_n %b, ras_rst_n %b)", stk_rst_n, ras_rst_n));
 
       if (!acting) begin
         if (out_valid !== 1'b0 && out_valid !== 1'b1)
@@ -852,6 +847,16 @@ module stk_tb;
                        16'(traffic_x), 16'(traffic_y));
   endfunction
 
+  // Six subpaths of 20 vertices, the last ending the path
+  function automatic [47:0] waiting_beat(input integer index);
+    integer subpath;
+    integer vertex;
+    subpath = index / 20;
+    vertex  = index % 20;
+    return vertex_beat(vertex == 0, vertex == 19, 1'b0, vertex == 19 && subpath == 5,
+                       16'(16 * (40 * vertex - 900)), 16'(16 * (150 * subpath - 600 + 25 * (vertex % 2))));
+  endfunction
+
   function automatic [47:0] terminator();
     return vertex_beat(1'b0, 1'b1, 1'b0, 1'b1, 16'(traffic_x + 37), 16'(traffic_y - 21));
   endfunction
@@ -1002,22 +1007,30 @@ module stk_tb;
     bit     fill;
     bit     stk_side;
     bit     pending;
+    bit     waiting;
+    integer iterations;
+    string  start;
     reg [47:0] pending_beat;
 
     load_case(case_name, ok);
     if (!ok)
       return;
-    time_limit = $realtime + reset_iterations * (2.0e4 + 400.0 * beat_count + 60.0 * word_count);
     stk_side = (reset_mode != 2);
+    iterations = reset_iterations + (reset_mode == 1 ? PORT_PHASES : 0);
+    time_limit = $realtime + iterations * (2.0e4 + 400.0 * beat_count + 60.0 * word_count);
 
-    for (integer iteration = 0; iteration < reset_iterations; iteration++) begin
-      // random start state
+    for (integer iteration = 0; iteration < iterations; iteration++) begin
       compare_on = 1'b0;
       capture_on = 1'b0;
       out_stall_pct = $urandom_range(2, 0) * 20;
       fill = (reset_mode != 1) && (iteration % 8 == 3);
-      length = $urandom_range(48, 0);
+      waiting = (reset_mode == 1) && iteration < PORT_PHASES;
+      length = waiting ? 0 : $urandom_range(48, 0);
       feed_index = -1;
+      reset_started = 1'b0;
+      reset_done = 1'b0;
+
+      // random start state
       for (integer i = 0; i < length; i++) begin
         random_stall(20);
         send_beat(random_beat(), 1'b0, accepted, cycle, when);
@@ -1038,18 +1051,38 @@ module stk_tb;
         if (!ring_filled)
           fail($sformatf("reset %0d: random traffic never filled the ring and FIFO", iteration));
         anchor = $realtime;
-      end else begin
+      end else if (!waiting) begin
         send_beat(terminator(), 1'b0, accepted, cycle, anchor);
       end
 
-      // reset at a swept cycle after the anchor, mid-traffic
-      offset = iteration % 40;
-      phase = 0.1 + 0.8 * ((iteration * 0.618034) - $floor(iteration * 0.618034));
-      reset_started = 1'b0;
-      reset_done = 1'b0;
-      fork
-        apply_reset(anchor + (offset + phase) * stk_period, reset_mode);
-      join_none
+      // word waiting at out_data, stk_rst_n falling at a swept phase of ras_clk
+      if (waiting) begin
+        out_stall_pct = 0;
+        hold_output = 1'b1;
+        restore_config();
+        for (integer i = 0; i < 120; i++)
+          send_beat(waiting_beat(i), 1'b0, accepted, cycle, when);
+        idle_input(WAIT_CYCLES);
+        if (out_valid !== 1'b1)
+          fail($sformatf("reset %0d: no word waits at out_data %0d cycles after a path sent with out_ready low",
+                         iteration, WAIT_CYCLES));
+        @(posedge ras_clk);
+        phase = (iteration + 0.5) / PORT_PHASES;
+        start = $sformatf("word waiting, stk_rst_n fell %0.2f ras_clk cycles after an edge", phase);
+        fork
+          apply_reset($realtime + phase * RAS_PERIOD, reset_mode);
+        join_none
+        wait (reset_started);
+        hold_output = 1'b0;
+      end else begin
+        // reset at a swept cycle after the anchor, mid-traffic
+        offset = iteration % 40;
+        phase = 0.1 + 0.8 * ((iteration * 0.618034) - $floor(iteration * 0.618034));
+        start = $sformatf("offset %0d.%0d cycles", offset, $rtoi(phase * 10.0));
+        fork
+          apply_reset(anchor + (offset + phase) * stk_period, reset_mode);
+        join_none
+      end
       while (!reset_started) begin
         if (pending) begin
           send_beat(pending_beat, stk_side, accepted, cycle, when);
@@ -1092,8 +1125,8 @@ module stk_tb;
       if (capture_count > 0 && capture[0][31:0] !== capture[0][63:32])
         fail($sformatf("reset %0d: the stream after the reset starts with %s, not with a repeated vertex",
                        iteration, vertices(capture[0])));
-      $display("reset %0d: offset %0d.%0d cycles, %0d words after the release, copy word %0s", iteration, offset,
-               $rtoi(phase * 10.0), capture_count, copy_expected ? "expected" : "not expected");
+      $display("reset %0d: %0s, %0d words after the release, copy word %0s", iteration, start,
+               capture_count, copy_expected ? "expected" : "not expected");
     end
     if (stk_side)
       $display("first beat accepted %0d to %0d cycles after the stk_rst_n release", first_accept_min, first_accept_max);
@@ -1154,13 +1187,14 @@ module stk_tb;
     run_clocks();
     run_watchdog();
 
-    // power-up reset, both domains
+    // power-up reset, stk_rst_n alone for four ras_clk cycles
     #(2.0);
     armed = 1'b1;
     reset_seen = 1'b1;
     stk_rst_n = 1'b0;
-    ras_rst_n = 1'b0;
     stk_fall_time = $realtime;
+    #(4.0 * RAS_PERIOD);
+    ras_rst_n = 1'b0;
     ras_fall_time = $realtime;
     #(RESET_NS + 40.0);
     stk_rst_n = 1'b1;
