@@ -26,6 +26,7 @@ MARK_NONE = 0
 MARK_STEADY = 1
 MARK_ROUND = 2
 MARK_DASH = 3
+MARK_FILL = 4
 
 
 def raw(value):
@@ -40,11 +41,14 @@ class Stream:
     def __init__(self):
         self.beats = []
         self.marks = []
+        self.strict_beats = []
         self.mark = MARK_NONE
+        self.strict = False
 
     def add(self, beat):
         self.beats.append(beat)
         self.marks.append(self.mark)
+        self.strict_beats.append(self.strict)
 
     def config(self, address, value):
         self.add(model.config_beat(address, value))
@@ -172,6 +176,9 @@ def case_workload():
     return stream
 
 
+FAN_VERTICES = 500
+
+
 def case_joins():
     stream = Stream()
     stream.style(cap=0, limit=4.0)
@@ -230,11 +237,36 @@ def case_joins():
                        pixels=False)
 
     steady_stretch(stream, 14, MARK_ROUND, subpath)
+
+    # Fan joins write two words a segment, more than the port takes, so the
+    # ring stays full once out_ready has been held low. Turning by 150
+    # degrees at every vertex keeps the subpath on a 12-point star.
+    stream.config(HALF_WIDTH, 0x0640)
+    stream.style(join=0, cap=0)
+    stream.config(MITER_LIMIT, 0x1000)
+    stream.mark = MARK_FILL
+    stream.strict = True
+    points = turns_to_points((0, 0), 0, [150] * (FAN_VERTICES - 2), 31.25)
+    stream.subpath(points, path_end=True)
+    stream.mark = MARK_NONE
+    stream.strict = False
     return stream
 
 
 def case_caps():
     stream = Stream()
+
+    # a join right behind two round caps of 35 points, its beats sent at
+    # full rate
+    stream.config(HALF_WIDTH, 2000)
+    stream.style(join=0, cap=2)
+    stream.config(MITER_LIMIT, 0x1000)
+    stream.subpath(turns_to_points((-1500, -1200), 0, [40, -40] * 3, 187.5))
+    stream.strict = True
+    stream.style(cap=0)
+    stream.subpath(turns_to_points((-1500, 600), 0, [40, -40, 40, -40], 187.5), path_end=True)
+    stream.strict = False
+
     stream.style(join=0, limit=4.0)
     stream.solid()
     widths = [0.5, 1.0, 1.5, 2.0, 3.0, 4.0, 6.0, 8.0, 12.0, 16.0, 24.0, 32.0, 48.0,
@@ -590,6 +622,9 @@ CONFIG_CYCLES = 1
 MITER_LIMIT_CYCLES = 23
 RESERVED = (6, 7)
 
+# Bit 23 of a latency line's beat field
+STRICT_FLAG = 1 << 23
+
 
 def beat_cycles(beats, result):
     """Cycle allowance, segments and dash boundaries of every beat."""
@@ -637,7 +672,8 @@ def write_case(directory, name, stream):
             handle.write("%032x\n" % word)
     with open(os.path.join(directory, name + ".lat"), "w") as handle:
         for beat, vertex in latency:
-            handle.write("%06x%06x\n" % (beat, vertex))
+            flag = STRICT_FLAG if stream.strict_beats[beat] else 0
+            handle.write("%06x%06x\n" % (flag | beat, vertex))
     with open(os.path.join(directory, name + ".cyc"), "w") as handle:
         for row in zip(stream.marks, segments, boundaries, cycles):
             if row[2] > 0xFFFF or row[3] > 0xFFFF:

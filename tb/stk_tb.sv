@@ -21,6 +21,12 @@ module stk_tb;
   // Shortest drain from the output bank write to out_data
   localparam integer DRAIN_STK_CYCLES = 5;
   localparam integer DRAIN_RAS_CYCLES = 3;
+
+  // Words between the ring and the port: three read ahead in the drain,
+  // eight in the FIFO and one at out_data
+  localparam integer RING_WORDS    = 512;
+  localparam integer DRAIN_WORDS   = 12;
+
   localparam integer FILL_STUCK    = 256;
   localparam integer QUIET_CYCLES  = 300;
   localparam integer BACKLOG_BEATS = 16;
@@ -514,6 +520,7 @@ module stk_tb;
   localparam integer MARK_STEADY = 1;
   localparam integer MARK_ROUND  = 2;
   localparam integer MARK_DASH   = 3;
+  localparam integer MARK_FILL   = 4;
 
   reg [3:0] beat_mark      [0:MAX_BEATS-1];
   reg [1:0] beat_segments  [0:MAX_BEATS-1];
@@ -559,25 +566,35 @@ module stk_tb;
   // FIFO, and a beat taken while in_ready pushes back may wait behind
   // earlier work, so neither time bounds the join itself. Only joins whose
   // word finds the output idle, and whose beat and the BACKLOG_BEATS beats
-  // before it were each taken within two cycles, are judged.
+  // before it were each taken within two cycles, are judged. A strict join
+  // is judged also behind held beats, and when its word was queued, the
+  // ring gives a bound instead: the word cannot reach the banks before the
+  // word RING_WORDS + DRAIN_WORDS ahead of it has been taken at the port.
   task automatic report_latency();
     integer worst;
     integer tight_worst;
     integer queued;
     integer queued_worst;
+    integer ring_judged;
+    integer ring_worst;
     integer held;
     integer cycles;
     integer tight;
     integer beat_index;
     integer word_index;
+    integer ahead;
+    bit     strict;
     real    elapsed;
 
     worst = 0;
     tight_worst = 0;
     queued = 0;
     queued_worst = 0;
+    ring_judged = 0;
+    ring_worst = 0;
     for (integer i = 0; i < lat_count; i++) begin
-      beat_index = lats[i][47:24];
+      strict     = lats[i][47];
+      beat_index = lats[i][46:24];
       word_index = lats[i][23:0] >> 2;
       if (beat_index >= beat_count || word_index >= word_count) begin
         fail($sformatf("latency entry %0d (%h) lies outside the case", i, lats[i]));
@@ -594,8 +611,19 @@ module stk_tb;
       tight  = cycles;
       held = 0;
       for (integer b = beat_index; b >= 0 && b >= beat_index - BACKLOG_BEATS; b--)
-        if (accept_wait[b] > 2)
+        if (accept_wait[b] > 2 && !strict)
           held = 1;
+      ahead = word_index - RING_WORDS - DRAIN_WORDS;
+      if (strict && word_queued[word_index] && ahead >= 0) begin
+        cycles = $rtoi($ceil((word_time[ahead] - accept_time[beat_index]) / stk_period - 1.0e-6));
+        ring_judged = ring_judged + 1;
+        if (cycles > ring_worst)
+          ring_worst = cycles;
+        if (cycles > LATENCY_LIMIT)
+          fail($sformatf("join %0d: word %0d was taken %0d cycles after beat %0d, so word %0d cannot have reached the banks within %0d",
+                         i, ahead, cycles, beat_index, word_index, LATENCY_LIMIT));
+        continue;
+      end
       if (word_queued[word_index] || held) begin
         queued = queued + 1;
         if (cycles > queued_worst)
@@ -611,7 +639,9 @@ module stk_tb;
                        i, cycles, beat_index, word_index, LATENCY_LIMIT));
     end
     $display("join latency: %0d joins judged, bound %0d, %0d with the exact drain minimum; %0d queued or held joins up to %0d not judged",
-             lat_count - queued, worst, tight_worst, queued, queued_worst);
+             lat_count - queued - ring_judged, worst, tight_worst, queued, queued_worst);
+    if (ring_judged > 0)
+      $display("join latency behind a full ring: %0d strict joins judged, bound at least %0d", ring_judged, ring_worst);
     if (queued == lat_count && test_name == "workload")
       fail("every join was queued or held, so no join latency was measured");
     else if (queued == lat_count)
@@ -718,6 +748,7 @@ module stk_tb;
   bit ring_filled  = 1'b0;
   bit feed_done    = 1'b0;
   bit fill_release = 1'b1;
+  bit fill_begun   = 1'b0;
 
   // A full ring and FIFO must start to drain as soon as out_ready rises.
   task automatic check_drain();
@@ -776,6 +807,13 @@ module stk_tb;
       calm = beat_mark[i] != MARK_NONE;
       if (!calm)
         random_stall(in_stall_pct);
+      // out_ready held low until the ring is full
+      if (beat_mark[i] == MARK_FILL && !fill_begun) begin
+        fill_begun = 1'b1;
+        ring_filled = 1'b0;
+        hold_output = 1'b1;
+        watch_fill();
+      end
       feed_index = i;
       send_beat(beats[i], 1'b0, accepted, accept_cycle[i], accept_time[i]);
       accept_wait[i] = last_wait;
@@ -797,7 +835,7 @@ module stk_tb;
     check_path_start = 1'b0;
     wait_quiet();
 
-    if (fill_ring && !ring_filled)
+    if ((fill_ring || fill_begun) && !ring_filled)
       fail($sformatf("in_ready never stayed low with out_ready low: the %0d words of %s did not fill the ring and FIFO",
                      word_count, case_name));
     if (measure_latency) begin
