@@ -221,6 +221,18 @@ def case_joins():
         points = turns_to_points((0, 1500), 0, [30, -60, 90, -120, 150, -170], 40)
         stream.subpath(points, path_end=True)
 
+    # miter tips near the limit, raw units
+    miters = [
+        (0x0010, 0x0400, [(-4000, -3000), (-7251, 5392), (-8501, -3521)]),
+        (0x03E8, 0x1000, [(-4000, -3000), (4968, -2241), (-4023, -1837)]),
+        (0x0010, 0x1000, [(-4000, -3000), (4977, -2359), (-4010, -1870)]),
+    ]
+    stream.style(join=0, cap=0)
+    for width, limit, points in miters:
+        stream.config(HALF_WIDTH, width)
+        stream.config(MITER_LIMIT, limit)
+        stream.subpath(points, path_end=True, pixels=False)
+
     # steady round joins and caps at seven widths, every third subpath closed
     turns = [40, -75, 120, -160, 90, -30, 150, -110]
     stream.style(join=2, cap=2)
