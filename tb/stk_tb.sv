@@ -21,12 +21,20 @@ module stk_tb;
   // Shortest drain from the output bank write to out_data
   localparam integer DRAIN_STK_CYCLES = 5;
   localparam integer DRAIN_RAS_CYCLES = 3;
+
+  // Words between the ring and the port: three read ahead in the drain,
+  // eight in the FIFO and one at out_data
+  localparam integer RING_WORDS    = 512;
+  localparam integer DRAIN_WORDS   = 12;
+
   localparam integer FILL_STUCK    = 256;
   localparam integer QUIET_CYCLES  = 300;
   localparam integer BACKLOG_BEATS = 16;
   localparam real    RAS_PERIOD    = 13.468;
   localparam real    RAS_PHASE     = 3.217;
   localparam real    RESET_NS      = 216.0;
+  localparam integer PORT_PHASES   = 5;
+  localparam integer WAIT_CYCLES   = 150;
   localparam real    WATCHDOG_NS   = 40000.0;
   localparam real    DRIVE_NS      = 1.0;
 
@@ -215,7 +223,6 @@ module stk_tb;
   real     stk_fall_time   = 0.0;
   real     ras_fall_time   = 0.0;
   integer  stk_free_edges  = 0;
-  integer  stk_low_edges   = 0;
   integer  ras_free_edges  = 0;
   integer  first_accept_min = 1 << 30;
   integer  first_accept_max = 0;
@@ -346,11 +353,6 @@ module stk_tb;
     bit acting;
     bit must_idle;
 
-    if (stk_rst_n === 1'b0) begin
-      stk_low_edges = stk_low_edges + 1;
-    end else begin
-      stk_low_edges = 0;
-    end
     if (stk_rst_n === 1'b1 && ras_rst_n === 1'b1) begin
       if (ras_free_edges < (1 << 20))
         ras_free_edges = ras_free_edges + 1;
@@ -358,17 +360,16 @@ module stk_tb;
       ras_free_edges = 0;
     end
 
-    // The stk_clk domain reset reaches out_valid through a two-flop
-    // synchronizer and a synchronous clear, so out_valid may stay high
-    // for three ras_clk edges after stk_rst_n falls.
     acting    = (ras_rst_n !== 1'b1) || (stk_rst_n !== 1'b1) || (reset_seen && ras_free_edges <= 3);
     must_idle = (ras_rst_n === 1'b0 && $realtime - ras_fall_time > 0.05) ||
-                (stk_low_edges >= 4) ||
+                (stk_rst_n === 1'b0 && $realtime - stk_fall_time > 0.05) ||
                 (reset_seen && ras_free_edges >= 1 && ras_free_edges <= 3);
 
     if (armed) begin
-      if (must_idle && out_valid !== 1'b0)
-        fail("out_valid is not low while a reset acts");
+      if (must_idle && out_valid !== 1'b0 && out_ready === 1'b1)
+        fail($sformatf("a word was taken while a reset acts (stk_rst_n %b, ras_rst_n %b)", stk_rst_n, ras_rst_n));
+      else if (must_idle && out_valid !== 1'b0)
+        fail($sformatf("out_valid is not low while a reset acts (stk_rst_n %b, ras_rst_n %b)", stk_rst_n, ras_rst_n));
 
       if (!acting) begin
         if (out_valid !== 1'b0 && out_valid !== 1'b1)
@@ -519,6 +520,7 @@ module stk_tb;
   localparam integer MARK_STEADY = 1;
   localparam integer MARK_ROUND  = 2;
   localparam integer MARK_DASH   = 3;
+  localparam integer MARK_FILL   = 4;
 
   reg [3:0] beat_mark      [0:MAX_BEATS-1];
   reg [1:0] beat_segments  [0:MAX_BEATS-1];
@@ -564,25 +566,35 @@ module stk_tb;
   // FIFO, and a beat taken while in_ready pushes back may wait behind
   // earlier work, so neither time bounds the join itself. Only joins whose
   // word finds the output idle, and whose beat and the BACKLOG_BEATS beats
-  // before it were each taken within two cycles, are judged.
+  // before it were each taken within two cycles, are judged. A strict join
+  // is judged also behind held beats, and when its word was queued, the
+  // ring gives a bound instead: the word cannot reach the banks before the
+  // word RING_WORDS + DRAIN_WORDS ahead of it has been taken at the port.
   task automatic report_latency();
     integer worst;
     integer tight_worst;
     integer queued;
     integer queued_worst;
+    integer ring_judged;
+    integer ring_worst;
     integer held;
     integer cycles;
     integer tight;
     integer beat_index;
     integer word_index;
+    integer ahead;
+    bit     strict;
     real    elapsed;
 
     worst = 0;
     tight_worst = 0;
     queued = 0;
     queued_worst = 0;
+    ring_judged = 0;
+    ring_worst = 0;
     for (integer i = 0; i < lat_count; i++) begin
-      beat_index = lats[i][47:24];
+      strict     = lats[i][47];
+      beat_index = lats[i][46:24];
       word_index = lats[i][23:0] >> 2;
       if (beat_index >= beat_count || word_index >= word_count) begin
         fail($sformatf("latency entry %0d (%h) lies outside the case", i, lats[i]));
@@ -599,8 +611,19 @@ module stk_tb;
       tight  = cycles;
       held = 0;
       for (integer b = beat_index; b >= 0 && b >= beat_index - BACKLOG_BEATS; b--)
-        if (accept_wait[b] > 2)
+        if (accept_wait[b] > 2 && !strict)
           held = 1;
+      ahead = word_index - RING_WORDS - DRAIN_WORDS;
+      if (strict && word_queued[word_index] && ahead >= 0) begin
+        cycles = $rtoi($ceil((word_time[ahead] - accept_time[beat_index]) / stk_period - 1.0e-6));
+        ring_judged = ring_judged + 1;
+        if (cycles > ring_worst)
+          ring_worst = cycles;
+        if (cycles > LATENCY_LIMIT)
+          fail($sformatf("join %0d: word %0d was taken %0d cycles after beat %0d, so word %0d cannot have reached the banks within %0d",
+                         i, ahead, cycles, beat_index, word_index, LATENCY_LIMIT));
+        continue;
+      end
       if (word_queued[word_index] || held) begin
         queued = queued + 1;
         if (cycles > queued_worst)
@@ -616,7 +639,9 @@ module stk_tb;
                        i, cycles, beat_index, word_index, LATENCY_LIMIT));
     end
     $display("join latency: %0d joins judged, bound %0d, %0d with the exact drain minimum; %0d queued or held joins up to %0d not judged",
-             lat_count - queued, worst, tight_worst, queued, queued_worst);
+             lat_count - queued - ring_judged, worst, tight_worst, queued, queued_worst);
+    if (ring_judged > 0)
+      $display("join latency behind a full ring: %0d strict joins judged, bound at least %0d", ring_judged, ring_worst);
     if (queued == lat_count && test_name == "workload")
       fail("every join was queued or held, so no join latency was measured");
     else if (queued == lat_count)
@@ -723,6 +748,7 @@ module stk_tb;
   bit ring_filled  = 1'b0;
   bit feed_done    = 1'b0;
   bit fill_release = 1'b1;
+  bit fill_begun   = 1'b0;
 
   // A full ring and FIFO must start to drain as soon as out_ready rises.
   task automatic check_drain();
@@ -781,6 +807,13 @@ module stk_tb;
       calm = beat_mark[i] != MARK_NONE;
       if (!calm)
         random_stall(in_stall_pct);
+      // out_ready held low until the ring is full
+      if (beat_mark[i] == MARK_FILL && !fill_begun) begin
+        fill_begun = 1'b1;
+        ring_filled = 1'b0;
+        hold_output = 1'b1;
+        watch_fill();
+      end
       feed_index = i;
       send_beat(beats[i], 1'b0, accepted, accept_cycle[i], accept_time[i]);
       accept_wait[i] = last_wait;
@@ -802,7 +835,7 @@ module stk_tb;
     check_path_start = 1'b0;
     wait_quiet();
 
-    if (fill_ring && !ring_filled)
+    if ((fill_ring || fill_begun) && !ring_filled)
       fail($sformatf("in_ready never stayed low with out_ready low: the %0d words of %s did not fill the ring and FIFO",
                      word_count, case_name));
     if (measure_latency) begin
@@ -850,6 +883,16 @@ module stk_tb;
     traffic_y = $urandom_range(2047, 0) - 1024;
     return vertex_beat(first, last, last && $urandom_range(1, 0), last && $urandom_range(2, 0) == 0,
                        16'(traffic_x), 16'(traffic_y));
+  endfunction
+
+  // Six subpaths of 20 vertices, the last ending the path
+  function automatic [47:0] waiting_beat(input integer index);
+    integer subpath;
+    integer vertex;
+    subpath = index / 20;
+    vertex  = index % 20;
+    return vertex_beat(vertex == 0, vertex == 19, 1'b0, vertex == 19 && subpath == 5,
+                       16'(16 * (40 * vertex - 900)), 16'(16 * (150 * subpath - 600 + 25 * (vertex % 2))));
   endfunction
 
   function automatic [47:0] terminator();
@@ -1002,22 +1045,30 @@ module stk_tb;
     bit     fill;
     bit     stk_side;
     bit     pending;
+    bit     waiting;
+    integer iterations;
+    string  start;
     reg [47:0] pending_beat;
 
     load_case(case_name, ok);
     if (!ok)
       return;
-    time_limit = $realtime + reset_iterations * (2.0e4 + 400.0 * beat_count + 60.0 * word_count);
     stk_side = (reset_mode != 2);
+    iterations = reset_iterations + (reset_mode == 1 ? PORT_PHASES : 0);
+    time_limit = $realtime + iterations * (2.0e4 + 400.0 * beat_count + 60.0 * word_count);
 
-    for (integer iteration = 0; iteration < reset_iterations; iteration++) begin
-      // random start state
+    for (integer iteration = 0; iteration < iterations; iteration++) begin
       compare_on = 1'b0;
       capture_on = 1'b0;
       out_stall_pct = $urandom_range(2, 0) * 20;
       fill = (reset_mode != 1) && (iteration % 8 == 3);
-      length = $urandom_range(48, 0);
+      waiting = (reset_mode == 1) && iteration < PORT_PHASES;
+      length = waiting ? 0 : $urandom_range(48, 0);
       feed_index = -1;
+      reset_started = 1'b0;
+      reset_done = 1'b0;
+
+      // random start state
       for (integer i = 0; i < length; i++) begin
         random_stall(20);
         send_beat(random_beat(), 1'b0, accepted, cycle, when);
@@ -1038,18 +1089,38 @@ module stk_tb;
         if (!ring_filled)
           fail($sformatf("reset %0d: random traffic never filled the ring and FIFO", iteration));
         anchor = $realtime;
-      end else begin
+      end else if (!waiting) begin
         send_beat(terminator(), 1'b0, accepted, cycle, anchor);
       end
 
-      // reset at a swept cycle after the anchor, mid-traffic
-      offset = iteration % 40;
-      phase = 0.1 + 0.8 * ((iteration * 0.618034) - $floor(iteration * 0.618034));
-      reset_started = 1'b0;
-      reset_done = 1'b0;
-      fork
-        apply_reset(anchor + (offset + phase) * stk_period, reset_mode);
-      join_none
+      // word waiting at out_data, stk_rst_n falling at a swept phase of ras_clk
+      if (waiting) begin
+        out_stall_pct = 0;
+        hold_output = 1'b1;
+        restore_config();
+        for (integer i = 0; i < 120; i++)
+          send_beat(waiting_beat(i), 1'b0, accepted, cycle, when);
+        idle_input(WAIT_CYCLES);
+        if (out_valid !== 1'b1)
+          fail($sformatf("reset %0d: no word waits at out_data %0d cycles after a path sent with out_ready low",
+                         iteration, WAIT_CYCLES));
+        @(posedge ras_clk);
+        phase = (iteration + 0.5) / PORT_PHASES;
+        start = $sformatf("word waiting, stk_rst_n fell %0.2f ras_clk cycles after an edge", phase);
+        fork
+          apply_reset($realtime + phase * RAS_PERIOD, reset_mode);
+        join_none
+        wait (reset_started);
+        hold_output = 1'b0;
+      end else begin
+        // reset at a swept cycle after the anchor, mid-traffic
+        offset = iteration % 40;
+        phase = 0.1 + 0.8 * ((iteration * 0.618034) - $floor(iteration * 0.618034));
+        start = $sformatf("offset %0d.%0d cycles", offset, $rtoi(phase * 10.0));
+        fork
+          apply_reset(anchor + (offset + phase) * stk_period, reset_mode);
+        join_none
+      end
       while (!reset_started) begin
         if (pending) begin
           send_beat(pending_beat, stk_side, accepted, cycle, when);
@@ -1092,8 +1163,8 @@ module stk_tb;
       if (capture_count > 0 && capture[0][31:0] !== capture[0][63:32])
         fail($sformatf("reset %0d: the stream after the reset starts with %s, not with a repeated vertex",
                        iteration, vertices(capture[0])));
-      $display("reset %0d: offset %0d.%0d cycles, %0d words after the release, copy word %0s", iteration, offset,
-               $rtoi(phase * 10.0), capture_count, copy_expected ? "expected" : "not expected");
+      $display("reset %0d: %0s, %0d words after the release, copy word %0s", iteration, start,
+               capture_count, copy_expected ? "expected" : "not expected");
     end
     if (stk_side)
       $display("first beat accepted %0d to %0d cycles after the stk_rst_n release", first_accept_min, first_accept_max);
@@ -1154,13 +1225,14 @@ module stk_tb;
     run_clocks();
     run_watchdog();
 
-    // power-up reset, both domains
+    // power-up reset, stk_rst_n alone for four ras_clk cycles
     #(2.0);
     armed = 1'b1;
     reset_seen = 1'b1;
     stk_rst_n = 1'b0;
-    ras_rst_n = 1'b0;
     stk_fall_time = $realtime;
+    #(4.0 * RAS_PERIOD);
+    ras_rst_n = 1'b0;
     ras_fall_time = $realtime;
     #(RESET_NS + 40.0);
     stk_rst_n = 1'b1;
