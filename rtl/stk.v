@@ -137,6 +137,7 @@ module stk #(
     // packer to drain and FIFO
     wire [9:0]   ring_wptr;
     wire [9:0]   ring_rptr;
+    wire         ring_room;
     wire         ring_clear;
     wire         fw_valid;
     wire         fw_ready;
@@ -206,7 +207,9 @@ module stk #(
     // Units
     // ------------------------------------------------------------------------
 
-    stk_window_writer u_window_writer (
+    stk_window_writer #(
+        .ROTATORS (ROTATORS)
+    ) u_window_writer (
         .clk         (stk_clk),
         .rst_n       (stk_rst_sync_n),
         .cfg_clk     (ww_cfg_clk),
@@ -219,6 +222,7 @@ module stk #(
         .vb_addr     (vb_addr),
         .vb_wdata    (vb_wdata),
         .busy_clear  (busy_clear),
+        .ring_room   (ring_room),
         .wd_valid    (wd_valid),
         .wd_ready    (wd_ready),
         .wd_kind     (wd_kind),
@@ -399,7 +403,8 @@ module stk #(
         .ob_waddr    (ob_waddr),
         .ob_wdata    (ob_wdata),
         .ring_wptr   (ring_wptr),
-        .ring_rptr   (ring_rptr)
+        .ring_rptr   (ring_rptr),
+        .ring_room   (ring_room)
     );
 
     stk_drain u_drain (

@@ -15,7 +15,8 @@ module stk_packer (
     output wire [8:0]    ob_waddr,
     output wire [127:0]  ob_wdata,
     output wire [9:0]    ring_wptr,
-    input  wire [9:0]    ring_rptr
+    input  wire [9:0]    ring_rptr,
+    output wire          ring_room
 );
 
     // ------------------------------------------------------------------------
@@ -34,6 +35,7 @@ module stk_packer (
 
     reg  [9:0]   write_count;
     reg          space;
+    reg          room;
 
     // ------------------------------------------------------------------------
     // Ring write and flow control
@@ -51,9 +53,15 @@ module stk_packer (
     assign ob_waddr  = write_count[8:0];
     assign ob_wdata  = head_word;
     assign ring_wptr = write_count;
+    assign ring_room = room;
 
     // Words in flight after this cycle, at most 512
     wire [9:0] in_flight_next = write_count + {9'd0, write_now} - ring_rptr;
+
+    // The window writer takes segments only below this fill. A segment
+    // reaches the banks within 24 cycles and the packer writes one word a
+    // cycle, so the words written ahead of it never fill the ring.
+    localparam [9:0] RING_ROOM_LIMIT = 10'd480;
 
     // ------------------------------------------------------------------------
     // Vertex slots
@@ -104,6 +112,7 @@ module stk_packer (
             next_valid  <= 1'b0;
             write_count <= 10'd0;
             space       <= 1'b1;
+            room        <= 1'b1;
         end else if (ring_clear) begin
             fill        <= 2'd0;
             restart     <= restart | started;
@@ -111,9 +120,11 @@ module stk_packer (
             next_valid  <= 1'b0;
             write_count <= 10'd0;
             space       <= 1'b1;
+            room        <= 1'b1;
         end else begin
             write_count <= write_count + {9'd0, write_now};
             space       <= in_flight_next < 10'd512;
+            room        <= in_flight_next < RING_ROOM_LIMIT;
 
             if (take) begin
                 fill       <= padded[1:0];

@@ -2,7 +2,9 @@
 // stk_window_writer.v   input decode, vertex banks and segment issue
 // ============================================================================
 
-module stk_window_writer (
+module stk_window_writer #(
+    parameter ROTATORS = 1
+) (
     input  wire          clk,
     input  wire          rst_n,
     input  wire          cfg_clk,
@@ -15,6 +17,7 @@ module stk_window_writer (
     output wire [8:0]    vb_addr,
     output wire [31:0]   vb_wdata,
     input  wire [1:0]    busy_clear,
+    input  wire          ring_room,
     output wire          wd_valid,
     input  wire          wd_ready,
     output wire [1:0]    wd_kind,
@@ -231,6 +234,28 @@ module stk_window_writer (
             arc_class = 4'd0;
     end
 
+    // Generator cycles of the two round caps of an open subpath beyond its
+    // segment slots, ceil(K / ROTATORS) for each arc and 4 for the rest
+    reg [6:0] cap_arc_points;
+
+    always @(*) begin
+        case (arc_class)
+            4'd0:    cap_arc_points = 7'd3;
+            4'd1:    cap_arc_points = 7'd4;
+            4'd2:    cap_arc_points = 7'd6;
+            4'd3:    cap_arc_points = 7'd8;
+            4'd4:    cap_arc_points = 7'd12;
+            4'd5:    cap_arc_points = 7'd17;
+            4'd6:    cap_arc_points = 7'd25;
+            4'd7:    cap_arc_points = 7'd35;
+            default: cap_arc_points = 7'd50;
+        endcase
+    end
+
+    wire [6:0] cap_windows = (ROTATORS >= 2) ? (cap_arc_points + 7'd1) >> 1 : cap_arc_points;
+    wire [7:0] cap_work    = {cap_windows, 1'b0} + 8'd4;
+    wire [7:0] cap_cycles  = (cap_style == 2'd2) ? cap_work : 8'd0;
+
     // dash pattern sum as a balanced tree
     wire [15:0] dash_term0 = (dash_count > 4'd0) ? dash_entries[15:0]    : 16'd0;
     wire [15:0] dash_term1 = (dash_count > 4'd1) ? dash_entries[31:16]   : 16'd0;
@@ -376,6 +401,36 @@ module stk_window_writer (
     end
 
     // ------------------------------------------------------------------------
+    // Generator backlog
+    // ------------------------------------------------------------------------
+
+    // The generator cycles of round caps are added when the subpath end is
+    // pushed and counted down one per cycle. Every record takes the same
+    // path to the generator, so a segment issued while more than
+    // BACKLOG_LIMIT remain would reach the banks past the join latency bound.
+    localparam [7:0] BACKLOG_LIMIT = 8'd2;
+
+    reg  [7:0] subpath_caps;
+    reg  [7:0] backlog;
+
+    wire       cap_push      = ((push_end & ~end_closed) | push_old_end) & any_segment;
+    wire [7:0] backlog_left  = backlog - {7'd0, backlog != 8'd0};
+    wire [7:0] backlog_next  = backlog_left + (cap_push ? subpath_caps : 8'd0);
+    wire       backlog_clear = backlog_next <= BACKLOG_LIMIT;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            backlog <= 8'd0;
+        else
+            backlog <= backlog_next;
+    end
+
+    always @(posedge clk) begin
+        if (start_go)
+            subpath_caps <= cap_cycles;
+    end
+
+    // ------------------------------------------------------------------------
     // Sequencer
     // ------------------------------------------------------------------------
 
@@ -426,8 +481,11 @@ module stk_window_writer (
     wire out_valid_next = push | (out_valid & ~wd_ready);
 
     // A beat that finds the subpath closed never loads the output register,
-    // so in_ready need not wait for it to drain.
-    wire in_ready_next = awake & (state_next == S_IDLE) & (~out_valid_next | ~open_next);
+    // so in_ready need not wait for it to drain. Beats of an open subpath
+    // also wait for ring space and for the round caps ahead, so that a
+    // segment never queues behind them past the join latency bound.
+    wire in_ready_next = awake & (state_next == S_IDLE) & (~out_valid_next | ~open_next) &
+                         (~open_next | (ring_room & backlog_clear));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
