@@ -221,14 +221,16 @@ lower rate.
 The join latency is counted from the cycle in which the input accepts the beat
 that completes segment i+1 to the cycle in which the word that holds the first
 vertex of join i is written to the output banks. For a miter join that vertex
-is the tip; for a bevel join it is the first vertex of segment i+1. The bound
-holds for joins without dash splits or round arcs, while the join and cap
-generator is not still writing an earlier subpath's caps, closing join or
-round arcs. Closing joins and caps are excluded. A join that waits behind such
-work is delayed by the cycles that the work takes (ceil(K / ROTATORS) per arc
-of K points, 1 to 3 cycles per cap or closing join). The output bank write precedes the word's appearance at out_data by
-the drain latency, which is at least 5 stk_clk cycles plus 3 ras_clk cycles
-(102.9 ns) and at most one ras_clk cycle more, while the FIFO is empty.
+is the tip, and for a bevel join it is the first vertex of segment i+1. The
+bound holds for every join on a stretch of path without dash splits or round
+joins, including joins behind an earlier subpath's caps or closing join and
+joins whose words wait for ring space. Closing joins are excluded. To keep the
+bound, in_ready is held low in an open subpath while the output ring holds 480
+words or more, and while the round caps of an earlier subpath still need more
+than 2 generator cycles. The output bank write precedes the word's appearance
+at out_data by the drain latency, which is at least 5 stk_clk cycles plus 3
+ras_clk cycles (102.9 ns) and at most one ras_clk cycle more, while the FIFO
+is empty.
 
 7. Resets
 =========
