@@ -20,7 +20,7 @@ set_clock_uncertainty -hold  0.050 [get_clocks {stk_clk ras_clk}]
 # ----------------------------------------------------------------------------
 
 # Functional mode holds test_mode low, so the ras_clk domain runs on ras_clk
-# and both reset synchronizers are in the path.
+# and every reset synchronizer is in the path.
 set_case_analysis 0 [get_ports test_mode]
 
 # Functional mode holds scan_en low, so the clock gates follow their enables

@@ -36,10 +36,14 @@ No.   Failing case                                Severity  Fix                 
 5     No end-of-path mark: the last word of a     High      Bit 43 marks the path's last vertex; the    bench run pathend
       frame waits in the packer while the                   packer pads and writes the word
       tessellator idles
-6     A reset asserted asynchronously into the    High      Each reset is asynchronous only in its own  bench runs reset_stk, reset_ras and
-      running domain loses a vertex mid-                    domain; the other applies a synchronized    reset_both
-      handshake or changes out_data inside the              copy as a synchronous clear
-      rasterizer's capture window
+6     A reset asserted asynchronously into the    High      ras_rst_n is asynchronous only in its own   bench runs reset_stk, reset_ras and reset_both
+      running domain loses a vertex mid-                    domain, and the stk_clk side applies a
+      handshake or changes out_data inside the              synchronized copy as a synchronous clear.
+      rasterizer's capture window                           stk_rst_n also clears the FIFO's read side
+                                                            at once (row 54), so out_valid can fall
+                                                            inside the capture window, and the
+                                                            integration notes ask for out_ready low
+                                                            then
 7     After a stroker-only reset the rasterizer   Medium    The ras_clk side first sends a word of      bench run reset_stk (zero-area check)
       joins old and new vertices in one                     four copies of the last vertex sent; every
       triangle                                              stream after a reset repeats its first
@@ -50,9 +54,10 @@ No.   Failing case                                Severity  Fix                 
 9     Read ports of OB0 and OB3 face a margin     High      A band of at least seven rows between       floorplan check (bands); sign-off
       without rows, so dout1 wires carry 34 to              every macro and the core edge               electrical check (capacitance)
       118 fF against the 27.56 fF limit
-10    SRAM address and mask pins carry a 0.04     High      The SDC holds SRAM input pins to 0.15 ns,   sign-off electrical check and
-      ns transition limit that no cell meets                and the pins are listed under               [[timing.macro_pin]]
-                                                            [[timing.macro_pin]]
+10    SRAM address and mask pins carry a 0.04     High      The flow's repair reads Liberty copies      own check check_sram_slew (0.15 ns, both
+      ns transition limit that no cell meets                that hold these pins to 0.15 ns, and        corners and modes, final database)
+                                                            sign-off holds them to the SDC's 0.75 ns
+                                                            under [[timing.macro_pin]]
 11    The SRAM read window was budgeted at 5.5    Medium    Budget 4.5 ns; every read lands in a flop   sign-off setup slack on macro read paths
       ns; it is about 4.6 ns                                with no logic in front; slack marked as an  (an estimate)
                                                             estimate
@@ -224,4 +229,12 @@ No.   Failing case                                Severity  Fix                 
 53    The detour check counted antenna diodes as  Medium    Diodes do not count toward the limit        run r26's final database (the check finds the
       pins and left run r26's detour, seven                 (commit 78ec811)                            net)
       diodes on it, out of its 8-pin limit
+54    After stk_rst_n fell, out_valid stayed      High      stk_rst_n clears the FIFO's read side       bench run reset_stk (falls at five phases of
+      high for up to three ras_clk edges, and a             asynchronously through a reset              ras_clk, with a word waiting)
+      word that the reset had overwritten could             synchronizer of its own on ras_clk (commit
+      be sent                                               4932708)
+55    Segments queued behind a full output ring   High      The window writer holds beats while the     bench runs joins (fan joins behind a full
+      or an earlier subpath's round caps, and               ring is nearly full or the caps' generator  ring) and caps (a join behind round caps)
+      their joins reached the banks 36 to 92                cycles are still ahead (commit c7bfda5)
+      cycles after the beat
 ====  ==========================================  ========  ==========================================  ==============================================

@@ -241,10 +241,11 @@ bounded to 12.5 ns from the pin to their synchronizers (section 6).
 =========
 
 stk_rst_n and ras_rst_n are active low. Each is asserted asynchronously in
-its own domain and released through a two-flop reset synchronizer, and the
-other domain sees it through a further two-flop synchronizer as a
-synchronous clear. A release must reach its synchronizer within 12.5 ns of
-the pin, so the parent's reset network must leave the block its share of
+its own domain and released through a two-flop reset synchronizer.
+stk_rst_n also clears the FIFO's read side asynchronously, through a second
+reset synchronizer on ras_clk, and ras_rst_n reaches the stk_clk side
+through a two-flop synchronizer as a synchronous clear. A release must
+reach each of its synchronizers within 12.5 ns of the pin, so the parent's reset network must leave the block its share of
 that bound (section 5). The minimum low times are listed below.
 
 =============  ==========================================  ===========================================
@@ -259,7 +260,10 @@ ras_rst_n      16 stk_clk and 16 ras_clk cycles            out_valid low at the 
 =============  ==========================================  ===========================================
 
 Both clocks must run while a reset is low, because each reset reaches the
-other domain through a synchronizer. The two resets may be released in
+other domain through a synchronizer. out_valid falls with stk_rst_n at any
+point of the ras_clk cycle, so a rasterizer that takes a word at an edge
+close to the fall may see that word either way. Where that matters,
+stk_rst_n must be asserted while out_ready is low. The two resets may be released in
 either order. What each reset clears, and the stream that follows it, are
 given in the "Mayweed-STK interface specification", section 7 (Resets).
 After ras_rst_n alone the stream goes on without a fence word, so ras_rst_n
@@ -270,7 +274,7 @@ must also restart the rasterizer's strip.
 
 Scan runs with test_mode at 1 for the whole test. test_mode selects
 stk_clk for the ras_clk domain at the test clock multiplexer and bypasses
-both reset synchronizers, so the tester drives the reset pins in step with
+every reset synchronizer, so the tester drives the reset pins in step with
 the test clock. Every chain shifts while scan_en is 1, and the flops
 capture while it is 0.
 The test clock on stk_clk runs at 20 MHz (50 ns), with inputs driven and

@@ -48,7 +48,7 @@ out_valid, once raised, stays high with out_data unchanged until
 out_ready is seen, except while a reset acts (section 7).
 
 test_mode and scan_en must be 0 in functional mode. In test mode the ras_clk
-domain runs on stk_clk and both reset synchronizers are bypassed.
+domain runs on stk_clk and every reset synchronizer is bypassed.
 
 3. Input beats
 ==============
@@ -245,9 +245,13 @@ is empty.
 =========
 
 Each reset is asserted asynchronously in its own domain and released
-synchronously by a two-flop reset synchronizer. The other domain sees the
-reset through a two-flop synchronizer and applies it as a synchronous clear.
-The minimum length and the effect of each reset are listed below.
+synchronously by a two-flop reset synchronizer. stk_rst_n is asserted
+asynchronously on the read side of the FIFO as well, through a reset
+synchronizer of its own on ras_clk, so out_valid falls as soon as stk_rst_n
+falls and no word written while the reset acts is offered. The stk_clk side
+sees ras_rst_n through a two-flop synchronizer and applies it as a
+synchronous clear. The minimum length and the effect of each reset are
+listed below.
 
 =============  ============================  ============================================
 Reset          Minimum low time              Effect

@@ -115,8 +115,9 @@ when the miter limit is applied, off this path.
 3.2 Throughput
 --------------
 
-The window writer issues at most one segment every two cycles, so a backlog
-cannot build up in front of a join and the latency above holds at full input
+The window writer issues at most one segment every two cycles, and it holds
+beats back while the output ring is nearly full or an earlier subpath's
+round caps are still being drawn, so the latency above holds at full input
 rate. A segment body is four vertices and a miter join adds one, so segments
 with miter or bevel joins write at most 0.625 words per stk_clk cycle, or 50
 Mwords/s against the 74.25 Mwords/s that the rasterizer port can take. Joins
