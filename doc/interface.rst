@@ -234,7 +234,7 @@ is the tip, and for a bevel join it is the first vertex of segment i+1. The
 bound holds for every join on a stretch of path without dash splits or round
 joins, including joins behind an earlier subpath's caps or closing join and
 joins whose words wait for ring space. Closing joins are excluded. To keep the
-bound, in_ready is held low in an open subpath while the output ring holds 480
+bound, in_ready is held low in an open subpath while the output ring holds 448
 words or more, and while the round caps of an earlier subpath still need more
 than 2 generator cycles. The output bank write precedes the word's appearance
 at out_data by the drain latency, which is at least 5 stk_clk cycles plus 3

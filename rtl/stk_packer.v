@@ -58,10 +58,14 @@ module stk_packer (
     // Words in flight after this cycle, at most 512
     wire [9:0] in_flight_next = write_count + {9'd0, write_now} - ring_rptr;
 
-    // The window writer takes segments only below this fill. A segment
-    // reaches the banks within 24 cycles and the packer writes one word a
-    // cycle, so the words written ahead of it never fill the ring.
-    localparam [9:0] RING_ROOM_LIMIT = 10'd480;
+    // A segment is accepted with at most RING_ROOM_LIMIT words in the ring.
+    // With no round or dashed work ahead, at most 60 words precede its join.
+    // The 20 records between the window writer and the sequencer (10 in the
+    // direction unit, 3 in the dash walker, 7 in the generator) carry up to 9
+    // vertices each, the 5 windows behind the sequencer 4 each, and this unit
+    // holds 3 more. Up to 10 path ends pad 3 vertices each. The 233 vertices
+    // fill 58 words and 2 are queued here, so 448 leaves the join a slot.
+    localparam [9:0] RING_ROOM_LIMIT = 10'd448;
 
     // ------------------------------------------------------------------------
     // Vertex slots
