@@ -187,21 +187,61 @@ O0' = Q + s*o' (start of the next).
 --------------
 
 With a = 16384 + dots, the join is a miter when ``2*a >= thr``, and a bevel
-otherwise. The tip is
+otherwise. A turn of up to 90 degrees (dots >= 0) takes its tip along the
+bisector. A sharper turn takes it where the outer edges of the two bodies
+meet, because the bisector's divisor a then magnifies the direction and
+length errors of the normals by up to half the square of the miter ratio.
+Both forms share one reciprocal and one multiply:
 
 ::
 
-    z   = leading zeros of a in 16 bits          a > 0 here
-    an  = (a << z) mod 2^16                      an[15] = 1
-    ix  = an[14:9]
-    r0  = round(65536 / (1 + (ix + 0.5) / 64))   U0.16 seed table, 64 entries
-    e   = (an * r0) >> 16                        U1.15
-    r1  = (r0 * (65536 - e)) >> 15               U1.16
-    ux  = (w * (nx + n'x)) >>> 13                16-bit signed
-    uy  = (w * (ny + n'y)) >>> 13
-    tx  = (ux * r1) >>> (18 - z)                 the shift is a left shift by z-18 when z > 18
-    ty  = (uy * r1) >>> (18 - z)
-    T   = ( sat16(Qx + s*tx), sat16(Qy + s*ty) )
+    bisector (dots >= 0):
+        z   = 1 when a < 32768, else 0
+        an  = a << z
+        nt  = 2^(16 + z)
+        vx  = (w * (nx + n'x)) >>> 13                     16-bit signed
+        vy  = (w * (ny + n'y)) >>> 13
+        f   = (0, 0)
+
+    edges (dots < 0):
+        norm(u) = u << (16 - bitlen(|ux| | |uy|))
+        (vx, vy) = norm(D)     (bx, by) = norm(D')        17-bit signed
+        c   = vx*by - vy*bx                               34-bit signed
+        cz  = 33 - bitlen(|c|)                            0 to 6
+        an  = (|c| << cz) >> 17
+        gx  = (w*n'x - w*nx) >>> 10                       20-bit signed
+        gy  = (w*n'y - w*ny) >>> 10
+        g   = gx*by - gy*bx                               37-bit signed
+        nt  = ((c < 0 ? -g : g) << cz) >>> 18             22-bit signed
+        f   = o
+
+    both:
+        ix  = an[14:9]                                    an[15] = 1
+        r0  = round(65536 / (1 + (ix + 0.5) / 64))        U0.16 seed table, 64 entries
+        e   = ((an * r0) >> 16) + 4
+        q0  = (nt * r0) >>> 14
+        q   = (q0 * (65536 - e)) >>> 17
+        tx  = (q * vx + 2^17) >>> 18
+        ty  = (q * vy + 2^17) >>> 18
+        T   = ( sat16(Qx + s*(fx + tx)), sat16(Qy + s*(fy + ty)) )
+
+``bitlen(u)`` is the position of the highest set bit plus one. D and D' are
+the vectors (dx, dy) of the whole segments that the two sub-segments belong
+to, and for the closing join D' is the first segment's vector. A dash split
+point is rounded and would tilt the edge, so the sub-segment's own end points
+are not used.
+
+On the edges, T lies at s*(g/c)*norm(D)/16 from the outer corner O1, and
+q/2^14 is that quotient. The edges are taken through Q + s*w*n and
+Q + s*w*n' before the offsets are rounded, and T is then placed from the
+rounded O1. A miter on the edges has 2*a >= 256, so its turn is at least 7
+degrees short of a reversal. The magnitude of c is then at least 2^26, so
+cz <= 6, and nt fits in 22 bits.
+
+The 4 added to e shortens the tip by 2^-13 of its distance. The length error
+of the normals moves the meeting point of the edges out along the bisector by
+up to about that fraction, and the shortfall keeps the tip inside the exact
+miter.
 
 The join emits the one vertex T, unless section 5.6 draws it as a fan.
 
@@ -387,7 +427,8 @@ Field               Width   Kinds        Meaning
 ==================  ======  ===========  ====================================================
 x0, y0              16, 16  segment      start point P (S12.4)
 x1, y1              16, 16  segment      end point Q (S12.4)
-dx, dy              17, 17  segment      Q - P (window writer stream only)
+dx, dy              17, 17  segment      Q - P of the whole segment (window writer and
+                                         dash walker streams)
 nx, ny              16, 16  segment      unit left normal, S1.14 (after the direction unit)
 length              17      segment      segment length, U13.4 (direction unit stream only)
 parity              1       seg., end    subpath parity (bank select)
@@ -407,7 +448,7 @@ empty               1       end          the subpath formed no segment
 ==================  ======  ===========  ====================================================
 
 For the dash walker's stream, x0, y0, x1 and y1 are the sub-segment's own end
-points. The walker passes drawn sub-segments only, and first is set on the
+points, and dx and dy stay those of the segment. The walker passes drawn sub-segments only, and first is set on the
 sub-segment that starts at the subpath's first point.
 
 The join and cap generator passes vertices to the packer as up to four

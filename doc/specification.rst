@@ -99,12 +99,14 @@ Cycle   Stage
 8, 9    normal (-dy, dx) y1 and length m y1
 10      normal in S1.14, attribute bank write
 11      dash walker, no split
-12, 13  dot and cross of adjacent normals, w (n_i + n_i+1) in parallel
-14      turn classified against the miter threshold, seed r0
-15, 16  e = (1 + dot) r0
-17, 18  r1 = r0 (2 - e)
-19, 20  tip offset w (n_i + n_i+1) r1
-21      tip = Q + offset, saturated
+12, 13  dot and cross of adjacent normals, cross c of the segment
+        directions and w n_i in parallel
+14      turn classified against the miter threshold, seed r0 for a
+        (bisector) or c (edges)
+15, 16  e = a r0 or c r0, and q0 = r0 or (g / c) r0
+17, 18  q = q0 (2 - e)
+19, 20  tip offset q w (n_i + n_i+1) or q d along the first segment
+21      tip = Q + offset or Q + s o + offset, saturated
 22      packer places the tip
 23      output bank write
 ======  ==============================================================

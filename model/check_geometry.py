@@ -7,6 +7,7 @@ import argparse
 import importlib.util
 import math
 import os
+import random
 import sys
 
 import numpy as np
@@ -14,6 +15,7 @@ import numpy as np
 TOLERANCE = 0.3
 CHORD_LIMIT = 0.25
 MITER_MARGIN = 0.01
+NEAR_LIMIT_JOINS = 200
 
 model = None
 
@@ -522,6 +524,179 @@ def check_chords(tally, verbose):
                      "error %.4f px" % worst)
 
 
+
+# ----------------------------------------------------------------------------
+# Joins near the miter limit
+# ----------------------------------------------------------------------------
+
+def convex_distance(points, px, py):
+    """Distance of each sample from a convex polygon, zero inside it."""
+    count = len(points)
+    area = 0.0
+    for j in range(count):
+        x0, y0 = points[j]
+        x1, y1 = points[(j + 1) % count]
+        area += x0 * y1 - x1 * y0
+    sign = 1.0 if area > 0 else -1.0
+    inside = np.ones(px.shape, dtype=bool)
+    nearest = np.full(px.shape, np.inf)
+    for j in range(count):
+        x0, y0 = points[j]
+        x1, y1 = points[(j + 1) % count]
+        ex, ey = x1 - x0, y1 - y0
+        inside &= sign * (ex * (py - y0) - ey * (px - x0)) >= -1e-9
+        span = ex * ex + ey * ey
+        f = np.zeros(px.shape) if span == 0 else np.clip(((px - x0) * ex + (py - y0) * ey) / span, 0, 1)
+        nearest = np.minimum(nearest, np.hypot(px - x0 - f * ex, py - y0 - f * ey))
+    return np.where(inside, 0.0, nearest)
+
+
+def triangle_samples(a, b, c, steps):
+    u, v = np.meshgrid(np.linspace(0, 1, steps + 1), np.linspace(0, 1, steps + 1))
+    keep = u + v <= 1 + 1e-12
+    u, v = u[keep], v[keep]
+    px = a[0] + u * (b[0] - a[0]) + v * (c[0] - a[0])
+    py = a[1] + u * (b[1] - a[1]) + v * (c[1] - a[1])
+    return px, py
+
+
+def segment_distance(a, b, px, py):
+    ex, ey = b[0] - a[0], b[1] - a[1]
+    span = ex * ex + ey * ey
+    f = np.clip(((px - a[0]) * ex + (py - a[1]) * ey) / span, 0, 1)
+    return np.hypot(px - a[0] - f * ex, py - a[1] - f * ey)
+
+
+def miter_join_figures(points, raw_width, raw_limit):
+    """Tip error, outside distance and uncovered samples of one miter join, in pixels."""
+    config = {"half_width": raw_width / 16.0, "join": 0, "cap": 0, "limit": raw_limit / 256.0}
+    result = model.run(stream_for(points, False, config))
+    p, q, r = [np.array(point, dtype=float) for point in points]
+    w = config["half_width"]
+    n0, _, _ = unit_normal(p, q)
+    n1, _, _ = unit_normal(q, r)
+    cross = n0[0] * n1[1] - n0[1] * n1[0]
+    dot = n0[0] * n1[0] + n0[1] * n1[1]
+    side = -1.0 if cross > 0 else 1.0
+    ratio = math.sqrt(2.0 / (1.0 + dot))
+    outer_end = q + side * w * np.array(n0)
+    outer_start = q + side * w * np.array(n1)
+    tip = q + side * w / (1.0 + dot) * (np.array(n0) + np.array(n1))
+
+    shapes = [[p + w * np.array(n0), p - w * np.array(n0), q - w * np.array(n0), q + w * np.array(n0)],
+              [q + w * np.array(n1), q - w * np.array(n1), r - w * np.array(n1), r + w * np.array(n1)]]
+    if ratio < config["limit"] * (1 + MITER_MARGIN):
+        shapes.append([q, outer_end, tip, outer_start])
+    else:
+        shapes.append([q, outer_end, outer_start])
+    triangles = strip_triangles(result.vertices)
+
+    outside = 0.0
+    for triangle in triangles:
+        a, b, c = triangle.points
+        px, py = triangle_samples(a, b, c, 24)
+        distance = np.full(px.shape, np.inf)
+        for shape in shapes:
+            distance = np.minimum(distance, convex_distance(shape, px, py))
+        outside = max(outside, float(distance.max()))
+
+    # Samples of the exact miter that lie deeper than the tolerance
+    uncovered = 0
+    if ratio <= config["limit"] * (1 - MITER_MARGIN):
+        for a, b, c in ((q, outer_end, tip), (q, tip, outer_start)):
+            px, py = triangle_samples(a, b, c, 40)
+            deep = (segment_distance(outer_end, tip, px, py) >= TOLERANCE) & \
+                   (segment_distance(tip, outer_start, px, py) >= TOLERANCE)
+            covered = np.zeros(px.shape, dtype=bool)
+            for triangle in triangles:
+                covered |= triangle.inside(px, py)
+            uncovered += int((deep & ~covered).sum())
+
+    tip_error = None
+    drawn = [join for join in result.joins if join.kind == "miter"]
+    if drawn:
+        vertex = result.vertices[drawn[0].vertex]
+        tip_error = math.hypot(vertex[0] / 16.0 - tip[0], vertex[1] / 16.0 - tip[1])
+    return tip_error, outside, uncovered, ratio
+
+
+def near_limit_path(rng, raw_width, limit):
+    """Three raw vertices whose join has a miter ratio between half the limit and the limit."""
+    while True:
+        ratio = rng.uniform(limit / 2, limit * (1 - MITER_MARGIN))
+        turn = math.pi - 2 * math.asin(1 / ratio)
+        heading = rng.uniform(0, 2 * math.pi)
+        sign = rng.choice((1, -1))
+        reach = raw_width * math.sin(turn)
+        first = rng.uniform(1.2 * reach + 16, 1.2 * reach + 3200)
+        second = rng.uniform(1.2 * reach + 16, 1.2 * reach + 3200)
+        after = heading + sign * turn
+        shape = [(-first * math.cos(heading), -first * math.sin(heading)), (0.0, 0.0),
+                 (second * math.cos(after), second * math.sin(after))]
+        bisector = (math.cos(heading) - math.cos(after), math.sin(heading) - math.sin(after))
+        scale = raw_width * ratio / math.hypot(*bisector)
+        # body corners and the tip stay inside the coordinate range
+        tip = (bisector[0] * scale, bisector[1] * scale)
+        low = [min([point[k] - raw_width for point in shape] + [tip[k]]) for k in (0, 1)]
+        high = [max([point[k] + raw_width for point in shape] + [tip[k]]) for k in (0, 1)]
+        if high[0] - low[0] > 64000 or high[1] - low[1] > 64000:
+            continue
+        qx = rng.uniform(-32000 - low[0], 32000 - high[0])
+        qy = rng.uniform(-32000 - low[1], 32000 - high[1])
+        points = [(int(round(qx + x)), int(round(qy + y))) for x, y in shape]
+        if points[0] != points[1] and points[1] != points[2]:
+            return [(x / 16.0, y / 16.0) for x, y in points]
+
+
+REPORTED_JOINS = [
+    (0x0010, 0x0400, [(-4000, -3000), (-7251, 5392), (-8501, -3521)]),
+    (0x03E8, 0x1000, [(-4000, -3000), (4968, -2241), (-4023, -1837)]),
+    (0x0010, 0x1000, [(-4000, -3000), (4977, -2359), (-4010, -1870)]),
+]
+
+
+def check_miter_limit(tally, verbose):
+    worst_tip = 0.0
+    worst_outside = 0.0
+    for raw_width, raw_limit, raw_points in REPORTED_JOINS:
+        points = [(x / 16.0, y / 16.0) for x, y in raw_points]
+        tip_error, outside, uncovered, ratio = miter_join_figures(points, raw_width, raw_limit)
+        tip_text = "none" if tip_error is None else "%.2f" % (16 * tip_error)
+        name = "reported join w 0x%04x limit 0x%04x" % (raw_width, raw_limit)
+        if verbose:
+            print("%s ratio %.2f tip error %s raw outside %.2f raw uncovered %d" % (
+                name, ratio, tip_text, 16 * outside, uncovered))
+        tally.record(name, outside <= TOLERANCE and uncovered == 0,
+                     "tip error %s raw, outside %.2f raw, uncovered %d" % (tip_text, 16 * outside, uncovered))
+
+    rng = random.Random(26)
+    for limit in (2, 4, 10, 16):
+        for raw_width in (16, 100, 1000, 4095):
+            group_tip = 0.0
+            group_outside = 0.0
+            group_uncovered = 0
+            failed = 0
+            for _ in range(NEAR_LIMIT_JOINS):
+                points = near_limit_path(rng, raw_width, limit)
+                tip_error, outside, uncovered, _ = miter_join_figures(points, raw_width, limit * 256)
+                if tip_error is not None:
+                    group_tip = max(group_tip, tip_error)
+                group_outside = max(group_outside, outside)
+                group_uncovered += uncovered
+                if outside > TOLERANCE or uncovered:
+                    failed += 1
+            worst_tip = max(worst_tip, group_tip)
+            worst_outside = max(worst_outside, group_outside)
+            name = "near limit %d w %d raw" % (limit, raw_width)
+            detail = "%d of %d joins fail, worst tip error %.2f raw, outside %.2f raw, uncovered %d" % (
+                failed, NEAR_LIMIT_JOINS, 16 * group_tip, 16 * group_outside, group_uncovered)
+            if verbose:
+                print("%s: %s" % (name, detail))
+            tally.record(name, failed == 0, detail)
+    print("near-limit miters: worst tip error %.2f raw, worst outside %.2f raw" % (
+        16 * worst_tip, 16 * worst_outside))
+
+
 def main(argv):
     global model
     parser = argparse.ArgumentParser()
@@ -535,6 +710,7 @@ def main(argv):
     check_outer_side(tally)
     check_chords(tally, options.verbose)
     check_coverage(tally, options.verbose)
+    check_miter_limit(tally, options.verbose)
     print("%d passed, %d failed" % (tally.passed, tally.failed))
     return 1 if tally.failed else 0
 

@@ -272,30 +272,55 @@ def is_miter(dots, thr):
     return 2 * (16384 + dots) >= thr
 
 
-MiterTip = namedtuple("MiterTip", "x y a z an ix r0 e r1 ux uy tx ty")
+MiterTip = namedtuple("MiterTip", "x y edges c cz an ix r0 e g nt q0 q vx vy tx ty")
 
 
-def miter_tip(point, normal, next_normal, half_width, side, dots):
+def normalized_vector(vector):
+    """vector shifted left until its larger component has bit 15 as its top bit."""
+    vx, vy = vector
+    shift = 16 - (abs(vx) | abs(vy)).bit_length()
+    return (vx << shift, vy << shift)
+
+
+def miter_tip(point, normal, next_normal, half_width, side, dots, before, after):
+    """Miter tip, before and after being the vectors of the two segments."""
     a = 16384 + dots
-    if a <= 0 or a >= 1 << 16:
-        raise ValueError("miter tip outside its range")
-    z = leading_zeros(a, 16)
-    an = (a << z) & 0xFFFF
+    edges = a < 16384
+    c = cz = g = None
+
+    if not edges:
+        # along the bisector, dividing by a
+        z = 0 if a >= 1 << 15 else 1
+        an = a << z
+        nt = 1 << (16 + z)
+        vx = (half_width * (normal[0] + next_normal[0])) >> 13
+        vy = (half_width * (normal[1] + next_normal[1])) >> 13
+        ox, oy = 0, 0
+    else:
+        # where the outer edges meet, dividing by c
+        vx, vy = normalized_vector(before)
+        bx, by = normalized_vector(after)
+        c = vx * by - vy * bx
+        cz = 33 - abs(c).bit_length()
+        an = (abs(c) << cz) >> 17
+        gx = (half_width * (next_normal[0] - normal[0])) >> 10
+        gy = (half_width * (next_normal[1] - normal[1])) >> 10
+        g = gx * by - gy * bx
+        nt = ((-g if c < 0 else g) << cz) >> 18
+        if cz > 7 or not -(1 << 21) <= nt < 1 << 21:
+            raise ValueError("miter edges outside their range")
+        ox, oy = offset(half_width, normal)
+
     ix = (an >> 9) & 0x3F
     r0 = RECIP_SEED[ix]
-    e = (an * r0) >> 16
-    r1 = (r0 * (65536 - e)) >> 15
-    ux = (half_width * (normal[0] + next_normal[0])) >> 13
-    uy = (half_width * (normal[1] + next_normal[1])) >> 13
-    if z <= 18:
-        tx = (ux * r1) >> (18 - z)
-        ty = (uy * r1) >> (18 - z)
-    else:
-        tx = (ux * r1) << (z - 18)
-        ty = (uy * r1) << (z - 18)
-    x = sat16(point[0] + side * tx)
-    y = sat16(point[1] + side * ty)
-    return MiterTip(x, y, a, z, an, ix, r0, e, r1, ux, uy, tx, ty)
+    e = ((an * r0) >> 16) + 4
+    q0 = (nt * r0) >> 14
+    q = ((q0 << 16) - q0 * e) >> 17
+    tx = (q * vx + (1 << 17)) >> 18
+    ty = (q * vy + (1 << 17)) >> 18
+    x = sat16(point[0] + side * (ox + tx))
+    y = sat16(point[1] + side * (oy + ty))
+    return MiterTip(x, y, edges, c, cz, an, ix, r0, e, g, nt, q0, q, vx, vy, tx, ty)
 
 
 def join_arc_count(arc_class, dots):
@@ -348,11 +373,12 @@ def fan_join(point, normal, next_normal, half_width, side, tip):
     return [outer_end] + middle + [outer_start]
 
 
-def join_vertices(point, normal, next_normal, config, before=None, after=None):
+def join_vertices(point, normal, next_normal, config, before=None, after=None, directions=None):
     """Join vertices at point, and the kind of join that was drawn.
 
     before and after are the squared lengths of the sub-segments that end and
-    start at point. A length that is not given counts as long.
+    start at point. A length that is not given counts as long. directions
+    holds the vectors of the two segments, which a miter needs.
     """
     w = config.half_width
     turn = classify(normal, next_normal)
@@ -365,7 +391,7 @@ def join_vertices(point, normal, next_normal, config, before=None, after=None):
 
     style = config.join_kind
     if style == JOIN_MITER and is_miter(turn.dots, config.thr):
-        tip = miter_tip(point, normal, next_normal, w, turn.side, turn.dots)
+        tip = miter_tip(point, normal, next_normal, w, turn.side, turn.dots, *directions)
         if short_before or short_after:
             return fan_join(point, normal, next_normal, w, turn.side, (tip.x, tip.y)), "miter", turn
         return [(tip.x, tip.y)], "miter", turn
@@ -525,7 +551,9 @@ class Subpath:
         self.piece_normal = None
         self.piece_end_point = None
         self.piece_squared_length = None
+        self.piece_direction = None
         self.first_squared_length = None
+        self.first_direction = None
 
 
 class Stroker:
@@ -639,6 +667,7 @@ class Stroker:
             q = end if t1 == length else dash_point(start, end, normal, length, t1)
             if index == 0 and t0 == 0:
                 subpath.first_squared_length = squared_length(p, q)
+                subpath.first_direction = (end[0] - start[0], end[1] - start[1])
             self.generate_subsegment(subpath, p, q, normal, piece_start, boundary_end,
                                      Segment(start, end, normal, length, closing,
                                              self.beat_index, index))
@@ -649,12 +678,16 @@ class Stroker:
         config = subpath.config
         body = body_vertices(p, q, normal, config.half_width)
         span = squared_length(p, q)
+        # A miter takes the direction of the whole segment, which a dash split
+        # does not round
+        direction = (segment.end[0] - segment.start[0], segment.end[1] - segment.start[1])
 
         if piece_start:
             self.emit(body[0])
         else:
             join, kind, turn = join_vertices(p, subpath.piece_normal, normal, config,
-                                             subpath.piece_squared_length, span)
+                                             subpath.piece_squared_length, span,
+                                             (subpath.piece_direction, direction))
             first_vertex = len(self.vertices)
             self.emit(*join)
             if kind == "round":
@@ -673,6 +706,7 @@ class Stroker:
             subpath.piece_normal = normal
             subpath.piece_end_point = q
             subpath.piece_squared_length = span
+            subpath.piece_direction = direction
 
     def generate_end(self, subpath, closed):
         config = subpath.config
@@ -687,7 +721,9 @@ class Stroker:
                     join, kind, turn = join_vertices(subpath.first_point, subpath.piece_normal,
                                                      subpath.first_normal, config,
                                                      subpath.piece_squared_length,
-                                                     subpath.first_squared_length)
+                                                     subpath.first_squared_length,
+                                                     (subpath.piece_direction,
+                                                      subpath.first_direction))
                     if kind == "round":
                         self.arcs.append(ArcRecord(self.beat_index, "closing",
                                                    join_arc_count(config.arc, turn.dots)))

@@ -152,13 +152,32 @@ def test_joins(tally):
     turn = model.classify(n0, n0)
     tally.check("straight classified", turn.kind == "straight", str(turn))
 
-    # a = 16384, z = 1, ix = 0, r0 = 65028, e = 32514, r1 = 65532,
-    # ux = -64, uy = 63, tx = -32, ty = 31
-    tip = model.miter_tip(q, n0, n1, 32, -1, 0)
-    tally.check("miter tip intermediates",
-                (tip.a, tip.z, tip.an, tip.ix, tip.r0, tip.e, tip.r1, tip.ux, tip.uy, tip.tx, tip.ty)
-                == (16384, 1, 32768, 0, 65028, 32514, 65532, -64, 63, -32, 31), str(tip))
-    vertices, kind, _ = model.join_vertices(q, n0, n1, corner_config(0))
+    # a = 16384 takes the bisector: z = 1, an = 32768, ix = 0, r0 = 65028,
+    # e = 32514 + 4, nt = 2^17, q0 = 520224, q = 131048, u = (-64, 63), t = (-32, 31)
+    directions = ((160, 0), (0, 160))
+    tip = model.miter_tip(q, n0, n1, 32, -1, 0, *directions)
+    tally.check("miter tip intermediates, bisector",
+                (tip.edges, tip.an, tip.ix, tip.r0, tip.e, tip.nt, tip.q0, tip.q,
+                 tip.vx, tip.vy, tip.tx, tip.ty)
+                == (False, 32768, 0, 65028, 32518, 1 << 17, 520224, 131048, -64, 63, -32, 31),
+                str(tip))
+
+    # a sharp left turn at (160, 0) onto (-160, 40) takes the edges: norm(D) =
+    # (40960, 0), norm(D') = (-40960, 10240), c = 40960 * 10240, cz = 4,
+    # an = 51200, tip (420, -32) against the exact (419.94, -32)
+    first = model.direction(160, 0)
+    first = (first.nx, first.ny)
+    sharp = model.direction(-160, 40)
+    sharp = (sharp.nx, sharp.ny)
+    turn = model.classify(first, sharp)
+    tip = model.miter_tip(q, first, sharp, 32, turn.side, turn.dots, (160, 0), (-160, 40))
+    tally.check("miter tip intermediates, edges",
+                (tip.edges, tip.c, tip.cz, tip.an, tip.ix, tip.r0, tip.e, tip.g, tip.nt, tip.q0,
+                 tip.q, tip.vx, tip.vy, tip.tx, tip.ty, tip.x, tip.y)
+                == (True, 40960 * 10240, 4, 51200, 36, 41734, 32608, -42608640, -2601, -6626,
+                    -1665, 40960, 0, -260, 0, 420, -32), str(tip))
+
+    vertices, kind, _ = model.join_vertices(q, n0, n1, corner_config(0), directions=directions)
     tally.check("miter join", (kind, vertices) == ("miter", [(192, -31)]), str(vertices))
 
     vertices, kind, _ = model.join_vertices(q, n0, n1, corner_config(1))

@@ -113,6 +113,8 @@ module stk #(
     wire [15:0]  kg_y0;
     wire [15:0]  kg_x1;
     wire [15:0]  kg_y1;
+    wire [16:0]  kg_dx;
+    wire [16:0]  kg_dy;
     wire [15:0]  kg_nx;
     wire [15:0]  kg_ny;
     wire         kg_piece_start;
@@ -322,6 +324,8 @@ module stk #(
         .kg_y0          (kg_y0),
         .kg_x1          (kg_x1),
         .kg_y1          (kg_y1),
+        .kg_dx          (kg_dx),
+        .kg_dy          (kg_dy),
         .kg_nx          (kg_nx),
         .kg_ny          (kg_ny),
         .kg_piece_start (kg_piece_start),
@@ -357,6 +361,8 @@ module stk #(
         .kg_y0          (kg_y0),
         .kg_x1          (kg_x1),
         .kg_y1          (kg_y1),
+        .kg_dx          (kg_dx),
+        .kg_dy          (kg_dy),
         .kg_nx          (kg_nx),
         .kg_ny          (kg_ny),
         .kg_piece_start (kg_piece_start),

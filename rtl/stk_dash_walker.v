@@ -37,6 +37,8 @@ module stk_dash_walker (
     output wire [15:0]   kg_y0,
     output wire [15:0]   kg_x1,
     output wire [15:0]   kg_y1,
+    output wire [16:0]   kg_dx,
+    output wire [16:0]   kg_dy,
     output wire [15:0]   kg_nx,
     output wire [15:0]   kg_ny,
     output wire          kg_piece_start,
@@ -461,14 +463,20 @@ module stk_dash_walker (
     // Output buffer
     // ------------------------------------------------------------------------
 
-    // {kind, parity, closing, first, piece_start, piece_end, payload, ny, nx}
-    localparam OUTPUT_BITS = 2 + 5 + 64 + 32;
+    // {kind, parity, closing, first, piece_start, piece_end, payload, dy, dx, ny, nx}
+    localparam OUTPUT_BITS = 2 + 5 + 64 + 34 + 32;
+
+    // vector of the whole segment, Q - P
+    wire [16:0] bypass_dx = {head_x1[15], head_x1} - {head_x0[15], head_x0};
+    wire [16:0] bypass_dy = {head_y1[15], head_y1} - {head_y0[15], head_y0};
+    wire [16:0] split_dx  = {split_x1_2[15], split_x1_2} - {split_x0_2[15], split_x0_2};
+    wire [16:0] split_dy  = {split_y1_2[15], split_y1_2} - {split_y0_2[15], split_y0_2};
 
     wire [OUTPUT_BITS-1:0] bypass_record = {head_kind, head_parity, head_closing, head_first, head_first, 1'b0,
-                                            bypass_payload, head_ny, head_nx};
+                                            bypass_payload, bypass_dy, bypass_dx, head_ny, head_nx};
     wire [OUTPUT_BITS-1:0] split_record  = {split_kind_2, split_parity_2, split_closing_2, split_first_2,
                                             split_piece_start_2, split_piece_end_2,
-                                            end_point, start_point, split_ny_2, split_nx_2};
+                                            end_point, start_point, split_dy, split_dx, split_ny_2, split_nx_2};
 
     // Two entries written by pointer. kg_ready moves only the read pointer
     // and the count flags, because it arrives late from the generator's
@@ -521,7 +529,7 @@ module stk_dash_walker (
     wire [63:0] out_payload;
 
     assign {kg_kind, kg_parity, kg_closing, kg_first, kg_piece_start, kg_piece_end,
-            out_payload, kg_ny, kg_nx} = out_data;
+            out_payload, kg_dy, kg_dx, kg_ny, kg_nx} = out_data;
 
     assign kg_valid    = out_valid;
     assign kg_x0       = out_payload[15:0];

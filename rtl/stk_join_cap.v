@@ -16,6 +16,8 @@ module stk_join_cap #(
     input  wire [15:0]   kg_y0,
     input  wire [15:0]   kg_x1,
     input  wire [15:0]   kg_y1,
+    input  wire [16:0]   kg_dx,
+    input  wire [16:0]   kg_dy,
     input  wire [15:0]   kg_nx,
     input  wire [15:0]   kg_ny,
     input  wire          kg_piece_start,
@@ -86,6 +88,7 @@ module stk_join_cap #(
     localparam [1:0] SIDE_ZERO      = 2'd0;
     localparam [1:0] SIDE_AHEAD_OA  = 2'd1;
     localparam [1:0] SIDE_BEHIND_OB = 2'd2;
+    localparam [1:0] SIDE_OUTER_OA  = 2'd3;
 
     localparam [1:0] VECTOR_OA       = 2'd0;
     localparam [1:0] VECTOR_MINUS_OA = 2'd1;
@@ -224,6 +227,31 @@ module stk_join_cap #(
     reg [15:0] last_x;
     reg [15:0] last_y;
 
+    // Segment direction, shifted left until bit 15 leads the larger component
+    wire [16:0] direction_x_abs = kg_dx[16] ? -kg_dx : kg_dx;
+    wire [16:0] direction_y_abs = kg_dy[16] ? -kg_dy : kg_dy;
+    wire [15:0] direction_size  = direction_x_abs[15:0] | direction_y_abs[15:0];
+
+    reg [3:0] direction_shift;
+    integer   size_bit;
+
+    always @(*) begin
+        direction_shift = 4'd0;
+        for (size_bit = 0; size_bit < 16; size_bit = size_bit + 1) begin
+            if (direction_size[size_bit]) begin
+                direction_shift = 4'd15 - size_bit[3:0];
+            end
+        end
+    end
+
+    wire [16:0] direction_x = kg_dx << direction_shift;
+    wire [16:0] direction_y = kg_dy << direction_shift;
+
+    reg [16:0] last_direction_x;
+    reg [16:0] last_direction_y;
+    reg [16:0] first_direction_x;
+    reg [16:0] first_direction_y;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             piece_open <= 1'b0;
@@ -238,6 +266,12 @@ module stk_join_cap #(
             last_ny <= kg_ny;
             last_x  <= kg_x1;
             last_y  <= kg_y1;
+            last_direction_x <= direction_x;
+            last_direction_y <= direction_y;
+        end
+        if (take & (kg_kind == KIND_SEGMENT) & kg_first) begin
+            first_direction_x <= direction_x;
+            first_direction_y <= direction_y;
         end
     end
 
@@ -297,6 +331,10 @@ module stk_join_cap #(
     reg signed [21:0] s1_ox_low;
     reg signed [20:0] s1_oy_high;
     reg signed [21:0] s1_oy_low;
+    reg signed [16:0] s1_va_x;
+    reg signed [16:0] s1_va_y;
+    reg signed [16:0] s1_vb_x;
+    reg signed [16:0] s1_vb_y;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -340,12 +378,19 @@ module stk_join_cap #(
             s1_ox_low      <= width * nb_x_low;
             s1_oy_high     <= width * nb_y_high;
             s1_oy_low      <= width * nb_y_low;
+            s1_va_x        <= last_direction_x;
+            s1_va_y        <= last_direction_y;
+            s1_vb_x        <= is_segment ? direction_x : first_direction_x;
+            s1_vb_y        <= is_segment ? direction_y : first_direction_y;
         end
     end
 
     // ------------------------------------------------------------------------
     // Stage 2: dot, cross and offset products
     // ------------------------------------------------------------------------
+
+    wire signed [33:0] edge_cross_ab = s1_va_x * s1_vb_y;
+    wire signed [33:0] edge_cross_ba = s1_va_y * s1_vb_x;
 
     wire [32:0] xx_full = {s1_xx_high[23], s1_xx_high, 8'd0} + {{8{s1_xx_low[24]}}, s1_xx_low};
     wire [32:0] yy_full = {s1_yy_high[23], s1_yy_high, 8'd0} + {{8{s1_yy_low[24]}}, s1_yy_low};
@@ -394,6 +439,12 @@ module stk_join_cap #(
     reg               s2_cross_zero;
     reg signed [28:0] s2_wn_x;
     reg signed [28:0] s2_wn_y;
+    reg signed [33:0] s2_cross_ab;
+    reg signed [33:0] s2_cross_ba;
+    reg signed [16:0] s2_va_x;
+    reg signed [16:0] s2_va_y;
+    reg signed [16:0] s2_vb_x;
+    reg signed [16:0] s2_vb_y;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -430,11 +481,17 @@ module stk_join_cap #(
             s2_cross_zero     <= cross_full == 33'd0;
             s2_wn_x           <= wn_x_full;
             s2_wn_y           <= wn_y_full;
+            s2_cross_ab       <= edge_cross_ab;
+            s2_cross_ba       <= edge_cross_ba;
+            s2_va_x           <= s1_va_x;
+            s2_va_y           <= s1_va_y;
+            s2_vb_x           <= s1_vb_x;
+            s2_vb_y           <= s1_vb_y;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Stage 3: turn, seed, offsets and bisector
+    // Stage 3: turn, seed, offsets and edge products
     // ------------------------------------------------------------------------
 
     wire straight = s2_cross_zero & (s2_dots > 19'sd0);
@@ -454,21 +511,33 @@ module stk_join_cap #(
         end
     end
 
-    wire [15:0] a_low = s2_a[15:0];
+    // c = cross product of the segment directions, normalized for the seed.
+    // A miter on the edges is at least 7 degrees short of a reversal, so
+    // |c| >= 2^26 and cz <= 6 there.
+    wire [33:0] c_full      = s2_cross_ab - s2_cross_ba;
+    wire [32:0] c_magnitude = c_full[33] ? -c_full[32:0] : c_full[32:0];
 
-    reg [3:0] a_zeros;
-    integer bit_index;
+    wire [6:0] c_top = c_magnitude[32:26];
+    reg  [2:0] c_zeros;
+    integer    bit_index;
 
     always @(*) begin
-        a_zeros = 4'd15;
-        for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin
-            if (a_low[bit_index]) begin
-                a_zeros = 4'd15 - bit_index[3:0];
+        c_zeros = 3'd7;
+        for (bit_index = 0; bit_index < 7; bit_index = bit_index + 1) begin
+            if (c_top[bit_index]) begin
+                c_zeros = 3'd6 - bit_index[2:0];
             end
         end
     end
 
-    wire [15:0] a_normal = a_low << a_zeros;
+    wire [32:0] c_normal = c_magnitude << c_zeros;
+
+    // A turn of up to 90 degrees (a >= 16384) takes the bisector and divides
+    // by a, a sharper one meets the edges and divides by c
+    wire        bisector = ~s2_dots[18];
+    wire        a_shift  = ~s2_a[15];
+    wire [15:0] a_normal = ~bisector ? c_normal[32:17] :
+                           a_shift   ? {s2_a[14:0], 1'b0} : s2_a[15:0];
     wire [15:0] seed;
 
     stk_recip_table u_recip_table (
@@ -477,8 +546,8 @@ module stk_join_cap #(
     );
 
     // w * n of the previous sub-segment is kept as it leaves stage 2. It
-    // gives that sub-segment's offset, and w * (n + n') is formed as the sum
-    // of the two products, which is the same integer.
+    // gives that sub-segment's offset, and w * (n' - n) is formed as the
+    // difference of the two products, which is the same integer.
     reg [28:0] last_wn_x;
     reg [28:0] last_wn_y;
 
@@ -489,14 +558,18 @@ module stk_join_cap #(
         end
     end
 
-    wire [28:0] ux_full = last_wn_x + s2_wn_x;
-    wire [28:0] uy_full = last_wn_y + s2_wn_y;
+    wire [28:0]        ux_full       = last_wn_x + s2_wn_x;
+    wire [28:0]        uy_full       = last_wn_y + s2_wn_y;
+    wire [29:0]        spread_x_full = {s2_wn_x[28], s2_wn_x} - {last_wn_x[28], last_wn_x};
+    wire [29:0]        spread_y_full = {s2_wn_y[28], s2_wn_y} - {last_wn_y[28], last_wn_y};
+    wire signed [19:0] spread_x      = spread_x_full[29:10];
+    wire signed [19:0] spread_y      = spread_y_full[29:10];
 
     // inner reach h = (w * |cross >>> 14|) >> 14
     wire [18:0] sine       = s2_cross[18] ? -s2_cross : s2_cross;
     wire [27:0] reach_full = s2_width * sine[15:0];
 
-    // offsets round to nearest, the bisector does not
+    // offsets round to nearest
     wire [28:0] oa_x_full = last_wn_x + 29'd8192;
     wire [28:0] oa_y_full = last_wn_y + 29'd8192;
     wire [28:0] ob_x_full = s2_wn_x + 29'd8192;
@@ -521,15 +594,20 @@ module stk_join_cap #(
     reg [1:0]         s3_join_kind;
     reg               s3_left;
     reg signed [17:0] s3_dots;
-    reg [3:0]         s3_zeros;
     reg [15:0]        s3_a_normal;
     reg [15:0]        s3_seed;
+    reg               s3_edges;
+    reg               s3_a_shift;
+    reg [2:0]         s3_c_zeros;
+    reg               s3_c_negative;
+    reg signed [36:0] s3_spread_ab;
+    reg signed [36:0] s3_spread_ba;
     reg signed [14:0] s3_oa_x;
     reg signed [14:0] s3_oa_y;
     reg signed [14:0] s3_ob_x;
     reg signed [14:0] s3_ob_y;
-    reg signed [15:0] s3_ux;
-    reg signed [15:0] s3_uy;
+    reg signed [16:0] s3_va_x;
+    reg signed [16:0] s3_va_y;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -560,21 +638,34 @@ module stk_join_cap #(
             s3_join_kind   <= join_kind;
             s3_left        <= s2_cross_positive;
             s3_dots        <= s2_dots[17:0];
-            s3_zeros       <= a_zeros;
             s3_a_normal    <= a_normal;
             s3_seed        <= seed;
+            s3_edges       <= ~bisector;
+            s3_a_shift     <= a_shift;
+            s3_c_zeros     <= c_zeros;
+            s3_c_negative  <= c_full[33];
+            s3_spread_ab   <= spread_x * s2_vb_y;
+            s3_spread_ba   <= spread_y * s2_vb_x;
             s3_oa_x        <= oa_x_full[28:14];
             s3_oa_y        <= oa_y_full[28:14];
             s3_ob_x        <= ob_x_full[28:14];
             s3_ob_y        <= ob_y_full[28:14];
-            s3_ux          <= ux_full[28:13];
-            s3_uy          <= uy_full[28:13];
+            s3_va_x        <= bisector ? {ux_full[28], ux_full[28:13]} : s2_va_x;
+            s3_va_y        <= bisector ? {uy_full[28], uy_full[28:13]} : s2_va_y;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Stages 4 and 5: e = (an * r0) >> 16
+    // Stages 4 and 5: e and the edge ratio
     // ------------------------------------------------------------------------
+
+    // nt = ((c < 0 ? -g : g) << cz) >>> 18 on the edges, which fits in 22
+    // bits there, or 2^(16 + z) on the bisector
+    wire [36:0] spread_full    = s3_spread_ab - s3_spread_ba;
+    wire [37:0] spread_signed  = s3_c_negative ? -{spread_full[36], spread_full}
+                                               : {spread_full[36], spread_full};
+    wire [39:0] spread_shifted = {{2{spread_signed[37]}}, spread_signed} << s3_c_zeros;
+    wire [21:0] ratio          = s3_edges ? spread_shifted[39:18] : {4'd0, s3_a_shift, ~s3_a_shift, 16'd0};
 
     reg               s4_segment;
     reg               s4_piece_start;
@@ -595,16 +686,17 @@ module stk_join_cap #(
     reg [1:0]         s4_join_kind;
     reg               s4_left;
     reg signed [17:0] s4_dots;
-    reg [3:0]         s4_zeros;
     reg [15:0]        s4_seed;
     reg [23:0]        s4_e_high;
     reg [23:0]        s4_e_low;
+    reg signed [21:0] s4_ratio;
+    reg               s4_edges;
     reg signed [14:0] s4_oa_x;
     reg signed [14:0] s4_oa_y;
     reg signed [14:0] s4_ob_x;
     reg signed [14:0] s4_ob_y;
-    reg signed [15:0] s4_ux;
-    reg signed [15:0] s4_uy;
+    reg signed [16:0] s4_va_x;
+    reg signed [16:0] s4_va_y;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -635,20 +727,24 @@ module stk_join_cap #(
             s4_join_kind   <= s3_join_kind;
             s4_left        <= s3_left;
             s4_dots        <= s3_dots;
-            s4_zeros       <= s3_zeros;
             s4_seed        <= s3_seed;
             s4_e_high      <= s3_a_normal * s3_seed[15:8];
             s4_e_low       <= s3_a_normal * s3_seed[7:0];
+            s4_ratio       <= ratio;
+            s4_edges       <= s3_edges;
             s4_oa_x        <= s3_oa_x;
             s4_oa_y        <= s3_oa_y;
             s4_ob_x        <= s3_ob_x;
             s4_ob_y        <= s3_ob_y;
-            s4_ux          <= s3_ux;
-            s4_uy          <= s3_uy;
+            s4_va_x        <= s3_va_x;
+            s4_va_y        <= s3_va_y;
         end
     end
 
     wire [31:0] e_full = {s4_e_high, 8'd0} + {8'd0, s4_e_low};
+
+    // q0 = (nt * r0) >>> 14
+    wire signed [38:0] q0_full = s4_ratio * $signed({1'b0, s4_seed});
 
     // A join whose triangles lean on a sub-segment shorter than the inner
     // reach is drawn as a fan around its point. A miter leans on both
@@ -685,15 +781,15 @@ module stk_join_cap #(
     reg [1:0]         s5_join_kind;
     reg               s5_left;
     reg signed [17:0] s5_dots;
-    reg [3:0]         s5_zeros;
-    reg [15:0]        s5_seed;
     reg [15:0]        s5_e;
+    reg signed [23:0] s5_q0;
+    reg               s5_edges;
     reg signed [14:0] s5_oa_x;
     reg signed [14:0] s5_oa_y;
     reg signed [14:0] s5_ob_x;
     reg signed [14:0] s5_ob_y;
-    reg signed [15:0] s5_ux;
-    reg signed [15:0] s5_uy;
+    reg signed [16:0] s5_va_x;
+    reg signed [16:0] s5_va_y;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -723,15 +819,15 @@ module stk_join_cap #(
             s5_join_kind   <= s4_join_kind;
             s5_left        <= s4_left;
             s5_dots        <= s4_dots;
-            s5_zeros       <= s4_zeros;
-            s5_seed        <= s4_seed;
-            s5_e           <= e_full[31:16];
+            s5_e           <= e_full[31:16] + 16'd4;
+            s5_q0          <= q0_full[37:14];
+            s5_edges       <= s4_edges;
             s5_oa_x        <= s4_oa_x;
             s5_oa_y        <= s4_oa_y;
             s5_ob_x        <= s4_ob_x;
             s5_ob_y        <= s4_ob_y;
-            s5_ux          <= s4_ux;
-            s5_uy          <= s4_uy;
+            s5_va_x        <= s4_va_x;
+            s5_va_y        <= s4_va_y;
         end
     end
 
@@ -921,16 +1017,16 @@ module stk_join_cap #(
     reg [3:0]         seq_class;
     reg               seq_left;
     reg signed [17:0] seq_dots;
-    reg [3:0]         seq_zeros;
-    reg [15:0]        seq_seed;
-    reg [23:0]        seq_re_high;
-    reg [23:0]        seq_re_low;
+    reg               seq_edges;
+    reg signed [23:0] seq_q0;
+    reg signed [31:0] seq_qe_high;
+    reg signed [31:0] seq_qe_low;
     reg signed [14:0] seq_oa_x;
     reg signed [14:0] seq_oa_y;
     reg signed [14:0] seq_ob_x;
     reg signed [14:0] seq_ob_y;
-    reg signed [15:0] seq_ux;
-    reg signed [15:0] seq_uy;
+    reg signed [16:0] seq_va_x;
+    reg signed [16:0] seq_va_y;
 
     // sequencer state
     reg [3:0]         seq_fixed;
@@ -945,18 +1041,18 @@ module stk_join_cap #(
 
     // A stage 5 record that the sequencer cannot take is parked here, and
     // stage 5 stalls only while this register is full.
-    localparam integer RECORD_BITS = 308;
+    localparam integer RECORD_BITS = 331;
 
-    // The miter reciprocal operands are multiplied ahead of the hold mux to
+    // The Newton step's operands are multiplied ahead of the hold mux to
     // keep the multiplier out of the sequencer load path.
-    wire [23:0] s5_re_high = s5_seed * s5_e[15:8];
-    wire [23:0] s5_re_low  = s5_seed * s5_e[7:0];
+    wire signed [31:0] s5_qe_high = s5_q0 * $signed({1'b0, s5_e[15:8]});
+    wire signed [31:0] s5_qe_low  = s5_q0 * $signed({1'b0, s5_e[7:0]});
 
     wire [RECORD_BITS-1:0] s5_record = {
         s5_path_end, program_codes, program_count, arc_enable, arc_position,
         arc_base, arc_vector, arc_turn_negative, arc_cap,
-        s5_ax, s5_ay, s5_bx, s5_by, s5_class, s5_left, s5_dots, s5_zeros,
-        s5_seed, s5_re_high, s5_re_low, s5_oa_x, s5_oa_y, s5_ob_x, s5_ob_y, s5_ux, s5_uy
+        s5_ax, s5_ay, s5_bx, s5_by, s5_class, s5_left, s5_dots,
+        s5_edges, s5_q0, s5_qe_high, s5_qe_low, s5_oa_x, s5_oa_y, s5_ob_x, s5_ob_y, s5_va_x, s5_va_y
     };
 
     reg [RECORD_BITS-1:0] hold_record;
@@ -994,21 +1090,22 @@ module stk_join_cap #(
     wire [3:0]         record_class;
     wire               record_left;
     wire signed [17:0] record_dots;
-    wire [3:0]         record_zeros;
-    wire [15:0]        record_seed;
-    wire [23:0]        record_re_high;
-    wire [23:0]        record_re_low;
+    wire               record_edges;
+    wire signed [23:0] record_q0;
+    wire signed [31:0] record_qe_high;
+    wire signed [31:0] record_qe_low;
     wire signed [14:0] record_oa_x;
     wire signed [14:0] record_oa_y;
     wire signed [14:0] record_ob_x;
     wire signed [14:0] record_ob_y;
-    wire signed [15:0] record_ux;
-    wire signed [15:0] record_uy;
+    wire signed [16:0] record_va_x;
+    wire signed [16:0] record_va_y;
 
     assign {record_path_end, record_codes, record_count, record_arc_enable, record_arc_position,
             record_arc_base, record_arc_vector, record_arc_turn_negative, record_arc_cap,
-            record_ax, record_ay, record_bx, record_by, record_class, record_left, record_dots, record_zeros,
-            record_seed, record_re_high, record_re_low, record_oa_x, record_oa_y, record_ob_x, record_ob_y, record_ux, record_uy} = record;
+            record_ax, record_ay, record_bx, record_by, record_class, record_left, record_dots,
+            record_edges, record_q0, record_qe_high, record_qe_low, record_oa_x, record_oa_y, record_ob_x, record_ob_y,
+            record_va_x, record_va_y} = record;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1036,23 +1133,23 @@ module stk_join_cap #(
             seq_class             <= record_class;
             seq_left              <= record_left;
             seq_dots              <= record_dots;
-            seq_zeros             <= record_zeros;
-            seq_seed              <= record_seed;
-            seq_re_high           <= record_re_high;
-            seq_re_low            <= record_re_low;
+            seq_edges             <= record_edges;
+            seq_q0                <= record_q0;
+            seq_qe_high           <= record_qe_high;
+            seq_qe_low            <= record_qe_low;
             seq_oa_x              <= record_oa_x;
             seq_oa_y              <= record_oa_y;
             seq_ob_x              <= record_ob_x;
             seq_ob_y              <= record_ob_y;
-            seq_ux                <= record_ux;
-            seq_uy                <= record_uy;
+            seq_va_x              <= record_va_x;
+            seq_va_y              <= record_va_y;
         end
     end
 
-    // r0 * (65536 - e) is formed as (r0 << 16) - r0 * e, which keeps the
+    // q0 * (65536 - e) is formed as (q0 << 16) - q0 * e, which keeps the
     // subtraction out of the partial product stage
-    wire [31:0] r1_full = {seq_seed, 16'd0} - ({seq_re_high, 8'd0} + {8'd0, seq_re_low});
-    wire [16:0] r1 = r1_full[31:15];
+    wire [39:0] q_full = {seq_q0, 16'd0} - ({seq_qe_high, 8'd0} + {{8{seq_qe_low[31]}}, seq_qe_low});
+    wire [22:0] q      = q_full[39:17];
 
     // An arc occupies the list places A0, C, A1, C, ... AK, C. Its first
     // point A0 is C + v, which the vertex sums form without a rotator.
@@ -1125,8 +1222,8 @@ module stk_join_cap #(
         input [3:0] code;
         begin
             case (code)
-                V_TIP_A:       fixed_item = {1'b1, 1'b0, TERM_TIP,      SIDE_ZERO};
-                V_TIP_B:       fixed_item = {1'b1, 1'b1, TERM_TIP,      SIDE_ZERO};
+                V_TIP_A:       fixed_item = {1'b1, 1'b0, TERM_TIP,      SIDE_OUTER_OA};
+                V_TIP_B:       fixed_item = {1'b1, 1'b1, TERM_TIP,      SIDE_OUTER_OA};
                 V_A_PLUS_OB:   fixed_item = {1'b1, 1'b0, TERM_PLUS_OB,  SIDE_ZERO};
                 V_A_MINUS_OB:  fixed_item = {1'b1, 1'b0, TERM_MINUS_OB, SIDE_ZERO};
                 V_B_PLUS_OB:   fixed_item = {1'b1, 1'b1, TERM_PLUS_OB,  SIDE_ZERO};
@@ -1501,10 +1598,10 @@ module stk_join_cap #(
     reg signed [14:0] b1_oa_y;
     reg signed [14:0] b1_ob_x;
     reg signed [14:0] b1_ob_y;
-    reg signed [15:0] b1_ux;
-    reg signed [15:0] b1_uy;
-    reg [16:0]        b1_r1;
-    reg [3:0]         b1_zeros;
+    reg signed [16:0] b1_va_x;
+    reg signed [16:0] b1_va_y;
+    reg [22:0]        b1_q;
+    reg               b1_edges;
     reg               b1_left;
 
     always @(posedge clk or negedge rst_n) begin
@@ -1528,16 +1625,16 @@ module stk_join_cap #(
             b1_oa_y     <= seq_oa_y;
             b1_ob_x     <= seq_ob_x;
             b1_ob_y     <= seq_ob_y;
-            b1_ux       <= seq_ux;
-            b1_uy       <= seq_uy;
-            b1_r1       <= r1;
-            b1_zeros    <= seq_zeros;
+            b1_va_x     <= seq_va_x;
+            b1_va_y     <= seq_va_y;
+            b1_q        <= q;
+            b1_edges    <= seq_edges;
             b1_left     <= seq_left;
         end
     end
 
-    wire signed [9:0] r1_high = {1'b0, b1_r1[16:8]};
-    wire signed [8:0] r1_low  = {1'b0, b1_r1[7:0]};
+    wire signed [14:0] q_high = b1_q[22:8];
+    wire signed [8:0]  q_low  = {1'b0, b1_q[7:0]};
 
     reg               b2_valid;
     reg [2:0]         b2_count;
@@ -1555,11 +1652,11 @@ module stk_join_cap #(
     reg signed [14:0] b2_minus_oa_y;
     reg signed [14:0] b2_minus_ob_x;
     reg signed [14:0] b2_minus_ob_y;
-    reg signed [25:0] b2_tx_high;
-    reg signed [24:0] b2_tx_low;
-    reg signed [25:0] b2_ty_high;
-    reg signed [24:0] b2_ty_low;
-    reg [3:0]         b2_zeros;
+    reg signed [31:0] b2_tx_high;
+    reg signed [25:0] b2_tx_low;
+    reg signed [31:0] b2_ty_high;
+    reg signed [25:0] b2_ty_low;
+    reg               b2_edges;
     reg               b2_left;
 
     always @(posedge clk or negedge rst_n) begin
@@ -1587,26 +1684,24 @@ module stk_join_cap #(
             b2_minus_oa_y <= -b1_oa_y;
             b2_minus_ob_x <= -b1_ob_x;
             b2_minus_ob_y <= -b1_ob_y;
-            b2_tx_high    <= b1_ux * r1_high;
-            b2_tx_low     <= b1_ux * r1_low;
-            b2_ty_high    <= b1_uy * r1_high;
-            b2_ty_low     <= b1_uy * r1_low;
-            b2_zeros      <= b1_zeros;
+            b2_tx_high    <= b1_va_x * q_high;
+            b2_tx_low     <= b1_va_x * q_low;
+            b2_ty_high    <= b1_va_y * q_high;
+            b2_ty_low     <= b1_va_y * q_low;
+            b2_edges      <= b1_edges;
             b2_left       <= b1_left;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Beat stage 2: tip shift and fixed vertex terms
+    // Beat stage 2: tip sum and fixed vertex terms
     // ------------------------------------------------------------------------
 
-    // z is at most 8 because the derived threshold is at least 256, so the
-    // shift 18 - z stays a right shift and the tip fits in 24 bits.
-    wire signed [33:0] tx_full = {b2_tx_high, 8'd0} + {{9{b2_tx_low[24]}}, b2_tx_low};
-    wire signed [33:0] ty_full = {b2_ty_high, 8'd0} + {{9{b2_ty_low[24]}}, b2_ty_low};
-    wire [4:0]         tip_shift = 5'd18 - {1'b0, b2_zeros};
-    wire signed [33:0] tx_shifted = tx_full >>> tip_shift;
-    wire signed [33:0] ty_shifted = ty_full >>> tip_shift;
+    // t = (q * d + 2^17) >>> 18, rounded to nearest
+    wire [39:0] tx_full = {b2_tx_high, 8'd0} + {{14{b2_tx_low[25]}}, b2_tx_low} + 40'h0_0002_0000;
+    wire [39:0] ty_full = {b2_ty_high, 8'd0} + {{14{b2_ty_low[25]}}, b2_ty_low} + 40'h0_0002_0000;
+    wire [23:0] tx_along = {{2{tx_full[39]}}, tx_full[39:18]};
+    wire [23:0] ty_along = {{2{ty_full[39]}}, ty_full[39:18]};
 
     // Every vertex is base + offset term + side term + late term. The late
     // term (tip or rotator output) arrives in stage 3, so the rest is summed
@@ -1662,7 +1757,8 @@ module stk_join_cap #(
                 end
             endcase
 
-            // (oy, -ox) points ahead of the end, (-oy, ox) behind the start
+            // (oy, -ox) points ahead of the end, (-oy, ox) behind the start,
+            // and a tip from the edges starts at the outer corner O1
             case (term[1:0])
                 SIDE_AHEAD_OA: begin
                     side_x = b2_oa_y;
@@ -1671,6 +1767,10 @@ module stk_join_cap #(
                 SIDE_BEHIND_OB: begin
                     side_x = b2_minus_ob_y;
                     side_y = b2_ob_x;
+                end
+                SIDE_OUTER_OA: begin
+                    side_x = ~b2_edges ? 15'sd0 : b2_left ? b2_minus_oa_x : b2_oa_x;
+                    side_y = ~b2_edges ? 15'sd0 : b2_left ? b2_minus_oa_y : b2_oa_y;
                 end
                 default: begin
                     side_x = 15'sd0;
@@ -1719,8 +1819,8 @@ module stk_join_cap #(
             b3_partials_x <= partials_x;
             b3_partials_y <= partials_y;
             b3_lates      <= lates;
-            b3_tip_x      <= b2_left ? ~tx_shifted[23:0] : tx_shifted[23:0];
-            b3_tip_y      <= b2_left ? ~ty_shifted[23:0] : ty_shifted[23:0];
+            b3_tip_x      <= b2_left ? ~tx_along : tx_along;
+            b3_tip_y      <= b2_left ? ~ty_along : ty_along;
             b3_tip_carry  <= b2_left;
         end
     end
@@ -1835,8 +1935,11 @@ module stk_join_cap #(
                     dot_full[13:0], dot_plus_one[13:0], cross_full[13:0],
                     sine[18:16], reach_full[13:0],
                     oa_x_full[13:0], oa_y_full[13:0], ob_x_full[13:0], ob_y_full[13:0],
-                    ux_full[12:0], uy_full[12:0], s2_a[18:16], e_full[15:0],
-                    r1_full[14:0], tx_shifted[33:24], ty_shifted[33:24],
+                    direction_x_abs[16], direction_y_abs[16],
+                    ux_full[12:0], uy_full[12:0],
+                    spread_x_full[9:0], spread_y_full[9:0], spread_shifted[17:0], c_normal[16:0],
+                    e_full[15:0], q0_full[38], q0_full[13:0], q_full[16:0],
+                    tx_full[17:0], ty_full[17:0],
                     stay_half[6], lane_dx, lane_dy, place_step[6]};
 
     assign gv_valid    = out_valid;
