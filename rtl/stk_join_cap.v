@@ -746,6 +746,10 @@ module stk_join_cap #(
     // q0 = (nt * r0) >>> 14
     wire signed [38:0] q0_full = s4_ratio * $signed({1'b0, s4_seed});
 
+    // 65536 - e is kept as 32768 + (32768 - e), and 32768 - e lies in
+    // -257 to 250 for every an, so the Newton step multiplies by 10 bits
+    wire [15:0] e_offset = 16'd32764 - e_full[31:16];
+
     // A join whose triangles lean on a sub-segment shorter than the inner
     // reach is drawn as a fan around its point. A miter leans on both
     // sub-segments, a bevel on the one before it for a left turn and on the
@@ -781,7 +785,7 @@ module stk_join_cap #(
     reg [1:0]         s5_join_kind;
     reg               s5_left;
     reg signed [17:0] s5_dots;
-    reg [15:0]        s5_e;
+    reg signed [9:0]  s5_e_offset;
     reg signed [23:0] s5_q0;
     reg               s5_edges;
     reg signed [14:0] s5_oa_x;
@@ -819,7 +823,7 @@ module stk_join_cap #(
             s5_join_kind   <= s4_join_kind;
             s5_left        <= s4_left;
             s5_dots        <= s4_dots;
-            s5_e           <= e_full[31:16] + 16'd4;
+            s5_e_offset    <= e_offset[9:0];
             s5_q0          <= q0_full[37:14];
             s5_edges       <= s4_edges;
             s5_oa_x        <= s4_oa_x;
@@ -1019,8 +1023,7 @@ module stk_join_cap #(
     reg signed [17:0] seq_dots;
     reg               seq_edges;
     reg signed [23:0] seq_q0;
-    reg signed [31:0] seq_qe_high;
-    reg signed [31:0] seq_qe_low;
+    reg signed [33:0] seq_qd;
     reg signed [14:0] seq_oa_x;
     reg signed [14:0] seq_oa_y;
     reg signed [14:0] seq_ob_x;
@@ -1041,18 +1044,17 @@ module stk_join_cap #(
 
     // A stage 5 record that the sequencer cannot take is parked here, and
     // stage 5 stalls only while this register is full.
-    localparam integer RECORD_BITS = 331;
+    localparam integer RECORD_BITS = 301;
 
     // The Newton step's operands are multiplied ahead of the hold mux to
     // keep the multiplier out of the sequencer load path.
-    wire signed [31:0] s5_qe_high = s5_q0 * $signed({1'b0, s5_e[15:8]});
-    wire signed [31:0] s5_qe_low  = s5_q0 * $signed({1'b0, s5_e[7:0]});
+    wire signed [33:0] s5_qd = s5_q0 * s5_e_offset;
 
     wire [RECORD_BITS-1:0] s5_record = {
         s5_path_end, program_codes, program_count, arc_enable, arc_position,
         arc_base, arc_vector, arc_turn_negative, arc_cap,
         s5_ax, s5_ay, s5_bx, s5_by, s5_class, s5_left, s5_dots,
-        s5_edges, s5_q0, s5_qe_high, s5_qe_low, s5_oa_x, s5_oa_y, s5_ob_x, s5_ob_y, s5_va_x, s5_va_y
+        s5_edges, s5_q0, s5_qd, s5_oa_x, s5_oa_y, s5_ob_x, s5_ob_y, s5_va_x, s5_va_y
     };
 
     reg [RECORD_BITS-1:0] hold_record;
@@ -1092,8 +1094,7 @@ module stk_join_cap #(
     wire signed [17:0] record_dots;
     wire               record_edges;
     wire signed [23:0] record_q0;
-    wire signed [31:0] record_qe_high;
-    wire signed [31:0] record_qe_low;
+    wire signed [33:0] record_qd;
     wire signed [14:0] record_oa_x;
     wire signed [14:0] record_oa_y;
     wire signed [14:0] record_ob_x;
@@ -1104,7 +1105,7 @@ module stk_join_cap #(
     assign {record_path_end, record_codes, record_count, record_arc_enable, record_arc_position,
             record_arc_base, record_arc_vector, record_arc_turn_negative, record_arc_cap,
             record_ax, record_ay, record_bx, record_by, record_class, record_left, record_dots,
-            record_edges, record_q0, record_qe_high, record_qe_low, record_oa_x, record_oa_y, record_ob_x, record_ob_y,
+            record_edges, record_q0, record_qd, record_oa_x, record_oa_y, record_ob_x, record_ob_y,
             record_va_x, record_va_y} = record;
 
     always @(posedge clk or negedge rst_n) begin
@@ -1135,8 +1136,7 @@ module stk_join_cap #(
             seq_dots              <= record_dots;
             seq_edges             <= record_edges;
             seq_q0                <= record_q0;
-            seq_qe_high           <= record_qe_high;
-            seq_qe_low            <= record_qe_low;
+            seq_qd                <= record_qd;
             seq_oa_x              <= record_oa_x;
             seq_oa_y              <= record_oa_y;
             seq_ob_x              <= record_ob_x;
@@ -1146,9 +1146,8 @@ module stk_join_cap #(
         end
     end
 
-    // q0 * (65536 - e) is formed as (q0 << 16) - q0 * e, which keeps the
-    // subtraction out of the partial product stage
-    wire [39:0] q_full = {seq_q0, 16'd0} - ({seq_qe_high, 8'd0} + {{8{seq_qe_low[31]}}, seq_qe_low});
+    // q0 * (65536 - e) = (q0 << 15) + q0 * (32768 - e)
+    wire [39:0] q_full = {seq_q0[23], seq_q0, 15'd0} + {{6{seq_qd[33]}}, seq_qd};
     wire [22:0] q      = q_full[39:17];
 
     // An arc occupies the list places A0, C, A1, C, ... AK, C. Its first
@@ -1938,7 +1937,7 @@ module stk_join_cap #(
                     direction_x_abs[16], direction_y_abs[16],
                     ux_full[12:0], uy_full[12:0],
                     spread_x_full[9:0], spread_y_full[9:0], spread_shifted[17:0], c_normal[16:0],
-                    e_full[15:0], q0_full[38], q0_full[13:0], q_full[16:0],
+                    e_full[15:0], e_offset[15:10], q0_full[38], q0_full[13:0], q_full[16:0],
                     tx_full[17:0], ty_full[17:0],
                     stay_half[6], lane_dx, lane_dy, place_step[6]};
 
