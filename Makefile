@@ -30,7 +30,7 @@ STAGE        := scripts/run_stage
 OPENROAD     := openroad -no_init -exit
 SETTINGS     := flow/load.tcl flow/config/stk.tcl
 
-.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts shift trunks grt-repair grt route antenna spef eco eco-spef fix fix-spef fix2 final report gds views update-views signoff own-checks check-scan-shift check-reset-x check-clock-tree check-routing-layers check-final-floorplan check-context check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
+.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts shift trunks grt-repair grt route antenna spef eco eco-spef fix fix-spef fix2 final report gds views update-views signoff own-checks check-scan-shift check-reset-x check-clock-tree check-sram-slew check-detours check-routing-layers check-final-floorplan check-context check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
 
 all: gds report views
 
@@ -453,6 +453,11 @@ check-own-bad:
 	grep -q "^bad_trunk_notch: filled 1, after the fill 0" build/own_sim/bad_trunk_notch.log
 	env IN_DB=$(CHECK_DB) OUT_DB=build/own_sim/bad_detour.odb $(OPENROAD) tests/cases/bad_detour.tcl
 	! env CHECK_DB=build/own_sim/bad_detour.odb $(OPENROAD) scripts/report_detours.tcl
+	python3 tests/cases/bad_sram_slew.py $(final_spef) build/own_sim/bad_sram_slew.spef
+	! env CHECK_DB=$(CHECK_DB) CHECK_SETTINGS=flow/config/stk.tcl CHECK_SDC=constraints/stk_func.sdc \
+	    CHECK_SPEF=build/own_sim/bad_sram_slew.spef CHECK_MODE=func CHECK_CORNER=slow \
+	    CHECK_REPORT=build/own_sim/bad_sram_slew.rpt $(OPENROAD) scripts/check_sram_slew.tcl > build/own_sim/bad_sram_slew.log 2>&1
+	grep -Eq "^check_sram_slew func slow: 176 pins, .*, [1-9][0-9]* over 0.15 ns: FAIL" build/own_sim/bad_sram_slew.log
 
 # Clock slew, insertion delay and skew, one session a mode and corner, on
 # the flow's extraction of the final database at that corner (6_spef)
@@ -466,6 +471,23 @@ check-clock-tree:
 	            $(OPENROAD) scripts/check_clock_tree.tcl > build/checks/clock_tree_$${mode}_$${corner}.log 2>&1 \
 	            || status=1; \
 	        tail -n 1 build/checks/clock_tree_$${mode}_$${corner}.log; \
+	    done; \
+	done; \
+	exit $$status
+
+# SRAM address and mask pins against 0.15 ns, the limit that the design
+# keeps for them (the Liberty's 0.04 ns is met by no kit cell), one session
+# a mode and corner on the flow's extraction of that corner
+check-sram-slew:
+	@mkdir -p build/checks; status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        env CHECK_DB=$(CHECK_DB) CHECK_SETTINGS=flow/config/stk.tcl CHECK_SDC=constraints/stk_$$mode.sdc \
+	            CHECK_SPEF=$(BUILD_DIR)/6_final_$$corner.spef \
+	            CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_REPORT=build/checks/sram_slew_$${mode}_$${corner}.rpt \
+	            $(OPENROAD) scripts/check_sram_slew.tcl > build/checks/sram_slew_$${mode}_$${corner}.log 2>&1 \
+	            || status=1; \
+	        tail -n 1 build/checks/sram_slew_$${mode}_$${corner}.log; \
 	    done; \
 	done; \
 	exit $$status
@@ -502,7 +524,7 @@ check-context:
 	done; \
 	env $(CONTEXT_ENV) CHECK_STEP=verdict CHECK_RESULTS=$(CONTEXT_DIR) $(OPENROAD) scripts/check_context.tcl
 
-own-checks: check-scan-shift check-reset-x check-clock-tree check-routing-layers check-detours check-final-floorplan check-context
+own-checks: check-scan-shift check-reset-x check-clock-tree check-sram-slew check-routing-layers check-detours check-final-floorplan check-context
 
 # ----------------------------------------------------------------------------
 # Checks
