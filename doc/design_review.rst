@@ -237,4 +237,18 @@ No.   Failing case                                Severity  Fix                 
       or an earlier subpath's round caps, and               ring is nearly full or the caps' generator  ring) and caps (a join behind round caps)
       their joins reached the banks 36 to 92                cycles are still ahead (commit c7bfda5)
       cycles after the beat
+56    Miter tips up to 367 raw units from the     High      Past 90 degrees the tip is where the outer  model/check_geometry.py (158 cases, joins near
+      exact tip at limit 16, and strips drawn               edges of the two bodies meet, from the      the limit at four half-widths and five
+      outside the join, from fraction bits                  exact segment vectors, and every tip is     limits), bench vectors
+      dropped before the division by 1 + cos and            pulled in by 2^-13 of its length (commit
+      the normals' own length error                         3deb1b2)
+57    The goal bench_cycles_per_segment_overall:  Medium    Not met. A miter_limit waits 23 cycles for  open (signoff/pending)
+      the workload takes 2.583 cycles per                   its divider, and a schedule of the
+      segment over the whole run against 2.0                workload with one beat a cycle and one
+                                                            segment per two cycles gives 2.049 at best
+58    Row 10 said that the SDC holds the SRAM     Medium    Own check check_sram_slew on the final      open until a final database is checked
+      address and mask pins to 0.15 ns, but only            database, both corners and modes, in make
+      the flow's repair copies of the Liberty               signoff
+      do, and nothing measured the final
+      database
 ====  ==========================================  ========  ==========================================  ==============================================
