@@ -38,6 +38,7 @@ module stk_join_cap #(
     input  wire [15:0]   rb_ny,
     input  wire          rb_on,
     output wire [1:0]    busy_clear,
+    output wire          record_done,
     output wire          gv_valid,
     input  wire          gv_ready,
     output wire [2:0]    gv_count,
@@ -148,6 +149,8 @@ module stk_join_cap #(
     reg  s4_valid;
     reg  s5_valid;
     wire seq_load = ~seq_valid | (beat_move & seq_done);
+
+    assign record_done = seq_valid & beat_move & seq_done;
     wire s5_load  = ~hold_valid;
     wire s4_load  = ~s4_valid | s5_load;
     wire s3_load  = ~s3_valid | s4_load;

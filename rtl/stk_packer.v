@@ -58,8 +58,9 @@ module stk_packer (
     // Words in flight after this cycle, at most 512
     wire [9:0] in_flight_next = write_count + {9'd0, write_now} - ring_rptr;
 
-    // A segment is accepted with at most RING_ROOM_LIMIT words in the ring.
-    // With no round or dashed work ahead, at most 60 words precede its join.
+    // A segment that can form a miter or bevel join is accepted with at most
+    // RING_ROOM_LIMIT words in the ring and never behind round arcs, dash
+    // pieces or square or round caps, so at most 60 words precede its join.
     // The 20 records between the window writer and the sequencer (10 in the
     // direction unit, 3 in the dash walker, 7 in the generator) carry up to 9
     // vertices each, the 5 windows behind the sequencer 4 each, and this unit

@@ -2,9 +2,7 @@
 // stk_window_writer.v   input decode, vertex banks and segment issue
 // ============================================================================
 
-module stk_window_writer #(
-    parameter ROTATORS = 1
-) (
+module stk_window_writer (
     input  wire          clk,
     input  wire          rst_n,
     input  wire          cfg_clk,
@@ -18,6 +16,11 @@ module stk_window_writer #(
     output wire [31:0]   vb_wdata,
     input  wire [1:0]    busy_clear,
     input  wire          ring_room,
+    input  wire          kg_take,
+    input  wire [1:0]    kg_kind,
+    input  wire [3:0]    kg_addr,
+    input  wire          kg_solid,
+    input  wire          record_done,
     output wire          wd_valid,
     input  wire          wd_ready,
     output wire [1:0]    wd_kind,
@@ -234,28 +237,6 @@ module stk_window_writer #(
             arc_class = 4'd0;
     end
 
-    // Generator cycles of the two round caps of an open subpath beyond its
-    // segment slots, ceil(K / ROTATORS) for each arc and 4 for the rest
-    reg [6:0] cap_arc_points;
-
-    always @(*) begin
-        case (arc_class)
-            4'd0:    cap_arc_points = 7'd3;
-            4'd1:    cap_arc_points = 7'd4;
-            4'd2:    cap_arc_points = 7'd6;
-            4'd3:    cap_arc_points = 7'd8;
-            4'd4:    cap_arc_points = 7'd12;
-            4'd5:    cap_arc_points = 7'd17;
-            4'd6:    cap_arc_points = 7'd25;
-            4'd7:    cap_arc_points = 7'd35;
-            default: cap_arc_points = 7'd50;
-        endcase
-    end
-
-    wire [6:0] cap_windows = (ROTATORS >= 2) ? (cap_arc_points + 7'd1) >> 1 : cap_arc_points;
-    wire [7:0] cap_work    = {cap_windows, 1'b0} + 8'd4;
-    wire [7:0] cap_cycles  = (cap_style == 2'd2) ? cap_work : 8'd0;
-
     // dash pattern sum as a balanced tree
     wire [15:0] dash_term0 = (dash_count > 4'd0) ? dash_entries[15:0]    : 16'd0;
     wire [15:0] dash_term1 = (dash_count > 4'd1) ? dash_entries[31:16]   : 16'd0;
@@ -401,34 +382,119 @@ module stk_window_writer #(
     end
 
     // ------------------------------------------------------------------------
-    // Generator backlog
+    // Records in flight
     // ------------------------------------------------------------------------
 
-    // The generator cycles of round caps are added when the subpath end is
-    // pushed and counted down one per cycle. Every record takes the same
-    // path to the generator, so a segment issued while more than
-    // BACKLOG_LIMIT remain would reach the banks past the join latency bound.
-    localparam [7:0] BACKLOG_LIMIT = 8'd2;
+    // Every segment of a solid subpath and every subpath end reaches the
+    // sequencer as one record. Each is stamped with the cycle of its push and
+    // retired when the sequencer finishes it, so the head of the queue is the
+    // oldest record still ahead of a new join. Pieces of dashed segments are
+    // not stamped, and the end record behind them stands for them.
+    // An unqueued record of two windows is finished 18 cycles after its push.
+    localparam [5:0] AGE_LIMIT = 6'd18;
 
-    reg  [7:0] subpath_caps;
-    reg  [7:0] backlog;
-
-    wire       cap_push      = ((push_end & ~end_closed) | push_old_end) & any_segment;
-    wire [7:0] backlog_left  = backlog - {7'd0, backlog != 8'd0};
-    wire [7:0] backlog_next  = backlog_left + (cap_push ? subpath_caps : 8'd0);
-    wire       backlog_clear = backlog_next <= BACKLOG_LIMIT;
+    reg subpath_solid;
+    reg subpath_round_join;
+    reg subpath_capped;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            backlog <= 8'd0;
-        else
-            backlog <= backlog_next;
+        if (!rst_n) begin
+            subpath_solid      <= 1'b1;
+            subpath_round_join <= 1'b0;
+            subpath_capped     <= 1'b0;
+        end else if (start_go) begin
+            subpath_solid      <= dash_solid;
+            subpath_round_join <= join_style == 2'd2;
+            subpath_capped     <= (cap_style == 2'd1) | (cap_style == 2'd2);
+        end
     end
 
-    always @(posedge clk) begin
-        if (start_go)
-            subpath_caps <= cap_cycles;
+    // The sequencer time of round arcs, dash pieces and square or round caps
+    // is not known here. Such a record is heavy, and joins wait until it has
+    // been finished rather than until it is late.
+    wire push_ends   = push_end | push_old_end;
+    wire stamp_push  = (push_any_segment & subpath_solid) | push_ends;
+    wire end_capped  = subpath_capped & ~(push_end & end_closed);
+    wire end_heavy   = ~subpath_solid | subpath_round_join | end_capped;
+    wire stamp_heavy = push_ends ? end_heavy : subpath_round_join;
+
+    // One mark per generator record, set where it retires a stamp. Stage 1
+    // to the sequencer hold at most 7 records.
+    reg        generator_solid;
+    reg  [7:0] generator_marks;
+    reg  [3:0] generator_count;
+
+    wire generator_config = kg_take & (kg_kind == KIND_CONFIG) & ((kg_addr == 4'd4) | kg_addr[3]);
+    wire generator_push   = kg_take & ((kg_kind == KIND_SEGMENT) | (kg_kind == KIND_END));
+    wire generator_mark   = (kg_kind == KIND_END) | generator_solid;
+    wire stamp_pop        = record_done & generator_marks[0];
+
+    wire [7:0] marks_left = record_done ? {1'b0, generator_marks[7:1]} : generator_marks;
+    wire [3:0] count_left = generator_count - {3'd0, record_done};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            generator_solid <= 1'b1;
+            generator_marks <= 8'd0;
+            generator_count <= 4'd0;
+        end else begin
+            if (generator_config)
+                generator_solid <= kg_solid;
+            generator_marks <= marks_left | ({7'd0, generator_push & generator_mark} << count_left[2:0]);
+            generator_count <= count_left + {3'd0, generator_push};
+        end
     end
+
+    // stamp queue
+    reg  [5:0] clock_stamp;
+    reg  [5:0] stamps [0:31];
+    reg  [5:0] stamp_write;
+    reg  [5:0] stamp_read;
+    reg  [5:0] heavy_last;
+    reg        heavy_pending;
+    reg        overdue;
+
+    wire       stamps_empty = stamp_write == stamp_read;
+    wire [5:0] head_age     = clock_stamp - stamps[stamp_read[4:0]];
+
+    always @(posedge clk) begin
+        if (stamp_push)
+            stamps[stamp_write[4:0]] <= clock_stamp;
+    end
+
+    // The age of a head that has waited 63 cycles would wrap, so the queue
+    // stays late from then until it has emptied
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clock_stamp   <= 6'd0;
+            stamp_write   <= 6'd0;
+            stamp_read    <= 6'd0;
+            heavy_last    <= 6'd0;
+            heavy_pending <= 1'b0;
+            overdue       <= 1'b0;
+        end else begin
+            clock_stamp <= clock_stamp + 6'd1;
+            stamp_write <= stamp_write + {5'd0, stamp_push};
+            stamp_read  <= stamp_read + {5'd0, stamp_pop};
+
+            if (stamp_push & stamp_heavy) begin
+                heavy_last    <= stamp_write;
+                heavy_pending <= 1'b1;
+            end else if (stamp_pop & (stamp_read == heavy_last)) begin
+                heavy_pending <= 1'b0;
+            end
+
+            overdue <= ~stamps_empty & (overdue | (head_age == 6'd63));
+        end
+    end
+
+    wire queue_late = ~stamps_empty & (head_age > AGE_LIMIT);
+
+    // Only solid subpaths with miter or bevel joins wait, because the latency
+    // limit binds no other join
+    wire covered_start = dash_solid & (join_style != 2'd2);
+    wire covered       = start_go ? covered_start : subpath_solid & ~subpath_round_join;
+    wire flow_clear    = ~covered | (ring_room & ~heavy_pending & ~queue_late & ~overdue);
 
     // ------------------------------------------------------------------------
     // Sequencer
@@ -481,11 +547,11 @@ module stk_window_writer #(
     wire out_valid_next = push | (out_valid & ~wd_ready);
 
     // A beat that finds the subpath closed never loads the output register,
-    // so in_ready need not wait for it to drain. Beats of an open subpath
-    // also wait for ring space and for the round caps ahead, so that a
-    // segment never queues behind them past the join latency bound.
+    // so in_ready need not wait for it to drain. Beats of an open covered
+    // subpath also wait for ring space, for the heavy records ahead and
+    // while the oldest record ahead is late.
     wire in_ready_next = awake & (state_next == S_IDLE) & (~out_valid_next | ~open_next) &
-                         (~open_next | (ring_room & backlog_clear));
+                         (~open_next | flow_clear);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
