@@ -231,15 +231,19 @@ The join latency is counted from the cycle in which the input accepts the beat
 that completes segment i+1 to the cycle in which the word that holds the first
 vertex of join i is written to the output banks. For a miter join that vertex
 is the tip, and for a bevel join it is the first vertex of segment i+1. The
-bound holds for every join on a stretch of path without dash splits or round
-joins, including joins behind an earlier subpath's caps or closing join and
-joins whose words wait for ring space. Closing joins are excluded. To keep the
-bound, in_ready is held low in an open subpath while the output ring holds 448
-words or more, and while the round caps of an earlier subpath still need more
-than 2 generator cycles. The output bank write precedes the word's appearance
-at out_data by the drain latency, which is at least 5 stk_clk cycles plus 3
-ras_clk cycles (102.9 ns) and at most one ras_clk cycle more, while the FIFO
-is empty.
+bound holds for every miter or bevel join of a solid subpath, whatever work of
+earlier subpaths is still in the pipeline, and for joins whose words wait for
+ring space. Closing joins are excluded. To keep the bound, in_ready is held
+low in an open solid subpath with miter or bevel joins in three cases: while
+the output ring holds 448 words or more, until the generator's sequencer has
+finished every earlier record that carries round arcs, dash pieces or square
+or round caps, and while the oldest segment or subpath end ahead has been in
+the pipeline for more than 18 cycles. Such a subpath is therefore accepted
+more slowly than the throughput table gives when it follows that kind of
+work. The output bank write
+precedes the word's appearance at out_data by the drain latency, which is at
+least 5 stk_clk cycles plus 3 ras_clk cycles (102.9 ns) and at most one
+ras_clk cycle more, while the FIFO is empty.
 
 7. Resets
 =========
