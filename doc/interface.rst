@@ -239,11 +239,10 @@ the output ring holds 448 words or more, until the generator's sequencer has
 finished every earlier record that carries round arcs, dash pieces or square
 or round caps, and while the oldest segment or subpath end ahead has been in
 the pipeline for more than 18 cycles. Such a subpath is therefore accepted
-more slowly than the throughput table gives when it follows that kind of
-work. The output bank write
-precedes the word's appearance at out_data by the drain latency, which is at
-least 5 stk_clk cycles plus 3 ras_clk cycles (102.9 ns) and at most one
-ras_clk cycle more, while the FIFO is empty.
+more slowly than the throughput table gives when it follows that kind of work.
+The output bank write precedes the word's appearance at out_data by the drain
+latency, which is at least 5 stk_clk cycles plus 3 ras_clk cycles (102.9 ns)
+and at most one ras_clk cycle more, while the FIFO is empty.
 
 7. Resets
 =========
