@@ -150,8 +150,9 @@ trunks_pins   := $(BUILD_DIR)/5_0_trunks_antenna_pins.txt
 trunks_state  := $(BUILD_DIR)/5_0_trunks_state.txt
 trunks_group_db := $(BUILD_DIR)/5_0_trunks_group.odb
 
-# At most three rounds of every group and a session that draws trunks again
-TRUNK_SESSIONS ?= 30
+# At most three rounds of every group and of one session for each trunk
+# drawn again
+TRUNK_SESSIONS ?= 80
 
 trunks: shift
 	$(STAGE) 5_0_trunks $(trunks_db) flow/route_trunks.tcl flow/trunk_wires.tcl $(SETTINGS) $(shift_db) -- \
