@@ -233,6 +233,15 @@ def case_joins():
         stream.config(MITER_LIMIT, limit)
         stream.subpath(points, path_end=True, pixels=False)
 
+    # round joins with a dot product within 16 of an arc table cosine, raw units
+    stream.style(join=2, cap=0)
+    stream.config(HALF_WIDTH, 0x0140)
+    for number, (dx, dy) in enumerate([(601, 221), (406, 495), (99, 632), (-503, 396),
+                                       (-610, 195), (-634, 88)]):
+        x = -28000 + 9000 * number
+        stream.subpath([(x, 20000), (x + 640, 20000), (x + 640 + dx, 20000 + dy)],
+                       path_end=True, pixels=False)
+
     # steady round joins and caps at seven widths, every third subpath closed
     turns = [40, -75, 120, -160, 90, -30, 150, -110]
     stream.style(join=2, cap=2)
@@ -278,6 +287,14 @@ def case_caps():
     stream.style(cap=0)
     stream.subpath(turns_to_points((-1500, 600), 0, [40, -40, 40, -40], 187.5), path_end=True)
     stream.strict = False
+
+    # A closed subpath behind eight wide round joins. Its first segment is
+    # taken in the cycle it arrives and the next ones queue behind it, so the
+    # closing miter needs the direction captured in that one cycle.
+    stream.style(join=2, cap=2)
+    stream.subpath(turns_to_points((-1500, -1200), 0, [120, -120] * 4, 187.5))
+    stream.style(join=0, cap=0)
+    stream.subpath([(-1500, 1200), (-1125, 1200), (-1125, 1575)], closed=True, path_end=True)
 
     stream.style(join=0, limit=4.0)
     stream.solid()
