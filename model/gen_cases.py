@@ -27,6 +27,7 @@ MARK_STEADY = 1
 MARK_ROUND = 2
 MARK_DASH = 3
 MARK_FILL = 4
+MARK_BUTT = 5
 
 
 def raw(value):
@@ -327,6 +328,21 @@ def case_caps():
         stream.subpath(placed(points, origin), path_end=last, pixels=False)
 
     steady_stretch(stream, 14, MARK_ROUND, subpath)
+
+    # Steady miter joins behind butt caps, with no settings inside the
+    # stretch. Six segments a subpath hide the read-back of each start, so
+    # the window must keep to its allowance.
+    stream.style(join=0, cap=0, limit=4.0)
+    stream.width(3.0)
+    turns = [35, -50, 70, -20, 55, -65]
+
+    def plain(phase, copy, last):
+        shift = phase % len(turns)
+        points = turns_to_points((0, 0), 40 * phase, (turns[shift:] + turns[:shift])[:5], 24)
+        origin = (-1500 + 400 * phase, 1200 + 150 * copy)
+        stream.subpath(placed(points, origin), path_end=last, pixels=False)
+
+    steady_stretch(stream, 6, MARK_BUTT, plain)
     return stream
 
 

@@ -58,6 +58,7 @@ module stk_tb;
   bit     measure_rate;
   bit     measure_round;
   bit     measure_dash;
+  bit     measure_butt;
 
   // ==========================================================================
   // Design under test
@@ -521,6 +522,7 @@ module stk_tb;
   localparam integer MARK_ROUND  = 2;
   localparam integer MARK_DASH   = 3;
   localparam integer MARK_FILL   = 4;
+  localparam integer MARK_BUTT   = 5;
 
   reg [3:0] beat_mark      [0:MAX_BEATS-1];
   reg [1:0] beat_segments  [0:MAX_BEATS-1];
@@ -691,9 +693,10 @@ module stk_tb;
 
   // The window is the run of beats that the case marks, timed from the
   // acceptance of the steady beat before it. Its excess over the allowance
-  // is shared out over the window's round items or dash boundaries.
+  // is shared out over the window's round items, dash boundaries or subpath
+  // starts, and any excess at all fails the run.
   task automatic report_window(input integer mark, input string figure, input string unit);
-    integer first, last, budget, items, rounds, crossings;
+    integer first, last, budget, items, rounds, crossings, starts;
     longint cycles;
     real    excess;
 
@@ -713,6 +716,7 @@ module stk_tb;
     budget = 0;
     rounds = 0;
     crossings = 0;
+    starts = 0;
     for (integer i = first; i <= last; i++) begin
       if (beat_mark[i] != mark) begin
         fail($sformatf("the %s window of %s is broken at beat %0d, so %s is not measured", unit, case_name, i, figure));
@@ -721,8 +725,14 @@ module stk_tb;
       budget = budget + beat_budget[i];
       rounds = rounds + beat_rounds[i];
       crossings = crossings + beat_crossings[i];
+      if (!is_config(beats[i]) && beats[i][46])
+        starts = starts + 1;
     end
-    items = (mark == MARK_ROUND) ? rounds : crossings;
+    case (mark)
+      MARK_ROUND: items = rounds;
+      MARK_DASH:  items = crossings;
+      default:    items = starts;
+    endcase
     if (items == 0) begin
       fail($sformatf("the window of %s holds no %s, so %s is not measured", case_name, unit, figure));
       return;
@@ -736,9 +746,12 @@ module stk_tb;
 
     cycles = accept_cycle[last] - accept_cycle[first - 1];
     excess = real'(cycles - budget) / items;
-    $display("%s window: beats %0d to %0d, %0d cycles against an allowance of %0d (ROTATORS %0d), %0d round items, %0d dash boundaries",
-             unit, first, last, cycles, budget, rotators, rounds, crossings);
+    $display("%s window: beats %0d to %0d, %0d cycles against an allowance of %0d (ROTATORS %0d), %0d round items, %0d dash boundaries, %0d subpath starts",
+             unit, first, last, cycles, budget, rotators, rounds, crossings, starts);
     $display("FIGURE %s %0.3f", figure, excess);
+    if (cycles > budget)
+      fail($sformatf("the %s window of %s took %0d cycles, %0d more than its allowance",
+                     unit, case_name, cycles, cycles - budget));
   endtask
 
   // ==========================================================================
@@ -852,6 +865,8 @@ module stk_tb;
       report_window(MARK_ROUND, "round_cycles_excess", "round item");
     if (measure_dash)
       report_window(MARK_DASH, "dash_cycles_excess", "dash boundary");
+    if (measure_butt)
+      report_window(MARK_BUTT, "butt_cycles_excess", "subpath start");
   endtask
 
   // ==========================================================================
@@ -1202,10 +1217,11 @@ module stk_tb;
     measure_rate = 1'b0;
     measure_round = 1'b0;
     measure_dash = 1'b0;
+    measure_butt = 1'b0;
     case (test_name)
       "workload": measure_rate = 1'b1;
       "joins":    measure_round = 1'b1;
-      "caps":     measure_round = 1'b1;
+      "caps":     begin measure_round = 1'b1; measure_butt = 1'b1; end
       "dashes":   begin in_stall_pct = 20; out_stall_pct = 20; measure_latency = 1'b0; measure_dash = 1'b1; end
       "config":   in_stall_pct = 25;
       "short":    ;
