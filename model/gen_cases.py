@@ -289,9 +289,7 @@ def case_caps():
     stream.subpath(turns_to_points((-1500, 600), 0, [40, -40, 40, -40], 187.5), path_end=True)
     stream.strict = False
 
-    # A closed subpath behind eight wide round joins. Its first segment is
-    # taken in the cycle it arrives and the next ones queue behind it, so the
-    # closing miter needs the direction captured in that one cycle.
+    # a closed miter triangle behind eight wide round joins
     stream.style(join=2, cap=2)
     stream.subpath(turns_to_points((-1500, -1200), 0, [120, -120] * 4, 187.5))
     stream.style(join=0, cap=0)
@@ -383,6 +381,22 @@ def case_dashes():
     stream.subpath([(0, 700), (100, 700), (100, 800)], closed=True, path_end=True)
     stream.solid()
     stream.subpath([(0, 900), (100, 900)], path_end=True)
+
+    # Closed triangles behind open subpaths of round joins, with 24 amounts of
+    # arc work ahead. A dash longer than the triangle leaves its segments
+    # whole, and a dashed subpath is not held back behind the arcs, so its
+    # first segment is often taken in the cycle it reaches the generator. The
+    # closing miter still needs that segment's direction.
+    stream.dashes([800, 8])
+    for number in range(24):
+        stream.style(join=2)
+        stream.width([6.0, 12.0, 24.0, 48.0][number // 6])
+        points = turns_to_points((-1500 + 120 * number, -1500), 15 * number, [120, -120] * 4, 60)
+        stream.subpath(points[:4 + number % 6])
+        stream.style(join=0)
+        stream.width(2.0)
+        points = turns_to_points((-1500 + 120 * number, -1000), 17 * number + 5, [120, 120], 30)
+        stream.subpath(points[:3], closed=True, path_end=(number % 3 == 2))
 
     # steady dashes across vertices, miter and bevel joins, every fourth
     # subpath closed
