@@ -484,6 +484,7 @@ module stk_dash_walker (
     reg                    out_valid;
     reg                    out_write;
     reg                    out_read;
+    reg                    out_read_vector;
     reg [OUTPUT_BITS-1:0]  out_entry_0;
     reg [OUTPUT_BITS-1:0]  out_entry_1;
 
@@ -494,15 +495,18 @@ module stk_dash_walker (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_valid <= 1'b0;
-            out_full  <= 1'b0;
-            out_write <= 1'b0;
-            out_read  <= 1'b0;
+            out_valid       <= 1'b0;
+            out_full        <= 1'b0;
+            out_write       <= 1'b0;
+            out_read        <= 1'b0;
+            out_read_vector <= 1'b0;
         end else begin
             if (push)
                 out_write <= ~out_write;
-            if (pop)
-                out_read <= ~out_read;
+            if (pop) begin
+                out_read        <= ~out_read;
+                out_read_vector <= ~out_read_vector;
+            end
             if (push & ~pop) begin
                 out_valid <= 1'b1;
                 out_full  <= out_valid;
@@ -520,7 +524,11 @@ module stk_dash_walker (
             out_entry_1 <= result;
     end
 
-    wire [OUTPUT_BITS-1:0] out_data = out_read ? out_entry_1 : out_entry_0;
+    // The segment vector is read through its own copy of the pointer, which
+    // keeps its 34 selects off the pointer that feeds the generator's normal
+    // products
+    wire [OUTPUT_BITS-1:0] out_data   = out_read ? out_entry_1 : out_entry_0;
+    wire [OUTPUT_BITS-1:0] out_vector = out_read_vector ? out_entry_1 : out_entry_0;
 
     // ------------------------------------------------------------------------
     // Output fields
@@ -529,7 +537,9 @@ module stk_dash_walker (
     wire [63:0] out_payload;
 
     assign {kg_kind, kg_parity, kg_closing, kg_first, kg_piece_start, kg_piece_end,
-            out_payload, kg_dy, kg_dx, kg_ny, kg_nx} = out_data;
+            out_payload} = out_data[OUTPUT_BITS-1:66];
+    assign {kg_dy, kg_dx} = out_vector[65:32];
+    assign {kg_ny, kg_nx} = out_data[31:0];
 
     assign kg_valid    = out_valid;
     assign kg_x0       = out_payload[15:0];

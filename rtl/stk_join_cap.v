@@ -407,6 +407,19 @@ module stk_join_cap #(
     wire [28:0] wn_x_full = {s1_ox_high, 8'd0} + {{7{s1_ox_low[21]}}, s1_ox_low};
     wire [28:0] wn_y_full = {s1_oy_high, 8'd0} + {{7{s1_oy_low[21]}}, s1_oy_low};
 
+    // The previous segment's w * n is still in stage 2 when this record
+    // loads, or it has already moved to last_wn, so n' - n for the edges is
+    // taken here and stage 3 is left with the multiply alone.
+    reg  [28:0] last_wn_x;
+    reg  [28:0] last_wn_y;
+    wire        wn_ahead      = s2_valid & s2_segment;
+    wire [28:0] before_wn_x   = wn_ahead ? s2_wn_x : last_wn_x;
+    wire [28:0] before_wn_y   = wn_ahead ? s2_wn_y : last_wn_y;
+    wire [29:0] spread_x_full = {s1_ox_high[20], s1_ox_high, 8'd0} + {{8{s1_ox_low[21]}}, s1_ox_low} -
+                                {before_wn_x[28], before_wn_x};
+    wire [29:0] spread_y_full = {s1_oy_high[20], s1_oy_high, 8'd0} + {{8{s1_oy_low[21]}}, s1_oy_low} -
+                                {before_wn_y[28], before_wn_y};
+
     // squared sub-segment length, the first sub-segment's for an end record
     wire [26:0] span = s1_extent_x * s1_extent_x + s1_extent_y * s1_extent_y;
     reg  [26:0] first_span;
@@ -444,6 +457,8 @@ module stk_join_cap #(
     reg signed [28:0] s2_wn_y;
     reg signed [33:0] s2_cross_ab;
     reg signed [33:0] s2_cross_ba;
+    reg signed [19:0] s2_spread_x;
+    reg signed [19:0] s2_spread_y;
     reg signed [16:0] s2_va_x;
     reg signed [16:0] s2_va_y;
     reg signed [16:0] s2_vb_x;
@@ -486,6 +501,8 @@ module stk_join_cap #(
             s2_wn_y           <= wn_y_full;
             s2_cross_ab       <= edge_cross_ab;
             s2_cross_ba       <= edge_cross_ba;
+            s2_spread_x       <= spread_x_full[29:10];
+            s2_spread_y       <= spread_y_full[29:10];
             s2_va_x           <= s1_va_x;
             s2_va_y           <= s1_va_y;
             s2_vb_x           <= s1_vb_x;
@@ -517,8 +534,10 @@ module stk_join_cap #(
     // c = cross product of the segment directions, normalized for the seed.
     // A miter on the edges is at least 7 degrees short of a reversal, so
     // |c| >= 2^26 and cz <= 6 there.
+    // |c| is picked from both differences, to keep a negation off the seed path
     wire [33:0] c_full      = s2_cross_ab - s2_cross_ba;
-    wire [32:0] c_magnitude = c_full[33] ? -c_full[32:0] : c_full[32:0];
+    wire [32:0] c_reverse   = s2_cross_ba[32:0] - s2_cross_ab[32:0];
+    wire [32:0] c_magnitude = c_full[33] ? c_reverse : c_full[32:0];
 
     wire [6:0] c_top = c_magnitude[32:26];
     reg  [2:0] c_zeros;
@@ -549,11 +568,8 @@ module stk_join_cap #(
     );
 
     // w * n of the previous sub-segment is kept as it leaves stage 2. It
-    // gives that sub-segment's offset, and w * (n' - n) is formed as the
-    // difference of the two products, which is the same integer.
-    reg [28:0] last_wn_x;
-    reg [28:0] last_wn_y;
-
+    // gives that sub-segment's offset, and w * (n + n') is formed as the
+    // sum of the two products, which is the same integer.
     always @(posedge clk) begin
         if (s3_load & s2_valid & s2_segment) begin
             last_wn_x <= s2_wn_x;
@@ -561,12 +577,8 @@ module stk_join_cap #(
         end
     end
 
-    wire [28:0]        ux_full       = last_wn_x + s2_wn_x;
-    wire [28:0]        uy_full       = last_wn_y + s2_wn_y;
-    wire [29:0]        spread_x_full = {s2_wn_x[28], s2_wn_x} - {last_wn_x[28], last_wn_x};
-    wire [29:0]        spread_y_full = {s2_wn_y[28], s2_wn_y} - {last_wn_y[28], last_wn_y};
-    wire signed [19:0] spread_x      = spread_x_full[29:10];
-    wire signed [19:0] spread_y      = spread_y_full[29:10];
+    wire [28:0] ux_full = last_wn_x + s2_wn_x;
+    wire [28:0] uy_full = last_wn_y + s2_wn_y;
 
     // inner reach h = (w * |cross >>> 14|) >> 14
     wire [18:0] sine       = s2_cross[18] ? -s2_cross : s2_cross;
@@ -603,8 +615,7 @@ module stk_join_cap #(
     reg               s3_a_shift;
     reg [2:0]         s3_c_zeros;
     reg               s3_c_negative;
-    reg signed [36:0] s3_spread_ab;
-    reg signed [36:0] s3_spread_ba;
+    reg signed [36:0] s3_spread;
     reg signed [14:0] s3_oa_x;
     reg signed [14:0] s3_oa_y;
     reg signed [14:0] s3_ob_x;
@@ -647,8 +658,7 @@ module stk_join_cap #(
             s3_a_shift     <= a_shift;
             s3_c_zeros     <= c_zeros;
             s3_c_negative  <= c_full[33];
-            s3_spread_ab   <= spread_x * s2_vb_y;
-            s3_spread_ba   <= spread_y * s2_vb_x;
+            s3_spread      <= s2_spread_x * s2_vb_y - s2_spread_y * s2_vb_x;
             s3_oa_x        <= oa_x_full[28:14];
             s3_oa_y        <= oa_y_full[28:14];
             s3_ob_x        <= ob_x_full[28:14];
@@ -664,9 +674,7 @@ module stk_join_cap #(
 
     // nt = ((c < 0 ? -g : g) << cz) >>> 18 on the edges, which fits in 22
     // bits there, or 2^(16 + z) on the bisector
-    wire [36:0] spread_full    = s3_spread_ab - s3_spread_ba;
-    wire [37:0] spread_signed  = s3_c_negative ? -{spread_full[36], spread_full}
-                                               : {spread_full[36], spread_full};
+    wire [37:0] spread_signed  = s3_c_negative ? -{s3_spread[36], s3_spread} : {s3_spread[36], s3_spread};
     wire [39:0] spread_shifted = {{2{spread_signed[37]}}, spread_signed} << s3_c_zeros;
     wire [21:0] ratio          = s3_edges ? spread_shifted[39:18] : {4'd0, s3_a_shift, ~s3_a_shift, 16'd0};
 
@@ -1635,8 +1643,9 @@ module stk_join_cap #(
         end
     end
 
-    wire signed [14:0] q_high = b1_q[22:8];
-    wire signed [8:0]  q_low  = {1'b0, b1_q[7:0]};
+    // q splits 12 and 11 bits, so both partial products have the same depth
+    wire signed [11:0] q_high = b1_q[22:11];
+    wire signed [11:0] q_low  = {1'b0, b1_q[10:0]};
 
     reg               b2_valid;
     reg [2:0]         b2_count;
@@ -1654,10 +1663,10 @@ module stk_join_cap #(
     reg signed [14:0] b2_minus_oa_y;
     reg signed [14:0] b2_minus_ob_x;
     reg signed [14:0] b2_minus_ob_y;
-    reg signed [31:0] b2_tx_high;
-    reg signed [25:0] b2_tx_low;
-    reg signed [31:0] b2_ty_high;
-    reg signed [25:0] b2_ty_low;
+    reg signed [28:0] b2_tx_high;
+    reg signed [28:0] b2_tx_low;
+    reg signed [28:0] b2_ty_high;
+    reg signed [28:0] b2_ty_low;
     reg               b2_edges;
     reg               b2_left;
 
@@ -1700,8 +1709,8 @@ module stk_join_cap #(
     // ------------------------------------------------------------------------
 
     // t = (q * d + 2^17) >>> 18, rounded to nearest
-    wire [39:0] tx_full = {b2_tx_high, 8'd0} + {{14{b2_tx_low[25]}}, b2_tx_low} + 40'h0_0002_0000;
-    wire [39:0] ty_full = {b2_ty_high, 8'd0} + {{14{b2_ty_low[25]}}, b2_ty_low} + 40'h0_0002_0000;
+    wire [39:0] tx_full = {b2_tx_high, 11'd0} + {{11{b2_tx_low[28]}}, b2_tx_low} + 40'h0_0002_0000;
+    wire [39:0] ty_full = {b2_ty_high, 11'd0} + {{11{b2_ty_low[28]}}, b2_ty_low} + 40'h0_0002_0000;
     wire [23:0] tx_along = {{2{tx_full[39]}}, tx_full[39:18]};
     wire [23:0] ty_along = {{2{ty_full[39]}}, ty_full[39:18]};
 
