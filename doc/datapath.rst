@@ -428,8 +428,10 @@ Field               Width   Kinds        Meaning
 ==================  ======  ===========  ====================================================
 x0, y0              16, 16  segment      start point P (S12.4)
 x1, y1              16, 16  segment      end point Q (S12.4)
-dx, dy              17, 17  segment      Q - P of the whole segment (window writer and
-                                         dash walker streams)
+dx, dy              17, 17  seg., end    Q - P of the whole segment (window writer and
+                                         dash walker streams). An end record on the
+                                         dash walker stream carries the vector of its
+                                         subpath's first segment.
 nx, ny              16, 16  segment      unit left normal, S1.14 (after the direction unit)
 length              17      segment      segment length, U13.4 (direction unit stream only)
 parity              1       seg., end    subpath parity (bank select)

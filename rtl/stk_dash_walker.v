@@ -493,6 +493,15 @@ module stk_dash_walker (
     wire [OUTPUT_BITS-1:0] result     = split_push ? split_record : bypass_record;
     wire                   pop        = out_valid & kg_ready;
 
+    // An end record carries the vector of its subpath's first segment, which
+    // the generator takes for the closing join
+    reg  [33:0]            first_vector;
+    wire [1:0]             result_kind  = result[OUTPUT_BITS-1 -: 2];
+    wire                   result_first = result[OUTPUT_BITS-5];
+    wire [OUTPUT_BITS-1:0] stored       = {result[OUTPUT_BITS-1:66],
+                                           (result_kind == KIND_END) ? first_vector : result[65:32],
+                                           result[31:0]};
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid       <= 1'b0;
@@ -519,9 +528,11 @@ module stk_dash_walker (
 
     always @(posedge clk) begin
         if (push & ~out_write)
-            out_entry_0 <= result;
+            out_entry_0 <= stored;
         if (push & out_write)
-            out_entry_1 <= result;
+            out_entry_1 <= stored;
+        if (push & (result_kind == KIND_SEGMENT) & result_first)
+            first_vector <= result[65:32];
     end
 
     // The segment vector is read through its own copy of the pointer, which

@@ -252,8 +252,6 @@ module stk_join_cap #(
 
     reg [16:0] last_direction_x;
     reg [16:0] last_direction_y;
-    reg [16:0] first_direction_x;
-    reg [16:0] first_direction_y;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -271,10 +269,6 @@ module stk_join_cap #(
             last_y  <= kg_y1;
             last_direction_x <= direction_x;
             last_direction_y <= direction_y;
-        end
-        if (take & (kg_kind == KIND_SEGMENT) & kg_first) begin
-            first_direction_x <= direction_x;
-            first_direction_y <= direction_y;
         end
     end
 
@@ -383,8 +377,8 @@ module stk_join_cap #(
             s1_oy_low      <= width * nb_y_low;
             s1_va_x        <= last_direction_x;
             s1_va_y        <= last_direction_y;
-            s1_vb_x        <= is_segment ? direction_x : first_direction_x;
-            s1_vb_y        <= is_segment ? direction_y : first_direction_y;
+            s1_vb_x        <= direction_x;
+            s1_vb_y        <= direction_y;
         end
     end
 
