@@ -150,8 +150,8 @@ trunks_pins   := $(BUILD_DIR)/5_0_trunks_antenna_pins.txt
 trunks_state  := $(BUILD_DIR)/5_0_trunks_state.txt
 trunks_group_db := $(BUILD_DIR)/5_0_trunks_group.odb
 
-# At most three rounds of every group and of one session for each trunk
-# drawn again
+# At most three rounds of every group and of the sessions that draw trunks
+# again
 TRUNK_SESSIONS ?= 80
 
 trunks: shift

@@ -319,7 +319,7 @@ proc wire_holes {nets} {
 # Obstructions on met1 to met3 over the die less the windows of NETS and the
 # wires of ROUTED, over the pins of other nets inside the windows, and over
 # the pins of LATER on met3 and met4
-proc block_lower_layers {nets routed later halo redraw} {
+proc block_lower_layers {nets routed later halo} {
     global window_split_distance window_split_strip
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
@@ -506,26 +506,6 @@ proc block_lower_layers {nets routed later halo redraw} {
         incr guarded_shapes
     }
     utl::report "Met5 shapes of the trunks routed already guarded by [expr {$strap_room / double($dbu)}] um: $guarded_shapes"
-
-    # A trunk drawn again beside a routed one gets the same guard on met4,
-    # half the difference between the trunk rule's width (0.6 um) and the
-    # layer's default (0.3 um): in run r26 two trunks drawn again came back
-    # 0.03 um apart on met4 (clk_stk_s2_24_net and jg_cfg_clk), where the
-    # spacing is 0.3 um, and no later round draws a trunk again.
-    if {$redraw} {
-        set met4_room [expr {int(0.15 * $dbu)}]
-        set guarded_shapes 0
-        foreach shape [trunk_layer_shapes $routed] {
-            lassign $shape layer sx0 sy0 sx1 sy1
-            if {[$layer getName] ne "met4"} {
-                continue
-            }
-            lappend obstructions [odb::dbObstruction_create $block $layer \
-                [expr {$sx0 - $met4_room}] [expr {$sy0 - $met4_room}] [expr {$sx1 + $met4_room}] [expr {$sy1 + $met4_room}]]
-            incr guarded_shapes
-        }
-        utl::report "Met4 shapes of the trunks routed already guarded by [expr {$met4_room / double($dbu)}] um: $guarded_shapes"
-    }
 
     dict for {name guard} $guarded {
         lassign $guard layers boxes
@@ -962,14 +942,13 @@ if {$group == 1} {
 # later groups' pins) left the first group with six shorts to the met4
 # straps and 42 violations against the guards instead.
 #
-# The trunks drawn again are drawn one in each session, with every other
-# trunk routed: in run r23 the 14 trunks drawn again in one session rose
-# through each other's pin windows, and left 15 shapes on met1 to met3
-# beyond 2.0 um of their own pins (trunk figure 99.96%), all on trunks drawn
-# again (clk_stk_s0_5_net rose through the window of the output pin of its
-# load clk_stk_s1_9), and in run r26 two trunks drawn again in one session
-# came back 0.03 um apart on met4 (clk_stk_s2_24_net and jg_cfg_clk). The
-# first of these sessions takes away the wires of all of them.
+# The trunks drawn again are drawn in groups of their own, a session each,
+# as the first drawing is: in run r23 the 14 trunks drawn again in one
+# session rose through each other's pin windows, and left 15 shapes on met1
+# to met3 beyond 2.0 um of their own pins (trunk figure 99.96%), all on
+# trunks drawn again (clk_stk_s0_5_net rose through the window of the
+# output pin of its load clk_stk_s1_9). The first of these sessions takes
+# away the wires of all of them.
 set redraw [dict get $state redraw]
 if {$group <= [llength $groups]} {
     set group_names [lindex $groups [expr {$group - 1}]]
@@ -1013,7 +992,7 @@ set later_nets {}
 foreach name $later_names {
     lappend later_nets [$block findNet $name]
 }
-set obstructions [block_lower_layers $group_nets $routed_nets $later_nets $window [expr {$group > [llength $groups]}]]
+set obstructions [block_lower_layers $group_nets $routed_nets $later_nets $window]
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_min_layer-$clock_max_layer -clock $clock_min_layer-$clock_max_layer
@@ -1160,10 +1139,7 @@ if {$group == [llength $groups] && [llength [dict get $state redraw]]} {
     foreach name [dict get $state redraw] {
         lappend redraw_nets [$block findNet $name]
     }
-    set redraw_groups {}
-    foreach net $redraw_nets {
-        lappend redraw_groups [list [$net getName]]
-    }
+    set redraw_groups [trunk_groups $redraw_nets $window [expr {int($trunk_group_distance * $dbu)}]]
     dict set state redraw_groups $redraw_groups
     set sizes {}
     foreach nets $redraw_groups {
