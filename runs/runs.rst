@@ -11,64 +11,68 @@ with the aging derate and uncertainty (setup) and at ff_n40C_1v95 (hold), in
 ns, with ideal clocks. Overflow and DRC count are given once a run reaches
 global and detailed routing.
 
-=====  ============  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
-Run    Commit        Stage reached       WNS         TNS          Hold    Overflow  DRC    Core (um)           Record
-=====  ============  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
-p0     b86f9b0       placement           -11.66      -21,764      +0.359  n/a       n/a    3027.7 x 2018.2     r02_place.rst
-r01    582fdf5       synthesis           n/a         n/a          n/a     n/a       n/a    95,024 cells        r01_synthesis.rst
-r02    582fdf5       placement           -6.992      -10,648      +0.306  n/a       n/a    3011.2 x 2007.4     r02_place.rst
-r03    170e2e2       placement           -4.067      -1,356       +0.324  n/a       n/a    3015.3 x 2010.1     r03_place.rst
-r04    2c0e2ca       placement           -0.340      -0.759       +0.169  n/a       n/a    3039.7 x 2026.4     r04_place.rst
-r05    575e8c6       GDS                 -1.321 (1)  -172.7 (1)   +0.060  544       285    3039.7 x 2026.4     r05_route.rst
-r05s   9226a30       sign-off of r05     -0.342 (2)  -5.15 (2)    -6.362  n/a       127    3039.7 x 2026.4     r05_signoff.rst
-r06    87029b1       detailed routing    -1.272 (1)  -137.9 (1)   +0.008  829       24     3039.7 x 2026.4     r06_route.rst
-r06s   e61da98 (3)   sign-off of r06     -0.831 (2)  -5.615 (2)   -2.166  n/a       8      3039.7 x 2026.4     r06_signoff.rst
-r07    51affbf       GDS                 -3.212 (4)  -60.78 (4)   +0.056  829       14     3039.7 x 2026.4     r07_route.rst
-r07s   51affbf       sign-off of r07     -3.244 (2)  -61.86 (2)   -2.204  n/a       22     3039.7 x 2026.4     r07_route.rst
-r08    def92d1       GDS                 +0.146 (4)  0 (4)        +0.005  703       4      3039.7 x 2026.4     r08_route.rst
-r08s   def92d1       sign-off of r08     +0.159 (2)  0 (2)        +0.005  n/a       16     3039.7 x 2026.4     r08_route.rst
-r09    921e520       GDS                 +0.122 (4)  0 (4)        +0.041  703 (5)   4      3039.7 x 2026.4     r09_eco.rst
-r09s   921e520       sign-off of r09     +0.149 (2)  0 (2)        +0.030  n/a       1      3039.7 x 2026.4     r09_eco.rst
-r10a   0e332d4       detailed routing    -0.727 (6)  -5.485 (6)   +0.080  703       224    3039.7 x 2026.4     r10_fix.rst
-r10    9205b03       GDS                 -0.098 (4)  -0.098 (4)   +0.025  703 (7)   5      3039.7 x 2026.4     r10_fix.rst
-r11    0ae165e       GDS                 +0.041 (4)  0 (4)        +0.058  703       1      3039.7 x 2026.4     r11_route.rst
-r11s   0ae165e       sign-off of r11     +0.041 (2)  0 (2)        +0.025  n/a       3      3039.7 x 2026.4     r11_route.rst
-r11b   7f16a4c (8)   sign-off of r11     +0.041 (2)  0 (2)        +0.025  n/a       3      3039.7 x 2026.4     r11_route.rst
-r12    681ec18       GDS                 +0.121 (4)  0 (4)        +0.058  703 (9)   0      3039.7 x 2026.4     r12_fix.rst
-r12s   681ec18       sign-off of r12     +0.121 (2)  0 (2)        +0.024  n/a       0      3039.7 x 2026.4     r12_fix.rst
-r13    681ec18 (10)  GDS (trial)         +0.104 (4)  0 (4)        +0.082  703 (9)   0      3039.7 x 2026.4     r12_fix.rst
-r14    681ec18 (10)  GDS (trial)         +0.120 (4)  0 (4)        +0.061  703 (9)   0      3039.7 x 2026.4     r12_fix.rst
-t15    ba517ce (11)  global routing      +0.04 (12)  n/a          +0.10   207       n/a    3039.7 x 2026.4     r15_clock.rst
-r15a   ba517ce (13)  trunk routing       -0.23 (12)  n/a          +0.10   n/a       0      3047.9 x 2031.8     r15_clock.rst
-r15b   5aff454 (14)  global routing      -0.09 (12)  n/a          +0.10   n/a       1      3047.9 x 2031.8     r15_clock.rst
-r15    52de33c (15)  detailed routing    -2.52 (16)  -33.71 (16)  +0.100  0         1      3039.7 x 2026.4     r15_clock.rst
-r15c   53b71c1 (17)  global routing      -0.64 (16)  -25.9 (16)   +0.101  0         6      3039.7 x 2026.4     r15_clock.rst
-r15d   (18)          detailed routing    -0.78 (19)  -34.05 (19)  +0.101  0         6      3039.7 x 2026.4     r16_route.rst
-t16a   (18)          trunk routing       n/a         n/a          n/a     n/a       2      3039.7 x 2026.4     r16_route.rst
-t16b   (18)          detailed routing    n/a         n/a          n/a     0         n/a    3039.7 x 2026.4     r16_route.rst
-r16    da6c205 (20)  detailed routing    -0.70 (19)  -49.09 (19)  +0.100  0         2,258  3039.7 x 2026.4     r16_route.rst
-t16c   (21)          global routing      n/a         n/a          n/a     84        n/a    3039.7 x 2026.4     r16_route.rst
-t16d   (21)          detailed routing    n/a         n/a          n/a     0         5,977  3039.7 x 2026.4     r16_route.rst
-r17    5c996a0 (22)  detailed routing    -0.76 (19)  -40.08 (19)  +0.102  0         5      3039.7 x 2026.4     r17_route.rst
-r18    87ef34d (23)  final database      +0.108 (4)  0 (4)        +0.020  0         0      3039.7 x 2026.4     r18_route.rst
-r18p   87ef34d (26)  sign-off, in parts  PASS (2)    PASS (2)     PASS    n/a       63     3039.7 x 2026.4     r18_route.rst
-t18    c38df0c (24)  trunk routing       -0.72 (19)  -32.22 (19)  +0.102  0         5      3039.7 x 2026.4     r18_route.rst
-r19    c38df0c (25)  detailed routing    -0.72 (19)  -32.22 (19)  +0.102  0         61     3039.7 x 2026.4     r18_route.rst
-p20    4d9662f (27)  routing trial       n/a         n/a          n/a     n/a       0      3039.7 x 2026.4     r18_route.rst
-r20    14c2ecc (28)  final database      +0.080 (4)  0 (4)        +0.100  0         0      3039.7 x 2026.4     r20_route.rst
-r20s   01a85fa (29)  sign-off of r20     -0.232 (2)  -0.332 (2)   +0.054  n/a       2      3039.7 x 2026.4     r20_route.rst
-r21    b82d76e (30)  final database      -0.234 (4)  -0.930 (4)   +0.000  0         6      3039.7 x 2026.4     r22_route.rst
-r22    eeb0ca5 (31)  final database      -0.065 (4)  -0.065 (4)   +0.001  0         6      3039.7 x 2026.4     r22_route.rst
-p22    eeb0ca5 (32)  fourth fix round    -0.753 (4)  -7.878 (4)   +0.001  0         6      3039.7 x 2026.4     r22_route.rst
-t22    6c5039d (33)  tree stage          -0.54       -1.16        +0.10   n/a       n/a    3039.7 x 2026.4     r22_route.rst
-r22s   bf92c38 (34)  sign-off of r22     -0.065 (2)  -0.065 (2)   +0.001  n/a       7      3039.7 x 2026.4     r22_route.rst
-r23    a34a24f (35)  detailed routing    -0.63 (19)  -39.55 (19)  +0.11   0         6      3039.7 x 2026.4     r23_trunks.rst
-r24    2b4bd38 (36)  trunk routing       n/a         n/a          n/a     n/a       0      3039.7 x 2026.4     r23_trunks.rst
-r25    e24059e (37)  final database      +0.101 (4)  0 (4)        +0.040  0         0      3039.7 x 2026.4     r26_route.rst
-r25s   e24059e (38)  sign-off of r25     PASS (2)    PASS (2)     PASS    n/a       0      3039.7 x 2026.4     r26_route.rst
-r26    9a451a4 (39)  final database      +0.083 (4)  0 (4)        +0.100  0         0      3039.7 x 2026.4     r26_route.rst
-r26s   09e03d6 (40)  sign-off of r26     PASS (2)    PASS (2)     PASS    n/a       2      3039.7 x 2026.4     r26_route.rst
-=====  ============  ==================  ==========  ===========  ======  ========  =====  ==================  ==================
+=====  ============  ==================  ===========  ===========  ======  ========  =====  ==================  ==================
+Run    Commit        Stage reached       WNS          TNS          Hold    Overflow  DRC    Core (um)           Record
+=====  ============  ==================  ===========  ===========  ======  ========  =====  ==================  ==================
+p0     b86f9b0       placement           -11.66       -21,764      +0.359  n/a       n/a    3027.7 x 2018.2     r02_place.rst
+r01    582fdf5       synthesis           n/a          n/a          n/a     n/a       n/a    95,024 cells        r01_synthesis.rst
+r02    582fdf5       placement           -6.992       -10,648      +0.306  n/a       n/a    3011.2 x 2007.4     r02_place.rst
+r03    170e2e2       placement           -4.067       -1,356       +0.324  n/a       n/a    3015.3 x 2010.1     r03_place.rst
+r04    2c0e2ca       placement           -0.340       -0.759       +0.169  n/a       n/a    3039.7 x 2026.4     r04_place.rst
+r05    575e8c6       GDS                 -1.321 (1)   -172.7 (1)   +0.060  544       285    3039.7 x 2026.4     r05_route.rst
+r05s   9226a30       sign-off of r05     -0.342 (2)   -5.15 (2)    -6.362  n/a       127    3039.7 x 2026.4     r05_signoff.rst
+r06    87029b1       detailed routing    -1.272 (1)   -137.9 (1)   +0.008  829       24     3039.7 x 2026.4     r06_route.rst
+r06s   e61da98 (3)   sign-off of r06     -0.831 (2)   -5.615 (2)   -2.166  n/a       8      3039.7 x 2026.4     r06_signoff.rst
+r07    51affbf       GDS                 -3.212 (4)   -60.78 (4)   +0.056  829       14     3039.7 x 2026.4     r07_route.rst
+r07s   51affbf       sign-off of r07     -3.244 (2)   -61.86 (2)   -2.204  n/a       22     3039.7 x 2026.4     r07_route.rst
+r08    def92d1       GDS                 +0.146 (4)   0 (4)        +0.005  703       4      3039.7 x 2026.4     r08_route.rst
+r08s   def92d1       sign-off of r08     +0.159 (2)   0 (2)        +0.005  n/a       16     3039.7 x 2026.4     r08_route.rst
+r09    921e520       GDS                 +0.122 (4)   0 (4)        +0.041  703 (5)   4      3039.7 x 2026.4     r09_eco.rst
+r09s   921e520       sign-off of r09     +0.149 (2)   0 (2)        +0.030  n/a       1      3039.7 x 2026.4     r09_eco.rst
+r10a   0e332d4       detailed routing    -0.727 (6)   -5.485 (6)   +0.080  703       224    3039.7 x 2026.4     r10_fix.rst
+r10    9205b03       GDS                 -0.098 (4)   -0.098 (4)   +0.025  703 (7)   5      3039.7 x 2026.4     r10_fix.rst
+r11    0ae165e       GDS                 +0.041 (4)   0 (4)        +0.058  703       1      3039.7 x 2026.4     r11_route.rst
+r11s   0ae165e       sign-off of r11     +0.041 (2)   0 (2)        +0.025  n/a       3      3039.7 x 2026.4     r11_route.rst
+r11b   7f16a4c (8)   sign-off of r11     +0.041 (2)   0 (2)        +0.025  n/a       3      3039.7 x 2026.4     r11_route.rst
+r12    681ec18       GDS                 +0.121 (4)   0 (4)        +0.058  703 (9)   0      3039.7 x 2026.4     r12_fix.rst
+r12s   681ec18       sign-off of r12     +0.121 (2)   0 (2)        +0.024  n/a       0      3039.7 x 2026.4     r12_fix.rst
+r13    681ec18 (10)  GDS (trial)         +0.104 (4)   0 (4)        +0.082  703 (9)   0      3039.7 x 2026.4     r12_fix.rst
+r14    681ec18 (10)  GDS (trial)         +0.120 (4)   0 (4)        +0.061  703 (9)   0      3039.7 x 2026.4     r12_fix.rst
+t15    ba517ce (11)  global routing      +0.04 (12)   n/a          +0.10   207       n/a    3039.7 x 2026.4     r15_clock.rst
+r15a   ba517ce (13)  trunk routing       -0.23 (12)   n/a          +0.10   n/a       0      3047.9 x 2031.8     r15_clock.rst
+r15b   5aff454 (14)  global routing      -0.09 (12)   n/a          +0.10   n/a       1      3047.9 x 2031.8     r15_clock.rst
+r15    52de33c (15)  detailed routing    -2.52 (16)   -33.71 (16)  +0.100  0         1      3039.7 x 2026.4     r15_clock.rst
+r15c   53b71c1 (17)  global routing      -0.64 (16)   -25.9 (16)   +0.101  0         6      3039.7 x 2026.4     r15_clock.rst
+r15d   (18)          detailed routing    -0.78 (19)   -34.05 (19)  +0.101  0         6      3039.7 x 2026.4     r16_route.rst
+t16a   (18)          trunk routing       n/a          n/a          n/a     n/a       2      3039.7 x 2026.4     r16_route.rst
+t16b   (18)          detailed routing    n/a          n/a          n/a     0         n/a    3039.7 x 2026.4     r16_route.rst
+r16    da6c205 (20)  detailed routing    -0.70 (19)   -49.09 (19)  +0.100  0         2,258  3039.7 x 2026.4     r16_route.rst
+t16c   (21)          global routing      n/a          n/a          n/a     84        n/a    3039.7 x 2026.4     r16_route.rst
+t16d   (21)          detailed routing    n/a          n/a          n/a     0         5,977  3039.7 x 2026.4     r16_route.rst
+r17    5c996a0 (22)  detailed routing    -0.76 (19)   -40.08 (19)  +0.102  0         5      3039.7 x 2026.4     r17_route.rst
+r18    87ef34d (23)  final database      +0.108 (4)   0 (4)        +0.020  0         0      3039.7 x 2026.4     r18_route.rst
+r18p   87ef34d (26)  sign-off, in parts  PASS (2)     PASS (2)     PASS    n/a       63     3039.7 x 2026.4     r18_route.rst
+t18    c38df0c (24)  trunk routing       -0.72 (19)   -32.22 (19)  +0.102  0         5      3039.7 x 2026.4     r18_route.rst
+r19    c38df0c (25)  detailed routing    -0.72 (19)   -32.22 (19)  +0.102  0         61     3039.7 x 2026.4     r18_route.rst
+p20    4d9662f (27)  routing trial       n/a          n/a          n/a     n/a       0      3039.7 x 2026.4     r18_route.rst
+r20    14c2ecc (28)  final database      +0.080 (4)   0 (4)        +0.100  0         0      3039.7 x 2026.4     r20_route.rst
+r20s   01a85fa (29)  sign-off of r20     -0.232 (2)   -0.332 (2)   +0.054  n/a       2      3039.7 x 2026.4     r20_route.rst
+r21    b82d76e (30)  final database      -0.234 (4)   -0.930 (4)   +0.000  0         6      3039.7 x 2026.4     r22_route.rst
+r22    eeb0ca5 (31)  final database      -0.065 (4)   -0.065 (4)   +0.001  0         6      3039.7 x 2026.4     r22_route.rst
+p22    eeb0ca5 (32)  fourth fix round    -0.753 (4)   -7.878 (4)   +0.001  0         6      3039.7 x 2026.4     r22_route.rst
+t22    6c5039d (33)  tree stage          -0.54        -1.16        +0.10   n/a       n/a    3039.7 x 2026.4     r22_route.rst
+r22s   bf92c38 (34)  sign-off of r22     -0.065 (2)   -0.065 (2)   +0.001  n/a       7      3039.7 x 2026.4     r22_route.rst
+r23    a34a24f (35)  detailed routing    -0.63 (19)   -39.55 (19)  +0.11   0         6      3039.7 x 2026.4     r23_trunks.rst
+r24    2b4bd38 (36)  trunk routing       n/a          n/a          n/a     n/a       0      3039.7 x 2026.4     r23_trunks.rst
+r25    e24059e (37)  final database      +0.101 (4)   0 (4)        +0.040  0         0      3039.7 x 2026.4     r26_route.rst
+r25s   e24059e (38)  sign-off of r25     PASS (2)     PASS (2)     PASS    n/a       0      3039.7 x 2026.4     r26_route.rst
+r26    9a451a4 (39)  final database      +0.083 (4)   0 (4)        +0.100  0         0      3039.7 x 2026.4     r26_route.rst
+r26s   09e03d6 (40)  sign-off of r26     PASS (2)     PASS (2)     PASS    n/a       2      3039.7 x 2026.4     r26_route.rst
+r26r   a5252a3 (41)  antenna repair      +0.052 (42)  0 (42)       +0.098  0         n/a    3039.7 x 2026.4     r27_rebuild.rst
+r27    e992c78 (43)  trunk routing       -1.609 (42)  -111.8 (42)  +0.100  n/a       n/a    3039.7 x 2026.4     r27_rebuild.rst
+t27    b4dfed1 (44)  trunk routing       n/a          n/a          n/a     n/a       35     3039.7 x 2026.4     r27_rebuild.rst
+r28    a2be25b (45)  trunk routing       -0.580 (42)  -32.0 (42)   +0.100  n/a       n/a    3039.7 x 2026.4     r27_rebuild.rst
+=====  ============  ==================  ===========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
 picture of the latest placement is r06_place.png, and of the latest routing
@@ -234,3 +238,13 @@ and DRC count as for run r25. Note (40): run r26s is make signoff with
 --record on run r26's final database from the main checkout with its
 views committed (09e03d6); its DRC count is the sign-off routing check's
 (a met1 short to VPWR and a met4 spacing marker, both on trunks).
+Note (41): run r26r rebuilds run r26 from synthesis on a new machine
+(RTL of commit 787c396, flow of commit a5252a3) and repeats its figures
+through the trunk stage; it was lost with its machine in its antenna
+stage (runs/r27_rebuild.rst, sections 1 and 4). Note (42): slack of the
+tree stage (4_cts), on placement parasitics. Note (43): run r27 is the
+first build of the mended RTL, stopped in its trunk stage. Note (44):
+trial t27 runs the trunk stage of commit b4dfed1 on run r26r's trees; its
+DRC count is the trunk stage's router after its second round. Note (45):
+run r28 builds the RTL of commit 5433322 with the flow of commit a2be25b,
+and was lost with its machine in its trunk stage.

@@ -8,90 +8,89 @@ sky130hd block (sky130A PDK, sky130_fd_sc_hd cells) with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, built by the project's own Yosys and
 OpenROAD scripts.
 
-![Final layout, run r26](runs/r26_final.png)
+![Layout of run r26, the last complete layout](runs/r26_final.png)
 
-The block is **not signed off**. The last whole sign-off, run r26s (`make
-signoff SIGNOFF_FLAGS=--record` on run r26's layout, flow of commit
-9a451a4, views committed at 09e03d6; runs/r26_route.rst, section 4), reads
-SIGNOFF FAIL with 24 checks passed. Its slack and clocks checks failed only
-on pending rows that had nothing left under them (both pass now), and
-those rows are gone. The misses, each under its row in signoff/pending:
+The block is **not signed off**, and the RTL of this commit has **no
+complete layout yet**. The RTL changed after run r26 to mend three defects
+(each with a bench case that fails on the earlier RTL):
 
-- lvs and routing: one met1 short between VPWR and a clock trunk
-  (clk_u_ob_read_gate_u_icg_s0_1_net), and one met4 spacing marker between
-  two trunks 0.03 um apart; both are trunks that the trunk stage drew again
-  and left. No marker at an SRAM pin, no met5 marker.
-- drc: the same met4 place (1 m4.2).
-- electrical: 16 pins over 0.75 ns at ss_100C_1v60, worst 1.144 ns, on a
-  split buffer of the third fix round whose net is routed 1,990 um round
-  an SRAM for a 482 um span, and 0.786 ns on a clkbuf_4 with six diodes.
+- the output port kept transferring for up to three ras_clk edges after
+  stk_rst_n fell, and could send a word that the reset had overwritten
+  (commit 4932708: stk_rst_n clears the FIFO's read side at once);
+- miter tips lay up to 367 raw units from the exact tip at limit 16
+  (commits 3deb1b2, 4f69027, a20d796 and 5433322: past 90 degrees the tip
+  is the meeting point of the two bodies' outer edges);
+- joins behind a full output ring, round caps or round joins reached the
+  banks up to 225 cycles after their beat (commits c7bfda5, 9e742d3 and
+  15ca734: the window writer holds beats by the age of the records ahead).
 
-Slack passes in every mode and corner (setup +0.072 ns, hold +0.055 ns in
-sign-off), and the clocks check passes, the typical-corner clock slew
-included (run r22s: 150.68 ps at 19 pins). Power 144.0 mW and IR drop
-0.71% are estimates. Gate-level simulation, equivalence, the RTL match,
-crossings, mutants, goals, antenna and the rebuilt views pass.
+Run r27, the first layout run of the new RTL (before commit a20d796),
+placed at setup -2.377 ns and reached -1.609 ns after the clock trees, on
+the new miter logic (runs/r27_rebuild.rst, section 2), so it was stopped in
+its trunk stage. Run r28 built the RTL of commit 5433322, whose miter logic
+is split across the generator's stages without added latency: setup
+-0.735 ns placed and -0.580 ns after the clock trees. It was lost with its
+machine in its trunk stage (runs/r27_rebuild.rst, section 4). Run r29
+rebuilds commit a2be25b from synthesis in a build folder of its own; it
+was in synthesis when this commit landed. Its layout and a whole sign-off
+(`make signoff`) are the next work.
 
-Run r25s, the same trunk and fix flow on run r22's trees (branch
-trunk-redraw-groups, run in that branch's checkout), passed lvs, routing,
-drc, electrical and slack, and missed only the typical-corner clock slew
-(151.85 ps at 56 pins against 150 ps) on its clkbuf_8 leaves, which run
-r26's trees replace. A layout with run r26's trees and a trunk stage and
-fix rounds as clean as run r25's would pass every check of run r26s.
+The last whole sign-off, run r26s (`make signoff SIGNOFF_FLAGS=--record` on
+run r26's layout, RTL of commit 787c396, flow of commit 9a451a4, views of
+commit 09e03d6; runs/r26_route.rst, section 4), reads SIGNOFF FAIL with 24
+checks passed, and its figures describe that layout only. Its misses stand
+in signoff/pending: lvs and routing (a trunk's met1 wire on the VPWR rail,
+two trunks 0.03 um apart on met4), drc (that met4 place) and electrical (a
+fix-round split buffer routed round an SRAM). The views in views/ are run
+r26's.
 
-Of the own checks on run r26's final database, scan shift, reset X, the
-clock tree (every clock network pin at most 0.35 ns at both corners in
-both modes, now on the flow's extraction of each corner), the floorplan
-and the context check (inputs within 4 ps, with buffers at the input pins)
-pass. The routing layer check reads 0 data nets above met4 and a trunk
-figure of 100.00% by length, but fails on the one met1 wire of the shorted
-trunk; the new detour check fails on the split buffer's net. The figures
-below name the run and commit that gave them.
+Run r26r rebuilt run r26 on a new machine from committed files and
+repeated its figures exactly through the trunk stage, the same three
+leftover trunks included (runs/r27_rebuild.rst, section 1).
 
 **RTL freeze** was declared at commit 89666ba; the RTL changed after it at
 commits c8ff521 and 79c19f5, each for a failing figure or check (the
-implementation review, doc/design_review.rst, section 3). The frozen
-outline, measured by run r06 and kept since: die 3100.40 x 2091.68 um (6.485
-mm2), core 3039.68 x 2026.40 um (6.160 mm2); utilization 48.2% at the
-floorplan with run r15's netlist.
+implementation review, doc/design_review.rst, section 3), and at the
+commits above. The frozen outline, measured by run r06 and kept since: die
+3100.40 x 2091.68 um (6.485 mm2), core 3039.68 x 2026.40 um (6.160 mm2).
 
 ## Targets and measured results
 
 Slack is at ss_100C_1v60 with the aging derate and uncertainty (setup) and at
 ff_n40C_1v95 (hold), in ns. Paths that touch the SRAMs rest on the
 typical-only SRAM views and are estimates. The design is flat, so the level's
-timing is the flat timing of the block. Run r26 (flow of commit 9a451a4,
-trees built again from run r22's placement) is the latest complete layout
-and run r26s its whole sign-off; run r25s (branch trunk-redraw-groups,
-commit e24059e, run r22's trees) and run r22s (commit eeb0ca5) are the ones
-before.
+timing is the flat timing of the block. Rows of the bench and the model are
+of this commit's RTL. Rows of the layout name their run: run r26 and its
+sign-off r26s are of the RTL before the mends above; runs r27 and r28 are of
+the new RTL and have no routed database.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup WNS, stk_clk, placed (ideal clocks) | >= -0.63 at placement | -0.560 (r12's placement: -0.349) | r15 3_place, 272a4b3 |
-| Setup and hold, clock trees built (placement parasitics) | >= 0 | setup -0.324, hold +0.098 | r15 4_cts, 272a4b3 |
-| Setup and hold, global-route parasitics, after repair | >= 0 | setup -0.715 (TNS -48.71), hold +0.102 (run r25: -0.696, +0.112; run r22: -0.77) | r26 5_1_grt, 9a451a4 |
-| Setup and hold, sign-off (every mode and corner) | >= 0 | every item passes: setup +0.072, hold +0.055 (run r22s: -0.065 on one path); an estimate where SRAM paths count | r26s, 9a451a4 |
-| Clock transition, every clock network pin, slow corner | <= 0.35 ns | every pin at most 0.35 ns at both corners in both modes on the flow's extraction of each corner (run r22 read that way: 15 pins at 0.363 ns; run r25: 15 at 0.356); sign-off's typical-corner clock slew passes (run r25s: 56 pins at up to 151.85 ps against 150) | r26 final database, 9a451a4; own check; r26s |
-| Clock insertion and skew, stk_clk, slow corner | not specified (aims: skew < 0.5 ns) | insertion 3.106 to 3.939 ns, skew 0.833 ns (run r22 on the same extraction: 0.740); ras_clk 3.308 to 3.730 ns, skew 0.422 ns; port-register skew passes in sign-off; trial t22 0.284 ns on the placement estimate, setup -0.54 | r26 final database, 9a451a4; own check; r26s; t22 |
-| Trunk wire on met4/met5 at double width | 100% | 100.00% by length, with one 2.4 um met1 wire of a trunk on the VPWR rail beyond 2 um of its pins (run r25: 100%, no shape off the rule; run r22: 99.97%) | r26 final database, 9a451a4; own check |
-| Data signals no higher than met4 | none above | 0 data nets above met4 (run r12's: 45 nets) | r26 final database, 9a451a4; own check |
-| Global-route overflow before detailed routing | 0 | 0 (207 in trial t15 with the macros off the gcell grid; 703 in run r11) | r20 to r26 5_1_grt |
-| Detailed routing violations | 0 | 0 after the ECO and every fix round; sign-off's routing check: 2 markers, both on trunks (a met1 short to VPWR, a met4 pair 0.03 um apart); run r25s: none | r26, r26s |
-| Antenna violations | 0 | 0 nets | r26s, 9a451a4 |
-| Kit DRC deck | 0 markers | 1 (m4.2, at the trunk pair); run r25s: none | r26s, 9a451a4 |
-| LVS | clean | 9 of 10: the trunk short to VPWR (run r25s: clean; the SRAMs black boxes) | r26s, 9a451a4 |
-| Slew and capacitance, ss_100C_1v60 | none over | 16 pins, worst 1.144 ns, on a fix-round split buffer's net routed 1,990 um round an SRAM, and a clkbuf_4 with six diodes at 0.786 ns (run r25s: none) | r26s, 9a451a4 |
-| Static IR drop | <= 3% per rail | 0.71% at worst, 12.7 mV (an estimate: SRAM power from Liberty only) | r26s, 9a451a4 |
-| Power (typical) | not specified | 144.0 mW, clock tree 34.2 mW (run r25s: 137.66 mW with clkbuf_8 leaves); an estimate | r26s, 9a451a4 |
-| Sustained throughput | 2 cycles per segment | 2.000 (2.583 with subpath starts and configuration beats) | bench workload, 79c19f5 |
-| Join latency | <= 24 cycles | 23 | bench workload, 79c19f5 |
-| Round join or cap | ceil(points / ROTATORS) extra cycles, no more | -0.184 cycles per item over that in the joins run, -0.400 in the caps run (ROTATORS = 1) | bench, 79c19f5 |
-| Dash boundary | 1 extra cycle, no more | -0.060 cycles per boundary over that | bench dashes, 79c19f5 |
-| Geometry of the strips | inside the exact stroke | 139 of 139 cases (2 overdraws before commit 79c19f5) | model/check_geometry.py, 79c19f5 |
+| Setup WNS, stk_clk, placed (ideal clocks) | >= -0.63 at placement | **miss** on the new RTL: -0.735 (TNS -58.2); run r26r, old RTL: -0.257 | r28 3_place, 5433322; r26r |
+| Setup and hold, clock trees built (placement parasitics) | >= 0 | **miss** on the new RTL: setup -0.580 (TNS -32.0), hold +0.100; run r26r: +0.052, +0.098 | r28 4_cts, 5433322; r26r |
+| Setup and hold, sign-off (every mode and corner) | >= 0 | not measured on the new RTL; run r26s (old RTL): setup +0.072, hold +0.055, an estimate where SRAM paths count | r26s, 9a451a4 |
+| Clock transition, every clock network pin, slow corner | <= 0.35 ns | not measured on the new RTL; run r26: every pin at most 0.35 ns at both corners in both modes (own check), sign-off's typical-corner slew passes | r26, 9a451a4; r26s |
+| Clock insertion and skew, stk_clk, slow corner | not specified (aims: skew < 0.5 ns) | run r26: insertion 3.106 to 3.939 ns, skew 0.833 ns (aim missed); ras_clk skew 0.422 ns | r26, 9a451a4; own check |
+| SRAM address and mask slew (addr0, addr1, wmask0), both corners and modes | <= 0.15 ns, the limit that the design keeps for them | not measured: the own check check_sram_slew needs a final database of the new RTL | none yet |
+| Trunk wire on met4/met5 at double width | 100% | run r26: 100.00% by length, one met1 wire of a trunk on the VPWR rail (own check fails) | r26, 9a451a4 |
+| Data signals no higher than met4 | none above | run r26: 0 data nets above met4 | r26, 9a451a4 |
+| Global-route overflow before detailed routing | 0 | run r26: 0 | r26 5_1_grt |
+| Detailed routing violations | 0 | run r26s: 2 markers, both on trunks | r26s, 9a451a4 |
+| Antenna violations | 0 | run r26s: 0 nets | r26s, 9a451a4 |
+| Kit DRC deck | 0 markers | run r26s: 1 (m4.2 at the trunk pair) | r26s, 9a451a4 |
+| LVS | clean | run r26s: the trunk short to VPWR | r26s, 9a451a4 |
+| Slew and capacitance, ss_100C_1v60 | none over | run r26s: 16 pins, worst 1.144 ns, on a fix-round split buffer's net routed round an SRAM (the split point is kept off the SRAMs since commit a5252a3) | r26s, 9a451a4 |
+| Static IR drop | <= 3% per rail | run r26s: 0.71% (an estimate) | r26s, 9a451a4 |
+| Power (typical) | not specified | run r26s: 144.0 mW (an estimate) | r26s, 9a451a4 |
+| Sustained throughput, each segment from the beat before it | 2 cycles per segment | 2.000 | bench workload, 5433322 |
+| Sustained workload, the whole workload run (goal bench_cycles_per_segment_overall) | <= 2.0 cycles per segment | **miss**: 2.583 (signoff/pending) | bench workload, 5433322 |
+| Join latency | <= 24 cycles | 23, also behind a full ring and behind round caps (strict joins of the joins and caps runs) | bench, 5433322 |
+| Round join or cap | ceil(K / min(ROTATORS, 2)) extra cycles, no more | -0.184 cycles per item over that in the joins run (ROTATORS = 1) | bench, 5433322 |
+| Dash boundary | 1 extra cycle, no more | -0.060 cycles per boundary over that | bench dashes, 5433322 |
+| Geometry of the strips | inside the exact stroke | 158 of 158 cases, joins near the miter limit included; worst tip error 9.47 raw units, worst distance outside the join 1.67 raw (the old arithmetic: 1,033.77) | model/check_geometry.py, 5433322 |
 | Round arc chord error | < 0.25 px | 0.207 px (model) | model/check_geometry.py |
-| Standard cells | about 36,000 (the locked plan: about 105,000, at most 210,000) | 107,000 synthesized, 102,449 logic cells, 8,772 flops (ROTATORS = 1) | r26s, 9a451a4 |
-| Die area | at most 6,485,100 um2 (frozen outline) | 3100.40 x 2091.68 um = 6,485,045 um2 | r26s, 9a451a4 |
+| Standard cells | about 36,000 (the locked plan: about 105,000, at most 210,000) | 130,787 synthesized (run r26: 107,008) | r28 synth, 5433322 |
+| Die area | at most 6,485,100 um2 (frozen outline) | 3100.40 x 2091.68 um = 6,485,045 um2 | frozen outline |
 
 ## What is closed and what is open
 
@@ -100,63 +99,40 @@ Closed:
 - The specification documents in doc/ (datasheet, interface, datapath,
   integration notes, review table with the implementation review).
 - The bit-exact reference model with its vectors, and the RTL of every
-  unit; the changes after RTL freeze are in commits c8ff521 and 79c19f5.
+  unit, with the three mends above.
 - The top-level testbench: all twelve runs pass on the RTL, line and branch
   coverage pass, and every drawn mutant is caught (`signoff run
-  signoff/stk.toml --only lock,design,bench,coverage,mutants`); the round
-  and dash cycle goals are met with exact figures. Gate-level simulation,
-  equivalence and the RTL match pass on run r26's netlist (r26s).
+  signoff/stk.toml --only lock,design,bench,coverage,mutants`). The old RTL
+  fails eleven of the twelve runs against the new vectors.
 - The model's geometry check passes every case.
-- Timing: sign-off's slack passes in every mode and corner (r26s, and
-  r25s before it).
-- Clock transition: every clock network pin of run r26's routed trees at
-  most 0.35 ns at both corners in both modes on the flow's extraction
-  (own check), and sign-off's typical-corner clock slew (r26s).
-- No data wire above met4, and global routing without overflow (runs r15 to
-  r26).
-- No antenna net, no SRAM input over the antenna ratio or the slew limit,
-  no marker at an SRAM pin and no met5 marker (runs r25s and r26s).
-- The context check of the views: every port group within 20 ps of the
-  flat timing at every corner (inputs within 4 ps since the ECO buffers
-  the input pins, e24059e).
-- Hand-off views of run r26's final database in views/ (Liberty for late
-  and early paths at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with the
-  derates, the reset pins' recovery arcs from the flat paths; abstract LEF
-  with antenna areas; resolved constraints of both modes), equal to the
-  rebuilt ones by sign-off's rebuilt check; netlists, GDS and parasitics
-  stay build products. runs/signoff.csv holds run r26s's figures.
 - Own checks written and seen to fail on bad inputs: scan shift simulation
   through all eight chains, four-state reset simulation, clock-tree slew,
   skew and insertion delay, trunk and signal layers, the floorplan and
   scan check, the block's models in a parent design, the trunk wire
   rewrite, the trunk spacing check with its notch search and notch fill,
-  and the detour check (`make check-own-bad`).
+  and the detour check (`make check-own-bad`). The new SRAM slew check
+  (scripts/check_sram_slew.tcl) has run only on an unplaced database; its
+  bad input (tests/cases/bad_sram_slew.py) waits for a routed database.
 
 Open (each is listed in signoff/pending):
 
-- Sign-off of run r26 (r26s): lvs and routing (a trunk's met1 wire shorted
-  to the VPWR rail, two trunks 0.03 um apart on met4), drc (that met4
-  place) and electrical (a fix-round split buffer whose net runs 1,990 um
-  round an SRAM, 1.144 ns; a clkbuf_4 with six diodes, 0.786 ns). Both
-  trunk cases are trunks that the trunk stage drew again and left (FLW-0063
-  in its log); run r25's trunk stage, on run r22's trees, left none.
-- Trunk figure: 100.00% by length on run r26's final database, but the
-  shorted trunk's met1 wire counts as one shape off the rule, so the own
-  check fails (run r25: passes).
-- Detours: the split point of a fix-round split buffer fell inside an SRAM
-  in runs r22 and r26, and the buffer's net was routed round the macro
-  (own check scripts/report_detours.tcl fails on run r26; passes on run
-  r25). Keeping the split point out of the macros is not written yet.
-- stk_clk skew 0.833 ns on run r26's trees against an aim of 0.5 ns, and
-  insertion 3.1 to 3.9 ns against an aim near 2 ns (datasheet section
-  7.1). Trial t22 balances the trees to 0.284 ns on the placement but
-  costs 0.54 ns of setup at the SRAM gates' enables.
-- The fix rounds repair on estimated parasitics and can lose more on the
-  reroute than they gain: a fourth round (trial p22) went from -0.065 to
-  -0.753 ns through a load split behind a clkbuf_2.
-- A weakness found by the bench: runs of subpaths under about six vertices
-  stay slower than the two-cycle segment rate (the parity busy loop), which
-  no figure of the specification measures.
+- A layout of the new RTL: timing after the clock trees (run r28: -0.580
+  ns), then routing and a whole sign-off.
+- Sign-off of run r26 (r26s, old RTL): lvs and routing, drc and electrical,
+  as above.
+- The trunk stage leaves trunks in a violation after drawing them again.
+  Drawing each trunk again in a session of its own (commit b4dfed1) did
+  worse on run r27's trees (runs/r27_rebuild.rst, section 3).
+- The goal bench_cycles_per_segment_overall: 2.583 against 2.0. A
+  miter_limit waits 23 cycles for its divider, and a schedule of the
+  workload with one beat taken a cycle and one segment issued per two
+  cycles gives 2.049 at best.
+- The SRAM address and mask slew against 0.15 ns on a final database.
+- stk_clk skew 0.833 ns on run r26's trees against an aim of 0.5 ns.
+- Weaknesses found by the bench: runs of subpaths under about six vertices
+  stay slower than the two-cycle segment rate, and a solid miter or bevel
+  subpath that follows round arcs, dash pieces or square or round caps is
+  held until that work is finished (interface specification, section 6).
 - Release 1.0 waits for a closed layout, rebuilt from a clean checkout.
 
 ## Using the repository
