@@ -30,10 +30,11 @@ the new miter logic (runs/r27_rebuild.rst, section 2), so it was stopped in
 its trunk stage. Run r28 built the RTL of commit 5433322, whose miter logic
 is split across the generator's stages without added latency: setup
 -0.735 ns placed and -0.580 ns after the clock trees. It was lost with its
-machine in its trunk stage (runs/r27_rebuild.rst, section 4). Run r29
-rebuilds commit a2be25b from synthesis in a build folder of its own; it
-was in synthesis when this commit landed. Its layout and a whole sign-off
-(`make signoff`) are the next work.
+machine in its trunk stage (runs/r27_rebuild.rst, section 4). Run r29,
+commit a2be25b from synthesis, was lost with its machine in or after its
+global placement. Run r30 builds the same design files from synthesis; it
+was in global placement when this commit landed. Its layout and a whole
+sign-off (`make signoff`) are the next work.
 
 The last whole sign-off, run r26s (`make signoff SIGNOFF_FLAGS=--record` on
 run r26's layout, RTL of commit 787c396, flow of commit 9a451a4, views of
@@ -90,6 +91,7 @@ the new RTL and have no routed database.
 | Geometry of the strips | inside the exact stroke | 158 of 158 cases, joins near the miter limit included; worst tip error 9.47 raw units, worst distance outside the join 1.67 raw (the old arithmetic: 1,033.77) | model/check_geometry.py, 5433322 |
 | Round arc chord error | < 0.25 px | 0.207 px (model) | model/check_geometry.py |
 | Standard cells | about 36,000 (the locked plan: about 105,000, at most 210,000) | 130,787 synthesized (run r26: 107,008) | r28 synth, 5433322 |
+| Utilization on the frozen outline, CI's placement | starting utilization 48% (the floorplan check allows 2 points) | **miss**: 50.2% (signoff/pending) | CI, a2be25b |
 | Die area | at most 6,485,100 um2 (frozen outline) | 3100.40 x 2091.68 um = 6,485,045 um2 | frozen outline |
 
 ## What is closed and what is open
@@ -128,6 +130,9 @@ Open (each is listed in signoff/pending):
   workload with one beat taken a cycle and one segment issued per two
   cycles gives 2.049 at best.
 - The SRAM address and mask slew against 0.15 ns on a final database.
+- The utilization on the frozen outline, 50.2% against 48% with 2 points
+  allowed, so CI's floorplan check fails. The miter arithmetic grew the
+  join and cap generator by 23,729 cells; area recovery is needed.
 - stk_clk skew 0.833 ns on run r26's trees against an aim of 0.5 ns.
 - Weaknesses found by the bench: runs of subpaths under about six vertices
   stay slower than the two-cycle segment rate, and a solid miter or bevel
@@ -155,5 +160,5 @@ at $PDK_ROOT.
 | `make check-model` | the model's self-checks and its geometry check |
 | `signoff run signoff/stk.toml` | the whole sign-off (needs the routed layout) |
 
-`bash .ci/run` took 14 minutes in a fresh clone on this machine (commit 549eba3), and passed. build/ should be a link to a folder outside the checkout. Each flow stage
+`bash .ci/run` took 16 minutes 47 seconds in a fresh clone on this machine (commit a2be25b) and failed on one check, the floorplan utilization (50.2%, listed above); every other step passed. build/ should be a link to a folder outside the checkout. Each flow stage
 reruns only when the content of one of its inputs changes.
