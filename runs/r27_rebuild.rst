@@ -136,3 +136,11 @@ build folders were lost with it. Run r26r's routed SPEF, on which the bad
 input of the SRAM slew check (tests/cases/bad_sram_slew.py) was to run, was
 lost before that test ran. Run r29 rebuilds commit a2be25b from synthesis
 (runs/runs.rst).
+
+5. Run r29
+----------
+
+Run r29 built commit a2be25b from synthesis in a build folder of its own.
+Its machine was replaced in or after its global placement, and no figure
+of it was kept. Run r30 builds the same design files from synthesis
+(runs/runs.rst).
