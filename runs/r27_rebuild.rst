@@ -138,7 +138,7 @@ lost before that test ran. Run r29 rebuilds commit a2be25b from synthesis
 (runs/runs.rst).
 
 5. Run r29
-----------
+==========
 
 Run r29 built commit a2be25b from synthesis in a build folder of its own.
 Its machine was replaced in or after its global placement, and no figure
