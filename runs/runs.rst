@@ -73,6 +73,7 @@ r27    e992c78 (43)  trunk routing       -1.609 (42)  -111.8 (42)  +0.100  n/a  
 t27    b4dfed1 (44)  trunk routing       n/a          n/a          n/a     n/a       35     3039.7 x 2026.4     r27_rebuild.rst
 r28    a2be25b (45)  trunk routing       -0.580 (42)  -32.0 (42)   +0.100  n/a       n/a    3039.7 x 2026.4     r27_rebuild.rst
 r29    a2be25b (46)  global placement    n/a          n/a          n/a     n/a       n/a    3039.7 x 2026.4     r27_rebuild.rst
+r30    a24b7ee (47)  final database      -0.792 (4)   -38.6 (4)    +0.017  0         0      3039.7 x 2026.4     r30_route.rst
 =====  ============  ==================  ===========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -250,4 +251,7 @@ DRC count is the trunk stage's router after its second round. Note (45):
 run r28 builds the RTL of commit 5433322 with the flow of commit a2be25b,
 and was lost with its machine in its trunk stage. Note (46): run r29 builds
 commit a2be25b again from synthesis; it was lost with its machine in or
-after its global placement, with no figure kept.
+after its global placement, with no figure kept. Note (47): run r30 builds
+the RTL of commit 5433322 with the flow of commit a2be25b (design files
+of commit a24b7ee) from synthesis to views; slack and DRC count as for
+run r25.

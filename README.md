@@ -8,10 +8,11 @@ sky130hd block (sky130A PDK, sky130_fd_sc_hd cells) with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, built by the project's own Yosys and
 OpenROAD scripts.
 
-![Layout of run r26, the last complete layout](runs/r26_final.png)
+![Layout of run r30, the layout of this commit's RTL](runs/r30_final.png)
 
-The block is **not signed off**, and the RTL of this commit has **no
-complete layout yet**. The RTL changed after run r26 to mend three defects
+The block is **not signed off**. The RTL of this commit has a complete
+layout, run r30, whose setup slack misses at -0.792 ns
+(runs/r30_route.rst). The RTL changed after run r26 to mend three defects
 (each with a bench case that fails on the earlier RTL):
 
 - the output port kept transferring for up to three ras_clk edges after
@@ -24,30 +25,18 @@ complete layout yet**. The RTL changed after run r26 to mend three defects
   banks up to 225 cycles after their beat (commits c7bfda5, 9e742d3 and
   15ca734: the window writer holds beats by the age of the records ahead).
 
-Run r27, the first layout run of the new RTL (before commit a20d796),
-placed at setup -2.377 ns and reached -1.609 ns after the clock trees, on
-the new miter logic (runs/r27_rebuild.rst, section 2), so it was stopped in
-its trunk stage. Run r28 built the RTL of commit 5433322, whose miter logic
-is split across the generator's stages without added latency: setup
--0.735 ns placed and -0.580 ns after the clock trees. It was lost with its
-machine in its trunk stage (runs/r27_rebuild.rst, section 4). Run r29,
-commit a2be25b from synthesis, was lost with its machine in or after its
-global placement. Run r30 builds the same design files from synthesis; it
-was in global placement when this commit landed. Its layout and a whole
-sign-off (`make signoff`) are the next work.
+Run r30 builds that RTL (design files of commit a24b7ee) from synthesis to
+GDS and views. Its trunk stage left no trunk in a violation, and detailed
+routing and the three fix rounds ended with no router violation. The
+generator's multipliers are too deep for one stage: the final database
+reads setup -0.792 ns (TNS -38.6) and hold +0.017 ns, and the floorplan
+counts 50.2% utilization on the frozen outline. Two unmerged trials aim at
+both (runs/r30_route.rst, sections 2 and 3) and need a layout of their own.
 
-The last whole sign-off, run r26s (`make signoff SIGNOFF_FLAGS=--record` on
-run r26's layout, RTL of commit 787c396, flow of commit 9a451a4, views of
-commit 09e03d6; runs/r26_route.rst, section 4), reads SIGNOFF FAIL with 24
-checks passed, and its figures describe that layout only. Its misses stand
-in signoff/pending: lvs and routing (a trunk's met1 wire on the VPWR rail,
-two trunks 0.03 um apart on met4), drc (that met4 place) and electrical (a
-fix-round split buffer routed round an SRAM). The views in views/ are run
-r26's.
-
-Run r26r rebuilt run r26 on a new machine from committed files and
-repeated its figures exactly through the trunk stage, the same three
-leftover trunks included (runs/r27_rebuild.rst, section 1).
+The whole sign-off of run r30 (`make signoff SIGNOFF_FLAGS=--record`, run
+r30s) had not finished when this commit landed. The figures of the table
+below that name run r26 or r26s describe the layout of the RTL before the
+mends, and the views in views/ are still run r26's.
 
 **RTL freeze** was declared at commit 89666ba; the RTL changed after it at
 commits c8ff521 and 79c19f5, each for a failing figure or check (the
@@ -62,20 +51,21 @@ ff_n40C_1v95 (hold), in ns. Paths that touch the SRAMs rest on the
 typical-only SRAM views and are estimates. The design is flat, so the level's
 timing is the flat timing of the block. Rows of the bench and the model are
 of this commit's RTL. Rows of the layout name their run: run r26 and its
-sign-off r26s are of the RTL before the mends above; runs r27 and r28 are of
-the new RTL and have no routed database.
+sign-off r26s are of the RTL before the mends above; run r30 is of this
+commit's RTL.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup WNS, stk_clk, placed (ideal clocks) | >= -0.63 at placement | **miss** on the new RTL: -0.735 (TNS -58.2); run r26r, old RTL: -0.257 | r28 3_place, 5433322; r26r |
-| Setup and hold, clock trees built (placement parasitics) | >= 0 | **miss** on the new RTL: setup -0.580 (TNS -32.0), hold +0.100; run r26r: +0.052, +0.098 | r28 4_cts, 5433322; r26r |
+| Setup WNS, stk_clk, placed (ideal clocks) | >= -0.63 at placement | **miss**: -0.735 (TNS -58.2) | r30 3_place, a24b7ee |
+| Setup and hold, clock trees built (placement parasitics) | >= 0 | **miss**: setup -0.580 (TNS -32.0), hold +0.100 | r30 4_cts, a24b7ee |
+| Setup and hold, final database (the flow's reading) | >= 0 | **miss**: setup -0.792 (TNS -38.6), hold +0.017, an estimate where SRAM paths count | r30 final, a24b7ee |
 | Setup and hold, sign-off (every mode and corner) | >= 0 | not measured on the new RTL; run r26s (old RTL): setup +0.072, hold +0.055, an estimate where SRAM paths count | r26s, 9a451a4 |
 | Clock transition, every clock network pin, slow corner | <= 0.35 ns | not measured on the new RTL; run r26: every pin at most 0.35 ns at both corners in both modes (own check), sign-off's typical-corner slew passes | r26, 9a451a4; r26s |
 | Clock insertion and skew, stk_clk, slow corner | not specified (aims: skew < 0.5 ns) | run r26: insertion 3.106 to 3.939 ns, skew 0.833 ns (aim missed); ras_clk skew 0.422 ns | r26, 9a451a4; own check |
 | SRAM address and mask slew (addr0, addr1, wmask0), both corners and modes | <= 0.15 ns, the limit that the design keeps for them | not measured: the own check check_sram_slew needs a final database of the new RTL | none yet |
 | Trunk wire on met4/met5 at double width | 100% | run r26: 100.00% by length, one met1 wire of a trunk on the VPWR rail (own check fails) | r26, 9a451a4 |
 | Data signals no higher than met4 | none above | run r26: 0 data nets above met4 | r26, 9a451a4 |
-| Global-route overflow before detailed routing | 0 | run r26: 0 | r26 5_1_grt |
+| Global-route overflow before detailed routing | 0 | 0 | r30 5_1_grt, a24b7ee |
 | Detailed routing violations | 0 | run r26s: 2 markers, both on trunks | r26s, 9a451a4 |
 | Antenna violations | 0 | run r26s: 0 nets | r26s, 9a451a4 |
 | Kit DRC deck | 0 markers | run r26s: 1 (m4.2 at the trunk pair) | r26s, 9a451a4 |
@@ -90,8 +80,8 @@ the new RTL and have no routed database.
 | Dash boundary | 1 extra cycle, no more | -0.060 cycles per boundary over that | bench dashes, 5433322 |
 | Geometry of the strips | inside the exact stroke | 158 of 158 cases, joins near the miter limit included; worst tip error 9.47 raw units, worst distance outside the join 1.67 raw (the old arithmetic: 1,033.77) | model/check_geometry.py, 5433322 |
 | Round arc chord error | < 0.25 px | 0.207 px (model) | model/check_geometry.py |
-| Standard cells | about 36,000 (the locked plan: about 105,000, at most 210,000) | 130,787 synthesized (run r26: 107,008) | r28 synth, 5433322 |
-| Utilization on the frozen outline, CI's placement | starting utilization 48% (the floorplan check allows 2 points) | **miss**: 50.2% (signoff/pending) | CI, a2be25b |
+| Standard cells | about 36,000 (the locked plan: about 105,000, at most 210,000) | 130,787 synthesized (run r26: 107,008) | r30 synth, a24b7ee |
+| Utilization on the frozen outline, at floorplan | starting utilization 48% (the floorplan check allows 2 points) | **miss**: 50.2% (signoff/pending) | r30 1_1_floorplan and CI, a24b7ee |
 | Die area | at most 6,485,100 um2 (frozen outline) | 3100.40 x 2091.68 um = 6,485,045 um2 | frozen outline |
 
 ## What is closed and what is open
@@ -118,13 +108,13 @@ Closed:
 
 Open (each is listed in signoff/pending):
 
-- A layout of the new RTL: timing after the clock trees (run r28: -0.580
-  ns), then routing and a whole sign-off.
-- Sign-off of run r26 (r26s, old RTL): lvs and routing, drc and electrical,
-  as above.
-- The trunk stage leaves trunks in a violation after drawing them again.
-  Drawing each trunk again in a session of its own (commit b4dfed1) did
-  worse on run r27's trees (runs/r27_rebuild.rst, section 3).
+- Setup timing of run r30: -0.792 ns on the final database. The
+  generator's products are too deep for one stage. The trial on branch
+  spread-timing (Booth carry-save spread, commits a702236 and 75a5fe0)
+  places at -0.550 ns and needs a layout (runs/r30_route.rst, section 2).
+- The whole sign-off of run r30 (run r30s).
+- The trunk stage left trunks in a violation on run r26's trees after
+  drawing them again, and none on run r30's.
 - The goal bench_cycles_per_segment_overall: 2.583 against 2.0. A
   miter_limit waits 23 cycles for its divider, and a schedule of the
   workload with one beat taken a cycle and one segment issued per two
@@ -132,7 +122,9 @@ Open (each is listed in signoff/pending):
 - The SRAM address and mask slew against 0.15 ns on a final database.
 - The utilization on the frozen outline, 50.2% against 48% with 2 points
   allowed, so CI's floorplan check fails. The miter arithmetic grew the
-  join and cap generator by 23,729 cells; area recovery is needed.
+  join and cap generator by 23,729 cells. The trial on branch
+  area-recovery (commits dfe86d0, f36cf83 and 2de09b2) reaches 49.7% with
+  the same bench figures and needs a layout (runs/r30_route.rst, section 3).
 - stk_clk skew 0.833 ns on run r26's trees against an aim of 0.5 ns.
 - Weaknesses found by the bench: runs of subpaths under about six vertices
   stay slower than the two-cycle segment rate, and a solid miter or bevel
