@@ -96,11 +96,65 @@ routed.
 4. Sign-off
 ===========
 
-Sign-off r30s had not run when this record was written.
+Sign-off r30s ran `make signoff SIGNOFF_FLAGS=--record` in the main
+checkout from 18:59 to 19:41 UTC, with the views of commit d1ee000 and
+the pending rows of run r26s. It reads SIGNOFF FAIL::
+
+    SIGNOFF FAIL stk (not signed off): 23 passed; failed: routing, antenna,
+    drc, lvs, slack; open: electrical, goals; not applicable: frozen,
+    levels, faults, record
+
+Routing, drc and lvs fail only on the pending rows of run r26s, under
+which nothing fails on this layout: the routing check, the kit's DRC deck
+(density not checked) and LVS are clean. The pending rows were rewritten
+from this run afterwards. The other misses:
+
+===========  ================================================================
+Check        Figure
+===========  ================================================================
+slack        setup -0.792 ns (func, ss_100C_1v60), 142 of 19,159 endpoints;
+             hold -0.090 ns (shift, tt_025C_1v80) and -0.161 ns (shift,
+             ff_n40C_1v95) at u_async_fifo.out_data_q[42]
+antenna      6 nets over the ratio of 400, worst 702.00 on met3
+electrical   53 pins over 0.75 ns at ss_100C_1v60, worst 2.739 ns at two
+             antenna diodes, and 2 pins over their capacitance limit
+goals        bench_cycles_per_segment_overall 2.583 against 2.0
+===========  ================================================================
+
+IR drop and power pass, with 161.14 mW of power (an estimate, as the
+SRAMs have no characterized power). The own checks beside it:
+
+====================  =======================================================
+Own check             Result on run r30's final database
+====================  =======================================================
+check_scan_shift      PASS, eight chains of 1,174 flops (one of 1,173)
+check_reset_x         PASS
+check_clock_tree      FAIL at ss_100C_1v60 in both modes: 17 pins over
+                      0.35 ns, worst 0.664 ns behind u_ob_read_gate; stk_clk
+                      skew 1.293 ns
+check_sram_slew       PASS at both corners in both modes, worst 0.142 ns
+                      (slow) and 0.063 ns (fast) at u_ab1.u_macro/addr0[6]
+check_routing_layers  FAIL, trunk figure 99.99% with two stray clock shapes;
+                      0 data nets above met4
+report_detours        FAIL, 7 nets
+check_floorplan       FAIL, utilization 50.2%
+check_context         PASS, models within 20 ps of the flat timing
+====================  =======================================================
+
+The bad input of the SRAM slew check (tests/cases/bad_sram_slew.py, one
+SRAM address net's parasitics scaled by 400 in this run's slow SPEF) makes
+the check fail with 1 pin over, worst 7.161 ns at u_vb0.u_macro/addr0[0].
+It was run by hand with the command of `make check-own-bad`; the rest of
+that target was not run on this layout.
 
 5. Not checked
 ==============
 
-The two trials above were not merged and have no layout. The bad input of
-the SRAM slew check runs on this layout's SPEF in `make check-own-bad`,
-which was not run for this record.
+The two trials above were not merged and have no layout. The causes of
+the antenna, electrical, detour, shift-mode hold and clock slew misses
+were not traced.
+
+The trunk stage wrote a congestion report of its first group into the
+checkout, under a file name of one control character (octal 005), and not
+under reports/ as flow/route_trunks.tcl names it. The file was deleted,
+and the cause was not traced.

@@ -74,6 +74,7 @@ t27    b4dfed1 (44)  trunk routing       n/a          n/a          n/a     n/a  
 r28    a2be25b (45)  trunk routing       -0.580 (42)  -32.0 (42)   +0.100  n/a       n/a    3039.7 x 2026.4     r27_rebuild.rst
 r29    a2be25b (46)  global placement    n/a          n/a          n/a     n/a       n/a    3039.7 x 2026.4     r27_rebuild.rst
 r30    a24b7ee (47)  final database      -0.792 (4)   -38.6 (4)    +0.017  0         0      3039.7 x 2026.4     r30_route.rst
+r30s   d1ee000 (48)  sign-off of r30     -0.792 (2)   -36.61 (2)   -0.161  n/a       0      3039.7 x 2026.4     r30_route.rst
 =====  ============  ==================  ===========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -254,4 +255,6 @@ commit a2be25b again from synthesis; it was lost with its machine in or
 after its global placement, with no figure kept. Note (47): run r30 builds
 the RTL of commit 5433322 with the flow of commit a2be25b (design files
 of commit a24b7ee) from synthesis to views; slack and DRC count as for
-run r25.
+run r25. Note (48): run r30s is make signoff
+with --record on run r30's final database, views of commit d1ee000; its
+DRC count is the sign-off routing check's, and its hold is mode shift's.

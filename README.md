@@ -33,10 +33,16 @@ reads setup -0.792 ns (TNS -38.6) and hold +0.017 ns, and the floorplan
 counts 50.2% utilization on the frozen outline. Two unmerged trials aim at
 both (runs/r30_route.rst, sections 2 and 3) and need a layout of their own.
 
-The whole sign-off of run r30 (`make signoff SIGNOFF_FLAGS=--record`, run
-r30s) had not finished when this commit landed. The figures of the table
-below that name run r26 or r26s describe the layout of the RTL before the
-mends, and the views in views/ are still run r26's.
+The whole sign-off of run r30, run r30s (`make signoff
+SIGNOFF_FLAGS=--record` with the views of commit d1ee000 in views/), reads
+SIGNOFF FAIL with 23 checks passed. Routing, the kit's DRC deck and LVS are
+clean on this layout (they failed only on stale pending rows of run r26s,
+since rewritten). Its misses stand in signoff/pending: slack (setup
+-0.792 ns, and hold -0.161 ns in mode shift at the FIFO's output
+register), antenna (6 nets), electrical (53 slow-corner slew pins, worst
+at two antenna diodes) and the goal of 2.0 cycles per segment over the
+workload run (2.583). The SRAM address and mask slew is within 0.15 ns
+(runs/r30_route.rst, section 4).
 
 **RTL freeze** was declared at commit 89666ba; the RTL changed after it at
 commits c8ff521 and 79c19f5, each for a failing figure or check (the
@@ -50,8 +56,7 @@ Slack is at ss_100C_1v60 with the aging derate and uncertainty (setup) and at
 ff_n40C_1v95 (hold), in ns. Paths that touch the SRAMs rest on the
 typical-only SRAM views and are estimates. The design is flat, so the level's
 timing is the flat timing of the block. Rows of the bench and the model are
-of this commit's RTL. Rows of the layout name their run: run r26 and its
-sign-off r26s are of the RTL before the mends above; run r30 is of this
+of this commit's RTL. Rows of the layout are of run r30 and its sign-off r30s, on this
 commit's RTL.
 
 | Target | Specification | Measured | Run, commit |
@@ -59,20 +64,20 @@ commit's RTL.
 | Setup WNS, stk_clk, placed (ideal clocks) | >= -0.63 at placement | **miss**: -0.735 (TNS -58.2) | r30 3_place, a24b7ee |
 | Setup and hold, clock trees built (placement parasitics) | >= 0 | **miss**: setup -0.580 (TNS -32.0), hold +0.100 | r30 4_cts, a24b7ee |
 | Setup and hold, final database (the flow's reading) | >= 0 | **miss**: setup -0.792 (TNS -38.6), hold +0.017, an estimate where SRAM paths count | r30 final, a24b7ee |
-| Setup and hold, sign-off (every mode and corner) | >= 0 | not measured on the new RTL; run r26s (old RTL): setup +0.072, hold +0.055, an estimate where SRAM paths count | r26s, 9a451a4 |
-| Clock transition, every clock network pin, slow corner | <= 0.35 ns | not measured on the new RTL; run r26: every pin at most 0.35 ns at both corners in both modes (own check), sign-off's typical-corner slew passes | r26, 9a451a4; r26s |
-| Clock insertion and skew, stk_clk, slow corner | not specified (aims: skew < 0.5 ns) | run r26: insertion 3.106 to 3.939 ns, skew 0.833 ns (aim missed); ras_clk skew 0.422 ns | r26, 9a451a4; own check |
-| SRAM address and mask slew (addr0, addr1, wmask0), both corners and modes | <= 0.15 ns, the limit that the design keeps for them | not measured: the own check check_sram_slew needs a final database of the new RTL | none yet |
-| Trunk wire on met4/met5 at double width | 100% | run r26: 100.00% by length, one met1 wire of a trunk on the VPWR rail (own check fails) | r26, 9a451a4 |
-| Data signals no higher than met4 | none above | run r26: 0 data nets above met4 | r26, 9a451a4 |
+| Setup and hold, sign-off (every mode and corner) | >= 0 | **miss**: setup -0.792 (func, ss_100C_1v60, 142 endpoints), hold -0.161 (shift, ff_n40C_1v95, 5 endpoints), an estimate where SRAM paths count | r30s, a24b7ee |
+| Clock transition, every clock network pin, slow corner | <= 0.35 ns | **miss**: 17 pins over at ss_100C_1v60 in both modes, worst 0.664 ns behind u_ob_read_gate (own check); the fast corner passes | r30, a24b7ee; own check |
+| Clock insertion and skew, stk_clk, slow corner | not specified (aims: skew < 0.5 ns) | insertion 3.235 to 4.528 ns, skew 1.293 ns (aim missed); ras_clk skew 0.287 ns | r30, a24b7ee; own check |
+| SRAM address and mask slew (addr0, addr1, wmask0), both corners and modes | <= 0.15 ns, the limit that the design keeps for them | 0.142 ns at ss_100C_1v60, 0.063 ns at ff_n40C_1v95, worst u_ab1 addr0[6] (own check check_sram_slew, an estimate: typical-only SRAM views) | r30s, a24b7ee |
+| Trunk wire on met4/met5 at double width | 100% | **miss**: 99.99% by length, two stray clock shapes of 1.38 and 4.37 um (own check fails) | r30, a24b7ee |
+| Data signals no higher than met4 | none above | 0 data nets above met4 | r30, a24b7ee |
 | Global-route overflow before detailed routing | 0 | 0 | r30 5_1_grt, a24b7ee |
-| Detailed routing violations | 0 | run r26s: 2 markers, both on trunks | r26s, 9a451a4 |
-| Antenna violations | 0 | run r26s: 0 nets | r26s, 9a451a4 |
-| Kit DRC deck | 0 markers | run r26s: 1 (m4.2 at the trunk pair) | r26s, 9a451a4 |
-| LVS | clean | run r26s: the trunk short to VPWR | r26s, 9a451a4 |
-| Slew and capacitance, ss_100C_1v60 | none over | run r26s: 16 pins, worst 1.144 ns, on a fix-round split buffer's net routed round an SRAM (the split point is kept off the SRAMs since commit a5252a3) | r26s, 9a451a4 |
-| Static IR drop | <= 3% per rail | run r26s: 0.71% (an estimate) | r26s, 9a451a4 |
-| Power (typical) | not specified | run r26s: 144.0 mW (an estimate) | r26s, 9a451a4 |
+| Detailed routing violations | 0 | 0 (sign-off routing check) | r30s, a24b7ee |
+| Antenna violations | 0 | **miss**: 6 nets, worst ratio 702.00 on met3 | r30s, a24b7ee |
+| Kit DRC deck | 0 markers | 0 (density not checked by the deck run) | r30s, a24b7ee |
+| LVS | clean | clean | r30s, a24b7ee |
+| Slew and capacitance, ss_100C_1v60 | none over | **miss**: 53 slew pins, worst 2.739 ns at two antenna diodes; 2 capacitance pins, worst split58098/X 150 fF | r30s, a24b7ee |
+| Static IR drop | <= 3% per rail | VPWR 0.80%, VGND 0.75% (an estimate) | r30s, a24b7ee |
+| Power (typical) | not specified | 161.14 mW (an estimate) | r30s, a24b7ee |
 | Sustained throughput, each segment from the beat before it | 2 cycles per segment | 2.000 | bench workload, 5433322 |
 | Sustained workload, the whole workload run (goal bench_cycles_per_segment_overall) | <= 2.0 cycles per segment | **miss**: 2.583 (signoff/pending) | bench workload, 5433322 |
 | Join latency | <= 24 cycles | 23, also behind a full ring and behind round caps (strict joins of the joins and caps runs) | bench, 5433322 |
@@ -81,7 +86,7 @@ commit's RTL.
 | Geometry of the strips | inside the exact stroke | 158 of 158 cases, joins near the miter limit included; worst tip error 9.47 raw units, worst distance outside the join 1.67 raw (the old arithmetic: 1,033.77) | model/check_geometry.py, 5433322 |
 | Round arc chord error | < 0.25 px | 0.207 px (model) | model/check_geometry.py |
 | Standard cells | about 36,000 (the locked plan: about 105,000, at most 210,000) | 130,787 synthesized (run r26: 107,008) | r30 synth, a24b7ee |
-| Utilization on the frozen outline, at floorplan | starting utilization 48% (the floorplan check allows 2 points) | **miss**: 50.2% (signoff/pending) | r30 1_1_floorplan and CI, a24b7ee |
+| Utilization on the frozen outline, at floorplan | starting utilization 48% (the floorplan check allows 2 points) | **miss**: 50.2% (signoff/pending) | r30 1_1_floorplan, a24b7ee; CI, d1ee000 |
 | Die area | at most 6,485,100 um2 (frozen outline) | 3100.40 x 2091.68 um = 6,485,045 um2 | frozen outline |
 
 ## What is closed and what is open
@@ -102,9 +107,12 @@ Closed:
   skew and insertion delay, trunk and signal layers, the floorplan and
   scan check, the block's models in a parent design, the trunk wire
   rewrite, the trunk spacing check with its notch search and notch fill,
-  and the detour check (`make check-own-bad`). The new SRAM slew check
-  (scripts/check_sram_slew.tcl) has run only on an unplaced database; its
-  bad input (tests/cases/bad_sram_slew.py) waits for a routed database.
+  and the detour check (`make check-own-bad`, last run in full on run
+  r26's layout). The SRAM slew check (scripts/check_sram_slew.tcl) fails
+  on its bad input (tests/cases/bad_sram_slew.py) made from run r30's
+  SPEF, run by hand.
+- Routing, the kit's DRC deck and LVS of run r30 (sign-off r30s), and the
+  SRAM address and mask slew within 0.15 ns on its final database.
 
 Open (each is listed in signoff/pending):
 
@@ -112,20 +120,23 @@ Open (each is listed in signoff/pending):
   generator's products are too deep for one stage. The trial on branch
   spread-timing (Booth carry-save spread, commits a702236 and 75a5fe0)
   places at -0.550 ns and needs a layout (runs/r30_route.rst, section 2).
-- The whole sign-off of run r30 (run r30s).
+- The other misses of sign-off r30s: hold -0.161 ns in mode shift at
+  the FIFO's output register, 6 antenna nets, and 53 slow-corner slew
+  pins (worst 2.739 ns at two antenna diodes), none traced yet.
+- Own checks on run r30: 17 clock pins over 0.35 ns behind the output
+  buffer's read gate and stk_clk skew 1.293 ns (aim 0.5 ns), two stray
+  trunk shapes (99.99%), and 7 detoured nets.
 - The trunk stage left trunks in a violation on run r26's trees after
   drawing them again, and none on run r30's.
 - The goal bench_cycles_per_segment_overall: 2.583 against 2.0. A
   miter_limit waits 23 cycles for its divider, and a schedule of the
   workload with one beat taken a cycle and one segment issued per two
   cycles gives 2.049 at best.
-- The SRAM address and mask slew against 0.15 ns on a final database.
 - The utilization on the frozen outline, 50.2% against 48% with 2 points
   allowed, so CI's floorplan check fails. The miter arithmetic grew the
   join and cap generator by 23,729 cells. The trial on branch
   area-recovery (commits dfe86d0, f36cf83 and 2de09b2) reaches 49.7% with
   the same bench figures and needs a layout (runs/r30_route.rst, section 3).
-- stk_clk skew 0.833 ns on run r26's trees against an aim of 0.5 ns.
 - Weaknesses found by the bench: runs of subpaths under about six vertices
   stay slower than the two-cycle segment rate, and a solid miter or bevel
   subpath that follows round arcs, dash pieces or square or round caps is
@@ -152,5 +163,5 @@ at $PDK_ROOT.
 | `make check-model` | the model's self-checks and its geometry check |
 | `signoff run signoff/stk.toml` | the whole sign-off (needs the routed layout) |
 
-`bash .ci/run` took 16 minutes 47 seconds in a fresh clone on this machine (commit a2be25b) and failed on one check, the floorplan utilization (50.2%, listed above); every other step passed. build/ should be a link to a folder outside the checkout. Each flow stage
+`bash .ci/run` took 12 minutes in a fresh clone on this machine (commit d1ee000) and failed on one check, the floorplan utilization (50.2%, listed above); every other step passed. build/ should be a link to a folder outside the checkout. Each flow stage
 reruns only when the content of one of its inputs changes.
