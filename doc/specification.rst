@@ -462,7 +462,10 @@ at 0.363 ns, insertion 3.142 to 3.881 ns and skew 0.740 ns. Run r26's
 trees read every clock network pin at most 0.35 ns at both corners in
 both modes, stk_clk insertion 3.106 to 3.939 ns and skew 0.833 ns at
 ss_100C_1v60, 1.199 to 1.476 ns at ff_n40C_1v95, and ras_clk 3.308 to
-3.730 ns (runs/r26_route.rst, section 5). Trial t22 (runs/r22_route.rst, section 7) balances
+3.730 ns (runs/r26_route.rst, section 5). Run r30's trees, on the
+mended RTL, read 17 pins over 0.35 ns at ss_100C_1v60 behind the output
+buffer's gates (worst 0.664 ns), stk_clk insertion 3.235 to 4.528 ns and
+skew 1.293 ns (runs/r30_route.rst, section 4). Trial t22 (runs/r22_route.rst, section 7) balances
 the trees by arrival, with clkbuf_2 stages in front of early branches, to
 0.284 ns on the placement estimate, at a cost of 0.54 ns of setup at the
 SRAM gates' enables; it is not in the flow.
@@ -807,10 +810,10 @@ the core.
 ===========
 
 The analyses that the specification asks for are listed below with the run
-that gave each figure. Run r26s is the sign-off of the last complete layout
-(run r26, flow of commit 9a451a4, views of commit 09e03d6), which has not
-passed sign-off; its misses are in signoff/pending. The RTL is that of
-commit 79c19f5 in every run since r15. Figures that rest on the
+that gave each figure. Run r30s is the sign-off of the last complete layout
+(run r30, design files of commit a24b7ee, views of commit d1ee000), which has
+not passed sign-off; its misses are in signoff/pending. The RTL is that of
+commit 5433322 in runs r30 and r30s and on the bench. Figures that rest on the
 typical-only SRAM views are estimates.
 
 =================================  =============================================  ======================
@@ -820,25 +823,26 @@ Derates (constraints/derate.tcl)   cells late 1.11, early 0.92 on data and 0.95 
                                    on clocks; nets 1.05 and 0.95; SRAM views
                                    1.21 and 0.82; each only tightens the kit's
                                    own timing, which carries no derate
-Maximum transition, data           16 pins over 0.75 ns at ss_100C_1v60 on two    r26s, 9a451a4
-                                   nets, worst 1.144 ns (run r25s: none; run
-                                   r22s: 3 pins, 1.303 ns)
-Maximum transition, clock          every clock network pin at most 0.35 ns at     r26 final database,
-                                   ss_100C_1v60 and ff_n40C_1v95, both modes,     9a451a4; r26s
-                                   on the flow's extraction; sign-off's
-                                   typical-corner clock slew passes (run
-                                   r25s: 56 pins at up to 151.85 ps)
-Trunk wire at double width         100.00% by length, one met1 shape off the      r26 final database,
-                                   rule (run r25: 100%, none; r22: 99.97%)        9a451a4
-Global-route overflow              0 (703 in r11)                                 r26 5_1_grt, 9a451a4
-Static IR drop, worst rail         0.71%, 12.7 mV (estimate)                      r26s, 9a451a4
-Power, workload activity           144.0 mW, clock tree 34.2 mW (estimate)        r26s, 9a451a4
-Scan chains                        eight chains of 1,096 or 1,097 flops           r15 3_2_scan, 272a4b3
-Capture-cycle hold across the      hold +0.055 ns over both modes and corners     r26s, 9a451a4
-two clock trees (review case 16)   (estimate where SRAM paths count)
-Join latency                       23 cycles (at most 24)                         bench, 79c19f5
-Sustained throughput               2.000 cycles per segment                       bench, 79c19f5
-Round joins and caps               -0.184 cycles per item over the figure of      bench, 79c19f5
+Maximum transition, data           53 pins over 0.75 ns at ss_100C_1v60, worst    r30s, a24b7ee
+                                   2.739 ns at two antenna diodes, and 2 pins
+                                   over their capacitance limit
+Maximum transition, clock          17 pins over 0.35 ns at ss_100C_1v60 in both   r30 final database,
+                                   modes, worst 0.664 ns behind u_ob_read_gate;   a24b7ee
+                                   ff_n40C_1v95 passes (own check)
+Trunk wire at double width         99.99% by length, two stray clock shapes of    r30 final database,
+                                   1.38 and 4.37 um                               a24b7ee
+Global-route overflow              0 (703 in r11)                                 r30 5_1_grt, a24b7ee
+Static IR drop, worst rail         0.80%, 14.3 mV on VPWR (estimate)              r30s, a24b7ee
+Power, workload activity           161.14 mW (estimate)                           r30s, a24b7ee
+Scan chains                        seven chains of 1,174 flops and one of 1,173   r30 final database,
+                                   (9,391 flops)                                  a24b7ee
+Capture-cycle hold across the      hold -0.161 ns in mode shift at ff_n40C_1v95   r30s, a24b7ee
+two clock trees (review case 16)   (u_async_fifo.storage to out_data_q, 5
+                                   endpoints); mode func meets hold (estimate
+                                   where SRAM paths count)
+Join latency                       23 cycles (at most 24)                         bench, 5433322
+Sustained throughput               2.000 cycles per segment                       bench, 5433322
+Round joins and caps               -0.184 cycles per item over the figure of      bench, 5433322
                                    the interface specification, section 6
-Dash boundaries                    -0.060 cycles per boundary over one            bench, 79c19f5
+Dash boundaries                    -0.060 cycles per boundary over one            bench, 5433322
 =================================  =============================================  ======================
