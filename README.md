@@ -163,5 +163,5 @@ at $PDK_ROOT.
 | `make check-model` | the model's self-checks and its geometry check |
 | `signoff run signoff/stk.toml` | the whole sign-off (needs the routed layout) |
 
-`bash .ci/run` took 12 minutes in a fresh clone on this machine (commit d1ee000) and failed on one check, the floorplan utilization (50.2%, listed above); every other step passed. build/ should be a link to a folder outside the checkout. Each flow stage
+`bash .ci/run` took 12 minutes in a fresh clone on this machine (commit 32011fb) and failed on one check, the floorplan utilization (50.2%, listed above); every other step passed. build/ should be a link to a folder outside the checkout. Each flow stage
 reruns only when the content of one of its inputs changes.
