@@ -332,6 +332,11 @@ number of k with ``cos_c[k] > -16384``. The cycles that the arc output of a
 join or cap takes are given in the "Mayweed-STK interface specification",
 section 6 (Throughput and latency).
 
+A record has either arcs or a miter tip, never both. The first rotator
+therefore also forms the tip products q*vx and q*vy of section 5.4 for a
+record without arcs, with its sine held at zero, and the tip has no
+multipliers of its own.
+
 5.9 Round join
 --------------
 

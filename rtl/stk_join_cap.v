@@ -1190,8 +1190,11 @@ module stk_join_cap #(
     reg [16*ROTATORS-1:0] look_cos;
     reg [16*ROTATORS-1:0] look_sin;
 
-    wire [18*ROTATORS-1:0] lane_dx;
-    wire [18*ROTATORS-1:0] lane_dy;
+    wire [24*ROTATORS-1:0] lane_dx;
+    wire [24*ROTATORS-1:0] lane_dy;
+
+    // Rotator 0 forms the miter tip of a record without arcs
+    wire tip_window = ~seq_arc_enable[0];
 
     genvar lane;
     generate
@@ -1204,8 +1207,13 @@ module stk_join_cap #(
                 .turn_negative (seq_arc_turn_negative[window_arc]),
                 .vector_x      (window_vx),
                 .vector_y      (window_vy),
-                .delta_x       (lane_dx[18 * lane +: 18]),
-                .delta_y       (lane_dy[18 * lane +: 18])
+                .tip           ((lane == 0) & tip_window),
+                .tip_invert    (seq_left),
+                .tip_scale     (q),
+                .tip_vector_x  (seq_va_x),
+                .tip_vector_y  (seq_va_y),
+                .delta_x       (lane_dx[24 * lane +: 24]),
+                .delta_y       (lane_dy[24 * lane +: 24])
             );
         end
     endgenerate
@@ -1587,7 +1595,7 @@ module stk_join_cap #(
     wire       window_valid = seq_valid & ((window_count != 3'd0) | window_path_end);
 
     // ------------------------------------------------------------------------
-    // Beat stage 1: tip partial products
+    // Beat stage 1: window fields
     // ------------------------------------------------------------------------
 
     reg               b1_valid;
@@ -1602,9 +1610,6 @@ module stk_join_cap #(
     reg signed [14:0] b1_oa_y;
     reg signed [14:0] b1_ob_x;
     reg signed [14:0] b1_ob_y;
-    reg signed [16:0] b1_va_x;
-    reg signed [16:0] b1_va_y;
-    reg [22:0]        b1_q;
     reg               b1_edges;
     reg               b1_left;
 
@@ -1629,17 +1634,10 @@ module stk_join_cap #(
             b1_oa_y     <= seq_oa_y;
             b1_ob_x     <= seq_ob_x;
             b1_ob_y     <= seq_ob_y;
-            b1_va_x     <= seq_va_x;
-            b1_va_y     <= seq_va_y;
-            b1_q        <= q;
             b1_edges    <= seq_edges;
             b1_left     <= seq_left;
         end
     end
-
-    // q splits 12 and 11 bits, so both partial products have the same depth
-    wire signed [11:0] q_high = b1_q[22:11];
-    wire signed [11:0] q_low  = {1'b0, b1_q[10:0]};
 
     reg               b2_valid;
     reg [2:0]         b2_count;
@@ -1657,10 +1655,6 @@ module stk_join_cap #(
     reg signed [14:0] b2_minus_oa_y;
     reg signed [14:0] b2_minus_ob_x;
     reg signed [14:0] b2_minus_ob_y;
-    reg signed [28:0] b2_tx_high;
-    reg signed [28:0] b2_tx_low;
-    reg signed [28:0] b2_ty_high;
-    reg signed [28:0] b2_ty_low;
     reg               b2_edges;
     reg               b2_left;
 
@@ -1689,24 +1683,14 @@ module stk_join_cap #(
             b2_minus_oa_y <= -b1_oa_y;
             b2_minus_ob_x <= -b1_ob_x;
             b2_minus_ob_y <= -b1_ob_y;
-            b2_tx_high    <= b1_va_x * q_high;
-            b2_tx_low     <= b1_va_x * q_low;
-            b2_ty_high    <= b1_va_y * q_high;
-            b2_ty_low     <= b1_va_y * q_low;
             b2_edges      <= b1_edges;
             b2_left       <= b1_left;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Beat stage 2: tip sum and fixed vertex terms
+    // Beat stage 2: fixed vertex terms
     // ------------------------------------------------------------------------
-
-    // t = (q * d + 2^17) >>> 18, rounded to nearest
-    wire [39:0] tx_full = {b2_tx_high, 11'd0} + {{11{b2_tx_low[28]}}, b2_tx_low} + 40'h0_0002_0000;
-    wire [39:0] ty_full = {b2_ty_high, 11'd0} + {{11{b2_ty_low[28]}}, b2_ty_low} + 40'h0_0002_0000;
-    wire [23:0] tx_along = {{2{tx_full[39]}}, tx_full[39:18]};
-    wire [23:0] ty_along = {{2{ty_full[39]}}, ty_full[39:18]};
 
     // Every vertex is base + offset term + side term + late term. The late
     // term (tip or rotator output) arrives in stage 3, so the rest is summed
@@ -1805,8 +1789,6 @@ module stk_join_cap #(
     reg [71:0]        b3_partials_x;
     reg [71:0]        b3_partials_y;
     reg [7:0]         b3_lates;
-    reg signed [23:0] b3_tip_x;
-    reg signed [23:0] b3_tip_y;
     reg               b3_tip_carry;
 
     always @(posedge clk or negedge rst_n) begin
@@ -1824,8 +1806,6 @@ module stk_join_cap #(
             b3_partials_x <= partials_x;
             b3_partials_y <= partials_y;
             b3_lates      <= lates;
-            b3_tip_x      <= b2_left ? ~tx_along : tx_along;
-            b3_tip_y      <= b2_left ? ~ty_along : ty_along;
             b3_tip_carry  <= b2_left;
         end
     end
@@ -1834,10 +1814,10 @@ module stk_join_cap #(
     // Beat stage 3: late term and saturation
     // ------------------------------------------------------------------------
 
-    wire signed [17:0] first_lane_x  = lane_dx[17:0];
-    wire signed [17:0] first_lane_y  = lane_dy[17:0];
-    wire signed [17:0] second_lane_x = lane_dx[18 * (ARC_LANES - 1) +: 18];
-    wire signed [17:0] second_lane_y = lane_dy[18 * (ARC_LANES - 1) +: 18];
+    wire signed [23:0] first_lane_x  = lane_dx[23:0];
+    wire signed [23:0] first_lane_y  = lane_dy[23:0];
+    wire signed [23:0] second_lane_x = lane_dx[24 * (ARC_LANES - 1) +: 24];
+    wire signed [23:0] second_lane_y = lane_dy[24 * (ARC_LANES - 1) +: 24];
 
     reg        [127:0] vertices;
     reg        [1:0]   late;
@@ -1867,17 +1847,13 @@ module stk_join_cap #(
             late = b3_lates[2 * slot +: 2];
 
             case (late)
-                LATE_TIP: begin
-                    late_x = b3_tip_x;
-                    late_y = b3_tip_y;
-                end
-                LATE_FIRST: begin
-                    late_x = {{6{first_lane_x[17]}}, first_lane_x};
-                    late_y = {{6{first_lane_y[17]}}, first_lane_y};
+                LATE_TIP, LATE_FIRST: begin
+                    late_x = first_lane_x;
+                    late_y = first_lane_y;
                 end
                 LATE_SECOND: begin
-                    late_x = {{6{second_lane_x[17]}}, second_lane_x};
-                    late_y = {{6{second_lane_y[17]}}, second_lane_y};
+                    late_x = second_lane_x;
+                    late_y = second_lane_y;
                 end
                 default: begin
                     late_x = 24'sd0;
@@ -1944,7 +1920,6 @@ module stk_join_cap #(
                     ux_full[12:0], uy_full[12:0],
                     spread_x_full[9:0], spread_y_full[9:0], spread_shifted[17:0], c_normal[16:0],
                     e_full[15:0], e_offset[15:10], q0_full[38], q0_full[13:0], q_full[16:0],
-                    tx_full[17:0], ty_full[17:0],
                     stay_half[6], lane_dx, lane_dy, place_step[6]};
 
     assign gv_valid    = out_valid;
