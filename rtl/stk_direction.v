@@ -171,7 +171,26 @@ module stk_direction (
     // ------------------------------------------------------------------------
 
     // a^2 = ah^2 * 2^16 + ah * al * 2^9 + al^2 for a = ah * 2^8 + al, so each
-    // square takes three 8x8 products
+    // square takes three 8x8 products. The squares of the halves sum x[i]
+    // 2^2i and x[i] x[j] 2^(i+j+1) over j > i, about half the partial
+    // products of a multiplier.
+    function [15:0] square;
+        input [7:0] value;
+        integer i;
+        integer j;
+        reg [15:0] row;
+        begin
+            square = 16'd0;
+            for (i = 0; i < 8; i = i + 1) begin
+                row        = 16'd0;
+                row[2 * i] = value[i];
+                for (j = i + 1; j < 8; j = j + 1)
+                    row[i + j + 1] = value[i] & value[j];
+                square = square + row;
+            end
+        end
+    endfunction
+
     wire [7:0] dx_high = dx_size_c2[15:8];
     wire [7:0] dx_low  = dx_size_c2[7:0];
     wire [7:0] dy_high = dy_size_c2[15:8];
@@ -188,12 +207,12 @@ module stk_direction (
 
     always @(posedge clk) begin
         if (advance) begin
-            square_x_high_c3  <= dx_high * dx_high;
+            square_x_high_c3  <= square(dx_high);
             square_x_cross_c3 <= dx_high * dx_low;
-            square_x_low_c3   <= dx_low * dx_low;
-            square_y_high_c3  <= dy_high * dy_high;
+            square_x_low_c3   <= square(dx_low);
+            square_y_high_c3  <= square(dy_high);
             square_y_cross_c3 <= dy_high * dy_low;
-            square_y_low_c3   <= dy_low * dy_low;
+            square_y_low_c3   <= square(dy_low);
             dx_c3             <= dx_c2;
             dy_c3             <= dy_c2;
         end

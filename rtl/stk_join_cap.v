@@ -414,8 +414,34 @@ module stk_join_cap #(
     wire [29:0] spread_y_full = {s1_oy_high[20], s1_oy_high, 8'd0} + {{8{s1_oy_low[21]}}, s1_oy_low} -
                                 {before_wn_y[28], before_wn_y};
 
+    // Each square sums x[i] 2^2i and x[i] x[j] 2^(i+j+1) over j > i, about
+    // half the partial products of a multiplier
+    function [28:0] square_sum;
+        input [13:0] first;
+        input [13:0] second;
+        integer i;
+        integer j;
+        reg [28:0] row_first;
+        reg [28:0] row_second;
+        begin
+            square_sum = 29'd0;
+            for (i = 0; i < 14; i = i + 1) begin
+                row_first         = 29'd0;
+                row_second        = 29'd0;
+                row_first[2 * i]  = first[i];
+                row_second[2 * i] = second[i];
+                for (j = i + 1; j < 14; j = j + 1) begin
+                    row_first[i + j + 1]  = first[i] & first[j];
+                    row_second[i + j + 1] = second[i] & second[j];
+                end
+                square_sum = square_sum + row_first + row_second;
+            end
+        end
+    endfunction
+
     // squared sub-segment length, the first sub-segment's for an end record
-    wire [26:0] span = s1_extent_x * s1_extent_x + s1_extent_y * s1_extent_y;
+    wire [28:0] span_full = square_sum({1'b0, s1_extent_x}, {1'b0, s1_extent_y});
+    wire [26:0] span      = span_full[26:0];
     reg  [26:0] first_span;
 
     always @(posedge clk) begin
@@ -672,6 +698,8 @@ module stk_join_cap #(
     wire [39:0] spread_shifted = {{2{spread_signed[37]}}, spread_signed} << s3_c_zeros;
     wire [21:0] ratio          = s3_edges ? spread_shifted[39:18] : {4'd0, s3_a_shift, ~s3_a_shift, 16'd0};
 
+    wire [28:0] reach_squared = square_sum(s3_reach, 14'd0);
+
     reg               s4_segment;
     reg               s4_piece_start;
     reg               s4_piece_end;
@@ -721,7 +749,7 @@ module stk_join_cap #(
             s4_path_end    <= s3_path_end;
             s4_empty       <= s3_empty;
             s4_on          <= s3_on;
-            s4_reach_squared <= s3_reach * s3_reach;
+            s4_reach_squared <= reach_squared[27:0];
             s4_span        <= s3_span;
             s4_ax          <= s3_ax;
             s4_ay          <= s3_ay;
@@ -1918,6 +1946,7 @@ module stk_join_cap #(
                     oa_x_full[13:0], oa_y_full[13:0], ob_x_full[13:0], ob_y_full[13:0],
                     direction_x_abs[16], direction_y_abs[16],
                     ux_full[12:0], uy_full[12:0],
+                    span_full[28:27], reach_squared[28],
                     spread_x_full[9:0], spread_y_full[9:0], spread_shifted[17:0], c_normal[16:0],
                     e_full[15:0], e_offset[15:10], q0_full[38], q0_full[13:0], q_full[16:0],
                     stay_half[6], lane_dx, lane_dy, place_step[6]};
