@@ -869,172 +869,6 @@ module stk_join_cap #(
     end
 
     // ------------------------------------------------------------------------
-    // Vertex program of the record
-    // ------------------------------------------------------------------------
-
-    // The list is built as a head and a tail with fixed positions, and the
-    // tail is shifted up by the head length. Codes are never written through
-    // an index that changes inside the same block, because Yosys read_slang
-    // kept only the first such write.
-    wire cap_square = s5_cap == 2'd1;
-    wire cap_round  = s5_cap == 2'd2;
-    wire join_miter = s5_join_kind == JOIN_MITER;
-    wire join_round = s5_join_kind == JOIN_ROUND;
-
-    wire [3:0] left_a_code = s5_left ? V_A_MINUS_OB : V_A_PLUS_OB;
-    wire [3:0] left_b_code = s5_left ? V_B_MINUS_OB : V_B_PLUS_OB;
-    wire [1:0] join_vector = s5_left ? VECTOR_MINUS_OA : VECTOR_OA;
-
-    // Fan join: O1, Q, T, O0' for a right turn. A left turn drops O1, which
-    // is R1 already, and repeats Q ahead of O0' so that the step to L0' has
-    // no area. A bevel has no T. O0' opens the tail, which keeps the head to
-    // three codes.
-    wire [3:0]  fan_point = s5_segment ? V_A_POINT : V_B_POINT;
-    wire [3:0]  fan_tip   = s5_segment ? V_TIP_A : V_TIP_B;
-    wire [3:0]  fan_end   = s5_segment ? V_A_PLUS_OA : V_B_PLUS_OA;
-    wire [3:0]  fan_start = s5_segment ? left_a_code : left_b_code;
-
-    wire [11:0] fan_codes = join_miter ? (s5_left ? {fan_point, fan_tip, fan_point}
-                                                  : {fan_tip, fan_point, fan_end}) :
-                                         (s5_left ? {8'd0, fan_point}
-                                                  : {4'd0, fan_point, fan_end});
-    wire [1:0]  fan_count = join_miter ? 2'd3 : (s5_left ? 2'd1 : 2'd2);
-
-    reg [11:0] head_codes;
-    reg [1:0]  head_count;
-    reg        head_arc;
-    reg        head_arc_base;
-    reg [1:0]  head_arc_vector;
-    reg        head_arc_turn_negative;
-    reg        head_arc_cap;
-    reg [23:0] tail_codes;
-    reg [2:0]  tail_count;
-    reg        tail_arc;
-
-    always @(*) begin
-        head_codes             = 12'd0;
-        head_count             = 2'd0;
-        head_arc               = 1'b0;
-        head_arc_base          = 1'b0;
-        head_arc_vector        = VECTOR_OA;
-        head_arc_turn_negative = 1'b0;
-        head_arc_cap           = 1'b0;
-        tail_codes             = 24'd0;
-        tail_count             = 3'd0;
-        tail_arc               = 1'b0;
-
-        if (s5_segment) begin
-
-            // join or doubled first vertex
-            if (s5_piece_start) begin
-                head_codes = {8'd0, V_A_PLUS_OB};
-                head_count = 2'd1;
-            end else if (s5_fan) begin
-                head_codes = fan_codes;
-                head_count = fan_count;
-            end else if (join_miter) begin
-                head_codes = {8'd0, V_TIP_A};
-                head_count = 2'd1;
-            end else if (join_round) begin
-                head_codes             = {8'd0, left_a_code};
-                head_count             = 2'd1;
-                head_arc               = 1'b1;
-                head_arc_vector        = join_vector;
-                head_arc_turn_negative = ~s5_left;
-            end
-
-            // body
-            if (s5_piece_end) begin
-                tail_codes = {4'd0, V_B_MINUS_OB, V_B_MINUS_OB, V_B_PLUS_OB, V_A_MINUS_OB, V_A_PLUS_OB};
-                tail_count = 3'd5;
-            end else begin
-                tail_codes = {8'd0, V_B_MINUS_OB, V_B_PLUS_OB, V_A_MINUS_OB, V_A_PLUS_OB};
-                tail_count = 3'd4;
-            end
-            if (!s5_piece_start & s5_fan) begin
-                tail_codes = {tail_codes[19:0], fan_start};
-                tail_count = tail_count + 3'd1;
-            end
-
-        end else if (!s5_empty && s5_closed) begin
-
-            // closing join
-            if (s5_piece_open & s5_on) begin
-                if (s5_fan) begin
-                    head_codes = fan_codes;
-                    head_count = fan_count;
-                end else if (join_miter) begin
-                    head_codes = {8'd0, V_TIP_B};
-                    head_count = 2'd1;
-                end else if (join_round) begin
-                    head_codes             = {8'd0, left_b_code};
-                    head_count             = 2'd1;
-                    head_arc               = 1'b1;
-                    head_arc_base          = 1'b1;
-                    head_arc_vector        = join_vector;
-                    head_arc_turn_negative = ~s5_left;
-                end
-                if (s5_fan) begin
-                    tail_codes = {8'd0, V_B_MINUS_OB, V_B_MINUS_OB, V_B_PLUS_OB, fan_start};
-                    tail_count = 3'd4;
-                end else begin
-                    tail_codes = {12'd0, V_B_MINUS_OB, V_B_MINUS_OB, V_B_PLUS_OB};
-                    tail_count = 3'd3;
-                end
-            end else if (s5_piece_open) begin
-                head_codes = {8'd0, V_A_MINUS_OA};
-                head_count = 2'd1;
-            end
-
-        end else if (!s5_empty) begin
-
-            // end cap and piece end
-            if (s5_piece_open & cap_square) begin
-                head_codes = {V_END_RIGHT, V_END_RIGHT, V_END_LEFT};
-                head_count = 2'd3;
-            end else if (s5_piece_open & cap_round) begin
-                head_codes             = {4'd0, V_A_MINUS_OA, V_A_MINUS_OA};
-                head_count             = 2'd2;
-                head_arc               = 1'b1;
-                head_arc_turn_negative = 1'b1;
-                head_arc_cap           = 1'b1;
-            end else if (s5_piece_open) begin
-                head_codes = {8'd0, V_A_MINUS_OA};
-                head_count = 2'd1;
-            end
-
-            // deferred start cap piece
-            if (s5_on & cap_square) begin
-                tail_codes = {V_B_MINUS_OB, V_B_MINUS_OB, V_B_PLUS_OB,
-                              V_START_RIGHT, V_START_LEFT, V_START_LEFT};
-                tail_count = 3'd6;
-            end else if (s5_on & cap_round) begin
-                tail_codes = {12'd0, V_B_MINUS_OB, V_B_MINUS_OB, V_B_PLUS_OB};
-                tail_count = 3'd3;
-                tail_arc   = 1'b1;
-            end
-
-        end
-    end
-
-    wire [35:0] tail_wide     = {12'd0, tail_codes};
-    wire [35:0] program_codes = {24'd0, head_codes} | (tail_wide << {head_count, 2'b00});
-    wire [3:0]  program_count = {2'b00, head_count} + {1'b0, tail_count};
-
-    // The tail arc is the deferred round start cap, which opens on B with
-    // +ob and a left turn one place into the tail. Fields of an unused arc
-    // stay zero.
-    wire [3:0] tail_arc_position = tail_arc ? ({2'b00, head_count} + 4'd1) : 4'd0;
-    wire [1:0] tail_arc_vector   = tail_arc ? VECTOR_OB : VECTOR_OA;
-
-    wire [1:0] arc_enable        = head_arc ? {tail_arc, 1'b1} : {1'b0, tail_arc};
-    wire [7:0] arc_position      = head_arc ? {tail_arc_position, 4'd0} : {4'd0, tail_arc_position};
-    wire [1:0] arc_base          = head_arc ? {tail_arc, head_arc_base} : {1'b0, tail_arc};
-    wire [3:0] arc_vector        = head_arc ? {tail_arc_vector, head_arc_vector} : {2'b00, tail_arc_vector};
-    wire [1:0] arc_turn_negative = {1'b0, head_arc_turn_negative};
-    wire [1:0] arc_cap           = head_arc ? {tail_arc, head_arc_cap} : {1'b0, tail_arc};
-
-    // ------------------------------------------------------------------------
     // Stage 6: window sequencer
     // ------------------------------------------------------------------------
 
@@ -1076,16 +910,18 @@ module stk_join_cap #(
     // ------------------------------------------------------------------------
 
     // A stage 5 record that the sequencer cannot take is parked here, and
-    // stage 5 stalls only while this register is full.
-    localparam integer RECORD_BITS = 301;
+    // stage 5 stalls only while this register is full. It holds the fields
+    // that the vertex program is formed from, and the program is formed
+    // behind the hold mux.
+    localparam integer RECORD_BITS = 253;
 
     // The Newton step's operands are multiplied ahead of the hold mux to
     // keep the multiplier out of the sequencer load path.
     wire signed [33:0] s5_qd = s5_q0 * s5_e_offset;
 
     wire [RECORD_BITS-1:0] s5_record = {
-        s5_path_end, program_codes, program_count, arc_enable, arc_position,
-        arc_base, arc_vector, arc_turn_negative, arc_cap,
+        s5_path_end, s5_segment, s5_piece_start, s5_piece_end, s5_piece_open,
+        s5_closed, s5_empty, s5_on, s5_fan, s5_cap, s5_join_kind,
         s5_ax, s5_ay, s5_bx, s5_by, s5_class, s5_left, s5_dots,
         s5_edges, s5_q0, s5_qd, s5_oa_x, s5_oa_y, s5_ob_x, s5_ob_y, s5_va_x, s5_va_y
     };
@@ -1110,14 +946,16 @@ module stk_join_cap #(
     wire                   record_valid  = hold_valid | s5_valid;
 
     wire               record_path_end;
-    wire [35:0]        record_codes;
-    wire [3:0]         record_count;
-    wire [1:0]         record_arc_enable;
-    wire [7:0]         record_arc_position;
-    wire [1:0]         record_arc_base;
-    wire [3:0]         record_arc_vector;
-    wire [1:0]         record_arc_turn_negative;
-    wire [1:0]         record_arc_cap;
+    wire               record_segment;
+    wire               record_piece_start;
+    wire               record_piece_end;
+    wire               record_piece_open;
+    wire               record_closed;
+    wire               record_empty;
+    wire               record_on;
+    wire               record_fan;
+    wire [1:0]         record_cap;
+    wire [1:0]         record_join_kind;
     wire [15:0]        record_ax;
     wire [15:0]        record_ay;
     wire [15:0]        record_bx;
@@ -1135,11 +973,181 @@ module stk_join_cap #(
     wire signed [16:0] record_va_x;
     wire signed [16:0] record_va_y;
 
-    assign {record_path_end, record_codes, record_count, record_arc_enable, record_arc_position,
-            record_arc_base, record_arc_vector, record_arc_turn_negative, record_arc_cap,
+    assign {record_path_end, record_segment, record_piece_start, record_piece_end, record_piece_open,
+            record_closed, record_empty, record_on, record_fan, record_cap, record_join_kind,
             record_ax, record_ay, record_bx, record_by, record_class, record_left, record_dots,
             record_edges, record_q0, record_qd, record_oa_x, record_oa_y, record_ob_x, record_ob_y,
             record_va_x, record_va_y} = record;
+
+    // ------------------------------------------------------------------------
+    // Vertex program of the record
+    // ------------------------------------------------------------------------
+
+    // The list is built as a head and a tail with fixed positions, and the
+    // tail is shifted up by the head length. Codes are never written through
+    // an index that changes inside the same block, because Yosys read_slang
+    // kept only the first such write.
+    wire cap_square = record_cap == 2'd1;
+    wire cap_round  = record_cap == 2'd2;
+    wire join_miter = record_join_kind == JOIN_MITER;
+    wire join_round = record_join_kind == JOIN_ROUND;
+
+    wire [3:0] left_a_code = record_left ? V_A_MINUS_OB : V_A_PLUS_OB;
+    wire [3:0] left_b_code = record_left ? V_B_MINUS_OB : V_B_PLUS_OB;
+    wire [1:0] join_vector = record_left ? VECTOR_MINUS_OA : VECTOR_OA;
+
+    // Fan join: O1, Q, T, O0' for a right turn. A left turn drops O1, which
+    // is R1 already, and repeats Q ahead of O0' so that the step to L0' has
+    // no area. A bevel has no T. O0' opens the tail, which keeps the head to
+    // three codes.
+    wire [3:0]  fan_point = record_segment ? V_A_POINT : V_B_POINT;
+    wire [3:0]  fan_tip   = record_segment ? V_TIP_A : V_TIP_B;
+    wire [3:0]  fan_end   = record_segment ? V_A_PLUS_OA : V_B_PLUS_OA;
+    wire [3:0]  fan_start = record_segment ? left_a_code : left_b_code;
+
+    wire [11:0] fan_codes = join_miter ? (record_left ? {fan_point, fan_tip, fan_point}
+                                                  : {fan_tip, fan_point, fan_end}) :
+                                         (record_left ? {8'd0, fan_point}
+                                                  : {4'd0, fan_point, fan_end});
+    wire [1:0]  fan_count = join_miter ? 2'd3 : (record_left ? 2'd1 : 2'd2);
+
+    reg [11:0] head_codes;
+    reg [1:0]  head_count;
+    reg        head_arc;
+    reg        head_arc_base;
+    reg [1:0]  head_arc_vector;
+    reg        head_arc_turn_negative;
+    reg        head_arc_cap;
+    reg [23:0] tail_codes;
+    reg [2:0]  tail_count;
+    reg        tail_arc;
+
+    always @(*) begin
+        head_codes             = 12'd0;
+        head_count             = 2'd0;
+        head_arc               = 1'b0;
+        head_arc_base          = 1'b0;
+        head_arc_vector        = VECTOR_OA;
+        head_arc_turn_negative = 1'b0;
+        head_arc_cap           = 1'b0;
+        tail_codes             = 24'd0;
+        tail_count             = 3'd0;
+        tail_arc               = 1'b0;
+
+        if (record_segment) begin
+
+            // join or doubled first vertex
+            if (record_piece_start) begin
+                head_codes = {8'd0, V_A_PLUS_OB};
+                head_count = 2'd1;
+            end else if (record_fan) begin
+                head_codes = fan_codes;
+                head_count = fan_count;
+            end else if (join_miter) begin
+                head_codes = {8'd0, V_TIP_A};
+                head_count = 2'd1;
+            end else if (join_round) begin
+                head_codes             = {8'd0, left_a_code};
+                head_count             = 2'd1;
+                head_arc               = 1'b1;
+                head_arc_vector        = join_vector;
+                head_arc_turn_negative = ~record_left;
+            end
+
+            // body
+            if (record_piece_end) begin
+                tail_codes = {4'd0, V_B_MINUS_OB, V_B_MINUS_OB, V_B_PLUS_OB, V_A_MINUS_OB, V_A_PLUS_OB};
+                tail_count = 3'd5;
+            end else begin
+                tail_codes = {8'd0, V_B_MINUS_OB, V_B_PLUS_OB, V_A_MINUS_OB, V_A_PLUS_OB};
+                tail_count = 3'd4;
+            end
+            if (!record_piece_start & record_fan) begin
+                tail_codes = {tail_codes[19:0], fan_start};
+                tail_count = tail_count + 3'd1;
+            end
+
+        end else if (!record_empty && record_closed) begin
+
+            // closing join
+            if (record_piece_open & record_on) begin
+                if (record_fan) begin
+                    head_codes = fan_codes;
+                    head_count = fan_count;
+                end else if (join_miter) begin
+                    head_codes = {8'd0, V_TIP_B};
+                    head_count = 2'd1;
+                end else if (join_round) begin
+                    head_codes             = {8'd0, left_b_code};
+                    head_count             = 2'd1;
+                    head_arc               = 1'b1;
+                    head_arc_base          = 1'b1;
+                    head_arc_vector        = join_vector;
+                    head_arc_turn_negative = ~record_left;
+                end
+                if (record_fan) begin
+                    tail_codes = {8'd0, V_B_MINUS_OB, V_B_MINUS_OB, V_B_PLUS_OB, fan_start};
+                    tail_count = 3'd4;
+                end else begin
+                    tail_codes = {12'd0, V_B_MINUS_OB, V_B_MINUS_OB, V_B_PLUS_OB};
+                    tail_count = 3'd3;
+                end
+            end else if (record_piece_open) begin
+                head_codes = {8'd0, V_A_MINUS_OA};
+                head_count = 2'd1;
+            end
+
+        end else if (!record_empty) begin
+
+            // end cap and piece end
+            if (record_piece_open & cap_square) begin
+                head_codes = {V_END_RIGHT, V_END_RIGHT, V_END_LEFT};
+                head_count = 2'd3;
+            end else if (record_piece_open & cap_round) begin
+                head_codes             = {4'd0, V_A_MINUS_OA, V_A_MINUS_OA};
+                head_count             = 2'd2;
+                head_arc               = 1'b1;
+                head_arc_turn_negative = 1'b1;
+                head_arc_cap           = 1'b1;
+            end else if (record_piece_open) begin
+                head_codes = {8'd0, V_A_MINUS_OA};
+                head_count = 2'd1;
+            end
+
+            // deferred start cap piece
+            if (record_on & cap_square) begin
+                tail_codes = {V_B_MINUS_OB, V_B_MINUS_OB, V_B_PLUS_OB,
+                              V_START_RIGHT, V_START_LEFT, V_START_LEFT};
+                tail_count = 3'd6;
+            end else if (record_on & cap_round) begin
+                tail_codes = {12'd0, V_B_MINUS_OB, V_B_MINUS_OB, V_B_PLUS_OB};
+                tail_count = 3'd3;
+                tail_arc   = 1'b1;
+            end
+
+        end
+    end
+
+    wire [35:0] tail_wide    = {12'd0, tail_codes};
+    wire [35:0] record_codes = {24'd0, head_codes} | (tail_wide << {head_count, 2'b00});
+    wire [3:0]  record_count = {2'b00, head_count} + {1'b0, tail_count};
+
+    // The tail arc is the deferred round start cap, which opens on B with
+    // +ob and a left turn one place into the tail. Fields of an unused arc
+    // stay zero.
+    wire [3:0] tail_arc_position = tail_arc ? ({2'b00, head_count} + 4'd1) : 4'd0;
+    wire [1:0] tail_arc_vector   = tail_arc ? VECTOR_OB : VECTOR_OA;
+
+    wire [1:0] record_arc_enable        = head_arc ? {tail_arc, 1'b1} : {1'b0, tail_arc};
+    wire [7:0] record_arc_position      = head_arc ? {tail_arc_position, 4'd0} : {4'd0, tail_arc_position};
+    wire [1:0] record_arc_base          = head_arc ? {tail_arc, head_arc_base} : {1'b0, tail_arc};
+    wire [3:0] record_arc_vector        = head_arc ? {tail_arc_vector, head_arc_vector} : {2'b00, tail_arc_vector};
+    wire [1:0] record_arc_turn_negative = {1'b0, head_arc_turn_negative};
+    wire [1:0] record_arc_cap           = head_arc ? {tail_arc, head_arc_cap} : {1'b0, tail_arc};
+
+    // ------------------------------------------------------------------------
+    // Sequencer load
+    // ------------------------------------------------------------------------
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
