@@ -439,6 +439,59 @@ module stk_join_cap #(
         end
     endfunction
 
+    // Radix-4 Booth digits of vb_y and of -vb_x for the spread products.
+    // Only vb is needed for them, so they are formed here and stage 3 is
+    // left with the selection and the compressor tree.
+    wire [18:0] booth_y_bits = {s1_vb_y[16], s1_vb_y, 1'b0};
+    wire [18:0] booth_x_bits = {s1_vb_x[16], s1_vb_x, 1'b0};
+    wire [8:0]  booth_y_one;
+    wire [8:0]  booth_y_two;
+    wire [8:0]  booth_y_negative;
+    wire [8:0]  booth_x_one;
+    wire [8:0]  booth_x_two;
+    wire [8:0]  booth_x_negative;
+    wire [17:0] booth_y_ones;
+    wire [17:0] booth_x_ones;
+
+    genvar digit;
+
+    generate
+        for (digit = 0; digit < 9; digit = digit + 1) begin : spread_digit
+            wire [2:0] y = booth_y_bits[2*digit +: 3];
+            wire [2:0] x = booth_x_bits[2*digit +: 3];
+
+            assign booth_y_one[digit]      = y[1] ^ y[0];
+            assign booth_y_two[digit]      = (y == 3'b100) | (y == 3'b011);
+            assign booth_y_negative[digit] = y[2] & ~(y[1] & y[0]);
+
+            // negated digit, so the second product is subtracted
+            assign booth_x_one[digit]      = x[1] ^ x[0];
+            assign booth_x_two[digit]      = (x == 3'b100) | (x == 3'b011);
+            assign booth_x_negative[digit] = ~x[2] & (x[1] | x[0]);
+
+            assign booth_y_ones[2*digit +: 2] = {1'b0, booth_y_negative[digit]};
+            assign booth_x_ones[2*digit +: 2] = {1'b0, booth_x_negative[digit]};
+        end
+    endgenerate
+
+    // A negative row is taken as its ones' complement, and the missing ones
+    // at bit 2k join the bias. Their sum stays below 2^18, so the bias
+    // changes in its low 22 bits alone.
+    function [37:0] spread_bias_value;
+        input integer rows;
+        integer row;
+        begin
+            spread_bias_value = -38'd1;
+            for (row = 0; row < rows; row = row + 1) begin
+                spread_bias_value = spread_bias_value - (38'd2 << (20 + 2 * row));
+            end
+        end
+    endfunction
+
+    localparam [37:0] SPREAD_BIAS = spread_bias_value(9);
+
+    wire [21:0] spread_bias = SPREAD_BIAS[21:0] + {4'd0, booth_y_ones} + {4'd0, booth_x_ones};
+
     // squared sub-segment length, the first sub-segment's for an end record
     wire [28:0] span_full = square_sum({1'b0, s1_extent_x}, {1'b0, s1_extent_y});
     wire [26:0] span      = span_full[26:0];
@@ -481,8 +534,13 @@ module stk_join_cap #(
     reg signed [19:0] s2_spread_y;
     reg signed [16:0] s2_va_x;
     reg signed [16:0] s2_va_y;
-    reg signed [16:0] s2_vb_x;
-    reg signed [16:0] s2_vb_y;
+    reg [8:0]         s2_booth_y_one;
+    reg [8:0]         s2_booth_y_two;
+    reg [8:0]         s2_booth_y_negative;
+    reg [8:0]         s2_booth_x_one;
+    reg [8:0]         s2_booth_x_two;
+    reg [8:0]         s2_booth_x_negative;
+    reg [21:0]        s2_spread_bias;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -525,8 +583,13 @@ module stk_join_cap #(
             s2_spread_y       <= spread_y_full[29:10];
             s2_va_x           <= s1_va_x;
             s2_va_y           <= s1_va_y;
-            s2_vb_x           <= s1_vb_x;
-            s2_vb_y           <= s1_vb_y;
+            s2_booth_y_one      <= booth_y_one;
+            s2_booth_y_two      <= booth_y_two;
+            s2_booth_y_negative <= booth_y_negative;
+            s2_booth_x_one      <= booth_x_one;
+            s2_booth_x_two      <= booth_x_two;
+            s2_booth_x_negative <= booth_x_negative;
+            s2_spread_bias      <= spread_bias;
         end
     end
 
@@ -610,6 +673,79 @@ module stk_join_cap #(
     wire [28:0] ob_x_full = s2_wn_x + 29'd8192;
     wire [28:0] ob_y_full = s2_wn_y + 29'd8192;
 
+    // spread = s2_spread_x * vb_y - s2_spread_y * vb_x is left in
+    // carry-save form for stage 4, so the carry chain is off this stage.
+    // With the bias, sum + carry = spread - 1.
+    localparam SPREAD_ROWS   = 19;
+    localparam SPREAD_LEVELS = 6;
+
+    function integer spread_rows_left;
+        input integer level;
+        integer count;
+        integer step;
+        begin
+            count = SPREAD_ROWS;
+            for (step = 0; step < level; step = step + 1) begin
+                count = count - count / 3;
+            end
+            spread_rows_left = count;
+        end
+    endfunction
+
+    genvar weight;
+    genvar level;
+    genvar group;
+
+    wire [38*SPREAD_ROWS-1:0] spread_terms;
+
+    // Booth rows, sign bit inverted and its -2^20 in the bias
+    generate
+        for (weight = 0; weight < 9; weight = weight + 1) begin : spread_row
+            wire [20:0] xy = ({21{s2_booth_y_one[weight]}} & {s2_spread_x[19], s2_spread_x} |
+                              {21{s2_booth_y_two[weight]}} & {s2_spread_x, 1'b0}) ^
+                             {21{s2_booth_y_negative[weight]}};
+            wire [20:0] yx = ({21{s2_booth_x_one[weight]}} & {s2_spread_y[19], s2_spread_y} |
+                              {21{s2_booth_x_two[weight]}} & {s2_spread_y, 1'b0}) ^
+                             {21{s2_booth_x_negative[weight]}};
+
+            assign spread_terms[76*weight +: 38]      = {17'd0, ~xy[20], xy[19:0]} << (2 * weight);
+            assign spread_terms[76*weight + 38 +: 38] = {17'd0, ~yx[20], yx[19:0]} << (2 * weight);
+        end
+    endgenerate
+
+    assign spread_terms[38*18 +: 38] = {SPREAD_BIAS[37:22], s2_spread_bias};
+
+    // 3:2 compressor levels
+    generate
+        for (level = 0; level <= SPREAD_LEVELS; level = level + 1) begin : spread_tree
+            localparam INPUTS  = spread_rows_left(level - 1);
+            localparam GROUPS  = INPUTS / 3;
+            localparam OUTPUTS = spread_rows_left(level);
+
+            wire [38*OUTPUTS-1:0] rows;
+
+            if (level == 0) begin : start
+                assign rows = spread_terms;
+            end else begin : compress
+                wire [38*INPUTS-1:0] inputs = spread_tree[level - 1].rows;
+
+                for (group = 0; group < GROUPS; group = group + 1) begin : adder
+                    wire [37:0] a = inputs[114*group +: 38];
+                    wire [37:0] b = inputs[114*group + 38 +: 38];
+                    wire [37:0] c = inputs[114*group + 76 +: 38];
+                    wire [36:0] carry = (a[36:0] & b[36:0]) | (a[36:0] & c[36:0]) | (b[36:0] & c[36:0]);
+
+                    assign rows[76*group +: 38]      = a ^ b ^ c;
+                    assign rows[76*group + 38 +: 38] = {carry, 1'b0};
+                end
+
+                for (group = 3 * GROUPS; group < INPUTS; group = group + 1) begin : pass
+                    assign rows[38*(group - GROUPS) +: 38] = inputs[38*group +: 38];
+                end
+            end
+        end
+    endgenerate
+
     reg               s3_segment;
     reg               s3_piece_start;
     reg               s3_piece_end;
@@ -635,7 +771,8 @@ module stk_join_cap #(
     reg               s3_a_shift;
     reg [2:0]         s3_c_zeros;
     reg               s3_c_negative;
-    reg signed [36:0] s3_spread;
+    reg [37:0]        s3_spread_sum;
+    reg [37:0]        s3_spread_carry;
     reg signed [14:0] s3_oa_x;
     reg signed [14:0] s3_oa_y;
     reg signed [14:0] s3_ob_x;
@@ -678,7 +815,8 @@ module stk_join_cap #(
             s3_a_shift     <= a_shift;
             s3_c_zeros     <= c_zeros;
             s3_c_negative  <= c_full[33];
-            s3_spread      <= s2_spread_x * s2_vb_y - s2_spread_y * s2_vb_x;
+            s3_spread_sum   <= spread_tree[SPREAD_LEVELS].rows[37:0];
+            s3_spread_carry <= spread_tree[SPREAD_LEVELS].rows[75:38];
             s3_oa_x        <= oa_x_full[28:14];
             s3_oa_y        <= oa_y_full[28:14];
             s3_ob_x        <= ob_x_full[28:14];
@@ -693,8 +831,12 @@ module stk_join_cap #(
     // ------------------------------------------------------------------------
 
     // nt = ((c < 0 ? -g : g) << cz) >>> 18 on the edges, which fits in 22
-    // bits there, or 2^(16 + z) on the bisector
-    wire [37:0] spread_signed  = s3_c_negative ? -{s3_spread[36], s3_spread} : {s3_spread[36], s3_spread};
+    // bits there, or 2^(16 + z) on the bisector. The sum and carry of stage
+    // 3 add up to g - 1, so -g is taken as ~sum + ~carry + 1.
+    wire [37:0] spread_sum     = s3_spread_sum ^ {38{s3_c_negative}};
+    wire [37:0] spread_carry   = s3_spread_carry ^ {38{s3_c_negative}};
+    wire [38:0] spread_total   = {spread_sum, 1'b1} + {spread_carry, 1'b1};
+    wire [37:0] spread_signed  = spread_total[38:1];
     wire [39:0] spread_shifted = {{2{spread_signed[37]}}, spread_signed} << s3_c_zeros;
     wire [21:0] ratio          = s3_edges ? spread_shifted[39:18] : {4'd0, s3_a_shift, ~s3_a_shift, 16'd0};
 
@@ -1955,7 +2097,7 @@ module stk_join_cap #(
                     direction_x_abs[16], direction_y_abs[16],
                     ux_full[12:0], uy_full[12:0],
                     span_full[28:27], reach_squared[28],
-                    spread_x_full[9:0], spread_y_full[9:0], spread_shifted[17:0], c_normal[16:0],
+                    spread_x_full[9:0], spread_y_full[9:0], spread_total[0], spread_shifted[17:0], c_normal[16:0],
                     e_full[15:0], e_offset[15:10], q0_full[38], q0_full[13:0], q_full[16:0],
                     stay_half[6], lane_dx, lane_dy, place_step[6]};
 
