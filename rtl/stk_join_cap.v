@@ -398,6 +398,12 @@ module stk_join_cap #(
     wire [32:0] cross_full   = xy_full - yx_full;
     wire [32:0] dot_plus_one = dot_full + 33'h010000000;
 
+    // |cross >>> 14| for the inner reach, low 16 bits. The negative case is
+    // formed from the reversed difference beside cross_full, and the added
+    // 2^14 - 1 rounds it up, so that it equals the negated floor exactly.
+    wire [29:0] cross_reverse = yx_full[29:0] - xy_full[29:0] + 30'h3fff;
+    wire [15:0] sine          = cross_full[32] ? cross_reverse[29:14] : cross_full[29:14];
+
     wire [28:0] wn_x_full = {s1_ox_high, 8'd0} + {{7{s1_ox_low[21]}}, s1_ox_low};
     wire [28:0] wn_y_full = {s1_oy_high, 8'd0} + {{7{s1_oy_low[21]}}, s1_oy_low};
 
@@ -512,7 +518,7 @@ module stk_join_cap #(
     reg               s2_empty;
     reg               s2_on;
     reg [11:0]        s2_width;
-    reg signed [18:0] s2_cross;
+    reg [15:0]        s2_sine;
     reg [26:0]        s2_span;
     reg [15:0]        s2_ax;
     reg [15:0]        s2_ay;
@@ -561,7 +567,7 @@ module stk_join_cap #(
             s2_empty          <= s1_empty;
             s2_on             <= s1_on;
             s2_width          <= s1_width;
-            s2_cross          <= cross_full[32:14];
+            s2_sine           <= sine;
             s2_span           <= s1_segment ? span : first_span;
             s2_ax             <= s1_ax;
             s2_ay             <= s1_ay;
@@ -664,8 +670,7 @@ module stk_join_cap #(
     wire [28:0] uy_full = last_wn_y + s2_wn_y;
 
     // inner reach h = (w * |cross >>> 14|) >> 14
-    wire [18:0] sine       = s2_cross[18] ? -s2_cross : s2_cross;
-    wire [27:0] reach_full = s2_width * sine[15:0];
+    wire [27:0] reach_full = s2_width * s2_sine;
 
     // offsets round to nearest
     wire [28:0] oa_x_full = last_wn_x + 29'd8192;
@@ -2092,7 +2097,7 @@ module stk_join_cap #(
     // Unused input fields and the dropped low bits of the products
     wire unused = &{1'b0, kg_closing, kg_value[15:12], kg_derived[19:17],
                     dot_full[13:0], dot_plus_one[13:0], cross_full[13:0],
-                    sine[18:16], reach_full[13:0],
+                    cross_reverse[13:0], reach_full[13:0],
                     oa_x_full[13:0], oa_y_full[13:0], ob_x_full[13:0], ob_y_full[13:0],
                     direction_x_abs[16], direction_y_abs[16],
                     ux_full[12:0], uy_full[12:0],
