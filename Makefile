@@ -30,7 +30,7 @@ STAGE        := scripts/run_stage
 OPENROAD     := openroad -no_init -exit
 SETTINGS     := flow/load.tcl flow/config/stk.tcl
 
-.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts shift trunks grt-repair grt route antenna spef eco eco-spef fix fix-spef fix2 final report gds views update-views signoff own-checks check-scan-shift check-reset-x check-clock-tree check-sram-slew check-detours check-routing-layers check-final-floorplan check-context check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
+.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts shift trunks grt-repair grt route antenna spef eco eco-spef fix fix-spef fix2 fix2-spef fix3 antenna2 final report gds views update-views signoff own-checks check-scan-shift check-reset-x check-clock-tree check-sram-slew check-detours check-routing-layers check-final-floorplan check-context check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
 
 all: gds report views
 
@@ -333,9 +333,19 @@ fix3: fix2-spef
 	        done; \
 	        [ -f $(fix3_db) ] || scripts/fix_route 5_6_fix $(fix3_placed_db) $(fix3_db) $(fix3_reroute) $(fix3_reports) $(FIX_ROUTE_ROUNDS) $(OPENROAD)'
 
-final: fix3
-	$(STAGE) 6_final $(final_db) flow/finish.tcl $(SETTINGS) $(fix3_db) -- \
-	    env IN_DB=$(fix3_db) OUT_DB=$(final_db) $(OPENROAD) flow/finish.tcl
+# Antenna diodes on the last fix round's routed wires (antenna.tcl, as after
+# detailed routing): no stage before it checks the wires that the last fix
+# round's router draws, and sign-off r30s read 6 nets over the ratio on run
+# r30's final database, which ended with that round.
+antenna2_db   := $(BUILD_DIR)/5_7_antenna.odb
+
+antenna2: fix3
+	$(STAGE) 5_7_antenna $(antenna2_db) flow/antenna.tcl flow/trunk_wires.tcl $(SETTINGS) $(fix3_db) -- \
+	    env IN_DB=$(fix3_db) OUT_DB=$(antenna2_db) ANTENNA_TAG=5_7_antenna $(OPENROAD) flow/antenna.tcl
+
+final: antenna2
+	$(STAGE) 6_final $(final_db) flow/finish.tcl $(SETTINGS) $(antenna2_db) -- \
+	    env IN_DB=$(antenna2_db) OUT_DB=$(final_db) $(OPENROAD) flow/finish.tcl
 
 # Timing of the final database, from its own extraction at each corner
 report: final

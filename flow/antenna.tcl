@@ -9,6 +9,9 @@ set_thread_count $route_thread_count
 
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
+# The stage runs after detailed routing (5_2_antenna) and after the last fix
+# round (5_7_antenna); ANTENNA_TAG names its reports.
+set tag [expr {[info exists ::env(ANTENNA_TAG)] ? $::env(ANTENNA_TAG) : "5_2_antenna"}]
 
 # Port buffers take their port's name (fanout.tcl), so a bus port gives names
 # with a bracket inside, such as scan_in[7]_port_buffer and scan_in[7]_buffered.
@@ -54,7 +57,7 @@ source [file join [file dirname [info script]] trunk_wires.tcl]
 set trunks [trunk_wire_nets]
 set antenna_iterations 3
 set round 0
-while {[check_antennas -report_file $report_dir/5_2_antenna_$round.rpt] && $round < $antenna_iterations} {
+while {[check_antennas -report_file $report_dir/${tag}_$round.rpt] && $round < $antenna_iterations} {
     incr round
     repair_antennas -ratio_margin $antenna_margin
     check_placement -verbose
@@ -65,9 +68,9 @@ while {[check_antennas -report_file $report_dir/5_2_antenna_$round.rpt] && $roun
     }
     set_trunk_wire_type $trunks FIXED
     detailed_route -droute_end_iter $route_end_iteration -or_seed 42 -verbose 1 \
-        -output_drc $report_dir/5_2_antenna_drc_$round.rpt
+        -output_drc $report_dir/${tag}_drc_$round.rpt
     set_trunk_wire_type $trunks ROUTED
 }
-check_antennas -report_file $report_dir/5_2_antenna_final.rpt
+check_antennas -report_file $report_dir/${tag}_final.rpt
 
 write_db $::env(OUT_DB)

@@ -158,14 +158,47 @@ set clock_settings [dict create \
 set gated_settings [dict replace $clock_settings region_span 500 repeat_over 1000]
 
 # Gated trees first, so that each gate joins the tree above it at the
-# height that gives its registers the stage count of the ungated ones
+# height that gives its registers the stage count of the ungated ones.
+# Where a gate's output drives more than two buffers, or a buffer more than
+# 300 um away, a star buffer beside the gate takes over its loads and counts
+# as a stage below it: an sdlclkp_4 gave 0.401 ns of slew at ss_100C_1v60
+# into four root buffers within 35 um (0.08 pF, run r30, u_ob_write_gate)
+# and 0.663 ns into three 650 um away (0.145 pF, u_ob_read_gate), over the
+# specification's 0.35 ns, while the gates with two root buffers near them
+# stayed under it. A gate with a driver joins the tree one stage higher,
+# which shortens its enable path by that stage.
+set gate_driver_loads    2
+set gate_driver_distance 300
 set heights [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
         continue
     }
     set gated_net [[$inst findITerm GCLK] getNet]
-    set stages [build_clock_tree $gated_net $gated_settings {} "clk_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]"]
+    set prefix "clk_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]"
+    set stages [build_clock_tree $gated_net $gated_settings {} $prefix]
+    lassign [instance_centre $inst] gx gy
+    set loads {}
+    set farthest 0
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lappend loads $iterm
+        lassign [clock_load_point $iterm] lx ly
+        set farthest [expr {max($farthest, abs($lx - $gx) + abs($ly - $gy))}]
+    }
+    set farthest [expr {double($farthest) / [$block getDbUnitsPerMicron]}]
+    if {[llength $loads] > $gate_driver_loads || $farthest > $gate_driver_distance} {
+        set gate_driver [place_clock_buffer [dict get $gated_settings star] "${prefix}_driver" [list $gx $gy]]
+        set driver_net [[$gate_driver findITerm X] getNet]
+        foreach iterm $loads {
+            move_load $iterm $driver_net
+        }
+        [$gate_driver findITerm A] connect $gated_net
+        incr stages
+        utl::report [format "%s: driver beside the gate for %d loads, the farthest %.0f um away" $prefix [llength $loads] $farthest]
+    }
     dict set heights [$inst getName] [expr {$stages + 1}]
 }
 set mux [$block findInst $test_clock_mux]

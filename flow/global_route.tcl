@@ -186,7 +186,12 @@ if {$phase eq "repair" && $::env(GRT_REPAIR)} {
     legalize_clear_of_columns $column_clearance
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $setup_passes
+    # No buffer removal: this session times the functional constraints, and
+    # takes out delay cells that only the shift mode needs. In run r30 it
+    # removed hold57146 (4_shift's hold cell from u_async_fifo.storage[5][42]
+    # to out_data_q[42], shift hold +0.238 ns on 4_shift's estimate), and
+    # sign-off r30s read -0.161 ns there at ff_n40C_1v95 in mode shift.
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $setup_passes -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_margin
     legalize_clear_of_columns $column_clearance
 }
