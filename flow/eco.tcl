@@ -296,12 +296,12 @@ if {!$eco_repair} {
     }
     puts "eco: [llength $skipped] nets kept out of the repair: $skipped"
     # The buffers that the repair puts in see no wire on their new nets, so
-    # it takes the weakest, which the routed wires then overload (fix.tcl:
-    # a buf_1 of run r30's first fix round at 3.087 ns of slew). The weak
-    # buffers below buf_6 are barred from the repair.
-    set weak_buffers {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2 */sky130_fd_sc_hd__buf_4
-                      */sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2 */sky130_fd_sc_hd__clkbuf_4}
-    set_dont_use [get_lib_cells $weak_buffers]
+    # it takes weak ones and delay cells, which the routed wires then
+    # overload (fix.tcl). The setup repair takes neither, and the hold
+    # repair, which runs first, keeps them.
+    set setup_barred {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2 */sky130_fd_sc_hd__buf_4
+                      */sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2 */sky130_fd_sc_hd__clkbuf_4
+                      */sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__dlymetal6s*}
     set repairs {}
     if {$hold_slack < 0} {
         lappend repairs [list repair_timing -hold -hold_margin $hold_margin {*}$eco_limits]
@@ -311,6 +311,9 @@ if {!$eco_repair} {
     set repair_log $report_dir/5_3_eco_repair.log
     set status 0
     foreach command $repairs {
+        if {"-setup" in $command} {
+            set_dont_use [get_lib_cells $setup_barred]
+        }
         if {[set status [catch {tee -file $repair_log $command} message]]} {
             break
         }

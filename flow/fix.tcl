@@ -691,19 +691,25 @@ proc run_repair {command log skip_file skipped} {
 }
 
 # The buffers that the repair puts in see no wire on their new nets, so it
-# takes the weakest. On the extraction of run r30's 5_4_fix database,
+# takes weak ones. On the extraction of run r30's 5_4_fix database,
 # split58065, a buf_1 that that round's setup repair had put in, drove
 # 0.169 pF at 3.087 ns of slew, and setup read -3.040 ns at
 # u_join_cap.s1_oy_high[15] against the repair's own -0.487 ns; each later
-# round read -3.0 to -3.2 ns before its repair. The buffers below buf_6 are
-# barred from the repair. (Set here rather than in the settings file, which
-# every stage depends on; eco.tcl bars the same.)
-set weak_buffers {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2 */sky130_fd_sc_hd__buf_4
-                  */sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2 */sky130_fd_sc_hd__clkbuf_4}
-set_dont_use [get_lib_cells $weak_buffers]
+# round read -3.0 to -3.2 ns before its repair. With the buffers below
+# buf_6 barred, a trial of the third round on run r30's database put in a
+# clkdlybuf4s18_2 as a split buffer (1.167 ns once routed). The setup
+# repair therefore takes neither, and the hold repair gets the delay cells
+# back. (Set here rather than in the settings file, which every stage
+# depends on; eco.tcl bars the same.)
+set setup_barred {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2 */sky130_fd_sc_hd__buf_4
+                  */sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2 */sky130_fd_sc_hd__clkbuf_4
+                  */sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__dlymetal6s*}
+set_dont_use [get_lib_cells $setup_barred]
 set repair_log $report_dir/${fix_tag}_repair.log
 run_repair [list repair_timing -setup -setup_margin $fix_setup_margin -repair_tns 100 \
     -max_passes $setup_passes {*}$fix_limits] $repair_log $skip_file $skipped
+unset_dont_use [get_lib_cells $setup_barred]
+apply_dont_use
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$hold_slack < 0} {
     run_repair [list repair_timing -hold -hold_margin $hold_margin {*}$fix_limits] $repair_log $skip_file $skipped
