@@ -181,9 +181,14 @@ route: grt
 
 antenna_db    := $(BUILD_DIR)/5_2_antenna.odb
 
+# Up to ANTENNA_ROUNDS rounds of diodes, each routed in sessions of its own
+# (scripts/antenna_route)
+ANTENNA_ROUNDS ?= 3
+ANTENNA_DEPS  := flow/antenna.tcl flow/trunk_wires.tcl flow/eco_route.tcl scripts/antenna_route scripts/fix_route
+
 antenna: route
-	$(STAGE) 5_2_antenna $(antenna_db) flow/antenna.tcl flow/trunk_wires.tcl $(SETTINGS) $(route_db) -- \
-	    env IN_DB=$(route_db) OUT_DB=$(antenna_db) $(OPENROAD) flow/antenna.tcl
+	$(STAGE) 5_2_antenna $(antenna_db) $(ANTENNA_DEPS) $(SETTINGS) $(route_db) -- \
+	    scripts/antenna_route 5_2_antenna $(route_db) $(antenna_db) $(REPORT_DIR) $(ANTENNA_ROUNDS) $(OPENROAD)
 
 # The ECO stage repairs what the extracted timing of the routed database still
 # misses, and passes the database on unchanged when nothing does, or when
@@ -340,8 +345,8 @@ fix3: fix2-spef
 antenna2_db   := $(BUILD_DIR)/5_7_antenna.odb
 
 antenna2: fix3
-	$(STAGE) 5_7_antenna $(antenna2_db) flow/antenna.tcl flow/trunk_wires.tcl $(SETTINGS) $(fix3_db) -- \
-	    env IN_DB=$(fix3_db) OUT_DB=$(antenna2_db) ANTENNA_TAG=5_7_antenna $(OPENROAD) flow/antenna.tcl
+	$(STAGE) 5_7_antenna $(antenna2_db) $(ANTENNA_DEPS) $(SETTINGS) $(fix3_db) -- \
+	    scripts/antenna_route 5_7_antenna $(fix3_db) $(antenna2_db) $(REPORT_DIR) $(ANTENNA_ROUNDS) $(OPENROAD)
 
 final: antenna2
 	$(STAGE) 6_final $(final_db) flow/finish.tcl $(SETTINGS) $(antenna2_db) -- \

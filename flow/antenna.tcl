@@ -51,26 +51,33 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # that they touch. In run r06 a first round (429 nets, 2,288 diodes) left
 # the router at about 2,300 violations after nine iterations, on a layout
 # with overflow at the SRAM faces and trunks that every reroute redrew. With
-# global routing free of overflow and the trunks kept, the repair runs here
-# in up to three rounds, so that the fix stage has little left.
-source [file join [file dirname [info script]] trunk_wires.tcl]
-set trunks [trunk_wire_nets]
-set antenna_iterations 3
-set round 0
-while {[check_antennas -report_file $report_dir/${tag}_$round.rpt] && $round < $antenna_iterations} {
-    incr round
+# global routing free of overflow and the trunks kept, the repair runs in up
+# to ANTENNA_ROUNDS rounds, so that the fix stage has little left.
+#
+# One round is one session of this script: it checks the database that it
+# is given (IN_DB), and while a violation is left and ROUND is below
+# ANTENNA_ROUNDS, inserts diodes, writes PLACED_DB and exits with 5.
+# scripts/antenna_route then routes that database in attempt sessions of
+# eco_route.tcl, as the ECO is routed, and starts the next round from the
+# routed database. In run r31 detailed routing in the same session as the
+# repair stopped on DRT-1231 (u_dash_walker.remaining[0]$_DFFE_PN0P_/RESET_B
+# without an access point), a stop that eco_route.tcl answers by rerouting
+# the pin's net in a new attempt. Otherwise the script writes the last
+# check's report as TAG_final.rpt and the database as OUT_DB.
+set round  $::env(ROUND)
+set rounds $::env(ANTENNA_ROUNDS)
+if {[check_antennas -report_file $report_dir/${tag}_$round.rpt] && $round < $rounds} {
     repair_antennas -ratio_margin $antenna_margin
     check_placement -verbose
 
     # The repair guides every net, the trunks too (run r17)
-    foreach net $trunks {
+    source [file join [file dirname [info script]] trunk_wires.tcl]
+    foreach net [trunk_wire_nets] {
         $net clearGuides
     }
-    set_trunk_wire_type $trunks FIXED
-    detailed_route -droute_end_iter $route_end_iteration -or_seed 42 -verbose 1 \
-        -output_drc $report_dir/${tag}_drc_$round.rpt
-    set_trunk_wire_type $trunks ROUTED
+    write_db $::env(PLACED_DB)
+    exit 5
 }
-check_antennas -report_file $report_dir/${tag}_final.rpt
+file copy -force $report_dir/${tag}_$round.rpt $report_dir/${tag}_final.rpt
 
 write_db $::env(OUT_DB)
