@@ -135,7 +135,7 @@ module stk #(
     wire [2:0]   gv_count;
     wire [127:0] gv_vertices;
     wire         gv_path_end;
-    wire         record_done;
+    wire         end_done;
 
     // packer to drain and FIFO
     wire [9:0]   ring_wptr;
@@ -210,7 +210,9 @@ module stk #(
     // Units
     // ------------------------------------------------------------------------
 
-    stk_window_writer u_window_writer (
+    stk_window_writer #(
+        .ROTATORS (ROTATORS)
+    ) u_window_writer (
         .clk         (stk_clk),
         .rst_n       (stk_rst_sync_n),
         .cfg_clk     (ww_cfg_clk),
@@ -224,11 +226,7 @@ module stk #(
         .vb_wdata    (vb_wdata),
         .busy_clear  (busy_clear),
         .ring_room   (ring_room),
-        .kg_take     (kg_valid & kg_ready),
-        .kg_kind     (kg_kind),
-        .kg_addr     (kg_addr),
-        .kg_solid    (kg_derived[19]),
-        .record_done (record_done),
+        .end_done    (end_done),
         .wd_valid    (wd_valid),
         .wd_ready    (wd_ready),
         .wd_kind     (wd_kind),
@@ -393,7 +391,7 @@ module stk #(
         .rb_ny          (rb_ny),
         .rb_on          (rb_on),
         .busy_clear     (busy_clear),
-        .record_done    (record_done),
+        .end_done       (end_done),
         .gv_valid       (gv_valid),
         .gv_ready       (gv_ready),
         .gv_count       (gv_count),

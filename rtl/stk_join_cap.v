@@ -40,7 +40,7 @@ module stk_join_cap #(
     input  wire [15:0]   rb_ny,
     input  wire          rb_on,
     output wire [1:0]    busy_clear,
-    output wire          record_done,
+    output wire          end_done,
     output wire          gv_valid,
     input  wire          gv_ready,
     output wire [2:0]    gv_count,
@@ -153,7 +153,6 @@ module stk_join_cap #(
     reg  s5_valid;
     wire seq_load = ~seq_valid | (beat_move & seq_done);
 
-    assign record_done = seq_valid & beat_move & seq_done;
     wire s5_load  = ~hold_valid;
     wire s4_load  = ~s4_valid | s5_load;
     wire s3_load  = ~s3_valid | s4_load;
@@ -172,11 +171,16 @@ module stk_join_cap #(
     reg [1:0]  rb_state;
     reg [1:0]  busy_clear_q;
 
-    wire head_end    = kg_valid & (kg_kind == KIND_END);
-    wire head_config = kg_kind == KIND_CONFIG;
-    wire head_unused = kg_kind == 2'd3;
+    wire head_end     = kg_valid & (kg_kind == KIND_END);
+    wire head_segment = kg_valid & (kg_kind == KIND_SEGMENT);
+    wire head_config  = kg_kind == KIND_CONFIG;
+    wire head_unused  = kg_kind == 2'd3;
 
-    assign rb_req    = head_end & ~kg_empty & (rb_state == RB_IDLE);
+    // The read-back is requested as soon as a sub-segment of the subpath
+    // is at the input, because its first segment has then written entry 0
+    // of the attribute banks. The end record of a subpath of two segments
+    // or more then finds its data waiting.
+    assign rb_req    = ((head_end & ~kg_empty) | head_segment) & (rb_state == RB_IDLE);
     assign rb_parity = kg_parity;
 
     wire rb_start = rb_req & rb_grant;
@@ -1020,6 +1024,7 @@ module stk_join_cap #(
     // ------------------------------------------------------------------------
 
     reg               seq_path_end;
+    reg               seq_end;
     reg [35:0]        seq_codes;
     reg [3:0]         seq_count;
     reg [1:0]         seq_arc_enable;
@@ -1307,6 +1312,7 @@ module stk_join_cap #(
     always @(posedge clk) begin
         if (seq_load) begin
             seq_path_end          <= record_path_end;
+            seq_end               <= ~record_segment;
             seq_codes             <= record_codes;
             seq_count             <= record_count;
             seq_arc_enable        <= record_arc_enable;
@@ -1771,6 +1777,20 @@ module stk_join_cap #(
             seq_place     <= next_place;
         end
     end
+
+    // The window writer counts subpath ends finished here. The pulse is
+    // registered to keep the sequencer decision off its counters.
+    reg end_done_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            end_done_q <= 1'b0;
+        end else begin
+            end_done_q <= seq_valid & beat_move & seq_done & seq_end;
+        end
+    end
+
+    assign end_done = end_done_q;
 
     wire [2:0] window_count = {2'b00, slot_valid[0]} + {2'b00, slot_valid[1]} +
                               {2'b00, slot_valid[2]} + {2'b00, slot_valid[3]};

@@ -59,13 +59,11 @@ module stk_packer (
     wire [9:0] in_flight_next = write_count + {9'd0, write_now} - ring_rptr;
 
     // A segment that can form a miter or bevel join is accepted with at most
-    // RING_ROOM_LIMIT words in the ring and never behind round arcs, dash
-    // pieces or square or round caps, so at most 60 words precede its join.
-    // The 20 records between the window writer and the sequencer (10 in the
-    // direction unit, 3 in the dash walker, 7 in the generator) carry up to 9
-    // vertices each, the 5 windows behind the sequencer 4 each, and this unit
-    // holds 3 more. Up to 10 path ends pad 3 vertices each. The 233 vertices
-    // fill 58 words and 2 are queued here, so 448 leaves the join a slot.
+    // RING_ROOM_LIMIT words in the ring, and only when the sequencer will
+    // take it 17 cycles later. At most 22 windows precede its join, the 17
+    // of those cycles and 5 behind the sequencer, with up to 4 vertices and
+    // a path end's pad of 3 each, and this unit holds 3 more. The 157
+    // vertices fill 40 words, so 448 leaves the join a slot.
     localparam [9:0] RING_ROOM_LIMIT = 10'd448;
 
     // ------------------------------------------------------------------------

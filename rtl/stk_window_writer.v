@@ -2,7 +2,9 @@
 // stk_window_writer.v   input decode, vertex banks and segment issue
 // ============================================================================
 
-module stk_window_writer (
+module stk_window_writer #(
+    parameter ROTATORS = 1
+) (
     input  wire          clk,
     input  wire          rst_n,
     input  wire          cfg_clk,
@@ -16,11 +18,7 @@ module stk_window_writer (
     output wire [31:0]   vb_wdata,
     input  wire [1:0]    busy_clear,
     input  wire          ring_room,
-    input  wire          kg_take,
-    input  wire [1:0]    kg_kind,
-    input  wire [3:0]    kg_addr,
-    input  wire          kg_solid,
-    input  wire          record_done,
+    input  wire          end_done,
     output wire          wd_valid,
     input  wire          wd_ready,
     output wire [1:0]    wd_kind,
@@ -75,6 +73,23 @@ module stk_window_writer (
     reg          end_closed;
     reg          end_path_end;
     reg          out_valid;
+
+    // output register
+    reg [1:0]  out_kind;
+    reg [15:0] out_x0;
+    reg [15:0] out_y0;
+    reg [15:0] out_x1;
+    reg [15:0] out_y1;
+    reg        out_parity;
+    reg [7:0]  out_index;
+    reg        out_first;
+    reg        out_closing;
+    reg [3:0]  out_addr;
+    reg [15:0] out_value;
+    reg [19:0] out_derived;
+    reg        out_closed;
+    reg        out_path_end;
+    reg        out_empty;
 
     // ------------------------------------------------------------------------
     // Beat decode
@@ -382,119 +397,172 @@ module stk_window_writer (
     end
 
     // ------------------------------------------------------------------------
-    // Records in flight
+    // Sequencer work ahead
     // ------------------------------------------------------------------------
 
-    // Every segment of a solid subpath and every subpath end reaches the
-    // sequencer as one record. Each is stamped with the cycle of its push and
-    // retired when the sequencer finishes it, so the head of the queue is the
-    // oldest record still ahead of a new join. Pieces of dashed segments are
-    // not stamped, and the end record behind them stands for them.
-    // An unqueued record of two windows is finished 18 cycles after its push.
-    localparam [5:0] AGE_LIMIT = 6'd18;
-
-    reg subpath_solid;
-    reg subpath_round_join;
-    reg subpath_capped;
+    // A record pushed in cycle t reaches the generator's sequencer in cycle
+    // t + 17 when nothing is ahead of it, and a join before a closing segment
+    // has no cycle to spare after that. lateness is one more than the number
+    // of cycles that a record charged now would wait there behind the records
+    // ahead, counted from the windows that each record takes in the
+    // sequencer, and zero when the sequencer would be free a cycle early.
+    reg        subpath_solid;
+    reg        subpath_round_join;
+    reg        subpath_bevel;
+    reg        subpath_square;
+    reg        subpath_round_cap;
+    reg [3:0]  subpath_class;
+    reg [11:0] subpath_width;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             subpath_solid      <= 1'b1;
             subpath_round_join <= 1'b0;
-            subpath_capped     <= 1'b0;
+            subpath_bevel      <= 1'b0;
+            subpath_square     <= 1'b0;
+            subpath_round_cap  <= 1'b0;
+            subpath_class      <= 4'd0;
+            subpath_width      <= 12'h010;
         end else if (start_go) begin
             subpath_solid      <= dash_solid;
             subpath_round_join <= join_style == 2'd2;
-            subpath_capped     <= (cap_style == 2'd1) | (cap_style == 2'd2);
+            subpath_bevel      <= join_style[0];
+            subpath_square     <= cap_style == 2'd1;
+            subpath_round_cap  <= cap_style == 2'd2;
+            subpath_class      <= arc_class;
+            subpath_width      <= half_width;
         end
     end
 
-    // The sequencer time of round arcs, dash pieces and square or round caps
-    // is not known here. Such a record is heavy, and joins wait until it has
-    // been finished rather than until it is late.
-    wire push_ends   = push_end | push_old_end;
-    wire stamp_push  = (push_any_segment & subpath_solid) | push_ends;
-    wire end_capped  = subpath_capped & ~(push_end & end_closed);
-    wire end_heavy   = ~subpath_solid | subpath_round_join | end_capped;
-    wire stamp_heavy = push_ends ? end_heavy : subpath_round_join;
+    // Windows of the two round caps of an open subpath end
+    reg [6:0] cap_windows;
 
-    // One mark per generator record, set where it retires a stamp. Stage 1
-    // to the sequencer hold at most 7 records.
-    reg        generator_solid;
-    reg  [7:0] generator_marks;
-    reg  [3:0] generator_count;
+    always @(*) begin
+        case (subpath_class)
+            4'd0:    cap_windows = (ROTATORS >= 2) ? 7'd6  : 7'd8;
+            4'd1:    cap_windows = (ROTATORS >= 2) ? 7'd7  : 7'd10;
+            4'd2:    cap_windows = (ROTATORS >= 2) ? 7'd9  : 7'd14;
+            4'd3:    cap_windows = (ROTATORS >= 2) ? 7'd11 : 7'd18;
+            4'd4:    cap_windows = (ROTATORS >= 2) ? 7'd15 : 7'd26;
+            4'd5:    cap_windows = (ROTATORS >= 2) ? 7'd20 : 7'd36;
+            4'd6:    cap_windows = (ROTATORS >= 2) ? 7'd28 : 7'd52;
+            4'd7:    cap_windows = (ROTATORS >= 2) ? 7'd38 : 7'd72;
+            default: cap_windows = (ROTATORS >= 2) ? 7'd53 : 7'd102;
+        endcase
+    end
 
-    wire generator_config = kg_take & (kg_kind == KIND_CONFIG) & ((kg_addr == 4'd4) | kg_addr[3]);
-    wire generator_push   = kg_take & ((kg_kind == KIND_SEGMENT) | (kg_kind == KIND_END));
-    wire generator_mark   = (kg_kind == KIND_END) | generator_solid;
-    wire stamp_pop        = record_done & generator_marks[0];
-
-    wire [7:0] marks_left = record_done ? {1'b0, generator_marks[7:1]} : generator_marks;
-    wire [3:0] count_left = generator_count - {3'd0, record_done};
+    // Each record is charged in the cycle after its push, from the output
+    // register, so that no input pin reaches the count. The read-back of a
+    // subpath with one segment takes its end record one cycle late, and
+    // charging a cycle late covers that cycle.
+    reg charge;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            generator_solid <= 1'b1;
-            generator_marks <= 8'd0;
-            generator_count <= 4'd0;
-        end else begin
-            if (generator_config)
-                generator_solid <= kg_solid;
-            generator_marks <= marks_left | ({7'd0, generator_push & generator_mark} << count_left[2:0]);
-            generator_count <= count_left + {3'd0, generator_push};
-        end
+        if (!rst_n)
+            charge <= 1'b0;
+        else
+            charge <= push_any_segment | push_old_end | push_end;
     end
 
-    // stamp queue
-    reg  [5:0] clock_stamp;
-    reg  [5:0] stamps [0:31];
-    reg  [5:0] stamp_write;
-    reg  [5:0] stamp_read;
-    reg  [5:0] heavy_last;
-    reg        heavy_pending;
-    reg        overdue;
+    wire charge_end     = charge & (out_kind == KIND_END);
+    wire charge_settled = subpath_solid & ~subpath_round_join;
 
-    wire       stamps_empty = stamp_write == stamp_read;
-    wire [5:0] head_age     = clock_stamp - stamps[stamp_read[4:0]];
+    // A join is drawn as a fan only beside a sub-segment shorter than the
+    // half-width, and a miter or a fan takes two windows
+    wire [16:0] extent_x = wd_dx[16] ? -wd_dx : wd_dx;
+    wire [16:0] extent_y = wd_dy[16] ? -wd_dy : wd_dy;
+    wire        long_segment = (extent_x > {5'd0, subpath_width}) | (extent_y > {5'd0, subpath_width});
+
+    reg long_last;
+    reg long_first;
 
     always @(posedge clk) begin
-        if (stamp_push)
-            stamps[stamp_write[4:0]] <= clock_stamp;
-    end
-
-    // The age of a head that has waited 63 cycles would wrap, so the queue
-    // stays late from then until it has emptied
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            clock_stamp   <= 6'd0;
-            stamp_write   <= 6'd0;
-            stamp_read    <= 6'd0;
-            heavy_last    <= 6'd0;
-            heavy_pending <= 1'b0;
-            overdue       <= 1'b0;
-        end else begin
-            clock_stamp <= clock_stamp + 6'd1;
-            stamp_write <= stamp_write + {5'd0, stamp_push};
-            stamp_read  <= stamp_read + {5'd0, stamp_pop};
-
-            if (stamp_push & stamp_heavy) begin
-                heavy_last    <= stamp_write;
-                heavy_pending <= 1'b1;
-            end else if (stamp_pop & (stamp_read == heavy_last)) begin
-                heavy_pending <= 1'b0;
-            end
-
-            overdue <= ~stamps_empty & (overdue | (head_age == 6'd63));
+        if (charge & ~charge_end) begin
+            long_last <= long_segment;
+            if (out_first)
+                long_first <= long_segment;
         end
     end
 
-    wire queue_late = ~stamps_empty & (head_age > AGE_LIMIT);
+    wire join_single = subpath_bevel & long_last & long_segment;
+    wire close_single = long_last & long_first;
+
+    reg [6:0] charge_windows;
+
+    always @(*) begin
+        if (!charge_end)
+            charge_windows = (~out_first & join_single) ? 7'd1 : 7'd2;
+        else if (out_empty)
+            charge_windows = 7'd1;
+        else if (out_closed)
+            charge_windows = close_single ? 7'd1 : 7'd2;
+        else if (subpath_round_cap)
+            charge_windows = cap_windows;
+        else if (subpath_square)
+            charge_windows = 7'd3;
+        else
+            charge_windows = 7'd1;
+    end
+
+    // A path end pads its last word, which can take a second word and so a
+    // second cycle of the packer. A record of one window that has to wait
+    // for the sequencer waits in the generator's hold register, and stage 5
+    // loads the record behind it only once that register is free, a cycle
+    // after a direct load would have taken it.
+    wire       charge_pad  = charge_end & out_path_end & ~out_empty;
+    wire       charge_held = (charge_windows == 7'd1) & (lateness != 8'd0);
+    wire [7:0] charge_cycles = {1'b0, charge_windows} + {7'd0, charge_pad | charge_held};
+
+    // The sequencer time of round arcs and dash pieces is not known here. The
+    // end of a subpath with them holds later joins until the sequencer has
+    // finished it, and the records ahead of it are finished by then. Records
+    // charged meanwhile add up without counting down, because they may wait
+    // behind it.
+    reg  [7:0] lateness;
+    reg        unsettled;
+    reg  [5:0] ends_charged;
+    reg  [5:0] ends_done;
+    reg  [5:0] unsettled_end;
+
+    wire settle_end     = charge_end & ~charge_settled;
+    wire unsettled_done = end_done & (ends_done == unsettled_end);
+    wire unsettled_next = settle_end | (unsettled & ~unsettled_done);
+
+    reg [7:0] lateness_next;
+
+    always @(*) begin
+        if (settle_end)
+            lateness_next = 8'd0;
+        else if (charge & charge_settled)
+            lateness_next = unsettled ? lateness + charge_cycles : lateness + charge_cycles - 8'd1;
+        else if (unsettled | (lateness == 8'd0))
+            lateness_next = lateness;
+        else
+            lateness_next = lateness - 8'd1;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lateness      <= 8'd0;
+            unsettled     <= 1'b0;
+            ends_charged  <= 6'd0;
+            ends_done     <= 6'd0;
+            unsettled_end <= 6'd0;
+        end else begin
+            lateness     <= lateness_next;
+            unsettled    <= unsettled_next;
+            ends_charged <= ends_charged + {5'd0, charge_end};
+            ends_done    <= ends_done + {5'd0, end_done};
+            if (settle_end)
+                unsettled_end <= ends_charged;
+        end
+    end
 
     // Only solid subpaths with miter or bevel joins wait, because the latency
     // limit binds no other join
     wire covered_start = dash_solid & (join_style != 2'd2);
     wire covered       = start_go ? covered_start : subpath_solid & ~subpath_round_join;
-    wire flow_clear    = ~covered | (ring_room & ~heavy_pending & ~queue_late & ~overdue);
+    wire flow_clear    = ~covered | (ring_room & ~unsettled_next & (lateness_next <= 8'd1));
 
     // ------------------------------------------------------------------------
     // Sequencer
@@ -548,8 +616,8 @@ module stk_window_writer (
 
     // A beat that finds the subpath closed never loads the output register,
     // so in_ready need not wait for it to drain. Beats of an open covered
-    // subpath also wait for ring space, for the heavy records ahead and
-    // while the oldest record ahead is late.
+    // subpath also wait for ring space and until the records ahead leave the
+    // sequencer in time for a segment pushed with them.
     wire in_ready_next = awake & (state_next == S_IDLE) & (~out_valid_next | ~open_next) &
                          (~open_next | flow_clear);
 
@@ -658,22 +726,6 @@ module stk_window_writer (
     // ------------------------------------------------------------------------
     // Output register
     // ------------------------------------------------------------------------
-
-    reg [1:0]  out_kind;
-    reg [15:0] out_x0;
-    reg [15:0] out_y0;
-    reg [15:0] out_x1;
-    reg [15:0] out_y1;
-    reg        out_parity;
-    reg [7:0]  out_index;
-    reg        out_first;
-    reg        out_closing;
-    reg [3:0]  out_addr;
-    reg [15:0] out_value;
-    reg [19:0] out_derived;
-    reg        out_closed;
-    reg        out_path_end;
-    reg        out_empty;
 
     // Every push finds the register free, so it loads whenever it is free
     // and out_valid alone marks a record. The kind follows from the state,
