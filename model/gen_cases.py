@@ -28,6 +28,7 @@ MARK_ROUND = 2
 MARK_DASH = 3
 MARK_FILL = 4
 MARK_BUTT = 5
+MARK_BEHIND = 6
 
 
 def raw(value):
@@ -124,6 +125,35 @@ def steady_stretch(stream, period, mark, subpath):
         stream.mark = mark if period <= number < count - period else MARK_STEADY
         subpath(number % period, number // period, number == count - 1)
     stream.mark = MARK_NONE
+
+
+def zigzag_points(origin, count, step, angle):
+    """Raw points step apart whose heading alternates between angle and -angle."""
+    x, y = origin
+    points = [(x, y)]
+    for number in range(count - 1):
+        heading = math.radians(angle if number % 2 == 0 else -angle)
+        x += int(round(step * math.cos(heading)))
+        y += int(round(step * math.sin(heading)))
+        points.append((x, y))
+    return points
+
+
+def winding_points(origin, count, step, turn):
+    """Raw points step apart turning by turn degrees at every vertex."""
+    x, y = origin
+    points = [(x, y)]
+    for number in range(count - 1):
+        heading = math.radians(turn * number)
+        x += int(round(step * math.cos(heading)))
+        y += int(round(step * math.sin(heading)))
+        points.append((x, y))
+    return points
+
+
+# Subpaths of the windows behind other work. Twelve vertices hide the
+# read-back of each start.
+BEHIND_VERTICES = 12
 
 
 def placed(points, origin):
@@ -260,6 +290,54 @@ def case_joins():
 
     steady_stretch(stream, 14, MARK_ROUND, subpath)
 
+    # Round-joined and bevelled subpaths in turn, each with its join_style
+    # beat just ahead of its first vertex, raw units
+    stream.config(HALF_WIDTH, 1000)
+    stream.style(join=2, cap=0)
+
+    def rounded(phase, copy, last):
+        stream.config(JOIN_STYLE, 2 if phase == 0 else 1)
+        points = winding_points((-20000 + 12000 * phase, -20000 + 9000 * copy), BEHIND_VERTICES, 1500, 40)
+        stream.subpath(points, path_end=last, pixels=False)
+
+    steady_stretch(stream, 2, MARK_BEHIND, rounded)
+
+    # Closed subpaths whose closing join is a miter fan beside the short
+    # closing segment, each behind the fan of the one before
+    stream.config(HALF_WIDTH, 1800)
+    stream.style(join=0, cap=0)
+    stream.config(MITER_LIMIT, 0x1000)
+
+    def fanned(phase, copy, last):
+        points = zigzag_points((-25000, -22000 + 2600 * copy), BEHIND_VERTICES, 1000, -10)
+        points[-1] = (points[0][0] + 700, points[0][1] + 300)
+        stream.subpath(points, closed=True, path_end=last, pixels=False)
+
+    steady_stretch(stream, 1, MARK_BEHIND, fanned)
+
+    # Joins into a closing segment behind closed subpaths that end their
+    # paths or not, among them closing fans beside a short first segment.
+    # The last vertex of Q completes the closing segment, whose join must
+    # reach the banks within the bound like any other. Raw units.
+    shapes = {
+        "S": [(0, 0), (60, 0), (3000, 0), (3000, -3000), (0, -3000)],
+        "F": [(0, 0), (60, 0), (3000, 0), (3000, -3000)],
+        "L": [(0, 0), (3000, 0), (3000, -3000), (0, -3000), (0, -60)],
+        "T": [(0, 0), (3000, 0), (3000, -3000)],
+    }
+    closer = [(15138, -9513), (17416, -11451)]
+    stream.config(HALF_WIDTH, 0x038C)
+    stream.style(join=1, cap=0)
+    stream.config(MITER_LIMIT, 0x0400)
+    stream.mark = MARK_STEADY
+    for ahead, ends in (("S", True), ("SSS", True), ("F", True), ("LTS", True), ("STLF", True),
+                        ("SFS", False), ("FFF", False)):
+        for number, name in enumerate(ahead):
+            points = [(x + 4000 * number - 12000, y + 2000) for x, y in shapes[name]]
+            stream.subpath(points, closed=True, path_end=ends, pixels=False)
+        stream.subpath(closer, closed=True, path_end=True, pixels=False)
+    stream.mark = MARK_NONE
+
     # Fan joins write two words a segment, more than the port takes, so the
     # ring stays full once out_ready has been held low. Turning by 150
     # degrees at every vertex keeps the subpath on a 12-point star.
@@ -341,6 +419,21 @@ def case_caps():
         stream.subpath(placed(points, origin), path_end=last, pixels=False)
 
     steady_stretch(stream, 6, MARK_BUTT, plain)
+
+    # Solid subpaths behind the square or round caps of the subpath before,
+    # taken at the rate of the throughput table, round caps of 50 and of 12
+    # points, raw units
+    def capped(phase, copy, last):
+        points = zigzag_points((-25000, -20000 + 3000 * copy), BEHIND_VERTICES, 1000, 10)
+        stream.subpath(points, path_end=last, pixels=False)
+
+    stream.config(HALF_WIDTH, 500)
+    stream.style(join=1, cap=1)
+    steady_stretch(stream, 1, MARK_BEHIND, capped)
+    for width in (0x0FFF, 0x0100):
+        stream.config(HALF_WIDTH, width)
+        stream.style(join=0, cap=2)
+        steady_stretch(stream, 1, MARK_BEHIND, capped)
     return stream
 
 
@@ -413,6 +506,19 @@ def case_dashes():
                        pixels=False)
 
     steady_stretch(stream, 16, MARK_DASH, subpath)
+
+    # Dashed and solid subpaths in turn, each with its dash_count beat just
+    # ahead of its first vertex, raw units
+    stream.config(HALF_WIDTH, 40)
+    stream.style(join=1, cap=0)
+    stream.dashes([187.5, 93.75])
+
+    def alternate(phase, copy, last):
+        stream.config(DASH_COUNT, 2 if phase == 0 else 0)
+        points = zigzag_points((-25000, -20000 + 3000 * (2 * copy + phase)), BEHIND_VERTICES, 1000, 10)
+        stream.subpath(points, path_end=last, pixels=False)
+
+    steady_stretch(stream, 2, MARK_BEHIND, alternate)
     return stream
 
 
@@ -681,8 +787,9 @@ CONFIG_CYCLES = 1
 MITER_LIMIT_CYCLES = 23
 RESERVED = (6, 7)
 
-# Bit 23 of a latency line's beat field
+# Bits 23 and 22 of a latency line's beat field
 STRICT_FLAG = 1 << 23
+CLOSING_FLAG = 1 << 22
 
 
 def beat_cycles(beats, result):
@@ -730,8 +837,12 @@ def write_case(directory, name, stream):
         for word in result.words:
             handle.write("%032x\n" % word)
     with open(os.path.join(directory, name + ".lat"), "w") as handle:
-        for beat, vertex in latency:
+        for beat, vertex, closing in latency:
+            if beat >= CLOSING_FLAG:
+                raise ValueError("beat %d of %s beyond the latency line's beat field" % (beat, name))
             flag = STRICT_FLAG if stream.strict_beats[beat] else 0
+            if closing:
+                flag = STRICT_FLAG | CLOSING_FLAG
             handle.write("%06x%06x\n" % (flag | beat, vertex))
     with open(os.path.join(directory, name + ".cyc"), "w") as handle:
         for row in zip(stream.marks, segments, boundaries, cycles):

@@ -766,15 +766,16 @@ def run(beats):
 
 
 def latency_joins(result):
-    """Joins that the join latency bound covers, as (beat index, vertex index)."""
+    """Joins that the join latency bound covers, as (beat index, vertex index,
+    into a closing segment)."""
     written = 4 * len(result.words)
     entries = []
     for join in result.joins:
-        if not join.solid or join.closing or join.style == JOIN_ROUND:
+        if not join.solid or join.style == JOIN_ROUND:
             continue
         if join.vertex >= written:
             continue
-        entries.append((join.beat, join.vertex))
+        entries.append((join.beat, join.vertex, join.closing))
     return entries
 
 

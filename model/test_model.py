@@ -204,7 +204,15 @@ def test_joins(tally):
     expected = [(0, 32), (0, 32), (0, -32), (160, 32), (160, -32), (192, -31),
                 (128, 0), (192, 0), (128, 160), (192, 160), (192, 160), (192, 160)]
     tally.check("corner strip", result.vertices == expected, str(result.vertices))
-    tally.check("corner latency line", model.latency_joins(result) == [(3, 5)],
+    tally.check("corner latency line", model.latency_joins(result) == [(3, 5, False)],
+                str(model.latency_joins(result)))
+
+    # the closed corner adds the join into its closing segment, which the
+    # last vertex completes, and leaves out the closing join
+    beats[-1] = model.vertex_beat(160, 160, last=True, closed=True, path_end=True)
+    result = model.run(beats)
+    tally.check("closed corner latency lines",
+                model.latency_joins(result) == [(3, 5, False), (3, 10, True)],
                 str(model.latency_joins(result)))
 
 

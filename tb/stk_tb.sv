@@ -22,6 +22,13 @@ module stk_tb;
   localparam integer DRAIN_STK_CYCLES = 5;
   localparam integer DRAIN_RAS_CYCLES = 3;
 
+  // Longest drain seen at the port, 117.3 ns. Words written in two
+  // neighbouring stk_clk cycles can leave on the same ras_clk edge, so the
+  // earlier one takes one ras_clk cycle and the period difference more than
+  // the shortest drain.
+  localparam integer DRAIN_LONGEST_STK_CYCLES = 4;
+  localparam integer DRAIN_LONGEST_RAS_CYCLES = 5;
+
   // Words between the ring and the port: three read ahead in the drain,
   // eight in the FIFO and one at out_data
   localparam integer RING_WORDS    = 512;
@@ -59,6 +66,7 @@ module stk_tb;
   bit     measure_round;
   bit     measure_dash;
   bit     measure_butt;
+  bit     measure_behind;
 
   // ==========================================================================
   // Design under test
@@ -523,6 +531,7 @@ module stk_tb;
   localparam integer MARK_DASH   = 3;
   localparam integer MARK_FILL   = 4;
   localparam integer MARK_BUTT   = 5;
+  localparam integer MARK_BEHIND = 6;
 
   reg [3:0] beat_mark      [0:MAX_BEATS-1];
   reg [1:0] beat_segments  [0:MAX_BEATS-1];
@@ -572,6 +581,11 @@ module stk_tb;
   // is judged also behind held beats, and when its word was queued, the
   // ring gives a bound instead: the word cannot reach the banks before the
   // word RING_WORDS + DRAIN_WORDS ahead of it has been taken at the port.
+  //
+  // A join into a closing segment may use the whole bound, and the shortest
+  // drain would read it one cycle late whenever the drain takes its longer
+  // path. Its word is judged with the longest drain instead, so it fails
+  // only when it reaches out_data later than the bound and any drain allow.
   task automatic report_latency();
     integer worst;
     integer tight_worst;
@@ -581,11 +595,13 @@ module stk_tb;
     integer ring_worst;
     integer held;
     integer cycles;
+    integer closing_judged;
     integer tight;
     integer beat_index;
     integer word_index;
     integer ahead;
     bit     strict;
+    bit     closing;
     real    elapsed;
 
     worst = 0;
@@ -594,9 +610,11 @@ module stk_tb;
     queued_worst = 0;
     ring_judged = 0;
     ring_worst = 0;
+    closing_judged = 0;
     for (integer i = 0; i < lat_count; i++) begin
       strict     = lats[i][47];
-      beat_index = lats[i][46:24];
+      closing    = lats[i][46];
+      beat_index = lats[i][45:24];
       word_index = lats[i][23:0] >> 2;
       if (beat_index >= beat_count || word_index >= word_count) begin
         fail($sformatf("latency entry %0d (%h) lies outside the case", i, lats[i]));
@@ -609,7 +627,10 @@ module stk_tb;
       end
       // The bank write and the acceptance both fall on stk_clk edges, so the
       // whole number of cycles below the remaining time bounds the latency.
-      cycles = $rtoi($floor((elapsed - DRAIN_STK_CYCLES * stk_period - DRAIN_RAS_CYCLES * RAS_PERIOD) / stk_period + 1.0e-6));
+      if (closing)
+        cycles = $rtoi($ceil((elapsed - DRAIN_LONGEST_STK_CYCLES * stk_period - DRAIN_LONGEST_RAS_CYCLES * RAS_PERIOD) / stk_period - 1.0e-6));
+      else
+        cycles = $rtoi($floor((elapsed - DRAIN_STK_CYCLES * stk_period - DRAIN_RAS_CYCLES * RAS_PERIOD) / stk_period + 1.0e-6));
       tight  = cycles;
       held = 0;
       for (integer b = beat_index; b >= 0 && b >= beat_index - BACKLOG_BEATS; b--)
@@ -636,12 +657,20 @@ module stk_tb;
         worst = cycles;
       if (tight > tight_worst)
         tight_worst = tight;
-      if (cycles > LATENCY_LIMIT)
+      if (closing) begin
+        closing_judged = closing_judged + 1;
+        if (cycles > LATENCY_LIMIT)
+          fail($sformatf("join %0d into a closing segment: word %0d reached out_data %0.1f ns after beat %0d, so it was written at least %0d cycles after it, more than %0d",
+                         i, word_index, elapsed, beat_index, cycles, LATENCY_LIMIT));
+      end else if (cycles > LATENCY_LIMIT) begin
         fail($sformatf("join %0d: latency bound %0d cycles from beat %0d to word %0d exceeds %0d",
                        i, cycles, beat_index, word_index, LATENCY_LIMIT));
+      end
     end
     $display("join latency: %0d joins judged, bound %0d, %0d with the exact drain minimum; %0d queued or held joins up to %0d not judged",
              lat_count - queued - ring_judged, worst, tight_worst, queued, queued_worst);
+    if (closing_judged > 0)
+      $display("join latency into a closing segment: %0d joins judged with the longest drain", closing_judged);
     if (ring_judged > 0)
       $display("join latency behind a full ring: %0d strict joins judged, bound at least %0d", ring_judged, ring_worst);
     if (queued == lat_count && test_name == "workload")
@@ -695,19 +724,14 @@ module stk_tb;
   // acceptance of the steady beat before it. Its excess over the allowance
   // is shared out over the window's round items, dash boundaries or subpath
   // starts, and any excess at all fails the run.
-  task automatic report_window(input integer mark, input string figure, input string unit);
-    integer first, last, budget, items, rounds, crossings, starts;
+  task automatic judge_window(input integer mark, input integer first, input integer last,
+                              input string figure, input string unit,
+                              output bit measured, output real excess);
+    integer budget, items, rounds, crossings, starts;
     longint cycles;
-    real    excess;
 
-    first = -1;
-    last  = -1;
-    for (integer i = 0; i < beat_count; i++)
-      if (beat_mark[i] == mark) begin
-        if (first < 0)
-          first = i;
-        last = i;
-      end
+    measured = 1'b0;
+    excess = 0.0;
     if (first < 1 || beat_mark[first - 1] != MARK_STEADY) begin
       fail($sformatf("%s has no %s window behind a steady beat, so %s is not measured", case_name, unit, figure));
       return;
@@ -746,12 +770,62 @@ module stk_tb;
 
     cycles = accept_cycle[last] - accept_cycle[first - 1];
     excess = real'(cycles - budget) / items;
+    measured = 1'b1;
     $display("%s window: beats %0d to %0d, %0d cycles against an allowance of %0d (ROTATORS %0d), %0d round items, %0d dash boundaries, %0d subpath starts",
              unit, first, last, cycles, budget, rotators, rounds, crossings, starts);
-    $display("FIGURE %s %0.3f", figure, excess);
     if (cycles > budget)
       fail($sformatf("the %s window of %s took %0d cycles, %0d more than its allowance",
                      unit, case_name, cycles, cycles - budget));
+  endtask
+
+  task automatic report_window(input integer mark, input string figure, input string unit);
+    integer first, last;
+    bit     measured;
+    real    excess;
+
+    first = -1;
+    last  = -1;
+    for (integer i = 0; i < beat_count; i++)
+      if (beat_mark[i] == mark) begin
+        if (first < 0)
+          first = i;
+        last = i;
+      end
+    judge_window(mark, first, last, figure, unit, measured, excess);
+    if (measured)
+      $display("FIGURE %s %0.3f", figure, excess);
+  endtask
+
+  // Windows of subpaths behind other work: every run of marked beats is a
+  // window of its own, and the figure is the worst of them.
+  task automatic report_behind();
+    integer first;
+    integer windows;
+    bit     measured;
+    real    excess;
+    real    worst;
+
+    windows = 0;
+    worst = 0.0;
+    first = -1;
+    for (integer i = 0; i <= beat_count; i++) begin
+      if (i < beat_count && beat_mark[i] == MARK_BEHIND) begin
+        if (first < 0)
+          first = i;
+      end else if (first >= 0) begin
+        judge_window(MARK_BEHIND, first, i - 1, "behind_cycles_excess", "subpath start behind work",
+                     measured, excess);
+        if (measured && (windows == 0 || excess > worst))
+          worst = excess;
+        if (measured)
+          windows = windows + 1;
+        first = -1;
+      end
+    end
+    if (windows == 0)
+      fail($sformatf("%s has no window of subpaths behind other work, so behind_cycles_excess is not measured", case_name));
+    else
+      $display("FIGURE behind_cycles_excess %0.3f", worst);
   endtask
 
   // ==========================================================================
@@ -867,6 +941,8 @@ module stk_tb;
       report_window(MARK_DASH, "dash_cycles_excess", "dash boundary");
     if (measure_butt)
       report_window(MARK_BUTT, "butt_cycles_excess", "subpath start");
+    if (measure_behind)
+      report_behind();
   endtask
 
   // ==========================================================================
@@ -1218,11 +1294,13 @@ module stk_tb;
     measure_round = 1'b0;
     measure_dash = 1'b0;
     measure_butt = 1'b0;
+    measure_behind = 1'b0;
     case (test_name)
       "workload": measure_rate = 1'b1;
-      "joins":    measure_round = 1'b1;
-      "caps":     begin measure_round = 1'b1; measure_butt = 1'b1; end
-      "dashes":   begin in_stall_pct = 20; out_stall_pct = 20; measure_latency = 1'b0; measure_dash = 1'b1; end
+      "joins":    begin measure_round = 1'b1; measure_behind = 1'b1; end
+      "caps":     begin measure_round = 1'b1; measure_butt = 1'b1; measure_behind = 1'b1; end
+      "dashes":   begin in_stall_pct = 20; out_stall_pct = 20; measure_latency = 1'b0; measure_dash = 1'b1;
+                        measure_behind = 1'b1; end
       "config":   in_stall_pct = 25;
       "short":    ;
       "range":    begin in_stall_pct = 15; out_stall_pct = 30; measure_latency = 1'b0; end
