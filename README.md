@@ -80,7 +80,7 @@ commit's RTL.
 | Power (typical) | not specified | 161.14 mW (an estimate) | r30s, a24b7ee |
 | Sustained throughput, each segment from the beat before it | 2 cycles per segment | 2.000 | bench workload, 5433322 |
 | Sustained workload, the whole workload run (goal bench_cycles_per_segment_overall) | <= 2.0 cycles per segment | **miss**: 2.583 (signoff/pending) | bench workload, 5433322 |
-| Join latency | <= 24 cycles | 23, also behind a full ring and behind round caps (strict joins of the joins and caps runs) | bench, 5433322 |
+| Join latency | <= 24 cycles | **miss**: 25 for joins into a closing segment behind closed subpaths (joins run); 24 in the workload run, where joins into a closing segment take the whole bound, and 23 for other joins, also behind a full ring and behind round caps | bench, 4173149 |
 | Round join or cap | ceil(K / min(ROTATORS, 2)) extra cycles, no more | -0.184 cycles per item over that in the joins run (ROTATORS = 1) | bench, 5433322 |
 | Dash boundary | 1 extra cycle, no more | -0.060 cycles per boundary over that | bench dashes, 5433322 |
 | Geometry of the strips | inside the exact stroke | 158 of 158 cases, joins near the miter limit included; worst tip error 9.47 raw units, worst distance outside the join 1.67 raw (the old arithmetic: 1,033.77) | model/check_geometry.py, 5433322 |
@@ -97,10 +97,12 @@ Closed:
   integration notes, review table with the implementation review).
 - The bit-exact reference model with its vectors, and the RTL of every
   unit, with the three mends above.
-- The top-level testbench: all twelve runs pass on the RTL, line and branch
-  coverage pass, and every drawn mutant is caught (`signoff run
-  signoff/stk.toml --only lock,design,bench,coverage,mutants`). The old RTL
-  fails eleven of the twelve runs against the new vectors.
+- The top-level testbench: nine of the twelve runs pass on the RTL
+  (`signoff run signoff/stk.toml --only lock,design,bench,coverage,mutants`).
+  The runs caps, dashes and joins fail on the input hold (listed under Open).
+  Line and branch coverage passed and every drawn mutant was caught while
+  all twelve runs passed (commit 5433322). The old RTL fails eleven of the
+  twelve runs against the vectors of that commit.
 - The model's geometry check passes every case.
 - Own checks written and seen to fail on bad inputs: scan shift simulation
   through all eight chains, four-state reset simulation, clock-tree slew,
@@ -138,9 +140,14 @@ Open (each is listed in signoff/pending):
   area-recovery (commits dfe86d0, f36cf83 and 2de09b2) reaches 49.7% with
   the same bench figures and needs a layout (runs/r30_route.rst, section 3).
 - Weaknesses found by the bench: runs of subpaths under about six vertices
-  stay slower than the two-cycle segment rate, and a solid miter or bevel
-  subpath that follows round arcs, dash pieces or square or round caps is
-  held until that work is finished (interface specification, section 6).
+  stay slower than the two-cycle segment rate.
+- The input hold fails three bench runs (signoff/pending). A solid miter or
+  bevel subpath behind square or round caps, dashed subpaths or round joins
+  is held until that work is finished and takes 7 to 20 cycles more than the
+  throughput table gives, one behind a closing miter fan takes one cycle
+  more, and joins into a closing segment behind closed subpaths are written
+  25 cycles after their beat. Coverage and mutants are not measured while
+  these runs fail.
 - Release 1.0 waits for a closed layout, rebuilt from a clean checkout.
 
 ## Using the repository
