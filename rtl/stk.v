@@ -136,6 +136,13 @@ module stk #(
     wire [127:0] gv_vertices;
     wire         gv_path_end;
     wire         end_done;
+    wire         piece_taken;
+    wire         piece_wide;
+
+    // dash walker steps
+    wire         walk_extra;
+    wire         walk_piece;
+    wire         walk_done;
 
     // packer to drain and FIFO
     wire [9:0]   ring_wptr;
@@ -227,6 +234,11 @@ module stk #(
         .busy_clear  (busy_clear),
         .ring_room   (ring_room),
         .end_done    (end_done),
+        .walk_extra  (walk_extra),
+        .walk_piece  (walk_piece),
+        .walk_done   (walk_done),
+        .piece_taken (piece_taken),
+        .piece_wide  (piece_wide),
         .wd_valid    (wd_valid),
         .wd_ready    (wd_ready),
         .wd_kind     (wd_kind),
@@ -344,7 +356,10 @@ module stk #(
         .kg_derived     (kg_derived),
         .kg_closed      (kg_closed),
         .kg_path_end    (kg_path_end),
-        .kg_empty       (kg_empty)
+        .kg_empty       (kg_empty),
+        .walk_extra     (walk_extra),
+        .walk_piece     (walk_piece),
+        .walk_done      (walk_done)
     );
 
     wire [15:0] rb_x0;
@@ -392,6 +407,8 @@ module stk #(
         .rb_on          (rb_on),
         .busy_clear     (busy_clear),
         .end_done       (end_done),
+        .piece_taken    (piece_taken),
+        .piece_wide     (piece_wide),
         .gv_valid       (gv_valid),
         .gv_ready       (gv_ready),
         .gv_count       (gv_count),

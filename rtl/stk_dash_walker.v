@@ -51,7 +51,10 @@ module stk_dash_walker (
     output wire [19:0]   kg_derived,
     output wire          kg_closed,
     output wire          kg_path_end,
-    output wire          kg_empty
+    output wire          kg_empty,
+    output wire          walk_extra,
+    output wire          walk_piece,
+    output wire          walk_done
 );
 
     localparam [1:0] KIND_SEGMENT = 2'd0;
@@ -275,6 +278,32 @@ module stk_dash_walker (
     wire        piece_start  = (segment_position != 17'd0) | head_first | restart;
     wire        start_at_p   = segment_position == 17'd0;
     wire        end_at_q     = last | exact;
+
+    // ------------------------------------------------------------------------
+    // Step reports
+    // ------------------------------------------------------------------------
+
+    // Steps for the window writer's count of the sequencer work ahead. A
+    // step that does not finish its segment delays every record behind it.
+    reg walk_extra_q;
+    reg walk_piece_q;
+    reg walk_done_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            walk_extra_q <= 1'b0;
+            walk_piece_q <= 1'b0;
+            walk_done_q  <= 1'b0;
+        end else begin
+            walk_extra_q <= step & ~(segment_step & last);
+            walk_piece_q <= segment_step & emit;
+            walk_done_q  <= segment_step & last;
+        end
+    end
+
+    assign walk_extra = walk_extra_q;
+    assign walk_piece = walk_piece_q;
+    assign walk_done  = walk_done_q;
 
     // ------------------------------------------------------------------------
     // Record payload

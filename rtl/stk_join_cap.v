@@ -41,6 +41,8 @@ module stk_join_cap #(
     input  wire          rb_on,
     output wire [1:0]    busy_clear,
     output wire          end_done,
+    output wire          piece_taken,
+    output wire          piece_wide,
     output wire          gv_valid,
     input  wire          gv_ready,
     output wire [2:0]    gv_count,
@@ -108,6 +110,7 @@ module stk_join_cap #(
     reg [1:0]  join_style;
     reg [1:0]  cap_style;
     reg [16:0] thr;
+    reg        solid;
 
     assign cfg_load = kg_valid & (kg_kind == KIND_CONFIG);
 
@@ -118,6 +121,7 @@ module stk_join_cap #(
             join_style <= 2'd0;
             cap_style  <= 2'd0;
             thr        <= 17'd4096;
+            solid      <= 1'b1;
         end else begin
             case (kg_addr)
                 4'd0: begin
@@ -127,6 +131,8 @@ module stk_join_cap #(
                 4'd1: join_style <= kg_value[1:0];
                 4'd2: cap_style  <= kg_value[1:0];
                 4'd3: thr        <= kg_derived[16:0];
+                4'd4, 4'd8, 4'd9, 4'd10, 4'd11, 4'd12, 4'd13, 4'd14, 4'd15:
+                      solid      <= kg_derived[19];
                 default: ;
             endcase
         end
@@ -223,6 +229,25 @@ module stk_join_cap #(
     end
 
     assign busy_clear = busy_clear_q;
+
+    // Dash pieces taken, for the window writer's count of the sequencer work
+    // ahead. A piece takes at most three windows, a miter fan and a piece
+    // end, or two with bevel joins or as the start of a piece.
+    reg piece_taken_q;
+    reg piece_wide_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            piece_taken_q <= 1'b0;
+            piece_wide_q  <= 1'b0;
+        end else begin
+            piece_taken_q <= take & (kg_kind == KIND_SEGMENT) & ~solid;
+            piece_wide_q  <= ~join_style[0] & ~kg_piece_start & kg_piece_end;
+        end
+    end
+
+    assign piece_taken = piece_taken_q;
+    assign piece_wide  = piece_wide_q;
 
     // ------------------------------------------------------------------------
     // Previous sub-segment
@@ -2115,7 +2140,7 @@ module stk_join_cap #(
     end
 
     // Unused input fields and the dropped low bits of the products
-    wire unused = &{1'b0, kg_closing, kg_value[15:12], kg_derived[19:17],
+    wire unused = &{1'b0, kg_closing, kg_value[15:12], kg_derived[18:17],
                     dot_full[13:0], dot_plus_one[13:0], cross_full[13:0],
                     cross_reverse[13:0], reach_full[13:0],
                     oa_x_full[13:0], oa_y_full[13:0], ob_x_full[13:0], ob_y_full[13:0],

@@ -19,6 +19,11 @@ module stk_window_writer #(
     input  wire [1:0]    busy_clear,
     input  wire          ring_room,
     input  wire          end_done,
+    input  wire          walk_extra,
+    input  wire          walk_piece,
+    input  wire          walk_done,
+    input  wire          piece_taken,
+    input  wire          piece_wide,
     output wire          wd_valid,
     input  wire          wd_ready,
     output wire [1:0]    wd_kind,
@@ -402,10 +407,10 @@ module stk_window_writer #(
 
     // A record pushed in cycle t reaches the generator's sequencer in cycle
     // t + 17 when nothing is ahead of it, and a join before a closing segment
-    // has no cycle to spare after that. lateness is one more than the number
-    // of cycles that a record charged now would wait there behind the records
-    // ahead, counted from the windows that each record takes in the
-    // sequencer, and zero when the sequencer would be free a cycle early.
+    // has no cycle to spare after that. seq_left counts the cycles from now
+    // until the sequencer has finished every record charged so far, from the
+    // windows that each record takes there, and a covered beat is taken only
+    // when its segment would find the sequencer free.
     reg        subpath_solid;
     reg        subpath_round_join;
     reg        subpath_bevel;
@@ -452,9 +457,8 @@ module stk_window_writer #(
     end
 
     // Each record is charged in the cycle after its push, from the output
-    // register, so that no input pin reaches the count. The read-back of a
-    // subpath with one segment takes its end record one cycle late, and
-    // charging a cycle late covers that cycle.
+    // register, so that no input pin reaches the count. It reaches the
+    // sequencer 16 cycles after its charge.
     reg charge;
 
     always @(posedge clk or negedge rst_n) begin
@@ -465,7 +469,7 @@ module stk_window_writer #(
     end
 
     wire charge_end     = charge & (out_kind == KIND_END);
-    wire charge_settled = subpath_solid & ~subpath_round_join;
+    wire charge_segment = charge & ~charge_end;
 
     // A join is drawn as a fan only beside a sub-segment shorter than the
     // half-width, and a miter or a fan takes two windows
@@ -477,14 +481,14 @@ module stk_window_writer #(
     reg long_first;
 
     always @(posedge clk) begin
-        if (charge & ~charge_end) begin
+        if (charge_segment) begin
             long_last <= long_segment;
             if (out_first)
                 long_first <= long_segment;
         end
     end
 
-    wire join_single = subpath_bevel & long_last & long_segment;
+    wire join_single  = subpath_bevel & long_last & long_segment;
     wire close_single = long_last & long_first;
 
     reg [6:0] charge_windows;
@@ -508,48 +512,74 @@ module stk_window_writer #(
     // second cycle of the packer. A record of one window that has to wait
     // for the sequencer waits in the generator's hold register, and stage 5
     // loads the record behind it only once that register is free, a cycle
-    // after a direct load would have taken it.
-    wire       charge_pad  = charge_end & out_path_end & ~out_empty;
-    wire       charge_held = (charge_windows == 7'd1) & (lateness != 8'd0);
-    wire [7:0] charge_cycles = {1'b0, charge_windows} + {7'd0, charge_pad | charge_held};
+    // after a direct load would have taken it. The end record of a dashed
+    // subpath reaches the sequencer up to two cycles later than a segment,
+    // when no piece was there to request its read-back early. The end of a
+    // solid subpath of one segment waits a cycle for its read-back, hidden
+    // behind the two windows of that segment.
+    reg  [11:0] seq_left;
 
-    // The sequencer time of round arcs and dash pieces is not known here. The
-    // end of a subpath with them holds later joins until the sequencer has
-    // finished it, and the records ahead of it are finished by then. Records
-    // charged meanwhile add up without counting down, because they may wait
-    // behind it.
-    reg  [7:0] lateness;
+    wire       charge_pad  = charge_end & out_path_end & ~out_empty;
+    wire       charge_held = (charge_windows == 7'd1) & (seq_left > 12'd16);
+    wire [7:0] charge_cycles = {1'b0, charge_windows} + {7'd0, charge_pad | charge_held};
+    wire [7:0] charge_arrival = (charge_end & ~subpath_solid) ? 8'd18 : 8'd16;
+
+    // Dashed segments are charged as the dash walker steps through them and
+    // their pieces as the generator takes them, five cycles ahead of the
+    // sequencer. A walker step that does not finish its segment delays every
+    // record behind it by a cycle.
+    wire       charge_dash  = charge_segment & ~subpath_solid;
+    wire [7:0] piece_cycles = piece_wide ? 8'd3 : 8'd2;
+
+    reg  [5:0] dash_pending;
+
+    wire [5:0] dash_pending_next = dash_pending + {5'd0, charge_dash} + {5'd0, walk_piece} -
+                                   {5'd0, walk_done} - {5'd0, piece_taken};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            dash_pending <= 6'd0;
+        else
+            dash_pending <= dash_pending_next;
+    end
+
+    // The sequencer time of round arcs is not known here. The end of a
+    // round-joined subpath holds later joins until the sequencer has finished
+    // it, and the records ahead of it are finished by then. Records charged
+    // meanwhile add up without counting down, because they may wait behind
+    // it.
     reg        unsettled;
     reg  [5:0] ends_charged;
     reg  [5:0] ends_done;
     reg  [5:0] unsettled_end;
 
-    wire settle_end     = charge_end & ~charge_settled;
+    wire settle_end     = charge_end & subpath_round_join;
+    wire charge_settled = charge & ~subpath_round_join & ~charge_dash;
     wire unsettled_done = end_done & (ends_done == unsettled_end);
     wire unsettled_next = settle_end | (unsettled & ~unsettled_done);
 
-    reg [7:0] lateness_next;
+    // The pipeline holds about 23 records and a record takes at most 106
+    // cycles here, so 12 bits never wrap.
+    wire [11:0] charge_from  = (seq_left > {4'd0, charge_arrival}) ? seq_left : {4'd0, charge_arrival};
+    wire [11:0] after_charge = charge_settled ? charge_from + {4'd0, charge_cycles} : seq_left;
+    wire [11:0] piece_from   = (after_charge > 12'd5) ? after_charge : 12'd5;
+    wire [11:0] after_piece  = piece_taken ? piece_from + {4'd0, piece_cycles} : after_charge;
+    wire [11:0] after_walk   = after_piece + {11'd0, walk_extra};
 
-    always @(*) begin
-        if (settle_end)
-            lateness_next = 8'd0;
-        else if (charge & charge_settled)
-            lateness_next = unsettled ? lateness + charge_cycles : lateness + charge_cycles - 8'd1;
-        else if (unsettled | (lateness == 8'd0))
-            lateness_next = lateness;
-        else
-            lateness_next = lateness - 8'd1;
-    end
+    wire [11:0] seq_left_next = settle_end             ? 12'd0 :
+                                unsettled              ? after_walk :
+                                (after_walk == 12'd0)  ? 12'd0 :
+                                                         after_walk - 12'd1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lateness      <= 8'd0;
+            seq_left      <= 12'd0;
             unsettled     <= 1'b0;
             ends_charged  <= 6'd0;
             ends_done     <= 6'd0;
             unsettled_end <= 6'd0;
         end else begin
-            lateness     <= lateness_next;
+            seq_left     <= seq_left_next;
             unsettled    <= unsettled_next;
             ends_charged <= ends_charged + {5'd0, charge_end};
             ends_done    <= ends_done + {5'd0, end_done};
@@ -562,7 +592,7 @@ module stk_window_writer #(
     // limit binds no other join
     wire covered_start = dash_solid & (join_style != 2'd2);
     wire covered       = start_go ? covered_start : subpath_solid & ~subpath_round_join;
-    wire flow_clear    = ~covered | (ring_room & ~unsettled_next & (lateness_next <= 8'd1));
+    wire flow_clear    = ~covered | (ring_room & ~unsettled_next & (dash_pending_next == 6'd0) & (seq_left_next <= 12'd17));
 
     // ------------------------------------------------------------------------
     // Sequencer
