@@ -377,10 +377,11 @@ first sub-segment as the one after it.
 5.12 Read-back
 --------------
 
-At a subpath's end the generator reads entry 0 of the subpath's vertex bank
-(P0), of AB0 (n0) and of AB1 (the drawn state at the start). It then clears
-the parity's busy flag. A subpath without a segment clears its flag without a
-read.
+The generator reads entry 0 of the subpath's vertex bank (P0), of AB0 (n0)
+and of AB1 (the drawn state at the start) when the subpath's first
+sub-segment reaches it, or at the subpath's end when no sub-segment did. It
+then clears the parity's busy flag. A subpath without a segment clears its
+flag without a read.
 
 5.13 Piece order
 ----------------

@@ -220,12 +220,13 @@ The 512-word output ring absorbs such runs. Once it is full they go at one
 word per ras_clk cycle.
 
 The figures leave out the read-back of a subpath's start (section 8). The
-join and cap generator takes the end of a subpath that formed a segment two
-cycles after the read-back is granted, and the grant waits for a cycle with no
-attribute bank write. This wait is hidden while the generator still has
-earlier work. A first vertex that waits for the read-back of the subpath two
-before it is not covered either, so runs of short subpaths are accepted at a
-lower rate.
+join and cap generator requests it when the subpath's first sub-segment
+reaches the generator, and takes the subpath's end no earlier than two cycles
+after the grant, which waits for a cycle with no bank write. The wait is
+hidden for a subpath of two segments or more, and for one of a single segment
+behind that segment. A first vertex that waits for the read-back of the
+subpath two before it is not covered, so runs of short subpaths are accepted
+at a lower rate.
 
 The join latency is counted from the cycle in which the input accepts the beat
 that completes segment i+1 to the cycle in which the word that holds the first
@@ -233,13 +234,28 @@ vertex of join i is written to the output banks. For a miter join that vertex
 is the tip, and for a bevel join it is the first vertex of segment i+1. The
 bound holds for every miter or bevel join of a solid subpath, whatever work of
 earlier subpaths is still in the pipeline, and for joins whose words wait for
-ring space. Closing joins are excluded. To keep the bound, in_ready is held
-low in an open solid subpath with miter or bevel joins in three cases: while
-the output ring holds 448 words or more, until the generator's sequencer has
-finished every earlier record that carries round arcs, dash pieces or square
-or round caps, and while the oldest segment or subpath end ahead has been in
-the pipeline for more than 18 cycles. Such a subpath is therefore accepted
-more slowly than the throughput table gives when it follows that kind of work.
+ring space. Closing joins are excluded. With nothing ahead, a join is written
+22 cycles after its beat, and a join before a closing segment, which the last
+vertex completes, 24 cycles after that vertex.
+
+To keep the bound, the window writer counts the cycles that the generator's
+sequencer needs for each record ahead, one to three for a segment or a subpath
+end and more for round caps. A segment reaches the sequencer 17 cycles after
+its beat. in_ready is held low in an open solid subpath with miter or bevel
+joins while any of the following holds.
+
+- The output ring holds 448 words or more.
+- A segment taken now would wait for the sequencer behind earlier records.
+- A segment of a dashed subpath ahead has not yet passed the dash walker, or
+  one of its pieces has not yet reached the generator.
+- The sequencer has not yet finished the end of an earlier round-joined
+  subpath.
+
+Behind square or round caps and closing joins the throughput table holds.
+Behind a dashed or round-joined subpath, the second vertex of the next such
+subpath waits until that work is counted, which can take up to about 20
+cycles more than the table gives.
+
 The output bank write precedes the word's appearance at out_data by the drain
 latency, which is at least 5 stk_clk cycles plus 3 ras_clk cycles (102.9 ns)
 and at most one ras_clk cycle more, while the FIFO is empty.
