@@ -135,7 +135,14 @@ module stk #(
     wire [2:0]   gv_count;
     wire [127:0] gv_vertices;
     wire         gv_path_end;
-    wire         record_done;
+    wire         end_done;
+    wire         piece_taken;
+    wire         piece_wide;
+
+    // dash walker steps
+    wire         walk_extra;
+    wire         walk_piece;
+    wire         walk_done;
 
     // packer to drain and FIFO
     wire [9:0]   ring_wptr;
@@ -210,7 +217,9 @@ module stk #(
     // Units
     // ------------------------------------------------------------------------
 
-    stk_window_writer u_window_writer (
+    stk_window_writer #(
+        .ROTATORS (ROTATORS)
+    ) u_window_writer (
         .clk         (stk_clk),
         .rst_n       (stk_rst_sync_n),
         .cfg_clk     (ww_cfg_clk),
@@ -224,11 +233,12 @@ module stk #(
         .vb_wdata    (vb_wdata),
         .busy_clear  (busy_clear),
         .ring_room   (ring_room),
-        .kg_take     (kg_valid & kg_ready),
-        .kg_kind     (kg_kind),
-        .kg_addr     (kg_addr),
-        .kg_solid    (kg_derived[19]),
-        .record_done (record_done),
+        .end_done    (end_done),
+        .walk_extra  (walk_extra),
+        .walk_piece  (walk_piece),
+        .walk_done   (walk_done),
+        .piece_taken (piece_taken),
+        .piece_wide  (piece_wide),
         .wd_valid    (wd_valid),
         .wd_ready    (wd_ready),
         .wd_kind     (wd_kind),
@@ -346,7 +356,10 @@ module stk #(
         .kg_derived     (kg_derived),
         .kg_closed      (kg_closed),
         .kg_path_end    (kg_path_end),
-        .kg_empty       (kg_empty)
+        .kg_empty       (kg_empty),
+        .walk_extra     (walk_extra),
+        .walk_piece     (walk_piece),
+        .walk_done      (walk_done)
     );
 
     wire [15:0] rb_x0;
@@ -393,7 +406,9 @@ module stk #(
         .rb_ny          (rb_ny),
         .rb_on          (rb_on),
         .busy_clear     (busy_clear),
-        .record_done    (record_done),
+        .end_done       (end_done),
+        .piece_taken    (piece_taken),
+        .piece_wide     (piece_wide),
         .gv_valid       (gv_valid),
         .gv_ready       (gv_ready),
         .gv_count       (gv_count),

@@ -40,7 +40,9 @@ module stk_join_cap #(
     input  wire [15:0]   rb_ny,
     input  wire          rb_on,
     output wire [1:0]    busy_clear,
-    output wire          record_done,
+    output wire          end_done,
+    output wire          piece_taken,
+    output wire          piece_wide,
     output wire          gv_valid,
     input  wire          gv_ready,
     output wire [2:0]    gv_count,
@@ -108,6 +110,7 @@ module stk_join_cap #(
     reg [1:0]  join_style;
     reg [1:0]  cap_style;
     reg [16:0] thr;
+    reg        solid;
 
     assign cfg_load = kg_valid & (kg_kind == KIND_CONFIG);
 
@@ -118,6 +121,7 @@ module stk_join_cap #(
             join_style <= 2'd0;
             cap_style  <= 2'd0;
             thr        <= 17'd4096;
+            solid      <= 1'b1;
         end else begin
             case (kg_addr)
                 4'd0: begin
@@ -127,6 +131,8 @@ module stk_join_cap #(
                 4'd1: join_style <= kg_value[1:0];
                 4'd2: cap_style  <= kg_value[1:0];
                 4'd3: thr        <= kg_derived[16:0];
+                4'd4, 4'd8, 4'd9, 4'd10, 4'd11, 4'd12, 4'd13, 4'd14, 4'd15:
+                      solid      <= kg_derived[19];
                 default: ;
             endcase
         end
@@ -153,7 +159,6 @@ module stk_join_cap #(
     reg  s5_valid;
     wire seq_load = ~seq_valid | (beat_move & seq_done);
 
-    assign record_done = seq_valid & beat_move & seq_done;
     wire s5_load  = ~hold_valid;
     wire s4_load  = ~s4_valid | s5_load;
     wire s3_load  = ~s3_valid | s4_load;
@@ -172,11 +177,16 @@ module stk_join_cap #(
     reg [1:0]  rb_state;
     reg [1:0]  busy_clear_q;
 
-    wire head_end    = kg_valid & (kg_kind == KIND_END);
-    wire head_config = kg_kind == KIND_CONFIG;
-    wire head_unused = kg_kind == 2'd3;
+    wire head_end     = kg_valid & (kg_kind == KIND_END);
+    wire head_segment = kg_valid & (kg_kind == KIND_SEGMENT);
+    wire head_config  = kg_kind == KIND_CONFIG;
+    wire head_unused  = kg_kind == 2'd3;
 
-    assign rb_req    = head_end & ~kg_empty & (rb_state == RB_IDLE);
+    // The read-back is requested as soon as a sub-segment of the subpath
+    // is at the input, because its first segment has then written entry 0
+    // of the attribute banks. The end record of a subpath of two segments
+    // or more then finds its data waiting.
+    assign rb_req    = ((head_end & ~kg_empty) | head_segment) & (rb_state == RB_IDLE);
     assign rb_parity = kg_parity;
 
     wire rb_start = rb_req & rb_grant;
@@ -219,6 +229,25 @@ module stk_join_cap #(
     end
 
     assign busy_clear = busy_clear_q;
+
+    // Dash pieces taken, for the window writer's count of the sequencer work
+    // ahead. A piece takes at most three windows, a miter fan and a piece
+    // end, or two with bevel joins or as the start of a piece.
+    reg piece_taken_q;
+    reg piece_wide_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            piece_taken_q <= 1'b0;
+            piece_wide_q  <= 1'b0;
+        end else begin
+            piece_taken_q <= take & (kg_kind == KIND_SEGMENT) & ~solid;
+            piece_wide_q  <= ~join_style[0] & ~kg_piece_start & kg_piece_end;
+        end
+    end
+
+    assign piece_taken = piece_taken_q;
+    assign piece_wide  = piece_wide_q;
 
     // ------------------------------------------------------------------------
     // Previous sub-segment
@@ -1020,6 +1049,7 @@ module stk_join_cap #(
     // ------------------------------------------------------------------------
 
     reg               seq_path_end;
+    reg               seq_end;
     reg [35:0]        seq_codes;
     reg [3:0]         seq_count;
     reg [1:0]         seq_arc_enable;
@@ -1307,6 +1337,7 @@ module stk_join_cap #(
     always @(posedge clk) begin
         if (seq_load) begin
             seq_path_end          <= record_path_end;
+            seq_end               <= ~record_segment;
             seq_codes             <= record_codes;
             seq_count             <= record_count;
             seq_arc_enable        <= record_arc_enable;
@@ -1772,6 +1803,20 @@ module stk_join_cap #(
         end
     end
 
+    // The window writer counts subpath ends finished here. The pulse is
+    // registered to keep the sequencer decision off its counters.
+    reg end_done_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            end_done_q <= 1'b0;
+        end else begin
+            end_done_q <= seq_valid & beat_move & seq_done & seq_end;
+        end
+    end
+
+    assign end_done = end_done_q;
+
     wire [2:0] window_count = {2'b00, slot_valid[0]} + {2'b00, slot_valid[1]} +
                               {2'b00, slot_valid[2]} + {2'b00, slot_valid[3]};
     wire       window_path_end = seq_path_end & seq_done;
@@ -2095,7 +2140,7 @@ module stk_join_cap #(
     end
 
     // Unused input fields and the dropped low bits of the products
-    wire unused = &{1'b0, kg_closing, kg_value[15:12], kg_derived[19:17],
+    wire unused = &{1'b0, kg_closing, kg_value[15:12], kg_derived[18:17],
                     dot_full[13:0], dot_plus_one[13:0], cross_full[13:0],
                     cross_reverse[13:0], reach_full[13:0],
                     oa_x_full[13:0], oa_y_full[13:0], ob_x_full[13:0], ob_y_full[13:0],
