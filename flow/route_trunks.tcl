@@ -1208,6 +1208,69 @@ if {[dict size $pins]} {
 }
 
 # ----------------------------------------------------------------------------
+# Trunks left in a violation
+# ----------------------------------------------------------------------------
+
+# A trunk that its last drawing left in a real violation, with another net,
+# a supply or a macro, loses its wires and its rule and is routed with the
+# signals from global routing on. No later router mends a trunk's wires: in
+# run r31, drawn again or not, the two trunks of the output buffer's read
+# gate stayed shorted on met4, its gated net shorted to VPWR on met1, and the
+# write gate's driver net stood too close to an SRAM on met4, which
+# sign-off's routing and LVS checks then failed. Violations against this
+# stage's own blockages alone are left out, as above.
+set last_session [dict create]
+set session 0
+foreach nets [concat [dict get $state groups] $redraw_groups] {
+    incr session
+    foreach name $nets {
+        dict set last_session $name $session
+    }
+}
+set demoted {}
+for {set index 1} {$index <= $session} {incr index} {
+    set drc_report $report_dir/5_0_trunks_group${index}_drc.rpt
+    if {![file exists $drc_report]} {
+        utl::error FLW 65 "Trunk session $index wrote no report $drc_report"
+    }
+    set handle [open $drc_report]
+    foreach line [split [read $handle] "\n"] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            continue
+        }
+        set count [llength [regexp -all -inline {(?:net|inst):\S+} $sources]]
+        if {$count < 2 && [string match *obstruction* $sources]} {
+            continue
+        }
+        foreach name [regsub -all {net:} [regexp -all -inline {net:\S+} $sources] ""] {
+            if {[dict exists $last_session $name] && [dict get $last_session $name] == $index} {
+                lappend demoted $name
+            }
+        }
+    }
+    close $handle
+}
+set demoted [lsort -unique $demoted]
+set kept_trunks {}
+foreach net $trunks {
+    if {[$net getName] in $demoted} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        $net clearGuides
+        $net setNonDefaultRule NULL
+    } else {
+        lappend kept_trunks $net
+    }
+}
+set trunks $kept_trunks
+if {[llength $demoted]} {
+    utl::warn FLW 66 "Trunks in a violation after their last drawing, routed with the signals: [join $demoted {, }]"
+}
+utl::report "Trunks left to the signal router: [llength $demoted]"
+
+# ----------------------------------------------------------------------------
 # Trunks kept
 # ----------------------------------------------------------------------------
 
