@@ -75,6 +75,9 @@ r28    a2be25b (45)  trunk routing       -0.580 (42)  -32.0 (42)   +0.100  n/a  
 r29    a2be25b (46)  global placement    n/a          n/a          n/a     n/a       n/a    3039.7 x 2026.4     r27_rebuild.rst
 r30    a24b7ee (47)  final database      -0.792 (4)   -38.6 (4)    +0.017  0         0      3039.7 x 2026.4     r30_route.rst
 r30s   d1ee000 (48)  sign-off of r30     -0.792 (2)   -36.61 (2)   -0.161  n/a       0      3039.7 x 2026.4     r30_route.rst
+t30    b58fe0a (49)  tree stage          -0.477 (42)  -15.4 (42)   +0.100  n/a       n/a    3039.7 x 2026.4     t30_area.rst
+r31    3286eef (50)  final database      -0.585 (4)   -5.79 (4)    +0.046  0         0      3039.7 x 2026.4     r31_route.rst
+r31s   3286eef (51)  sign-off of r31     -0.585 (2)   -5.678 (2)   +0.037  n/a       5      3039.7 x 2026.4     r31_route.rst
 =====  ============  ==================  ===========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -258,3 +261,14 @@ of commit a24b7ee) from synthesis to views; slack and DRC count as for
 run r25. Note (48): run r30s is make signoff
 with --record on run r30's final database, views of commit d1ee000; its
 DRC count is the sign-off routing check's, and its hold is mode shift's.
+Note (49): trial t30 builds the RTL of commit b58fe0a (branch commits
+dfe86d0, f36cf83 and 2de09b2, carried onto the main line as 32d464a,
+2f5fb9a and b58fe0a) from synthesis through the tree stage in a build
+folder of its own; slack as note (42). Note (50): run r31 builds the RTL
+of commit 4e4afe9 with the flow of commit 299cdaf from synthesis, its
+antenna stage and the stages after it with the flow of commit 3286eef;
+slack and DRC count as for run r25 (runs/r31_route.rst). Note (51): run
+r31s is make signoff with --record on run r31's final database in a
+checkout of commit 3286eef with run r31's views; its DRC count is the
+sign-off routing check's (three trunks of the output buffer's gated
+trees), and its hold is mode func's.
