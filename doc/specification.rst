@@ -465,7 +465,10 @@ ss_100C_1v60, 1.199 to 1.476 ns at ff_n40C_1v95, and ras_clk 3.308 to
 3.730 ns (runs/r26_route.rst, section 5). Run r30's trees, on the
 mended RTL, read 17 pins over 0.35 ns at ss_100C_1v60 behind the output
 buffer's gates (worst 0.664 ns), stk_clk insertion 3.235 to 4.528 ns and
-skew 1.293 ns (runs/r30_route.rst, section 4). Trial t22 (runs/r22_route.rst, section 7) balances
+skew 1.293 ns (runs/r30_route.rst, section 4). Run r31's trees, with a
+driver beside each of those gates, read every clock network pin at most
+0.35 ns, stk_clk insertion 3.287 to 4.004 ns and skew 0.717 ns at
+ss_100C_1v60 (runs/r31_route.rst, section 6). Trial t22 (runs/r22_route.rst, section 7) balances
 the trees by arrival, with clkbuf_2 stages in front of early branches, to
 0.284 ns on the placement estimate, at a cost of 0.54 ns of setup at the
 SRAM gates' enables; it is not in the flow.
@@ -810,11 +813,12 @@ the core.
 ===========
 
 The analyses that the specification asks for are listed below with the run
-that gave each figure. Run r30s is the sign-off of the last complete layout
-(run r30, design files of commit a24b7ee, views of commit d1ee000), which has
-not passed sign-off; its misses are in signoff/pending. The RTL is that of
-commit 5433322 in runs r30 and r30s and on the bench. Figures that rest on the
-typical-only SRAM views are estimates.
+that gave each figure. Run r31s is the sign-off of the last complete layout
+(run r31, RTL of commit 4e4afe9, flow of commit 3286eef), which has not
+passed sign-off; its misses are in signoff/pending. The bench figures are
+of the RTL of this commit, which changed the window writer's input hold
+after run r31. Figures that rest on the typical-only SRAM views are
+estimates.
 
 =================================  =============================================  ======================
 Analysis                           Figure                                         Run, commit
@@ -823,23 +827,21 @@ Derates (constraints/derate.tcl)   cells late 1.11, early 0.92 on data and 0.95 
                                    on clocks; nets 1.05 and 0.95; SRAM views
                                    1.21 and 0.82; each only tightens the kit's
                                    own timing, which carries no derate
-Maximum transition, data           53 pins over 0.75 ns at ss_100C_1v60, worst    r30s, a24b7ee
-                                   2.739 ns at two antenna diodes, and 2 pins
-                                   over their capacitance limit
-Maximum transition, clock          17 pins over 0.35 ns at ss_100C_1v60 in both   r30 final database,
-                                   modes, worst 0.664 ns behind u_ob_read_gate;   a24b7ee
-                                   ff_n40C_1v95 passes (own check)
-Trunk wire at double width         99.99% by length, two stray clock shapes of    r30 final database,
-                                   1.38 and 4.37 um                               a24b7ee
-Global-route overflow              0 (703 in r11)                                 r30 5_1_grt, a24b7ee
-Static IR drop, worst rail         0.80%, 14.3 mV on VPWR (estimate)              r30s, a24b7ee
-Power, workload activity           161.14 mW (estimate)                           r30s, a24b7ee
-Scan chains                        seven chains of 1,174 flops and one of 1,173   r30 final database,
-                                   (9,391 flops)                                  a24b7ee
-Capture-cycle hold across the      hold -0.161 ns in mode shift at ff_n40C_1v95   r30s, a24b7ee
-two clock trees (review case 16)   (u_async_fifo.storage to out_data_q, 5
-                                   endpoints); mode func meets hold (estimate
-                                   where SRAM paths count)
+Maximum transition, data           34 pins over 0.75 ns at ss_100C_1v60, worst    r31s, 4e4afe9
+                                   1.025 ns at a placement buffer's net; no pin
+                                   over its capacitance limit
+Maximum transition, clock          no clock pin over 0.35 ns at either corner     r31 final database,
+                                   in either mode (own check)                     4e4afe9
+Trunk wire at double width         99.99% by length, two stray clock shapes of    r31 final database,
+                                   3.22 and 3.45 um                               4e4afe9
+Global-route overflow              0 (703 in r11)                                 r31 5_1_grt, 4e4afe9
+Static IR drop, worst rail         0.80%, 14.3 mV on VPWR (estimate)              r31s, 4e4afe9
+Power, workload activity           155.10 mW (estimate)                           r31s, 4e4afe9
+Scan chains                        eight chains of 1,161 flops (9,288 flops)      r31 final database,
+                                                                                  4e4afe9
+Capture-cycle hold across the      +0.042 ns in mode shift and +0.037 ns in mode  r31s, 4e4afe9
+two clock trees (review case 16)   func at ff_n40C_1v95 (estimate where SRAM
+                                   paths count)
 Join latency                       23 cycles (at most 24)                         bench, 5433322
 Sustained throughput               2.000 cycles per segment                       bench, 5433322
 Round joins and caps               -0.184 cycles per item over the figure of      bench, 5433322
