@@ -288,6 +288,39 @@ module stk_window_writer #(
 
     wire dash_solid = (dash_count == 4'd0) | (dash_sum == 19'd0);
 
+    // shortest active dash entry in units of 4 pixels, registered like the sum
+    wire [9:0] dash_low0 = (dash_count > 4'd0) ? dash_entries[15:6]    : 10'h3ff;
+    wire [9:0] dash_low1 = (dash_count > 4'd1) ? dash_entries[31:22]   : 10'h3ff;
+    wire [9:0] dash_low2 = (dash_count > 4'd2) ? dash_entries[47:38]   : 10'h3ff;
+    wire [9:0] dash_low3 = (dash_count > 4'd3) ? dash_entries[63:54]   : 10'h3ff;
+    wire [9:0] dash_low4 = (dash_count > 4'd4) ? dash_entries[79:70]   : 10'h3ff;
+    wire [9:0] dash_low5 = (dash_count > 4'd5) ? dash_entries[95:86]   : 10'h3ff;
+    wire [9:0] dash_low6 = (dash_count > 4'd6) ? dash_entries[111:102] : 10'h3ff;
+    wire [9:0] dash_low7 = (dash_count > 4'd7) ? dash_entries[127:118] : 10'h3ff;
+
+    wire [9:0] dash_min01 = (dash_low1 < dash_low0) ? dash_low1 : dash_low0;
+    wire [9:0] dash_min23 = (dash_low3 < dash_low2) ? dash_low3 : dash_low2;
+    wire [9:0] dash_min45 = (dash_low5 < dash_low4) ? dash_low5 : dash_low4;
+    wire [9:0] dash_min67 = (dash_low7 < dash_low6) ? dash_low7 : dash_low6;
+    wire [9:0] dash_min03 = (dash_min23 < dash_min01) ? dash_min23 : dash_min01;
+    wire [9:0] dash_min47 = (dash_min67 < dash_min45) ? dash_min67 : dash_min45;
+
+    reg [9:0] dash_shortest;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            dash_shortest <= 10'd0;
+        else
+            dash_shortest <= (dash_min47 < dash_min03) ? dash_min47 : dash_min03;
+    end
+
+    // A segment whose length is below the shortest entry crosses at most one
+    // boundary. The limit keeps 1/256 and one unit below that entry, because
+    // the direction unit's length can exceed max + min/2 of the segment
+    // vector by up to 1/512 of it.
+    wire [10:0] dash_margin = {1'b0, dash_shortest} - {9'd0, dash_shortest[9:8]} - 11'd1;
+    wire [9:0]  dash_limit  = dash_margin[10] ? 10'd0 : dash_margin[9:0];
+
     // ------------------------------------------------------------------------
     // Miter threshold divider
     // ------------------------------------------------------------------------
@@ -418,24 +451,30 @@ module stk_window_writer #(
     reg        subpath_round_cap;
     reg [3:0]  subpath_class;
     reg [11:0] subpath_width;
+    reg [9:0]  subpath_dash_limit;
+    reg        subpath_offset_short;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            subpath_solid      <= 1'b1;
-            subpath_round_join <= 1'b0;
-            subpath_bevel      <= 1'b0;
-            subpath_square     <= 1'b0;
-            subpath_round_cap  <= 1'b0;
-            subpath_class      <= 4'd0;
-            subpath_width      <= 12'h010;
+            subpath_solid        <= 1'b1;
+            subpath_round_join   <= 1'b0;
+            subpath_bevel        <= 1'b0;
+            subpath_square       <= 1'b0;
+            subpath_round_cap    <= 1'b0;
+            subpath_class        <= 4'd0;
+            subpath_width        <= 12'h010;
+            subpath_dash_limit   <= 10'd0;
+            subpath_offset_short <= 1'b0;
         end else if (start_go) begin
-            subpath_solid      <= dash_solid;
-            subpath_round_join <= join_style == 2'd2;
-            subpath_bevel      <= join_style[0];
-            subpath_square     <= cap_style == 2'd1;
-            subpath_round_cap  <= cap_style == 2'd2;
-            subpath_class      <= arc_class;
-            subpath_width      <= half_width;
+            subpath_solid        <= dash_solid;
+            subpath_round_join   <= join_style == 2'd2;
+            subpath_bevel        <= join_style[0];
+            subpath_square       <= cap_style == 2'd1;
+            subpath_round_cap    <= cap_style == 2'd2;
+            subpath_class        <= arc_class;
+            subpath_width        <= half_width;
+            subpath_dash_limit   <= dash_limit;
+            subpath_offset_short <= dash_offset[15:6] < dash_shortest;
         end
     end
 
@@ -495,7 +534,7 @@ module stk_window_writer #(
 
     always @(*) begin
         if (!charge_end)
-            charge_windows = (~out_first & join_single) ? 7'd1 : 7'd2;
+            charge_windows = (~out_first & join_single & subpath_solid) ? 7'd1 : 7'd2;
         else if (out_empty)
             charge_windows = 7'd1;
         else if (out_closed)
@@ -512,36 +551,19 @@ module stk_window_writer #(
     // second cycle of the packer. A record of one window that has to wait
     // for the sequencer waits in the generator's hold register, and stage 5
     // loads the record behind it only once that register is free, a cycle
-    // after a direct load would have taken it. The end record of a dashed
-    // subpath reaches the sequencer up to two cycles later than a segment,
-    // when no piece was there to request its read-back early. The end of a
-    // solid subpath of one segment waits a cycle for its read-back, hidden
-    // behind the two windows of that segment.
+    // after a direct load would have taken it. Records of a dashed subpath
+    // reach the sequencer up to two cycles later than a solid segment, its
+    // pieces behind the walker's split stages and its end record when no
+    // piece was there to request its read-back early. The end of a solid
+    // subpath of one segment waits a cycle for its read-back, hidden behind
+    // the two windows of that segment.
     reg  [11:0] seq_left;
 
+    wire       charge_dash = charge_segment & ~subpath_solid;
     wire       charge_pad  = charge_end & out_path_end & ~out_empty;
     wire       charge_held = (charge_windows == 7'd1) & (seq_left > 12'd16);
     wire [7:0] charge_cycles = {1'b0, charge_windows} + {7'd0, charge_pad | charge_held};
-    wire [7:0] charge_arrival = (charge_end & ~subpath_solid) ? 8'd18 : 8'd16;
-
-    // Dashed segments are charged as the dash walker steps through them and
-    // their pieces as the generator takes them, five cycles ahead of the
-    // sequencer. A walker step that does not finish its segment delays every
-    // record behind it by a cycle.
-    wire       charge_dash  = charge_segment & ~subpath_solid;
-    wire [7:0] piece_cycles = piece_wide ? 8'd3 : 8'd2;
-
-    reg  [5:0] dash_pending;
-
-    wire [5:0] dash_pending_next = dash_pending + {5'd0, charge_dash} + {5'd0, walk_piece} -
-                                   {5'd0, walk_done} - {5'd0, piece_taken};
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            dash_pending <= 6'd0;
-        else
-            dash_pending <= dash_pending_next;
-    end
+    wire [7:0] charge_arrival = subpath_solid ? 8'd16 : 8'd18;
 
     // The sequencer time of round arcs is not known here. The end of a
     // round-joined subpath holds later joins until the sequencer has finished
@@ -554,22 +576,330 @@ module stk_window_writer #(
     reg  [5:0] unsettled_end;
 
     wire settle_end     = charge_end & subpath_round_join;
-    wire charge_settled = charge & ~subpath_round_join & ~charge_dash;
+    wire charge_settled = charge & ~subpath_round_join;
     wire unsettled_done = end_done & (ends_done == unsettled_end);
     wire unsettled_next = settle_end | (unsettled & ~unsettled_done);
+
+    // ------------------------------------------------------------------------
+    // Dashed segments
+    // ------------------------------------------------------------------------
+
+    // A dashed segment is charged at its push with the two windows of its
+    // first piece. The rest is known only once the dash walker has stepped
+    // through it: a cycle for every step that does not finish the segment,
+    // a window more when the first piece is a wide one, and every further
+    // piece. For a segment that crosses at most one boundary this rest is
+    // at most the one extra step and the wide window, counted in dash_rest
+    // until they are known. Longer segments hold covered beats until the
+    // walker has finished them.
+
+    // max + min/2 of the segment vector in units of 4 pixels, rounded up
+    wire [11:0] reach_x = {1'b0, extent_x[16:6]} + {2'b00, extent_y[16:7]} + 12'd1;
+    wire [11:0] reach_y = {1'b0, extent_y[16:6]} + {2'b00, extent_x[16:7]} + 12'd1;
+
+    reg        check_valid;
+    reg [11:0] check_reach_x;
+    reg [11:0] check_reach_y;
+    reg        check_first;
+    reg        check_wide;
+    reg        check_placed;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            check_valid <= 1'b0;
+        else
+            check_valid <= charge_dash;
+    end
+
+    always @(posedge clk) begin
+        if (charge_dash) begin
+            check_reach_x <= reach_x;
+            check_reach_y <= reach_y;
+            check_first   <= out_first;
+            check_wide    <= ~subpath_bevel;
+            check_placed  <= ~subpath_round_join;
+        end
+    end
+
+    // No first vertex is taken within three cycles of a segment push, so the
+    // subpath limit is still the segment's own here
+    wire check_short = (check_reach_x < {2'b00, subpath_dash_limit}) &
+                       (check_reach_y < {2'b00, subpath_dash_limit}) &
+                       (~check_first | subpath_offset_short);
+    wire check_bounded = check_placed & check_short;
+
+    // Dashed segments in walker order: placed, bounded, wide
+    reg [47:0] walk_queue;
+    reg [3:0]  walk_write;
+    reg [3:0]  walk_read;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            walk_write <= 4'd0;
+            walk_read  <= 4'd0;
+        end else begin
+            if (check_valid)
+                walk_write <= walk_write + 4'd1;
+            if (walk_done)
+                walk_read <= walk_read + 4'd1;
+        end
+    end
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 16; slot = slot + 1) begin : g_walk_slot
+            always @(posedge clk) begin
+                if (check_valid & (walk_write == slot))
+                    walk_queue[3*slot +: 3] <= {check_placed, check_bounded, check_wide};
+            end
+        end
+    endgenerate
+
+    wire [2:0] walk_head    = walk_queue[3*walk_read +: 3];
+    wire       head_placed  = walk_head[2];
+    wire       head_bounded = walk_head[1];
+    wire       head_wide    = walk_head[0];
+
+    // The first piece of a placed segment has its two windows charged
+    // already. A bounded segment's extra step is counted from its report.
+    reg head_emitted;
+    reg head_stepped;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_emitted <= 1'b0;
+            head_stepped <= 1'b0;
+        end else if (walk_done) begin
+            head_emitted <= 1'b0;
+            head_stepped <= 1'b0;
+        end else begin
+            if (walk_piece)
+                head_emitted <= 1'b1;
+            if (walk_extra)
+                head_stepped <= 1'b1;
+        end
+    end
+
+    wire piece_first = head_placed & ~head_emitted;
+
+    // Pieces between the walker and the generator: first, wide
+    reg [15:0] piece_queue;
+    reg [2:0]  piece_write;
+    reg [2:0]  piece_read;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            piece_write <= 3'd0;
+            piece_read  <= 3'd0;
+        end else begin
+            if (walk_piece)
+                piece_write <= piece_write + 3'd1;
+            if (piece_taken)
+                piece_read <= piece_read + 3'd1;
+        end
+    end
+
+    generate
+        for (slot = 0; slot < 8; slot = slot + 1) begin : g_piece_slot
+            always @(posedge clk) begin
+                if (walk_piece & (piece_write == slot))
+                    piece_queue[2*slot +: 2] <= {piece_first, head_wide};
+            end
+        end
+    endgenerate
+
+    wire [1:0] piece_head       = piece_queue[2*piece_read +: 2];
+    wire       piece_head_first = piece_head[1];
+    wire       piece_head_wide  = piece_head[0];
+
+    // Work not yet known, and bounded segments not yet walked
+    reg  [4:0] bounded_open;
+    reg  [4:0] wide_open;
+    reg  [3:0] pieces_open;
+
+    wire       done_bounded  = walk_done & head_bounded;
+    wire       known_bounded = (walk_done | walk_extra) & head_bounded & ~head_stepped;
+    wire [4:0] bounded_open_next = bounded_open + {4'd0, check_valid & check_bounded} - {4'd0, known_bounded};
+    wire [4:0] wide_open_next = wide_open + {4'd0, check_valid & check_bounded & check_wide} +
+                                {4'd0, walk_piece & piece_first & head_wide} -
+                                {4'd0, done_bounded & head_wide} -
+                                {4'd0, piece_taken & piece_head_first & piece_head_wide};
+    wire [3:0] pieces_open_next = pieces_open + {3'd0, walk_piece & ~piece_first} -
+                                  {3'd0, piece_taken & ~piece_head_first};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bounded_open   <= 5'd0;
+            wide_open      <= 5'd0;
+            pieces_open    <= 4'd0;
+        end else begin
+            bounded_open   <= bounded_open_next;
+            wide_open      <= wide_open_next;
+            pieces_open    <= pieces_open_next;
+        end
+    end
+
+    wire [6:0] dash_rest = {2'b00, bounded_open_next} + {2'b00, wide_open_next} +
+                           {2'b00, pieces_open_next, 1'b0} + {3'd0, pieces_open_next};
+    wire [6:0] seq_room  = (dash_rest > 7'd17) ? 7'd0 : 7'd17 - dash_rest;
+
+    // ------------------------------------------------------------------------
+    // Segments that end in a gap
+    // ------------------------------------------------------------------------
+
+    // seq_left is the largest, over the records charged, of a record's
+    // arrival plus the windows from it on. A placed segment that the walker
+    // finds wholly inside a gap gives back its two windows, but seq_left may
+    // drop only as far as the terms of the records behind it allow, and an
+    // extra step of a segment, which delays it and the records behind it,
+    // raises seq_left only where their terms come within a cycle of it. Each
+    // segment not yet walked therefore keeps how far, up to two cycles, the
+    // terms behind it stay below seq_left, and whether its own term stays a
+    // cycle below. A record charged later sets the first from its own
+    // distance to the count.
+    wire [1:0] charge_room = (seq_left >= {4'd0, charge_arrival} + 12'd2) ? 2'd2 :
+                             (seq_left >= {4'd0, charge_arrival} + 12'd1) ? 2'd1 : 2'd0;
+    wire       piece_alone  = piece_taken & ~piece_head_first & (seq_left < 12'd5);
+    wire       margin_clear = settle_end | unsettled | piece_alone;
+
+    reg  [31:0] margin_behind;
+    reg  [15:0] margin_own;
+    reg         check_own;
+
+    // A record charged in this cycle is behind the head too
+    wire [1:0] head_stored = margin_behind[2*walk_read +: 2];
+    wire [1:0] head_behind = (charge_settled & (charge_room < head_stored)) ? charge_room : head_stored;
+    wire       head_known  = head_placed & ~margin_clear;
+    wire       gap_segment = walk_done & head_known & ~head_emitted & ~walk_piece;
+    wire [1:0] gap_return  = gap_segment ? head_behind : 2'd0;
+    wire       head_delay  = walk_extra & head_known & margin_own[walk_read] & (head_behind != 2'd0);
+    wire [1:0] margin_loss = gap_return + {1'b0, head_delay};
+
+    always @(posedge clk) begin
+        if (charge_dash)
+            check_own <= charge_room > margin_loss;
+    end
+
+    function [1:0] margin_step;
+        input [1:0] value;
+        input       charged;
+        input [1:0] room;
+        input [1:0] loss;
+        reg   [1:0] low;
+        begin
+            low = (charged & (room < value)) ? room : value;
+            margin_step = (low > loss) ? low - loss : 2'd0;
+        end
+    endfunction
+
+    generate
+        for (slot = 0; slot < 16; slot = slot + 1) begin : g_margin
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    margin_behind[2*slot +: 2] <= 2'd0;
+                    margin_own[slot]           <= 1'b0;
+                end else if (margin_clear) begin
+                    margin_behind[2*slot +: 2] <= 2'd0;
+                    margin_own[slot]           <= 1'b0;
+                end else if (check_valid & (walk_write == slot)) begin
+                    margin_behind[2*slot +: 2] <= margin_step(2'd2, charge_settled, charge_room, margin_loss);
+                    margin_own[slot]           <= check_own & (margin_loss == 2'd0);
+                end else begin
+                    margin_behind[2*slot +: 2] <= margin_step(margin_behind[2*slot +: 2], charge_settled,
+                                                            charge_room, margin_loss);
+                    margin_own[slot]           <= margin_own[slot] & (margin_loss == 2'd0);
+                end
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Walker timing
+    // ------------------------------------------------------------------------
+
+    // A covered segment must reach the dash walker with its split stages
+    // empty and nothing waiting ahead of it, or it follows other records
+    // through both stages or waits behind them, and a join before a closing
+    // segment has no cycle for that. A record reaches the walker 9 cycles
+    // after its charge. A dashed segment of at most one boundary takes two
+    // steps there and leaves its pieces in the split stages for two cycles
+    // more, and a record close behind it follows them, a cycle late at
+    // most. A covered segment is therefore charged no sooner than four
+    // cycles after a dashed segment or a record that may follow one. The
+    // end record of a dashed subpath whose pieces all fell in gaps requests
+    // its read-back itself and holds the generator's input until two cycles
+    // after the grant, so a covered segment keeps eight cycles behind it.
+    reg pass;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            pass <= 1'b0;
+        else
+            pass <= push;
+    end
+
+    reg  [2:0] walk_risk;
+
+    wire       pass_dashed = pass & ~subpath_solid & (out_kind != KIND_CONFIG);
+    wire       pass_end    = pass_dashed & (out_kind == KIND_END);
+    wire [2:0] risk_left   = (walk_risk != 3'd0) ? walk_risk - 3'd1 : 3'd0;
+    wire [2:0] risk_set    = pass_end ? 3'd7 : 3'd3;
+    wire       risk_pass   = pass_dashed | (pass & (walk_risk != 3'd0));
+    wire [2:0] walk_risk_next = (risk_pass & (risk_set > risk_left)) ? risk_set : risk_left;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            walk_risk <= 3'd0;
+        else
+            walk_risk <= walk_risk_next;
+    end
+
+    // A segment pushed next is charged two cycles from now, and a record
+    // pushed now, one
+    wire walk_clear = (walk_risk_next <= 3'd1) & ~(push & (walk_risk_next != 3'd0));
+
+    // Longer segments, whose steps have no bound, and dashed segments charged
+    // behind a long queue for the sequencer, which fill the generator's
+    // front stages and the walker's output, make covered beats wait until
+    // every dashed segment has passed the walker and every piece has reached
+    // the generator
+    reg  dash_slow;
+
+    wire dash_drained   = (walk_write == walk_read) & (piece_write == piece_read) & ~check_valid;
+    wire dash_slow_next = (check_valid & ~check_bounded) | (charge_dash & (seq_left > 12'd24)) |
+                          (dash_slow & ~dash_drained);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            dash_slow <= 1'b0;
+        else
+            dash_slow <= dash_slow_next;
+    end
+
+    // ------------------------------------------------------------------------
+    // Sequencer count
+    // ------------------------------------------------------------------------
+
+    // The first piece of a placed segment adds its wide window, and every
+    // other piece is charged from the generator's input, five cycles ahead
+    // of the sequencer
+    wire [7:0] piece_cycles = piece_wide ? 8'd3 : 8'd2;
 
     // The pipeline holds about 23 records and a record takes at most 106
     // cycles here, so 12 bits never wrap.
     wire [11:0] charge_from  = (seq_left > {4'd0, charge_arrival}) ? seq_left : {4'd0, charge_arrival};
     wire [11:0] after_charge = charge_settled ? charge_from + {4'd0, charge_cycles} : seq_left;
     wire [11:0] piece_from   = (after_charge > 12'd5) ? after_charge : 12'd5;
-    wire [11:0] after_piece  = piece_taken ? piece_from + {4'd0, piece_cycles} : after_charge;
-    wire [11:0] after_walk   = after_piece + {11'd0, walk_extra};
+    wire [11:0] after_piece  = ~piece_taken     ? after_charge :
+                               piece_head_first ? after_charge + {11'd0, piece_wide} :
+                                                  piece_from + {4'd0, piece_cycles};
+    wire [11:0] after_walk   = after_piece + {11'd0, walk_extra & ~head_delay};
+    wire [11:0] after_gap    = (after_walk > {10'd0, gap_return}) ? after_walk - {10'd0, gap_return} : 12'd0;
 
-    wire [11:0] seq_left_next = settle_end             ? 12'd0 :
-                                unsettled              ? after_walk :
-                                (after_walk == 12'd0)  ? 12'd0 :
-                                                         after_walk - 12'd1;
+    wire [11:0] seq_left_next = settle_end            ? 12'd0 :
+                                unsettled             ? after_gap :
+                                (after_gap == 12'd0)  ? 12'd0 :
+                                                        after_gap - 12'd1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -589,10 +919,13 @@ module stk_window_writer #(
     end
 
     // Only solid subpaths with miter or bevel joins wait, because the latency
-    // limit binds no other join
+    // limit binds no other join. A dashed segment is judged in the cycle
+    // after its charge, and beats wait for that too.
     wire covered_start = dash_solid & (join_style != 2'd2);
     wire covered       = start_go ? covered_start : subpath_solid & ~subpath_round_join;
-    wire flow_clear    = ~covered | (ring_room & ~unsettled_next & (dash_pending_next == 6'd0) & (seq_left_next <= 12'd17));
+    wire dash_clear    = ~charge_dash & ~check_valid & walk_clear & (~dash_slow_next | dash_drained);
+    wire flow_clear    = ~covered | (ring_room & ~unsettled_next & dash_clear &
+                                     (seq_left_next <= {5'd0, seq_room}));
 
     // ------------------------------------------------------------------------
     // Sequencer
