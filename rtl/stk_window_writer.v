@@ -894,12 +894,13 @@ module stk_window_writer #(
                                piece_head_first ? after_charge + {11'd0, piece_wide} :
                                                   piece_from + {4'd0, piece_cycles};
     wire [11:0] after_walk   = after_piece + {11'd0, walk_extra & ~head_delay};
-    wire [11:0] after_gap    = (after_walk > {10'd0, gap_return}) ? after_walk - {10'd0, gap_return} : 12'd0;
 
-    wire [11:0] seq_left_next = settle_end            ? 12'd0 :
-                                unsettled             ? after_gap :
-                                (after_gap == 12'd0)  ? 12'd0 :
-                                                        after_gap - 12'd1;
+    // The windows given back leave with the cycle's own count-down
+    wire [2:0]  seq_step = {1'b0, gap_return} + {2'b00, ~unsettled};
+
+    wire [11:0] seq_left_next = settle_end                      ? 12'd0 :
+                                (after_walk > {9'd0, seq_step}) ? after_walk - {9'd0, seq_step} :
+                                unsettled                       ? after_walk : 12'd0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
