@@ -298,14 +298,31 @@ module stk_window_writer #(
     wire [9:0] dash_low6 = (dash_count > 4'd6) ? dash_entries[111:102] : 10'h3ff;
     wire [9:0] dash_low7 = (dash_count > 4'd7) ? dash_entries[127:118] : 10'h3ff;
 
-    wire [9:0] dash_min01 = (dash_low1 < dash_low0) ? dash_low1 : dash_low0;
-    wire [9:0] dash_min23 = (dash_low3 < dash_low2) ? dash_low3 : dash_low2;
-    wire [9:0] dash_min45 = (dash_low5 < dash_low4) ? dash_low5 : dash_low4;
-    wire [9:0] dash_min67 = (dash_low7 < dash_low6) ? dash_low7 : dash_low6;
+    // The minimum is taken over two cycles. The subpath copies it in the
+    // cycle after start_go, and no beat is taken in the start_go cycle, so
+    // the entries then are those of two cycles before.
+    reg [9:0] dash_min01;
+    reg [9:0] dash_min23;
+    reg [9:0] dash_min45;
+    reg [9:0] dash_min67;
+    reg [9:0] dash_shortest;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dash_min01 <= 10'd0;
+            dash_min23 <= 10'd0;
+            dash_min45 <= 10'd0;
+            dash_min67 <= 10'd0;
+        end else begin
+            dash_min01 <= (dash_low1 < dash_low0) ? dash_low1 : dash_low0;
+            dash_min23 <= (dash_low3 < dash_low2) ? dash_low3 : dash_low2;
+            dash_min45 <= (dash_low5 < dash_low4) ? dash_low5 : dash_low4;
+            dash_min67 <= (dash_low7 < dash_low6) ? dash_low7 : dash_low6;
+        end
+    end
+
     wire [9:0] dash_min03 = (dash_min23 < dash_min01) ? dash_min23 : dash_min01;
     wire [9:0] dash_min47 = (dash_min67 < dash_min45) ? dash_min67 : dash_min45;
-
-    reg [9:0] dash_shortest;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -453,6 +470,7 @@ module stk_window_writer #(
     reg [11:0] subpath_width;
     reg [9:0]  subpath_dash_limit;
     reg        subpath_offset_short;
+    reg        start_late;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -463,8 +481,6 @@ module stk_window_writer #(
             subpath_round_cap    <= 1'b0;
             subpath_class        <= 4'd0;
             subpath_width        <= 12'h010;
-            subpath_dash_limit   <= 10'd0;
-            subpath_offset_short <= 1'b0;
         end else if (start_go) begin
             subpath_solid        <= dash_solid;
             subpath_round_join   <= join_style == 2'd2;
@@ -473,8 +489,23 @@ module stk_window_writer #(
             subpath_round_cap    <= cap_style == 2'd2;
             subpath_class        <= arc_class;
             subpath_width        <= half_width;
-            subpath_dash_limit   <= dash_limit;
-            subpath_offset_short <= dash_offset[15:6] < dash_shortest;
+        end
+    end
+
+    // The dash limit is first read when the subpath's first segment is
+    // checked, three cycles after start_go, so it is copied a cycle late
+    // to give the shortest entry its second cycle
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_late           <= 1'b0;
+            subpath_dash_limit   <= 10'd0;
+            subpath_offset_short <= 1'b0;
+        end else begin
+            start_late <= start_go;
+            if (start_late) begin
+                subpath_dash_limit   <= dash_limit;
+                subpath_offset_short <= dash_offset[15:6] < dash_shortest;
+            end
         end
     end
 
@@ -511,10 +542,37 @@ module stk_window_writer #(
     wire charge_segment = charge & ~charge_end;
 
     // A join is drawn as a fan only beside a sub-segment shorter than the
-    // half-width, and a miter or a fan takes two windows
+    // half-width, and a miter or a fan takes two windows. The length is
+    // judged at the push and held for the charge a cycle later. The beat
+    // is compared with the start point moved by the half-width either way,
+    // so that no subtraction follows the input pins.
+    function beyond;
+        input [15:0] finish;
+        input [15:0] start;
+        input [11:0] width;
+        reg   [17:0] upper;
+        reg   [17:0] lower;
+        begin
+            upper  = {{2{start[15]}}, start} + {6'd0, width};
+            lower  = {{2{start[15]}}, start} - {6'd0, width};
+            beyond = ({~finish[15], finish[15], finish[15], finish[14:0]} > {~upper[17], upper[16:0]}) |
+                     ({~finish[15], finish[15], finish[15], finish[14:0]} < {~lower[17], lower[16:0]});
+        end
+    endfunction
+
+    wire beat_long    = beyond(beat_x, prev_x, subpath_width) | beyond(beat_y, prev_y, subpath_width);
+    wire closing_long = beyond(first_x, prev_x, subpath_width) | beyond(first_y, prev_y, subpath_width);
+
+    reg long_segment;
+
+    always @(posedge clk) begin
+        long_segment <= (state == S_CLOSE) ? closing_long : beat_long;
+    end
+
     wire [16:0] extent_x = wd_dx[16] ? -wd_dx : wd_dx;
     wire [16:0] extent_y = wd_dy[16] ? -wd_dy : wd_dy;
-    wire        long_segment = (extent_x > {5'd0, subpath_width}) | (extent_y > {5'd0, subpath_width});
+
+    wire unused_extent_bits = &{1'b0, extent_x[5:0], extent_y[5:0]};
 
     reg long_last;
     reg long_first;
@@ -563,7 +621,7 @@ module stk_window_writer #(
     wire       charge_pad  = charge_end & out_path_end & ~out_empty;
     wire       charge_held = (charge_windows == 7'd1) & (seq_left > 12'd16);
     wire [7:0] charge_cycles = {1'b0, charge_windows} + {7'd0, charge_pad | charge_held};
-    wire [7:0] charge_arrival = subpath_solid ? 8'd16 : 8'd18;
+    wire [4:0] charge_arrival = subpath_solid ? 5'd16 : 5'd18;
 
     // The sequencer time of round arcs is not known here. The end of a
     // round-joined subpath holds later joins until the sequencer has finished
@@ -589,7 +647,7 @@ module stk_window_writer #(
     // through it: a cycle for every step that does not finish the segment,
     // a window more when the first piece is a wide one, and every further
     // piece. For a segment that crosses at most one boundary this rest is
-    // at most the one extra step and the wide window, counted in dash_rest
+    // at most the one extra step and the wide window, counted in rest_open
     // until they are known. Longer segments hold covered beats until the
     // walker has finished them.
 
@@ -717,31 +775,43 @@ module stk_window_writer #(
     reg  [4:0] wide_open;
     reg  [3:0] pieces_open;
 
+    reg  [6:0] rest_open;
+
     wire       done_bounded  = walk_done & head_bounded;
     wire       known_bounded = (walk_done | walk_extra) & head_bounded & ~head_stepped;
-    wire [4:0] bounded_open_next = bounded_open + {4'd0, check_valid & check_bounded} - {4'd0, known_bounded};
-    wire [4:0] wide_open_next = wide_open + {4'd0, check_valid & check_bounded & check_wide} +
-                                {4'd0, walk_piece & piece_first & head_wide} -
-                                {4'd0, done_bounded & head_wide} -
-                                {4'd0, piece_taken & piece_head_first & piece_head_wide};
-    wire [3:0] pieces_open_next = pieces_open + {3'd0, walk_piece & ~piece_first} -
-                                  {3'd0, piece_taken & ~piece_head_first};
+    wire       bounded_in    = check_valid & check_bounded;
+    wire       wide_in       = bounded_in & check_wide;
+    wire       wide_piece    = walk_piece & piece_first & head_wide;
+    wire       wide_done     = done_bounded & head_wide;
+    wire       wide_taken    = piece_taken & piece_head_first & piece_head_wide;
+    wire       piece_in      = walk_piece & ~piece_first;
+    wire       piece_out     = piece_taken & ~piece_head_first;
+
+    wire [4:0] bounded_open_next = bounded_open + {4'd0, bounded_in} - {4'd0, known_bounded};
+    wire [4:0] wide_open_next    = wide_open + {4'd0, wide_in} + {4'd0, wide_piece} -
+                                   {4'd0, wide_done} - {4'd0, wide_taken};
+    wire [3:0] pieces_open_next  = pieces_open + {3'd0, piece_in} - {3'd0, piece_out};
+    wire [6:0] rest_open_next    = {2'b00, bounded_open_next} + {2'b00, wide_open_next} +
+                                   {2'b00, pieces_open_next, 1'b0} + {3'd0, pieces_open_next};
+
+    // change of the open work in this cycle, -6 to +6
+    wire [4:0] rest_change = {4'd0, bounded_in} - {4'd0, known_bounded} + {4'd0, wide_in} +
+                             {4'd0, wide_piece} - {4'd0, wide_done} - {4'd0, wide_taken} +
+                             {3'd0, piece_in, piece_in} - {3'd0, piece_out, piece_out};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bounded_open   <= 5'd0;
             wide_open      <= 5'd0;
             pieces_open    <= 4'd0;
+            rest_open      <= 7'd0;
         end else begin
             bounded_open   <= bounded_open_next;
             wide_open      <= wide_open_next;
             pieces_open    <= pieces_open_next;
+            rest_open      <= rest_open_next;
         end
     end
-
-    wire [6:0] dash_rest = {2'b00, bounded_open_next} + {2'b00, wide_open_next} +
-                           {2'b00, pieces_open_next, 1'b0} + {3'd0, pieces_open_next};
-    wire [6:0] seq_room  = (dash_rest > 7'd17) ? 7'd0 : 7'd17 - dash_rest;
 
     // ------------------------------------------------------------------------
     // Segments that end in a gap
@@ -757,8 +827,8 @@ module stk_window_writer #(
     // terms behind it stay below seq_left, and whether its own term stays a
     // cycle below. A record charged later sets the first from its own
     // distance to the count.
-    wire [1:0] charge_room = (seq_left >= {4'd0, charge_arrival} + 12'd2) ? 2'd2 :
-                             (seq_left >= {4'd0, charge_arrival} + 12'd1) ? 2'd1 : 2'd0;
+    wire [1:0] charge_room = (seq_left >= {7'd0, charge_arrival} + 12'd2) ? 2'd2 :
+                             (seq_left >= {7'd0, charge_arrival} + 12'd1) ? 2'd1 : 2'd0;
     wire       piece_alone  = piece_taken & ~piece_head_first & (seq_left < 12'd5);
     wire       margin_clear = settle_end | unsettled | piece_alone;
 
@@ -883,24 +953,34 @@ module stk_window_writer #(
     // The first piece of a placed segment adds its wide window, and every
     // other piece is charged from the generator's input, five cycles ahead
     // of the sequencer
-    wire [7:0] piece_cycles = piece_wide ? 8'd3 : 8'd2;
+    wire [2:0] piece_cycles = piece_wide ? 3'd3 : 3'd2;
 
-    // The pipeline holds about 23 records and a record takes at most 106
+    // A charge starts from its arrival at the earliest, and any other piece
+    // from five cycles. A piece taken with a charge follows it. The
+    // pipeline holds about 23 records and a record takes at most 106
     // cycles here, so 12 bits never wrap.
-    wire [11:0] charge_from  = (seq_left > {4'd0, charge_arrival}) ? seq_left : {4'd0, charge_arrival};
-    wire [11:0] after_charge = charge_settled ? charge_from + {4'd0, charge_cycles} : seq_left;
-    wire [11:0] piece_from   = (after_charge > 12'd5) ? after_charge : 12'd5;
-    wire [11:0] after_piece  = ~piece_taken     ? after_charge :
-                               piece_head_first ? after_charge + {11'd0, piece_wide} :
-                                                  piece_from + {4'd0, piece_cycles};
-    wire [11:0] after_walk   = after_piece + {11'd0, walk_extra & ~head_delay};
+    wire [4:0]  seq_floor    = charge_settled ? charge_arrival : piece_out ? 5'd5 : 5'd0;
+    wire [11:0] seq_base     = (seq_left > {7'd0, seq_floor}) ? seq_left : {7'd0, seq_floor};
+    wire [7:0]  charge_add   = charge_settled ? charge_cycles : 8'd0;
+    wire [2:0]  piece_add    = ~piece_taken     ? 3'd0 :
+                               piece_head_first ? {2'b00, piece_wide} : piece_cycles;
+    wire [2:0]  late_add     = piece_add + {2'b00, walk_extra & ~head_delay};
+    wire [11:0] base_charged = seq_base + {4'd0, charge_add};
 
     // The windows given back leave with the cycle's own count-down
     wire [2:0]  seq_step = {1'b0, gap_return} + {2'b00, ~unsettled};
 
-    wire [11:0] seq_left_next = settle_end                      ? 12'd0 :
-                                (after_walk > {9'd0, seq_step}) ? after_walk - {9'd0, seq_step} :
-                                unsettled                       ? after_walk : 12'd0;
+    // The late terms, -3 to +4 in all, are added last
+    wire [3:0]  late_change = {1'b0, late_add} - {1'b0, seq_step};
+    wire [12:0] seq_less    = {1'b0, base_charged} + {{9{late_change[3]}}, late_change};
+    wire        seq_above   = ~seq_less[12] & (seq_less[11:0] != 12'd0);
+
+    // Below the count-down the count is at most 2, so two bits hold it
+    wire [1:0]  seq_low = base_charged[1:0] + late_add[1:0];
+
+    wire [11:0] seq_left_next = settle_end ? 12'd0 :
+                                seq_above  ? seq_less[11:0] :
+                                unsettled  ? {10'd0, seq_low} : 12'd0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -919,14 +999,39 @@ module stk_window_writer #(
         end
     end
 
+    // The next count may reach max(17 - rest, 0), with rest the open dashed
+    // work after this cycle. The base, with the terms known from registers,
+    // is set against the late terms of this cycle, so that no adder of the
+    // count lies on in_ready. Below the count-down an unsettled count keeps
+    // its value, and that case is tested apart.
+    wire       base_near = (seq_base < 12'd32);
+    wire [9:0] span_zero = {5'd0, seq_base[4:0]} + {2'b00, charge_add};
+    wire [9:0] span_room = span_zero + {3'd0, rest_open} - 10'd17;
+    wire [9:0] late_zero = 10'd0 - {7'd0, late_add};
+    wire [9:0] late_step = late_zero + {7'd0, seq_step};
+    wire [9:0] late_room = late_zero - {{5{rest_change[4]}}, rest_change};
+    wire [9:0] late_full = late_room + {7'd0, seq_step};
+
+    function at_most;
+        input [9:0] span;
+        input [9:0] limit;
+        begin
+            at_most = {~span[9], span[8:0]} <= {~limit[9], limit[8:0]};
+        end
+    endfunction
+
+    wire fit_room    = base_near & at_most(span_room, late_full);
+    wire fit_step    = base_near & at_most(span_zero, late_step);
+    wire fit_settled = base_near & (at_most(span_room, late_room) | at_most(span_zero, late_zero));
+    wire seq_fits    = (fit_room | fit_step) & (~unsettled | ~fit_step | fit_settled);
+
     // Only solid subpaths with miter or bevel joins wait, because the latency
     // limit binds no other join. A dashed segment is judged in the cycle
     // after its charge, and beats wait for that too.
     wire covered_start = dash_solid & (join_style != 2'd2);
     wire covered       = start_go ? covered_start : subpath_solid & ~subpath_round_join;
     wire dash_clear    = ~charge_dash & ~check_valid & walk_clear & (~dash_slow_next | dash_drained);
-    wire flow_clear    = ~covered | (ring_room & ~unsettled_next & dash_clear &
-                                     (seq_left_next <= {5'd0, seq_room}));
+    wire flow_clear    = ~covered | (ring_room & ~unsettled_next & dash_clear & seq_fits);
 
     // ------------------------------------------------------------------------
     // Sequencer
