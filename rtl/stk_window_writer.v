@@ -542,32 +542,34 @@ module stk_window_writer #(
     wire charge_segment = charge & ~charge_end;
 
     // A join is drawn as a fan only beside a sub-segment shorter than the
-    // half-width, and a miter or a fan takes two windows. The length is
-    // judged at the push and held for the charge a cycle later. The beat
-    // is compared with the start point moved by the half-width either way,
-    // so that no subtraction follows the input pins.
+    // half-width, and a miter or a fan takes two windows. The start point
+    // moved by the half-width either way is registered beside the output
+    // register, and the end point is compared with it, so that no
+    // subtraction comes before the compare.
+    reg [17:0] start_upper_x;
+    reg [17:0] start_lower_x;
+    reg [17:0] start_upper_y;
+    reg [17:0] start_lower_y;
+
+    always @(posedge clk) begin
+        start_upper_x <= {{2{prev_x[15]}}, prev_x} + {6'd0, subpath_width};
+        start_lower_x <= {{2{prev_x[15]}}, prev_x} - {6'd0, subpath_width};
+        start_upper_y <= {{2{prev_y[15]}}, prev_y} + {6'd0, subpath_width};
+        start_lower_y <= {{2{prev_y[15]}}, prev_y} - {6'd0, subpath_width};
+    end
+
     function beyond;
         input [15:0] finish;
-        input [15:0] start;
-        input [11:0] width;
-        reg   [17:0] upper;
-        reg   [17:0] lower;
+        input [17:0] upper;
+        input [17:0] lower;
         begin
-            upper  = {{2{start[15]}}, start} + {6'd0, width};
-            lower  = {{2{start[15]}}, start} - {6'd0, width};
             beyond = ({~finish[15], finish[15], finish[15], finish[14:0]} > {~upper[17], upper[16:0]}) |
                      ({~finish[15], finish[15], finish[15], finish[14:0]} < {~lower[17], lower[16:0]});
         end
     endfunction
 
-    wire beat_long    = beyond(beat_x, prev_x, subpath_width) | beyond(beat_y, prev_y, subpath_width);
-    wire closing_long = beyond(first_x, prev_x, subpath_width) | beyond(first_y, prev_y, subpath_width);
-
-    reg long_segment;
-
-    always @(posedge clk) begin
-        long_segment <= (state == S_CLOSE) ? closing_long : beat_long;
-    end
+    wire long_segment = beyond(out_x1, start_upper_x, start_lower_x) |
+                        beyond(out_y1, start_upper_y, start_lower_y);
 
     wire [16:0] extent_x = wd_dx[16] ? -wd_dx : wd_dx;
     wire [16:0] extent_y = wd_dy[16] ? -wd_dy : wd_dy;
@@ -585,24 +587,23 @@ module stk_window_writer #(
         end
     end
 
-    wire join_single  = subpath_bevel & long_last & long_segment;
-    wire close_single = long_last & long_first;
+    wire join_single    = subpath_bevel & long_last & long_segment;
+    wire close_single   = long_last & long_first;
+    wire segment_single = ~out_first & join_single & subpath_solid;
 
-    reg [6:0] charge_windows;
+    reg [6:0] end_windows;
 
     always @(*) begin
-        if (!charge_end)
-            charge_windows = (~out_first & join_single & subpath_solid) ? 7'd1 : 7'd2;
-        else if (out_empty)
-            charge_windows = 7'd1;
+        if (out_empty)
+            end_windows = 7'd1;
         else if (out_closed)
-            charge_windows = close_single ? 7'd1 : 7'd2;
+            end_windows = close_single ? 7'd1 : 7'd2;
         else if (subpath_round_cap)
-            charge_windows = cap_windows;
+            end_windows = cap_windows;
         else if (subpath_square)
-            charge_windows = 7'd3;
+            end_windows = 7'd3;
         else
-            charge_windows = 7'd1;
+            end_windows = 7'd1;
     end
 
     // A path end pads its last word, which can take a second word and so a
@@ -619,8 +620,13 @@ module stk_window_writer #(
 
     wire       charge_dash = charge_segment & ~subpath_solid;
     wire       charge_pad  = charge_end & out_path_end & ~out_empty;
-    wire       charge_held = (charge_windows == 7'd1) & (seq_left > 12'd16);
-    wire [7:0] charge_cycles = {1'b0, charge_windows} + {7'd0, charge_pad | charge_held};
+    wire       charge_late = seq_left > 12'd16;
+    wire       charge_held = (end_windows == 7'd1) & charge_late;
+    wire [7:0] charge_cycles = charge_end ? {1'b0, end_windows} + {7'd0, charge_pad | charge_held} : 8'd2;
+
+    // A segment of one window takes a cycle less unless it is held, which
+    // is known late and so taken off with the late terms
+    wire       charge_single = charge_segment & segment_single & ~charge_late;
     wire [4:0] charge_arrival = subpath_solid ? 5'd16 : 5'd18;
 
     // The sequencer time of round arcs is not known here. The end of a
@@ -925,8 +931,10 @@ module stk_window_writer #(
     end
 
     // A segment pushed next is charged two cycles from now, and a record
-    // pushed now, one
-    wire walk_clear = (walk_risk_next <= 3'd1) & ~(push & (walk_risk_next != 3'd0));
+    // pushed now, one. A segment pushed now clears in_ready by itself (see
+    // in_ready_next), so it is left out here.
+    wire push_held  = push_closing | push_old_end | push_config | push_end;
+    wire walk_clear = (walk_risk_next <= 3'd1) & ~(push_held & (walk_risk_next != 3'd0));
 
     // Longer segments, whose steps have no bound, and dashed segments charged
     // behind a long queue for the sequencer, which fill the generator's
@@ -956,31 +964,38 @@ module stk_window_writer #(
     wire [2:0] piece_cycles = piece_wide ? 3'd3 : 3'd2;
 
     // A charge starts from its arrival at the earliest, and any other piece
-    // from five cycles. A piece taken with a charge follows it. The
-    // pipeline holds about 23 records and a record takes at most 106
-    // cycles here, so 12 bits never wrap.
+    // from five cycles. A piece taken with a charge follows it. Pieces of
+    // long dashed segments can lift the count far above the work in the
+    // pipeline, and the count then wraps at 4096.
     wire [4:0]  seq_floor    = charge_settled ? charge_arrival : piece_out ? 5'd5 : 5'd0;
     wire [11:0] seq_base     = (seq_left > {7'd0, seq_floor}) ? seq_left : {7'd0, seq_floor};
     wire [7:0]  charge_add   = charge_settled ? charge_cycles : 8'd0;
     wire [2:0]  piece_add    = ~piece_taken     ? 3'd0 :
                                piece_head_first ? {2'b00, piece_wide} : piece_cycles;
     wire [2:0]  late_add     = piece_add + {2'b00, walk_extra & ~head_delay};
+    wire        late_drop    = charge_settled & charge_single;
     wire [11:0] base_charged = seq_base + {4'd0, charge_add};
 
     // The windows given back leave with the cycle's own count-down
     wire [2:0]  seq_step = {1'b0, gap_return} + {2'b00, ~unsettled};
 
-    // The late terms, -3 to +4 in all, are added last
-    wire [3:0]  late_change = {1'b0, late_add} - {1'b0, seq_step};
-    wire [12:0] seq_less    = {1'b0, base_charged} + {{9{late_change[3]}}, late_change};
-    wire        seq_above   = ~seq_less[12] & (seq_less[11:0] != 12'd0);
+    // A piece taken with a charge that carried the count past 4095 starts
+    // from five cycles, as it did behind a separate addition
+    wire [11:0] charged_less = base_charged - {11'd0, late_drop};
+    wire        piece_wrap   = charge_settled & piece_out & (charged_less < 12'd5);
+    wire [11:0] base_late    = piece_wrap ? {11'd0, late_drop} + 12'd5 : base_charged;
 
-    // Below the count-down the count is at most 2, so two bits hold it
-    wire [1:0]  seq_low = base_charged[1:0] + late_add[1:0];
+    // The late terms, -4 to +4 in all, are added last. The count is taken
+    // modulo 4096 before it is compared with the count-down.
+    wire [3:0]  late_total  = {1'b0, late_add} - {3'd0, late_drop};
+    wire [3:0]  late_change = late_total - {1'b0, seq_step};
+    wire [11:0] seq_total   = base_late + {{8{late_total[3]}}, late_total};
+    wire [11:0] seq_less    = base_late + {{8{late_change[3]}}, late_change};
+    wire        seq_above   = seq_total > {9'd0, seq_step};
 
     wire [11:0] seq_left_next = settle_end ? 12'd0 :
-                                seq_above  ? seq_less[11:0] :
-                                unsettled  ? {10'd0, seq_low} : 12'd0;
+                                seq_above  ? seq_less :
+                                unsettled  ? seq_total : 12'd0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1007,7 +1022,7 @@ module stk_window_writer #(
     wire       base_near = (seq_base < 12'd32);
     wire [9:0] span_zero = {5'd0, seq_base[4:0]} + {2'b00, charge_add};
     wire [9:0] span_room = span_zero + {3'd0, rest_open} - 10'd17;
-    wire [9:0] late_zero = 10'd0 - {7'd0, late_add};
+    wire [9:0] late_zero = {9'd0, late_drop} - {7'd0, late_add};
     wire [9:0] late_step = late_zero + {7'd0, seq_step};
     wire [9:0] late_room = late_zero - {{5{rest_change[4]}}, rest_change};
     wire [9:0] late_full = late_room + {7'd0, seq_step};
@@ -1086,9 +1101,13 @@ module stk_window_writer #(
     // A beat that finds the subpath closed never loads the output register,
     // so in_ready need not wait for it to drain. Beats of an open covered
     // subpath also wait for ring space and until the records ahead leave the
-    // sequencer in time for a segment pushed with them.
-    wire in_ready_next = awake & (state_next == S_IDLE) & (~out_valid_next | ~open_next) &
-                         (~open_next | flow_clear);
+    // sequencer in time for a segment pushed with them. A segment push
+    // leaves the subpath open and the output register full, so it clears
+    // in_ready by itself. It is applied last and left out of the rest, which
+    // keeps the beat's segment compare short.
+    wire out_held      = push_held | (out_valid & ~wd_ready);
+    wire in_ready_next = awake & (state_next == S_IDLE) & (~open_next | (~out_held & flow_clear)) &
+                         ~push_segment;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
