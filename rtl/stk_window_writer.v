@@ -931,9 +931,9 @@ module stk_window_writer #(
     end
 
     // A segment pushed next is charged two cycles from now, and a record
-    // pushed now, one. A segment pushed now clears in_ready by itself (see
-    // in_ready_next), so it is left out here.
-    wire push_held  = push_closing | push_old_end | push_config | push_end;
+    // pushed now, one. Only records pushed without a beat are seen here,
+    // because in_ready is decided as if no beat were taken.
+    wire push_held  = push_closing | push_config | push_end;
     wire walk_clear = (walk_risk_next <= 3'd1) & ~(push_held & (walk_risk_next != 3'd0));
 
     // Longer segments, whose steps have no bound, and dashed segments charged
@@ -1054,60 +1054,73 @@ module stk_window_writer #(
 
     wire config_last = (changed_left == 16'd0);
 
+    // Next state without a beat, and with one
+    reg [2:0] state_on;
+
     always @(*) begin
-        state_next = state;
+        state_on = state;
         case (state)
-            S_IDLE: begin
-                if (accept_miter)
-                    state_next = S_QUOTIENT;
-                else if (accept_start)
-                    state_next = S_START;
-                else if (accept_next & beat_last)
-                    state_next = beat_closed ? S_CLOSE : S_END;
-            end
+            S_IDLE: ;
             S_START: begin
                 if (start_go & (changed != 16'd0) & ~(push_config & config_last))
-                    state_next = S_CONFIG;
+                    state_on = S_CONFIG;
                 else if (start_go)
-                    state_next = start_last ? S_END : S_IDLE;
+                    state_on = start_last ? S_END : S_IDLE;
             end
             S_CONFIG: begin
                 if (push_config & config_last)
-                    state_next = start_last ? S_END : S_IDLE;
+                    state_on = start_last ? S_END : S_IDLE;
             end
             S_CLOSE: begin
                 if (closing_done)
-                    state_next = S_END;
+                    state_on = S_END;
             end
             S_END: begin
                 if (push_end)
-                    state_next = S_IDLE;
+                    state_on = S_IDLE;
             end
             S_QUOTIENT: begin
                 if (div_first_done)
-                    state_next = S_THRESH;
+                    state_on = S_THRESH;
             end
             S_THRESH: begin
                 if (div_second_done)
-                    state_next = S_IDLE;
+                    state_on = S_IDLE;
             end
-            default: state_next = S_IDLE;
+            default: state_on = S_IDLE;
         endcase
     end
 
+    always @(*) begin
+        state_next = state_on;
+        if (state == S_IDLE) begin
+            if (accept_miter)
+                state_next = S_QUOTIENT;
+            else if (accept_start)
+                state_next = S_START;
+            else if (accept_next & beat_last)
+                state_next = beat_closed ? S_CLOSE : S_END;
+        end
+    end
+
+    wire open_on   = start_go | (open & ~push_end);
     wire open_next = start_go | (open & ~accept_start & ~push_end);
     wire out_valid_next = push | (out_valid & ~wd_ready);
 
     // A beat that finds the subpath closed never loads the output register,
     // so in_ready need not wait for it to drain. Beats of an open covered
     // subpath also wait for ring space and until the records ahead leave the
-    // sequencer in time for a segment pushed with them. A segment push
-    // leaves the subpath open and the output register full, so it clears
-    // in_ready by itself. It is applied last and left out of the rest, which
-    // keeps the beat's segment compare short.
-    wire out_held      = push_held | (out_valid & ~wd_ready);
-    wire in_ready_next = awake & (state_next == S_IDLE) & (~open_next | (~out_held & flow_clear)) &
-                         ~push_segment;
+    // sequencer in time for a segment pushed with them.
+    //
+    // in_ready is decided as if no beat were taken. A beat taken now clears
+    // it, unless it leaves the state, the subpath and the output register as
+    // they were, as a configuration beat other than the miter limit or a
+    // zero-length segment that does not end the subpath does. This keeps
+    // in_valid and the beat's segment compare off the long path.
+    wire out_held  = push_held | (out_valid & ~wd_ready);
+    wire ready_on  = awake & (state_on == S_IDLE) & (~open_on | (~out_held & flow_clear));
+    wire beat_kept = beat_config ? (beat_addr != 4'd3) : open & ~beat_first & ~beat_last & segment_zero;
+    wire in_ready_next = ready_on & (~accept | beat_kept);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
