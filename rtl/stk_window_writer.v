@@ -543,9 +543,9 @@ module stk_window_writer #(
 
     // A join is drawn as a fan only beside a sub-segment shorter than the
     // half-width, and a miter or a fan takes two windows. The start point
-    // moved by the half-width either way is registered beside the output
-    // register, and the end point is compared with it, so that no
-    // subtraction comes before the compare.
+    // moved by the half-width either way is registered every cycle, so that
+    // at a charge it holds the pushed segment's own, and the end point is
+    // compared with it without a subtraction before the compare.
     reg [17:0] start_upper_x;
     reg [17:0] start_lower_x;
     reg [17:0] start_upper_y;
