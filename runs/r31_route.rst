@@ -169,7 +169,7 @@ The trunk stage's own router reports had shown each of them (groups 5, 6,
 commit b5b148c stand beside the two gates of the output buffer, and these
 trees are the ones that the driver changed. Commit 15bc029 gives a trunk
 that its last drawing leaves in a real violation to the signal router;
-trial t31b runs it on run r31's trees (section 7).
+trial t31b runs it on run r31's trees (section 8).
 
 6. Own checks
 =============
@@ -207,3 +207,27 @@ stage's hold repair put in 201 buffers for it. This was not traced
 further. The 34 slew pins were not traced to their drivers beyond their
 names (placement buffers and their loads). The shift-mode views were not
 checked in a parent design.
+
+8. Trial t31b: trunks left in a violation go to the signal router
+=================================================================
+
+Trial t31b runs the trunk stage of commit 15bc029 on run r31's tree stage
+database, and the stages after it through detailed routing, with
+``make route`` on cores 4 to 11 in a scratch checkout (commit 15bc029 with
+the RTL of commit 4e4afe9, so that every stage before the trunks is run
+r31's). The trunk stage repeats run r31's drawing exactly and then hands
+three trunks to the signal router::
+
+    Trunk routing, round 2: 17 router violations (11 of them against this
+    stage's blockages only), 0 antenna nets, 0 gate pins within 30% of a ratio
+    [WARNING FLW-0066] Trunks in a violation after their last drawing, routed
+    with the signals: clk_u_ob_read_gate_u_icg_s0_1_net,
+    clk_u_ob_write_gate_u_icg_driver_net, g_ob\[0\].u_ob.clk1
+
+Global routing then reads overflow 0 and setup -0.992 ns (TNS -78.2), and
+detailed routing ends with 0 violations after 3,093 s. Sign-off's routing
+check, run alone on that database (``signoff run signoff/stk.toml --only
+routing`` with 5_2_route.odb copied to final.odb), passes all six items,
+where sign-off r31s failed four. The trial stopped there: its antenna
+stage, ECO, fix rounds and the rest of sign-off were not run, and the
+three nets' clock slew was not read.

@@ -78,6 +78,7 @@ r30s   d1ee000 (48)  sign-off of r30     -0.792 (2)   -36.61 (2)   -0.161  n/a  
 t30    b58fe0a (49)  tree stage          -0.477 (42)  -15.4 (42)   +0.100  n/a       n/a    3039.7 x 2026.4     t30_area.rst
 r31    3286eef (50)  final database      -0.585 (4)   -5.79 (4)    +0.046  0         0      3039.7 x 2026.4     r31_route.rst
 r31s   3286eef (51)  sign-off of r31     -0.585 (2)   -5.678 (2)   +0.037  n/a       5      3039.7 x 2026.4     r31_route.rst
+t31b   15bc029 (52)  detailed routing    -0.992 (16)  -78.17 (16)  +0.109  0         0      3039.7 x 2026.4     r31_route.rst
 =====  ============  ==================  ===========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -272,3 +273,7 @@ r31s is make signoff with --record on run r31's final database in a
 checkout of commit 3286eef with run r31's views; its DRC count is the
 sign-off routing check's (three trunks of the output buffer's gated
 trees), and its hold is mode func's.
+Note (52): trial t31b runs the trunk stage of commit 15bc029 and the
+stages through detailed routing on run r31's tree stage database in a
+scratch checkout; its DRC count is sign-off's routing check on its routed
+database, run alone (runs/r31_route.rst, section 8).

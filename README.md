@@ -46,8 +46,9 @@ views), reads SIGNOFF FAIL with 24 checks passed. Hold, antenna, the kit's
 DRC deck, IR drop and every clock check pass. Routing and LVS fail on
 three trunks of the output buffer's gated trees, which the trunk stage's
 own reports had shown and no later stage reroutes. Commit 15bc029 gives
-such trunks to the signal router. Trial t31b, which runs it on run r31's
-trees, had not finished either. The other misses are setup (-0.585 ns at
+such trunks to the signal router, and trial t31b, which runs it on run
+r31's trees through detailed routing, passes sign-off's routing check
+(runs/r31_route.rst, section 8). The other misses are setup (-0.585 ns at
 the generator's stage 1 products), 34 slow-corner slew pins and the goal
 of 2.0 cycles per segment over the workload run (2.583).
 
@@ -95,7 +96,7 @@ r31s, on the RTL of commit 4e4afe9, not on this commit's.
 | Geometry of the strips | inside the exact stroke | 158 of 158 cases, joins near the miter limit included; worst tip error 9.47 raw units, worst distance outside the join 1.67 raw | model/check_geometry.py, 5433322 |
 | Round arc chord error | < 0.25 px | 0.207 px (model) | model/check_geometry.py |
 | Standard cells | about 36,000 (the locked plan: about 105,000, at most 210,000) | 123,010 synthesized | r31 synth, 4e4afe9 |
-| Utilization on the frozen outline, at floorplan | starting utilization 48% (the floorplan check allows 2 points) | 49.6% (r31); 48.9% in a build of commit 0186180 with CI's placement settings | r31 1_1_floorplan, 4e4afe9; 0186180 |
+| Utilization on the frozen outline, at floorplan | starting utilization 48% (the floorplan check allows 2 points) | 49.6% (r31, and CI's floorplan check on commit 7d67ef1, which passes) | r31 1_1_floorplan, 4e4afe9; CI, 7d67ef1 |
 | Die area | at most 6,485,100 um2 (frozen outline) | 3100.40 x 2091.68 um = 6,485,045 um2 | frozen outline |
 
 ## What is closed and what is open
@@ -131,9 +132,9 @@ Open (each is listed in signoff/pending):
   sign-off.
 - Setup timing: -0.585 ns on run r31 at the generator's stage 1 products.
 - Routing and LVS of run r31: three trunks of the output buffer's gated
-  trees, left in a violation by the trunk stage (commit 15bc029 gives them
-  to the signal router; not yet run through detailed routing and
-  sign-off).
+  trees, left in a violation by the trunk stage. Commit 15bc029 gives
+  them to the signal router; trial t31b's routed database passes the
+  routing check, and no layout carries it to a whole sign-off yet.
 - 34 slow-corner slew pins on run r31, worst 1.025 ns, not traced.
 - Own checks on run r31: two stray trunk shapes (99.99%), 2 detoured nets,
   stk_clk skew 0.717 ns against the aim of 0.5 ns.
@@ -182,5 +183,5 @@ at $PDK_ROOT.
 | `make check-model` | the model's self-checks and its geometry check |
 | `signoff run signoff/stk.toml` | the whole sign-off (needs the routed layout) |
 
-`bash .ci/run` took 12 minutes in a fresh clone on this machine (commit 32011fb) and failed on one check, the floorplan utilization (50.2%, listed above); every other step passed. build/ should be a link to a folder outside the checkout. Each flow stage
+`bash .ci/run` took 11 minutes in a fresh clone on three cores of this machine (commit 7d67ef1) and passed: the bench and its coverage and mutant checks read OPEN, every miss under its pending row (the joins run), and the flow, the early sign-off and the floorplan check passed. build/ should be a link to a folder outside the checkout. Each flow stage
 reruns only when the content of one of its inputs changes.
