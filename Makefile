@@ -30,7 +30,7 @@ STAGE        := scripts/run_stage
 OPENROAD     := openroad -no_init -exit
 SETTINGS     := flow/load.tcl flow/config/stk.tcl
 
-.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts shift trunks grt-repair grt route antenna spef eco eco-spef fix fix-spef fix2 fix2-spef fix3 antenna2 final report gds views update-views signoff own-checks check-scan-shift check-reset-x check-clock-tree check-sram-slew check-detours check-routing-layers check-final-floorplan check-context check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
+.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts shift trunks grt-repair grt route antenna spef eco eco-spef fix fix-spef fix2 fix2-spef fix3 fix3-spef shift-fix antenna2 final report gds views update-views signoff own-checks check-scan-shift check-reset-x check-clock-tree check-sram-slew check-detours check-routing-layers check-final-floorplan check-context check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
 
 all: gds report views
 
@@ -338,15 +338,36 @@ fix3: fix2-spef
 	        done; \
 	        [ -f $(fix3_db) ] || scripts/fix_route 5_6_fix $(fix3_placed_db) $(fix3_db) $(fix3_reroute) $(fix3_reports) $(FIX_ROUTE_ROUNDS) $(OPENROAD)'
 
+# Shift mode hold on the extraction of the last fix round (shift_fix.tcl),
+# since every fix round times the flow's constraints alone. Its new cells'
+# nets are routed as in the fix rounds.
+fix3_spef      := $(BUILD_DIR)/5_6_fix_slow.spef
+fix3_spef_fast := $(BUILD_DIR)/5_6_fix_fast.spef
+shift_fix_db        := $(BUILD_DIR)/5_6_shift.odb
+shift_fix_placed_db := $(BUILD_DIR)/5_6_shift_placed.odb
+shift_fix_reroute   := $(BUILD_DIR)/5_6_shift_reroute.txt
+shift_fix_reports   := $(REPORT_DIR)/5_6_shift
+
+fix3-spef: fix3
+	$(STAGE) 5_6_spef $(fix3_spef) flow/extract.tcl $(SETTINGS) $(fix3_db) $(RCX_MAX) $(RCX_MIN) -- \
+	    $(call extract_corners,$(fix3_db),$(fix3_spef),$(fix3_spef_fast))
+
+shift-fix: fix3-spef
+	$(STAGE) 5_6_shift $(shift_fix_db) flow/shift_fix.tcl flow/grid.tcl flow/eco_route.tcl flow/trunk_wires.tcl scripts/fix_route $(SETTINGS) $(SHIFT_SDC) $(DERATE) $(fix3_db) $(fix3_spef) $(fix3_spef_fast) -- \
+	    sh -c 'rm -f $(shift_fix_db) $(shift_fix_placed_db) $(shift_fix_reroute) && rm -rf $(shift_fix_reports) && mkdir -p $(shift_fix_reports) && \
+	        env SHIFT_SDC=$(SHIFT_SDC) IN_DB=$(fix3_db) IN_SPEF=$(fix3_spef) IN_SPEF_FAST=$(fix3_spef_fast) \
+	            REPORT_DIR=$(shift_fix_reports) OUT_DB=$(shift_fix_db) PLACED_DB=$(shift_fix_placed_db) $(OPENROAD) flow/shift_fix.tcl && \
+	        { [ -f $(shift_fix_db) ] || scripts/fix_route 5_6_shift $(shift_fix_placed_db) $(shift_fix_db) $(shift_fix_reroute) $(shift_fix_reports) $(FIX_ROUTE_ROUNDS) $(OPENROAD); }'
+
 # Antenna diodes on the last fix round's routed wires (antenna.tcl, as after
 # detailed routing): no stage before it checks the wires that the last fix
 # round's router draws, and sign-off r30s read 6 nets over the ratio on run
 # r30's final database, which ended with that round.
 antenna2_db   := $(BUILD_DIR)/5_7_antenna.odb
 
-antenna2: fix3
-	$(STAGE) 5_7_antenna $(antenna2_db) $(ANTENNA_DEPS) $(SETTINGS) $(fix3_db) -- \
-	    scripts/antenna_route 5_7_antenna $(fix3_db) $(antenna2_db) $(REPORT_DIR) $(ANTENNA_ROUNDS) $(OPENROAD)
+antenna2: shift-fix
+	$(STAGE) 5_7_antenna $(antenna2_db) $(ANTENNA_DEPS) $(SETTINGS) $(shift_fix_db) -- \
+	    scripts/antenna_route 5_7_antenna $(shift_fix_db) $(antenna2_db) $(REPORT_DIR) $(ANTENNA_ROUNDS) $(OPENROAD)
 
 final: antenna2
 	$(STAGE) 6_final $(final_db) flow/finish.tcl $(SETTINGS) $(antenna2_db) -- \
