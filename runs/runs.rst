@@ -79,6 +79,9 @@ t30    b58fe0a (49)  tree stage          -0.477 (42)  -15.4 (42)   +0.100  n/a  
 r31    3286eef (50)  final database      -0.585 (4)   -5.79 (4)    +0.046  0         0      3039.7 x 2026.4     r31_route.rst
 r31s   3286eef (51)  sign-off of r31     -0.585 (2)   -5.678 (2)   +0.037  n/a       5      3039.7 x 2026.4     r31_route.rst
 t31b   15bc029 (52)  detailed routing    -0.992 (16)  -78.17 (16)  +0.109  0         0      3039.7 x 2026.4     r31_route.rst
+r32    d0a35ff (53)  final database      -0.002 (4)   -0.002 (4)   +0.099  0         9      3039.7 x 2026.4     r32_route.rst
+r32s   47b28b6 (54)  sign-off of r32     -0.002 (2)   -0.002 (2)   -0.018  n/a       0      3039.7 x 2026.4     r32_route.rst
+t32    8c7897a (55)  shift hold repair   +0.01 (4)    0 (4)        +0.099  n/a       0      3039.7 x 2026.4     r32_route.rst
 =====  ============  ==================  ===========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -277,3 +280,15 @@ Note (52): trial t31b runs the trunk stage of commit 15bc029 and the
 stages through detailed routing on run r31's tree stage database in a
 scratch checkout; its DRC count is sign-off's routing check on its routed
 database, run alone (runs/r31_route.rst, section 8).
+Note (53): run r32 builds the RTL of commit d0a35ff with the flow of
+that commit from synthesis to views in a clean clone; its views were
+finished in a checkout of commit 47b28b6, which changes no input of a
+stage; slack as for run r25, DRC count the detailed router's last
+iteration, which the antenna, ECO and fix stages' routers took to 0.
+Note (54): run r32s is make signoff with --record on run r32's final
+database in a checkout of commit 47b28b6 with run r32's views; its DRC
+count is the sign-off routing check's, and its hold is mode shift's
+(mode func passes). Note (55): trial t32 runs stage 5_6_shift of commit
+8c7897a by hand on run r32's 5_6_fix database; its hold is mode func's on
+the extraction of its routed database, where mode shift reads +0.051 ns
+(runs/r32_route.rst, section 5).
