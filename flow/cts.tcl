@@ -132,7 +132,10 @@ legalize_clear_of_columns $column_clearance
 
 # Tree settings (clock_tree.tcl). A leaf group is a cluster of registers in
 # a few neighbouring rows, or one macro clock pin. A region holds at most
-# twelve leaf buffers. Star wires longer than 900 um get a repeater half way.
+# twelve leaf buffers. Star wires longer than 700 um get a repeater half way,
+# since a trunk drawn round a blockage can run far longer than the hub-to-hub
+# distance: in run r32 clk_stk_s1_15_net, 870 um from hub to hub, was drawn
+# 1,685 um long and gave 0.567 ns of slew at ss_100C_1v60.
 # A clock gate joins a net within 300 um of it.
 # With these, every net stays under about 0.17 pF on the placement
 # estimate, where a clkbuf_16 gives about 0.3 ns of slew at the slow corner.
@@ -147,15 +150,14 @@ set clock_settings [dict create \
     region       sky130_fd_sc_hd__clkbuf_16 \
     region_count 12 \
     star         sky130_fd_sc_hd__clkbuf_16 \
-    repeat_over  900 \
+    repeat_over  700 \
     gate_reach   300]
 
 # The gated trees of the SRAM clock pins reach macros up to 1,900 um apart,
-# so their regions are held to 500 um as well. Their star wires, from the
-# gate in the middle of a column to a macro at either end, run up to 950 um
-# without a repeater, so that the gate joins the stk_clk tree where it has
-# nets near it.
-set gated_settings [dict replace $clock_settings region_span 500 repeat_over 1000]
+# so their regions are held to 500 um as well. Their star wires get a
+# repeater over 700 um too: in run r32 the 950 um wire from the output
+# buffer's read gate driver to a macro at the column's end read 0.375 ns.
+set gated_settings [dict replace $clock_settings region_span 500 repeat_over 700]
 
 # Gated trees first, so that each gate joins the tree above it at the
 # height that gives its registers the stage count of the ungated ones.
