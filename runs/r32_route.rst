@@ -151,7 +151,28 @@ On the extraction of the rerouted database shift hold reads +0.051 ns,
 and the flow's report reads func setup +0.01 ns and hold +0.099 ns. The
 last antenna stage and sign-off were not run on the trial's database.
 
-6. Not checked
+6. Trial t32c: repeaters on long star wires
+===========================================
+
+The clock trees of commit 3fb9b77 give every star wire over 700 um a
+repeater half way, in the gated trees too (900 and 1,000 um before), so a
+trunk drawn round a blockage stays within the slew limit. Trial t32c ran
+the tree stage of that commit by hand on run r32's placed database in the
+scratch folder /var/cache/stk-ctstest.
+
+============================  ==============================  ==============================
+Figure                        r32 4_cts                       t32c
+============================  ==============================  ==============================
+stk_clk stages                8                               9
+Output buffer read gate tree  3 stages                        4 stages
+Setup (placement parasitics)  -0.481 (TNS -3.49)              -0.528 (TNS -4.66)
+Hold                          +0.100                          +0.100
+============================  ==============================  ==============================
+
+The trunk stage, routing and the clock tree check were not run on the
+trial's trees.
+
+7. Not checked
 ==============
 
 The detour of clk_stk_s1_15_net was not traced to its cause. The shift

@@ -82,6 +82,7 @@ t31b   15bc029 (52)  detailed routing    -0.992 (16)  -78.17 (16)  +0.109  0    
 r32    d0a35ff (53)  final database      -0.002 (4)   -0.002 (4)   +0.099  0         9      3039.7 x 2026.4     r32_route.rst
 r32s   47b28b6 (54)  sign-off of r32     -0.002 (2)   -0.002 (2)   -0.018  n/a       0      3039.7 x 2026.4     r32_route.rst
 t32    8c7897a (55)  shift hold repair   +0.01 (4)    0 (4)        +0.099  n/a       0      3039.7 x 2026.4     r32_route.rst
+t32c   3fb9b77 (56)  clock trees         -0.528 (42)  -4.66 (42)   +0.100  n/a       n/a    3039.7 x 2026.4     r32_route.rst
 =====  ============  ==================  ===========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -292,3 +293,6 @@ count is the sign-off routing check's, and its hold is mode shift's
 8c7897a by hand on run r32's 5_6_fix database; its hold is mode func's on
 the extraction of its routed database, where mode shift reads +0.051 ns
 (runs/r32_route.rst, section 5).
+Note (56): trial t32c runs the tree stage of commit 3fb9b77 by hand on
+run r32's placed database; slack as note (42) (runs/r32_route.rst,
+section 6).
