@@ -539,8 +539,11 @@ module stk_tb;
   integer   beat_rounds    [0:MAX_BEATS-1];
   integer   beat_crossings [0:MAX_BEATS-1];
 
+  // Arcs priced at two rotators at most
   function automatic integer extra_cycles(input integer points);
-    return (points + rotators - 1) / rotators;
+    integer lanes;
+    lanes = (rotators < 2) ? rotators : 2;
+    return (points + lanes - 1) / lanes;
   endfunction
 
   // The case rows hold the cycle allowance, segments and dash boundaries of
