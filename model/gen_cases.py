@@ -155,6 +155,16 @@ def winding_points(origin, count, step, turn):
 # read-back of each start.
 BEHIND_VERTICES = 12
 
+# Longer subpaths behind other work, raw units
+ROW_VERTICES = 30
+ROW_X = -25000
+
+
+def row_subpath(stream, y, count, step, angle, last):
+    """Open zigzag subpath at height y whose first step points angle degrees below the x axis."""
+    points = zigzag_points((ROW_X, y), count, step, -angle)
+    stream.subpath(points, path_end=last, pixels=False)
+
 
 def placed(points, origin):
     moved = [(raw(x) + 16 * origin[0], raw(y) + 16 * origin[1]) for x, y in points]
@@ -302,6 +312,14 @@ def case_joins():
 
     steady_stretch(stream, 2, MARK_BEHIND, rounded)
 
+    # Round-joined and bevelled subpaths in turn, 30 vertices turning by 40
+    # degrees left and right
+    def zigzag_rounded(phase, copy, last):
+        stream.config(JOIN_STYLE, 2 if phase == 0 else 1)
+        row_subpath(stream, -24000 + 1500 * (2 * copy + phase), ROW_VERTICES, 1500, 20, last)
+
+    steady_stretch(stream, 2, MARK_BEHIND, zigzag_rounded)
+
     # Closed subpaths whose closing join is a miter fan beside the short
     # closing segment, each behind the fan of the one before
     stream.config(HALF_WIDTH, 1800)
@@ -434,6 +452,15 @@ def case_caps():
         stream.config(HALF_WIDTH, width)
         stream.style(join=0, cap=2)
         steady_stretch(stream, 1, MARK_BEHIND, capped)
+
+    # Solid subpaths behind the square caps of a wide stroke
+    stream.config(HALF_WIDTH, 1736)
+    stream.style(join=1, cap=1, limit=4.0)
+
+    def squared(phase, copy, last):
+        row_subpath(stream, -20000 + 3000 * (3 * copy + phase), ROW_VERTICES, 1000, 10, last)
+
+    steady_stretch(stream, 3, MARK_BEHIND, squared)
     return stream
 
 
@@ -519,6 +546,34 @@ def case_dashes():
         stream.subpath(points, path_end=last, pixels=False)
 
     steady_stretch(stream, 2, MARK_BEHIND, alternate)
+
+    # Dashed and solid subpaths in turn, segments shorter than either entry,
+    # two boundaries a dashed subpath
+    stream.config(DASH_ENTRY, 14942)
+    stream.config(DASH_ENTRY + 1, 8323)
+    stream.config(DASH_OFFSET, 2368)
+
+    def shorter(phase, copy, last):
+        stream.config(DASH_COUNT, 2 if phase == 0 else 0)
+        row_subpath(stream, -24000 + 1500 * (2 * copy + phase), ROW_VERTICES, 1000, 10, last)
+
+    steady_stretch(stream, 2, MARK_BEHIND, shorter)
+
+    # Dashed subpaths of 13 segments ten times longer than either entry,
+    # 135 boundaries each, and solid subpaths in turn
+    stream.config(DASH_ENTRY, 300)
+    stream.config(DASH_ENTRY + 1, 275)
+    stream.config(DASH_OFFSET, 0)
+
+    def longer(phase, copy, last):
+        stream.config(DASH_COUNT, 2 if phase == 0 else 0)
+        y = -24000 + 1500 * (2 * copy + phase)
+        if phase == 0:
+            row_subpath(stream, y, 14, 3000, 10, last)
+        else:
+            row_subpath(stream, y, ROW_VERTICES, 1000, 10, last)
+
+    steady_stretch(stream, 2, MARK_BEHIND, longer)
     return stream
 
 

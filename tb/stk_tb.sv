@@ -1302,7 +1302,7 @@ module stk_tb;
       "workload": measure_rate = 1'b1;
       "joins":    begin measure_round = 1'b1; measure_behind = 1'b1; end
       "caps":     begin measure_round = 1'b1; measure_butt = 1'b1; measure_behind = 1'b1; end
-      "dashes":   begin in_stall_pct = 20; out_stall_pct = 20; measure_latency = 1'b0; measure_dash = 1'b1;
+      "dashes":   begin in_stall_pct = 20; out_stall_pct = 20; measure_dash = 1'b1;
                         measure_behind = 1'b1; end
       "config":   in_stall_pct = 25;
       "short":    ;
