@@ -539,8 +539,11 @@ module stk_tb;
   integer   beat_rounds    [0:MAX_BEATS-1];
   integer   beat_crossings [0:MAX_BEATS-1];
 
+  // Arcs priced at two rotators at most
   function automatic integer extra_cycles(input integer points);
-    return (points + rotators - 1) / rotators;
+    integer lanes;
+    lanes = (rotators < 2) ? rotators : 2;
+    return (points + lanes - 1) / lanes;
   endfunction
 
   // The case rows hold the cycle allowance, segments and dash boundaries of
@@ -1299,7 +1302,7 @@ module stk_tb;
       "workload": measure_rate = 1'b1;
       "joins":    begin measure_round = 1'b1; measure_behind = 1'b1; end
       "caps":     begin measure_round = 1'b1; measure_butt = 1'b1; measure_behind = 1'b1; end
-      "dashes":   begin in_stall_pct = 20; out_stall_pct = 20; measure_latency = 1'b0; measure_dash = 1'b1;
+      "dashes":   begin in_stall_pct = 20; out_stall_pct = 20; measure_dash = 1'b1;
                         measure_behind = 1'b1; end
       "config":   in_stall_pct = 25;
       "short":    ;
