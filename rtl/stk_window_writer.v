@@ -954,6 +954,35 @@ module stk_window_writer #(
             dash_slow <= dash_slow_next;
     end
 
+    // While covered beats wait, the steps of the walker are not added to
+    // the count, because the pieces they emit are charged on their own.
+    // Each step and each piece taken instead sets a floor for the dashed
+    // records that may be behind it: three windows for every dashed
+    // segment not yet walked, and the ends of dashed subpaths charged since
+    // the walker last drained. A record behind a step reaches the
+    // sequencer ten cycles after its report, and a piece five cycles after
+    // it is taken. The floor is applied a cycle late.
+    reg  [7:0] dash_ends;
+    reg  [9:0] dash_floor;
+
+    wire [8:0] ends_sum        = {1'b0, dash_ends} + ((charge_end & ~subpath_solid) ? {1'b0, charge_cycles} : 9'd0);
+    wire [7:0] dash_ends_next  = dash_drained ? 8'd0 : ends_sum[8] ? 8'hff : ends_sum[7:0];
+    wire [4:0] dash_unwalked   = {1'b0, walk_write - walk_read} + {4'd0, check_valid} + {4'd0, charge_dash};
+    wire [9:0] dash_behind     = {4'd0, dash_unwalked, 1'b0} + {5'd0, dash_unwalked} + {2'b00, dash_ends_next};
+    wire [9:0] dash_floor_next = ~dash_slow  ? 10'd0 :
+                                 walk_extra  ? dash_behind + 10'd9 :
+                                 piece_taken ? dash_behind + 10'd7 : 10'd0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dash_ends  <= 8'd0;
+            dash_floor <= 10'd0;
+        end else begin
+            dash_ends  <= dash_ends_next;
+            dash_floor <= dash_floor_next;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Sequencer count
     // ------------------------------------------------------------------------
@@ -964,29 +993,23 @@ module stk_window_writer #(
     wire [2:0] piece_cycles = piece_wide ? 3'd3 : 3'd2;
 
     // A charge starts from its arrival at the earliest, and any other piece
-    // from five cycles. A piece taken with a charge follows it. Pieces of
-    // long dashed segments can lift the count far above the work in the
-    // pipeline, and the count then wraps at 4096.
-    wire [4:0]  seq_floor    = charge_settled ? charge_arrival : piece_out ? 5'd5 : 5'd0;
-    wire [11:0] seq_base     = (seq_left > {7'd0, seq_floor}) ? seq_left : {7'd0, seq_floor};
+    // from five cycles. A piece taken with a charge follows it. The floors
+    // come from registers, so that only the choice waits on the charge.
+    wire [9:0]  arrive_floor = (dash_floor > {5'd0, charge_arrival}) ? dash_floor : {5'd0, charge_arrival};
+    wire [9:0]  piece_floor  = (dash_floor > 10'd5) ? dash_floor : 10'd5;
+    wire [9:0]  seq_floor    = charge_settled ? arrive_floor : piece_out ? piece_floor : dash_floor;
+    wire [11:0] seq_base     = (seq_left > {2'b00, seq_floor}) ? seq_left : {2'b00, seq_floor};
     wire [7:0]  charge_add   = charge_settled ? charge_cycles : 8'd0;
     wire [2:0]  piece_add    = ~piece_taken     ? 3'd0 :
                                piece_head_first ? {2'b00, piece_wide} : piece_cycles;
-    wire [2:0]  late_add     = piece_add + {2'b00, walk_extra & ~head_delay};
+    wire [2:0]  late_add     = piece_add + {2'b00, walk_extra & ~head_delay & ~dash_slow};
     wire        late_drop    = charge_settled & charge_single;
-    wire [11:0] base_charged = seq_base + {4'd0, charge_add};
+    wire [11:0] base_late    = seq_base + {4'd0, charge_add};
 
     // The windows given back leave with the cycle's own count-down
     wire [2:0]  seq_step = {1'b0, gap_return} + {2'b00, ~unsettled};
 
-    // A piece taken with a charge that carried the count past 4095 starts
-    // from five cycles, as it did behind a separate addition
-    wire [11:0] charged_less = base_charged - {11'd0, late_drop};
-    wire        piece_wrap   = charge_settled & piece_out & (charged_less < 12'd5);
-    wire [11:0] base_late    = piece_wrap ? {11'd0, late_drop} + 12'd5 : base_charged;
-
-    // The late terms, -4 to +4 in all, are added last. The count is taken
-    // modulo 4096 before it is compared with the count-down.
+    // The late terms, -4 to +4 in all, are added last
     wire [3:0]  late_total  = {1'b0, late_add} - {3'd0, late_drop};
     wire [3:0]  late_change = late_total - {1'b0, seq_step};
     wire [11:0] seq_total   = base_late + {{8{late_total[3]}}, late_total};
