@@ -627,7 +627,11 @@ module stk_window_writer #(
     // A segment of one window takes a cycle less unless it is held, which
     // is known late and so taken off with the late terms
     wire       charge_single = charge_segment & segment_single & ~charge_late;
-    wire [4:0] charge_arrival = subpath_solid ? 5'd16 : 5'd18;
+    wire [4:0] charge_arrival = subpath_solid ? 5'd16 : charge_end ? 5'd18 : 5'd19;
+
+    // A record that waits at the dash walker arrives later by the wait
+    reg  [3:0] walk_late;
+    wire [4:0] charge_floor = charge_arrival + {1'b0, walk_late};
 
     // The sequencer time of round arcs is not known here. The end of a
     // round-joined subpath holds later joins until the sequencer has finished
@@ -725,23 +729,16 @@ module stk_window_writer #(
     wire       head_wide    = walk_head[0];
 
     // The first piece of a placed segment has its two windows charged
-    // already. A bounded segment's extra step is counted from its report.
+    // already
     reg head_emitted;
-    reg head_stepped;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             head_emitted <= 1'b0;
-            head_stepped <= 1'b0;
-        end else if (walk_done) begin
+        else if (walk_done)
             head_emitted <= 1'b0;
-            head_stepped <= 1'b0;
-        end else begin
-            if (walk_piece)
-                head_emitted <= 1'b1;
-            if (walk_extra)
-                head_stepped <= 1'b1;
-        end
+        else if (walk_piece)
+            head_emitted <= 1'b1;
     end
 
     wire piece_first = head_placed & ~head_emitted;
@@ -776,15 +773,13 @@ module stk_window_writer #(
     wire       piece_head_first = piece_head[1];
     wire       piece_head_wide  = piece_head[0];
 
-    // Work not yet known, and bounded segments not yet walked
-    reg  [4:0] bounded_open;
+    // Windows not yet known
     reg  [4:0] wide_open;
     reg  [3:0] pieces_open;
 
     reg  [6:0] rest_open;
 
     wire       done_bounded  = walk_done & head_bounded;
-    wire       known_bounded = (walk_done | walk_extra) & head_bounded & ~head_stepped;
     wire       bounded_in    = check_valid & check_bounded;
     wire       wide_in       = bounded_in & check_wide;
     wire       wide_piece    = walk_piece & piece_first & head_wide;
@@ -793,26 +788,22 @@ module stk_window_writer #(
     wire       piece_in      = walk_piece & ~piece_first;
     wire       piece_out     = piece_taken & ~piece_head_first;
 
-    wire [4:0] bounded_open_next = bounded_open + {4'd0, bounded_in} - {4'd0, known_bounded};
     wire [4:0] wide_open_next    = wide_open + {4'd0, wide_in} + {4'd0, wide_piece} -
                                    {4'd0, wide_done} - {4'd0, wide_taken};
     wire [3:0] pieces_open_next  = pieces_open + {3'd0, piece_in} - {3'd0, piece_out};
-    wire [6:0] rest_open_next    = {2'b00, bounded_open_next} + {2'b00, wide_open_next} +
-                                   {2'b00, pieces_open_next, 1'b0} + {3'd0, pieces_open_next};
+    wire [6:0] rest_open_next    = {2'b00, wide_open_next} + {2'b00, pieces_open_next, 1'b0} +
+                                   {3'd0, pieces_open_next};
 
-    // change of the open work in this cycle, -6 to +6
-    wire [4:0] rest_change = {4'd0, bounded_in} - {4'd0, known_bounded} + {4'd0, wide_in} +
-                             {4'd0, wide_piece} - {4'd0, wide_done} - {4'd0, wide_taken} +
+    // change of the open work in this cycle, -5 to +5
+    wire [4:0] rest_change = {4'd0, wide_in} + {4'd0, wide_piece} - {4'd0, wide_done} - {4'd0, wide_taken} +
                              {3'd0, piece_in, piece_in} - {3'd0, piece_out, piece_out};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bounded_open   <= 5'd0;
             wide_open      <= 5'd0;
             pieces_open    <= 4'd0;
             rest_open      <= 7'd0;
         end else begin
-            bounded_open   <= bounded_open_next;
             wide_open      <= wide_open_next;
             pieces_open    <= pieces_open_next;
             rest_open      <= rest_open_next;
@@ -826,21 +817,16 @@ module stk_window_writer #(
     // seq_left is the largest, over the records charged, of a record's
     // arrival plus the windows from it on. A placed segment that the walker
     // finds wholly inside a gap gives back its two windows, but seq_left may
-    // drop only as far as the terms of the records behind it allow, and an
-    // extra step of a segment, which delays it and the records behind it,
-    // raises seq_left only where their terms come within a cycle of it. Each
+    // drop only as far as the terms of the records behind it allow. Each
     // segment not yet walked therefore keeps how far, up to two cycles, the
-    // terms behind it stay below seq_left, and whether its own term stays a
-    // cycle below. A record charged later sets the first from its own
-    // distance to the count.
-    wire [1:0] charge_room = (seq_left >= {7'd0, charge_arrival} + 12'd2) ? 2'd2 :
-                             (seq_left >= {7'd0, charge_arrival} + 12'd1) ? 2'd1 : 2'd0;
+    // terms behind it stay below seq_left. A record charged later sets it
+    // from its own distance to the count.
+    wire [1:0] charge_room = (seq_left >= {7'd0, charge_floor} + 12'd2) ? 2'd2 :
+                             (seq_left >= {7'd0, charge_floor} + 12'd1) ? 2'd1 : 2'd0;
     wire       piece_alone  = piece_taken & ~piece_head_first & (seq_left < 12'd5);
     wire       margin_clear = settle_end | unsettled | piece_alone;
 
     reg  [31:0] margin_behind;
-    reg  [15:0] margin_own;
-    reg         check_own;
 
     // A record charged in this cycle is behind the head too
     wire [1:0] head_stored = margin_behind[2*walk_read +: 2];
@@ -848,13 +834,7 @@ module stk_window_writer #(
     wire       head_known  = head_placed & ~margin_clear;
     wire       gap_segment = walk_done & head_known & ~head_emitted & ~walk_piece;
     wire [1:0] gap_return  = gap_segment ? head_behind : 2'd0;
-    wire       head_delay  = walk_extra & head_known & margin_own[walk_read] & (head_behind != 2'd0);
-    wire [1:0] margin_loss = gap_return + {1'b0, head_delay};
-
-    always @(posedge clk) begin
-        if (charge_dash)
-            check_own <= charge_room > margin_loss;
-    end
+    wire [1:0] margin_loss = gap_return;
 
     function [1:0] margin_step;
         input [1:0] value;
@@ -871,20 +851,15 @@ module stk_window_writer #(
     generate
         for (slot = 0; slot < 16; slot = slot + 1) begin : g_margin
             always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
+                if (!rst_n)
                     margin_behind[2*slot +: 2] <= 2'd0;
-                    margin_own[slot]           <= 1'b0;
-                end else if (margin_clear) begin
+                else if (margin_clear)
                     margin_behind[2*slot +: 2] <= 2'd0;
-                    margin_own[slot]           <= 1'b0;
-                end else if (check_valid & (walk_write == slot)) begin
+                else if (check_valid & (walk_write == slot))
                     margin_behind[2*slot +: 2] <= margin_step(2'd2, charge_settled, charge_room, margin_loss);
-                    margin_own[slot]           <= check_own & (margin_loss == 2'd0);
-                end else begin
+                else
                     margin_behind[2*slot +: 2] <= margin_step(margin_behind[2*slot +: 2], charge_settled,
                                                             charge_room, margin_loss);
-                    margin_own[slot]           <= margin_own[slot] & (margin_loss == 2'd0);
-                end
             end
         end
     endgenerate
@@ -904,7 +879,32 @@ module stk_window_writer #(
     // cycles after a dashed segment or a record that may follow one. The
     // end record of a dashed subpath whose pieces all fell in gaps requests
     // its read-back itself and holds the generator's input until two cycles
-    // after the grant, so a covered segment keeps eight cycles behind it.
+    // after the grant, so a covered segment keeps eight cycles behind it
+    // unless the walker has emitted a piece of that subpath before the end
+    // passes.
+    reg        drew;
+    reg        drew_armed;
+    reg  [3:0] first_slot;
+
+    wire first_walked = drew_armed & (walk_read == first_slot);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drew       <= 1'b0;
+            drew_armed <= 1'b0;
+            first_slot <= 4'd0;
+        end else if (check_valid & check_first) begin
+            drew       <= 1'b0;
+            drew_armed <= 1'b1;
+            first_slot <= walk_write;
+        end else if (first_walked) begin
+            drew_armed <= 1'b0;
+            drew       <= walk_piece;
+        end else if (~drew_armed & walk_piece) begin
+            drew       <= 1'b1;
+        end
+    end
+
     reg pass;
 
     always @(posedge clk or negedge rst_n) begin
@@ -919,7 +919,7 @@ module stk_window_writer #(
     wire       pass_dashed = pass & ~subpath_solid & (out_kind != KIND_CONFIG);
     wire       pass_end    = pass_dashed & (out_kind == KIND_END);
     wire [2:0] risk_left   = (walk_risk != 3'd0) ? walk_risk - 3'd1 : 3'd0;
-    wire [2:0] risk_set    = pass_end ? 3'd7 : 3'd3;
+    wire [2:0] risk_set    = (pass_end & ~drew) ? 3'd7 : 3'd3;
     wire       risk_pass   = pass_dashed | (pass & (walk_risk != 3'd0));
     wire [2:0] walk_risk_next = (risk_pass & (risk_set > risk_left)) ? risk_set : risk_left;
 
@@ -935,6 +935,34 @@ module stk_window_writer #(
     // because in_ready is decided as if no beat were taken.
     wire push_held  = push_closing | push_config | push_end;
     wire walk_clear = (walk_risk_next <= 3'd1) & ~(push_held & (walk_risk_next != 3'd0));
+
+    // The walker takes a cycle for every record and, for a dashed segment
+    // that crosses at most one boundary, two at most. walk_busy counts the
+    // cycles until it has finished every record passed so far, and a record
+    // passed now waits there for any of them beyond the nine cycles of its
+    // own way. Longer segments are covered by dash_slow.
+    reg  [4:0] walk_busy;
+
+    wire       pass_segment = pass & (out_kind == KIND_SEGMENT) & ~subpath_solid;
+    wire [4:0] walk_start   = (walk_busy > 5'd9) ? walk_busy : 5'd9;
+    wire [4:0] walk_taken   = walk_start + {3'd0, pass_segment, ~pass_segment};
+    wire [4:0] walk_after   = pass ? walk_taken : walk_busy;
+    wire [4:0] walk_busy_next = (walk_after == 5'd0) ? 5'd0 :
+                                (walk_after > 5'd24) ? 5'd23 : walk_after - 5'd1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            walk_busy <= 5'd0;
+            walk_late <= 4'd0;
+        end else begin
+            walk_busy <= walk_busy_next;
+            walk_late <= (walk_busy_next > 5'd9) ? walk_busy_next[3:0] - 4'd9 : 4'd0;
+        end
+    end
+
+    // A covered segment taken next passes the cycle after, behind any
+    // record pushed now
+    wire walk_fits = walk_busy_next <= (push_held ? 5'd9 : 5'd10);
 
     // Longer segments, whose steps have no bound, and dashed segments charged
     // behind a long queue for the sequencer, which fill the generator's
@@ -995,30 +1023,33 @@ module stk_window_writer #(
     // A charge starts from its arrival at the earliest, and any other piece
     // from five cycles. A piece taken with a charge follows it. The floors
     // come from registers, so that only the choice waits on the charge.
-    wire [9:0]  arrive_floor = (dash_floor > {5'd0, charge_arrival}) ? dash_floor : {5'd0, charge_arrival};
+    wire [9:0]  arrive_floor = (dash_floor > {5'd0, charge_floor}) ? dash_floor : {5'd0, charge_floor};
     wire [9:0]  piece_floor  = (dash_floor > 10'd5) ? dash_floor : 10'd5;
     wire [9:0]  seq_floor    = charge_settled ? arrive_floor : piece_out ? piece_floor : dash_floor;
     wire [11:0] seq_base     = (seq_left > {2'b00, seq_floor}) ? seq_left : {2'b00, seq_floor};
     wire [7:0]  charge_add   = charge_settled ? charge_cycles : 8'd0;
     wire [2:0]  piece_add    = ~piece_taken     ? 3'd0 :
                                piece_head_first ? {2'b00, piece_wide} : piece_cycles;
-    wire [2:0]  late_add     = piece_add + {2'b00, walk_extra & ~head_delay & ~dash_slow};
+    wire [2:0]  late_add     = piece_add;
     wire        late_drop    = charge_settled & charge_single;
-    wire [11:0] base_late    = seq_base + {4'd0, charge_add};
+    wire [12:0] base_late    = {1'b0, seq_base} + {5'd0, charge_add};
 
     // The windows given back leave with the cycle's own count-down
     wire [2:0]  seq_step = {1'b0, gap_return} + {2'b00, ~unsettled};
 
-    // The late terms, -4 to +4 in all, are added last
+    // The late terms, -4 to +3 in all, are added last. A count that the
+    // records charged while the sequencer is unsettled carry past 4095
+    // stays there.
     wire [3:0]  late_total  = {1'b0, late_add} - {3'd0, late_drop};
     wire [3:0]  late_change = late_total - {1'b0, seq_step};
-    wire [11:0] seq_total   = base_late + {{8{late_total[3]}}, late_total};
-    wire [11:0] seq_less    = base_late + {{8{late_change[3]}}, late_change};
-    wire        seq_above   = seq_total > {9'd0, seq_step};
+    wire [12:0] seq_total   = base_late + {{9{late_total[3]}}, late_total};
+    wire [12:0] seq_less    = base_late + {{9{late_change[3]}}, late_change};
+    wire        seq_above   = seq_total > {10'd0, seq_step};
+    wire [12:0] seq_kept    = seq_above ? seq_less : seq_total;
 
-    wire [11:0] seq_left_next = settle_end ? 12'd0 :
-                                seq_above  ? seq_less :
-                                unsettled  ? seq_total : 12'd0;
+    wire [11:0] seq_left_next = settle_end                ? 12'd0 :
+                                ~seq_above & ~unsettled   ? 12'd0 :
+                                seq_kept[12]              ? 12'hfff : seq_kept[11:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1069,7 +1100,7 @@ module stk_window_writer #(
     wire covered_start = dash_solid & (join_style != 2'd2);
     wire covered       = start_go ? covered_start : subpath_solid & ~subpath_round_join;
     wire dash_clear    = ~charge_dash & ~check_valid & walk_clear & (~dash_slow_next | dash_drained);
-    wire flow_clear    = ~covered | (ring_room & ~unsettled_next & dash_clear & seq_fits);
+    wire flow_clear    = ~covered | (ring_room & ~unsettled_next & dash_clear & walk_fits & seq_fits);
 
     // ------------------------------------------------------------------------
     // Sequencer
