@@ -984,22 +984,26 @@ module stk_window_writer #(
 
     // While covered beats wait, the steps of the walker are not added to
     // the count, because the pieces they emit are charged on their own.
-    // Each step and each piece taken instead sets a floor for the dashed
-    // records that may be behind it: three windows for every dashed
-    // segment not yet walked, and the ends of dashed subpaths charged since
-    // the walker last drained. A record behind a step reaches the
-    // sequencer ten cycles after its report, and a piece five cycles after
-    // it is taken. The floor is applied a cycle late.
+    // The dashed records that may be behind them are held by a floor of
+    // their own instead: three windows for every dashed segment not yet
+    // walked, and the ends of dashed subpaths charged since the walker last
+    // drained, after the count or, behind a step, after the ten cycles from
+    // its report to the sequencer. The floor joins the count once the wait
+    // is over, so that the pieces charged meanwhile do not add to it.
     reg  [7:0] dash_ends;
     reg  [9:0] dash_floor;
 
-    wire [8:0] ends_sum        = {1'b0, dash_ends} + ((charge_end & ~subpath_solid) ? {1'b0, charge_cycles} : 9'd0);
-    wire [7:0] dash_ends_next  = dash_drained ? 8'd0 : ends_sum[8] ? 8'hff : ends_sum[7:0];
-    wire [4:0] dash_unwalked   = {1'b0, walk_write - walk_read} + {4'd0, check_valid} + {4'd0, charge_dash};
-    wire [9:0] dash_behind     = {4'd0, dash_unwalked, 1'b0} + {5'd0, dash_unwalked} + {2'b00, dash_ends_next};
-    wire [9:0] dash_floor_next = ~dash_slow  ? 10'd0 :
-                                 walk_extra  ? dash_behind + 10'd9 :
-                                 piece_taken ? dash_behind + 10'd7 : 10'd0;
+    wire [8:0]  ends_sum        = {1'b0, dash_ends} + ((charge_end & ~subpath_solid) ? {1'b0, charge_cycles} : 9'd0);
+    wire [7:0]  dash_ends_next  = dash_drained ? 8'd0 : ends_sum[8] ? 8'hff : ends_sum[7:0];
+    wire [4:0]  dash_unwalked   = {1'b0, walk_write - walk_read} + {4'd0, check_valid} + {4'd0, charge_dash};
+    wire [9:0]  dash_behind     = {4'd0, dash_unwalked, 1'b0} + {5'd0, dash_unwalked} + {2'b00, dash_ends_next};
+    wire [11:0] dash_pieces     = seq_left + {10'd0, piece_taken, piece_taken};
+    wire [11:0] dash_ahead      = (walk_extra & (dash_pieces < 12'd10)) ? 12'd9 :
+                                  (dash_pieces == 12'd0)               ? 12'd0 : dash_pieces - 12'd1;
+    wire [12:0] dash_event      = {1'b0, dash_ahead} + {3'd0, dash_behind};
+    wire [9:0]  dash_kept       = (dash_floor != 10'd0) ? dash_floor - 10'd1 : 10'd0;
+    wire [9:0]  dash_set        = (dash_event > 13'd1023) ? 10'h3ff : dash_event[9:0];
+    wire [9:0]  dash_floor_next = (dash_slow & (dash_set > dash_kept)) ? dash_set : dash_kept;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1010,6 +1014,8 @@ module stk_window_writer #(
             dash_floor <= dash_floor_next;
         end
     end
+
+    wire [9:0] count_floor = (dash_slow & ~dash_drained) ? 10'd0 : dash_floor;
 
     // ------------------------------------------------------------------------
     // Sequencer count
@@ -1023,9 +1029,9 @@ module stk_window_writer #(
     // A charge starts from its arrival at the earliest, and any other piece
     // from five cycles. A piece taken with a charge follows it. The floors
     // come from registers, so that only the choice waits on the charge.
-    wire [9:0]  arrive_floor = (dash_floor > {5'd0, charge_floor}) ? dash_floor : {5'd0, charge_floor};
-    wire [9:0]  piece_floor  = (dash_floor > 10'd5) ? dash_floor : 10'd5;
-    wire [9:0]  seq_floor    = charge_settled ? arrive_floor : piece_out ? piece_floor : dash_floor;
+    wire [9:0]  arrive_floor = (count_floor > {5'd0, charge_floor}) ? count_floor : {5'd0, charge_floor};
+    wire [9:0]  piece_floor  = (count_floor > 10'd5) ? count_floor : 10'd5;
+    wire [9:0]  seq_floor    = charge_settled ? arrive_floor : piece_out ? piece_floor : count_floor;
     wire [11:0] seq_base     = (seq_left > {2'b00, seq_floor}) ? seq_left : {2'b00, seq_floor};
     wire [7:0]  charge_add   = charge_settled ? charge_cycles : 8'd0;
     wire [2:0]  piece_add    = ~piece_taken     ? 3'd0 :
