@@ -591,6 +591,31 @@ module stk_window_writer #(
     wire close_single   = long_last & long_first;
     wire segment_single = ~out_first & join_single & subpath_solid;
 
+    // Two segments that both lie within 14 degrees of the same axis
+    // direction turn by 28 degrees at most, so the inner reach of their
+    // join is below half the half-width. A bevel between two such segments
+    // longer than that is no fan either. This is known only after the
+    // charge, so the window is given back in the next cycle, when every
+    // record charged so far has that segment ahead of it.
+    wire       near_x    = {extent_y[14:0], 2'b00} < extent_x;
+    wire       near_y    = {extent_x[14:0], 2'b00} < extent_y;
+    wire [1:0] near_way  = {near_x, near_x ? wd_dx[16] : wd_dy[16]};
+    wire       near_half = (extent_x > {6'd0, subpath_width[11:1]}) | (extent_y > {6'd0, subpath_width[11:1]});
+    wire       near_axis = (near_x & ~|extent_y[16:15]) | (near_y & ~|extent_x[16:15]);
+
+    reg        near_last;
+    reg  [1:0] near_last_way;
+
+    always @(posedge clk) begin
+        if (charge_segment) begin
+            near_last     <= near_axis & near_half;
+            near_last_way <= near_way;
+        end
+    end
+
+    wire near_single = ~out_first & subpath_solid & subpath_bevel & ~segment_single &
+                       near_last & near_axis & near_half & (near_way == near_last_way);
+
     reg [6:0] end_windows;
 
     always @(*) begin
@@ -627,6 +652,15 @@ module stk_window_writer #(
     // A segment of one window takes a cycle less unless it is held, which
     // is known late and so taken off with the late terms
     wire       charge_single = charge_segment & segment_single & ~charge_late;
+
+    reg near_drop;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            near_drop <= 1'b0;
+        else
+            near_drop <= charge_segment & near_single & ~charge_late;
+    end
     wire [4:0] charge_arrival = subpath_solid ? 5'd16 : charge_end ? 5'd18 : 5'd19;
 
     // A record that waits at the dash walker arrives later by the wait
@@ -1037,7 +1071,7 @@ module stk_window_writer #(
     wire [2:0]  piece_add    = ~piece_taken     ? 3'd0 :
                                piece_head_first ? {2'b00, piece_wide} : piece_cycles;
     wire [2:0]  late_add     = piece_add;
-    wire        late_drop    = charge_settled & charge_single;
+    wire        late_drop    = (charge_settled & charge_single) | (near_drop & (seq_left > {2'b00, seq_floor}));
     wire [12:0] base_late    = {1'b0, seq_base} + {5'd0, charge_add};
 
     // The windows given back leave with the cycle's own count-down
