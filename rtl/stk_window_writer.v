@@ -638,9 +638,10 @@ module stk_window_writer #(
     // after a direct load would have taken it. Records of a dashed subpath
     // reach the sequencer up to two cycles later than a solid segment, its
     // pieces behind the walker's split stages and its end record when no
-    // piece was there to request its read-back early. The end of a solid
-    // subpath of one segment waits a cycle for its read-back, hidden behind
-    // the two windows of that segment.
+    // piece was there to request its read-back early, and a dashed
+    // segment's first piece a cycle later still when it leaves on the
+    // second step. The end of a solid subpath of one segment waits a cycle
+    // for its read-back, hidden behind the two windows of that segment.
     reg  [11:0] seq_left;
 
     wire       charge_dash = charge_segment & ~subpath_solid;
@@ -661,11 +662,12 @@ module stk_window_writer #(
         else
             near_drop <= charge_segment & near_single & ~charge_late;
     end
-    wire [4:0] charge_arrival = subpath_solid ? 5'd16 : charge_end ? 5'd18 : 5'd19;
 
     // A record that waits at the dash walker arrives later by the wait
     reg  [3:0] walk_late;
-    wire [4:0] charge_floor = charge_arrival + {1'b0, walk_late};
+
+    wire [4:0] charge_arrival = subpath_solid ? 5'd16 : charge_end ? 5'd18 : 5'd19;
+    wire [4:0] charge_floor   = charge_arrival + {1'b0, walk_late};
 
     // The sequencer time of round arcs is not known here. The end of a
     // round-joined subpath holds later joins until the sequencer has finished
@@ -688,12 +690,11 @@ module stk_window_writer #(
 
     // A dashed segment is charged at its push with the two windows of its
     // first piece. The rest is known only once the dash walker has stepped
-    // through it: a cycle for every step that does not finish the segment,
-    // a window more when the first piece is a wide one, and every further
-    // piece. For a segment that crosses at most one boundary this rest is
-    // at most the one extra step and the wide window, counted in rest_open
-    // until they are known. Longer segments hold covered beats until the
-    // walker has finished them.
+    // through it: a window more when the first piece is a wide one, and
+    // every further piece, counted in rest_open until they are known. A
+    // segment that crosses at most one boundary takes two walker steps at
+    // most, which walk_busy counts for the records behind it. Longer
+    // segments hold covered beats until the walker has finished them.
 
     // max + min/2 of the segment vector in units of 4 pixels, rounded up
     wire [11:0] reach_x = {1'b0, extent_x[16:6]} + {2'b00, extent_y[16:7]} + 12'd1;
@@ -979,10 +980,10 @@ module stk_window_writer #(
 
     wire       pass_segment = pass & (out_kind == KIND_SEGMENT) & ~subpath_solid;
     wire [4:0] walk_start   = (walk_busy > 5'd9) ? walk_busy : 5'd9;
-    wire [4:0] walk_taken   = walk_start + {3'd0, pass_segment, ~pass_segment};
-    wire [4:0] walk_after   = pass ? walk_taken : walk_busy;
-    wire [4:0] walk_busy_next = (walk_after == 5'd0) ? 5'd0 :
-                                (walk_after > 5'd24) ? 5'd23 : walk_after - 5'd1;
+    wire [5:0] walk_taken   = {1'b0, walk_start} + {4'd0, pass_segment, ~pass_segment};
+    wire [5:0] walk_after   = pass ? walk_taken : {1'b0, walk_busy};
+    wire [4:0] walk_busy_next = (walk_after == 6'd0)  ? 5'd0  :
+                                (walk_after > 6'd31)  ? 5'd31 : walk_after[4:0] - 5'd1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1077,9 +1078,9 @@ module stk_window_writer #(
     // The windows given back leave with the cycle's own count-down
     wire [2:0]  seq_step = {1'b0, gap_return} + {2'b00, ~unsettled};
 
-    // The late terms, -4 to +3 in all, are added last. A count that the
-    // records charged while the sequencer is unsettled carry past 4095
-    // stays there.
+    // The late terms, -4 to +3 in all, are added last. The count stops at
+    // 4095, which only records charged while the sequencer is unsettled can
+    // reach, because they add up without counting down.
     wire [3:0]  late_total  = {1'b0, late_add} - {3'd0, late_drop};
     wire [3:0]  late_change = late_total - {1'b0, seq_step};
     wire [12:0] seq_total   = base_late + {{9{late_total[3]}}, late_total};
