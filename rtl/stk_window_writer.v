@@ -1024,33 +1024,38 @@ module stk_window_writer #(
     // walked, and the ends of dashed subpaths charged since the walker last
     // drained, after the count or, behind a step, after the ten cycles from
     // its report to the sequencer. The floor joins the count once the wait
-    // is over, so that the pieces charged meanwhile do not add to it.
+    // is over, so that the pieces charged meanwhile do not add to it. Its
+    // terms are registered, which leaves it a cycle high.
     reg  [7:0] dash_ends;
+    reg  [8:0] dash_behind;
+    reg        dash_step;
     reg  [9:0] dash_floor;
 
-    wire [8:0]  ends_sum        = {1'b0, dash_ends} + ((charge_end & ~subpath_solid) ? {1'b0, charge_cycles} : 9'd0);
-    wire [7:0]  dash_ends_next  = dash_drained ? 8'd0 : ends_sum[8] ? 8'hff : ends_sum[7:0];
-    wire [4:0]  dash_unwalked   = {1'b0, walk_write - walk_read} + {4'd0, check_valid} + {4'd0, charge_dash};
-    wire [9:0]  dash_behind     = {4'd0, dash_unwalked, 1'b0} + {5'd0, dash_unwalked} + {2'b00, dash_ends_next};
-    wire [11:0] dash_pieces     = seq_left + {10'd0, piece_taken, piece_taken};
-    wire [11:0] dash_ahead      = (walk_extra & (dash_pieces < 12'd10)) ? 12'd9 :
-                                  (dash_pieces == 12'd0)               ? 12'd0 : dash_pieces - 12'd1;
-    wire [12:0] dash_event      = {1'b0, dash_ahead} + {3'd0, dash_behind};
-    wire [9:0]  dash_kept       = (dash_floor != 10'd0) ? dash_floor - 10'd1 : 10'd0;
-    wire [9:0]  dash_set        = (dash_event > 13'd1023) ? 10'h3ff : dash_event[9:0];
-    wire [9:0]  dash_floor_next = (dash_slow & (dash_set > dash_kept)) ? dash_set : dash_kept;
+    wire [8:0]  ends_sum         = {1'b0, dash_ends} + ((charge_end & ~subpath_solid) ? {1'b0, charge_cycles} : 9'd0);
+    wire [7:0]  dash_ends_next   = dash_drained ? 8'd0 : ends_sum[8] ? 8'hff : ends_sum[7:0];
+    wire [4:0]  dash_unwalked    = {1'b0, walk_write - walk_read} + {4'd0, check_valid} + {4'd0, charge_dash};
+    wire [8:0]  dash_behind_next = {3'd0, dash_unwalked, 1'b0} + {4'd0, dash_unwalked} + {1'b0, dash_ends_next};
+    wire [11:0] dash_from        = (dash_step & (seq_left < 12'd9)) ? 12'd9 : seq_left;
+    wire [12:0] dash_event       = {1'b0, dash_from} + {4'd0, dash_behind};
+    wire [9:0]  dash_kept        = (dash_floor != 10'd0) ? dash_floor - 10'd1 : 10'd0;
+    wire [9:0]  dash_set         = (dash_event > 13'd1023) ? 10'h3ff : dash_event[9:0];
+    wire [9:0]  dash_floor_next  = (dash_slow & (dash_set > dash_kept)) ? dash_set : dash_kept;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            dash_ends  <= 8'd0;
-            dash_floor <= 10'd0;
+            dash_ends   <= 8'd0;
+            dash_behind <= 9'd0;
+            dash_step   <= 1'b0;
+            dash_floor  <= 10'd0;
         end else begin
-            dash_ends  <= dash_ends_next;
-            dash_floor <= dash_floor_next;
+            dash_ends   <= dash_ends_next;
+            dash_behind <= dash_behind_next;
+            dash_step   <= walk_extra;
+            dash_floor  <= dash_floor_next;
         end
     end
 
-    wire [9:0] count_floor = (dash_slow & ~dash_drained) ? 10'd0 : dash_floor;
+    wire [9:0] count_floor = dash_slow ? 10'd0 : dash_floor;
 
     // ------------------------------------------------------------------------
     // Sequencer count
@@ -1140,7 +1145,7 @@ module stk_window_writer #(
     // after its charge, and beats wait for that too.
     wire covered_start = dash_solid & (join_style != 2'd2);
     wire covered       = start_go ? covered_start : subpath_solid & ~subpath_round_join;
-    wire dash_clear    = ~charge_dash & ~check_valid & walk_clear & (~dash_slow_next | dash_drained);
+    wire dash_clear    = ~charge_dash & ~check_valid & walk_clear & ~dash_slow;
     wire flow_clear    = ~covered | (ring_room & ~unsettled_next & dash_clear & walk_fits & seq_fits);
 
     // ------------------------------------------------------------------------
