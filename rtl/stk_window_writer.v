@@ -663,11 +663,13 @@ module stk_window_writer #(
             near_drop <= charge_segment & near_single & ~charge_late;
     end
 
-    // A record that waits at the dash walker arrives later by the wait
-    reg  [3:0] walk_late;
+    // A record that waits at the dash walker arrives later by the wait.
+    // Both floors are registered, from the subpath that the next charge
+    // belongs to.
+    reg  [5:0] floor_segment;
+    reg  [5:0] floor_end;
 
-    wire [4:0] charge_arrival = subpath_solid ? 5'd16 : charge_end ? 5'd18 : 5'd19;
-    wire [4:0] charge_floor   = charge_arrival + {1'b0, walk_late};
+    wire [5:0] charge_floor = charge_end ? floor_end : floor_segment;
 
     // The sequencer time of round arcs is not known here. The end of a
     // round-joined subpath holds later joins until the sequencer has finished
@@ -856,8 +858,8 @@ module stk_window_writer #(
     // segment not yet walked therefore keeps how far, up to two cycles, the
     // terms behind it stay below seq_left. A record charged later sets it
     // from its own distance to the count.
-    wire [1:0] charge_room = (seq_left >= {7'd0, charge_floor} + 12'd2) ? 2'd2 :
-                             (seq_left >= {7'd0, charge_floor} + 12'd1) ? 2'd1 : 2'd0;
+    wire [1:0] charge_room = (seq_left >= {6'd0, charge_floor} + 12'd2) ? 2'd2 :
+                             (seq_left >= {6'd0, charge_floor} + 12'd1) ? 2'd1 : 2'd0;
     wire       piece_alone  = piece_taken & ~piece_head_first & (seq_left < 12'd5);
     wire       margin_clear = settle_end | unsettled | piece_alone;
 
@@ -985,13 +987,18 @@ module stk_window_writer #(
     wire [4:0] walk_busy_next = (walk_after == 6'd0)  ? 5'd0  :
                                 (walk_after > 6'd31)  ? 5'd31 : walk_after[4:0] - 5'd1;
 
+    wire       solid_next = start_go ? dash_solid : subpath_solid;
+    wire [4:0] walk_late  = (walk_busy_next > 5'd9) ? walk_busy_next - 5'd9 : 5'd0;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            walk_busy <= 5'd0;
-            walk_late <= 4'd0;
+            walk_busy     <= 5'd0;
+            floor_segment <= 6'd16;
+            floor_end     <= 6'd16;
         end else begin
-            walk_busy <= walk_busy_next;
-            walk_late <= (walk_busy_next > 5'd9) ? walk_busy_next[3:0] - 4'd9 : 4'd0;
+            walk_busy     <= walk_busy_next;
+            floor_segment <= (solid_next ? 6'd16 : 6'd19) + {1'b0, walk_late};
+            floor_end     <= (solid_next ? 6'd16 : 6'd18) + {1'b0, walk_late};
         end
     end
 
@@ -1025,37 +1032,44 @@ module stk_window_writer #(
     // drained, after the count or, behind a step, after the ten cycles from
     // its report to the sequencer. The floor joins the count once the wait
     // is over, so that the pieces charged meanwhile do not add to it. Its
-    // terms are registered, which leaves it a cycle high.
-    reg  [7:0] dash_ends;
-    reg  [8:0] dash_behind;
-    reg        dash_step;
-    reg  [9:0] dash_floor;
+    // terms are registered, which leaves it a cycle high. The end of a
+    // round-joined subpath clears it with the count.
+    reg  [7:0]  dash_ends;
+    reg  [8:0]  dash_behind;
+    reg  [9:0]  dash_stepped;
+    reg         dash_step;
+    reg  [12:0] dash_floor;
 
     wire [8:0]  ends_sum         = {1'b0, dash_ends} + ((charge_end & ~subpath_solid) ? {1'b0, charge_cycles} : 9'd0);
     wire [7:0]  dash_ends_next   = dash_drained ? 8'd0 : ends_sum[8] ? 8'hff : ends_sum[7:0];
     wire [4:0]  dash_unwalked    = {1'b0, walk_write - walk_read} + {4'd0, check_valid} + {4'd0, charge_dash};
     wire [8:0]  dash_behind_next = {3'd0, dash_unwalked, 1'b0} + {4'd0, dash_unwalked} + {1'b0, dash_ends_next};
-    wire [11:0] dash_from        = (dash_step & (seq_left < 12'd9)) ? 12'd9 : seq_left;
-    wire [12:0] dash_event       = {1'b0, dash_from} + {4'd0, dash_behind};
-    wire [9:0]  dash_kept        = (dash_floor != 10'd0) ? dash_floor - 10'd1 : 10'd0;
-    wire [9:0]  dash_set         = (dash_event > 13'd1023) ? 10'h3ff : dash_event[9:0];
-    wire [9:0]  dash_floor_next  = (dash_slow & (dash_set > dash_kept)) ? dash_set : dash_kept;
+    wire [12:0] dash_counted     = {1'b0, seq_left} + {4'd0, dash_behind};
+    wire [12:0] dash_event       = (dash_step & (seq_left < 12'd9)) ? {3'd0, dash_stepped} : dash_counted;
+    wire [12:0] dash_kept        = (dash_floor != 13'd0) ? dash_floor - 13'd1 : 13'd0;
+    wire [12:0] dash_floor_next  = settle_end                           ? 13'd0      :
+                                   (dash_slow & (dash_event > dash_kept)) ? dash_event : dash_kept;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            dash_ends   <= 8'd0;
-            dash_behind <= 9'd0;
-            dash_step   <= 1'b0;
-            dash_floor  <= 10'd0;
+            dash_ends    <= 8'd0;
+            dash_behind  <= 9'd0;
+            dash_stepped <= 10'd9;
+            dash_step    <= 1'b0;
+            dash_floor   <= 13'd0;
         end else begin
-            dash_ends   <= dash_ends_next;
-            dash_behind <= dash_behind_next;
-            dash_step   <= walk_extra;
-            dash_floor  <= dash_floor_next;
+            dash_ends    <= dash_ends_next;
+            dash_behind  <= dash_behind_next;
+            dash_stepped <= {1'b0, dash_behind_next} + 10'd9;
+            dash_step    <= walk_extra;
+            dash_floor   <= dash_floor_next;
         end
     end
 
-    wire [9:0] count_floor = dash_slow ? 10'd0 : dash_floor;
+    // The count is set against the floor from registers alone
+    wire [11:0] count_floor = dash_slow      ? 12'd0   :
+                              dash_floor[12] ? 12'hfff : dash_floor[11:0];
+    wire [11:0] seq_high    = (count_floor > seq_left) ? count_floor : seq_left;
 
     // ------------------------------------------------------------------------
     // Sequencer count
@@ -1069,15 +1083,14 @@ module stk_window_writer #(
     // A charge starts from its arrival at the earliest, and any other piece
     // from five cycles. A piece taken with a charge follows it. The floors
     // come from registers, so that only the choice waits on the charge.
-    wire [9:0]  arrive_floor = (count_floor > {5'd0, charge_floor}) ? count_floor : {5'd0, charge_floor};
-    wire [9:0]  piece_floor  = (count_floor > 10'd5) ? count_floor : 10'd5;
-    wire [9:0]  seq_floor    = charge_settled ? arrive_floor : piece_out ? piece_floor : count_floor;
-    wire [11:0] seq_base     = (seq_left > {2'b00, seq_floor}) ? seq_left : {2'b00, seq_floor};
+    wire [5:0]  seq_floor    = charge_settled ? charge_floor : piece_out ? 6'd5 : 6'd0;
+    wire        seq_kept_up  = seq_high > {6'd0, seq_floor};
+    wire [11:0] seq_base     = seq_kept_up ? seq_high : {6'd0, seq_floor};
     wire [7:0]  charge_add   = charge_settled ? charge_cycles : 8'd0;
     wire [2:0]  piece_add    = ~piece_taken     ? 3'd0 :
                                piece_head_first ? {2'b00, piece_wide} : piece_cycles;
     wire [2:0]  late_add     = piece_add;
-    wire        late_drop    = (charge_settled & charge_single) | (near_drop & (seq_left > {2'b00, seq_floor}));
+    wire        late_drop    = (charge_settled & charge_single) | (near_drop & seq_kept_up);
     wire [12:0] base_late    = {1'b0, seq_base} + {5'd0, charge_add};
 
     // The windows given back leave with the cycle's own count-down
