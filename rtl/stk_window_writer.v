@@ -1066,10 +1066,18 @@ module stk_window_writer #(
         end
     end
 
-    // The count is set against the floor from registers alone
-    wire [11:0] count_floor = dash_slow      ? 12'd0   :
-                              dash_floor[12] ? 12'hfff : dash_floor[11:0];
-    wire [11:0] seq_high    = (count_floor > seq_left) ? count_floor : seq_left;
+    // The floor that joins the count, registered with its gate
+    reg  [11:0] count_floor;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            count_floor <= 12'd0;
+        else
+            count_floor <= dash_slow_next      ? 12'd0   :
+                           dash_floor_next[12] ? 12'hfff : dash_floor_next[11:0];
+    end
+
+    wire count_high = count_floor > seq_left;
 
     // ------------------------------------------------------------------------
     // Sequencer count
@@ -1084,8 +1092,10 @@ module stk_window_writer #(
     // from five cycles. A piece taken with a charge follows it. The floors
     // come from registers, so that only the choice waits on the charge.
     wire [5:0]  seq_floor    = charge_settled ? charge_floor : piece_out ? 6'd5 : 6'd0;
-    wire        seq_kept_up  = seq_high > {6'd0, seq_floor};
-    wire [11:0] seq_base     = seq_kept_up ? seq_high : {6'd0, seq_floor};
+    wire        left_up      = seq_left > {6'd0, seq_floor};
+    wire        floor_up     = count_floor > {6'd0, seq_floor};
+    wire        seq_kept_up  = count_high ? floor_up : left_up;
+    wire [11:0] seq_base     = ~seq_kept_up ? {6'd0, seq_floor} : count_high ? count_floor : seq_left;
     wire [7:0]  charge_add   = charge_settled ? charge_cycles : 8'd0;
     wire [2:0]  piece_add    = ~piece_taken     ? 3'd0 :
                                piece_head_first ? {2'b00, piece_wide} : piece_cycles;
