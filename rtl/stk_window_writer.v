@@ -591,6 +591,31 @@ module stk_window_writer #(
     wire close_single   = long_last & long_first;
     wire segment_single = ~out_first & join_single & subpath_solid;
 
+    // Two segments that both lie within 14 degrees of the same axis
+    // direction turn by 28 degrees at most, so the inner reach of their
+    // join is below half the half-width. A bevel between two such segments
+    // longer than that is no fan either. This is known only after the
+    // charge, so the window is given back in the next cycle, when every
+    // record charged so far has that segment ahead of it.
+    wire       near_x    = {extent_y[14:0], 2'b00} < extent_x;
+    wire       near_y    = {extent_x[14:0], 2'b00} < extent_y;
+    wire [1:0] near_way  = {near_x, near_x ? wd_dx[16] : wd_dy[16]};
+    wire       near_half = (extent_x > {6'd0, subpath_width[11:1]}) | (extent_y > {6'd0, subpath_width[11:1]});
+    wire       near_axis = (near_x & ~|extent_y[16:15]) | (near_y & ~|extent_x[16:15]);
+
+    reg        near_last;
+    reg  [1:0] near_last_way;
+
+    always @(posedge clk) begin
+        if (charge_segment) begin
+            near_last     <= near_axis & near_half;
+            near_last_way <= near_way;
+        end
+    end
+
+    wire near_single = ~out_first & subpath_solid & subpath_bevel & ~segment_single &
+                       near_last & near_axis & near_half & (near_way == near_last_way);
+
     reg [6:0] end_windows;
 
     always @(*) begin
@@ -613,9 +638,10 @@ module stk_window_writer #(
     // after a direct load would have taken it. Records of a dashed subpath
     // reach the sequencer up to two cycles later than a solid segment, its
     // pieces behind the walker's split stages and its end record when no
-    // piece was there to request its read-back early. The end of a solid
-    // subpath of one segment waits a cycle for its read-back, hidden behind
-    // the two windows of that segment.
+    // piece was there to request its read-back early, and a dashed
+    // segment's first piece a cycle later still when it leaves on the
+    // second step. The end of a solid subpath of one segment waits a cycle
+    // for its read-back, hidden behind the two windows of that segment.
     reg  [11:0] seq_left;
 
     wire       charge_dash = charge_segment & ~subpath_solid;
@@ -627,7 +653,23 @@ module stk_window_writer #(
     // A segment of one window takes a cycle less unless it is held, which
     // is known late and so taken off with the late terms
     wire       charge_single = charge_segment & segment_single & ~charge_late;
-    wire [4:0] charge_arrival = subpath_solid ? 5'd16 : 5'd18;
+
+    reg near_drop;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            near_drop <= 1'b0;
+        else
+            near_drop <= charge_segment & near_single & ~charge_late;
+    end
+
+    // A record that waits at the dash walker arrives later by the wait.
+    // Both floors are registered, from the subpath that the next charge
+    // belongs to.
+    reg  [5:0] floor_segment;
+    reg  [5:0] floor_end;
+
+    wire [5:0] charge_floor = charge_end ? floor_end : floor_segment;
 
     // The sequencer time of round arcs is not known here. The end of a
     // round-joined subpath holds later joins until the sequencer has finished
@@ -650,12 +692,11 @@ module stk_window_writer #(
 
     // A dashed segment is charged at its push with the two windows of its
     // first piece. The rest is known only once the dash walker has stepped
-    // through it: a cycle for every step that does not finish the segment,
-    // a window more when the first piece is a wide one, and every further
-    // piece. For a segment that crosses at most one boundary this rest is
-    // at most the one extra step and the wide window, counted in rest_open
-    // until they are known. Longer segments hold covered beats until the
-    // walker has finished them.
+    // through it: a window more when the first piece is a wide one, and
+    // every further piece, counted in rest_open until they are known. A
+    // segment that crosses at most one boundary takes two walker steps at
+    // most, which walk_busy counts for the records behind it. Longer
+    // segments hold covered beats until the walker has finished them.
 
     // max + min/2 of the segment vector in units of 4 pixels, rounded up
     wire [11:0] reach_x = {1'b0, extent_x[16:6]} + {2'b00, extent_y[16:7]} + 12'd1;
@@ -725,23 +766,16 @@ module stk_window_writer #(
     wire       head_wide    = walk_head[0];
 
     // The first piece of a placed segment has its two windows charged
-    // already. A bounded segment's extra step is counted from its report.
+    // already
     reg head_emitted;
-    reg head_stepped;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             head_emitted <= 1'b0;
-            head_stepped <= 1'b0;
-        end else if (walk_done) begin
+        else if (walk_done)
             head_emitted <= 1'b0;
-            head_stepped <= 1'b0;
-        end else begin
-            if (walk_piece)
-                head_emitted <= 1'b1;
-            if (walk_extra)
-                head_stepped <= 1'b1;
-        end
+        else if (walk_piece)
+            head_emitted <= 1'b1;
     end
 
     wire piece_first = head_placed & ~head_emitted;
@@ -776,15 +810,13 @@ module stk_window_writer #(
     wire       piece_head_first = piece_head[1];
     wire       piece_head_wide  = piece_head[0];
 
-    // Work not yet known, and bounded segments not yet walked
-    reg  [4:0] bounded_open;
+    // Windows not yet known
     reg  [4:0] wide_open;
     reg  [3:0] pieces_open;
 
     reg  [6:0] rest_open;
 
     wire       done_bounded  = walk_done & head_bounded;
-    wire       known_bounded = (walk_done | walk_extra) & head_bounded & ~head_stepped;
     wire       bounded_in    = check_valid & check_bounded;
     wire       wide_in       = bounded_in & check_wide;
     wire       wide_piece    = walk_piece & piece_first & head_wide;
@@ -793,26 +825,22 @@ module stk_window_writer #(
     wire       piece_in      = walk_piece & ~piece_first;
     wire       piece_out     = piece_taken & ~piece_head_first;
 
-    wire [4:0] bounded_open_next = bounded_open + {4'd0, bounded_in} - {4'd0, known_bounded};
     wire [4:0] wide_open_next    = wide_open + {4'd0, wide_in} + {4'd0, wide_piece} -
                                    {4'd0, wide_done} - {4'd0, wide_taken};
     wire [3:0] pieces_open_next  = pieces_open + {3'd0, piece_in} - {3'd0, piece_out};
-    wire [6:0] rest_open_next    = {2'b00, bounded_open_next} + {2'b00, wide_open_next} +
-                                   {2'b00, pieces_open_next, 1'b0} + {3'd0, pieces_open_next};
+    wire [6:0] rest_open_next    = {2'b00, wide_open_next} + {2'b00, pieces_open_next, 1'b0} +
+                                   {3'd0, pieces_open_next};
 
-    // change of the open work in this cycle, -6 to +6
-    wire [4:0] rest_change = {4'd0, bounded_in} - {4'd0, known_bounded} + {4'd0, wide_in} +
-                             {4'd0, wide_piece} - {4'd0, wide_done} - {4'd0, wide_taken} +
+    // change of the open work in this cycle, -5 to +5
+    wire [4:0] rest_change = {4'd0, wide_in} + {4'd0, wide_piece} - {4'd0, wide_done} - {4'd0, wide_taken} +
                              {3'd0, piece_in, piece_in} - {3'd0, piece_out, piece_out};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bounded_open   <= 5'd0;
             wide_open      <= 5'd0;
             pieces_open    <= 4'd0;
             rest_open      <= 7'd0;
         end else begin
-            bounded_open   <= bounded_open_next;
             wide_open      <= wide_open_next;
             pieces_open    <= pieces_open_next;
             rest_open      <= rest_open_next;
@@ -826,21 +854,16 @@ module stk_window_writer #(
     // seq_left is the largest, over the records charged, of a record's
     // arrival plus the windows from it on. A placed segment that the walker
     // finds wholly inside a gap gives back its two windows, but seq_left may
-    // drop only as far as the terms of the records behind it allow, and an
-    // extra step of a segment, which delays it and the records behind it,
-    // raises seq_left only where their terms come within a cycle of it. Each
+    // drop only as far as the terms of the records behind it allow. Each
     // segment not yet walked therefore keeps how far, up to two cycles, the
-    // terms behind it stay below seq_left, and whether its own term stays a
-    // cycle below. A record charged later sets the first from its own
-    // distance to the count.
-    wire [1:0] charge_room = (seq_left >= {7'd0, charge_arrival} + 12'd2) ? 2'd2 :
-                             (seq_left >= {7'd0, charge_arrival} + 12'd1) ? 2'd1 : 2'd0;
+    // terms behind it stay below seq_left. A record charged later sets it
+    // from its own distance to the count.
+    wire [1:0] charge_room = (seq_left >= {6'd0, charge_floor} + 12'd2) ? 2'd2 :
+                             (seq_left >= {6'd0, charge_floor} + 12'd1) ? 2'd1 : 2'd0;
     wire       piece_alone  = piece_taken & ~piece_head_first & (seq_left < 12'd5);
     wire       margin_clear = settle_end | unsettled | piece_alone;
 
     reg  [31:0] margin_behind;
-    reg  [15:0] margin_own;
-    reg         check_own;
 
     // A record charged in this cycle is behind the head too
     wire [1:0] head_stored = margin_behind[2*walk_read +: 2];
@@ -848,13 +871,7 @@ module stk_window_writer #(
     wire       head_known  = head_placed & ~margin_clear;
     wire       gap_segment = walk_done & head_known & ~head_emitted & ~walk_piece;
     wire [1:0] gap_return  = gap_segment ? head_behind : 2'd0;
-    wire       head_delay  = walk_extra & head_known & margin_own[walk_read] & (head_behind != 2'd0);
-    wire [1:0] margin_loss = gap_return + {1'b0, head_delay};
-
-    always @(posedge clk) begin
-        if (charge_dash)
-            check_own <= charge_room > margin_loss;
-    end
+    wire [1:0] margin_loss = gap_return;
 
     function [1:0] margin_step;
         input [1:0] value;
@@ -871,20 +888,15 @@ module stk_window_writer #(
     generate
         for (slot = 0; slot < 16; slot = slot + 1) begin : g_margin
             always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
+                if (!rst_n)
                     margin_behind[2*slot +: 2] <= 2'd0;
-                    margin_own[slot]           <= 1'b0;
-                end else if (margin_clear) begin
+                else if (margin_clear)
                     margin_behind[2*slot +: 2] <= 2'd0;
-                    margin_own[slot]           <= 1'b0;
-                end else if (check_valid & (walk_write == slot)) begin
+                else if (check_valid & (walk_write == slot))
                     margin_behind[2*slot +: 2] <= margin_step(2'd2, charge_settled, charge_room, margin_loss);
-                    margin_own[slot]           <= check_own & (margin_loss == 2'd0);
-                end else begin
+                else
                     margin_behind[2*slot +: 2] <= margin_step(margin_behind[2*slot +: 2], charge_settled,
                                                             charge_room, margin_loss);
-                    margin_own[slot]           <= margin_own[slot] & (margin_loss == 2'd0);
-                end
             end
         end
     endgenerate
@@ -904,7 +916,32 @@ module stk_window_writer #(
     // cycles after a dashed segment or a record that may follow one. The
     // end record of a dashed subpath whose pieces all fell in gaps requests
     // its read-back itself and holds the generator's input until two cycles
-    // after the grant, so a covered segment keeps eight cycles behind it.
+    // after the grant, so a covered segment keeps eight cycles behind it
+    // unless the walker has emitted a piece of that subpath before the end
+    // passes.
+    reg        drew;
+    reg        drew_armed;
+    reg  [3:0] first_slot;
+
+    wire first_walked = drew_armed & (walk_read == first_slot);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drew       <= 1'b0;
+            drew_armed <= 1'b0;
+            first_slot <= 4'd0;
+        end else if (check_valid & check_first) begin
+            drew       <= 1'b0;
+            drew_armed <= 1'b1;
+            first_slot <= walk_write;
+        end else if (first_walked) begin
+            drew_armed <= 1'b0;
+            drew       <= walk_piece;
+        end else if (~drew_armed & walk_piece) begin
+            drew       <= 1'b1;
+        end
+    end
+
     reg pass;
 
     always @(posedge clk or negedge rst_n) begin
@@ -919,7 +956,7 @@ module stk_window_writer #(
     wire       pass_dashed = pass & ~subpath_solid & (out_kind != KIND_CONFIG);
     wire       pass_end    = pass_dashed & (out_kind == KIND_END);
     wire [2:0] risk_left   = (walk_risk != 3'd0) ? walk_risk - 3'd1 : 3'd0;
-    wire [2:0] risk_set    = pass_end ? 3'd7 : 3'd3;
+    wire [2:0] risk_set    = (pass_end & ~drew) ? 3'd7 : 3'd3;
     wire       risk_pass   = pass_dashed | (pass & (walk_risk != 3'd0));
     wire [2:0] walk_risk_next = (risk_pass & (risk_set > risk_left)) ? risk_set : risk_left;
 
@@ -935,6 +972,39 @@ module stk_window_writer #(
     // because in_ready is decided as if no beat were taken.
     wire push_held  = push_closing | push_config | push_end;
     wire walk_clear = (walk_risk_next <= 3'd1) & ~(push_held & (walk_risk_next != 3'd0));
+
+    // The walker takes a cycle for every record and, for a dashed segment
+    // that crosses at most one boundary, two at most. walk_busy counts the
+    // cycles until it has finished every record passed so far, and a record
+    // passed now waits there for any of them beyond the nine cycles of its
+    // own way. Longer segments are covered by dash_slow.
+    reg  [4:0] walk_busy;
+
+    wire       pass_segment = pass & (out_kind == KIND_SEGMENT) & ~subpath_solid;
+    wire [4:0] walk_start   = (walk_busy > 5'd9) ? walk_busy : 5'd9;
+    wire [5:0] walk_taken   = {1'b0, walk_start} + {4'd0, pass_segment, ~pass_segment};
+    wire [5:0] walk_after   = pass ? walk_taken : {1'b0, walk_busy};
+    wire [4:0] walk_busy_next = (walk_after == 6'd0)  ? 5'd0  :
+                                (walk_after > 6'd31)  ? 5'd31 : walk_after[4:0] - 5'd1;
+
+    wire       solid_next = start_go ? dash_solid : subpath_solid;
+    wire [4:0] walk_late  = (walk_busy_next > 5'd9) ? walk_busy_next - 5'd9 : 5'd0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            walk_busy     <= 5'd0;
+            floor_segment <= 6'd16;
+            floor_end     <= 6'd16;
+        end else begin
+            walk_busy     <= walk_busy_next;
+            floor_segment <= (solid_next ? 6'd16 : 6'd19) + {1'b0, walk_late};
+            floor_end     <= (solid_next ? 6'd16 : 6'd18) + {1'b0, walk_late};
+        end
+    end
+
+    // A covered segment taken next passes the cycle after, behind any
+    // record pushed now
+    wire walk_fits = walk_busy_next <= (push_held ? 5'd9 : 5'd10);
 
     // Longer segments, whose steps have no bound, and dashed segments charged
     // behind a long queue for the sequencer, which fill the generator's
@@ -954,6 +1024,61 @@ module stk_window_writer #(
             dash_slow <= dash_slow_next;
     end
 
+    // While covered beats wait, the steps of the walker are not added to
+    // the count, because the pieces they emit are charged on their own.
+    // The dashed records that may be behind them are held by a floor of
+    // their own instead: three windows for every dashed segment not yet
+    // walked, and the ends of dashed subpaths charged since the walker last
+    // drained, after the count or, behind a step, after the ten cycles from
+    // its report to the sequencer. The floor joins the count once the wait
+    // is over, so that the pieces charged meanwhile do not add to it. Its
+    // terms are registered, which leaves it a cycle high. The end of a
+    // round-joined subpath clears it with the count.
+    reg  [7:0]  dash_ends;
+    reg  [8:0]  dash_behind;
+    reg  [9:0]  dash_stepped;
+    reg         dash_step;
+    reg  [12:0] dash_floor;
+
+    wire [8:0]  ends_sum         = {1'b0, dash_ends} + ((charge_end & ~subpath_solid) ? {1'b0, charge_cycles} : 9'd0);
+    wire [7:0]  dash_ends_next   = dash_drained ? 8'd0 : ends_sum[8] ? 8'hff : ends_sum[7:0];
+    wire [4:0]  dash_unwalked    = {1'b0, walk_write - walk_read} + {4'd0, check_valid} + {4'd0, charge_dash};
+    wire [8:0]  dash_behind_next = {3'd0, dash_unwalked, 1'b0} + {4'd0, dash_unwalked} + {1'b0, dash_ends_next};
+    wire [12:0] dash_counted     = {1'b0, seq_left} + {4'd0, dash_behind};
+    wire [12:0] dash_event       = (dash_step & (seq_left < 12'd9)) ? {3'd0, dash_stepped} : dash_counted;
+    wire [12:0] dash_kept        = (dash_floor != 13'd0) ? dash_floor - 13'd1 : 13'd0;
+    wire [12:0] dash_floor_next  = settle_end                           ? 13'd0      :
+                                   (dash_slow & (dash_event > dash_kept)) ? dash_event : dash_kept;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dash_ends    <= 8'd0;
+            dash_behind  <= 9'd0;
+            dash_stepped <= 10'd9;
+            dash_step    <= 1'b0;
+            dash_floor   <= 13'd0;
+        end else begin
+            dash_ends    <= dash_ends_next;
+            dash_behind  <= dash_behind_next;
+            dash_stepped <= {1'b0, dash_behind_next} + 10'd9;
+            dash_step    <= walk_extra;
+            dash_floor   <= dash_floor_next;
+        end
+    end
+
+    // The floor that joins the count, registered with its gate
+    reg  [11:0] count_floor;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            count_floor <= 12'd0;
+        else
+            count_floor <= dash_slow_next      ? 12'd0   :
+                           dash_floor_next[12] ? 12'hfff : dash_floor_next[11:0];
+    end
+
+    wire count_high = count_floor > seq_left;
+
     // ------------------------------------------------------------------------
     // Sequencer count
     // ------------------------------------------------------------------------
@@ -964,38 +1089,36 @@ module stk_window_writer #(
     wire [2:0] piece_cycles = piece_wide ? 3'd3 : 3'd2;
 
     // A charge starts from its arrival at the earliest, and any other piece
-    // from five cycles. A piece taken with a charge follows it. Pieces of
-    // long dashed segments can lift the count far above the work in the
-    // pipeline, and the count then wraps at 4096.
-    wire [4:0]  seq_floor    = charge_settled ? charge_arrival : piece_out ? 5'd5 : 5'd0;
-    wire [11:0] seq_base     = (seq_left > {7'd0, seq_floor}) ? seq_left : {7'd0, seq_floor};
+    // from five cycles. A piece taken with a charge follows it. The floors
+    // come from registers, so that only the choice waits on the charge.
+    wire [5:0]  seq_floor    = charge_settled ? charge_floor : piece_out ? 6'd5 : 6'd0;
+    wire        left_up      = seq_left > {6'd0, seq_floor};
+    wire        floor_up     = count_floor > {6'd0, seq_floor};
+    wire        seq_kept_up  = count_high ? floor_up : left_up;
+    wire [11:0] seq_base     = ~seq_kept_up ? {6'd0, seq_floor} : count_high ? count_floor : seq_left;
     wire [7:0]  charge_add   = charge_settled ? charge_cycles : 8'd0;
     wire [2:0]  piece_add    = ~piece_taken     ? 3'd0 :
                                piece_head_first ? {2'b00, piece_wide} : piece_cycles;
-    wire [2:0]  late_add     = piece_add + {2'b00, walk_extra & ~head_delay};
-    wire        late_drop    = charge_settled & charge_single;
-    wire [11:0] base_charged = seq_base + {4'd0, charge_add};
+    wire [2:0]  late_add     = piece_add;
+    wire        late_drop    = (charge_settled & charge_single) | (near_drop & seq_kept_up);
+    wire [12:0] base_late    = {1'b0, seq_base} + {5'd0, charge_add};
 
     // The windows given back leave with the cycle's own count-down
     wire [2:0]  seq_step = {1'b0, gap_return} + {2'b00, ~unsettled};
 
-    // A piece taken with a charge that carried the count past 4095 starts
-    // from five cycles, as it did behind a separate addition
-    wire [11:0] charged_less = base_charged - {11'd0, late_drop};
-    wire        piece_wrap   = charge_settled & piece_out & (charged_less < 12'd5);
-    wire [11:0] base_late    = piece_wrap ? {11'd0, late_drop} + 12'd5 : base_charged;
-
-    // The late terms, -4 to +4 in all, are added last. The count is taken
-    // modulo 4096 before it is compared with the count-down.
+    // The late terms, -4 to +3 in all, are added last. The count stops at
+    // 4095, which only records charged while the sequencer is unsettled can
+    // reach, because they add up without counting down.
     wire [3:0]  late_total  = {1'b0, late_add} - {3'd0, late_drop};
     wire [3:0]  late_change = late_total - {1'b0, seq_step};
-    wire [11:0] seq_total   = base_late + {{8{late_total[3]}}, late_total};
-    wire [11:0] seq_less    = base_late + {{8{late_change[3]}}, late_change};
-    wire        seq_above   = seq_total > {9'd0, seq_step};
+    wire [12:0] seq_total   = base_late + {{9{late_total[3]}}, late_total};
+    wire [12:0] seq_less    = base_late + {{9{late_change[3]}}, late_change};
+    wire        seq_above   = seq_total > {10'd0, seq_step};
+    wire [12:0] seq_kept    = seq_above ? seq_less : seq_total;
 
-    wire [11:0] seq_left_next = settle_end ? 12'd0 :
-                                seq_above  ? seq_less :
-                                unsettled  ? seq_total : 12'd0;
+    wire [11:0] seq_left_next = settle_end                ? 12'd0 :
+                                ~seq_above & ~unsettled   ? 12'd0 :
+                                seq_kept[12]              ? 12'hfff : seq_kept[11:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1045,8 +1168,8 @@ module stk_window_writer #(
     // after its charge, and beats wait for that too.
     wire covered_start = dash_solid & (join_style != 2'd2);
     wire covered       = start_go ? covered_start : subpath_solid & ~subpath_round_join;
-    wire dash_clear    = ~charge_dash & ~check_valid & walk_clear & (~dash_slow_next | dash_drained);
-    wire flow_clear    = ~covered | (ring_room & ~unsettled_next & dash_clear & seq_fits);
+    wire dash_clear    = ~charge_dash & ~check_valid & walk_clear & ~dash_slow;
+    wire flow_clear    = ~covered | (ring_room & ~unsettled_next & dash_clear & walk_fits & seq_fits);
 
     // ------------------------------------------------------------------------
     // Sequencer
