@@ -3,6 +3,8 @@
   "files": [
     "rtl/stk.v",
     "rtl/stk_window_writer.v",
+    "rtl/stk_arc_bound.v",
+    "rtl/stk_turn_table.v",
     "rtl/stk_direction.v",
     "rtl/stk_dash_walker.v",
     "rtl/stk_join_cap.v",

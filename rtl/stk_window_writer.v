@@ -597,7 +597,7 @@ module stk_window_writer #(
         if (out_empty)
             end_windows = 7'd1;
         else if (out_closed)
-            end_windows = close_single ? 7'd1 : 7'd2;
+            end_windows = (close_single & ~subpath_round_join) ? 7'd1 : 7'd2;
         else if (subpath_round_cap)
             end_windows = cap_windows;
         else if (subpath_square)
@@ -629,18 +629,40 @@ module stk_window_writer #(
     wire       charge_single = charge_segment & segment_single & ~charge_late;
     wire [4:0] charge_arrival = subpath_solid ? 5'd16 : 5'd18;
 
-    // The sequencer time of round arcs is not known here. The end of a
-    // round-joined subpath holds later joins until the sequencer has finished
-    // it, and the records ahead of it are finished by then. Records charged
-    // meanwhile add up without counting down, because they may wait behind
-    // it.
+    // The arcs of a solid round-joined subpath are bounded from its segment
+    // vectors and added nine cycles after their charge, and covered beats
+    // wait for them. Round joins of dashed subpaths fall where the dash is
+    // on, which is not known here. The end of such a subpath holds later
+    // joins until the sequencer has finished it, and the records ahead of
+    // it are finished by then. Records charged meanwhile add up without
+    // counting down, because they may wait behind it.
+    wire       round_solid = subpath_round_join & subpath_solid;
+    wire       arc_busy;
+    wire [6:0] arc_windows;
+
+    stk_arc_bound #(
+        .ROTATORS (ROTATORS)
+    ) u_arc_bound (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .segment_valid (charge_segment & round_solid),
+        .segment_first (out_first),
+        .closing_valid (charge_end & round_solid & out_closed & ~out_empty),
+        .dx            (wd_dx),
+        .dy            (wd_dy),
+        .arc_class     (subpath_class),
+        .busy          (arc_busy),
+        .windows       (arc_windows)
+    );
+
     reg        unsettled;
     reg  [5:0] ends_charged;
     reg  [5:0] ends_done;
     reg  [5:0] unsettled_end;
 
-    wire settle_end     = charge_end & subpath_round_join;
-    wire charge_settled = charge & ~subpath_round_join;
+    wire round_dashed   = subpath_round_join & ~subpath_solid;
+    wire settle_end     = charge_end & round_dashed;
+    wire charge_settled = charge & ~round_dashed;
     wire unsettled_done = end_done & (ends_done == unsettled_end);
     wire unsettled_next = settle_end | (unsettled & ~unsettled_done);
 
@@ -969,7 +991,7 @@ module stk_window_writer #(
     // pipeline, and the count then wraps at 4096.
     wire [4:0]  seq_floor    = charge_settled ? charge_arrival : piece_out ? 5'd5 : 5'd0;
     wire [11:0] seq_base     = (seq_left > {7'd0, seq_floor}) ? seq_left : {7'd0, seq_floor};
-    wire [7:0]  charge_add   = charge_settled ? charge_cycles : 8'd0;
+    wire [7:0]  charge_add   = (charge_settled ? charge_cycles : 8'd0) + {1'b0, arc_windows};
     wire [2:0]  piece_add    = ~piece_taken     ? 3'd0 :
                                piece_head_first ? {2'b00, piece_wide} : piece_cycles;
     wire [2:0]  late_add     = piece_add + {2'b00, walk_extra & ~head_delay};
@@ -1046,7 +1068,7 @@ module stk_window_writer #(
     wire covered_start = dash_solid & (join_style != 2'd2);
     wire covered       = start_go ? covered_start : subpath_solid & ~subpath_round_join;
     wire dash_clear    = ~charge_dash & ~check_valid & walk_clear & (~dash_slow_next | dash_drained);
-    wire flow_clear    = ~covered | (ring_room & ~unsettled_next & dash_clear & seq_fits);
+    wire flow_clear    = ~covered | (ring_room & ~unsettled_next & ~arc_busy & dash_clear & seq_fits);
 
     // ------------------------------------------------------------------------
     // Sequencer

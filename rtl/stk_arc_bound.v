@@ -1,0 +1,290 @@
+// ============================================================================
+// stk_arc_bound.v   sequencer windows of round join arcs
+// ============================================================================
+
+module stk_arc_bound #(
+    parameter ROTATORS = 1
+) (
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire          segment_valid,
+    input  wire          segment_first,
+    input  wire          closing_valid,
+    input  wire [16:0]   dx,
+    input  wire [16:0]   dy,
+    input  wire [3:0]    arc_class,
+    output wire          busy,
+    output wire [6:0]    windows
+);
+
+    // The generator takes arc point k of a round join while cos(k theta)
+    // from the arc table exceeds the dot product of the two segment normals.
+    // Here the turn is measured from the segment vectors instead, and every
+    // error of that measure and of the normals is added to it before it is
+    // divided by theta, so the count can come out high near a step of the
+    // arc but never low. A request takes nine cycles. Requests come at most
+    // one a cycle and the stages never stall.
+
+    localparam STAGES = 9;
+
+    // ------------------------------------------------------------------------
+    // Stage 1: octant
+    // ------------------------------------------------------------------------
+
+    wire [16:0] negated_x = -dx;
+    wire [16:0] negated_y = -dy;
+    wire [15:0] size_x    = dx[16] ? negated_x[15:0] : dx[15:0];
+    wire [15:0] size_y    = dy[16] ? negated_y[15:0] : dy[15:0];
+    wire        steep     = size_y > size_x;
+
+    reg  [STAGES:1] valid;
+    reg  [STAGES:1] closing;
+    reg  [STAGES:1] first;
+    reg  [3:0]      class_1;
+    reg  [15:0]     major_1;
+    reg  [15:0]     minor_1;
+    reg  [2:0]      octant_1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid   <= {STAGES{1'b0}};
+            closing <= {STAGES{1'b0}};
+            first   <= {STAGES{1'b0}};
+        end else begin
+            valid   <= {valid[STAGES-1:1], segment_valid | closing_valid};
+            closing <= {closing[STAGES-1:1], closing_valid};
+            first   <= {first[STAGES-1:1], segment_valid & segment_first};
+        end
+    end
+
+    always @(posedge clk) begin
+        class_1  <= arc_class;
+        major_1  <= steep ? size_y : size_x;
+        minor_1  <= steep ? size_x : size_y;
+        octant_1 <= {dx[16], dy[16], steep};
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 2: normalize
+    // ------------------------------------------------------------------------
+
+    reg [3:0] lead;
+    integer   bit_index;
+
+    always @(*) begin
+        lead = 4'd0;
+        for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1)
+            if (major_1[bit_index])
+                lead = 4'd15 - bit_index[3:0];
+    end
+
+    wire [15:0] major_shifted = major_1 << lead;
+    wire [15:0] minor_shifted = minor_1 << lead;
+
+    reg [3:0]  class_2;
+    reg [2:0]  octant_2;
+    reg [12:0] divisor_2;
+    reg [12:0] rest_2;
+
+    always @(posedge clk) begin
+        class_2   <= class_1;
+        octant_2  <= octant_1;
+        divisor_2 <= major_shifted[15:3];
+        rest_2    <= minor_shifted[15:3];
+    end
+
+    // ------------------------------------------------------------------------
+    // Stages 3 to 5: tangent, four quotient bits a stage
+    // ------------------------------------------------------------------------
+
+    // The minor side is at most the major, so the quotient is below one
+    // except when both are equal, where it saturates at 4095 / 4096
+    function [16:0] divide4;
+        input [12:0] rest;
+        input [12:0] divisor;
+        reg   [13:0] trial;
+        reg   [12:0] left;
+        reg   [3:0]  bits;
+        integer      step;
+        begin
+            left = rest;
+            for (step = 3; step >= 0; step = step - 1) begin
+                trial = {left, 1'b0};
+                bits[step] = trial >= {1'b0, divisor};
+                left = bits[step] ? trial[12:0] - divisor : trial[12:0];
+            end
+            divide4 = {left, bits};
+        end
+    endfunction
+
+    wire [16:0] step_3 = divide4(rest_2, divisor_2);
+
+    reg [3:0]  class_3;
+    reg [2:0]  octant_3;
+    reg [12:0] divisor_3;
+    reg [12:0] rest_3;
+    reg [3:0]  quotient_3;
+
+    always @(posedge clk) begin
+        class_3    <= class_2;
+        octant_3   <= octant_2;
+        divisor_3  <= divisor_2;
+        rest_3     <= step_3[16:4];
+        quotient_3 <= step_3[3:0];
+    end
+
+    wire [16:0] step_4 = divide4(rest_3, divisor_3);
+
+    reg [3:0]  class_4;
+    reg [2:0]  octant_4;
+    reg [12:0] divisor_4;
+    reg [12:0] rest_4;
+    reg [7:0]  quotient_4;
+
+    always @(posedge clk) begin
+        class_4    <= class_3;
+        octant_4   <= octant_3;
+        divisor_4  <= divisor_3;
+        rest_4     <= step_4[16:4];
+        quotient_4 <= {quotient_3, step_4[3:0]};
+    end
+
+    wire [16:0] step_5 = divide4(rest_4, divisor_4);
+
+    reg [3:0]  class_5;
+    reg [2:0]  octant_5;
+    reg [11:0] tangent_5;
+
+    always @(posedge clk) begin
+        class_5   <= class_4;
+        octant_5  <= octant_4;
+        tangent_5 <= {quotient_4, step_5[3:0]};
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 6: segment angle, 2^15 units a turn
+    // ------------------------------------------------------------------------
+
+    wire [12:0] atan_base;
+    wire [6:0]  atan_slope;
+    wire [14:0] turn_6;
+    wire [7:0]  margin;
+    wire        reversal;
+    wire [11:0] inverse;
+    wire [5:0]  limit;
+    reg  [3:0]  class_7;
+
+    stk_turn_table u_turn_table (
+        .atan_index (tangent_5[11:6]),
+        .turn       (turn_6),
+        .arc_class  (class_7),
+        .atan_base  (atan_base),
+        .atan_slope (atan_slope),
+        .margin     (margin),
+        .reversal   (reversal),
+        .inverse    (inverse),
+        .limit      (limit)
+    );
+
+    wire [12:0] slope_part = {6'd0, atan_slope} * {7'd0, tangent_5[5:0]} + 13'd32;
+    wire [12:0] atan_value = atan_base + {6'd0, slope_part[12:6]};
+
+    // angle within the quadrant, then the quadrant from the signs
+    wire        steep_5 = octant_5[0];
+    wire [14:0] quadrant_angle = steep_5 ? 15'd8192 - {2'b00, atan_value} : {2'b00, atan_value};
+
+    reg [14:0] segment_angle;
+
+    always @(*) begin
+        case (octant_5[2:1])
+            2'b00:   segment_angle = quadrant_angle;
+            2'b10:   segment_angle = 15'd16384 - quadrant_angle;
+            2'b11:   segment_angle = 15'd16384 + quadrant_angle;
+            default: segment_angle = 15'd0 - quadrant_angle;
+        endcase
+    end
+
+    reg [3:0]  class_6;
+    reg [14:0] angle_6;
+
+    always @(posedge clk) begin
+        class_6 <= class_5;
+        angle_6 <= segment_angle;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 7: turn and margin
+    // ------------------------------------------------------------------------
+
+    // The closing join turns from the last segment to the first
+    reg [14:0] last_angle;
+    reg [14:0] first_angle;
+
+    always @(posedge clk) begin
+        if (valid[6] & ~closing[6]) begin
+            last_angle <= angle_6;
+            if (first[6])
+                first_angle <= angle_6;
+        end
+    end
+
+    wire [14:0] next_angle  = closing[6] ? first_angle : angle_6;
+    wire [14:0] difference  = next_angle - last_angle;
+    wire [14:0] back        = 15'd0 - difference;
+    assign      turn_6      = difference[14] ? back : difference;
+
+    reg [15:0] reach_7;
+    reg        reversal_7;
+    reg        join_7;
+
+    always @(posedge clk) begin
+        class_7    <= class_6;
+        reach_7    <= {1'b0, turn_6} + {8'd0, margin};
+        reversal_7 <= reversal;
+        join_7     <= closing[6] | ~first[6];
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 8: steps within the reach
+    // ------------------------------------------------------------------------
+
+    wire [27:0] scaled = reach_7 * {16'd0, inverse};
+
+    reg [7:0] steps_8;
+    reg [5:0] limit_8;
+    reg       reversal_8;
+    reg       join_8;
+
+    always @(posedge clk) begin
+        steps_8    <= scaled[27:20];
+        limit_8    <= limit;
+        reversal_8 <= reversal_7;
+        join_8     <= join_7;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 9: windows
+    // ------------------------------------------------------------------------
+
+    // A join arc of K points adds K windows to its segment with one rotator
+    // and ceil(K / 2) with two. The closing join's arc shares its last
+    // window with the end record's fixed vertices: K - 1 and floor(K / 2).
+    wire [5:0] points = ~join_8              ? 6'd0  :
+                        reversal_8           ? 6'd56 :
+                        (steps_8 > {2'b00, limit_8}) ? limit_8 : steps_8[5:0];
+
+    wire [5:0] points_less = (points != 6'd0) ? points - 6'd1 : 6'd0;
+    wire [6:0] points_half = {1'b0, points} + {6'd0, ~closing[8]};
+
+    wire [5:0] extra = (ROTATORS == 1) ? (closing[8] ? points_less : points) : points_half[6:1];
+
+    reg [6:0] windows_9;
+
+    always @(posedge clk) begin
+        windows_9 <= valid[8] ? {1'b0, extra} : 7'd0;
+    end
+
+    assign windows = windows_9;
+    assign busy    = segment_valid | closing_valid | (|valid[STAGES-1:1]);
+
+endmodule
