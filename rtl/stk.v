@@ -138,6 +138,8 @@ module stk #(
     wire         end_done;
     wire         piece_taken;
     wire         piece_wide;
+    wire         arc_verdict;
+    wire [5:0]   arc_rest;
 
     // dash walker steps
     wire         walk_extra;
@@ -239,6 +241,8 @@ module stk #(
         .walk_done   (walk_done),
         .piece_taken (piece_taken),
         .piece_wide  (piece_wide),
+        .arc_verdict (arc_verdict),
+        .arc_rest    (arc_rest),
         .wd_valid    (wd_valid),
         .wd_ready    (wd_ready),
         .wd_kind     (wd_kind),
@@ -409,6 +413,8 @@ module stk #(
         .end_done       (end_done),
         .piece_taken    (piece_taken),
         .piece_wide     (piece_wide),
+        .arc_verdict    (arc_verdict),
+        .arc_rest       (arc_rest),
         .gv_valid       (gv_valid),
         .gv_ready       (gv_ready),
         .gv_count       (gv_count),

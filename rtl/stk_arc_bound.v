@@ -13,8 +13,10 @@ module stk_arc_bound #(
     input  wire [16:0]   dx,
     input  wire [16:0]   dy,
     input  wire [3:0]    arc_class,
+    input  wire          verdict,
+    input  wire [5:0]    verdict_windows,
     output wire          busy,
-    output wire [6:0]    windows
+    output wire [7:0]    windows
 );
 
     // The generator takes arc point k of a round join while cos(k theta)
@@ -24,6 +26,14 @@ module stk_arc_bound #(
     // divided by theta, so the count can come out high near a step of the
     // arc but never low. A request takes nine cycles. Requests come at most
     // one a cycle and the stages never stall.
+    //
+    // Near a reversal the lengths of the normals decide between the last
+    // place below a half turn, the one before it, and all 56 places when the
+    // dot product falls below -16384. From four degrees short of a reversal
+    // a join is counted with the place before the last, and the generator
+    // adds the windows of any further places with its verdict. It gives a
+    // verdict for every join counted here, in the same order, and covered
+    // beats wait until each near join has its verdict.
 
     localparam STAGES = 9;
 
@@ -169,7 +179,7 @@ module stk_arc_bound #(
     wire [6:0]  atan_slope;
     wire [14:0] turn_6;
     wire [7:0]  margin;
-    wire        reversal;
+    wire        near;
     wire [11:0] inverse;
     wire [5:0]  limit;
     reg  [3:0]  class_7;
@@ -181,7 +191,7 @@ module stk_arc_bound #(
         .atan_base  (atan_base),
         .atan_slope (atan_slope),
         .margin     (margin),
-        .reversal   (reversal),
+        .near       (near),
         .inverse    (inverse),
         .limit      (limit)
     );
@@ -234,13 +244,13 @@ module stk_arc_bound #(
     assign      turn_6      = difference[14] ? back : difference;
 
     reg [15:0] reach_7;
-    reg        reversal_7;
+    reg        near_7;
     reg        join_7;
 
     always @(posedge clk) begin
         class_7    <= class_6;
         reach_7    <= {1'b0, turn_6} + {8'd0, margin};
-        reversal_7 <= reversal;
+        near_7     <= near;
         join_7     <= closing[6] | ~first[6];
     end
 
@@ -252,13 +262,13 @@ module stk_arc_bound #(
 
     reg [7:0] steps_8;
     reg [5:0] limit_8;
-    reg       reversal_8;
+    reg       near_8;
     reg       join_8;
 
     always @(posedge clk) begin
         steps_8    <= scaled[27:20];
         limit_8    <= limit;
-        reversal_8 <= reversal_7;
+        near_8     <= near_7;
         join_8     <= join_7;
     end
 
@@ -269,8 +279,8 @@ module stk_arc_bound #(
     // A join arc of K points adds K windows to its segment with one rotator
     // and ceil(K / 2) with two. The closing join's arc shares its last
     // window with the end record's fixed vertices: K - 1 and floor(K / 2).
-    wire [5:0] points = ~join_8              ? 6'd0  :
-                        reversal_8           ? 6'd56 :
+    wire [5:0] points = ~join_8                     ? 6'd0 :
+                        near_8                      ? limit_8 - 6'd1 :
                         (steps_8 > {2'b00, limit_8}) ? limit_8 : steps_8[5:0];
 
     wire [5:0] points_less = (points != 6'd0) ? points - 6'd1 : 6'd0;
@@ -278,13 +288,55 @@ module stk_arc_bound #(
 
     wire [5:0] extra = (ROTATORS == 1) ? (closing[8] ? points_less : points) : points_half[6:1];
 
-    reg [6:0] windows_9;
+    // ------------------------------------------------------------------------
+    // Reversals waiting for their verdict
+    // ------------------------------------------------------------------------
+
+    // Near joins by number
+    reg  [5:0]  joins_counted;
+    reg  [5:0]  joins_judged;
+    reg  [63:0] near_joins;
+    reg  [5:0]  near_last;
+    reg         near_waiting;
+
+    wire       joined_8    = valid[8] & join_8;
+    wire       near_join   = joined_8 & near_8;
+    wire [5:0] join_number = joins_counted + 6'd1;
+    wire [5:0] judged      = joins_judged + 6'd1;
+    wire       judged_near = verdict & near_joins[judged];
+    wire       judged_last = verdict & (judged == near_last);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            joins_counted <= 6'd0;
+            joins_judged  <= 6'd0;
+            near_last     <= 6'd0;
+            near_waiting  <= 1'b0;
+        end else begin
+            joins_counted <= joins_counted + {5'd0, joined_8};
+            joins_judged  <= joins_judged + {5'd0, verdict};
+            if (near_join)
+                near_last <= join_number;
+            near_waiting <= near_join | (near_waiting & ~judged_last);
+        end
+    end
 
     always @(posedge clk) begin
-        windows_9 <= valid[8] ? {1'b0, extra} : 7'd0;
+        if (joined_8)
+            near_joins[join_number] <= near_8;
+    end
+
+    reg [7:0] windows_9;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            windows_9 <= 8'd0;
+        else
+            windows_9 <= (valid[8] ? {2'b00, extra} : 8'd0) +
+                         (judged_near ? {2'b00, verdict_windows} : 8'd0);
     end
 
     assign windows = windows_9;
-    assign busy    = segment_valid | closing_valid | (|valid[STAGES-1:1]);
+    assign busy    = segment_valid | closing_valid | (|valid[STAGES-1:1]) | near_waiting;
 
 endmodule

@@ -43,6 +43,8 @@ module stk_join_cap #(
     output wire          end_done,
     output wire          piece_taken,
     output wire          piece_wide,
+    output wire          arc_verdict,
+    output wire [5:0]    arc_rest,
     output wire          gv_valid,
     input  wire          gv_ready,
     output wire [2:0]    gv_count,
@@ -334,6 +336,7 @@ module stk_join_cap #(
     reg               s1_empty;
     reg               s1_on;
     reg               s1_first;
+    reg               s1_counted;
     reg [11:0]        s1_width;
     reg [12:0]        s1_extent_x;
     reg [12:0]        s1_extent_y;
@@ -381,6 +384,8 @@ module stk_join_cap #(
             s1_empty       <= kg_empty;
             s1_on          <= rb_on;
             s1_first       <= kg_first;
+            s1_counted     <= take & solid & (join_style == 2'd2) &
+                              (is_segment ? ~kg_first : (kg_closed & ~kg_empty));
             s1_width       <= half_width;
             s1_extent_x    <= (extent_x_abs > 17'd8191) ? 13'd8191 : extent_x_abs[12:0];
             s1_extent_y    <= (extent_y_abs > 17'd8191) ? 13'd8191 : extent_y_abs[12:0];
@@ -546,6 +551,7 @@ module stk_join_cap #(
     reg               s2_path_end;
     reg               s2_empty;
     reg               s2_on;
+    reg               s2_counted;
     reg [11:0]        s2_width;
     reg [15:0]        s2_sine;
     reg [26:0]        s2_span;
@@ -595,6 +601,7 @@ module stk_join_cap #(
             s2_path_end       <= s1_path_end;
             s2_empty          <= s1_empty;
             s2_on             <= s1_on;
+            s2_counted        <= s1_valid & s1_counted;
             s2_width          <= s1_width;
             s2_sine           <= sine;
             s2_span           <= s1_segment ? span : first_span;
@@ -631,6 +638,73 @@ module stk_join_cap #(
     // ------------------------------------------------------------------------
     // Stage 3: turn, seed, offsets and edge products
     // ------------------------------------------------------------------------
+
+    // The window writer bounds the arcs of solid round-joined subpaths from
+    // the segment vectors alone. Near a reversal it counts the place before
+    // the last one below a half turn, and the verdict given here for every
+    // join it counts brings the windows of the places the arc takes beyond
+    // that: the last place when its cosine exceeds the dot product, and all
+    // 56 when the dot product lies below -16384.
+    reg  [5:0]         half_turn;
+    wire signed [15:0] half_cos;
+    wire signed [15:0] half_sin;
+
+    always @(*) begin
+        case (s2_class)
+            4'd0:    half_turn = 6'd3;
+            4'd1:    half_turn = 6'd4;
+            4'd2:    half_turn = 6'd6;
+            4'd3:    half_turn = 6'd8;
+            4'd4:    half_turn = 6'd12;
+            4'd5:    half_turn = 6'd17;
+            4'd6:    half_turn = 6'd25;
+            4'd7:    half_turn = 6'd35;
+            default: half_turn = 6'd50;
+        endcase
+    end
+
+    stk_arc_table u_half_table (
+        .arc_class (s2_class),
+        .step      (half_turn),
+        .cos_value (half_cos),
+        .sin_value (half_sin)
+    );
+
+    function [5:0] arc_windows;
+        input [5:0] points;
+        input       closing;
+        reg   [6:0] more;
+        begin
+            more = {1'b0, points} + 7'd1;
+            if (ROTATORS == 1)
+                arc_windows = closing ? points - 6'd1 : points;
+            else
+                arc_windows = closing ? {1'b0, points[5:1]} : more[6:1];
+        end
+    endfunction
+
+    wire [5:0] half_less  = half_turn - 6'd1;
+    wire [5:0] arc_points = (s2_dots < -19'sd16384)                 ? 6'd56 :
+                            ($signed({{3{half_cos[15]}}, half_cos}) > s2_dots) ? half_turn : half_less;
+    wire [5:0] arc_rest_next = arc_windows(arc_points, ~s2_segment) - arc_windows(half_less, ~s2_segment);
+
+    wire unused_half_sin = &{1'b0, half_sin};
+
+    reg       arc_verdict_q;
+    reg [5:0] arc_rest_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arc_verdict_q <= 1'b0;
+            arc_rest_q    <= 6'd0;
+        end else begin
+            arc_verdict_q <= s3_load & s2_valid & s2_counted;
+            arc_rest_q    <= (s3_load & s2_valid & s2_counted) ? arc_rest_next : 6'd0;
+        end
+    end
+
+    assign arc_verdict = arc_verdict_q;
+    assign arc_rest    = arc_rest_q;
 
     wire straight = s2_cross_zero & (s2_dots > 19'sd0);
     wire miter_ok = $signed({s2_a, 1'b0}) >= $signed({3'b000, s2_thr});

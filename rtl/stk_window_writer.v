@@ -24,6 +24,8 @@ module stk_window_writer #(
     input  wire          walk_done,
     input  wire          piece_taken,
     input  wire          piece_wide,
+    input  wire          arc_verdict,
+    input  wire [5:0]    arc_rest,
     output wire          wd_valid,
     input  wire          wd_ready,
     output wire [1:0]    wd_kind,
@@ -617,10 +619,12 @@ module stk_window_writer #(
     // subpath of one segment waits a cycle for its read-back, hidden behind
     // the two windows of that segment.
     reg  [11:0] seq_left;
+    wire        arc_busy;
+    wire [7:0]  arc_windows;
 
     wire       charge_dash = charge_segment & ~subpath_solid;
     wire       charge_pad  = charge_end & out_path_end & ~out_empty;
-    wire       charge_late = seq_left > 12'd16;
+    wire       charge_late = (seq_left > 12'd16) | arc_busy;
     wire       charge_held = (end_windows == 7'd1) & charge_late;
     wire [7:0] charge_cycles = charge_end ? {1'b0, end_windows} + {7'd0, charge_pad | charge_held} : 8'd2;
 
@@ -630,31 +634,34 @@ module stk_window_writer #(
     wire [4:0] charge_arrival = subpath_solid ? 5'd16 : 5'd18;
 
     // The arcs of a solid round-joined subpath are bounded from its segment
-    // vectors and added nine cycles after their charge, and covered beats
-    // wait for them. Round joins of dashed subpaths fall where the dash is
-    // on, which is not known here. The end of such a subpath holds later
-    // joins until the sequencer has finished it, and the records ahead of
-    // it are finished by then. Records charged meanwhile add up without
-    // counting down, because they may wait behind it.
+    // vectors and added nine cycles after their charge, or with the
+    // generator's verdict near a reversal. Covered beats wait for them. The
+    // count runs low meanwhile, so records charged then are taken as held,
+    // dashed segments as slow, and no gap margin is kept.
     wire       round_solid = subpath_round_join & subpath_solid;
-    wire       arc_busy;
-    wire [6:0] arc_windows;
 
     stk_arc_bound #(
         .ROTATORS (ROTATORS)
     ) u_arc_bound (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .segment_valid (charge_segment & round_solid),
-        .segment_first (out_first),
-        .closing_valid (charge_end & round_solid & out_closed & ~out_empty),
-        .dx            (wd_dx),
-        .dy            (wd_dy),
-        .arc_class     (subpath_class),
-        .busy          (arc_busy),
-        .windows       (arc_windows)
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .segment_valid   (charge_segment & round_solid),
+        .segment_first   (out_first),
+        .closing_valid   (charge_end & round_solid & out_closed & ~out_empty),
+        .dx              (wd_dx),
+        .dy              (wd_dy),
+        .arc_class       (subpath_class),
+        .verdict         (arc_verdict),
+        .verdict_windows (arc_rest),
+        .busy            (arc_busy),
+        .windows         (arc_windows)
     );
 
+    // Round joins of dashed subpaths fall where the dash is on, which is not
+    // known here. The end of such a subpath holds later joins until the
+    // sequencer has finished it, and the records ahead of it are finished by
+    // then. Records charged meanwhile add up without counting down, because
+    // they may wait behind it.
     reg        unsettled;
     reg  [5:0] ends_charged;
     reg  [5:0] ends_done;
@@ -858,7 +865,7 @@ module stk_window_writer #(
     wire [1:0] charge_room = (seq_left >= {7'd0, charge_arrival} + 12'd2) ? 2'd2 :
                              (seq_left >= {7'd0, charge_arrival} + 12'd1) ? 2'd1 : 2'd0;
     wire       piece_alone  = piece_taken & ~piece_head_first & (seq_left < 12'd5);
-    wire       margin_clear = settle_end | unsettled | piece_alone;
+    wire       margin_clear = settle_end | unsettled | piece_alone | arc_busy;
 
     reg  [31:0] margin_behind;
     reg  [15:0] margin_own;
@@ -966,7 +973,7 @@ module stk_window_writer #(
     reg  dash_slow;
 
     wire dash_drained   = (walk_write == walk_read) & (piece_write == piece_read) & ~check_valid;
-    wire dash_slow_next = (check_valid & ~check_bounded) | (charge_dash & (seq_left > 12'd24)) |
+    wire dash_slow_next = (check_valid & ~check_bounded) | (charge_dash & ((seq_left > 12'd24) | arc_busy)) |
                           (dash_slow & ~dash_drained);
 
     always @(posedge clk or negedge rst_n) begin
@@ -991,12 +998,12 @@ module stk_window_writer #(
     // pipeline, and the count then wraps at 4096.
     wire [4:0]  seq_floor    = charge_settled ? charge_arrival : piece_out ? 5'd5 : 5'd0;
     wire [11:0] seq_base     = (seq_left > {7'd0, seq_floor}) ? seq_left : {7'd0, seq_floor};
-    wire [7:0]  charge_add   = (charge_settled ? charge_cycles : 8'd0) + {1'b0, arc_windows};
+    wire [8:0]  charge_add   = {1'b0, charge_settled ? charge_cycles : 8'd0} + {1'b0, arc_windows};
     wire [2:0]  piece_add    = ~piece_taken     ? 3'd0 :
                                piece_head_first ? {2'b00, piece_wide} : piece_cycles;
     wire [2:0]  late_add     = piece_add + {2'b00, walk_extra & ~head_delay};
     wire        late_drop    = charge_settled & charge_single;
-    wire [11:0] base_charged = seq_base + {4'd0, charge_add};
+    wire [11:0] base_charged = seq_base + {3'd0, charge_add};
 
     // The windows given back leave with the cycle's own count-down
     wire [2:0]  seq_step = {1'b0, gap_return} + {2'b00, ~unsettled};
@@ -1042,7 +1049,7 @@ module stk_window_writer #(
     // count lies on in_ready. Below the count-down an unsettled count keeps
     // its value, and that case is tested apart.
     wire       base_near = (seq_base < 12'd32);
-    wire [9:0] span_zero = {5'd0, seq_base[4:0]} + {2'b00, charge_add};
+    wire [9:0] span_zero = {5'd0, seq_base[4:0]} + {1'b0, charge_add};
     wire [9:0] span_room = span_zero + {3'd0, rest_open} - 10'd17;
     wire [9:0] late_zero = {9'd0, late_drop} - {7'd0, late_add};
     wire [9:0] late_step = late_zero + {7'd0, seq_step};

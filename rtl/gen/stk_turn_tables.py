@@ -24,12 +24,14 @@ SHIFT = 20
 # difference of two is within 6.1.
 TURN_ERROR = 7
 
-# The generator's normals can lie 5e-4 rad off the segment direction in all,
-# their lengths give n.m / 2^28 between 0.9995 and 1.0006 of the cosine, and
-# the floor of the dot product and the rounded table cosine lose 1.5 more.
-NORMAL_ERROR = 5e-4
+# Each of the generator's normals lies within 1.8e-4 rad of its segment's
+# direction and has a length between 16380.3 and 16387.5, so n.m / 2^28 is
+# between 0.9995 and 1.00045 of the cosine of a turn that is within 4e-4 rad
+# of the true one. The floor of the dot product and the rounded table cosine
+# lose 1.5 more.
+NORMAL_ERROR = 4e-4
 SCALE_LOW = 0.9995
-SCALE_HIGH = 1.0006
+SCALE_HIGH = 1.00045
 COSINE_LOSS = 1.5 / 16384
 
 
@@ -68,6 +70,23 @@ def margins():
     return table, reversal
 
 
+def near_reversal():
+    """Turn, in units, from which the generator takes at least the last
+    place below a half turn less one in every class. Joins from there are
+    counted with that place and resolved by the generator's verdict."""
+    start = 0
+    for arc_class in range(stk_model.ARC_CLASSES):
+        cosine = stk_model.ARC_COS[arc_class][arc_limit(arc_class) - 1]
+        turn = HALF
+        while turn > 0:
+            angle = (turn - 1 - TURN_ERROR) * UNIT - NORMAL_ERROR
+            if not cosine > SCALE_LOW * 16384 * math.cos(angle):
+                break
+            turn -= 1
+        start = max(start, turn)
+    return start
+
+
 def inverse(arc_class):
     step = stk_model.arc_theta(arc_class) / UNIT
     return int(math.ceil((1 << SHIFT) / step))
@@ -80,6 +99,9 @@ def arc_limit(arc_class):
 
 def main():
     margin, reversal = margins()
+    near = near_reversal()
+    if near > reversal:
+        raise ValueError("the near-reversal turn %d lies above the reversal %d" % (near, reversal))
     lines = [
         "// " + "=" * 76,
         "// stk_turn_table.v   turn angle and arc bound constants",
@@ -93,13 +115,14 @@ def main():
         "    output reg  [12:0] atan_base,",
         "    output reg  [6:0]  atan_slope,",
         "    output reg  [7:0]  margin,",
-        "    output wire        reversal,",
+        "    output wire        near,",
         "    output reg  [11:0] inverse,",
         "    output reg  [5:0]  limit",
         ");",
         "",
-        "    // Near a reversal the generator can take all 56 places",
-        "    assign reversal = turn >= 15'd%d;" % reversal,
+        "    // Joins from here are resolved by the generator, which can take all",
+        "    // 56 places beyond %d" % reversal,
+        "    assign near = turn >= 15'd%d;" % near,
         "",
         "    wire [6:0] zone = turn[14] ? 7'd127 : turn[13:7];",
         "",
