@@ -138,6 +138,7 @@ module stk #(
     wire         end_done;
     wire         piece_taken;
     wire         piece_wide;
+    wire         solid_load;
     wire         arc_verdict;
     wire [5:0]   arc_rest;
 
@@ -241,6 +242,7 @@ module stk #(
         .walk_done   (walk_done),
         .piece_taken (piece_taken),
         .piece_wide  (piece_wide),
+        .solid_load  (solid_load),
         .arc_verdict (arc_verdict),
         .arc_rest    (arc_rest),
         .wd_valid    (wd_valid),
@@ -413,6 +415,7 @@ module stk #(
         .end_done       (end_done),
         .piece_taken    (piece_taken),
         .piece_wide     (piece_wide),
+        .solid_load   (solid_load),
         .arc_verdict    (arc_verdict),
         .arc_rest       (arc_rest),
         .gv_valid       (gv_valid),

@@ -112,16 +112,16 @@ module stk_arc_bound #(
     function [16:0] divide4;
         input [12:0] rest;
         input [12:0] divisor;
-        reg   [13:0] trial;
+        reg   [14:0] trial;
         reg   [12:0] left;
         reg   [3:0]  bits;
         integer      step;
         begin
             left = rest;
             for (step = 3; step >= 0; step = step - 1) begin
-                trial = {left, 1'b0};
-                bits[step] = trial >= {1'b0, divisor};
-                left = bits[step] ? trial[12:0] - divisor : trial[12:0];
+                trial = {1'b0, left, 1'b0} - {2'b00, divisor};
+                bits[step] = ~trial[14];
+                left = trial[14] ? {left[11:0], 1'b0} : trial[12:0];
             end
             divide4 = {left, bits};
         end
@@ -214,21 +214,20 @@ module stk_arc_bound #(
         endcase
     end
 
+    // The closing join turns from the last segment to the first
+    reg [14:0] last_angle;
+    reg [14:0] first_angle;
     reg [3:0]  class_6;
     reg [14:0] angle_6;
 
     always @(posedge clk) begin
         class_6 <= class_5;
-        angle_6 <= segment_angle;
+        angle_6 <= closing[5] ? first_angle : segment_angle;
     end
 
     // ------------------------------------------------------------------------
     // Stage 7: turn and margin
     // ------------------------------------------------------------------------
-
-    // The closing join turns from the last segment to the first
-    reg [14:0] last_angle;
-    reg [14:0] first_angle;
 
     always @(posedge clk) begin
         if (valid[6] & ~closing[6]) begin
@@ -238,10 +237,9 @@ module stk_arc_bound #(
         end
     end
 
-    wire [14:0] next_angle  = closing[6] ? first_angle : angle_6;
-    wire [14:0] difference  = next_angle - last_angle;
-    wire [14:0] back        = 15'd0 - difference;
-    assign      turn_6      = difference[14] ? back : difference;
+    wire [14:0] ahead = angle_6 - last_angle;
+    wire [14:0] back  = last_angle - angle_6;
+    assign      turn_6 = ahead[14] ? back : ahead;
 
     reg [15:0] reach_7;
     reg        near_7;

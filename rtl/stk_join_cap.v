@@ -43,6 +43,7 @@ module stk_join_cap #(
     output wire          end_done,
     output wire          piece_taken,
     output wire          piece_wide,
+    output wire          solid_load,
     output wire          arc_verdict,
     output wire [5:0]    arc_rest,
     output wire          gv_valid,
@@ -335,6 +336,7 @@ module stk_join_cap #(
     reg               s1_path_end;
     reg               s1_empty;
     reg               s1_on;
+    reg               s1_solid;
     reg               s1_first;
     reg               s1_counted;
     reg [11:0]        s1_width;
@@ -383,6 +385,7 @@ module stk_join_cap #(
             s1_path_end    <= kg_path_end & ~is_segment;
             s1_empty       <= kg_empty;
             s1_on          <= rb_on;
+            s1_solid       <= solid;
             s1_first       <= kg_first;
             s1_counted     <= take & solid & (join_style == 2'd2) &
                               (is_segment ? ~kg_first : (kg_closed & ~kg_empty));
@@ -551,6 +554,7 @@ module stk_join_cap #(
     reg               s2_path_end;
     reg               s2_empty;
     reg               s2_on;
+    reg               s2_solid;
     reg               s2_counted;
     reg [11:0]        s2_width;
     reg [15:0]        s2_sine;
@@ -601,6 +605,7 @@ module stk_join_cap #(
             s2_path_end       <= s1_path_end;
             s2_empty          <= s1_empty;
             s2_on             <= s1_on;
+            s2_solid          <= s1_solid;
             s2_counted        <= s1_valid & s1_counted;
             s2_width          <= s1_width;
             s2_sine           <= sine;
@@ -862,6 +867,7 @@ module stk_join_cap #(
     reg               s3_path_end;
     reg               s3_empty;
     reg               s3_on;
+    reg               s3_solid;
     reg [13:0]        s3_reach;
     reg [26:0]        s3_span;
     reg [15:0]        s3_ax;
@@ -906,6 +912,7 @@ module stk_join_cap #(
             s3_path_end    <= s2_path_end;
             s3_empty       <= s2_empty;
             s3_on          <= s2_on;
+            s3_solid       <= s2_solid;
             s3_reach       <= reach_full[27:14];
             s3_span        <= s2_span;
             s3_ax          <= s2_ax;
@@ -958,6 +965,7 @@ module stk_join_cap #(
     reg               s4_path_end;
     reg               s4_empty;
     reg               s4_on;
+    reg               s4_solid;
     reg [27:0]        s4_reach_squared;
     reg [26:0]        s4_span;
     reg [15:0]        s4_ax;
@@ -999,6 +1007,7 @@ module stk_join_cap #(
             s4_path_end    <= s3_path_end;
             s4_empty       <= s3_empty;
             s4_on          <= s3_on;
+            s4_solid       <= s3_solid;
             s4_reach_squared <= reach_squared[27:0];
             s4_span        <= s3_span;
             s4_ax          <= s3_ax;
@@ -1058,6 +1067,7 @@ module stk_join_cap #(
     reg               s5_path_end;
     reg               s5_empty;
     reg               s5_on;
+    reg               s5_solid;
     reg               s5_fan;
     reg [15:0]        s5_ax;
     reg [15:0]        s5_ay;
@@ -1096,6 +1106,7 @@ module stk_join_cap #(
             s5_path_end    <= s4_path_end;
             s5_empty       <= s4_empty;
             s5_on          <= s4_on;
+            s5_solid       <= s4_solid;
             s5_fan         <= fan_join;
             s5_ax          <= s4_ax;
             s5_ay          <= s4_ay;
@@ -1164,7 +1175,7 @@ module stk_join_cap #(
     // stage 5 stalls only while this register is full. It holds the fields
     // that the vertex program is formed from, and the program is formed
     // behind the hold mux.
-    localparam integer RECORD_BITS = 253;
+    localparam integer RECORD_BITS = 254;
 
     // The Newton step's operands are multiplied ahead of the hold mux to
     // keep the multiplier out of the sequencer load path.
@@ -1172,7 +1183,7 @@ module stk_join_cap #(
 
     wire [RECORD_BITS-1:0] s5_record = {
         s5_path_end, s5_segment, s5_piece_start, s5_piece_end, s5_piece_open,
-        s5_closed, s5_empty, s5_on, s5_fan, s5_cap, s5_join_kind,
+        s5_closed, s5_empty, s5_on, s5_solid, s5_fan, s5_cap, s5_join_kind,
         s5_ax, s5_ay, s5_bx, s5_by, s5_class, s5_left, s5_dots,
         s5_edges, s5_q0, s5_qd, s5_oa_x, s5_oa_y, s5_ob_x, s5_ob_y, s5_va_x, s5_va_y
     };
@@ -1204,6 +1215,7 @@ module stk_join_cap #(
     wire               record_closed;
     wire               record_empty;
     wire               record_on;
+    wire               record_solid;
     wire               record_fan;
     wire [1:0]         record_cap;
     wire [1:0]         record_join_kind;
@@ -1225,7 +1237,7 @@ module stk_join_cap #(
     wire signed [16:0] record_va_y;
 
     assign {record_path_end, record_segment, record_piece_start, record_piece_end, record_piece_open,
-            record_closed, record_empty, record_on, record_fan, record_cap, record_join_kind,
+            record_closed, record_empty, record_on, record_solid, record_fan, record_cap, record_join_kind,
             record_ax, record_ay, record_bx, record_by, record_class, record_left, record_dots,
             record_edges, record_q0, record_qd, record_oa_x, record_oa_y, record_ob_x, record_ob_y,
             record_va_x, record_va_y} = record;
@@ -1890,6 +1902,19 @@ module stk_join_cap #(
     end
 
     assign end_done = end_done_q;
+
+    // Records of solid subpaths loaded, for the window writer's count of the
+    // records that wait ahead of the sequencer
+    reg solid_load_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            solid_load_q <= 1'b0;
+        else
+            solid_load_q <= seq_load & record_valid & record_solid;
+    end
+
+    assign solid_load = solid_load_q;
 
     wire [2:0] window_count = {2'b00, slot_valid[0]} + {2'b00, slot_valid[1]} +
                               {2'b00, slot_valid[2]} + {2'b00, slot_valid[3]};

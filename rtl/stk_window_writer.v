@@ -24,6 +24,7 @@ module stk_window_writer #(
     input  wire          walk_done,
     input  wire          piece_taken,
     input  wire          piece_wide,
+    input  wire          solid_load,
     input  wire          arc_verdict,
     input  wire [5:0]    arc_rest,
     output wire          wd_valid,
@@ -673,6 +674,39 @@ module stk_window_writer #(
     wire unsettled_done = end_done & (ends_done == unsettled_end);
     wire unsettled_next = settle_end | (unsettled & ~unsettled_done);
 
+    // The direction unit stops as a whole while the generator's front stages
+    // and input are full, and a covered segment inside it then falls behind
+    // its 17 cycles even when the sequencer is free by then. Records of solid
+    // subpaths charged while the sequencer is busy wait in those stages, so
+    // covered beats wait while more than five of them are ahead.
+    reg  [5:0] solid_charged;
+    reg  [5:0] solid_loaded;
+    reg  [5:0] queued_last;
+    reg        queued_open;
+
+    wire       charge_solid  = charge & subpath_solid;
+    wire       charge_queued = charge_solid & ((seq_left > 12'd16) | arc_busy);
+    wire [5:0] solid_number  = solid_charged + 6'd1;
+    wire [5:0] loaded_next   = solid_loaded + {5'd0, solid_load};
+    wire [5:0] queued_ahead  = queued_last - solid_loaded;
+    wire       queued_done   = solid_load & (loaded_next == queued_last);
+    wire       crowded       = charge_queued | (queued_open & (queued_ahead > 6'd5));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            solid_charged <= 6'd0;
+            solid_loaded  <= 6'd0;
+            queued_last   <= 6'd0;
+            queued_open   <= 1'b0;
+        end else begin
+            solid_charged <= solid_charged + {5'd0, charge_solid};
+            solid_loaded  <= loaded_next;
+            if (charge_queued)
+                queued_last <= solid_number;
+            queued_open <= charge_queued | (queued_open & ~queued_done);
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Dashed segments
     // ------------------------------------------------------------------------
@@ -1075,7 +1109,7 @@ module stk_window_writer #(
     wire covered_start = dash_solid & (join_style != 2'd2);
     wire covered       = start_go ? covered_start : subpath_solid & ~subpath_round_join;
     wire dash_clear    = ~charge_dash & ~check_valid & walk_clear & (~dash_slow_next | dash_drained);
-    wire flow_clear    = ~covered | (ring_room & ~unsettled_next & ~arc_busy & dash_clear & seq_fits);
+    wire flow_clear    = ~covered | (ring_room & ~unsettled_next & ~arc_busy & ~crowded & dash_clear & seq_fits);
 
     // ------------------------------------------------------------------------
     // Sequencer
