@@ -622,10 +622,11 @@ module stk_window_writer #(
     reg  [11:0] seq_left;
     wire        arc_busy;
     wire [7:0]  arc_windows;
+    wire        arc_wait;
 
     wire       charge_dash = charge_segment & ~subpath_solid;
     wire       charge_pad  = charge_end & out_path_end & ~out_empty;
-    wire       charge_late = (seq_left > 12'd16) | arc_busy;
+    wire       charge_late = (seq_left > 12'd16) | arc_wait;
     wire       charge_held = (end_windows == 7'd1) & charge_late;
     wire [7:0] charge_cycles = charge_end ? {1'b0, end_windows} + {7'd0, charge_pad | charge_held} : 8'd2;
 
@@ -671,6 +672,20 @@ module stk_window_writer #(
     wire round_dashed   = subpath_round_join & ~subpath_solid;
     wire settle_end     = charge_end & round_dashed;
     wire charge_settled = charge & ~round_dashed;
+
+    // Arc windows go into the count in a cycle without a charge, so that
+    // no adder is added to its path, and covered beats wait until they have
+    reg  [8:0] arc_pending;
+
+    wire [8:0] arc_sum = arc_pending + {1'b0, arc_windows};
+    assign     arc_wait = arc_busy | (charge_settled & ((arc_pending != 9'd0) | (arc_windows != 8'd0)));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            arc_pending <= 9'd0;
+        else
+            arc_pending <= charge_settled ? arc_sum : 9'd0;
+    end
     wire unsettled_done = end_done & (ends_done == unsettled_end);
     wire unsettled_next = settle_end | (unsettled & ~unsettled_done);
 
@@ -685,7 +700,7 @@ module stk_window_writer #(
     reg        queued_open;
 
     wire       charge_solid  = charge & subpath_solid;
-    wire       charge_queued = charge_solid & ((seq_left > 12'd16) | arc_busy);
+    wire       charge_queued = charge_solid & ((seq_left > 12'd16) | arc_wait);
     wire [5:0] solid_number  = solid_charged + 6'd1;
     wire [5:0] loaded_next   = solid_loaded + {5'd0, solid_load};
     wire [5:0] queued_ahead  = queued_last - solid_loaded;
@@ -899,7 +914,7 @@ module stk_window_writer #(
     wire [1:0] charge_room = (seq_left >= {7'd0, charge_arrival} + 12'd2) ? 2'd2 :
                              (seq_left >= {7'd0, charge_arrival} + 12'd1) ? 2'd1 : 2'd0;
     wire       piece_alone  = piece_taken & ~piece_head_first & (seq_left < 12'd5);
-    wire       margin_clear = settle_end | unsettled | piece_alone | arc_busy;
+    wire       margin_clear = settle_end | unsettled | piece_alone | arc_wait;
 
     reg  [31:0] margin_behind;
     reg  [15:0] margin_own;
@@ -1007,7 +1022,7 @@ module stk_window_writer #(
     reg  dash_slow;
 
     wire dash_drained   = (walk_write == walk_read) & (piece_write == piece_read) & ~check_valid;
-    wire dash_slow_next = (check_valid & ~check_bounded) | (charge_dash & ((seq_left > 12'd24) | arc_busy)) |
+    wire dash_slow_next = (check_valid & ~check_bounded) | (charge_dash & ((seq_left > 12'd24) | arc_wait)) |
                           (dash_slow & ~dash_drained);
 
     always @(posedge clk or negedge rst_n) begin
@@ -1032,7 +1047,7 @@ module stk_window_writer #(
     // pipeline, and the count then wraps at 4096.
     wire [4:0]  seq_floor    = charge_settled ? charge_arrival : piece_out ? 5'd5 : 5'd0;
     wire [11:0] seq_base     = (seq_left > {7'd0, seq_floor}) ? seq_left : {7'd0, seq_floor};
-    wire [8:0]  charge_add   = {1'b0, charge_settled ? charge_cycles : 8'd0} + {1'b0, arc_windows};
+    wire [8:0]  charge_add   = charge_settled ? {1'b0, charge_cycles} : arc_sum;
     wire [2:0]  piece_add    = ~piece_taken     ? 3'd0 :
                                piece_head_first ? {2'b00, piece_wide} : piece_cycles;
     wire [2:0]  late_add     = piece_add + {2'b00, walk_extra & ~head_delay};
@@ -1109,7 +1124,7 @@ module stk_window_writer #(
     wire covered_start = dash_solid & (join_style != 2'd2);
     wire covered       = start_go ? covered_start : subpath_solid & ~subpath_round_join;
     wire dash_clear    = ~charge_dash & ~check_valid & walk_clear & (~dash_slow_next | dash_drained);
-    wire flow_clear    = ~covered | (ring_room & ~unsettled_next & ~arc_busy & ~crowded & dash_clear & seq_fits);
+    wire flow_clear    = ~covered | (ring_room & ~unsettled_next & ~arc_wait & ~crowded & dash_clear & seq_fits);
 
     // ------------------------------------------------------------------------
     // Sequencer
