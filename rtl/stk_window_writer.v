@@ -691,21 +691,24 @@ module stk_window_writer #(
 
     // The direction unit stops as a whole while the generator's front stages
     // and input are full, and a covered segment inside it then falls behind
-    // its 17 cycles even when the sequencer is free by then. Records of solid
-    // subpaths charged while the sequencer is busy wait in those stages, so
-    // covered beats wait while more than five of them are ahead.
+    // its 17 cycles even when the sequencer is free by then. A round-joined
+    // subpath can leave many records waiting in those stages, because its
+    // beats do not wait for the sequencer. Records of solid subpaths are
+    // numbered, and covered beats wait while more than five of them are ahead
+    // up to the last round-joined one charged while the sequencer was busy.
     reg  [5:0] solid_charged;
     reg  [5:0] solid_loaded;
     reg  [5:0] queued_last;
     reg        queued_open;
 
     wire       charge_solid  = charge & subpath_solid;
-    wire       charge_queued = charge_solid & ((seq_left > 12'd16) | arc_wait);
+    wire       charge_queued = charge_solid & subpath_round_join & ((seq_left > 12'd16) | arc_wait);
     wire [5:0] solid_number  = solid_charged + 6'd1;
     wire [5:0] loaded_next   = solid_loaded + {5'd0, solid_load};
-    wire [5:0] queued_ahead  = queued_last - solid_loaded;
+    wire [5:0] queued_end    = charge_queued ? solid_number : queued_last;
+    wire [5:0] queued_ahead  = queued_end - solid_loaded;
     wire       queued_done   = solid_load & (loaded_next == queued_last);
-    wire       crowded       = charge_queued | (queued_open & (queued_ahead > 6'd5));
+    wire       crowded       = (charge_queued | queued_open) & (queued_ahead > 6'd5);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
