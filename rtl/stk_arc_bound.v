@@ -182,6 +182,7 @@ module stk_arc_bound #(
     wire        near;
     wire [11:0] inverse;
     wire [5:0]  limit;
+    wire [15:0] first_step;
     reg  [3:0]  class_7;
 
     stk_turn_table u_turn_table (
@@ -193,7 +194,8 @@ module stk_arc_bound #(
         .margin     (margin),
         .near       (near),
         .inverse    (inverse),
-        .limit      (limit)
+        .limit      (limit),
+        .first_step (first_step)
     );
 
     wire [12:0] slope_part = {6'd0, atan_slope} * {7'd0, tangent_5[5:0]} + 13'd32;
@@ -258,16 +260,22 @@ module stk_arc_bound #(
 
     wire [27:0] scaled = reach_7 * {16'd0, inverse};
 
+    // A join whose reach falls short of one step adds nothing, and covered
+    // beats need not wait for it from here on
+    wire quiet_7 = ~join_7 | (~near_7 & (reach_7 < first_step));
+
     reg [7:0] steps_8;
     reg [5:0] limit_8;
     reg       near_8;
     reg       join_8;
+    reg       quiet_8;
 
     always @(posedge clk) begin
         steps_8    <= scaled[27:20];
         limit_8    <= limit;
         near_8     <= near_7;
         join_8     <= join_7;
+        quiet_8    <= quiet_7;
     end
 
     // ------------------------------------------------------------------------
@@ -335,6 +343,9 @@ module stk_arc_bound #(
     end
 
     assign windows = windows_9;
-    assign busy    = segment_valid | closing_valid | (|valid[STAGES-1:1]) | near_waiting;
+    wire [6:1] joining = valid[6:1] & (closing[6:1] | ~first[6:1]);
+
+    assign busy = (segment_valid & ~segment_first) | closing_valid | (|joining) |
+                  (valid[7] & ~quiet_7) | (valid[8] & ~quiet_8) | near_waiting;
 
 endmodule

@@ -650,30 +650,23 @@ module stk_join_cap #(
     // join it counts brings the windows of the places the arc takes beyond
     // that: the last place when its cosine exceeds the dot product, and all
     // 56 when the dot product lies below -16384.
+    // last place below a half turn and its table cosine
     reg  [5:0]         half_turn;
-    wire signed [15:0] half_cos;
-    wire signed [15:0] half_sin;
+    reg  signed [15:0] half_cos;
 
     always @(*) begin
         case (s2_class)
-            4'd0:    half_turn = 6'd3;
-            4'd1:    half_turn = 6'd4;
-            4'd2:    half_turn = 6'd6;
-            4'd3:    half_turn = 6'd8;
-            4'd4:    half_turn = 6'd12;
-            4'd5:    half_turn = 6'd17;
-            4'd6:    half_turn = 6'd25;
-            4'd7:    half_turn = 6'd35;
-            default: half_turn = 6'd50;
+            4'd0:    {half_turn, half_cos} = {6'd3,  -16'sd16286};
+            4'd1:    {half_turn, half_cos} = {6'd4,  -16'sd15661};
+            4'd2:    {half_turn, half_cos} = {6'd6,  -16'sd16238};
+            4'd3:    {half_turn, half_cos} = {6'd8,  -16'sd15606};
+            4'd4:    {half_turn, half_cos} = {6'd12, -16'sd16225};
+            4'd5:    {half_turn, half_cos} = {6'd17, -16'sd16234};
+            4'd6:    {half_turn, half_cos} = {6'd25, -16'sd16382};
+            4'd7:    {half_turn, half_cos} = {6'd35, -16'sd16365};
+            default: {half_turn, half_cos} = {6'd50, -16'sd16382};
         endcase
     end
-
-    stk_arc_table u_half_table (
-        .arc_class (s2_class),
-        .step      (half_turn),
-        .cos_value (half_cos),
-        .sin_value (half_sin)
-    );
 
     function [5:0] arc_windows;
         input [5:0] points;
@@ -692,8 +685,6 @@ module stk_join_cap #(
     wire [5:0] arc_points = (s2_dots < -19'sd16384)                 ? 6'd56 :
                             ($signed({{3{half_cos[15]}}, half_cos}) > s2_dots) ? half_turn : half_less;
     wire [5:0] arc_rest_next = arc_windows(arc_points, ~s2_segment) - arc_windows(half_less, ~s2_segment);
-
-    wire unused_half_sin = &{1'b0, half_sin};
 
     reg       arc_verdict_q;
     reg [5:0] arc_rest_q;

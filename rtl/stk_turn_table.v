@@ -12,7 +12,8 @@ module stk_turn_table (
     output reg  [7:0]  margin,
     output wire        near,
     output reg  [11:0] inverse,
-    output reg  [5:0]  limit
+    output reg  [5:0]  limit,
+    output reg  [15:0] first_step
 );
 
     // Joins from here are resolved by the generator, which can take all
@@ -237,6 +238,22 @@ module stk_turn_table (
             4'd7:    {inverse, limit} = {12'd2275, 6'd35};
             4'd8:    {inverse, limit} = {12'd3217, 6'd50};
             default: {inverse, limit} = {12'd3217, 6'd50};
+        endcase
+    end
+
+    // least reach of one step
+    always @(*) begin
+        case (arc_class)
+            4'd0:    first_step = 16'd5270;
+            4'd1:    first_step = 16'd3706;
+            4'd2:    first_step = 16'd2609;
+            4'd3:    first_step = 16'd1847;
+            4'd4:    first_step = 16'd1305;
+            4'd5:    first_step = 16'd922;
+            4'd6:    first_step = 16'd652;
+            4'd7:    first_step = 16'd461;
+            4'd8:    first_step = 16'd326;
+            default: first_step = 16'd326;
         endcase
     end
 

@@ -92,6 +92,10 @@ def inverse(arc_class):
     return int(math.ceil((1 << SHIFT) / step))
 
 
+def first_step(arc_class):
+    return -(-(1 << SHIFT) // inverse(arc_class))
+
+
 def arc_limit(arc_class):
     return sum(1 for k in range(1, stk_model.ARC_STEPS + 1)
                if k * stk_model.arc_theta(arc_class) < math.pi)
@@ -117,7 +121,8 @@ def main():
         "    output reg  [7:0]  margin,",
         "    output wire        near,",
         "    output reg  [11:0] inverse,",
-        "    output reg  [5:0]  limit",
+        "    output reg  [5:0]  limit,",
+        "    output reg  [15:0] first_step",
         ");",
         "",
         "    // Joins from here are resolved by the generator, which can take all",
@@ -156,6 +161,17 @@ def main():
                      % ("4'd%d:" % arc_class, inverse(arc_class), arc_limit(arc_class)))
     lines += [
         "            default: {inverse, limit} = {12'd%d, 6'd%d};" % (inverse(8), arc_limit(8)),
+        "        endcase",
+        "    end",
+        "",
+        "    // least reach of one step",
+        "    always @(*) begin",
+        "        case (arc_class)",
+    ]
+    for arc_class in range(stk_model.ARC_CLASSES):
+        lines.append("            %-8s first_step = 16'd%d;" % ("4'd%d:" % arc_class, first_step(arc_class)))
+    lines += [
+        "            default: first_step = 16'd%d;" % first_step(8),
         "        endcase",
         "    end",
         "",
