@@ -261,7 +261,7 @@ module stk_arc_bound #(
     wire [27:0] scaled = reach_7 * {16'd0, inverse};
 
     // A join whose reach falls short of one step adds nothing, and covered
-    // beats need not wait for it from here on
+    // beats need not wait for it after this stage
     wire quiet_7 = ~join_7 | (~near_7 & (reach_7 < first_step));
 
     reg [7:0] steps_8;
@@ -345,7 +345,7 @@ module stk_arc_bound #(
     assign windows = windows_9;
     wire [6:1] joining = valid[6:1] & (closing[6:1] | ~first[6:1]);
 
-    assign busy = (segment_valid & ~segment_first) | closing_valid | (|joining) |
-                  (valid[7] & ~quiet_7) | (valid[8] & ~quiet_8) | near_waiting;
+    assign busy = (segment_valid & ~segment_first) | closing_valid | (|joining) | valid[7] |
+                  (valid[8] & ~quiet_8) | near_waiting;
 
 endmodule

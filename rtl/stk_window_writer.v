@@ -466,6 +466,8 @@ module stk_window_writer #(
     // when its segment would find the sequencer free.
     reg        subpath_solid;
     reg        subpath_round_join;
+    reg        subpath_round_solid;
+    reg        subpath_round_dashed;
     reg        subpath_bevel;
     reg        subpath_square;
     reg        subpath_round_cap;
@@ -479,6 +481,8 @@ module stk_window_writer #(
         if (!rst_n) begin
             subpath_solid        <= 1'b1;
             subpath_round_join   <= 1'b0;
+            subpath_round_solid  <= 1'b0;
+            subpath_round_dashed <= 1'b0;
             subpath_bevel        <= 1'b0;
             subpath_square       <= 1'b0;
             subpath_round_cap    <= 1'b0;
@@ -487,6 +491,8 @@ module stk_window_writer #(
         end else if (start_go) begin
             subpath_solid        <= dash_solid;
             subpath_round_join   <= join_style == 2'd2;
+            subpath_round_solid  <= (join_style == 2'd2) & dash_solid;
+            subpath_round_dashed <= (join_style == 2'd2) & ~dash_solid;
             subpath_bevel        <= join_style[0];
             subpath_square       <= cap_style == 2'd1;
             subpath_round_cap    <= cap_style == 2'd2;
@@ -623,10 +629,11 @@ module stk_window_writer #(
     wire        arc_busy;
     wire [7:0]  arc_windows;
     wire        arc_wait;
+    reg         arc_waited;
 
     wire       charge_dash = charge_segment & ~subpath_solid;
     wire       charge_pad  = charge_end & out_path_end & ~out_empty;
-    wire       charge_late = (seq_left > 12'd16) | arc_wait;
+    wire       charge_late = (seq_left > 12'd16) | arc_waited;
     wire       charge_held = (end_windows == 7'd1) & charge_late;
     wire [7:0] charge_cycles = charge_end ? {1'b0, end_windows} + {7'd0, charge_pad | charge_held} : 8'd2;
 
@@ -640,7 +647,7 @@ module stk_window_writer #(
     // generator's verdict near a reversal. Covered beats wait for them. The
     // count runs low meanwhile, so records charged then are taken as held,
     // dashed segments as slow, and no gap margin is kept.
-    wire       round_solid = subpath_round_join & subpath_solid;
+    wire       round_solid = subpath_round_solid;
 
     stk_arc_bound #(
         .ROTATORS (ROTATORS)
@@ -669,7 +676,7 @@ module stk_window_writer #(
     reg  [5:0] ends_done;
     reg  [5:0] unsettled_end;
 
-    wire round_dashed   = subpath_round_join & ~subpath_solid;
+    wire round_dashed   = subpath_round_dashed;
     wire settle_end     = charge_end & round_dashed;
     wire charge_settled = charge & ~round_dashed;
 
@@ -680,11 +687,16 @@ module stk_window_writer #(
     wire [8:0] arc_sum = arc_pending + {1'b0, arc_windows};
     assign     arc_wait = arc_busy | (charge_settled & ((arc_pending != 9'd0) | (arc_windows != 8'd0)));
 
+    // The count is low from the cycle after a request until its windows are
+    // in. Records charged in the request's own cycle are ahead of its arc.
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             arc_pending <= 9'd0;
-        else
+            arc_waited  <= 1'b0;
+        end else begin
             arc_pending <= charge_settled ? arc_sum : 9'd0;
+            arc_waited  <= arc_wait;
+        end
     end
     wire unsettled_done = end_done & (ends_done == unsettled_end);
     wire unsettled_next = settle_end | (unsettled & ~unsettled_done);
@@ -702,13 +714,12 @@ module stk_window_writer #(
     reg        queued_open;
 
     wire       charge_solid  = charge & subpath_solid;
-    wire       charge_queued = charge_solid & subpath_round_join & ((seq_left > 12'd16) | arc_wait);
+    wire       charge_queued = charge_solid & subpath_round_join & ((seq_left > 12'd16) | arc_waited);
     wire [5:0] solid_number  = solid_charged + 6'd1;
     wire [5:0] loaded_next   = solid_loaded + {5'd0, solid_load};
-    wire [5:0] queued_end    = charge_queued ? solid_number : queued_last;
-    wire [5:0] queued_ahead  = queued_end - solid_loaded;
+    wire [5:0] queued_ahead  = queued_last - solid_loaded;
     wire       queued_done   = solid_load & (loaded_next == queued_last);
-    wire       crowded       = (charge_queued | queued_open) & (queued_ahead > 6'd5);
+    wire       crowded       = (queued_open & (queued_ahead > 6'd5)) | (charge & round_solid);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -917,7 +928,7 @@ module stk_window_writer #(
     wire [1:0] charge_room = (seq_left >= {7'd0, charge_arrival} + 12'd2) ? 2'd2 :
                              (seq_left >= {7'd0, charge_arrival} + 12'd1) ? 2'd1 : 2'd0;
     wire       piece_alone  = piece_taken & ~piece_head_first & (seq_left < 12'd5);
-    wire       margin_clear = settle_end | unsettled | piece_alone | arc_wait;
+    wire       margin_clear = settle_end | unsettled | piece_alone | arc_waited;
 
     reg  [31:0] margin_behind;
     reg  [15:0] margin_own;
@@ -1025,7 +1036,7 @@ module stk_window_writer #(
     reg  dash_slow;
 
     wire dash_drained   = (walk_write == walk_read) & (piece_write == piece_read) & ~check_valid;
-    wire dash_slow_next = (check_valid & ~check_bounded) | (charge_dash & ((seq_left > 12'd24) | arc_wait)) |
+    wire dash_slow_next = (check_valid & ~check_bounded) | (charge_dash & ((seq_left > 12'd24) | arc_waited)) |
                           (dash_slow & ~dash_drained);
 
     always @(posedge clk or negedge rst_n) begin
