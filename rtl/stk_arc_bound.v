@@ -24,7 +24,8 @@ module stk_arc_bound #(
     // Here the turn is measured from the segment vectors instead, and every
     // error of that measure and of the normals is added to it before it is
     // divided by theta, so the count can come out high near a step of the
-    // arc but never low. A request takes nine cycles. Requests come at most
+    // arc but never low. The windows of a request come out in its ninth
+    // cycle. Requests come at most
     // one a cycle and the stages never stall.
     //
     // Near a reversal the lengths of the normals decide between the last
@@ -332,17 +333,8 @@ module stk_arc_bound #(
             near_joins[join_number] <= near_8;
     end
 
-    reg [7:0] windows_9;
+    assign windows = (valid[8] ? {2'b00, extra} : 8'd0) + (judged_near ? {2'b00, verdict_windows} : 8'd0);
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            windows_9 <= 8'd0;
-        else
-            windows_9 <= (valid[8] ? {2'b00, extra} : 8'd0) +
-                         (judged_near ? {2'b00, verdict_windows} : 8'd0);
-    end
-
-    assign windows = windows_9;
     wire [6:1] joining = valid[6:1] & (closing[6:1] | ~first[6:1]);
 
     assign busy = (segment_valid & ~segment_first) | closing_valid | (|joining) | valid[7] |

@@ -680,12 +680,12 @@ module stk_window_writer #(
     wire settle_end     = charge_end & round_dashed;
     wire charge_settled = charge & ~round_dashed;
 
-    // Arc windows go into the count in a cycle without a charge, so that
-    // no adder is added to its path, and covered beats wait until they have
+    // Arc windows are gathered in arc_pending and go into the count in a
+    // cycle without a charge, so that no adder is added to its path, and
+    // covered beats wait until they have
     reg  [8:0] arc_pending;
 
-    wire [8:0] arc_sum = arc_pending + {1'b0, arc_windows};
-    assign     arc_wait = arc_busy | (charge_settled & ((arc_pending != 9'd0) | (arc_windows != 8'd0)));
+    assign     arc_wait = arc_busy | (charge_settled & (arc_pending != 9'd0));
 
     // The count is low from the cycle after a request until its windows are
     // in. Records charged in the request's own cycle are ahead of its arc.
@@ -694,7 +694,7 @@ module stk_window_writer #(
             arc_pending <= 9'd0;
             arc_waited  <= 1'b0;
         end else begin
-            arc_pending <= charge_settled ? arc_sum : 9'd0;
+            arc_pending <= (charge_settled ? arc_pending : 9'd0) + {1'b0, arc_windows};
             arc_waited  <= arc_wait;
         end
     end
@@ -1061,7 +1061,7 @@ module stk_window_writer #(
     // pipeline, and the count then wraps at 4096.
     wire [4:0]  seq_floor    = charge_settled ? charge_arrival : piece_out ? 5'd5 : 5'd0;
     wire [11:0] seq_base     = (seq_left > {7'd0, seq_floor}) ? seq_left : {7'd0, seq_floor};
-    wire [8:0]  charge_add   = charge_settled ? {1'b0, charge_cycles} : arc_sum;
+    wire [8:0]  charge_add   = charge_settled ? {1'b0, charge_cycles} : arc_pending;
     wire [2:0]  piece_add    = ~piece_taken     ? 3'd0 :
                                piece_head_first ? {2'b00, piece_wide} : piece_cycles;
     wire [2:0]  late_add     = piece_add + {2'b00, walk_extra & ~head_delay};
