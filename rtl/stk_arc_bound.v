@@ -24,9 +24,8 @@ module stk_arc_bound #(
     // Here the turn is measured from the segment vectors instead, and every
     // error of that measure and of the normals is added to it before it is
     // divided by theta, so the count can come out high near a step of the
-    // arc but never low. The windows of a request come out in its ninth
-    // cycle. Requests come at most
-    // one a cycle and the stages never stall.
+    // arc but never low. Requests come at most one a cycle, the stages never
+    // stall, and the windows of a request come out in its ninth cycle.
     //
     // Near a reversal the lengths of the normals decide between the last
     // place below a half turn, the one before it, and all 56 places when the
@@ -36,7 +35,7 @@ module stk_arc_bound #(
     // verdict for every join counted here, in the same order, and covered
     // beats wait until each near join has its verdict.
 
-    localparam STAGES = 9;
+    localparam STAGES = 8;
 
     // ------------------------------------------------------------------------
     // Stage 1: octant
@@ -280,7 +279,7 @@ module stk_arc_bound #(
     end
 
     // ------------------------------------------------------------------------
-    // Stage 9: windows
+    // Windows
     // ------------------------------------------------------------------------
 
     // A join arc of K points adds K windows to its segment with one rotator

@@ -647,16 +647,14 @@ module stk_window_writer #(
     // generator's verdict near a reversal. Covered beats wait for them. The
     // count runs low meanwhile, so records charged then are taken as held,
     // dashed segments as slow, and no gap margin is kept.
-    wire       round_solid = subpath_round_solid;
-
     stk_arc_bound #(
         .ROTATORS (ROTATORS)
     ) u_arc_bound (
         .clk             (clk),
         .rst_n           (rst_n),
-        .segment_valid   (charge_segment & round_solid),
+        .segment_valid   (charge_segment & subpath_round_solid),
         .segment_first   (out_first),
-        .closing_valid   (charge_end & round_solid & out_closed & ~out_empty),
+        .closing_valid   (charge_end & subpath_round_solid & out_closed & ~out_empty),
         .dx              (wd_dx),
         .dy              (wd_dy),
         .arc_class       (subpath_class),
@@ -676,19 +674,20 @@ module stk_window_writer #(
     reg  [5:0] ends_done;
     reg  [5:0] unsettled_end;
 
-    wire round_dashed   = subpath_round_dashed;
-    wire settle_end     = charge_end & round_dashed;
-    wire charge_settled = charge & ~round_dashed;
+    wire settle_end     = charge_end & subpath_round_dashed;
+    wire charge_settled = charge & ~subpath_round_dashed;
+    wire unsettled_done = end_done & (ends_done == unsettled_end);
+    wire unsettled_next = settle_end | (unsettled & ~unsettled_done);
 
-    // Arc windows are gathered in arc_pending and go into the count in a
-    // cycle without a charge, so that no adder is added to its path, and
-    // covered beats wait until they have
+    // Arc windows gather in arc_pending and go into the count in a cycle
+    // without a charge, so that no adder is added to its path. The count is
+    // low from the cycle after a request until its windows are in, and
+    // covered beats wait until then. A record charged in the request's own
+    // cycle is ahead of that arc.
     reg  [8:0] arc_pending;
 
-    assign     arc_wait = arc_busy | (charge_settled & (arc_pending != 9'd0));
+    assign arc_wait = arc_busy | (charge_settled & (arc_pending != 9'd0));
 
-    // The count is low from the cycle after a request until its windows are
-    // in. Records charged in the request's own cycle are ahead of its arc.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             arc_pending <= 9'd0;
@@ -698,8 +697,6 @@ module stk_window_writer #(
             arc_waited  <= arc_wait;
         end
     end
-    wire unsettled_done = end_done & (ends_done == unsettled_end);
-    wire unsettled_next = settle_end | (unsettled & ~unsettled_done);
 
     // The direction unit stops as a whole while the generator's front stages
     // and input are full, and a covered segment inside it then falls behind
@@ -719,7 +716,7 @@ module stk_window_writer #(
     wire [5:0] loaded_next   = solid_loaded + {5'd0, solid_load};
     wire [5:0] queued_ahead  = queued_last - solid_loaded;
     wire       queued_done   = solid_load & (loaded_next == queued_last);
-    wire       crowded       = (queued_open & (queued_ahead > 6'd5)) | (charge & round_solid);
+    wire       crowded       = (queued_open & (queued_ahead > 6'd5)) | (charge & subpath_round_solid);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
