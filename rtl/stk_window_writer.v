@@ -24,6 +24,9 @@ module stk_window_writer #(
     input  wire          walk_done,
     input  wire          piece_taken,
     input  wire          piece_wide,
+    input  wire          solid_load,
+    input  wire          arc_verdict,
+    input  wire [5:0]    arc_rest,
     output wire          wd_valid,
     input  wire          wd_ready,
     output wire [1:0]    wd_kind,
@@ -463,6 +466,8 @@ module stk_window_writer #(
     // when its segment would find the sequencer free.
     reg        subpath_solid;
     reg        subpath_round_join;
+    reg        subpath_round_solid;
+    reg        subpath_round_dashed;
     reg        subpath_bevel;
     reg        subpath_square;
     reg        subpath_round_cap;
@@ -476,6 +481,8 @@ module stk_window_writer #(
         if (!rst_n) begin
             subpath_solid        <= 1'b1;
             subpath_round_join   <= 1'b0;
+            subpath_round_solid  <= 1'b0;
+            subpath_round_dashed <= 1'b0;
             subpath_bevel        <= 1'b0;
             subpath_square       <= 1'b0;
             subpath_round_cap    <= 1'b0;
@@ -484,6 +491,8 @@ module stk_window_writer #(
         end else if (start_go) begin
             subpath_solid        <= dash_solid;
             subpath_round_join   <= join_style == 2'd2;
+            subpath_round_solid  <= (join_style == 2'd2) & dash_solid;
+            subpath_round_dashed <= (join_style == 2'd2) & ~dash_solid;
             subpath_bevel        <= join_style[0];
             subpath_square       <= cap_style == 2'd1;
             subpath_round_cap    <= cap_style == 2'd2;
@@ -622,7 +631,7 @@ module stk_window_writer #(
         if (out_empty)
             end_windows = 7'd1;
         else if (out_closed)
-            end_windows = close_single ? 7'd1 : 7'd2;
+            end_windows = (close_single & ~subpath_round_join) ? 7'd1 : 7'd2;
         else if (subpath_round_cap)
             end_windows = cap_windows;
         else if (subpath_square)
@@ -643,10 +652,14 @@ module stk_window_writer #(
     // second step. The end of a solid subpath of one segment waits a cycle
     // for its read-back, hidden behind the two windows of that segment.
     reg  [11:0] seq_left;
+    wire        arc_busy;
+    wire [7:0]  arc_windows;
+    wire        arc_wait;
+    reg         arc_waited;
 
     wire       charge_dash = charge_segment & ~subpath_solid;
     wire       charge_pad  = charge_end & out_path_end & ~out_empty;
-    wire       charge_late = seq_left > 12'd16;
+    wire       charge_late = (seq_left > 12'd16) | arc_waited;
     wire       charge_held = (end_windows == 7'd1) & charge_late;
     wire [7:0] charge_cycles = charge_end ? {1'b0, end_windows} + {7'd0, charge_pad | charge_held} : 8'd2;
 
@@ -671,20 +684,96 @@ module stk_window_writer #(
 
     wire [5:0] charge_floor = charge_end ? floor_end : floor_segment;
 
-    // The sequencer time of round arcs is not known here. The end of a
-    // round-joined subpath holds later joins until the sequencer has finished
-    // it, and the records ahead of it are finished by then. Records charged
-    // meanwhile add up without counting down, because they may wait behind
-    // it.
+    // The arcs of a solid round-joined subpath are bounded from its segment
+    // vectors and added nine cycles after their charge, or with the
+    // generator's verdict near a reversal. Covered beats wait for them. The
+    // count runs low meanwhile, so records charged then are taken as held,
+    // dashed segments as slow, and no gap margin is kept.
+    stk_arc_bound #(
+        .ROTATORS (ROTATORS)
+    ) u_arc_bound (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .segment_valid   (charge_segment & subpath_round_solid),
+        .segment_first   (out_first),
+        .closing_valid   (charge_end & subpath_round_solid & out_closed & ~out_empty),
+        .dx              (wd_dx),
+        .dy              (wd_dy),
+        .arc_class       (subpath_class),
+        .verdict         (arc_verdict),
+        .verdict_windows (arc_rest),
+        .busy            (arc_busy),
+        .windows         (arc_windows)
+    );
+
+    // Round joins of dashed subpaths fall where the dash is on, which is not
+    // known here. The end of such a subpath holds later joins until the
+    // sequencer has finished it, and the records ahead of it are finished by
+    // then. Records charged meanwhile add up without counting down, because
+    // they may wait behind it.
     reg        unsettled;
     reg  [5:0] ends_charged;
     reg  [5:0] ends_done;
     reg  [5:0] unsettled_end;
 
-    wire settle_end     = charge_end & subpath_round_join;
-    wire charge_settled = charge & ~subpath_round_join;
+    wire settle_end     = charge_end & subpath_round_dashed;
+    wire charge_settled = charge & ~subpath_round_dashed;
     wire unsettled_done = end_done & (ends_done == unsettled_end);
     wire unsettled_next = settle_end | (unsettled & ~unsettled_done);
+
+    // Arc windows gather in arc_pending and go into the count in a cycle
+    // without a charge, so that no adder is added to its path. The count is
+    // low from the cycle after a request until its windows are in, and
+    // covered beats wait until then. A record charged in the request's own
+    // cycle is ahead of that arc.
+    reg  [8:0] arc_pending;
+
+    assign arc_wait = arc_busy | (charge_settled & (arc_pending != 9'd0));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arc_pending <= 9'd0;
+            arc_waited  <= 1'b0;
+        end else begin
+            arc_pending <= (charge_settled ? arc_pending : 9'd0) + {1'b0, arc_windows};
+            arc_waited  <= arc_wait;
+        end
+    end
+
+    // The direction unit stops as a whole while the generator's front stages
+    // and input are full, and a covered segment inside it then falls behind
+    // its 17 cycles even when the sequencer is free by then. A round-joined
+    // subpath can leave many records waiting in those stages, because its
+    // beats do not wait for the sequencer. Records of solid subpaths are
+    // numbered, and covered beats wait while more than five of them are ahead
+    // up to the last round-joined one charged while the sequencer was busy.
+    reg  [5:0] solid_charged;
+    reg  [5:0] solid_loaded;
+    reg  [5:0] queued_last;
+    reg        queued_open;
+
+    wire       charge_solid  = charge & subpath_solid;
+    wire       charge_queued = charge_solid & subpath_round_join & ((seq_left > 12'd16) | arc_waited);
+    wire [5:0] solid_number  = solid_charged + 6'd1;
+    wire [5:0] loaded_next   = solid_loaded + {5'd0, solid_load};
+    wire [5:0] queued_ahead  = queued_last - solid_loaded;
+    wire       queued_done   = solid_load & (loaded_next == queued_last);
+    wire       crowded       = (queued_open & (queued_ahead > 6'd5)) | (charge & subpath_round_solid);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            solid_charged <= 6'd0;
+            solid_loaded  <= 6'd0;
+            queued_last   <= 6'd0;
+            queued_open   <= 1'b0;
+        end else begin
+            solid_charged <= solid_charged + {5'd0, charge_solid};
+            solid_loaded  <= loaded_next;
+            if (charge_queued)
+                queued_last <= solid_number;
+            queued_open <= charge_queued | (queued_open & ~queued_done);
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Dashed segments
@@ -861,7 +950,7 @@ module stk_window_writer #(
     wire [1:0] charge_room = (seq_left >= {6'd0, charge_floor} + 12'd2) ? 2'd2 :
                              (seq_left >= {6'd0, charge_floor} + 12'd1) ? 2'd1 : 2'd0;
     wire       piece_alone  = piece_taken & ~piece_head_first & (seq_left < 12'd5);
-    wire       margin_clear = settle_end | unsettled | piece_alone;
+    wire       margin_clear = settle_end | unsettled | piece_alone | arc_waited;
 
     reg  [31:0] margin_behind;
 
@@ -1014,7 +1103,7 @@ module stk_window_writer #(
     reg  dash_slow;
 
     wire dash_drained   = (walk_write == walk_read) & (piece_write == piece_read) & ~check_valid;
-    wire dash_slow_next = (check_valid & ~check_bounded) | (charge_dash & (seq_left > 12'd24)) |
+    wire dash_slow_next = (check_valid & ~check_bounded) | (charge_dash & ((seq_left > 12'd24) | arc_waited)) |
                           (dash_slow & ~dash_drained);
 
     always @(posedge clk or negedge rst_n) begin
@@ -1096,12 +1185,12 @@ module stk_window_writer #(
     wire        floor_up     = count_floor > {6'd0, seq_floor};
     wire        seq_kept_up  = count_high ? floor_up : left_up;
     wire [11:0] seq_base     = ~seq_kept_up ? {6'd0, seq_floor} : count_high ? count_floor : seq_left;
-    wire [7:0]  charge_add   = charge_settled ? charge_cycles : 8'd0;
+    wire [8:0]  charge_add   = charge_settled ? {1'b0, charge_cycles} : arc_pending;
     wire [2:0]  piece_add    = ~piece_taken     ? 3'd0 :
                                piece_head_first ? {2'b00, piece_wide} : piece_cycles;
     wire [2:0]  late_add     = piece_add;
     wire        late_drop    = (charge_settled & charge_single) | (near_drop & seq_kept_up);
-    wire [12:0] base_late    = {1'b0, seq_base} + {5'd0, charge_add};
+    wire [12:0] base_late    = {1'b0, seq_base} + {4'd0, charge_add};
 
     // The windows given back leave with the cycle's own count-down
     wire [2:0]  seq_step = {1'b0, gap_return} + {2'b00, ~unsettled};
@@ -1143,7 +1232,7 @@ module stk_window_writer #(
     // count lies on in_ready. Below the count-down an unsettled count keeps
     // its value, and that case is tested apart.
     wire       base_near = (seq_base < 12'd32);
-    wire [9:0] span_zero = {5'd0, seq_base[4:0]} + {2'b00, charge_add};
+    wire [9:0] span_zero = {5'd0, seq_base[4:0]} + {1'b0, charge_add};
     wire [9:0] span_room = span_zero + {3'd0, rest_open} - 10'd17;
     wire [9:0] late_zero = {9'd0, late_drop} - {7'd0, late_add};
     wire [9:0] late_step = late_zero + {7'd0, seq_step};
@@ -1169,7 +1258,7 @@ module stk_window_writer #(
     wire covered_start = dash_solid & (join_style != 2'd2);
     wire covered       = start_go ? covered_start : subpath_solid & ~subpath_round_join;
     wire dash_clear    = ~charge_dash & ~check_valid & walk_clear & ~dash_slow;
-    wire flow_clear    = ~covered | (ring_room & ~unsettled_next & dash_clear & walk_fits & seq_fits);
+    wire flow_clear    = ~covered | (ring_room & ~unsettled_next & ~arc_wait & ~crowded & dash_clear & walk_fits & seq_fits);
 
     // ------------------------------------------------------------------------
     // Sequencer
