@@ -710,7 +710,8 @@ module stk_window_writer #(
     // known here. The end of such a subpath holds later joins until the
     // sequencer has finished it, and the records ahead of it are finished by
     // then. Records charged meanwhile add up without counting down, because
-    // they may wait behind it.
+    // they may wait behind it. Pieces that the walker emits for segments
+    // ahead of that end are not added, because they are finished with it.
     reg        unsettled;
     reg  [5:0] ends_charged;
     reg  [5:0] ends_done;
@@ -1169,6 +1170,41 @@ module stk_window_writer #(
     wire count_high = count_floor > seq_left;
 
     // ------------------------------------------------------------------------
+    // Pieces ahead of the unsettled end
+    // ------------------------------------------------------------------------
+
+    // The dashed segments not yet walked when a round-joined dashed end is
+    // charged are ahead of it, and so are the pieces queued then and every
+    // piece that those segments emit later. Both are counted down in walker
+    // and generator order. A piece is left out of the count only while the
+    // sequencer is unsettled, and each unsettled stretch starts from the
+    // number taken at its own end.
+    reg  [4:0] ahead_walks;
+    reg  [3:0] ahead_pieces;
+    reg        ahead_held;
+
+    wire       walk_ahead        = settle_end | (ahead_walks != 5'd0);
+    wire       piece_ahead       = settle_end | ahead_held;
+    wire [2:0] pieces_queued     = piece_write - piece_read;
+    wire [4:0] ahead_walks_base  = settle_end ? dash_unwalked : ahead_walks;
+    wire [3:0] ahead_pieces_base = settle_end ? {1'b0, pieces_queued} : ahead_pieces;
+    wire [4:0] ahead_walks_next  = ahead_walks_base - {4'd0, walk_done & walk_ahead};
+    wire [3:0] ahead_pieces_next = ahead_pieces_base + {3'd0, walk_piece & walk_ahead} -
+                                   {3'd0, piece_taken & piece_ahead};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ahead_walks  <= 5'd0;
+            ahead_pieces <= 4'd0;
+            ahead_held   <= 1'b0;
+        end else begin
+            ahead_walks  <= ahead_walks_next;
+            ahead_pieces <= ahead_pieces_next;
+            ahead_held   <= (ahead_pieces_next != 4'd0) & unsettled_next;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Sequencer count
     // ------------------------------------------------------------------------
 
@@ -1186,8 +1222,8 @@ module stk_window_writer #(
     wire        seq_kept_up  = count_high ? floor_up : left_up;
     wire [11:0] seq_base     = ~seq_kept_up ? {6'd0, seq_floor} : count_high ? count_floor : seq_left;
     wire [8:0]  charge_add   = charge_settled ? {1'b0, charge_cycles} : arc_pending;
-    wire [2:0]  piece_add    = ~piece_taken     ? 3'd0 :
-                               piece_head_first ? {2'b00, piece_wide} : piece_cycles;
+    wire [2:0]  piece_add    = (~piece_taken | ahead_held) ? 3'd0 :
+                               piece_head_first            ? {2'b00, piece_wide} : piece_cycles;
     wire [2:0]  late_add     = piece_add;
     wire        late_drop    = (charge_settled & charge_single) | (near_drop & seq_kept_up);
     wire [12:0] base_late    = {1'b0, seq_base} + {4'd0, charge_add};
