@@ -514,6 +514,7 @@ module stk_dash_walker (
     reg                    out_write;
     reg                    out_read;
     reg                    out_read_vector;
+    reg                    out_read_kind;
     reg [OUTPUT_BITS-1:0]  out_entry_0;
     reg [OUTPUT_BITS-1:0]  out_entry_1;
 
@@ -538,12 +539,14 @@ module stk_dash_walker (
             out_write       <= 1'b0;
             out_read        <= 1'b0;
             out_read_vector <= 1'b0;
+            out_read_kind   <= 1'b0;
         end else begin
             if (push)
                 out_write <= ~out_write;
             if (pop) begin
                 out_read        <= ~out_read;
                 out_read_vector <= ~out_read_vector;
+                out_read_kind   <= ~out_read_kind;
             end
             if (push & ~pop) begin
                 out_valid <= 1'b1;
@@ -564,11 +567,14 @@ module stk_dash_walker (
             first_vector <= result[65:32];
     end
 
-    // The segment vector is read through its own copy of the pointer, which
-    // keeps its 34 selects off the pointer that feeds the generator's normal
-    // products
+    // The segment vector and the record kind are read through copies of the
+    // pointer of their own, which keep their selects off the pointer that
+    // feeds the generator's normal products. The kind steers the operands of
+    // the generator's stage 1 products, and behind the shared pointer's
+    // buffer tree it started the worst path of trial t33.
     wire [OUTPUT_BITS-1:0] out_data   = out_read ? out_entry_1 : out_entry_0;
     wire [OUTPUT_BITS-1:0] out_vector = out_read_vector ? out_entry_1 : out_entry_0;
+    wire [1:0]             out_kind   = out_read_kind ? out_entry_1[OUTPUT_BITS-1 -: 2] : out_entry_0[OUTPUT_BITS-1 -: 2];
 
     // ------------------------------------------------------------------------
     // Output fields
@@ -576,8 +582,9 @@ module stk_dash_walker (
 
     wire [63:0] out_payload;
 
-    assign {kg_kind, kg_parity, kg_closing, kg_first, kg_piece_start, kg_piece_end,
-            out_payload} = out_data[OUTPUT_BITS-1:66];
+    assign kg_kind = out_kind;
+    assign {kg_parity, kg_closing, kg_first, kg_piece_start, kg_piece_end,
+            out_payload} = out_data[OUTPUT_BITS-3:66];
     assign {kg_dy, kg_dx} = out_vector[65:32];
     assign {kg_ny, kg_nx} = out_data[31:0];
 
