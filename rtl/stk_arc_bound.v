@@ -91,24 +91,12 @@ module stk_arc_bound #(
     wire [15:0] major_shifted = major_1 << lead;
     wire [15:0] minor_shifted = minor_1 << lead;
 
-    reg [3:0]  class_2;
-    reg [2:0]  octant_2;
-    reg [12:0] divisor_2;
-    reg [12:0] rest_2;
-
-    always @(posedge clk) begin
-        class_2   <= class_1;
-        octant_2  <= octant_1;
-        divisor_2 <= major_shifted[15:3];
-        rest_2    <= minor_shifted[15:3];
-    end
-
     // ------------------------------------------------------------------------
-    // Stages 3 to 5: tangent, four quotient bits a stage
+    // Stages 3 and 4: tangent, four quotient bits a stage
     // ------------------------------------------------------------------------
 
     // The minor side is at most the major, so the quotient is below one
-    // except when both are equal, where it saturates at 4095 / 4096
+    // except when both are equal, where it saturates at 255 / 256
     function [16:0] divide4;
         input [12:0] rest;
         input [12:0] divisor;
@@ -127,48 +115,52 @@ module stk_arc_bound #(
         end
     endfunction
 
-    wire [16:0] step_3 = divide4(rest_2, divisor_2);
+    // Segments are charged at most every other cycle, so one unit takes a
+    // segment's stage 3 and then its stage 4, and is free again for the
+    // next segment's stage 3. The stage 2 registers hold the partial
+    // remainder in between, and load only behind a segment, because a
+    // closing join needs no quotient and may follow its segment directly.
+    wire        divide_2 = valid[1] & ~closing[1];
+    wire [16:0] step     = divide4(rest_2, divisor_2);
 
-    reg [3:0]  class_3;
-    reg [2:0]  octant_3;
-    reg [12:0] divisor_3;
-    reg [12:0] rest_3;
+`ifdef STK_ASSERT
+    always @(posedge clk)
+        if (rst_n & segment_valid & valid[1] & ~closing[1])
+            $error("stk_arc_bound: segments requested in consecutive cycles");
+`endif
+
+    reg [3:0]  class_2;
+    reg [2:0]  octant_2;
+    reg [12:0] divisor_2;
+    reg [12:0] rest_2;
     reg [3:0]  quotient_3;
 
     always @(posedge clk) begin
-        class_3    <= class_2;
-        octant_3   <= octant_2;
-        divisor_3  <= divisor_2;
-        rest_3     <= step_3[16:4];
-        quotient_3 <= step_3[3:0];
+        class_2    <= class_1;
+        octant_2   <= octant_1;
+        divisor_2  <= divide_2 ? major_shifted[15:3] : divisor_2;
+        rest_2     <= divide_2 ? minor_shifted[15:3] : step[16:4];
+        quotient_3 <= step[3:0];
     end
 
-    wire [16:0] step_4 = divide4(rest_3, divisor_3);
-
-    reg [3:0]  class_4;
-    reg [2:0]  octant_4;
-    reg [12:0] divisor_4;
-    reg [12:0] rest_4;
-    reg [7:0]  quotient_4;
-
-    always @(posedge clk) begin
-        class_4    <= class_3;
-        octant_4   <= octant_3;
-        divisor_4  <= divisor_3;
-        rest_4     <= step_4[16:4];
-        quotient_4 <= {quotient_3, step_4[3:0]};
-    end
-
-    wire [16:0] step_5 = divide4(rest_4, divisor_4);
-
-    reg [3:0]  class_5;
-    reg [2:0]  octant_5;
-    reg [11:0] tangent_5;
+    reg [3:0] class_3;
+    reg [2:0] octant_3;
+    reg [3:0] class_4;
+    reg [2:0] octant_4;
+    reg [7:0] tangent_4;
+    reg [3:0] class_5;
+    reg [2:0] octant_5;
+    reg [7:0] tangent_5;
 
     always @(posedge clk) begin
+        class_3   <= class_2;
+        octant_3  <= octant_2;
+        class_4   <= class_3;
+        octant_4  <= octant_3;
+        tangent_4 <= {quotient_3, step[3:0]};
         class_5   <= class_4;
         octant_5  <= octant_4;
-        tangent_5 <= {quotient_4, step_5[3:0]};
+        tangent_5 <= tangent_4;
     end
 
     // ------------------------------------------------------------------------
@@ -186,7 +178,7 @@ module stk_arc_bound #(
     reg  [3:0]  class_7;
 
     stk_turn_table u_turn_table (
-        .atan_index (tangent_5[11:6]),
+        .atan_index (tangent_5[7:2]),
         .turn       (turn_6),
         .arc_class  (class_7),
         .atan_base  (atan_base),
@@ -198,8 +190,9 @@ module stk_arc_bound #(
         .first_step (first_step)
     );
 
-    wire [12:0] slope_part = {6'd0, atan_slope} * {7'd0, tangent_5[5:0]} + 13'd32;
-    wire [12:0] atan_value = atan_base + {6'd0, slope_part[12:6]};
+    // The quotient is truncated, so it is interpolated half a step above
+    wire [9:0]  slope_part = {3'd0, atan_slope} * {7'd0, tangent_5[1:0], 1'b1} + 10'd4;
+    wire [12:0] atan_value = atan_base + {6'd0, slope_part[9:3]};
 
     // angle within the quadrant, then the quadrant from the signs
     wire        steep_5 = octant_5[0];
@@ -243,13 +236,13 @@ module stk_arc_bound #(
     wire [14:0] back  = last_angle - angle_6;
     assign      turn_6 = ahead[14] ? back : ahead;
 
-    reg [15:0] reach_7;
+    reg [13:0] reach_7;
     reg        near_7;
     reg        join_7;
 
     always @(posedge clk) begin
         class_7    <= class_6;
-        reach_7    <= {1'b0, turn_6} + {8'd0, margin};
+        reach_7    <= turn_6[13:0] + {6'd0, margin};
         near_7     <= near;
         join_7     <= closing[6] | ~first[6];
     end
@@ -258,20 +251,20 @@ module stk_arc_bound #(
     // Stage 8: steps within the reach
     // ------------------------------------------------------------------------
 
-    wire [27:0] scaled = reach_7 * {16'd0, inverse};
+    wire [25:0] scaled = reach_7 * inverse;
 
     // A join whose reach falls short of one step adds nothing, and covered
     // beats need not wait for it after this stage
-    wire quiet_7 = ~join_7 | (~near_7 & (reach_7 < first_step));
+    wire quiet_7 = ~join_7 | (~near_7 & ({2'b00, reach_7} < first_step));
 
-    reg [7:0] steps_8;
+    reg [5:0] steps_8;
     reg [5:0] limit_8;
     reg       near_8;
     reg       join_8;
     reg       quiet_8;
 
     always @(posedge clk) begin
-        steps_8    <= scaled[27:20];
+        steps_8    <= scaled[25:20];
         limit_8    <= limit;
         near_8     <= near_7;
         join_8     <= join_7;
@@ -287,7 +280,7 @@ module stk_arc_bound #(
     // window with the end record's fixed vertices: K - 1 and floor(K / 2).
     wire [5:0] points = ~join_8                     ? 6'd0 :
                         near_8                      ? limit_8 - 6'd1 :
-                        (steps_8 > {2'b00, limit_8}) ? limit_8 : steps_8[5:0];
+                        (steps_8 > limit_8) ? limit_8 : steps_8;
 
     wire [5:0] points_less = (points != 6'd0) ? points - 6'd1 : 6'd0;
     wire [6:0] points_half = {1'b0, points} + {6'd0, ~closing[8]};
@@ -298,18 +291,17 @@ module stk_arc_bound #(
     // Reversals waiting for their verdict
     // ------------------------------------------------------------------------
 
-    // Near joins by number
-    reg  [5:0]  joins_counted;
-    reg  [5:0]  joins_judged;
-    reg  [63:0] near_joins;
-    reg  [5:0]  near_last;
-    reg         near_waiting;
+    // Near joins by number. The generator gives windows with a verdict
+    // only near a reversal, and every join counted near here is one.
+    reg  [5:0] joins_counted;
+    reg  [5:0] joins_judged;
+    reg  [5:0] near_last;
+    reg        near_waiting;
 
     wire       joined_8    = valid[8] & join_8;
     wire       near_join   = joined_8 & near_8;
     wire [5:0] join_number = joins_counted + 6'd1;
     wire [5:0] judged      = joins_judged + 6'd1;
-    wire       judged_near = verdict & near_joins[judged];
     wire       judged_last = verdict & (judged == near_last);
 
     always @(posedge clk or negedge rst_n) begin
@@ -327,12 +319,7 @@ module stk_arc_bound #(
         end
     end
 
-    always @(posedge clk) begin
-        if (joined_8)
-            near_joins[join_number] <= near_8;
-    end
-
-    assign windows = (valid[8] ? {2'b00, extra} : 8'd0) + (judged_near ? {2'b00, verdict_windows} : 8'd0);
+    assign windows = (valid[8] ? {2'b00, extra} : 8'd0) + (verdict ? {2'b00, verdict_windows} : 8'd0);
 
     wire [6:1] joining = valid[6:1] & (closing[6:1] | ~first[6:1]);
 

@@ -18,11 +18,12 @@ HALF = TURN // 2
 ZONE_BITS = 7
 SHIFT = 20
 
-# Error of the turn between two segment angles, in units. Each angle loses
-# up to 1.3 units to each of the two truncations of the normalized vector,
-# 1.3 to the quotient and 1.1 to the table and its interpolation, so a
-# difference of two is within 6.1.
-TURN_ERROR = 7
+# Error of the turn between two segment angles, in units. An angle comes
+# from an eight-bit quotient of the normalized sides, each truncated to 13
+# bits, and from the table interpolated half a quotient step above it. Over
+# every pair of truncated sides it lies between 11.94 below and 10.99 above
+# the true angle, so a difference of two is within 23.9.
+TURN_ERROR = 24
 
 # Each of the generator's normals lies within 1.8e-4 rad of its segment's
 # direction and has a length between 16380.3 and 16387.5, so n.m / 2^28 is
@@ -87,6 +88,23 @@ def near_reversal():
     return start
 
 
+def reversal_dot(near):
+    """Greatest dot product of the generator's normals, shifted by 14 bits,
+    at a join whose measured turn is near or more."""
+    angle = (near - TURN_ERROR) * UNIT - NORMAL_ERROR
+    return math.floor(SCALE_LOW * 16384 * math.cos(angle))
+
+
+def check_generator(near):
+    """The generator gives windows with its verdict only up to this dot
+    product, so its constant must follow the near-reversal turn."""
+    dot = reversal_dot(near)
+    with open(os.path.join(HERE, "..", "stk_join_cap.v")) as handle:
+        source = handle.read()
+    if "s2_dots <= -19'sd%d;" % -dot not in source:
+        raise ValueError("rtl/stk_join_cap.v must give verdict windows up to a dot product of %d" % dot)
+
+
 def inverse(arc_class):
     step = stk_model.arc_theta(arc_class) / UNIT
     return int(math.ceil((1 << SHIFT) / step))
@@ -106,6 +124,7 @@ def main():
     near = near_reversal()
     if near > reversal:
         raise ValueError("the near-reversal turn %d lies above the reversal %d" % (near, reversal))
+    check_generator(near)
     lines = [
         "// " + "=" * 76,
         "// stk_turn_table.v   turn angle and arc bound constants",
