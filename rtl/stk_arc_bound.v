@@ -10,8 +10,10 @@ module stk_arc_bound #(
     input  wire          segment_valid,
     input  wire          segment_first,
     input  wire          closing_valid,
-    input  wire [16:0]   dx,
-    input  wire [16:0]   dy,
+    input  wire [15:0]   size_x,
+    input  wire [15:0]   size_y,
+    input  wire          negative_x,
+    input  wire          negative_y,
     input  wire [3:0]    arc_class,
     input  wire          verdict,
     input  wire [5:0]    verdict_windows,
@@ -41,11 +43,7 @@ module stk_arc_bound #(
     // Stage 1: octant
     // ------------------------------------------------------------------------
 
-    wire [16:0] negated_x = -dx;
-    wire [16:0] negated_y = -dy;
-    wire [15:0] size_x    = dx[16] ? negated_x[15:0] : dx[15:0];
-    wire [15:0] size_y    = dy[16] ? negated_y[15:0] : dy[15:0];
-    wire        steep     = size_y > size_x;
+    wire steep = size_y > size_x;
 
     reg  [STAGES:1] valid;
     reg  [STAGES:1] closing;
@@ -71,7 +69,7 @@ module stk_arc_bound #(
         class_1  <= arc_class;
         major_1  <= steep ? size_y : size_x;
         minor_1  <= steep ? size_x : size_y;
-        octant_1 <= {dx[16], dy[16], steep};
+        octant_1 <= {negative_x, negative_y, steep};
     end
 
     // ------------------------------------------------------------------------
@@ -172,9 +170,10 @@ module stk_arc_bound #(
     wire [14:0] turn_6;
     wire [7:0]  margin;
     wire        near;
-    wire [11:0] inverse;
+    wire [9:0]  mantissa;
+    wire [1:0]  exponent;
     wire [5:0]  limit;
-    wire [15:0] first_step;
+    wire [9:0]  first_step;
     reg  [3:0]  class_7;
 
     stk_turn_table u_turn_table (
@@ -185,7 +184,8 @@ module stk_arc_bound #(
         .atan_slope (atan_slope),
         .margin     (margin),
         .near       (near),
-        .inverse    (inverse),
+        .mantissa   (mantissa),
+        .exponent   (exponent),
         .limit      (limit),
         .first_step (first_step)
     );
@@ -236,13 +236,17 @@ module stk_arc_bound #(
     wire [14:0] back  = last_angle - angle_6;
     assign      turn_6 = ahead[14] ? back : ahead;
 
-    reg [13:0] reach_7;
+    // Joins from the near turn on are counted without their reach, and
+    // every reach below it fits 14 bits
+    wire [13:0] reach = turn_6[13:0] + {6'd0, margin};
+
+    reg [9:0]  reach_7;
     reg        near_7;
     reg        join_7;
 
     always @(posedge clk) begin
         class_7    <= class_6;
-        reach_7    <= turn_6[13:0] + {6'd0, margin};
+        reach_7    <= reach[13:4];
         near_7     <= near;
         join_7     <= closing[6] | ~first[6];
     end
@@ -251,11 +255,12 @@ module stk_arc_bound #(
     // Stage 8: steps within the reach
     // ------------------------------------------------------------------------
 
-    wire [25:0] scaled = reach_7 * inverse;
+    wire [19:0] scaled  = reach_7 * mantissa;
+    wire [21:0] shifted = {2'b00, scaled} << exponent;
 
     // A join whose reach falls short of one step adds nothing, and covered
     // beats need not wait for it after this stage
-    wire quiet_7 = ~join_7 | (~near_7 & ({2'b00, reach_7} < first_step));
+    wire quiet_7 = ~join_7 | (~near_7 & (reach_7 < first_step));
 
     reg [5:0] steps_8;
     reg [5:0] limit_8;
@@ -264,7 +269,7 @@ module stk_arc_bound #(
     reg       quiet_8;
 
     always @(posedge clk) begin
-        steps_8    <= scaled[25:20];
+        steps_8    <= shifted[21:16];
         limit_8    <= limit;
         near_8     <= near_7;
         join_8     <= join_7;

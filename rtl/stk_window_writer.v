@@ -583,8 +583,6 @@ module stk_window_writer #(
     wire [16:0] extent_x = wd_dx[16] ? -wd_dx : wd_dx;
     wire [16:0] extent_y = wd_dy[16] ? -wd_dy : wd_dy;
 
-    wire unused_extent_bits = &{1'b0, extent_x[5:0], extent_y[5:0]};
-
     reg long_last;
     reg long_first;
 
@@ -697,8 +695,10 @@ module stk_window_writer #(
         .segment_valid   (charge_segment & subpath_round_solid),
         .segment_first   (out_first),
         .closing_valid   (charge_end & subpath_round_solid & out_closed & ~out_empty),
-        .dx              (wd_dx),
-        .dy              (wd_dy),
+        .size_x          (extent_x[15:0]),
+        .size_y          (extent_y[15:0]),
+        .negative_x      (wd_dx[16]),
+        .negative_y      (wd_dy[16]),
         .arc_class       (subpath_class),
         .verdict         (arc_verdict),
         .verdict_windows (arc_rest),
