@@ -171,7 +171,7 @@ module stk_arc_bound #(
     wire [7:0]  margin;
     wire        near;
     wire [9:0]  mantissa;
-    wire [1:0]  exponent;
+    wire [2:0]  exponent;
     wire [5:0]  limit;
     wire [9:0]  first_step;
     reg  [3:0]  class_7;
@@ -255,8 +255,9 @@ module stk_arc_bound #(
     // Stage 8: steps within the reach
     // ------------------------------------------------------------------------
 
+    // 1 / theta is one of two mantissas, shifted by the exponent less two
     wire [19:0] scaled  = reach_7 * mantissa;
-    wire [21:0] shifted = {2'b00, scaled} << exponent;
+    wire [23:0] shifted = {4'd0, scaled} << exponent;
 
     // A join whose reach falls short of one step adds nothing, and covered
     // beats need not wait for it after this stage
@@ -269,7 +270,7 @@ module stk_arc_bound #(
     reg       quiet_8;
 
     always @(posedge clk) begin
-        steps_8    <= shifted[21:16];
+        steps_8    <= shifted[23:18];
         limit_8    <= limit;
         near_8     <= near_7;
         join_8     <= join_7;

@@ -11,8 +11,8 @@ module stk_turn_table (
     output reg  [6:0]  atan_slope,
     output reg  [7:0]  margin,
     output wire        near,
-    output reg  [9:0]  mantissa,
-    output reg  [1:0]  exponent,
+    output wire [9:0]  mantissa,
+    output reg  [2:0]  exponent,
     output reg  [5:0]  limit,
     output reg  [9:0]  first_step
 );
@@ -227,27 +227,31 @@ module stk_turn_table (
         endcase
     end
 
+    reg wide;
+
+    assign mantissa = wide ? 10'd805 : 10'd569;
+
     always @(*) begin
         case (arc_class)
-            4'd0:    {mantissa, exponent, limit} = {10'd199, 2'd0, 6'd3};
-            4'd1:    {mantissa, exponent, limit} = {10'd283, 2'd0, 6'd4};
-            4'd2:    {mantissa, exponent, limit} = {10'd402, 2'd0, 6'd6};
-            4'd3:    {mantissa, exponent, limit} = {10'd568, 2'd0, 6'd8};
-            4'd4:    {mantissa, exponent, limit} = {10'd804, 2'd0, 6'd12};
-            4'd5:    {mantissa, exponent, limit} = {10'd569, 2'd1, 6'd17};
-            4'd6:    {mantissa, exponent, limit} = {10'd805, 2'd1, 6'd25};
-            4'd7:    {mantissa, exponent, limit} = {10'd569, 2'd2, 6'd35};
-            4'd8:    {mantissa, exponent, limit} = {10'd805, 2'd2, 6'd50};
-            default: {mantissa, exponent, limit} = {10'd805, 2'd2, 6'd50};
+            4'd0:    {wide, exponent, limit} = {1'b1, 3'd0, 6'd3};
+            4'd1:    {wide, exponent, limit} = {1'b0, 3'd1, 6'd4};
+            4'd2:    {wide, exponent, limit} = {1'b1, 3'd1, 6'd6};
+            4'd3:    {wide, exponent, limit} = {1'b0, 3'd2, 6'd8};
+            4'd4:    {wide, exponent, limit} = {1'b1, 3'd2, 6'd12};
+            4'd5:    {wide, exponent, limit} = {1'b0, 3'd3, 6'd17};
+            4'd6:    {wide, exponent, limit} = {1'b1, 3'd3, 6'd25};
+            4'd7:    {wide, exponent, limit} = {1'b0, 3'd4, 6'd35};
+            4'd8:    {wide, exponent, limit} = {1'b1, 3'd4, 6'd50};
+            default: {wide, exponent, limit} = {1'b1, 3'd4, 6'd50};
         endcase
     end
 
     // least reach of one step, in steps of 16 units
     always @(*) begin
         case (arc_class)
-            4'd0:    first_step = 10'd330;
-            4'd1:    first_step = 10'd232;
-            4'd2:    first_step = 10'd164;
+            4'd0:    first_step = 10'd326;
+            4'd1:    first_step = 10'd231;
+            4'd2:    first_step = 10'd163;
             4'd3:    first_step = 10'd116;
             4'd4:    first_step = 10'd82;
             4'd5:    first_step = 10'd58;

@@ -18,9 +18,10 @@ HALF = TURN // 2
 ATAN_BITS = 6
 ZONE_BITS = 7
 
-# The reach is counted in steps of 16 units and rounded up, and 1 / theta
-# is rounded up to ten significant bits and a shift of up to two, so the
-# product of the two is never below the true number of steps
+# The reach is counted in steps of 16 units and rounded up. 1 / theta is
+# rounded up to one of two ten-bit mantissas, those of classes 8 and 7,
+# shifted by -2 to 2, so that the multiplier takes a constant of two. The
+# product of the two is never below the true number of steps.
 REACH_SHIFT = 4
 SHIFT = 20
 MANTISSA_BITS = 10
@@ -112,18 +113,39 @@ def check_generator(near):
         raise ValueError("rtl/stk_join_cap.v must give verdict windows up to a dot product of %d" % dot)
 
 
-def inverse(arc_class):
-    """1 / theta in 2^-20 steps a unit, as a mantissa and a left shift"""
+def exact_inverse(arc_class):
     step = stk_model.arc_theta(arc_class) / UNIT
-    value = int(math.ceil((1 << SHIFT) / step))
+    return int(math.ceil((1 << SHIFT) / step))
+
+
+def mantissa(arc_class):
+    value = exact_inverse(arc_class)
     shift = max(0, value.bit_length() - MANTISSA_BITS)
-    return -(-value >> shift), shift
+    return -(-value >> shift)
+
+
+MANTISSAS = (mantissa(8), mantissa(7))
+
+
+def inverse(arc_class):
+    """1 / theta in 2^-20 steps a unit, as the choice of mantissa and its
+    left shift plus two"""
+    value = exact_inverse(arc_class)
+    choices = []
+    for wide, base in ((1, MANTISSAS[0]), (0, MANTISSAS[1])):
+        for shift in range(5):
+            if (base << shift) >= (value << 2):
+                choices.append(((base << shift), wide, shift))
+                break
+    best = min(choices)
+    return best[1], best[2]
 
 
 def first_step(arc_class):
     """least reach, in steps of 16 units, of one arc step"""
-    mantissa, shift = inverse(arc_class)
-    return -(-(1 << (SHIFT - REACH_SHIFT)) // (mantissa << shift))
+    wide, shift = inverse(arc_class)
+    base = MANTISSAS[0] if wide else MANTISSAS[1]
+    return -(-(1 << (SHIFT - REACH_SHIFT + 2)) // (base << shift))
 
 
 def arc_limit(arc_class):
@@ -152,8 +174,8 @@ def main():
         "    output reg  [%d:0]  atan_slope," % (slope_bits - 1),
         "    output reg  [7:0]  margin,",
         "    output wire        near,",
-        "    output reg  [%d:0]  mantissa," % (MANTISSA_BITS - 1),
-        "    output reg  [1:0]  exponent,",
+        "    output wire [%d:0]  mantissa," % (MANTISSA_BITS - 1),
+        "    output reg  [2:0]  exponent,",
         "    output reg  [5:0]  limit,",
         "    output reg  [9:0]  first_step",
         ");",
@@ -187,14 +209,18 @@ def main():
         "        endcase",
         "    end",
         "",
+        "    reg wide;",
+        "",
+        "    assign mantissa = wide ? %d'd%d : %d'd%d;" % (MANTISSA_BITS, MANTISSAS[0], MANTISSA_BITS, MANTISSAS[1]),
+        "",
         "    always @(*) begin",
         "        case (arc_class)",
     ]
     for arc_class in range(stk_model.ARC_CLASSES):
-        lines.append("            %-8s {mantissa, exponent, limit} = {10'd%d, 2'd%d, 6'd%d};"
+        lines.append("            %-8s {wide, exponent, limit} = {1'b%d, 3'd%d, 6'd%d};"
                      % (("4'd%d:" % arc_class,) + inverse(arc_class) + (arc_limit(arc_class),)))
     lines += [
-        "            default: {mantissa, exponent, limit} = {10'd%d, 2'd%d, 6'd%d};"
+        "            default: {wide, exponent, limit} = {1'b%d, 3'd%d, 6'd%d};"
         % (inverse(8) + (arc_limit(8),)),
         "        endcase",
         "    end",
