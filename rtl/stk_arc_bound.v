@@ -297,8 +297,9 @@ module stk_arc_bound #(
     // Reversals waiting for their verdict
     // ------------------------------------------------------------------------
 
-    // Near joins by number. The generator gives windows with a verdict
-    // only near a reversal, and every join counted near here is one.
+    // Near joins by number. The windows of every verdict are added, and a
+    // join counted from its reach already holds them, so there they can
+    // only raise the count.
     reg  [5:0] joins_counted;
     reg  [5:0] joins_judged;
     reg  [5:0] near_last;

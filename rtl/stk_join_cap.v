@@ -649,9 +649,7 @@ module stk_join_cap #(
     // the last one below a half turn, and the verdict given here for every
     // join it counts brings the windows of the places the arc takes beyond
     // that: the last place when its cosine exceeds the dot product, and all
-    // 56 when the dot product lies below -16384. Windows come only with a
-    // dot product of -16334 or less, which every join that the writer
-    // counts as near has (rtl/gen/stk_turn_tables.py checks the value).
+    // 56 when the dot product lies below -16384.
     // last place below a half turn and its table cosine
     reg  [5:0]         half_turn;
     reg  signed [15:0] half_cos;
@@ -687,7 +685,6 @@ module stk_join_cap #(
     wire [5:0] arc_points = (s2_dots < -19'sd16384)                 ? 6'd56 :
                             ($signed({{3{half_cos[15]}}, half_cos}) > s2_dots) ? half_turn : half_less;
     wire [5:0] arc_rest_next = arc_windows(arc_points, ~s2_segment) - arc_windows(half_less, ~s2_segment);
-    wire       reversal      = s2_dots <= -19'sd16334;
 
     reg       arc_verdict_q;
     reg [5:0] arc_rest_q;
@@ -698,7 +695,7 @@ module stk_join_cap #(
             arc_rest_q    <= 6'd0;
         end else begin
             arc_verdict_q <= s3_load & s2_valid & s2_counted;
-            arc_rest_q    <= (s3_load & s2_valid & s2_counted & reversal) ? arc_rest_next : 6'd0;
+            arc_rest_q    <= (s3_load & s2_valid & s2_counted) ? arc_rest_next : 6'd0;
         end
     end
 

@@ -96,23 +96,6 @@ def near_reversal():
     return start
 
 
-def reversal_dot(near):
-    """Greatest dot product of the generator's normals, shifted by 14 bits,
-    at a join whose measured turn is near or more."""
-    angle = (near - TURN_ERROR) * UNIT - NORMAL_ERROR
-    return math.floor(SCALE_LOW * 16384 * math.cos(angle))
-
-
-def check_generator(near):
-    """The generator gives windows with its verdict only up to this dot
-    product, so its constant must follow the near-reversal turn."""
-    dot = reversal_dot(near)
-    with open(os.path.join(HERE, "..", "stk_join_cap.v")) as handle:
-        source = handle.read()
-    if "s2_dots <= -19'sd%d;" % -dot not in source:
-        raise ValueError("rtl/stk_join_cap.v must give verdict windows up to a dot product of %d" % dot)
-
-
 def exact_inverse(arc_class):
     step = stk_model.arc_theta(arc_class) / UNIT
     return int(math.ceil((1 << SHIFT) / step))
@@ -159,7 +142,6 @@ def main():
     near = near_reversal()
     if near > reversal:
         raise ValueError("the near-reversal turn %d lies above the reversal %d" % (near, reversal))
-    check_generator(near)
     lines = [
         "// " + "=" * 76,
         "// stk_turn_table.v   turn angle and arc bound constants",
