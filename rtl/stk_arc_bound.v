@@ -284,8 +284,8 @@ module stk_arc_bound #(
     // A join arc of K points adds K windows to its segment with one rotator
     // and ceil(K / 2) with two. The closing join's arc shares its last
     // window with the end record's fixed vertices: K - 1 and floor(K / 2).
-    wire [5:0] points = ~join_8                     ? 6'd0 :
-                        near_8                      ? limit_8 - 6'd1 :
+    wire [5:0] points = ~join_8             ? 6'd0 :
+                        near_8              ? limit_8 - 6'd1 :
                         (steps_8 > limit_8) ? limit_8 : steps_8;
 
     wire [5:0] points_less = (points != 6'd0) ? points - 6'd1 : 6'd0;
@@ -297,9 +297,7 @@ module stk_arc_bound #(
     // Reversals waiting for their verdict
     // ------------------------------------------------------------------------
 
-    // Near joins by number. The windows of every verdict are added, and a
-    // join counted from its reach already holds them, so there they can
-    // only raise the count.
+    // Near joins by number
     reg  [5:0] joins_counted;
     reg  [5:0] joins_judged;
     reg  [5:0] near_last;
@@ -326,7 +324,19 @@ module stk_arc_bound #(
         end
     end
 
-    assign windows = (valid[8] ? {2'b00, extra} : 8'd0) + (verdict ? {2'b00, verdict_windows} : 8'd0);
+    // Verdict windows are taken only while a near join waits, because a
+    // join counted from its reach already holds them. A verdict always
+    // comes after its join is counted, so a near join finds near_waiting
+    // set at its own verdict.
+    wire judged_windows = verdict & near_waiting;
+
+    assign windows = (valid[8] ? {2'b00, extra} : 8'd0) + (judged_windows ? {2'b00, verdict_windows} : 8'd0);
+
+`ifdef STK_ASSERT
+    always @(posedge clk)
+        if (rst_n & verdict & (joins_judged == joins_counted))
+            $error("stk_arc_bound: verdict ahead of its join");
+`endif
 
     wire [6:1] joining = valid[6:1] & (closing[6:1] | ~first[6:1]);
 

@@ -20,7 +20,7 @@ ZONE_BITS = 7
 
 # The reach is counted in steps of 16 units and rounded up. 1 / theta is
 # rounded up to one of two ten-bit mantissas, those of classes 8 and 7,
-# shifted by -2 to 2, so that the multiplier takes a constant of two. The
+# shifted by -2 to 2, so that the multiplier takes one of two constants. The
 # product of the two is never below the true number of steps.
 REACH_SHIFT = 4
 SHIFT = 20
