@@ -11,14 +11,15 @@ module stk_turn_table (
     output reg  [6:0]  atan_slope,
     output reg  [7:0]  margin,
     output wire        near,
-    output reg  [11:0] inverse,
+    output wire [9:0]  mantissa,
+    output reg  [2:0]  exponent,
     output reg  [5:0]  limit,
-    output reg  [15:0] first_step
+    output reg  [9:0]  first_step
 );
 
     // Joins from here are resolved by the generator, which can take all
-    // 56 places beyond 16204
-    assign near = turn >= 15'd16016;
+    // 56 places beyond 16187
+    assign near = turn >= 15'd16033;
 
     wire [6:0] zone = turn[14] ? 7'd127 : turn[13:7];
 
@@ -94,166 +95,170 @@ module stk_turn_table (
 
     always @(*) begin
         case (zone)
-            7'd0:    margin = 8'd180;
-            7'd1:    margin = 8'd98;
-            7'd2:    margin = 8'd65;
-            7'd3:    margin = 8'd49;
-            7'd4:    margin = 8'd40;
-            7'd5:    margin = 8'd34;
-            7'd6:    margin = 8'd30;
-            7'd7:    margin = 8'd27;
-            7'd8:    margin = 8'd25;
-            7'd9:    margin = 8'd23;
-            7'd10:   margin = 8'd22;
-            7'd11:   margin = 8'd21;
-            7'd12:   margin = 8'd20;
-            7'd13:   margin = 8'd19;
-            7'd14:   margin = 8'd18;
-            7'd15:   margin = 8'd18;
-            7'd16:   margin = 8'd17;
-            7'd17:   margin = 8'd17;
-            7'd18:   margin = 8'd16;
-            7'd19:   margin = 8'd16;
-            7'd20:   margin = 8'd15;
-            7'd21:   margin = 8'd15;
-            7'd22:   margin = 8'd15;
-            7'd23:   margin = 8'd15;
-            7'd24:   margin = 8'd14;
-            7'd25:   margin = 8'd14;
-            7'd26:   margin = 8'd14;
-            7'd27:   margin = 8'd14;
-            7'd28:   margin = 8'd14;
-            7'd29:   margin = 8'd13;
-            7'd30:   margin = 8'd13;
-            7'd31:   margin = 8'd13;
-            7'd32:   margin = 8'd13;
-            7'd33:   margin = 8'd13;
-            7'd34:   margin = 8'd13;
-            7'd35:   margin = 8'd12;
-            7'd36:   margin = 8'd12;
-            7'd37:   margin = 8'd12;
-            7'd38:   margin = 8'd12;
-            7'd39:   margin = 8'd12;
-            7'd40:   margin = 8'd12;
-            7'd41:   margin = 8'd12;
-            7'd42:   margin = 8'd12;
-            7'd43:   margin = 8'd12;
-            7'd44:   margin = 8'd12;
-            7'd45:   margin = 8'd11;
-            7'd46:   margin = 8'd11;
-            7'd47:   margin = 8'd11;
-            7'd48:   margin = 8'd11;
-            7'd49:   margin = 8'd11;
-            7'd50:   margin = 8'd11;
-            7'd51:   margin = 8'd11;
-            7'd52:   margin = 8'd11;
-            7'd53:   margin = 8'd11;
-            7'd54:   margin = 8'd11;
-            7'd55:   margin = 8'd11;
-            7'd56:   margin = 8'd11;
-            7'd57:   margin = 8'd11;
-            7'd58:   margin = 8'd10;
-            7'd59:   margin = 8'd10;
-            7'd60:   margin = 8'd10;
-            7'd61:   margin = 8'd10;
-            7'd62:   margin = 8'd10;
-            7'd63:   margin = 8'd10;
-            7'd64:   margin = 8'd10;
-            7'd65:   margin = 8'd10;
-            7'd66:   margin = 8'd10;
-            7'd67:   margin = 8'd10;
-            7'd68:   margin = 8'd10;
-            7'd69:   margin = 8'd10;
-            7'd70:   margin = 8'd10;
-            7'd71:   margin = 8'd11;
-            7'd72:   margin = 8'd11;
-            7'd73:   margin = 8'd11;
-            7'd74:   margin = 8'd11;
-            7'd75:   margin = 8'd11;
-            7'd76:   margin = 8'd11;
-            7'd77:   margin = 8'd11;
-            7'd78:   margin = 8'd11;
-            7'd79:   margin = 8'd11;
-            7'd80:   margin = 8'd11;
-            7'd81:   margin = 8'd11;
-            7'd82:   margin = 8'd11;
-            7'd83:   margin = 8'd11;
-            7'd84:   margin = 8'd11;
-            7'd85:   margin = 8'd12;
-            7'd86:   margin = 8'd12;
-            7'd87:   margin = 8'd12;
-            7'd88:   margin = 8'd12;
-            7'd89:   margin = 8'd12;
-            7'd90:   margin = 8'd12;
-            7'd91:   margin = 8'd12;
-            7'd92:   margin = 8'd12;
-            7'd93:   margin = 8'd12;
-            7'd94:   margin = 8'd12;
-            7'd95:   margin = 8'd13;
-            7'd96:   margin = 8'd13;
-            7'd97:   margin = 8'd13;
-            7'd98:   margin = 8'd13;
-            7'd99:   margin = 8'd13;
-            7'd100:  margin = 8'd13;
-            7'd101:  margin = 8'd14;
-            7'd102:  margin = 8'd14;
-            7'd103:  margin = 8'd14;
-            7'd104:  margin = 8'd14;
-            7'd105:  margin = 8'd14;
-            7'd106:  margin = 8'd15;
-            7'd107:  margin = 8'd15;
-            7'd108:  margin = 8'd15;
-            7'd109:  margin = 8'd16;
-            7'd110:  margin = 8'd16;
-            7'd111:  margin = 8'd17;
-            7'd112:  margin = 8'd17;
-            7'd113:  margin = 8'd18;
-            7'd114:  margin = 8'd18;
-            7'd115:  margin = 8'd19;
-            7'd116:  margin = 8'd20;
-            7'd117:  margin = 8'd21;
-            7'd118:  margin = 8'd22;
-            7'd119:  margin = 8'd24;
-            7'd120:  margin = 8'd26;
-            7'd121:  margin = 8'd29;
-            7'd122:  margin = 8'd33;
-            7'd123:  margin = 8'd40;
-            7'd124:  margin = 8'd51;
-            7'd125:  margin = 8'd79;
-            7'd126:  margin = 8'd171;
-            7'd127:  margin = 8'd0;
+            7'd0:    margin = 8'd197;
+            7'd1:    margin = 8'd124;
+            7'd2:    margin = 8'd94;
+            7'd3:    margin = 8'd79;
+            7'd4:    margin = 8'd71;
+            7'd5:    margin = 8'd65;
+            7'd6:    margin = 8'd61;
+            7'd7:    margin = 8'd59;
+            7'd8:    margin = 8'd57;
+            7'd9:    margin = 8'd55;
+            7'd10:   margin = 8'd54;
+            7'd11:   margin = 8'd53;
+            7'd12:   margin = 8'd52;
+            7'd13:   margin = 8'd51;
+            7'd14:   margin = 8'd50;
+            7'd15:   margin = 8'd50;
+            7'd16:   margin = 8'd49;
+            7'd17:   margin = 8'd49;
+            7'd18:   margin = 8'd48;
+            7'd19:   margin = 8'd48;
+            7'd20:   margin = 8'd47;
+            7'd21:   margin = 8'd47;
+            7'd22:   margin = 8'd47;
+            7'd23:   margin = 8'd47;
+            7'd24:   margin = 8'd46;
+            7'd25:   margin = 8'd46;
+            7'd26:   margin = 8'd46;
+            7'd27:   margin = 8'd46;
+            7'd28:   margin = 8'd45;
+            7'd29:   margin = 8'd45;
+            7'd30:   margin = 8'd45;
+            7'd31:   margin = 8'd45;
+            7'd32:   margin = 8'd45;
+            7'd33:   margin = 8'd45;
+            7'd34:   margin = 8'd45;
+            7'd35:   margin = 8'd44;
+            7'd36:   margin = 8'd44;
+            7'd37:   margin = 8'd44;
+            7'd38:   margin = 8'd44;
+            7'd39:   margin = 8'd44;
+            7'd40:   margin = 8'd44;
+            7'd41:   margin = 8'd44;
+            7'd42:   margin = 8'd44;
+            7'd43:   margin = 8'd44;
+            7'd44:   margin = 8'd44;
+            7'd45:   margin = 8'd43;
+            7'd46:   margin = 8'd43;
+            7'd47:   margin = 8'd43;
+            7'd48:   margin = 8'd43;
+            7'd49:   margin = 8'd43;
+            7'd50:   margin = 8'd43;
+            7'd51:   margin = 8'd43;
+            7'd52:   margin = 8'd43;
+            7'd53:   margin = 8'd43;
+            7'd54:   margin = 8'd43;
+            7'd55:   margin = 8'd43;
+            7'd56:   margin = 8'd43;
+            7'd57:   margin = 8'd43;
+            7'd58:   margin = 8'd42;
+            7'd59:   margin = 8'd42;
+            7'd60:   margin = 8'd42;
+            7'd61:   margin = 8'd42;
+            7'd62:   margin = 8'd42;
+            7'd63:   margin = 8'd42;
+            7'd64:   margin = 8'd42;
+            7'd65:   margin = 8'd42;
+            7'd66:   margin = 8'd42;
+            7'd67:   margin = 8'd42;
+            7'd68:   margin = 8'd42;
+            7'd69:   margin = 8'd42;
+            7'd70:   margin = 8'd42;
+            7'd71:   margin = 8'd43;
+            7'd72:   margin = 8'd43;
+            7'd73:   margin = 8'd43;
+            7'd74:   margin = 8'd43;
+            7'd75:   margin = 8'd43;
+            7'd76:   margin = 8'd43;
+            7'd77:   margin = 8'd43;
+            7'd78:   margin = 8'd43;
+            7'd79:   margin = 8'd43;
+            7'd80:   margin = 8'd43;
+            7'd81:   margin = 8'd43;
+            7'd82:   margin = 8'd43;
+            7'd83:   margin = 8'd43;
+            7'd84:   margin = 8'd43;
+            7'd85:   margin = 8'd44;
+            7'd86:   margin = 8'd44;
+            7'd87:   margin = 8'd44;
+            7'd88:   margin = 8'd44;
+            7'd89:   margin = 8'd44;
+            7'd90:   margin = 8'd44;
+            7'd91:   margin = 8'd44;
+            7'd92:   margin = 8'd44;
+            7'd93:   margin = 8'd44;
+            7'd94:   margin = 8'd45;
+            7'd95:   margin = 8'd45;
+            7'd96:   margin = 8'd45;
+            7'd97:   margin = 8'd45;
+            7'd98:   margin = 8'd45;
+            7'd99:   margin = 8'd45;
+            7'd100:  margin = 8'd45;
+            7'd101:  margin = 8'd46;
+            7'd102:  margin = 8'd46;
+            7'd103:  margin = 8'd46;
+            7'd104:  margin = 8'd46;
+            7'd105:  margin = 8'd46;
+            7'd106:  margin = 8'd47;
+            7'd107:  margin = 8'd47;
+            7'd108:  margin = 8'd47;
+            7'd109:  margin = 8'd48;
+            7'd110:  margin = 8'd48;
+            7'd111:  margin = 8'd49;
+            7'd112:  margin = 8'd49;
+            7'd113:  margin = 8'd50;
+            7'd114:  margin = 8'd50;
+            7'd115:  margin = 8'd51;
+            7'd116:  margin = 8'd52;
+            7'd117:  margin = 8'd53;
+            7'd118:  margin = 8'd55;
+            7'd119:  margin = 8'd56;
+            7'd120:  margin = 8'd59;
+            7'd121:  margin = 8'd62;
+            7'd122:  margin = 8'd66;
+            7'd123:  margin = 8'd73;
+            7'd124:  margin = 8'd85;
+            7'd125:  margin = 8'd118;
+            7'd126:  margin = 8'd203;
+            7'd127:  margin = 8'd15;
             default: margin = 8'd0;
         endcase
     end
 
+    reg wide;
+
+    assign mantissa = wide ? 10'd805 : 10'd569;
+
     always @(*) begin
         case (arc_class)
-            4'd0:    {inverse, limit} = {12'd199, 6'd3};
-            4'd1:    {inverse, limit} = {12'd283, 6'd4};
-            4'd2:    {inverse, limit} = {12'd402, 6'd6};
-            4'd3:    {inverse, limit} = {12'd568, 6'd8};
-            4'd4:    {inverse, limit} = {12'd804, 6'd12};
-            4'd5:    {inverse, limit} = {12'd1138, 6'd17};
-            4'd6:    {inverse, limit} = {12'd1609, 6'd25};
-            4'd7:    {inverse, limit} = {12'd2275, 6'd35};
-            4'd8:    {inverse, limit} = {12'd3217, 6'd50};
-            default: {inverse, limit} = {12'd3217, 6'd50};
+            4'd0:    {wide, exponent, limit} = {1'b1, 3'd0, 6'd3};
+            4'd1:    {wide, exponent, limit} = {1'b0, 3'd1, 6'd4};
+            4'd2:    {wide, exponent, limit} = {1'b1, 3'd1, 6'd6};
+            4'd3:    {wide, exponent, limit} = {1'b0, 3'd2, 6'd8};
+            4'd4:    {wide, exponent, limit} = {1'b1, 3'd2, 6'd12};
+            4'd5:    {wide, exponent, limit} = {1'b0, 3'd3, 6'd17};
+            4'd6:    {wide, exponent, limit} = {1'b1, 3'd3, 6'd25};
+            4'd7:    {wide, exponent, limit} = {1'b0, 3'd4, 6'd35};
+            4'd8:    {wide, exponent, limit} = {1'b1, 3'd4, 6'd50};
+            default: {wide, exponent, limit} = {1'b1, 3'd4, 6'd50};
         endcase
     end
 
-    // least reach of one step
+    // least reach of one step, in steps of 16 units
     always @(*) begin
         case (arc_class)
-            4'd0:    first_step = 16'd5270;
-            4'd1:    first_step = 16'd3706;
-            4'd2:    first_step = 16'd2609;
-            4'd3:    first_step = 16'd1847;
-            4'd4:    first_step = 16'd1305;
-            4'd5:    first_step = 16'd922;
-            4'd6:    first_step = 16'd652;
-            4'd7:    first_step = 16'd461;
-            4'd8:    first_step = 16'd326;
-            default: first_step = 16'd326;
+            4'd0:    first_step = 10'd326;
+            4'd1:    first_step = 10'd231;
+            4'd2:    first_step = 10'd163;
+            4'd3:    first_step = 10'd116;
+            4'd4:    first_step = 10'd82;
+            4'd5:    first_step = 10'd58;
+            4'd6:    first_step = 10'd41;
+            4'd7:    first_step = 10'd29;
+            4'd8:    first_step = 10'd21;
+            default: first_step = 10'd21;
         endcase
     end
 
