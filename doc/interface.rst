@@ -238,50 +238,28 @@ ring space. Closing joins are excluded. With nothing ahead, a join is written
 22 cycles after its beat, and a join before a closing segment, which the last
 vertex completes, 24 cycles after that vertex.
 
-To keep the bound, the window writer counts the cycles that the generator's
-sequencer needs for each record ahead, one to three for a segment or a
-subpath end and more for round caps. A segment reaches the sequencer 17
-cycles after its beat, and a piece of a dashed segment two cycles later. A
-dashed segment is counted at its beat as one piece of two windows. A segment
-shorter than the shortest active dash entry crosses at most one dash
-boundary, which adds at most one walker step and one window for a wider
-piece. These are counted as pending until the dash walker reports the
-segment. A segment that the walker finds wholly inside a gap gives its two
-windows back, as far as the records charged behind it allow. The length is
-bounded by the larger of the absolute values of dx and dy plus half the
-smaller, rounded up to 4 pixels, and the bound must lie below the shortest
-entry, rounded down to 4 pixels, less 1/256 of it and 4 pixels, because the
-direction unit's length can exceed the bound by 1/512 of it.
-
 in_ready is held low in an open solid subpath with miter or bevel joins
-while any of the following holds.
+while the output ring holds 448 words or more, or while a segment taken now
+would reach the join and cap generator behind more work than the bound
+leaves room for. The window writer counts the generator's cycles of the
+work ahead, the arc points of round joins and caps and the pieces of dashed
+segments included, so the hold releases a beat as soon as its segment would
+find the generator free, and the generator keeps setting the rate.
 
-- The output ring holds 448 words or more.
-- A segment taken now would wait for the sequencer behind earlier records,
-  the pending work of dashed segments included.
-- Fewer than four cycles have passed since the push of a dashed segment, or
-  of a record pushed less than four cycles after such a push, or fewer than
-  eight since the push of a dashed subpath's end. A segment taken then could
-  reach the dash walker while records ahead of it still pass its split
-  stages or wait for the generator's input.
-- A dashed segment whose length bound is not below the shortest dash entry,
-  the first segment of a subpath whose dash_offset is not below it, or a
-  dashed segment taken while the sequencer had more than 24 cycles of work
-  ahead is still on its way, and not every dashed segment has passed the
-  walker with all of its pieces at the generator.
-- The sequencer has not yet finished the end of an earlier round-joined
-  subpath.
+The block takes more cycles than the table in four cases.
 
-The throughput table holds behind square or round caps, closing joins, and
-dashed subpaths whose segments are shorter than their shortest dash entry.
-Behind a dashed segment that is not, the wait lasts until the walker has
-finished it. The arc points of a round join are counted only in the
-sequencer, one window at a time, so the second vertex of a covered subpath
-behind a round-joined subpath waits until that subpath's end has left the
-sequencer, which then idles until the new segment arrives. In the bench's
-window of bevelled subpaths between round-joined ones (half_width 1000,
-40-degree turns) this takes 234 cycles against an allowance of 204, 15
-cycles a bevelled subpath.
+- Behind a dashed subpath with round joins, whose arcs fall where the dash
+  is on and are not known ahead, a covered subpath waits at its second beat
+  until the generator has finished that subpath's end, so the stages before
+  the generator run empty meanwhile.
+- A covered subpath behind a round-joined subpath waits up to 5 cycles at
+  its second beat when the last round joins ahead of it have no arc points.
+- The arc points of a round join are bounded from its segment vectors, and
+  a turn within the rounding of an arc step is counted one point high, which
+  can cost the next covered subpath one cycle.
+- Behind the square caps of a subpath with half_width above about 1,970 raw
+  units, a covered subpath takes one cycle more unless both segments at the
+  cap lie within 14 degrees of the same axis.
 
 The output bank write precedes the word's appearance at out_data by the drain
 latency, which is at least 5 stk_clk cycles plus 3 ras_clk cycles (102.9 ns)
