@@ -251,4 +251,36 @@ No.   Failing case                                Severity  Fix                 
       the flow's repair copies of the Liberty               signoff
       do, and nothing measured the final
       database
+59    The window writer's age hold cost 18 to 20  High      The window writer counts the sequencer      bench windows of mark 6 in runs caps, dashes
+      cycles a subpath behind square or round               cycles of the records ahead and takes a     and joins; strict latency lines for joins into
+      caps, dashed and round-joined subpaths, 3             covered beat only when its segment would    a closing segment
+      cycles for a closing miter fan, and let               find the sequencer free (commits bf90aff
+      the join before a closing segment reach               to 8e38578)
+      the banks 25 or 26 cycles after the last
+      vertex
+60    The count took about 2 cycles a dash        High      Walker cycles counted apart, a dashed       bench runs dashes (two windows) and caps
+      boundary behind dashed subpaths, 1 cycle a            floor behind long walks, the second window  (half_width 1736)
+      subpath behind the square caps of a wide              of a near-axis bevel given back, the count
+      stroke, and wrapped at 4096 behind long               held at 4095 (merge c51bbec)
+      dashed walks
+61    The next covered subpath waited for the     High      The arc points of each round join of a      bench run joins (two windows); mutants of the
+      end of a round-joined subpath, whose arc              solid subpath are bounded from its segment  bound survive (open, signoff/pending)
+      points only the sequencer knew: 15 cycles             vectors in the window writer
+      a pair                                                (rtl/stk_arc_bound.v, merges 8578219 and
+                                                            545823b)
+62    Pieces of a round-joined dashed subpath     Medium    Pieces ahead of the unsettled end are left  scratch random streams only; no bench case yet
+      charged after its end lifted the count to             out of the count (commit 0466a35)
+      4095, and covered beats then waited about
+      4,000 cycles with nothing in the pipeline
+63    Shift hold missed by 0.018 ns on two FIFO   Medium    Stage 5_6_shift repairs shift hold on the   trial t32 (+0.051 ns); open until a signed-off
+      read paths once routed; no stage after the            routed database (commit 8c7897a)            layout
+      tree stage timed mode shift (run r32s)
+64    A level-1 clock trunk of 870 um hub to hub  High      Star wires over 700 um get a repeater half  trial t32c (tree stage); open until a layout
+      drawn 1,685 um long, 0.567 ns of slew (run            way, gated trees too (commit 3fb9b77)
+      r32)
+65    The worst setup path ran from the dash      Medium    The kind is read through a pointer copy of  open until a layout
+      walker's read pointer through its buffer              its own (commit dd69cb2)
+      tree to the record kind that steers the
+      generator's stage 1 operands (trial t33,
+      -0.795 ns at the tree stage)
 ====  ==========================================  ========  ==========================================  ==============================================

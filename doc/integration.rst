@@ -16,8 +16,8 @@ tessellator on stk_clk (80 MHz) at its west edge and sends triangle-strip
 words to the rasterizer on ras_clk (74.25 MHz) at its east edge. The two
 clocks are asynchronous, and every crossing between them lies inside the
 block. The committed views and the pin map of section 2.4 are read from
-run r31's final database (sha256 580372eb4fa6a3b7), of the RTL of commit
-4e4afe9. That layout has not
+run r32's final database (sha256 38021446772a4d40), of the RTL of commit
+d0a35ff, not of the RTL of this commit. That layout has not
 passed sign-off, and its measured figures are given in the "Mayweed-STK
 block datasheet", section 8 (Analyses).
 
@@ -102,9 +102,9 @@ The models are checked by ``make check-context``. It places the block as
 one instance in a parent design, reads the committed models and LEF, drives
 and loads every port as specified, and compares each port's setup and hold
 slack with the flat timing of the final database at every corner, with a
-limit of 20 ps. Run r31's models agree within it on every port group, and
-within 4 ps on each. Each input whose net runs more than 50 um from its
-pin to a load drives a buf_4 beside the pin (29 pins in run r31). Without
+limit of 20 ps. Run r32's models agree within it on every port group, and
+within 5 ps on each. Each input whose net runs more than 50 um from its
+pin to a load drives a buf_4 beside the pin (30 pins in run r32). Without
 it the parent's driver would see a net of up to 291 um as one capacitance,
 where the flat timing sees its resistance.
 

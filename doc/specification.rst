@@ -813,12 +813,11 @@ the core.
 ===========
 
 The analyses that the specification asks for are listed below with the run
-that gave each figure. Run r31s is the sign-off of the last complete layout
-(run r31, RTL of commit 4e4afe9, flow of commit 3286eef), which has not
-passed sign-off; its misses are in signoff/pending. The bench figures are
-of the RTL of this commit, which changed the window writer's input hold
-after run r31. Figures that rest on the typical-only SRAM views are
-estimates.
+that gave each figure. Run r32s is the sign-off of the last complete layout
+(run r32, RTL of commit d0a35ff), which has not passed sign-off; its misses
+are in signoff/pending. The bench figures are of the RTL of this commit,
+which changed the window writer's input hold after run r32. Figures that
+rest on the typical-only SRAM views are estimates.
 
 =================================  =============================================  ======================
 Analysis                           Figure                                         Run, commit
@@ -827,24 +826,24 @@ Derates (constraints/derate.tcl)   cells late 1.11, early 0.92 on data and 0.95 
                                    on clocks; nets 1.05 and 0.95; SRAM views
                                    1.21 and 0.82; each only tightens the kit's
                                    own timing, which carries no derate
-Maximum transition, data           34 pins over 0.75 ns at ss_100C_1v60, worst    r31s, 4e4afe9
-                                   1.025 ns at a placement buffer's net; no pin
-                                   over its capacitance limit
-Maximum transition, clock          no clock pin over 0.35 ns at either corner     r31 final database,
-                                   in either mode (own check)                     4e4afe9
-Trunk wire at double width         99.99% by length, two stray clock shapes of    r31 final database,
-                                   3.22 and 3.45 um                               4e4afe9
-Global-route overflow              0 (703 in r11)                                 r31 5_1_grt, 4e4afe9
-Static IR drop, worst rail         0.80%, 14.3 mV on VPWR (estimate)              r31s, 4e4afe9
-Power, workload activity           155.10 mW (estimate)                           r31s, 4e4afe9
-Scan chains                        eight chains of 1,161 flops (9,288 flops)      r31 final database,
-                                                                                  4e4afe9
-Capture-cycle hold across the      +0.042 ns in mode shift and +0.037 ns in mode  r31s, 4e4afe9
-two clock trees (review case 16)   func at ff_n40C_1v95 (estimate where SRAM
-                                   paths count)
-Join latency                       23 cycles (at most 24)                         bench, 5433322
-Sustained throughput               2.000 cycles per segment                       bench, 5433322
-Round joins and caps               -0.184 cycles per item over the figure of      bench, 5433322
+Maximum transition, data           no pin over 0.75 ns or over its capacitance    r32s, d0a35ff
+                                   limit at ss_100C_1v60
+Maximum transition, clock          12 pins over 0.35 ns at ss_100C_1v60, worst    r32 final database,
+                                   0.567 ns on one trunk drawn 1,685 um long      d0a35ff
+                                   (own check)
+Trunk wire at double width         99.99% by length, 7 stray shapes of two        r32 final database,
+                                   clock nets on met3                             d0a35ff
+Global-route overflow              0 (703 in r11)                                 r32 5_1_grt, d0a35ff
+Static IR drop, worst rail         0.79%, 14.2 mV on VPWR (estimate)              r32s, d0a35ff
+Power, workload activity           155.41 mW (estimate)                           r32s, d0a35ff
+Scan chains                        eight chains of 1,179 or 1,180 flops (9,434    r32 final database,
+                                   flops)                                         d0a35ff
+Capture-cycle hold across the      -0.018 ns in mode shift (two FIFO read paths)  r32s, d0a35ff
+two clock trees (review case 16)   and +0.101 ns in mode func at ff_n40C_1v95
+                                   (estimate where SRAM paths count)
+Join latency                       24 cycles (at most 24)                         bench, a1f9515
+Sustained throughput               2.000 cycles per segment                       bench, a1f9515
+Round joins and caps               -0.184 cycles per item over the figure of      bench, a1f9515
                                    the interface specification, section 6
-Dash boundaries                    -0.060 cycles per boundary over one            bench, 5433322
+Dash boundaries                    -0.077 cycles per boundary over one            bench, a1f9515
 =================================  =============================================  ======================

@@ -83,6 +83,7 @@ r32    d0a35ff (53)  final database      -0.002 (4)   -0.002 (4)   +0.099  0    
 r32s   47b28b6 (54)  sign-off of r32     -0.002 (2)   -0.002 (2)   -0.018  n/a       0      3039.7 x 2026.4     r32_route.rst
 t32    8c7897a (55)  shift hold repair   +0.01 (4)    0 (4)        +0.099  n/a       0      3039.7 x 2026.4     r32_route.rst
 t32c   3fb9b77 (56)  clock trees         -0.528 (42)  -4.66 (42)   +0.100  n/a       n/a    3039.7 x 2026.4     r32_route.rst
+t33    8578219 (57)  clock trees         -0.795 (42)  -48.2 (42)   +0.100  n/a       n/a    3039.7 x 2026.4     r33_route.rst
 =====  ============  ==================  ===========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -296,3 +297,6 @@ the extraction of its routed database, where mode shift reads +0.051 ns
 Note (56): trial t32c runs the tree stage of commit 3fb9b77 by hand on
 run r32's placed database; slack as note (42) (runs/r32_route.rst,
 section 6).
+Note (57): trial t33 builds the RTL of commit 8578219 with the flow of
+commit a90d110 from synthesis and was stopped in its trunk stage; slack as
+note (42) (runs/r33_route.rst, section 1).

@@ -1,0 +1,64 @@
+.. ============================================================================
+.. r33_route.rst   run r33 and trial t33: the mended input hold
+.. ============================================================================
+
+========================================
+Run r33 and trial t33
+========================================
+
+Trial t33 builds the RTL of commit 8578219 (branch int33, the first merge
+of the mended input hold, before the arc bound's area was cut) with the
+flow of commit a90d110, in a clean clone with ``make all`` on cores 0 to
+7 and build folder /var/cache/stk-build-t33. It was stopped in its trunk
+stage once the RTL had changed. Run r33 builds the RTL of commit a1f9515
+from synthesis in build folder /var/cache/stk-build-r33, in the same way.
+
+1. Trial t33
+============
+
+Slack is the flow's own reading at ss_100C_1v60 (setup) and ff_n40C_1v95
+(hold), in ns.
+
+==============  ========  ===================================================
+Stage           Time (s)  Figure
+==============  ========  ===================================================
+synth                     126,677 cells, floorplan utilization 50.2%
+3_place         262       setup -1.795 (TNS -118.4), hold +0.160
+4_cts           395       setup -0.795 (TNS -48.2), hold +0.100
+4_shift         68        hold repair for mode shift
+5_0_trunks                stopped in its second round
+==============  ========  ===================================================
+
+Against run r32 the tree stage read 0.31 ns worse (TNS -48.2 against
+-3.49). Its worst path starts at the dash walker's read pointer::
+
+    u_dash_walker.out_read$_DFFE_PN0P_/CLK     3.70
+    u_dash_walker.out_read$_DFFE_PN0P_/Q       4.66
+    ... five buffers of the pointer's tree ...
+    _191613_/Y (o21ai_0)                      15.74
+    u_join_cap.s1_ox_low[18]$_DFFE_PP_/D      -0.79 slack (VIOLATED)
+
+The pointer selects every field of the walker's two output entries, and
+its buffer tree took about 2 ns before the record kind (bit 135 of the
+entry) reached the decode that steers the operands of the generator's
+stage 1 products. Commit dd69cb2 reads the kind through a pointer copy of
+its own. A logic-only timing of that commit's synthesized netlist no longer
+lists the stage 1 products among the five worst paths (worst 9.86 ns at a
+rotator register). Run r32's sign-off miss (-0.002 ns) lay on the same
+family of paths.
+
+The floorplan utilization of 50.2% was over the check's limit of 50.0%,
+and the arc bound was rebuilt in about half its area (merge 545823b):
+3,018,378 um2 of cells synthesized, utilization 50.0%, within the check.
+
+2. Run r33
+==========
+
+Run r33 had not finished when this record was written. Its figures are
+added when it ends.
+
+3. Not checked
+==============
+
+Trial t33's trunk and routing stages did not run, and no layout of the
+arc bound's smaller version has been timed yet.
