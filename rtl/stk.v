@@ -457,19 +457,20 @@ module stk #(
     );
 
     stk_async_fifo u_async_fifo (
-        .wclk       (stk_clk),
-        .wrst_n     (stk_rst_sync_n),
-        .wrst_pin_n (stk_rst_n),
-        .rclk       (ras_clk_int),
-        .rrst_n     (ras_rst_sync_n),
-        .test_mode  (test_mode),
-        .ring_clear (ring_clear),
-        .fw_valid   (fw_valid),
-        .fw_ready   (fw_ready),
-        .fw_data    (fw_data),
-        .out_valid  (out_valid),
-        .out_ready  (out_ready),
-        .out_data   (out_data)
+        .wclk        (stk_clk),
+        .wrst_n      (stk_rst_sync_n),
+        .wrst_pin_n  (stk_rst_n),
+        .rclk        (ras_clk_int),
+        .rrst_n      (ras_rst_sync_n),
+        .test_mode   (test_mode),
+        .test_enable (scan_en),
+        .ring_clear  (ring_clear),
+        .fw_valid    (fw_valid),
+        .fw_ready    (fw_ready),
+        .fw_data     (fw_data),
+        .out_valid   (out_valid),
+        .out_ready   (out_ready),
+        .out_data    (out_data)
     );
 
     // ------------------------------------------------------------------------

@@ -9,6 +9,7 @@ module stk_async_fifo (
     input  wire          rclk,
     input  wire          rrst_n,
     input  wire          test_mode,
+    input  wire          test_enable,
     output wire          ring_clear,
     input  wire          fw_valid,
     output wire          fw_ready,
@@ -80,10 +81,24 @@ module stk_async_fifo (
         end
     end
 
-    always @(posedge wclk) begin
-        if (write)
-            storage[write_binary[2:0]] <= fw_data;
-    end
+    // Each entry is written on a gated clock of its own, which saves the
+    // 1,024 recirculation muxes of an enabled write (about 11,500 um2)
+    genvar entry;
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : g_entry
+            wire entry_clk;
+
+            stk_clock_gate u_write_gate (
+                .clk         (wclk),
+                .enable      (write & (write_binary[2:0] == entry)),
+                .test_enable (test_enable),
+                .gclk        (entry_clk)
+            );
+
+            always @(posedge entry_clk)
+                storage[entry] <= fw_data;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Read side (rclk)
