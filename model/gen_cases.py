@@ -78,8 +78,12 @@ class Stream:
     def vertex(self, x, y, **flags):
         self.add(model.vertex_beat(x, y, **flags))
 
-    def subpath(self, points, closed=False, path_end=False, pixels=True):
+    def subpath(self, points, closed=False, path_end=False, pixels=True, settings=()):
+        """settings holds (index, address, value) beats sent just ahead of vertex index."""
         for j, (x, y) in enumerate(points):
+            for index, address, value in settings:
+                if index == j:
+                    self.config(address, value)
             if pixels:
                 x, y = raw(x), raw(y)
             last = j == len(points) - 1
@@ -356,6 +360,42 @@ def case_joins():
         stream.subpath(closer, closed=True, path_end=True, pixels=False)
     stream.mark = MARK_NONE
 
+    # Strict miter joins right behind round joins of the widest stroke,
+    # between level segments and vertical steps of 2 raw units. Such a step
+    # is steep by the least margin that the arc bound's octant compare can
+    # see, and each of its joins turns by 90 degrees. Raw units.
+    stream.config(HALF_WIDTH, 0x0FFF)
+    stream.style(join=2, cap=0)
+    points = [(-24000, 12000)]
+    for number in range(8):
+        x, y = points[-1]
+        points.append((x + 3000, y))
+        points.append((x + 3000, y + 2))
+    stream.subpath(points, path_end=True, pixels=False)
+    stream.strict = True
+    stream.config(HALF_WIDTH, 1000)
+    stream.style(join=0)
+    stream.subpath(zigzag_points((-24000, 16000), BEHIND_VERTICES, 3000, 20), path_end=True,
+                   pixels=False)
+    stream.strict = False
+
+    # Closed subpaths of two vertices right behind one round join of the
+    # widest stroke, turning by less than 57 degrees. The only segment's
+    # beat also completes the closing segment, so its join has no cycle to
+    # spare behind the arc. Raw units.
+    for number, turn in enumerate((30, 45, 55)):
+        x = -24000 + 12000 * number
+        stream.config(HALF_WIDTH, 0x0FFF)
+        stream.style(join=2)
+        heading = math.radians(turn)
+        stream.subpath([(x, 22000), (x + 3000, 22000),
+                        (x + 3000 + int(round(3000 * math.cos(heading))),
+                         22000 + int(round(3000 * math.sin(heading))))],
+                       path_end=True, pixels=False)
+        stream.config(HALF_WIDTH, 1000)
+        stream.style(join=1)
+        stream.subpath([(x, 26000), (x + 3000, 26000)], closed=True, path_end=True, pixels=False)
+
     # Fan joins write two words a segment, more than the port takes, so the
     # ring stays full once out_ready has been held low. Turning by 150
     # degrees at every vertex keeps the subpath on a 12-point star.
@@ -547,6 +587,17 @@ def case_dashes():
 
     steady_stretch(stream, 2, MARK_BEHIND, alternate)
 
+    # Dashed and solid subpaths in turn, each carrying the dash_count beat of
+    # the next one between its own vertices. The pending count then differs
+    # from the subpath's own for the rest of its segments, raw units.
+    def carried(phase, copy, last):
+        points = zigzag_points((-25000, 2000 + 3000 * (2 * copy + phase)), BEHIND_VERTICES, 1000, 10)
+        stream.subpath(points, path_end=last, pixels=False,
+                       settings=[(4, DASH_COUNT, 0 if phase == 0 else 2)])
+
+    stream.config(DASH_COUNT, 2)
+    steady_stretch(stream, 2, MARK_BEHIND, carried)
+
     # Dashed and solid subpaths in turn, segments shorter than either entry,
     # two boundaries a dashed subpath
     stream.config(DASH_ENTRY, 14942)
@@ -677,6 +728,15 @@ def case_short():
     stream.vertex(raw(30), raw(430), first=True)
     stream.vertex(raw(60), raw(430))
     stream.vertex(raw(60), raw(460), last=True, path_end=True)
+
+    # First flag on a repeat of the open subpath's last point, with the next
+    # vertex offered at once. The repeat forms no segment, but it starts a
+    # new subpath, so in_ready must still fall after it.
+    stream.vertex(raw(100), raw(400), first=True)
+    stream.vertex(raw(130), raw(400))
+    stream.vertex(raw(130), raw(400), first=True)
+    stream.vertex(raw(160), raw(430))
+    stream.vertex(raw(160), raw(460), last=True, path_end=True)
 
     # vertex without first flag outside a subpath
     stream.vertex(raw(0), raw(500))
