@@ -396,6 +396,27 @@ def case_joins():
         stream.style(join=1)
         stream.subpath([(x, 26000), (x + 3000, 26000)], closed=True, path_end=True, pixels=False)
 
+    # Round-joined and bevelled subpaths in turn at half_width 4095. The
+    # round joins alternate between two segment vectors whose 5-point arcs
+    # the arc bound counts exactly, with no spare point, so a count one
+    # point high shows at every join. Raw units.
+    stream.config(HALF_WIDTH, 0x0FFF)
+    stream.style(cap=0)
+    steps = [(-2600, -2580), (-1158, -2600)]
+
+    def stepped(phase, copy, last):
+        stream.config(JOIN_STYLE, 2 if phase == 0 else 1)
+        if phase == 0:
+            points = [(-8000 + 4000 * copy, 28000)]
+            for number in range(BEHIND_VERTICES - 1):
+                dx, dy = steps[number % 2]
+                points.append((points[-1][0] + dx, points[-1][1] + dy))
+        else:
+            points = zigzag_points((-25000, -26000 + 3000 * copy), BEHIND_VERTICES, 3000, 10)
+        stream.subpath(points, path_end=last, pixels=False)
+
+    steady_stretch(stream, 2, MARK_BEHIND, stepped)
+
     # Fan joins write two words a segment, more than the port takes, so the
     # ring stays full once out_ready has been held low. Turning by 150
     # degrees at every vertex keeps the subpath on a 12-point star.
