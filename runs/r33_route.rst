@@ -10,8 +10,10 @@ Trial t33 builds the RTL of commit 8578219 (branch int33, the first merge
 of the mended input hold, before the arc bound's area was cut) with the
 flow of commit a90d110, in a clean clone with ``make all`` on cores 0 to
 7 and build folder /var/cache/stk-build-t33. It was stopped in its trunk
-stage once the RTL had changed. Run r33 builds the RTL of commit a1f9515
-from synthesis in build folder /var/cache/stk-build-r33, in the same way.
+stage once the RTL had changed. Run r33 builds the RTL of commit 856a6d0
+from synthesis in build folder /var/cache/stk-build-r33, in the same way
+(a first start on commit a1f9515 was stopped in its global placement when
+the floorplan check failed on that RTL).
 
 1. Trial t33
 ============
@@ -47,9 +49,12 @@ lists the stage 1 products among the five worst paths (worst 9.86 ns at a
 rotator register). Run r32's sign-off miss (-0.002 ns) lay on the same
 family of paths.
 
-The floorplan utilization of 50.2% was over the check's limit of 50.0%,
-and the arc bound was rebuilt in about half its area (merge 545823b):
-3,018,378 um2 of cells synthesized, utilization 50.0%, within the check.
+The floorplan utilization of 50.2% was over the check's limit of 50.0%.
+The arc bound was rebuilt in about half its area (merge 545823b), which
+left 50.0004% and the check still failing (CI's placement of commit
+a1f9515). Commit 856a6d0 writes each entry of the output FIFO on a gated
+clock of its own, which drops 1,024 recirculation muxes: 3,003,162 um2 of
+cells synthesized (ROTATORS = 1, with the SRAMs), utilization 49.75%.
 
 2. Run r33
 ==========
