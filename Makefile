@@ -172,7 +172,7 @@ grt-repair: trunks
 	    env SDC=$(FLOW_SDC) IN_DB=$(trunks_db) OUT_DB=$(grt_repair_db) GRT_PHASE=repair GRT_REPAIR=$(GRT_REPAIR) $(OPENROAD) flow/global_route.tcl
 
 grt: grt-repair
-	$(STAGE) 5_1_grt $(grt_db) flow/global_route.tcl flow/grid.tcl flow/channels.tcl flow/report.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(grt_repair_db) -- \
+	$(STAGE) 5_1_grt $(grt_db) flow/global_route.tcl flow/grid.tcl flow/channels.tcl flow/report.tcl flow/trunk_wires.tcl $(SETTINGS) $(SDC) $(FLOW_SDC) $(DERATE) $(grt_repair_db) -- \
 	    env SDC=$(FLOW_SDC) IN_DB=$(grt_repair_db) OUT_DB=$(grt_db) GRT_PHASE=route GRT_REPAIR=$(GRT_REPAIR) $(OPENROAD) flow/global_route.tcl
 
 route: grt

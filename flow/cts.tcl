@@ -159,6 +159,89 @@ set clock_settings [dict create \
 # buffer's read gate driver to a macro at the column's end read 0.375 ns.
 set gated_settings [dict replace $clock_settings region_span 500 repeat_over 700]
 
+# A clock gate whose loads are all register clock pins stands at the leaf
+# level: it is cloned once per leaf group of its registers (the groups that
+# the tree builder makes for leaf buffers), each clone beside its group with
+# the gate's own clock, enable and test enable, and each joins the ungated
+# tree as a leaf buffer would, with no tree of its own. The registers of the
+# output FIFO's eight entries, one write gate an entry, share one strip of
+# about 75 by 800 um at the east edge, and a tree for each gate would put
+# ten trunks of its own over that strip, eighty in all, besides those of the
+# ungated tree. Gates that drive a macro's clock pin keep their tree.
+proc register_only_gate {inst} {
+    set loads 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[$master isBlock] || $pin ni {CLK CLK_N} || [regexp {__s?dlclkp_} [$master getName]]} {
+            return 0
+        }
+        incr loads
+    }
+    return [expr {$loads > 0}]
+}
+
+set leaf_gates {}
+set clone_count 0
+set columns [macro_columns]
+foreach inst [$block getInsts] {
+    if {![regexp {__sdlclkp_} [[$inst getMaster] getName]] || ![register_only_gate $inst]} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set regions [dict create]
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        dict lappend regions [load_region $columns $iterm] [concat [clock_load_point $iterm] $iterm]
+    }
+    set groups {}
+    set registers 0
+    dict for {region points} $regions {
+        incr registers [llength $points]
+        foreach group [bisect_loads $points [dict get $clock_settings leaf_count] \
+                [expr {int([dict get $clock_settings leaf_span] * [$block getDbUnitsPerMicron])}]] {
+            lappend groups $group
+        }
+    }
+    set index 0
+    foreach group $groups {
+        if {$index == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone_$index"]
+            foreach pin {CLK GATE SCE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$inst getName]_clone_${index}_gclk"]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach point $group {
+                move_load [lindex $point 2] $net
+            }
+            incr clone_count
+        }
+        lassign [centre_of $group] x y
+        set master [$gate getMaster]
+        $gate setLocation [expr {round(min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth]))}] \
+            [expr {round(min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight]))}]
+        $gate setPlacementStatus PLACED
+        lappend leaf_gates [$gate getName]
+        incr index
+    }
+    utl::report [format "%s: a gate at each of %d leaf groups of %d registers" [$inst getName] [llength $groups] $registers]
+}
+utl::report "Clock gates at the leaf level: [llength $leaf_gates], $clone_count of them clones"
+
+# The clones' enable and test enable nets are repaired as the scan enable
+# was, before the trees stand.
+estimate_parasitics -placement
+repair_design
+
 # Gated trees first, so that each gate joins the tree above it at the
 # height that gives its registers the stage count of the ungated ones.
 # Where a gate's output drives more than two buffers, or a buffer more than
@@ -174,6 +257,11 @@ set gate_driver_distance 300
 set heights [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
+        continue
+    }
+    # A gate at the leaf level has no stage below its pin but itself
+    if {[$inst getName] in $leaf_gates} {
+        dict set heights [$inst getName] 1
         continue
     }
     set gated_net [[$inst findITerm GCLK] getNet]

@@ -213,6 +213,16 @@ if {$phase eq "repair"} {
 # reroute ends (without it, it did not end within half an hour in runs r05
 # and r06, working on the overflow left at the SRAM faces). The stage after
 # detailed routing (antenna.tcl) only checks.
+#
+# A trunk is do-not-touch, and the repair stops (ODB-0373) where it would
+# give one a diode; the trunk stage routes with the signals any trunk that
+# it leaves within the margin. A trunk pin within the margin here stops the
+# stage with its name.
+source [file join [file dirname [info script]] trunk_wires.tcl]
+set trunk_pins [trunk_pins_within_margin $report_dir/5_1_trunk_antenna.rpt $antenna_margin]
+if {[llength $trunk_pins]} {
+    utl::error FLW 69 "Trunk pins within $antenna_margin% of an antenna ratio, which the antenna repair cannot give a diode: [join $trunk_pins {, }]"
+}
 if {$grt_antenna_iterations > 0} {
     repair_antennas -iterations $grt_antenna_iterations -ratio_margin $antenna_margin -allow_congestion
 }

@@ -535,30 +535,6 @@ proc block_lower_layers {nets routed later halo} {
 # side of its cell nearer the pin before the trunks are routed, and the
 # router joins it to the pin inside the pin's window, on met1. Pins still
 # over the ratio after the routing get diodes in a new round (below).
-# Gate pins within MARGIN (%) of an antenna ratio in a verbose check_antennas
-# report, each with its largest ratio over that mark
-proc antenna_pins {report margin} {
-    set pins {}
-    set handle [open $report]
-    set pin ""
-    set ratio ""
-    foreach line [split [read $handle] "\n"] {
-        if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
-            set pin $name
-        } elseif {[regexp {(Partial|Cumulative) area ratio:\s+([0-9.]+)} $line -> kind value]} {
-            set ratio $value
-        } elseif {[regexp {Required ratio:\s+([0-9.]+)} $line -> limit] && $pin ne "" && $ratio ne ""} {
-            if {$limit > 0 && $ratio > $limit * (1 - $margin / 100.0)} {
-                if {![dict exists $pins $pin] || [dict get $pins $pin] < $ratio} {
-                    dict set pins $pin $ratio
-                }
-            }
-            set ratio ""
-        }
-    }
-    close $handle
-    return $pins
-}
 
 # Diodes and cell moves are made in the first session of a round, and the
 # later sessions find them in the previous group's database.
@@ -1203,8 +1179,24 @@ if {[dict size $pins] && $round < 3} {
     utl::report "Trunk round $round: antenna pins written to $pins_file, routing again"
     exit 3
 }
+# A trunk with a gate pin still within the margin after the last round is
+# routed with the signals (below), where global routing's antenna repair
+# can give it a diode: that repair stops (ODB-0373) on a diode for a trunk,
+# which is do-not-touch from here on.
+set antenna_demoted {}
 if {[dict size $pins]} {
-    utl::warn FLW 64 "Trunk gate pins within $antenna_margin% of an antenna ratio after the last round, where global routing's antenna repair stops: [join [dict keys $pins] {, }]"
+    foreach pin [dict keys $pins] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {\\ {}} $pin]]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::error FLW 67 "check_antennas names pin $pin, which is not on a net of the block"
+        }
+        lappend antenna_demoted [[$iterm getNet] getName]
+    }
+    set antenna_demoted [lsort -unique $antenna_demoted]
+    utl::warn FLW 64 "Trunk gate pins within $antenna_margin% of an antenna ratio after the last round: [join [dict keys $pins] {, }]; their trunks are routed with the signals: [join $antenna_demoted {, }]"
 }
 
 # ----------------------------------------------------------------------------
@@ -1250,7 +1242,7 @@ for {set index 1} {$index <= $session} {incr index} {
     }
     close $handle
 }
-set demoted [lsort -unique $demoted]
+set demoted [lsort -unique [concat $demoted $antenna_demoted]]
 set kept_trunks {}
 foreach net $trunks {
     if {[$net getName] in $demoted} {

@@ -413,3 +413,50 @@ proc fill_trunk_notches {pairs names} {
     }
     return $filled
 }
+
+# Gate pins within MARGIN (%) of an antenna ratio in a verbose check_antennas
+# report, each with its largest ratio over that mark
+proc antenna_pins {report margin} {
+    set pins {}
+    set handle [open $report]
+    set pin ""
+    set ratio ""
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {(Partial|Cumulative) area ratio:\s+([0-9.]+)} $line -> kind value]} {
+            set ratio $value
+        } elseif {[regexp {Required ratio:\s+([0-9.]+)} $line -> limit] && $pin ne "" && $ratio ne ""} {
+            if {$limit > 0 && $ratio > $limit * (1 - $margin / 100.0)} {
+                if {![dict exists $pins $pin] || [dict get $pins $pin] < $ratio} {
+                    dict set pins $pin $ratio
+                }
+            }
+            set ratio ""
+        }
+    }
+    close $handle
+    return $pins
+}
+
+# Pins of do-not-touch nets (the trunks) within MARGIN (%) of an antenna
+# ratio, each as "PIN (RATIO)", from a verbose check_antennas written to
+# REPORT
+proc trunk_pins_within_margin {report margin} {
+    set block [ord::get_db_block]
+    check_antennas -verbose -report_file $report
+    set found {}
+    dict for {pin ratio} [antenna_pins $report $margin] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {\\ {}} $pin]]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::error FLW 68 "check_antennas names pin $pin, which is not on a net of the block"
+        }
+        if {[[$iterm getNet] isDoNotTouch]} {
+            lappend found "$pin ($ratio)"
+        }
+    }
+    return $found
+}
