@@ -382,7 +382,7 @@ halvings a level, until no region holds more than twelve of them; a
 clkbuf_16 at each region's centre drives them. Above the regions, every node
 of the split drives each of its children from a clkbuf_16 of its own placed
 at the node's centre (its hub), so that each such buffer drives a single
-wire to a single child. A level whose wires run over 900 um gets a repeater
+wire to a single child. A level whose wires run over 700 um gets a repeater
 half way on every wire of the level. Every register of a tree therefore
 passes the same number of stages. The planned structure is listed below.
 
@@ -392,18 +392,29 @@ Tree               Levels below the port buffer                 Stages
 stk_clk            root repeater, four star levels, region,     8
                    leaf
 ras_clk            multiplexer, star level, region, leaf         4 and mux
-gated (each gate)  gate, star level, region, leaf                3 or 4
+gated, SRAM clock  gate, star level, region, leaf                3 or 4
+gated, registers   a gate at each leaf group, in the place of    1
+                   the leaf buffer
 =================  ===========================================  ==========
 
 Each clock gate sits at the centre of its loads, and the ras_clk multiplexer
 at the centre of the ras_clk registers in the east strip, before the trees
-are built. A gate's own tree is built first, and the gate then joins the
+are built. A gate whose loads are all register clock pins (the output
+FIFO's eight write gates and the three configuration gates) is cloned once
+for each leaf group of its registers, grouped as the leaf buffers are, and
+each of the 216 gates so made sits at its group's centre with the gate's
+clock, enable and test enable, and drives its group directly (run r35's
+tree stage). The registers of the FIFO's eight entries share one strip of
+about 75 by 800 um at the east edge, where a tree for each gate would run
+ten trunks of its own, eighty in all. A gate that drives an SRAM clock pin
+has a tree of its own, built first. Each gate then joins the
 stk_clk tree on the nearest net that has as many stages below it as the gate
-and its tree have, within 300 um; where no such net is within reach, a net
+and its tree have, within 300 um (a gate at the leaf level joins a net that
+feeds leaf buffers); where no such net is within reach, a net
 higher up with buffers in series beside the gate, or else the nearest net of
 its own height. The SRAM gates' trees reach macros up to 1,900 um apart, so
-their regions are held to 500 um and their star wires run up to 950 um
-without a repeater. The trees' buffers move 2 um clear of the met4 straps
+their regions are held to 500 um, and their star wires over 700 um get a
+repeater half way as well. The trees' buffers move 2 um clear of the met4 straps
 before they are legalized, so that every via stack from a buffer pin up to
 the trunk layers has room.
 

@@ -59,8 +59,9 @@ cells synthesized (ROTATORS = 1, with the SRAMs), utilization 49.75%.
 2. Run r33
 ==========
 
-Run r33 had not finished when this record was written. Its figures are
-added when it ends.
+Run r33 stopped with its machine, and its build folder was not kept, so
+none of its figures is recorded. Run r34 builds the same RTL and flow
+again (runs/r35_route.rst).
 
 3. Not checked
 ==============
