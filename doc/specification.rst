@@ -404,9 +404,10 @@ FIFO's eight write gates and the three configuration gates) is cloned once
 for each leaf group of its registers, grouped as the leaf buffers are, and
 each of the 216 gates so made sits at its group's centre with the gate's
 clock, enable and test enable, and drives its group directly (run r35's
-tree stage). The registers of the FIFO's eight entries share one strip of
-about 75 by 800 um at the east edge, where a tree for each gate would run
-ten trunks of its own, eighty in all. A gate that drives an SRAM clock pin
+tree stage). The registers of the FIFO's eight entries share one strip at the
+east edge (the centres of their leaf groups lie within x = 2,882 to 3,044
+um and y = 508 to 1,354 um in run r35), where a tree for each gate would
+run ten trunks of its own, eighty in all. A gate that drives an SRAM clock pin
 has a tree of its own, built first. Each gate then joins the
 stk_clk tree on the nearest net that has as many stages below it as the gate
 and its tree have, within 300 um (a gate at the leaf level joins a net that

@@ -84,6 +84,8 @@ r32s   47b28b6 (54)  sign-off of r32     -0.002 (2)   -0.002 (2)   -0.018  n/a  
 t32    8c7897a (55)  shift hold repair   +0.01 (4)    0 (4)        +0.099  n/a       0      3039.7 x 2026.4     r32_route.rst
 t32c   3fb9b77 (56)  clock trees         -0.528 (42)  -4.66 (42)   +0.100  n/a       n/a    3039.7 x 2026.4     r32_route.rst
 t33    8578219 (57)  clock trees         -0.795 (42)  -48.2 (42)   +0.100  n/a       n/a    3039.7 x 2026.4     r33_route.rst
+r34    c5ab5e2 (58)  trunk routing       -1.517 (42)  -50.9 (42)   +0.098  n/a       n/a    3039.7 x 2026.4     r35_route.rst
+r35    9e03ba6 (59)  trunk routing       -1.49 (42)   -50.8 (42)   +0.10   n/a       n/a    3039.7 x 2026.4     r35_route.rst
 =====  ============  ==================  ===========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -300,3 +302,11 @@ section 6).
 Note (57): trial t33 builds the RTL of commit 8578219 with the flow of
 commit a90d110 from synthesis and was stopped in its trunk stage; slack as
 note (42) (runs/r33_route.rst, section 1).
+Note (58): run r34 builds commit c5ab5e2 (the RTL of commit 856a6d0) from
+synthesis in a clean clone and was stopped in the first round of its trunk
+stage, whose groups read up to 269 router violations among the eight
+output FIFO gates' trees; slack as note (42) (runs/r35_route.rst, section
+1). Note (59): run r35 builds commit 9e03ba6, register-only clock gates at
+the leaf level, from copies of run r34's stages through placement; it was
+in its trunk stage when this row was written; slack as note (42)
+(runs/r35_route.rst, section 3).

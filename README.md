@@ -10,11 +10,22 @@ OpenROAD scripts.
 
 ![Layout of run r32, the RTL of commit d0a35ff](runs/r32_final.png)
 
-The block is **not signed off**, and the RTL of this commit has **no
-complete layout**. Run r33 builds it from synthesis in build folder
-/var/cache/stk-build-r33 and had reached its global placement when this commit was
-made. The last complete layout is run r32, which builds the RTL of commit
-d0a35ff to GDS and views (runs/r32_route.rst). Its figures below are
+The block is **not signed off**, and the RTL of this commit (that of
+commit 856a6d0) has **no complete layout**. On commit c5ab5e2 `make
+signoff` stopped in global routing (ODB-0373, a diode that the antenna
+repair would connect to a do-not-touch clock trunk of the output FIFO).
+The eight FIFO write gates each had a clock tree of their own over one
+strip at the east edge, and the trunk stage could not draw their eighty
+trunks cleanly (run r34, runs/r35_route.rst). From commit 9e03ba6 a clock
+gate whose loads are all registers stands at the leaf level, cloned once
+for each leaf group, and the flow names or reroutes any trunk within the
+antenna margin before that repair. Run r35 builds that flow in build
+folder /var/cache/stk-build-r35. When this commit was made it was in its
+trunk stage, whose first seven groups read 13, 17, 0, 41, 54, 9 and 6
+router violations against run r34's 8, 43, 36, 29, 100, 173 and 208, and
+global routing, where commit c5ab5e2 stopped, had not run yet. The last
+complete layout is run r32, which builds the RTL of commit d0a35ff to GDS
+and views (runs/r32_route.rst). Its figures below are
 figures of that RTL, not of this commit's, whose window writer counts the
 arc points of round joins and the pieces of dashed segments that the
 RTL of commit d0a35ff did not.
@@ -101,19 +112,23 @@ Closed:
   rewrite, the trunk spacing check with its notch search and notch fill,
   the detour check (`make check-own-bad`, last run in full on run r26's
   layout), and the SRAM slew check (its bad input
-  tests/cases/bad_sram_slew.py, from run r30's SPEF, run by hand).
+  tests/cases/bad_sram_slew.py, from run r30's SPEF, run by hand), and
+  the trunk pin check before global routing's antenna repair (FLW-0069;
+  seen to name clk_stk_s0_1/A on a trunk group database of run r34 with
+  its trunk made do-not-touch, run by hand).
 - On run r32: routing, LVS, antenna, the kit's DRC deck, slew and
   capacitance, IR drop, func hold, SRAM address and mask slew, detours and
   the views' context check.
 
 Open (each is listed in signoff/pending):
 
-- A layout of this commit's RTL (run r33, from synthesis) and its whole
-  sign-off.
+- A layout of this commit's RTL (run r35) and its whole sign-off. On
+  commit c5ab5e2 the flow stopped in global routing (ODB-0373).
 - The output FIFO's eight gated write clocks (commit 856a6d0, for the
-  floorplan's utilization) have been through the bench, the gate-level
-  runs of the synthesized netlist and the floorplan check only; clock-tree
-  synthesis, the scan and reset checks and sign-off have not seen them.
+  floorplan's utilization), now cloned at the leaf level with the three
+  configuration gates, have been through the bench, the gate-level runs
+  of the synthesized netlist, the floorplan check and the tree stage and the first seven trunk groups of run
+  r35; the scan and reset checks and sign-off have not seen them.
 - Setup timing: -0.002 ns on run r32 at one generator stage 1 product.
   The window writer's deepest paths read 9.2 to 9.7 ns in a logic-only
   timing of this commit's synthesized netlist at ss_100C_1v60, against
@@ -175,5 +190,5 @@ at $PDK_ROOT.
 | `make check-model` | the model's self-checks and its geometry check |
 | `signoff run signoff/stk.toml` | the whole sign-off (needs the routed layout) |
 
-`bash .ci/run` passed in a fresh clone on three cores of this machine on commit 7d67ef1 (11 minutes). On commit 8e8ced6 it failed at once on a stale pending row of the mutants check, which the next commit removes; it was started again on the landing commit. build/ should be a link to a folder outside the checkout. Each flow stage
+`bash .ci/run` passed in a fresh clone with an empty HOME on four cores of this machine on commit f9d41d5 (24 minutes, beside a flow run on eight other cores). build/ should be a link to a folder outside the checkout. Each flow stage
 reruns only when the content of one of its inputs changes.
