@@ -582,7 +582,12 @@ if {$group == 1} {
     # one diode more than their ratio calls for, at 2,000 a diode.
     if {[file exists $pins_file]} {
         set handle [open $pins_file]
-        foreach {pin ratio} [read $handle] {
+        # Read line by line, not as a list, which would drop the backslashes
+        # of escaped names such as u_async_fifo.g_entry\[1\].u_write_gate.u_icg/CLK
+        foreach line [split [read $handle] "\n"] {
+            if {![regexp {^(\S+)\s+(\S+)$} $line -> pin ratio]} {
+                continue
+            }
             set iterm [$block findITerm $pin]
             if {$iterm eq "NULL"} {
                 set iterm [$block findITerm [string map {\\ {}} $pin]]

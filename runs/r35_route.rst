@@ -111,7 +111,8 @@ Stage           Time (s)  Figure
                           configuration gates); 1,617 trunk nets, 1,075 leaf
                           nets; setup -1.49 (TNS -50.8), hold +0.10
 4_shift         143       hold repair for mode shift; hold +0.10
-5_0_trunks                running when this record was written (below)
+5_0_trunks      8,274     failed at the start of its second round
+                          (FLW-0052, below)
 ==============  ========  ===================================================
 
 The gates of the eight FIFO entries, 21 to 25 an entry, stand at the
@@ -125,7 +126,7 @@ FIFO.
 
 The trunk stage of run r35 makes nine groups of 555, 454, 332, 185, 61,
 16, 9, 3 and 2 nets, against run r34's ten of 564, 467, 341, 193, 74, 31,
-20, 12, 8 and 1. Its first seven groups read:
+20, 12, 8 and 1. Its groups read:
 
 =====  ======  ===================  ==============================
 Group  Nets    Router violations    Of them against the blockages
@@ -137,14 +138,26 @@ Group  Nets    Router violations    Of them against the blockages
 5      61      54                   43
 6      16      9                    5
 7      9       6                    5
+8      3       2                    1
+9      2       6                    2
 =====  ======  ===================  ==============================
 
 4. Not checked
 ==============
 
-When this record was written, run r35 had not finished its trunk stage,
-so its trunks to draw again, its antenna check, global routing (where
-commit c5ab5e2 stopped) and every later stage are still to be seen. The
+Run r35's trunk stage of commit 9e03ba6 failed, so global routing (where
+commit c5ab5e2 stopped) and every later stage are still to be seen. Its
+first round drew 37 trunks again, in six groups (against 113 in run r34),
+and ended with 61 router violations (47 of them against the stage's
+blockages only), 2 antenna nets and 4 gate pins within 30% of a ratio:
+u_ras_clock_mux.u_mux/A0 (1,046.43), ras_clk_repeater_3/A (427.85),
+ras_clk_repeater_1/A (373.84) and
+u_async_fifo.g_entry\[1\].u_write_gate.u_icg_clone_16/CLK (4.72). The
+second round stopped at once (FLW-0052): it read the pins file as a Tcl
+list, which dropped the backslashes of the escaped clone name, so the pin
+was not found. Commit 9e03ba6's successor reads the file line by line; a
+session of OpenROAD found all four pins on run r35's shift database that
+way. The trunk stage then has to run again from its first round. The
 fallback that routes a trunk left within the antenna margin with the
 signals has not been taken by any run. The scan shift simulation, the
 four-state reset simulation, equivalence and the gate-level runs have

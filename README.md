@@ -20,10 +20,12 @@ trunks cleanly (run r34, runs/r35_route.rst). From commit 9e03ba6 a clock
 gate whose loads are all registers stands at the leaf level, cloned once
 for each leaf group, and the flow names or reroutes any trunk within the
 antenna margin before that repair. Run r35 builds that flow in build
-folder /var/cache/stk-build-r35. When this commit was made it was in its
-trunk stage, whose first seven groups read 13, 17, 0, 41, 54, 9 and 6
-router violations against run r34's 8, 43, 36, 29, 100, 173 and 208, and
-global routing, where commit c5ab5e2 stopped, had not run yet. The last
+folder /var/cache/stk-build-r35. Its trunk stage's groups read 0 to 54
+router violations (run r34: up to 269) and it drew 37 trunks again
+(run r34: 113), but the stage failed at the start of its second round on
+the escaped name of a cloned gate's pin (FLW-0052), which this commit
+reads correctly; the trunk stage runs again from its first round, and
+global routing, where commit c5ab5e2 stopped, has not run yet. The last
 complete layout is run r32, which builds the RTL of commit d0a35ff to GDS
 and views (runs/r32_route.rst). Its figures below are
 figures of that RTL, not of this commit's, whose window writer counts the
