@@ -155,7 +155,7 @@ ras_clk_repeater_1/A (373.84) and
 u_async_fifo.g_entry\[1\].u_write_gate.u_icg_clone_16/CLK (4.72). The
 second round stopped at once (FLW-0052): it read the pins file as a Tcl
 list, which dropped the backslashes of the escaped clone name, so the pin
-was not found. Commit 9e03ba6's successor reads the file line by line; a
+was not found. Commit 494b0ac reads the file line by line; a
 session of OpenROAD found all four pins on run r35's shift database that
 way. The trunk stage then has to run again from its first round. The
 fallback that routes a trunk left within the antenna margin with the
