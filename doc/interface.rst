@@ -211,8 +211,8 @@ specification". The two round caps of an open subpath are two such items, and
 the other vertices of that subpath end are written within the two cycles of
 the next subpath's first vertex, as they are with butt caps. With ROTATORS of
 2 or 3 they can take one cycle more. A dash boundary adds one cycle whether it
-falls inside a segment or in the walk of dash_offset, and a dashed subpath
-adds no other cycle.
+falls inside a segment or in the walk of dash_offset, and outside the cases
+at the end of this section a dashed subpath adds no other cycle.
 
 Joins drawn as fans write two words per segment, and round arcs with ROTATORS
 of 2 or 3 write up to one word per cycle, more than the rasterizer port takes.
@@ -243,23 +243,41 @@ while the output ring holds 448 words or more, or while a segment taken now
 would reach the join and cap generator behind more work than the bound
 leaves room for. The window writer counts the generator's cycles of the
 work ahead, the arc points of round joins and caps and the pieces of dashed
-segments included, so the hold releases a beat as soon as its segment would
-find the generator free, and the generator keeps setting the rate.
+segments included, so outside the cases below the hold releases a beat as
+soon as its segment would find the generator free, and the generator keeps
+setting the rate.
 
-The block takes more cycles than the table in four cases.
+The block takes more cycles than the table in the five cases below. In each
+the covered subpath behind the work waits at its second beat. The figures
+are cycles for one subpath of the work and the covered subpath behind it,
+measured on the throughput cases thr_a to thr_e of the test vectors with the
+RTL of commit 8e8ced6, against the allowance of the table.
 
-- Behind a dashed subpath with round joins, whose arcs fall where the dash
-  is on and are not known ahead, a covered subpath waits at its second beat
-  until the generator has finished that subpath's end, so the stages before
-  the generator run empty meanwhile.
-- A covered subpath behind a round-joined subpath waits up to 5 cycles at
-  its second beat when the last round joins ahead of it have no arc points.
-- The arc points of a round join are bounded from its segment vectors, and
-  a turn within the rounding of an arc step is counted one point high, which
-  can cost the next covered subpath one cycle.
-- Behind the square caps of a subpath with half_width above about 1,970 raw
-  units, a covered subpath takes one cycle more unless both segments at the
-  cap lie within 14 degrees of the same axis.
+=====  ==================================================  ========  =========  ==========
+Case   Work ahead of the covered subpath                   ROTATORS  Measured   Allowance
+=====  ==================================================  ========  =========  ==========
+thr_a  a dashed subpath with round joins, whose arcs fall  1, 2, 3   169        158
+       where the dash is on and are not known ahead, so
+       the covered subpath waits until the generator has
+       finished that subpath's end
+thr_b  round joins with no arc point, behind which the     1, 2, 3   129        124
+       covered subpath still waits up to 5 cycles for the
+       arc bound
+thr_c  round joins of 3 points whose turn lies near a      1         234        208
+       multiple of the arc step, which the arc bound
+       counts as 4 points
+thr_d  square caps of a subpath with half_width above      1, 2, 3   41         40
+       about 1,970 raw units, unless both segments at the
+       cap lie within 14 degrees of the same axis
+thr_e  a dashed subpath whose segments are longer than     1, 2, 3   134        127
+       the dash entries, whose pieces must all reach the
+       generator before a covered beat is taken
+=====  ==================================================  ========  =========  ==========
+
+With ROTATORS of 2 or 3, thr_c keeps its allowance (178 cycles against 180),
+because 3 and 4 arc points take the same cycles there. The latency bound
+holds in every one of these cases. Each miter or bevel join of their solid
+subpaths is written 22 cycles after its beat.
 
 The output bank write precedes the word's appearance at out_data by the drain
 latency, which is at least 5 stk_clk cycles plus 3 ras_clk cycles (102.9 ns)

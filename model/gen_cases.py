@@ -112,21 +112,23 @@ def turns_to_points(origin, heading, turns, length):
     return polyline(origin, headings, [length] * len(headings))
 
 
-# A steady stretch repeats one period of subpaths four times. Each copy is
-# moved by whole pixels, so every segment keeps its raw dx and dy. The
-# middle two periods are measured. Both ends of that window fall on the same
-# phase, so the backlog in the pipeline is the same at each, and the periods
-# on either side keep the pipeline filled and free of stalls. Settings change
-# only between runs of subpaths, because configuration cycles would hide an
-# excess.
+# A steady stretch repeats one period of subpaths, four times unless more
+# are asked for. Each copy is moved by whole pixels, so every segment keeps
+# its raw dx and dy. The middle half of the periods is measured, with a
+# quarter (rounded down) on either side. Both ends of that window fall on
+# the same phase, so the backlog in the pipeline is the same at each, and
+# the periods on either side keep the pipeline filled and free of stalls.
+# Settings change only between runs of subpaths, because configuration
+# cycles would hide an excess.
 STEADY_PERIODS = 4
 STEADY_WIDTHS = [0.5, 1.5, 3.0, 6.0, 12.0, 24.0, 48.0]
 
 
-def steady_stretch(stream, period, mark, subpath):
-    count = STEADY_PERIODS * period
+def steady_stretch(stream, period, mark, subpath, periods=STEADY_PERIODS):
+    count = periods * period
+    lead = (periods // 4) * period
     for number in range(count):
-        stream.mark = mark if period <= number < count - period else MARK_STEADY
+        stream.mark = mark if lead <= number < count - lead else MARK_STEADY
         subpath(number % period, number // period, number == count - 1)
     stream.mark = MARK_NONE
 
@@ -137,6 +139,18 @@ def zigzag_points(origin, count, step, angle):
     points = [(x, y)]
     for number in range(count - 1):
         heading = math.radians(angle if number % 2 == 0 else -angle)
+        x += int(round(step * math.cos(heading)))
+        y += int(round(step * math.sin(heading)))
+        points.append((x, y))
+    return points
+
+
+def alternating_points(origin, count, step, headings):
+    """Raw points step apart whose heading in degrees takes each of headings in turn."""
+    x, y = origin
+    points = [(x, y)]
+    for number in range(count - 1):
+        heading = math.radians(headings[number % len(headings)])
         x += int(round(step * math.cos(heading)))
         y += int(round(step * math.sin(heading)))
         points.append((x, y))
@@ -898,6 +912,102 @@ def case_mix():
     return stream
 
 
+# ----------------------------------------------------------------------------
+# Throughput cases behind other work
+# ----------------------------------------------------------------------------
+
+# Each case has a comparison stream of the same beats in which the work
+# ahead is drawn solid with bevel joins. Dash entries are written as 0 and
+# join_style as 1 there, so the configuration beats and their cycles stay
+# the same. Raw units throughout.
+
+def row_settings(stream, half_width):
+    stream.config(HALF_WIDTH, half_width)
+    stream.style(join=1, cap=0)
+
+
+def dashed_rows(entries, reference):
+    stream = Stream()
+    row_settings(stream, 40)
+    stream.config(DASH_OFFSET, 0)
+    for number, length in enumerate(entries):
+        stream.config(DASH_ENTRY + number, 0 if reference else length)
+    return stream
+
+
+def case_thr_a(reference=False):
+    """Round-joined dashed subpaths and solid ones in turn, 40-degree turns."""
+    stream = dashed_rows((15701, 941), reference)
+
+    def pair(phase, copy, last):
+        if phase == 0:
+            stream.config(JOIN_STYLE, 1 if reference else 2)
+            stream.config(DASH_COUNT, 2)
+        else:
+            stream.config(JOIN_STYLE, 1)
+            stream.config(DASH_COUNT, 0)
+        row_subpath(stream, -24000 + 1500 * (2 * copy + phase), ROW_VERTICES, 1500, 20, last)
+
+    steady_stretch(stream, 2, MARK_BEHIND, pair, 12)
+    return stream
+
+
+def rounded_rows(half_width, angle, reference):
+    stream = Stream()
+    row_settings(stream, half_width)
+
+    def pair(phase, copy, last):
+        stream.config(JOIN_STYLE, 2 if phase == 0 and not reference else 1)
+        row_subpath(stream, -24000 + 1500 * (2 * copy + phase), ROW_VERTICES, 1500, angle, last)
+
+    steady_stretch(stream, 2, MARK_BEHIND, pair, 14)
+    return stream
+
+
+def case_thr_b(reference=False):
+    """Round joins of no arc point, 5.9-degree turns."""
+    return rounded_rows(33, 2.95, reference)
+
+
+def case_thr_c(reference=False):
+    """Round joins of three arc points, 40-degree turns."""
+    return rounded_rows(300, 20, reference)
+
+
+def case_thr_d(reference=False):
+    """Subpaths behind the square caps of a wide stroke, cap segments off the axes."""
+    stream = Stream()
+    stream.config(HALF_WIDTH, 2055)
+    stream.style(join=1, cap=0 if reference else 1)
+
+    def capped(phase, copy, last):
+        points = alternating_points((-20000, -26000 + 1200 * copy), 20, 1000, (32.9, 52.9))
+        stream.subpath(points, path_end=last, pixels=False)
+
+    steady_stretch(stream, 1, MARK_BEHIND, capped, 12)
+    return stream
+
+
+def case_thr_e(reference=False):
+    """Short dashed subpaths of 53 boundaries and long solid ones in turn."""
+    stream = dashed_rows((170, 276), reference)
+
+    def pair(phase, copy, last):
+        stream.config(DASH_COUNT, 2 if phase == 0 else 0)
+        y = -24000 + 1500 * (2 * copy + phase)
+        if phase == 0:
+            row_subpath(stream, y, 5, 3000, 10, last)
+        else:
+            row_subpath(stream, y, ROW_VERTICES, 1000, 10, last)
+
+    steady_stretch(stream, 2, MARK_BEHIND, pair, 8)
+    return stream
+
+
+def reference_case(builder):
+    return lambda: builder(reference=True)
+
+
 CASES = [
     ("workload", case_workload),
     ("joins", case_joins),
@@ -908,6 +1018,16 @@ CASES = [
     ("range", case_range),
     ("pathend", case_pathend),
     ("mix", case_mix),
+    ("thr_a", case_thr_a),
+    ("thr_a_ref", reference_case(case_thr_a)),
+    ("thr_b", case_thr_b),
+    ("thr_b_ref", reference_case(case_thr_b)),
+    ("thr_c", case_thr_c),
+    ("thr_c_ref", reference_case(case_thr_c)),
+    ("thr_d", case_thr_d),
+    ("thr_d_ref", reference_case(case_thr_d)),
+    ("thr_e", case_thr_e),
+    ("thr_e_ref", reference_case(case_thr_e)),
 ]
 
 # ----------------------------------------------------------------------------
