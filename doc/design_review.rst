@@ -283,14 +283,15 @@ No.   Failing case                                Severity  Fix                 
       tree to the record kind that steers the
       generator's stage 1 operands (trial t33,
       -0.795 ns at the tree stage)
-66    The output FIFO's eight write gates each    High      A gate whose loads are all registers is     run r35's tree stage and first trunk groups;
-      had a tree of its own over one strip at               cloned once per leaf group and stands at    open until a layout of it is signed off
-      the east edge; the trunk stage left 100               the leaf level (commit 9e03ba6)
+66    The output FIFO's eight write gates each    High      A gate whose loads are all registers is     run r35 through global routing (0 to 54
+      had a tree of its own over one strip at               cloned once per leaf group and stands at    router violations a trunk group); open until
+      the east edge; the trunk stage left 100               the leaf level (commit 9e03ba6)             a layout of it is signed off
       to 269 router violations in each of its
       last groups (run r34), and global routing
       stopped on ODB-0373 on commit c5ab5e2
 67    Global routing's antenna repair stops       Medium    The trunk stage routes a trunk left within  the check seen to fail on a trunk group
       (ODB-0373) where it would give a                      the margin with the signals; global         database with a trunk made do-not-touch
-      do-not-touch trunk a diode                            routing names any trunk pin within the      (runs/r35_route.rst, section 2)
-                                                            margin (FLW-0069) before the repair
+      do-not-touch trunk a diode                            routing names any trunk pin within the      (runs/r35_route.rst, section 2); run r35's
+                                                            margin (FLW-0069) before the repair         global routing passed it and its repair
+                                                                                                        (section 3)
 ====  ==========================================  ========  ==========================================  ==============================================

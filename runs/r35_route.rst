@@ -17,11 +17,12 @@ stopped in global routing with::
     Error: global_route.tcl, 218 ODB-0373
 
 Run r35 builds commit 9e03ba6 with ``make trunks`` and then ``make all``
-in a clean clone on cores 8 to 14 (0 to 7 from its trunk stage on, once
-run r34 was stopped), build folder /var/cache/stk-build-r35,
-which starts from copies of run r34's synthesis, floorplan and placement
-(the stages rerun on a change of their inputs' content, and commit
-9e03ba6 changes none of theirs).
+in a clean clone, build folder /var/cache/stk-build-r35, which starts from
+copies of run r34's synthesis, floorplan and placement (the stages rerun on
+a change of their inputs' content, and commit 9e03ba6 changes none of
+theirs). Its trunk stage failed at the start of its second round (section
+3), and from there the run builds the flow of commit 494b0ac, in a clean
+clone of commit 1420d29 (which changes only records) on cores 0 to 11.
 
 1. Run r34: eight gated trees over one strip
 ============================================
@@ -111,55 +112,85 @@ Stage           Time (s)  Figure
                           configuration gates); 1,617 trunk nets, 1,075 leaf
                           nets; setup -1.49 (TNS -50.8), hold +0.10
 4_shift         143       hold repair for mode shift; hold +0.10
-5_0_trunks      8,274     failed at the start of its second round
-                          (FLW-0052, below)
+5_0_trunks      19,560    three rounds, 8 trunks left to the signal router;
+                          the time is the sum of two parts (below)
+5_1_repair      623       setup -2.774 before the repair, -1.988 after
+                          (TNS -540.6 over 503 endpoints)
+5_1_grt         226       overflow 0; setup -1.989 (TNS -256.7), hold +0.106;
+                          0 antenna violations on the trunks
 ==============  ========  ===================================================
 
 The gates of the eight FIFO entries, 21 to 25 an entry, stand at the
 centres of their leaf groups, within x = 2,882 to 3,044 um and y = 508 to
 1,354 um.
 
-The worst setup path of the tree stage, in both runs, runs from
-u_window_writer.walk_read[1] to u_window_writer.in_ready_q (-1.52 ns in
-run r34, -1.49 ns in run r35), inside the window writer and clear of the
-FIFO.
+The first attempt at the trunk stage (commit 9e03ba6, 8,274 s) stopped at
+the start of its second round with FLW-0052. It read the antenna pins file
+as a Tcl list, which dropped the backslashes of the escaped clone name
+u_async_fifo.g_entry\\[1\\].u_write_gate.u_icg_clone_16/CLK, so the pin was
+not found. Commit 494b0ac reads the file line by line. The stage then ran
+again from its first round. The machine stopped once, in round 1 after
+group 5 (46 minutes into the stage), and the stage's loop was resumed by
+hand from its state file and group database with the commands of the
+Makefile's recipe, less its removal of those files. Groups 1 to 5 read the
+same violations in both attempts. The stage's stamp was then written with
+the hash of scripts/run_stage, so the stage's time above is the sum of
+the two parts (about 2,760 s to the end of group 5, and 16,799 s).
 
-The trunk stage of run r35 makes nine groups of 555, 454, 332, 185, 61,
-16, 9, 3 and 2 nets, against run r34's ten of 564, 467, 341, 193, 74, 31,
-20, 12, 8 and 1. Its groups read:
+Each round routes nine groups of 555, 454, 332, 185, 61, 16, 9, 3 and 2
+nets, and then draws again the trunks left in a violation with another
+trunk. A round that leaves a gate pin within the 30% antenna margin starts
+the next from the tree stage's database with a diode at that pin.
 
-=====  ======  ===================  ==============================
-Group  Nets    Router violations    Of them against the blockages
-=====  ======  ===================  ==============================
-1      555     13                   13
-2      454     17                   11
-3      332     0                    0
-4      185     41                   28
-5      61      54                   43
-6      16      9                    5
-7      9       6                    5
-8      3       2                    1
-9      2       6                    2
-=====  ======  ===================  ==============================
+=====  ==========================  ==========  ===========  ===============  ==========
+Round  Router violations, groups   Drawn       Violations   Antenna nets,    Pins
+       1 to 9                      again       at the end   pins in margin   added
+=====  ==========================  ==========  ===========  ===============  ==========
+1      13, 17, 0, 41, 54, 9, 6,    37 in 6     61 (47)      2, 4             4
+       2, 6                        groups
+2      12, 17, 0, 43, 22, 41, 4,   40 in 6     45 (37)      0, 1             1
+       2, 6                        groups
+3      12, 17, 0, 21, 26, 4, 19,   34 in 5     77 (54)      0, 0             none
+       2, 6                        groups
+=====  ==========================  ==========  ===========  ===============  ==========
+
+Figures in parentheses count the violations against the stage's own
+blockages only. The pins given diodes were
+u_async_fifo.g_entry\\[1\\].u_write_gate.u_icg_clone_16/CLK (4.72 of its
+ratio), u_ras_clock_mux.u_mux/A0 (1,046.43), ras_clk_repeater_3/A (427.85)
+and ras_clk_repeater_1/A (373.84) after round 1, and clk_stk_s2_41/A
+(318.93) after round 2. After round 3 the stage routed with the signals
+the 8 trunks still in a violation (FLW-0066)::
+
+    clk_stk_region_495_net, clk_stk_s3_168_net, clk_stk_s3_172_net,
+    clk_stk_s3_173_net, clk_stk_s3_40_net, clk_u_ob_read_gate_u_icg_s0_0_net,
+    clk_u_ob_read_gate_u_icg_s0_3_net, g_ob\[0\].u_ob.clk0
+
+These leave met4 and met5, which misses the trunk target. Global routing
+found no trunk pin within the margin, so its check (FLW-0069) passed, and
+its antenna repair ran to the end without ODB-0373::
+
+    [INFO GRT-0012] Found 1001 antenna violations.
+    [INFO GRT-0012] Found 42 antenna violations.
+    [INFO GRT-0012] Found 2 antenna violations.
+
+The worst setup path runs from u_window_writer.walk_read to
+u_window_writer.in_ready_q through about 40 levels of logic (-1.49 ns at
+the tree stage, -1.989 ns at global routing), and the next family from
+u_dash_walker.out_read into the generator's stage 1 products (-0.70 ns at
+the tree stage, -1.55 ns at global routing). Both lie in the RTL, and the
+repairs of the tree stage and of global routing took the first from -2.07
+to -1.48 ns and from -2.774 to -1.988 ns.
+
+The scan shift simulation passed through all eight chains, and the
+four-state reset simulation passed, on the shift stage's database with
+the cloned gates (``make check-scan-shift`` and ``make check-reset-x`` with
+CHECK_DB set to it, run by hand).
 
 4. Not checked
 ==============
 
-Run r35's trunk stage of commit 9e03ba6 failed, so global routing (where
-commit c5ab5e2 stopped) and every later stage are still to be seen. Its
-first round drew 37 trunks again, in six groups (against 113 in run r34),
-and ended with 61 router violations (47 of them against the stage's
-blockages only), 2 antenna nets and 4 gate pins within 30% of a ratio:
-u_ras_clock_mux.u_mux/A0 (1,046.43), ras_clk_repeater_3/A (427.85),
-ras_clk_repeater_1/A (373.84) and
-u_async_fifo.g_entry\[1\].u_write_gate.u_icg_clone_16/CLK (4.72). The
-second round stopped at once (FLW-0052): it read the pins file as a Tcl
-list, which dropped the backslashes of the escaped clone name, so the pin
-was not found. Commit 494b0ac reads the file line by line; a
-session of OpenROAD found all four pins on run r35's shift database that
-way. The trunk stage then has to run again from its first round. The
-fallback that routes a trunk left within the antenna margin with the
-signals has not been taken by any run. The scan shift simulation, the
-four-state reset simulation, equivalence and the gate-level runs have
-not seen the cloned gates, and no stage after the tree stage has timed
-them.
+The stages from detailed routing on were running when this record was
+written. Equivalence, the gate-level runs and the whole sign-off have not
+seen the cloned gates. The 8 trunks routed with the signals miss the
+requirement that every clock trunk lie on met4 and met5 at double width.

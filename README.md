@@ -11,26 +11,26 @@ OpenROAD scripts.
 ![Layout of run r32, the RTL of commit d0a35ff](runs/r32_final.png)
 
 The block is **not signed off**, and the RTL of this commit (that of
-commit 856a6d0) has **no complete layout**. On commit c5ab5e2 `make
+commit 856a6d0) has **no complete layout** yet. On commit c5ab5e2 `make
 signoff` stopped in global routing (ODB-0373, a diode that the antenna
 repair would connect to a do-not-touch clock trunk of the output FIFO).
-The eight FIFO write gates each had a clock tree of their own over one
-strip at the east edge, and the trunk stage could not draw their eighty
-trunks cleanly (run r34, runs/r35_route.rst). From commit 9e03ba6 a clock
-gate whose loads are all registers stands at the leaf level, cloned once
-for each leaf group, and the flow names or reroutes any trunk within the
-antenna margin before that repair. Run r35 builds that flow in build
-folder /var/cache/stk-build-r35. Its trunk stage's groups read 0 to 54
-router violations (run r34: up to 269) and it drew 37 trunks again
-(run r34: 113), but the stage failed at the start of its second round on
-the escaped name of a cloned gate's pin (FLW-0052), which this commit
-reads correctly; the trunk stage runs again from its first round, and
-global routing, where commit c5ab5e2 stopped, has not run yet. The last
-complete layout is run r32, which builds the RTL of commit d0a35ff to GDS
-and views (runs/r32_route.rst). Its figures below are
-figures of that RTL, not of this commit's, whose window writer counts the
-arc points of round joins and the pieces of dashed segments that the
-RTL of commit d0a35ff did not.
+From commit 9e03ba6 a clock gate whose loads are all registers stands at
+the leaf level, cloned once for each leaf group, a trunk still in a
+violation or within the antenna margin after the trunk stage's last round
+is routed with the signals, and global routing names any trunk pin within
+the margin before its antenna repair. Run r35 (the flow of commit 494b0ac,
+build folder /var/cache/stk-build-r35) has passed global routing with
+overflow 0 and no trunk pin within the margin, and its antenna repair ran
+without ODB-0373 (runs/r35_route.rst, section 3). Its trunk stage took
+three rounds and left 8 trunks to the signal router, so they leave met4
+and met5. Its setup reads -1.989 ns at global routing, on a path of about
+40 logic levels from u_window_writer.walk_read to
+u_window_writer.in_ready_q. Detailed routing and the later stages were
+running when this was written. The last complete layout is run r32,
+which builds the RTL of commit d0a35ff to GDS and views
+(runs/r32_route.rst). Its figures below are figures of that RTL, not of
+this commit's, whose window writer counts the arc points of round joins
+and the pieces of dashed segments that the RTL of commit d0a35ff did not.
 
 The whole sign-off of run r32, run r32s (`make signoff
 SIGNOFF_FLAGS=--record` in a checkout of commit 47b28b6, whose RTL,
@@ -124,18 +124,23 @@ Closed:
 
 Open (each is listed in signoff/pending):
 
-- A layout of this commit's RTL (run r35) and its whole sign-off. On
-  commit c5ab5e2 the flow stopped in global routing (ODB-0373).
+- A layout of this commit's RTL (run r35, past global routing) and its
+  whole sign-off. On commit c5ab5e2 the flow stopped in global routing
+  (ODB-0373). Run r35's trunk stage left 8 trunks to the signal router,
+  which misses the trunk target.
 - The output FIFO's eight gated write clocks (commit 856a6d0, for the
   floorplan's utilization), now cloned at the leaf level with the three
   configuration gates, have been through the bench, the gate-level runs
-  of the synthesized netlist, the floorplan check and the tree stage and the first seven trunk groups of run
-  r35; the scan and reset checks and sign-off have not seen them.
+  of the synthesized netlist, the floorplan check, and run r35's stages
+  through global routing. The scan shift and four-state reset
+  simulations pass on run r35's shift stage database, run by hand;
+  equivalence and sign-off have not seen them.
 - Setup timing: -0.002 ns on run r32 at one generator stage 1 product.
-  The window writer's deepest paths read 9.2 to 9.7 ns in a logic-only
-  timing of this commit's synthesized netlist at ss_100C_1v60, against
-  about 9.1 to 9.6 ns for the generator's products, so they may join the
-  worst paths once placed.
+  On this commit's RTL the window writer's path from walk_read to
+  in_ready_q, about 40 logic levels, reads -1.49 ns at run r35's tree
+  stage and -1.989 ns (TNS -256.7) at its global routing, and the dash
+  walker's read pointer into the generator's stage 1 products -1.55 ns
+  there. The tree stage's and global routing's repairs do not close them.
 - Shift hold on run r32 (-0.018 ns), which stage 5_6_shift repairs on the
   trial; no layout carries it to sign-off yet.
 - Own checks on run r32: one clock trunk drawn 1,685 um long (12 pins
