@@ -197,5 +197,5 @@ at $PDK_ROOT.
 | `make check-model` | the model's self-checks and its geometry check |
 | `signoff run signoff/stk.toml` | the whole sign-off (needs the routed layout) |
 
-`bash .ci/run` passed in a fresh clone with an empty HOME on four cores of this machine on commit f9d41d5 (24 minutes, beside a flow run on eight other cores). build/ should be a link to a folder outside the checkout. Each flow stage
+`bash .ci/run` passed in a fresh clone with an empty HOME on three cores of this machine on commit f5328d0 (22 minutes, beside a flow run on twelve other cores). build/ should be a link to a folder outside the checkout. Each flow stage
 reruns only when the content of one of its inputs changes.
