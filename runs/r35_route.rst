@@ -187,10 +187,30 @@ four-state reset simulation passed, on the shift stage's database with
 the cloned gates (``make check-scan-shift`` and ``make check-reset-x`` with
 CHECK_DB set to it, run by hand).
 
-4. Not checked
+4. Detailed routing and the ECO
+===============================
+
+==============  ========  ===================================================
+Stage           Time (s)  Figure
+==============  ========  ===================================================
+5_2_route       5,277     75,881 violations after the first iteration, 0
+                          after the last; 4,859,254 um of wire
+5_2_antenna     1,955     228 antenna violations found (94 nets), 0 nets
+                          after the third round
+5_3_eco                   setup -1.470, hold +0.022 on the extraction before
+                          the repair; the repair's own reading -1.491 before,
+                          -0.794 after (79 endpoints, u_packer.room)
+==============  ========  ===================================================
+
+The routed database is pictured in runs/r35_route.png (scripts/route_png.tcl
+on run r35's 5_2_route database).
+
+5. Not checked
 ==============
 
-The stages from detailed routing on were running when this record was
-written. Equivalence, the gate-level runs and the whole sign-off have not
-seen the cloned gates. The 8 trunks routed with the signals miss the
-requirement that every clock trunk lie on met4 and met5 at double width.
+The ECO stage and every stage after it were running when this record was
+written, so run r35 has no final database, GDS or views yet, and the last
+complete layout is still run r32 (RTL of commit d0a35ff). Equivalence,
+the gate-level runs and the whole sign-off have not seen the cloned gates.
+The 8 trunks routed with the signals miss the requirement that every clock
+trunk lie on met4 and met5 at double width.

@@ -85,7 +85,7 @@ t32    8c7897a (55)  shift hold repair   +0.01 (4)    0 (4)        +0.099  n/a  
 t32c   3fb9b77 (56)  clock trees         -0.528 (42)  -4.66 (42)   +0.100  n/a       n/a    3039.7 x 2026.4     r32_route.rst
 t33    8578219 (57)  clock trees         -0.795 (42)  -48.2 (42)   +0.100  n/a       n/a    3039.7 x 2026.4     r33_route.rst
 r34    c5ab5e2 (58)  trunk routing       -1.517 (42)  -50.9 (42)   +0.098  n/a       n/a    3039.7 x 2026.4     r35_route.rst
-r35    494b0ac (59)  global routing      -1.989 (60)  -256.7 (60)  +0.106  0         n/a    3039.7 x 2026.4     r35_route.rst
+r35    494b0ac (59)  detailed routing    -1.470 (61)  n/a          +0.022  0         0      3039.7 x 2026.4     r35_route.rst
 =====  ============  ==================  ===========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -310,4 +310,7 @@ output FIFO gates' trees; slack as note (42) (runs/r35_route.rst, section
 the leaf level, from copies of run r34's stages through placement, and the
 flow of commit 494b0ac from its trunk stage on, whose three rounds left 8
 trunks to the signal router (runs/r35_route.rst, section 3). Note (60):
-slack of global routing on the routed estimate, after its repair.
+slack of global routing on the routed estimate, after its repair; at
+global routing run r35 read -1.989 ns (TNS -256.7), hold +0.106. Note (61):
+slack that the ECO stage reads on its extraction of the routed database
+after the antenna rounds, before its repair.
