@@ -197,9 +197,12 @@ Stage           Time (s)  Figure
                           after the last; 4,859,254 um of wire
 5_2_antenna     1,955     228 antenna violations found (94 nets), 0 nets
                           after the third round
-5_3_eco                   setup -1.470, hold +0.022 on the extraction before
+5_3_eco         1,052     setup -1.470, hold +0.022 on the extraction before
                           the repair; the repair's own reading -1.491 before,
-                          -0.794 after (79 endpoints, u_packer.room)
+                          -0.794 after (79 endpoints, u_packer.room); 2,348
+                          nets rerouted
+5_4_fix                   setup -2.421, hold -0.044 on the extraction of the
+                          ECO's rerouted database, before its repair
 ==============  ========  ===================================================
 
 The routed database is pictured in runs/r35_route.png (scripts/route_png.tcl
@@ -208,8 +211,10 @@ on run r35's 5_2_route database).
 5. Not checked
 ==============
 
-The ECO stage and every stage after it were running when this record was
-written, so run r35 has no final database, GDS or views yet, and the last
+The ECO's repair did not hold once its nets were rerouted: the next
+stage's extraction read setup 0.95 ns worse than the ECO's before its
+repair. Where the slack was lost was not traced. Stage 5_4_fix and every
+stage after it were running when this record was written, so run r35 has no final database, GDS or views yet, and the last
 complete layout is still run r32 (RTL of commit d0a35ff). Equivalence,
 the gate-level runs and the whole sign-off have not seen the cloned gates.
 The 8 trunks routed with the signals miss the requirement that every clock

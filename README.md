@@ -28,9 +28,10 @@ and met5. Its setup reads -1.989 ns at global routing, on a path of about
 u_window_writer.in_ready_q. Its detailed routing ended with 0 violations
 and its antenna rounds with 0 nets, and the ECO stage read setup -1.470 ns
 and hold +0.022 ns on the extraction of that database before its repair,
-whose own reading went from -1.491 to -0.794 ns (runs/r35_route.rst,
-section 4; picture runs/r35_route.png). The ECO and later stages were
-running when this was written, so run r35 has no final database, GDS or
+whose own reading went from -1.491 to -0.794 ns, but the next stage's
+extraction of the rerouted database read setup -2.421 ns and hold
+-0.044 ns (runs/r35_route.rst, section 4; picture runs/r35_route.png).
+The fix stages and later stages were running when this was written, so run r35 has no final database, GDS or
 views, and no whole sign-off of this RTL has run. The last complete layout is run r32,
 which builds the RTL of commit d0a35ff to GDS and views
 (runs/r32_route.rst). Its figures below are figures of that RTL, not of
@@ -130,7 +131,7 @@ Closed:
 Open (each is listed in signoff/pending):
 
 - A layout of this commit's RTL (run r35, routed with 0 violations, in
-  its ECO stage) and its whole sign-off. On commit c5ab5e2 the flow stopped in global routing
+  its fix stages at setup -2.421 ns) and its whole sign-off. On commit c5ab5e2 the flow stopped in global routing
   (ODB-0373). Run r35's trunk stage left 8 trunks to the signal router,
   which misses the trunk target.
 - The output FIFO's eight gated write clocks (commit 856a6d0, for the
