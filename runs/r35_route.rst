@@ -202,7 +202,9 @@ Stage           Time (s)  Figure
                           -0.794 after (79 endpoints, u_packer.room); 2,348
                           nets rerouted
 5_4_fix                   setup -2.421, hold -0.044 on the extraction of the
-                          ECO's rerouted database, before its repair
+                          ECO's rerouted database, before its repair; -1.588
+                          after its antenna and drive edits, -0.628 (hold
+                          +0.100) after its repair, before its reroute
 ==============  ========  ===================================================
 
 The routed database is pictured in runs/r35_route.png (scripts/route_png.tcl
