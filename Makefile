@@ -30,7 +30,7 @@ STAGE        := scripts/run_stage
 OPENROAD     := openroad -no_init -exit
 SETTINGS     := flow/load.tcl flow/config/stk.tcl
 
-.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts shift trunks grt-repair grt route antenna spef eco eco-spef fix fix-spef fix2 fix2-spef fix3 fix3-spef shift-fix antenna2 final report gds views update-views signoff own-checks check-scan-shift check-reset-x check-clock-tree check-sram-slew check-detours check-routing-layers check-final-floorplan check-context check-own-bad ci ci-flow ci-bench check-model check-floorplan clean
+.PHONY: all synth lib outline macros pins taps pdn floorplan global scan place cts shift trunks grt-repair grt route antenna spef eco eco-spef fix fix-spef fix2 fix2-spef fix3 fix3-spef shift-fix antenna2 final report gds views update-views signoff own-checks check-scan-shift check-reset-x check-clock-tree check-sram-slew check-detours check-routing-layers check-final-floorplan check-context check-own-bad ci ci-flow ci-bench bench-rotators bench-rotators-bad check-model check-floorplan clean
 
 all: gds report views
 
@@ -588,6 +588,23 @@ ci-flow:
 
 ci-bench:
 	signoff run signoff/stk.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
+
+# Throughput runs thr_a to thr_e and the caps run on bench builds with
+# ROTATORS 2 and 3, which the signed-off bench can't set. The bad input has
+# one cycle less in each caps window behind other work, so the windows
+# behind round caps, which take exactly their allowance, must fail.
+bench-rotators:
+	scripts/bench_rotators.sh
+
+bench-rotators-bad:
+	python3 tests/cases/bad_allowance.py tests/cases caps build/bench_rotators_bad/cases
+	env CASES=build/bench_rotators_bad/cases RUNS=caps WORK=build/bench_rotators_bad \
+	    scripts/bench_rotators.sh > build/bench_rotators_bad/result.log 2>&1; \
+	cat build/bench_rotators_bad/result.log; \
+	for count in 2 3; do \
+	    grep -q "^FAIL  rotators=$$count test=caps  windows (cycles/allowance): [0-9/ ]*150/149 74/73" \
+	        build/bench_rotators_bad/result.log || exit 1; \
+	done
 
 check-model:
 	python3 model/test_model.py

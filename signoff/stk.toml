@@ -175,6 +175,18 @@ built     = "build/flow/views/stk_ff_n40C_1v95_early.lib"
 workload = "test=workload"
 
 # ----------------------------------------------------------------------------
+# Throughput runs
+# ----------------------------------------------------------------------------
+
+# The cases thr_a to thr_e of the test vectors, beside the twelve runs that
+# design.json allows. These runs are made only by coverage and mutants, and
+# while one fails neither check is measured.
+[[extra_bench]]
+top      = "stk_tb"
+files    = ["tb/stk_tb.sv"]
+plusargs = ["+test=thr_a", "+test=thr_b", "+test=thr_c", "+test=thr_d", "+test=thr_e"]
+
+# ----------------------------------------------------------------------------
 # Mutants
 # ----------------------------------------------------------------------------
 

@@ -570,6 +570,46 @@ module stk_tb;
       beat_budget[beat] = beat_budget[beat] + extra_cycles(arcs[a][7:0]);
       beat_rounds[beat] = beat_rounds[beat] + 1;
     end
+    if (rotators >= 2)
+      add_round_cap_ends();
+  endtask
+
+  // With ROTATORS of 2 or 3 the end of an open subpath with round caps may
+  // take one cycle more than its caps, so the beat that ends such a subpath
+  // gets it. A cap_style beat takes effect at the next first vertex. A dashed
+  // end whose caps both fall in a gap gets the cycle as well.
+  task automatic add_round_cap_ends();
+    integer cap_next;
+    integer cap_style;
+    integer drawn;
+    bit     open;
+    cap_next  = 0;
+    cap_style = 0;
+    drawn     = 0;
+    open      = 1'b0;
+    for (integer i = 0; i < beat_count; i++) begin
+      if (is_config(beats[i])) begin
+        if (beats[i][43:40] == 4'd2)
+          cap_next = beats[i][1:0];
+        continue;
+      end
+
+      // first vertex, also one that ends an open subpath
+      if (beats[i][46] || !open) begin
+        if (open && cap_style == 2 && drawn > 0)
+          beat_budget[i] = beat_budget[i] + 1;
+        cap_style = cap_next;
+        drawn = 0;
+        open = 1'b1;
+      end
+
+      drawn = drawn + beat_segments[i];
+      if (beats[i][45]) begin
+        if (!beats[i][44] && cap_style == 2 && drawn > 0)
+          beat_budget[i] = beat_budget[i] + 1;
+        open = 1'b0;
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -1312,6 +1352,7 @@ module stk_tb;
       "reset_stk":  begin reset_mode = 1; case_name = "short"; end
       "reset_ras":  begin reset_mode = 2; case_name = "short"; end
       "reset_both": begin reset_mode = 3; case_name = "short"; end
+      "thr_a", "thr_b", "thr_c", "thr_d", "thr_e": measure_behind = 1'b1;
       default:    known = 1'b0;
     endcase
     void'($value$plusargs("case=%s", case_name));
