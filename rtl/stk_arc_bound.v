@@ -25,9 +25,10 @@ module stk_arc_bound #(
     // from the arc table exceeds the dot product of the two segment normals.
     // Here the turn is measured from the segment vectors instead, and every
     // error of that measure and of the normals is added to it before it is
-    // divided by theta, so the count can come out high near a step of the
-    // arc but never low. Requests come at most one a cycle, the stages never
-    // stall, and the windows of a request come out in its ninth cycle.
+    // divided by theta, so the count can come out high just short of a step
+    // of the arc but never low. Requests come at most one a cycle, the
+    // stages never stall, and the windows of a request come out in its ninth
+    // cycle.
     //
     // Near a reversal the lengths of the normals decide between the last
     // place below a half turn, the one before it, and all 56 places when the
@@ -73,8 +74,13 @@ module stk_arc_bound #(
     end
 
     // ------------------------------------------------------------------------
-    // Stage 2: normalize
+    // Stage 2: first quotient bit and normalize
     // ------------------------------------------------------------------------
+
+    // The first bit is taken from the whole sides, ahead of the divider
+    wire [17:0] head_trial = {1'b0, minor_1, 1'b0} - {2'b00, major_1};
+    wire        head       = ~head_trial[17];
+    wire [15:0] head_rest  = head ? head_trial[15:0] : {minor_1[14:0], 1'b0};
 
     reg [3:0] lead;
     integer   bit_index;
@@ -87,13 +93,13 @@ module stk_arc_bound #(
     end
 
     wire [15:0] major_shifted = major_1 << lead;
-    wire [15:0] minor_shifted = minor_1 << lead;
+    wire [15:0] rest_shifted  = head_rest << lead;
 
     // ------------------------------------------------------------------------
-    // Stages 3 and 4: tangent, four quotient bits a stage
+    // Stages 3 and 4: tangent, four more quotient bits a stage
     // ------------------------------------------------------------------------
 
-    // The minor side is at most the major, so the quotient is below one
+    // The remainder is at most the major side, so the quotient is below one
     // except when both are equal, where it saturates at 255 / 256
     function [16:0] divide4;
         input [12:0] rest;
@@ -131,24 +137,26 @@ module stk_arc_bound #(
     reg [2:0]  octant_2;
     reg [12:0] divisor_2;
     reg [12:0] rest_2;
-    reg [3:0]  quotient_3;
+    reg        head_2;
+    reg [4:0]  quotient_3;
 
     always @(posedge clk) begin
         class_2    <= class_1;
         octant_2   <= octant_1;
         divisor_2  <= divide_2 ? major_shifted[15:3] : divisor_2;
-        rest_2     <= divide_2 ? minor_shifted[15:3] : step[16:4];
-        quotient_3 <= step[3:0];
+        rest_2     <= divide_2 ? rest_shifted[15:3] : step[16:4];
+        head_2     <= head;
+        quotient_3 <= {head_2, step[3:0]};
     end
 
     reg [3:0] class_3;
     reg [2:0] octant_3;
     reg [3:0] class_4;
     reg [2:0] octant_4;
-    reg [7:0] tangent_4;
+    reg [8:0] tangent_4;
     reg [3:0] class_5;
     reg [2:0] octant_5;
-    reg [7:0] tangent_5;
+    reg [8:0] tangent_5;
 
     always @(posedge clk) begin
         class_3   <= class_2;
@@ -165,7 +173,7 @@ module stk_arc_bound #(
     // Stage 6: segment angle, 2^15 units a turn
     // ------------------------------------------------------------------------
 
-    wire [12:0] atan_base;
+    wire [11:0] atan_base;
     wire [6:0]  atan_slope;
     wire [14:0] turn_6;
     wire [7:0]  margin;
@@ -173,11 +181,11 @@ module stk_arc_bound #(
     wire [9:0]  mantissa;
     wire [2:0]  exponent;
     wire [5:0]  limit;
-    wire [9:0]  first_step;
+    wire [11:0] first_step;
     reg  [3:0]  class_7;
 
     stk_turn_table u_turn_table (
-        .atan_index (tangent_5[7:2]),
+        .atan_index (tangent_5[8:3]),
         .turn       (turn_6),
         .arc_class  (class_7),
         .atan_base  (atan_base),
@@ -191,8 +199,8 @@ module stk_arc_bound #(
     );
 
     // The quotient is truncated, so it is interpolated half a step above
-    wire [9:0]  slope_part = {3'd0, atan_slope} * {7'd0, tangent_5[1:0], 1'b1} + 10'd4;
-    wire [12:0] atan_value = atan_base + {6'd0, slope_part[9:3]};
+    wire [10:0] slope_part = {4'd0, atan_slope} * {7'd0, tangent_5[2:0], 1'b1} + 11'd8;
+    wire [12:0] atan_value = {1'b0, atan_base} + {6'd0, slope_part[10:4]};
 
     // angle within the quadrant, then the quadrant from the signs
     wire        steep_5 = octant_5[0];
@@ -240,13 +248,13 @@ module stk_arc_bound #(
     // every reach below it fits 14 bits
     wire [13:0] reach = turn_6[13:0] + {6'd0, margin};
 
-    reg [9:0]  reach_7;
+    reg [11:0] reach_7;
     reg        near_7;
     reg        join_7;
 
     always @(posedge clk) begin
         class_7    <= class_6;
-        reach_7    <= reach[13:4];
+        reach_7    <= reach[13:2];
         near_7     <= near;
         join_7     <= closing[6] | ~first[6];
     end
@@ -255,9 +263,9 @@ module stk_arc_bound #(
     // Stage 8: steps within the reach
     // ------------------------------------------------------------------------
 
-    // 1 / theta is one of two mantissas, shifted by the exponent less two
-    wire [19:0] scaled  = reach_7 * mantissa;
-    wire [23:0] shifted = {4'd0, scaled} << exponent;
+    // 1 / theta of the class as a mantissa and its shift
+    wire [21:0] scaled  = reach_7 * mantissa;
+    wire [25:0] shifted = {4'd0, scaled} << exponent;
 
     // A join whose reach falls short of one step adds nothing, and covered
     // beats need not wait for it after this stage
@@ -270,7 +278,7 @@ module stk_arc_bound #(
     reg       quiet_8;
 
     always @(posedge clk) begin
-        steps_8    <= shifted[23:18];
+        steps_8    <= shifted[25:20];
         limit_8    <= limit;
         near_8     <= near_7;
         join_8     <= join_7;

@@ -156,16 +156,19 @@ Open (each is listed in signoff/pending):
   miter_limit waits 23 cycles for its divider, and a schedule of the
   workload with one beat taken a cycle and one segment issued per two
   cycles gives 2.049 at best.
-- Throughput misses of the table, in five cases of the test vectors that
-  are not runs of the signed-off bench (thr_a to thr_e, interface section
-  6, each with ROTATORS 1, 2 and 3): 169 cycles a pair against 158 behind a
-  dashed subpath with round joins, 129 against 124 behind round joins with
-  no arc point, 234 against 208 (ROTATORS 1) where the arc bound counts a
-  round join one point high, 41 against 40 a subpath behind the square caps
-  of a wide stroke off the axes, and 134 against 127 behind a dashed
-  subpath whose segments are longer than its dash entries. With ROTATORS 2
-  or 3 the caps run's two windows behind round caps take 2 cycles more
-  than their allowance (150 against 148 and 74 against 72, scratch builds).
+- Throughput misses of the table, in four cases of the test vectors that
+  are not runs of the signed-off bench (thr_a, thr_b, thr_d and thr_e,
+  interface section 6, each with ROTATORS 1, 2 and 3): 169 cycles a pair
+  against 158 behind a dashed subpath with round joins, 129 against 124
+  behind round joins with no arc point, 41 against 40 a subpath behind the
+  square caps of a wide stroke off the axes, and 134 against 127 behind a
+  dashed subpath whose segments are longer than its dash entries. The arc
+  bound can still count a round join one point high where its turn lies
+  within about 0.45 degrees short of an arc step (1.3 degrees at most).
+  thr_c, 0.54 degrees short, keeps its allowance (206 cycles against 208).
+  With ROTATORS 2 or 3 the caps run's two windows behind round caps take 2
+  cycles more than their allowance (150 against 148 and 74 against 72,
+  scratch builds).
 - Weaknesses found by probes and reasoning, not by a failing test:
   - the count of sequencer cycles stops at 4095 rather than wrapping;
     a probe saw it reach that value only before the mend of commit
