@@ -418,18 +418,6 @@ module stk_window_writer #(
     wire push_any_segment = push_segment | push_closing;
     wire push = push_any_segment | push_old_end | push_config | push_end;
 
-    // In S_IDLE only a segment or the end of the open subpath is pushed
-    reg [1:0] record_kind;
-
-    always @(*) begin
-        case (state)
-            S_IDLE:  record_kind = beat_first ? KIND_END : KIND_SEGMENT;
-            S_CLOSE: record_kind = KIND_SEGMENT;
-            S_END:   record_kind = KIND_END;
-            default: record_kind = KIND_CONFIG;
-        endcase
-    end
-
     wire [7:0] index_next = (segment_index == 8'd255) ? 8'd2 : segment_index + 8'd1;
 
     // ------------------------------------------------------------------------
@@ -530,14 +518,11 @@ module stk_window_writer #(
         end
     end
 
-    // Windows of the two round caps of an open subpath end, for the class
-    // that the subpath has after this cycle
+    // Windows of the two round caps of an open subpath end
     reg [6:0] cap_windows;
 
-    wire [3:0] class_next = start_go ? arc_class : subpath_class;
-
     always @(*) begin
-        case (class_next)
+        case (subpath_class)
             4'd0:    cap_windows = (ROTATORS >= 2) ? 7'd6  : 7'd8;
             4'd1:    cap_windows = (ROTATORS >= 2) ? 7'd7  : 7'd10;
             4'd2:    cap_windows = (ROTATORS >= 2) ? 7'd9  : 7'd14;
@@ -555,13 +540,11 @@ module stk_window_writer #(
     // sequencer 16 cycles after its charge.
     reg charge;
 
-    wire charge_next = push_any_segment | push_old_end | push_end;
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             charge <= 1'b0;
         else
-            charge <= charge_next;
+            charge <= push_any_segment | push_old_end | push_end;
     end
 
     wire charge_end     = charge & (out_kind == KIND_END);
@@ -612,6 +595,7 @@ module stk_window_writer #(
     end
 
     wire join_single    = subpath_bevel & long_last & long_segment;
+    wire close_single   = long_last & long_first;
     wire segment_single = ~out_first & join_single & subpath_solid;
 
     // Two segments that both lie within 14 degrees of the same axis
@@ -639,31 +623,19 @@ module stk_window_writer #(
     wire near_single = ~out_first & subpath_solid & subpath_bevel & ~segment_single &
                        near_last & near_axis & near_half & (near_way == near_last_way);
 
-    // The windows of an end record are registered from the next state of
-    // the fields that give them, so that this decode lies off the charge
-    wire empty_next      = out_free ? ~any_segment : out_empty;
-    wire closed_next     = out_free ? push_end & end_closed : out_closed;
-    wire long_last_next  = charge_segment ? long_segment : long_last;
-    wire long_first_next = (charge_segment & out_first) ? long_segment : long_first;
-    wire round_join_next = start_go ? (join_style == 2'd2) : subpath_round_join;
-    wire round_cap_next  = start_go ? (cap_style == 2'd2) : subpath_round_cap;
-    wire square_next     = start_go ? (cap_style == 2'd1) : subpath_square;
-
     reg [6:0] end_windows;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            end_windows <= 7'd1;
-        else if (empty_next)
-            end_windows <= 7'd1;
-        else if (closed_next)
-            end_windows <= (long_last_next & long_first_next & ~round_join_next) ? 7'd1 : 7'd2;
-        else if (round_cap_next)
-            end_windows <= cap_windows;
-        else if (square_next)
-            end_windows <= 7'd3;
+    always @(*) begin
+        if (out_empty)
+            end_windows = 7'd1;
+        else if (out_closed)
+            end_windows = (close_single & ~subpath_round_join) ? 7'd1 : 7'd2;
+        else if (subpath_round_cap)
+            end_windows = cap_windows;
+        else if (subpath_square)
+            end_windows = 7'd3;
         else
-            end_windows <= 7'd1;
+            end_windows = 7'd1;
     end
 
     // A path end pads its last word, which can take a second word and so a
@@ -687,9 +659,7 @@ module stk_window_writer #(
     wire       charge_pad  = charge_end & out_path_end & ~out_empty;
     wire       charge_late = (seq_left > 12'd16) | arc_waited;
     wire       charge_held = (end_windows == 7'd1) & charge_late;
-    wire       charge_bump = charge_pad | charge_held;
-    wire [7:0] end_cycles  = charge_bump ? {1'b0, end_windows} + 8'd1 : {1'b0, end_windows};
-    wire [7:0] charge_cycles = charge_end ? end_cycles : 8'd2;
+    wire [7:0] charge_cycles = charge_end ? {1'b0, end_windows} + {7'd0, charge_pad | charge_held} : 8'd2;
 
     // A segment of one window takes a cycle less unless it is held, which
     // is known late and so taken off with the late terms
@@ -705,9 +675,12 @@ module stk_window_writer #(
     end
 
     // A record that waits at the dash walker arrives later by the wait.
-    // The floor is registered, from the subpath and the kind of the record
-    // that the next charge takes.
-    reg  [5:0] charge_floor;
+    // Both floors are registered, from the subpath that the next charge
+    // belongs to.
+    reg  [5:0] floor_segment;
+    reg  [5:0] floor_end;
+
+    wire [5:0] charge_floor = charge_end ? floor_end : floor_segment;
 
     // The arcs of a solid round-joined subpath are bounded from its segment
     // vectors and added nine cycles after their charge, or with the
@@ -810,7 +783,7 @@ module stk_window_writer #(
     // A dashed segment is charged at its push with the two windows of its
     // first piece. The rest is known only once the dash walker has stepped
     // through it: a window more when the first piece is a wide one, and
-    // every further piece, counted in rest_room until they are known. A
+    // every further piece, counted in rest_open until they are known. A
     // segment that crosses at most one boundary takes two walker steps at
     // most, which walk_busy counts for the records behind it. Longer
     // segments hold covered beats until the walker has finished them.
@@ -867,30 +840,17 @@ module stk_window_writer #(
         end
     end
 
-    wire [2:0] walk_entry = {check_placed, check_bounded, check_wide};
-
     genvar slot;
     generate
         for (slot = 0; slot < 16; slot = slot + 1) begin : g_walk_slot
             always @(posedge clk) begin
                 if (check_valid & (walk_write == slot))
-                    walk_queue[3*slot +: 3] <= walk_entry;
+                    walk_queue[3*slot +: 3] <= {check_placed, check_bounded, check_wide};
             end
         end
     endgenerate
 
-    // The head entry is copied from the queue's next state, so that the
-    // read mux stays off the count. The copy has no reset and loads in
-    // every cycle. It holds entry 0 after a clock edge in reset, because
-    // the walker's strobes are low then.
-    reg  [2:0] walk_head;
-
-    wire [3:0] walk_read_next = walk_read + {3'd0, walk_done};
-    wire       walk_bypass    = check_valid & (walk_write == walk_read_next);
-
-    always @(posedge clk)
-        walk_head <= walk_bypass ? walk_entry : walk_queue[3*walk_read_next +: 3];
-
+    wire [2:0] walk_head    = walk_queue[3*walk_read +: 3];
     wire       head_placed  = walk_head[2];
     wire       head_bounded = walk_head[1];
     wire       head_wide    = walk_head[0];
@@ -927,34 +887,24 @@ module stk_window_writer #(
         end
     end
 
-    wire [1:0] piece_entry = {piece_first, head_wide};
-
     generate
         for (slot = 0; slot < 8; slot = slot + 1) begin : g_piece_slot
             always @(posedge clk) begin
                 if (walk_piece & (piece_write == slot))
-                    piece_queue[2*slot +: 2] <= piece_entry;
+                    piece_queue[2*slot +: 2] <= {piece_first, head_wide};
             end
         end
     endgenerate
 
-    // head copy, loaded like the walk queue's
-    reg  [1:0] piece_head;
-
-    wire [2:0] piece_read_next = piece_read + {2'd0, piece_taken};
-    wire       piece_bypass    = walk_piece & (piece_write == piece_read_next);
-
-    always @(posedge clk)
-        piece_head <= piece_bypass ? piece_entry : piece_queue[2*piece_read_next +: 2];
-
+    wire [1:0] piece_head       = piece_queue[2*piece_read +: 2];
     wire       piece_head_first = piece_head[1];
     wire       piece_head_wide  = piece_head[0];
 
-    // Windows not yet known. rest_room holds their sum less the 17 cycles
-    // that the fit sets against it.
+    // Windows not yet known
     reg  [4:0] wide_open;
     reg  [3:0] pieces_open;
-    reg  [9:0] rest_room;
+
+    reg  [6:0] rest_open;
 
     wire       done_bounded  = walk_done & head_bounded;
     wire       bounded_in    = check_valid & check_bounded;
@@ -979,11 +929,11 @@ module stk_window_writer #(
         if (!rst_n) begin
             wide_open      <= 5'd0;
             pieces_open    <= 4'd0;
-            rest_room      <= -10'd17;
+            rest_open      <= 7'd0;
         end else begin
             wide_open      <= wide_open_next;
             pieces_open    <= pieces_open_next;
-            rest_room      <= {3'd0, rest_open_next} - 10'd17;
+            rest_open      <= rest_open_next;
         end
     end
 
@@ -1005,10 +955,8 @@ module stk_window_writer #(
 
     reg  [31:0] margin_behind;
 
-    // A record charged in this cycle is behind the head too. The head's
-    // margin is copied like the walk queue's head.
-    reg  [1:0] head_stored;
-
+    // A record charged in this cycle is behind the head too
+    wire [1:0] head_stored = margin_behind[2*walk_read +: 2];
     wire [1:0] head_behind = (charge_settled & (charge_room < head_stored)) ? charge_room : head_stored;
     wire       head_known  = head_placed & ~margin_clear;
     wire       gap_segment = walk_done & head_known & ~head_emitted & ~walk_piece;
@@ -1042,17 +990,6 @@ module stk_window_writer #(
             end
         end
     endgenerate
-
-    wire [1:0] head_entry = walk_bypass ? 2'd2 : margin_behind[2*walk_read_next +: 2];
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            head_stored <= 2'd0;
-        else if (margin_clear)
-            head_stored <= 2'd0;
-        else
-            head_stored <= margin_step(head_entry, charge_settled, charge_room, margin_loss);
-    end
 
     // ------------------------------------------------------------------------
     // Walker timing
@@ -1142,17 +1079,16 @@ module stk_window_writer #(
 
     wire       solid_next = start_go ? dash_solid : subpath_solid;
     wire [4:0] walk_late  = (walk_busy_next > 5'd9) ? walk_busy_next - 5'd9 : 5'd0;
-    wire [1:0] kind_next  = out_free ? record_kind : out_kind;
-    wire       end_next   = charge_next & (kind_next == KIND_END);
-    wire [5:0] floor_base = solid_next ? 6'd16 : end_next ? 6'd18 : 6'd19;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             walk_busy     <= 5'd0;
-            charge_floor  <= 6'd16;
+            floor_segment <= 6'd16;
+            floor_end     <= 6'd16;
         end else begin
             walk_busy     <= walk_busy_next;
-            charge_floor  <= floor_base + {1'b0, walk_late};
+            floor_segment <= (solid_next ? 6'd16 : 6'd19) + {1'b0, walk_late};
+            floor_end     <= (solid_next ? 6'd16 : 6'd18) + {1'b0, walk_late};
         end
     end
 
@@ -1333,7 +1269,7 @@ module stk_window_writer #(
     // its value, and that case is tested apart.
     wire       base_near = (seq_base < 12'd32);
     wire [9:0] span_zero = {5'd0, seq_base[4:0]} + {1'b0, charge_add};
-    wire [9:0] span_room = span_zero + rest_room;
+    wire [9:0] span_room = span_zero + {3'd0, rest_open} - 10'd17;
     wire [9:0] late_zero = {9'd0, late_drop} - {7'd0, late_add};
     wire [9:0] late_step = late_zero + {7'd0, seq_step};
     wire [9:0] late_room = late_zero - {{5{rest_change[4]}}, rest_change};
@@ -1541,8 +1477,20 @@ module stk_window_writer #(
     // ------------------------------------------------------------------------
 
     // Every push finds the register free, so it loads whenever it is free
-    // and out_valid alone marks a record. The kind comes from the state,
-    // which keeps the segment compare off the register enables.
+    // and out_valid alone marks a record. The kind follows from the state,
+    // because in S_IDLE only a segment or the end of the open subpath is
+    // pushed. This keeps the segment compare off the register enables.
+    reg [1:0] record_kind;
+
+    always @(*) begin
+        case (state)
+            S_IDLE:  record_kind = beat_first ? KIND_END : KIND_SEGMENT;
+            S_CLOSE: record_kind = KIND_SEGMENT;
+            S_END:   record_kind = KIND_END;
+            default: record_kind = KIND_CONFIG;
+        endcase
+    end
+
     always @(posedge clk) begin
         if (out_free) begin
             out_kind     <= record_kind;
