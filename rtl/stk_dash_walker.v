@@ -507,16 +507,16 @@ module stk_dash_walker (
                                             split_piece_start_2, split_piece_end_2,
                                             end_point, start_point, split_dy, split_dx, split_ny_2, split_nx_2};
 
-    // Two entries written by pointer. kg_ready moves only the read pointer
-    // and the count flags, because it arrives late from the generator's
-    // sequencer and must not reach the data enables.
+    // Two entries, the head and the one behind it. The head drives the
+    // generator's inputs from its flops, with no read select ahead of the
+    // generator's stage 1 products. A pop swaps the two rather than only
+    // refilling the head, so that an empty buffer shows the same stale
+    // record at its outputs as a buffer read by pointer. The pop reaches
+    // every data flop of both entries, so kg_ready must stay a shallow
+    // function of the generator's stage flags.
     reg                    out_valid;
-    reg                    out_write;
-    reg                    out_read;
-    reg                    out_read_vector;
-    reg                    out_read_kind;
-    reg [OUTPUT_BITS-1:0]  out_entry_0;
-    reg [OUTPUT_BITS-1:0]  out_entry_1;
+    reg [OUTPUT_BITS-1:0]  out_head;
+    reg [OUTPUT_BITS-1:0]  out_behind;
 
     wire                   split_push = split_valid_2 & split_emit_2;
     wire                   push       = (take & split_empty) | (advance & split_push);
@@ -534,47 +534,31 @@ module stk_dash_walker (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_valid       <= 1'b0;
-            out_full        <= 1'b0;
-            out_write       <= 1'b0;
-            out_read        <= 1'b0;
-            out_read_vector <= 1'b0;
-            out_read_kind   <= 1'b0;
-        end else begin
-            if (push)
-                out_write <= ~out_write;
-            if (pop) begin
-                out_read        <= ~out_read;
-                out_read_vector <= ~out_read_vector;
-                out_read_kind   <= ~out_read_kind;
-            end
-            if (push & ~pop) begin
-                out_valid <= 1'b1;
-                out_full  <= out_valid;
-            end else if (pop & ~push) begin
-                out_valid <= out_full;
-                out_full  <= 1'b0;
-            end
+            out_valid <= 1'b0;
+            out_full  <= 1'b0;
+        end else if (push & ~pop) begin
+            out_valid <= 1'b1;
+            out_full  <= out_valid;
+        end else if (pop & ~push) begin
+            out_valid <= out_full;
+            out_full  <= 1'b0;
         end
     end
 
+    // A push and a pop together find one entry, so the record pushed
+    // becomes the head
     always @(posedge clk) begin
-        if (push & ~out_write)
-            out_entry_0 <= stored;
-        if (push & out_write)
-            out_entry_1 <= stored;
+        if (pop)
+            out_head <= push ? stored : out_behind;
+        else if (push & ~out_valid)
+            out_head <= stored;
+        if (pop)
+            out_behind <= out_head;
+        else if (push & out_valid)
+            out_behind <= stored;
         if (push & (result_kind == KIND_SEGMENT) & result_first)
             first_vector <= result[65:32];
     end
-
-    // The segment vector and the record kind are read through copies of the
-    // pointer of their own, which keep their selects off the pointer that
-    // feeds the generator's normal products. The kind steers the operands of
-    // the generator's stage 1 products, and behind the shared pointer's
-    // buffer tree it started the worst path of trial t33.
-    wire [OUTPUT_BITS-1:0] out_data   = out_read ? out_entry_1 : out_entry_0;
-    wire [OUTPUT_BITS-1:0] out_vector = out_read_vector ? out_entry_1 : out_entry_0;
-    wire [1:0]             out_kind   = out_read_kind ? out_entry_1[OUTPUT_BITS-1 -: 2] : out_entry_0[OUTPUT_BITS-1 -: 2];
 
     // ------------------------------------------------------------------------
     // Output fields
@@ -582,11 +566,8 @@ module stk_dash_walker (
 
     wire [63:0] out_payload;
 
-    assign kg_kind = out_kind;
-    assign {kg_parity, kg_closing, kg_first, kg_piece_start, kg_piece_end,
-            out_payload} = out_data[OUTPUT_BITS-3:66];
-    assign {kg_dy, kg_dx} = out_vector[65:32];
-    assign {kg_ny, kg_nx} = out_data[31:0];
+    assign {kg_kind, kg_parity, kg_closing, kg_first, kg_piece_start, kg_piece_end,
+            out_payload, kg_dy, kg_dx, kg_ny, kg_nx} = out_head;
 
     assign kg_valid    = out_valid;
     assign kg_x0       = out_payload[15:0];
