@@ -140,28 +140,25 @@ shift: cts
 trunks_db     := $(BUILD_DIR)/5_0_trunks.odb
 
 # The trunks route in groups, one session a group, in rounds of at most
-# three (route_trunks.tcl). A session that exits 3 wants the script run
-# again, and its state file says what for: the next group, or the trunks
-# that a group left in a violation with another trunk, from the database
-# that it wrote, or a new round from the tree stage's database with diodes
-# at the gate pins that it left over the antenna ratio. Exit 0 ends the
-# stage and any other status fails it.
-trunks_pins   := $(BUILD_DIR)/5_0_trunks_antenna_pins.txt
-trunks_state  := $(BUILD_DIR)/5_0_trunks_state.txt
-trunks_group_db := $(BUILD_DIR)/5_0_trunks_group.odb
+# three (route_trunks.tcl, driven by scripts/trunk_route). A session that
+# exits 3 wants the script run again, and its state file says what for: the
+# next group, or the trunks that a group left in a violation with another
+# trunk, from the database that it wrote, or a new round from the tree
+# stage's database with diodes at the gate pins that it left over the
+# antenna ratio. Exit 0 ends the stage and any other status fails it.
+#
+# A layout of the block outlasts the machine's working day, and a trunk
+# round took about 6,500 s in run r35. A stopped stage therefore goes on
+# from its state file and group database when make runs it again with the
+# same stage hash, and starts afresh after any change of its inputs.
 
 # At most three rounds of every group and of the sessions that draw trunks
-# again
+# again, in one call of make
 TRUNK_SESSIONS ?= 80
 
 trunks: shift
-	$(STAGE) 5_0_trunks $(trunks_db) flow/route_trunks.tcl flow/trunk_wires.tcl $(SETTINGS) $(shift_db) -- \
-	    sh -c 'rm -f $(trunks_db) $(trunks_pins) $(trunks_state) $(trunks_group_db); status=3; sessions=0; \
-	        while [ $$status -eq 3 ] && [ $$sessions -lt $(TRUNK_SESSIONS) ]; do sessions=$$((sessions + 1)); \
-	        env IN_DB=$(shift_db) OUT_DB=$(trunks_db) TRUNK_ANTENNA_PINS=$(trunks_pins) \
-	            TRUNK_STATE=$(trunks_state) TRUNK_GROUP_DB=$(trunks_group_db) \
-	            $(OPENROAD) flow/route_trunks.tcl; status=$$?; done; \
-	        if [ $$status -eq 3 ]; then echo "5_0_trunks: still unfinished after $(TRUNK_SESSIONS) sessions"; exit 1; fi; exit $$status'
+	$(STAGE) 5_0_trunks $(trunks_db) flow/route_trunks.tcl flow/trunk_wires.tcl scripts/trunk_route $(SETTINGS) $(shift_db) -- \
+	    scripts/trunk_route $(shift_db) $(trunks_db) $(TRUNK_SESSIONS) $(OPENROAD)
 
 # Global routing in two sessions: repair on the routed estimate, then the
 # final routing of the repaired placement (global_route.tcl)

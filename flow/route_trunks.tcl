@@ -12,8 +12,15 @@ source [file join [file dirname [info script]] load.tcl]
 # detailed routing in one session is unreliable here: a second global_route
 # stopped on a signal 11, and a second detailed_route multiplied its
 # violations. The state file holds the round, the group that this session
-# routes and the groups' nets. The first session of a round starts from the
-# tree stage's database, and every later one from the previous group's.
+# routes, the database that it starts from and the groups' nets. The first
+# session of a round starts from the tree stage's database, and every later
+# one from the previous group's.
+#
+# A stop at any moment must leave a state that the next session can start
+# from (scripts/trunk_route), so every file is written under a temporary
+# name, flushed to disk and renamed. Each group's database has a name of its
+# own, and the one before it is deleted only once the state names the new
+# one.
 set state_file $::env(TRUNK_STATE)
 set group_db   $::env(TRUNK_GROUP_DB)
 set pins_file  $::env(TRUNK_ANTENNA_PINS)
@@ -28,15 +35,30 @@ set round [dict get $state round]
 set group [dict get $state group]
 
 proc save_state {state} {
-    set handle [open $::state_file w]
+    set handle [open $::state_file.tmp w]
     puts $handle $state
     close $handle
+    exec sync $::state_file.tmp
+    file rename -force $::state_file.tmp $::state_file
+}
+
+# Database written to NAME by way of a temporary file
+proc write_db_safely {name} {
+    set temporary [file rootname $name].tmp.odb
+    write_db $temporary
+    exec sync $temporary
+    file rename -force $temporary $name
+}
+
+# Database of the groups routed before GROUP
+proc group_db_name {group} {
+    return "[file rootname $::group_db]_$group.odb"
 }
 
 if {$group == 1} {
     read_db $::env(IN_DB)
 } else {
-    read_db $group_db
+    read_db [dict get $state database]
 }
 set_thread_count $route_thread_count
 
@@ -585,7 +607,7 @@ if {$group == 1} {
         # Read line by line, not as a list, which would drop the backslashes
         # of escaped names such as u_async_fifo.g_entry\[1\].u_write_gate.u_icg/CLK
         foreach line [split [read $handle] "\n"] {
-            if {![regexp {^(\S+)\s+(\S+)$} $line -> pin ratio]} {
+            if {![regexp {^(\S+)\s+(\S+)\s+\d+$} $line -> pin ratio]} {
                 continue
             }
             set iterm [$block findITerm $pin]
@@ -893,7 +915,7 @@ if {$group == 1} {
         foreach name [lindex $groups $index] {
             set net [$block findNet $name]
             if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} {
-                utl::error FLW 56 "$state_file names $name, which is not a trunk of $group_db"
+                utl::error FLW 56 "$state_file names $name, which is not a trunk of [dict get $state database]"
             }
             # In the sessions that draw trunks again, every trunk is routed
             # but those drawn again in this and later sessions of them
@@ -902,7 +924,7 @@ if {$group == 1} {
                 set routed [expr {$name in [concat {*}[lrange $redraw_groups 0 [expr {$group - [llength $groups] - 2}]]]}]
             }
             if {([$net getWire] ne "NULL") != $routed} {
-                utl::error FLW 57 "Trunk $name of group [expr {$index + 1}] is [expr {[$net getWire] eq "NULL" ? "not routed" : "routed"}] in $group_db before group $group"
+                utl::error FLW 57 "Trunk $name of group [expr {$index + 1}] is [expr {[$net getWire] eq "NULL" ? "not routed" : "routed"}] in [dict get $state database] before group $group"
             }
         }
     }
@@ -1129,9 +1151,12 @@ if {$group == [llength $groups] && [llength [dict get $state redraw]]} {
     utl::report "Trunks to draw again, round $round: [llength [dict get $state redraw]], in [llength $redraw_groups] groups of [join $sizes {, }] nets"
 }
 if {$group < [llength $groups] + [llength $redraw_groups]} {
-    write_db $group_db
+    set next_db [group_db_name [expr {$group + 1}]]
+    write_db_safely $next_db
     dict set state group [expr {$group + 1}]
+    dict set state database $next_db
     save_state $state
+    file delete [group_db_name $group]
     exit 3
 }
 
@@ -1174,13 +1199,31 @@ utl::report "Trunk routing, round $round: $violations router violations ($agains
 # so those pins are written out and a new round starts from the tree
 # stage's database, which puts diodes at them and routes every group again
 # (up to three rounds).
+#
+# Each line of the file carries its round. Lines of this round or a later
+# one come from a session that stopped before the state moved on, and are
+# written again.
 if {[dict size $pins] && $round < 3} {
-    set handle [open $pins_file a]
-    dict for {pin ratio} $pins {
-        puts $handle "$pin $ratio"
+    set lines {}
+    if {[file exists $pins_file]} {
+        set handle [open $pins_file]
+        foreach line [split [read $handle] "\n"] {
+            if {[regexp {^\S+\s+\S+\s+(\d+)$} $line -> line_round] && $line_round < $round} {
+                lappend lines $line
+            }
+        }
+        close $handle
     }
+    dict for {pin ratio} $pins {
+        lappend lines "$pin $ratio $round"
+    }
+    set handle [open $pins_file.tmp w]
+    puts $handle [join $lines "\n"]
     close $handle
+    exec sync $pins_file.tmp
+    file rename -force $pins_file.tmp $pins_file
     save_state [list round [expr {$round + 1}] group 1]
+    file delete [group_db_name $group]
     utl::report "Trunk round $round: antenna pins written to $pins_file, routing again"
     exit 3
 }
@@ -1293,5 +1336,5 @@ foreach net $trunks {
 }
 utl::report "Cells on the trunks locked: $locked"
 
-write_db $::env(OUT_DB)
-file delete $state_file $group_db
+write_db_safely $::env(OUT_DB)
+file delete $state_file [group_db_name $group]
