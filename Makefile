@@ -558,7 +558,7 @@ check-context:
 	done; \
 	env $(CONTEXT_ENV) CHECK_STEP=verdict CHECK_RESULTS=$(CONTEXT_DIR) $(OPENROAD) scripts/check_context.tcl
 
-own-checks: check-scan-shift check-reset-x check-clock-tree check-sram-slew check-routing-layers check-detours check-final-floorplan check-context
+own-checks: check-scan-shift check-reset-x check-clock-tree check-sram-slew check-routing-layers check-detours check-final-floorplan check-context bench-rotators
 
 # ----------------------------------------------------------------------------
 # Checks
