@@ -294,4 +294,18 @@ No.   Failing case                                Severity  Fix                 
       do-not-touch trunk a diode                            routing names any trunk pin within the      (runs/r35_route.rst, section 2); run r35's
                                                             margin (FLW-0069) before the repair         global routing passed it and its repair
                                                                                                         (section 3)
+68    The window writer's path from its queue     High      Not fixed. A cycle-exact rewrite with the   open (runs/r37_route.rst, section 1;
+      pointers to in_ready_q misses setup by 1.0            queue heads in flops (commit 723741e)       signoff/pending)
+      to 2.0 ns once placed (runs r35 to r37).              gains 0.4 ns without wires and takes the
+      In run r36 it has 45 cells, 11 of them                floorplan to 50.1% utilization, so it is
+      placement buffers, over about 1,000 um                left out
+      south of the input port
+69    The arc bound counted a round join one      Medium    The turn is measured to 12.8 units and the  extra bench run thr_c; make bench-rotators
+      point high within about 0.77 degrees short            reach to 4 units, with a mantissa of
+      of an arc step, 26 cycles a pair over the             1/theta for each class (commit 9e9a4be). A
+      allowance in thr_c                                    band of about 0.45 degrees remains
+70    The pointer copy of row 65 did not close    Medium    The walker's output head is kept in flops   open until a layout (run r37's tree stage:
+      the path from the dash walker to the                  (commit fef1a91). The generator's operand   -0.84 ns)
+      generator's stage 1 products (-1.55 ns at             select and multiplier remain on the path
+      run r35's global routing)
 ====  ==========================================  ========  ==========================================  ==============================================

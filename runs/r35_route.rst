@@ -215,9 +215,11 @@ on run r35's 5_2_route database).
 
 The ECO's repair did not hold once its nets were rerouted: the next
 stage's extraction read setup 0.95 ns worse than the ECO's before its
-repair. Where the slack was lost was not traced. Stage 5_4_fix and every
-stage after it were running when this record was written, so run r35 has no final database, GDS or views yet, and the last
-complete layout is still run r32 (RTL of commit d0a35ff). Equivalence,
+repair. Where the slack was lost was not traced. Stage 5_4_fix was
+running when the session that ran it ended, and the build folder was then
+lost with its machine, so run r35 has no final database, GDS or views and
+will not get them. The last complete layout is still run r32 (RTL of
+commit d0a35ff). Equivalence,
 the gate-level runs and the whole sign-off have not seen the cloned gates.
 The 8 trunks routed with the signals miss the requirement that every clock
 trunk lie on met4 and met5 at double width.

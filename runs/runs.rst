@@ -86,6 +86,8 @@ t32c   3fb9b77 (56)  clock trees         -0.528 (42)  -4.66 (42)   +0.100  n/a  
 t33    8578219 (57)  clock trees         -0.795 (42)  -48.2 (42)   +0.100  n/a       n/a    3039.7 x 2026.4     r33_route.rst
 r34    c5ab5e2 (58)  trunk routing       -1.517 (42)  -50.9 (42)   +0.098  n/a       n/a    3039.7 x 2026.4     r35_route.rst
 r35    494b0ac (59)  detailed routing    -1.470 (61)  n/a          +0.022  0         0      3039.7 x 2026.4     r35_route.rst
+r36    2627d28 (62)  tree stage          -1.49 (42)   -50.8 (42)   +0.10   n/a       n/a    3039.7 x 2026.4     r37_route.rst
+r37    2d1a6d2 (63)  tree stage          -1.041 (42)  -23.7 (42)   +0.100  n/a       n/a    3039.7 x 2026.4     r37_route.rst
 =====  ============  ==================  ===========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -314,3 +316,12 @@ slack of global routing on the routed estimate, after its repair; at
 global routing run r35 read -1.989 ns (TNS -256.7), hold +0.106. Note (61):
 slack that the ECO stage reads on its extraction of the routed database
 after the antenna rounds, before its repair.
+Run r35's build folder was lost with its machine in its first fix stage.
+Note (62): run r36 builds commit 2627d28 (the RTL of commit 856a6d0) from
+synthesis through the shift stage in a clean clone, to read its paths;
+its trunk stage's first round ran for the test of commit 3f4c1e0; slack
+as note (42) (runs/r37_route.rst, section 1). Note (63): run r37 builds
+the RTL of commit 64b1166 from synthesis in a clean clone of that commit
+through the shift stage, and goes on with ``make signoff`` after a
+fast-forward to commit 2d1a6d2, which changes no input of those stages;
+slack as note (42) (runs/r37_route.rst, section 3).

@@ -1,0 +1,108 @@
+.. ============================================================================
+.. r37_route.rst   runs r36 and r37: the final RTL laid out again
+.. ============================================================================
+
+========================================
+Runs r36 and r37
+========================================
+
+Run r35's build folder was lost with its machine before its fix stages
+ended, so that run has no final database and never will. Run r36 builds
+commit 2627d28 (the RTL of commit 856a6d0) again in a clean clone, build
+folder /var/cache/stk-build-r36, with ``make shift`` on cores 0 to 7, to
+read the paths of that RTL and to give the trunk stage real data. Run r37
+builds the RTL of commit 64b1166 from a clean clone with ``make shift``
+and then ``make signoff SIGNOFF_FLAGS=--record`` after a fast-forward to
+the flow of commit 2d1a6d2 (the stages rerun on a change of their inputs'
+content, and that fast-forward changes none of the inputs of the stages
+already run), build folder /var/cache/stk-build-r37.
+
+1. Run r36: where the setup of the window writer goes
+=====================================================
+
+Slack is the flow's own reading at ss_100C_1v60 (setup) and ff_n40C_1v95
+(hold), in ns.
+
+==============  ========  ===================================================
+Stage           Time (s)  Figure
+==============  ========  ===================================================
+synth           208       121,280 cells, 3,003,162 um2
+3_1_global      1,690     timing-driven
+3_place         202
+4_cts           378       setup -1.49 (TNS -50.79, 20,817 endpoints), hold
+                          +0.10; ras_clk setup +2.222
+4_shift         69        hold repair for mode shift
+==============  ========  ===================================================
+
+The tree stage reads the figures of run r35's tree stage to the last digit,
+so the flow repeats on this machine. Its worst path is the one that the
+layout of run r35 missed by 1.99 ns at global routing::
+
+    Startpoint: u_window_writer.walk_read[1]$_DFFE_PN0P_
+    Endpoint: u_window_writer.in_ready_q$_DFF_PN0_
+     16.858   data arrival time
+     15.372   data required time
+     -1.486   slack (VIOLATED)
+
+The path has 45 cells, 11 of them buffers of the placement's repair (about
+3.2 ns between them), and runs from x = 890 to 1,385 um and back to 1,019
+um, between y = 261 and 533 um. The window writer's registers stand
+between x = 798 and 1,179 um and y = 212 and 715 um (the tenth and
+ninetieth percentiles), south of the input port, whose pins lie on the
+west edge at y = 1,031 to 1,074 um in the channel between AB1 and AB0. The
+in_ready output reads -0.92 ns against its 6.0 ns output delay, because
+in_ready_q stands about 1,540 um from its pin. On the synthesized netlist,
+which has no wires, the same path has 2.81 ns to spare, so about 4.8 ns go
+to placement and wire. No stage of the flow places a unit by its ports.
+
+The trunk stage of run r36 (round 1 only, run for the test of its resumed
+sessions in commit 3f4c1e0) read 13, 17, 0, 41, 54, 9, 6, 2 and 6 router
+violations in its nine groups and left 37 trunks to draw again, run r35's
+figures, and the antenna check after group 9 named run r35's four pins
+with the same ratios. Its sessions took 216 to 531 s.
+
+2. Changes for run r37
+======================
+
+================================  ===========================================
+Change                            Effect
+================================  ===========================================
+Arc bound (commit 9e9a4be)        thr_c with ROTATORS 1: 206 cycles a pair
+                                  against 208 (was 234)
+Dash walker output head in flops  out_read and its copies are gone; the
+(commit fef1a91)                  generator's stage 1 operands come from
+                                  flops
+Window writer queue heads in      left out: synthesized area 3,021,977 um2,
+flops (commit 723741e)            floorplan 50.1% against 48% plus 2 points
+Trunk stage resumed by make       a stopped stage goes on from its state
+(commit 3f4c1e0)                  file when its stage hash is unchanged
+================================  ===========================================
+
+The synthesized area of the RTL of commit 64b1166 is 3,007,159 um2.
+
+3. Run r37
+==========
+
+Slack is the flow's own reading, as in section 1.
+
+==============  ========  ===================================================
+Stage           Time (s)  Figure
+==============  ========  ===================================================
+synth           237       122,201 cells, 3,007,159 um2
+1_1_floorplan   7         49.8% utilization on the frozen outline
+3_1_global      1,851     timing-driven
+3_place         184       setup -1.733 (TNS -90.9), hold +0.161
+4_cts           407       setup -1.041 (TNS -23.7), hold +0.100; ras_clk
+                          setup +0.252
+4_shift         79        hold repair for mode shift
+5_0_trunks                running
+==============  ========  ===================================================
+
+At the tree stage the worst paths end at u_window_writer.in_ready_q (-1.09
+ns in a reading with the flow's constraints and placement parasitics) and
+at the generator's stage 1 products (u_join_cap.s1_xy_low[23], -0.84 ns),
+and scan_out[6] reads -1.00 ns against its 6.0 ns output delay in mode func.
+
+4. Not checked
+==============
+

@@ -10,33 +10,34 @@ OpenROAD scripts.
 
 ![Layout of run r32, the RTL of commit d0a35ff](runs/r32_final.png)
 
-The block is **not signed off**, and the RTL of this commit (that of
-commit 856a6d0) has **no complete layout** yet. On commit c5ab5e2 `make
-signoff` stopped in global routing (ODB-0373, a diode that the antenna
-repair would connect to a do-not-touch clock trunk of the output FIFO).
-From commit 9e03ba6 a clock gate whose loads are all registers stands at
-the leaf level, cloned once for each leaf group, a trunk still in a
-violation or within the antenna margin after the trunk stage's last round
-is routed with the signals, and global routing names any trunk pin within
-the margin before its antenna repair. Run r35 (the flow of commit 494b0ac,
-build folder /var/cache/stk-build-r35) has passed global routing with
-overflow 0 and no trunk pin within the margin, and its antenna repair ran
-without ODB-0373 (runs/r35_route.rst, section 3). Its trunk stage took
-three rounds and left 8 trunks to the signal router, so they leave met4
-and met5. Its setup reads -1.989 ns at global routing, on a path of about
-40 logic levels from u_window_writer.walk_read to
-u_window_writer.in_ready_q. Its detailed routing ended with 0 violations
-and its antenna rounds with 0 nets, and the ECO stage read setup -1.470 ns
-and hold +0.022 ns on the extraction of that database before its repair,
-whose own reading went from -1.491 to -0.794 ns, but the next stage's
-extraction of the rerouted database read setup -2.421 ns and hold
--0.044 ns (runs/r35_route.rst, section 4; picture runs/r35_route.png).
-The fix stages and later stages were running when this was written, so run r35 has no final database, GDS or
-views, and no whole sign-off of this RTL has run. The last complete layout is run r32,
-which builds the RTL of commit d0a35ff to GDS and views
-(runs/r32_route.rst). Its figures below are figures of that RTL, not of
-this commit's, whose window writer counts the arc points of round joins
-and the pieces of dashed segments that the RTL of commit d0a35ff did not.
+The block is **not signed off**, and the RTL of this commit has **no
+complete layout** yet. Its RTL is that of commit 856a6d0 with two changes:
+the window writer's arc bound counts a round join's arc points to within
+a narrower band short of each arc step (commit 9e9a4be), and the dash
+walker keeps the head of its output buffer in flops (commit fef1a91).
+Run r37 lays out this RTL from a clean clone with `make signoff`, build
+folder /var/cache/stk-build-r37 (runs/r37_route.rst). Its tree stage reads
+setup -1.041 ns (TNS -23.7) and hold +0.10 ns, and its trunk stage was
+running when this was written. A stopped trunk stage now goes on from its
+state file when make runs it again with unchanged inputs (commit 3f4c1e0).
+
+Run r35, the last layout of the RTL of commit 856a6d0, reached its first
+fix stage (setup -2.421 ns on the extraction of its ECO's rerouted
+database) and its build folder was then lost with its machine, so it will
+not finish (runs/r35_route.rst). On commit c5ab5e2 `make signoff` had
+stopped in global routing with ODB-0373; run r35 passed that stage with
+the flow of commit 494b0ac. The setup path that the layouts of this RTL
+miss runs from the window writer's queue pointers to in_ready_q through
+about 40 levels of logic, and run r36's tree stage shows where it loses
+time: the window writer stands south of its input port, its path crosses
+about 1,000 um with 11 placement buffers, and 4.8 ns go to placement and
+wire (runs/r37_route.rst, section 1). A cycle-exact rewrite of that logic
+(commit 723741e) gains 0.4 ns without wires but takes the floorplan to
+50.1% utilization, over the check's 48% plus 2 points, so it is left out.
+
+The last complete layout is run r32, which builds the RTL of commit
+d0a35ff to GDS and views (runs/r32_route.rst). Its figures below are
+figures of that RTL, not of this commit's.
 
 The whole sign-off of run r32, run r32s (`make signoff
 SIGNOFF_FLAGS=--record` in a checkout of commit 47b28b6, whose RTL,
@@ -71,6 +72,7 @@ r32s, on the RTL of commit d0a35ff, not on this commit's.
 |---|---|---|---|
 | Setup WNS, stk_clk, placed (ideal clocks) | >= -0.63 at placement | **miss**: -0.752 (TNS -28.5) | r32 3_place, d0a35ff |
 | Setup and hold, clock trees built (placement parasitics) | >= 0 | **miss**: setup -0.481 (TNS -3.49), hold +0.100 | r32 4_cts, d0a35ff |
+| Setup and hold, clock trees built, this commit's RTL | >= 0 | **miss**: setup -1.041 (TNS -23.7), hold +0.100 | r37 4_cts, 64b1166 |
 | Setup and hold, final database (the flow's reading) | >= 0 | **miss**: setup -0.002 (TNS -0.002), hold +0.099, an estimate where SRAM paths count | r32 final, d0a35ff |
 | Setup and hold, sign-off (every mode and corner) | >= 0 | **miss**: setup -0.002 (func, ss_100C_1v60, 1 endpoint, a generator stage 1 product); hold -0.018 (shift, ff_n40C_1v95, 2 FIFO read paths), func hold passes; an estimate where SRAM paths count | r32s, d0a35ff |
 | Clock transition, every clock network pin | <= 0.35 ns | **miss**: 12 pins, worst 0.567 ns, on one trunk drawn 1,685 um long (own check); sign-off's clock checks pass | r32, d0a35ff; own check |
@@ -86,16 +88,16 @@ r32s, on the RTL of commit d0a35ff, not on this commit's.
 | Slew and capacitance, ss_100C_1v60 | none over | none over | r32s, d0a35ff |
 | Static IR drop | <= 3% per rail | VPWR 0.79%, VGND 0.74% (an estimate) | r32s, d0a35ff |
 | Power (typical) | not specified | 155.4 mW (an estimate) | r32s, d0a35ff |
-| Sustained throughput, each segment from the beat before it | 2 cycles per segment | 2.000 | bench workload, 8e8ced6 |
-| Sustained workload, the whole workload run (goal bench_cycles_per_segment_overall) | <= 2.0 cycles per segment | **miss**: 2.583 (signoff/pending) | bench workload, 8e8ced6 |
-| Join latency | <= 24 cycles | 24, the join before a closing segment, whose last vertex completes it two cycles after other joins; behind a full ring, caps, round joins, closing fans and dashed subpaths too | bench, 8e8ced6 |
-| Solid subpaths behind caps, dashes, round joins and closing fans | the throughput table, no extra cycle | 0 cycles over in every window of the caps, dashes and joins runs; exceptions in interface section 6 and below | bench, 8e8ced6 |
-| Round join or cap | ceil(K / min(ROTATORS, 2)) extra cycles, no more | -0.184 cycles per item over that (joins run; caps run -0.400), ROTATORS = 1 | bench, 8e8ced6 |
-| Dash boundary | 1 extra cycle, no more | -0.077 cycles per boundary over that | bench dashes, 8e8ced6 |
+| Sustained throughput, each segment from the beat before it | 2 cycles per segment | 2.000 | bench workload, 64b1166 |
+| Sustained workload, the whole workload run (goal bench_cycles_per_segment_overall) | <= 2.0 cycles per segment | **miss**: 2.583 (signoff/pending) | bench workload, 64b1166 |
+| Join latency | <= 24 cycles | 24, the join before a closing segment, whose last vertex completes it two cycles after other joins; behind a full ring, caps, round joins, closing fans and dashed subpaths too | bench, 64b1166 |
+| Solid subpaths behind caps, dashes, round joins and closing fans | the throughput table, no extra cycle | 0 cycles over in every window of the caps, dashes and joins runs; **miss** in the runs thr_a, thr_b, thr_d and thr_e (interface section 6 and below) | bench, 64b1166 |
+| Round join or cap | ceil(K / min(ROTATORS, 2)) extra cycles, no more | -0.184 cycles per item over that (joins run; caps run -0.400), ROTATORS = 1 | bench, 64b1166 |
+| Dash boundary | 1 extra cycle, no more | -0.077 cycles per boundary over that | bench dashes, 64b1166 |
 | Geometry of the strips | inside the exact stroke | 158 of 158 cases, joins near the miter limit included; worst tip error 9.47 raw units, worst distance outside the join 1.67 raw | model/check_geometry.py, 5433322 |
 | Round arc chord error | < 0.25 px | 0.207 px (model) | model/check_geometry.py |
-| Standard cells | about 36,000 (the locked plan: about 105,000, at most 210,000) | 121,280 synthesized | synthesis, 856a6d0 |
-| Utilization on the frozen outline, at floorplan | starting utilization 48% (the floorplan check allows 2 points) | 49.75% (the floorplan check passes) | floorplan stage, 856a6d0 |
+| Standard cells | about 36,000 (the locked plan: about 105,000, at most 210,000) | 122,201 synthesized (3,007,159 um2) | synthesis, 64b1166 |
+| Utilization on the frozen outline, at floorplan | starting utilization 48% (the floorplan check allows 2 points) | 49.8% | r37 floorplan stage, 64b1166 |
 | Die area | at most 6,485,100 um2 (frozen outline) | 3100.40 x 2091.68 um = 6,485,045 um2 | frozen outline |
 
 ## What is closed and what is open
@@ -106,12 +108,17 @@ Closed:
   integration notes, review table with the implementation review).
 - The bit-exact reference model with its vectors, and the RTL of every
   unit.
-- The top-level testbench: all twelve runs pass on this commit's RTL, and
-  coverage and mutants pass (lines 99.0%, branches 98.5%, mutants 96.7%;
-  `signoff run signoff/stk.toml --only lock,design,bench,coverage,mutants`). Its windows
-  behind dashed subpaths (segments shorter and much longer than the dash
-  entries), behind the square caps of a wide stroke and behind round-joined
-  subpaths fail on the RTL of commit 47b28b6.
+- The top-level testbench: all twelve runs of design.json pass on this
+  commit's RTL (`signoff run signoff/stk.toml --only
+  lock,design,bench,coverage,mutants`: bench 16 of 16 items). Coverage
+  and mutants were last judged with every run passing on commit 2627d28
+  (the RTL of commit 856a6d0, lines 99.0%, branches 98.5%, mutants 29 of
+  30 and 17 of 20 in control logic), and on the branches of commits
+  9e9a4be and fef1a91 alone with the same figures. On this commit signoff
+  draws no mutant, because the extra bench's throughput runs fail (below).
+  The bench's windows behind dashed subpaths (segments shorter and much
+  longer than the dash entries), behind the square caps of a wide stroke
+  and behind round-joined subpaths fail on the RTL of commit 47b28b6.
 - The model's geometry check passes every case.
 - Own checks written and seen to fail on bad inputs: scan shift simulation
   through all eight chains, four-state reset simulation, clock-tree slew,
@@ -130,23 +137,23 @@ Closed:
 
 Open (each is listed in signoff/pending):
 
-- A layout of this commit's RTL (run r35, routed with 0 violations, in
-  its fix stages at setup -2.421 ns) and its whole sign-off. On commit c5ab5e2 the flow stopped in global routing
-  (ODB-0373). Run r35's trunk stage left 8 trunks to the signal router,
-  which misses the trunk target.
+- A layout of this commit's RTL and its whole sign-off: run r37 was in
+  its trunk stage when this was written. Run r35's trunk stage left 8
+  trunks to the signal router after three rounds, which misses the trunk
+  target; its round 1 read the same violations in run r36.
 - The output FIFO's eight gated write clocks (commit 856a6d0, for the
-  floorplan's utilization), now cloned at the leaf level with the three
+  floorplan's utilization), cloned at the leaf level with the three
   configuration gates, have been through the bench, the gate-level runs
   of the synthesized netlist, the floorplan check, and run r35's stages
-  through global routing. The scan shift and four-state reset
-  simulations pass on run r35's shift stage database, run by hand;
-  equivalence and sign-off have not seen them.
-- Setup timing: -0.002 ns on run r32 at one generator stage 1 product.
-  On this commit's RTL the window writer's path from walk_read to
-  in_ready_q, about 40 logic levels, reads -1.49 ns at run r35's tree
-  stage and -1.989 ns (TNS -256.7) at its global routing, and the dash
-  walker's read pointer into the generator's stage 1 products -1.55 ns
-  there. The tree stage's and global routing's repairs do not close them.
+  to its first fix stage. The scan shift and four-state reset simulations
+  passed on run r35's shift stage database, run by hand; equivalence and
+  sign-off have not seen them.
+- Setup timing: -0.002 ns on run r32 at one generator stage 1 product. On
+  this commit's RTL the window writer's path to in_ready_q reads -1.09 ns
+  at run r37's tree stage (own reading, the flow's -1.041 ns) and the
+  generator's stage 1 products -0.84 ns. The tree stage's and global
+  routing's repairs did not close such paths in run r35, and its ECO's
+  reroute lost 0.95 ns that was not traced.
 - Shift hold on run r32 (-0.018 ns), which stage 5_6_shift repairs on the
   trial; no layout carries it to sign-off yet.
 - Own checks on run r32: one clock trunk drawn 1,685 um long (12 pins
@@ -156,19 +163,18 @@ Open (each is listed in signoff/pending):
   miter_limit waits 23 cycles for its divider, and a schedule of the
   workload with one beat taken a cycle and one segment issued per two
   cycles gives 2.049 at best.
-- Throughput misses of the table, in four cases of the test vectors that
-  are not runs of the signed-off bench (thr_a, thr_b, thr_d and thr_e,
-  interface section 6, each with ROTATORS 1, 2 and 3): 169 cycles a pair
-  against 158 behind a dashed subpath with round joins, 129 against 124
-  behind round joins with no arc point, 41 against 40 a subpath behind the
-  square caps of a wide stroke off the axes, and 134 against 127 behind a
-  dashed subpath whose segments are longer than its dash entries. The arc
-  bound can still count a round join one point high where its turn lies
-  within about 0.45 degrees short of an arc step (1.3 degrees at most).
-  thr_c, 0.54 degrees short, keeps its allowance (206 cycles against 208).
-  With ROTATORS 2 or 3 the caps run's two windows behind round caps take 2
-  cycles more than their allowance (150 against 148 and 74 against 72,
-  scratch builds).
+- Throughput misses of the table in four runs of the testbench (the
+  extra bench of signoff/stk.toml with ROTATORS 1, and `make
+  bench-rotators` with ROTATORS 2 and 3; interface section 6): thr_a 1,014
+  cycles against 948 behind dashed subpaths with round joins, thr_b 1,032
+  against 992 behind round joins with no arc point, thr_d 246 against 240
+  behind the square caps of a wide stroke off the axes, and thr_e 536
+  against 508 behind dashed subpaths whose segments are longer than their
+  dash entries, the same with every rotator count. thr_c passes (1,648
+  against 1,664 with ROTATORS 1), but the arc bound can still count a
+  round join one point high where its turn lies within about 0.45 degrees
+  short of an arc step (1.3 degrees at most). While these runs fail,
+  signoff judges neither coverage nor mutants.
 - Weaknesses found by probes and reasoning, not by a failing test:
   - the count of sequencer cycles stops at 4095 rather than wrapping;
     a probe saw it reach that value only before the mend of commit
@@ -184,6 +190,14 @@ Open (each is listed in signoff/pending):
     mode shift;
   - the bench times joins before a closing segment with the longest drain
     seen (117.3 ns) and other joins with the shortest (102.9 ns);
+  - with ROTATORS 2 or 3 the bench grants the extra cycle of interface
+    section 6 to every open subpath end with round caps, a dashed subpath
+    whose caps both fall in a gap included;
+  - the dash walker's output head keeps the value of its last take across
+    a reset that comes after an odd number of takes, where the old buffer
+    showed its first entry, so kg_* data differ while kg_valid is low
+    until the next write (the unbounded equivalence check of commit
+    fef1a91 holds from a reset at power-up);
 - Release 1.0 waits for a closed layout, rebuilt from a clean checkout.
 
 ## Using the repository
@@ -204,6 +218,7 @@ at $PDK_ROOT.
 | `make all` | everything above: GDS, final report and hand-off views |
 | `make signoff` | everything to GDS, then `signoff run signoff/stk.toml` (every check, both modes, every corner) with the own checks (`make own-checks`) beside it; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make check-model` | the model's self-checks and its geometry check |
+| `make bench-rotators` | the testbench's throughput runs thr_a to thr_e and the caps run on builds with ROTATORS 2 and 3 (run by `make signoff`, not by CI while thr_a, thr_b, thr_d and thr_e fail); `make bench-rotators-bad` shows it failing on allowances one cycle short |
 | `signoff run signoff/stk.toml` | the whole sign-off (needs the routed layout) |
 
 `bash .ci/run` passed in a fresh clone with an empty HOME on three cores of this machine on commit f5328d0 (22 minutes, beside a flow run on twelve other cores). build/ should be a link to a folder outside the checkout. Each flow stage
