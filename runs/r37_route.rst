@@ -95,8 +95,27 @@ synth           237       122,201 cells, 3,007,159 um2
 4_cts           407       setup -1.041 (TNS -23.7), hold +0.100; ras_clk
                           setup +0.252
 4_shift         79        hold repair for mode shift
-5_0_trunks                running
+5_0_trunks      2,916     601 trunk nets in 7 groups, two rounds, 0 trunks
+                          left to the signal router
+5_1_repair      373       setup -2.211 (TNS -926.7) before the repair,
+                          -2.003 (TNS -489.8) after, at in_ready_q
 ==============  ========  ===================================================
+
+The tree stage built stk_clk's tree four levels deep under the star (223
+regions, 815 leaf buffers, 9 stages) where run r36 built it five deep (615
+regions, 827 leaf buffers, 10 stages), so it has 601 trunk nets against
+1,617. Each round of the trunk stage drew seven groups, with 0 to 6 router
+violations a group, and drew again the trunks left in a violation with
+another trunk (5 in round 1, 9 in round 2). Round 1 left four gate pins
+within the 30% antenna margin, which round 2 started again with diodes::
+
+    clk_stk_s3_158/A           367.46
+    u_ras_clock_mux.u_mux/A0   1366.82
+    ras_clk_repeater_2/A       402.31
+    u_ob_write_gate.u_icg/CLK  831.09
+
+Round 2 ended with 5 router violations, all against the stage's own
+blockages, no antenna net and no trunk left to the signal router.
 
 At the tree stage the worst paths end at u_window_writer.in_ready_q (-1.09
 ns in a reading with the flow's constraints and placement parasitics) and

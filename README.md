@@ -221,5 +221,5 @@ at $PDK_ROOT.
 | `make bench-rotators` | the testbench's throughput runs thr_a to thr_e and the caps run on builds with ROTATORS 2 and 3 (run by `make signoff`, not by CI while thr_a, thr_b, thr_d and thr_e fail); `make bench-rotators-bad` shows it failing on allowances one cycle short |
 | `signoff run signoff/stk.toml` | the whole sign-off (needs the routed layout) |
 
-`bash .ci/run` passed in a fresh clone with an empty HOME on three cores of this machine on commit f5328d0 (22 minutes, beside a flow run on twelve other cores). build/ should be a link to a folder outside the checkout. Each flow stage
+`bash .ci/run` passed in a fresh clone with an empty HOME on three cores of this machine on commit fd830fb (15 minutes, beside a flow run on nine other cores). build/ should be a link to a folder outside the checkout. Each flow stage
 reruns only when the content of one of its inputs changes.
