@@ -99,7 +99,28 @@ synth           237       122,201 cells, 3,007,159 um2
                           left to the signal router
 5_1_repair      373       setup -2.211 (TNS -926.7) before the repair,
                           -2.003 (TNS -489.8) after, at in_ready_q
+5_1_grt         96        overflow 0; setup -2.003 (TNS -204.8), hold +0.105;
+                          ras_clk setup -0.165 (out_ready to out_data_q);
+                          antenna repair 53, 10, 3, 3 violations
+5_2_route       2,958     74,739 violations after the first iteration, 0
+                          after the last; 4,850,641 um of wire
+5_2_antenna     1,028     233 antenna violations found, 17 and 4 in the
+                          next rounds, 3 nets after the third
+5_3_eco         770       setup -1.344, hold +0.041 on the extraction before
+                          the repair; the repair's own reading -1.344
+                          before, -1.025 after (57 endpoints); 49 drivers
+                          resized for slew, 42 clock leaf buffers, 31 input
+                          port buffers; 2,042 nets rerouted
+5_4_fix                   setup -1.033, hold -0.026 on the extraction of
+                          the ECO's rerouted database, before its repair
 ==============  ========  ===================================================
+
+In run r35 the extraction after the ECO's reroute read 0.95 ns worse than
+the ECO's reading before its repair (section 4 of its record). In run r37
+the ECO's repair ended at -1.025 ns and the extraction of its rerouted
+database reads -1.033 ns at the same endpoint, u_window_writer.in_ready_q,
+so the loss did not recur. Its cause in run r35 was not traced, and that
+database is lost.
 
 The tree stage built stk_clk's tree four levels deep under the star (223
 regions, 815 leaf buffers, 9 stages) where run r36 built it five deep (615

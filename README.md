@@ -16,10 +16,14 @@ the window writer's arc bound counts a round join's arc points to within
 a narrower band short of each arc step (commit 9e9a4be), and the dash
 walker keeps the head of its output buffer in flops (commit fef1a91).
 Run r37 lays out this RTL from a clean clone with `make signoff`, build
-folder /var/cache/stk-build-r37 (runs/r37_route.rst). Its tree stage reads
-setup -1.041 ns (TNS -23.7) and hold +0.10 ns, and its trunk stage was
-running when this was written. A stopped trunk stage now goes on from its
-state file when make runs it again with unchanged inputs (commit 3f4c1e0).
+folder /var/cache/stk-build-r37 (runs/r37_route.rst, picture
+runs/r37_route.png). Its trunk stage ended after two rounds with no trunk
+left to the signal router, global routing with overflow 0 and setup
+-2.003 ns, detailed routing with 0 violations, and its ECO stage's repair
+at setup -1.025 ns, which the extraction of its rerouted database confirms
+(-1.033 ns, hold -0.026 ns). Its fix stages were running when this was
+written. A stopped trunk stage now goes on from its state file when make
+runs it again with unchanged inputs (commit 3f4c1e0).
 
 Run r35, the last layout of the RTL of commit 856a6d0, reached its first
 fix stage (setup -2.421 ns on the extraction of its ECO's rerouted
@@ -138,9 +142,9 @@ Closed:
 Open (each is listed in signoff/pending):
 
 - A layout of this commit's RTL and its whole sign-off: run r37 was in
-  its trunk stage when this was written. Run r35's trunk stage left 8
-  trunks to the signal router after three rounds, which misses the trunk
-  target; its round 1 read the same violations in run r36.
+  its fix stages when this was written. Its trunk stage left no trunk to
+  the signal router, where run r35's left 8; the routing layer check has
+  not yet read its final database.
 - The output FIFO's eight gated write clocks (commit 856a6d0, for the
   floorplan's utilization), cloned at the leaf level with the three
   configuration gates, have been through the bench, the gate-level runs
@@ -149,11 +153,11 @@ Open (each is listed in signoff/pending):
   passed on run r35's shift stage database, run by hand; equivalence and
   sign-off have not seen them.
 - Setup timing: -0.002 ns on run r32 at one generator stage 1 product. On
-  this commit's RTL the window writer's path to in_ready_q reads -1.09 ns
-  at run r37's tree stage (own reading, the flow's -1.041 ns) and the
-  generator's stage 1 products -0.84 ns. The tree stage's and global
-  routing's repairs did not close such paths in run r35, and its ECO's
-  reroute lost 0.95 ns that was not traced.
+  this commit's RTL the window writer's path to in_ready_q reads -2.003 ns
+  at run r37's global routing and -1.033 ns after its ECO, the generator's
+  stage 1 products -1.016 ns, and scan_out[6] -0.974 ns against its 6.0 ns
+  output delay in mode func. Run r35's ECO reroute lost 0.95 ns that was
+  not traced; run r37's did not.
 - Shift hold on run r32 (-0.018 ns), which stage 5_6_shift repairs on the
   trial; no layout carries it to sign-off yet.
 - Own checks on run r32: one clock trunk drawn 1,685 um long (12 pins
