@@ -122,6 +122,25 @@ database reads -1.033 ns at the same endpoint, u_window_writer.in_ready_q,
 so the loss did not recur. Its cause in run r35 was not traced, and that
 database is lost.
 
+The routing layer check (scripts/check_routing_layers.tcl) on the ECO's
+database reads a trunk figure of 99.52%, with 102 shapes off met4 and met5
+or under double width::
+
+    trunk nets                                          643
+    trunk length on met4/met5 at 2x width, um       91545.9
+    trunk length elsewhere, um                        438.2
+    FAIL  trunk figure 99.52%, 102 shapes off met4/met5 or under 2x width
+          beyond 2.0 um of a pin
+
+The trunk stage drew 601 trunk nets, all on met4 and met5. The other 42
+are the outputs of leaf-level clock gates (sdlclkp_4, the strongest
+there is) whose register clock pins read 0.231 to 0.407 ns, over the
+ECO's 0.23 ns leaf limit, so the ECO put a clock buffer halfway between
+each such gate and those pins. The gate's net then drives a buffer level above the flops,
+which makes it a trunk, and the ECO routes it with the signals. No mend is
+in this flow. Leaf groups small enough for a gate to meet the limit, or a
+trunk route for such a net, would keep it.
+
 The tree stage built stk_clk's tree four levels deep under the star (223
 regions, 815 leaf buffers, 9 stages) where run r36 built it five deep (615
 regions, 827 leaf buffers, 10 stages), so it has 601 trunk nets against
