@@ -111,9 +111,24 @@ synth           237       122,201 cells, 3,007,159 um2
                           before, -1.025 after (57 endpoints); 49 drivers
                           resized for slew, 42 clock leaf buffers, 31 input
                           port buffers; 2,042 nets rerouted
-5_4_fix                   setup -1.033, hold -0.026 on the extraction of
-                          the ECO's rerouted database, before its repair
+5_4_fix         877       setup -1.033, hold -0.026 on the extraction of
+                          the ECO's rerouted database; -0.742 (hold +0.100)
+                          after its repair; 1,894 nets routed again
+5_5_fix         339       setup -0.795 before, -0.551 after its repair; 955
+                          nets routed again
+5_6_fix         398       setup -0.770 before, -0.588 after its repair
+5_6_shift       47        shift hold +0.073, nothing to repair
+5_7_antenna     10        0 antenna violations, no repair round
+final           20        setup -1.038 (TNS -17.5), hold +0.100; ras_clk
+                          setup +1.111, hold +0.153
 ==============  ========  ===================================================
+
+Each fix round starts 0.2 to 0.45 ns below the slack that the round before
+it ended with, on the extraction of its rerouted nets, and the final
+reading is 0.45 ns below the last round's repair. The worst final path
+runs from the dash walker's output head (u_dash_walker.out_head[136])
+through the generator's operand select and a multiplier to
+u_join_cap.s1_xx_low[23] (-1.04 ns).
 
 In run r35 the extraction after the ECO's reroute read 0.95 ns worse than
 the ECO's reading before its repair (section 4 of its record). In run r37

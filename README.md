@@ -21,9 +21,11 @@ runs/r37_route.png). Its trunk stage ended after two rounds with no trunk
 left to the signal router, global routing with overflow 0 and setup
 -2.003 ns, detailed routing with 0 violations, and its ECO stage's repair
 at setup -1.025 ns, which the extraction of its rerouted database confirms
-(-1.033 ns, hold -0.026 ns). Its fix stages were running when this was
-written. A stopped trunk stage now goes on from its state file when make
-runs it again with unchanged inputs (commit 3f4c1e0).
+(-1.033 ns, hold -0.026 ns). Its final database reads setup -1.038 ns (TNS
+-17.5) and hold +0.100 ns, and its GDS is written (runs/r37_final.png).
+Its views and whole sign-off were running when this was written. A
+stopped trunk stage now goes on from its state file when make runs it
+again with unchanged inputs (commit 3f4c1e0).
 
 Run r35, the last layout of the RTL of commit 856a6d0, reached its first
 fix stage (setup -2.421 ns on the extraction of its ECO's rerouted
@@ -77,6 +79,7 @@ r32s, on the RTL of commit d0a35ff, not on this commit's.
 | Setup WNS, stk_clk, placed (ideal clocks) | >= -0.63 at placement | **miss**: -0.752 (TNS -28.5) | r32 3_place, d0a35ff |
 | Setup and hold, clock trees built (placement parasitics) | >= 0 | **miss**: setup -0.481 (TNS -3.49), hold +0.100 | r32 4_cts, d0a35ff |
 | Setup and hold, clock trees built, this commit's RTL | >= 0 | **miss**: setup -1.041 (TNS -23.7), hold +0.100 | r37 4_cts, 64b1166 |
+| Setup and hold, final database, this commit's RTL (the flow's reading) | >= 0 | **miss**: setup -1.038 (TNS -17.5, u_dash_walker.out_head to u_join_cap.s1_xx_low[23]), hold +0.100 | r37 final, 64b1166 |
 | Setup and hold, final database (the flow's reading) | >= 0 | **miss**: setup -0.002 (TNS -0.002), hold +0.099, an estimate where SRAM paths count | r32 final, d0a35ff |
 | Setup and hold, sign-off (every mode and corner) | >= 0 | **miss**: setup -0.002 (func, ss_100C_1v60, 1 endpoint, a generator stage 1 product); hold -0.018 (shift, ff_n40C_1v95, 2 FIFO read paths), func hold passes; an estimate where SRAM paths count | r32s, d0a35ff |
 | Clock transition, every clock network pin | <= 0.35 ns | **miss**: 12 pins, worst 0.567 ns, on one trunk drawn 1,685 um long (own check); sign-off's clock checks pass | r32, d0a35ff; own check |
@@ -141,10 +144,13 @@ Closed:
 
 Open (each is listed in signoff/pending):
 
-- A layout of this commit's RTL and its whole sign-off: run r37 was in
-  its fix stages when this was written. Its trunk stage left no trunk to
-  the signal router, where run r35's left 8; the routing layer check has
-  not yet read its final database.
+- The whole sign-off of this commit's RTL: run r37 has its final
+  database and GDS, and its views and sign-off were running when this was
+  written. Its trunk stage left no trunk to the signal router, where run
+  r35's left 8, but the routing layer check reads 99.52% on its ECO's
+  database: the ECO's 42 clock leaf buffers behind leaf-level gates turn
+  the gates' nets into trunks that it routes with the signals
+  (runs/r37_route.rst, section 3).
 - The output FIFO's eight gated write clocks (commit 856a6d0, for the
   floorplan's utilization), cloned at the leaf level with the three
   configuration gates, have been through the bench, the gate-level runs
@@ -154,10 +160,10 @@ Open (each is listed in signoff/pending):
   sign-off have not seen them.
 - Setup timing: -0.002 ns on run r32 at one generator stage 1 product. On
   this commit's RTL the window writer's path to in_ready_q reads -2.003 ns
-  at run r37's global routing and -1.033 ns after its ECO, the generator's
-  stage 1 products -1.016 ns, and scan_out[6] -0.974 ns against its 6.0 ns
-  output delay in mode func. Run r35's ECO reroute lost 0.95 ns that was
-  not traced; run r37's did not.
+  at run r37's global routing and -1.033 ns after its ECO, and the final
+  database -1.038 ns at the generator's stage 1 products. Each fix round's
+  reroute gives back 0.2 to 0.45 ns of its repair. Run r35's ECO reroute
+  lost 0.95 ns that was not traced; run r37's did not.
 - Shift hold on run r32 (-0.018 ns), which stage 5_6_shift repairs on the
   trial; no layout carries it to sign-off yet.
 - Own checks on run r32: one clock trunk drawn 1,685 um long (12 pins
