@@ -304,8 +304,19 @@ No.   Failing case                                Severity  Fix                 
       point high within about 0.77 degrees short            reach to 4 units, with a mantissa of
       of an arc step, 26 cycles a pair over the             1/theta for each class (commit 9e9a4be). A
       allowance in thr_c                                    band of about 0.45 degrees remains
-70    The pointer copy of row 65 did not close    Medium    The walker's output head is kept in flops   open until a layout (run r37's tree stage:
-      the path from the dash walker to the                  (commit fef1a91). The generator's operand   -0.84 ns)
+70    The pointer copy of row 65 did not close    Medium    The walker's output head is kept in flops   open (sign-off r37s: -1.038 ns at
+      the path from the dash walker to the                  (commit fef1a91). The generator's operand   u_join_cap.s1_xx_low[23])
       generator's stage 1 products (-1.55 ns at             select and multiplier remain on the path
       run r35's global routing)
+71    The tree stage's test clock tap joined the  High      Not fixed. The tap must choose among nets   open (signoff/pending stk:equiv)
+      test clock multiplexer to a net behind the            of the ungated stk_clk tree
+      output banks' read clock gate, so in test
+      mode the ras_clk tree is gated and the
+      clocks of the 187 ras_clk registers differ
+      from the netlist's (sign-off r37s,
+      equivalence)
+72    The ECO's clock leaf buffers behind leaf-   Medium    Not fixed. Leaf groups small enough for a   open (signoff/pending trunk_share)
+      level gates turn 42 gate nets into trunks,            gate to meet the leaf limit, or a trunk
+      which it routes with the signals: trunk               route for such a net
+      figure 99.52% (run r37)
 ====  ==========================================  ========  ==========================================  ==============================================

@@ -177,6 +177,65 @@ ns in a reading with the flow's constraints and placement parasitics) and
 at the generator's stage 1 products (u_join_cap.s1_xy_low[23], -0.84 ns),
 and scan_out[6] reads -1.00 ns against its 6.0 ns output delay in mode func.
 
-4. Not checked
+4. Sign-off r37s
+================
+
+Sign-off r37s is ``make signoff SIGNOFF_FLAGS=--record`` in run r37's
+clone, after ``make update-views`` copied run r37's views into its views/
+(the views are committed with them). The flow of that clone was stopped
+once, in stage 6_spef_typ, to run ``make update-views`` first, and the
+stage ran again. The run reads::
+
+    SIGNOFF FAIL stk (not signed off): 21 passed; failed: gatesim, equiv,
+    rtl, clocks, electrical; open: coverage, mutants, slack, goals
+
+The table below sets its figures beside those of sign-off r32s.
+
+=================================  ==========================  ==========================
+Check                              r32s (RTL d0a35ff)          r37s (RTL 64b1166)
+=================================  ==========================  ==========================
+Setup, func, ss_100C_1v60          -0.002 (1 endpoint)         -1.038 (51 endpoints)
+Hold, worst of both modes          -0.018 (shift, ff)          +0.077 (shift, ff)
+Data slew over 0.75 ns             none                        19 pins, worst 0.886 ns
+Register clock slew, tt, 150 ps    passes                      19 pins, worst 156.3 ps
+Equivalence, synthesis to final    passes                      187 ras_clk registers'
+                                                               clocks differ
+Routing, antenna, DRC deck, LVS    pass                        pass
+IR drop                            0.79%                       0.80%
+Power, typical                     155.4 mW                    153.8 mW
+=================================  ==========================  ==========================
+
+Gate-level simulation passes every run on the synthesized and the final
+netlist. It fails only on its two pending rows of sign-off r32s, under
+which nothing fails now. The ras_clk registers' clocks differ because the
+tree stage's test clock tap joined the multiplexer's input A1 to
+clk_u_ob_read_gate_u_icg_driver_net, a net behind the output banks' read
+clock gate (its log: ``u_ras_clock_mux.u_mux/A1 moved from
+clk_stk_leaf_705_net to clk_u_ob_read_gate_u_icg_driver_net (arrival
+2.794 ns)``), where run r36's tap took clk_stk_s2_59_net. The RTL check
+also reads 812 registers whose next states differ from the RTL, 811 of
+them unmatched, among them u_async_fifo.out_data_q and
+g_ob[1].u_ob.p1_rdata, and arc_rest, which synthesis keeps as
+u_join_cap.arc_rest_q[0] and four registers of other names.
+
+The own checks beside it read: scan shift through all eight chains and
+the four-state reset simulation pass, the clock tree check fails at the
+slow corner in both modes (11 clock network pins over 0.35 ns, worst
+0.375 ns, at clk_stk_s1_24 to clk_stk_s1_30, at the repeater of the output
+banks' read gate and at five trunk antenna diodes of one star net; stk_clk
+skew 1.308 ns), the SRAM slew check passes (0.149 ns), the routing layer
+check fails on the trunk figure (99.52%, 0 data nets above met4), the
+detour check, the floorplan check and the context check pass, and ``make
+bench-rotators`` fails thr_a, thr_b, thr_d and thr_e with ROTATORS 2 and
+3, and passes thr_c and caps.
+
+5. Not checked
 ==============
+
+Density was not checked by the DRC deck run, and the SRAMs are black boxes
+in DRC and LVS. No ECO stage after the last fix stage mends the 19 slew
+pins. The cause of the 811 registers that the RTL check leaves unmatched
+was not traced past the clock difference. Mutants and coverage were not
+drawn or measured on this RTL by signoff, because the extra bench's
+throughput runs fail.
 

@@ -87,7 +87,8 @@ t33    8578219 (57)  clock trees         -0.795 (42)  -48.2 (42)   +0.100  n/a  
 r34    c5ab5e2 (58)  trunk routing       -1.517 (42)  -50.9 (42)   +0.098  n/a       n/a    3039.7 x 2026.4     r35_route.rst
 r35    494b0ac (59)  detailed routing    -1.470 (61)  n/a          +0.022  0         0      3039.7 x 2026.4     r35_route.rst
 r36    2627d28 (62)  tree stage          -1.49 (42)   -50.8 (42)   +0.10   n/a       n/a    3039.7 x 2026.4     r37_route.rst
-r37    2d1a6d2 (63)  tree stage          -1.041 (42)  -23.7 (42)   +0.100  n/a       n/a    3039.7 x 2026.4     r37_route.rst
+r37    2d1a6d2 (63)  final database      -1.038 (4)   -17.5 (4)    +0.100  0         0      3039.7 x 2026.4     r37_route.rst
+r37s   2d1a6d2 (64)  sign-off of r37     -1.038 (2)   -17.49 (2)   +0.077  n/a       0      3039.7 x 2026.4     r37_route.rst
 =====  ============  ==================  ===========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -324,4 +325,8 @@ as note (42) (runs/r37_route.rst, section 1). Note (63): run r37 builds
 the RTL of commit 64b1166 from synthesis in a clean clone of that commit
 through the shift stage, and goes on with ``make signoff`` after a
 fast-forward to commit 2d1a6d2, which changes no input of those stages;
-slack as note (42) (runs/r37_route.rst, section 3).
+slack as for run r25, DRC count the detailed router's last iteration
+(runs/r37_route.rst, section 3). Note (64): run r37s is make signoff with
+--record in run r37's clone, after make update-views; its DRC count is the
+sign-off routing check's, and its hold is mode shift's at ff_n40C_1v95
+(runs/r37_route.rst, section 4).

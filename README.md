@@ -8,56 +8,46 @@ sky130hd block (sky130A PDK, sky130_fd_sc_hd cells) with eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, built by the project's own Yosys and
 OpenROAD scripts.
 
-![Layout of run r32, the RTL of commit d0a35ff](runs/r32_final.png)
+![Layout of run r37, the RTL of commit 64b1166](runs/r37_final.png)
 
-The block is **not signed off**, and the RTL of this commit has **no
-complete layout** yet. Its RTL is that of commit 856a6d0 with two changes:
-the window writer's arc bound counts a round join's arc points to within
-a narrower band short of each arc step (commit 9e9a4be), and the dash
-walker keeps the head of its output buffer in flops (commit fef1a91).
-Run r37 lays out this RTL from a clean clone with `make signoff`, build
-folder /var/cache/stk-build-r37 (runs/r37_route.rst, picture
-runs/r37_route.png). Its trunk stage ended after two rounds with no trunk
-left to the signal router, global routing with overflow 0 and setup
--2.003 ns, detailed routing with 0 violations, and its ECO stage's repair
-at setup -1.025 ns, which the extraction of its rerouted database confirms
-(-1.033 ns, hold -0.026 ns). Its final database reads setup -1.038 ns (TNS
--17.5) and hold +0.100 ns, and its GDS is written (runs/r37_final.png).
-Its views and whole sign-off were running when this was written. A
-stopped trunk stage now goes on from its state file when make runs it
-again with unchanged inputs (commit 3f4c1e0).
+The block is **not signed off**. Run r37 lays out the RTL of this commit
+(that of commit 64b1166) from a clean clone to GDS and views with `make
+signoff SIGNOFF_FLAGS=--record`, build folder /var/cache/stk-build-r37,
+and its whole sign-off, run r37s, reads SIGNOFF FAIL with 21 checks
+passed (runs/r37_route.rst, section 4). Routing, LVS, antenna, the kit's
+DRC deck, IR drop, placement, crossings and the hold of both modes pass.
+It misses setup by 1.038 ns at 51 endpoints, most of them the generator's
+stage 1 products behind the dash walker's output head and one the window
+writer's in_ready_q, data slew at 19 pins (worst 0.886 ns against 0.75
+ns) and register clock slew at typical (19 pins, worst 156.3 ps against
+150 ps). Its equivalence and RTL checks fail because the tree stage joined
+the test clock multiplexer to a net behind the output banks' read clock
+gate, so the ras_clk registers' clocks differ from the netlist's. The
+trunk stage left no trunk to the signal router, but the trunk figure is
+99.52%, because the ECO's clock leaf buffers behind leaf-level gates turn
+42 gate nets into trunks that it routes with the signals. The testbench's
+throughput runs thr_a, thr_b, thr_d and thr_e fail (interface section 6),
+so signoff draws no mutants and measures no coverage.
 
-Run r35, the last layout of the RTL of commit 856a6d0, reached its first
-fix stage (setup -2.421 ns on the extraction of its ECO's rerouted
-database) and its build folder was then lost with its machine, so it will
-not finish (runs/r35_route.rst). On commit c5ab5e2 `make signoff` had
-stopped in global routing with ODB-0373; run r35 passed that stage with
-the flow of commit 494b0ac. The setup path that the layouts of this RTL
-miss runs from the window writer's queue pointers to in_ready_q through
-about 40 levels of logic, and run r36's tree stage shows where it loses
-time: the window writer stands south of its input port, its path crosses
-about 1,000 um with 11 placement buffers, and 4.8 ns go to placement and
-wire (runs/r37_route.rst, section 1). A cycle-exact rewrite of that logic
-(commit 723741e) gains 0.4 ns without wires but takes the floorplan to
-50.1% utilization, over the check's 48% plus 2 points, so it is left out.
+This commit's RTL is that of commit 856a6d0 with two changes: the window
+writer's arc bound counts a round join's arc points to within a narrower
+band short of each arc step (commit 9e9a4be), and the dash walker keeps
+the head of its output buffer in flops (commit fef1a91). A cycle-exact
+rewrite of the window writer's in_ready logic (commit 723741e) gains 0.4
+ns without wires but takes the floorplan to 50.1% utilization, over the
+check's 48% plus 2 points, so it is left out. Run r36's tree stage shows
+where that path loses its time: the window writer stands south of its
+input port and its path crosses about 1,000 um with 11 placement buffers
+(runs/r37_route.rst, section 1). Run r35, the last layout of the RTL of
+commit 856a6d0, lost its build folder with its machine in its first fix
+stage. A stopped trunk stage now goes on from its state file when make
+runs it again with unchanged inputs (commit 3f4c1e0).
 
-The last complete layout is run r32, which builds the RTL of commit
-d0a35ff to GDS and views (runs/r32_route.rst). Its figures below are
-figures of that RTL, not of this commit's.
-
-The whole sign-off of run r32, run r32s (`make signoff
-SIGNOFF_FLAGS=--record` in a checkout of commit 47b28b6, whose RTL,
-constraints and flow are those of commit d0a35ff), reads SIGNOFF FAIL with
-21 checks passed. Routing, LVS, antenna, the kit's DRC deck, slew and
-capacitance, IR drop and every check of the clocks pass; routing, LVS and
-the electrical check are failed only by their stale pending rows. It misses
-setup by 0.002 ns at one endpoint of the generator's stage 1 products and
-hold in mode shift by 0.018 ns at two FIFO read paths, and the gate-level
-joins run fails as the RTL bench did on that RTL. The flow of this commit
-repairs shift hold on the routed database (stage 5_6_shift, trial t32:
-+0.051 ns on run r32's database) and gives every clock star wire over
-700 um a repeater (trial t32c), for the trunk that run r32 drew 1,685 um
-long.
+The figures of the layout below are of run r37 and its sign-off r37s,
+from a clean clone of commit 64b1166 through the tree stages and of
+commit 2d1a6d2 from the trunk stage on; the commits after it change
+records, documents, pending rows and the committed views (make
+update-views of run r37), and no input of a flow stage.
 
 **RTL freeze** was declared at commit 89666ba. The RTL has changed since
 for failing figures and checks (the implementation review,
@@ -71,30 +61,29 @@ Slack is at ss_100C_1v60 with the aging derate and uncertainty (setup) and at
 ff_n40C_1v95 (hold), in ns. Paths that touch the SRAMs rest on the
 typical-only SRAM views and are estimates. The design is flat, so the level's
 timing is the flat timing of the block. Rows of the bench and the model are
-of this commit's RTL. Rows of the layout are of run r32 and its sign-off
-r32s, on the RTL of commit d0a35ff, not on this commit's.
+of this commit's RTL, and rows of the layout of run r37 and its sign-off
+r37s.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup WNS, stk_clk, placed (ideal clocks) | >= -0.63 at placement | **miss**: -0.752 (TNS -28.5) | r32 3_place, d0a35ff |
-| Setup and hold, clock trees built (placement parasitics) | >= 0 | **miss**: setup -0.481 (TNS -3.49), hold +0.100 | r32 4_cts, d0a35ff |
-| Setup and hold, clock trees built, this commit's RTL | >= 0 | **miss**: setup -1.041 (TNS -23.7), hold +0.100 | r37 4_cts, 64b1166 |
-| Setup and hold, final database, this commit's RTL (the flow's reading) | >= 0 | **miss**: setup -1.038 (TNS -17.5, u_dash_walker.out_head to u_join_cap.s1_xx_low[23]), hold +0.100 | r37 final, 64b1166 |
-| Setup and hold, final database (the flow's reading) | >= 0 | **miss**: setup -0.002 (TNS -0.002), hold +0.099, an estimate where SRAM paths count | r32 final, d0a35ff |
-| Setup and hold, sign-off (every mode and corner) | >= 0 | **miss**: setup -0.002 (func, ss_100C_1v60, 1 endpoint, a generator stage 1 product); hold -0.018 (shift, ff_n40C_1v95, 2 FIFO read paths), func hold passes; an estimate where SRAM paths count | r32s, d0a35ff |
-| Clock transition, every clock network pin | <= 0.35 ns | **miss**: 12 pins, worst 0.567 ns, on one trunk drawn 1,685 um long (own check); sign-off's clock checks pass | r32, d0a35ff; own check |
-| Clock insertion and skew, stk_clk, slow corner | not specified (aim: skew < 0.5 ns) | insertion 3.254 to 4.148 ns, skew 0.894 ns (aim missed); ras_clk skew 0.205 ns | r32, d0a35ff; own check |
-| SRAM address and mask slew (addr0, addr1, wmask0), both corners and modes | <= 0.15 ns, the limit that the design keeps for them | 0.144 ns at ss_100C_1v60, 0.066 ns at ff_n40C_1v95, worst g_ob[0] addr1[0] (own check check_sram_slew, run by make signoff; an estimate: typical-only SRAM views) | r32s, d0a35ff |
-| Trunk wire on met4/met5 at double width | 100% | **miss**: 99.99% by length, 7 shapes of two clock nets on met3 (own check fails) | r32, d0a35ff |
-| Data signals no higher than met4 | none above | 0 data nets above met4 | r32, d0a35ff |
-| Global-route overflow before detailed routing | 0 | 0 | r32 5_1_grt, d0a35ff |
-| Detailed routing violations | 0 | 0 (sign-off routing check) | r32s, d0a35ff |
-| Antenna violations | 0 | 0 | r32s, d0a35ff |
-| Kit DRC deck | 0 markers | 0 (density not checked by the deck run) | r32s, d0a35ff |
-| LVS | clean | clean | r32s, d0a35ff |
-| Slew and capacitance, ss_100C_1v60 | none over | none over | r32s, d0a35ff |
-| Static IR drop | <= 3% per rail | VPWR 0.79%, VGND 0.74% (an estimate) | r32s, d0a35ff |
-| Power (typical) | not specified | 155.4 mW (an estimate) | r32s, d0a35ff |
+| Setup WNS, stk_clk, placed (ideal clocks) | >= -0.63 at placement | **miss**: -1.733 (TNS -90.9) | r37 3_place, 64b1166 |
+| Setup and hold, clock trees built (placement parasitics) | >= 0 | **miss**: setup -1.041 (TNS -23.7), hold +0.100 | r37 4_cts, 64b1166 |
+| Setup and hold, final database (the flow's reading) | >= 0 | **miss**: setup -1.038 (TNS -17.5), hold +0.100, an estimate where SRAM paths count | r37 final, 64b1166 |
+| Setup and hold, sign-off (every mode and corner) | >= 0 | **miss**: setup -1.038 (func, ss_100C_1v60, 51 of 20,265 endpoints, u_dash_walker.out_head[136] to u_join_cap.s1_xx_low[23]); hold +0.077 at worst (shift, ff_n40C_1v95), both modes pass; an estimate where SRAM paths count | r37s, 64b1166 |
+| Clock transition, every clock network pin | <= 0.35 ns | **miss**: 11 pins, worst 0.375 ns, on one level-1 star net with five antenna diodes (own check); sign-off's register clock pins at tt_025C_1v80: 19 pins over 150 ps, worst 156.3 ps | r37, r37s, 64b1166 |
+| Clock insertion and skew, stk_clk, slow corner | not specified (aim: skew < 0.5 ns) | insertion 3.382 to 4.690 ns, skew 1.308 ns (aim missed); ras_clk skew 0.191 ns | r37, 64b1166; own check |
+| SRAM address and mask slew (addr0, addr1, wmask0), both corners and modes | <= 0.15 ns, the limit that the design keeps for them | 0.149 ns at ss_100C_1v60, 0.066 ns at ff_n40C_1v95, worst g_ob[2] addr0[1] (own check; an estimate: typical-only SRAM views) | r37, 64b1166 |
+| Trunk wire on met4/met5 at double width | 100% | **miss**: 99.52% by length, 102 shapes on the 42 nets of leaf-level gates that the ECO gave a clock leaf buffer (own check fails); the trunk stage left no trunk to the signal router | r37, 64b1166 |
+| Data signals no higher than met4 | none above | 0 data nets above met4 | r37, 64b1166 |
+| Global-route overflow before detailed routing | 0 | 0 | r37 5_1_grt, 64b1166 |
+| Detailed routing violations | 0 | 0 (sign-off routing check) | r37s, 64b1166 |
+| Antenna violations | 0 | 0 | r37s, 64b1166 |
+| Kit DRC deck | 0 markers | 0 (density not checked by the deck run) | r37s, 64b1166 |
+| LVS | clean | clean (SRAMs as black boxes) | r37s, 64b1166 |
+| Slew and capacitance, ss_100C_1v60 | none over | **miss**: 19 pins over the 0.75 ns slew limit, worst 0.886 ns at _184885_/A | r37s, 64b1166 |
+| Equivalence of the final netlist | equal to the synthesized netlist and the RTL | **miss**: the clocks of the 187 ras_clk registers differ (test clock multiplexer joined to a gated net), and 812 registers' next states differ from the RTL | r37s, 64b1166 |
+| Static IR drop | <= 3% per rail | 0.80% (an estimate) | r37s, 64b1166 |
+| Power (typical) | not specified | 153.8 mW (an estimate) | r37s, 64b1166 |
 | Sustained throughput, each segment from the beat before it | 2 cycles per segment | 2.000 | bench workload, 64b1166 |
 | Sustained workload, the whole workload run (goal bench_cycles_per_segment_overall) | <= 2.0 cycles per segment | **miss**: 2.583 (signoff/pending) | bench workload, 64b1166 |
 | Join latency | <= 24 cycles | 24, the join before a closing segment, whose last vertex completes it two cycles after other joins; behind a full ring, caps, round joins, closing fans and dashed subpaths too | bench, 64b1166 |
@@ -138,37 +127,36 @@ Closed:
   the trunk pin check before global routing's antenna repair (FLW-0069;
   seen to name clk_stk_s0_1/A on a trunk group database of run r34 with
   its trunk made do-not-touch, run by hand).
-- On run r32: routing, LVS, antenna, the kit's DRC deck, slew and
-  capacitance, IR drop, func hold, SRAM address and mask slew, detours and
-  the views' context check.
+- On run r37 and its sign-off r37s: routing, LVS, antenna, the kit's DRC
+  deck, IR drop, hold in both modes (shift hold, which run r32s missed,
+  included), placement, crossings, SRAM address and mask slew, detours,
+  the floorplan check, the views' context check, and the scan shift and
+  four-state reset simulations on the final database with the cloned
+  clock gates.
 
 Open (each is listed in signoff/pending):
 
-- The whole sign-off of this commit's RTL: run r37 has its final
-  database and GDS, and its views and sign-off were running when this was
-  written. Its trunk stage left no trunk to the signal router, where run
-  r35's left 8, but the routing layer check reads 99.52% on its ECO's
-  database: the ECO's 42 clock leaf buffers behind leaf-level gates turn
-  the gates' nets into trunks that it routes with the signals
-  (runs/r37_route.rst, section 3).
-- The output FIFO's eight gated write clocks (commit 856a6d0, for the
-  floorplan's utilization), cloned at the leaf level with the three
-  configuration gates, have been through the bench, the gate-level runs
-  of the synthesized netlist, the floorplan check, and run r35's stages
-  to its first fix stage. The scan shift and four-state reset simulations
-  passed on run r35's shift stage database, run by hand; equivalence and
-  sign-off have not seen them.
-- Setup timing: -0.002 ns on run r32 at one generator stage 1 product. On
-  this commit's RTL the window writer's path to in_ready_q reads -2.003 ns
-  at run r37's global routing and -1.033 ns after its ECO, and the final
-  database -1.038 ns at the generator's stage 1 products. Each fix round's
-  reroute gives back 0.2 to 0.45 ns of its repair. Run r35's ECO reroute
-  lost 0.95 ns that was not traced; run r37's did not.
-- Shift hold on run r32 (-0.018 ns), which stage 5_6_shift repairs on the
-  trial; no layout carries it to sign-off yet.
-- Own checks on run r32: one clock trunk drawn 1,685 um long (12 pins
-  over 0.35 ns, worst 0.567 ns), seven stray trunk shapes (99.99%), stk_clk
-  skew 0.894 ns against the aim of 0.5 ns.
+- Sign-off r37s reads SIGNOFF FAIL (runs/r37_route.rst, section 4).
+- Setup: -1.038 ns at 51 endpoints, most of them the generator's stage 1
+  products behind the dash walker's output head, through its operand
+  select and a multiplier; the window writer's in_ready_q reads -0.502 ns
+  and scan_out[6] -0.974 ns in mode func on the flow's constraints. The
+  RTL is not pipelined for these paths. Each fix round's reroute gives
+  back 0.2 to 0.45 ns of its repair. Run r35's ECO reroute lost 0.95 ns
+  that was not traced; run r37's did not.
+- Data slew: 19 pins over 0.75 ns, worst 0.886 ns, left by the last fix
+  stage's reroute.
+- Clock slew: 11 clock network pins over 0.35 ns (worst 0.375 ns, own
+  check) and 19 register clock pins over 150 ps at tt_025C_1v80 (worst
+  156.3 ps, sign-off), on the configuration gates' leaf nets.
+- Trunk figure 99.52%: the ECO's clock leaf buffers behind 42 leaf-level
+  gates make those gates' nets trunks, which the ECO routes with the
+  signals.
+- Equivalence and RTL checks: the tree stage joined the test clock
+  multiplexer's input A1 to clk_u_ob_read_gate_u_icg_driver_net, behind
+  the output banks' read clock gate, so the ras_clk registers' clocks
+  differ; the RTL check also finds 812 registers whose next states
+  differ, 811 of them unmatched, not traced further.
 - The goal bench_cycles_per_segment_overall: 2.583 against 2.0. A
   miter_limit waits 23 cycles for its divider, and a schedule of the
   workload with one beat taken a cycle and one segment issued per two
@@ -196,8 +184,7 @@ Open (each is listed in signoff/pending):
   - runs of subpaths under about six vertices stay slower than the
     two-cycle segment rate;
   - the shift-mode clock tap takes a driver within 400 um of the test
-    clock multiplexer, which leaves the ras_clk tree about 0.7 ns late in
-    mode shift;
+    clock multiplexer, and in run r37 it took a gated one (above);
   - the bench times joins before a closing segment with the longest drain
     seen (117.3 ns) and other joins with the shortest (102.9 ns);
   - with ROTATORS 2 or 3 the bench grants the extra cycle of interface
