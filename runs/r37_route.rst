@@ -229,6 +229,18 @@ detour check, the floorplan check and the context check pass, and ``make
 bench-rotators`` fails thr_a, thr_b, thr_d and thr_e with ROTATORS 2 and
 3, and passes thr_c and caps.
 
+``make signoff`` then ran again in a clean clone of commit 52fdc9d, which
+commits the views, the pending rows of sign-off r37s and runs/signoff.csv,
+with run r37's build folder, in which every stage was up to date. It
+reads::
+
+    SIGNOFF OPEN stk (not signed off): 23 passed; open: coverage, mutants,
+    equiv, rtl, slack, clocks, electrical, goals
+
+Every failure of sign-off r37s stands on a pending row, gatesim passes
+without the stale rows, and the record check finds the 22 figures of
+runs/signoff.csv again. Its own checks read as above (status 2).
+
 5. Not checked
 ==============
 

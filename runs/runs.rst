@@ -89,6 +89,7 @@ r35    494b0ac (59)  detailed routing    -1.470 (61)  n/a          +0.022  0    
 r36    2627d28 (62)  tree stage          -1.49 (42)   -50.8 (42)   +0.10   n/a       n/a    3039.7 x 2026.4     r37_route.rst
 r37    2d1a6d2 (63)  final database      -1.038 (4)   -17.5 (4)    +0.100  0         0      3039.7 x 2026.4     r37_route.rst
 r37s   2d1a6d2 (64)  sign-off of r37     -1.038 (2)   -17.49 (2)   +0.077  n/a       0      3039.7 x 2026.4     r37_route.rst
+r37t   52fdc9d (65)  sign-off of r37     -1.038 (2)   -17.49 (2)   +0.077  n/a       0      3039.7 x 2026.4     r37_route.rst
 =====  ============  ==================  ===========  ===========  ======  ========  =====  ==================  ==================
 
 Run p0 placed an older netlist (ROTATORS = 2, 108,670 cells). The layout
@@ -329,4 +330,7 @@ slack as for run r25, DRC count the detailed router's last iteration
 (runs/r37_route.rst, section 3). Note (64): run r37s is make signoff with
 --record in run r37's clone, after make update-views; its DRC count is the
 sign-off routing check's, and its hold is mode shift's at ff_n40C_1v95
+(runs/r37_route.rst, section 4).
+Note (65): run r37t is make signoff in a clean clone of commit 52fdc9d
+with run r37's build folder, every stage up to date, read as run r37s
 (runs/r37_route.rst, section 4).

@@ -27,7 +27,10 @@ trunk stage left no trunk to the signal router, but the trunk figure is
 99.52%, because the ECO's clock leaf buffers behind leaf-level gates turn
 42 gate nets into trunks that it routes with the signals. The testbench's
 throughput runs thr_a, thr_b, thr_d and thr_e fail (interface section 6),
-so signoff draws no mutants and measures no coverage.
+so signoff draws no mutants and measures no coverage. `make signoff` in a
+clean clone of commit 52fdc9d with run r37's build folder, every stage up
+to date, reads SIGNOFF OPEN with 23 checks passed: every failure stands on
+a row of signoff/pending, so the block is still not signed off.
 
 This commit's RTL is that of commit 856a6d0 with two changes: the window
 writer's arc bound counts a round join's arc points to within a narrower
@@ -218,5 +221,5 @@ at $PDK_ROOT.
 | `make bench-rotators` | the testbench's throughput runs thr_a to thr_e and the caps run on builds with ROTATORS 2 and 3 (run by `make signoff`, not by CI while thr_a, thr_b, thr_d and thr_e fail); `make bench-rotators-bad` shows it failing on allowances one cycle short |
 | `signoff run signoff/stk.toml` | the whole sign-off (needs the routed layout) |
 
-`bash .ci/run` passed in a fresh clone with an empty HOME on three cores of this machine on commit fd830fb (15 minutes, beside a flow run on nine other cores). build/ should be a link to a folder outside the checkout. Each flow stage
+`bash .ci/run` passed in a fresh clone with an empty HOME on three cores of this machine on commit 52fdc9d (11 minutes, beside a sign-off run on twelve other cores). build/ should be a link to a folder outside the checkout. Each flow stage
 reruns only when the content of one of its inputs changes.
